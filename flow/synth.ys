@@ -6,5 +6,7 @@ proc
 # except those of synchronizers, which stay as synthesis built them before.
 setattr -set keep 1 w:* a:keep %i w:* a:tm_cdc %i %d %ci1:+$dff[Q] t:$dff %i
 
-synth_ecp5 -nowidelut -top tm_top -json @OUT@/tm_top.json -run coarse:
+synth_ecp5 -nowidelut -top tm_top -run coarse:map_gates
+techmap -map flow/carry_map.v
+synth_ecp5 -nowidelut -top tm_top -json @OUT@/yosys.json -run map_gates:
 tee -o @OUT@/stat.txt stat

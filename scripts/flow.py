@@ -69,7 +69,8 @@ def stage_dir(name, key):
 
 
 def synth():
-    key = digest(design_inputs() + ["flow/synth.ys"], tool_version("yosys"))
+    key = digest(design_inputs() + ["flow/synth.ys", "flow/carry_map.v", "scripts/tidy_netlist.py"],
+                 tool_version("yosys"))
     out, cached = stage_dir("synth", key)
     if cached:
         print(f"flow: synthesis cached in {os.path.relpath(out, ROOT)}")
@@ -83,6 +84,8 @@ def synth():
             f.write(g.read().replace("@OUT@", os.path.relpath(out, ROOT)))
     run(["yosys", "-l", os.path.join(out, "yosys.log"), "-q", "-s", script],
         os.path.join(out, "yosys.out"))
+    run([sys.executable, "scripts/tidy_netlist.py", os.path.join(out, "yosys.json"),
+         "--out", os.path.join(out, "tm_top.json")], os.path.join(out, "tidy.out"))
     open(os.path.join(out, "done"), "w").close()
     return out
 

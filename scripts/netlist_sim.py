@@ -3,6 +3,7 @@
 import argparse
 import fcntl
 import hashlib
+import json
 import os
 import re
 import shutil
@@ -152,7 +153,19 @@ def write_netlist(json_path, folder, plant):
             if handle.read() == key:
                 return out
     run_tb.require("yosys")
-    result = subprocess.run(["yosys", "-q", "-p", f"read_json {json_path}; write_verilog -noattr {out}"],
+
+    # The tidy step ties unread carry outputs to x, which a Verilog output
+    # connection cannot take, so they are left unconnected here.
+    with open(json_path) as handle:
+        netlist = json.load(handle)
+    for module in netlist["modules"].values():
+        for cell in module.get("cells", {}).values():
+            if cell["connections"].get("COUT") == ["x"]:
+                del cell["connections"]["COUT"]
+    opened = os.path.join(folder, "tm_top_opened.json")
+    with open(opened, "w") as handle:
+        json.dump(netlist, handle)
+    result = subprocess.run(["yosys", "-q", "-p", f"read_json {opened}; write_verilog -noattr {out}"],
                             capture_output=True, text=True)
     if result.returncode != 0 or not os.path.isfile(out):
         raise CaseError("yosys could not write the netlist as Verilog: " + result.stderr.strip()[-500:])
