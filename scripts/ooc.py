@@ -7,6 +7,8 @@ import re
 import subprocess
 import sys
 
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
 
 def run(cmd, log):
     with open(log, "w") as f:
@@ -27,13 +29,19 @@ def main():
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
+    synthesized = os.path.join(args.out, "yosys.json")
     netlist = os.path.join(args.out, f"{args.top}.json")
     defines = " ".join(f"-D{d}" for d in args.define)
     includes = " ".join(f"-I{i}" for i in args.include)
+    flow = os.path.join(ROOT, "flow")
     script = (f"read_verilog {defines} {includes} {' '.join(args.sources)}; "
-              f"synth_ecp5 -nowidelut -top {args.top} -json {netlist}; stat")
+              f"synth_ecp5 -nowidelut -top {args.top} -run begin:map_gates; "
+              f"techmap -map {flow}/carry_map.v; "
+              f"synth_ecp5 -nowidelut -top {args.top} -json {synthesized} -run map_gates:; stat")
     run(["yosys", "-q", "-l", os.path.join(args.out, "yosys.log"), "-p", script],
         os.path.join(args.out, "yosys.out"))
+    run([sys.executable, os.path.join(ROOT, "scripts", "tidy_netlist.py"), synthesized, "--top", args.top,
+         "--out", netlist], os.path.join(args.out, "tidy.out"))
 
     report = os.path.join(args.out, "timing.json")
     run(["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8",
