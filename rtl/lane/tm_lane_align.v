@@ -166,8 +166,12 @@ module tm_lane_align #(
     assign hunt_hit  = hunting && !framing && !hit && |sync_hit;
     wire start_frame = hunting && !framing && hit;
     wire active      = framing || start_frame;
-    wire [5:0] index = start_frame ? 6'd0 : word_index;
     wire       restart;
+
+    // The word index is zero whenever no frame runs, so a nonzero index implies an active
+    // frame. A restart that ends a frame comes only at its last word or while no frame runs.
+    wire [5:0] index = word_index;
+    wire       first_word = active && index == 6'd0;
 
     // CRC AND FIELDS
     // The CRC of the header and payload is compared with the received CRC a nibble at a time,
@@ -188,7 +192,7 @@ module tm_lane_align #(
     );
 
     wire nibble_match = data == crc[15:12];
-    wire last_word    = active && index == 6'd39;
+    wire last_word    = index == 6'd39;
     wire frame_good   = crc_match && nibble_match && header[15:10] == SYNC;
 
     always @(posedge clk) begin
@@ -244,30 +248,30 @@ module tm_lane_align #(
     wire [2:0] right_fix  = right_low ? 3'b101 : right_high ? 3'b011 : 3'b000;
 
     always @(posedge clk) begin
-        if (active && index == 6'd0) begin
+        if (first_word) begin
             slot_first <= slot_count;
             event_first <= event_count;
         end
-        if (active && index == 6'd1) begin
+        if (index == 6'd1) begin
             pos_side <= {slot_first + slot_add, bit_side};
             end_wraps <= slot_wraps;
         end
-        if (active && index == 6'd4) begin
+        if (index == 6'd4) begin
             right_pos <= {right_raw[7:5] + right_fix, right_raw[4:0]};
             period_carry <= {right_low, right_low | right_high};
         end
         // the count steps with the period of the end position, as the position does
-        if (active && index == 6'd5)
+        if (index == 6'd5)
             event_step <= {period_carry[1], period_carry} + {2'b00, end_wraps}
                           + {2'b00, e_valid_held && right_pos > e_pos_held};
-        if (active && index == 6'd6)
+        if (index == 6'd6)
             event_number <= event_first + {{21{event_step[2]}}, event_step};
     end
 
     // SLOT WRITES
     // Payload words are written as they complete, the status word at the frame end and the
     // frame-end position one cycle later, so the spy sees payload words 0 to 3 and then the status.
-    wire payload_done = active && (index == 6'd11 || index == 6'd19 || index == 6'd27 || index == 6'd35);
+    wire payload_done = index == 6'd11 || index == 6'd19 || index == 6'd27 || index == 6'd35;
     reg  end_pending;
     reg  aligned_frame;
     reg  write;
@@ -392,8 +396,8 @@ module tm_lane_align #(
     reg  [2:0] lead;
     reg  [TRAIL_INT-1:0] move_trail;
     wire [2:0] move_word = {index == MOVE_EARLY + 6'd2, index == MOVE_EARLY + 6'd1, index == MOVE_EARLY};
-    wire       move_slot = active && |(move_word & lead);
-    wire       move_first = active && |(move_word & lead_now);
+    wire       move_slot = |(move_word & lead);
+    wire       move_first = |(move_word & lead_now);
 
     // a pulse shows in the data TRAIL_INT - lead cycles after it
     wire       moved = |({move_trail[TRAIL_INT-3], move_trail[TRAIL_INT-2], move_trail[TRAIL_INT-1]} & lead);
@@ -631,7 +635,7 @@ module tm_lane_align #(
                     if (!moving)
                         probe <= P_START;
                 P_START:
-                    if (active && index == 6'd0)
+                    if (first_word)
                         probe <= P_END;
                 P_END:
                     if (probe_check)
@@ -662,15 +666,16 @@ module tm_lane_align #(
 
     // FRAME COUNTING AND COUNTERS
     always @(posedge clk) begin
-        if (rst)
+        // two short counters, which need no carry chain
+        if (rst || last_word)
             word_index <= 6'd0;
         else if (active)
-            word_index <= index == 6'd39 ? 6'd0 : index + 6'd1;
+            word_index <= {word_index[5:3] + {2'd0, &word_index[2:0]}, word_index[2:0] + 3'd1};
 
         if (rst) begin
             disturbed <= 1'b0;
             aligned_frame <= 1'b0;
-        end else if (active && index == 6'd0) begin
+        end else if (first_word) begin
             disturbed <= moved || probe == P_START;
             aligned_frame <= tracking;
         end else if (moved) begin
