@@ -170,13 +170,15 @@ module tm_merger #(
     endgenerate
 
     // SCALED PARAMETERS AND PAIR OPERANDS
-    // Each pair term keeps its own copy of the scaled parameters in a small
-    // LUT RAM, written in cycles 2 to 7. The pair of slot s is selected in
-    // cycle s-3, read in s-2 and differenced in s-1.
-    reg [2:0] select_left  [0:1];
-    reg [2:0] select_right [0:1];
-    wire       store_write = running && cycle >= 2 && cycle < 2 + SCALE_SLOTS;
-    wire [2:0] store_index = count[2:0] - 3'd2;
+    // Each pair keeps its own copy of the scaled parameters of a side in a
+    // block RAM, written in cycles 2 to 7. The pair of slot s is selected in
+    // cycle s-4, read in s-3, registered in s-2 and differenced in s-1.
+    reg  [2:0]  select_left  [0:1];
+    reg  [2:0]  select_right [0:1];
+    wire        store_write = running && cycle >= 2 && cycle < 2 + SCALE_SLOTS;
+    wire [2:0]  store_index = count[2:0] - 3'd2;
+    wire [71:0] scaled_left;
+    wire [71:0] scaled_right;
 
     integer q;
     always @(posedge clk) begin
@@ -185,32 +187,122 @@ module tm_merger #(
         select_left[1]  <= 3'd0;
         select_right[1] <= 3'd0;
         for (q = 0; q < 36; q = q + 1) begin
-            if (cycle == SCALE_SLOTS - 3 + q / 2) begin
+            if (cycle == SCALE_SLOTS - 4 + q / 2) begin
                 select_left[q % 2]  <= PAIR_LEFT[3*q +: 3];
                 select_right[q % 2] <= PAIR_RIGHT[3*q +: 3];
             end
         end
     end
 
+    // Left candidate 1 of slot 6 is read in the cycle it is written, which
+    // the block RAM does not resolve, so it is taken from its own register.
+    reg  [71:0] late_left;
+    wire        late_pick = cycle == 4;
+
+    always @(posedge clk)
+        if (cycle == 3)
+            late_left <= scaled_left;
+
     generate
+        for (k = 0; k < 4; k = k + 1) begin : scale
+            assign scaled_left[18*k +: 18]  = scale_sat(product[36*k+6 +: 20]);
+            assign scaled_right[18*k +: 18] = scale_sat(product[36*(4+k)+6 +: 20]);
+        end
+
         for (g = 0; g < 2; g = g + 1) begin : pair
-            for (k = 0; k < 4; k = k + 1) begin : term
-                reg  [17:0] left_store  [0:5];
-                reg  [17:0] right_store [0:5];
-                reg  [17:0] pick_left;
-                reg  [17:0] pick_right;
-                wire signed [18:0] difference = $signed({pick_left[17], pick_left})
-                                              - $signed({pick_right[17], pick_right});
+            wire [71:0] left_read;
+            wire [71:0] right_read;
+            reg  [71:0] pick_left;
+            reg  [71:0] pick_right;
+
+            for (c = 0; c < 2; c = c + 1) begin : store
+                wire [2:0]  read_index = c == 0 ? select_left[g] : select_right[g];
+                wire [71:0] write_data = c == 0 ? scaled_left : scaled_right;
+                wire [71:0] read_data;
+`ifdef SYNTHESIS
+                // Two 512 x 36 block RAMs, written on port A and read on port B
+                genvar h;
+                for (h = 0; h < 2; h = h + 1) begin : half
+                    wire [35:0] data_in = write_data[36*h +: 36];
+                    wire [35:0] data_out;
+
+                    DP16KD #(
+                        .DATA_WIDTH_A (36),
+                        .DATA_WIDTH_B (36),
+                        .REGMODE_A    ("NOREG"),
+                        .REGMODE_B    ("NOREG"),
+                        .RESETMODE    ("SYNC"),
+                        .WRITEMODE_A  ("NORMAL"),
+                        .WRITEMODE_B  ("NORMAL"),
+                        .GSR          ("DISABLED")
+                    ) ram (
+                        .CLKA (clk), .CEA (store_write), .OCEA (1'b0), .WEA (1'b1), .RSTA (1'b0),
+                        .CSA0 (1'b0), .CSA1 (1'b0), .CSA2 (1'b0),
+                        .ADA0 (1'b1), .ADA1 (1'b1), .ADA2 (1'b1), .ADA3 (1'b1), .ADA4 (1'b0),
+                        .ADA5 (store_index[0]), .ADA6 (store_index[1]), .ADA7 (store_index[2]),
+                        .ADA8 (1'b0), .ADA9 (1'b0), .ADA10 (1'b0), .ADA11 (1'b0), .ADA12 (1'b0), .ADA13 (1'b0),
+                        .DIA0 (data_in[0]),   .DIA1 (data_in[1]),   .DIA2 (data_in[2]),   .DIA3 (data_in[3]),
+                        .DIA4 (data_in[4]),   .DIA5 (data_in[5]),   .DIA6 (data_in[6]),   .DIA7 (data_in[7]),
+                        .DIA8 (data_in[8]),   .DIA9 (data_in[9]),   .DIA10 (data_in[10]), .DIA11 (data_in[11]),
+                        .DIA12 (data_in[12]), .DIA13 (data_in[13]), .DIA14 (data_in[14]), .DIA15 (data_in[15]),
+                        .DIA16 (data_in[16]), .DIA17 (data_in[17]),
+                        .DIB0 (data_in[18]),  .DIB1 (data_in[19]),  .DIB2 (data_in[20]),  .DIB3 (data_in[21]),
+                        .DIB4 (data_in[22]),  .DIB5 (data_in[23]),  .DIB6 (data_in[24]),  .DIB7 (data_in[25]),
+                        .DIB8 (data_in[26]),  .DIB9 (data_in[27]),  .DIB10 (data_in[28]), .DIB11 (data_in[29]),
+                        .DIB12 (data_in[30]), .DIB13 (data_in[31]), .DIB14 (data_in[32]), .DIB15 (data_in[33]),
+                        .DIB16 (data_in[34]), .DIB17 (data_in[35]),
+                        .CLKB (clk), .CEB (1'b1), .OCEB (1'b1), .WEB (1'b0), .RSTB (1'b0),
+                        .CSB0 (1'b0), .CSB1 (1'b0), .CSB2 (1'b0),
+                        .ADB0 (1'b0), .ADB1 (1'b0), .ADB2 (1'b0), .ADB3 (1'b0), .ADB4 (1'b0),
+                        .ADB5 (read_index[0]), .ADB6 (read_index[1]), .ADB7 (read_index[2]),
+                        .ADB8 (1'b0), .ADB9 (1'b0), .ADB10 (1'b0), .ADB11 (1'b0), .ADB12 (1'b0), .ADB13 (1'b0),
+                        .DOA0 (data_out[0]),   .DOA1 (data_out[1]),   .DOA2 (data_out[2]),   .DOA3 (data_out[3]),
+                        .DOA4 (data_out[4]),   .DOA5 (data_out[5]),   .DOA6 (data_out[6]),   .DOA7 (data_out[7]),
+                        .DOA8 (data_out[8]),   .DOA9 (data_out[9]),   .DOA10 (data_out[10]), .DOA11 (data_out[11]),
+                        .DOA12 (data_out[12]), .DOA13 (data_out[13]), .DOA14 (data_out[14]), .DOA15 (data_out[15]),
+                        .DOA16 (data_out[16]), .DOA17 (data_out[17]),
+                        .DOB0 (data_out[18]),  .DOB1 (data_out[19]),  .DOB2 (data_out[20]),  .DOB3 (data_out[21]),
+                        .DOB4 (data_out[22]),  .DOB5 (data_out[23]),  .DOB6 (data_out[24]),  .DOB7 (data_out[25]),
+                        .DOB8 (data_out[26]),  .DOB9 (data_out[27]),  .DOB10 (data_out[28]), .DOB11 (data_out[29]),
+                        .DOB12 (data_out[30]), .DOB13 (data_out[31]), .DOB14 (data_out[32]), .DOB15 (data_out[33]),
+                        .DOB16 (data_out[34]), .DOB17 (data_out[35])
+                    );
+
+                    assign read_data[36*h +: 36] = data_out;
+                end
+`else
+                // A read in the cycle of a write to the same entry returns the
+                // old data here, and an undefined value in the device. Neither
+                // reaches the multipliers.
+                reg [71:0] memory [0:7];
+                reg [71:0] data_out;
 
                 always @(posedge clk) begin
-                    if (store_write) begin
-                        left_store[store_index]  <= scale_sat(product[36*k+6 +: 20]);
-                        right_store[store_index] <= scale_sat(product[36*(4+k)+6 +: 20]);
-                    end
-                    pick_left  <= left_store[select_left[g]];
-                    pick_right <= right_store[select_right[g]];
-                    diff[18*(4*g+k) +: 18] <= sat18({{17{difference[18]}}, difference});
+                    if (store_write)
+                        memory[store_index] <= write_data;
+                    data_out <= memory[read_index];
                 end
+
+                assign read_data = data_out;
+`endif
+                if (c == 0) begin : left
+                    assign left_read = read_data;
+                end else begin : right
+                    assign right_read = read_data;
+                end
+            end
+
+            always @(posedge clk) begin
+                pick_left  <= g == 1 && late_pick ? late_left : left_read;
+                pick_right <= right_read;
+            end
+
+            for (k = 0; k < 4; k = k + 1) begin : term
+                wire signed [18:0] difference = $signed({pick_left[18*k+17], pick_left[18*k +: 18]})
+                                              - $signed({pick_right[18*k+17], pick_right[18*k +: 18]});
+
+                always @(posedge clk)
+                    diff[18*(4*g+k) +: 18] <= sat18({{17{difference[18]}}, difference});
             end
         end
     endgenerate
