@@ -142,6 +142,10 @@ module tm_merger #(
             select <= {select[5:0], 1'b0};
     end
 
+    // The differences are held at zero while the next select is not on
+    // them, so they need no gate of their own in the operands.
+    wire square_next = !rst && running && !start && (select[5] || select[6]);
+
     generate
         for (g = 0; g < 2; g = g + 1) begin : side
             for (k = 0; k < 4; k = k + 1) begin : term
@@ -151,12 +155,12 @@ module tm_merger #(
 
                 integer m;
                 always @(*) begin
-                    mult_a = {18{select[6]}} & pair_diff;
+                    mult_a = pair_diff;
                     for (m = 0; m < 6; m = m + 1)
                         mult_a = mult_a | ({18{select[m]}} & params[18*m +: 18]);
                 end
 
-                wire [17:0] mult_b = select[6] ? pair_diff : {6'd0, weight[12*k +: 12]};
+                wire [17:0] mult_b = pair_diff | {6'd0, weight[12*k +: 12] & {12{!select[6]}}};
 
                 tm_mult18 mult (
                     .clk (clk),
@@ -302,7 +306,7 @@ module tm_merger #(
                                               - $signed({pick_right[18*k+17], pick_right[18*k +: 18]});
 
                 always @(posedge clk)
-                    diff[18*(4*g+k) +: 18] <= sat18({{17{difference[18]}}, difference});
+                    diff[18*(4*g+k) +: 18] <= square_next ? sat18({{17{difference[18]}}, difference}) : 18'd0;
             end
         end
     endgenerate
