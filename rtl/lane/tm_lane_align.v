@@ -57,6 +57,7 @@ module tm_lane_align #(
     localparam [6:0] WRAP_SHIFT  = SHIFT_INT[6:0];   // steps left when the wrap crosses the bit edge
     localparam [6:0] SCAN_TAPS   = SCAN_STEP[6:0];
     localparam [6:0] PROBE_MAX   = PROBE_TAPS[6:0];
+    localparam [6:0] PROBE_LOW   = (7'd1 << $clog2(PROBE_TAPS)) - 7'd1;   // bits of a distance below PROBE_MAX
     localparam [6:0] TRACK_STEP  = TRACK_TAPS[6:0];
     localparam [9:0] SCAN_END    = SEND_INT[9:0];    // first tap past the scan
     localparam [9:0] TRACK_END   = TEND_INT[9:0];    // first tap with no room for a step up
@@ -82,8 +83,8 @@ module tm_lane_align #(
     localparam [2:0] P_BACK    = 3'd4;
     localparam [2:0] P_STEP    = 3'd5;
 
-    // Comparisons with a constant are written as logic, because Yosys puts every
-    // relational operator on a carry chain.
+    // Comparisons are written as logic, because Yosys puts every relational operator on a
+    // carry chain.
     function below;
         input [9:0] value;
         input [9:0] limit;
@@ -242,10 +243,12 @@ module tm_lane_align #(
     wire [5:0] slot_add   = (slot_wraps ? SLOT_SKEW - 6'd40 : SLOT_SKEW) + {5'd0, slot_carry};
     wire [1:0] bit_side   = pos_hunt[1:0] - 2'd1 - {1'b0, tap_half};
 
-    wire signed [9:0] right_raw = $signed({2'b00, pos_side}) + $signed({{2{side_offset[7]}}, side_offset});
-    wire       right_low  = right_raw[9];
-    wire       right_high = !right_raw[9] && !below(right_raw, 10'd160);
-    wire [2:0] right_fix  = right_low ? 3'b101 : right_high ? 3'b011 : 3'b000;
+    // The offset is added as an unsigned byte, and its sign then decides what the carry out means.
+    wire [8:0] right_raw   = {1'b0, pos_side} + {1'b0, side_offset};
+    wire       right_upper = !below({2'd0, right_raw[7:0]}, 10'd160);
+    wire       right_low   = side_offset[7] && !right_raw[8];
+    wire       right_high  = side_offset[7] ? right_raw[8] && right_upper : right_raw[8] || right_upper;
+    wire [2:0] right_fix   = right_low ? 3'b101 : right_high ? 3'b011 : 3'b000;
 
     always @(posedge clk) begin
         if (first_word) begin
@@ -263,7 +266,7 @@ module tm_lane_align #(
         // the count steps with the period of the end position, as the position does
         if (index == 6'd5)
             event_step <= {period_carry[1], period_carry} + {2'b00, end_wraps}
-                          + {2'b00, e_valid_held && right_pos > e_pos_held};
+                          + {2'b00, e_valid_held && below({2'd0, e_pos_held}, {2'd0, right_pos})};
         if (index == 6'd6)
             event_number <= event_first + {{21{event_step[2]}}, event_step};
     end
@@ -371,7 +374,7 @@ module tm_lane_align #(
 
     // the probe stops at the end of the taps
     wire [6:0] probe_room = probe == P_IDLE ? ~tap : tap;
-    wire [6:0] probe_span = below({3'd0, probe_room}, {3'd0, PROBE_MAX}) ? probe_room : PROBE_MAX;
+    wire [6:0] probe_span = below({3'd0, probe_room}, {3'd0, PROBE_MAX}) ? probe_room & PROBE_LOW : PROBE_MAX;
 
     // MOVE TIMING
     // A probe move has to fall between the first bits of two frames as they enter the delay, so
