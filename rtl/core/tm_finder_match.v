@@ -127,13 +127,20 @@ module tm_finder_match (
             // plain <= to a lookahead compare with a LUT per bit.
             wire        near     = up[14:10] == 5'b00000 || up[14:10] == 5'b11111;
             wire [10:0] distance = up[14] ? down : up[10:0];
+
+            // The Y window and both angle limits share one carry chain, which
+            // saves the carry-in and sign halves of two chains. The slot valid
+            // over a 0 parts the fields. For a valid slot that bit never
+            // borrows, so each field is a subtraction of its own, and it reads
+            // 0 when the field below borrowed. An invalid slot is no hit anyway.
+            // A constant 1 there would let Yosys split the chain again.
             /* verilator lint_off UNUSEDSIGNAL */
-            wire [11:0] y_margin = {2'b00, win_y[10*SLOT_LAYER +: 10]} - {1'b0, distance};
-            wire [7:0]  a_above  = {1'b0, a_high[7*SLOT_LAYER +: 7]} - {1'b0, a};
-            wire [7:0]  a_below  = {1'b0, a} - {1'b0, a_low[7*SLOT_LAYER +: 7]};
+            wire [26:0] margin   = {1'b0, win_y[10*SLOT_LAYER +: 10], in_valid[slot], a_high[7*SLOT_LAYER +: 7],
+                                    in_valid[slot], a}
+                                 - {distance, 1'b0, a, 1'b0, a_low[7*SLOT_LAYER +: 7]};
             /* verilator lint_on UNUSEDSIGNAL */
-            wire        inside_y = near && !y_margin[11];
-            wire        inside_a = !a_above[7] && !a_below[7];
+            wire        inside_y = near && !margin[26];
+            wire        inside_a = margin[15] && margin[7];
             wire        own      = {1'b0, s1_seed[3:2]} == SLOT_LAYER[2:0];
             reg  [9:0]  kept;
 
