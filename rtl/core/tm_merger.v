@@ -340,28 +340,47 @@ module tm_merger #(
     endgenerate
 
     // DUPLICATE MATRIX
-    reg [35:0] found;
-    reg [35:0] found_next;
+    // Decisions are made in consecutive cycles, so each pair shifts its
+    // decision into a history, and the matrix is read from the histories in
+    // the last cycle. The candidates of a decision are those selected six
+    // cycles earlier.
+    localparam integer DECISIONS = 18;
+
+    reg  [35:0]            pair_history [0:1];
+    reg  [DECISIONS-2:0]   decided      [0:1];
+    reg                    last;
+    wire [1:0]             pair_valid;
+    wire [1:0]             verdict;
+    reg  [35:0]            matrix;
+
+    assign pair_valid[0] = left_valid[pair_history[0][35:33]] && right_valid[pair_history[0][32:30]];
+    assign pair_valid[1] = left_valid[pair_history[1][35:33]] && right_valid[pair_history[1][32:30]];
+    assign verdict       = pair_hit & pair_valid;
+
+    always @(posedge clk) begin
+        pair_history[0] <= {pair_history[0][29:0], select_left[0], select_right[0]};
+        pair_history[1] <= {pair_history[1][29:0], select_left[1], select_right[1]};
+        decided[0]      <= {decided[0][DECISIONS-3:0], verdict[0]};
+        decided[1]      <= {decided[1][DECISIONS-3:0], verdict[1]};
+    end
 
     always @(*) begin
-        found_next = found;
-        for (q = 0; q < 36; q = q + 1) begin
-            if (cycle == SCALE_SLOTS + 3 + q / 2)
-                found_next[6 * PAIR_LEFT[3*q +: 3] + PAIR_RIGHT[3*q +: 3]] =
-                    pair_hit[q % 2] && left_valid[PAIR_LEFT[3*q +: 3]] && right_valid[PAIR_RIGHT[3*q +: 3]];
-        end
+        matrix = 36'd0;
+        for (q = 0; q < 36; q = q + 1)
+            matrix[6 * PAIR_LEFT[3*q +: 3] + PAIR_RIGHT[3*q +: 3]] =
+                q / 2 == DECISIONS - 1 ? verdict[q % 2] : decided[q % 2][DECISIONS - 2 - q / 2];
     end
 
     always @(posedge clk) begin
         if (rst) begin
-            found <= 36'd0;
-            dup   <= 36'd0;
-            done  <= 1'b0;
+            last <= 1'b0;
+            dup  <= 36'd0;
+            done <= 1'b0;
         end else begin
-            found <= running ? found_next : 36'd0;
-            done  <= running && cycle == LATENCY - 1;
-            if (running && cycle == LATENCY - 1)
-                dup <= found_next;
+            last <= running && !start && cycle == LATENCY - 2;
+            done <= last;
+            if (last)
+                dup <= matrix;
         end
     end
 
