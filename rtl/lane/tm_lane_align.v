@@ -291,16 +291,17 @@ module tm_lane_align #(
         if (payload_done && !rst) begin
             write <= 1'b1;
             spy_write <= 1'b1;
-            buf_addr <= {event_number[3:0], index[5:3]};
         end else if (last_word && !rst) begin
             write <= 1'b1;
             spy_write <= 1'b1;
             end_pending <= 1'b1;
-            buf_addr <= {event_number[3:0], 3'd0};
         end else if (end_pending && !rst) begin
             write <= 1'b1;
-            buf_addr <= {event_number[3:0], 3'd5};
         end
+
+        // the buffer takes the address only with a write, so it is loaded in every cycle
+        buf_addr[6:3] <= event_number[3:0];
+        buf_addr[2:0] <= payload_done ? index[5:3] : {end_pending, 1'b0, end_pending};
 
         // payload words, status word and frame-end word, field by field so that zeros become resets
         if (payload_done || end_pending)
