@@ -108,6 +108,7 @@ TB PASS smoke: 74 events compared from 1 starts, 0 mismatched fields in 0 events
 | 1 | empty Yosys cell | as synthesized | fail, 1,774 fields in 73 events, 0 of 1 replies |
 | 2 | model | as synthesized | pass, 74 events |
 | 3 | model | one MULT18X18D changed | fail, 271 fields in 16 events |
+| 4, 4f9a914 | model | carry map and tidy step, as synthesized | pass, 74 events |
 
 In run 1 the DP16KD outputs were undriven. Every output frame from event
 450 on carried tag 0, 72 events missed the latency check because their
@@ -116,6 +117,13 @@ reply. A planted run on the same empty cell failed in the same way, so it
 told nothing about the plant. A run with the empty cell under the
 system's Verilator 5.032, which a missing-tool check took from the path by
 mistake, sent no output frame at all.
+
+Run 4 used the netlist of commit 4f9a914, whose RTL is that of 5f11fba,
+after the carry map and the tidy step of `runs/pack_carry_chains.md`
+(synthesis stage `synth-cebb738788ee9cd4`). Every chain head there takes
+its carry from its own first half and has its CIN open, and every unread
+carry out is open. The case passed with the same 74 events (build 1,135 s,
+run 71 s).
 
 In run 3 the output register of the stack 0 projection multiplier `mult_y`
 of path 0 was switched off (`--plant 'core.stack[0].projection.g_path[0].unit.mult_y.mult:REG_OUTPUT_CLK=NONE'`),
