@@ -51,7 +51,9 @@ Out of context, `tm_lane_align` went from 567 to 527 logic cells with
 ## Not checked
 
 - The equivalence proof covers the test design of the CI test, not the
-  whole netlist. The netlist smoke test is the check on the whole design.
+  whole netlist. On the whole design, the smoke case passed on the
+  synthesized and tidied netlist (run 4 of `runs/tb_netlist_smoke.md`),
+  which exercises only the chains that the case reaches.
 - The chain head's ignored carry relies on the CCU2C behaviour of Yosys's
   simulation model, which the packer's own feed-in cell relies on as well.
   No device was programmed.
