@@ -155,7 +155,8 @@ module tm_lane_align #(
     reg  [2:0]  mode;
     reg         hunting;
     reg         framing;
-    reg  [5:0]  word_index;
+    reg  [4:0]  word_group;      // one-hot, frame words 0-7, 8-15 and so on
+    reg  [2:0]  word_low;
     reg  signed [2:0] shift;
     reg         tap_half;
     reg  [6:0]  tap;
@@ -169,10 +170,22 @@ module tm_lane_align #(
     wire active      = framing || start_frame;
     wire       restart;
 
-    // The word index is zero whenever no frame runs, so a nonzero index implies an active
-    // frame. A restart that ends a frame comes only at its last word or while no frame runs.
-    wire [5:0] index = word_index;
-    wire       first_word = active && index == 6'd0;
+    // The word position is at word 0 whenever no frame runs, so any other word implies an
+    // active frame. A restart that ends a frame comes only at its last word or while no frame runs.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [39:0] at_word;        // only some words are decoded
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    genvar w;
+    generate
+        for (w = 0; w < 40; w = w + 1) begin : word_decode
+            localparam integer WORD_INT = w % 8;
+            localparam [2:0]   WORD     = WORD_INT[2:0];
+            assign at_word[w] = word_group[w / 8] && word_low == WORD;
+        end
+    endgenerate
+
+    wire       first_word = active && at_word[0];
 
     // CRC AND FIELDS
     // The CRC of the header and payload is compared with the received CRC a nibble at a time,
@@ -184,7 +197,7 @@ module tm_lane_align #(
     reg  [15:0] header;
     reg  [27:0] payload;
     wire [15:0] crc_next;
-    wire        crc_field = !below({4'd0, index}, 10'd36);
+    wire        crc_field = word_group[4] && word_low[2];
 
     tm_crc16 #(.WIDTH(4)) crc_step (
         .crc_in(crc),
@@ -193,7 +206,7 @@ module tm_lane_align #(
     );
 
     wire nibble_match = data == crc[15:12];
-    wire last_word    = index == 6'd39;
+    wire last_word    = at_word[39];
     wire frame_good   = crc_match && nibble_match && header[15:10] == SYNC;
 
     always @(posedge clk) begin
@@ -203,8 +216,8 @@ module tm_lane_align #(
             crc <= crc_field ? {crc[11:0], 4'hF} : crc_next;
 
         if (active) begin
-            crc_match <= (index == 6'd36 || crc_match) && nibble_match;
-            if (below({4'd0, index}, 10'd4))
+            crc_match <= (at_word[36] || crc_match) && nibble_match;
+            if (word_group[0] && !word_low[2])
                 header <= {header[11:0], data};
             payload <= {payload[23:0], data};
         end
@@ -255,26 +268,26 @@ module tm_lane_align #(
             slot_first <= slot_count;
             event_first <= event_count;
         end
-        if (index == 6'd1) begin
+        if (at_word[1]) begin
             pos_side <= {slot_first + slot_add, bit_side};
             end_wraps <= slot_wraps;
         end
-        if (index == 6'd4) begin
+        if (at_word[4]) begin
             right_pos <= {right_raw[7:5] + right_fix, right_raw[4:0]};
             period_carry <= {right_low, right_low | right_high};
         end
         // the count steps with the period of the end position, as the position does
-        if (index == 6'd5)
+        if (at_word[5])
             event_step <= {period_carry[1], period_carry} + {2'b00, end_wraps}
                           + {2'b00, e_valid_held && below({2'd0, e_pos_held}, {2'd0, right_pos})};
-        if (index == 6'd6)
+        if (at_word[6])
             event_number <= event_first + {{21{event_step[2]}}, event_step};
     end
 
     // SLOT WRITES
     // Payload words are written as they complete, the status word at the frame end and the
     // frame-end position one cycle later, so the spy sees payload words 0 to 3 and then the status.
-    wire payload_done = index == 6'd11 || index == 6'd19 || index == 6'd27 || index == 6'd35;
+    wire payload_done = !word_group[0] && word_low == 3'd3;
     reg  end_pending;
     reg  aligned_frame;
     reg  write;
@@ -301,7 +314,8 @@ module tm_lane_align #(
 
         // the buffer takes the address only with a write, so it is loaded in every cycle
         buf_addr[6:3] <= event_number[3:0];
-        buf_addr[2:0] <= payload_done ? index[5:3] : {end_pending, 1'b0, end_pending};
+        buf_addr[2:0] <= payload_done ? {word_group[4], word_group[3] | word_group[2], word_group[3] | word_group[1]}
+                                       : {end_pending, 1'b0, end_pending};
 
         // payload words, status word and frame-end word, field by field so that zeros become resets
         if (payload_done || end_pending)
@@ -399,7 +413,7 @@ module tm_lane_align #(
 
     reg  [2:0] lead;
     reg  [TRAIL_INT-1:0] move_trail;
-    wire [2:0] move_word = {index == MOVE_EARLY + 6'd2, index == MOVE_EARLY + 6'd1, index == MOVE_EARLY};
+    wire [2:0] move_word = at_word[MOVE_EARLY + 6'd2 -: 3];
     wire       move_slot = |(move_word & lead);
     wire       move_first = |(move_word & lead_now);
 
@@ -670,11 +684,14 @@ module tm_lane_align #(
 
     // FRAME COUNTING AND COUNTERS
     always @(posedge clk) begin
-        // two short counters, which need no carry chain
-        if (rst || last_word)
-            word_index <= 6'd0;
-        else if (active)
-            word_index <= {word_index[5:3] + {2'd0, &word_index[2:0]}, word_index[2:0] + 3'd1};
+        if (rst || last_word) begin
+            word_group <= 5'b00001;
+            word_low <= 3'd0;
+        end else if (active) begin
+            word_low <= word_low + 3'd1;
+            if (&word_low)
+                word_group <= {word_group[3:0], 1'b0};
+        end
 
         if (rst) begin
             disturbed <= 1'b0;
