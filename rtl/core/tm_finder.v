@@ -47,7 +47,7 @@ module tm_finder #(
     localparam [2:0]   CB_BASE      = CB_BEFORE[2:0];
 
     genvar lane;
-    integer tag_index, clear_index, chi_clear_index, late_index, chi_index, out_index;
+    integer tag_index, clear_index, chi_clear_index, late_index, chi_index, out_index, ahead_index, store_index;
 
     // SEQUENCE
     // A one-hot timeline drives the schedule, and a binary count gives the
@@ -153,40 +153,63 @@ module tm_finder #(
     reg [11:0]  st_chi2   [0:5];
 
     // RESOLVE
-    // Only seeds are checked against the marks, so 12 bits cover them.
+    // Only seeds are checked against the marks, so 12 bits cover them. The
+    // mark of the next seed is looked up a cycle ahead, from the marks as they
+    // will stand, which keeps the 12-way select out of the accept path. The
+    // seed index reaches the search output five cycles after it is issued.
     reg  [11:0] used;
+    reg         used_hit;
+    reg  [3:0]  seed_ahead [1:4];   // index is cycles after the issue
     reg  [2:0]  cand_count;
+    reg  [5:0]  cand_slot;          // cand_count one-hot, zero when full
     reg         overflow_flag;
 
-    wire        used_hit = |(used & (12'd1 << m_seed));
-    wire        accept   = m_issue && m_seed_valid && m_count >= 3'd4 && !used_hit;
-    wire        room     = cand_count != 3'd6;
+    wire        accept    = m_issue && m_seed_valid && m_count >= 3'd4 && !used_hit;
+    wire        room      = cand_count != 3'd6;
+    wire [11:0] used_next = accept ? used | m_marks : used;
+
+    always @(posedge clk) begin
+        seed_ahead[1] <= match_seed;
+        for (ahead_index = 2; ahead_index <= 4; ahead_index = ahead_index + 1)
+            seed_ahead[ahead_index] <= seed_ahead[ahead_index - 1];
+    end
 
     always @(posedge clk) begin
         if (rst || start) begin
             used          <= 12'd0;
+            used_hit      <= 1'b0;
             cand_count    <= 3'd0;
+            cand_slot     <= 6'd1;
             overflow_flag <= 1'b0;
-        end else if (accept) begin
-            used <= used | m_marks;
-            if (room)
-                cand_count <= cand_count + 3'd1;
-            else
-                overflow_flag <= 1'b1;
+        end else begin
+            used     <= used_next;
+            used_hit <= |(used_next & (12'd1 << seed_ahead[4]));
+            if (accept) begin
+                if (room) begin
+                    cand_count <= cand_count + 3'd1;
+                    cand_slot  <= {cand_slot[4:0], 1'b0};
+                end else begin
+                    overflow_flag <= 1'b1;
+                end
+            end
         end
     end
 
     wire [12*4-1:0] seed_row = in_row[0 +: 12*4];
+    wire [5:0]      store    = accept && !start ? cand_slot : 6'd0;
 
     always @(posedge clk) begin
-        if (start) begin
-            st_valid <= 6'd0;
-        end else if (accept && room) begin
-            st_valid[cand_count]  <= 1'b1;
-            st_mask[cand_count]   <= m_mask;
-            st_n[cand_count]      <= m_count;
-            st_a[cand_count]      <= m_seed_a;
-            st_row[cand_count]    <= seed_row[4*m_seed +: 4];
+        for (store_index = 0; store_index < 6; store_index = store_index + 1) begin
+            if (start)
+                st_valid[store_index] <= 1'b0;
+            else if (store[store_index])
+                st_valid[store_index] <= 1'b1;
+            if (store[store_index]) begin
+                st_mask[store_index] <= m_mask;
+                st_n[store_index]    <= m_count;
+                st_a[store_index]    <= m_seed_a;
+                st_row[store_index]  <= seed_row[4*m_seed +: 4];
+            end
         end
     end
 
