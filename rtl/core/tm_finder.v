@@ -230,22 +230,24 @@ module tm_finder #(
             st_member[s5_number] <= s5_member;
 
     // The member distances ride along until Y0 of their candidate is out of
-    // the fit. Index is the cycle after the seed resolves.
+    // the fit. Index is the cycle after the seed resolves, and the search
+    // delivers the distance a cycle after its other results.
     reg [13:0] late_yr       [1:6];
     reg [5:0]  late_mask     [1:7];
-    reg [59:0] late_distance [1:7];
+    reg [59:0] late_distance [2:7];
     reg [5:0]  late_below    [1:7];
 
     always @(posedge clk) begin
         late_yr[1]       <= m_seed_yr;
         late_mask[1]     <= m_mask;
-        late_distance[1] <= m_distance;
+        late_distance[2] <= m_distance;
         late_below[1]    <= m_below;
         for (late_index = 2; late_index <= 7; late_index = late_index + 1) begin
-            late_mask[late_index]     <= late_mask[late_index - 1];
-            late_distance[late_index] <= late_distance[late_index - 1];
-            late_below[late_index]    <= late_below[late_index - 1];
+            late_mask[late_index]  <= late_mask[late_index - 1];
+            late_below[late_index] <= late_below[late_index - 1];
         end
+        for (late_index = 3; late_index <= 7; late_index = late_index + 1)
+            late_distance[late_index] <= late_distance[late_index - 1];
         for (late_index = 2; late_index <= 6; late_index = late_index + 1)
             late_yr[late_index] <= late_yr[late_index - 1];
     end

@@ -20,7 +20,7 @@ module tm_finder_match (
     output reg  [2:0]        out_count,
     output reg  [6*2-1:0]    out_member,    // frame position of the member in each layer
     output reg  [11:0]       out_marks,     // seed and members among slots 0 to 11
-    output reg  [6*10-1:0]   out_distance,  // |Yr - Yr(seed)| of the member, zero in the seed layer
+    output reg  [6*10-1:0]   out_distance,  // |Yr - Yr(seed)| of the member, zero in the seed layer, a cycle after the rest
     output reg  [5:0]        out_below      // member Yr below the seed Yr
 );
 
@@ -102,11 +102,17 @@ module tm_finder_match (
     endgenerate
 
     // SLOT TESTS
-    // Both signs of the position difference are formed at once, so the
-    // magnitude is a select in the next stage rather than a second carry chain.
+    // The slots are ordered by their Y margin, the window less the distance,
+    // which the window test forms anyway. All slots of a layer see the same
+    // window, so the margin orders them as the distance does. The window is
+    // kept to turn the margin of the member back into its distance.
     reg [23:0]    s2_hit;
     reg [23:0]    s2_below;
-    wire [24*10-1:0] s2_distance;
+    reg [6*10-1:0] s2_window;
+    wire [24*10-1:0] s2_margin;
+
+    always @(posedge clk)
+        s2_window <= win_y;
 
     generate
         for (slot = 0; slot < 24; slot = slot + 1) begin : g_slot
@@ -116,28 +122,31 @@ module tm_finder_match (
             wire        [6:0]  a  = {~in_a[7*slot + 6], in_a[7*slot +: 6]};
 
             reg [14:0] up;      // slot minus seed
-            reg [10:0] down;    // seed minus slot, low bits
 
-            always @(posedge clk) begin
-                up   <= {yr[13], yr} - {s0_yr[13], s0_yr};
-                down <= s0_yr[10:0] - yr[10:0];
-            end
+            always @(posedge clk)
+                up <= {yr[13], yr} - {s0_yr[13], s0_yr};
 
             // Compares are written as the sign of a difference. Yosys maps a
-            // plain <= to a lookahead compare with a LUT per bit.
-            wire        near     = up[14:10] == 5'b00000 || up[14:10] == 5'b11111;
-            wire [10:0] distance = up[14] ? down : up[10:0];
+            // plain <= to a lookahead compare with a LUT per bit. The inverted
+            // difference of a slot below the seed is one short of its distance,
+            // which saves a second carry chain for the magnitude.
+            wire        below     = up[14];
+            wire        near      = up[14:10] == 5'b00000 || up[14:10] == 5'b11111;
+            wire [9:0]  magnitude = up[9:0] ^ {10{below}};
 
             // The Y window and both angle limits share one carry chain, which
-            // saves the carry-in and sign halves of two chains. The slot valid
-            // over a 0 parts the fields. For a valid slot that bit never
-            // borrows, so each field is a subtraction of its own, and it reads
-            // 0 when the field below borrowed. An invalid slot is no hit anyway.
-            // A constant 1 there would let Yosys split the chain again.
+            // saves the carry-in and sign halves of two chains. The bit under
+            // the Y field is !below over below, so that field borrows exactly
+            // when the slot is below, and it gives the margin of the exact
+            // distance. The slot valid over a 0 parts the angle fields. For a
+            // valid slot that bit never borrows, so each field is a subtraction
+            // of its own, and both parting bits read 0 when the field below
+            // them borrowed. An invalid slot is no hit anyway. A constant 1
+            // there would let Yosys split the chain again.
             /* verilator lint_off UNUSEDSIGNAL */
-            wire [26:0] margin   = {1'b0, win_y[10*SLOT_LAYER +: 10], in_valid[slot], a_high[7*SLOT_LAYER +: 7],
+            wire [26:0] margin   = {1'b0, win_y[10*SLOT_LAYER +: 10], !below, a_high[7*SLOT_LAYER +: 7],
                                     in_valid[slot], a}
-                                 - {distance, 1'b0, a, 1'b0, a_low[7*SLOT_LAYER +: 7]};
+                                 - {1'b0, magnitude, below, a, 1'b0, a_low[7*SLOT_LAYER +: 7]};
             /* verilator lint_on UNUSEDSIGNAL */
             wire        inside_y = near && !margin[26];
             wire        inside_a = margin[15] && margin[7];
@@ -145,12 +154,12 @@ module tm_finder_match (
             reg  [9:0]  kept;
 
             always @(posedge clk) begin
-                s2_hit[slot] <= in_valid[slot] && inside_y && inside_a && !own;
-                kept         <= distance[9:0];
-                s2_below[slot] <= up[14];
+                s2_hit[slot]   <= in_valid[slot] && inside_y && inside_a && !own;
+                kept           <= margin[25:16];
+                s2_below[slot] <= below;
             end
 
-            assign s2_distance[10*slot +: 10] = kept;
+            assign s2_margin[10*slot +: 10] = kept;
         end
     endgenerate
 
@@ -167,8 +176,9 @@ module tm_finder_match (
     reg [5:0]  s3_low_pick;
     reg [5:0]  s3_high_hit;
     reg [5:0]  s3_high_pick;
-    reg [6*10-1:0] s3_low_distance;
-    reg [6*10-1:0] s3_high_distance;
+    reg [6*10-1:0] s3_low_margin;
+    reg [6*10-1:0] s3_high_margin;
+    reg [6*10-1:0] s3_window;
     reg [5:0]  s3_low_below;
     reg [5:0]  s3_high_below;
 
@@ -177,13 +187,13 @@ module tm_finder_match (
     generate
         for (layer = 0; layer < 6; layer = layer + 1) begin : g_pair
             localparam [2:0] LAYER = layer;
-            wire [9:0] d0 = s2_distance[10*(4*layer)     +: 10];
-            wire [9:0] d1 = s2_distance[10*(4*layer + 1) +: 10];
-            wire [9:0] d2 = s2_distance[10*(4*layer + 2) +: 10];
-            wire [9:0] d3 = s2_distance[10*(4*layer + 3) +: 10];
+            wire [9:0] r0 = s2_margin[10*(4*layer)     +: 10];
+            wire [9:0] r1 = s2_margin[10*(4*layer + 1) +: 10];
+            wire [9:0] r2 = s2_margin[10*(4*layer + 2) +: 10];
+            wire [9:0] r3 = s2_margin[10*(4*layer + 3) +: 10];
             /* verilator lint_off UNUSEDSIGNAL */
-            wire [10:0] order_01 = {1'b0, d1} - {1'b0, d0};     // sign only
-            wire [10:0] order_23 = {1'b0, d3} - {1'b0, d2};
+            wire [10:0] order_01 = {1'b0, r0} - {1'b0, r1};     // sign only
+            wire [10:0] order_23 = {1'b0, r2} - {1'b0, r3};
             /* verilator lint_on UNUSEDSIGNAL */
             wire take_0 = s2_hit[4*layer]     && (!s2_hit[4*layer + 1] || !order_01[10]);
             wire take_2 = s2_hit[4*layer + 2] && (!s2_hit[4*layer + 3] || !order_23[10]);
@@ -193,11 +203,11 @@ module tm_finder_match (
             always @(posedge clk) begin
                 s3_low_hit[layer]                 <= s2_hit[4*layer] || s2_hit[4*layer + 1];
                 s3_low_pick[layer]                <= !take_0;
-                s3_low_distance[10*layer +: 10]   <= take_0 ? d0 : d1;
+                s3_low_margin[10*layer +: 10]     <= take_0 ? r0 : r1;
                 s3_low_below[layer]               <= take_0 ? s2_below[4*layer] : s2_below[4*layer + 1];
                 s3_high_hit[layer]                <= s2_hit[4*layer + 2] || s2_hit[4*layer + 3];
                 s3_high_pick[layer]               <= !take_2;
-                s3_high_distance[10*layer +: 10]  <= take_2 ? d2 : d3;
+                s3_high_margin[10*layer +: 10]    <= take_2 ? r2 : r3;
                 s3_high_below[layer]              <= take_2 ? s2_below[4*layer + 2] : s2_below[4*layer + 3];
             end
         end
@@ -217,22 +227,24 @@ module tm_finder_match (
         s3_yr      <= s2_yr;
         s3_mask    <= found;
         s3_count   <= count;
+        s3_window  <= s2_window;
         early_mask <= found;
     end
 
     // NEAREST OF EACH LAYER
     wire [6*2-1:0]  member;
     wire [11:0]     marks;
-    wire [6*10-1:0] member_distance;
+    wire [6*10-1:0] member_margin;
+    wire [5:0]      member_own;
     wire [5:0]      member_below;
 
     generate
         for (layer = 0; layer < 6; layer = layer + 1) begin : g_layer
             localparam [2:0] LAYER = layer;
-            wire [9:0] low_distance  = s3_low_distance[10*layer +: 10];
-            wire [9:0] high_distance = s3_high_distance[10*layer +: 10];
+            wire [9:0] low_margin  = s3_low_margin[10*layer +: 10];
+            wire [9:0] high_margin = s3_high_margin[10*layer +: 10];
             /* verilator lint_off UNUSEDSIGNAL */
-            wire [10:0] order    = {1'b0, high_distance} - {1'b0, low_distance};   // sign only
+            wire [10:0] order    = {1'b0, low_margin} - {1'b0, high_margin};   // sign only
             /* verilator lint_on UNUSEDSIGNAL */
             wire        take_low = s3_low_hit[layer] && (!s3_high_hit[layer] || !order[10]);
 
@@ -242,8 +254,8 @@ module tm_finder_match (
                                           take_low ? {1'b0, s3_low_pick[layer]} :
                                                      {1'b1, s3_high_pick[layer]};
 
-            assign member_distance[10*layer +: 10] = own_layer ? 10'd0 :
-                                                     take_low ? low_distance : high_distance;
+            assign member_margin[10*layer +: 10] = take_low ? low_margin : high_margin;
+            assign member_own[layer]             = own_layer;
             assign member_below[layer] = !own_layer && (take_low ? s3_low_below[layer] : s3_high_below[layer]);
 
             // marks are decoded straight from the picks to keep them off the member mux
@@ -260,6 +272,10 @@ module tm_finder_match (
         end
     endgenerate
 
+    reg [6*10-1:0] s4_margin;
+    reg [6*10-1:0] s4_window;
+    reg [5:0]      s4_own;
+
     always @(posedge clk) begin
         if (rst)
             out_issue <= 1'b0;
@@ -273,8 +289,21 @@ module tm_finder_match (
         out_count      <= s3_count;
         out_member     <= member;
         out_marks      <= marks;
-        out_distance   <= member_distance;
         out_below      <= member_below;
+        s4_margin      <= member_margin;
+        s4_window      <= s3_window;
+        s4_own         <= member_own;
     end
+
+    // DISTANCE OF THE MEMBER
+    // The subtraction takes a cycle of its own, so that it does not follow
+    // the layer compare. The fit needs the distance seven cycles later.
+    generate
+        for (layer = 0; layer < 6; layer = layer + 1) begin : g_distance
+            always @(posedge clk)
+                out_distance[10*layer +: 10] <= s4_own[layer] ? 10'd0 :
+                                                s4_window[10*layer +: 10] - s4_margin[10*layer +: 10];
+        end
+    endgenerate
 
 endmodule
