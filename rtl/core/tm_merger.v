@@ -313,12 +313,17 @@ module tm_merger #(
 
     // PAIR DECISION
     // The squares are summed in pairs in the cycle they arrive. In the next
-    // cycle a carry-save adder folds in the negated bound, so one carry chain
-    // gives the sign of chi2 - 256 * threshold.
-    localparam integer W = 38;
+    // cycle a carry-save adder folds the negated threshold into bits 8 and
+    // up of the sums, so one carry chain gives the sign of chi2 - 256 *
+    // threshold. The bound is below 2^32, so a square of 2^32 or more only
+    // marks its pair as too far, and the sums take the low 32 bits of each
+    // square.
+    localparam integer W    = 35;
+    localparam integer HIGH = W - 8;
 
-    wire [W-1:0] bound = ~{6'd0, threshold, 8'd0};
-    wire [1:0]   pair_hit;
+    wire [HIGH-1:0] bound = ~{{HIGH-24{1'b0}}, threshold};
+    wire [1:0]      pair_hit;
+    reg  [1:0]      too_far;
 
     generate
         for (g = 0; g < 2; g = g + 1) begin : decide
@@ -326,14 +331,19 @@ module tm_merger #(
             reg  [W-1:0] second_sum;
 
             always @(posedge clk) begin
-                first_sum  <= {2'b00, product[36*(4*g) +: 36]} + {2'b00, product[36*(4*g+1) +: 36]};
-                second_sum <= {2'b00, product[36*(4*g+2) +: 36]} + {2'b00, product[36*(4*g+3) +: 36]};
+                first_sum  <= {3'b000, product[36*(4*g) +: 32]} + {3'b000, product[36*(4*g+1) +: 32]};
+                second_sum <= {3'b000, product[36*(4*g+2) +: 32]} + {3'b000, product[36*(4*g+3) +: 32]};
+                too_far[g] <= |{product[36*(4*g)+32 +: 4], product[36*(4*g+1)+32 +: 4],
+                                product[36*(4*g+2)+32 +: 4], product[36*(4*g+3)+32 +: 4]};
             end
 
-            wire [W-1:0] sum   = first_sum ^ second_sum ^ bound;
-            wire [W-1:0] carry = {(first_sum[W-2:0] & second_sum[W-2:0]) | (first_sum[W-2:0] & bound[W-2:0])
-                                | (second_sum[W-2:0] & bound[W-2:0]), 1'b1};
-            wire [W-1:0] total = sum + carry;
+            wire [HIGH-1:0] first_high  = first_sum[W-1:8];
+            wire [HIGH-1:0] second_high = second_sum[W-1:8];
+            wire [HIGH-1:0] sum   = first_high ^ second_high ^ bound;
+            wire [HIGH-2:0] carry = (first_high[HIGH-2:0] & second_high[HIGH-2:0])
+                                  | (first_high[HIGH-2:0] & bound[HIGH-2:0])
+                                  | (second_high[HIGH-2:0] & bound[HIGH-2:0]);
+            wire [W-1:0]    total = {sum, first_sum[7:0]} + {carry, 1'b1, second_sum[7:0]};
 
             assign pair_hit[g] = total[W-1];
         end
@@ -355,7 +365,7 @@ module tm_merger #(
 
     assign pair_valid[0] = left_valid[pair_history[0][35:33]] && right_valid[pair_history[0][32:30]];
     assign pair_valid[1] = left_valid[pair_history[1][35:33]] && right_valid[pair_history[1][32:30]];
-    assign verdict       = pair_hit & pair_valid;
+    assign verdict       = pair_hit & pair_valid & ~too_far;
 
     always @(posedge clk) begin
         pair_history[0] <= {pair_history[0][29:0], select_left[0], select_right[0]};
