@@ -71,29 +71,29 @@ Info: Max frequency for clock 'clk': 165.37 MHz (PASS at 160.00 MHz)
 - Timing inside the full device, with the mergers between the two halves
   of the lanes, was not run here. The tm_core record covers the core alone.
 
-## Fewer logic cells (fdd9d87, ef20ac8, bdb1fbc)
+## Fewer logic cells (fdd9d87, ef20ac8, bdb1fbc, 903df74)
 
 We measured the RTL of 751be66 again with the carry map and netlist tidy
 step that `scripts/ooc.py` now runs. It packs into 2,059 logic cells, and
 480 of them belong to the 80 TRELLIS_DPR16X4 of the scaled parameters (four
-RAM LUTs and two RAMW LUTs each). Three changes bring the merger to 1,434
-logic cells, 30% fewer, with the same outputs in every cycle and the same
+RAM LUTs and two RAMW LUTs each). Four changes bring the merger to 1,369
+logic cells, 34% fewer, with the same outputs in every cycle and the same
 schedule:
 
 - **Scaled parameters in block RAM (fdd9d87).** Each pair keeps the scaled
   parameters of each side in two DP16KD in 512 x 36 mode, written on port A
-  and read on port B. The block RAM output arrives 4.1 to 4.3 ns after the clock in
-  the nextpnr model, too late for the subtractor, so the pair is selected in
-  cycle s-4 and read one cycle earlier than the LUT RAM was, and fabric
-  registers take the data in cycle s-2 as before. One read then falls on the
-  edge that writes its word: pair 1 of slot 6 reads left candidate 1 at the
-  end of cycle 3. The device returns no defined value there, so that word
-  comes from a 72-bit register loaded in cycle 3. The only other such read
-  is of address 0 in cycle 2, and the difference it gives in cycle 5 is
-  never selected for a multiplier. Yosys inference of the same memory added
-  a bypass for both cases (1,479 LUT4, 117.6 MHz on seed 1), so the block
-  RAMs are instantiated under `SYNTHESIS`, with a behavioural memory for
-  simulation.
+  and read on port B. The block RAM output arrives 4.1 to 4.3 ns after the
+  clock in the nextpnr model, too late for the subtractor, so the pair is
+  selected in cycle s-4 and read one cycle earlier than the LUT RAM was,
+  and fabric registers take the data in cycle s-2 as before. One read then
+  falls on the edge that writes its word: pair 1 of slot 6 reads left
+  candidate 1 at the end of cycle 3. The device returns no defined value
+  there, so that word comes from a 72-bit register loaded in cycle 3. The
+  only other such read is of address 0 in cycle 2, and the difference it
+  gives in cycle 5 is never selected for a multiplier. Yosys inference of
+  the same memory added a bypass for both cases (1,479 LUT4, 117.6 MHz on
+  seed 1), so the block RAMs are instantiated under `SYNTHESIS`, with a
+  behavioural memory for simulation.
 - **Differences held at zero (ef20ac8).** The difference registers are
   cleared whenever the next select is not on them. The operands then OR the
   difference in without a select gate, and bits 17:12 of the b operand need
@@ -103,6 +103,11 @@ schedule:
   is read from both histories in the last cycle. The candidates of a
   decision come from a six-cycle delay of the pair select. Before, each
   verdict went to 18 matrix bits through a compare on the count.
+- **Narrower pair decision (903df74).** The bound 256 x threshold is below
+  2^32, so a square of 2^32 or more decides its pair alone. The pair sums
+  take the low 32 bits of each square, a too-far flag records the rest, and
+  the carry-save adder covers only bits 8 and up, where the threshold sits.
+  The low 8 bits of the sums go into the carry chain directly.
 
 The merger now takes 8 DP16KD. The four mergers add 32 block RAMs to the
 design, which then needs 152 of 208 instead of 120. The requirements
@@ -114,19 +119,18 @@ estimate 8 block RAMs per merger.
 | fdd9d87 block RAM | 1649 | 1249 | 199 | 0 | 8 | 750 | 172.8, 167.8, 170.3 |
 | ef20ac8 differences at zero | 1518 | 1118 | 199 | 0 | 8 | 750 | 171.8, 170.4, 169.1 |
 | bdb1fbc decision history | 1434 | 1034 | 199 | 0 | 8 | 821 | 181.2, 181.7, 181.9 |
+| 903df74 narrower decision | 1369 | 993 | 187 | 0 | 8 | 807 | 176.0, 181.5, 178.6 |
 
 The runs used the same command as above at 160 MHz with seeds 1, 2 and 3,
 each into its own output folder. The cell counts were equal on all three
 seeds. A version with a count-decoded one-hot decision cycle instead of the
 history reached 1,467 logic cells but 161.2 MHz on seed 1, and was not
-committed. The worst path of bdb1fbc on seed 1 is now the block RAM read
-into the pick registers through the candidate 1 select:
+committed. The worst path of 903df74 on every seed is the block RAM read
+into the pick registers, here through the candidate 1 select:
 
 ```
-Info:   clk-to-q  4.10  4.10 Source pair[1].store[0].half[1].ram.DOA12
-Info:    routing  1.12  5.22 Net pair[1].left_read[48] (62,46) -> (62,44)
-Info:      logic  0.18  5.40 Source select_right[1]_TRELLIS_FF_Q_2_DI_LUT4_Z_C_LUT4_D_Z_LUT4_D_Z_LUT4_Z_48.F
-Info: Max frequency for clock 'clk': 181.23 MHz (PASS at 160.00 MHz)
+Info:   clk-to-q  4.26  4.26 Source pair[1].store[0].half[0].ram.DOB7
+Info: Max frequency for clock 'clk': 175.99 MHz (PASS at 160.00 MHz)
 ```
 
 ### Lockstep comparison
@@ -150,11 +154,12 @@ module, and each new version side by side in Verilator 5.046, with
 | Run | Iterations | Cycles | Result |
 |---|---|---|---|
 | d0f8fe3 with pair 35 dropped while threshold bits 23:20 are all ones | 20,000 | 608,915 | fails, 1,333 cycles differ, the first at cycle 49,311 |
-| fdd9d87, ef20ac8, bdb1fbc, one seed each | 20,000 | about 608,000 | pass |
-| bdb1fbc, seeds 21 to 25 | 200,000 each | 31.0 million | pass |
-| bdb1fbc with an inverted word on every read in the cycle of its write, seeds 31 and 32 | 200,000 each | 12.4 million | pass |
+| fdd9d87, ef20ac8, bdb1fbc, 903df74, one seed each | 20,000 | about 609,000 | pass |
+| bdb1fbc and 903df74, seeds 21 to 25 | 200,000 each | 31.0 million each | pass |
+| bdb1fbc and 903df74 with an inverted word on every read in the cycle of its write, seeds 31 and 32 | 200,000 each | 12.4 million each | pass |
 | the same without the candidate 1 register | 20,000 | 608,915 | fails, 53,396 cycles differ |
-| tidied netlists of the three commits (seed 1) against the RTL of d0f8fe3 | 20,000 each | about 610,000 each | pass |
+| the narrowed sums without the too-far flag | 20,000 | 608,206 | fails, 76,910 cycles differ |
+| tidied netlists of the four commits (seed 1) against the RTL of d0f8fe3 | 20,000 each | about 609,000 each | pass |
 
 Each 200,000-iteration run had about 141,000 completed events (half with
 duplicates), 24,000 second starts, 48,000 resets and 105,000 starts while
@@ -167,12 +172,12 @@ each commit (9 tests).
 ### Not checked
 
 - The whole design was not synthesized, placed or routed with these
-  commits. Four mergers should save about 2,500 logic cells, which is only
+  commits. Four mergers should save about 2,760 logic cells, which is only
   the out-of-context difference times four.
 - `tm_merger_links` is unchanged. It holds one LUT4 per used link, each a
   different function of four signals, so it cannot shrink without a change
   in `tm_resolve`.
 - The DP16KD model returns the old word on a read in the cycle of a write,
   so the netlist runs do not cover the undefined value of the device. Only
-  the RTL run with inverted words does.
+  the RTL runs with inverted words do.
 - The harness is not part of the repository or CI.
