@@ -179,3 +179,133 @@ flip-flops. It was not done.
 - The runs between 9dac91b and 4527c11 used working-tree states that are not in
   the history. The member distance step was run on a working-tree state too.
 - Timing in the full device was not run here.
+
+## Fewer cells in the search
+
+We re-measured the finder of d0f8fe3 with the carry map and netlist tidy step
+that `scripts/ooc.py` now runs. It packs into 3,901 logic cells (1,661 LUT4
+and 1,110 CCU2C in Yosys). Attributing the cells to RTL lines through their
+`src` attributes showed where they go:
+
+- the slot tests, 744 CCU2C for the 15-bit and 11-bit position differences,
+  the 12-bit Y margin and the two 8-bit angle compares of 24 slots, plus 240
+  LUT4 for the distance select and about 120 for the hit,
+- the four-way Yl select of the fit operands, 271 LUT4,
+- the 12-way seed select, 203 LUT4,
+- the pair and layer selects of the search, about 260 LUT4,
+- the CB or CY select behind each table, 110 LUT4.
+
+Three changes went in, and the finder now packs into 3,551 logic cells, 9.0%
+fewer. The goal of 20% fewer (3,121 or less) is not met.
+
+- One chain per slot for the windows (ebc3514). The Y window test and both
+  angle limits of a slot are fields of one subtraction, and the Y field is
+  11 bits instead of 12. A 1 over 0 between two fields keeps each field a
+  subtraction of its own, and that bit reads the borrow of the field below.
+  With a constant 1 there, `opt_expr` split the chain again at the known
+  carry, so the slot valid bit parts the angle fields, since an invalid slot
+  is no hit.
+- Used mark a cycle ahead (356ba59). The used mark of the next seed is taken
+  from the marks as they will stand, with the seed index from its own
+  four-stage pipeline, and the store enables come from a one-hot copy of the
+  candidate count. This keeps the 12-way select out of the accept path,
+  which was the worst path on seed 3 after the first change and on seeds 1
+  and 2 of the attempt below.
+- Single difference chain (ace1cce). The seed-minus-slot chain is gone. The
+  slot-minus-seed difference, inverted when negative, is one short of the
+  distance. The bit under the Y field is the inverted below flag over the
+  below flag, so the Y field borrows exactly for a slot below the seed and
+  subtracts the exact distance. The slots of a pair and the two picks of a
+  layer are ordered by that Y margin (window less distance), because all
+  slots of a layer see the same window sample. The search keeps that window
+  sample and forms the member distance as window less margin in a cycle of
+  its own, so `out_distance` of `tm_finder_match` now arrives a cycle after
+  its other outputs and the finder's distance pipeline starts a stage later.
+  The finder's ports and schedule are unchanged.
+
+Each row below is `scripts/ooc.py` at 160 MHz with seeds 1, 2 and 3 run
+side by side, on the sources `rtl/core/tm_mult18.v`,
+`rtl/core/tm_finder_match.v` and `rtl/core/tm_finder.v` of that state.
+
+| Commit | Change | TRELLIS_COMB | LUT4 | CCU2C | TRELLIS_FF | Fmax, seeds 1, 2, 3 (MHz) |
+|---|---|---|---|---|---|---|
+| d0f8fe3 | before this work | 3901 | 1661 | 1110 | 3512 | 165.6, 175.2, 173.6 |
+| ebc3514 | one chain per slot for the windows | 3779 | 1683 | 1038 | 3512 | 173.0, 175.3, 177.9 |
+| 356ba59 | used mark a cycle ahead | 3766 | 1670 | 1038 | 3519 | 171.9, 172.2, 173.0 |
+| not committed | single difference chain on ebc3514, picks of a layer ordered by the inverted difference | 3507 | 1687 | 900 | 3488 | 144.0, 167.2, 157.6 |
+| ace1cce | single difference chain, slots ordered by the Y margin | 3551 | 1671 | 930 | 3439 | 178.7, 176.1, 175.2 |
+| not committed | one select of the stored masks, on ace1cce | 3536 | 1656 | 930 | 3441 | 156.5, 173.5, 176.1 |
+
+LUT4 and CCU2C are the Yosys counts of the same runs. The lowest Fmax went
+from 165.6 to 175.2 MHz. At 3,551 cells the five finders take 17,755 cells
+instead of 19,505. The full design was not synthesized or placed with them.
+
+The uncommitted attempt ordered the two picks of a layer by the inverted
+difference with its below flag as an extra low bit. Twice the difference of
+the exact distances less the difference of the flags is then exact except
+at -1, where a tie needs a correction from all twelve bits. The correction
+put two more LUT levels after the compare, and seed 3 failed on it:
+
+```
+Info:      logic  0.18  3.10 Source match.g_layer[2].low_below_LUT4_A_Z_LUT4_Z.F
+Info:      logic  0.18  4.14 Source match.member_LUT4_Z_6_C_LUT4_Z_D_LUT4_Z.F
+Info:      logic  0.18  4.78 Source match.member_LUT4_Z_6_C_LUT4_Z_D_LUT4_D.F
+Info:      setup  0.00  6.34 Source match.out_marks_TRELLIS_FF_Q_9.DI
+ERROR: Max frequency for clock 'clk': 157.63 MHz (FAIL at 160.00 MHz)
+```
+
+Ordering by the Y margin needs no correction. With the six subtractions that
+turn the margin back into a distance, the last step packs into 3,551 cells
+against 3,507 for the attempt, which also lacks the used mark change.
+
+We also tried one select of the stored masks for both the table read and,
+a cycle later, the lane operands. It packed into 3,536 cells, but seed 1
+reached only 156.5 MHz on the existing path from the schedule through the
+member RAM into the Yl select, so it was dropped.
+
+### Checks
+
+Every step passed `python3 -m pytest -q tests/rtl/test_tm_finder.py
+tests/rtl/test_tm_core.py` (16 tests, run with `-n 4`) on a copy of the
+tree with that step's RTL.
+
+Each step was also compared with the RTL of d0f8fe3 in a lockstep testbench
+that is not committed. It instantiates both versions (the old one renamed),
+drives both from the same inputs and compares every output, four-state, at
+every clock. It ran in Icarus, per step:
+
+| Run | Stimulus | Cycles |
+|---|---|---|
+| model vectors, stacks 0 to 4 | the 4,000 items per stack that `model.vectors` writes for `test_tm_finder.py` (seed 1), a start every 48 cycles | 192,062 each |
+| mixed, stacks 0 and 3 | model items and random events, 2 to 71 cycles from one start to the next, a reset in about one cycle in 700 with a start in the first cycle after half of them, a table write in one cycle in 30, windows and inputs changed in mid-event | 60,062 each |
+| random, stack 4 | as mixed, with fresh random inputs in every cycle | 40,062 |
+
+All runs passed on every step. On the last step the stack 0 mixed run had
+1,317 starts, 1,257 of them reaching `done` (996 with candidates), 81
+resets with 49 starts in the first cycle after one, 140 starts that cut an
+event short and 2,070 table writes. To check the testbench we tied the bit
+under the Y field to the slot valid bit in a copy of the last step, so a
+slot below the seed is tested against one more than its distance. A mixed
+run of 20,062 cycles on stack 3 failed at cycle 33, with 11,143 cycles
+mismatching.
+
+The first version of the testbench changed the inputs with blocking
+assignments right after the clock edge. The last step then failed the mixed
+runs, because some registers of one version saw the old window and some the
+new. The inputs now change 1 ns after the edge, and every step was rerun.
+
+Not run: the lockstep comparison in Verilator, coverage of the new lines,
+and the whole design.
+
+### Open
+
+- The four-way Yl select (270 LUT4) and the 12-way seed select (203 LUT4)
+  select from inputs of the same cycle. ABC9 maps a four-way select to three
+  LUT4 with `-nowidelut`. A two-LUT form written out by hand in a scratch
+  module came back as three LUT4, or four with its middle signal kept.
+- The CB or CY select (110 LUT4) could move into the table address. Yosys
+  maps a 128 x 18 memory with a 36-bit write to one DP16KD, but it cannot
+  initialize it from the 36-bit table files.
+- The slot tests now take 22 CCU2C and about 17 LUT4 per slot, 1,458 of
+  the 3,531 LUT4-equivalents (a CCU2C counted as two). We found no smaller
+  form that keeps one seed per cycle.
