@@ -360,3 +360,146 @@ be time shared, but their operands and results are per lane and keep their
 - The cells were not placed and nothing was timed.
 - No shared engine was written, and the alignment times above come from the
   unit tests and the specification, not from a run.
+
+## Cuts at unchanged outputs
+
+The aligner now packs into 491 logic cells instead of 527, and its outputs
+are the same as those of d0f8fe3 in every cycle of the lockstep runs below.
+Every commit was run with the command of the first section, seeds 1 to 3
+side by side:
+
+| Commit | TRELLIS_COMB | LUT4 | CCU2C | TRELLIS_FF | Fmax, seeds 1 to 3 (MHz) |
+|---|---|---|---|---|---|
+| d0f8fe3, before | 527 | 377 | 73 | 360 | 137.2, 140.6, 139.9 |
+| e9c067f | 513 | 371 | 69 | 360 | 142.1, 136.6, 133.3 |
+| 4fa9522 | 505 | 375 | 64 | 360 | 156.4, 150.1, 133.4 |
+| ec735e6 | 499 | 369 | 64 | 360 | 150.6, 154.0, 150.5 |
+| 6455848 | 491 | 361 | 64 | 362 | 150.0, 145.2, 147.5 |
+
+The commits change the following:
+
+- e9c067f: the frame word index is cleared at the last word, so it is zero
+  whenever no frame runs. A starting frame then needs no select on the
+  index, and the decodes of words 1 to 39 need no active term. The index
+  counts in two 3-bit halves, which stay off the carry chain.
+- 4fa9522: the compare of the end position with E is written as logic
+  instead of a carry chain. The side offset is added as a 9-bit unsigned
+  sum, and the offset's sign decides what the carry out means. The probe
+  distance drops the bits that a distance below `PROBE_TAPS` cannot have.
+- ec735e6: the lane buffer address is loaded in every cycle, because the
+  buffer takes it only with a write.
+- 6455848: the frame word position is a one-hot group of eight words and a
+  3-bit word within it, so each word decode is one LUT.
+
+Before cutting we synthesized d0f8fe3 up to the LUT mapping, where every
+gate and carry cell still carries the `src` of its RTL line. The carry
+chains fell on these lines:
+
+| Source | CCU2C at d0f8fe3 | CCU2C at 6455848 |
+|---|---|---|
+| counter sum (timer, move, tap and the three status counters, six chains) | 33 | 33 |
+| event number plus its step | 13 | 13 |
+| side offset sum | 6 | 5 |
+| edge sum and centre | 9 | 9 |
+| slot sum | 4 | 4 |
+| compare of the end position with E | 4 | 0 |
+| frame word index | 4 | 0 |
+
+After the LUT mapping a LUT4 carries only its line in the techmap file, so
+the LUT4 were charged by the cone rule of the section on the cost by
+function. We then sized single functions by taking them out of a copy of
+e9c067f (513 cells) or of a version between it and 4fa9522 (516 cells),
+with Yosys and packing only. These copies were never candidates:
+
+| Taken out | Copy | Cells saved |
+|---|---|---|
+| the event number step with the compare with E and the E synchronizer | 516 | 60 |
+| the three status counters | 516 | 47 |
+| the CRC check | 516 | 24 |
+| the frame-end word of the slot | 513 | 13 |
+| the timer loads other than the reset value | 516 | 10 |
+| the limit on the probe distance | 516 | 8 |
+| the edge centre arithmetic | 516 | 8 |
+| the word selection shifter | 513 | 7 |
+
+The following exact rewrites were tried and dropped, because the packed
+design did not shrink:
+
+- the word selection indexed by the hunt position in the hunt cycle instead
+  of a separate hit word (524 cells against 518)
+- the move distance chosen by the mode and probe state, with one load term
+  (527 against 518)
+- the timer value chosen by the mode and centring phase (523 against 513)
+- the compare with E as the carry in of the event number sum (527 against
+  516), since Yosys builds a second adder
+- the status counters with their own adders and enables (514 against 516
+  on one version, but 527 against 523 and 495 against 491 on others)
+- the timer with its own decrement and a clock enable (508 against 491)
+- the slot data loaded in every cycle (517 against 516, and 517 against 499)
+- a one-hot mode register (492 against 491)
+- the move count in lane cycles with its phase as bit 0 (510 against 491)
+
+Equivalent forms of the same logic moved the mapped count by up to about
+10 LUT4, so a change smaller than that was kept only when the packed count
+of the whole unit fell.
+
+The first version of e9c067f also cleared the word index on a restart,
+which put the restart decision in front of the index reset and failed
+seed 1:
+
+```
+Info:      logic  0.18  4.72 Source lose_pending_LUT4_C_Z_LUT4_Z_1.F
+Info:      logic  0.18  6.06 Source clear_LUT4_Z.F
+Info:      setup  0.29  7.78 Source word_index_TRELLIS_FF_Q_4.LSR
+ERROR: Max frequency for clock 'clk': 128.60 MHz (FAIL at 133.00 MHz)
+```
+
+A restart ends a frame only at its last word or while no frame runs, where
+the index is cleared anyway, so the term was dropped.
+
+### Lockstep runs
+
+A testbench in the build folder drives `tm_lane_rx` with the new aligner
+and a renamed copy of the d0f8fe3 aligner from the same IDDRX2F output. It
+compares every output after both clock edges of every cycle. The buffer
+address and data and the spy data are compared only in cycles with
+`buf_we` or `spy_we`, since ec735e6 changes the address between writes.
+The event count starts at 0xFFFFC0, so the 24-bit event number wraps in
+every run. The 29 cases below, 1,175,941 lane cycles in all, ran on each
+of the four commits and gave no mismatch:
+
+- the four cases and the five phases of the unit test, and its early-move
+  case with `IDDR_LATENCY` of 3
+- side offsets of +3, +100, -5, -100, -106 and -128, with E changing every
+  two to nine frames
+- a noise burst that ends the alignment, a lane dead for its first 120
+  frames, and 600 ps of jitter
+- 7 ns of drift, twice, each with two wraps, two word shifts and one loss
+- 71 lane resets of one to six cycles over eight runs: the reset case of
+  the unit test, three runs with resets at random times, and four with
+  resets aimed at the load, scan, centring and acquisition modes. They fell
+  6 times in loading, 45 in the scan, 6 in centring, 3 in acquisition and
+  11 in the aligned state, 43 of them inside a frame.
+- one run of 2,600 frames with `PROBE_FRAMES` of 1,000 (the others use 16)
+
+Two planted differences were caught. An aligner with the correction for a
+negative right-side position changed (3'b101 to 3'b100) mismatched in the
+seven cases with a negative offset. One that does not drop a buffer write
+due in the first reset cycle mismatched only in the three runs with random
+resets.
+
+### Not checked
+
+- The target of 420 cells is missed by 71. The event number, status
+  counters, CRC and slot data hold about 200 cells that the outputs need,
+  and the alignment control (timer, moves, tap, probes, centring and mode)
+  about 210. We found no further exact cut of more than a few cells.
+- An invalid mode code (5 to 7) cannot be reached from reset and still
+  forces a restart. A frame running at that moment now leaves the word
+  position where it stood, so that recovery could write stray words until
+  the next frame end or lane reset. Clearing the position on an invalid
+  mode as well cost 8 cells and was not kept.
+- Slot counts above 39 were not driven. The side sum of 4fa9522 was
+  derived for any 8-bit position but simulated only with the counts of a
+  real timeline.
+- The whole device was not packed, placed or routed with this aligner.
