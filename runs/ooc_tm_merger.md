@@ -171,9 +171,11 @@ each commit (9 tests).
 
 ### Not checked
 
-- The whole design was not synthesized, placed or routed with these
-  commits. Four mergers should save about 2,760 logic cells, which is only
-  the out-of-context difference times four.
+- The whole design was packed, but not placed or routed, with these
+  commits. At 0764386, `scripts/flow.py pack` gives 61,033 logic cells (73%)
+  and 152 DP16KD, and 63,644 logic cells and 120 DP16KD with the merger of
+  d0f8fe3 put back in the same tree, so the four mergers save 2,611 logic
+  cells in the design.
 - `tm_merger_links` is unchanged. It holds one LUT4 per used link, each a
   different function of four signals, so it cannot shrink without a change
   in `tm_resolve`.
