@@ -49,7 +49,7 @@ module tm_resolve #(
     // the six right candidates in cycle i+1. More layers rank first, then
     // the smaller fit chi-square, and a tie goes to the left side, whose
     // stack is lower.
-    reg  [4*36-1:0] left_first;
+    reg  [4*36-1:0] right_first;
     reg  [2:0]      row;
     reg  [2:0]      compared_row;
     reg             compare;
@@ -72,23 +72,28 @@ module tm_resolve #(
 
             always @(posedge clk) begin
                 case (row)
-                    3'd1:    left_key <= {~left_n[5:3],   left_chi2[23:12]};
-                    3'd2:    left_key <= {~left_n[8:6],   left_chi2[35:24]};
-                    3'd3:    left_key <= {~left_n[11:9],  left_chi2[47:36]};
-                    3'd4:    left_key <= {~left_n[14:12], left_chi2[59:48]};
-                    3'd5:    left_key <= {~left_n[17:15], left_chi2[71:60]};
-                    default: left_key <= {~left_n[2:0],   left_chi2[11:0]};
+                    3'd1:    left_key <= {left_n[5:3],   left_chi2[23:12]};
+                    3'd2:    left_key <= {left_n[8:6],   left_chi2[35:24]};
+                    3'd3:    left_key <= {left_n[11:9],  left_chi2[47:36]};
+                    3'd4:    left_key <= {left_n[14:12], left_chi2[59:48]};
+                    3'd5:    left_key <= {left_n[17:15], left_chi2[71:60]};
+                    default: left_key <= {left_n[2:0],   left_chi2[11:0]};
                 endcase
             end
 
+            // The right candidate ranks first if its key {~n, chi2} is
+            // strictly smaller. Swapping the layer counts of the two sides
+            // gives the same difference without an inverted port bit, and
+            // the borrow leaves the carry chain as a sum bit.
             for (j = 0; j < 6; j = j + 1) begin : right
-                wire [14:0] right_key = {~cand_n[3*(6*(b+1) + j) +: 3], cand_chi2[12*(6*(b+1) + j) +: 12]};
-                wire        ahead = left_key <= right_key;
+                wire [2:0]  right_n    = cand_n[3*(6*(b+1) + j) +: 3];
+                wire [11:0] right_chi2 = cand_chi2[12*(6*(b+1) + j) +: 12];
+                wire [15:0] difference = {1'b0, left_key[14:12], right_chi2} - {1'b0, right_n, left_key[11:0]};
 
                 for (r = 0; r < 6; r = r + 1) begin : left
                     always @(posedge clk) begin
                         if (compare && compared_row == r)
-                            left_first[36*b + 6*r + j] <= ahead;
+                            right_first[36*b + 6*r + j] <= difference[15];
                     end
                 end
             end
@@ -110,14 +115,14 @@ module tm_resolve #(
             for (j = 0; j < 6; j = j + 1) begin : neighbour
                 if (STACK > 0) begin : left_side
                     assign pair_dup[12*x + j]     = dup[36*(STACK-1) + 6*j + NUMBER];
-                    assign ranked_first[12*x + j] = left_first[36*(STACK-1) + 6*j + NUMBER];
+                    assign ranked_first[12*x + j] = ~right_first[36*(STACK-1) + 6*j + NUMBER];
                 end else begin : no_left
                     assign pair_dup[12*x + j]     = 1'b0;
                     assign ranked_first[12*x + j] = 1'b0;
                 end
                 if (STACK < 4) begin : right_side
                     assign pair_dup[12*x + 6 + j]     = dup[36*STACK + 6*NUMBER + j];
-                    assign ranked_first[12*x + 6 + j] = ~left_first[36*STACK + 6*NUMBER + j];
+                    assign ranked_first[12*x + 6 + j] = right_first[36*STACK + 6*NUMBER + j];
                 end else begin : no_right
                     assign pair_dup[12*x + 6 + j]     = 1'b0;
                     assign ranked_first[12*x + 6 + j] = 1'b0;
