@@ -50,6 +50,7 @@ module tm_resolve #(
     // the smaller fit chi-square, and a tie goes to the left side, whose
     // stack is lower.
     reg  [4*36-1:0] right_first;
+    reg  [4*36-1:0] left_first;
     reg  [2:0]      row;
     reg  [2:0]      compared_row;
     reg             compare;
@@ -83,17 +84,20 @@ module tm_resolve #(
 
             // The right candidate ranks first if its key {~n, chi2} is
             // strictly smaller. Swapping the layer counts of the two sides
-            // gives the same difference without an inverted port bit, and
-            // the borrow leaves the carry chain as a sum bit.
+            // gives the same difference without an inverted port bit. The
+            // borrow leaves the carry chain as a sum bit, and the spare top
+            // half of the chain gives its complement.
             for (j = 0; j < 6; j = j + 1) begin : right
                 wire [2:0]  right_n    = cand_n[3*(6*(b+1) + j) +: 3];
                 wire [11:0] right_chi2 = cand_chi2[12*(6*(b+1) + j) +: 12];
-                wire [15:0] difference = {1'b0, left_key[14:12], right_chi2} - {1'b0, right_n, left_key[11:0]};
+                wire [16:0] difference = {2'b10, left_key[14:12], right_chi2} - {2'b00, right_n, left_key[11:0]};
 
                 for (r = 0; r < 6; r = r + 1) begin : left
                     always @(posedge clk) begin
-                        if (compare && compared_row == r)
+                        if (compare && compared_row == r) begin
                             right_first[36*b + 6*r + j] <= difference[15];
+                            left_first[36*b + 6*r + j]  <= difference[16];
+                        end
                     end
                 end
             end
@@ -102,10 +106,11 @@ module tm_resolve #(
 
     // NEIGHBOURS
     // Neighbour n of candidate x is left candidate n (n < 6) or right
-    // candidate n - 6 of the next stack. ranked_first marks a neighbour
-    // that ranks before x, so a duplicate with it can remove x.
+    // candidate n - 6 of the next stack. ranked_later marks a neighbour
+    // that ranks after x or is absent, so a duplicate with it cannot
+    // remove x.
     wire [30*12-1:0] pair_dup;
-    wire [30*12-1:0] ranked_first;
+    wire [30*12-1:0] ranked_later;
 
     generate
         for (x = 0; x < 30; x = x + 1) begin : links
@@ -115,17 +120,17 @@ module tm_resolve #(
             for (j = 0; j < 6; j = j + 1) begin : neighbour
                 if (STACK > 0) begin : left_side
                     assign pair_dup[12*x + j]     = dup[36*(STACK-1) + 6*j + NUMBER];
-                    assign ranked_first[12*x + j] = ~right_first[36*(STACK-1) + 6*j + NUMBER];
+                    assign ranked_later[12*x + j] = right_first[36*(STACK-1) + 6*j + NUMBER];
                 end else begin : no_left
                     assign pair_dup[12*x + j]     = 1'b0;
-                    assign ranked_first[12*x + j] = 1'b0;
+                    assign ranked_later[12*x + j] = 1'b1;
                 end
                 if (STACK < 4) begin : right_side
                     assign pair_dup[12*x + 6 + j]     = dup[36*STACK + 6*NUMBER + j];
-                    assign ranked_first[12*x + 6 + j] = right_first[36*STACK + 6*NUMBER + j];
+                    assign ranked_later[12*x + 6 + j] = left_first[36*STACK + 6*NUMBER + j];
                 end else begin : no_right
                     assign pair_dup[12*x + 6 + j]     = 1'b0;
-                    assign ranked_first[12*x + 6 + j] = 1'b0;
+                    assign ranked_later[12*x + 6 + j] = 1'b1;
                 end
             end
         end
@@ -192,9 +197,20 @@ module tm_resolve #(
     wire forward_cycle = running && cycle > DUP_READY && cycle < LATENCY - 1 && cycle % 2 != DUP_READY % 2;
     wire back_cycle    = running && cycle > DUP_READY && cycle < LATENCY - 1 && cycle % 2 == DUP_READY % 2;
 
+    // A link is held at zero while its neighbour ranks later, through the
+    // synchronous reset of its flip-flop, so the load needs no gate. The
+    // rank order changes only in the six cycles after a start, so from the
+    // load cycle to done each link is its loaded duplicate bit AND its rank
+    // order.
+    integer k;
+    always @(posedge clk)
+        for (k = 0; k < 30*12; k = k + 1)
+            if (ranked_later[k])
+                link[k] <= 1'b0;
+            else if (load_cycle)
+                link[k] <= pair_dup[k];
+
     always @(posedge clk) begin
-        if (load_cycle)
-            link <= pair_dup & ranked_first;
         if (load_cycle)
             removal <= {30*3{1'b0}};
         else if (back_cycle)
