@@ -71,16 +71,20 @@ module tm_resolve #(
             wire [6*12-1:0] left_chi2 = cand_chi2[72*b +: 72];
             reg  [14:0]     left_key;
 
-            always @(posedge clk) begin
-                case (row)
-                    3'd1:    left_key <= {left_n[5:3],   left_chi2[23:12]};
-                    3'd2:    left_key <= {left_n[8:6],   left_chi2[35:24]};
-                    3'd3:    left_key <= {left_n[11:9],  left_chi2[47:36]};
-                    3'd4:    left_key <= {left_n[14:12], left_chi2[59:48]};
-                    3'd5:    left_key <= {left_n[17:15], left_chi2[71:60]};
-                    default: left_key <= {left_n[2:0],   left_chi2[11:0]};
-                endcase
-            end
+            // Row 6 selects candidate 4, which no compare reads, so the
+            // select takes four LUTs a bit.
+            wire [14:0] key_0 = {left_n[2:0],   left_chi2[11:0]};
+            wire [14:0] key_1 = {left_n[5:3],   left_chi2[23:12]};
+            wire [14:0] key_2 = {left_n[8:6],   left_chi2[35:24]};
+            wire [14:0] key_3 = {left_n[11:9],  left_chi2[47:36]};
+            wire [14:0] key_4 = {left_n[14:12], left_chi2[59:48]};
+            wire [14:0] key_5 = {left_n[17:15], left_chi2[71:60]};
+            wire [14:0] low    = (row[0] ? key_1 : key_0) & {15{~row[1]}};
+            wire [14:0] middle = (row[0] ? key_3 : key_2) & {15{row[1]}};
+            wire [14:0] high   = row[0] ? key_5 : key_4;
+
+            always @(posedge clk)
+                left_key <= row[2] ? high : low | middle;
 
             // The right candidate ranks first if its key {~n, chi2} is
             // strictly smaller. Swapping the layer counts of the two sides
