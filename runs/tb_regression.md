@@ -1,8 +1,11 @@
-# Top-level regression on commit ffba965
+# Top-level regression on commits ffba965 and 508fb5a
 
 Every top-level case except `drift` was run on commit ffba965 with
 `python3 scripts/run_tb.py --case NAME --rev ffba965` in Verilator 5.046,
 seed 1, four cases side by side, and all 21 passed with the figures below.
+They were run again in the same way on 508fb5a, which has the reduced lane
+aligner, finder and merger, five cases side by side, and all 21 passed with
+the same events compared and the same replies.
 The same 21 cases had passed with the same figures on 1eb4788, before the
 one-frame probe dwell of the lane receiver (b5e620d). Each compared event
 has every track word, header field and CRC checked against the model, and
