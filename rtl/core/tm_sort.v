@@ -124,7 +124,7 @@ module tm_sort (
     wire [RANKS*W-1:0] next_value;
     wire [RANKS*5-1:0] next_index;
 
-    genvar j;
+    genvar j, k;
     generate
         for (j = 0; j < RANKS; j = j + 1) begin : entry
             wire [W-1:0] own        = value[W*j +: W];
@@ -174,14 +174,42 @@ module tm_sort (
             (* keep *) wire take_two  = even_two & odd_two;
             (* keep *) wire take_even = odd_ahead ? even_above & ~even_two : even_before[j] & ~even_above;
             (* keep *) wire take_odd  = odd_ahead ? odd_before[j] & ~odd_above : odd_above & ~odd_two;
-            (* keep *) wire take_new  = take_even | take_odd;
 
-            (* keep *) wire [W+4:0] shifted = ({W+5{take_own}} & {own, index[5*j +: 5]})
-                                            | ({W+5{take_one}} & from_one);
+            wire [W+4:0] own_word  = {own, index[5*j +: 5]};
+            wire [W+4:0] even_word = {new_even, pair, 1'b0};
+            wire [W+4:0] odd_word  = {new_odd, pair, 1'b1};
+            wire [W+4:0] merged;
 
-            wire [W-1:0] inserted = ({W{take_even}} & new_even) | ({W{take_odd}} & new_odd);
-            wire [W+4:0] merged   = shifted | ({W+5{take_two}} & from_two)
-                                  | {inserted, {4{take_new}} & pair, take_odd};
+            // Below entry 1 every bit is three LUTs in two levels, one for
+            // the shift by one, one for the new pair and one that adds the
+            // shift by two. They are instantiated because abc otherwise
+            // rebuilds the selects from the compares inside each bit, which
+            // costs a fourth LUT.
+            for (k = 0; k < W + 5; k = k + 1) begin : word_bit
+                if (j < 2) begin : top_entry
+                    assign merged[k] = (take_own & own_word[k]) | (take_one & from_one[k])
+                                     | (take_even & even_word[k]) | (take_odd & odd_word[k]);
+                end else begin : lower_entry
+                    wire shifted;
+                    wire inserted;
+`ifdef SYNTHESIS
+                    LUT4 #(.INIT(16'hF888)) shift_lut (
+                        .A(take_own), .B(own_word[k]), .C(take_one), .D(from_one[k]), .Z(shifted));
+                    if (k == 0) begin : odd_flag
+                        assign inserted = take_odd;
+                    end else begin : new_bit
+                        LUT4 #(.INIT(16'hF888)) insert_lut (
+                            .A(take_even), .B(even_word[k]), .C(take_odd), .D(odd_word[k]), .Z(inserted));
+                    end
+                    LUT4 #(.INIT(16'hFEEE)) merge_lut (
+                        .A(shifted), .B(inserted), .C(take_two), .D(from_two[k]), .Z(merged[k]));
+`else
+                    assign shifted   = (take_own & own_word[k]) | (take_one & from_one[k]);
+                    assign inserted  = (take_even & even_word[k]) | (take_odd & odd_word[k]);
+                    assign merged[k] = shifted | inserted | (take_two & from_two[k]);
+`endif
+                end
+            end
 
             assign next_value[W*j +: W] = merged[W+4:5];
             assign next_index[5*j +: 5] = merged[4:0];
