@@ -42,21 +42,35 @@ module tm_input_end #(
     // SCAN OF THE LANES, ONE PER CYCLE
     // A lane's position is used only when it was aligned at two scans in a row, so the
     // position bus of a left lane has been stable for a frame when it is sampled.
-    reg  [4:0] scan_lane;
-    reg        scan_run;
-    wire       scan_begin = slot_count == 6'd0;
+    // The lane is also held as a one-hot select, which picks the lane's inputs with an
+    // AND-OR and is empty once the scan has passed lane 29.
+    reg  [4:0]  scan_lane;
+    reg  [29:0] scan_select;
+    reg         scan_run;
+    wire        scan_begin = slot_count == 6'd0;
 
     (* tm_cdc = "static:20.0", keep *) reg [7:0] pos_sample;
     reg        usable_1;
     reg        enabled_1;
     reg        left_1;
-    reg  [4:0] lane_1;
+    reg        first_1;
+    reg        last_1;
     reg        valid_1;
+
+    reg [7:0]  pos_picked;
+    integer    lane;
+
+    always @(*) begin
+        pos_picked = 8'd0;
+        for (lane = 0; lane < 30; lane = lane + 1)
+            pos_picked = pos_picked | (lane_pos[8 * lane +: 8] & {8{scan_select[lane]}});
+    end
 
     always @(posedge clk) begin
         if (rst) begin
             scan_run <= 1'b0;
             scan_lane <= 5'd0;
+            scan_select <= 30'd1;
             valid_1 <= 1'b0;
             aligned_before <= 30'd0;
         end else begin
@@ -64,19 +78,22 @@ module tm_input_end #(
             if (scan_begin) begin
                 scan_run <= 1'b1;
                 scan_lane <= 5'd0;
+                scan_select <= 30'd1;
             end else if (scan_run) begin
                 scan_lane <= scan_lane + 5'd1;
+                scan_select <= {scan_select[28:0], 1'b0};
                 if (scan_lane == 5'd29)
                     scan_run <= 1'b0;
             end
             if (scan_run)
-                aligned_before[scan_lane] <= aligned_sync[scan_lane];
+                aligned_before <= aligned_before & ~scan_select | aligned_sync & scan_select;
         end
-        pos_sample <= lane_pos[8 * scan_lane +: 8];
-        usable_1 <= aligned_sync[scan_lane] && aligned_before[scan_lane];
-        enabled_1 <= end_enable[scan_lane];
+        pos_sample <= pos_picked;
+        usable_1 <= |(aligned_sync & aligned_before & scan_select);
+        enabled_1 <= |(end_enable & scan_select);
         left_1 <= scan_lane < 5'd15;
-        lane_1 <= scan_lane;
+        first_1 <= scan_lane == 5'd0;
+        last_1 <= scan_lane == 5'd29;
     end
 
     // right-side position
@@ -85,14 +102,16 @@ module tm_input_end #(
     reg  [7:0] pos_2;
     reg        usable_2;
     reg        enabled_2;
-    reg  [4:0] lane_2;
+    reg        first_2;
+    reg        last_2;
     reg        valid_2;
 
     always @(posedge clk) begin
         valid_2 <= valid_1 && !rst;
         usable_2 <= usable_1;
         enabled_2 <= enabled_1;
-        lane_2 <= lane_1;
+        first_2 <= first_1;
+        last_2 <= last_1;
         if (right_raw < 0)
             pos_2 <= right_raw[7:0] + 8'd160;
         else if (right_raw >= 10'sd160)
@@ -116,7 +135,8 @@ module tm_input_end #(
     reg  [7:0] gap_mod;
     reg        usable_3;
     reg        enabled_3;
-    reg  [4:0] lane_3;
+    reg        first_3;
+    reg        last_3;
     reg        valid_3;
 
     always @(posedge clk) begin
@@ -124,10 +144,11 @@ module tm_input_end #(
         gap_mod <= gap_raw[8] ? gap_raw[7:0] + 8'd160 : gap_raw[7:0];
         usable_3 <= usable_2;
         enabled_3 <= enabled_2;
-        lane_3 <= lane_2;
-        if (rst || (valid_2 && lane_2 == 5'd0))
+        first_3 <= first_2;
+        last_3 <= last_2;
+        if (rst || (valid_2 && first_2))
             next_found <= 1'b0;
-        if (valid_2 && usable_2 && enabled_2 && (lane_2 == 5'd0 || !next_found)) begin
+        if (valid_2 && usable_2 && enabled_2 && (first_2 || !next_found)) begin
             next_found <= 1'b1;
             next_reference <= pos_2;
         end
@@ -136,7 +157,9 @@ module tm_input_end #(
     reg signed [8:0] gap_4;
     reg        usable_4;
     reg        enabled_4;
-    reg  [4:0] lane_4;
+    reg        first_4;
+    reg        last_4;
+    reg [29:0] select_4;     // one-hot lane, empty without valid_4
     reg        valid_4;
     reg        late_4;       // after E, inside the window
     reg        beyond_4;     // after the window
@@ -150,7 +173,14 @@ module tm_input_end #(
         before_4 <= gap_mod == 8'd0 || gap_mod >= 8'd80;
         usable_4 <= usable_3;
         enabled_4 <= enabled_3;
-        lane_4 <= lane_3;
+        first_4 <= first_3;
+        last_4 <= last_3;
+        // Lanes arrive in unbroken runs that start at lane 0, and a reset empties every
+        // stage at once, so the select of a later lane is the one before shifted by one.
+        if (rst || !valid_3)
+            select_4 <= 30'd0;
+        else
+            select_4 <= first_3 ? 30'd1 : {select_4[28:0], 1'b0};
     end
 
     // SCAN RESULTS
@@ -160,7 +190,9 @@ module tm_input_end #(
     reg signed [8:0]  latest;       // over in-window lanes, or over all lanes before E
     reg signed [8:0]  late_most;
     reg [29:0]        outside;
-    wire              scan_done = valid_4 && lane_4 == 5'd29;
+    wire              scan_done = valid_4 && last_4;
+    wire              inside_4 = e_valid && usable_4 && before_4;
+    wire              outside_4 = e_valid && usable_4 && beyond_4;
     wire              contributes = usable_4 && enabled_4 && (!e_valid || !beyond_4);
 
     always @(posedge clk) begin
@@ -175,7 +207,7 @@ module tm_input_end #(
             return_count <= 16'd0;
         end else if (valid_4) begin
             // latest end over the lanes that count, those inside the window once E is latched
-            if (lane_4 == 5'd0) begin
+            if (first_4) begin
                 counted <= contributes;
                 latest <= gap_4;
             end else if (contributes && (!counted || gap_4 > latest)) begin
@@ -183,26 +215,26 @@ module tm_input_end #(
                 latest <= gap_4;
             end
 
-            if (lane_4 == 5'd0)
+            if (first_4)
                 all_ready <= usable_4 || !enabled_4;
             else if (enabled_4 && !usable_4)
                 all_ready <= 1'b0;
 
             // forward step candidates and the per-lane window
-            if (lane_4 == 5'd0) begin
+            if (first_4) begin
                 any_late <= 1'b0;
                 late_most <= 9'sd0;
             end
             if (e_valid && usable_4 && enabled_4 && late_4) begin
                 any_late <= 1'b1;
-                if (gap_4 > late_most || (lane_4 == 5'd0))
+                if (gap_4 > late_most || first_4)
                     late_most <= gap_4;
             end
-            in_window[lane_4] <= e_valid && usable_4 && before_4;
-            if (e_valid && usable_4 && beyond_4)
-                outside[lane_4] <= 1'b1;
-            else if (e_valid && usable_4 && before_4 && outside[lane_4]) begin
-                outside[lane_4] <= 1'b0;
+            in_window <= in_window & ~select_4 | {30{inside_4}} & select_4;
+            if (outside_4)
+                outside <= outside | select_4;
+            else if (inside_4 && |(outside & select_4)) begin
+                outside <= outside & ~select_4;
                 return_count <= return_count + 16'd1;
             end
         end
@@ -212,6 +244,11 @@ module tm_input_end #(
     reg [15:0]            waited;
     reg [RETURN_BITS-1:0] below;
     reg                   decide;
+
+    // one shift serves the latch, the forward step and the return
+    wire [7:0]        shift_from = e_valid ? e_pos : reference;
+    wire signed [8:0] shift_by = e_valid && any_late ? late_most : latest;
+    wire [7:0]        e_next = shifted(shift_from, shift_by);
 
     always @(posedge clk)
         decide <= scan_done && !rst;
@@ -237,13 +274,13 @@ module tm_input_end #(
                     waited <= waited + 16'd1;
                 if (counted && have_reference && (all_ready || waited >= align_timeout)) begin
                     e_valid <= 1'b1;
-                    e_pos <= shifted(reference, latest);
+                    e_pos <= e_next;
                     e_latch_toggle <= ~e_latch_toggle;
                     step_count <= 16'd0;
                     below <= {RETURN_BITS{1'b0}};
                 end
             end else if (any_late) begin
-                e_pos <= shifted(e_pos, late_most);
+                e_pos <= e_next;
                 e_step <= 1'b1;
                 e_step_toggle <= ~e_step_toggle;
                 step_count <= step_count + 16'd1;
@@ -251,7 +288,7 @@ module tm_input_end #(
             end else if (counted && latest < 0) begin
                 // the latest frame has ended before E for RETURN_FRAMES frames, so E is latched again
                 if (below == RETURN_LAST) begin
-                    e_pos <= shifted(e_pos, latest);
+                    e_pos <= e_next;
                     e_step <= 1'b1;
                     e_step_toggle <= ~e_step_toggle;
                     e_return <= 1'b1;
