@@ -120,12 +120,18 @@ module tm_spy #(
                     memory[base + {6'd0, word}] <= lane_data[36 * k +: 36];
             end
 
-            // The EBR output is registered once in the fabric before the lane
-            // multiplexer, because its clock-to-output takes most of a cycle.
-            always @(posedge clk_sys) begin
-                read_q    <= memory[read_word];
+            // Every lane but the addressed one reads zero through the EBR's
+            // output reset, so the lanes are merged by an OR tree. The EBR
+            // output is registered once in the fabric before that tree,
+            // because its clock-to-output takes most of a cycle.
+            always @(posedge clk_sys)
+                if (read_lane == k)
+                    read_q <= memory[read_word];
+                else
+                    read_q <= 36'd0;
+
+            always @(posedge clk_sys)
                 read_hold <= read_q;
-            end
 
             assign lane_frozen[k]         = acknowledge;
             assign lane_slot[7 * k +: 7]  = slot;
@@ -172,39 +178,33 @@ module tm_spy #(
     end
 
     // READ SIDE
-    // Each group multiplexer has its own copy of the member select, which
-    // would otherwise drive 180 multiplexers spread over the device.
-    reg  [5:0]       lane_address;
-    reg  [5:3]       lane_stage;
-    (* keep *) reg [5*3-1:0] member_stage;
-    reg  [2:0]       group_select;
-    wire [40*36-1:0] lane_read_padded = {{(6 * 36){1'b0}}, lane_read};
-    wire [5*36-1:0]  group_data;
-    wire [7:0]       group_offset  = {group_select, 5'd0} + {3'd0, group_select, 2'd0};
+    // The groups follow the floorplan: input lanes of the left side, input
+    // lanes of the right side, and the output lanes.
+    reg [35:0] left_any;
+    reg [35:0] right_any;
+    reg [35:0] output_any;
+    reg [35:0] left_data;
+    reg [35:0] right_data;
+    reg [35:0] output_data;
+    integer    member;
 
-    genvar gv;
-    generate
-        for (gv = 0; gv < 5; gv = gv + 1) begin : group
-            wire [8*36-1:0] members = lane_read_padded[8 * 36 * gv +: 8 * 36];
-            wire [2:0]      member = member_stage[3 * gv +: 3];
-            wire [8:0]      member_offset = {1'b0, member, 5'd0} + {4'd0, member, 2'd0};
-            reg  [35:0]     data;
-
-            always @(posedge clk_sys)
-                member_stage[3 * gv +: 3] <= lane_address[2:0];
-
-            always @(posedge clk_sys)
-                data <= members[member_offset +: 36];
-
-            assign group_data[36 * gv +: 36] = data;
-        end
-    endgenerate
+    always @* begin
+        left_any   = 36'd0;
+        right_any  = 36'd0;
+        output_any = 36'd0;
+        for (member = 0; member < 15; member = member + 1)
+            left_any = left_any | lane_read[36 * member +: 36];
+        for (member = 15; member < 30; member = member + 1)
+            right_any = right_any | lane_read[36 * member +: 36];
+        for (member = 30; member < LANES; member = member + 1)
+            output_any = output_any | lane_read[36 * member +: 36];
+    end
 
     always @(posedge clk_sys) begin
-        lane_address <= read_lane;
-        lane_stage   <= lane_address[5:3];
-        group_select <= lane_stage[5:3];
-        read_data    <= (group_select < 3'd5) ? group_data[group_offset +: 36] : 36'd0;
+        left_data    <= left_any;
+        right_data   <= right_any;
+        output_data  <= output_any;
+        read_data    <= left_data | right_data | output_data;
     end
 
 endmodule
