@@ -49,6 +49,20 @@ module tm_projection #(
     wire       load  = busy && cycle == LOAD_CYCLE[3:0];
     wire [2:0] layer = start ? 3'd0 : cycle[2:0];
 
+    // Layers 1 to 5 are picked by a one-hot copy of the cycle count, which
+    // only has to be right in those cycles because no other issue reaches
+    // the outputs. A restart clears it, so two layers never overlap.
+    reg [5:1] issue;
+
+    always @(posedge clk) begin
+        if (rst)
+            issue <= 5'd0;
+        else if (start)
+            issue <= 5'd1;
+        else
+            issue <= {issue[4:1], 1'b0};
+    end
+
     always @(posedge clk) begin
         if (rst)
             done <= 1'b0;
@@ -80,16 +94,16 @@ module tm_projection #(
             wire [6*14-1:0] yl;
             wire [6*14-1:0] yr;
 
-            always @(*) begin
-                case (layer)
-                    3'd0:    word = in_word[(0*4 + path)*32 + 8 +: 24];
-                    3'd1:    word = in_word[(1*4 + path)*32 + 8 +: 24];
-                    3'd2:    word = in_word[(2*4 + path)*32 + 8 +: 24];
-                    3'd3:    word = in_word[(3*4 + path)*32 + 8 +: 24];
-                    3'd4:    word = in_word[(4*4 + path)*32 + 8 +: 24];
-                    default: word = in_word[(5*4 + path)*32 + 8 +: 24];
-                endcase
-            end
+            // The later layers are kept apart from the start select, which
+            // maps them into three LUTs per bit and the select into one.
+            (* keep *) wire [31:8] later = {24{issue[1]}} & in_word[(1*4 + path)*32 + 8 +: 24]
+                                         | {24{issue[2]}} & in_word[(2*4 + path)*32 + 8 +: 24]
+                                         | {24{issue[3]}} & in_word[(3*4 + path)*32 + 8 +: 24]
+                                         | {24{issue[4]}} & in_word[(4*4 + path)*32 + 8 +: 24]
+                                         | {24{issue[5]}} & in_word[(5*4 + path)*32 + 8 +: 24];
+
+            always @(*)
+                word = start ? in_word[path*32 + 8 +: 24] : later;
 
             tm_projection_path #(
                 .GEOM_FILE (GEOM_FILE)
