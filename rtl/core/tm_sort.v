@@ -18,14 +18,16 @@ module tm_sort (
 
     localparam integer PAIRS = 15;
     localparam integer RANKS = 16;
-    localparam integer W     = 13;  // empty flag above the 12-bit key
+    localparam integer W     = 13;  // valid flag above the 12-bit key
 
     // Candidates go in as pairs in index order, pair 0 straight from the
     // ports in the start cycle and pairs 1 to 14 from the capture register.
-    // A rank array entry or a new candidate is {empty, key}, so one unsigned
-    // compare ranks a valid candidate before an empty entry. Empty entries
-    // hold key 0 and index 0, which keeps an invalid candidate out of the
-    // array and leaves index 0 on every unused rank.
+    // A rank array entry or a new candidate is {valid, key}. Candidates are
+    // ordered by {~valid, key}, so a valid candidate ranks before an empty
+    // entry. Each compare subtracts with the valid flags swapped between the
+    // operands, which gives that order without inverting a flag. Empty
+    // entries hold key 0 and index 0, which keeps an invalid candidate out
+    // of the array and leaves index 0 on every unused rank.
 
     // CONTROL
     reg  [PAIRS-1:0] phase;   // bit k-1 in the cycle before insertion edge k
@@ -49,9 +51,11 @@ module tm_sort (
     // CAPTURE
     // Each pair waits in a stash register and moves into its own staging
     // register one cycle before its turn, which is cleared again after it.
-    // Only one staging register is nonzero at a time, so an OR tree replaces
-    // the 15-way multiplexer.
-    wire [2*W-1:0]         first_pair = {~valid[1], key[23:12], ~valid[0], key[11:0]};
+    // Only one staging register is in use at a time, so an OR tree replaces
+    // the 15-way multiplexer. An idle staging register holds zero keys and
+    // set valid flags, and the flags of the feed are ANDed.
+    localparam [2*W-1:0]   IDLE       = {1'b1, {(W-1){1'b0}}, 1'b1, {(W-1){1'b0}}};
+    wire [2*W-1:0]         first_pair = {valid[1], key[23:12], valid[0], key[11:0]};
     reg  [2*PAIRS*W-1:4*W] stash;   // pair p at [2*W*p +: 2*W]
     reg  [2*PAIRS*W-1:2*W] staged;
     reg  [2*W-1:0]         feed;
@@ -59,12 +63,12 @@ module tm_sort (
     genvar g;
     generate
         for (g = 1; g < PAIRS; g = g + 1) begin : capture
-            wire [2*W-1:0] ports = {~valid[2*g+1], key[12*(2*g+1) +: 12], ~valid[2*g], key[12*(2*g) +: 12]};
+            wire [2*W-1:0] ports = {valid[2*g+1], key[12*(2*g+1) +: 12], valid[2*g], key[12*(2*g) +: 12]};
 
             if (g == 1) begin : next_pair
                 always @(posedge clk)
                     if (rst || phase[0])
-                        staged[2*W*g +: 2*W] <= {2*W{1'b0}};
+                        staged[2*W*g +: 2*W] <= IDLE;
                     else if (start)
                         staged[2*W*g +: 2*W] <= ports;
             end else begin : later_pair
@@ -74,7 +78,7 @@ module tm_sort (
 
                 always @(posedge clk)
                     if (rst || phase[g-1])
-                        staged[2*W*g +: 2*W] <= {2*W{1'b0}};
+                        staged[2*W*g +: 2*W] <= IDLE;
                     else if (phase[g-2])
                         staged[2*W*g +: 2*W] <= stash[2*W*g +: 2*W];
             end
@@ -84,15 +88,19 @@ module tm_sort (
     // PAIR FEED
     integer p;
     always @(*) begin
-        feed = start ? first_pair : {2*W{1'b0}};
+        feed = start ? first_pair : IDLE;
         for (p = 1; p < PAIRS; p = p + 1)
-            feed = feed | staged[2*W*p +: 2*W];
+            feed = ((feed | staged[2*W*p +: 2*W]) & ~IDLE) | (feed & staged[2*W*p +: 2*W] & IDLE);
     end
 
     // PAIR REGISTER
     // The odd candidate goes first only on a strictly smaller value,
     // because the even one has the lower index. That order is decided on
     // the feed, a cycle ahead of the insertion.
+    wire [W-1:0] feed_even = feed[W-1:0];
+    wire [W-1:0] feed_odd  = feed[2*W-1:W];
+    wire         feed_odd_first = {feed_even[W-1], feed_odd[W-2:0]} < {feed_odd[W-1], feed_even[W-2:0]};
+
     reg [W-1:0] even;
     reg [W-1:0] odd;
     reg         odd_first;
@@ -101,9 +109,9 @@ module tm_sort (
     reg         odd_first_lower;
 
     always @(posedge clk) begin
-        even      <= feed[W-1:0];
-        odd       <= feed[2*W-1:W];
-        odd_first <= feed[2*W-1:W] < feed[W-1:0];
+        even      <= feed_even;
+        odd       <= feed_odd;
+        odd_first <= feed_odd_first;
     end
 
     // The copies halve the fanout on the critical path. They differ from
@@ -111,9 +119,9 @@ module tm_sort (
     // merging them.
     always @(posedge clk)
         if (!rst) begin
-            even_lower      <= feed[W-1:0];
-            odd_lower       <= feed[2*W-1:W];
-            odd_first_lower <= feed[2*W-1:W] < feed[W-1:0];
+            even_lower      <= feed_even;
+            odd_lower       <= feed_odd;
+            odd_first_lower <= feed_odd_first;
         end
 
     // RANK ARRAY
@@ -133,8 +141,8 @@ module tm_sort (
             wire         odd_ahead  = (j < RANKS / 2) ? odd_first : odd_first_lower;
             // Each compare is the borrow of a subtraction, which comes out of
             // the carry chain as a sum bit and saves a LUT level.
-            wire [W:0]   even_minus_own = {1'b0, new_even} - {1'b0, own};
-            wire [W:0]   odd_minus_own  = {1'b0, new_odd} - {1'b0, own};
+            wire [W:0]   even_minus_own = {1'b0, own[W-1], new_even[W-2:0]} - {1'b0, new_even[W-1], own[W-2:0]};
+            wire [W:0]   odd_minus_own  = {1'b0, own[W-1], new_odd[W-2:0]} - {1'b0, new_odd[W-1], own[W-2:0]};
 
             assign even_before[j] = even_minus_own[W];
             assign odd_before[j]  = odd_minus_own[W];
@@ -216,7 +224,7 @@ module tm_sort (
 
             always @(posedge clk) begin
                 if (start) begin
-                    value[W*j +: W] <= {1'b1, {(W-1){1'b0}}};
+                    value[W*j +: W] <= {W{1'b0}};
                     index[5*j +: 5] <= 5'd0;
                 end else begin
                     value[W*j +: W] <= next_value[W*j +: W];
@@ -228,7 +236,7 @@ module tm_sort (
 
     // SURVIVOR COUNT
     reg  [4:0] count;
-    wire [4:0] next_count = count + {4'd0, ~even[W-1]} + {4'd0, ~odd[W-1]};
+    wire [4:0] next_count = count + {4'd0, even[W-1]} + {4'd0, odd[W-1]};
 
     always @(posedge clk)
         count <= start ? 5'd0 : next_count;
@@ -246,7 +254,7 @@ module tm_sort (
             if (last) begin
                 rank_index <= next_index;
                 for (r = 0; r < RANKS; r = r + 1)
-                    rank_valid[r] <= ~next_value[W*r + W - 1];
+                    rank_valid[r] <= next_value[W*r + W - 1];
                 truncated <= next_count > 5'd16;
             end
         end
