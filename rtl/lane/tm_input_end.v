@@ -112,10 +112,10 @@ module tm_input_end #(
         enabled_2 <= enabled_1;
         first_2 <= first_1;
         last_2 <= last_1;
-        if (right_raw < 0)
-            pos_2 <= right_raw[7:0] + 8'd160;
-        else if (right_raw >= 10'sd160)
-            pos_2 <= right_raw[7:0] - 8'd160;
+        if (right_raw[9])
+            pos_2 <= plus_160(right_raw[7:0]);
+        else if (at_least_160(right_raw[8:0]))
+            pos_2 <= minus_160(right_raw[7:0]);
         else
             pos_2 <= right_raw[7:0];
     end
@@ -129,7 +129,7 @@ module tm_input_end #(
     reg  [7:0] next_reference;
     wire [7:0] base = e_valid ? e_pos : (have_reference ? reference : pos_2);
     wire [8:0] gap_raw = {1'b0, pos_2} - {1'b0, base};
-    wire [7:0] window = skew_window > 8'd79 ? 8'd79 : skew_window;
+    wire [7:0] window = at_least_80(skew_window) ? 8'd79 : skew_window;
 
     // gap modulo 160, then its signed value and the window tests
     reg  [7:0] gap_mod;
@@ -141,7 +141,7 @@ module tm_input_end #(
 
     always @(posedge clk) begin
         valid_3 <= valid_2 && !rst;
-        gap_mod <= gap_raw[8] ? gap_raw[7:0] + 8'd160 : gap_raw[7:0];
+        gap_mod <= gap_raw[8] ? plus_160(gap_raw[7:0]) : gap_raw[7:0];
         usable_3 <= usable_2;
         enabled_3 <= enabled_2;
         first_3 <= first_2;
@@ -161,16 +161,17 @@ module tm_input_end #(
     reg        last_4;
     reg [29:0] select_4;     // one-hot lane, empty without valid_4
     reg        valid_4;
+    wire       in_reach = gap_mod <= window;
     reg        late_4;       // after E, inside the window
     reg        beyond_4;     // after the window
     reg        before_4;     // at E or before it
 
     always @(posedge clk) begin
         valid_4 <= valid_3 && !rst;
-        gap_4 <= gap_mod >= 8'd80 ? $signed({1'b0, gap_mod}) - 9'sd160 : $signed({1'b0, gap_mod});
-        late_4 <= gap_mod != 8'd0 && gap_mod <= window;
-        beyond_4 <= gap_mod > window && gap_mod < 8'd80;
-        before_4 <= gap_mod == 8'd0 || gap_mod >= 8'd80;
+        gap_4 <= at_least_80(gap_mod) ? {!at_least_160({1'b0, gap_mod}), minus_160(gap_mod)} : {1'b0, gap_mod};
+        late_4 <= gap_mod != 8'd0 && in_reach;
+        beyond_4 <= !in_reach && !at_least_80(gap_mod);
+        before_4 <= gap_mod == 8'd0 || at_least_80(gap_mod);
         usable_4 <= usable_3;
         enabled_4 <= enabled_3;
         first_4 <= first_3;
@@ -310,13 +311,35 @@ module tm_input_end #(
         reg   signed [9:0] sum;
         begin
             sum = $signed({2'b00, position}) + distance;
-            if (sum < 0)
-                shifted = sum[7:0] + 8'd160;
-            else if (sum >= 10'sd160)
-                shifted = sum[7:0] - 8'd160;
+            if (sum[9])
+                shifted = plus_160(sum[7:0]);
+            else if (at_least_160(sum[8:0]))
+                shifted = minus_160(sum[7:0]);
             else
                 shifted = sum[7:0];
         end
+    endfunction
+
+    // CONSTANTS AS LOGIC
+    // 160 has five low zero bits, so adding or taking it touches only the top three bits.
+    function [7:0] plus_160;
+        input [7:0] value;
+        plus_160 = {value[7:5] + 3'd5, value[4:0]};
+    endfunction
+
+    function [7:0] minus_160;
+        input [7:0] value;
+        minus_160 = {value[7:5] + 3'd3, value[4:0]};
+    endfunction
+
+    function at_least_160;
+        input [8:0] value;
+        at_least_160 = value[8] || value[7] && (value[6] || value[5]);
+    endfunction
+
+    function at_least_80;
+        input [7:0] value;
+        at_least_80 = value[7] || value[6] && (value[5] || value[4]);
     endfunction
 
 endmodule
