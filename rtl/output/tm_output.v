@@ -29,7 +29,11 @@ module tm_output (
 );
 
     // SUMMARY REGISTERS, CORE CLOCK
-    reg [127:0] summary [0:1];
+    // The fields read from the frame start on are kept in block RAM, which the capture
+    // reads. The event number is compared in the capture cycle itself, so its two
+    // copies stay in fabric registers.
+    (* ram_style = "block" *) reg [107:0] summary_fields [0:1];  // flags 110:104, tag, ranks, indices 100:0
+    reg [15:0]  summary_number [0:1];
     reg [1:0]   summary_valid;
 
     always @(posedge core_clk)
@@ -39,8 +43,10 @@ module tm_output (
             summary_valid[ob_meta_half] <= 1'b1;
 
     always @(posedge core_clk)
-        if (ob_meta_we)
-            summary[ob_meta_half] <= ob_meta_data;
+        if (ob_meta_we) begin
+            summary_fields[ob_meta_half] <= {ob_meta_data[110:104], ob_meta_data[100:0]};
+            summary_number[ob_meta_half] <= ob_meta_data[127:112];
+        end
 
     // FRAME POSITION ON THE RIGHT TIMELINE
     // The first bit of event n leaves the pins at bit 160 n + e_pos + 401.
@@ -66,7 +72,8 @@ module tm_output (
     (* tm_cdc = "schedule:10.0", keep *) reg summary_ok;
     reg  [1:0]  e_waits;
     reg         forced_step;
-    (* tm_cdc = "schedule:10.0", keep *) reg [127:0] frame_summary;
+    (* tm_cdc = "schedule:10.0", keep *) reg [107:0] frame_fields;
+    wire [127:0] frame_summary = {17'd0, frame_fields[107:101], 3'd0, frame_fields[100:0]};
 
     // A new E is taken at the last group of a frame when the next frame's
     // summary carries the latency-step flag, which the core sets for the
@@ -135,9 +142,8 @@ module tm_output (
             else if (frame_group == 6'd0)
                 summary_ready <= 1'b0;
             if (capture) begin
-                frame_summary <= summary[~half];
                 frame_number <= next_number;
-                summary_ok <= summary_valid[~half] && summary[~half][127:112] == next_number[15:0];
+                summary_ok <= summary_valid[~half] && summary_number[~half] == next_number[15:0];
             end
             if (emit && frame_group == 6'd0) begin
                 last_tag <= summary_ok ? frame_summary[100:96] : last_tag + 5'd1;
@@ -145,6 +151,10 @@ module tm_output (
                     late_count <= late_count + 16'd1;
             end
         end
+
+    always @(posedge clk)
+        if (capture && !rst)
+            frame_fields <= summary_fields[~half];
 
     // HEADER FLAGS
     wire [6:0] flags = summary_ok ? frame_summary[110:104] : 7'b010_0000;
