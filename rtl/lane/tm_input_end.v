@@ -43,7 +43,7 @@ module tm_input_end #(
     // A lane's position is used only when it was aligned at two scans in a row, so the
     // position bus of a left lane has been stable for a frame when it is sampled.
     // The lane is also held as a one-hot select, which picks the lane's inputs with an
-    // AND-OR and is empty once the scan has passed lane 29.
+    // AND-OR and is empty whenever no scan runs.
     reg  [4:0]  scan_lane;
     reg  [29:0] scan_select;
     reg         scan_run;
@@ -70,7 +70,7 @@ module tm_input_end #(
         if (rst) begin
             scan_run <= 1'b0;
             scan_lane <= 5'd0;
-            scan_select <= 30'd1;
+            scan_select <= 30'd0;
             valid_1 <= 1'b0;
             aligned_before <= 30'd0;
         end else begin
@@ -85,8 +85,9 @@ module tm_input_end #(
                 if (scan_lane == 5'd29)
                     scan_run <= 1'b0;
             end
-            if (scan_run)
-                aligned_before <= aligned_before & ~scan_select | aligned_sync & scan_select;
+            for (lane = 0; lane < 30; lane = lane + 1)
+                if (scan_select[lane])
+                    aligned_before[lane] <= aligned_sync[lane];
         end
         pos_sample <= pos_picked;
         usable_1 <= |(aligned_sync & aligned_before & scan_select);
@@ -203,8 +204,6 @@ module tm_input_end #(
             any_late <= 1'b0;
             latest <= -9'sd80;
             late_most <= 9'sd0;
-            in_window <= 30'd0;
-            outside <= 30'd0;
             return_count <= 16'd0;
         end else if (valid_4) begin
             // latest end over the lanes that count, those inside the window once E is latched
@@ -231,15 +230,24 @@ module tm_input_end #(
                 if (gap_4 > late_most || first_4)
                     late_most <= gap_4;
             end
-            in_window <= in_window & ~select_4 | {30{inside_4}} & select_4;
-            if (outside_4)
-                outside <= outside | select_4;
-            else if (inside_4 && |(outside & select_4)) begin
-                outside <= outside & ~select_4;
+            if (!outside_4 && inside_4 && |(outside & select_4))
                 return_count <= return_count + 16'd1;
-            end
         end
     end
+
+    // Each lane bit is written with its own select as the enable.
+    always @(posedge clk)
+        if (rst) begin
+            in_window <= 30'd0;
+            outside <= 30'd0;
+        end else begin
+            for (lane = 0; lane < 30; lane = lane + 1)
+                if (select_4[lane]) begin
+                    in_window[lane] <= inside_4;
+                    if (outside_4 || inside_4)
+                        outside[lane] <= outside_4;
+                end
+        end
 
     // LATCH, STEP AND RETURN
     reg [15:0]            waited;
