@@ -132,20 +132,55 @@ module tm_sort (
     wire [RANKS*W-1:0] next_value;
     wire [RANKS*5-1:0] next_index;
 
-    genvar j, k;
+    genvar j, k, c;
     generate
         for (j = 0; j < RANKS; j = j + 1) begin : entry
             wire [W-1:0] own        = value[W*j +: W];
             wire [W-1:0] new_even   = (j < RANKS / 2) ? even : even_lower;
             wire [W-1:0] new_odd    = (j < RANKS / 2) ? odd : odd_lower;
             wire         odd_ahead  = (j < RANKS / 2) ? odd_first : odd_first_lower;
-            // Each compare is the borrow of a subtraction, which comes out of
-            // the carry chain as a sum bit and saves a LUT level.
-            wire [W:0]   even_minus_own = {1'b0, own[W-1], new_even[W-2:0]} - {1'b0, new_even[W-1], own[W-2:0]};
-            wire [W:0]   odd_minus_own  = {1'b0, own[W-1], new_odd[W-2:0]} - {1'b0, new_odd[W-1], own[W-2:0]};
+            // COMPARES
+            // A new candidate goes before the entry if {own valid, new key}
+            // is below {new valid, own key}. Each compare is a chain of seven
+            // CCU2C: the first half takes the carry of bit 0 from its LUT2,
+            // twelve halves pass the carry where the bits are equal, and the
+            // last half puts out the inverted carry, which is the borrow, as
+            // a sum bit. The adder mapping would spend an eighth cell on the
+            // carry in.
+            for (k = 0; k < 2; k = k + 1) begin : compare
+                wire [W-1:0] candidate = (k == 0) ? new_even : new_odd;
+                wire [W-1:0] low  = {own[W-1], candidate[W-2:0]};
+                wire [W-1:0] high = {candidate[W-1], own[W-2:0]};
+                wire         goes_first;
+`ifdef SYNTHESIS
+                wire [6:0]  carry;
+                wire [13:0] sum;     // only sum[13] is read
 
-            assign even_before[j] = even_minus_own[W];
-            assign odd_before[j]  = odd_minus_own[W];
+                for (c = 0; c < 7; c = c + 1) begin : slice
+                    CCU2C #(
+                        .INIT0(c == 0 ? 16'h000B : 16'h900A),
+                        .INIT1(c == 6 ? 16'hF000 : 16'h900A),
+                        .INJECT1_0("NO"),
+                        .INJECT1_1("NO")
+                    ) chain (
+                        .CIN(c == 0 ? 1'b0 : carry[c == 0 ? 0 : c-1]),
+                        .A0(low[2*c]), .B0(high[2*c]), .C0(1'b1), .D0(1'b1),
+                        .A1(c == 6 ? 1'b1 : low[2*c+1]), .B1(c == 6 ? 1'b1 : high[2*c+1]), .C1(1'b1), .D1(1'b1),
+                        .S0(sum[2*c]), .S1(sum[2*c+1]),
+                        .COUT(carry[c])
+                    );
+                end
+
+                assign goes_first = sum[13];
+`else
+                assign goes_first = low < high;
+`endif
+                if (k == 0) begin : even_side
+                    assign even_before[j] = goes_first;
+                end else begin : odd_side
+                    assign odd_before[j]  = goes_first;
+                end
+            end
 
             wire         even_above;
             wire         odd_above;
