@@ -89,8 +89,9 @@ module tm_resolve #(
             // The right candidate ranks first if its key {~n, chi2} is
             // strictly smaller. Swapping the layer counts of the two sides
             // gives the same difference without an inverted port bit. The
-            // borrow leaves the carry chain as a sum bit, and the spare top
-            // half of the chain gives its complement.
+            // borrow leaves the carry chain as a sum bit. Bit 16 is its
+            // complement, which synthesis takes from an inverter, and both
+            // are kept because each link reset needs one of them.
             for (j = 0; j < 6; j = j + 1) begin : right
                 wire [2:0]  right_n    = cand_n[3*(6*(b+1) + j) +: 3];
                 wire [11:0] right_chi2 = cand_chi2[12*(6*(b+1) + j) +: 12];
