@@ -60,13 +60,17 @@ module tm_output (
     reg        started;
     reg        waiting;
 
-    wire [7:0]  lead = {2'b00, e_pos[7:2]} + {7'd0, &e_pos[1:0]} + 8'd96;
-    wire [5:0]  lead_short = lead[5:0] - 6'd16;  // lead - 80
-    wire [5:0]  lead_long = lead[5:0] - 6'd56;   // lead - 120
-    wire [5:0]  group_raw = slot_count - lead_groups;
-    wire        group_wraps = slot_count < lead_groups;
-    wire [5:0]  frame_group = group_wraps ? group_raw + 6'd40 : group_raw;
-    wire [23:0] frame_event = event_count - {22'd0, lead_frames} - {23'd0, group_wraps};
+    // A lead of 120 or more, three frames, begins at e_pos 95. Modulo 64 the groups are
+    // lead - 120 = e_pos / 4 + 40 and lead - 80 = e_pos / 4 + 16, rounded up.
+    wire        lead_far = e_pos[7] || e_pos[6] && (e_pos[5] || &e_pos[4:0]);
+    wire [5:0]  lead_offset = lead_far ? 6'd40 : 6'd16;
+    wire [5:0]  lead_groups_next = e_pos[7:2] + lead_offset + {5'd0, &e_pos[1:0]};
+
+    // Adding 40 leaves the low three bits as they are.
+    wire [6:0]  group_difference = {1'b0, slot_count} - {1'b0, lead_groups};
+    wire        group_wraps = group_difference[6];
+    wire [5:0]  frame_group = {group_difference[5:3] + {group_wraps, 1'b0, group_wraps}, group_difference[2:0]};
+    wire [1:0]  frames_behind = lead_frames - 2'd1 + {1'b0, group_wraps};  // 1 to 3
     wire        capture = started && frame_group == 6'd38 && e_valid && running;
     reg         summary_ready;
     (* tm_cdc = "schedule:10.0", keep *) reg summary_ok;
@@ -97,8 +101,8 @@ module tm_output (
             forced_step <= started && !step_next;
             e_used <= e_pos;
             residual <= e_pos[1:0] + 2'd1;
-            lead_groups <= (lead >= 8'd120) ? lead_long : lead_short;
-            lead_frames <= (lead >= 8'd120) ? 2'd3 : 2'd2;
+            lead_groups <= lead_groups_next;
+            lead_frames <= lead_far ? 2'd3 : 2'd2;
         end else begin
             if (capture)
                 e_waits <= (e_pos == e_used || e_waits == 2'd3) ? e_waits & {2{e_pos != e_used}} : e_waits + 2'd1;
@@ -126,8 +130,8 @@ module tm_output (
     reg [23:0] frame_number;
     reg [4:0]  last_tag;
 
-    wire        half = frame_event[0];
-    wire [23:0] next_number = frame_event + 24'd1;
+    wire [23:0] next_number = event_count - {22'd0, frames_behind};
+    wire        half = !next_number[0];
 
     always @(posedge clk)
         if (rst) begin
