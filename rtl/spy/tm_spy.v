@@ -61,7 +61,7 @@ module tm_spy #(
             reg [35:0] read_q;
             reg [35:0] read_hold;
             reg [2:0]  word;
-            reg [8:0]  base;
+            reg [8:1]  base;                   // bit 0 is slot[0], as the base is five times the slot
             reg        hold;
 
             // The slot and wrap flag survive a lane reset, so that the
@@ -75,7 +75,7 @@ module tm_spy #(
                 slot        = 7'd0;
                 full        = 1'b0;
                 cut         = 1'b0;
-                base        = 9'd0;
+                base        = 8'd0;
                 acknowledge = 1'b0;
             end
 
@@ -83,6 +83,11 @@ module tm_spy #(
             wire boundary = word == 3'd0;
             wire skip     = boundary ? freeze_lane : hold;
             wire store    = lane_we[k] & ~skip & ~rst;
+
+            // The slot and its base step in one carry chain. The base stays
+            // below 480, so no carry crosses into the slot.
+            wire [8:0]  slot_base = {base, slot[0]};
+            wire [14:0] next_slot = {slot, base} + {7'd1, 6'd0, 1'b1, slot[0]};
 
             // The hold flag rises only at a boundary after the last slot step
             // and stays up through skipped events, so the slot is still.
@@ -105,11 +110,11 @@ module tm_spy #(
                         cut <= 1'b0;
                         if (slot == EVENTS[6:0] - 7'd1) begin
                             slot <= 7'd0;
-                            base <= 9'd0;
+                            base <= 8'd0;
                             full <= 1'b1;
                         end else begin
-                            slot <= slot + 7'd1;
-                            base <= base + 9'd5;
+                            slot <= next_slot[14:8];
+                            base <= next_slot[7:0];
                         end
                     end
                 end
@@ -117,7 +122,7 @@ module tm_spy #(
 
             always @(posedge clk) begin
                 if (store)
-                    memory[base + {6'd0, word}] <= lane_data[36 * k +: 36];
+                    memory[slot_base + {6'd0, word}] <= lane_data[36 * k +: 36];
             end
 
             // Every lane but the addressed one reads zero through the EBR's
