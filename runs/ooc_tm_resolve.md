@@ -79,3 +79,100 @@ the rank order in front of the first step.
 - The 24-step bound is argued from the stack structure and checked by the
   unit test, which includes zigzag chains of every length up to 25 whose
   model iteration changes at step 24. No formal proof was run.
+
+## Fewer logic cells (625d55c, 6f56be9, fd8341f)
+
+We measured the RTL of 508fb5a again with the carry map and netlist tidy
+step that `scripts/ooc.py` now runs: 3,299 logic cells, 2,841 LUT4 and 202
+CCU2C. Attributing the cells through the Yosys `src` attributes, and by
+removing one function at a time, put 1,830 LUT4 in the iteration (1,440
+pinned links and 390 ORs of four), about 660 LUT4 and 192 CCU2C in the rank
+order, 288 LUT4 in the AND of the link register and about 330 LUT4 in the
+left key select. The iteration is fixed by `tm_merger_links` and the 24
+steps, so the three steps cut the rest:
+
+- **Compare as a borrow (625d55c).** `left_key <= right_key` became a
+  carry chain plus an equality tree, with inverters on the right layer
+  counts, about 17 LUT4 per compare besides the chain. The compare is now the borrow of
+  `{n_left, chi2_right} - {n_right, chi2_left}`, which equals the
+  difference of the two {~n, chi2} keys with no inverted bit, and the
+  register holds "right ranks first".
+- **Link resets (6f56be9).** Each link flip-flop loads its duplicate bit in
+  the load cycle and is held at zero by its synchronous reset while the
+  neighbour ranks later. The rank order is written only in the six cycles
+  after a start, so from the load cycle to `done` every link equals the
+  AND it replaces. Both polarities of the rank order are stored, 144 more
+  flip-flops, because each reset needs one of them without an inverter.
+- **Left key select (fd8341f).** The six-way case on the row took about
+  5.5 LUT4 a bit. It is now two gated pair selects and a third picked by
+  row bit 2, four LUT4 a bit. Row 6 now selects candidate 4, which no
+  compare reads.
+
+| Commit | TRELLIS_COMB | LUT4 | CCU2C | TRELLIS_FF | Fmax seeds 1, 2, 3 (MHz) |
+|---|---|---|---|---|---|
+| 508fb5a | 3299 | 2841 | 202 | 903 | 153.8, 155.6, 157.5 |
+| 625d55c compare as a borrow | 2970 | 2512 | 226 | 903 | 153.1, 154.4, 154.9 |
+| 6f56be9 link resets | 2701 | 2243 | 226 | 1047 | 152.4, 149.4, 154.7 |
+| fd8341f left key select | 2611 | 2153 | 226 | 1047 | 159.4, 157.2, 153.1 |
+
+The runs used the command of the result section at 160 MHz with seeds 1,
+2 and 3, each into its own folder. The cell counts were equal on all
+seeds. fd8341f is 688 logic cells (20.9%) below 508fb5a and has 144 more
+flip-flops. Every seed still misses 160 MHz, as before. The worst path of
+each run is five LUT levels of the forward iteration, which the steps did
+not change, with 5.2 to 5.5 ns of routing. Seed 3 of fd8341f:
+
+```
+Info:    routing  1.33  1.73 Net link[252] (3,79) -> (15,79)
+Info:    routing  1.37  4.05 Net forward_one[63] (15,79) -> (7,86)
+Info: 1.29 ns logic, 5.24 ns routing
+ERROR: Max frequency for clock 'clk': 153.12 MHz (FAIL at 160.00 MHz)
+```
+
+A fourth step, each compare as a chain of eight instantiated CCU2C whose
+first half takes the carry of bit 0 from its LUT2, packed into 2,563 logic
+cells (202 CCU2C) and passed the tests and the lockstep comparison, but gave
+154.7, 147.1 and 155.7 MHz. Seed 2 is 5.5% below 508fb5a, so it was not
+committed. Its worst path is the same iteration path.
+
+### Lockstep comparison
+
+A harness outside the repository ran the RTL of 508fb5a under a renamed
+module and each new version side by side in Verilator 5.046 and compared
+`done` and `survive` after every rising edge, in every cycle. Its stimulus
+was:
+
+- the 2,400 vectors of `test_resolve_verilator` and the 2,000 model vectors
+  of `test_resolve_model_vectors`, each as an event with the candidates held,
+  a random duplicate matrix up to cycle 26 and the vector's matrix from
+  cycle 27, and the next start 0 to 3 cycles after `done`;
+- then random events of six kinds: clean, one input field (a valid bit, a
+  layer count, a chi-square or a duplicate bit) changed in one cycle of
+  four, a second start at a random cycle, a reset at a random cycle (with
+  `start` in half of them), three starts 36 to 40 cycles apart, and 40
+  cycles of random inputs with `start` in one cycle of six and `rst` in one
+  of forty.
+
+| Run | Random events | Cycles | Result |
+|---|---|---|---|
+| 625d55c with ties given to the right side | 20,000 | 1,419,880 | fails, 288,319 cycles differ, the first at cycle 283 |
+| 625d55c, seeds 1 and 21 | 20,000 and 200,000 | 1.50 and 13.42 million | pass |
+| 6f56be9, seeds 2 and 22 | 20,000 and 200,000 | 1.51 and 13.42 million | pass |
+| fd8341f, seed 23 | 200,000 | 13,424,004 | pass |
+| fd8341f with `SYNTHESIS` defined, links as LUT4 models, seed 24 | 50,000 | 3,486,148 | pass |
+| tidied netlist of fd8341f (seed 1 run), seeds 8 and 27 | 2,000 and 20,000 | 230,055 and 1,508,720 | pass |
+| the eight-cell chains, seeds 4 and 26, and with `SYNTHESIS` 5 and 25 | 20,000 and 200,000 | up to 13.45 million | pass |
+
+A 200,000-event run had about 559,000 starts, 77,700 resets and 235,000
+completed events, nearly all with a survivor. The netlist runs used the
+Yosys ECP5 cell models. `tests/rtl/test_tm_resolve.py` and
+`tests/rtl/test_tm_core.py` passed on each commit (10 tests), and
+`tests/rtl/test_tm_sort.py` also on 625d55c.
+
+### Not checked
+
+- The whole design was not packed or placed with these commits.
+- The link flip-flops now each have their own reset net, so each takes a
+  slice's reset alone. Whether that costs slices in the full design was
+  not measured.
+- The harness is not part of the repository or CI.

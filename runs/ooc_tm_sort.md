@@ -143,3 +143,103 @@ vectors use them.
 - All three seeds pass 160 MHz by less than 2%.
 - Whether Yosys removes the compare-exchanges that meet a padding element
   was not checked in the netlist.
+
+## Fewer logic cells (ddb9b1f, 7b14ef6, 2339804)
+
+With the carry map and netlist tidy step that `scripts/ooc.py` now runs,
+the RTL of 508fb5a packs into 1,905 logic cells (1,369 LUT4, 266 CCU2C).
+By output net names the LUT4 went to the entry multiplexer (about 1,090),
+the feed (130), the selects (93), inverters on the valid flags (about 45)
+and the count. The CCU2C are the 32 entry compares at eight cells each and
+the pair order compare. Three steps, each with the same outputs in every
+cycle:
+
+- **Entry multiplexer (ddb9b1f).** abc ignored the kept selects and rebuilt
+  them from the compares inside each bit, four LUT4 a bit. Below entry 1
+  every bit is now three instantiated LUT4 on the selects: shift by one,
+  the new pair, and a third that adds the shift by two. Entries 0 and 1
+  are left to abc.
+- **Valid flag (7b14ef6).** The candidates carry valid instead of empty
+  from the ports on. The compares subtract `{valid_own, key_new}` minus
+  `{valid_new, key_own}`, which ranks by {~valid, key} with no inverted
+  flag. An idle staging register holds set flags and the feed ANDs them,
+  so a stale staging register that merges into the feed after a second
+  start still gives the same pair as before.
+- **Seven-cell compares (2339804).** Each entry compare is a chain of seven
+  instantiated CCU2C. The first half takes the carry of bit 0 from its
+  LUT2 with its LUT4 at zero, so the tidy step opens the carry in, twelve
+  halves pass the carry where the bits are equal, and the last half puts
+  out the inverted carry, the borrow, as a sum bit. The adder mapping
+  spent an eighth cell on the carry in.
+
+| Commit | TRELLIS_COMB | LUT4 | CCU2C | TRELLIS_FF | Fmax seeds 1, 2, 3 (MHz) |
+|---|---|---|---|---|---|
+| 508fb5a | 1905 | 1369 | 266 | 1166 | 160.1, 159.7, 156.2 |
+| ddb9b1f entry multiplexer | 1664 | 1128 | 266 | 1166 | 161.3, 157.1, 156.9 |
+| 7b14ef6 valid flag | 1618 | 1082 | 266 | 1166 | 161.9, 161.5, 163.1 |
+| 2339804 seven-cell compares | 1555 | 1083 | 234 | 1166 | 168.5, 162.5, 164.3 |
+
+The runs used the command of the result section at 160 MHz with seeds 1,
+2 and 3, each into its own folder, and the cell counts were equal on all
+seeds. 2339804 is 350 logic cells (18.4%) below 508fb5a, which misses the
+1,524 cells of a 20% cut by 31. All three seeds now pass 160 MHz. The worst
+path of seed 2 runs from a staging register through three LUT4 of the
+feed and the pair order compare, whose carry out nextpnr takes through a
+feed-out cell:
+
+```
+Info:    routing  0.82  4.13 Net feed[0] (85,33) -> (85,35)
+Info:      logic  0.33  5.15 Source $nextpnr_CCU2C_0$CCU2_COMB0.F
+Info: 2.13 ns logic, 4.02 ns routing
+Info: Max frequency for clock 'clk': 162.47 MHz (PASS at 160.00 MHz)
+```
+
+What is left is close to the LUT4 count of the method. A five-way select
+of one-hot inputs needs three LUT4 a bit, 18 bits in 16 entries, the feed
+is an OR of 15 registers, and the 32 compares take 224 CCU2C. A shift
+register in place of the stash and staging registers would save 364
+flip-flops but needs a LUT4 a bit for the load.
+
+### Lockstep comparison
+
+A harness outside the repository ran the RTL of 508fb5a under a renamed
+module and each new version side by side in Verilator 5.046, and compared
+`done`, `rank_index`, `rank_valid` and `truncated` after every rising edge,
+in every cycle. Its stimulus was:
+
+- the 3,000 vectors of `test_sort_verilator` and the 2,000 model vectors of
+  `test_sort_model_vectors`, each as an event with the inputs scrambled
+  after the start cycle in half of them;
+- then random events of six kinds: clean, inputs scrambled after the start
+  cycle, a second start 1 to 18 cycles after the first, a reset at a random
+  cycle (with `start` in half of them), back-to-back starts 16 and 17
+  cycles apart, and 30 cycles of random inputs with `start`
+  in one cycle of five and `rst` in one of forty. Keys were 0, 4095, small
+  or random, with all, none, 16, 17 or a random set valid.
+
+The builds with `SYNTHESIS` defined simulate the instantiated LUT4 and
+CCU2C from their INIT values, with the CCU2C behaviour of the Yosys model.
+
+| Run | Random events | Cycles | Result |
+|---|---|---|---|
+| ddb9b1f with the pair order taken on ties | 20,000 | 690,928 | fails, 154,215 cycles differ, the first at cycle 129 |
+| ddb9b1f with `SYNTHESIS` and a wrong INIT in the merge LUT4 | 2,000 | 68,713 | fails, 50,006 cycles differ |
+| ddb9b1f, seed 1, and seed 31 with the vectors | 20,000 and 200,000 | 0.69 and 7.01 million | pass |
+| ddb9b1f with `SYNTHESIS`, seeds 2 and 32 | 20,000 and 200,000 | 0.69 and 7.02 million | pass |
+| 7b14ef6, seeds 3 and 33, and with `SYNTHESIS` seed 34 | 20,000 and 200,000 | up to 7.02 million | pass |
+| 2339804, seeds 5 and 35, and with `SYNTHESIS` seeds 6 and 36 | 20,000 and 200,000 | up to 7.02 million | pass |
+| 2339804 with `SYNTHESIS` and a wrong INIT in the compare CCU2C | 2,000 | 69,214 | fails, 53,354 cycles differ |
+| tidied netlist of 2339804 (seed 1 run), seeds 7 and 37 | 5,000 and 50,000 | 226,844 and 1,813,086 | pass |
+
+A 200,000-event run had about 571,000 starts, 69,500 resets and 297,000
+completed events, 127,000 of them truncated. The netlist runs used the
+Yosys ECP5 cell models. `tests/rtl/test_tm_sort.py` and
+`tests/rtl/test_tm_core.py` passed on each commit (9 tests).
+
+### Not checked
+
+- The target of 20% fewer logic cells is missed by 31 cells.
+- The pair order compare is still an adder compare with a feed-out cell.
+  The seven-cell chain would fit it too and was not tried.
+- The whole design was not packed or placed with these commits.
+- The harness is not part of the repository or CI.
