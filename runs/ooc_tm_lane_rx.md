@@ -200,6 +200,71 @@ python3 scripts/ooc.py --top tm_input_end --freq 133 --seed N --out build/ooc/tm
 | 2 | 153.3 | 958 | 662 | 103 | 339 |
 | 3 | 161.8 | 958 | 662 | 103 | 339 |
 
+### Cuts at unchanged outputs
+
+With the carry map and netlist tidy step of `scripts/ooc.py`, 508fb5a packs
+`tm_input_end` into 920 logic cells. Three commits bring it to 638, 30.7%
+fewer, with the command above and seeds 1 to 3 side by side:
+
+| Commit | TRELLIS_COMB | LUT4 | CCU2C | TRELLIS_FF | Fmax, seeds 1 to 3 (MHz) |
+|---|---|---|---|---|---|
+| 508fb5a, before | 920 | 672 | 115 | 339 | 154.3, 148.4, 155.7 |
+| 2f04ce2 | 723 | 527 | 89 | 387 | 158.0, 165.2, 163.2 |
+| eb528c9 | 703 | 529 | 79 | 387 | 166.8, 175.8, 165.8 |
+| 0008cd2 | 638 | 468 | 79 | 387 | 161.6, 165.1, 159.8 |
+
+We charged the LUT4 of 508fb5a to the register each one feeds. The scan
+selects took most of them: 206 for `pos_sample`, 88 for `aligned_before`,
+83 for `outside`, 44 for `in_window` and 25 each for `enabled_1` and
+`usable_1`. The three copies of the E shift took 27 of the 115 CCU2C. The
+commits change the following:
+
+- 2f04ce2: the scan lane is also kept as a one-hot select, and the lane's
+  position, enable and aligned levels are picked by an AND-OR. Stage 4 has
+  its own one-hot select for the window and outside bits. It is shifted on
+  from the lane before, which holds because lanes reach stage 4 in unbroken
+  runs that start at lane 0 and a reset empties every stage at once. The
+  stages carry first and last lane flags instead of the lane number, and
+  one shift of E serves the latch, the forward step and the return.
+- eb528c9: adding or taking 160 changes only the top three bits, and the
+  compares with 80 and 160 are written as logic, so none of them takes a
+  carry chain. Inside and beyond share one window compare.
+- 0008cd2: the scan select is empty whenever no scan runs, so each
+  aligned-before, window and outside bit takes its own select bit as the
+  flip-flop enable. The window and aligned-before bits need no LUT.
+
+The 48 added flip-flops are the two 30-bit selects and the first and last
+flags, less the four lane numbers.
+At 0008cd2 `pos_sample` still takes 164 LUT4, about 20 a bit, which is what
+an AND-OR over 30 one-hot lanes costs in LUT4. The counters (`step_count`,
+`return_count`, `waited` and `below`) and the E shift hold most of the 79
+CCU2C.
+
+#### Lockstep runs
+
+A wrapper in the build folder drives the `tm_input_end` of 508fb5a, with its
+module renamed, and the new one from the same inputs, and compares all nine
+outputs after every clock edge with `!==`. Every commit ran against 508fb5a
+with no mismatch in:
+
+- the unit testbench's own stimulus (2,920 cycles), which also passed its own
+  checks through the wrapper
+- eight random runs of 150,000 cycles, seeds 1 to 4 with `RETURN_FRAMES` of 3
+  and 8. Each had 25 to 35 resets at random times, 3 to 11 jumps of the
+  slot count to a random value from 0 to 63 (some of them restart a
+  running scan), lanes that drop and come back at random, positions near a
+  moving centre or of any 8-bit value, and random enables, timeouts,
+  windows (some above 79) and side offsets. They reached 55 to 88 latches,
+  117 to 1,385 steps and 23 to 46 returns each.
+
+A planted difference, where a lane beyond the window is marked outside even
+when not usable, was caught: 86 mismatches in the unit stimulus, whose own
+checks still passed, and more than 73,000 in each random run with seeds 1
+and 2.
+
+Not checked: the whole device was not packed, placed or routed with this
+input end.
+
 ## Not checked
 
 - The IDDRX2F, DELAYF and the pad were not placed, and the path from the
