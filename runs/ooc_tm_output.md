@@ -13,3 +13,114 @@ ERROR: Packing design failed.
 The run was made at commit 03efd04. The unit's size and timing therefore come
 only from the full-device run, where its pins exist. No Fmax is recorded for
 it here, and none of its numbers were checked against the 800 LUT estimate.
+
+## Out of context with a stand-in serializer
+
+To size the unit, we measured a copy of `tm_output.v` in the build folder
+in which every `ODDRX2F` is renamed to a stand-in module. The stand-in
+drives Q with the XOR of D0 to D3, so the gearbox logic stays in the
+netlist, and it costs four LUT4. The RTL in the repository is unchanged by
+this. The run is `scripts/ooc.py --top tm_output --freq 133` on the copy,
+`rtl/common/tm_crc16.v` and the stand-in, with seeds 1 to 3. nextpnr misses
+133 MHz on the lane clock, so `ooc.py` stops with an error and the figures
+below are read from its `timing.json` and Yosys log.
+
+| Commit | TRELLIS_COMB | LUT4 | CCU2C | TRELLIS_FF | DPR16X4 | DP16KD | Fmax `clk`, seeds 1 to 3 (MHz) |
+|---|---|---|---|---|---|---|---|
+| 508fb5a, before | 941 | 645 | 48 | 557 | 32 | 4 | 97.1, 106.6, 100.8 |
+| 74dab37 | 785 | 657 | 48 | 429 | 4 | 7 | 104.8, 101.6, 99.5 |
+| d5a57af | 759 | 667 | 33 | 431 | 4 | 7 | 120.5, 113.4, 122.8 |
+
+The unit is 19.3% smaller. The 30% goal is missed by 100 logic cells.
+
+At 508fb5a the four payload copies were already block RAMs (one DP16KD
+each, with `track_word` as their output register). The 2 x 128 summary
+was LUT RAM, 32 DPR16X4 or 192 logic cells. The commits change the
+following:
+
+- 74dab37: the 108 summary bits that are read from the frame start on
+  (indices, rank valid bits, tag and flags) move into three DP16KD, which
+  the capture at frame group 38 reads into their output registers. The
+  16-bit event number stays in LUT RAM, because it is compared in the
+  capture cycle. The design needs three more DP16KD than at 508fb5a (155
+  of 208 if nothing else changed).
+- d5a57af: the frame group and the next event number come from one
+  subtraction each, and the wrap adds 40 to the top three bits of the group
+  only. The lead groups are e_pos / 4 plus 16 or 40, rounded up, from one
+  adder, and the three-frame lead starts at e_pos 95, written as logic.
+
+The lane clock misses its 133 MHz aim out of context before and after. At
+508fb5a the worst path ran from `lead_groups` through the group and event
+number chains into the CRC. At d5a57af it starts at the summary block RAM,
+whose output takes 4.26 ns after the clock, and runs through the restart
+decision (the step flag of the summary) into the lead registers. Seed 2:
+
+```
+Info:   clk-to-q  4.26  4.26 Source summary_fields.0.2.DOB13
+Info:      logic  0.18  5.48 Source e_waits_LUT4_C.F
+Info:      logic  0.18  8.70 Source lead_frames_TRELLIS_FF_Q_1_DI_LUT4_Z.F
+Info:      setup  0.00  8.81 Source lead_frames_TRELLIS_FF_Q_1.DI
+Info: 5.34 ns logic, 3.47 ns routing
+```
+
+Charged to the register that each LUT4 feeds, d5a57af spends 151 LUT4 on
+`spy_data` (a 36-bit choice per lane between the record and the track
+word), about 204 on the four shifters, about 76 on the payload read
+addresses and output resets, 108 on the four CRCs and 45 on the gearbox shift. The slot
+count can jump at a timeline resync, and the outputs must then still match
+in every cycle. The shifter and the spy data therefore cannot be replaced by
+a nibble select on the track word, which assumes an unbroken frame.
+
+### Crossings
+
+We routed the out-of-context netlists again with `--detailed-timing-report`
+and ran `scripts/check_crossings.py` with the measured copy as `--rtl`. Only
+one crossing bit is visible there, since the core-side inputs are top-level
+ports:
+
+| Commit | Marked bits | Unmarked | Failures |
+|---|---|---|---|
+| 508fb5a | 1 | 0 | `summary_ok` mark not in the netlist; a capture path at 11.20 ns against 10.00 |
+| 74dab37 | 1 | 0 | `summary_ok` mark not in the netlist; a capture path at 10.44 ns against 10.00 |
+| d5a57af | 1 | 0 | `summary_ok` mark not in the netlist |
+
+Every mark of the RTL is still present, and `tests/flow/test_check_crossings.py`
+passes. Like the payload words, the summary fields now cross from the core
+clock to the lane clock inside a DP16KD, where the checker has no path to
+time. The RTL timing of the capture read against the core writes is
+unchanged.
+
+### Lockstep runs
+
+A wrapper in the build folder drives the `tm_output` of 508fb5a, with its
+module renamed, and the new one from the same inputs, with the ODDRX2F and
+CLKDIVF models of `sim/primitives`. It compares `out_data` and `out_clk`
+after every edge of the edge clock, and `spy_we` and `late_count` after
+every lane clock edge. `spy_data` is compared only for lanes whose `spy_we`
+is set, because the spy buffer takes it only then. Both commits ran against
+508fb5a with no mismatch in:
+
+- the unit testbench at e_pos 2, 37 and 159 and with a 2-bit step at 136,
+  1,137 lane cycles each, which also passed its own checks through the
+  wrapper
+- six random runs of 100,000 lane cycles, seeds 1 to 6. Each had 10 to 14
+  lane resets, 5 to 14 slot count jumps (a resync) with event count changes
+  of -2 to +2, stops of the timeline, drops of e_valid, 8 to 15 moves of
+  e_pos, and a core clock of 120 MHz that writes a payload word in about
+  one cycle in three and about 2,000 summaries, mostly for the events being
+  framed. For d5a57af one move in eight went to any 8-bit value, for 74dab37
+  every move stayed within 0 to 159. The runs had 12,053 to 12,317 cycles
+  with a spy write and counted 53 to 1,383 late frames.
+
+A planted difference, where the summary flags are stored from bits 111 to
+105, was caught in all four unit cases, which passed their own checks, and
+in both random runs that were made with it.
+
+### Not checked
+
+- The whole device was not packed, placed or routed with this output path,
+  and the crossing check of the routed design was not run.
+- The stand-in serializer stands for the ODDRX2F only in these counts. The
+  paths into the real ODDRX2F were not timed.
+- Summary writes in the same few nanoseconds as the capture read of the
+  same half were not simulated. The schedule excludes them.
