@@ -95,7 +95,9 @@ module tm_resolve #(
             for (j = 0; j < 6; j = j + 1) begin : right
                 wire [2:0]  right_n    = cand_n[3*(6*(b+1) + j) +: 3];
                 wire [11:0] right_chi2 = cand_chi2[12*(6*(b+1) + j) +: 12];
+                /* verilator lint_off UNUSEDSIGNAL */
                 wire [16:0] difference = {2'b10, left_key[14:12], right_chi2} - {2'b00, right_n, left_key[11:0]};
+                /* verilator lint_on UNUSEDSIGNAL */
 
                 for (r = 0; r < 6; r = r + 1) begin : left
                     always @(posedge clk) begin

@@ -132,7 +132,9 @@ module tm_sort (
     wire [RANKS*W-1:0] next_value;
     wire [RANKS*5-1:0] next_index;
 
-    genvar j, k, c;
+    /* verilator lint_off UNUSEDGENVAR */
+    genvar j, k, c;  // c serves the synthesis branch only
+    /* verilator lint_on UNUSEDGENVAR */
     generate
         for (j = 0; j < RANKS; j = j + 1) begin : entry
             wire [W-1:0] own        = value[W*j +: W];
@@ -187,7 +189,9 @@ module tm_sort (
             wire         even_two;
             wire         odd_two;
             wire [W+4:0] from_one;
-            wire [W+4:0] from_two;
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [W+4:0] from_two;      // not read by entries 0 and 1
+            /* verilator lint_on UNUSEDSIGNAL */
 
             if (j >= 1) begin : one_above
                 assign even_above = even_before[j-1];
@@ -214,7 +218,9 @@ module tm_sort (
             // LUT after the compares and the multiplexer two more.
             (* keep *) wire take_own  = ~even_before[j] & ~odd_before[j];
             (* keep *) wire take_one  = even_above ^ odd_above;
+            /* verilator lint_off UNUSEDSIGNAL */
             (* keep *) wire take_two  = even_two & odd_two;
+            /* verilator lint_on UNUSEDSIGNAL */
             (* keep *) wire take_even = odd_ahead ? even_above & ~even_two : even_before[j] & ~even_above;
             (* keep *) wire take_odd  = odd_ahead ? odd_before[j] & ~odd_above : odd_above & ~odd_two;
 

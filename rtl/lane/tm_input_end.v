@@ -340,6 +340,7 @@ module tm_input_end #(
         minus_160 = {value[7:5] + 3'd3, value[4:0]};
     endfunction
 
+    /* verilator lint_off UNUSEDSIGNAL */
     function at_least_160;
         input [8:0] value;
         at_least_160 = value[8] || value[7] && (value[6] || value[5]);
@@ -349,5 +350,6 @@ module tm_input_end #(
         input [7:0] value;
         at_least_80 = value[7] || value[6] && (value[5] || value[4]);
     endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

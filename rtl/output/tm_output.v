@@ -8,7 +8,9 @@ module tm_output (
     input  wire [31:0]    ob_pay_data,
     input  wire           ob_meta_we,
     input  wire           ob_meta_half,
-    input  wire [127:0]   ob_meta_data,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [127:0]   ob_meta_data,    // bits 111 and 103:101 carry no field
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // right lane side
     input  wire           clk,
