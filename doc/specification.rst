@@ -608,11 +608,11 @@ multipliers (MULT18X18D).
      - Source
    * - Lane receiver (``tm_lane_rx``)
      - 30
-     - 15,810
-     - 10,530
+     - 14,730
+     - 10,860
      - 0
      - 0
-     - ``runs/ooc_tm_lane_rx.md``, 527 LUTs and 351 FFs each
+     - ``runs/ooc_tm_lane_rx.md``, 491 LUTs and 362 FFs each
    * - Lane buffer (``tm_lane_buffer``)
      - 30
      - 0
@@ -629,35 +629,35 @@ multipliers (MULT18X18D).
      - ``runs/ooc_tm_slot_reader.md``
    * - Projection (``tm_projection``)
      - 5
-     - 3,810
-     - 10,190
+     - 3,150
+     - 9,555
      - 20
      - 40
-     - ``runs/ooc_tm_projection.md``, 762 LUTs and 2,038 FFs each
+     - ``runs/ooc_tm_projection.md``, 630 LUTs and 1,911 FFs each
    * - Track finder (``tm_finder``)
      - 5
-     - 21,990
-     - 17,560
+     - 17,755
+     - 17,195
      - 30
      - 60
-     - ``runs/ooc_tm_finder.md``, 4,398 LUTs and 3,512 FFs each
+     - ``runs/ooc_tm_finder.md``, 3,551 LUTs and 3,439 FFs each
    * - Boundary merger (``tm_merger``)
      - 4
-     - 8,740
-     - 2,700
-     - 0
+     - 5,476
+     - 3,228
      - 32
-     - ``runs/ooc_tm_merger.md``, 2,185 LUTs and 675 FFs each
+     - 32
+     - ``runs/ooc_tm_merger.md``, 1,369 LUTs and 807 FFs each
    * - Duplicate resolution (``tm_resolve``)
      - 1
-     - 3,271
-     - 903
+     - 2,611
+     - 1,047
      - 0
      - 0
      - ``runs/ooc_tm_resolve.md``
    * - Top-16 sort (``tm_sort``)
      - 1
-     - 1,737
+     - 1,555
      - 1,166
      - 0
      - 0
@@ -671,18 +671,18 @@ multipliers (MULT18X18D).
      - estimate
    * - Output buffer, framer and serializer (``tm_output``)
      - 1
-     - 800
-     - 400
+     - 759
+     - 431
+     - 7
      - 0
-     - 0
-     - estimate
+     - ``runs/ooc_tm_output.md``
    * - Spy buffers (``tm_spy``)
      - 1
-     - 1,500
-     - 1,200
+     - 1,917
+     - 2,868
      - 34
      - 0
-     - estimate
+     - ``runs/ooc_tm_spy.md``
    * - Ethernet MAC and register bus (``tm_sys``)
      - 1
      - 3,694
@@ -697,7 +697,14 @@ multipliers (MULT18X18D).
      - 0
      - 0
      - estimate
-   * - Clocking, timelines and input end
+   * - Input end (``tm_input_end``)
+     - 1
+     - 638
+     - 387
+     - 0
+     - 0
+     - ``runs/ooc_tm_lane_rx.md``
+   * - Clocking and timelines
      - 1
      - 400
      - 400
@@ -706,24 +713,31 @@ multipliers (MULT18X18D).
      - estimate
    * - Total of the rows
      -
-     - 64,556 (77%)
-     - 58,009 (69%)
-     - 116 (56%)
+     - 55,489 (66%)
+     - 60,097 (72%)
+     - 155 (75%)
      - 132 (85%)
      -
 
-The rows add up to 64,556 logic cells. The whole design synthesized and
-packed at commit ab58cd2 needs 69,955 logic cells (84%), 56,993 FFs (68%),
-120 EBRs and 135 multipliers (``runs/pnr_placed_ab58cd2.md``, and the first
-attempt in ``runs/pnr_first_attempt.md``). With the one-frame probe dwell of
-the lane receiver the RTL of ffba965 needs 70,690 logic cells (85%) and
-56,873 FFs (``runs/pnr_routing_attempts.md``). The packed count is
-higher than the sum of the rows because the estimates are low and the packer
-adds cells at the ends of carry chains. The first full synthesis needed
-94,954 logic cells, 113% of the device, which could not be placed. The lane
-receiver, the finder and the sort were then reduced to the figures above.
-The lane receiver still takes 2.4 times the 220 LUTs per lane of the
-requirements estimate and the finder 1.5 times its 3,000.
+The rows add up to 55,489 logic cells. The whole design at commit 19434b6
+packs into 58,675 logic cells (70%), 55,863 FFs (67%), 155 EBRs and 135
+multipliers. The packed count is higher than the sum of the rows because
+some rows are still estimates. The FF sum is higher than the packed count
+because the slot reader's row dates from before its last reduction.
+
+The packed size fell in steps. The first full synthesis needed 94,954
+logic cells, 113% of the device, which could not be placed, and the lane
+receiver, the finder and the sort were then reduced. The RTL of ffba965
+packed into 70,690 logic cells (85%), and nextpnr added four cells to each
+of its 1,629 carry chains. The carry map of the flow and the netlist tidy
+step (``runs/pack_carry_chains.md``) removed those and gave 66,162 (79%).
+Cycle-exact rewrites of the aligner, finder and merger gave 61,033 at
+508fb5a (73%), and of the spy buffers, projection, resolution, sort, input
+end and output path 58,675 at 19434b6. The merger's scaled parameters and
+the output path's frame summaries moved from LUT RAM into block RAM on the
+way, which added 35 EBRs. The lane receiver still takes 2.2 times the 220
+LUTs per lane of the requirements estimate, the finder 1.2 times its 3,000,
+and the whole design 155 EBRs against the estimate's 126.
 
 Multipliers
 ~~~~~~~~~~~
@@ -761,24 +775,26 @@ Every reader that runs in parallel therefore needs its own copy.
 - The finder reads the coefficients of all six layers of a mask in one
   cycle, one 64-entry table per layer, so a stack needs 6 EBRs.
 - The merger weights SW and thresholds THR are registers, 4 x (4 x 12 + 24)
-  = 288 bits, and take no EBR.
+  = 288 bits, and take no EBR. The scaled parameters of each of the two pair
+  terms and each side sit in two 512 x 36 block RAMs, 8 per merger.
+- Each output lane keeps its payload words in one EBR, and the frame
+  summary fields that are read from the frame start on take three more.
 - A spy buffer holds 96 events of 5 words, 480 words in one EBR, for each of
   the 30 input and 4 output lanes.
 - The Ethernet unit takes 2 EBRs in its out-of-context run, against the 4
   first planned.
 
-This gives 30 + 20 + 30 + 34 + 2 = 116 EBRs.
+This gives 30 + 20 + 30 + 32 + 7 + 34 + 2 = 155 EBRs.
 
 Estimated LUTs and FFs
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- The output buffer is LUT RAM, 64 words of 32 bits per output lane, about
-  512 LUTs for the four lanes.
-- The spy buffers keep the requirements estimate of 1,500 LUTs.
+- The schedule of ``tm_core``, the core registers and the clocking keep
+  their estimates until they have out-of-context runs of their own.
 
 The middle of the device holds the projection and finder of stack 2, the
 mergers of boundaries 1 and 2, the resolution and the sorting network,
-about 23,200 LUTs.
+about 11,100 LUTs by the rows above.
 
 Floorplan
 ~~~~~~~~~
