@@ -16,10 +16,10 @@ def require(tool):
     assert shutil.which(tool), f"{tool} not found"
 
 
-def icarus(name, sources, top, params=None, defines=None, plusargs=None, tag="sim", timeout=600):
+def icarus(name, sources, top, params=None, defines=None, plusargs=None, tag="sim", timeout=600, folder=None):
     require("iverilog")
     require("vvp")
-    out = build_dir(name)
+    out = folder or build_dir(name)
     binary = os.path.join(out, tag + ".vvp")
     cmd = ["iverilog", "-g2012", "-o", binary, "-s", top] + INCLUDES
     for key, value in (params or {}).items():
@@ -35,9 +35,9 @@ def icarus(name, sources, top, params=None, defines=None, plusargs=None, tag="si
     return run.stdout + run.stderr
 
 
-def verilator(name, sources, top, params=None, defines=None, plusargs=None, tag="vl", timeout=900):
+def verilator(name, sources, top, params=None, defines=None, plusargs=None, tag="vl", timeout=900, folder=None):
     require("verilator")
-    out = os.path.join(build_dir(name), tag)
+    out = os.path.join(folder or build_dir(name), tag)
     cmd = ["verilator", "--binary", "--timing", "-j", "3", "-Wno-fatal", "-Wno-lint", "-Wno-style",
            "--top-module", top, "--Mdir", out, "-o", "sim"] + INCLUDES
     for key, value in (params or {}).items():
