@@ -68,6 +68,13 @@ def stage_dir(name, key):
     return path, os.path.exists(os.path.join(path, "done"))
 
 
+def synth_commands(top, out):
+    """flow/synth.ys for another top, writing yosys.json and stat.txt into out."""
+    with open(os.path.join(ROOT, "flow", "synth.ys")) as f:
+        script = f.read()
+    return script.replace("tm_top", top).replace("@OUT@", out)
+
+
 def synth():
     key = digest(design_inputs() + ["flow/synth.ys", "flow/carry_map.v", "scripts/tidy_netlist.py"],
                  tool_version("yosys"))
@@ -80,8 +87,7 @@ def synth():
     script = os.path.join(out, "run.ys")
     with open(script, "w") as f:
         f.write("read_verilog -Irtl/core -Irtl/common " + " ".join(rtl_sources()) + "\n")
-        with open(os.path.join(ROOT, "flow/synth.ys")) as g:
-            f.write(g.read().replace("@OUT@", os.path.relpath(out, ROOT)))
+        f.write(synth_commands("tm_top", os.path.relpath(out, ROOT)))
     run(["yosys", "-l", os.path.join(out, "yosys.log"), "-q", "-s", script],
         os.path.join(out, "yosys.out"))
     run([sys.executable, "scripts/tidy_netlist.py", os.path.join(out, "yosys.json"),

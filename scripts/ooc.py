@@ -8,6 +8,8 @@ import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+import flow  # noqa: E402
 
 
 def run(cmd, log):
@@ -33,12 +35,11 @@ def main():
     netlist = os.path.join(args.out, f"{args.top}.json")
     defines = " ".join(f"-D{d}" for d in args.define)
     includes = " ".join(f"-I{i}" for i in args.include)
-    flow = os.path.join(ROOT, "flow")
-    script = (f"read_verilog {defines} {includes} {' '.join(args.sources)}; "
-              f"synth_ecp5 -nowidelut -top {args.top} -run begin:map_gates; "
-              f"techmap -map {flow}/carry_map.v; "
-              f"synth_ecp5 -nowidelut -top {args.top} -json {synthesized} -run map_gates:; stat")
-    run(["yosys", "-q", "-l", os.path.join(args.out, "yosys.log"), "-p", script],
+    script = os.path.join(args.out, "run.ys")
+    with open(script, "w") as f:
+        f.write(f"read_verilog {defines} {includes} {' '.join(args.sources)}\n")
+        f.write(flow.synth_commands(args.top, os.path.abspath(args.out)))
+    run(["yosys", "-q", "-l", os.path.join(args.out, "yosys.log"), "-s", script],
         os.path.join(args.out, "yosys.out"))
     run([sys.executable, os.path.join(ROOT, "scripts", "tidy_netlist.py"), synthesized, "--top", args.top,
          "--out", netlist], os.path.join(args.out, "tidy.out"))

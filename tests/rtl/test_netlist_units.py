@@ -14,6 +14,7 @@ import test_tm_sort
 from rtl_sim import ROOT, icarus, passed, require, verilator
 
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
+import flow  # noqa: E402
 import netlist_sim  # noqa: E402
 
 # Sources and the parameters that the testbench sets on each unit. The netlist
@@ -52,13 +53,13 @@ def run(command, log):
 def synthesize(unit, folder):
     require("yosys")
     sources, params = UNITS[unit]
-    settings = "".join(f"chparam -set {key} {value} {unit}; " for key, value in params.items())
+    settings = "".join(f"chparam -set {key} {value} {unit}\n" for key, value in params.items())
     synthesized = folder / "yosys.json"
-    script = (f"read_verilog -Irtl/core -Irtl/common {' '.join(sources)}; {settings}"
-              f"synth_ecp5 -nowidelut -top {unit} -run begin:map_gates; "
-              f"techmap -map flow/carry_map.v; "
-              f"synth_ecp5 -nowidelut -top {unit} -json {synthesized} -run map_gates:")
-    run(["yosys", "-q", "-p", script], folder / "yosys.log")
+    script = folder / "run.ys"
+    with open(script, "w") as handle:
+        handle.write(f"read_verilog -Irtl/core -Irtl/common {' '.join(sources)}\n{settings}")
+        handle.write(flow.synth_commands(unit, str(folder)))
+    run(["yosys", "-q", "-s", str(script)], folder / "yosys.log")
 
     tidied = folder / f"{unit}.json"
     run([sys.executable, "scripts/tidy_netlist.py", str(synthesized), "--top", unit, "--out", str(tidied)],
