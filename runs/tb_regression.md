@@ -51,7 +51,9 @@ of b5e620d it lost 30, three in every group, each flagged and with the
 model's tracks without lane 13, against a limit of 87 from the probe
 schedule (`runs/tb_drift.md`). The same run on ffba965, beside the other
 cases, gave the same verdict with 30 frames lost. It passed on 1eb4788 (33
-lost) as well.
+lost) as well. On 508fb5a, with the reduced aligner, it passed
+again with 27,650 events compared and 30 frames lost (latency offset 1,042
+to 1,130 ps).
 
 The verdict lines of two cases:
 
