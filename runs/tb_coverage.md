@@ -1,4 +1,23 @@
-# Testbench line coverage on commit 8fecaac
+# Testbench line coverage on commits 8fecaac and 9716e2b
+
+The 21 short cases were run again with coverage on commit 9716e2b, after
+the cycle-exact reductions of the aligner, finder, merger, projection,
+resolution, sort, spy buffers, input end and output path, with `make
+coverage JOBS=4` in a separate work tree of that commit. Every case
+passed, and the lines covered rose to 93.9%:
+
+```
+rtl/core/tm_merger.v                 84         99     84.8  below target
+rtl/lane/tm_lane_align.v            291        302     96.4
+Total                              2498       2661     93.9
+
+coverage: PASS: 2498 of 2661 RTL lines covered (93.9%, target 90%)
+```
+
+The files below the target are the same as on 8fecaac (core registers 74.4%,
+left and right register blocks 78.6% and 64.9%, MDIO 33.3%, system engine
+89.2% and the merger's elaboration-time function). The rest of this record
+describes the run on 8fecaac.
 
 The release needs the top-level testbench to cover 90% of the RTL lines. We
 measured it on commit 8fecaac with the coverage option of `run_tb.py` and
