@@ -719,8 +719,8 @@ multipliers (MULT18X18D).
      - 132 (85%)
      -
 
-The rows add up to 55,489 logic cells. The whole design at commit 19434b6
-packs into 58,675 logic cells (70%), 55,863 FFs (67%), 155 EBRs and 135
+The rows add up to 55,489 logic cells. The whole design at commit 9716e2b
+packs into 60,404 logic cells (72%), 55,863 FFs (67%), 155 EBRs and 135
 multipliers. The packed count is higher than the sum of the rows because
 some rows are still estimates. The FF sum is higher than the packed count
 because the slot reader's row dates from before its last reduction.
@@ -733,7 +733,9 @@ of its 1,629 carry chains. The carry map of the flow and the netlist tidy
 step (``runs/pack_carry_chains.md``) removed those and gave 66,162 (79%).
 Cycle-exact rewrites of the aligner, finder and merger gave 61,033 at
 508fb5a (73%), and of the spy buffers, projection, resolution, sort, input
-end and output path 58,675 at 19434b6. The merger's scaled parameters and
+end and output path 58,675 at 19434b6. Synchronous resets shared by fewer
+than eight flip-flops are then built in LUTs, because nextpnr allows one LSR
+net per tile, which gives 60,404 (72%) at 9716e2b. The merger's scaled parameters and
 the output path's frame summaries moved from LUT RAM into block RAM on the
 way, which added 35 EBRs. The lane receiver still takes 2.2 times the 220
 LUTs per lane of the requirements estimate, the finder 1.2 times its 3,000,

@@ -29,8 +29,8 @@ the CABGA381 package, with the core at 120 MHz.
 | `model/` | the bit-exact Python model, the table generator, the event generator and the efficiency run |
 | `tb/` | the unit testbenches and the top-level testbench |
 | `tests/` | the pytest suite; `tests/cases/` holds the test inputs that the project writes |
-| `flow/` | the synthesis script and the floorplan that the placer applies |
-| `scripts/` | flow, run records, pin check, crossing check, hold check, planted faults, out-of-context runs, testbench runner |
+| `flow/` | the synthesis script, the carry map it applies and the floorplan that the placer applies |
+| `scripts/` | flow, netlist tidy step, run records, pin check, crossing check, hold check, planted faults, out-of-context runs, testbench runner |
 
 ## Build and test
 
@@ -55,10 +55,12 @@ only when what it reads has changed. `build/` is never committed.
 ## Status
 
 The figures below name the commit or run that made them. The top-level
-cases were run on commit ffba965 (`runs/tb_regression.md`), and the packed
-size and placement of the whole design come from the same RTL. The routing
-attempts used the netlists of ab58cd2, 1eb4788 and ffba965
-(`runs/pnr_routing_attempts.md`).
+cases were last run on commit 508fb5a and the coverage on 9716e2b, whose RTL
+differs from 508fb5a by the cycle-exact reductions of the spy buffers,
+projection, resolution, sort, input end and output path
+(`runs/tb_regression.md`, `runs/tb_coverage.md`). The packed sizes and the
+routing attempts are those of `runs/pnr_routing_attempts.md`, the last on
+9716e2b.
 
 ### Met
 
@@ -68,35 +70,37 @@ attempts used the netlists of ab58cd2, 1eb4788 and ffba965
   CI).
 - Bit-exact event path: the Python model and the RTL units agree on every
   compared item (projection, finder, merger, resolution, sort and the core
-  path, 2,000 to 4,000 model items each, `tests/rtl/`).
+  path, 2,000 to 4,000 model items each, `tests/rtl/`). Since 47009a4 the
+  same unit tests also run on the synthesized netlists of the sort, merger,
+  resolution, spy buffers and projection in CI
+  (`tests/rtl/test_netlist_units.py`).
 - Top-level testbench against the model at the pins, in Verilator: all 21
-  short cases and the 11 ms drift case pass on commit ffba965, every
-  output word and header compared with the model and every frame placed at
-  E + 400
-  (`runs/tb_regression.md`, seed 1 only). The short four-state run in
-  Icarus shows no unknown output after reset (`runs/tb_smoke.md`).
-- Line coverage: the 21 short top-level cases cover 2,412 of 2,582 RTL
-  lines (93.4%, target 90%) on commit 8fecaac (`runs/tb_coverage.md`).
-- The whole device synthesizes, packs and places on the frozen pin list,
-  with the floorplan of `flow/floorplan.py`: 70,690 logic cells (85%),
-  56,873 FFs (68%), 120 EBRs (58%) and 135 multipliers (87%) for the RTL
-  of ffba965 (run H of `runs/pnr_routing_attempts.md`).
-- Netlist smoke test: the smoke case passes on the synthesized netlist of
-  ffba965's RTL in Verilator, last on commit 2281dc3
-  (`runs/tb_netlist_smoke.md`).
-- CI: 280 passed, 0 failed in 667 s on a clean checkout of 2281dc3. It
-  covers lint of all RTL, the model tests, the pin check, the unit testbenches,
-  the top-level smoke case and its loopback checks, the crossing check and
-  the hold check on their test designs, the floorplan names, the netlist
-  cell models, the planted faults and the synthesis with packing of the
-  whole design. Two clean checkouts this time took 780 s and 667 s, inside
-  the 20-minute aim.
+  short cases and the 11 ms drift case pass on commit 508fb5a, as they did
+  on ffba965, every output word and header compared with the model and
+  every frame placed at E + 400 (`runs/tb_regression.md`, seed 1 only). The
+  short four-state run in Icarus shows no unknown output after reset
+  (`runs/tb_smoke.md`).
+- Line coverage: the 21 short top-level cases cover 2,498 of 2,661 RTL
+  lines (93.9%, target 90%) on commit 9716e2b (`runs/tb_coverage.md`).
+- The whole device synthesizes, packs, places and legalises on the frozen
+  pin list with the floorplan of `flow/floorplan.py`: 60,404 logic cells
+  (72%), 55,863 FFs (67%), 155 EBRs (75%) and 135 multipliers (87%) at
+  9716e2b (run L of `runs/pnr_routing_attempts.md`).
+- Netlist smoke test: the smoke case passes on the synthesized and tidied
+  netlist of 4f9a914 in Verilator (`runs/tb_netlist_smoke.md`, run 4).
+- CI: 280 passed, 0 failed in 790 s on a clean checkout of 5f11fba. It
+  covers lint of all RTL, the model tests, the pin check, the unit
+  testbenches and their netlist runs, the top-level smoke case and its
+  loopback checks, the crossing check and the hold check on their test
+  designs, the carry map proof, the floorplan names, the netlist cell
+  models, the planted faults and the synthesis with packing of the whole
+  design.
 
 ### Open
 
 See the known issues below. In short: the full device places but does not
-route at 85% of the logic cells, so no clock is known to meet its target,
-and the model misses five of its six merging and sort targets.
+route, now at 72% of the logic cells, so no clock is known to meet its
+target, and the model misses five of its six merging and sort targets.
 
 ## Known issues
 
@@ -105,21 +109,27 @@ not built, with its reason.
 
 | # | Issue | Reason and state |
 |---|---|---|
-| 1 | The full device is placed but not routed, so no routed clock frequency, hold figure, LLC PLL route delay or crossing check of the real design exists (`runs/pnr_routing_attempts.md`). | router2 stalls at 60,000 to 80,000 overused wires on every placement. With its alternate weights, now the flow's setting, it fell further but stalled too, at about 54,000 from its eleventh iteration, and router1 slowed to 7 arcs per second with 134,916 of 301,625 arcs left after 107 minutes (both on the floorplanned placement of commit 1eb4788). The overuse is spread over the core, so the fix is less logic rather than placement: the design packs into 70,690 logic cells (85%) at ffba965 against the 53,200 LUTs of the requirements estimate. The placement estimates with the floorplan are 44 to 53 MHz for the lane clocks (target 100 MHz), 58 to 70 MHz for the core (120 MHz) and 82 to 102 MHz for the system clock (125 MHz). |
+| 1 | The full device is placed but not routed, so no routed clock frequency, hold figure, LLC PLL route delay or crossing check of the real design exists (`runs/pnr_routing_attempts.md`). | router2 stalls on every netlist: at about 54,000 overused wires at 84% of the logic cells, and at 42,291 after 15 iterations at 72% (run L, commit 9716e2b). router1 on the same placement had 186,596 of 277,900 arcs left after 1,430 s and was stopped with the session. Cutting the logic from 79% to 72% lowered the stall by a sixth only. Nearly all of the wirelength runs inside the units, which the placer spreads far wider than their size needs (a projection of 2,600 cells over 28 by 50 tiles), so the next fix is a placement that keeps each unit compact. The placement estimates of run L are 43.8 and 65.4 MHz for the lane clocks (target 100 MHz), 67.3 MHz for the core (120 MHz) and 102.3 MHz for the system clock (125 MHz). |
 | 2 | Hold has not been checked on the real design. | `scripts/check_hold.py` reads the routed SDF and fails on any violation or unknown construct, and runs in every run record, but no routed full design exists yet. Its own tests pass and fail as they should in CI. |
-| 3 | No seed has been routed. The release needs the committed seed and three others. | Of the two placers tried, only the static placer legalises the design; the analytic placer fails on registers with a control set of their own. Seeds 3 and 7 were placed with the floorplan. The committed seed of the flow is 3. |
+| 3 | No seed has been routed. The release needs the committed seed and three others. | Only seed 3 was placed on the reduced netlists. The static placer legalises them since 9716e2b, and the analytic placer did too for the first time, with 8% more wirelength. |
 | 4 | The crossing check has not run on the routed full design. | It needs a routed netlist. It passes and fails as it should on its test designs in CI. |
 | 5 | Merging efficiency 96.55% (target at least 99.0%), chains of two with one survivor 95.48% (99.0%), wrong merges of close pairs 1.61% (at most 1.0%), particles losing every candidate 0.73% (0.1%), sort against truth 97.21% (99.5%); only the exact sort meets its target (`runs/model_efficiency.md`, model commit 69d1975). | The finder mixes tracklets of close tracks, because members are chosen by the closest extrapolated position, whose error in the outer layers exceeds the spacing of close tracks. A study of seven alternative rules (`runs/model_finder_study.md`) reached at best 97.78% with a combined rule, and a finder that never mixes would still miss the close-pair target, which then needs a change in the merger too. Two attempts so far; the targets stay as set. |
 | 6 | The drift case cannot tell from the pins which lane lost a frame when dropping either lane gives the same tracks. | The header flag does not name the lane, so a loss on another lane than the drifting one passes where its tracks are the same (`runs/tb_drift.md`). |
 | 7 | Every top-level case was run on seed 1 only, so each relock case saw three divider phases. | Time. The release needs several seeds. |
-| 8 | Logic exceeds the requirements estimate: lane receiver 567 logic cells per lane after packing against 220 (commit 9673b16, with the one-frame probe dwell of b5e620d), finder 4,398 against 3,000, 12 multipliers per finder against 6. This is what keeps the device from routing (issue 1). | Measured after one reduction each (`runs/ooc_tm_lane_rx.md`, `runs/ooc_tm_finder.md`). The breakdown of the lane receiver by function puts 48% of its cells in alignment and low-rate logic that one engine per side could share, but aligning 15 lanes in turn would overrun the 2,500-frame alignment timeout, so the engine must align several lanes at once. The change moves a unit boundary and needs a review of the plan first. |
-| 9 | Out-of-context misses: `tm_core` 122.6 MHz against the 160 MHz aim (finder of stack 1 limited by routing), `tm_resolve` 153.0 to 160.1 MHz, `tm_sort` 157.3 MHz on one of three seeds, `tm_spy` 164.0 MHz against 166 MHz on one seed. | Recorded in `runs/ooc_<module>.md`. Each is still above its clock, but without the third of margin that the full device takes back. |
+| 8 | Logic exceeds the requirements estimate in some units: lane receiver 491 logic cells per lane out of context (530 with the reset threshold of 9716e2b) against 220, finder 3,551 against 3,000, spy buffers 1,917 against 1,500, Ethernet and register bus 3,694 against 3,000. The whole design needs 155 EBRs against the estimate's 126. | Each unit was cut with rewrites whose outputs match the previous RTL in every cycle (the latest sections of the `runs/ooc_*.md` records). The lane receiver's remaining excess is the alignment control that every lane carries; one engine per side would have to align several lanes at once to stay inside the 2,500-frame timeout, and that moves a unit boundary, so it needs a review of the plan first. The merger's scaled parameters (32 EBRs) and the output path's frame summaries (3) moved from LUT RAM into block RAM. |
+| 9 | Out-of-context misses: `tm_core` 122.6 MHz against the 160 MHz aim (not run again since its units changed), `tm_resolve` 149.4 to 159.4 MHz against 160, `tm_spy` 156.8 MHz on one seed against 166, and the lane side of `tm_output` 113.4 to 122.8 MHz against 133. | Recorded in `runs/ooc_<module>.md`. The resolution's path is the 24-step iteration behind the fixed link interface. The output path was below 133 MHz before its reduction too, and its worst path starts at the summary block RAM. `tm_sort` now passes 160 MHz on all three seeds. These runs predate the reset threshold of 9716e2b except the lane receiver's (154.7 MHz, seed 1). |
 | 10 | The latency budget has no pad left (merger and resolution 38 cycles against 34 planned). | The longest chain of duplicates needs 24 fixed-point steps. The quality field of the second release must find its cycles elsewhere. |
-| 11 | The netlist smoke test covers only the smoke case on seed 1, in two-state Verilator, before placement and without delays, and the MULT18X18D and DP16KD models it needs are the project's own. | `make netlist-smoke` passes on the netlist of ffba965's RTL (`runs/tb_netlist_smoke.md`), and fails with one multiplier's output register removed. Yosys's library has no behaviour for either cell, so `sim/primitives/` has models that follow Yosys's mapping files, compared in CI with the behavioural multiplier and with four small synthesized memories (`tests/rtl/test_netlist_models.py`). The case passed again on commit 2281dc3 with the models there. A netlist build takes about 17 minutes, so the netlist case is not in CI. |
-| 12 | The full-length Verilator runs of the release are not built. Line coverage is measured but excludes `drift` and the register paths no case drives. | `make coverage` gives 93.4% of the RTL's lines over the 21 short cases on commit 8fecaac, above the 90% target, with the core registers (74.4%), MDIO (33.3%), the lane-side register blocks and the merger's elaboration-time function below 90% (`runs/tb_coverage.md`). |
+| 11 | The netlist smoke test covers only the smoke case on seed 1, in two-state Verilator, before placement and without delays, and the MULT18X18D and DP16KD models it needs are the project's own. | `make netlist-smoke` passes on the netlist of 4f9a914 (`runs/tb_netlist_smoke.md`). The unit netlist tests in CI add the sort, merger, resolution, spy buffers and projection, in two-state Verilator as well. A netlist build takes about 19 minutes, so the whole-design netlist case is not in CI. |
+| 12 | The full-length Verilator runs of the release are not built. Line coverage is measured but excludes `drift` and the register paths no case drives. | `make coverage` gives 93.9% of the RTL's lines over the 21 short cases on commit 9716e2b, above the 90% target, with the core registers (74.4%), MDIO (33.3%), the lane-side register blocks, the system engine (89.2%) and the merger's elaboration-time function below 90% (`runs/tb_coverage.md`). |
 | 13 | The left-to-right timeline offset of a real build (`SIDE_OFFSET`) is not derived from the routed delay of the LLC PLL input. | nextpnr does not report the delay of a global net; the simulation uses the models' 5 ns. |
 | 14 | A backward move of E (the return rule) drops one output frame instead of sending the frame it cuts short. | The specification allows it, and the frame is flagged. |
 | 15 | The expected tag can be taken from a stale slot of an aligned lane with a good CRC. | Rule of the specification, seen by reasoning and not tested. |
 | 16 | RGMII pad timing assumes the PHY adds the 2 ns clock delays in both directions. | A board setting to be confirmed; no timing budget of the RGMII interface is written yet. |
 | 17 | The hold check has no common-path credit and does not tell clock edges apart, and nextpnr's SDF gives every arc of the primary clock network zero delay. | The first two make the check pessimistic: on a small test design with the clocking unit, a synchronizer clocked over fabric routing from a PLL output fails by 0.089 ns, and passes by about 0.36 ns with the shared route counted once. The third means skew on the global network is not in the figure. |
 | 18 | The probe move timing of the lane receiver for word selections 0, 1, 6 and 7, which occur only after a wrap, has no directed test. | The unit and drift runs reach those selections only through wraps, and none was checked for them. |
+| 19 | The merger's block RAMs, the sort's compare chains and multiplexer LUTs and the projection's multipliers are instantiated under `ifdef SYNTHESIS`, and every RTL simulation runs their behavioural branch. | The instantiated branch is checked by the netlist unit tests in CI and the whole-design netlist smoke case, both two-state. The cycle-exact comparisons of each rewrite against the previous RTL ran outside the repository and are described in the run records. |
+| 20 | The lane aligner recovers from an invalid mode code (5 to 7) without clearing the frame's word position, so a frame running at that moment could write stray words until its end or a lane reset. | The state cannot be reached from reset, and clearing the position there costs 8 logic cells per lane; found by reasoning, not tested. |
+| 21 | A merger start while its operand select is still on the differences (a restart at count 5 or later, or a start in the cycle of `done`) squares a difference in slot 0 instead of scaling candidate 0. | The behaviour predates the reduction and was kept exactly. `tm_core` starts a merger once per event, at least 48 cycles apart, so the design never does it. |
+| 22 | The output path's frame summaries cross from the core clock to the lane clock inside a DP16KD, where the crossing check has no path to time. | `scripts/check_crossings.py` on the routed out-of-context netlist of `tm_output` reports the `summary_ok` mark missing, before the change and after it (`runs/ooc_tm_output.md`). The write-to-read schedule is the crossing's bound, as for the payload words. |
+| 23 | nextpnr times a MULT18X18D with only its A input registered as if neither input were registered, and it does not time the multiplier's internal path from the pipeline register to the output register. | The projection path registers only A (`runs/ooc_tm_projection.md`). The first is pessimistic, the second is not checked. |
+| 24 | Small synchronous resets are built in LUTs, which costs 1,729 logic cells in the whole design. | nextpnr allows one LSR net per tile, so the 1,265 reset groups of fewer than eight flip-flops each needed whole tiles and the placer's legalisation hung (`runs/pnr_routing_attempts.md`). |

@@ -1,8 +1,10 @@
 # Routing attempts on the full device
 
-The full design fills 84% of the logic cells, and none of the runs below
-reached a legal routing with router2. This record keeps what each run
-showed and the fixes that followed from it. Every run used nextpnr-ecp5
+None of the runs below reached a legal routing. The full design first
+filled 84% of the logic cells, and after the carry chain fix and the
+cycle-exact unit reductions it fills 72%, but router2 still stalls at about
+42,000 overused wires. This record keeps what each run showed and the fixes
+that followed from it. Every run used nextpnr-ecp5
 0.11.1 with `--85k --package CABGA381 --speed 8`, the frozen pin list, no
 allow-fail or allow-unconstrained option, and `--router2-heatmap` where the
 congestion is quoted.
@@ -14,6 +16,10 @@ congestion is quoted.
 | ab58cd2 | 69,955 (84%) | 56,993 | 120 | 135 |
 | 1eb4788 | 69,862 (84%) | 56,633 | 120 | 135 |
 | ffba965 | 70,690 (85%) | 56,873 | 120 | 135 |
+| 4f9a914, carry map and tidy step | 66,162 (79%) | 56,914 | 120 | 135 |
+| 508fb5a, reduced aligner, finder and merger | 61,033 (73%) | 56,585 | 152 | 135 |
+| 19434b6, reduced spy, projection, resolution, sort, input end, output | 58,675 (70%) | 55,863 | 155 | 135 |
+| 9716e2b, small synchronous resets in LUTs | 60,404 (72%) | 55,863 | 155 | 135 |
 
 The netlist of ffba965 adds the one-frame probe dwell of the lane receiver
 (b5e620d), about 40 logic cells per lane.
@@ -147,6 +153,94 @@ load strobes, the spy member select and the three domain resets. Together
 they are a few percent of the overuse. The rest is spread over the finders
 (18% of the overuse in run E), the boundary mergers (12%), the projections
 (12%), the lane receivers (11%) and the slot reader (6%).
+
+## Reduced netlists
+
+The runs below used the flow's options (static placer, the floorplan,
+router2 with the alternate weights, seed 3, `make pnr SEED=3 THREADS=3` or
+4) in work trees of the named commits, except where a row says otherwise.
+
+| Run | Netlist | Placer, floorplan, router | Placement | Placed wirelength | Router |
+|---|---|---|---|---|---|
+| I | 4f9a914 | flow | legalised | 803,392 | router2 stalled, 50,317 overused wires at iteration 12, stopped |
+| J | 508fb5a | flow | final strict legalisation of 77,050 cells ran 62 minutes without end, stopped | | |
+| K | 19434b6 | flow | the same, 18 minutes on 74,972 cells, stopped | | |
+| L | 9716e2b | flow | legalised at once | 765,694 | router2 stalled, 42,291 at iteration 15, stopped |
+| M | 9716e2b | analytic placer (`--placer heap`), floorplan, router2 | legalised | 824,654 | router2 at 71,773 at iteration 5, stopped |
+| N | 9716e2b | flow placement, router1 | as L | 765,694 | 186,596 of 277,900 arcs left after 1,430 s |
+
+router2, overused wires per iteration:
+
+| Iteration | 1 | 2 | 3 | 4 | 5 | 6 | 8 | 10 | 12 | 15 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| I | 74,167 | 66,419 | 60,816 | 57,720 | 55,615 | 54,720 | 52,868 | 50,706 | 50,317 | |
+| L | 70,282 | 61,180 | 55,948 | 52,025 | 49,661 | 47,834 | 45,665 | 43,680 | 42,932 | 42,291 |
+
+The placer's estimates of run L were 43.8 MHz for the right lane clock,
+65.4 MHz for the left, 67.3 MHz for the core and 102.3 MHz for the system
+clock.
+
+### Legalisation and the reset groups
+
+Runs J and K hung in the static placer's last step, which places every
+cell greedily and rips up neighbours until each sits on a legal site. The
+analytic placer had failed the same step on every earlier netlist with
+registers whose control set they share with nobody. A two-register test
+design shows the rule behind it: nextpnr-ecp5 refuses two flip-flops with
+different LSR nets in one tile, in the same slice or not, while two tiles
+side by side take them.
+
+```
+ERROR: Bel 'X2/Y2/SLICEA.FF0' of type 'TRELLIS_FF' is not valid for cell 'q1_TRELLIS_FF_Q' of type 'TRELLIS_FF'
+```
+
+Yosys had built a synchronous reset into the LSR pin of every register that
+had one, so 19434b6 had 1,610 LSR groups, 1,265 of them with fewer than the
+eight flip-flops of a tile. Each such group needs whole tiles. The flow now
+runs `dfflegalize -minsrst 8` before the flip-flop mapping, which builds
+such resets in the LUTs. The groups fell to 357, the tiles that the groups
+need at least from 8,015 to 7,095, and the logic cells rose by 1,729. Run L
+then legalised at once, and so did the analytic placer (run M) for the
+first time.
+
+### Where the wire goes
+
+The routing demand is spread over the whole fabric. The heatmap of an
+earlier run at 84% (iteration 3) has 80% of the device's V02 wires in use,
+72% of the H02, 66% of the H06 and V06 and 69% of the H00, against the
+counts of each type in nextpnr's chip database. Cutting the logic from 79%
+to 72% of the cells lowered the stall from about 50,000 to about 42,000
+overused wires, far less than the cut.
+
+Half-perimeter wirelength by driving unit, from the placement of run H
+(ffba965):
+
+| Nets driven by | Share of wirelength | Mean half-perimeter (tiles) |
+|---|---|---|
+| projections and finders | 39.8% | 5.6 |
+| lane receivers | 23.9% | 6.7 |
+| boundary mergers | 9.2% | 5.1 |
+| slot reader | 6.1% | 6.5 |
+| core registers | 3.3% | 16.0 |
+| spy buffers | 3.4% | 4.1 |
+
+Nearly all of it runs inside a unit, and the units are spread far wider
+than their size needs. A projection of about 2,600 cells lies over 28 by 50
+tiles (10% to 90% of its cells), and several lane receivers of about 820
+cells stretch over 40 tiles across. The static placer's global solution
+does not see the regions, so its legaliser moves cells a long way into
+them. Placement locality, not volume, is where the next gain lies.
+
+### Next
+
+- A placement that keeps each unit compact: regions per lane receiver and
+  per stack that the global placement respects, or placement of the units
+  out of context with the positions carried into the full run.
+- The slot reader's per-stack registers placed with their stack. A run with
+  narrower stack columns and those registers in them (run O) had a placed
+  wirelength of 766,870, the same as run L.
+- router1 on a placement with less overlap between the units, since it
+  kept falling where router2 stalled.
 
 ## Fixes
 
