@@ -167,7 +167,8 @@ router2 with the alternate weights, seed 3, `make pnr SEED=3 THREADS=3` or
 | K | 19434b6 | flow | the same, 18 minutes on 74,972 cells, stopped | | |
 | L | 9716e2b | flow | legalised at once | 765,694 | router2 stalled, 42,291 at iteration 15, stopped |
 | M | 9716e2b | analytic placer (`--placer heap`), floorplan, router2 | legalised | 824,654 | router2 at 71,773 at iteration 5, stopped |
-| N | 9716e2b | flow placement, router1 | as L | 765,694 | 186,596 of 277,900 arcs left after 1,430 s |
+| N | 9716e2b | flow placement, router1 | as L | 765,694 | 177,919 of 277,900 arcs left after 2,095 s |
+| O | 9716e2b | narrower stack columns with the slot reader's per-stack registers in them (variant of the floorplan, not committed), router2 | legalised | 766,127 | router2 at 59,853 at iteration 3 (L: 55,948), stopped |
 
 router2, overused wires per iteration:
 
@@ -205,12 +206,14 @@ first time.
 
 ### Where the wire goes
 
-The routing demand is spread over the whole fabric. The heatmap of an
-earlier run at 84% (iteration 3) has 80% of the device's V02 wires in use,
-72% of the H02, 66% of the H06 and V06 and 69% of the H00, against the
-counts of each type in nextpnr's chip database. Cutting the logic from 79%
-to 72% of the cells lowered the stall from about 50,000 to about 42,000
-overused wires, far less than the cut.
+The routing demand is spread over the whole fabric. In the third router2
+iteration of run O, at 72% of the logic cells, 74% of the device's V02
+wires are in use, 66% of the H02, 64% of the V06, 62% of the H06, 67% of
+the H00 and 66% of the V01, against the counts of each type in nextpnr's
+chip database. An earlier run at 84% had 80% of the V02 and 72% of the H02
+in use at the same iteration. Cutting the logic from 79% to 72% of the
+cells lowered the stall from about 50,000 to about 42,000 overused wires,
+far less than the cut.
 
 Half-perimeter wirelength by driving unit, from the placement of run H
 (ffba965):
@@ -238,7 +241,12 @@ them. Placement locality, not volume, is where the next gain lies.
   out of context with the positions carried into the full run.
 - The slot reader's per-stack registers placed with their stack. A run with
   narrower stack columns and those registers in them (run O) had a placed
-  wirelength of 766,870, the same as run L.
+  wirelength of 766,127, the same as run L, and routed worse.
+- Fewer registers that only hold data. The slot reader keeps every
+  tracklet twice (7,680 flip-flops, the flip-flops of 960 tiles) so that
+  the projections can read it while the next event is captured; reading
+  the lane buffers in the projections' issue order would remove both
+  copies but changes the interface between the two units.
 - router1 on a placement with less overlap between the units, since it
   kept falling where router2 stalled.
 
@@ -263,6 +271,10 @@ them. Placement locality, not volume, is where the next gain lies.
   alignment engine per side is the planned change.
 
 ## Not run or not checked
+
+- No placement picture of the reduced netlists is committed, because every
+  run above was stopped before nextpnr wrote its netlist. The picture of
+  run H stays.
 
 - router1 on the floorplanned placement is recorded separately if it
   finishes.
