@@ -215,8 +215,23 @@ in use at the same iteration. Cutting the logic from 79% to 72% of the
 cells lowered the stall from about 50,000 to about 42,000 overused wires,
 far less than the cut.
 
-Half-perimeter wirelength by driving unit, from the placement of run H
-(ffba965):
+Overused wires of run O's fourth iteration, summed over blocks of 16 by 16
+tiles (X from left to right, Y from top to bottom):
+
+| Y, X | 0-15 | 16-31 | 32-47 | 48-63 | 64-79 | 80-95 | 96-111 | 112-127 |
+|---|---|---|---|---|---|---|---|---|
+| 0-15 | 590 | 599 | 964 | 1,032 | 1,125 | 1,271 | 606 | 328 |
+| 16-31 | 1,618 | 2,000 | 3,408 | 3,425 | 4,768 | 5,977 | 2,480 | 1,416 |
+| 32-47 | 2,635 | 4,176 | 4,461 | 5,841 | 7,192 | 8,868 | 5,183 | 2,305 |
+| 48-63 | 1,361 | 2,577 | 2,607 | 4,512 | 3,888 | 4,200 | 3,494 | 1,086 |
+| 64-79 | 1,503 | 1,575 | 1,478 | 1,787 | 1,996 | 2,388 | 1,911 | 1,231 |
+| 80-95 | 935 | 713 | 609 | 1,669 | 1,617 | 891 | 660 | 862 |
+
+The worst band, Y 32 to 47 and X 64 to 95, is where the lower edge of the
+lane receivers meets the core. The slot reader lay there too in run H (80%
+of its cells between Y 23 and 65, across the whole width), with the 3,840
+tracklet bits on their way from both sides to the five stack columns. Half-perimeter wirelength by driving unit, from the placement of
+run H (ffba965):
 
 | Nets driven by | Share of wirelength | Mean half-perimeter (tiles) |
 |---|---|---|
