@@ -132,4 +132,4 @@ not built, with its reason.
 | 21 | A merger start while its operand select is still on the differences (a restart at count 5 or later, or a start in the cycle of `done`) squares a difference in slot 0 instead of scaling candidate 0. | The behaviour predates the reduction and was kept exactly. `tm_core` starts a merger once per event, at least 48 cycles apart, so the design never does it. |
 | 22 | The output path's frame summaries cross from the core clock to the lane clock inside a DP16KD, where the crossing check has no path to time. | `scripts/check_crossings.py` on the routed out-of-context netlist of `tm_output` reports the `summary_ok` mark missing, before the change and after it (`runs/ooc_tm_output.md`). The write-to-read schedule is the crossing's bound, as for the payload words. |
 | 23 | nextpnr times a MULT18X18D with only its A input registered as if neither input were registered, and it does not time the multiplier's internal path from the pipeline register to the output register. | The projection path registers only A (`runs/ooc_tm_projection.md`). The first is pessimistic, the second is not checked. |
-| 24 | Small synchronous resets are built in LUTs, which costs 1,729 logic cells in the whole design. | nextpnr allows one LSR net per tile, so the 1,265 reset groups of fewer than eight flip-flops each needed whole tiles and the placer's legalisation hung (`runs/pnr_routing_attempts.md`). |
+| 24 | Small synchronous resets are built in LUTs, which costs 1,729 logic cells in the whole design. | nextpnr allows one LSR net per tile, so the 1,265 reset groups of fewer than eight flip-flops each needed whole tiles. The placer's legalisation hung on the two netlists before the change and finished at once after it (`runs/pnr_routing_attempts.md`). |
