@@ -1784,7 +1784,7 @@ ODDRX2F.
      - takes a new E if the captured summary has the latency-step flag, or
        after three frames without one
    * - 0, 8, 16, 24
-     - fetches track word 0 to 3 of every lane from its LUT RAM copy
+     - fetches track word 0 to 3 of every lane from its block RAM copy
    * - 0 to 35
      - header, four words, CRC over the groups as they leave
    * - 36 to 39
