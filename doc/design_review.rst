@@ -6,6 +6,9 @@ working concrete cases through it. Every fault that was shown with a case is
 listed below with its fix and the test or run that covers it. Rows R1 to R12
 are the findings of that review, S1 to S4 the items it suspected without a
 case, and P1 to P6 further cases found on a second reading of the plan.
+Q1 and Q2 come from the same kind of review of later changes: the merger's
+scaled parameters, the output summaries and the spy read side in block RAM,
+the carry map and netlist tidy step, and the reset threshold of synthesis.
 
 Testbench cases are run with ``python3 scripts/run_tb.py --case NAME``. Unit
 tests are under ``tests/``, and out-of-context runs are recorded in
@@ -226,6 +229,35 @@ Findings
      - ``tests/model/test_model_merger.py``,
        ``tests/model/test_model_event.py``, ``tests/rtl/test_tm_resolve.py``,
        ``boundary_chains``
+   * - Q1
+     - The core writes each frame summary at launch + 100 core cycles, since
+       the merger and resolution took the 4-cycle pad, and not at launch + 96.
+       The capture at frame group 38 then comes 8.3 to 23.3 ns after the
+       write, depending on ``e_pos``, where the specification gives 41.7 ns
+       and requires at least 16.7 ns. The spacing is below 16.7 ns for 80 of
+       the 160 values of ``e_pos`` and one core cycle (8.3 ns) for ``e_pos``
+       = 10 mod 20. In ``late_lane`` with lane 27 ending 14 bits after the
+       latest lane, E steps from 136 to 150, and every later summary is read
+       from its DP16KD 8.3 ns after it was written, which is less than the
+       10 ns ``schedule`` bound of the crossing check. The committed
+       ``late_lane`` case runs at 15.0 ns before its step (E = 126).
+     - high
+     - Open, the RTL is unchanged. The capture must come at least two core
+       cycles after the write for every ``e_pos``, by an earlier write or a
+       later capture. The output schedule in the specification and the
+       ``schedule`` bound must then follow from the real write time.
+     - No test yet. The ``tm_output`` unit test must check the spacing for
+       every ``e_pos`` with the core's write time.
+   * - Q2
+     - The host reads word w of spy lane k without a freeze in the cycle in
+       which lane k writes word w. The DP16KD is written on the lane clock
+       and read on the system clock, so the word is undefined (as in R9),
+       while the interface allows only a word of the old or the new event.
+     - low
+     - The interface must say that such a word can also be undefined. The
+       freeze protocol never meets the case, so the RTL stays as it is.
+     - Not coverable in simulation, because the DP16KD model returns the old
+       word.
 
 Status
 ------
@@ -317,3 +349,9 @@ it. Top-level cases were run in Verilator on seed 1 only.
      - closed
      - ``tests/model/test_model_merger.py``, ``tests/rtl/test_tm_resolve.py``,
        ``runs/tb_boundary_chains.md``
+   * - Q1
+     - open
+     - none
+   * - Q2
+     - open
+     - none
