@@ -254,8 +254,9 @@ Findings
        and read on the system clock, so the word is undefined (as in R9),
        while the interface allows only a word of the old or the new event.
      - low
-     - The interface must say that such a word can also be undefined. The
-       freeze protocol never meets the case, so the RTL stays as it is.
+     - The interface says that such a word can also be undefined
+       (Concurrent requests). The freeze protocol never meets the case, so
+       the RTL stays as it is.
      - Not coverable in simulation, because the DP16KD model returns the old
        word.
 
@@ -353,5 +354,5 @@ it. Top-level cases were run in Verilator on seed 1 only.
      - open
      - none
    * - Q2
-     - open
-     - none
+     - closed in the documents, not coverable in simulation
+     - ``doc/interface.rst``

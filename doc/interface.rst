@@ -1113,7 +1113,9 @@ Cases on one register or resource
      - The read returns one value that the counter held, taken in its own
        domain.
    * - A spy lane is read while it is not frozen
-     - A word can belong to the old or the new event.
+     - A word can belong to the old or the new event. A word read while its
+       lane writes the same word is undefined, because the spy block RAM is
+       written on the lane clock and read on the system clock.
    * - One host freezes the spy buffers and another re-arms them
      - The later write wins. The pointer is valid only while bit 31 is set.
    * - Two hosts start MDIO transactions
