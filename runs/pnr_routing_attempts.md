@@ -167,7 +167,7 @@ router2 with the alternate weights, seed 3, `make pnr SEED=3 THREADS=3` or
 | K | 19434b6 | flow | the same, 18 minutes on 74,972 cells, stopped | | |
 | L | 9716e2b | flow | legalised at once | 765,694 | router2 stalled, 42,291 at iteration 15, stopped |
 | M | 9716e2b | analytic placer (`--placer heap`), floorplan, router2 | legalised | 824,654 | router2 at 71,773 at iteration 5, stopped |
-| N | 9716e2b | flow placement, router1 | as L | 765,694 | 162,689 of 277,900 arcs left after 3,122 s, falling by about 15 arcs per second, stopped |
+| N | 9716e2b | flow placement, router1 | as L | 765,694 | 162,689 of 277,900 arcs left after 3,122 s, falling by about 13 arcs per second, stopped |
 | O | 9716e2b | narrower stack columns with the slot reader's per-stack registers in them (variant of the floorplan, not committed), router2 | legalised | 766,127 | router2 at 59,853 at iteration 3 (L: 55,948), stopped |
 
 router2, overused wires per iteration:
