@@ -133,4 +133,4 @@ not built, with its reason.
 | 22 | The output path's frame summaries cross from the core clock to the lane clock inside a DP16KD, where the crossing check has no path to time. | `scripts/check_crossings.py` on the routed out-of-context netlist of `tm_output` reports the `summary_ok` mark missing, before the change and after it (`runs/ooc_tm_output.md`). The write-to-read schedule is the crossing's bound, as for the payload words. |
 | 23 | nextpnr times a MULT18X18D with only its A input registered as if neither input were registered, and it does not time the multiplier's internal path from the pipeline register to the output register. | The projection path registers only A (`runs/ooc_tm_projection.md`). The first is pessimistic, the second is not checked. |
 | 24 | Small synchronous resets are built in LUTs, which costs 1,729 logic cells in the whole design. | nextpnr allows one LSR net per tile, so the 1,265 reset groups of fewer than eight flip-flops each needed whole tiles. The placer's legalisation hung on the two netlists before the change and finished at once after it (`runs/pnr_routing_attempts.md`). |
-| 25 | The output path captures each frame summary only 8.3 to 23.3 ns after the core writes it, depending on E, because the core writes it at launch + 100 core cycles and not at the launch + 96 that the output schedule assumes. For E = 10 mod 20 the spacing is one core cycle, below the 10 ns bound that the crossing check allows for it, so the summary block RAM can return a stale or undefined summary without the late flag. | Found by review (Q1 of `doc/design_review.rst`) with a monitor in a copy of the design: in `late_lane` with lane 27 ending 14 bits late, every summary after the step was read 8.3 ns after its write, and the case still passed. The fix is an earlier write or a later capture with the output schedule of the specification derived again from the real write time, and a unit test of the spacing for every E. Not fixed in this release candidate. |
+| 25 | The output path captures each frame summary only 8.3 to 23.3 ns after the core writes it, depending on E, because the core writes it at launch + 100 core cycles and not at the launch + 96 that the output schedule assumes. For E = 10 mod 20 the spacing is one core cycle, below the 10 ns bound that the crossing check allows for it, so the summary block RAM can return a stale or undefined summary without the late flag. | Found by review (Q1 of `doc/design_review.rst`) with a monitor in a copy of the design: in `late_lane` with lane 27 ending 14 bits late, every summary after the step was read 8.3 ns after its write, and the case still passed. The fix is an earlier write or a later capture with the output schedule of the specification derived again from the real write time, and a unit test of the spacing for every E. Not fixed yet. |
