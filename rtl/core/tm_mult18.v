@@ -1,8 +1,12 @@
 // Signed 18 x 18 multiplier on one MULT18X18D with input and output registers.
 
-// Latency is 2 cycles from a and b to p, or 1 cycle with INPUT_REGS = 0.
+// Latency is 2 cycles from a and b to p, one less without an input register
+// and one more with the pipeline register.
 module tm_mult18 #(
-    parameter integer INPUT_REGS = 1
+    parameter integer INPUT_REGS   = 1,
+    parameter integer INPUT_A_REG  = INPUT_REGS,
+    parameter integer INPUT_B_REG  = INPUT_REGS,
+    parameter integer PIPELINE_REG = 0
 ) (
     input  wire               clk,
     input  wire               ce,
@@ -15,17 +19,21 @@ module tm_mult18 #(
 
     // Yosys maps a plain * to a MULT18X18D with no internal registers, so
     // the cell is instantiated here with its input and output registers on.
-    localparam INPUT_CLK = INPUT_REGS != 0 ? "CLK0" : "NONE";
+    localparam INPUT_A_CLK  = INPUT_A_REG != 0 ? "CLK0" : "NONE";
+    localparam INPUT_B_CLK  = INPUT_B_REG != 0 ? "CLK0" : "NONE";
+    localparam PIPELINE_CLK = PIPELINE_REG != 0 ? "CLK0" : "NONE";
 
     MULT18X18D #(
-        .REG_INPUTA_CLK   (INPUT_CLK),
+        .REG_INPUTA_CLK   (INPUT_A_CLK),
         .REG_INPUTA_CE    ("CE0"),
         .REG_INPUTA_RST   ("RST0"),
-        .REG_INPUTB_CLK   (INPUT_CLK),
+        .REG_INPUTB_CLK   (INPUT_B_CLK),
         .REG_INPUTB_CE    ("CE0"),
         .REG_INPUTB_RST   ("RST0"),
         .REG_INPUTC_CLK   ("NONE"),
-        .REG_PIPELINE_CLK ("NONE"),
+        .REG_PIPELINE_CLK (PIPELINE_CLK),
+        .REG_PIPELINE_CE  ("CE0"),
+        .REG_PIPELINE_RST ("RST0"),
         .REG_OUTPUT_CLK   ("CLK0"),
         .REG_OUTPUT_CE    ("CE0"),
         .REG_OUTPUT_RST   ("RST0"),
@@ -87,6 +95,7 @@ module tm_mult18 #(
 
     reg signed [17:0] a_reg;
     reg signed [17:0] b_reg;
+    reg signed [35:0] pipeline;
     reg signed [35:0] p_reg;
 
     always @(posedge clk) begin
@@ -96,12 +105,14 @@ module tm_mult18 #(
         end
     end
 
-    wire signed [17:0] a_in = INPUT_REGS != 0 ? a_reg : a;
-    wire signed [17:0] b_in = INPUT_REGS != 0 ? b_reg : b;
+    wire signed [17:0] a_in = INPUT_A_REG != 0 ? a_reg : a;
+    wire signed [17:0] b_in = INPUT_B_REG != 0 ? b_reg : b;
 
     always @(posedge clk) begin
-        if (ce)
-            p_reg <= a_in * b_in;
+        if (ce) begin
+            pipeline <= a_in * b_in;
+            p_reg <= PIPELINE_REG != 0 ? pipeline : a_in * b_in;
+        end
     end
 
     assign p = p_reg;

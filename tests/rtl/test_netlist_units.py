@@ -253,7 +253,7 @@ def test_spy_without_read_reset_fails(netlist, tmp_path):
 
 
 def test_projection_without_pipeline_register_fails(netlist, tmp_path):
-    bad = planted(netlist("tm_projection"), tmp_path, "MULT18X18D", "g_path[0].unit.g_mult[1].mult",
+    bad = planted(netlist("tm_projection"), tmp_path, "MULT18X18D", "g_path[0].unit.g_mult[1].mult.mult",
                   "REG_PIPELINE_CLK", lambda value: '"NONE"')
     log = projection_run(icarus, bad, tmp_path, 50)
     assert "FAIL" in log and not passed(log, "tm_projection"), log[-3000:]
