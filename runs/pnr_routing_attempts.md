@@ -249,6 +249,41 @@ cells stretch over 40 tiles across. The static placer's global solution
 does not see the regions, so its legaliser moves cells a long way into
 them. Placement locality, not volume, is where the next gain lies.
 
+### Router settings on one placement (run P)
+
+nextpnr's router2 scales the congestion terms of every arc by
+max(0.05, 1 - crit^2), where the criticality of an arc is its path length
+over the longest path of its clock domain (as read in nextpnr's router2 and
+timing analyser source, not checked against the 0.11.1 build). The
+criticality therefore does not depend on the target frequency, and every
+arc on a long path pays little for overuse. Run P placed the netlist of
+56d4415 once with the flow's options and `--no-route` (placed wirelength
+765,694 and the same estimates as run L, so the same placement), and then
+routed copies of that placement side by side with `--no-pack --no-place`,
+3 threads each. A placed netlist keeps the router settings of the run that
+wrote it, and they override the command line, so each copy had its
+`router`, `timing_driven` and `router2/alt-weights` settings set in the
+file.
+
+| Iteration | 1 | 2 | 3 | 4 | 5 | 6 | 7 |
+|---|---|---|---|---|---|---|---|
+| P1, router2, alternate weights, timing-driven (the flow) | 67,730 | 59,415 | 52,871 | 49,550 | 46,894 | 45,078 | 44,174 |
+| P2, router2, alternate weights, not timing-driven | 63,317 | 52,771 | 47,643 | 44,161 | 41,990 | 40,734 | 39,827 |
+| P3, router2, default weights, not timing-driven | 109,093 | 69,572 | 52,291 | 45,773 | 44,211 | 45,539 | 48,521 |
+
+P2 reaches in 7 iterations less overuse than run L did in 15 (42,291),
+and then stalls too: 38,174 at iteration 10, 36,873 at 15 and 36,123 at
+19, its lowest, with 36,467 at 21. P3 turned back up from iteration 6
+(66,754 at 11). P1 was at 38,481 after 23 iterations.
+router1 without timing (P4) had 191,587 of 278,364 arcs left after 998 s,
+about 87 arcs per second, against 162,689 of 277,900 after 3,122 s in run N
+with timing. All four runs were stopped, none near a legal routing. The placement is
+in `pnr_placed_56d4415.png`, drawn from the placed netlist by
+`scripts/placement_png.py`. Routing without criticality gains about a seventh of
+the overuse, not a legal routing, so the placement locality and the smaller
+slot reader below remain the fixes. The flow still routes with timing
+weights.
+
 ### Next
 
 - A placement that keeps each unit compact: regions per lane receiver and
