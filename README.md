@@ -109,7 +109,7 @@ not built, with its reason.
 
 | # | Issue | Reason and state |
 |---|---|---|
-| 1 | The full device is placed but not routed, so no routed clock frequency, hold figure, LLC PLL route delay or crossing check of the real design exists (`runs/pnr_routing_attempts.md`). | router2 stalls on every netlist: at about 54,000 overused wires at 84% of the logic cells, and at 42,291 after 15 iterations at 72% (run L, commit 9716e2b). Routing the same placement without timing weights, which router2 uses to discount the congestion cost of arcs on long paths, stalled lower, at about 36,000 after 19 iterations (run P). router1 on the same placement had 162,689 of 277,900 arcs left after 3,122 s, falling by about 13 a second, and was stopped. Cutting the logic from 79% to 72% lowered the stall by a sixth only. Nearly all of the wirelength runs inside the units, which the placer spreads far wider than their size needs (a projection of 2,600 cells over 28 by 50 tiles), so the next fix is a placement that keeps each unit compact. The placement estimates of run L are 43.8 and 65.4 MHz for the lane clocks (target 100 MHz), 67.3 MHz for the core (120 MHz) and 102.3 MHz for the system clock (125 MHz). |
+| 1 | The full device is placed but not routed, so no routed clock frequency, hold figure, LLC PLL route delay or crossing check of the real design exists (`runs/pnr_routing_attempts.md`). | router2 stalls on every netlist: at about 54,000 overused wires at 84% of the logic cells, and at 42,291 after 15 iterations at 72% (run L, commit 9716e2b). Routing the same placement without timing weights, which router2 uses to discount the congestion cost of arcs on long paths, stalled 7% to 9% lower than the flow's settings on that placement at equal iterations, at about 36,000 after 19 iterations against 38,783 (run P). router1 on the same placement had 162,689 of 277,900 arcs left after 3,122 s, falling by about 13 a second, and was stopped. Cutting the logic from 79% to 72% lowered the stall by a sixth only. Nearly all of the wirelength runs inside the units, which the placer spreads far wider than their size needs (a projection of 2,600 cells over 28 by 50 tiles), so the next fix is a placement that keeps each unit compact. The placement estimates of run L are 43.8 and 65.4 MHz for the lane clocks (target 100 MHz), 67.3 MHz for the core (120 MHz) and 102.3 MHz for the system clock (125 MHz). |
 | 2 | Hold has not been checked on the real design. | `scripts/check_hold.py` reads the routed SDF and fails on any violation or unknown construct, and runs in every run record, but no routed full design exists yet. Its own tests pass and fail as they should in CI. |
 | 3 | No seed has been routed. The release needs the committed seed and three others. | Only seed 3 was placed on the reduced netlists. The static placer legalises them since 9716e2b, and the analytic placer did too for the first time, with 8% more wirelength. |
 | 4 | The crossing check has not run on the routed full design. | It needs a routed netlist. It passes and fails as it should on its test designs in CI. |

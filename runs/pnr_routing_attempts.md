@@ -273,13 +273,16 @@ file.
 
 P2 reaches in 7 iterations less overuse than run L did in 15 (42,291),
 and then stalls too: 38,174 at iteration 10, 36,873 at 15 and 36,123 at
-19, its lowest, with 36,467 at 21. P3 turned back up from iteration 6
-(66,754 at 11). P1 was at 38,481 after 23 iterations.
+19, its lowest, with 36,467 at 21. P1, with the flow's settings, had
+41,432 at iteration 10, 40,376 at 15, 38,783 at 19 and 38,481 at 23, lower
+than run L at the same iterations, so part of the gap to run L is not the
+setting. At equal iterations P2 is 7% to 9% below P1. P3 turned back up
+from iteration 6 (66,754 at 11).
 router1 without timing (P4) had 191,587 of 278,364 arcs left after 998 s,
 about 87 arcs per second, against 162,689 of 277,900 after 3,122 s in run N
 with timing. All four runs were stopped, none near a legal routing. The placement is
 in `pnr_placed_56d4415.png`, drawn from the placed netlist by
-`scripts/placement_png.py`. Routing without criticality gains about a seventh of
+`scripts/placement_png.py`. Routing without criticality gains 7% to 9% of
 the overuse, not a legal routing, so the placement locality and the smaller
 slot reader below remain the fixes. The flow still routes with timing
 weights.
