@@ -242,12 +242,17 @@ Findings
        10 ns ``schedule`` bound of the crossing check. The committed
        ``late_lane`` case runs at 15.0 ns before its step (E = 126).
      - high
-     - Open, the RTL is unchanged. The capture must come at least two core
-       cycles after the write for every ``e_pos``, by an earlier write or a
-       later capture. The output schedule in the specification and the
-       ``schedule`` bound must then follow from the real write time.
-     - No test yet. The ``tm_output`` unit test must check the spacing for
-       every ``e_pos`` with the core's write time.
+     - The output path captures the summary at frame group 39, on the same
+       edge as the decision on a new E, which reads the event number and the
+       latency-step flag from fabric registers. Counting frames towards a new
+       E stays at group 38. Measured from the clock edges that write and
+       capture, the spacing is 20.0 to 35.0 ns for every ``e_pos``, where
+       group 38 gave 10.0 to 25.0 ns (the figures above count from the
+       start of each cycle). The first summary after a forward step of d
+       bits is still captured at the old place, less than 16.7 ns after its
+       write for some E from d = 2 on (Specification, Output placement).
+     - ``tests/rtl/test_tm_output.py`` (``summary_spacing`` for all 160
+       values of ``e_pos``, ``summary_one_cycle_late_fails``)
    * - Q2
      - The host reads word w of spy lane k without a freeze in the cycle in
        which lane k writes word w. The DP16KD is written on the lane clock
@@ -351,8 +356,9 @@ it. Top-level cases were run in Verilator on seed 1 only.
      - ``tests/model/test_model_merger.py``, ``tests/rtl/test_tm_resolve.py``,
        ``runs/tb_boundary_chains.md``
    * - Q1
-     - open
-     - none
+     - closed for a fixed E, open for the first frame after a forward step
+       of 2 bits or more
+     - ``tests/rtl/test_tm_output.py``, ``runs/ooc_tm_output.md``
    * - Q2
      - closed in the documents, not coverable in simulation
      - ``doc/interface.rst``

@@ -1677,7 +1677,8 @@ signal from another clock carries ``(* tm_cdc = "<method>:<bound_ns>", keep
        relay into the left lane domain (6.0 ns)
      - as given
    * - ``schedule``
-     - output summary and payload words read by the right lane clock
+     - output summary and payload words read by the right lane clock, and
+       the output registers that take a new E from the summary
      - 10.0 ns
 
 The right strobe leaves on the anchor phase, at most 1.67 ns after a core
@@ -1778,11 +1779,12 @@ ODDRX2F.
    * - Frame group
      - Output side
    * - 38
-     - takes the summary of the next event from the half its event number
-       selects (50 to 57.5 ns before its first bit at the pins)
+     - counts the frame towards a new E that waits for its flag
    * - 39
-     - takes a new E if the captured summary has the latency-step flag, or
-       after three frames without one
+     - takes the summary of the next event from the half its event number
+       selects (40 to 47.5 ns before its first bit at the pins), and a new E
+       if that summary has the latency-step flag or after three frames
+       without one
    * - 0, 8, 16, 24
      - fetches track word 0 to 3 of every lane from its block RAM copy
    * - 0 to 35
@@ -1791,10 +1793,26 @@ ODDRX2F.
      - CRC
 
 The core must write the summary at least two core cycles (16.7 ns) before the
-capture, that is 66.7 ns before the first bit or E + 112 core cycles. It is
-written at ``launch`` + 96 core cycles, at most E + 107, leaving 5 core
-cycles. Payload words are written before the summary. The next write into
-the same half is two frames later and comes after the last fetch at group 24.
+capture. The summary store takes it on the core edge that ends the cycle
+``launch`` + 100. The launch comes 10.0 to 10.9 core cycles after E, so the
+write is at E + 925 to E + 932.5 ns. The capture is on the lane edge that ends
+group 39, at E + 952.5 to E + 960 ns. The two depend on ``e_pos`` together,
+and over its 160 values the spacing runs from 20.0 ns (2.4 core cycles) at
+``e_pos`` = 10 mod 20 to 35.0 ns (4.2 core cycles) at ``e_pos`` = 3 mod 20.
+A capture at group 38 gave 10.0 to 25.0 ns. The latency-step flag and the
+event number are kept in fabric registers, because the new E is taken on the
+same edge as the capture. Every register that takes E therefore carries a
+``schedule`` mark, like the summary itself. Payload words are written before
+the summary. The next write into the same half is two frames later and comes
+after the last fetch at group 24.
+
+The rule holds while E stays where it is. When E moves d bits later, the core
+launches the first event at the new E and writes its summary up to 2.5 d ns
+later, while that summary is still captured at the old place. It then comes
+18.3 ns after the write at d = 1, and less than 16.7 ns for some values of
+``e_pos`` from d = 2 on. From d = 8 on the write can come at or after the
+capture, and the flag is then missed, so the new E is taken by the
+three-frame rule.
 
 After E is latched the output stays idle until the first event whose summary
 is in place, so the events before the core's first launch send nothing. From
@@ -1811,7 +1829,11 @@ checks every bit of 20 frames on four lanes against a model of E + 400 for
 twelve values of ``e_pos`` with a step of 3 bits, and for steps of 1 and 2
 bits inside one group, with a missing summary and the forwarded clock. It
 fails when the model is one bit late, and it failed on a 2-bit step inside a
-group before the residual travelled with its group.
+group before the residual travelled with its group. Its core clock has core
+slot 0 1.67 ns after right slot 0, and it writes each summary in the cycle
+``launch`` + 100. It measures the spacing of every capture for all 160 values
+of ``e_pos`` and fails below 16.7 ns, which it does with the write one core
+cycle later and with the capture at group 38.
 
 The forwarded clock is a fifth ODDRX2F driven with 1, 0, 1, 0, so it rises at
 the start of every even bit, edge-aligned with the data. The I/O cell models

@@ -5,6 +5,7 @@ import copy
 import hashlib
 import os
 import random
+import re
 import shutil
 import subprocess
 import sys
@@ -59,6 +60,12 @@ FLAG_BITS = {"lane_dropped": (0, 1), "relock": (0, 0), "latency_step": (1, 1), "
 
 TB_SOURCES = ["tb/top/tb_top.v", "tb/top/tb_lane_driver.v", "tb/top/tb_out_decoder.v",
               "tb/top/tb_rgmii_phy.v", "tb/top/tb_loopback.v"]
+
+# The summary spacing monitor reads nets of the RTL hierarchy, so only RTL
+# builds get it, and every RTL run must print its one summary line.
+SPACING_SOURCE = "tb/top/tb_summary_spacing.v"
+SPACING_LINE = re.compile(r"SPACING (\d+) captures checked, minimum (\S+) ns, (\d+) under \S+ ns, "
+                          r"(\d+) without payload first, (\d+) with no write in their half, (\d+) of their own event$")
 
 
 class CaseError(Exception):
@@ -853,8 +860,8 @@ def build_locked(simulator, loopback, log, root, include_dir, coverage):
     if not loopback:
         if not os.path.isfile(os.path.join(root, "rtl", "top", "tm_top.v")):
             raise CaseError("rtl/top/tm_top.v does not exist")
-        sources += design_sources(root)
-    defines = ["TB_LOOPBACK"] if loopback else []
+        sources += [os.path.join(ROOT, SPACING_SOURCE)] + design_sources(root)
+    defines = ["TB_LOOPBACK"] if loopback else ["TB_SUMMARY_SPACING"]
     params = {"MAX_FRAMES": MAX_FRAMES, "MAX_HOST_FRAMES": MAX_HOST_FRAMES, "MAX_HOST_BYTES": MAX_HOST_BYTES}
     includes = ["-Irtl/core", "-Irtl/common"]
     hashed = [os.path.join(root, path) if not os.path.isabs(path) else path
@@ -954,7 +961,7 @@ def run_case(name, simulator, seed, loopback, extra_plusargs, timeout, events=No
         output, status = simulate(command + plusargs, root, timeout, log, "run_tb")
         finished = time.time()
 
-    output, ok, summary = judge(name, output, status, replies_path, replies)
+    output, ok, summary = judge(name, output, status, replies_path, replies, spacing=not loopback)
     if ok and coverage and not os.path.isfile(coverage_path):
         ok = False
         summary = f"TB FAIL {name}: the run wrote no coverage file {os.path.relpath(coverage_path, ROOT)}"
@@ -978,8 +985,12 @@ def simulate(command, cwd, timeout, log, tool):
     return output, status
 
 
-def judge(name, output, status, replies_path, replies):
-    """Add the host's reply checks to the output and decide the case from the one verdict line."""
+def judge(name, output, status, replies_path, replies, spacing=False):
+    """Add the host's reply checks to the output and decide the case from the one verdict line.
+
+    With ``spacing`` the output must also hold exactly one summary line of
+    the summary spacing monitor, with captures checked and no violation.
+    """
     import host
 
     for message in host.check_replies(replies_path, replies):
@@ -994,6 +1005,21 @@ def judge(name, output, status, replies_path, replies):
     if verdicts and not ok and verdicts[0].startswith("TB PASS"):
         summary = (f"TB FAIL {name}: {reply_failures} reply checks failed after the simulation passed"
                    if reply_failures else f"TB FAIL {name}: simulation exit status {status} after a pass verdict")
+    if spacing:
+        # Detail lines name an event or a capture; every other SPACING line is
+        # a summary line, and it must parse.
+        lines = [line for line in output.splitlines()
+                 if line.startswith("SPACING ") and not line.startswith(("SPACING event ", "SPACING capture "))]
+        found = [SPACING_LINE.match(line) for line in lines]
+        if len(lines) != 1 or not found[0]:
+            if ok:
+                summary = (f"TB FAIL {name}: {len(lines)} summary spacing lines in the output, expected 1 that parses")
+            ok = False
+        else:
+            checked, _minimum, short, unordered = (found[0].group(k) for k in (1, 2, 3, 4))
+            if ok and (int(checked) == 0 or int(short) > 0 or int(unordered) > 0):
+                ok = False
+                summary = f"TB FAIL {name}: the summary spacing check failed after the simulation passed"
     return output, ok, summary
 
 
@@ -1028,7 +1054,7 @@ def main():
         raise
     for line in output.splitlines():
         if line.startswith(("MISMATCH", "LATENCY", "MISSING", "DECODE", "UNKNOWN", "RGMII", "STEP", "DUPLICATE",
-                            "REPLY", "START", "PEEK", "LOST")):
+                            "REPLY", "START", "PEEK", "LOST", "SPACING")):
             print(line)
     print(f"{summary} ({args.sim}, seed {args.seed}, {timing}, log {os.path.relpath(log_path, ROOT)})")
     return 0 if ok else 1

@@ -32,10 +32,11 @@ module tm_output (
 
     // SUMMARY REGISTERS, CORE CLOCK
     // The fields read from the frame start on are kept in block RAM, which the capture
-    // reads. The event number is compared in the capture cycle itself, so its two
-    // copies stay in fabric registers.
+    // reads. The event number and the latency-step flag decide a new E in the capture
+    // cycle itself, so their two copies stay in fabric registers.
     (* ram_style = "block" *) reg [107:0] summary_fields [0:1];  // flags 110:104, tag, ranks, indices 100:0
     reg [15:0]  summary_number [0:1];
+    reg [1:0]   summary_step;
     reg [1:0]   summary_valid;
 
     always @(posedge core_clk)
@@ -48,6 +49,7 @@ module tm_output (
         if (ob_meta_we) begin
             summary_fields[ob_meta_half] <= {ob_meta_data[110:104], ob_meta_data[100:0]};
             summary_number[ob_meta_half] <= ob_meta_data[127:112];
+            summary_step[ob_meta_half] <= ob_meta_data[106];
         end
 
     // FRAME POSITION ON THE RIGHT TIMELINE
@@ -55,12 +57,15 @@ module tm_output (
     // A stream group produced in lane cycle c reaches the pins in cycle
     // c + 4, so frame group 0 is produced at lane cycle 40 n + lead, with
     // lead = (e_pos + 1) / 4 + 96 split into 40 lead_frames + lead_groups.
-    reg  [7:0] e_used;
-    reg  [1:0] residual;
-    reg  [5:0] lead_groups;
-    reg  [1:0] lead_frames;
     reg        started;
-    reg        waiting;
+
+    // A new E is decided from the core's summary registers, so every register
+    // that takes it is a scheduled capture.
+    (* tm_cdc = "schedule:10.0", keep *) reg [7:0] e_used;
+    (* tm_cdc = "schedule:10.0", keep *) reg [1:0] residual;
+    (* tm_cdc = "schedule:10.0", keep *) reg [5:0] lead_groups;
+    (* tm_cdc = "schedule:10.0", keep, fsm_encoding = "none" *) reg [1:0] lead_frames;  // FSM recoding drops the mark
+    (* tm_cdc = "schedule:10.0", keep *) reg       waiting;
 
     // A lead of 120 or more, three frames, begins at e_pos 95. Modulo 64 the groups are
     // lead - 120 = e_pos / 4 + 40 and lead - 80 = e_pos / 4 + 16, rounded up.
@@ -73,31 +78,41 @@ module tm_output (
     wire        group_wraps = group_difference[6];
     wire [5:0]  frame_group = {group_difference[5:3] + {group_wraps, 1'b0, group_wraps}, group_difference[2:0]};
     wire [1:0]  frames_behind = lead_frames - 2'd1 + {1'b0, group_wraps};  // 1 to 3
-    wire        capture = started && frame_group == 6'd38 && e_valid && running;
+    wire        count_waits = started && frame_group == 6'd38;
+    wire        capture = started && frame_group == 6'd39 && e_valid && running;
     reg         summary_ready;
     (* tm_cdc = "schedule:10.0", keep *) reg summary_ok;
-    reg  [1:0]  e_waits;
-    reg         forced_step;
+    (* tm_cdc = "schedule:10.0", keep *) reg [1:0] e_waits;
+    (* tm_cdc = "schedule:10.0", keep *) reg forced_step;
     (* tm_cdc = "schedule:10.0", keep *) reg [107:0] frame_fields;
     wire [127:0] frame_summary = {17'd0, frame_fields[107:101], 3'd0, frame_fields[100:0]};
+
+    // SUMMARY OF THE NEXT FRAME
+    wire [23:0] next_number = event_count - {22'd0, frames_behind};
+    wire        half = !next_number[0];
+    wire        summary_match = summary_valid[~half] && summary_number[~half] == next_number[15:0];
 
     // A new E is taken at the last group of a frame when the next frame's
     // summary carries the latency-step flag, which the core sets for the
     // first event launched after the step. Without a flagged summary it is
     // taken after three frames. When the next frame cannot begin at once,
     // the output stays idle until the next whole frame.
-    wire step_next = summary_ok && frame_summary[106];
+    wire step_next = summary_match && summary_step[~half];
     wire relatch = started && frame_group == 6'd39 && e_pos != e_used && (step_next || e_waits == 2'd3);
 
     always @(posedge clk)
-        if (rst || !e_valid || !running) begin
+        if (rst || !e_valid || !running)
             started <= 1'b0;
+        else
+            started <= 1'b1;
+
+    always @(posedge clk)
+        if (rst || !e_valid || !running) begin
             waiting <= 1'b1;
             e_waits <= 2'd0;
             forced_step <= 1'b0;
             residual <= 2'd0;
         end else if (!started || relatch) begin
-            started <= 1'b1;
             waiting <= 1'b1;
             e_waits <= 2'd0;
             forced_step <= started && !step_next;
@@ -106,7 +121,7 @@ module tm_output (
             lead_groups <= lead_groups_next;
             lead_frames <= lead_far ? 2'd3 : 2'd2;
         end else begin
-            if (capture)
+            if (count_waits)
                 e_waits <= (e_pos == e_used || e_waits == 2'd3) ? e_waits & {2{e_pos != e_used}} : e_waits + 2'd1;
             if (frame_group == 6'd0 && summary_ready) begin
                 waiting <= 1'b0;
@@ -128,12 +143,9 @@ module tm_output (
         else if (active && frame_group == 6'd0 && summary_ok)
             sending <= 1'b1;
 
-    // SUMMARY CAPTURE AT FRAME GROUP 38
+    // SUMMARY CAPTURE AT FRAME GROUP 39
     reg [23:0] frame_number;
     reg [4:0]  last_tag;
-
-    wire [23:0] next_number = event_count - {22'd0, frames_behind};
-    wire        half = !next_number[0];
 
     always @(posedge clk)
         if (rst) begin
@@ -149,7 +161,7 @@ module tm_output (
                 summary_ready <= 1'b0;
             if (capture) begin
                 frame_number <= next_number;
-                summary_ok <= summary_valid[~half] && summary_number[~half] == next_number[15:0];
+                summary_ok <= summary_match;
             end
             if (emit && frame_group == 6'd0) begin
                 last_tag <= summary_ok ? frame_summary[100:96] : last_tag + 5'd1;

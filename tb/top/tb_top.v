@@ -271,6 +271,19 @@ module tb_top #(
         .lock_count(lock_count)
     );
 
+    // SUMMARY SPACING
+    // The monitor reads nets of the RTL hierarchy, so the loopback and the
+    // flat netlist are built without it.
+`ifdef TB_SUMMARY_SPACING
+    wire spacing_ok;
+
+    tb_summary_spacing spacing (
+        .ok(spacing_ok)
+    );
+`else
+    wire spacing_ok = 1'b1;
+`endif
+
     // UNKNOWN OUTPUTS
     integer unknown_outputs;
     initial unknown_outputs = 0;
@@ -587,7 +600,7 @@ module tb_top #(
             end
 
         pass = mismatches == 0 && over_limit == 0 && latency_misses == 0 && decode_errors == 0 && missing == 0
-            && unknown_outputs == 0 && reply_errors == 0 && replies_seen == case_words[W_REPLIES]
+            && unknown_outputs == 0 && spacing_ok && reply_errors == 0 && replies_seen == case_words[W_REPLIES]
             && (case_words[W_STEP_FLAGS] == 32'hFFFF_FFFF || step_flags == case_words[W_STEP_FLAGS])
             && (events_compared + latencies_checked > 0 || case_words[W_LAST_CHECK] <= case_words[W_FIRST_CHECK]);
 
@@ -595,6 +608,9 @@ module tb_top #(
             $display("STEP flags seen %0d, expected %0d", step_flags, case_words[W_STEP_FLAGS]);
         if (replies_seen != case_words[W_REPLIES])
             $display("RGMII replies seen %0d, expected %0d", replies_seen, case_words[W_REPLIES]);
+`ifdef TB_SUMMARY_SPACING
+        spacing.report;
+`endif
         if (latencies_checked > 0)
             $display("LATENCY offset from the expected start: %0d to %0d ps over %0d events",
                      latency_min, latency_max, latencies_checked);

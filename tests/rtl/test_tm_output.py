@@ -36,6 +36,22 @@ def test_placement_verilator(e_pos):
     assert passed(log, "tm_output"), log[-3000:]
 
 
+# the summary spacing at the core's own write time, for every E without a step
+@pytest.mark.parametrize("e_pos", range(160))
+def test_summary_spacing_icarus(e_pos):
+    log = icarus("tm_output", SOURCES, TOP, params={"E_POS": e_pos, "STEP_BITS": 0}, plusargs=["seed=1"],
+                 tag=f"spacing_e{e_pos}")
+    assert passed(log, "tm_output"), log[-3000:]
+    assert "SPACING" in log, log[-3000:]
+
+
+def test_summary_one_cycle_late_fails():
+    log = icarus("tm_output", SOURCES, TOP, params={"E_POS": 10, "STEP_BITS": 0, "WRITE_CYCLES": 101},
+                 plusargs=["seed=1"], tag="spacing_late")
+    assert not passed(log, "tm_output"), log[-3000:]
+    assert "summaries captured less than 16667 ps" in log
+
+
 def test_model_one_bit_late_fails():
     log = icarus("tm_output", SOURCES, TOP, params={"E_POS": 37, "PLACE_BIAS": 1},
                  plusargs=["seed=1"], tag="bias")

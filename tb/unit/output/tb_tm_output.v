@@ -7,10 +7,18 @@ module tb_tm_output;
     parameter integer STEP_EVENT = 14;    // right timeline event at which E moves
     parameter integer LATE_EVENT = 9;     // the writer skips this event
     parameter integer EVENTS     = 24;
-    parameter integer CORE_PS    = 8333;
     parameter integer PLACE_BIAS = 0;     // added to the model's start bit, for the failing check
 
+`include "tm_budget.vh"
+
+    // The core writes the summary in the cycle that begins this many core
+    // cycles after the launch, four to the start and 96 through the core.
+    parameter integer WRITE_CYCLES = LAT_LAUNCH + 96;
+
     localparam integer BIT_PS = 2500;
+    localparam integer FRAME_PS = 400000;
+    localparam integer CORE_PHASE_PS = 1667;            // core slot 0 after right slot 0
+    localparam integer SPACING_MIN_PS = 16667;          // two core cycles
 
     // CLOCKS
     reg eclk_raw;
@@ -19,13 +27,11 @@ module tb_tm_output;
 
     initial begin
         eclk_raw = 1'b0;
-        core_clk = 1'b0;
         divider_reset = 1'b1;
         #20000 divider_reset = 1'b0;
     end
 
     always #2500 eclk_raw = ~eclk_raw;
-    always #(CORE_PS / 2) core_clk = ~core_clk;
 
     wire eclk = eclk_raw;
     wire clk;
@@ -75,6 +81,29 @@ module tb_tm_output;
     );
 
     realtime slot_zero [0:255];
+
+    // CORE CLOCK
+    // 48 core cycles to a frame, with core slot 0 1.67 ns after right slot 0
+    // as the core timeline places it. Edge k is rounded to the picosecond.
+    time    core_origin;
+    integer core_edge;
+
+    initial begin
+        core_clk = 1'b0;
+        wait (running && slot_count == 6'd39);
+        @(posedge clk);
+        core_origin = $time + CORE_PHASE_PS;
+        for (core_edge = 0; ; core_edge = core_edge + 1) begin
+            #(core_origin + core_edge * FRAME_PS / 48 - $time) core_clk = 1'b1;
+            #4166 core_clk = 1'b0;
+        end
+    end
+
+    function time core_cycle_start;
+        input integer n;
+        input integer cycles;
+        core_cycle_start = slot_zero[n % 256] + CORE_PHASE_PS + cycles * FRAME_PS / 48;
+    endfunction
 
     // EVENT CONTENT
     function [4:0] rank_index;
@@ -147,13 +176,15 @@ module tb_tm_output;
     endfunction
 
     // CORE WRITER
-    // Event n is written from E + 600 ns, so its summary is in place 60 ns
-    // before the core's deadline and after the output has fetched event
-    // n - 2 from the same half.
+    // The launch of event n is at core slot LAT_LANE_RX + 1 + floor(3 E / 10)
+    // of its slot period, with the E the model places its frame with. The
+    // summary goes in at the core's own cycle after the launch, and the 30
+    // payload words in the cycles just before it.
     integer  write_event;
     integer  candidate;
     integer  rank;
-    realtime write_time;
+    integer  event_e;
+    time     write_time;
     reg [127:0] summary;
 
     initial begin
@@ -166,12 +197,19 @@ module tb_tm_output;
         wait (running);
         for (write_event = 1; write_event < EVENTS + 4; write_event = write_event + 1) begin
             wait (event_count > write_event);
-            write_time = slot_zero[write_event % 256] + (e_pos + 1) * BIT_PS + 600000;
-            if (write_time > $realtime)
-                #(write_time - $realtime);
+            event_e = E_POS + ((STEP_BITS != 0 && E_POS + STEP_BITS < 160 && write_event >= STEP_EVENT - 1)
+                               ? STEP_BITS : 0);
+            write_time = core_cycle_start(write_event, LAT_LANE_RX + 1 + 3 * event_e / 10 + WRITE_CYCLES - 30);
+            if (write_time > $time + 1000)
+                #(write_time - 1000 - $time);
+            else
+                $display("FAIL event %0d: writer behind its schedule", write_event);
             if (write_event != LATE_EVENT) begin
                 for (candidate = 0; candidate < 30; candidate = candidate + 1) begin
                     @(posedge core_clk);
+                    if (candidate == 0 && $time != write_time)
+                        $display("FAIL event %0d: payload write at %0t ps, expected %0t ps", write_event, $time,
+                                 write_time);
                     ob_pay_we <= 1'b1;
                     ob_pay_addr <= {write_event[0], candidate[4:0]};
                     ob_pay_data <= track(write_event, candidate);
@@ -226,6 +264,67 @@ module tb_tm_output;
     always @(posedge clk)
         if (running && slot_count == 6'd39)
             slot_zero[(event_count + 1) % 256] = $realtime;
+
+    // SUMMARY SPACING
+    // From the core edge that writes a summary to the lane edge that captures
+    // its half, with a write on the same instant as a capture counted as 0.
+    // A capture while a new E waits to be taken is counted apart, because the
+    // core already launches at the new E while the capture is still at the old
+    // place.
+    time    written_at [0:1];
+    reg     written [0:1];
+    time    captured_at;
+    reg     captured_half;
+    time    spacing;
+    time    spacing_min;
+    time    pending_min;
+    integer captures;
+    integer pending_captures;
+    integer short;
+
+    initial begin
+        written[0] = 1'b0;
+        written[1] = 1'b0;
+        captured_at = 0;
+        spacing_min = {64{1'b1}};
+        pending_min = {64{1'b1}};
+        captures = 0;
+        pending_captures = 0;
+        short = 0;
+    end
+
+    always @(posedge core_clk)
+        if (ob_meta_we) begin
+            written[ob_meta_half] = 1'b1;
+            written_at[ob_meta_half] = $time;
+            if (captured_at == $time && captured_half == ob_meta_half) begin
+                spacing_min = 0;
+                short = short + 1;
+            end
+        end
+
+    always @(posedge clk)
+        if (dut.capture && !rst) begin
+            captured_at = $time;
+            captured_half = dut.next_number[0];
+            if (written[captured_half] && e_pos != dut.e_used) begin
+                spacing = $time - written_at[captured_half];
+                pending_captures = pending_captures + 1;
+                if (spacing < pending_min)
+                    pending_min = spacing;
+            end else if (written[captured_half]) begin
+                spacing = $time - written_at[captured_half];
+                captures = captures + 1;
+                if (spacing < spacing_min)
+                    spacing_min = spacing;
+                if (spacing < SPACING_MIN_PS) begin
+                    short = short + 1;
+                    if (short <= 4)
+                        $display("spacing event %0d: summary captured %0t ps after its write", dut.next_number,
+                                 spacing);
+                end
+            end
+        end
 
     // PIN RECORD
     // Every bit is sampled at its centre on the right timeline's bit grid.
@@ -294,6 +393,13 @@ module tb_tm_output;
                 clock_errors = clock_errors + 1;
         if (clock_errors != 0) begin
             $display("FAIL forwarded clock wrong at %0d bits", clock_errors);
+            errors = errors + 1;
+        end
+        $display("SPACING %0d captures, minimum %0t ps", captures, spacing_min);
+        if (pending_captures != 0)
+            $display("SPACING %0d captures with a new E pending, minimum %0t ps", pending_captures, pending_min);
+        if (captures == 0 || short != 0) begin
+            $display("FAIL %0d summaries captured less than %0d ps after their write", short, SPACING_MIN_PS);
             errors = errors + 1;
         end
         if (late_count - late_before != 16'd1) begin

@@ -133,4 +133,4 @@ not built, with its reason.
 | 22 | The output path's frame summaries cross from the core clock to the lane clock inside a DP16KD, where the crossing check has no path to time. | `scripts/check_crossings.py` on the routed out-of-context netlist of `tm_output` reports the `summary_ok` mark missing, before the change and after it (`runs/ooc_tm_output.md`). The write-to-read schedule is the crossing's bound, as for the payload words. |
 | 23 | nextpnr times a MULT18X18D with only its A input registered as if neither input were registered, and it does not time the multiplier's internal path from the pipeline register to the output register. | The projection path registers only A (`runs/ooc_tm_projection.md`). The first is pessimistic, the second is not checked. |
 | 24 | Small synchronous resets are built in LUTs, which costs 1,729 logic cells in the whole design. | nextpnr allows one LSR net per tile, so the 1,265 reset groups of fewer than eight flip-flops each needed whole tiles. The placer's legalisation hung on the two netlists before the change and finished at once after it (`runs/pnr_routing_attempts.md`). |
-| 25 | The output path captures each frame summary only 8.3 to 23.3 ns after the core writes it, depending on E, because the core writes it at launch + 100 core cycles and not at the launch + 96 that the output schedule assumes. For E = 10 mod 20 the spacing is one core cycle, below the 10 ns bound that the crossing check allows for it, so the summary block RAM can return a stale or undefined summary without the late flag. | Found by review (Q1 of `doc/design_review.rst`) with a monitor in a copy of the design: in `late_lane` with lane 27 ending 14 bits late, every summary after the step was read 8.3 ns after its write, and the case still passed. The fix is an earlier write or a later capture with the output schedule of the specification derived again from the real write time, and a unit test of the spacing for every E. Not fixed yet. |
+| 25 | The first output frame after E moves later by two bits or more can capture its summary less than two core cycles (16.7 ns) after the core writes it, and from a step of eight bits on at or before the write. The latency-step flag is then missed and the new E is taken by the three-frame rule. | The output path captures the summary at frame group 39, on the edge that also takes a new E, with the event number and the latency-step flag in fabric registers (review Q1). While E holds, the spacing is 20.0 to 35.0 ns for every `e_pos` (`tests/rtl/test_tm_output.py`, all 160 values, where group 38 gave 10.0 to 25.0 ns). The first frame after a forward step is still captured at the old place while the core already launches at the new E. The top-level summary spacing monitor (`tb/top/tb_summary_spacing.v`, in every RTL case) failed `late_lane` and `relock_right` on the RTL of 56d4415 and passes all 21 short cases since the change, with a smallest spacing of 21.7 ns (seed 1). |

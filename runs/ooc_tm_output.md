@@ -30,6 +30,7 @@ below are read from its `timing.json` and Yosys log.
 | 508fb5a, before | 941 | 645 | 48 | 557 | 32 | 4 | 97.1, 106.6, 100.8 |
 | 74dab37 | 785 | 657 | 48 | 429 | 4 | 7 | 104.8, 101.6, 99.5 |
 | d5a57af | 759 | 667 | 33 | 431 | 4 | 7 | 120.5, 113.4, 122.8 |
+| capture at group 39 | 723 | 631 | 33 | 431 | 4 | 7 | 117.9, 101.2, 114.8 |
 
 The unit is 19.3% smaller. The 30% goal is missed by 100 logic cells.
 
@@ -70,6 +71,35 @@ addresses and output resets, 108 on the four CRCs and 45 on the gearbox shift. T
 count can jump at a timeline resync, and the outputs must then still match
 in every cycle. The shifter and the spy data therefore cannot be replaced by
 a nibble select on the track word, which assumes an unbroken frame.
+
+### Capture at frame group 39
+
+The output path with the group-39 capture was run with the same command,
+seeds 1 to 3 side by side. The summary is captured one lane cycle later, on
+the edge that also takes a new E, and the event number and latency-step flag
+come from fabric registers instead of the block RAM. The block RAM output no
+longer feeds the restart decision. The worst path on every seed now runs from
+`lead_groups` through the frame group into the registers that take E, with
+routing as most of it. Seed 2:
+
+```
+Info:   clk-to-q  0.40  0.40 Source lead_groups_TRELLIS_FF_Q_2.Q
+Info:      setup  0.00  9.89 Source residual_TRELLIS_FF_Q_1.DI
+Info: 3.45 ns logic, 6.44 ns routing
+```
+
+The unit is 36 logic cells smaller, and the lane clock still misses 133 MHz
+on every seed. Seed 2 is 12 MHz slower than before, while the spread of the
+three seeds grew. The path from the core's summary registers into the E
+registers crosses clocks, so nextpnr does not time it. It is bounded only by
+the `schedule` marks, which the routed crossing check has not yet read.
+
+The first run dropped the mark on `lead_frames`, because Yosys recoded it as
+a state machine and the new net had no attribute. The register now carries
+`fsm_encoding = "none"`, and every mark of the unit (`e_used`, `e_waits`,
+`forced_step`, `frame_fields`, `lead_frames`, `lead_groups`, `residual`,
+`summary_ok`, `waiting` and the track words) is in the netlist. The figures
+above are from the second run.
 
 ### Crossings
 
