@@ -622,8 +622,8 @@ multipliers (MULT18X18D).
      - maps to one DP16KD, ``runs/ooc_tm_slot_reader.md``
    * - Slot reader (``tm_slot_reader``)
      - 1
-     - 1,504
-     - 8,958
+     - 1,471
+     - 4,554
      - 0
      - 0
      - ``runs/ooc_tm_slot_reader.md``
@@ -713,17 +713,20 @@ multipliers (MULT18X18D).
      - estimate
    * - Total of the rows
      -
-     - 55,489 (66%)
-     - 60,097 (72%)
+     - 55,456 (66%)
+     - 55,693 (67%)
      - 155 (75%)
      - 132 (85%)
      -
 
-The rows add up to 55,489 logic cells. The whole design at commit 9716e2b
-packs into 60,404 logic cells (72%), 55,863 FFs (67%), 155 EBRs and 135
-multipliers. The packed count is higher than the sum of the rows because
-some rows are still estimates. The FF sum is higher than the packed count
-because the slot reader's row dates from before its last reduction.
+The rows add up to 55,456 logic cells. The whole design with one payload
+copy in the slot reader packs into 59,927 logic cells (72%), 52,982 FFs
+(63%), 155 EBRs and 135 multipliers, against 60,404 logic cells and 55,863
+FFs at commit 9716e2b. The packed count is higher than the sum of the rows
+because some rows are still estimates. The FF sum is higher than the packed
+count because the out-of-context runs keep every output bit, while in the
+whole design Yosys removes the registers whose bits nothing reads, such as
+bits 7:0 of the slot reader's tracklet words.
 
 The packed size fell in steps. The first full synthesis needed 94,954
 logic cells, 113% of the device, which could not be placed, and the lane
@@ -1292,15 +1295,27 @@ Each lane buffer is one EBR of 16 slots of eight 36-bit words, written on
 the lane clock and read by the core. The slot reader drives one read
 address to all 30 buffers. In every cycle except a launch it reads one of
 the payload words 1 to 4 of slot ``event_number mod 16`` in rotation, and
-it keeps the last value of each. At the launch it reads word 0. Its outputs
-are loaded three cycles later, and ``start`` follows exactly ``LAT_LAUNCH``
-(4) cycles after ``launch``. The outputs then hold until the next start.
+it keeps the last value of each in one register per word. These registers
+are the ``trk_word`` outputs. At the launch it reads word 0. ``start``
+follows exactly ``LAT_LAUNCH`` (4) cycles after ``launch``, with
+``trk_valid`` and the event's checks loaded in the cycle before.
+``trk_valid`` then holds until the next start. ``trk_word`` holds from
+start until the projections' load cycle, ``LAT_PROJ`` - 1 (9) cycles after
+start, which is the last cycle in which a projection reads it. For that the
+payload captures stop in cycles 1 to ``LAT_LAUNCH`` + ``LAT_PROJ`` - 3 (11)
+after the launch and start again in rotation in the cycle after. Only the
+projections read ``trk_word``.
 
-This puts two rules on the core timeline, which issues ``launch`` and
+This puts three rules on the core timeline, which issues ``launch`` and
 ``event_number``:
 
 - ``event_number`` holds the number of the next launch from at least four
   cycles before it.
+- Two launches are at least ``LAT_LAUNCH`` + ``LAT_PROJ`` + 2 (16) cycles
+  apart, so that the rotation has read every payload word of the next slot
+  after the hold. ``tm_launch`` gives one launch a frame and takes a new E
+  half a frame away from the launch slot, so its launches are at least 27
+  cycles apart (by reasoning from its RTL, not proven).
 - The launch of event n comes no earlier than ``LAT_LANE_RX`` core cycles
   (83 ns) after the last bit of the frame that ends at E has left the pins.
 

@@ -17,7 +17,7 @@ module tm_slot_reader (
     output reg              start,
     output reg  [23:0]      start_event,
     output reg  [119:0]     trk_valid,       // 24*stack + 4*layer + position
-    output reg  [120*32-1:0] trk_word,
+    output wire [120*32-1:0] trk_word,       // from start until the projections' load
     output reg  [4:0]       tag,
     output wire             lane_dropped,
     output reg  [29:0]      drop_mask,
@@ -85,15 +85,37 @@ module tm_slot_reader (
     reg [120*32-1:0] payload;
     reg [23:0]       launch_event;
 
-    // Payload captures stop after the launch until the outputs are loaded.
+    // The payload registers are the tracklet outputs. Their captures stop
+    // in cycles 1 to HOLD_CYCLES after the launch, so the words hold from
+    // start, LAT_LAUNCH cycles after the launch, until the projections take
+    // the last of them in their load cycle, LAT_PROJ - 1 cycles after start.
+    // The next launch must come after the hold and four rotation cycles.
+    localparam integer HOLD_CYCLES = LAT_LAUNCH + LAT_PROJ - 3;
+
+    generate
+        if (HOLD_CYCLES < 3 || HOLD_CYCLES > 15) begin : hold_mismatch
+            tm_slot_reader_needs_a_hold_of_3_to_15_cycles check ();
+        end
+    endgenerate
+
+    reg  [3:0] hold_count;
+    wire       hold = hold_count != 4'd0;
+
+    always @(posedge clk)
+        if (rst)
+            hold_count <= 4'd0;
+        else if (launch)
+            hold_count <= HOLD_CYCLES[3:0];
+        else if (hold)
+            hold_count <= hold_count - 4'd1;
+
     // Each stack has its own registered copies of the capture enables and of
-    // the status and load strobes, because a single enable would drive about
-    // a thousand registers spread over the width of the device. The copies
-    // equal phase[0], phase[2], and !phase[1] && !phase[2] with the word read
-    // in the cycle before, in every cycle.
+    // the status strobe, because a single enable would drive about a
+    // thousand registers spread over the width of the device. The copies
+    // equal !hold with the word read in the cycle before, and the launch,
+    // in every cycle.
     (* keep *) reg [19:0] capture_enable;
     (* keep *) reg [4:0] status_strobe;
-    (* keep *) reg [4:0] load_strobe;
 
     integer lane;
     integer slot;
@@ -105,10 +127,9 @@ module tm_slot_reader (
     generate
         for (g = 0; g < 5; g = g + 1) begin : copy
             always @(posedge clk) begin
-                capture_enable[4 * g +: 4] <= {4{rst || (!phase[0] && !phase[1])}}
+                capture_enable[4 * g +: 4] <= {4{rst || !hold}}
                                               & {raddr[2:0] == 3'd4, raddr[2:0] == 3'd3, raddr[2:0] == 3'd2, raddr[2:0] == 3'd1};
                 status_strobe[g] <= !rst && launch;
-                load_strobe[g]   <= !rst && phase[1];
             end
         end
     endgenerate
@@ -256,15 +277,7 @@ module tm_slot_reader (
         end
     end
 
-    // A load in the reset cycle is not seen, since start stays low until the
-    // next load writes the words again.
-    generate
-        for (g = 0; g < 5; g = g + 1) begin : load
-            always @(posedge clk)
-                if (load_strobe[g])
-                    trk_word[768 * g +: 768] <= payload[768 * g +: 768];
-        end
-    endgenerate
+    assign trk_word = payload;
 
     assign lane_dropped = |drop_mask;
 

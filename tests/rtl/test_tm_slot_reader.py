@@ -1,6 +1,8 @@
 import os
 import random
 
+import pytest
+
 from model.event import EventPathModel, LaneStatus
 from model.frame import build_frame, pack_header, parse_frame
 from model.tables import default_tables
@@ -8,6 +10,7 @@ from rtl_sim import ROOT, build_dir, icarus, passed, verilator
 
 SOURCES = ["tb/unit/lane/tb_tm_slot_reader.v", "rtl/lane/tm_slot_reader.v", "rtl/lane/tm_lane_buffer.v"]
 EVENTS = 48
+MINIMUM_SPACING = 16  # LAT_LAUNCH + LAT_PROJ + 2 core cycles between launches
 FAULTS = ["crc", "tag", "count", "sync", "level", "status", "window", "disabled", "stale"]
 
 
@@ -90,3 +93,26 @@ def test_wrong_expectation_fails():
     log = icarus("tm_slot_reader", SOURCES, "tb_tm_slot_reader", plusargs=generate("broken", broken=True),
                  tag="broken")
     assert "FAIL event 5" in log and not passed(log, "tm_slot_reader"), log
+
+
+@pytest.mark.parametrize("spacing", [MINIMUM_SPACING, 17, 27, 48])
+def test_slot_reader_spacing(spacing):
+    tag = f"spacing{spacing}"
+    log = icarus("tm_slot_reader", SOURCES, "tb_tm_slot_reader",
+                 plusargs=generate(tag) + [f"spacing={spacing}"], tag=tag)
+    assert passed(log, "tm_slot_reader") and f"closest {spacing}" in log, log
+
+
+def test_slot_reader_minimum_spacing_verilator():
+    log = verilator("tm_slot_reader", SOURCES, "tb_tm_slot_reader",
+                    plusargs=generate("spacing_vl") + [f"spacing={MINIMUM_SPACING}"], tag="spacing_vl")
+    assert passed(log, "tm_slot_reader") and f"closest {MINIMUM_SPACING}" in log, log
+
+
+def test_spacing_below_minimum_fails():
+    # one payload word of the next slot is not read again after the hold
+    spacing = MINIMUM_SPACING - 1
+    log = icarus("tm_slot_reader", SOURCES, "tb_tm_slot_reader",
+                 plusargs=generate("short") + [f"spacing={spacing}"], tag="short")
+    assert not passed(log, "tm_slot_reader") and "FAIL event" in log, log
+    assert "FAIL stimulus" not in log and f"closest {spacing}" in log, log

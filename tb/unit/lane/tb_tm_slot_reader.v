@@ -4,14 +4,18 @@ module tb_tm_slot_reader;
 
     parameter integer EVENTS = 48;
 
+`include "tm_budget.vh"
+
     reg [1023:0] stim_file;
     reg [1023:0] expect_file;
     integer events;
+    integer spacing;  // core cycles from one launch to the next
 
     initial begin
         if (!$value$plusargs("stim=%s", stim_file)) stim_file = "stim.mem";
         if (!$value$plusargs("wanted=%s", expect_file)) expect_file = "wanted.mem";
         if (!$value$plusargs("events=%d", events)) events = 8;
+        if (!$value$plusargs("spacing=%d", spacing)) spacing = 48;
     end
 
     // write, aligned, in window, enabled, status word, payload words 0 to 3
@@ -106,11 +110,34 @@ module tb_tm_slot_reader;
     reg [29:0]  writes;
 
     integer since_launch = 0;
+    integer launches = 0;
+    integer closest = 0;
+    integer number_age = 0;
+    reg [23:0] last_number = 24'd0;
 
     always @(posedge core_clk) begin
         core_cycles <= core_cycles + 1;
         since_launch <= launch ? 1 : since_launch + 1;
+        last_number <= event_number;
+        number_age <= event_number != last_number ? 0 : number_age + 1;
     end
+
+    // stimulus against the timeline rules
+    always @(posedge core_clk)
+        if (launch) begin
+            if (launches > 0 && (launches == 1 || since_launch < closest))
+                closest = since_launch;
+            if (launches > 0 && since_launch < spacing) begin
+                $display("FAIL stimulus launch %0d only %0d cycles after the previous one", launches, since_launch);
+                errors = errors + 1;
+            end
+            if (event_number != last_number || number_age < 3) begin
+                $display("FAIL stimulus event number %0d not held for four cycles before launch %0d",
+                         event_number, launches);
+                errors = errors + 1;
+            end
+            launches = launches + 1;
+        end
 
     initial begin
         repeat (10) @(posedge core_clk);
@@ -148,8 +175,8 @@ module tb_tm_slot_reader;
             @(posedge core_clk);
             event_number <= n;
 
-            // launch 48 core cycles after the previous one
-            while (launch_cycle >= 0 && core_cycles < launch_cycle + 48)
+            // launch one spacing after the previous one
+            while (launch_cycle >= 0 && core_cycles < launch_cycle + spacing)
                 @(posedge core_clk);
             repeat (launch_cycle < 0 ? 20 : 0) @(posedge core_clk);
 
@@ -166,6 +193,7 @@ module tb_tm_slot_reader;
         end
 
         repeat (60) @(posedge core_clk);
+        $display("launch spacing %0d, closest %0d", spacing, closest);
         if (checked != events) begin
             $display("FAIL %0d of %0d events started", checked, events);
             errors = errors + 1;
@@ -185,10 +213,16 @@ module tb_tm_slot_reader;
     reg         valid_want;
     reg [119:0] held_valid;
     reg [120*32-1:0] held_word;
+    reg [23:0]  held_event;
+    reg [4:0]   held_tag;
+    reg [29:0]  held_drop;
+    reg         held_dropped;
+    reg         held_step;
+    integer     since_start = 0;
 
     always @(posedge core_clk) begin
         if (start) begin
-            if (since_launch != 4) begin
+            if (since_launch != LAT_LAUNCH) begin
                 $display("FAIL event %0d started %0d cycles after the launch", checked, since_launch);
                 errors = errors + 1;
             end
@@ -218,12 +252,35 @@ module tb_tm_slot_reader;
             end
             held_valid = trk_valid;
             held_word = trk_word;
+            held_event = start_event;
+            held_tag = tag;
+            held_drop = drop_mask;
+            held_dropped = lane_dropped;
+            held_step = latency_step;
+            since_start = 0;
             checked = checked + 1;
-        end else if (checked > 0 && (trk_valid !== held_valid || trk_word !== held_word)) begin
-            $display("FAIL outputs changed between starts at event %0d", checked - 1);
-            errors = errors + 1;
-            held_valid = trk_valid;
-            held_word = trk_word;
+        end else if (checked > 0) begin
+            since_start = since_start + 1;
+
+            // words up to the projections' load cycle
+            if (since_start <= LAT_PROJ - 1 && trk_word !== held_word) begin
+                $display("FAIL event %0d words changed %0d cycles after start", checked - 1, since_start);
+                errors = errors + 1;
+                held_word = trk_word;
+            end
+
+            // the rest until the next start
+            if (trk_valid !== held_valid || start_event !== held_event || tag !== held_tag
+                || drop_mask !== held_drop || lane_dropped !== held_dropped || latency_step !== held_step) begin
+                $display("FAIL event %0d outputs changed %0d cycles after start", checked - 1, since_start);
+                errors = errors + 1;
+                held_valid = trk_valid;
+                held_event = start_event;
+                held_tag = tag;
+                held_drop = drop_mask;
+                held_dropped = lane_dropped;
+                held_step = latency_step;
+            end
         end
     end
 

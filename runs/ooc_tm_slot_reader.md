@@ -56,6 +56,7 @@ last cycle before the outputs.
 | Read rotation free in reset (84bb659) | 171.8 | 169.4 | 169.2 |
 | Latency-step flag from the step toggle (e45924c) | 164.5 | 170.9 | 183.7 |
 | Tag source only from a slot of the launched event (d68feb1) | 176.1 | 159.1, fail | 177.5 |
+| One copy of the payload, held through the projections' load | 192.2 | 191.1 | 191.5 |
 
 At d68feb1 the 20-bit event number compare moved from the second check
 cycle onto the status word read, so a stale slot cannot give the expected
@@ -83,13 +84,31 @@ Info: 0.75 ns logic, 4.98 ns routing
 Info: Max frequency for clock 'clk': 174.43 MHz (PASS at 160.00 MHz)
 ```
 
+### One payload copy
+
+The payload registers are now the tracklet outputs. They hold from start
+until the projections' load cycle, 9 cycles after start, and the rotation
+starts again after that, 12 cycles after the launch. The second copy and its
+five load strobes are gone. Three seeds side by side at 160 MHz, same
+command as above:
+
+| Version | Logic cells | LUT4 | CCU2C | FFs | Fmax (MHz), seeds 1 to 3 |
+|---|---|---|---|---|---|
+| d68feb1 | 1,447 | 1,435 | 3 | 8,363 | 176.1, 159.1, 177.5 |
+| one payload copy | 1,471 | 1,463 | 3 | 4,554 | 192.2, 191.1, 191.5 |
+
+The LUT count rose by 28 for the 4-bit hold counter and the wider capture
+enable term. The FFs fell by 3,809. In the full design, where the projections
+use only bits 31:8 of each word, Yosys had already removed the unused bits,
+so the saving there is about 2,880 FFs.
+
 ## Budget
 
 The resource budget of the specification gives the slot reader 3,840 FFs
-and about 17 LUTs per lane. It took 8,963 FFs and about 50 LUTs per lane at e45924c, and 8,363 FFs at d68feb1.
-The outputs must hold from one start to the next while the rotation keeps
-reading the next event's payload, so the payload is kept twice (2 x 3,840
-FFs). The status words of all lanes added 960 FFs, 360 since d68feb1. Each lane needs a 20-bit
+and about 17 LUTs per lane. It took 8,963 FFs and about 50 LUTs per lane at e45924c, 8,363 FFs at d68feb1, and 4,554 FFs with one payload copy.
+Until that change the outputs held from one start to the next while the
+rotation kept reading the next event's payload, so the payload was kept
+twice (2 x 3,840 FFs). The status words of all lanes added 960 FFs, 360 since d68feb1. Each lane needs a 20-bit
 event number compare, two 5-bit tag compares, the count checks of its four
 slots and the window and alignment terms.
 
