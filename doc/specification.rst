@@ -720,9 +720,12 @@ multipliers (MULT18X18D).
      -
 
 The rows add up to 55,456 logic cells. The whole design with one payload
-copy in the slot reader packs into 59,927 logic cells (72%), 52,982 FFs
-(63%), 155 EBRs and 135 multipliers, against 60,404 logic cells and 55,863
-FFs at commit 9716e2b. The packed count is higher than the sum of the rows
+copy in the slot reader packs into 58,868 logic cells (70%), 52,982 FFs
+(63%), 155 EBRs and 132 multipliers, against 60,404 logic cells, 55,863
+FFs and 135 multipliers at commit 9716e2b. The three extra multipliers came
+from an indexed part-select in the output path, which Yosys built as a
+multiplier block and a shifter, about 1,060 logic cells more than the
+multiplexer that replaced it. The packed count is higher than the sum of the rows
 because some rows are still estimates. The FF sum is higher than the packed
 count because the out-of-context runs keep every output bit, while in the
 whole design Yosys removes the registers whose bits nothing reads, such as

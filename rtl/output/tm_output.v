@@ -85,7 +85,9 @@ module tm_output (
     (* tm_cdc = "schedule:10.0", keep *) reg [1:0] e_waits;
     (* tm_cdc = "schedule:10.0", keep *) reg forced_step;
     (* tm_cdc = "schedule:10.0", keep *) reg [107:0] frame_fields;
-    wire [127:0] frame_summary = {17'd0, frame_fields[107:101], 3'd0, frame_fields[100:0]};
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [127:0] frame_summary = {17'd0, frame_fields[107:101], 3'd0, frame_fields[100:0]};  // summary word layout
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // SUMMARY OF THE NEXT FRAME
     wire [23:0] next_number = event_count - {22'd0, frames_behind};
@@ -198,7 +200,11 @@ module tm_output (
             wire [2:0]  count = {2'b00, rank_valid[0]} + {2'b00, rank_valid[1]}
                               + {2'b00, rank_valid[2]} + {2'b00, rank_valid[3]};
             wire [1:0]  fetch_rank = frame_group[4:3];
-            wire [4:0]  fetch_index = frame_summary[5 * (4 * q + fetch_rank) +: 5];
+            wire [19:0] lane_indices = frame_summary[20 * q +: 20];
+
+            // An indexed part-select here became a multiplier block in synthesis.
+            wire [4:0]  fetch_index = fetch_rank[1] ? (fetch_rank[0] ? lane_indices[19:15] : lane_indices[14:10])
+                                                    : (fetch_rank[0] ? lane_indices[9:5] : lane_indices[4:0]);
             wire [15:0] header = {6'b101101, count, tag, lane_flags[2 * q +: 2]};
 
             (* tm_cdc = "schedule:10.0", keep *) reg [31:0] track_word;

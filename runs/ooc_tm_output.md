@@ -101,6 +101,19 @@ a state machine and the new net had no attribute. The register now carries
 `summary_ok`, `waiting` and the track words) is in the netlist. The figures
 above are from the second run.
 
+### Track index select
+
+In the whole design the index select of the track fetch,
+`frame_summary[5 * (4 * q + fetch_rank) +: 5]`, was built by Yosys as a
+multiplication feeding a shifter, and three of the four lanes' products
+went into MULT18X18D blocks (the `$mul` cells of `tm_output.v` line 201 in
+the Yosys log of the whole design). The select is now a multiplexer over
+the four 5-bit indices of each lane. The whole design then packs into
+1,059 fewer logic cells and 132 multipliers instead of 135. The unit tests
+of `tm_output` and the cases `smoke`, `occupancy_full`, `late_lane`,
+`relock_right` and `sort_ties` pass on the change. The out-of-context run
+was not repeated.
+
 ### Crossings
 
 We routed the out-of-context netlists again with `--detailed-timing-report`

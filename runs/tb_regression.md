@@ -1,4 +1,4 @@
-# Top-level regression on commits ffba965 and 508fb5a
+# Top-level regression
 
 Every top-level case except `drift` was run on commit ffba965 with
 `python3 scripts/run_tb.py --case NAME --rev ffba965` in Verilator 5.046,
@@ -61,3 +61,47 @@ The verdict lines of two cases:
 TB PASS slip_return: 5129 events compared from 1 starts, 0 mismatched fields in 0 events, 0 latency misses, 0 missing, ...
 TB PASS reset_lane_right: 437 events compared from 2 starts, 0 mismatched fields in 0 events, 0 latency misses, 0 missing, ...
 ```
+
+## One payload copy and the group-39 summary capture (b95c94d)
+
+The 21 short cases were run again on the RTL of b95c94d, which has the
+output path's summary capture at frame group 39 and the slot reader's
+single payload copy, with `python3 scripts/run_tb.py --case NAME` in
+Verilator 5.046, seed 1, eight cases side by side. Every RTL case now also
+runs the summary spacing monitor of `tb/top/tb_summary_spacing.v`, which
+fails the case when the output path captures a summary less than two core
+cycles (16.7 ns) after the core writes it, or captures a half that has no
+payload written before its summary. All 21 passed, with the same events and
+replies as on 508fb5a. On the RTL of 56d4415, before the capture moved, the
+monitor passed `smoke` (minimum 20.0 ns) and failed `late_lane` (285 of 706
+captures short, minimum 15.0 ns) and `relock_right` (297 of 543, minimum
+11.7 ns), so it is seen to fail on the fault it looks for.
+
+| Case | Verdict | Events compared | Mismatched fields | Latency misses | Missing frames | Replies | Summary captures checked | Smallest spacing (ns) |
+|---|---|---|---|---|---|---|---|---|
+| `boundary_chains` | pass | 66 | 0 | 0 | 0 | 0 of 0 | 69 | 30.0 |
+| `dead_lane` | pass | 245 | 0 | 0 | 0 | 0 of 0 | 248 | 30.0 |
+| `lane_faults` | pass | 82 | 0 | 0 | 0 | 0 of 0 | 85 | 25.0 |
+| `late_lane` | pass | 703 | 0 | 0 | 0 | 0 of 0 | 707 | 25.0 |
+| `occupancy_empty` | pass | 98 | 0 | 0 | 0 | 0 of 0 | 101 | 25.0 |
+| `occupancy_full` | pass | 98 | 0 | 0 | 0 | 0 of 0 | 101 | 25.0 |
+| `reg_access_reset` | pass | 217 | 0 | 0 | 0 | 11 of 11 | 430 | 25.0 |
+| `relock_left` | pass | 528 | 0 | 0 | 0 | 0 of 0 | 544 | 21.7 |
+| `relock_right` | pass | 528 | 0 | 0 | 0 | 0 of 0 | 543 | 21.7 |
+| `reset_core` | pass | 605 | 0 | 0 | 0 | 10 of 10 | 713 | 30.0 |
+| `reset_lane_left` | pass | 605 | 0 | 0 | 0 | 9 of 9 | 713 | 25.0 |
+| `reset_lane_right` | pass | 437 | 0 | 0 | 0 | 10 of 10 | 444 | 25.0 |
+| `reset_rgmii` | pass | 608 | 0 | 0 | 0 | 1 of 1 | 716 | 25.0 |
+| `reset_system` | pass | 605 | 0 | 0 | 0 | 1 of 1 | 713 | 30.0 |
+| `rgmii_fifo_reset` | pass | 290 | 0 | 0 | 0 | 3 of 3 | 293 | 30.0 |
+| `slip_return` | pass | 5129 | 0 | 0 | 0 | 0 of 0 | 5134 | 25.0 |
+| `smoke` | pass | 74 | 0 | 0 | 0 | 1 of 1 | 102 | 30.0 |
+| `sort_ties` | pass | 66 | 0 | 0 | 0 | 0 of 0 | 69 | 30.0 |
+| `spy_freeze` | pass | 470 | 0 | 0 | 0 | 7 of 7 | 507 | 30.0 |
+| `stopped_lane` | pass | 560 | 0 | 0 | 0 | 0 of 0 | 563 | 30.0 |
+| `table_write` | pass | 350 | 0 | 0 | 0 | 3 of 3 | 353 | 25.0 |
+
+The short four-state run, `python3 scripts/run_tb.py --case smoke --sim
+icarus --four-state 250 100`, passed on the same RTL with no unknown output
+and the monitor's 161 captures at least 25.0 ns after their writes. `drift`
+was not run on b95c94d.
