@@ -1,4 +1,9 @@
+import os
 import re
+import sys
+
+# nextpnr runs this file without __file__, from the repository root
+sys.path.insert(0, os.path.dirname(os.path.abspath(globals().get("__file__", os.path.join("flow", "floorplan.py")))))
 
 # X 0 to 126 from left to right, Y 0 to 95 from top to bottom, bounds inclusive
 REGIONS = {
@@ -94,11 +99,44 @@ def assign(ctx):
     return assigned
 
 
+def hard_sites(ctx, placed):
+    """Fixed sites for the multipliers and block RAMs, near their logic in an earlier placement."""
+    import hard_sites as hard
+
+    targets = hard.centroids(placed)
+    by_type = {}
+    for name, cell in ctx.cells:
+        if cell.type in hard.HARD_TYPES:
+            if name not in targets:
+                raise RuntimeError(f"floorplan: {name} is not in the placement {placed}")
+            by_type.setdefault(cell.type, {})[name] = targets[name]
+    sites = {}
+    for bel in ctx.getBels():
+        kind = ctx.getBelType(bel)
+        if kind in by_type:
+            sites.setdefault(kind, {})[str(bel)] = hard.tile_of(str(bel))
+    chosen = {}
+    for kind, cells in by_type.items():
+        chosen.update(hard.assign(cells, sites[kind]))
+    return chosen
+
+
 def main(ctx):
     for region, (x0, y0, x1, y1) in REGIONS.items():
         ctx.createRectangularRegion(region, x0, y0, x1, y1)
 
     assigned = assign(ctx)
+
+    # A second placement fixes the multipliers and block RAMs, whose rows
+    # otherwise pull them 20 tiles or more from their logic.
+    placed = os.environ.get("TM_HARD_SITES_FROM")
+    if placed:
+        chosen = hard_sites(ctx, placed)
+        for name, cell in ctx.cells:
+            if name in chosen:
+                cell.setAttr("BEL", chosen[name])
+                assigned.pop(name, None)
+        print(f"floorplan: {len(chosen)} multipliers and block RAMs on fixed sites from {placed}")
 
     # A renamed instance would leave its region empty and the design unplanned
     missing = empty_regions(assigned)

@@ -13,6 +13,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BUILD = os.path.join(ROOT, "build", "flow")
 LPF = "constraints/track_merger.lpf"
 FLOORPLAN = "flow/floorplan.py"
+HARD_SITE_PASSES = 2
 DEVICE = ["--85k", "--package", "CABGA381", "--speed", "8"]
 
 
@@ -42,10 +43,11 @@ def digest(paths, extra):
     return h.hexdigest()[:16]
 
 
-def run(cmd, log, timing_fail_ok=False):
+def run(cmd, log, timing_fail_ok=False, env=None):
     print("flow: " + " ".join(cmd[:3]) + " ...  log " + os.path.relpath(log, ROOT), flush=True)
     with open(log, "w") as f:
-        proc = subprocess.run(cmd, cwd=ROOT, stdout=f, stderr=subprocess.STDOUT)
+        proc = subprocess.run(cmd, cwd=ROOT, stdout=f, stderr=subprocess.STDOUT,
+                              env=dict(os.environ, **env) if env else None)
     if proc.returncode != 0 and timing_fail_ok and timing_only_failure(log):
         print("flow: timing constraints failed, recorded in the report")
         return
@@ -112,31 +114,73 @@ def pack():
 
 def pnr(seed, router="router2", threads=1):
     synth_out = synth()
-    options = ["--pre-place", FLOORPLAN, "--placer", "static", "--router", router, "--seed", str(seed),
-               "--threads", str(threads), "--detailed-timing-report"]
+    place_options = ["--pre-place", FLOORPLAN, "--placer", "static", "--seed", str(seed),
+                     "--threads", str(threads)]
+    route_options = ["--router", router, "--threads", str(threads), "--detailed-timing-report"]
 
     # router2 stalls at 60,000 overused wires on this design with its own weights, and at
     # 54,000 with the alternate ones, the lowest of the settings tried
     if router == "router2":
-        options.append("--router2-alt-weights")
+        route_options.append("--router2-alt-weights")
     outputs = {"--report": "report.json", "--write": "routed.json", "--sdf": "tm_top.sdf",
                "--textcfg": "tm_top.config", "--log": "nextpnr.log"}
-    key = digest([LPF, FLOORPLAN], os.path.basename(synth_out) + tool_version("nextpnr-ecp5") +
-                 " ".join(options) + " ".join(outputs))
+    key = digest([LPF, FLOORPLAN, "flow/hard_sites.py"], os.path.basename(synth_out) + tool_version("nextpnr-ecp5") +
+                 " ".join(place_options) + f" | {HARD_SITE_PASSES} | " + " ".join(route_options) + " ".join(outputs))
     out, cached = stage_dir(f"pnr-s{seed}", key)
     if cached:
         print(f"flow: place and route cached in {os.path.relpath(out, ROOT)}")
         return out
     shutil.rmtree(out, ignore_errors=True)
     os.makedirs(out)
+
+    # PLACEMENT, TIMING-DRIVEN
+    # Each later pass fixes the multipliers and block RAMs at the sites nearest
+    # their logic in the pass before (flow/floorplan.py).
+    placed = None
+    for placement in range(1 + HARD_SITE_PASSES):
+        previous = placed
+        placed = os.path.join(out, f"placed{placement}.json")
+        run(["nextpnr-ecp5", *DEVICE, "--lpf", LPF, "--json", os.path.join(synth_out, "tm_top.json"),
+             *place_options, "--no-route", "--write", placed, "--log", os.path.join(out, f"place{placement}.log")],
+            os.path.join(out, f"place{placement}.out"), timing_fail_ok=True,
+            env={"TM_HARD_SITES_FROM": previous} if previous else None)
+
+    # ROUTING WITHOUT TIMING WEIGHTS
+    # router2 lowers the congestion cost of an arc by its criticality, and on this design that
+    # left 7% to 9% more overused wires. A placed netlist carries the settings of the run that
+    # wrote it, and they override the command line, so they are set in the file.
+    unrouted = os.path.join(out, "unrouted.json")
+    routing_settings(placed, unrouted, router, threads)
     files = [arg for option, name in outputs.items() for arg in (option, os.path.join(out, name))]
-    run(["nextpnr-ecp5", *DEVICE, "--lpf", LPF, "--json", os.path.join(synth_out, "tm_top.json"),
-         *options, *files],
+    run(["nextpnr-ecp5", *DEVICE, "--lpf", LPF, "--json", unrouted, "--no-pack", "--no-place",
+         *route_options, *files],
         os.path.join(out, "nextpnr.out"), timing_fail_ok=True)
     run(["ecppack", "--compress", os.path.join(out, "tm_top.config"), os.path.join(out, "tm_top.bit")],
         os.path.join(out, "ecppack.out"))
     open(os.path.join(out, "done"), "w").close()
     return out
+
+
+def nextpnr_bool(value):
+    return "0" * 31 + ("1" if value else "0")
+
+
+def routing_settings(placed, unrouted, router, threads):
+    with open(placed) as f:
+        design = json.load(f)
+    top = [m for m in design["modules"].values() if "settings" in m]
+    if len(top) != 1:
+        sys.exit(f"flow: {placed} has {len(top)} modules with nextpnr settings, expected 1")
+    settings = top[0]["settings"]
+    for name in ("timing_driven", "router", "threads"):
+        if name not in settings:
+            sys.exit(f"flow: {placed} has no setting {name}")
+    settings["timing_driven"] = nextpnr_bool(False)
+    settings["router"] = router
+    settings["router2/alt-weights"] = nextpnr_bool(router == "router2")
+    settings["threads"] = format(threads, "032b")
+    with open(unrouted, "w") as f:
+        json.dump(design, f)
 
 
 def main():

@@ -59,9 +59,13 @@ def main():
     with open(os.path.join(out, "nextpnr.log")) as f:
         log = f.read()
 
-    options = args.command or (f"--pre-place {flow.FLOORPLAN} --placer static --router {args.router} "
-                               f"--threads {args.threads} --seed {args.seed}"
-                               + (" --router2-alt-weights" if args.router == "router2" else ""))
+    options = args.command or (f"--pre-place {flow.FLOORPLAN} --placer static --seed {args.seed} "
+                               f"--threads {args.threads} --no-route, placed {1 + flow.HARD_SITE_PASSES} times "
+                               "with the multipliers and block RAMs of each later pass fixed near their logic in the "
+                               "pass before, then routed from the last placement with "
+                               f"--no-pack --no-place --router {args.router}"
+                               + (" --router2-alt-weights" if args.router == "router2" else "")
+                               + " and the placement's timing_driven setting cleared")
     lines = [f"# Full place and route, seed {args.seed}", "",
              f"Commit {args.commit or commit()}, nextpnr-ecp5 --85k --package CABGA381 --speed 8 {options}, "
              "no allow-fail or allow-unconstrained option.", "",
