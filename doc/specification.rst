@@ -856,6 +856,17 @@ cannot be legalised. The placer's global solution does not see the regions,
 so they act through its legaliser and refinement. On seed 3 of the same
 netlist they cut the placed wirelength by 13% (``runs/pnr_routing_attempts.md``).
 
+The multipliers sit in three rows of 52 sites (Y 10, 34 and 58) and the
+block RAMs in rows at Y 22, 46 and 70, and the design uses 85% and 75% of
+them. The placer spreads each kind over its rows, so a free placement leaves
+the nets of a multiplier about 23 tiles long on average, against 4 for the nets
+between logic cells. The flow therefore places twice. The second placement
+fixes every MULT18X18D and DP16KD at a site chosen from the first: each
+cell gets a target at the mean position of the logic on its nets, and the
+sites are matched to the targets for the least total distance
+(``flow/hard_sites.py``). The logic then gathers around the fixed blocks,
+and the regions above still apply to it.
+
 System and RGMII domains
 ------------------------
 

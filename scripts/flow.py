@@ -13,7 +13,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BUILD = os.path.join(ROOT, "build", "flow")
 LPF = "constraints/track_merger.lpf"
 FLOORPLAN = "flow/floorplan.py"
-HARD_SITE_PASSES = 2
+HARD_SITE_PASSES = 1
+ROUTE_MARGIN = 12
 DEVICE = ["--85k", "--package", "CABGA381", "--speed", "8"]
 
 
@@ -125,7 +126,8 @@ def pnr(seed, router="router2", threads=1):
     outputs = {"--report": "report.json", "--write": "routed.json", "--sdf": "tm_top.sdf",
                "--textcfg": "tm_top.config", "--log": "nextpnr.log"}
     key = digest([LPF, FLOORPLAN, "flow/hard_sites.py"], os.path.basename(synth_out) + tool_version("nextpnr-ecp5") +
-                 " ".join(place_options) + f" | {HARD_SITE_PASSES} | " + " ".join(route_options) + " ".join(outputs))
+                 " ".join(place_options) + f" | {HARD_SITE_PASSES} {ROUTE_MARGIN} | " + " ".join(route_options) +
+                 " ".join(outputs))
     out, cached = stage_dir(f"pnr-s{seed}", key)
     if cached:
         print(f"flow: place and route cached in {os.path.relpath(out, ROOT)}")
@@ -179,6 +181,12 @@ def routing_settings(placed, unrouted, router, threads):
     settings["router"] = router
     settings["router2/alt-weights"] = nextpnr_bool(router == "router2")
     settings["threads"] = format(threads, "032b")
+
+    # router2 searches each arc inside its net's box plus this margin in tiles (3 by default),
+    # which left 19,000 overused wires where a margin of 12 went on falling. A decimal string
+    # made only of the digits 0 and 1 would be read as a bit vector.
+    settings["router2/bbMargin/x"] = str(ROUTE_MARGIN)
+    settings["router2/bbMargin/y"] = str(ROUTE_MARGIN)
     with open(unrouted, "w") as f:
         json.dump(design, f)
 

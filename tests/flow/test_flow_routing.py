@@ -13,7 +13,8 @@ import flow  # noqa: E402
 TRUE = "00000000000000000000000000000001"
 FALSE = "00000000000000000000000000000000"
 THREADS = {1: TRUE, 2: "00000000000000000000000000000010", 4: "00000000000000000000000000000100"}
-CHANGED = ("timing_driven", "router", "router2/alt-weights", "threads")
+CHANGED = ("timing_driven", "router", "router2/alt-weights", "threads",
+           "router2/bbMargin/x", "router2/bbMargin/y")
 
 
 # PLACED NETLIST
@@ -44,11 +45,14 @@ def convert(tmp_path, design, router, threads):
     return json.loads(unrouted.read_text())
 
 
-def check_unrouted(placed, unrouted, router, threads):
+def check_unrouted(placed, unrouted, router, threads, margin=None):
+    margin = str(flow.ROUTE_MARGIN) if margin is None else margin
     settings = unrouted["modules"]["tm_top"]["settings"]
     assert settings["timing_driven"] == FALSE
     assert settings["router"] == router
     assert settings["threads"] == THREADS[threads]
+    assert settings["router2/bbMargin/x"] == margin
+    assert settings["router2/bbMargin/y"] == margin
     if router == "router2":
         assert settings["router2/alt-weights"] == TRUE
     else:
@@ -121,6 +125,15 @@ def test_check_rejects_decimal_threads(tmp_path):
     unrouted["modules"]["tm_top"]["settings"]["threads"] = "4"
     with pytest.raises(AssertionError):
         check_unrouted(placed, unrouted, "router2", 4)
+
+
+@pytest.mark.parametrize("router, threads", [("router2", 4), ("router1", 2)])
+def test_check_rejects_wrong_margin(tmp_path, monkeypatch, router, threads):
+    monkeypatch.setattr(flow, "ROUTE_MARGIN", 3)
+    placed = placed_design()
+    unrouted = convert(tmp_path, placed, router, threads)
+    with pytest.raises(AssertionError):
+        check_unrouted(placed, unrouted, router, threads, margin="12")
 
 
 def test_check_rejects_changed_cell(tmp_path):
