@@ -54,13 +54,15 @@ only when what it reads has changed. `build/` is never committed.
 
 ## Status
 
-The figures below name the commit or run that made them. The top-level
-cases were last run on commit 508fb5a and the coverage on 9716e2b, whose RTL
-differs from 508fb5a by the cycle-exact reductions of the spy buffers,
-projection, resolution, sort, input end and output path
-(`runs/tb_regression.md`, `runs/tb_coverage.md`). The packed sizes and the
+The figures below name the commit or run that made them. The 21 short
+top-level cases were last run on commit b95c94d and the drift case on
+508fb5a (`runs/tb_regression.md`).
+c1424b2 changed only the output path's track index select after that, and
+its unit tests and five top-level cases passed on it. The coverage was last run
+on 1b3b210, whose RTL equals that of c1424b2, with all 21 cases passing
+(`runs/tb_coverage.md`). The packed sizes and the
 routing attempts are those of `runs/pnr_routing_attempts.md`, the last
-(run P) on 56d4415, whose netlist places exactly as that of 9716e2b.
+(runs R to X) on the netlist of c1424b2.
 
 ### Met
 
@@ -75,17 +77,17 @@ routing attempts are those of `runs/pnr_routing_attempts.md`, the last
   resolution, spy buffers and projection in CI
   (`tests/rtl/test_netlist_units.py`).
 - Top-level testbench against the model at the pins, in Verilator: all 21
-  short cases and the 11 ms drift case pass on commit 508fb5a, as they did
-  on ffba965, every output word and header compared with the model and
-  every frame placed at E + 400 (`runs/tb_regression.md`, seed 1 only). The
-  short four-state run in Icarus shows no unknown output after reset
-  (`runs/tb_smoke.md`).
-- Line coverage: the 21 short top-level cases cover 2,498 of 2,661 RTL
-  lines (93.9%, target 90%) on commit 9716e2b (`runs/tb_coverage.md`).
+  short cases pass on commit b95c94d and the 11 ms drift case on 508fb5a,
+  every output word and header compared with the model, every frame placed
+  at E + 400, and every frame summary read at least two core cycles after
+  its write (`runs/tb_regression.md`, seed 1 only). The short four-state
+  run in Icarus shows no unknown output after reset on b95c94d.
+- Line coverage: the 21 short top-level cases cover 2,503 of 2,666 RTL
+  lines (93.9%, target 90%) on commit 1b3b210 (`runs/tb_coverage.md`).
 - The whole device synthesizes, packs, places and legalises on the frozen
-  pin list with the floorplan of `flow/floorplan.py`: 60,404 logic cells
-  (72%), 55,863 FFs (67%), 155 EBRs (75%) and 135 multipliers (87%) at
-  9716e2b (run L of `runs/pnr_routing_attempts.md`).
+  pin list with the floorplan of `flow/floorplan.py`: 58,868 logic cells
+  (70%), 52,982 FFs (63%), 155 EBRs (75%) and 132 multipliers (85%) at
+  c1424b2 (runs R to X of `runs/pnr_routing_attempts.md`).
 - Netlist smoke test: the smoke case passes on the synthesized and tidied
   netlist of 4f9a914 in Verilator (`runs/tb_netlist_smoke.md`, run 4).
 - CI: 294 passed, 0 failed in 787 s on a clean checkout of 56d4415. It
@@ -99,7 +101,7 @@ routing attempts are those of `runs/pnr_routing_attempts.md`, the last
 ### Open
 
 See the known issues below. In short: the full device places but does not
-route, now at 72% of the logic cells, so no clock is known to meet its
+route, now at 70% of the logic cells, so no clock is known to meet its
 target, and the model misses five of its six merging and sort targets.
 
 ## Known issues
@@ -109,18 +111,18 @@ not built, with its reason.
 
 | # | Issue | Reason and state |
 |---|---|---|
-| 1 | The full device is placed but not routed, so no routed clock frequency, hold figure, LLC PLL route delay or crossing check of the real design exists (`runs/pnr_routing_attempts.md`). | router2 stalls on every netlist: at about 54,000 overused wires at 84% of the logic cells, and at 42,291 after 15 iterations at 72% (run L, commit 9716e2b). Routing the same placement without timing weights, which router2 uses to discount the congestion cost of arcs on long paths, stalled 7% to 9% lower than the flow's settings on that placement at equal iterations, at about 36,000 after 19 iterations against 38,783 (run P). router1 on the same placement had 162,689 of 277,900 arcs left after 3,122 s, falling by about 13 a second, and was stopped. Cutting the logic from 79% to 72% lowered the stall by a sixth only. Nearly all of the wirelength runs inside the units, which the placer spreads far wider than their size needs (a projection of 2,600 cells over 28 by 50 tiles), so the next fix is a placement that keeps each unit compact. The placement estimates of run L are 43.8 and 65.4 MHz for the lane clocks (target 100 MHz), 67.3 MHz for the core (120 MHz) and 102.3 MHz for the system clock (125 MHz). |
+| 1 | The full device is placed but not routed, so no routed clock frequency, hold figure, LLC PLL route delay or crossing check of the real design exists (`runs/pnr_routing_attempts.md`). | router2 stalls on every placement. On a free placement the multiplier and block RAM nets were 23 and 14 tiles long on average against 4 for logic nets, 38% of the wirelength, because those blocks sit in rows that the design fills almost completely. Since fffee73 the flow places again with every multiplier and block RAM fixed near its logic, and since 1b3b210 it routes without timing weights and with a search margin of 12 tiles. On the netlist of c1424b2 (58,868 logic cells, 70%), seed 3, that took the overused wires at router2 iteration 10 from 31,343 (run R) to 19,877, and the run levelled off between 14,600 and 15,000 from iteration 56 (run W, stopped at 66). Seed 1 routed worse (20,855 at iteration 38, run X). The remaining overuse is densest in the boundary mergers (17% of it with 8% of the cells) and on the slot reader's read data and tracklet nets (13% with 4.5%), so the next fixes are fewer wires there, copies of the high-fanout operand selects, and less logic in the lane receivers, spy buffers and resets built in LUTs. The placement estimates of run W are 76.5 and 81.5 MHz for the lane clocks (target 100 MHz), 67.4 MHz for the core (120 MHz) and 86.3 MHz for the system clock (125 MHz). |
 | 2 | Hold has not been checked on the real design. | `scripts/check_hold.py` reads the routed SDF and fails on any violation or unknown construct, and runs in every run record, but no routed full design exists yet. Its own tests pass and fail as they should in CI. |
-| 3 | No seed has been routed. The release needs the committed seed and three others. | Only seed 3 was placed on the reduced netlists. The static placer legalises them since 9716e2b, and the analytic placer did too for the first time, with 8% more wirelength. |
+| 3 | No seed has been routed. The release needs the committed seed and three others. | Seeds 3 and 1 were placed and routed as far as the stall with the current flow (runs W and X). Seed 1 has less wirelength on its first placement but gains almost nothing from the fixed hard blocks and stalls about 40% higher. Seeds 2 and 4 were not run with the current flow. |
 | 4 | The crossing check has not run on the routed full design. | It needs a routed netlist. It passes and fails as it should on its test designs in CI. |
 | 5 | Merging efficiency 96.55% (target at least 99.0%), chains of two with one survivor 95.48% (99.0%), wrong merges of close pairs 1.61% (at most 1.0%), particles losing every candidate 0.73% (0.1%), sort against truth 97.21% (99.5%); only the exact sort meets its target (`runs/model_efficiency.md`, model commit 69d1975). | The finder mixes tracklets of close tracks, because members are chosen by the closest extrapolated position, whose error in the outer layers exceeds the spacing of close tracks. A study of seven alternative rules (`runs/model_finder_study.md`) reached at best 97.78% with a combined rule, and a finder that never mixes would still miss the close-pair target, which then needs a change in the merger too. Two attempts so far; the targets stay as set. |
 | 6 | The drift case cannot tell from the pins which lane lost a frame when dropping either lane gives the same tracks. | The header flag does not name the lane, so a loss on another lane than the drifting one passes where its tracks are the same (`runs/tb_drift.md`). |
 | 7 | Every top-level case was run on seed 1 only, so each relock case saw three divider phases. | Time. The release needs several seeds. |
 | 8 | Logic exceeds the requirements estimate in some units: lane receiver 491 logic cells per lane out of context (530 with the reset threshold of 9716e2b) against 220, finder 3,551 against 3,000, spy buffers 1,917 against 1,500, Ethernet and register bus 3,694 against 3,000. The whole design needs 155 EBRs against the estimate's 126. | Each unit was cut with rewrites whose outputs match the previous RTL in every cycle (the latest sections of the `runs/ooc_*.md` records). The lane receiver's remaining excess is the alignment control that every lane carries; one engine per side would have to align several lanes at once to stay inside the 2,500-frame timeout, and that moves a unit boundary, so it needs a review of the plan first. The merger's scaled parameters (32 EBRs) and the output path's frame summaries (3) moved from LUT RAM into block RAM. |
-| 9 | Out-of-context misses: `tm_core` 122.6 MHz against the 160 MHz aim (not run again since its units changed), `tm_resolve` 149.4 to 159.4 MHz against 160, `tm_spy` 156.8 MHz on one seed against 166, and the lane side of `tm_output` 113.4 to 122.8 MHz against 133. | Recorded in `runs/ooc_<module>.md`. The resolution's path is the 24-step iteration behind the fixed link interface. The output path was below 133 MHz before its reduction too, and its worst path starts at the summary block RAM. `tm_sort` now passes 160 MHz on all three seeds. These runs predate the reset threshold of 9716e2b except the lane receiver's (154.7 MHz, seed 1). |
+| 9 | Out-of-context misses: `tm_core` 122.6 MHz against the 160 MHz aim (not run again since its units changed), `tm_resolve` 149.4 to 159.4 MHz against 160, `tm_spy` 156.8 MHz on one seed against 166, and the lane side of `tm_output` 108.7 to 115.3 MHz against 133 (c1424b2). | Recorded in `runs/ooc_<module>.md`. The resolution's path is the 24-step iteration behind the fixed link interface. The output path was below 133 MHz before its reduction too; since the summary capture moved to frame group 39 its worst path runs from `lead_groups` into the registers that take a new E. `tm_sort` now passes 160 MHz on all three seeds. These runs predate the reset threshold of 9716e2b except the lane receiver's (154.7 MHz, seed 1). |
 | 10 | The latency budget has no pad left (merger and resolution 38 cycles against 34 planned). | The longest chain of duplicates needs 24 fixed-point steps. The quality field of the second release must find its cycles elsewhere. |
 | 11 | The netlist smoke test covers only the smoke case on seed 1, in two-state Verilator, before placement and without delays, and the MULT18X18D and DP16KD models it needs are the project's own. | `make netlist-smoke` passes on the netlist of 4f9a914 (`runs/tb_netlist_smoke.md`). The unit netlist tests in CI add the sort, merger, resolution, spy buffers and projection, in two-state Verilator as well. A netlist build takes about 19 minutes, so the whole-design netlist case is not in CI. |
-| 12 | The full-length Verilator runs of the release are not built. Line coverage is measured but excludes `drift` and the register paths no case drives. | `make coverage` gives 93.9% of the RTL's lines over the 21 short cases on commit 9716e2b, above the 90% target, with the core registers (74.4%), MDIO (33.3%), the lane-side register blocks, the system engine (89.2%) and the merger's elaboration-time function below 90% (`runs/tb_coverage.md`). |
+| 12 | The full-length Verilator runs of the release are not built. Line coverage is measured but excludes `drift` and the register paths no case drives. | `make coverage` gives 93.9% of the RTL's lines over the 21 short cases on commit 1b3b210, above the 90% target, with the core registers (74.4%), MDIO (33.3%), the lane-side register blocks, the system engine (89.2%) and the merger's elaboration-time function below 90% (`runs/tb_coverage.md`). |
 | 13 | The left-to-right timeline offset of a real build (`SIDE_OFFSET`) is not derived from the routed delay of the LLC PLL input. | nextpnr does not report the delay of a global net; the simulation uses the models' 5 ns. |
 | 14 | A backward move of E (the return rule) drops one output frame instead of sending the frame it cuts short. | The specification allows it, and the frame is flagged. |
 | 15 | The expected tag can be taken from a stale slot of an aligned lane with a good CRC. | Rule of the specification, seen by reasoning and not tested. |

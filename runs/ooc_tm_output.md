@@ -31,8 +31,9 @@ below are read from its `timing.json` and Yosys log.
 | 74dab37 | 785 | 657 | 48 | 429 | 4 | 7 | 104.8, 101.6, 99.5 |
 | d5a57af | 759 | 667 | 33 | 431 | 4 | 7 | 120.5, 113.4, 122.8 |
 | capture at group 39 | 723 | 631 | 33 | 431 | 4 | 7 | 117.9, 101.2, 114.8 |
+| c1424b2 | 762 | 670 | 33 | 431 | 4 | 7 | 108.7, 114.3, 115.3 |
 
-The unit is 19.3% smaller. The 30% goal is missed by 100 logic cells.
+At d5a57af the unit was 19.3% smaller than at 508fb5a, and the 30% goal was missed by 100 logic cells.
 
 At 508fb5a the four payload copies were already block RAMs (one DP16KD
 each, with `track_word` as their output register). The 2 x 128 summary
@@ -111,8 +112,12 @@ the Yosys log of the whole design). The select is now a multiplexer over
 the four 5-bit indices of each lane. The whole design then packs into
 1,059 fewer logic cells and 132 multipliers instead of 135. The unit tests
 of `tm_output` and the cases `smoke`, `occupancy_full`, `late_lane`,
-`relock_right` and `sort_ties` pass on the change. The out-of-context run
-was not repeated.
+`relock_right` and `sort_ties` pass on the change. Out of context the unit
+had no MULT18X18D before (b95c94d, synthesis only) or after, since Yosys
+folded each lane's product into its shifter there. The multiplexer costs 39
+more LUT4 (670 against 631), and the lane clock reaches 108.7, 114.3 and
+115.3 MHz on seeds 1 to 3, still limited by the path from `lead_groups`
+into `residual`.
 
 ### Crossings
 

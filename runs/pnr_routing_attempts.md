@@ -2,8 +2,10 @@
 
 None of the runs below reached a legal routing. The full design first
 filled 84% of the logic cells, and after the carry chain fix and the
-cycle-exact unit reductions it fills 72%, but router2 still stalls at about
-42,000 overused wires. This record keeps what each run showed and the fixes
+cycle-exact unit reductions it fills 70%. router2 stalled at about 42,000
+overused wires until the multipliers and block RAMs were placed near their
+logic, and since then stalls at about 19,000 with its default search box
+and at about 14,700 with a wider one (runs T to X). This record keeps what each run showed and the fixes
 that followed from it. Every run used nextpnr-ecp5
 0.11.1 with `--85k --package CABGA381 --speed 8`, the frozen pin list, no
 allow-fail or allow-unconstrained option, and `--router2-heatmap` where the
@@ -20,6 +22,8 @@ congestion is quoted.
 | 508fb5a, reduced aligner, finder and merger | 61,033 (73%) | 56,585 | 152 | 135 |
 | 19434b6, reduced spy, projection, resolution, sort, input end, output | 58,675 (70%) | 55,863 | 155 | 135 |
 | 9716e2b, small synchronous resets in LUTs | 60,404 (72%) | 55,863 | 155 | 135 |
+| b95c94d, one payload copy in the slot reader | 59,927 (72%) | 52,982 | 155 | 135 |
+| c1424b2, track index multiplexer in the output path | 58,868 (70%) | 52,982 | 155 | 132 |
 
 The netlist of ffba965 adds the one-frame probe dwell of the lane receiver
 (b5e620d), about 40 logic cells per lane.
@@ -287,21 +291,141 @@ the overuse, not a legal routing, so the placement locality and the smaller
 slot reader below remain the fixes. The flow still routes with timing
 weights.
 
+### Multipliers and block RAMs near their logic (runs Q to V)
+
+Run Q placed the netlist of b95c94d, whose slot reader keeps one payload
+copy (2,881 fewer flip-flops), with the flow's options and `--no-route`,
+and routed it with router2, the alternate weights and timing weights off as
+in P2. Placed wirelength 720,668 (run L: 765,694), overused wires 59,529
+at iteration 1, 37,597 at 5, 33,451 at 10, 31,761 at 15 and 31,566 at 19,
+about 13% below P2 at equal iterations. It was stopped there.
+
+The placed netlist of run Q showed where the wire goes. Half-perimeter
+wirelength of each net, split by the kind of cell on it:
+
+| Nets | Count | Share of wirelength | Mean (tiles) |
+|---|---|---|---|
+| with a MULT18X18D | 6,902 | 21.8% | 22.7 |
+| with a DP16KD | 8,425 | 16.6% | 14.2 |
+| logic only | 118,968 | 61.6% | 3.7 |
+
+The multipliers have three rows of 52 sites, at Y 10, 34 and 58, and the
+design uses 135 of them, so the placer spreads each kind of hard block
+over its rows and the logic is pulled between rows 24 tiles apart. The
+projections' multiplier nets averaged 28.3 tiles, the finders' 21.4 and
+the mergers' 20.9. The lane buffers' block RAM nets averaged 21.0.
+
+Two changes followed. Yosys had built an indexed part-select of the output
+path as three MULT18X18D and a shifter; a multiplexer replaced it
+(c1424b2, 132 multipliers, 1,059 fewer logic cells). And the flow now
+places more than once. After each placement, every multiplier and block
+RAM gets a target at the mean position of the logic on its nets (nets of
+more than 64 ends left out), and the sites of each kind are matched to the
+targets for the least total Manhattan distance (`flow/hard_sites.py`, an
+exact assignment). The next placement starts with those cells fixed
+(`TM_HARD_SITES_FROM` in `flow/floorplan.py`), and the logic gathers
+around them. The runs below place the netlist of c1424b2 on seed 3, except
+Q, and route with the settings of run Q.
+
+| Run | Placement | Placed wirelength | MULT nets, mean (tiles) | DP16KD nets, mean (tiles) |
+|---|---|---|---|---|
+| Q | b95c94d, flow floorplan | 720,668 | 22.7 | 14.2 |
+| R | flow floorplan | 717,883 | 23.0 | 14.1 |
+| S | sites from run Q's placement | 666,464 | 18.1 | 12.5 |
+| T | sites from run R's placement (the flow's second placement) | 652,297 | 17.3 | 12.5 |
+| U | sites from run S's placement | 637,578 | 15.5 | 11.7 |
+
+Run S took its sites from a placement of the b95c94d netlist with an
+earlier assignment script whose solver was not exact, so T is the clean
+one-pass case. Overused wires per router2 iteration:
+
+| Iteration | 1 | 2 | 3 | 4 | 5 | 6 | 8 | 10 | 13 |
+|---|---|---|---|---|---|---|---|---|---|
+| Q | 59,529 | 48,949 | 43,070 | 39,918 | 37,597 | 36,579 | 34,444 | 33,451 | 32,439 |
+| R | 58,642 | 46,995 | 40,960 | 37,580 | 35,556 | 33,848 | 32,156 | 31,343 | |
+| S | 55,453 | 41,847 | 35,031 | 31,319 | 28,752 | 26,699 | 24,514 | 22,727 | 22,057 |
+| T | 55,064 | 40,943 | 33,498 | 29,291 | 26,767 | 24,738 | 22,441 | 21,033 | 19,188 |
+| U | 54,725 | 40,932 | 33,742 | 29,468 | 26,832 | 25,010 | 22,707 | 21,428 | 20,396 |
+
+Fixed hard blocks cut the overuse by a fifth at iteration 4 and by a
+third at iteration 10 (T against R). A second pass (U) lowered the wirelength by
+another 2%, but not the overuse in these iterations, and run U's first pass
+came from another netlist. The placer's estimates of run T were 76.5 MHz for the right lane clock, 81.5 MHz for the left, 67.4 MHz for the core and 86.3 MHz for the system clock (run R: 83.3, 72.4, 69.6 and 91.4).
+
+Three attempts at compact regions per unit failed before routing. Regions
+per lane, stack, boundary, resolution, sort, output path and system unit
+were drawn around the median of each unit's cells in run Q, sized for 80%
+fill and grown where they overlapped. The static placer with them ran its
+final strict legalisation for more than 15 minutes and was stopped, and the
+analytic placer failed to legalise a flip-flop with them at 80% and at 65%
+fill (`Unable to find legal placement for cell
+'spy_buffers.lane[30].read_hold_TRELLIS_FF_Q_20'`). The region script was
+not kept.
+
+Routing without timing weights became part of the flow at fffee73, which
+placed the design three times and routed the last placement. Run V was the
+first `make pnr SEED=3 THREADS=4` with it. Its first two placements were
+those of runs R and T, with the same wirelength to the unit, since the
+static placer is deterministic for a netlist, floorplan and seed. Its third
+had 657,234, more than the second, and it routed worse than T, with 22,907
+overused wires at iteration 10 and 21,004 at 13. The flow now places twice.
+
+router2 searches each arc inside the bounding box of its net plus a margin,
+3 tiles unless the setting `router2/bbMargin/x` and `/y` says otherwise (as
+read in nextpnr's router2 source). Run T's placement was routed again with
+margins of 6, 12 and 40, each with 3 threads:
+
+| Iteration | 5 | 10 | 13 | 16 | 20 | 25 | 30 | 39 |
+|---|---|---|---|---|---|---|---|---|
+| T, margin 3 | 26,767 | 21,033 | 19,188 | 18,953 | | | | |
+| margin 6 | 26,039 | 20,623 | 19,262 | | | | | |
+| margin 12 | 25,737 | 20,235 | 18,580 | 17,587 | 16,981 | 16,456 | 16,381 | 15,603 |
+| margin 40 | 26,463 | 20,699 | 19,304 | 18,098 | 16,962 | | | |
+
+Run T with margin 3 levelled off at about 19,000 from iteration 13, while
+with margin 12 the overuse went on falling, slowly, to 15,603 at iteration
+39. A margin of 40 gave the same as 12 at iteration 20 and took longer per
+iteration, so the flow now routes with a margin of 12 (1b3b210).
+
+Run W is `make pnr SEED=3 THREADS=4` at 1b3b210, the flow as it now
+stands. Its two placements were those of runs R and T again (717,883 and
+652,297). router2 with margin 12 and 4 threads had 19,877 overused wires
+at iteration 10, 17,388 at 20, 16,184 at 30, 15,583 at 40, 15,289 at 50
+and 14,661 at 56, its lowest, and then moved between 14,600 and 15,000
+up to iteration 66, when it was stopped after 48 minutes of routing.
+Run X is the same command with seed 1. Its first placement had 667,294,
+less than seed 3's, and its second 666,833, so the fixed hard blocks
+gained almost nothing on that seed. It routed worse, with 25,241 at
+iteration 10, 22,348 at 20, 21,413 at 30 and 20,855 at 38, when it was
+stopped. The placer's estimates of run X's second placement were 88.2 MHz
+for the right lane clock, 79.1 MHz for the left, 64.9 MHz for the core and
+94.3 MHz for the system clock. Neither run wrote a routed netlist, so no
+run record of `scripts/pnr_report.py` exists for them.
+
+The remaining overuse is spread over the units much as their cells are: at
+iteration 10 of run T the finders carried 19% of it, the mergers 17%, the
+projections 10%, the lane receivers 6%, the spy buffers 5% and the slot
+reader 5%. The nets with the most overuse are the five issue selects of
+stack 0's projection, each driving 96 LUTs, about 700 in all.
+
 ### Next
 
-- A placement that keeps each unit compact: regions per lane receiver and
-  per stack that the global placement respects, or placement of the units
-  out of context with the positions carried into the full run.
-- The slot reader's per-stack registers placed with their stack. A run with
-  narrower stack columns and those registers in them (run O) had a placed
-  wirelength of 766,127, the same as run L, and routed worse.
-- Fewer registers that only hold data. The slot reader keeps every
-  tracklet twice (7,680 flip-flops, the flip-flops of 960 tiles) so that
-  the projections can read it while the next event is captured; reading
-  the lane buffers in the projections' issue order would remove both
-  copies but changes the interface between the two units.
-- router1 on a placement with less overlap between the units, since it
-  kept falling where router2 stalled.
+- Less wire where the overuse is densest. With the hard blocks fixed
+  (run T with margin 12, iteration 46), the boundary mergers carry 17% of
+  the remaining overuse with 7.7% of the logic cells and flip-flops, and
+  the slot reader with its read data and tracklet nets 13% with 4.5%. The
+  finders carry 19% with 31%, the projections 10% with 11% and the lane
+  receivers 6% with 23%. The mergers' operand selects and the 3,840
+  tracklet bits that cross from both sides to the stacks are where to
+  start.
+- Copies of the high-fanout selects: the five issue selects of stack 0's
+  projection and the merger operand selects are the nets with the most
+  overuse, each driving 96 to 144 LUTs.
+- Regions per unit that the fixed hard blocks now anchor. The compact
+  regions above were drawn from a placement without fixed blocks.
+- Seeds other than 3 with the current flow, and the routers' run time: a
+  router2 iteration takes about a minute on this machine when it runs
+  alone with three threads.
 
 ## Fixes
 
@@ -325,12 +449,17 @@ weights.
 
 ## Not run or not checked
 
-- No placement picture of the reduced netlists is committed, because every
-  run above was stopped before nextpnr wrote its netlist. The picture of
-  run H stays.
+- The placement pictures are drawn from placement-only netlists: run H's
+  in `pnr_floorplan_seed3.png`, run P's in `pnr_placed_56d4415.png` and the
+  second placement of run W (identical to run T) in
+  `pnr_placed_1b3b210.png`.
 
 - router1 on the floorplanned placement is recorded separately if it
   finishes.
 - No run reached a routed netlist, so no routed frequency, hold figure,
   LLC PLL route delay or crossing check exists from these runs.
-- Seeds other than 3 and 7 were not placed with the floorplan.
+- Seeds other than 1, 3 and 7 were not placed with the floorplan, and only
+  seeds 1 and 3 with fixed hard blocks.
+- The router settings of run Q to X other than the margin were not varied:
+  the history and present congestion weights of router2 stay at their
+  defaults.

@@ -1,4 +1,20 @@
-# Testbench line coverage on commits 8fecaac and 9716e2b
+# Testbench line coverage on commits 8fecaac, 9716e2b and 1b3b210
+
+The 21 short cases were run with coverage on 1b3b210, which has the output
+path's summary capture at frame group 39, its track index multiplexer and
+the slot reader's single payload copy, with `make coverage JOBS=5` in a
+fresh clone of that commit. Every case passed, with the summary spacing
+monitor, and 2,503 of 2,666 RTL lines were covered (93.9%):
+
+```
+Total                              2503       2666     93.9
+
+coverage: PASS: 2503 of 2666 RTL lines covered (93.9%, target 90%)
+```
+
+The files below the target are those listed for 9716e2b below, with the
+same figures. The run on 9716e2b follows.
+
 
 The 21 short cases were run again with coverage on commit 9716e2b, after
 the cycle-exact reductions of the aligner, finder, merger, projection,
