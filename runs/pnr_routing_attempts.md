@@ -291,7 +291,7 @@ the overuse, not a legal routing, so the placement locality and the smaller
 slot reader below remain the fixes. The flow still routes with timing
 weights.
 
-### Multipliers and block RAMs near their logic (runs Q to V)
+### Multipliers and block RAMs near their logic (runs Q to X)
 
 Run Q placed the netlist of b95c94d, whose slot reader keeps one payload
 copy (2,881 fewer flip-flops), with the flow's options and `--no-route`,
@@ -402,10 +402,10 @@ for the right lane clock, 79.1 MHz for the left, 64.9 MHz for the core and
 94.3 MHz for the system clock. Neither run wrote a routed netlist, so no
 run record of `scripts/pnr_report.py` exists for them.
 
-The remaining overuse is spread over the units much as their cells are: at
-iteration 10 of run T the finders carried 19% of it, the mergers 17%, the
-projections 10%, the lane receivers 6%, the spy buffers 5% and the slot
-reader 5%. The nets with the most overuse are the five issue selects of
+At iteration 10 of run T the finders carried 19% of the remaining
+overuse, the mergers 17%, the projections 10%, the lane receivers 6%, the
+spy buffers 5% and the slot reader 5%. Against their share of the cells
+the mergers and the slot reader's nets are the densest (see Next). The nets with the most overuse are the five issue selects of
 stack 0's projection, each driving 96 LUTs, about 700 in all.
 
 ### Next
