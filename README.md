@@ -95,9 +95,10 @@ routing attempts are those of `runs/pnr_routing_attempts.md`, the last
   covers lint of all RTL, the model tests, the pin check, the unit
   testbenches and their netlist runs, the top-level smoke case and its
   loopback checks, the crossing check and the hold check on their test
-  designs, the carry map proof, the floorplan names, the netlist cell
-  models, the planted faults and the synthesis with packing of the whole
-  design.
+  designs, the carry map proof, the floorplan names, the flow's routing
+  settings and hard-block site assignment, the netlist cell models, the
+  planted faults and the synthesis with packing of the whole design, which
+  must hold the 132 planned multipliers.
 
 ### Open
 
