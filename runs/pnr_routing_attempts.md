@@ -408,6 +408,17 @@ spy buffers 5% and the slot reader 5%. Against their share of the cells
 the mergers and the slot reader's nets are the densest (see Next). The nets with the most overuse are the five issue selects of
 stack 0's projection, each driving 96 LUTs, about 700 in all.
 
+Run Y tried copies of such selects: each projection path got its own copy
+of the issue select and each merger multiplier its own copy of the operand
+select, equal to the original in every cycle (319 more flip-flops). The
+projection, merger, core and netlist unit tests and all 21 short top-level
+cases passed on it. With the flow of 1b3b210 on seed 3 its placements had
+707,688 and 671,463, and router2 had 22,977 overused wires at iteration 10
+and 19,419 at 29, worse than run W (19,877 and about 16,200). The second
+placement's wirelength moved by 3% for a change of 319 flip-flops, so the
+run says more about how much the placement varies with the netlist than
+about the copies, and the change was not committed.
+
 ### Next
 
 - Less wire where the overuse is densest. With the hard blocks fixed
@@ -420,7 +431,9 @@ stack 0's projection, each driving 96 LUTs, about 700 in all.
   start.
 - Copies of the high-fanout selects: the five issue selects of stack 0's
   projection and the merger operand selects are the nets with the most
-  overuse, each driving 96 to 144 LUTs.
+  overuse, each driving 96 to 144 LUTs. Run Y with such copies routed
+  worse, within the spread that small netlist changes cause, so a
+  comparison needs several seeds.
 - Regions per unit that the fixed hard blocks now anchor. The compact
   regions above were drawn from a placement without fixed blocks.
 - Seeds other than 3 with the current flow, and the routers' run time: a
