@@ -113,7 +113,7 @@ not built, with its reason.
 
 | # | Issue | Reason and state |
 |---|---|---|
-| 1 | The full device is placed but not routed, so no routed clock frequency, hold figure, LLC PLL route delay or crossing check of the real design exists (`runs/pnr_routing_attempts.md`). | router2 stalls on every placement. On a free placement the multiplier and block RAM nets were 23 and 14 tiles long on average against 4 for logic nets, 38% of the wirelength, because those blocks sit in rows that the design fills almost completely. Since fffee73 the flow places again with every multiplier and block RAM fixed near its logic, and since 1b3b210 it routes without timing weights and with a search margin of 12 tiles. On the netlist of c1424b2 (58,868 logic cells, 70%), seed 3, that took the overused wires at router2 iteration 10 from 31,343 (run R) to 19,877, and the run levelled off between 14,600 and 15,000 from iteration 56 (run W, stopped at 66). Seed 1 routed worse (20,855 at iteration 38, run X). The remaining overuse is densest in the boundary mergers (17% of it with 8% of the cells) and on the slot reader's read data and tracklet nets (13% with 4.5%), so the next fixes are fewer wires there, copies of the high-fanout operand selects, and less logic in the lane receivers, spy buffers and resets built in LUTs. The placement estimates of run W are 76.5 and 81.5 MHz for the lane clocks (target 100 MHz), 67.4 MHz for the core (120 MHz) and 86.3 MHz for the system clock (125 MHz). |
+| 1 | The full device is placed but not routed, so no routed clock frequency, hold figure, LLC PLL route delay or crossing check of the real design exists (`runs/pnr_routing_attempts.md`). | router2 stalls on every placement. On a free placement the multiplier and block RAM nets were 23 and 14 tiles long on average against 4 for logic nets, 38% of the wirelength, because those blocks sit in rows that the design fills almost completely. Since fffee73 the flow places again with every multiplier and block RAM fixed near its logic, and since 1b3b210 it routes without timing weights and with a search margin of 12 tiles. On the netlist of c1424b2 (58,868 logic cells, 70%), seed 3, that took the overused wires at router2 iteration 10 from 31,343 (run R) to 19,877, and the run levelled off between 14,600 and 15,000 from iteration 56 (run W, stopped at 66). Seed 1 routed worse (20,855 at iteration 38, run X). The remaining overuse is densest in the boundary mergers (17% of it with 8% of the cells) and on the slot reader's read data and tracklet nets (13% with 4.5%), so the next fixes are fewer wires there and less logic in the lane receivers, spy buffers and resets built in LUTs. Copies of the high-fanout selects routed worse on one seed (run Y), within the spread that small netlist changes cause, and were not committed. The placement estimates of run W are 76.5 and 81.5 MHz for the lane clocks (target 100 MHz), 67.4 MHz for the core (120 MHz) and 86.3 MHz for the system clock (125 MHz). |
 | 2 | Hold has not been checked on the real design. | `scripts/check_hold.py` reads the routed SDF and fails on any violation or unknown construct, and runs in every run record, but no routed full design exists yet. Its own tests pass and fail as they should in CI. |
 | 3 | No seed has been routed. The release needs the committed seed and three others. | Seeds 3 and 1 were placed and routed as far as the stall with the current flow (runs W and X). Seed 1 has less wirelength on its first placement but gains almost nothing from the fixed hard blocks and stalls about 40% higher. Seeds 2 and 4 were not run with the current flow. |
 | 4 | The crossing check has not run on the routed full design. | It needs a routed netlist. It passes and fails as it should on its test designs in CI. |
