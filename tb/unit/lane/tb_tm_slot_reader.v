@@ -220,6 +220,17 @@ module tb_tm_slot_reader;
     reg         held_step;
     integer     since_start = 0;
 
+    task hold_outputs;
+        begin
+            held_valid = trk_valid;
+            held_event = start_event;
+            held_tag = tag;
+            held_drop = drop_mask;
+            held_dropped = lane_dropped;
+            held_step = latency_step;
+        end
+    endtask
+
     always @(posedge core_clk) begin
         if (start) begin
             if (since_launch != LAT_LAUNCH) begin
@@ -250,13 +261,8 @@ module tb_tm_slot_reader;
                     end
                 end
             end
-            held_valid = trk_valid;
             held_word = trk_word;
-            held_event = start_event;
-            held_tag = tag;
-            held_drop = drop_mask;
-            held_dropped = lane_dropped;
-            held_step = latency_step;
+            hold_outputs;
             since_start = 0;
             checked = checked + 1;
         end else if (checked > 0) begin
@@ -274,12 +280,7 @@ module tb_tm_slot_reader;
                 || drop_mask !== held_drop || lane_dropped !== held_dropped || latency_step !== held_step) begin
                 $display("FAIL event %0d outputs changed %0d cycles after start", checked - 1, since_start);
                 errors = errors + 1;
-                held_valid = trk_valid;
-                held_event = start_event;
-                held_tag = tag;
-                held_drop = drop_mask;
-                held_dropped = lane_dropped;
-                held_step = latency_step;
+                hold_outputs;
             end
         end
     end
