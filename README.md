@@ -90,8 +90,7 @@ routing attempts are those of `runs/pnr_routing_attempts.md`, the last
   c1424b2 (runs R to X of `runs/pnr_routing_attempts.md`).
 - Netlist smoke test: the smoke case passes on the synthesized and tidied
   netlist of 4f9a914 in Verilator (`runs/tb_netlist_smoke.md`, run 4).
-- CI: 486 passed, 0 failed in 254 s on a clean checkout of 55d4785 (later
-  commits change documents only). It
+- CI: 486 passed, 0 failed in 318 s on a clean checkout of 7f5afa4. It
   covers lint of all RTL, the model tests, the pin check, the unit
   testbenches and their netlist runs, the top-level smoke case and its
   loopback checks, the crossing check and the hold check on their test
