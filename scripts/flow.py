@@ -125,6 +125,10 @@ def pnr(seed, router="router2", threads=1):
         route_options.append("--router2-alt-weights")
     outputs = {"--report": "report.json", "--write": "routed.json", "--sdf": "tm_top.sdf",
                "--textcfg": "tm_top.config", "--log": "nextpnr.log"}
+
+    # per-iteration congestion files for scripts/congestion.py
+    if router == "router2":
+        outputs["--router2-heatmap"] = "heat_"
     key = digest([LPF, FLOORPLAN, "flow/hard_sites.py"], os.path.basename(synth_out) + tool_version("nextpnr-ecp5") +
                  " ".join(place_options) + f" | {HARD_SITE_PASSES} {ROUTE_MARGIN} | " + " ".join(route_options) +
                  " ".join(outputs))
