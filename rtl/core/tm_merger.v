@@ -153,27 +153,14 @@ module tm_merger #(
                 wire [17:0]     pair_diff = diff[18*(4*g+k) +: 18];
                 reg  [17:0]     mult_a;
 
-                // Each multiplier has its own copy of the select, equal to it in
-                // every cycle, so that no select bit drives all eight operands.
-                (* keep *) reg [6:0] local_select;
-
-                always @(posedge clk) begin
-                    if (rst || !running && !start)
-                        local_select <= 7'b0000001;
-                    else if (start)
-                        local_select <= 7'b0000010;
-                    else if (!local_select[6])
-                        local_select <= {local_select[5:0], 1'b0};
-                end
-
                 integer m;
                 always @(*) begin
                     mult_a = pair_diff;
                     for (m = 0; m < 6; m = m + 1)
-                        mult_a = mult_a | ({18{local_select[m]}} & params[18*m +: 18]);
+                        mult_a = mult_a | ({18{select[m]}} & params[18*m +: 18]);
                 end
 
-                wire [17:0] mult_b = pair_diff | {6'd0, weight[12*k +: 12] & {12{!local_select[6]}}};
+                wire [17:0] mult_b = pair_diff | {6'd0, weight[12*k +: 12] & {12{!select[6]}}};
 
                 tm_mult18 mult (
                     .clk (clk),

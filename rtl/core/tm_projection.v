@@ -47,8 +47,21 @@ module tm_projection #(
     end
 
     wire       load  = busy && cycle == LOAD_CYCLE[3:0];
-    wire       load_next = !rst && !start && busy && cycle == LOAD_CYCLE[3:0] - 4'd1;
     wire [2:0] layer = start ? 3'd0 : cycle[2:0];
+
+    // Layers 1 to 5 are picked by a one-hot copy of the cycle count, which
+    // only has to be right in those cycles because no other issue reaches
+    // the outputs. A restart clears it, so two layers never overlap.
+    reg [5:1] issue;
+
+    always @(posedge clk) begin
+        if (rst)
+            issue <= 5'd0;
+        else if (start)
+            issue <= 5'd1;
+        else
+            issue <= {issue[4:1], 1'b0};
+    end
 
     always @(posedge clk) begin
         if (rst)
@@ -81,38 +94,16 @@ module tm_projection #(
             wire [6*14-1:0] yl;
             wire [6*14-1:0] yr;
 
-            // Layers 1 to 5 are picked by a one-hot copy of the cycle count, which
-            // only has to be right in those cycles because no other issue reaches
-            // the outputs. A restart clears it, so two layers never overlap. Each
-            // path has its own copy, so that one select bit drives 24 LUTs and not 96.
-            (* keep *) reg [5:1] path_issue;
-
-            always @(posedge clk) begin
-                if (rst)
-                    path_issue <= 5'd0;
-                else if (start)
-                    path_issue <= 5'd1;
-                else
-                    path_issue <= {path_issue[4:1], 1'b0};
-            end
-
             // The later layers are kept apart from the start select, which
             // maps them into three LUTs per bit and the select into one.
-            (* keep *) wire [31:8] later = {24{path_issue[1]}} & in_word[(1*4 + path)*32 + 8 +: 24]
-                                         | {24{path_issue[2]}} & in_word[(2*4 + path)*32 + 8 +: 24]
-                                         | {24{path_issue[3]}} & in_word[(3*4 + path)*32 + 8 +: 24]
-                                         | {24{path_issue[4]}} & in_word[(4*4 + path)*32 + 8 +: 24]
-                                         | {24{path_issue[5]}} & in_word[(5*4 + path)*32 + 8 +: 24];
+            (* keep *) wire [31:8] later = {24{issue[1]}} & in_word[(1*4 + path)*32 + 8 +: 24]
+                                         | {24{issue[2]}} & in_word[(2*4 + path)*32 + 8 +: 24]
+                                         | {24{issue[3]}} & in_word[(3*4 + path)*32 + 8 +: 24]
+                                         | {24{issue[4]}} & in_word[(4*4 + path)*32 + 8 +: 24]
+                                         | {24{issue[5]}} & in_word[(5*4 + path)*32 + 8 +: 24];
 
             always @(*)
                 word = start ? in_word[path*32 + 8 +: 24] : later;
-
-            // Each path has its own copy of load, equal to it in every cycle,
-            // because a single strobe would enable about 900 registers.
-            (* keep *) reg path_load;
-
-            always @(posedge clk)
-                path_load <= load_next;
 
             tm_projection_path #(
                 .GEOM_FILE (GEOM_FILE)
@@ -123,7 +114,7 @@ module tm_projection #(
                 .tbl_wdata (tbl_wdata_q),
                 .layer     (layer),
                 .word      (word),
-                .load      (path_load),
+                .load      (load),
                 .out_yl    (yl),
                 .out_yr    (yr)
             );
@@ -136,21 +127,17 @@ module tm_projection #(
     endgenerate
 
     // PASS-THROUGH FIELDS
-    (* keep *) reg field_load;
     integer slot;
-
-    always @(posedge clk)
-        field_load <= load_next;
 
     always @(posedge clk) begin
         if (rst)
             out_valid <= 24'd0;
-        else if (field_load)
+        else if (load)
             out_valid <= in_valid;
     end
 
     always @(posedge clk) begin
-        if (field_load) begin
+        if (load) begin
             for (slot = 0; slot < 24; slot = slot + 1) begin
                 out_a[slot*7 +: 7]   <= in_word[slot*32 + 12 +: 7];
                 out_row[slot*4 +: 4] <= in_word[slot*32 + 8 +: 4];

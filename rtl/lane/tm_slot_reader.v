@@ -109,14 +109,13 @@ module tm_slot_reader (
         else if (hold)
             hold_count <= hold_count - 4'd1;
 
-    // Each lane has its own registered copies of the capture enables, and
-    // each stack its own status strobe and event number, because a single
-    // enable would drive about a thousand registers spread over the width
-    // of the device. The copies equal !hold with the word read in the cycle
-    // before, the launch and the launch event number in every cycle.
-    (* keep *) reg [119:0] capture_enable;
+    // Each stack has its own registered copies of the capture enables and of
+    // the status strobe, because a single enable would drive about a
+    // thousand registers spread over the width of the device. The copies
+    // equal !hold with the word read in the cycle before, and the launch,
+    // in every cycle.
+    (* keep *) reg [19:0] capture_enable;
     (* keep *) reg [4:0] status_strobe;
-    (* keep *) reg [5*20-1:0] stack_event;
 
     integer lane;
     integer slot;
@@ -126,17 +125,11 @@ module tm_slot_reader (
 
     // one process per copy, so that each copy is a flip-flop of its own
     generate
-        for (g = 0; g < 30; g = g + 1) begin : lane_copy
-            always @(posedge clk)
+        for (g = 0; g < 5; g = g + 1) begin : copy
+            always @(posedge clk) begin
                 capture_enable[4 * g +: 4] <= {4{rst || !hold}}
                                               & {raddr[2:0] == 3'd4, raddr[2:0] == 3'd3, raddr[2:0] == 3'd2, raddr[2:0] == 3'd1};
-        end
-
-        for (g = 0; g < 5; g = g + 1) begin : stack_copy
-            always @(posedge clk) begin
                 status_strobe[g] <= !rst && launch;
-                if (launch)
-                    stack_event[20 * g +: 20] <= event_number[23:4];
             end
         end
     endgenerate
@@ -153,7 +146,7 @@ module tm_slot_reader (
 
             for (h = 0; h < 4; h = h + 1) begin : capture
                 always @(posedge clk)
-                    if (capture_enable[4 * g + h])
+                    if (capture_enable[4 * (g / 6) + h])
                         payload[32 * (4 * g + h) +: 32] <= rdata[36 * g +: 32];
             end
         end
@@ -231,7 +224,7 @@ module tm_slot_reader (
             always @(posedge clk)
                 if (status_strobe[g / 6])
                     tag_source[g] <= lane_enable[g] && aligned_sync[g] && rdata[36 * g + 2] && rdata[36 * g + 3]
-                                     && rdata[36 * g + 16 +: 20] == stack_event[20 * (g / 6) +: 20];
+                                     && rdata[36 * g + 16 +: 20] == launch_event[23:4];
 
             always @(posedge clk)
                 if (phase[1]) begin
