@@ -30,8 +30,52 @@ def llc_pll_input(report, routed):
                 for end in net["endpoints"]:
                     if end["cell"] == name and end["port"] == "CLKI":
                         return name, bel, net["net"], end["delay"]
-            return name, bel, None, None
+            return name, bel, input_net(module, cell.get("connections", {}).get("CLKI", [])), None
     return None
+
+
+def input_net(module, bits):
+    for net, data in sorted(module["netnames"].items()):
+        if bits and data["bits"] == bits:
+            return net
+    return None
+
+
+# Routing a placed netlist with --no-pack does not derive the PLL output constraints again, so nextpnr
+# times the routed design against its 12 MHz default. The targets are taken from the last placement's log.
+FMAX_LINE = re.compile(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
+
+
+def clock_targets(log):
+    targets = {}
+    for line in log.splitlines():
+        match = FMAX_LINE.search(line)
+        if match:
+            targets[match.group(1)] = float(match.group(4))
+    return targets
+
+
+def placement_log(out):
+    logs = sorted(name for name in os.listdir(out) if re.fullmatch(r"place\d+\.log", name))
+    if not logs:
+        sys.exit(f"pnr_report: no placement log in {out}")
+    with open(os.path.join(out, logs[-1])) as f:
+        return logs[-1], f.read()
+
+
+def critical_path(log, clock):
+    path = []
+    inside = False
+    for line in log.splitlines():
+        if line.startswith(f"Info: Critical path report for clock '{clock}'"):
+            inside, path = True, []
+        elif inside and not line.strip():
+            inside = False
+        elif inside and re.match(r"Info:\s+(clk-skew|clk-to-q|routing|logic|setup)\s", line):
+            path.append(re.sub(r"^Info:\s+", "", line))
+        elif inside and re.search(r"ns logic, .* ns routing", line):
+            path.append(line.replace("Info: ", ""))
+    return path
 
 
 def net_route(routed, net):
@@ -44,7 +88,7 @@ def net_route(routed, net):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--router", default="router2", choices=["router1", "router2"])
+    parser.add_argument("--router", default="router1", choices=["router1", "router2"])
     parser.add_argument("--threads", type=int, default=1)
     parser.add_argument("--run", help="record this finished run folder instead of running the flow")
     parser.add_argument("--commit", help="commit of the design of that run")
@@ -76,29 +120,43 @@ def main():
         if cell in util:
             lines.append(f"| {label} | {util[cell]['used']} | {util[cell]['available']} |")
     lines += ["", "## Clocks", "", "| Clock | Achieved MHz | Target MHz | Met |", "|---|---|---|---|"]
+    log_name, place_log = placement_log(out)
+    targets = clock_targets(place_log)
     worst_met = True
     for clock, fmax in sorted(report["fmax"].items()):
-        met = fmax["achieved"] >= fmax["constraint"]
+        if clock not in targets:
+            sys.exit(f"pnr_report: clock {clock} has no target in {log_name}")
+        met = fmax["achieved"] >= targets[clock]
         worst_met &= met
-        lines.append(f"| {clock} | {fmax['achieved']:.1f} | {fmax['constraint']:.1f} | {'yes' if met else 'no'} |")
-    lines += ["", "nextpnr does not time paths between clocks and gives no hold analysis for ECP5. "
+        lines.append(f"| {clock} | {fmax['achieved']:.1f} | {targets[clock]:.1f} | {'yes' if met else 'no'} |")
+    lines += ["", f"The targets are those of the placement ({log_name}), because a placed netlist routed with "
+              "--no-pack is timed against nextpnr's 12 MHz default.", ""]
+    lines += ["nextpnr does not time paths between clocks and gives no hold analysis for ECP5. "
               "Paths between clocks are bounded by scripts/check_crossings.py and hold is checked by "
               "scripts/check_hold.py, in the sections below.", ""]
 
     pll = llc_pll_input(report, routed)
     lines += ["## LLC PLL input", ""]
     if pll and pll[2]:
-        lines.append(f"PLL {pll[0]} at {pll[1]}, input net {pll[2]}, routed delay {pll[3][0]:.3f} to {pll[3][1]:.3f} ns.")
+        if pll[3]:
+            lines.append(f"PLL {pll[0]} at {pll[1]}, input net {pll[2]}, routed delay {pll[3][0]:.3f} to "
+                         f"{pll[3][1]:.3f} ns.")
+        else:
+            lines.append(f"PLL {pll[0]} at {pll[1]}, input net {pll[2]}. The detailed timing report gives no delay "
+                         "for it, as for every net on the global network.")
         lines += ["", "Routed wires of the net, each with the pip that drives it:", "", "```"]
         lines += [f"{wire}  {pip or '(source)'}" for wire, pip in net_route(routed, pll[2])]
         lines += ["```"]
     else:
         lines.append(f"The LLC PLL input route was not found in the detailed timing report ({pll}).")
     lines += ["", "## Critical paths (report excerpt)", "", "```"]
-    crit = [l for l in log.splitlines() if "Critical path report for clock" in l or
-            re.search(r"Info: \s+\d+\.\d+\s+\d+\.\d+\s+Net ", l)]
-    lines += [l.replace("Info: ", "") for l in crit[:40]]
+    crit = [l for l in log.splitlines() if "Critical path report for" in l or
+            re.search(r"Info:\s+[\d.]+ ns logic, [\d.]+ ns routing", l)]
+    lines += [l.replace("Info: ", "") for l in crit[:60]]
     lines += ["```", ""]
+    worst = min(report["fmax"], key=lambda clock: report["fmax"][clock]["achieved"] / targets[clock])
+    path = critical_path(log, worst)
+    lines += [f"Worst clock against its target, {worst}:", "", "```", *path[:40], "```", ""]
     freq = [l.replace("Info: ", "") for l in log.splitlines() if "Max frequency for clock" in l]
     lines += ["## Final timing lines", "", "```", *freq[-12:], "```", ""]
 

@@ -33,3 +33,52 @@ def test_llc_pll_input_missing_from_report():
     assert pnr_report.llc_pll_input({"detailed_net_timings": []}, routed) == (
         "clocks.left_pll", "X0/Y95/EHXPLL_LL", None, None)
     assert pnr_report.net_route(routed, "clocks.ref_copy") == []
+
+
+# CLOCK TARGETS
+PLACE_LOG = """Info: Max frequency for clock                        'core_clk': 67.37 MHz (FAIL at 120.00 MHz)
+Info: Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 162.92 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock                        'core_clk': 69.10 MHz (FAIL at 120.00 MHz)
+"""
+
+
+def test_clock_targets_from_placement_log():
+    assert pnr_report.clock_targets(PLACE_LOG) == {"core_clk": 120.0, "$glbnet$rgmii_rxc$TRELLIS_IO_IN": 125.0}
+    assert pnr_report.clock_targets("Info: Max frequency for clock 'core_clk': 67.37 MHz") == {}
+
+
+def test_placement_log_is_the_last_pass(tmp_path):
+    (tmp_path / "place0.log").write_text("first")
+    (tmp_path / "place1.log").write_text("second")
+    (tmp_path / "placed1.json").write_text("{}")
+    assert pnr_report.placement_log(str(tmp_path)) == ("place1.log", "second")
+
+
+CRITICAL_LOG = """Info: Critical path report for clock 'core_clk' (posedge -> posedge):
+Info:       type curr  total name
+Info:   clk-to-q  0.40  0.40 Source slot_reader.tag_source.Q
+Info:    routing  3.02  3.41 Net slot_reader.lane_good (29,24) -> (25,41)
+Info:                          Defined in:
+Info:      setup  0.00  3.41 Source slot_reader.first_tag_high.M
+Info: 0.40 ns logic, 3.02 ns routing
+
+Info: Critical path report for clock 'sys_clk' (posedge -> posedge):
+Info:    routing  1.00  1.00 Net other
+"""
+
+
+def test_critical_path_of_one_clock():
+    assert pnr_report.critical_path(CRITICAL_LOG, "core_clk") == [
+        "clk-to-q  0.40  0.40 Source slot_reader.tag_source.Q",
+        "routing  3.02  3.41 Net slot_reader.lane_good (29,24) -> (25,41)",
+        "setup  0.00  3.41 Source slot_reader.first_tag_high.M",
+        "0.40 ns logic, 3.02 ns routing"]
+    assert pnr_report.critical_path(CRITICAL_LOG, "missing") == []
+
+
+def test_llc_pll_input_net_without_timing():
+    routed = routed_design("X2/Y94/G_HPBX0000;;5;")
+    module = routed["modules"]["tm_top"]
+    module["cells"]["clocks.left_pll"]["connections"] = {"CLKI": [5]}
+    assert pnr_report.llc_pll_input({"detailed_net_timings": []}, routed) == (
+        "clocks.left_pll", "X0/Y95/EHXPLL_LL", "clocks.ref_copy", None)
