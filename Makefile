@@ -2,7 +2,7 @@ PYTHON ?= python3
 JOBS ?= 8
 SEED ?= 3
 SEEDS ?= 3 1 2 7
-THREADS ?= 8
+THREADS ?= 4
 
 .PHONY: test lint synth pack pnr release tables efficiency coverage clean
 

@@ -113,14 +113,15 @@ def pack():
     return out
 
 
-def pnr(seed, router="router2", threads=1):
+# router2 stops at about 15,000 overused wires on every placement of this design, while router1
+# finishes, after about 80 minutes on seed 3
+def pnr(seed, router="router1", threads=1):
     synth_out = synth()
     place_options = ["--pre-place", FLOORPLAN, "--placer", "static", "--seed", str(seed),
                      "--threads", str(threads)]
     route_options = ["--router", router, "--threads", str(threads), "--detailed-timing-report"]
 
-    # router2 stalls at 60,000 overused wires on this design with its own weights, and at
-    # 54,000 with the alternate ones, the lowest of the settings tried
+    # router2 with its own weights stalled higher than with the alternate ones
     if router == "router2":
         route_options.append("--router2-alt-weights")
     outputs = {"--report": "report.json", "--write": "routed.json", "--sdf": "tm_top.sdf",
@@ -199,7 +200,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("stage", choices=["synth", "pack", "pnr"])
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--router", default="router2", choices=["router1", "router2"])
+    parser.add_argument("--router", default="router1", choices=["router1", "router2"])
     parser.add_argument("--threads", type=int, default=1)
     args = parser.parse_args()
     os.makedirs(BUILD, exist_ok=True)
