@@ -40,7 +40,8 @@ Verilator, Icarus Verilog and Python 3 with NumPy and pytest.
 | Command | What it does |
 |---|---|
 | `make test` | the test command: lint, model tests, pin check, unit testbenches, the top-level smoke case, the crossing check on its test designs, the planted faults, and synthesis with packing of the whole design |
-| `make pnr SEED=3` | synthesis, placement and routing of the whole device on one seed, the bitstream, and a run record in `runs/` |
+| `make pnr SEED=3` | synthesis, placement and routing of the whole device on one seed (router1, about two hours), the bitstream, and a run record in `runs/` |
+| `python3 scripts/congestion.py --prefix DIR/heat_ --placed DIR/placed1.json` | overuse summary of a run routed with `scripts/flow.py pnr --router router2` |
 | `make release` | synthesis and four seeds side by side, each with its run record |
 | `make tables` | regenerates `rtl/tables/` from the model |
 | `make efficiency` | the model's merging and sort figures over 100,000 generated events |
@@ -61,8 +62,10 @@ c1424b2 changed only the output path's track index select after that, and
 its unit tests and five top-level cases passed on it. The coverage was last run
 on 1b3b210, whose RTL equals that of c1424b2, with all 21 cases passing
 (`runs/tb_coverage.md`). The packed sizes and the
-routing attempts are those of `runs/pnr_routing_attempts.md`, the last
-(runs R to X) on the netlist of c1424b2.
+routing attempts are those of `runs/pnr_routing_attempts.md`. The routed
+full device is run AE (`runs/pnr_seed3.md`): the placement of `make pnr
+SEED=3 THREADS=4` at 1b3b210 routed with router1. Its design RTL is that
+of c1424b2, which HEAD has again since 7e49225.
 
 ### Met
 
@@ -84,10 +87,13 @@ routing attempts are those of `runs/pnr_routing_attempts.md`, the last
   run in Icarus shows no unknown output after reset on b95c94d.
 - Line coverage: the 21 short top-level cases cover 2,503 of 2,666 RTL
   lines (93.9%, target 90%) on commit 1b3b210 (`runs/tb_coverage.md`).
-- The whole device synthesizes, packs, places and legalises on the frozen
-  pin list with the floorplan of `flow/floorplan.py`: 58,868 logic cells
-  (70%), 52,982 FFs (63%), 155 EBRs (75%) and 132 multipliers (85%) at
-  c1424b2 (runs R to X of `runs/pnr_routing_attempts.md`).
+- The whole device synthesizes, packs, places and routes on the frozen
+  pin list with the floorplan of `flow/floorplan.py`, with no allow-fail or
+  allow-unconstrained option: 58,868 logic cells (70%), 52,982 FFs (63%),
+  155 EBRs (75%) and 132 multipliers (85%), routed by router1 in 88 minutes
+  on seed 3 (run AE, `runs/pnr_seed3.md`), and the bitstream packs with
+  ecppack. Seed 2 routes the same way (run AF,
+  `runs/pnr_seed2.md`).
 - Netlist smoke test: the smoke case passes on the synthesized and tidied
   netlist of 4f9a914 in Verilator (`runs/tb_netlist_smoke.md`, run 4).
 - CI: 486 passed, 0 failed in 318 s on a clean checkout of 7f5afa4. It
@@ -101,9 +107,12 @@ routing attempts are those of `runs/pnr_routing_attempts.md`, the last
 
 ### Open
 
-See the known issues below. In short: the full device places but does not
-route, now at 70% of the logic cells, so no clock is known to meet its
-target, and the model misses five of its six merging and sort targets.
+See the known issues below. In short: the full device routes, but no fabric
+clock meets its target (core 74.2 MHz against 120, lane clocks 88.9 and
+85.5 against 100, system clock 100.9 against 125, run AE), the crossing
+check fails on 185 unmarked crossing bits and 21 marked ones over their
+bound, hold fails on three registers clocked over fabric routing, and the
+model misses five of its six merging and sort targets.
 
 ## Known issues
 
@@ -112,10 +121,10 @@ not built, with its reason.
 
 | # | Issue | Reason and state |
 |---|---|---|
-| 1 | The full device is placed but not routed, so no routed clock frequency, hold figure, LLC PLL route delay or crossing check of the real design exists (`runs/pnr_routing_attempts.md`). | router2 stalls on every placement. On a free placement the multiplier and block RAM nets were 23 and 14 tiles long on average against 4 for logic nets, 38% of the wirelength, because those blocks sit in rows that the design fills almost completely. Since fffee73 the flow places again with every multiplier and block RAM fixed near its logic, and since 1b3b210 it routes without timing weights and with a search margin of 12 tiles. On the netlist of c1424b2 (58,868 logic cells, 70%), seed 3, that took the overused wires at router2 iteration 10 from 31,343 (run R) to 19,877, and the run levelled off between 14,600 and 15,000 from iteration 56 (run W, stopped at 66). Seed 1 routed worse (20,855 at iteration 38, run X). The remaining overuse is densest in the boundary mergers (17% of it with 8% of the cells) and on the slot reader's read data and tracklet nets (13% with 4.5%), so the next fixes are fewer wires there and less logic in the lane receivers, spy buffers and resets built in LUTs. Copies of the high-fanout selects routed worse on one seed (run Y), within the spread that small netlist changes cause, and were not committed. The placement estimates of run W are 76.5 and 81.5 MHz for the lane clocks (target 100 MHz), 67.4 MHz for the core (120 MHz) and 86.3 MHz for the system clock (125 MHz). |
-| 2 | Hold has not been checked on the real design. | `scripts/check_hold.py` reads the routed SDF and fails on any violation or unknown construct, and runs in every run record, but no routed full design exists yet. Its own tests pass and fail as they should in CI. |
-| 3 | No seed has been routed. The release needs the committed seed and three others. | Seeds 3 and 1 were placed and routed as far as the stall with the current flow (runs W and X). Seed 1 has less wirelength on its first placement but gains almost nothing from the fixed hard blocks and stalls about 40% higher. Seeds 2 and 4 were not run with the current flow. |
-| 4 | The crossing check has not run on the routed full design. | It needs a routed netlist. It passes and fails as it should on its test designs in CI. |
+| 1 | No fabric clock meets its target on the routed device: core 74.2 MHz (target 120), left and right lane clocks 88.9 and 85.5 MHz (100), system clock 100.9 MHz (125); the RGMII receive clock meets 125 MHz at 168.2 (run AE, `runs/pnr_seed3.md`). Seed 2 gives 76.3, 84.4, 79.4 and 98.5 MHz (run AF, `runs/pnr_seed2.md`). | Routing without timing weights is what let the design route at all: router2 stalls at 15,000 to 16,500 overused wires on every seed and variant tried (runs T to AD of `runs/pnr_routing_attempts.md`), and router1 without timing finished in 88 minutes. The worst core path on both seeds is the slot reader's choice of the lowest source lane's tag, about ten LUT levels spread across the device with 11 to 12 ns of routing. Next are router1 with timing weights on the same placement and fixes of the reported paths. |
+| 2 | Hold fails on the routed device: three violations on seed 3 and one on seed 2, the worst -0.278 ns, each on a register clocked over fabric routing from a PLL output or the reference input (the core enable synchronizer and the reference monitor toggle). | `scripts/check_hold.py` on the SDF of runs AE and AF. It has no common-path credit (issue 17), which makes exactly this case pessimistic, so the violations may not be real; not yet resolved either way. The other endpoints of the core clock pass, and the lane, system and RGMII clocks have a worst slack of 0.359 ns. |
+| 3 | Seeds 3 and 2 are routed and recorded (runs AE and AF); the release needs four seeds reported (3, 1, 2 and 7), with every clock and hold met on the committed seed and on at least one other. | Seed 7 is in its first router1 run and seed 1 has not been routed with router1. router2 stalled on seeds 1, 2, 3 and 4 (runs W, X, Z and AA). |
+| 4 | The crossing check fails on the routed device: 185 crossing bits carry no mark (the side offset from the right lane clock into the left lane receivers, 150 bits, and the gearing reset from the system clock into the I/O registers of both sides, 35), 21 marked output path bits exceed their 10 ns schedule bound, and the marks on `waiting`, `summary_ok` and `right_skip_held` are not in the routed netlist. | `scripts/check_crossings.py` on run AE (881 marked crossing bits, 209 failures). The unmarked ones need marks and bounds, the output path's bits a route or a schedule that fits, and `summary_ok` is known issue 22. |
 | 5 | Merging efficiency 96.55% (target at least 99.0%), chains of two with one survivor 95.48% (99.0%), wrong merges of close pairs 1.61% (at most 1.0%), particles losing every candidate 0.73% (0.1%), sort against truth 97.21% (99.5%); only the exact sort meets its target (`runs/model_efficiency.md`, model commit 69d1975). | The finder mixes tracklets of close tracks, because members are chosen by the closest extrapolated position, whose error in the outer layers exceeds the spacing of close tracks. A study of seven alternative rules (`runs/model_finder_study.md`) reached at best 97.78% with a combined rule, and a finder that never mixes would still miss the close-pair target, which then needs a change in the merger too. Two attempts so far; the targets stay as set. |
 | 6 | The drift case cannot tell from the pins which lane lost a frame when dropping either lane gives the same tracks. | The header flag does not name the lane, so a loss on another lane than the drifting one passes where its tracks are the same (`runs/tb_drift.md`). |
 | 7 | Every top-level case was run on seed 1 only, so each relock case saw three divider phases. | Time. The release needs several seeds. |
@@ -124,7 +133,7 @@ not built, with its reason.
 | 10 | The latency budget has no pad left (merger and resolution 38 cycles against 34 planned). | The longest chain of duplicates needs 24 fixed-point steps. The quality field of the second release must find its cycles elsewhere. |
 | 11 | The netlist smoke test covers only the smoke case on seed 1, in two-state Verilator, before placement and without delays, and the MULT18X18D and DP16KD models it needs are the project's own. | `make netlist-smoke` passes on the netlist of 4f9a914 (`runs/tb_netlist_smoke.md`). The unit netlist tests in CI add the sort, merger, resolution, spy buffers and projection, in two-state Verilator as well. A netlist build takes about 19 minutes, so the whole-design netlist case is not in CI. |
 | 12 | The full-length Verilator runs of the release are not built. Line coverage is measured but excludes `drift` and the register paths no case drives. | `make coverage` gives 93.9% of the RTL's lines over the 21 short cases on commit 1b3b210, above the 90% target, with the core registers (74.4%), MDIO (33.3%), the lane-side register blocks, the system engine (89.2%) and the merger's elaboration-time function below 90% (`runs/tb_coverage.md`). |
-| 13 | The left-to-right timeline offset of a real build (`SIDE_OFFSET`) is not derived from the routed delay of the LLC PLL input. | nextpnr does not report the delay of a global net; the simulation uses the models' 5 ns. |
+| 13 | The left-to-right timeline offset of a real build (`SIDE_OFFSET`) is not derived from the routed delay of the LLC PLL input. | The routed input net of the LLC PLL is on the global network (run AE lists its wires), and nextpnr reports no delay for a global net, so the simulation uses the models' 5 ns. |
 | 14 | A backward move of E (the return rule) drops one output frame instead of sending the frame it cuts short. | The specification allows it, and the frame is flagged. |
 | 15 | The expected tag can be taken from a stale slot of an aligned lane with a good CRC. | Rule of the specification, seen by reasoning and not tested. |
 | 16 | RGMII pad timing assumes the PHY adds the 2 ns clock delays in both directions. | A board setting to be confirmed; no timing budget of the RGMII interface is written yet. |

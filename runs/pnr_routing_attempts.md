@@ -1,15 +1,17 @@
 # Routing attempts on the full device
 
-None of the runs below reached a legal routing. The full design first
-filled 84% of the logic cells, and after the carry chain fix and the
-cycle-exact unit reductions it fills 70%. router2 stalled at about 42,000
-overused wires until the multipliers and block RAMs were placed near their
-logic, and since then stalls at about 19,000 with its default search box
-and at about 14,700 with a wider one (runs T to X). This record keeps what each run showed and the fixes
-that followed from it. Every run used nextpnr-ecp5
-0.11.1 with `--85k --package CABGA381 --speed 8`, the frozen pin list, no
-allow-fail or allow-unconstrained option, and `--router2-heatmap` where the
-congestion is quoted.
+The whole device routes for the first time with router1 on the flow's
+placement (run AE, seed 3, recorded in `runs/pnr_seed3.md`), after every
+router2 run had stalled. The full design first filled 84% of the logic
+cells, and after the carry chain fix and the cycle-exact unit reductions it
+fills 70%. router2 stalled at about 42,000 overused wires until the
+multipliers and block RAMs were placed near their logic, and since then
+stalls at about 15,000 to 16,500 on every seed and variant tried (runs T to
+AD). router1 without timing weights finishes on the same placements. This
+record keeps what each run showed and the fixes that followed from it.
+Every run used nextpnr-ecp5 0.11.1 with `--85k --package CABGA381 --speed
+8`, the frozen pin list, no allow-fail or allow-unconstrained option, and
+`--router2-heatmap` where the congestion is quoted.
 
 ## Utilization after packing
 
@@ -24,6 +26,7 @@ congestion is quoted.
 | 9716e2b, small synchronous resets in LUTs | 60,404 (72%) | 55,863 | 155 | 135 |
 | b95c94d, one payload copy in the slot reader | 59,927 (72%) | 52,982 | 155 | 135 |
 | c1424b2, track index multiplexer in the output path | 58,868 (70%) | 52,982 | 155 | 132 |
+| 9903cb8, registered strobe copies (reverted in 7e49225) | 58,929 (70%) | 53,506 | 155 | 132 |
 
 The netlist of ffba965 adds the one-frame probe dwell of the lane receiver
 (b5e620d), about 40 logic cells per lane.
@@ -419,27 +422,129 @@ placement's wirelength moved by 3% for a change of 319 flip-flops, so the
 run says more about how much the placement varies with the netlist than
 about the copies, and the change was not committed.
 
+### Other seeds, block RAM rows, lanes at the edges and strobe copies (runs Z to AD)
+
+Runs Z and AA are `make pnr` on seeds 2 and 4 at 1b3b210, the flow as it
+stands, on the netlist of c1424b2. Both placed like seed 3 and stalled like
+it:
+
+| Run | Seed | First placement | Second placement | Iteration 10 | Iteration 20 | Lowest (iteration) |
+|---|---|---|---|---|---|---|
+| W | 3 | 717,883 | 652,297 | 19,877 | 17,388 | 14,661 (56) |
+| Z | 2 | 714,647 | 655,451 | 20,520 | 18,048 | 15,471 (42) |
+| AA | 4 | 708,691 | 658,527 | 20,996 | 17,524 | 16,370 (33) |
+
+Z was stopped at iteration 44 and AA at 43, each still moving by a few
+hundred wires between iterations. Seed 4 is not one of the release seeds
+(3, 1, 2 and 7).
+
+The overuse of run T at iteration 47 (`scripts/congestion.py`, added
+with this record) lies mostly in rows 23 to 57, with its peaks in the rows
+next to the block RAM rows at Y 22 and 46, and the hottest 8 by 8 blocks
+are at X 40 to 71 and Y 32 to 55. Both of those block RAM rows are full
+(52 of 52 sites), while the rows at Y 70 and 82 hold 35 and 16. Run AB
+placed again from run R's first placement with at most 44 block RAMs in
+each of the rows at Y 22 and 46 (evenly spaced sites taken out of the
+assignment). Its wirelength rose to 680,731 and router2 had 24,445
+overused wires at iteration 10 against 20,235 for run T with the same
+router settings, so full rows are not what holds the router back, and the
+cap was dropped.
+
+Run AC gave the lanes, their spy buffers and timelines narrow columns at
+the edges (X 1 to 24 and 102 to 125) instead of half the device each, to
+leave the middle to the core. Its placements had 704,714 and 653,700, and
+router2 followed run T's course (20,786 at iteration 10, 17,425 at 20 and
+16,696 at 27, when it was stopped). The lanes' place is therefore not the
+limit either.
+
+Run AD placed the netlist of 9903cb8, which gave each projection path its
+own issue select and load strobe, each merger multiplier its own operand
+select, each lane its own capture enables and each stack its own copy of
+the launch event number (524 more flip-flops, each copy equal to its
+original in every cycle). These nets had carried the most overuse per net
+(a projection issue bit about 100 overused wires, a merger select bit up
+to 44, a launch event bit up to 42). The netlist placed longer on every
+seed tried:
+
+| Netlist | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 7 |
+|---|---|---|---|---|---|
+| c1424b2, second placement | 666,833 | 655,451 | 652,297 | 658,527 | |
+| 9903cb8, second placement | 692,609 | | 690,398 | | about 695,300 |
+
+On seed 3 router2 had 26,318 overused wires at iteration 10 (run W:
+19,877) and 23,654 at 21, and router1 (below) had 115,141 arcs left after
+1,550 s against 59,694 after 1,549 s on run W's placement. The copies were
+reverted (7e49225). Run Y's smaller set of copies had shown the same on
+one seed.
+
+In the hottest zone the estimated wire demand is 1.47 times the device
+mean. By driving unit it comes from the finders (35%), the boundary
+mergers (29%) and the core registers (14%), whose configuration outputs
+reach every stack and merger from the middle of the device.
+
+### router1 without timing weights (runs AE and AF)
+
+router1 routes one arc at a time and rips up what blocks it, where router2
+routes every net in each iteration. Runs AE and AF routed the second
+placements of runs W (seed 3) and Z (seed 2) with router1, timing weights
+off as in the flow, one thread each. Arcs left of 268,837, by router1's own
+count of arcs routed:
+
+| Arcs routed | 100,000 | 200,000 | 300,000 | 400,000 | 500,000 | 600,000 | 700,000 | 800,000 |
+|---|---|---|---|---|---|---|---|---|
+| AE, seed 3 | 178,598 | 124,769 | 90,714 | 64,578 | 41,515 | 25,366 | 16,958 | 1,942 |
+| AF, seed 2 | 178,093 | 128,239 | 96,707 | 70,599 | 50,131 | 32,914 | 18,321 | 11,650 |
+
+Run AE slowed to about 2 arcs per second near 16,500 arcs left, more than
+half of each batch being ripped up again, and then came down quickly:
+
+```
+Info:     811899 |   272375     530031 |  422   458 |         0|      40.63    5281.78|
+Info: Routing complete.
+Info: Router1 time 5281.78s
+Info: Checksum: 0xd81c13e3
+```
+
+This is the first legal routing of the whole device. Its record is
+`runs/pnr_seed3.md`, written by `scripts/pnr_report.py` from run W's
+placement logs and run AE's outputs; the bitstream packs with ecppack.
+Run AF on seed 2 finished too, after 5,821 s (checksum 0xcd4cff43),
+recorded in `runs/pnr_seed2.md`, and its bitstream packs as well. Both
+routed designs:
+
+| Run | Seed | Core MHz (120) | Left lane MHz (100) | Right lane MHz (100) | System MHz (125) | RGMII receive MHz (125) | Hold violations | Crossing check failures |
+|---|---|---|---|---|---|---|---|---|
+| AE | 3 | 74.2 | 88.9 | 85.5 | 100.9 | 168.2 | 3 | 209 |
+| AF | 2 | 76.3 | 84.4 | 79.4 | 98.5 | 145.5 | 1 | 209 |
+
+The flow now routes with router1 (`scripts/flow.py`), so `make pnr
+SEED=3` places as run W and routes as run AE. router1 on the free
+placement of run P had 191,587 arcs left after 998 s; the fixed hard
+blocks are what let it finish.
+
 ### Next
 
-- Less wire where the overuse is densest. With the hard blocks fixed
-  (run T with margin 12, iteration 46), the boundary mergers carry 17% of
-  the remaining overuse with 7.7% of the logic cells and flip-flops, and
-  the slot reader with its read data and tracklet nets 13% with 4.5%. The
-  finders carry 19% with 31%, the projections 10% with 11% and the lane
-  receivers 6% with 23%. The mergers' operand selects and the 3,840
-  tracklet bits that cross from both sides to the stacks are where to
-  start.
-- Copies of the high-fanout selects: the five issue selects of stack 0's
-  projection and the merger operand selects are the nets with the most
-  overuse, each driving 96 to 144 LUTs. Run Y with such copies routed
-  worse, within the spread that small netlist changes cause, so a
-  comparison needs several seeds.
-- Regions per unit that the fixed hard blocks now anchor. The compact
-  regions above were drawn from a placement without fixed blocks.
-- Seeds other than 3 with the current flow, and the routers' run time: a
-  router2 iteration takes about a minute on this machine when it runs
-  alone with three threads.
-
+- Timing. The routed design of run AE meets none of its fabric clocks:
+  the core reaches 74.2 MHz against 120, the lane clocks 88.9 and 85.5
+  against 100 and the system clock 100.9 against 125. Its worst core path
+  on both seeds is the slot reader's choice of the lowest source lane's
+  tag, which runs across the device in about ten LUT levels with 11 to 12
+  ns of routing. Routing
+  was not timing-driven, so the next runs are router1 with timing weights
+  on this placement and the fixes of the paths it reports.
+- The crossing check on the routed design fails: the side offset from the
+  right lane clock into the left lane receivers (150 bits) and the gearing
+  reset from the system clock into the I/O registers (35 bits) carry no
+  crossing mark, 21 marked output path bits exceed their 10 ns schedule
+  bound, and three marks of the RTL are not in the routed netlist.
+- Hold: three violations on seed 3 and one on seed 2, each on a register
+  clocked over fabric routing from a PLL output or the reference input,
+  where the check has no common-path credit.
+- Less wire in the middle of the device. The hottest zone carries 1.47
+  times the mean demand, from the finders, the boundary mergers and the
+  core registers' configuration outputs. A narrow configuration write port
+  with copies next to the finders and mergers was written and simulated
+  but not yet placed.
 ## Fixes
 
 - The floorplan, now applied by the flow before placement.
@@ -467,12 +572,11 @@ about the copies, and the change was not committed.
   second placement of run W (identical to run T) in
   `pnr_placed_1b3b210.png`.
 
-- router1 on the floorplanned placement is recorded separately if it
-  finishes.
-- No run reached a routed netlist, so no routed frequency, hold figure,
-  LLC PLL route delay or crossing check exists from these runs.
-- Seeds other than 1, 3 and 7 were not placed with the floorplan, and only
-  seeds 1 and 3 with fixed hard blocks.
-- The router settings of run Q to X other than the margin were not varied:
-  the history and present congestion weights of router2 stay at their
-  defaults.
+- Runs AE and AF were recorded with `scripts/pnr_report.py` from the run
+  folders outside the flow, with the placement logs of runs W and Z.
+- Seeds other than 1, 2, 3, 4 and 7 were not placed with the floorplan and
+  fixed hard blocks, and seeds 1 and 7 were not routed with router1 on the
+  netlist of c1424b2 before this record.
+- The router settings of runs Q to AD other than the margin were not
+  varied: the history and present congestion weights of router2 stay at
+  their defaults. router1 ran with its defaults.

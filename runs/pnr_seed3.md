@@ -1,0 +1,273 @@
+# Full place and route, seed 3
+
+Commit 1b3b210 (design RTL of c1424b2, equal to that of 7e49225), nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow/floorplan.py --placer static --seed 3 --threads 4 --no-route, placed twice by make pnr SEED=3 THREADS=4 (run W) with the multipliers and block RAMs of the second pass fixed near their logic in the first, then routed from the second placement with --no-pack --no-place --router router1 --threads 1, the placement's timing_driven setting cleared, no allow-fail or allow-unconstrained option.
+
+## Utilization
+
+| Resource | Used | Available |
+|---|---|---|
+| LUT4 and carry | 58868 | 83640 |
+| FF | 52982 | 83640 |
+| EBR | 155 | 208 |
+| MULT18X18D | 132 | 156 |
+| PLL | 3 | 4 |
+| I/O | 51 | 365 |
+
+## Clocks
+
+| Clock | Achieved MHz | Target MHz | Met |
+|---|---|---|---|
+| $glbnet$left_clk | 88.9 | 100.0 | no |
+| $glbnet$rgmii_rxc$TRELLIS_IO_IN | 168.2 | 125.0 | yes |
+| $glbnet$right_clk | 85.5 | 100.0 | no |
+| $glbnet$sys_clk | 100.9 | 125.0 | no |
+| clocks.core_clk_pll | 532.5 | 120.0 | yes |
+| core_clk | 74.2 | 120.0 | no |
+| ref_clk$TRELLIS_IO_IN | 1154.7 | 40.0 | yes |
+
+The targets are those of the placement (place1.log), because a placed netlist routed with --no-pack is timed against nextpnr's 12 MHz default.
+
+nextpnr does not time paths between clocks and gives no hold analysis for ECP5. Paths between clocks are bounded by scripts/check_crossings.py and hold is checked by scripts/check_hold.py, in the sections below.
+
+## LLC PLL input
+
+PLL clocks.left_pll at X2/Y94/EHXPLL_LL, input net clocks.ref_copy. The detailed timing report gives no delay for it, as for every net on the global network.
+
+Routed wires of the net, each with the pip that drives it:
+
+```
+X12/Y70/G_VPTX0000  X12/Y70/0_0_G_HPRX0000->0_0_G_VPTX0000
+X13/Y94/L_HPBX0000  X13/Y94/0_0_G_VPTX0000->0_0_L_HPBX0000
+X2/Y94/G_HPBX0000  (source)
+X2/Y94/CLKI_PLL  X2/Y95/0_-1_PLLCSOUT_PLLREFCS->0_-1_CLKI_PLL
+X2/Y94/PLLCSOUT_PLLREFCS  X2/Y94/0_0_CLK0_PLLREFCS->0_0_PLLCSOUT_PLLREFCS
+X2/Y94/CLK0_PLLREFCS  X2/Y95/0_-1_REFCLK0->0_-1_CLK0_PLLREFCS
+X2/Y94/REFCLK0  X2/Y95/0_-1_JREFCLK0_0->0_-1_REFCLK0
+X2/Y94/JREFCLK0_0  X2/Y95/0_-1_JCLK0->0_-1_JREFCLK0_0
+X2/Y94/JCLK0  X2/Y94/0_0_G_HPBX0000->0_0_JCLK0
+X0/Y0/G_LRPCLK0  X68/Y70/-68_-70_G_VPFS0300->-68_-70_G_LRPCLK0
+X0/Y0/G_LLPCLK0  X67/Y70/-67_-70_G_VPFS0300->-67_-70_G_LLPCLK0
+X0/Y0/G_URPCLK0  X68/Y22/-68_-22_G_VPFS0300->-68_-22_G_URPCLK0
+X0/Y0/G_CLKO_TDCC3  (source)
+X0/Y0/G_VPFS0300  X67/Y0/-67_0_G_CLKO_TDCC3->-67_0_G_VPFS0300
+X0/Y0/G_ULPCLK0  X67/Y22/-67_-22_G_VPFS0300->-67_-22_G_ULPCLK0
+```
+
+## Critical paths (report excerpt)
+
+```
+Critical path report for clock 'ref_clk$TRELLIS_IO_IN' (posedge -> posedge):
+0.57 ns logic, 0.29 ns routing
+Critical path report for clock '$glbnet$left_clk' (posedge -> posedge):
+2.85 ns logic, 8.39 ns routing
+Critical path report for clock 'clocks.core_clk_pll' (posedge -> negedge):
+0.40 ns logic, 0.42 ns routing
+Critical path report for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN' (posedge -> posedge):
+2.02 ns logic, 3.93 ns routing
+Critical path report for clock 'core_clk' (posedge -> posedge):
+1.84 ns logic, 11.65 ns routing
+Critical path report for clock '$glbnet$right_clk' (posedge -> posedge):
+2.63 ns logic, 9.07 ns routing
+Critical path report for clock '$glbnet$sys_clk' (posedge -> posedge):
+1.48 ns logic, 8.44 ns routing
+Critical path report for cross-domain path '<async>' -> 'posedge $glbnet$sys_clk':
+0.00 ns logic, 0.84 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
+1.12 ns logic, 3.45 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$sys_clk':
+0.40 ns logic, 1.66 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge core_clk':
+0.40 ns logic, 1.85 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN' -> 'posedge $glbnet$sys_clk':
+0.86 ns logic, 1.08 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
+1.97 ns logic, 7.12 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$sys_clk':
+0.40 ns logic, 1.59 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge core_clk':
+4.91 ns logic, 5.88 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> '<async>':
+0.40 ns logic, 5.26 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$left_clk':
+1.20 ns logic, 6.44 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN':
+0.86 ns logic, 0.98 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$right_clk':
+1.20 ns logic, 6.72 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge clocks.core_clk_pll':
+0.40 ns logic, 1.80 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge core_clk':
+0.40 ns logic, 1.68 ns routing
+Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$left_clk':
+0.40 ns logic, 1.14 ns routing
+Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$right_clk':
+1.29 ns logic, 4.16 ns routing
+Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$sys_clk':
+0.40 ns logic, 1.22 ns routing
+Critical path report for cross-domain path 'posedge ref_clk$TRELLIS_IO_IN' -> 'posedge $glbnet$sys_clk':
+0.40 ns logic, 0.37 ns routing
+```
+
+Worst clock against its target, core_clk:
+
+```
+clk-to-q  0.40  0.40 Source slot_reader.tag_source_TRELLIS_FF_Q_5.Q
+routing  3.02  3.41 Net slot_reader.lane_good_TRELLIS_FF_Q_5_DI_LUT4_Z_D[0] (29,24) -> (25,41)
+logic  0.18  3.59 Source slot_reader.lowest_tag_LUT4_Z_3_D_LUT4_Z_1_D_LUT4_Z_1_D_LUT4_Z_D_LUT4_Z_D_LUT4_D_1_Z_LUT4_D_Z_LUT4_Z_D_LUT4_Z.F
+routing  0.32  3.91 Net slot_reader.lowest_tag_LUT4_Z_3_D_LUT4_Z_1_D_LUT4_Z_1_D_LUT4_Z_D_LUT4_Z_D_LUT4_D_1_Z_LUT4_D_Z_LUT4_Z_D[1] (25,41) -> (25,41)
+logic  0.18  4.09 Source slot_reader.lowest_tag_LUT4_Z_3_D_LUT4_Z_1_D_LUT4_Z_1_D_LUT4_Z_D_LUT4_Z_D_LUT4_D_1_Z_LUT4_D_Z_LUT4_Z.F
+routing  1.03  5.12 Net slot_reader.lowest_tag_LUT4_Z_3_D_LUT4_Z_1_D_LUT4_Z_1_D[2] (25,41) -> (28,44)
+logic  0.18  5.30 Source slot_reader.lowest_tag_LUT4_Z_3_D_LUT4_Z_1_D_LUT4_Z_1_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_B.F
+routing  2.20  7.50 Net slot_reader.first_found_TRELLIS_FF_Q_DI_LUT4_Z_B_LUT4_C_Z_LUT4_D_Z_LUT4_C_Z_LUT4_Z_D_LUT4_Z_2_D_LUT4_C_Z_LUT4_Z_C[3] (28,44) -> (75,44)
+logic  0.18  7.68 Source slot_reader.lowest_tag_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z.F
+routing  1.57  9.25 Net slot_reader.lowest_tag_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D[3] (75,44) -> (95,45)
+logic  0.18  9.43 Source slot_reader.first_found_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_D_Z_LUT4_D_Z_LUT4_Z.F
+routing  0.64  10.07 Net slot_reader.first_found_TRELLIS_FF_Q_DI_LUT4_Z_B[3] (95,45) -> (95,45)
+logic  0.18  10.25 Source slot_reader.lowest_tag_LUT4_Z_3_D_LUT4_Z_1_D_LUT4_Z_1_D_LUT4_Z_D_LUT4_Z_D_LUT4_D_3_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z.F
+routing  2.11  12.36 Net slot_reader.lowest_tag_LUT4_Z_3_D_LUT4_Z_1_D_LUT4_Z_1_D_LUT4_Z_D_LUT4_Z_D_LUT4_D_3_Z_LUT4_D_Z_LUT4_D_Z[3] (95,45) -> (72,45)
+logic  0.18  12.54 Source slot_reader.lowest_tag_LUT4_Z_2_D_LUT4_Z.F
+routing  0.45  12.99 Net slot_reader.lowest_tag_LUT4_Z_2_D[1] (72,45) -> (72,45)
+logic  0.18  13.18 Source slot_reader.lowest_tag_LUT4_Z_2.F
+routing  0.31  13.48 Net slot_reader.lowest_tag[1] (72,45) -> (72,45)
+setup  0.00  13.48 Source slot_reader.first_tag_high_TRELLIS_FF_Q_1.M
+1.84 ns logic, 11.65 ns routing
+```
+
+## Final timing lines
+
+```
+Max frequency for clock           'ref_clk$TRELLIS_IO_IN': 1154.73 MHz (PASS at 12.00 MHz)
+Max frequency for clock                '$glbnet$left_clk': 88.90 MHz (PASS at 12.00 MHz)
+Max frequency for clock             'clocks.core_clk_pll': 532.48 MHz (PASS at 12.00 MHz)
+Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 168.21 MHz (PASS at 12.00 MHz)
+Max frequency for clock                        'core_clk': 74.17 MHz (PASS at 12.00 MHz)
+Max frequency for clock               '$glbnet$right_clk': 85.49 MHz (PASS at 12.00 MHz)
+Max frequency for clock                 '$glbnet$sys_clk': 100.86 MHz (PASS at 12.00 MHz)
+```
+
+## Clock crossings
+
+scripts/check_crossings.py exit status 1, 50 failure lines, the first 25:
+
+```
+check_crossings: 881 marked crossing bits, 185 unmarked, 209 failures
+FAIL unmarked crossing clocks.system_pll.CLKOP -> clocks.right_divider.CDIVX: net gear_rst into out_data[3]$tr_io$IOL.LSR
+FAIL unmarked crossing clocks.system_pll.CLKOP -> clocks.right_divider.CDIVX: net gear_rst into out_data[2]$tr_io$IOL.LSR
+FAIL unmarked crossing clocks.system_pll.CLKOP -> clocks.right_divider.CDIVX: net gear_rst into out_data[1]$tr_io$IOL.LSR
+FAIL unmarked crossing clocks.system_pll.CLKOP -> clocks.right_divider.CDIVX: net gear_rst into out_data[0]$tr_io$IOL.LSR
+FAIL unmarked crossing clocks.system_pll.CLKOP -> clocks.right_divider.CDIVX: net gear_rst into out_clk$tr_io$IOL.LSR
+FAIL unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: net side_offset[0] into lanes[9].receiver.align.right_pos_TRELLIS_FF_Q_7.DI
+FAIL unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: net side_offset[0] into lanes[9].receiver.align.right_pos_TRELLIS_FF_Q_6.DI
+FAIL unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: net side_offset[0] into lanes[9].receiver.align.right_pos_TRELLIS_FF_Q_5.DI
+FAIL unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: net side_offset[0] into lanes[9].receiver.align.right_pos_TRELLIS_FF_Q_4.DI
+FAIL unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: net side_offset[0] into lanes[9].receiver.align.right_pos_TRELLIS_FF_Q_3.DI
+FAIL unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: net side_offset[0] into lanes[9].receiver.align.right_pos_TRELLIS_FF_Q_2.DI
+FAIL unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: net side_offset[0] into lanes[9].receiver.align.right_pos_TRELLIS_FF_Q_1.DI
+FAIL unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: net side_offset[0] into lanes[9].receiver.align.right_pos_TRELLIS_FF_Q.DI
+FAIL unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: net side_offset[0] into lanes[9].receiver.align.period_carry_TRELLIS_FF_Q_1.DI
+FAIL unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: net side_offset[0] into lanes[9].receiver.align.period_carry_TRELLIS_FF_Q.DI
+FAIL unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: net side_offset[0] into lanes[8].receiver.align.right_pos_TRELLIS_FF_Q_7.DI
+FAIL unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: net side_offset[0] into lanes[8].receiver.align.right_pos_TRELLIS_FF_Q_6.DI
+FAIL unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: net side_offset[0] into lanes[8].receiver.align.right_pos_TRELLIS_FF_Q_5.DI
+FAIL unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: net side_offset[0] into lanes[8].receiver.align.right_pos_TRELLIS_FF_Q_4.DI
+FAIL unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: net side_offset[0] into lanes[8].receiver.align.right_pos_TRELLIS_FF_Q_3.DI
+FAIL unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: net side_offset[0] into lanes[8].receiver.align.right_pos_TRELLIS_FF_Q_2.DI
+FAIL unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: net side_offset[0] into lanes[8].receiver.align.right_pos_TRELLIS_FF_Q_1.DI
+FAIL unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: net side_offset[0] into lanes[8].receiver.align.right_pos_TRELLIS_FF_Q.DI
+FAIL unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: net side_offset[0] into lanes[8].receiver.align.period_carry_TRELLIS_FF_Q_1.DI
+FAIL unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: net side_offset[0] into lanes[8].receiver.align.period_carry_TRELLIS_FF_Q.DI
+```
+
+## Hold
+
+scripts/check_hold.py FAILED with exit status 1.
+
+check_hold: /var/cache/track-merger/exp/r1run/tm_top.sdf, 1831915 lines, 112302 cells, 336265 interconnect arcs, 287652 cell arcs, 103880 register endpoints
+
+| Clock | Endpoints checked | Worst hold slack ns | Violations | Clock arrival ns |
+|---|---|---|---|---|
+| clocks.left_divider/CDIVX | 13103 of 13314 | 0.359 | 0 | 0.150 to 0.150 |
+| clocks.reference_pll/CLKOS | 64656 of 65497 | -0.278 | 2 | 0.150 to 5.912 |
+| clocks.right_divider/CDIVX | 15235 of 15443 | 0.359 | 0 | 0.150 to 0.150 |
+| clocks.system_pll/CLKOP | 8678 of 9182 | 0.359 | 0 | 0.150 to 0.150 |
+| ref_clk$tr_io/O | 1 of 1 | -0.131 | 1 | 4.708 to 5.308 |
+| rgmii_rxc$tr_io/O | 421 of 443 | 0.359 | 0 | 0.250 to 0.250 |
+
+```
+Cross-clock: 1104 endpoint paths come from registers of another clock. They are not checked here and are bounded by scripts/check_crossings.py.
+  clocks.left_divider/CDIVX -> clocks.reference_pll/CLKOS: 15
+  clocks.left_divider/CDIVX -> clocks.right_divider/CDIVX: 23
+  clocks.left_divider/CDIVX -> clocks.system_pll/CLKOP: 195
+  clocks.reference_pll/CLKOS -> clocks.left_divider/CDIVX: 28
+  clocks.reference_pll/CLKOS -> clocks.right_divider/CDIVX: 25
+  clocks.reference_pll/CLKOS -> clocks.system_pll/CLKOP: 40
+  clocks.right_divider/CDIVX -> clocks.left_divider/CDIVX: 159
+  clocks.right_divider/CDIVX -> clocks.reference_pll/CLKOS: 85
+  clocks.right_divider/CDIVX -> clocks.system_pll/CLKOP: 235
+  clocks.system_pll/CLKOP -> clocks.left_divider/CDIVX: 95
+  clocks.system_pll/CLKOP -> clocks.reference_pll/CLKOS: 66
+  clocks.system_pll/CLKOP -> clocks.right_divider/CDIVX: 103
+  clocks.system_pll/CLKOP -> rgmii_rxc$tr_io/O: 17
+  ref_clk$tr_io/O -> clocks.system_pll/CLKOP: 1
+  rgmii_rxc$tr_io/O -> clocks.system_pll/CLKOP: 17
+No launching register: 866 endpoints are reached only from ports, constants or clock and PLL outputs, or not at all.
+Distributed RAM: 204 outputs launched by their write clock 0.706 ns after it, from the Trellis database, as the SDF has no arc for them.
+I/O registers: 190 clock-to-output arcs of the SDF cut to 0.281 ns, the smallest in the Trellis database.
+Clock buffer outputs: 53708 of 53712 routed arcs have zero delay in the SDF, so they add no skew.
+Worst paths:
+1. slack -0.278 ns on clocks.reference_pll/CLKOS: data 5.744 ns, capture clock 5.791 ns (min 5.154), hold 0.231 ns
+        5.154  clocks.sync_core_enable.in_meta_TRELLIS_FF_Q/CLK
+        5.483  clocks.sync_core_enable.in_meta_TRELLIS_FF_Q/Q
+        5.744  clocks.sync_core_enable.out_TRELLIS_FF_Q/M
+2. slack -0.208 ns on clocks.reference_pll/CLKOS: data 5.935 ns, capture clock 5.912 ns (min 5.229), hold 0.231 ns
+        5.154  clocks.sync_core_enable.out_TRELLIS_FF_Q/CLK
+        5.483  clocks.sync_core_enable.out_TRELLIS_FF_Q/Q
+        5.935  clocks.core_enable_TRELLIS_FF_Q/M
+3. slack -0.131 ns on ref_clk$tr_io/O: data 5.409 ns, capture clock 5.308 ns (min 4.708), hold 0.232 ns
+        4.708  clocks.monitor.ref_toggle_TRELLIS_FF_Q/CLK
+        5.037  clocks.monitor.ref_toggle_TRELLIS_FF_Q/Q
+        5.158  clocks.monitor.ref_toggle_TRELLIS_FF_Q_DI_LUT4_Z/D
+        5.311  clocks.monitor.ref_toggle_TRELLIS_FF_Q_DI_LUT4_Z/F
+        5.409  clocks.monitor.ref_toggle_TRELLIS_FF_Q/DI
+4. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
+        0.150  left_bridge.captured_TRELLIS_FF_Q/CLK
+        0.479  left_bridge.captured_TRELLIS_FF_Q/Q
+        0.740  left_bridge.bus_valid_TRELLIS_FF_Q/M
+5. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
+        0.150  lanes[9].receiver.align.payload_TRELLIS_FF_Q_1/CLK
+        0.479  lanes[9].receiver.align.payload_TRELLIS_FF_Q_1/Q
+        0.740  lanes[9].receiver.align.payload_TRELLIS_FF_Q_4/M
+FAIL 3 hold violations
+```
+
+## Placement
+
+![placement](pnr_seed3.png)
+
+Colours by top-level instance:
+
+- clocks: rgb(230, 25, 75)
+- core: rgb(60, 180, 75)
+- core boundary merger: rgb(255, 225, 25)
+- core resolve: rgb(0, 130, 200)
+- core sort: rgb(245, 130, 48)
+- core stack finder: rgb(145, 30, 180)
+- core stack projection: rgb(70, 240, 240)
+- core_bridge: rgb(240, 50, 230)
+- core_regs: rgb(210, 245, 60)
+- core_timeline: rgb(250, 190, 212)
+- input_end: rgb(0, 128, 128)
+- launcher: rgb(220, 190, 255)
+- left lanes: rgb(170, 110, 40)
+- left_bridge: rgb(255, 250, 200)
+- left_regs: rgb(128, 0, 0)
+- left_timeline: rgb(170, 255, 195)
+- output_path: rgb(128, 128, 0)
+- right lanes: rgb(255, 215, 180)
+- right_bridge: rgb(0, 0, 128)
+- right_regs: rgb(128, 128, 128)
+- right_timeline: rgb(255, 255, 255)
+- slot_reader: rgb(90, 60, 200)
+- spy_buffers: rgb(200, 90, 60)
+- system_unit: rgb(60, 200, 160)
+- top: rgb(160, 200, 60)
