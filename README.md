@@ -96,12 +96,13 @@ of c1424b2, which HEAD has again since 7e49225.
   `runs/pnr_seed2.md`).
 - Netlist smoke test: the smoke case passes on the synthesized and tidied
   netlist of 4f9a914 in Verilator (`runs/tb_netlist_smoke.md`, run 4).
-- CI: 486 passed, 0 failed in 318 s on a clean checkout of 7f5afa4. It
+- CI: 513 passed, 0 failed in 442 s on a clean checkout of 3c3b0c1. It
   covers lint of all RTL, the model tests, the pin check, the unit
   testbenches and their netlist runs, the top-level smoke case and its
   loopback checks, the crossing check and the hold check on their test
   designs, the carry map proof, the floorplan names, the flow's routing
-  settings and hard-block site assignment, the netlist cell models, the
+  settings and hard-block site assignment, the congestion summary, the run
+  record's clock targets and path excerpts, the netlist cell models, the
   planted faults and the synthesis with packing of the whole design, which
   must hold the 132 planned multipliers.
 
