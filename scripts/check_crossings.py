@@ -17,6 +17,15 @@ import threading
 
 EXIT = [1]
 
+# The gearing reset reaches the IDDRX2F and ODDRX2F resets straight from the
+# start-up sequencer and changes only while their edge clocks are stopped, so
+# it has no capture register to carry a mark and is accepted by name.
+ACCEPTED = {"gear_rst": ("IOLOGIC", "SIOLOGIC")}
+
+
+def accepted(net, cell_type, port):
+    return port == "LSR" and cell_type in ACCEPTED.get(net, ())
+
 # Clock and data pins of the sequential cells, by packed cell type.
 SEQUENTIAL = {
     "TRELLIS_FF": ("CLK", None),
@@ -176,6 +185,7 @@ def main():
 
     crossings = []
     unmarked = []
+    by_name = []
     for cell, data in netlist.cells.items():
         if not netlist.is_sequential(cell):
             continue
@@ -196,7 +206,12 @@ def main():
                                if data["port_directions"].get(p) == "output" for b in bs]
                     mark = next((netlist.marks[b] for b in [bit, *outputs] if b in netlist.marks), None)
                     entry = (src_domain, dst_domain, src_net, cell, port, lo + low, hi + high, mark)
-                    (crossings if mark else unmarked).append(entry)
+                    if mark:
+                        crossings.append(entry)
+                    elif accepted(src_net, data["type"], port):
+                        by_name.append(entry)
+                    else:
+                        unmarked.append(entry)
 
     failures = []
     for entry in unmarked:
@@ -235,9 +250,16 @@ def main():
         with open(args.out, "w") as f:
             f.write("\n".join(lines) + "\n")
     print(f"check_crossings: {len(crossings)} marked crossing bits, {len(unmarked)} unmarked, "
+          f"{len(by_name)} accepted by name ({', '.join(sorted({entry[2] for entry in by_name})) or 'none'}), "
           f"{len(failures)} failures")
     for failure in failures[:50]:
         print("FAIL " + failure)
+    groups = {}
+    for failure in failures:
+        family = re.sub(r" into .*| \d+\.\d+ ns", "", re.sub(r"\[\d+\]", "", failure))
+        groups[family] = groups.get(family, 0) + 1
+    for family, count in sorted(groups.items(), key=lambda item: -item[1]):
+        print(f"GROUP {count} {family}")
     EXIT[0] = 1 if failures else 0
 
 

@@ -165,8 +165,11 @@ def main():
                                "--rtl", os.path.join(flow.ROOT, "rtl"), "--out", os.path.join(out, "crossings.md")],
                               capture_output=True, text=True)
     crossing_lines = (crossing.stdout + crossing.stderr).strip().splitlines()
-    lines += ["## Clock crossings", "", f"scripts/check_crossings.py exit status {crossing.returncode}, "
-              f"{len(crossing_lines) - 1} failure lines, the first 25:", "", "```", *crossing_lines[:26], "```", ""]
+    groups = [line for line in crossing_lines if line.startswith("GROUP ")]
+    failures = [line for line in crossing_lines if line.startswith("FAIL ")]
+    lines += ["## Clock crossings", "", f"scripts/check_crossings.py exit status {crossing.returncode}. Its summary, "
+              "its failures grouped by net with bus indices removed, and the first ten failures:", "", "```",
+              *crossing_lines[:1], *groups, *failures[:10], "```", ""]
 
     sdf = os.path.join(out, "tm_top.sdf")
     lines += ["## Hold", ""]

@@ -41,3 +41,16 @@ def test_bad_crossings_fail(name, message):
     result = check(name)
     assert result.returncode != 0
     assert message in result.stdout, result.stdout
+
+
+# ACCEPTED BY NAME
+sys.path.insert(0, "scripts")
+import check_crossings  # noqa: E402
+
+
+def test_gearing_reset_accepted_only_at_io_resets():
+    assert check_crossings.accepted("gear_rst", "IOLOGIC", "LSR")
+    assert check_crossings.accepted("gear_rst", "SIOLOGIC", "LSR")
+    assert not check_crossings.accepted("gear_rst", "TRELLIS_FF", "LSR")
+    assert not check_crossings.accepted("gear_rst", "IOLOGIC", "DI")
+    assert not check_crossings.accepted("side_offset", "IOLOGIC", "LSR")

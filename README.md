@@ -111,7 +111,7 @@ of c1424b2, which HEAD has again since 7e49225.
 See the known issues below. In short: the full device routes, but no fabric
 clock meets its target (core 74.2 MHz against 120, lane clocks 88.9 and
 85.5 against 100, system clock 100.9 against 125, run AE), the crossing
-check fails on 185 unmarked crossing bits and 21 marked ones over their
+check fails on 150 unmarked crossing bits and 21 marked ones over their
 bound, hold fails on three registers clocked over fabric routing, and the
 model misses five of its six merging and sort targets.
 
@@ -125,7 +125,7 @@ not built, with its reason.
 | 1 | No fabric clock meets its target on the routed device: core 74.2 MHz (target 120), left and right lane clocks 88.9 and 85.5 MHz (100), system clock 100.9 MHz (125); the RGMII receive clock meets 125 MHz at 168.2 (run AE, `runs/pnr_seed3.md`). Seed 2 gives 76.3, 84.4, 79.4 and 98.5 MHz (run AF, `runs/pnr_seed2.md`). | Routing without timing weights is what let the design route at all: router2 stalls at 15,000 to 16,500 overused wires on every seed and variant tried (runs T to AD of `runs/pnr_routing_attempts.md`), and router1 without timing finished in 88 minutes. The worst core path on both seeds is the slot reader's choice of the lowest source lane's tag, about ten LUT levels spread across the device with 11 to 12 ns of routing. Next are router1 with timing weights on the same placement and fixes of the reported paths. |
 | 2 | Hold fails on the routed device: three violations on seed 3 and one on seed 2, the worst -0.278 ns, each on a register clocked over fabric routing from a PLL output or the reference input (the core enable synchronizer and the reference monitor toggle). | `scripts/check_hold.py` on the SDF of runs AE and AF. It has no common-path credit (issue 17), which makes exactly this case pessimistic, so the violations may not be real; not yet resolved either way. The other endpoints of the core clock pass, and the lane, system and RGMII clocks have a worst slack of 0.359 ns. |
 | 3 | Seeds 3 and 2 are routed and recorded (runs AE and AF); the release needs four seeds reported (3, 1, 2 and 7), with every clock and hold met on the committed seed and on at least one other. | Seed 7 is in its first router1 run and seed 1 has not been routed with router1. router2 stalled on seeds 1, 2, 3 and 4 (runs W, X, Z and AA). |
-| 4 | The crossing check fails on the routed device: 185 crossing bits carry no mark (the side offset from the right lane clock into the left lane receivers, 150 bits, and the gearing reset from the system clock into the I/O registers of both sides, 35), 21 marked output path bits exceed their 10 ns schedule bound, and the marks on `waiting`, `summary_ok` and `right_skip_held` are not in the routed netlist. | `scripts/check_crossings.py` on run AE (881 marked crossing bits, 209 failures). The unmarked ones need marks and bounds, the output path's bits a route or a schedule that fits, and `summary_ok` is known issue 22. |
+| 4 | The crossing check fails on the routed device, 174 failures on both seeds: the side offset from the right lane clock into the left lane receivers carries no crossing mark (150 bits), 21 marked output path bits exceed their 10 ns schedule bound (10.87 to 11.65 ns on seed 3), and the marks on `waiting`, `summary_ok` and `right_skip_held` are not in the routed netlist. | `scripts/check_crossings.py` on runs AE and AF (881 marked crossing bits). The gearing reset into the I/O registers (35 bits) is accepted by name, as the specification's crossing section states, since it changes only while the edge clocks are stopped. `SIDE_OFFSET` is a host register of the right side that the left lanes use without a synchronizer, so it needs a mark and a rule that it is written only while the left lanes are held; the output path's bits need a shorter route or a longer schedule; `summary_ok` is known issue 22. |
 | 5 | Merging efficiency 96.55% (target at least 99.0%), chains of two with one survivor 95.48% (99.0%), wrong merges of close pairs 1.61% (at most 1.0%), particles losing every candidate 0.73% (0.1%), sort against truth 97.21% (99.5%); only the exact sort meets its target (`runs/model_efficiency.md`, model commit 69d1975). | The finder mixes tracklets of close tracks, because members are chosen by the closest extrapolated position, whose error in the outer layers exceeds the spacing of close tracks. A study of seven alternative rules (`runs/model_finder_study.md`) reached at best 97.78% with a combined rule, and a finder that never mixes would still miss the close-pair target, which then needs a change in the merger too. Two attempts so far; the targets stay as set. |
 | 6 | The drift case cannot tell from the pins which lane lost a frame when dropping either lane gives the same tracks. | The header flag does not name the lane, so a loss on another lane than the drifting one passes where its tracks are the same (`runs/tb_drift.md`). |
 | 7 | Every top-level case was run on seed 1 only, so each relock case saw three divider phases. | Time. The release needs several seeds. |

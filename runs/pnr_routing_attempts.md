@@ -514,8 +514,8 @@ routed designs:
 
 | Run | Seed | Core MHz (120) | Left lane MHz (100) | Right lane MHz (100) | System MHz (125) | RGMII receive MHz (125) | Hold violations | Crossing check failures |
 |---|---|---|---|---|---|---|---|---|
-| AE | 3 | 74.2 | 88.9 | 85.5 | 100.9 | 168.2 | 3 | 209 |
-| AF | 2 | 76.3 | 84.4 | 79.4 | 98.5 | 145.5 | 1 | 209 |
+| AE | 3 | 74.2 | 88.9 | 85.5 | 100.9 | 168.2 | 3 | 174 |
+| AF | 2 | 76.3 | 84.4 | 79.4 | 98.5 | 145.5 | 1 | 174 |
 
 The flow now routes with router1 (`scripts/flow.py`), so `make pnr
 SEED=3` places as run W and routes as run AE. router1 on the free
@@ -532,11 +532,13 @@ blocks are what let it finish.
   ns of routing. Routing
   was not timing-driven, so the next runs are router1 with timing weights
   on this placement and the fixes of the paths it reports.
-- The crossing check on the routed design fails: the side offset from the
-  right lane clock into the left lane receivers (150 bits) and the gearing
-  reset from the system clock into the I/O registers (35 bits) carry no
-  crossing mark, 21 marked output path bits exceed their 10 ns schedule
-  bound, and three marks of the RTL are not in the routed netlist.
+- The crossing check on the routed design fails on 174 bits: the side
+  offset from the right lane clock into the left lane receivers (150 bits)
+  carries no crossing mark, 21 marked output path bits exceed their 10 ns
+  schedule bound (10.87 to 11.65 ns), and three marks of the RTL are not
+  in the routed netlist. The gearing reset into the I/O registers (35 bits)
+  is accepted by name, as the specification states, since it changes only
+  while the edge clocks are stopped.
 - Hold: three violations on seed 3 and one on seed 2, each on a register
   clocked over fabric routing from a PLL output or the reference input,
   where the check has no common-path credit.

@@ -149,15 +149,23 @@ Max frequency for clock                 '$glbnet$sys_clk': 98.51 MHz (PASS at 12
 
 ## Clock crossings
 
-scripts/check_crossings.py exit status 1, 50 failure lines, the first 25:
+scripts/check_crossings.py exit status 1. Its summary, its failures grouped by net with bus indices removed, and the first ten failures:
 
 ```
-check_crossings: 881 marked crossing bits, 185 unmarked, 209 failures
-FAIL unmarked crossing clocks.system_pll.CLKOP -> clocks.right_divider.CDIVX: net gear_rst into out_data[3]$tr_io$IOL.LSR
-FAIL unmarked crossing clocks.system_pll.CLKOP -> clocks.right_divider.CDIVX: net gear_rst into out_data[2]$tr_io$IOL.LSR
-FAIL unmarked crossing clocks.system_pll.CLKOP -> clocks.right_divider.CDIVX: net gear_rst into out_data[1]$tr_io$IOL.LSR
-FAIL unmarked crossing clocks.system_pll.CLKOP -> clocks.right_divider.CDIVX: net gear_rst into out_data[0]$tr_io$IOL.LSR
-FAIL unmarked crossing clocks.system_pll.CLKOP -> clocks.right_divider.CDIVX: net gear_rst into out_clk$tr_io$IOL.LSR
+check_crossings: 881 marked crossing bits, 150 unmarked, 35 accepted by name (gear_rst), 174 failures
+GROUP 150 unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: net side_offset
+GROUP 6 output_path.lead_groups: routed delay exceeds its schedule bound
+GROUP 6 output_path.e_used: routed delay exceeds its schedule bound
+GROUP 2 output_path.residual: routed delay exceeds its schedule bound
+GROUP 2 output_path.e_waits: routed delay exceeds its schedule bound
+GROUP 1 output_path.next_number_CCU2C_S1_1_B0_LUT4_Z_D_CCU2C_S1_S0_CCU2C_S1_CIN_CCU2C_COUT_S0_LUT4_B_Z: routed delay exceeds its schedule bound
+GROUP 1 output_path.lead_frames: routed delay exceeds its schedule bound
+GROUP 1 output_path.forced_step: routed delay exceeds its schedule bound
+GROUP 1 output_path.capture_LUT4_Z_D_LUT4_D_C_LUT4_Z_D_LUT4_Z_1_D: routed delay exceeds its schedule bound
+GROUP 1 output_path.capture_LUT4_Z_D_LUT4_D_C_LUT4_Z_D_LUT4_Z_D: routed delay exceeds its schedule bound
+GROUP 1 mark on right_skip_held in the RTL is not in the routed netlist
+GROUP 1 mark on summary_ok in the RTL is not in the routed netlist
+GROUP 1 mark on waiting in the RTL is not in the routed netlist
 FAIL unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: net side_offset[0] into lanes[9].receiver.align.right_pos_TRELLIS_FF_Q_7.DI
 FAIL unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: net side_offset[0] into lanes[9].receiver.align.right_pos_TRELLIS_FF_Q_6.DI
 FAIL unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: net side_offset[0] into lanes[9].receiver.align.right_pos_TRELLIS_FF_Q_5.DI
@@ -168,16 +176,6 @@ FAIL unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: 
 FAIL unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: net side_offset[0] into lanes[9].receiver.align.right_pos_TRELLIS_FF_Q.DI
 FAIL unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: net side_offset[0] into lanes[9].receiver.align.period_carry_TRELLIS_FF_Q_1.DI
 FAIL unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: net side_offset[0] into lanes[9].receiver.align.period_carry_TRELLIS_FF_Q.DI
-FAIL unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: net side_offset[0] into lanes[8].receiver.align.right_pos_TRELLIS_FF_Q_7.DI
-FAIL unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: net side_offset[0] into lanes[8].receiver.align.right_pos_TRELLIS_FF_Q_6.DI
-FAIL unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: net side_offset[0] into lanes[8].receiver.align.right_pos_TRELLIS_FF_Q_5.DI
-FAIL unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: net side_offset[0] into lanes[8].receiver.align.right_pos_TRELLIS_FF_Q_4.DI
-FAIL unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: net side_offset[0] into lanes[8].receiver.align.right_pos_TRELLIS_FF_Q_3.DI
-FAIL unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: net side_offset[0] into lanes[8].receiver.align.right_pos_TRELLIS_FF_Q_2.DI
-FAIL unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: net side_offset[0] into lanes[8].receiver.align.right_pos_TRELLIS_FF_Q_1.DI
-FAIL unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: net side_offset[0] into lanes[8].receiver.align.right_pos_TRELLIS_FF_Q.DI
-FAIL unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: net side_offset[0] into lanes[8].receiver.align.period_carry_TRELLIS_FF_Q_1.DI
-FAIL unmarked crossing clocks.right_divider.CDIVX -> clocks.left_divider.CDIVX: net side_offset[0] into lanes[8].receiver.align.period_carry_TRELLIS_FF_Q.DI
 ```
 
 ## Hold
