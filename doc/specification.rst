@@ -851,13 +851,13 @@ included.
 The slot reader, the launcher, the clocking and the core registers are left
 free. The lanes follow their pins, the stacks follow the order of their
 lanes from left to right, and each boundary merger spans its two stacks.
-The regions overlap because the device is 84% full and a tight region
-cannot be legalised. The placer's global solution does not see the regions,
+The regions overlap because a tight region cannot be legalised with the
+device 70% full. The placer's global solution does not see the regions,
 so they act through its legaliser and refinement. On seed 3 of the same
 netlist they cut the placed wirelength by 13% (``runs/pnr_routing_attempts.md``).
 
 The multipliers sit in three rows of 52 sites (Y 10, 34 and 58) and the
-block RAMs in rows at Y 22, 46 and 70, and the design uses 85% and 75% of
+block RAMs in rows at Y 22, 46, 70 and 82, and the design uses 85% and 75% of
 them. The placer spreads each kind over its rows, so a free placement leaves
 the nets of a multiplier about 23 tiles long on average, against 4 for the nets
 between logic cells. The flow therefore places twice. The second placement
@@ -866,6 +866,10 @@ cell gets a target at the mean position of the logic on its nets, and the
 sites are matched to the targets for the least total distance
 (``flow/hard_sites.py``). The logic then gathers around the fixed blocks,
 and the regions above still apply to it.
+
+The second placement is routed by router1 without timing weights. router2
+stops at about 15,000 overused wires on every placement of this design,
+while router1 finishes in about 90 minutes (``runs/pnr_routing_attempts.md``).
 
 System and RGMII domains
 ------------------------
