@@ -170,35 +170,45 @@ module tm_slot_reader (
     (* keep *) reg [4:0] first_tag_low;
     (* keep *) reg [4:0] first_tag_high;
 
-    // lowest source lane, first within each stack and then over the stacks
-    function [4:0] stack_lowest;
-        input [5:0]     source;
-        input [6*5-1:0] tags;
-        integer member;
-        begin
-            stack_lowest = 5'd0;
-            for (member = 5; member >= 0; member = member - 1)
-                if (source[member])
-                    stack_lowest = tags[5 * member +: 5];
-        end
-    endfunction
+    // LOWEST SOURCE LANE
+    // Each side picks its lowest source lane by a tree of priority pairs and
+    // the left side goes first, so that no select chain crosses the device.
+    wire [1:0]     side_any;
+    wire [2*5-1:0] side_tag;
 
-    wire [4:0]     stack_any;
-    wire [5*5-1:0] stack_tag;
-
-    genvar c;
+    genvar c, node;
     generate
-        for (c = 0; c < 5; c = c + 1) begin : stack
-            assign stack_any[c] = |tag_source[6 * c +: 6];
-            assign stack_tag[5 * c +: 5] = stack_lowest(tag_source[6 * c +: 6], lane_tag[30 * c +: 30]);
+        for (c = 0; c < 2; c = c + 1) begin : side
+            wire [15:0]     any_0 = {1'b0, tag_source[15 * c +: 15]};
+            wire [16*5-1:0] tag_0 = {5'd0, lane_tag[75 * c +: 75]};
+            wire [7:0]      any_1;
+            wire [8*5-1:0]  tag_1;
+            wire [3:0]      any_2;
+            wire [4*5-1:0]  tag_2;
+            wire [1:0]      any_3;
+            wire [2*5-1:0]  tag_3;
+
+            for (node = 0; node < 8; node = node + 1) begin : level_1
+                assign any_1[node]         = any_0[2 * node] | any_0[2 * node + 1];
+                assign tag_1[5 * node +: 5] = any_0[2 * node] ? tag_0[10 * node +: 5] : tag_0[10 * node + 5 +: 5];
+            end
+
+            for (node = 0; node < 4; node = node + 1) begin : level_2
+                assign any_2[node]         = any_1[2 * node] | any_1[2 * node + 1];
+                assign tag_2[5 * node +: 5] = any_1[2 * node] ? tag_1[10 * node +: 5] : tag_1[10 * node + 5 +: 5];
+            end
+
+            for (node = 0; node < 2; node = node + 1) begin : level_3
+                assign any_3[node]         = any_2[2 * node] | any_2[2 * node + 1];
+                assign tag_3[5 * node +: 5] = any_2[2 * node] ? tag_2[10 * node +: 5] : tag_2[10 * node + 5 +: 5];
+            end
+
+            assign side_any[c]         = any_3[0] | any_3[1];
+            assign side_tag[5 * c +: 5] = any_3[0] ? tag_3[4:0] : tag_3[9:5];
         end
     endgenerate
 
-    wire [4:0] first_stack = stack_any & ~{stack_any[3:0] | {stack_any[2:0], 1'b0} | {stack_any[1:0], 2'b00}
-                                           | {stack_any[0], 3'b000}, 1'b0};
-    wire [4:0] lowest_tag = ({5{first_stack[0]}} & stack_tag[4:0]) | ({5{first_stack[1]}} & stack_tag[9:5])
-                            | ({5{first_stack[2]}} & stack_tag[14:10]) | ({5{first_stack[3]}} & stack_tag[19:15])
-                            | ({5{first_stack[4]}} & stack_tag[24:20]);
+    wire [4:0] lowest_tag = side_any[0] ? side_tag[4:0] : side_tag[9:5] & {5{side_any[1]}};
 
     always @(posedge clk)
         if (phase[1]) begin
