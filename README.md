@@ -56,8 +56,8 @@ only when what it reads has changed. `build/` is never committed.
 ## Status
 
 The figures below name the commit or run that made them. The 21 short
-top-level cases were last run on commit b95c94d and the drift case on
-508fb5a (`runs/tb_regression.md`).
+top-level cases were last run on commit ed730b0, with the same figures as
+on b95c94d, and the drift case on 508fb5a (`runs/tb_regression.md`).
 c1424b2 changed only the output path's track index select after that, and
 its unit tests and five top-level cases passed on it. The coverage was last run
 on 1b3b210, whose RTL equals that of c1424b2, with all 21 cases passing
@@ -65,7 +65,9 @@ on 1b3b210, whose RTL equals that of c1424b2, with all 21 cases passing
 routing attempts are those of `runs/pnr_routing_attempts.md`. The routed
 full device is run AE (`runs/pnr_seed3.md`): the placement of `make pnr
 SEED=3 THREADS=4` at 1b3b210 routed with router1. Its design RTL is that
-of c1424b2, which HEAD has again since 7e49225.
+of c1424b2. Since then only the slot reader's choice of the lowest source
+lane's tag has changed (ed730b0, proven equal in function, 43 more logic
+cells), and that netlist has not been placed and routed yet.
 
 ### Met
 
@@ -80,7 +82,7 @@ of c1424b2, which HEAD has again since 7e49225.
   resolution, spy buffers and projection in CI
   (`tests/rtl/test_netlist_units.py`).
 - Top-level testbench against the model at the pins, in Verilator: all 21
-  short cases pass on commit b95c94d and the 11 ms drift case on 508fb5a,
+  short cases pass on commit ed730b0 and the 11 ms drift case on 508fb5a,
   every output word and header compared with the model, every frame placed
   at E + 400, and every frame summary read at least two core cycles after
   its write (`runs/tb_regression.md`, seed 1 only). The short four-state
@@ -122,7 +124,7 @@ not built, with its reason.
 
 | # | Issue | Reason and state |
 |---|---|---|
-| 1 | No fabric clock meets its target on the routed device: core 74.2 MHz (target 120), left and right lane clocks 88.9 and 85.5 MHz (100), system clock 100.9 MHz (125); the RGMII receive clock meets 125 MHz at 168.2 (run AE, `runs/pnr_seed3.md`). Seed 2 gives 76.3, 84.4, 79.4 and 98.5 MHz (run AF, `runs/pnr_seed2.md`). | Routing without timing weights is what let the design route at all: router2 stalls at 15,000 to 16,500 overused wires on every seed and variant tried (runs T to AD of `runs/pnr_routing_attempts.md`), and router1 without timing finished in 88 minutes. The worst core path on both seeds is the slot reader's choice of the lowest source lane's tag, about ten LUT levels spread across the device with 11 to 12 ns of routing. Next are router1 with timing weights on the same placement and fixes of the reported paths. |
+| 1 | No fabric clock meets its target on the routed device: core 74.2 MHz (target 120), left and right lane clocks 88.9 and 85.5 MHz (100), system clock 100.9 MHz (125); the RGMII receive clock meets 125 MHz at 168.2 (run AE, `runs/pnr_seed3.md`). Seed 2 gives 76.3, 84.4, 79.4 and 98.5 MHz (run AF, `runs/pnr_seed2.md`). | Routing without timing weights is what let the design route at all: router2 stalls at 15,000 to 16,500 overused wires on every seed and variant tried (runs T to AD of `runs/pnr_routing_attempts.md`), and router1 without timing finished in 88 minutes. The worst core path on both seeds is the slot reader's choice of the lowest source lane's tag, about ten LUT levels spread across the device with 11 to 12 ns of routing. ed730b0 shortens that selection, not yet placed and routed. Next are router1 with timing weights on the same placement and fixes of the reported paths. |
 | 2 | Hold fails on the routed device: three violations on seed 3 and one on seed 2, the worst -0.278 ns, each on a register clocked over fabric routing from a PLL output or the reference input (the core enable synchronizer and the reference monitor toggle). | `scripts/check_hold.py` on the SDF of runs AE and AF. It has no common-path credit (issue 17), which makes exactly this case pessimistic, so the violations may not be real; not yet resolved either way. The other endpoints of the core clock pass, and the lane, system and RGMII clocks have a worst slack of 0.359 ns. |
 | 3 | Seeds 3 and 2 are routed and recorded (runs AE and AF); the release needs four seeds reported (3, 1, 2 and 7), with every clock and hold met on the committed seed and on at least one other. | Seed 7 is in its first router1 run and seed 1 has not been routed with router1. router2 stalled on seeds 1, 2, 3 and 4 (runs W, X, Z and AA). |
 | 4 | The crossing check fails on the routed device, 174 failures on both seeds: the side offset from the right lane clock into the left lane receivers carries no crossing mark (150 bits), 21 marked output path bits exceed their 10 ns schedule bound (10.87 to 11.65 ns on seed 3), and the marks on `waiting`, `summary_ok` and `right_skip_held` are not in the routed netlist. | `scripts/check_crossings.py` on runs AE and AF (881 marked crossing bits). The gearing reset into the I/O registers (35 bits) is accepted by name, as the specification's crossing section states, since it changes only while the edge clocks are stopped. `SIDE_OFFSET` is a host register of the right side that the left lanes use without a synchronizer, so it needs a mark and a rule that it is written only while the left lanes are held; the output path's bits need a shorter route or a longer schedule; `summary_ok` is known issue 22. |

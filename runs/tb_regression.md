@@ -105,3 +105,12 @@ The short four-state run, `python3 scripts/run_tb.py --case smoke --sim
 icarus --four-state 250 100`, passed on the same RTL with no unknown output
 and the monitor's 161 captures at least 25.0 ns after their writes. `drift`
 was not run on b95c94d.
+
+## Lowest source lane by side (ed730b0)
+
+The 21 short cases were run on ed730b0, whose slot reader picks the lowest
+source lane's tag by a priority tree on each side, with `python3
+scripts/run_tb.py --case NAME` in Verilator, seed 1, five cases side by
+side. All 21 passed with the same events compared, replies, summary
+captures and smallest spacings as on b95c94d in the table above. The four-state
+run and `drift` were not run on ed730b0.
