@@ -114,7 +114,7 @@ def pack():
 
 
 # router2 stops at about 15,000 overused wires on every placement of this design, while router1
-# finishes, after about 80 minutes on seed 3
+# finishes in about 90 minutes on seeds 3 and 2
 def pnr(seed, router="router1", threads=1):
     synth_out = synth()
     place_options = ["--pre-place", FLOORPLAN, "--placer", "static", "--seed", str(seed),
