@@ -519,8 +519,8 @@ routed designs:
 
 The flow now routes with router1 (`scripts/flow.py`), so `make pnr
 SEED=3` places as run W and routes as run AE. router1 on the free
-placement of run P had 191,587 arcs left after 998 s; the fixed hard
-blocks are what let it finish.
+placement of run P (netlist of 56d4415) had 191,587 arcs left after 998 s,
+where run AE had 83,827 left after 993 s.
 
 ### Next
 
@@ -529,9 +529,10 @@ blocks are what let it finish.
   against 100 and the system clock 100.9 against 125. Its worst core path
   on both seeds is the slot reader's choice of the lowest source lane's
   tag, which runs across the device in about ten LUT levels with 11 to 12
-  ns of routing. Routing
-  was not timing-driven, so the next runs are router1 with timing weights
-  on this placement and the fixes of the paths it reports.
+  ns of routing. ed730b0 keeps that choice on each side of the device,
+  not yet placed and routed. Routing was not timing-driven, so the next
+  runs are router1 with timing weights on this placement and the fixes of
+  the paths it reports.
 - The crossing check on the routed design fails on 174 bits: the side
   offset from the right lane clock into the left lane receivers (150 bits)
   carries no crossing mark, 21 marked output path bits exceed their 10 ns
@@ -547,6 +548,7 @@ blocks are what let it finish.
   core registers' configuration outputs. A narrow configuration write port
   with copies next to the finders and mergers was written and simulated
   but not yet placed.
+
 ## Fixes
 
 - The floorplan, now applied by the flow before placement.
