@@ -132,7 +132,7 @@ def pnr(seed, router="router1", threads=1):
         outputs["--router2-heatmap"] = "heat_"
     key = digest([LPF, FLOORPLAN, "flow/hard_sites.py"], os.path.basename(synth_out) + tool_version("nextpnr-ecp5") +
                  " ".join(place_options) + f" | {HARD_SITE_PASSES} {ROUTE_MARGIN} | " + " ".join(route_options) +
-                 " ".join(outputs))
+                 " ".join(outputs) + f" | timing-driven {timing_driven(router)}")
     out, cached = stage_dir(f"pnr-s{seed}", key)
     if cached:
         print(f"flow: place and route cached in {os.path.relpath(out, ROOT)}")
@@ -152,10 +152,9 @@ def pnr(seed, router="router1", threads=1):
             os.path.join(out, f"place{placement}.out"), timing_fail_ok=True,
             env={"TM_HARD_SITES_FROM": previous} if previous else None)
 
-    # ROUTING WITHOUT TIMING WEIGHTS
-    # router2 lowers the congestion cost of an arc by its criticality, and on this design that
-    # left 7% to 9% more overused wires. A placed netlist carries the settings of the run that
-    # wrote it, and they override the command line, so they are set in the file.
+    # ROUTING
+    # A placed netlist carries the settings of the run that wrote it, and they override the
+    # command line, so the router settings are set in the file.
     unrouted = os.path.join(out, "unrouted.json")
     routing_settings(placed, unrouted, router, threads)
     files = [arg for option, name in outputs.items() for arg in (option, os.path.join(out, name))]
@@ -172,6 +171,13 @@ def nextpnr_bool(value):
     return "0" * 31 + ("1" if value else "0")
 
 
+# router2 lowers the congestion cost of an arc by its criticality, which left 7% to 9% more
+# overused wires on this design, so it routes without timing weights. router1 finishes with them
+# on seed 3, and the core clock rose from 74.2 to 93.1 MHz on the same placement.
+def timing_driven(router):
+    return router == "router1"
+
+
 def routing_settings(placed, unrouted, router, threads):
     with open(placed) as f:
         design = json.load(f)
@@ -182,7 +188,7 @@ def routing_settings(placed, unrouted, router, threads):
     for name in ("timing_driven", "router", "threads"):
         if name not in settings:
             sys.exit(f"flow: {placed} has no setting {name}")
-    settings["timing_driven"] = nextpnr_bool(False)
+    settings["timing_driven"] = nextpnr_bool(timing_driven(router))
     settings["router"] = router
     settings["router2/alt-weights"] = nextpnr_bool(router == "router2")
     settings["threads"] = format(threads, "032b")

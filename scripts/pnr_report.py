@@ -109,8 +109,10 @@ def main():
                                "pass before, then routed from the last placement with "
                                f"--no-pack --no-place --router {args.router}"
                                + (" --router2-alt-weights" if args.router == "router2" else "")
-                               + f", the placement's timing_driven setting cleared and a router2 box margin of "
-                               f"{flow.ROUTE_MARGIN} tiles")
+                               + (", timing-driven" if flow.timing_driven(args.router) else
+                                  ", the placement's timing_driven setting cleared")
+                               + (f" and a router2 box margin of {flow.ROUTE_MARGIN} tiles"
+                                  if args.router == "router2" else ""))
     lines = [f"# Full place and route, seed {args.seed}", "",
              f"Commit {args.commit or commit()}, nextpnr-ecp5 --85k --package CABGA381 --speed 8 {options}, "
              "no allow-fail or allow-unconstrained option.", "",

@@ -48,7 +48,7 @@ def convert(tmp_path, design, router, threads):
 def check_unrouted(placed, unrouted, router, threads, margin=None):
     margin = str(flow.ROUTE_MARGIN) if margin is None else margin
     settings = unrouted["modules"]["tm_top"]["settings"]
-    assert settings["timing_driven"] == FALSE
+    assert settings["timing_driven"] == (TRUE if router == "router1" else FALSE)
     assert settings["router"] == router
     assert settings["threads"] == THREADS[threads]
     assert settings["router2/bbMargin/x"] == margin
@@ -142,3 +142,10 @@ def test_check_rejects_changed_cell(tmp_path):
     unrouted["modules"]["tm_top"]["cells"]["merge.slot_q"]["attributes"]["NEXTPNR_BEL"] = "X12/Y30/FF1"
     with pytest.raises(AssertionError):
         check_unrouted(placed, unrouted, "router2", 4)
+
+
+def test_timing_weights_by_router(tmp_path):
+    placed = placed_design(timing_driven=FALSE)
+    assert convert(tmp_path, placed, "router1", 2)["modules"]["tm_top"]["settings"]["timing_driven"] == TRUE
+    placed = placed_design(timing_driven=TRUE)
+    assert convert(tmp_path, placed, "router2", 2)["modules"]["tm_top"]["settings"]["timing_driven"] == FALSE
