@@ -185,6 +185,12 @@ the event tag of the event and two of the error summary flags.
      - more than 16 survivors
      - zero
 
+The finders and mergers work from copies of the window, weight and
+threshold registers, and a copy takes a host write one core cycle after the
+register that the host reads back. The table-written flag covers that cycle,
+because it marks the events in flight for 256 core cycles after any window
+or merge write.
+
 Event path
 ----------
 
@@ -849,7 +855,12 @@ included.
      - system unit (Ethernet, register engine)
 
 The slot reader, the launcher, the clocking and the core registers are left
-free. The lanes follow their pins, the stacks follow the order of their
+free. The windows, weights and thresholds that the finders and mergers use
+are copies that ``tm_core`` keeps in the block of each stack and boundary,
+so they are placed with their users. Only the 46 bits of the configuration
+write port then run from the core registers across the device, instead of
+the 384 bits of the registers themselves, and the copies add 768
+flip-flops. The lanes follow their pins, the stacks follow the order of their
 lanes from left to right, and each boundary merger spans its two stacks.
 The regions overlap because a tight region cannot be legalised with the
 device 70% full. The placer's global solution does not see the regions,

@@ -129,6 +129,38 @@ Core event path ports
 ``tm_merger`` starts when the finders are done, and ``tm_resolve`` starts
 within the merger budget, so ``LAT_MERGER`` covers both.
 
+Core configuration
+------------------
+
+``tm_core_regs`` holds the window, weight and threshold registers that the
+host reads and writes. ``tm_core`` keeps a copy of the windows in the block
+of each stack (``stack[s]``) and a copy of the weights and threshold of each
+boundary in the block of that boundary (``boundary[b]``), and passes them to
+the finder and merger ports. The copies start from the defaults in
+``rtl/tables/defaults.vh`` and have no reset. A host write reaches them
+through a narrow write port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``window_we``
+     - 6
+     - bit l writes the copies of ``WINDOW[l]``
+   * - ``merge_we``
+     - 12
+     - bit 3b writes ``MERGE_WEIGHT_YC[b]``, bit 3b + 1
+       ``MERGE_WEIGHT_AZ[b]`` and bit 3b + 2 ``MERGE_THRESHOLD[b]``
+   * - ``config_wdata``
+     - 28
+     - bits 27:0 of the bus write data, in the register's layout
+
+The strobes and the data are registered in ``tm_core_regs``. At most one
+strobe is asserted, for one cycle, in the cycle after the host write, so a
+copy takes the new value one core cycle after the register.
+
 Core to output
 --------------
 

@@ -24,10 +24,9 @@ module tm_core (
     input  wire [4:0]        coef_we,
     input  wire [8:0]        coef_addr,
     input  wire [35:0]       coef_wdata,
-    input  wire [59:0]       win_y,
-    input  wire [35:0]       win_a,
-    input  wire [4*48-1:0]   merge_weight,
-    input  wire [4*24-1:0]   merge_threshold,
+    input  wire [5:0]        window_we,      // one per layer
+    input  wire [11:0]       merge_we,       // 3 * boundary + word
+    input  wire [27:0]       config_wdata,
 
     // output buffer
     output reg               ob_pay_we,
@@ -41,6 +40,12 @@ module tm_core (
 /* verilator lint_off UNUSEDPARAM */
 `include "tm_budget.vh"
 /* verilator lint_on UNUSEDPARAM */
+`include "rtl/tables/defaults.vh"
+
+    localparam [4*48-1:0] DEFAULT_WEIGHT    = {DEFAULT_WEIGHT_B3, DEFAULT_WEIGHT_B2, DEFAULT_WEIGHT_B1,
+                                               DEFAULT_WEIGHT_B0};
+    localparam [4*24-1:0] DEFAULT_THRESHOLD = {DEFAULT_THRESHOLD_B3, DEFAULT_THRESHOLD_B2,
+                                               DEFAULT_THRESHOLD_B1, DEFAULT_THRESHOLD_B0};
 
     // Merger and resolution run side by side from the finders' done.
     // Resolution iterates once the duplicate matrices are complete.
@@ -72,6 +77,25 @@ module tm_core (
             /* verilator lint_off UNUSEDSIGNAL */
             wire [6*6-1:0] cand_mask;  // not used past the finder
             /* verilator lint_on UNUSEDSIGNAL */
+
+            // Window copy of the stack, declared in the stack's block so that
+            // the floorplan places it with the finder. The five copies are
+            // equal, and keep stops synthesis from merging them into one.
+            (* keep *) reg [59:0] win_y;
+            (* keep *) reg [35:0] win_a;
+
+            initial begin
+                win_y = DEFAULT_WIN_Y;
+                win_a = DEFAULT_WIN_A;
+            end
+
+            integer l;
+            always @(posedge clk)
+                for (l = 0; l < 6; l = l + 1)
+                    if (window_we[l]) begin
+                        win_y[10*l +: 10] <= config_wdata[9:0];
+                        win_a[6*l +: 6]   <= config_wdata[21:16];
+                    end
 
             tm_projection #(.STACK(s)) projection (
                 .clk       (clk),
@@ -131,6 +155,24 @@ module tm_core (
 
     generate
         for (b = 0; b < 4; b = b + 1) begin : boundary
+            // weight and threshold copy of the boundary
+            reg [47:0] weight;
+            reg [23:0] threshold;
+
+            initial begin
+                weight    = DEFAULT_WEIGHT[48*b +: 48];
+                threshold = DEFAULT_THRESHOLD[24*b +: 24];
+            end
+
+            always @(posedge clk) begin
+                if (merge_we[3*b])
+                    weight[23:0] <= {config_wdata[27:16], config_wdata[11:0]};
+                if (merge_we[3*b+1])
+                    weight[47:24] <= {config_wdata[27:16], config_wdata[11:0]};
+                if (merge_we[3*b+2])
+                    threshold <= config_wdata[23:0];
+            end
+
             tm_merger #(.BOUNDARY(b)) merger (
                 .clk         (clk),
                 .rst         (rst),
@@ -145,8 +187,8 @@ module tm_core (
                 .right_c     (cand_c[72*(b+1) +: 72]),
                 .right_a     (cand_a[42*(b+1) +: 42]),
                 .right_z     (cand_z[42*(b+1) +: 42]),
-                .weight      (merge_weight[48*b +: 48]),
-                .threshold   (merge_threshold[24*b +: 24]),
+                .weight      (weight),
+                .threshold   (threshold),
                 .done        (merger_done[b]),
                 .dup         (dup[36*b +: 36])
             );

@@ -17,10 +17,9 @@ module tm_core_regs (
     output reg  [4:0]     coef_we,
     output reg  [8:0]     coef_addr,       // layer in 8:6, mask in 5:0
     output reg  [35:0]    coef_wdata,
-    output reg  [59:0]    win_y,
-    output reg  [35:0]    win_a,
-    output reg  [4*48-1:0] merge_weight,
-    output reg  [4*24-1:0] merge_threshold,
+    output reg  [5:0]     window_we,       // one per layer
+    output reg  [11:0]    merge_we,        // 3 * boundary + word
+    output reg  [27:0]    config_wdata,
     output reg  [29:0]    lane_enable,
     output wire           table_written,
 
@@ -37,8 +36,14 @@ module tm_core_regs (
 
     // CONFIGURATION
     // Configuration keeps its value through a core reset, so that a relock
-    // does not undo what the host has written.
-    reg [3:0] table_high;
+    // does not undo what the host has written. The finders and mergers use
+    // copies of the windows, weights and thresholds kept next to them in
+    // tm_core, which take each write one cycle after the registers here.
+    reg [3:0]      table_high;
+    reg [59:0]     win_y;
+    reg [35:0]     win_a;
+    reg [4*48-1:0] merge_weight;
+    reg [4*24-1:0] merge_threshold;
 
     initial begin
         table_high      = 4'd0;
@@ -163,6 +168,8 @@ module tm_core_regs (
         bus_ready <= 1'b0;
         geom_we   <= 5'd0;
         coef_we   <= 5'd0;
+        window_we <= 6'd0;
+        merge_we  <= 12'd0;
 
         if (counter_read && !walking) begin
             bus_ready    <= 1'b1;
@@ -216,24 +223,31 @@ module tm_core_regs (
                     if (offset == 12'h001)
                         table_high <= bus_wdata[3:0];
                     // windows, weights and thresholds flag the events in flight like a table write
-                    if (window_word || merge_word)
+                    if (window_word || merge_word) begin
                         written_hold <= 8'd255;
+                        config_wdata <= bus_wdata[27:0];
+                    end
                     for (i = 0; i < 6; i = i + 1)
                         if (offset == 12'h008 + i[11:0]) begin
                             win_y[10 * i +: 10] <= bus_wdata[9:0];
                             win_a[6 * i +: 6]   <= bus_wdata[21:16];
+                            window_we[i]        <= 1'b1;
                         end
                     for (i = 0; i < 4; i = i + 1) begin
                         if (offset == 12'h010 + {i[9:0], 2'd0}) begin
                             merge_weight[48 * i +: 12]      <= bus_wdata[11:0];
                             merge_weight[48 * i + 12 +: 12] <= bus_wdata[27:16];
+                            merge_we[3 * i]                 <= 1'b1;
                         end
                         if (offset == 12'h011 + {i[9:0], 2'd0}) begin
                             merge_weight[48 * i + 24 +: 12] <= bus_wdata[11:0];
                             merge_weight[48 * i + 36 +: 12] <= bus_wdata[27:16];
+                            merge_we[3 * i + 1]             <= 1'b1;
                         end
-                        if (offset == 12'h012 + {i[9:0], 2'd0})
+                        if (offset == 12'h012 + {i[9:0], 2'd0}) begin
                             merge_threshold[24 * i +: 24] <= bus_wdata[23:0];
+                            merge_we[3 * i + 2]           <= 1'b1;
+                        end
                     end
                 end else begin
                     bus_rdata <= read_word;

@@ -295,10 +295,9 @@ module tm_top (
     wire [4:0]       coef_we;
     wire [8:0]       coef_addr;
     wire [35:0]      coef_wdata;
-    wire [59:0]      win_y;
-    wire [35:0]      win_a;
-    wire [4*48-1:0]  merge_weight;
-    wire [4*24-1:0]  merge_threshold;
+    wire [5:0]       window_we;
+    wire [11:0]      merge_we;
+    wire [27:0]      config_wdata;
     wire             table_written;
     wire             ob_pay_we;
     wire [5:0]       ob_pay_addr;
@@ -325,10 +324,9 @@ module tm_top (
         .coef_we         (coef_we),
         .coef_addr       (coef_addr),
         .coef_wdata      (coef_wdata),
-        .win_y           (win_y),
-        .win_a           (win_a),
-        .merge_weight    (merge_weight),
-        .merge_threshold (merge_threshold),
+        .window_we       (window_we),
+        .merge_we        (merge_we),
+        .config_wdata    (config_wdata),
         .ob_pay_we       (ob_pay_we),
         .ob_pay_addr     (ob_pay_addr),
         .ob_pay_data     (ob_pay_data),
@@ -412,10 +410,9 @@ module tm_top (
         .coef_we         (coef_we),
         .coef_addr       (coef_addr),
         .coef_wdata      (coef_wdata),
-        .win_y           (win_y),
-        .win_a           (win_a),
-        .merge_weight    (merge_weight),
-        .merge_threshold (merge_threshold),
+        .window_we       (window_we),
+        .merge_we        (merge_we),
+        .config_wdata    (config_wdata),
         .lane_enable     (lane_enable),
         .table_written   (table_written),
         .event_done      (ob_meta_we),

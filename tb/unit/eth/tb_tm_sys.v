@@ -139,7 +139,7 @@ module tb_tm_sys;
         .bus_rdata (core_rdata),
         .geom_we (geom_we), .geom_addr (geom_addr), .geom_wdata (geom_wdata),
         .coef_we (), .coef_addr (), .coef_wdata (),
-        .win_y (), .win_a (), .merge_weight (), .merge_threshold (), .lane_enable (),
+        .window_we (), .merge_we (), .config_wdata (), .lane_enable (),
         .table_written (table_written),
         .event_done (event_done), .event_flags (event_flags), .event_drop (event_drop)
     );

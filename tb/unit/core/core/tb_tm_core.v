@@ -27,6 +27,10 @@ module tb_tm_core;
     wire [4*48-1:0]  merge_weight    = registers[0][287:96];
     wire [4*24-1:0]  merge_threshold = registers[0][383:288];
 
+    reg  [5:0]       window_we    = 6'd0;
+    reg  [11:0]      merge_we     = 12'd0;
+    reg  [27:0]      config_wdata = 28'd0;
+
     wire         ob_pay_we;
     wire [5:0]   ob_pay_addr;
     wire [31:0]  ob_pay_data;
@@ -52,10 +56,9 @@ module tb_tm_core;
         .coef_we         (5'd0),
         .coef_addr       (9'd0),
         .coef_wdata      (36'd0),
-        .win_y           (win_y),
-        .win_a           (win_a),
-        .merge_weight    (merge_weight),
-        .merge_threshold (merge_threshold),
+        .window_we       (window_we),
+        .merge_we        (merge_we),
+        .config_wdata    (config_wdata),
         .ob_pay_we       (ob_pay_we),
         .ob_pay_addr     (ob_pay_addr),
         .ob_pay_data     (ob_pay_data),
@@ -71,6 +74,8 @@ module tb_tm_core;
     integer event_index;
     integer gap;
     integer g;
+    integer layer;
+    integer boundary;
     integer seed = 3;
     integer cycle = 0;
     integer start_cycle [0:4095];
@@ -123,6 +128,26 @@ module tb_tm_core;
         current = {WIDTH{1'b0}};
         repeat (4) @(posedge clk);
         rst <= 1'b0;
+
+        // configuration in register order, one word per cycle
+        for (layer = 0; layer < 6; layer = layer + 1) begin
+            window_we    <= 6'd1 << layer;
+            config_wdata <= {6'd0, win_a[6*layer +: 6], 6'd0, win_y[10*layer +: 10]};
+            @(posedge clk);
+        end
+        window_we <= 6'd0;
+        for (boundary = 0; boundary < 4; boundary = boundary + 1) begin
+            merge_we     <= 12'd1 << (3 * boundary);
+            config_wdata <= {merge_weight[48*boundary + 12 +: 12], 4'd0, merge_weight[48*boundary +: 12]};
+            @(posedge clk);
+            merge_we     <= 12'd1 << (3 * boundary + 1);
+            config_wdata <= {merge_weight[48*boundary + 36 +: 12], 4'd0, merge_weight[48*boundary + 24 +: 12]};
+            @(posedge clk);
+            merge_we     <= 12'd1 << (3 * boundary + 2);
+            config_wdata <= {4'd0, merge_threshold[24*boundary +: 24]};
+            @(posedge clk);
+        end
+        merge_we <= 12'd0;
         repeat (3) @(posedge clk);
 
         for (event_index = 0; event_index < events; event_index = event_index + 1) begin
