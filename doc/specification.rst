@@ -878,7 +878,7 @@ sites are matched to the targets for the least total distance
 (``flow/hard_sites.py``). The logic then gathers around the fixed blocks,
 and the regions above still apply to it.
 
-The second placement is routed by router1 without timing weights. router2
+The second placement is routed by router1 with timing weights. router2
 stops at about 15,000 overused wires on every placement of this design,
 while router1 finishes in about 90 minutes (``runs/pnr_routing_attempts.md``).
 

@@ -114,3 +114,13 @@ scripts/run_tb.py --case NAME` in Verilator, seed 1, five cases side by
 side. All 21 passed with the same events compared, replies, summary
 captures and smallest spacings as on b95c94d in the table above. The four-state
 run and `drift` were not run on ed730b0.
+
+## Configuration write port (07be3df)
+
+The 21 short cases were run again on the RTL of 07be3df, whose core
+registers reach the finders and mergers through a narrow write port with
+copies next to them, in the same way, six cases side by side. All 21
+passed with the same figures as on b95c94d. `table_write` and
+`reg_access_reset` are the cases that write registers, but none writes a
+window, weight or threshold, so the copies' write path is covered only by
+the tm_core unit test, which loads every word through the port.
