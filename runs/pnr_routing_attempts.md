@@ -522,17 +522,45 @@ SEED=3` places as run W and routes as run AE. router1 on the free
 placement of run P (netlist of 56d4415) had 191,587 arcs left after 998 s,
 where run AE had 83,827 left after 993 s.
 
+### Flow runs, timing weights and the configuration port (runs AG to AJ)
+
+Run AG is `scripts/flow.py pnr --seed 3 --router router1 --threads 4` at
+7e49225. Its placements were run W's to the unit (717,883 and 652,297),
+and router1 without timing weights finished in 5,574 s, with a routing
+other than run AE's (checksum 0x11ad9e47 against 0xd81c13e3); AE's placed
+file carried the threads setting 1 and AG's 4. Whether one command repeats
+exactly was not checked. Run AH is the same command on seed 7 with 3
+threads (706,924 and 655,924). Run AI is run AG's command on 7e49225 with
+the configuration write port of 07be3df (655,417). Run AJ routed run W's
+placement with router1 and timing weights, keeping the placement's
+settings, and is the record `runs/pnr_seed3.md`; the flow routes that way
+since 5bb0453.
+
+| Run | Seed | Netlist | Routing | router1 s | Core MHz (120) | Left MHz (100) | Right MHz (100) | System MHz (125) | Hold violations | Crossing failures |
+|---|---|---|---|---|---|---|---|---|---|---|
+| AE | 3 | c1424b2 | no timing, threads 1 | 5,282 | 74.2 | 88.9 | 85.5 | 100.9 | 3 | 174 |
+| AF | 2 | c1424b2 | no timing, threads 1 | 5,821 | 76.3 | 84.4 | 79.4 | 98.5 | 1 | 174 |
+| AG | 3 | c1424b2 | no timing, threads 4 | 5,574 | 79.9 | 76.0 | 79.5 | 95.6 | 2 | 174 |
+| AH | 7 | c1424b2 | no timing, threads 3 | 7,547 | 68.1 | 91.2 | 80.0 | 93.6 | 0 | 174 |
+| AI | 3 | configuration port | no timing, threads 4 | 3,864 | 77.2 | 89.8 | 87.4 | 96.1 | 1 | 168 |
+| AJ | 3 | c1424b2 | timing-driven, threads 4 | 5,792 | 93.1 | 103.2 | 98.3 | 107.7 | 2 | 169 |
+
+Timing weights cost no router time on seed 3 and gave the left lane clock
+its target. The worst core path of every run is the slot reader's choice
+of the lowest source lane's tag (10.7 to 14.7 ns), which ed730b0 keeps on
+each side of the device. The configuration port routed 31% faster than
+run AG on one seed. Neither change has been placed and routed together
+with the other or with timing weights. Runs AH and AJ are recorded with
+`scripts/pnr_report.py` (`runs/pnr_seed7.md`, `runs/pnr_seed3.md`); the
+figures of AG and AI come from their logs and the two checks run by hand.
+
 ### Next
 
-- Timing. The routed design of run AE meets none of its fabric clocks:
-  the core reaches 74.2 MHz against 120, the lane clocks 88.9 and 85.5
-  against 100 and the system clock 100.9 against 125. Its worst core path
-  on both seeds is the slot reader's choice of the lowest source lane's
-  tag, which runs across the device in about ten LUT levels with 11 to 12
-  ns of routing. ed730b0 keeps that choice on each side of the device,
-  not yet placed and routed. Routing was not timing-driven, so the next
-  runs are router1 with timing weights on this placement and the fixes of
-  the paths it reports.
+- Timing. With timing weights (run AJ) the core reaches 93.1 MHz against
+  120, the right lane clock 98.3 against 100 and the system clock 107.7
+  against 125; the left lane clock meets 100. Next is a run of HEAD
+  (ed730b0 and 07be3df) with the flow's timing-driven router1, then the
+  paths it reports.
 - The crossing check on the routed design fails on 174 bits: the side
   offset from the right lane clock into the left lane receivers (150 bits)
   carries no crossing mark, 21 marked output path bits exceed their 10 ns
@@ -543,11 +571,9 @@ where run AE had 83,827 left after 993 s.
 - Hold: three violations on seed 3 and one on seed 2, each on a register
   clocked over fabric routing from a PLL output or the reference input,
   where the check has no common-path credit.
-- Less wire in the middle of the device. The hottest zone carries 1.47
-  times the mean demand, from the finders, the boundary mergers and the
-  core registers' configuration outputs. A narrow configuration write port
-  with copies next to the finders and mergers was written and simulated
-  but not yet placed.
+- Less wire in the middle of the device: the configuration port of
+  07be3df is one step (run AI); the finders and mergers carry most of the
+  rest.
 
 ## Fixes
 
@@ -576,11 +602,12 @@ where run AE had 83,827 left after 993 s.
   second placement of run W (identical to run T) in
   `pnr_placed_1b3b210.png`.
 
-- Runs AE and AF were recorded with `scripts/pnr_report.py` from the run
-  folders outside the flow, with the placement logs of runs W and Z.
+- Runs AE, AF and AJ were recorded with `scripts/pnr_report.py` from run
+  folders outside the flow, with the placement logs of runs W and Z. Run
+  AJ's record replaced run AE's as `runs/pnr_seed3.md`.
 - Seeds other than 1, 2, 3, 4 and 7 were not placed with the floorplan and
-  fixed hard blocks, and seeds 1 and 7 were not routed with router1 on the
-  netlist of c1424b2 before this record.
+  fixed hard blocks, seed 1 was not routed with router1, and only seed 3
+  was routed with timing weights.
 - The router settings of runs Q to AD other than the margin were not
   varied: the history and present congestion weights of router2 stay at
   their defaults. router1 ran with its defaults.
