@@ -56,18 +56,20 @@ only when what it reads has changed. `build/` is never committed.
 ## Status
 
 The figures below name the commit or run that made them. The 21 short
-top-level cases were last run on commit ed730b0, with the same figures as
+top-level cases were last run on commit 07be3df, with the same figures as
 on b95c94d, and the drift case on 508fb5a (`runs/tb_regression.md`).
 c1424b2 changed only the output path's track index select after that, and
 its unit tests and five top-level cases passed on it. The coverage was last run
 on 1b3b210, whose RTL equals that of c1424b2, with all 21 cases passing
 (`runs/tb_coverage.md`). The packed sizes and the
 routing attempts are those of `runs/pnr_routing_attempts.md`. The routed
-full device is run AE (`runs/pnr_seed3.md`): the placement of `make pnr
-SEED=3 THREADS=4` at 1b3b210 routed with router1. Its design RTL is that
-of c1424b2. Since then only the slot reader's choice of the lowest source
-lane's tag has changed (ed730b0, proven equal in function, 43 more logic
-cells), and that netlist has not been placed and routed yet.
+records are `runs/pnr_seed3.md` (run AJ: the placement of `make pnr
+SEED=3 THREADS=4` at 1b3b210 routed by router1 with timing weights, as the
+flow does since 5bb0453), `runs/pnr_seed2.md` (run AF) and
+`runs/pnr_seed7.md` (run AH), all on the design RTL of c1424b2. Since then
+the slot reader's tag selection (ed730b0) and the configuration write port
+(07be3df) have changed the RTL; HEAD has not been placed and routed as a
+whole.
 
 ### Met
 
@@ -92,10 +94,11 @@ cells), and that netlist has not been placed and routed yet.
 - The whole device synthesizes, packs, places and routes on the frozen
   pin list with the floorplan of `flow/floorplan.py`, with no allow-fail or
   allow-unconstrained option: 58,868 logic cells (70%), 52,982 FFs (63%),
-  155 EBRs (75%) and 132 multipliers (85%), routed by router1 in 88 minutes
-  on seed 3 (run AE, `runs/pnr_seed3.md`), and the bitstream packs with
-  ecppack. Seed 2 routes the same way (run AF,
-  `runs/pnr_seed2.md`).
+  155 EBRs (75%) and 132 multipliers (85%), routed by router1 on seeds 3,
+  2 and 7 in 88 to 126 minutes, and the bitstreams pack with ecppack. On
+  seed 3 with timing weights (run AJ) the left lane clock meets 100 MHz
+  (103.2) and the RGMII receive clock 125 MHz (175.9). Hold passes on
+  seed 7 (run AH).
 - Netlist smoke test: the smoke case passes on the synthesized and tidied
   netlist of 4f9a914 in Verilator (`runs/tb_netlist_smoke.md`, run 4).
 - CI: 513 passed, 0 failed in 442 s on a clean checkout of 3c3b0c1. It
@@ -110,11 +113,12 @@ cells), and that netlist has not been placed and routed yet.
 
 ### Open
 
-See the known issues below. In short: the full device routes, but no fabric
-clock meets its target (core 74.2 MHz against 120, lane clocks 88.9 and
-85.5 against 100, system clock 100.9 against 125, run AE), the crossing
-check fails on 150 unmarked crossing bits and 21 marked ones over their
-bound, hold fails on three registers clocked over fabric routing, and the
+See the known issues below. In short: the full device routes, but
+the core, right lane and system clocks miss (93.1, 98.3 and 107.7 MHz
+against 120, 100 and 125 on seed 3, run AJ), the crossing check fails on
+150 unmarked crossing bits and 16 marked ones over their bound, hold
+fails on two registers clocked over fabric routing on seeds 3 and 2, and
+the
 model misses five of its six merging and sort targets.
 
 ## Known issues
@@ -124,10 +128,10 @@ not built, with its reason.
 
 | # | Issue | Reason and state |
 |---|---|---|
-| 1 | No fabric clock meets its target on the routed device: core 74.2 MHz (target 120), left and right lane clocks 88.9 and 85.5 MHz (100), system clock 100.9 MHz (125); the RGMII receive clock meets 125 MHz at 168.2 (run AE, `runs/pnr_seed3.md`). Seed 2 gives 76.3, 84.4, 79.4 and 98.5 MHz (run AF, `runs/pnr_seed2.md`). | Routing without timing weights is what let the design route at all: router2 stalls at 15,000 to 16,500 overused wires on every seed and variant tried (runs T to AD of `runs/pnr_routing_attempts.md`), and router1 without timing finished in 88 minutes. The worst core path on both seeds is the slot reader's choice of the lowest source lane's tag, about ten LUT levels spread across the device with 11 to 12 ns of routing. ed730b0 shortens that selection, not yet placed and routed. Next are router1 with timing weights on the same placement and fixes of the reported paths. |
-| 2 | Hold fails on the routed device: three violations on seed 3 and one on seed 2, the worst -0.278 ns, each on a register clocked over fabric routing from a PLL output or the reference input (the core enable synchronizer and the reference monitor toggle). | `scripts/check_hold.py` on the SDF of runs AE and AF. It has no common-path credit (issue 17), which makes exactly this case pessimistic, so the violations may not be real; not yet resolved either way. The other endpoints of the core clock pass, and the lane, system and RGMII clocks have a worst slack of 0.359 ns. |
-| 3 | Seeds 3 and 2 are routed and recorded (runs AE and AF); the release needs four seeds reported (3, 1, 2 and 7), with every clock and hold met on the committed seed and on at least one other. | Seed 7 is in its first router1 run and seed 1 has not been routed with router1. router2 stalled on seeds 1, 2, 3 and 4 (runs W, X, Z and AA). |
-| 4 | The crossing check fails on the routed device, 174 failures on both seeds: the side offset from the right lane clock into the left lane receivers carries no crossing mark (150 bits), 21 marked output path bits exceed their 10 ns schedule bound (10.87 to 11.65 ns on seed 3), and the marks on `waiting`, `summary_ok` and `right_skip_held` are not in the routed netlist. | `scripts/check_crossings.py` on runs AE and AF (881 marked crossing bits). The gearing reset into the I/O registers (35 bits) is accepted by name, as the specification's crossing section states, since it changes only while the edge clocks are stopped. `SIDE_OFFSET` is a host register of the right side that the left lanes use without a synchronizer, so it needs a mark and a rule that it is written only while the left lanes are held; the output path's bits need a shorter route or a longer schedule; `summary_ok` is known issue 22. |
+| 1 | On the routed device the core reaches 93.1 MHz (target 120), the right lane clock 98.3 (100) and the system clock 107.7 (125); the left lane clock meets 100 at 103.2 and the RGMII receive clock 125 at 175.9 (run AJ, seed 3, router1 with timing weights, `runs/pnr_seed3.md`). Without timing weights seeds 2 and 7 give 76.3 and 68.1 MHz for the core (runs AF and AH). | router2 stalls at 15,000 to 16,500 overused wires on every seed and variant tried (runs T to AD of `runs/pnr_routing_attempts.md`), and router1 finishes in 88 to 126 minutes. The worst core path on every run is the slot reader's choice of the lowest source lane's tag, about ten LUT levels spread across the device. ed730b0 keeps that choice on each side and 07be3df shortens the configuration nets, neither yet placed and routed. Next is a timing-driven run of HEAD and the paths it reports. |
+| 2 | Hold fails on the routed device: two violations on seed 3 with timing weights (run AJ, worst -0.233 ns), one on seed 2, none on seed 7, each on a register clocked over fabric routing from a PLL output or the reference input (the core enable synchronizer and the reference monitor toggle). | `scripts/check_hold.py` on the SDF of runs AJ, AF and AH. It has no common-path credit (issue 17), which makes exactly this case pessimistic, so the violations may not be real; not yet resolved either way. The other endpoints of the core clock pass, and the lane, system and RGMII clocks have a worst slack of 0.359 ns. |
+| 3 | Seeds 3, 2 and 7 are routed and recorded (runs AJ, AF and AH); the release needs four seeds reported (3, 1, 2 and 7), with every clock and hold met on the committed seed and on at least one other. | Seed 1 has not been routed with router1, and only seed 3 with timing weights. router2 stalled on seeds 1, 2, 3 and 4 (runs W, X, Z and AA). |
+| 4 | The crossing check fails on the routed device, 169 failures on seed 3 with timing weights and 174 on the other runs: the side offset from the right lane clock into the left lane receivers carries no crossing mark (150 bits), 16 to 21 marked output path bits exceed their 10 ns schedule bound (10.07 to 10.40 ns in run AJ), and the marks on `waiting`, `summary_ok` and `right_skip_held` are not in the routed netlist. | `scripts/check_crossings.py` on runs AJ, AF and AH (881 marked crossing bits). The gearing reset into the I/O registers (35 bits) is accepted by name, as the specification's crossing section states, since it changes only while the edge clocks are stopped. `SIDE_OFFSET` is a host register of the right side that the left lanes use without a synchronizer, so it needs a mark and a rule that it is written only while the left lanes are held; the output path's bits need a shorter route or a longer schedule; `summary_ok` is known issue 22. |
 | 5 | Merging efficiency 96.55% (target at least 99.0%), chains of two with one survivor 95.48% (99.0%), wrong merges of close pairs 1.61% (at most 1.0%), particles losing every candidate 0.73% (0.1%), sort against truth 97.21% (99.5%); only the exact sort meets its target (`runs/model_efficiency.md`, model commit 69d1975). | The finder mixes tracklets of close tracks, because members are chosen by the closest extrapolated position, whose error in the outer layers exceeds the spacing of close tracks. A study of seven alternative rules (`runs/model_finder_study.md`) reached at best 97.78% with a combined rule, and a finder that never mixes would still miss the close-pair target, which then needs a change in the merger too. Two attempts so far; the targets stay as set. |
 | 6 | The drift case cannot tell from the pins which lane lost a frame when dropping either lane gives the same tracks. | The header flag does not name the lane, so a loss on another lane than the drifting one passes where its tracks are the same (`runs/tb_drift.md`). |
 | 7 | Every top-level case was run on seed 1 only, so each relock case saw three divider phases. | Time. The release needs several seeds. |
@@ -136,7 +140,7 @@ not built, with its reason.
 | 10 | The latency budget has no pad left (merger and resolution 38 cycles against 34 planned). | The longest chain of duplicates needs 24 fixed-point steps. The quality field of the second release must find its cycles elsewhere. |
 | 11 | The netlist smoke test covers only the smoke case on seed 1, in two-state Verilator, before placement and without delays, and the MULT18X18D and DP16KD models it needs are the project's own. | `make netlist-smoke` passes on the netlist of 4f9a914 (`runs/tb_netlist_smoke.md`). The unit netlist tests in CI add the sort, merger, resolution, spy buffers and projection, in two-state Verilator as well. A netlist build takes about 19 minutes, so the whole-design netlist case is not in CI. |
 | 12 | The full-length Verilator runs of the release are not built. Line coverage is measured but excludes `drift` and the register paths no case drives. | `make coverage` gives 93.9% of the RTL's lines over the 21 short cases on commit 1b3b210, above the 90% target, with the core registers (74.4%), MDIO (33.3%), the lane-side register blocks, the system engine (89.2%) and the merger's elaboration-time function below 90% (`runs/tb_coverage.md`). |
-| 13 | The left-to-right timeline offset of a real build (`SIDE_OFFSET`) is not derived from the routed delay of the LLC PLL input. | The routed input net of the LLC PLL is on the global network (run AE lists its wires), and nextpnr reports no delay for a global net, so the simulation uses the models' 5 ns. |
+| 13 | The left-to-right timeline offset of a real build (`SIDE_OFFSET`) is not derived from the routed delay of the LLC PLL input. | The routed input net of the LLC PLL is on the global network (`runs/pnr_seed3.md` lists its wires), and nextpnr reports no delay for a global net, so the simulation uses the models' 5 ns. |
 | 14 | A backward move of E (the return rule) drops one output frame instead of sending the frame it cuts short. | The specification allows it, and the frame is flagged. |
 | 15 | The expected tag can be taken from a stale slot of an aligned lane with a good CRC. | Rule of the specification, seen by reasoning and not tested. |
 | 16 | RGMII pad timing assumes the PHY adds the 2 ns clock delays in both directions. | A board setting to be confirmed; no timing budget of the RGMII interface is written yet. |
