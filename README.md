@@ -101,7 +101,7 @@ whole.
   seed 7 (run AH).
 - Netlist smoke test: the smoke case passes on the synthesized and tidied
   netlist of 4f9a914 in Verilator (`runs/tb_netlist_smoke.md`, run 4).
-- CI: 513 passed, 0 failed in 442 s on a clean checkout of 3c3b0c1. It
+- CI: 515 passed, 0 failed in 316 s on a clean checkout of 7a66281. It
   covers lint of all RTL, the model tests, the pin check, the unit
   testbenches and their netlist runs, the top-level smoke case and its
   loopback checks, the crossing check and the hold check on their test
@@ -117,9 +117,8 @@ See the known issues below. In short: the full device routes, but
 the core, right lane and system clocks miss (93.1, 98.3 and 107.7 MHz
 against 120, 100 and 125 on seed 3, run AJ), the crossing check fails on
 150 unmarked crossing bits and 16 marked ones over their bound, hold
-fails on two registers clocked over fabric routing on seeds 3 and 2, and
-the
-model misses five of its six merging and sort targets.
+fails on registers clocked over fabric routing (two on seed 3, one on
+seed 2), and the model misses five of its six merging and sort targets.
 
 ## Known issues
 
