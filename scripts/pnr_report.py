@@ -44,6 +44,7 @@ def input_net(module, bits):
 # Routing a placed netlist with --no-pack does not derive the PLL output constraints again, so nextpnr
 # times the routed design against its 12 MHz default. The targets are taken from the last placement's log.
 FMAX_LINE = re.compile(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
+PATH_TOTALS = re.compile(r"Info:\s+[\d.]+ ns logic, [\d.]+ ns routing")
 
 
 def clock_targets(log):
@@ -56,7 +57,8 @@ def clock_targets(log):
 
 
 def placement_log(out):
-    logs = sorted(name for name in os.listdir(out) if re.fullmatch(r"place\d+\.log", name))
+    logs = sorted((name for name in os.listdir(out) if re.fullmatch(r"place\d+\.log", name)),
+                  key=lambda name: int(name[len("place"):-len(".log")]))
     if not logs:
         sys.exit(f"pnr_report: no placement log in {out}")
     with open(os.path.join(out, logs[-1])) as f:
@@ -73,7 +75,7 @@ def critical_path(log, clock):
             inside = False
         elif inside and re.match(r"Info:\s+(clk-skew|clk-to-q|routing|logic|setup)\s", line):
             path.append(re.sub(r"^Info:\s+", "", line))
-        elif inside and re.search(r"ns logic, .* ns routing", line):
+        elif inside and PATH_TOTALS.match(line):
             path.append(line.replace("Info: ", ""))
     return path
 
@@ -152,8 +154,7 @@ def main():
     else:
         lines.append(f"The LLC PLL input route was not found in the detailed timing report ({pll}).")
     lines += ["", "## Critical paths (report excerpt)", "", "```"]
-    crit = [l for l in log.splitlines() if "Critical path report for" in l or
-            re.search(r"Info:\s+[\d.]+ ns logic, [\d.]+ ns routing", l)]
+    crit = [l for l in log.splitlines() if "Critical path report for" in l or PATH_TOTALS.match(l)]
     lines += [l.replace("Info: ", "") for l in crit[:60]]
     lines += ["```", ""]
     worst = min(report["fmax"], key=lambda clock: report["fmax"][clock]["achieved"] / targets[clock])

@@ -52,6 +52,9 @@ def test_placement_log_is_the_last_pass(tmp_path):
     (tmp_path / "place1.log").write_text("second")
     (tmp_path / "placed1.json").write_text("{}")
     assert pnr_report.placement_log(str(tmp_path)) == ("place1.log", "second")
+    (tmp_path / "place10.log").write_text("eleventh")
+    (tmp_path / "place2.log").write_text("third")
+    assert pnr_report.placement_log(str(tmp_path)) == ("place10.log", "eleventh")
 
 
 CRITICAL_LOG = """Info: Critical path report for clock 'core_clk' (posedge -> posedge):
