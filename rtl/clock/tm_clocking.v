@@ -222,6 +222,16 @@ module tm_clocking #(
 
     tm_sync #(.WIDTH(2)) sync_locks (.clk(sys_clk), .in({left_lock, ref_lock}), .out({left_pll_locked, ref_pll_locked}));
 
+    // The sequencer takes its own copies of the lock flags, because the
+    // synchronizer outputs are also read by the system unit across the device.
+    reg ref_locked_copy;
+    reg left_locked_copy;
+
+    always @(posedge sys_clk) begin
+        ref_locked_copy  <= ref_pll_locked;
+        left_locked_copy <= left_pll_locked;
+    end
+
     // PHASE CHECK
     // Both lane clocks sample one free-running Johnson counter of the core
     // clock, so their skip positions are compared on a common scale.
@@ -392,7 +402,7 @@ module tm_clocking #(
     wire outputs_equal = (right_read == left_read);
 
     assign monitor_restart = (state == S_LOSS);
-    wire lost = ref_lost || !ref_pll_locked || !left_pll_locked;
+    wire lost = ref_lost || !ref_locked_copy || !left_locked_copy;
 
     always @(posedge sys_clk)
         if (power_rst) begin
@@ -443,17 +453,17 @@ module tm_clocking #(
                     if (ref_lost || timer_done) begin
                         timer <= SETTLE[23:0];
                         state <= S_LOSS;
-                    end else if (ref_pll_locked) begin
+                    end else if (ref_locked_copy) begin
                         left_pll_reset <= 1'b0;
                         timer <= LOCK_TIMEOUT[23:0];
                         state <= S_LEFT_LOCK;
                     end
 
                 S_LEFT_LOCK:
-                    if (ref_lost || timer_done || !ref_pll_locked) begin
+                    if (ref_lost || timer_done || !ref_locked_copy) begin
                         timer <= SETTLE[23:0];
                         state <= S_LOSS;
-                    end else if (left_pll_locked) begin
+                    end else if (left_locked_copy) begin
                         phase_tries <= 5'd0;
                         phase_fault <= 1'b0;
                         aligned <= 1'b0;

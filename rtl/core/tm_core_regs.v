@@ -55,14 +55,32 @@ module tm_core_regs (
                            DEFAULT_THRESHOLD_B0};
     end
 
+    // REQUEST STAGES
+    // The request is registered where it arrives and decoded into registers in
+    // the next cycle, so the route from the bridge, the decode and the read
+    // multiplexer each have a cycle of their own. The bridge holds one request
+    // at a time, so a write is done before the next request is decoded.
+    reg        request_valid;
+    reg        request_write;
+    reg [19:0] request_address;
+    reg [31:0] request_wdata;
+
+    always @(posedge clk) begin
+        request_valid <= bus_valid && !rst;
+        if (bus_valid) begin
+            request_write   <= bus_write;
+            request_address <= bus_address;
+            request_wdata   <= bus_wdata;
+        end
+    end
+
     // DECODE
-    wire        control = bus_address[19:16] == 4'h0 && bus_address[15:12] == 4'h0;
-    wire        geometry = bus_address[19:16] == 4'h1 && bus_address[15:10] == 6'd0
-                           && bus_address[9:7] < 3'd5;
-    wire        momentum = bus_address[19:16] == 4'h2 && bus_address[15:12] == 4'd0
-                           && bus_address[11:9] < 3'd5 && bus_address[8:6] < 3'd6;
-    wire [2:0]  stack = geometry ? bus_address[9:7] : bus_address[11:9];
-    wire [11:0] offset = bus_address[11:0];
+    wire        control = request_address[19:16] == 4'h0 && request_address[15:12] == 4'h0;
+    wire        geometry = request_address[19:16] == 4'h1 && request_address[15:10] == 6'd0
+                           && request_address[9:7] < 3'd5;
+    wire        momentum = request_address[19:16] == 4'h2 && request_address[15:12] == 4'd0
+                           && request_address[11:9] < 3'd5 && request_address[8:6] < 3'd6;
+    wire [11:0] offset = request_address[11:0];
     wire        window_word = control && offset >= 12'h008 && offset <= 12'h00D;
     wire        merge_word  = control && offset >= 12'h010 && offset <= 12'h01F && offset[1:0] != 2'd3;
     wire        flag_word   = control && offset >= 12'h021 && offset <= 12'h027;
@@ -73,6 +91,22 @@ module tm_core_regs (
                                           || offset == 12'h020 || flag_word || drop_word);
     integer     i;
 
+    reg        access_valid;
+    reg        access_write;
+    reg [19:0] access_address;
+    reg [31:0] access_wdata;
+    reg        access_geometry;
+    reg        access_momentum;
+    reg [2:0]  access_stack;
+    reg        access_counter;     // counter read
+    reg        access_readable;
+    reg        access_writable;
+    reg        access_config;      // window, weight or threshold word
+    reg [5:0]  access_window;      // one-hot layer of a window word
+    reg [11:0] access_merge;       // one-hot 3 * boundary + word of a merge word
+    reg [31:0] access_read_word;
+
+    wire [11:0] access_offset = access_address[11:0];
     // COUNTERS
     // The 38 counters sit in LUT RAM and share one incrementer. An event sets
     // a mask that is walked one counter per cycle, 39 cycles with the write
@@ -93,7 +127,8 @@ module tm_core_regs (
     reg  [7:0]  written_hold;
 
     wire [37:0] event_mask      = {event_drop, event_flags, 1'b1};
-    wire [5:0]  counter_index   = offset[6] ? 6'd8 + {1'b0, offset[4:0]} : {3'd0, offset[2:0]};
+    wire [5:0]  counter_index   = access_offset[6] ? 6'd8 + {1'b0, access_offset[4:0]}
+                                                   : {3'd0, access_offset[2:0]};
     wire [5:0]  counter_address = walking ? walk_index : counter_index;
     wire [31:0] counter_value   = counters[counter_address];
     wire        from_queue      = !walking && queued;
@@ -173,8 +208,29 @@ module tm_core_regs (
         end
     end
 
-    wire counter_word = offset == 12'h020 || flag_word || drop_word;
-    reg  counter_read;
+    always @(posedge clk) begin
+        access_valid     <= request_valid && !rst;
+        access_write     <= request_write;
+        access_address   <= request_address;
+        access_wdata     <= request_wdata;
+        access_geometry  <= geometry;
+        access_momentum  <= momentum;
+        access_stack     <= geometry ? request_address[9:7] : request_address[11:9];
+        access_counter   <= control && !request_write && (offset == 12'h020 || flag_word || drop_word);
+        access_readable  <= readable;
+        access_writable  <= writable;
+        access_config    <= window_word || merge_word;
+        access_read_word <= read_word;
+        for (i = 0; i < 6; i = i + 1)
+            access_window[i] <= offset == 12'h008 + i[11:0];
+        for (i = 0; i < 4; i = i + 1) begin
+            access_merge[3 * i]     <= offset == 12'h010 + {i[9:0], 2'd0};
+            access_merge[3 * i + 1] <= offset == 12'h011 + {i[9:0], 2'd0};
+            access_merge[3 * i + 2] <= offset == 12'h012 + {i[9:0], 2'd0};
+        end
+    end
+
+    reg counter_read;
 
     always @(posedge clk) begin
         bus_ready <= 1'b0;
@@ -199,70 +255,70 @@ module tm_core_regs (
             if (written_hold != 8'd0)
                 written_hold <= written_hold - 8'd1;
 
-            if (bus_valid) begin
+            if (access_valid) begin
                 bus_ready <= 1'b1;
                 bus_rdata <= 32'd0;
                 bus_error <= OK;
-                if (control && !bus_write && counter_word) begin
+                if (access_counter) begin
                     bus_ready    <= 1'b0;
                     counter_read <= 1'b1;
-                end else if (geometry || momentum) begin
-                    if (!bus_write) begin
+                end else if (access_geometry || access_momentum) begin
+                    if (!access_write) begin
                         bus_error <= ACCESS;
                     end else begin
                         // the write to the entry address commits the whole entry
-                        if (geometry) begin
-                            geom_we[stack] <= 1'b1;
-                            geom_addr      <= bus_address[6:0];
-                            geom_wdata     <= {table_high, bus_wdata};
+                        if (access_geometry) begin
+                            geom_we[access_stack] <= 1'b1;
+                            geom_addr             <= access_address[6:0];
+                            geom_wdata            <= {table_high, access_wdata};
                         end else begin
-                            coef_we[stack] <= 1'b1;
-                            coef_addr      <= bus_address[8:0];
-                            coef_wdata     <= {table_high, bus_wdata};
+                            coef_we[access_stack] <= 1'b1;
+                            coef_addr             <= access_address[8:0];
+                            coef_wdata            <= {table_high, access_wdata};
                         end
                         last_valid   <= 1'b1;
-                        last_address <= bus_address;
-                        last_entry   <= {table_high, bus_wdata};
+                        last_address <= access_address;
+                        last_entry   <= {table_high, access_wdata};
                         written_hold <= 8'd255;
                     end
-                end else if (!readable) begin
+                end else if (!access_readable) begin
                     bus_error <= BAD_ADDRESS;
-                end else if (bus_write && !writable) begin
+                end else if (access_write && !access_writable) begin
                     bus_error <= ACCESS;
-                end else if (bus_write) begin
-                    if (offset == 12'h000)
-                        lane_enable <= bus_wdata[29:0];
-                    if (offset == 12'h001)
-                        table_high <= bus_wdata[3:0];
+                end else if (access_write) begin
+                    if (access_offset == 12'h000)
+                        lane_enable <= access_wdata[29:0];
+                    if (access_offset == 12'h001)
+                        table_high <= access_wdata[3:0];
                     // windows, weights and thresholds flag the events in flight like a table write
-                    if (window_word || merge_word) begin
+                    if (access_config) begin
                         written_hold <= 8'd255;
-                        config_wdata <= bus_wdata[27:0];
+                        config_wdata <= access_wdata[27:0];
                     end
                     for (i = 0; i < 6; i = i + 1)
-                        if (offset == 12'h008 + i[11:0]) begin
-                            win_y[10 * i +: 10] <= bus_wdata[9:0];
-                            win_a[6 * i +: 6]   <= bus_wdata[21:16];
+                        if (access_window[i]) begin
+                            win_y[10 * i +: 10] <= access_wdata[9:0];
+                            win_a[6 * i +: 6]   <= access_wdata[21:16];
                             window_we[i]        <= 1'b1;
                         end
                     for (i = 0; i < 4; i = i + 1) begin
-                        if (offset == 12'h010 + {i[9:0], 2'd0}) begin
-                            merge_weight[48 * i +: 12]      <= bus_wdata[11:0];
-                            merge_weight[48 * i + 12 +: 12] <= bus_wdata[27:16];
+                        if (access_merge[3 * i]) begin
+                            merge_weight[48 * i +: 12]      <= access_wdata[11:0];
+                            merge_weight[48 * i + 12 +: 12] <= access_wdata[27:16];
                             merge_we[3 * i]                 <= 1'b1;
                         end
-                        if (offset == 12'h011 + {i[9:0], 2'd0}) begin
-                            merge_weight[48 * i + 24 +: 12] <= bus_wdata[11:0];
-                            merge_weight[48 * i + 36 +: 12] <= bus_wdata[27:16];
+                        if (access_merge[3 * i + 1]) begin
+                            merge_weight[48 * i + 24 +: 12] <= access_wdata[11:0];
+                            merge_weight[48 * i + 36 +: 12] <= access_wdata[27:16];
                             merge_we[3 * i + 1]             <= 1'b1;
                         end
-                        if (offset == 12'h012 + {i[9:0], 2'd0}) begin
-                            merge_threshold[24 * i +: 24] <= bus_wdata[23:0];
+                        if (access_merge[3 * i + 2]) begin
+                            merge_threshold[24 * i +: 24] <= access_wdata[23:0];
                             merge_we[3 * i + 2]           <= 1'b1;
                         end
                     end
                 end else begin
-                    bus_rdata <= read_word;
+                    bus_rdata <= access_read_word;
                 end
             end
         end

@@ -75,10 +75,23 @@ module tm_finder #(
             done <= load;
     end
 
-    wire       in_read   = |at[READ_FIRST +: 6];
-    wire       in_member = |at[MEMBER_FIRST +: 6];
+    // These windows fan out to every layer, so each is registered from the
+    // phase one cycle ahead, which holds because the phase shifts every cycle.
+    reg        in_read;
+    reg        in_member;
+    reg        cb_next;
 
-    wire       cb_next = |at[CB_FIRST - 1 +: 6];
+    always @(posedge clk) begin
+        if (rst) begin
+            in_read   <= 1'b0;
+            in_member <= 1'b0;
+            cb_next   <= 1'b0;
+        end else begin
+            in_read   <= |at[READ_FIRST - 1 +: 6];
+            in_member <= |at[MEMBER_FIRST - 1 +: 6];
+            cb_next   <= |at[CB_FIRST - 2 +: 6];
+        end
+    end
     reg        op_cb;
     reg [2:0]  op_cb_cand;
 
