@@ -102,6 +102,7 @@ class Design:
         self.interconnect = []  # (from cell, port, to cell, port, min, max)
         self.iopaths = []       # (cell, from port, to port, min, max)
         self.checks = {}        # (cell, data port, clock port, clock edge) -> hold max
+        self.setups = {}        # same keys -> setup max
         self.scale = None
         self.lines = 0
 
@@ -231,9 +232,10 @@ def leaf(design, keyword, items, cell, where):
         clock, edge = port_edge(items[1], where)
         if edge is None:
             raise SdfError(f"{where}: SETUPHOLD without a clock edge")
-        _, hold = triples(items[2:], 2, where, design.scale)
+        setup, hold = triples(items[2:], 2, where, design.scale)
         key = (cell["instance"], data, clock, edge)
         design.checks[key] = max(hold[2], design.checks.get(key, hold[2]))
+        design.setups[key] = max(setup[2], design.setups.get(key, setup[2]))
     return cell
 
 

@@ -14,6 +14,17 @@ CELLS = [("TRELLIS_COMB", "LUT4 and carry"), ("TRELLIS_FF", "FF"), ("DP16KD", "E
          ("MULT18X18D", "MULT18X18D"), ("EHXPLLL", "PLL"), ("TRELLIS_IO", "I/O")]
 
 
+# Clock root in the SDF of each clock that nextpnr names
+SDF_ROOTS = {
+    "core_clk": "clocks.reference_pll/CLKOS",
+    "clocks.core_clk_free": "clocks.reference_pll/CLKOS",
+    "$glbnet$left_clk": "clocks.left_divider/CDIVX",
+    "$glbnet$right_clk": "clocks.right_divider/CDIVX",
+    "$glbnet$sys_clk": "clocks.system_pll/CLKOP",
+    "$glbnet$rgmii_rxc$TRELLIS_IO_IN": "rgmii_rxc$tr_io/O",
+}
+
+
 def commit():
     out = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, cwd=flow.ROOT)
     dirty = subprocess.run(["git", "status", "--porcelain", "rtl", "constraints", "flow"],
@@ -177,6 +188,42 @@ def main():
     freq = [l.replace("Info: ", "") for l in log.splitlines() if "Max frequency for clock" in l]
     lines += ["## Final timing lines", "", "```", *freq[-12:], "```", ""]
 
+    # SETUP OVER THE SDF
+    # nextpnr prints one path per clock, so every failing endpoint is listed from the SDF
+    sdf = os.path.join(out, "tm_top.sdf")
+    lines += ["## Setup endpoints", ""]
+    missing = sorted(clock for clock in report["fmax"] if clock not in SDF_ROOTS)
+    if not os.path.exists(sdf) or missing:
+        lines += [f"Setup was not analysed over the SDF: {'no SDF' if missing == [] else 'no clock root for ' + ', '.join(missing)}.", ""]
+    else:
+        periods = {}
+        for clock, root in SDF_ROOTS.items():
+            if clock in targets:
+                periods[root] = min(periods.get(root, 1e9), 1000.0 / targets[clock])
+        setup = subprocess.run([sys.executable, os.path.join(flow.ROOT, "scripts/setup_paths.py"), sdf,
+                                "--routed", os.path.join(out, "routed.json"), "--report", os.path.join(out, "report.json"),
+                                "--top", "0", *[f"--period={root}={period:.3f}" for root, period in sorted(periods.items())]],
+                               capture_output=True, text=True, timeout=3600)
+        output = setup.stdout.splitlines()
+        verdict = "passed" if setup.returncode == 0 else f"exit status {setup.returncode}"
+        summary = [l for l in output if l.startswith("| ") and "|---" not in l][:1]
+        table_end = next((i for i, l in enumerate(output) if i > 2 and not l.startswith("|")), len(output))
+        lines += [f"scripts/setup_paths.py {verdict}. Its table of clock roots, the failing paths of each clock by "
+                  "top-level unit pair, its comparison with nextpnr and its verdict:", ""]
+        lines += output[2:table_end] + [""]
+        for start, line in enumerate(output):
+            if line.startswith("Failing paths of") and "by top-level unit pair" in line:
+                block = [line, ""]
+                for row in output[start + 2:]:
+                    if not row.startswith("|"):
+                        break
+                    block.append(row)
+                lines += block[:26] + [""]
+        compare = next((i for i, l in enumerate(output) if l.startswith("Worst slack of each clock net pair")), None)
+        if compare is not None:
+            lines += ["```", *[l for l in output[compare:] if l and not l.startswith("FAIL")][:14], "```", ""]
+        lines += ["```", *[l for l in output if l.startswith("FAIL")][:10], *setup.stderr.strip().splitlines()[-5:], "```", ""]
+
     crossing = subprocess.run([sys.executable, os.path.join(flow.ROOT, "scripts/check_crossings.py"),
                                os.path.join(out, "routed.json"), os.path.join(out, "report.json"),
                                "--sdf", os.path.join(out, "tm_top.sdf"), "--rtl", os.path.join(flow.ROOT, "rtl"), "--out", os.path.join(out, "crossings.md")],
@@ -188,7 +235,6 @@ def main():
               "its failures grouped by net with bus indices removed, and the first ten failures:", "", "```",
               *crossing_lines[:1], *groups, *failures[:10], "```", ""]
 
-    sdf = os.path.join(out, "tm_top.sdf")
     lines += ["## Hold", ""]
     if not os.path.exists(sdf):
         lines += [f"Hold was not checked: the run left no SDF ({os.path.relpath(sdf, flow.ROOT)}).", ""]

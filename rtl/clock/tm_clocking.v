@@ -404,8 +404,17 @@ module tm_clocking #(
     assign monitor_restart = (state == S_LOSS);
     wire lost = ref_lost || !ref_locked_copy || !left_locked_copy;
 
+    // The sequencer has its own copy of the power reset, which reaches every
+    // one of its registers through logic.
+    reg sequence_rst;
+
+    initial sequence_rst = 1'b1;
+
     always @(posedge sys_clk)
-        if (power_rst) begin
+        sequence_rst <= power_rst;
+
+    always @(posedge sys_clk)
+        if (sequence_rst) begin
             state <= S_HOLD;
             timer <= SETTLE[23:0];
             ref_pll_reset <= 1'b1;
