@@ -424,20 +424,20 @@ load cycle and 24 fixed-point steps for the longest possible chain of 25
 candidates, at 2.5 steps per cycle.
 
 The launch stage is where the latency has room. The payload words are held
-from the cycle after the launch, and the projections take ``trk_valid``
+from cycle 2 after the launch, and the projections take ``trk_valid``
 only in their load cycle, ``LAT_PROJ`` - 1 cycles after start. The lane
 checks therefore run beside the projection and need only
 
-   6 <= ``LAT_LAUNCH`` + ``LAT_PROJ`` - 1
+   7 <= ``LAT_LAUNCH`` + ``LAT_PROJ`` - 1
 
-because they are loaded in cycle 6 after the launch. Start could come in
-cycle 1. It comes in cycle 3, which pays for the region register and keeps
+because they are loaded in cycle 7 after the launch. Start could come in
+cycle 2. It comes in cycle 3, which pays for the region register and keeps
 the summary write in the cycle ``launch`` + 3 + 10 + 32 + 1 + 38 + 16 =
 ``launch`` + 100, as before. The output domain places the frame at E + 400
 and captures the summary at a fixed time after E, so the latency at the pins
-stays exactly E + 400 bit periods for every event. Two cycles of the launch
-stage remain free. A later stage that needs another cycle takes it from
-``LAT_LAUNCH``, down to 1, and the summary write stays at ``launch`` + 100.
+stays exactly E + 400 bit periods for every event. One cycle of the launch
+stage remains free. A later stage that needs another cycle takes it from
+``LAT_LAUNCH``, down to 2, and the summary write stays at ``launch`` + 100.
 
 The tag and the count reach the lane buffer only in the status word, which
 is written at the frame end, so no lane check can run before E with the
@@ -1045,7 +1045,7 @@ in ``core.boundary[b]`` and ``core.candidates`` (middle).
    * - Lane buffer read data (``rdata``)
      - lane block RAM, slot reader
      - 30 x 36
-     - status fields per lane on its side, payload words per stack
+     - the whole read word per lane on its side (``lane[n].word``), then the payload words per stack
    * - Tracklet words (``trk_word``, bits 31:8 used)
      - slot reader, projection
      - 120 x 24
@@ -1612,27 +1612,44 @@ the lane clock and read by the core. The slot reader drives one read
 address to all 30 buffers. In every cycle except a launch it reads one of
 the payload words 1 to 4 of slot ``event_number mod 16`` in rotation, and
 it keeps the last value of each in one register per word. These registers
-are the ``trk_word`` outputs. At the launch it reads word 0. ``start``
-follows exactly ``LAT_LAUNCH`` (3) cycles after ``launch``. The lane checks
-run in cycles 1 to 5 after the launch, and ``checked`` is high in cycle 6,
+are the ``trk_word`` outputs. At the launch it reads word 0. The EBR has
+no output register, so every lane registers its read data once in the
+fabric on its own side, and the checks and the payload captures take that
+register, one cycle after the EBR. ``start`` follows exactly
+``LAT_LAUNCH`` (3) cycles after ``launch``, and each stack's projection
+takes its own registered copy of it (``stack_start``). The lane checks
+run in cycles 2 to 6 after the launch, and ``checked`` is high in cycle 7,
 when ``trk_valid``, ``tag``, ``drop_mask``, ``lane_dropped`` and
 ``latency_step`` of the event are loaded. They hold until the next
-``checked``. ``trk_word`` holds from the cycle after the launch until the
-projections' load cycle, ``LAT_PROJ`` - 1 (9) cycles after start, which is
-the last cycle in which a projection reads it. For that the payload
-captures stop in cycles 1 to ``LAT_LAUNCH`` + ``LAT_PROJ`` - 3 (10) after
-the launch and start again in rotation in the cycle after. Only the
-projections read ``trk_word``, and ``tm_core`` takes the tag and flags at
-``checked``.
+``checked``. A payload word read in cycle t reaches ``trk_word`` in cycle
+t + 3. The captures of the words read in cycles 1 to ``LAT_LAUNCH`` +
+``LAT_PROJ`` - 3 (10) after the launch are suppressed, so ``trk_word``
+holds from cycle 2 after the launch to cycle 13, past the projections'
+load cycle, ``LAT_PROJ`` - 1 (9) cycles after start and 12 after the
+launch. A hold of 9 cycles would be enough. It is 10, so that the launch
+spacing rule below stays at 15 cycles. Only the projections
+read ``trk_word``, and ``tm_core`` takes the tag and flags at ``checked``.
 
 The checks are pipelined by side. Each lane registers its tag, count and
-source bit from the status word in cycle 1. In cycle 2 each side picks the
-tag of its lowest source lane. In cycle 3 each side takes the choice of
-both sides into its own register, the left side first, and the expected tag
-state (held tag, relatch, step) is sampled, in the same cycle as before the
-checks were pipelined. In cycle 4 every lane compares, and in cycle 5 the
-valid bits are loaded in the registers of the stack and the drop mask and
-tag in those of the lane and the unit.
+source bit from its read register in cycle 2. In cycle 3 each side picks
+the tag of its lowest source lane. In cycle 4 each side takes the choice
+of both sides into its own register, the left side first. In cycle 5
+every lane compares, and in cycle 6 the valid bits are loaded in the
+registers of the stack and the drop mask and tag in those of the lane and
+the unit.
+
+The levels and toggles are sampled in the same cycles after the launch as
+before the read register was added, so that a level or toggle that changes
+near a launch falls on the same event:
+
+- ``LANE_ENABLE`` and the synchronized ``aligned`` level of the source bit
+  are sampled in cycle 1, because each lane delays its own copy of them by
+  one cycle.
+- The synchronized in-window level is sampled in cycle 2, and the enable
+  bit of the drop mask in cycle 3, for the same reason.
+- The expected tag state (held tag, relatch, step) is sampled in cycle 3,
+  although the comparison that uses it runs in cycle 5, so a latch or step
+  toggle seen in cycle 3 or 4 still goes to the next event.
 
 This puts three rules on the core timeline, which issues ``launch`` and
 ``event_number``:

@@ -6,6 +6,7 @@ module tm_core (
 
     // events from the slot reader
     input  wire              start,
+    input  wire [4:0]        stack_start,    // copies of start, one for each stack's projection
     input  wire              checked,        // tag and flags loaded, after start and before the finders are done
     input  wire [5*24-1:0]   stack_valid,    // 24*stack + 4*layer + position
     input  wire [5*24*32-1:0] stack_word,
@@ -101,7 +102,7 @@ module tm_core (
             tm_projection #(.STACK(s)) projection (
                 .clk       (clk),
                 .rst       (rst),
-                .start     (start),
+                .start     (stack_start[s]),
                 .in_valid  (stack_valid[24*s +: 24]),
                 .in_word   (stack_word[24*32*s +: 24*32]),
                 .tbl_we    (geom_we[s]),

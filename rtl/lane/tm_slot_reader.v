@@ -15,6 +15,7 @@ module tm_slot_reader (
     input  wire             e_step_toggle,   // right lane clock, toggles when E changes
 
     output wire             start,
+    output wire [4:0]       stack_start,     // copies of start, one for each stack's projection
     output wire [23:0]      start_event,
     output wire             checked,         // the lane checks below are loaded
     output wire [119:0]     trk_valid,       // 24*stack + 4*layer + position
@@ -29,14 +30,15 @@ module tm_slot_reader (
 `include "tm_budget.vh"
 /* verilator lint_on UNUSEDPARAM */
 
-    // The lane checks run in cycles 1 to CHECK_CYCLES - 1 after the launch, beside the
+    // The lane checks run in cycles 2 to CHECK_CYCLES - 1 after the launch, beside the
     // projections, which take trk_valid only in their load cycle.
-    localparam integer CHECK_CYCLES = 6;
+    localparam integer CHECK_CYCLES = 7;
     localparam integer LOAD_AFTER_LAUNCH = LAT_LAUNCH + LAT_PROJ - 1;
 
     generate
-        if (LAT_LAUNCH < 1 || LAT_LAUNCH > 7) begin : budget_mismatch
-            tm_slot_reader_needs_one_to_seven_launch_cycles check ();
+        // The last payload word read before the launch reaches trk_word in cycle 2.
+        if (LAT_LAUNCH < 2 || LAT_LAUNCH > 7) begin : budget_mismatch
+            tm_slot_reader_needs_two_to_seven_launch_cycles check ();
         end
         if (CHECK_CYCLES > LOAD_AFTER_LAUNCH) begin : checks_late
             tm_slot_reader_checks_end_after_the_projection_load check ();
@@ -75,6 +77,7 @@ module tm_slot_reader (
     // finds every payload word read.
     reg  [1:0] rotation;
     reg  [7:1] phase;   // one-hot, cycles 1 to 7 after the launch
+    wire [7:0] steps = {phase, launch};  // launch in bit 0
 
     initial rotation = 2'd0;
 
@@ -99,11 +102,14 @@ module tm_slot_reader (
     assign checked = phase[CHECK_CYCLES];
 
     // PAYLOAD HOLD
-    // The payload registers are the tracklet outputs. Their captures stop
-    // in cycles 1 to HOLD_CYCLES after the launch, so the words hold from
-    // the cycle after the launch until the projections take the last of
-    // them in their load cycle. The next launch must come after the hold
-    // and four rotation cycles.
+    // The payload registers are the tracklet outputs. A word read in cycle t
+    // reaches them in cycle t + 3, through the lane's read register and the
+    // delayed capture enable. The words read in cycles 1 to HOLD_CYCLES after
+    // the launch are not captured, so the outputs hold from cycle 2 to
+    // HOLD_CYCLES + 3, past the projections' load. One cycle fewer would do,
+    // but the hold is kept at its length from before the read register, so
+    // that the next launch still comes at least HOLD_CYCLES + 5 cycles after
+    // this one.
     localparam integer HOLD_CYCLES = LAT_LAUNCH + LAT_PROJ - 3;
 
     generate
@@ -125,8 +131,9 @@ module tm_slot_reader (
 
     // EXPECTED TAG STATE
     // use_held and stepped are sampled in cycle 3 after the launch, where
-    // the checks were loaded before they were pipelined, so that a toggle
-    // arriving near a launch falls on the same event as before.
+    // the checks were loaded before they were pipelined, although the
+    // checks that use them now run a cycle later. A toggle arriving near a
+    // launch then falls on the same event as before.
     reg        tag_held;
     reg  [4:0] tag_next;
     reg        use_held;
@@ -160,7 +167,7 @@ module tm_slot_reader (
             end else if (phase[3]) begin
                 relatch <= 1'b0;
             end
-            if (phase[5] && have_tag)
+            if (phase[6] && have_tag)
                 tag_held <= 1'b1;
         end
 
@@ -169,7 +176,7 @@ module tm_slot_reader (
             step_taken <= stepped;
         end
 
-        if (phase[5]) begin
+        if (phase[6]) begin
             tag <= have_tag ? event_tag : 5'd0;
             latency_step <= step_taken;
             if (have_tag)
@@ -186,6 +193,7 @@ module tm_slot_reader (
     wire [2*20-1:0] side_number;  // bits 23:4 of the launched event's number
     wire [29:0]     lane_match;
     wire [30*4-1:0] lane_filled;
+    wire [30*32-1:0] lane_payload;
 
     genvar g;
     genvar k;
@@ -193,11 +201,18 @@ module tm_slot_reader (
     generate
         for (g = 0; g < 30; g = g + 1) begin : lane
             localparam integer SIDE = g < 15 ? 0 : 1;
-            /* verilator lint_off UNUSEDSIGNAL */
-            wire [35:0] word = rdata[36 * g +: 36];  // sender flags and slot bits are not checked
-            /* verilator lint_on UNUSEDSIGNAL */
 
-            (* keep *) reg strobe;
+            // The lane's EBR drives rdata straight from its array, about 4 ns
+            // after the clock, so it is registered once here, on the lane's
+            // side, before the checks and before the route to the stack.
+            // keep stops Yosys from merging the register into the EBR.
+            /* verilator lint_off UNUSEDSIGNAL */
+            (* keep *) reg [35:0] word;  // sender flags and slot bits are not checked
+            /* verilator lint_on UNUSEDSIGNAL */
+            (* keep *) reg        enable_copy;
+            (* keep *) reg        strobe;
+            reg                   aligned;     // aligned_sync, a cycle late
+            reg                   in_window;   // window_sync, a cycle late
             reg [4:0] tag_word;
             reg [2:0] count;
             reg       tag_source;
@@ -210,8 +225,15 @@ module tm_slot_reader (
 
             wire taken = good && (side_held[SIDE] ? held_match : side_found[SIDE] && tag_word == side_first[5 * SIDE +: 5]);
 
-            always @(posedge clk)
-                strobe <= !rst && launch;
+            // The levels are delayed with the read data, so they are
+            // sampled in the same cycles after the launch as before.
+            always @(posedge clk) begin
+                word <= rdata[36 * g +: 36];
+                enable_copy <= lane_enable[g];
+                aligned <= aligned_sync[g];
+                in_window <= window_sync[g];
+                strobe <= !rst && phase[1];
+            end
 
             // A slot left from an earlier event must not give the expected
             // tag, so the event number is checked before the tag is taken.
@@ -220,21 +242,21 @@ module tm_slot_reader (
                 if (strobe) begin
                     tag_word <= word[11:7];
                     count <= word[6:4];
-                    tag_source <= lane_enable[g] && aligned_sync[g] && word[2] && word[3]
+                    tag_source <= enable_copy && aligned && word[2] && word[3]
                                   && word[16 +: 20] == side_number[20 * SIDE +: 20];
                 end
 
             always @(posedge clk) begin
-                if (phase[2]) begin
-                    good <= tag_source && window_sync[g] && count <= 3'd4;
+                if (phase[3]) begin
+                    good <= tag_source && in_window && count <= 3'd4;
                     held_match <= tag_word == side_next[5 * SIDE +: 5];
                     filled <= {count > 3'd3, count > 3'd2, count > 3'd1, count > 3'd0};
                 end
-                if (phase[3])
-                    enable <= lane_enable[g];
                 if (phase[4])
-                    match <= taken;
+                    enable <= enable_copy;
                 if (phase[5])
+                    match <= taken;
+                if (phase[6])
                     drop <= enable && !match;
             end
 
@@ -242,13 +264,14 @@ module tm_slot_reader (
             assign lane_tag[5 * g +: 5] = tag_word;
             assign lane_match[g] = match;
             assign lane_filled[4 * g +: 4] = filled;
+            assign lane_payload[32 * g +: 32] = word[31:0];
             assign drop_mask[g] = drop;
         end
     endgenerate
 
     // LOWEST SOURCE LANE
     // Each side picks its lowest source lane by a tree of priority pairs in
-    // cycle 2 after the launch. In cycle 3 each side takes the other side's
+    // cycle 3 after the launch. In cycle 4 each side takes the other side's
     // choice into a register of its own, the left side first, so the only
     // path that crosses the device is one LUT level between two registers.
     wire [1:0]     side_any;
@@ -292,16 +315,16 @@ module tm_slot_reader (
             always @(posedge clk) begin
                 if (launch)
                     number <= event_number[23:4];
-                if (phase[2]) begin
+                if (phase[3]) begin
                     any <= any_3[0] | any_3[1];
                     lowest <= any_3[0] ? tag_3[4:0] : tag_3[9:5];
-                end
-                if (phase[3]) begin
-                    found <= side_any[0] | side_any[1];
-                    first <= side_any[0] ? side_tag[4:0] : side_tag[9:5] & {5{side_any[1]}};
                     held <= tag_held && !relatch;
                 end
-                if (phase[5] && have_tag)
+                if (phase[4]) begin
+                    found <= side_any[0] | side_any[1];
+                    first <= side_any[0] ? side_tag[4:0] : side_tag[9:5] & {5{side_any[1]}};
+                end
+                if (phase[6] && have_tag)
                     next <= event_tag + 5'd1;
             end
 
@@ -317,25 +340,34 @@ module tm_slot_reader (
 
     // TRACKLET REGISTERS
     // The payload words and valid bits of a stack's six lanes sit with the
-    // stack's projection, each stack with its own capture enables. The
-    // enables equal !hold with the word read in the cycle before.
+    // stack's projection, each stack with its own capture enables and its
+    // own copy of start. The enables equal !hold with the word read two
+    // cycles before, which the lanes' read registers hold.
+    reg [3:0] capture_next;
+
+    always @(posedge clk)
+        capture_next <= {4{rst || !hold}}
+                        & {raddr[2:0] == 3'd4, raddr[2:0] == 3'd3, raddr[2:0] == 3'd2, raddr[2:0] == 3'd1};
+
     genvar s;
     generate
         for (s = 0; s < 5; s = s + 1) begin : stack
             (* keep *) reg [3:0] capture;
+            (* keep *) reg       start_copy;
             reg [24*32-1:0] words;
             reg [23:0]      valid;
 
-            always @(posedge clk)
-                capture <= {4{rst || !hold}}
-                           & {raddr[2:0] == 3'd4, raddr[2:0] == 3'd3, raddr[2:0] == 3'd2, raddr[2:0] == 3'd1};
+            always @(posedge clk) begin
+                capture <= capture_next;
+                start_copy <= !rst && steps[LAT_LAUNCH - 1];
+            end
 
             for (g = 0; g < 6; g = g + 1) begin : layer
                 for (k = 0; k < 4; k = k + 1) begin : position
                     always @(posedge clk) begin
                         if (capture[k])
-                            words[32 * (4 * g + k) +: 32] <= rdata[36 * (6 * s + g) +: 32];
-                        if (phase[5])
+                            words[32 * (4 * g + k) +: 32] <= lane_payload[32 * (6 * s + g) +: 32];
+                        if (phase[6])
                             valid[4 * g + k] <= lane_match[6 * s + g] && lane_filled[4 * (6 * s + g) + k];
                     end
                 end
@@ -343,6 +375,7 @@ module tm_slot_reader (
 
             assign trk_word[24 * 32 * s +: 24 * 32] = words;
             assign trk_valid[24 * s +: 24] = valid;
+            assign stack_start[s] = start_copy;
         end
     endgenerate
 

@@ -247,6 +247,7 @@ module tm_top (
     wire              launch;
     wire [23:0]       launch_number;
     wire [29:0]       lane_enable;
+    wire [4:0]        stack_start;
     wire [23:0]       start_event;
     wire [119:0]      trk_valid;
     wire [120*32-1:0] trk_word;
@@ -280,6 +281,7 @@ module tm_top (
         .e_latch_toggle (e_latch_toggle),
         .e_step_toggle  (e_step_toggle),
         .start          (event_start),
+        .stack_start    (stack_start),
         .start_event    (start_event),
         .checked        (event_checked),
         .trk_valid      (trk_valid),
@@ -312,6 +314,7 @@ module tm_top (
         .clk             (core_clk),
         .rst             (core_rst),
         .start           (event_start),
+        .stack_start     (stack_start),
         .checked         (event_checked),
         .stack_valid     (trk_valid),
         .stack_word      (trk_word),

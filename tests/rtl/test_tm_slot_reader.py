@@ -1,5 +1,6 @@
 import os
 import random
+import subprocess
 
 import pytest
 
@@ -134,6 +135,51 @@ def test_reference_with_the_sides_swapped_fails():
     assert "FAIL compare event" in log and not passed(log, "tm_slot_reader"), log
 
 
+def test_event_number_four_cycles_before_the_launch():
+    # launches 15 cycles apart, each 4 cycles after its event number
+    log = icarus("tm_slot_reader", SOURCES, "tb_tm_slot_reader",
+                 plusargs=generate("late_number") + ["late_number=1", f"spacing={MINIMUM_SPACING - 4}"],
+                 tag="late_number")
+    assert passed(log, "tm_slot_reader") and f"closest {MINIMUM_SPACING}" in log, log
+
+
+def test_event_number_three_cycles_before_the_launch_fails():
+    # the words of the slot are read only three times after the change
+    with open(os.path.join(ROOT, "tb/unit/lane/tb_tm_slot_reader.v")) as handle:
+        text = handle.read()
+    assert text.count("repeat (4) @(posedge core_clk);") == 1
+    folder = build_dir("tm_slot_reader_late3")
+    bench = os.path.join(folder, "tb_tm_slot_reader.v")
+    with open(bench, "w") as handle:
+        handle.write(text.replace("repeat (4) @(posedge core_clk);", "repeat (3) @(posedge core_clk);"))
+    sources = [os.path.relpath(bench, ROOT)] + SOURCES[1:]
+    log = icarus("tm_slot_reader", sources, "tb_tm_slot_reader",
+                 plusargs=generate("late_number3") + ["late_number=1", f"spacing={MINIMUM_SPACING - 4}"],
+                 tag="late_number3", folder=folder)
+    assert "FAIL stimulus event number" in log and "FAIL event" in log and not passed(log, "tm_slot_reader"), log
+
+
+def test_one_launch_cycle_stops_elaboration():
+    folder = os.path.join(build_dir("tm_slot_reader_budget"), "include")
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(ROOT, "rtl/core/tm_budget.vh")) as handle:
+        text = handle.read()
+    assert "LAT_LAUNCH    = 3;" in text
+    with open(os.path.join(folder, "tm_budget.vh"), "w") as handle:
+        handle.write(text.replace("LAT_LAUNCH    = 3;", "LAT_LAUNCH    = 1;"))
+    result = subprocess.run(["iverilog", "-g2005", "-I" + folder, "-Irtl/core", "-Irtl/common", "-s", "tm_slot_reader",
+                             "-o", os.path.join(folder, "reader.vvp"), "rtl/lane/tm_slot_reader.v"],
+                            cwd=ROOT, capture_output=True, text=True)
+    assert result.returncode != 0, result.stdout + result.stderr
+    assert "tm_slot_reader_needs_two_to_seven_launch_cycles" in result.stdout + result.stderr
+
+
+def test_late_stack_start_fails():
+    log = icarus("tm_slot_reader", SOURCES, "tb_tm_slot_reader", plusargs=generate("late_start"),
+                 defines=["TM_TB_LATE_STACK_START"], tag="late_start")
+    assert "FAIL stack start" in log and not passed(log, "tm_slot_reader"), log
+
+
 def test_floorplan_places_the_check_registers():
     import importlib.util
     import re
@@ -147,6 +193,9 @@ def test_floorplan_places_the_check_registers():
     samples = {
         "slot_reader.lane[14].match_TRELLIS_FF_Q": "left_side",
         "slot_reader.lane[15].tag_source_TRELLIS_FF_Q": "right_side",
+        "slot_reader.lane[3].word_TRELLIS_FF_Q_12": "left_side",
+        "slot_reader.lane[27].enable_copy_TRELLIS_FF_Q": "right_side",
+        "slot_reader.stack[1].start_copy_TRELLIS_FF_Q": "stack1",
         "slot_reader.side[0].first_TRELLIS_FF_Q_2": "left_side",
         "slot_reader.side[1].lowest_TRELLIS_FF_Q": "right_side",
         "slot_reader.stack[2].words_TRELLIS_FF_Q_40": "stack2",

@@ -58,7 +58,7 @@ module tb_interface_core;
 
     tm_core core (
         .clk (clk), .rst (rst),
-        .start (start), .stack_valid (120'd0), .stack_word ({120*32{1'b0}}), .tag (5'd1),
+        .start (start), .stack_start ({5{start}}), .stack_valid (120'd0), .stack_word ({120*32{1'b0}}), .tag (5'd1),
         .event_number (event_number), .lane_dropped (|drop_mask), .relock (1'b0), .latency_step (1'b0),
         .table_written (table_written),
         .geom_we (geom_we), .geom_addr (geom_addr), .geom_wdata (geom_wdata),

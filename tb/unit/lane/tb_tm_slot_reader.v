@@ -12,6 +12,7 @@ module tb_tm_slot_reader;
     integer spacing;  // core cycles from one launch to the next
     integer jitter;   // random level and toggle changes, checked against the reference only
     integer seed;
+    integer late_number;  // event number changed exactly four cycles before each launch
 
     initial begin
         if (!$value$plusargs("stim=%s", stim_file)) stim_file = "stim.mem";
@@ -20,6 +21,7 @@ module tb_tm_slot_reader;
         if (!$value$plusargs("spacing=%d", spacing)) spacing = 48;
         if (!$value$plusargs("jitter=%d", jitter)) jitter = 0;
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
+        if (!$value$plusargs("late_number=%d", late_number)) late_number = 0;
     end
 
     // write, aligned, in window, enabled, status word, payload words 0 to 3
@@ -72,6 +74,7 @@ module tb_tm_slot_reader;
     reg          e_step_toggle = 1'b0;
     wire         latency_step;
     wire         start;
+    wire [4:0]   stack_start;
     wire [23:0]  start_event;
     wire         checks_loaded;
     wire [119:0] trk_valid;
@@ -93,6 +96,7 @@ module tb_tm_slot_reader;
         .e_latch_toggle(e_latch_toggle),
         .e_step_toggle(e_step_toggle),
         .start(start),
+        .stack_start(stack_start),
         .start_event(start_event),
         .checked(checks_loaded),
         .trk_valid(trk_valid),
@@ -234,12 +238,20 @@ module tb_tm_slot_reader;
             if (wanted[n][37])
                 e_step_toggle <= ~e_step_toggle;
             @(posedge core_clk);
-            event_number <= n;
+            if (late_number == 0)
+                event_number <= n;
 
             // launch one spacing after the previous one
             while (launch_cycle >= 0 && core_cycles < launch_cycle + spacing)
                 @(posedge core_clk);
             repeat (launch_cycle < 0 ? 20 : 0) @(posedge core_clk);
+
+            // The last rotation reads before the launch are then the only
+            // reads of the new slot, so the launch comes four cycles later.
+            if (late_number != 0) begin
+                event_number <= n;
+                repeat (4) @(posedge core_clk);
+            end
 
             // a core reset that ends in the cycle before the launch
             if (wanted[n][36]) begin
@@ -324,7 +336,7 @@ module tb_tm_slot_reader;
     // lane checks against the model, held until the next load
     always @(posedge core_clk) begin
         if (checks_loaded) begin
-            if (since_launch != 6) begin
+            if (since_launch != 7) begin
                 $display("FAIL event %0d checks loaded %0d cycles after the launch", loaded, since_launch);
                 errors = errors + 1;
             end
@@ -364,8 +376,8 @@ module tb_tm_slot_reader;
     // The reference starts one cycle after the DUT and has loaded its checks
     // by then, so every output of an event is compared when the DUT has
     // loaded its own, and the words in every cycle up to the projection load.
-    // The reference holds its words one cycle longer and needs launches 16
-    // cycles apart, so the words are not compared at closer spacings.
+    // The reference stops its captures for one cycle more and needs launches
+    // 16 cycles apart, so the words are not compared at closer spacings.
     reg [7:0] start_history = 8'd0;
     integer   word_cycles = 0;
 
@@ -396,5 +408,22 @@ module tb_tm_slot_reader;
             compared = compared + 1;
         end
     end
+
+    // Every stack's copy of start equals start in every cycle.
+    // TM_TB_LATE_STACK_START compares one copy a cycle late, to show the check fails.
+    reg [4:0] compared_start;
+
+    always @(*) begin
+        compared_start = stack_start;
+`ifdef TM_TB_LATE_STACK_START
+        compared_start[2] = start_history[0];
+`endif
+    end
+
+    always @(posedge core_clk)
+        if (core_cycles > 1 && compared_start !== {5{start}}) begin
+            $display("FAIL stack start %b, start %b", compared_start, start);
+            errors = errors + 1;
+        end
 
 endmodule

@@ -7,7 +7,7 @@ module tb_tm_core;
 
     // start to the summary write, and to the slot reader's checks
     localparam integer LATENCY = LAT_PROJ + LAT_FINDER + LAT_REGION + LAT_MERGER + LAT_SORT;
-    localparam integer CHECKED = 6 - LAT_LAUNCH;
+    localparam integer CHECKED = 7 - LAT_LAUNCH;
     localparam integer WIDTH   = 5084;
 
     reg clk = 1'b0;
@@ -54,6 +54,7 @@ module tb_tm_core;
         .clk             (clk),
         .rst             (rst),
         .start           (start),
+        .stack_start     ({5{start}}),
         .checked         (checked),
         .stack_valid     (stack_valid),
         .stack_word      (stack_word),

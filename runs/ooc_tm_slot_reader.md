@@ -2,11 +2,13 @@
 
 The slot reader drives one read address to the 30 lane buffers, keeps the
 payload words it reads in rotation before a launch, and reads the status
-words at the launch. `start` rises `LAT_LAUNCH` cycles after `launch`, and
+words at the launch. Every lane registers its read data once before any
+check or capture. `start` rises `LAT_LAUNCH` cycles after `launch`, and
 the lane checks are loaded beside the projections, with `checked` high in
-cycle 6 after the launch. Before the pipelined checks (up to b3bf8a5),
-`start` came 4 cycles after the launch with the checks already loaded.
-The lane buffers are not part of this run, so `rdata` comes from ports.
+cycle 7 after the launch (cycle 6 up to 4dca475). Before the pipelined
+checks (up to b3bf8a5), `start` came 4 cycles after the launch with the
+checks already loaded. The lane buffers are not part of this run, so
+`rdata` comes from ports, except in the run with the buffers below.
 
 ## Result
 
@@ -162,10 +164,132 @@ regression record:
 | `occupancy_full` | 98 | 0 | 1573 to 1579 | 25.0 |
 | `late_lane` | 703 | 0 | 1067 to 1275 | 25.0 |
 
+### Read register, enable copies and stack starts
+
+Setup analysis over the routed SDF of the four release seeds of 67c53d5
+found three groups of failing core paths that start or end in the slot
+reader:
+
+- `lanes[N].buffer.slots` to `slot_reader.lane[N].tag_source`, 13 to 17
+  lanes per seed, worst slack -0.97 ns. The DP16KD drives its read data
+  4.1 ns after the clock, and the 20-bit event number compare, the lane
+  enable, the aligned level and status bits 2 and 3 follow in 4 to 6 LUT
+  levels. The same EBR outputs reached `slot_reader.stack[N].words` in
+  the stack's region with no LUT but 4.4 ns of routing (slack -0.07 to
+  -0.27 ns).
+- `core_regs.lane_enable` to `slot_reader.lane[24].tag_source`, slack
+  -0.36 ns with 7.4 ns of routing.
+- `slot_reader.phase` to the five projections through `start`, 3 LUT
+  levels and 7.5 to 8.0 ns of routing, slack down to -0.58 ns.
+
+Each lane now registers its 36-bit read word in `slot_reader.lane[n].word`
+(keep), which the floorplan places on the lane's side, and the checks and
+the payload captures take that register. The check chain moved one cycle
+later, so `checked` is high in cycle 7, and the capture enables pass
+through one more register. Each lane also keeps its own registered copy of
+its `LANE_ENABLE` bit and delays the synchronized aligned and in-window
+levels by one cycle, so every level is still sampled in the same cycle
+after the launch as at 4dca475. The held tag, relatch and step state is
+still sampled in cycle 3. Each stack has its own copy of `start` in
+`slot_reader.stack[s].start_copy` (keep), loaded from the phase a cycle
+ahead, and `tm_core` gives each stack's projection its own bit of the new
+`stack_start` port. The single `start` stays for the core's event summary.
+`LAT_LAUNCH`, the launch cycle, the read address schedule and the payload
+hold of 10 cycles are unchanged. A word read in cycle t now reaches
+`trk_word` in cycle t + 3, so the words hold to cycle 13 after the launch,
+one cycle past the projections' load.
+
+Working tree on 4dca475, three seeds side by side at 160 MHz with the
+command above, against the slot reader of 4dca475 run the same way:
+
+| Version | LUT4 | CCU2C | FFs | Fmax (MHz), seeds 1 to 3 |
+|---|---|---|---|---|
+| 4dca475 | 1,548 | 3 | 4,778 | 229.4, 235.2, 227.3 |
+| read register | 1,546 | 3 | 5,958 | 226.1, 221.3, 222.3 |
+
+The 1,180 FFs added are the 30 read words (1,080), the per-lane enable,
+aligned and in-window copies (90), the first stage of the capture enables
+(4), the five start copies and the last phase bit, which `checked` now
+takes and Yosys had removed before. With `rdata` from ports these runs cannot
+show the EBR path, and the worst path of all three seeds is still a side's
+lowest-lane choice (seed 1, 4.42 ns, 1.12 ns logic).
+
+To time the EBR outputs, the 30 lane buffers and the slot reader were run
+together in a wrapper kept in the build folder (not committed), seed 1 at
+120 MHz, with `--top reader_with_buffers` and the two RTL files added to
+the same command. Before the change the worst path belongs to the first
+group above:
+
+```
+Info:   clk-to-q  4.10  4.10 Source lanes[24].buffer.slots.0.0.DOA17
+Info:      setup  0.00  7.82 Source slot_reader.lane[24].tag_source_TRELLIS_FF_Q.DI
+Info: 4.82 ns logic, 3.00 ns routing
+Info: Max frequency for clock 'clk': 127.93 MHz (PASS at 120.00 MHz)
+```
+
+After it, the worst path no longer starts at an EBR:
+
+```
+Info:   clk-to-q  0.40  0.40 Source slot_reader.side[1].number_TRELLIS_FF_Q_15.Q
+Info:      setup  0.00  5.46 Source slot_reader.lane[27].tag_source_TRELLIS_FF_Q.DI
+Info: 1.12 ns logic, 4.34 ns routing
+Info: Max frequency for clock 'clk': 183.18 MHz (PASS at 120.00 MHz)
+```
+
+| Version, with the lane buffers | DP16KD | LUT4 | FFs | Fmax (MHz), seed 1 |
+|---|---|---|---|---|
+| 4dca475 | 30 | 1,556 | 4,778 | 127.9 |
+| read register | 30 | 1,569 | 5,958 | 183.2 |
+
+In that wrapper's Yosys netlist all 1,080 bits of the `lane[n].word`
+registers are TRELLIS_FF cells whose data input is a DP16KD `DO` pin, and
+every DP16KD has `REGMODE_A` and `REGMODE_B` at `NOREG`, so Yosys did not
+take the register into the EBR.
+
+The unit testbench compares the new reader with the reference of b3bf8a5,
+which needed no change, because `start` and every level and toggle sample
+keep their cycles. Only the testbench's expected `checked` cycle moved
+from 6 to 7, and it now also checks that every `stack_start` bit equals
+`start` in every cycle (a copy compared one cycle late fails, in
+`test_late_stack_start_fails`). The testbench can also change the event
+number exactly four cycles before each launch (`late_number`), the case
+that leaves the rotation no spare read of the new slot. That run passes
+with launches 15 cycles apart, and it fails when the change comes three
+cycles before. With `LAT_LAUNCH` at 1 the same run fails on the first
+payload word, because the last word read before the launch reaches
+`trk_word` only in cycle 2, so the slot reader now stops elaboration below
+2 launch cycles (`test_one_launch_cycle_stops_elaboration`). The earlier
+runs changed the event number long before the launch and passed with
+`LAT_LAUNCH` at 1. `python3 -m pytest tests/rtl -k slot -n 4` passed
+18 tests. The random level and toggle comparison fails on seeds 1
+to 3 when any one of the enable, aligned or in-window delays is left out
+(seed 1 passes without the aligned delay), when the sides' copy of the
+held state is sampled in cycle 4, or when the capture enables are not
+delayed. These variants were built in the build folder only. With a hold
+of 9 cycles the random comparison and the runs with launches 15 and 14
+cycles apart all passed, so the hold has one cycle to spare. It stays at
+10 so that 14 cycles remains below the minimum spacing.
+
+The top-level cases were run on the working tree and on 4dca475
+(`scripts/run_tb.py --case NAME --seed 1`, Verilator, with `--rev 4dca475`
+for the second) and gave the same summary on both:
+
+| Case | Events compared | Mismatched fields | Latency offset (ps) |
+|---|---|---|---|
+| `smoke` | 41 | 0 | 974 to 1005 |
+| `lane_faults` | 50 | 0 | 661 to 701 |
+| `stale_slot` | 206 | 0 | 1699 to 1703 |
+| `late_lane` | 665 | 0 | 1067 to 1275 |
+| `dead_lane` | 207 | 0 | 587 to 611 |
+| `relock_left` | 415 | 0 | 1147 to 1178 |
+
+The routed full device was not run with this change, so the slack of the
+three path groups there is not known yet.
+
 ## Budget
 
 The resource budget of the specification gives the slot reader 3,840 FFs
-and about 17 LUTs per lane. It took 8,963 FFs and about 50 LUTs per lane at e45924c, 8,363 FFs at d68feb1, and 4,554 FFs with one payload copy.
+and about 17 LUTs per lane. It took 8,963 FFs and about 50 LUTs per lane at e45924c, 8,363 FFs at d68feb1, 4,554 FFs with one payload copy, and 5,958 FFs with the read registers.
 Until that change the outputs held from one start to the next while the
 rotation kept reading the next event's payload, so the payload was kept
 twice (2 x 3,840 FFs). The status words of all lanes added 960 FFs, 360 since d68feb1. Each lane needs a 20-bit
@@ -178,10 +302,12 @@ slots and the window and alignment terms.
   checks. The reference drops the event when the reset comes in cycles 0
   to 3 after the launch, and the new version in cycles 0 to 5 (`checked`
   never rises), while the core itself is held in reset in both cases.
-- The lane buffers' EBR clock-to-output (4.3 ns in the projection run) and
-  the route from 30 EBRs spread over both sides into these registers were
-  not timed. Since d68feb1 the tag source bits take the 20-bit event number
-  compare on that path, about three LUT levels instead of one. The shared read address
-  also fans out to all 30 EBRs from a combinational select on `launch`.
-  Both are paths of the full device at 120 MHz.
+- The route from 30 EBRs spread over both sides into the read registers
+  was timed only in a corner of the device, in the run with the buffers.
+  The shared read address also fans out to all 30 EBRs from a
+  combinational select on `launch`. Both are paths of the full device at
+  120 MHz.
+- `relock` is cleared and taken by the core at `checked`, which is now one
+  cycle later, so a relock toggle in that one cycle goes to the earlier
+  event. No case was checked for a toggle in that cycle.
 - The full device was not run.
