@@ -675,10 +675,8 @@ After a core reset the same walk clears them, and a read waits for it.
 the output path on the right lane clock and never reaches the core's
 counters. Late results are counted by ``LATE_COUNT`` (0x300027) instead.
 
-Two core registers do not yet behave as the table says (README known
-issues). ``DROP_COUNT[n]``
-counts the drop mask of the event that starts when the counted event ends,
-which is the event two later at the full rate.
+``DROP_COUNT[n]`` counts the drop mask that the slot reader gave the
+counted event, which the core carries with the event to its summary.
 
 A table entry has 36 bits and is written as a pair. The host first writes
 bits 35:32 to ``TABLE_HIGH`` and then writes bits 31:0 to the entry's own
@@ -696,8 +694,8 @@ cycle from its start until its finders are done. That covers every write in
 the 255 cycles before the start and every write while the event is in the
 projection or the finders, which are the users of the tables and windows.
 The mergers read the weights and thresholds for 27 cycles after the
-finders are done, and a write in those cycles must flag the event as well.
-The RTL does not flag it yet (README known issues).
+finders are done, so a weight or threshold write from the merge start
+until the resolution is done flags the event as well.
 
 Lane registers
 ~~~~~~~~~~~~~~

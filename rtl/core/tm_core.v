@@ -15,6 +15,7 @@ module tm_core (
     input  wire [23:0]       event_number,   // the summary carries bits 15:0
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire              lane_dropped,
+    input  wire [29:0]       drop_mask,      // lanes dropped from the event, with checked
     input  wire              relock,
     input  wire              latency_step,
     input  wire              table_written,
@@ -36,7 +37,8 @@ module tm_core (
     output reg  [31:0]       ob_pay_data,
     output wire              ob_meta_we,
     output wire              ob_meta_half,
-    output wire [127:0]      ob_meta_data
+    output wire [127:0]      ob_meta_data,
+    output reg  [29:0]       ob_meta_drop    // drop mask of the event whose summary is written
 );
 
 /* verilator lint_off UNUSEDPARAM */
@@ -312,6 +314,10 @@ module tm_core (
     reg [4:0]  sort_tag;
     reg [4:0]  sort_flags;
 
+    reg [29:0] launch_drop;
+    reg [29:0] merge_drop;
+    reg        merge_written;      // a merger weight or threshold written in the merger phase
+
     always @(posedge clk) begin
         if (rst) begin
             launch_busy  <= 1'b0;
@@ -332,16 +338,22 @@ module tm_core (
         if (checked) begin
             launch_tag    <= tag;
             launch_flags  <= {latency_step, relock, lane_dropped};
+            launch_drop   <= drop_mask;
         end
         if (merge_start) begin
-            merge_number <= launch_number;
-            merge_tag    <= launch_tag;
-            merge_flags  <= {launch_table, |candidates.overflow_flags, launch_flags};
+            merge_number  <= launch_number;
+            merge_tag     <= launch_tag;
+            merge_flags   <= {launch_table, |candidates.overflow_flags, launch_flags};
+            merge_drop    <= launch_drop;
+            merge_written <= |merge_we;
+        end else if (|merge_we) begin
+            merge_written <= 1'b1;
         end
         if (resolve_done) begin
-            sort_number <= merge_number;
-            sort_tag    <= merge_tag;
-            sort_flags  <= merge_flags;
+            sort_number  <= merge_number;
+            sort_tag     <= merge_tag;
+            sort_flags   <= {merge_flags[4] | merge_written | (|merge_we), merge_flags[3:0]};
+            ob_meta_drop <= merge_drop;
         end
     end
 

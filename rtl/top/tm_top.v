@@ -309,6 +309,7 @@ module tm_top (
     wire             ob_meta_we;
     wire             ob_meta_half;
     wire [127:0]     ob_meta_data;
+    wire [29:0]      ob_meta_drop;
 
     tm_core core (
         .clk             (core_clk),
@@ -321,6 +322,7 @@ module tm_top (
         .tag             (event_tag),
         .event_number    (start_event),
         .lane_dropped    (lane_dropped),
+        .drop_mask       (drop_mask),
         .relock          (relock),
         .latency_step    (latency_step),
         .table_written   (table_written),
@@ -338,7 +340,8 @@ module tm_top (
         .ob_pay_data     (ob_pay_data),
         .ob_meta_we      (ob_meta_we),
         .ob_meta_half    (ob_meta_half),
-        .ob_meta_data    (ob_meta_data)
+        .ob_meta_data    (ob_meta_data),
+        .ob_meta_drop    (ob_meta_drop)
     );
 
     // OUTPUT
@@ -423,7 +426,7 @@ module tm_top (
         .table_written   (table_written),
         .event_done      (ob_meta_we),
         .event_flags     (ob_meta_data[110:104]),
-        .event_drop      (drop_mask)
+        .event_drop      (ob_meta_drop)
     );
 
     wire        left_bus_valid, left_bus_write, left_bus_ready;

@@ -25,16 +25,11 @@ def test_core_interface(check, kind):
     assert passed(log, "tb_interface_core"), log[-3000:]
 
 
-# Open mismatches between the RTL and doc/interface.rst. Each test stays in
-# and must keep failing until the RTL is fixed, when strict turns it into a failure.
-@pytest.mark.xfail(strict=True, reason="MERGE_WEIGHT and MERGE_THRESHOLD writes during an event's merger phase "
-                                       "leave the event without the table-written flag")
 def test_flag_covers_merge_writes():
     log = run("flags", "merge")
     assert passed(log, "tb_interface_core"), log[-3000:]
 
 
-@pytest.mark.xfail(strict=True, reason="DROP_COUNT counts the drop mask of the event started two events later")
 def test_drop_count_follows_its_event():
     log = run("drops")
     assert passed(log, "tb_interface_core"), log[-3000:]

@@ -44,6 +44,14 @@ module tb_interface_core;
     wire         ob_meta_we;
     wire         ob_meta_half;
     wire [127:0] ob_meta_data;
+    wire [29:0]  ob_meta_drop;
+
+    // The slot reader loads its checks four cycles after start.
+    reg  [3:0]   start_history = 4'd0;
+    wire         checked = start_history[3];
+
+    always @(posedge clk)
+        start_history <= {start_history[2:0], start};
 
     tm_core_regs regs (
         .clk (clk), .rst (rst),
@@ -53,19 +61,20 @@ module tb_interface_core;
         .coef_we (coef_we), .coef_addr (coef_addr), .coef_wdata (coef_wdata),
         .window_we (window_we), .merge_we (merge_we), .config_wdata (config_wdata),
         .lane_enable (lane_enable), .table_written (table_written),
-        .event_done (ob_meta_we), .event_flags (ob_meta_data[110:104]), .event_drop (drop_mask)
+        .event_done (ob_meta_we), .event_flags (ob_meta_data[110:104]), .event_drop (ob_meta_drop)
     );
 
     tm_core core (
         .clk (clk), .rst (rst),
-        .start (start), .stack_start ({5{start}}), .stack_valid (120'd0), .stack_word ({120*32{1'b0}}), .tag (5'd1),
-        .event_number (event_number), .lane_dropped (|drop_mask), .relock (1'b0), .latency_step (1'b0),
+        .start (start), .stack_start ({5{start}}), .checked (checked), .stack_valid (120'd0), .stack_word ({120*32{1'b0}}), .tag (5'd1),
+        .event_number (event_number), .lane_dropped (|drop_mask), .drop_mask (drop_mask), .relock (1'b0), .latency_step (1'b0),
         .table_written (table_written),
         .geom_we (geom_we), .geom_addr (geom_addr), .geom_wdata (geom_wdata),
         .coef_we (coef_we), .coef_addr (coef_addr), .coef_wdata (coef_wdata),
         .window_we (window_we), .merge_we (merge_we), .config_wdata (config_wdata),
         .ob_pay_we (ob_pay_we), .ob_pay_addr (ob_pay_addr), .ob_pay_data (ob_pay_data),
-        .ob_meta_we (ob_meta_we), .ob_meta_half (ob_meta_half), .ob_meta_data (ob_meta_data)
+        .ob_meta_we (ob_meta_we), .ob_meta_half (ob_meta_half), .ob_meta_data (ob_meta_data),
+        .ob_meta_drop (ob_meta_drop)
     );
 
     // EVENT LOG

@@ -61,6 +61,7 @@ module tb_tm_core;
         .tag             (tag),
         .event_number    (event_number),
         .lane_dropped    (flags[0]),
+        .drop_mask       (30'd0),
         .relock          (flags[1]),
         .latency_step    (flags[2]),
         .table_written   (event_flags[3]),
@@ -78,7 +79,8 @@ module tb_tm_core;
         .ob_pay_data     (ob_pay_data),
         .ob_meta_we      (ob_meta_we),
         .ob_meta_half    (ob_meta_half),
-        .ob_meta_data    (ob_meta_data)
+        .ob_meta_data    (ob_meta_data),
+        .ob_meta_drop    ()
     );
 
     integer events;

@@ -104,3 +104,15 @@ were recomputed from the database once and are not in a test.
 - `FLAG_COUNT[5]` and every other register at the top level were not read
   in a top-level case here. The harness uses the default `SIDE_OFFSET` of
   `tm_regs_right` (0), not the 2 of `tm_top`.
+
+## Fixed after the check
+
+- Findings 1 and 2 are fixed in the RTL that follows 9b0b44d. `tm_core`
+  carries the slot reader's drop mask with each event through its launch,
+  merge and sort copies and gives the sort copy to the counters with the
+  summary, and a weight or threshold write from the merge start until the
+  resolution is done sets the event's table-written flag.
+  `test_drop_count_follows_its_event` and `test_flag_covers_merge_writes`
+  in `tests/rtl/test_interface_core.py` now pass, where they were strict
+  expected failures before. The unit testbench now gives the core a
+  `checked` strobe four cycles after each start, as the slot reader does.
