@@ -2402,15 +2402,20 @@ flip-flops.
      - from the lead of E(m), decides whether E moves and whether group 39
        captures, and sets the event number to capture
    * - 39
-     - takes the summary of event m from the half its number selects (40 to
-       47.5 ns before its first bit at the pins), and E(m) if it differs
+     - copies the event numbers, valid bits and track word halves of both
+       summary halves, reads the fields of the half that the parity of m
+       selects (40 to 47.5 ns before the first bit of m at the pins), and
+       takes E(m) if it differs
    * - 0
-     - copies the summary fields from the block RAM output into fabric
-       registers, sends the constant first header nibble
+     - compares the copied number of that half with m, which decides whether
+       the frame is sent or late, copies the summary fields from the block
+       RAM output into fabric registers, sends the constant first header
+       nibble
    * - 1
      - builds the rest of the header from the fabric copy
    * - 1, 9, 17, 25
-     - fetch track word 0 to 3 of every lane from its block RAM copy
+     - fetch track word 0 to 3 of every lane from its block RAM copy, in the
+       half that the summary names
    * - 2, 10, 18, 26
      - copy the fetched word into a fabric register
    * - 0 to 35
@@ -2440,18 +2445,41 @@ capture of event n is placed with the same E(n) as its launch, the spacing
 also holds for the first event after a move. A capture at group 38 gave 10.0
 to 25.0 ns.
 
-The only fabric path from the core clock into the lane clock is the event
-number and valid bit of each half into ``summary_ok``, which carries the
-``schedule`` mark with a bound of 10.0 ns. With the write at least 20.0 ns
-before the capture, that leaves 10.0 ns for the skew and jitter between the
-two PLL outputs. The fields and payload words cross inside their block RAMs.
-No register that takes E reads the core clock, so none carries a mark.
+The summary store keeps a summary in the half that the parity of its event
+number selects. Its fields go into block RAM, and bits 15:1 of its number,
+its valid bit and the half of its track words (``ob_meta_half``) go into
+flip-flops. The capture copies those flip-flops of both halves as they are
+into ``copy_number``, ``copy_valid`` and ``copy_payload``, so the only
+fabric paths from the core clock into the lane clock are plain register to
+register routes. They carry the ``schedule`` mark with a bound of 10.0 ns.
+With the write at least 20.0 ns before the capture, that leaves 10.0 ns for
+the skew and jitter between the two PLL outputs. In group 0 the copy of the
+frame's half is compared with the frame's number. The result decides at
+once whether the frame is sent and whether it counts as late, and
+``summary_ok`` holds it from group 1 on. The fields and track words cross
+inside their block RAMs. No register that takes E reads the core clock, so
+none carries a mark.
 
-Payload words are written in the 30 core cycles before the summary. The
-next write into the same half is for event n + 2 and begins 66 core cycles
-after the summary write of n while E holds, and at least 42 after a move of
-80 bits. The last fetch of n is at the end of group 25, at most 295 ns
-(35.4 core cycles) after that summary write.
+``tm_core`` writes the 30 track words of an event on the core edges 52 to
+23 cycles before its summary, while the merger runs, so the words of event
+n + 1 begin 4 cycles before the summary of n while E holds. The words of
+each launched event go into the other half from those of the launch
+before, whatever the event numbers do, and the summary names the half. A
+forward step across the end of the frame period skips an event number, so
+halves chosen by the number would put two events one frame apart into the
+same half. With halves chosen per launch, the next write into the half of
+n is for the launch after next. With launches 48 cycles apart it begins 44
+core cycles after the
+summary write of n, and 45 after a forward step across the end of the
+frame period. The last fetch of n is at the end of group 25, at most 295 ns
+(35.4 core cycles) after that summary write, which leaves 8.6 cycles.
+
+A return of E by d bits brings the next launch 0.3 d cycles closer, 36
+cycles after the one before at d = 40. For d above about 29 bits the words
+of the two launches after the return then reach the halves of the two
+events before it ahead of their last fetch. The core also needs launches
+at least 43 cycles apart, or the event before the return loses its number
+and its resolution. Both are open.
 
 Moves of E
 ~~~~~~~~~~
@@ -2487,7 +2515,10 @@ The unit test (``tests/rtl/test_tm_output.py``) checks every bit of 20
 frames on four lanes against a model of E(n) + 400, and requires every other
 bit between them to be idle. Its core clock has core slot 0 1.67 ns after
 right slot 0, and it writes each summary in the cycle ``launch`` + 100 with
-the launch cycle of E(n). E moves on the edge that ends right slot 36.
+the launch cycle of E(n), and the track words on the edges 52 to 23 cycles
+before it, in the other half from the launch before, as ``tm_core`` does.
+It launches every event that ``tm_launch`` launches. E moves on the edge
+that ends right slot 36.
 
 .. list-table::
    :header-rows: 1
@@ -2505,19 +2536,25 @@ the launch cycle of E(n). E moves on the edge that ends right slot 36.
        first event at the new E and on the one before
    * - summary spacing
      - all 160 values of E, fails below 16.7 ns
+   * - track word halves
+     - out of step with the event numbers (every other case) and in step
    * - failing checks
      - the write one core cycle late, the model one bit late, the flag
-       expected one event late, a sent frame taken as idle
+       expected one event late, a sent frame taken as idle, the summary
+       naming the half by the event number
 
 The output path before this change fails all ten latency-step cases with the
 core's bit on the event before the move. With the bit on the first event at
 the new E it fails six of them, among them +8 at E = 37 with a capture
 6.7 ns after its write, and passes +2 and +40 at E = 37, -80 at 60 and -8
-at 3. Forward steps across the end of the frame period
-(E = 159 by +3 and E = 150 by +20) are kept as expected failures. The event
-number skips one there, so two events one frame apart share a half of the
-output buffer, and the payload of the second overwrites the last track
-word of the first before its fetch.
+at 3. The forward steps across the end of the frame period (E = 159 by +3
+and E = 150 by +20) failed while the halves followed the event number, and
+pass with the halves chosen per launch. The return by 40 bits at E = 100
+fails on both positions of the core's step bit and is kept as an expected
+failure. Its launch at the new E comes 36 cycles after the one before, and
+the words of events 14 and 15 overwrite track words of events 12 and 13
+before their last fetch. It passed while the test wrote the track words in
+the 30 cycles just before the summary, 23 cycles later than ``tm_core``.
 
 The forwarded clock is a fifth ODDRX2F driven with 1, 0, 1, 0, so it rises at
 the start of every even bit, edge-aligned with the data. The I/O cell models

@@ -364,6 +364,7 @@ module tm_core (
     reg [29:0] pay_select;
     reg [4:0]  pay_index;
     reg [2:0]  pay_stack;
+    reg        pay_half;
     reg [31:0] track;
 
     integer i;
@@ -382,6 +383,7 @@ module tm_core (
         if (rst) begin
             pay_busy   <= 1'b0;
             pay_select <= 30'd0;
+            pay_half   <= 1'b1;    // the first event after a reset goes into half 0
             ob_pay_we  <= 1'b0;
         end else begin
             if (merge_start) begin
@@ -389,6 +391,7 @@ module tm_core (
                 pay_select <= 30'd1;
                 pay_index  <= 5'd0;
                 pay_stack  <= 3'd0;
+                pay_half   <= !pay_half;
             end else if (pay_busy) begin
                 pay_busy   <= !pay_select[29];
                 pay_select <= {pay_select[28:0], 1'b0};
@@ -398,15 +401,25 @@ module tm_core (
             end
             ob_pay_we <= pay_busy;
         end
-        ob_pay_addr <= {merge_number[0], pay_index};
+        ob_pay_addr <= {pay_half, pay_index};
         ob_pay_data <= track;
     end
 
     // SUMMARY
     // Every field comes straight from a register, so the summary is written
     // in the cycle the sort is done.
+    // The track word halves alternate with every merger start instead of
+    // following the event number, which skips one at a forward step across
+    // the end of the frame period. ob_meta_half names the half, and the
+    // output keeps the summary by its number.
+    reg sort_half;
+
+    always @(posedge clk)
+        if (resolve_done)
+            sort_half <= pay_half;
+
     assign ob_meta_we   = sort_done;
-    assign ob_meta_half = sort_number[0];
+    assign ob_meta_half = sort_half;
     assign ob_meta_data = {sort_number, 1'b0, truncated, 1'b0, sort_flags, 3'd0, sort_tag,
                            rank_valid, rank_index};
 

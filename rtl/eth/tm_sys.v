@@ -226,6 +226,8 @@ module tm_sys #(
     wire        access_write;
     wire [31:0] access_address;
     wire [31:0] access_wdata;
+    wire [31:0] issue_address;
+    wire        issue_bridged;
     reg         access_done;
     reg  [2:0]  access_status;
     reg  [31:0] access_rdata;
@@ -253,6 +255,8 @@ module tm_sys #(
         .access_write       (access_write),
         .access_address     (access_address),
         .access_wdata       (access_wdata),
+        .issue_address      (issue_address),
+        .issue_bridged      (issue_bridged),
         .access_done        (access_done),
         .access_status      (access_status),
         .access_rdata       (access_rdata),
@@ -307,13 +311,37 @@ module tm_sys #(
     );
 
     // REGISTER DECODE
-    // The access is decoded into registers first and served in the next
-    // cycle, to keep the address compare out of the read multiplexer.
-    wire [3:0]  region    = access_address[23:20];
-    wire [19:0] offset    = access_address[19:0];
-    wire        mapped    = access_address[31:24] == 8'd0;
-    wire        pointer_offset = offset >= 20'h00010 && offset <= 20'h00031;
-    integer     lane;
+    // The wide compares of the address are made on the engine's next address
+    // in the cycle before the access starts, and the decode combines them with
+    // the region and the low offset bits. The engine loads access_address from
+    // issue_address when it issues, and issue_bridged is its bridged check.
+    wire [19:0] next_offset = issue_address[19:0];
+    wire        next_top    = issue_address[31:24] == 8'd0;
+
+    reg         upper_zero;     // address bits 31:24 and 19:6 are zero
+    reg         pointer_range;  // offset 0x10 to 0x31
+    reg         data_range;     // a SPY_DATA word of a spy lane, any region
+    reg  [5:0]  write_low;      // offset bits 5:0 are 0x0B, 0x0A, 0x09, 0x08, 0x01, 0x00
+    reg         system_write;   // one of the system registers of write_low
+    reg         class_bridged;
+
+    always @(posedge clk) begin
+        upper_zero    <= next_top && next_offset[19:6] == 14'd0;
+        pointer_range <= next_offset[19:6] == 14'd0 && next_offset[5:0] >= 6'h10 && next_offset[5:0] <= 6'h31;
+        data_range    <= next_top && next_offset[19:16] == 4'h1 && next_offset[15:10] < 6'd34
+                         && next_offset[9:1] < 9'd480;
+        write_low     <= {next_offset[5:0] == 6'hB, next_offset[5:0] == 6'hA, next_offset[5:0] == 6'h9,
+                          next_offset[5:0] == 6'h8, next_offset[5:0] == 6'h1, next_offset[5:0] == 6'h0};
+        system_write  <= next_offset[5:0] == 6'h1 || (next_offset[5:0] >= 6'h8 && next_offset[5:0] <= 6'hB);
+        class_bridged <= issue_bridged;
+    end
+
+    wire [3:0]  region     = access_address[23:20];
+    wire [19:0] offset     = access_address[19:0];
+    wire [5:0]  low        = access_address[5:0];
+    wire        system_row = upper_zero && region == 4'h0;
+    wire        spy_row    = upper_zero && region == 4'h4;
+    wire        unused_address = &{1'b0, access_address[31:24], issue_address[23:20]};
 
     reg         request_valid;
     reg         request_write;
@@ -327,27 +355,29 @@ module tm_sys #(
     reg         writable;
     reg         bridged;
     reg  [2:0]  bridge_select;
-    reg  [33:0] pointer_select;     // one-hot spy lane of a SPY_POINTER read
+    reg  [5:0]  write_select;       // freeze, scratch, MAC high, MAC low, IP, MDIO command
+    reg  [7:0]  low_select;         // one-hot offset of the low half of the local reads
+    reg  [4:0]  high_select;
+
+    wire [5:0]  write_target = write_low & {{5{system_row}}, spy_row};
 
     always @(posedge clk) begin
         request_valid <= access_start && !rst;
+        write_select  <= write_target & {6{access_start && access_write && !rst}};
         if (access_start) begin
             request_write    <= access_write;
             request_offset   <= offset;
             request_wdata    <= access_wdata;
             request_spy      <= region == 4'h4;
-            system           <= mapped && region == 4'h0 && offset <= 20'h0000C;
-            spy_pointer_word <= pointer_offset;
-            spy_control      <= mapped && region == 4'h4 && (offset <= 20'h00002 || pointer_offset);
-            spy_data         <= mapped && region == 4'h4 && offset[19:16] == 4'h1
-                                && offset[15:10] < 6'd34 && offset[9:1] < 9'd480;
-            writable         <= (mapped && region == 4'h0 && (offset == 20'h1
-                                 || (offset >= 20'h8 && offset <= 20'hB)))
-                                || (mapped && region == 4'h4 && offset == 20'h0);
-            bridged          <= mapped && (region == 4'h1 || region == 4'h2 || region == 4'h3);
+            system           <= system_row && low <= 6'h0C;
+            spy_pointer_word <= pointer_range;
+            spy_control      <= spy_row && (low <= 6'h02 || pointer_range);
+            spy_data         <= data_range && region == 4'h4;
+            writable         <= (system_row && system_write) || (spy_row && write_low[0]);
+            bridged          <= class_bridged;
             bridge_select    <= (region == 4'h1) ? 3'b001 : (region == 4'h2) ? 3'b010 : 3'b100;
-            for (lane = 0; lane < 34; lane = lane + 1)
-                pointer_select[lane] <= pointer_offset && {26'd0, offset[5:0]} == lane + 16;
+            low_select       <= 8'd1 << offset[2:0];
+            high_select      <= 5'd1 << offset[2:0];
         end
     end
 
@@ -420,76 +450,72 @@ module tm_sys #(
     );
 
     // SPY READ SIDE
-    // The SPY_POINTER words come from registers spread over the device, so
-    // they are merged in two registered stages, within each lane group and
-    // then across the groups. The word joins the response one stage after
-    // the other local reads, which keeps the latency.
-    wire [34*10-1:0] pointer_word;
+    // The flags and pointers of tm_spy come from registers spread over the
+    // device, so every one is registered here before it is merged. The merge
+    // then takes two more stages, within each lane group and across the
+    // groups, and the word joins the response two stages after the other
+    // local reads, which keeps the read latency. The inputs are sampled on
+    // the same edge as the local registers.
+    reg  [34*10-1:0] lane_word;        // {valid, wrapped, partial, pointer} of every spy lane
+    reg  [33:0]      frozen_seen;
+    reg  [33:0]      pointer_select;   // one-hot spy lane of a SPY_POINTER read
+    reg  [2:0]       control_select;   // SPY_FREEZE, SPY_ACK_INPUT, SPY_ACK_OUTPUT
     reg  [10*3-1:0]  pointer_any;
-    reg  [10*3-1:0]  pointer_group;   // left inputs, right inputs, outputs
+    reg  [10*3-1:0]  pointer_group;    // left inputs, right inputs, outputs
     reg  [29:0]      spy_control_word;
     reg  [31:0]      spy_word;
+    integer          lane;
+    integer          member;
 
-    genvar k;
-    generate
-        for (k = 0; k < 34; k = k + 1) begin : spy_lane
-            assign pointer_word[10 * k +: 10] = {spy_pointer_valid[k], spy_wrapped[k], spy_partial[k],
-                                                 spy_pointer[7 * k +: 7]} & {10{pointer_select[k]}};
+    always @(posedge clk) begin
+        for (lane = 0; lane < 34; lane = lane + 1) begin
+            lane_word[10 * lane +: 10] <= {spy_pointer_valid[lane], spy_wrapped[lane], spy_partial[lane],
+                                           spy_pointer[7 * lane +: 7]};
+            pointer_select[lane]       <= spy_pointer_word && {26'd0, request_offset[5:0]} == lane + 16;
         end
-    endgenerate
-
-    integer member;
+        frozen_seen    <= spy_frozen;
+        control_select <= spy_pointer_word ? 3'b000 : 3'b001 << request_offset[1:0];
+    end
 
     always @* begin
         pointer_any = 30'd0;
         for (member = 0; member < 34; member = member + 1)
             pointer_any[10 * (member / 15) +: 10] = pointer_any[10 * (member / 15) +: 10]
-                                                    | pointer_word[10 * member +: 10];
+                                                    | (lane_word[10 * member +: 10] & {10{pointer_select[member]}});
     end
 
     wire [9:0] pointer_merged = pointer_group[9:0] | pointer_group[19:10] | pointer_group[29:20];
 
     always @(posedge clk) begin
-        pointer_group <= pointer_any;
-
-        if (spy_pointer_word)
-            spy_control_word <= 30'd0;
-        else if (request_offset[1:0] == 2'd0)
-            spy_control_word <= {29'd0, spy_freeze};
-        else if (request_offset[1:0] == 2'd1)
-            spy_control_word <= spy_frozen[29:0];
-        else
-            spy_control_word <= {26'd0, spy_frozen[33:30]};
-
-        spy_word <= {pointer_merged[9:7], 22'd0, pointer_merged[6:0]} | {2'd0, spy_control_word};
+        pointer_group    <= pointer_any;
+        spy_control_word <= ({29'd0, spy_freeze} & {30{control_select[0]}})
+                            | (frozen_seen[29:0] & {30{control_select[1]}})
+                            | ({26'd0, frozen_seen[33:30]} & {30{control_select[2]}});
+        spy_word         <= {pointer_merged[9:7], 22'd0, pointer_merged[6:0]} | {2'd0, spy_control_word};
     end
 
-    // Other local reads are built in two registered halves and selected a
+    // LOCAL READS
+    // The system registers are read in two registered halves and selected a
     // cycle later.
     reg [31:0] system_low;     // offsets 0 to 7
     reg [31:0] system_high;    // offsets 8 to 12
 
     always @(posedge clk) begin
-        case (request_offset[2:0])
-            3'h0:    system_low <= 32'h544D0001;
-            3'h1:    system_low <= scratch;
-            3'h2:    system_low <= {13'd0, bridge_down, 5'd0, bridge_running, 3'd0, rx_running, 1'b0,
-                                    left_locked_sync, ref_locked_sync, ref_lost_sync};
-            3'h3:    system_low <= relock_count;
-            3'h4:    system_low <= rx_frame_count;
-            3'h5:    system_low <= rx_drop_count;
-            3'h6:    system_low <= request_count;
-            default: system_low <= bad_request_count;
-        endcase
+        system_low <= (32'h544D0001 & {32{low_select[0]}})
+                      | (scratch & {32{low_select[1]}})
+                      | ({13'd0, bridge_down, 5'd0, bridge_running, 3'd0, rx_running, 1'b0, left_locked_sync,
+                          ref_locked_sync, ref_lost_sync} & {32{low_select[2]}})
+                      | (relock_count & {32{low_select[3]}})
+                      | (rx_frame_count & {32{low_select[4]}})
+                      | (rx_drop_count & {32{low_select[5]}})
+                      | (request_count & {32{low_select[6]}})
+                      | (bad_request_count & {32{low_select[7]}});
 
-        case (request_offset[2:0])
-            3'h0:    system_high <= {16'd0, local_mac[47:32]};
-            3'h1:    system_high <= local_mac[31:0];
-            3'h2:    system_high <= local_ip;
-            3'h3:    system_high <= {4'd0, mdio_command};
-            3'h4:    system_high <= {mdio_busy, 15'd0, mdio_data};
-            default: system_high <= 32'd0;
-        endcase
+        system_high <= ({16'd0, local_mac[47:32]} & {32{high_select[0]}})
+                       | (local_mac[31:0] & {32{high_select[1]}})
+                       | (local_ip & {32{high_select[2]}})
+                       | ({4'd0, mdio_command} & {32{high_select[3]}})
+                       | ({mdio_busy, 15'd0, mdio_data} & {32{high_select[4]}});
     end
 
     // ACCESS RESPONSE
@@ -504,7 +530,7 @@ module tm_sys #(
     reg         stage_local;        // a system or spy control register is read
     reg         stage_select_spy;
     reg         stage_select_high;
-    reg         stage_spy_word;     // stage 1 takes spy_word a cycle late
+    reg  [1:0]  stage_spy_word;     // stage 2 takes spy_word two cycles late
     reg  [127:0] stage_word;        // stages 1 to 4
 
     wire [2:0] local_status = spy_data ? (request_write ? ACCESS : OK)
@@ -530,8 +556,27 @@ module tm_sys #(
         stage_status[14:3] <= stage_status[11:0];
         stage_spy[4:1]     <= stage_spy[3:0];
         stage_high[4:1]    <= stage_high[3:0];
-        stage_spy_word     <= stage_local && stage_select_spy;
-        stage_word         <= {stage_word[95:32], stage_spy_word ? spy_word : stage_word[31:0], local_word};
+        stage_spy_word     <= {stage_spy_word[0], stage_local && stage_select_spy};
+        stage_word         <= {stage_word[95:64], stage_spy_word[1] ? spy_word : stage_word[63:32],
+                               stage_word[31:0], local_word};
+
+        // configuration writes
+        if (!rst) begin
+            if (write_select[0])
+                spy_freeze <= request_wdata[0];
+            if (write_select[1])
+                scratch <= request_wdata;
+            if (write_select[2])
+                local_mac[47:32] <= request_wdata[15:0];
+            if (write_select[3])
+                local_mac[31:0] <= request_wdata;
+            if (write_select[4])
+                local_ip <= request_wdata;
+            if (write_select[5]) begin
+                mdio_command <= request_wdata[27:0];
+                mdio_start   <= 1'b1;
+            end
+        end
 
         if (rst) begin
             bridge_busy <= 1'b0;
@@ -546,20 +591,6 @@ module tm_sys #(
                 end else if (spy_data && !request_write) begin
                     spy_read_lane <= request_offset[15:10];
                     spy_read_word <= request_offset[9:1];
-                end else if (local_status == OK && request_write) begin
-                    if (spy_control)
-                        spy_freeze <= request_wdata[0];
-                    else
-                        case (request_offset[3:0])
-                            4'h1: scratch <= request_wdata;
-                            4'h8: local_mac[47:32] <= request_wdata[15:0];
-                            4'h9: local_mac[31:0] <= request_wdata;
-                            4'hA: local_ip <= request_wdata;
-                            default: begin
-                                mdio_command <= request_wdata[27:0];
-                                mdio_start   <= 1'b1;
-                            end
-                        endcase
                 end
             end
 

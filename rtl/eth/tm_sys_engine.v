@@ -19,6 +19,8 @@ module tm_sys_engine #(
     output reg         access_write,
     output reg  [31:0] access_address,
     output reg  [31:0] access_wdata,
+    output reg  [31:0] issue_address,  // access_address of the next issue
+    output reg         issue_bridged,  // issue_address is in a bridged domain
     input  wire        access_done,
     input  wire [2:0]  access_status,
     input  wire [31:0] access_rdata,
@@ -85,8 +87,6 @@ module tm_sys_engine #(
     reg  [15:0]  index;           // words read without error
     reg  [15:0]  to_issue;
     reg          issue_more;        // to_issue is not zero
-    reg  [31:0]  issue_address;
-    reg          issue_bridged;     // issue_address is in a bridged domain
     reg  [3:0]   outstanding;
     reg          bridge_outstanding;
     reg          accessing;         // state is S_ACCESS
@@ -110,6 +110,7 @@ module tm_sys_engine #(
     reg          remaining_short;
     reg          remaining_data_short;
     reg          operation_known;
+    reg          operation_read;
     reg          operation_empty;
 
     // REPLY BUFFER
@@ -161,6 +162,11 @@ module tm_sys_engine #(
         bridged = top_bits[11:4] == 8'd0 && (top_bits[3:0] == 4'h1 || top_bits[3:0] == 4'h2
                                              || top_bits[3:0] == 4'h3);
     endfunction
+
+    // The next address leaves the region of issue_address only where the
+    // offset wraps, so its check follows from issue_bridged without the adder.
+    wire next_bridged = &issue_address[19:0] ? issue_address[31:24] == 8'd0 && issue_address[23:20] <= 4'h2
+                                             : issue_bridged;
 
     // Accesses to the system and spy registers are issued back to back and
     // return in order after a fixed latency. A bridged access goes out alone,
@@ -215,18 +221,40 @@ module tm_sys_engine #(
         remaining_short      <= remaining < 16'd8;
         remaining_data_short <= remaining < 16'd4;
 
+        // The access registers are read only with access_start, so they load
+        // in every cycle and only the issue itself waits for the decision.
+        access_write   <= opcode == OP_WRITE;
+        access_address <= issue_address;
+        access_wdata   <= operation_data;
+
         // An issue happens only in S_ACCESS, so it needs no state decode here.
         if (issue) begin
-            access_start   <= 1'b1;
-            access_write   <= opcode == OP_WRITE;
-            access_address <= issue_address;
-            access_wdata   <= operation_data;
-            issue_address  <= next_address;
-            issue_bridged  <= bridged(next_address[31:20]);
-            to_issue       <= to_issue - 16'd1;
-            issue_more     <= to_issue != 16'd1;
+            access_start  <= 1'b1;
+            issue_address <= next_address;
+            issue_bridged <= next_bridged;
+            to_issue      <= to_issue - 16'd1;
+            issue_more    <= to_issue != 16'd1;
             if (issue_bridged)
                 bridge_outstanding <= 1'b1;
+        end
+
+        // access results, in S_ACCESS only
+        if (accessing) begin
+            outstanding <= outstanding + {3'd0, issue} - {3'd0, access_done};
+
+            // results after the first failure belong to accesses that are dropped
+            if (access_done) begin
+                bridge_outstanding <= 1'b0;
+                if (!failed && access_status != OK) begin
+                    operation_status <= access_status;
+                    failed           <= 1'b1;
+                end else if (!failed && operation_read) begin
+                    reply_we      <= 1'b1;
+                    reply_address <= reply_words + 9'd2 + index[8:0];
+                    reply_data    <= access_rdata;
+                    index         <= index + 16'd1;
+                end
+            end
         end
 
         case (state)
@@ -348,6 +376,7 @@ module tm_sys_engine #(
             S_OP_DECODE: begin
                 operation_words <= words_needed;
                 operation_known <= opcode == OP_READ || opcode == OP_WRITE || opcode == OP_BLOCK;
+                operation_read  <= is_read;
                 operation_empty <= opcode == OP_BLOCK && count == 16'd0;
                 state           <= S_OP_FIT;
             end
@@ -383,26 +412,9 @@ module tm_sys_engine #(
             end
 
             // register accesses
-            S_ACCESS: begin
-                outstanding <= outstanding + {3'd0, issue} - {3'd0, access_done};
-
-                // results after the first failure belong to accesses that are dropped
-                if (access_done) begin
-                    bridge_outstanding <= 1'b0;
-                    if (!failed && access_status != OK) begin
-                        operation_status <= access_status;
-                        failed           <= 1'b1;
-                    end else if (!failed && is_read) begin
-                        reply_we      <= 1'b1;
-                        reply_address <= reply_words + 9'd2 + index[8:0];
-                        reply_data    <= access_rdata;
-                        index         <= index + 16'd1;
-                    end
-                end
-
+            S_ACCESS:
                 if (!issue && outstanding == 4'd0)
                     state <= S_OP_DONE;
-            end
 
             // operation result
             S_OP_DONE: begin

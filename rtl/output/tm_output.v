@@ -7,7 +7,7 @@ module tm_output (
     input  wire [5:0]     ob_pay_addr,     // half in 5, global candidate index in 4:0
     input  wire [31:0]    ob_pay_data,
     input  wire           ob_meta_we,
-    input  wire           ob_meta_half,
+    input  wire           ob_meta_half,    // half of the event's track words
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [127:0]   ob_meta_data,    // bits 111 and 103:101 carry no field
     /* verilator lint_on UNUSEDSIGNAL */
@@ -31,23 +31,31 @@ module tm_output (
 );
 
     // SUMMARY REGISTERS, CORE CLOCK
-    // The fields are kept in block RAM, which the capture reads. The event
-    // number is compared in the capture cycle, so its two copies stay in
-    // fabric registers.
+    // A summary is stored by the parity of its event number, where the
+    // capture looks for it, together with the half that holds its track
+    // words. The fields are kept in block RAM. The number, valid bit and
+    // track word half stay in flip-flops, because the capture copies them
+    // straight into the lane clock domain.
     (* ram_style = "block" *) reg [107:0] summary_fields [0:1];  // flags 110:104, tag, ranks, indices 100:0
-    reg [15:0]  summary_number [0:1];
+    reg [29:0]  summary_number;          // event number bits 15:1, of the odd number in 29:15
     reg [1:0]   summary_valid;
+    reg [1:0]   summary_payload;         // half of the track words
+    wire        write_parity = ob_meta_data[112];
 
     always @(posedge core_clk)
         if (core_rst)
             summary_valid <= 2'b00;
         else if (ob_meta_we)
-            summary_valid[ob_meta_half] <= 1'b1;
+            summary_valid[write_parity] <= 1'b1;
 
     always @(posedge core_clk)
         if (ob_meta_we) begin
-            summary_fields[ob_meta_half] <= {ob_meta_data[110:104], ob_meta_data[100:0]};
-            summary_number[ob_meta_half] <= ob_meta_data[127:112];
+            summary_fields[write_parity] <= {ob_meta_data[110:104], ob_meta_data[100:0]};
+            if (write_parity)
+                summary_number[29:15] <= ob_meta_data[127:113];
+            else
+                summary_number[14:0] <= ob_meta_data[127:113];
+            summary_payload[write_parity] <= ob_meta_half;
         end
 
     // E OF EACH EVENT
@@ -178,14 +186,19 @@ module tm_output (
     // summary was captured at its own place, and the first frame sent after
     // a move carries the latency-step flag.
     reg        summary_ready;
-    (* tm_cdc = "schedule:10.0", keep *) reg summary_ok;
+    reg        summary_ok;
     reg        waiting;
     reg        step_pending;
     reg        frame_step;
     reg        sending;
+    wire       summary_found;
 
-    wire active = running_frames && (!waiting || frame_group == 6'd0 && summary_ready);
-    wire emit = active && (sending || summary_ok);
+    // In group 0 after a capture the number compare decides at once, and
+    // summary_ok holds its result from group 1 on.
+    wire first_group = frame_group == 6'd0 && summary_ready;
+    wire summary_now = first_group ? summary_found : summary_ok;
+    wire active = running_frames && (!waiting || first_group);
+    wire emit = active && (sending || summary_now);
 
     always @(posedge clk)
         if (!running_frames) begin
@@ -209,17 +222,35 @@ module tm_output (
     always @(posedge clk)
         if (rst || !running_frames)
             sending <= 1'b0;
-        else if (active && frame_group == 6'd0 && summary_ok)
+        else if (active && frame_group == 6'd0 && summary_now)
             sending <= 1'b1;
 
     // SUMMARY CAPTURE AT FRAME GROUP 39
-    // The fields leave the block RAM 4.3 ns after the capture edge, so they
-    // are copied into fabric registers in group 0 and read from group 1 on.
+    // The number, valid bit and track word half of both halves are copied
+    // as they are, so the crossing has no logic in it, and group 0 compares
+    // the copy of the half that the frame's number selects. The fields leave
+    // the block RAM 4.3 ns after the capture edge, so they are copied into
+    // fabric registers in group 0 and read from group 1 on.
+    (* tm_cdc = "schedule:10.0", keep *) reg [1:0]  copy_valid;
+    (* tm_cdc = "schedule:10.0", keep *) reg [29:0] copy_number;
+    (* tm_cdc = "schedule:10.0", keep *) reg [1:0]  copy_payload;
     (* tm_cdc = "schedule:10.0", keep *) reg [107:0] frame_fields;
     reg [107:0] fields;
     reg         copy_fields;
     reg [23:0]  frame_number;
+    reg         frame_payload;           // half of the frame's track words
     reg [4:0]   frame_tag;
+
+    always @(posedge clk)
+        if (capture) begin
+            copy_valid <= summary_valid;
+            copy_number <= summary_number;
+            copy_payload <= summary_payload;
+        end
+
+    wire frame_odd = frame_number[0];
+    assign summary_found = (frame_odd ? copy_valid[1] : copy_valid[0])
+                           && (frame_odd ? copy_number[29:15] : copy_number[14:0]) == frame_number[15:1];
 
     always @(posedge clk)
         if (rst) begin
@@ -232,14 +263,17 @@ module tm_output (
                 summary_ready <= 1'b1;
             else if (frame_group == 6'd0)
                 summary_ready <= 1'b0;
-            if (capture) begin
+            if (capture)
                 frame_number <= next_number;
-                summary_ok <= summary_valid[next_number[0]]
-                              && summary_number[next_number[0]] == next_number[15:0];
-            end
-            if (emit && frame_group == 6'd0 && !summary_ok && late_count != 16'hFFFF)
+            if (first_group)
+                summary_ok <= summary_found;
+            if (emit && frame_group == 6'd0 && !summary_now && late_count != 16'hFFFF)
                 late_count <= late_count + 16'd1;
         end
+
+    always @(posedge clk)
+        if (first_group)
+            frame_payload <= frame_odd ? copy_payload[1] : copy_payload[0];
 
     always @(posedge clk)
         if (capture && !rst)
@@ -302,7 +336,7 @@ module tm_output (
 
             always @(posedge clk)
                 if (frame_group[2:0] == 3'd1 && !frame_group[5])
-                    track_word <= rank_valid[fetch_rank] ? payload[{frame_number[0], fetch_index}] : 32'd0;
+                    track_word <= rank_valid[fetch_rank] ? payload[{frame_payload, fetch_index}] : 32'd0;
 
             // the block RAM output goes straight into a fabric register
             always @(posedge clk)

@@ -45,16 +45,19 @@ module tb_summary_spacing (
 
     // CORE SIDE
     reg        half;
+    reg        payload_half;
     reg [63:0] spacing_ps;
 
     always @(posedge tb_top.dut.output_path.core_clk) begin
         if (tb_top.dut.output_path.ob_meta_we === 1'b1) begin
-            half = tb_top.dut.output_path.ob_meta_half === 1'b1;
+            // summaries are kept by event number parity, track words by the core's own half
+            half = tb_top.dut.output_path.ob_meta_data[112] === 1'b1;
+            payload_half = tb_top.dut.output_path.ob_meta_half === 1'b1;
             written[half] = 1'b1;
             write_ps[half] = $time;
             write_number[half] = tb_top.dut.output_path.ob_meta_data[127:112];
-            payload_first[half] = payload_words[half] > 0;
-            payload_words[half] = 0;
+            payload_first[half] = payload_words[payload_half] > 0;
+            payload_words[payload_half] = 0;
 
             // A capture of this half at the same instant may have run first
             // and measured the write before, so it is counted here.

@@ -196,6 +196,7 @@ def protocol():
     s.row(4, 20000)
 
     s.request([(READ, 0x000000)], [(OK, [0x544D0001])])
+    s.request([(BLOCK, 0x000000, 0), (READ, 0x000000)], [(OK, []), (OK, [0x544D0001])])
     s.request([(WRITE, 0x000001, 0x12345678), (READ, 0x000001)], [(OK, []), (OK, [0x12345678])])
     weights = defaults.SW[0]
     s.request([(BLOCK, 0x100008, 6)], [(OK, [(wa << 16) | wy for wy, wa in zip(defaults.WY, defaults.WA)])])
@@ -418,3 +419,35 @@ def test_fifo_check_catches_one_sided_reset(name):
     folder = SCENARIOS[name]().write_files()
     log = icarus(f"tm_sys/broken_{name}", sources, "tb_tm_sys", plusargs=[f"dir={folder}"], tag=name)
     assert "tm_sys" in log and not passed(log, "tm_sys"), log[-3000:]
+
+
+def test_decode_check_catches_late_compares():
+    """The decode check fails on a copy of tm_sys that takes its wide compares from access_address, a cycle late."""
+    out = build_dir("tm_sys/broken_decode")
+    broken = os.path.join(out, "tm_sys.v")
+    with open(os.path.join(ROOT, "rtl/eth/tm_sys.v")) as f:
+        text = f.read()
+    old = "wire [19:0] next_offset = issue_address[19:0];"
+    assert old in text
+    with open(broken, "w") as f:
+        f.write(text.replace(old, "wire [19:0] next_offset = access_address[19:0];"))
+    sources = [os.path.relpath(broken, ROOT) if s.endswith("eth/tm_sys.v") else s for s in SOURCES]
+    folder = SCENARIOS["protocol"]().write_files()
+    log = icarus("tm_sys/broken_decode", sources, "tb_tm_sys", plusargs=[f"dir={folder}"], tag="protocol")
+    assert "FAIL decode of address" in log and not passed(log, "tm_sys"), log[-3000:]
+
+
+def test_accessing_check_catches_stray_flag():
+    """The engine flag check fails on a copy of the engine that raises accessing for an empty block read."""
+    out = build_dir("tm_sys/broken_accessing")
+    broken = os.path.join(out, "tm_sys_engine.v")
+    with open(os.path.join(ROOT, "rtl/eth/tm_sys_engine.v")) as f:
+        text = f.read()
+    old = "accessing <= operation_fits && operation_known && !operation_empty && !flush;"
+    assert old in text
+    with open(broken, "w") as f:
+        f.write(text.replace(old, "accessing <= operation_fits && operation_known && !flush;"))
+    sources = [os.path.relpath(broken, ROOT) if s.endswith("tm_sys_engine.v") else s for s in SOURCES]
+    folder = SCENARIOS["protocol"]().write_files()
+    log = icarus("tm_sys/broken_accessing", sources, "tb_tm_sys", plusargs=[f"dir={folder}"], tag="protocol")
+    assert "FAIL engine accessing flag" in log and not passed(log, "tm_sys"), log[-3000:]

@@ -477,6 +477,64 @@ module tb_tm_sys;
         end
     endtask
 
+    // DECODE CHECK
+    // tm_sys takes the wide address compares from the engine's issue_address
+    // a cycle before the access starts, so every access is decoded again here
+    // from access_address itself.
+    function [10:0] decode_of;
+        input [31:0] address;
+        input        write;
+        reg          top;
+        reg   [3:0]  region;
+        reg   [19:0] offset;
+        reg   [5:0]  target;
+        begin
+            top    = address[31:24] == 8'd0;
+            region = address[23:20];
+            offset = address[19:0];
+            target = {top && region == 4'h0 && offset == 20'hB, top && region == 4'h0 && offset == 20'hA,
+                      top && region == 4'h0 && offset == 20'h9, top && region == 4'h0 && offset == 20'h8,
+                      top && region == 4'h0 && offset == 20'h1, top && region == 4'h4 && offset == 20'h0};
+            decode_of = {top && region == 4'h0 && offset <= 20'hC,
+                         top && region == 4'h4 && (offset <= 20'h2 || (offset >= 20'h10 && offset <= 20'h31)),
+                         top && region == 4'h4 && offset[19:16] == 4'h1 && offset[15:10] < 6'd34
+                             && offset[9:1] < 9'd480,
+                         top && (region == 4'h1 || region == 4'h2 || region == 4'h3),
+                         |target, target & {6{write}}};
+        end
+    endfunction
+
+    reg        decode_pending = 1'b0;
+    reg [10:0] decode_expected;
+    reg [31:0] decode_address;
+    integer    decode_checks = 0;
+
+    always @(posedge sys_clk) begin
+        decode_pending  <= dut.access_start;
+        decode_expected <= decode_of(dut.access_address, dut.access_write && !sys_rst);
+        decode_address  <= dut.access_address;
+    end
+
+    // The engine takes its access results under its accessing flag, which
+    // must follow the state.
+    always @(negedge sys_clk)
+        if (!sys_rst && dut.engine.accessing !== (dut.engine.state == dut.engine.S_ACCESS)) begin
+            $display("FAIL engine accessing flag %b in state %0d", dut.engine.accessing, dut.engine.state);
+            errors = errors + 1;
+        end
+
+    always @(negedge sys_clk)
+        if (decode_pending) begin
+            decode_checks = decode_checks + 1;
+            if ({dut.system, dut.spy_control, dut.spy_data, dut.bridged, dut.writable, dut.write_select}
+                !== decode_expected) begin
+                $display("FAIL decode of address %h: %b, expected %b", decode_address,
+                         {dut.system, dut.spy_control, dut.spy_data, dut.bridged, dut.writable, dut.write_select},
+                         decode_expected);
+                errors = errors + 1;
+            end
+        end
+
     // SEQUENCE
     integer    row;
     integer    op;
@@ -567,9 +625,13 @@ module tb_tm_sys;
         end
 
         expect_silence(20000);
+        if (decode_checks == 0) begin
+            $display("FAIL no access was decoded");
+            errors = errors + 1;
+        end
         if (errors == 0)
-            $display("PASS tm_sys, %0d optional replies seen and %0d missing", optional_seen,
-                     optional_missing);
+            $display("PASS tm_sys, %0d optional replies seen and %0d missing, %0d accesses decoded", optional_seen,
+                     optional_missing, decode_checks);
         else
             $display("FAIL tm_sys with %0d errors", errors);
         $finish;

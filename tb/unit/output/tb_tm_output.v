@@ -23,6 +23,8 @@ module tb_tm_output;
     parameter integer FLAG_SHIFT = 0;     // moves the expected flag by whole events, for the failing check
     parameter integer CORE_FLAG  = -1;    // event, relative to STEP_EVENT, whose summary has the core's step bit
     parameter integer UNSENT     = -1;    // an event the model takes as not sent, for the failing check
+    parameter integer HALF_PHASE = 0;     // 1 puts the words of event 1 into half 1, in step with the numbers
+    parameter integer META_HALF_BY_NUMBER = 0;  // 1 names the half by the event number, for the failing check
 
     localparam integer E_AFTER = (WRAP != 0 || E_POS + STEP_BITS >= 0 && E_POS + STEP_BITS < 160)
                                  ? ((E_POS + STEP_BITS) % 160 + 160) % 160 : E_POS;
@@ -210,19 +212,73 @@ module tb_tm_output;
 
     // CORE WRITER
     // The launch of event n is at core slot LAT_LANE_RX + 1 + floor(3 E / 10)
-    // of its slot period, with the E the model places its frame with. The
-    // summary goes in at the core's own cycle after the launch, and the 30
-    // payload words in the cycles just before it.
-    integer  write_event;
-    integer  candidate;
-    integer  rank;
-    time     write_time;
-    reg [127:0] summary;
+    // of its slot period, with the E the model places its frame with. As in
+    // tm_core, the summary goes in at the end of the cycle WRITE_CYCLES after
+    // the launch, and the 30 track words on the 30 edges from PAYLOAD_LEAD
+    // edges before it, so that the next event's words can come before the
+    // summary. Each launched event's words go into the other half from the
+    // event before, and a burst that the next one overtakes stops there.
+    localparam integer PAYLOAD_LEAD = 52;
+
+    function time summary_start;
+        input integer n;
+        summary_start = core_cycle_start(n, LAT_LANE_RX + 1 + 3 * event_e(n) / 10 + WRITE_CYCLES);
+    endfunction
+
+    function time payload_start;
+        input integer n;
+        payload_start = core_cycle_start(n, LAT_LANE_RX + 1 + 3 * event_e(n) / 10 + WRITE_CYCLES - PAYLOAD_LEAD);
+    endfunction
+
+    // track words
+    integer burst_event;
+    integer burst_word;
+    integer next_event;
+    reg     burst_half;
+    reg     event_half [0:255];
 
     initial begin
         ob_pay_we = 1'b0;
         ob_pay_addr = 6'd0;
         ob_pay_data = 32'd0;
+        burst_half = HALF_PHASE == 0;
+        burst_word = 30;
+        next_event = 1;
+        while (!launched(next_event))
+            next_event = next_event + 1;
+        wait (running);
+        forever begin
+            @(posedge core_clk);
+            if (next_event < EVENTS + 4 && event_count > next_event && $time >= payload_start(next_event)) begin
+                if ($time != payload_start(next_event))
+                    $display("FAIL event %0d: payload write at %0t ps, expected %0t ps", next_event, $time,
+                             payload_start(next_event));
+                burst_event = next_event;
+                burst_word = 0;
+                burst_half = !burst_half;
+                event_half[burst_event % 256] = burst_half;
+                next_event = next_event + 1;
+                while (!launched(next_event))
+                    next_event = next_event + 1;
+            end
+            if (burst_word < 30) begin
+                ob_pay_we <= 1'b1;
+                ob_pay_addr <= {burst_half, burst_word[4:0]};
+                ob_pay_data <= track(burst_event, burst_word);
+                burst_word = burst_word + 1;
+            end else begin
+                ob_pay_we <= 1'b0;
+            end
+        end
+    end
+
+    // summaries
+    integer  write_event;
+    integer  rank;
+    time     write_time;
+    reg [127:0] summary;
+
+    initial begin
         ob_meta_we = 1'b0;
         ob_meta_half = 1'b0;
         ob_meta_data = 128'd0;
@@ -230,22 +286,16 @@ module tb_tm_output;
         for (write_event = 1; write_event < EVENTS + 4; write_event = write_event + 1) begin
             wait (event_count > write_event);
             if (launched(write_event)) begin
-                write_time = core_cycle_start(write_event, LAT_LANE_RX + 1 + 3 * event_e(write_event) / 10
-                                                           + WRITE_CYCLES - 30);
+                write_time = summary_start(write_event);
                 if (write_time > $time + 1000)
                     #(write_time - 1000 - $time);
                 else
                     $display("FAIL event %0d: writer behind its schedule", write_event);
+                @(posedge core_clk);
+                if ($time != write_time)
+                    $display("FAIL event %0d: summary write at %0t ps, expected %0t ps", write_event, $time,
+                             write_time);
                 if (write_event != LATE_EVENT) begin
-                    for (candidate = 0; candidate < 30; candidate = candidate + 1) begin
-                        @(posedge core_clk);
-                        if (candidate == 0 && $time != write_time)
-                            $display("FAIL event %0d: payload write at %0t ps, expected %0t ps", write_event, $time,
-                                     write_time);
-                        ob_pay_we <= 1'b1;
-                        ob_pay_addr <= {write_event[0], candidate[4:0]};
-                        ob_pay_data <= track(write_event, candidate);
-                    end
                     summary = 128'd0;
                     for (rank = 0; rank < 16; rank = rank + 1) begin
                         summary[5 * rank +: 5] = rank_index(write_event, rank);
@@ -254,10 +304,8 @@ module tb_tm_output;
                     summary[100:96] = write_event[4:0];
                     summary[110:104] = summary_flags(write_event);
                     summary[127:112] = write_event[15:0];
-                    @(posedge core_clk);
-                    ob_pay_we <= 1'b0;
                     ob_meta_we <= 1'b1;
-                    ob_meta_half <= write_event[0];
+                    ob_meta_half <= META_HALF_BY_NUMBER != 0 ? write_event[0] : event_half[write_event % 256];
                     ob_meta_data <= summary;
                     @(posedge core_clk);
                     ob_meta_we <= 1'b0;
@@ -321,9 +369,9 @@ module tb_tm_output;
 
     always @(posedge core_clk)
         if (ob_meta_we) begin
-            written[ob_meta_half] = 1'b1;
-            written_at[ob_meta_half] = $time;
-            if (captured_at == $time && captured_half == ob_meta_half) begin
+            written[ob_meta_data[112]] = 1'b1;
+            written_at[ob_meta_data[112]] = $time;
+            if (captured_at == $time && captured_half == ob_meta_data[112]) begin
                 spacing_min = 0;
                 short = short + 1;
             end

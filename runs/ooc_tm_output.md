@@ -258,3 +258,53 @@ path, so their marks were removed.
 - No lockstep comparison with the previous RTL was run, since the frame
   placement after a move of E, the late-frame spy tag and the fetch groups
   changed on purpose.
+
+## Plain copy of the summary numbers at group 39
+
+The capture no longer compares in its own cycle. The numbers (bits 15:1),
+valid bits and track word halves of both summary halves are flip-flops on
+the core clock, and group 39 copies all 34 bits as they are into marked
+lane clock registers (`copy_number`, `copy_valid`, `copy_payload`). Group 0
+compares the copy of the frame's half, and `summary_ok` is an unmarked lane
+register. The number was LUT RAM before (the four `TRELLIS_RAMW`).
+
+Same stand-in and command as above, seed 1 only, on the working tree on
+819b3d9, with the RTL of 819b3d9 run again as the before row:
+
+```
+python3 scripts/ooc.py --top tm_output --freq 133 --seed 1 --out build/ooc/new_s1 \
+    build/ooc/stand/new.v build/ooc/stand/ooc_oddr.v rtl/common/tm_crc16.v
+```
+
+| RTL | TRELLIS_COMB | LUT4 | TRELLIS_FF | TRELLIS_RAMW | DP16KD | Fmax `clk` (MHz) | Fmax `core_clk` (MHz) |
+|---|---|---|---|---|---|---|---|
+| 819b3d9 | 853 | 703 | 762 | 4 | 7 | 169.7 | 1154.7 |
+| working tree | 864 | 738 | 829 | 0 | 7 | 155.1 | 931.1 |
+
+Both clocks stay above their aims (133 and 160 MHz). The worst lane clock
+path is still the move decision into the next frame group, not the
+compare:
+
+```
+Info:   clk-to-q  0.40  0.40 Source frame_group_TRELLIS_FF_Q_2.Q
+Info:      setup  0.00  6.45 Source frame_group_TRELLIS_FF_Q_5.DI
+Info: 2.00 ns logic, 4.45 ns routing
+```
+
+The run was routed again with `--write`, `--sdf` and
+`--detailed-timing-report`, and `scripts/check_crossings.py` was run with
+the measured copy as `--rtl`:
+
+```
+check_crossings: 34 marked crossing bits, 0 unmarked, 0 accepted by rule (none), 7 block RAMs on two clocks, 5 RTL marks located, 0 failures
+```
+
+The 34 copies are routed at 0.76 to 1.15 ns against the 10.0 ns bound, with
+no logic cell on any of them.
+
+### Not checked
+
+- Seeds 2 and 3, and the whole device. Out of context the core flip-flops
+  sit next to their copies. In the whole device they follow `tm_core` into
+  the middle, so the routed figures of the release runs (10.04 to 11.33 ns
+  with the compare) were not measured again.

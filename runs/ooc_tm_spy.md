@@ -215,3 +215,8 @@ were not made.
 Its lane clocks reached at least 168.1 MHz in those runs, and the system
 clock was limited by the control paths of `tm_sys`, except on one seed of
 one version, where this EBR path gave 169.0 MHz.
+
+In the pair runs after the register read path change of `tm_sys`
+(`runs/ooc_tm_sys.md`, working tree on 819b3d9) this EBR output path is the
+worst system path of seed 2, at 177.7 MHz (5.63 ns, 1.37 ns of it routing),
+and within 0.2 ns of the worst on seeds 1 and 3. `tm_spy.v` was not changed.

@@ -305,3 +305,191 @@ top-level cases `smoke`, `spy_freeze` and `reg_access_reset` in Verilator
   clock figure of run AJ is not replaced.
 - The crossing check was not run. No marked register changed.
 - The lockstep harness is not part of the repository or CI.
+
+## Register read paths
+
+Working tree on 819b3d9. The system clock missed 125 MHz on seeds 3, 1 and
+7 of the release run of 67c53d5 (112.3, 110.4 and 110.6 MHz), and on every
+seed its worst path starts at `clocks.ref_pll_locked`. A path from
+`system_unit.pointer_lane` through ten LUT levels into `spy_word` belongs
+to a routed run of an RTL before 054c46f, which registered the decoded
+lane number. The netlist of 67c53d5 has no such register, and its deepest
+cone into `spy_word` is three LUT levels.
+
+We counted the LUT levels into every flip-flop of `tm_sys.v` on the
+synthesized netlist of 67c53d5. The deepest were the decode (six levels from
+`access_address` into `pointer_select`, `system`, `spy_control` and
+`writable`) and the configuration write enables (five levels from the
+decode registers into the enables of `scratch`, `local_mac`, `local_ip` and
+`mdio_command`). We also timed the four routed release netlists from their
+SDF with a script in the build folder, which gives 9.04 ns for the worst
+path of seed 7 where nextpnr reports 9.05 ns. Leaving out the paths from
+`clocks.ref_pll_locked`, the worst system paths inside `system_unit` were:
+
+| Seed | Path | LUT levels | Delay (ns) |
+|---|---|---|---|
+| 3 | `clocks.monitor.rst` to the enable of `local_ip` | 4 | 7.69 |
+| 1 | `engine.flush` to the enable of `engine.to_issue` | 4 | 7.86 |
+| 2 | `engine.state` to `engine.state` | 8 | 7.33 |
+| 7 | `engine.state` to the enable of `engine.sum` | 6 | 6.90 |
+
+The spy pointers and flags were not registered in `tm_sys` before they
+were merged, so on seed 2 a pointer group register was fed from
+`spy_buffers.partial` through four LUT levels in 6.44 ns.
+
+Out of context the pair missed on the same write enables:
+
+```
+Info:   clk-to-q  0.40  0.40 Source system_unit.system_TRELLIS_FF_Q.Q
+Info:    routing  1.70  3.76 Net system_unit.writable_LUT4_B_Z[2] (70,51) -> (43,54)
+Info:      setup  0.00  6.17 Source system_unit.scratch_TRELLIS_FF_Q_6.CE
+Info: 1.29 ns logic, 4.88 ns routing
+ERROR: Max frequency for clock 'rgmii_txc': 161.97 MHz (FAIL at 166.00 MHz)
+```
+
+### Changes
+
+- The wide address compares (bits 31:24 and 19:6 zero, the pointer range,
+  the data window, the low bits of the writable registers) are registered
+  from the engine's `issue_address` in the cycle before the access starts.
+  The engine now brings out `issue_address` and `issue_bridged`, and it
+  loads `access_address` from `issue_address` when it issues. The decode
+  combines the compares with the region and the low offset bits.
+- Configuration writes take a one-hot `write_select` registered by the
+  decode, so each enable is that bit and the system reset.
+- The local reads select their source with one-hot registers in an AND-OR
+  instead of a case on the offset.
+- Every spy input of `tm_sys` (pointer, valid, wrapped, partial, frozen) is
+  registered once before it is merged, 374 flip-flops. These registers
+  sample on the edge on which the merge sampled the inputs before. The
+  pointer select is then decoded, the groups are merged, and the word joins
+  the response at stage 2 instead of stage 1, so a local read still answers
+  five cycles after its decode.
+- The engine loads `access_write`, `access_address` and `access_wdata` in
+  every cycle, because they are read only with `access_start`. This takes
+  65 enables off the issue decision. The bridged check of the next address
+  follows from `issue_bridged` unless the offset wraps, and the access
+  results are taken under `accessing` outside the state case.
+
+### Result
+
+The commands are those of the section above. Figures are in MHz.
+
+| Run | System, seeds 1 / 2 / 3 | RGMII receive | Left lane | Right lane |
+|---|---|---|---|---|
+| pair, 819b3d9 | 162.0 / 174.3 / 166.7 | 213.9 / 218.4 / 203.2 | 183.7 / 192.2 / 184.4 | 205.8 / 186.3 / 195.5 |
+| pair, this change | 180.2 / 177.7 / 177.7 | 198.8 / 195.9 / 191.1 | 185.4 / 189.8 / 207.3 | 181.6 / 194.6 / 195.9 |
+| `tm_sys`, 819b3d9 | 173.1 / 164.0 / 178.0 | 209.2 / 213.0 / 218.1 | | |
+| `tm_sys`, this change | 180.4 / 181.1 / 176.0 | 220.1 / 208.1 / 210.3 | | |
+
+The pair figures of 819b3d9 differ from the last row of the table above,
+which was made before 36e70ef added kept schedule marks to the spy read
+registers and the receive FIFO. Every clock now meets 166 MHz on the three
+seeds. The system clock of the pair keeps at least 7.0% and that of
+`tm_sys` alone 6.0%.
+
+| `tm_sys` | TRELLIS_COMB | LUT4 | CCU2C | TRELLIS_FF |
+|---|---|---|---|---|
+| 819b3d9 | 3,646 | 2,662 | 473 | 3,303 |
+| this change | 3,592 | 2,686 | 438 | 3,699 |
+
+No flip-flop of `tm_sys.v` has more than four LUT levels on its inputs
+now (19 have four), against 186 with five at 819b3d9. The count is kept by
+`tests/rtl/test_tm_sys_levels.py`, which synthesizes `tm_sys` with the
+flow's commands in about 8 s. It fails above four levels, on an unknown
+cell type in a cone and when it finds fewer than 500 flip-flops of
+`tm_sys.v`. Run on the `tm_sys.v` of 819b3d9 it fails, and its own tests
+feed it a chain of five LUTs.
+
+The worst paths of the pair are now outside `tm_sys.v`: spy EBR outputs into
+their fabric registers (`runs/ooc_tm_spy.md`), the reply buffer output into
+the transmitter, and the transmitter's header checksum, for example on
+seed 3:
+
+```
+Info:   clk-to-q  0.40  0.40 Source system_unit.mac_tx.sum_TRELLIS_FF_Q_16.Q
+Info:      setup  0.00  5.63 Source system_unit.mac_tx.header_bytes_TRELLIS_FF_Q_73.DI
+Info: 2.48 ns logic, 3.15 ns routing
+```
+
+The engine keeps control cones of five and six LUT levels: the header
+compares (`ip_match`, `mac_match`, `arp_match`, `length_match`), the state,
+`first_status`, `remaining` and `reply_data`. They are not register read
+paths and were not changed.
+
+### Whole device, seed 3
+
+We ran `python3 scripts/flow.py pnr --seed 3 --threads 1` on this working
+tree, which also carries the `tm_clocking.v` of 819b3d9. The system clock
+reaches 105.6 MHz, and its worst path again starts at
+`clocks.ref_pll_locked`:
+
+```
+Info:   clk-to-q  0.40  0.40 Source clocks.ref_pll_locked_TRELLIS_FF_Q.Q
+Info:    routing  4.91  5.31 Net ref_pll_locked (117,13) -> (61,73)
+ERROR: Max frequency for clock                 '$glbnet$sys_clk': 105.64 MHz (FAIL at 125.00 MHz)
+ERROR: Max frequency for clock                        'core_clk': 110.23 MHz (FAIL at 120.00 MHz)
+```
+
+Timed from the SDF without the paths from `clocks.ref_pll_locked`, the
+worst system path is the system reset into the frame enable of the MDIO
+master, 8.03 ns against 8.0 (`clocks.monitor.rst` at (45,40) through three
+LUTs, 3.46 ns of routing to the first and 2.81 ns from the last to the
+enable of `mdio.frame` at (68,36)). The next are 7.01 ns (the same reset into
+`mdio.frame`'s LSR) and 6.72 ns (`mac_tx.header_active` and `engine.sum`).
+The decode, spy read side, local reads and writes of `tm_sys.v` are at
+6.19 ns or less (`write_select` from the reset, three LUT levels). Seed 1
+was started side by side and stopped after its first placement had stayed
+at refinement iteration 10 for more than two hours, so it has no figure.
+
+### Lockstep runs
+
+We ran the `tm_sys` of 819b3d9, with every module of `rtl/eth` renamed, next
+to the new RTL in Verilator 5.046, with a testbench in the build folder as
+in the runs above. The spy inputs, the bridge acknowledges and MDIO took new
+random values in every system cycle, and every output and the engine's
+`access_done`, `access_status` and `access_rdata` were compared at every
+system edge. The frames were 4,000 random requests of one to five
+operations, 15% of the block reads across a region boundary, with gaps of 12
+to 3,000 byte times.
+
+| Run | Compared cycles | Accesses | Pointer reads | Writes | Replies | Mismatches |
+|---|---|---|---|---|---|---|
+| seed 101 | 1,705,997 | 42,802 | 4,215 | 2,194 | 3,857 | 0 |
+| seed 102, noise and receive errors | 1,688,734 | 42,999 | 4,219 | 2,141 | 3,803 | 0 |
+| seed 103, 72 system and 72 receive resets | 1,744,414 | 39,583 | 3,816 | 1,943 | 3,565 | 0 |
+| seed 106, 437 system and 73 receive resets | 1,763,906 | 37,320 | 3,775 | 1,916 | 3,246 | 0 |
+
+Planted differences were caught in a 300-frame run: lane 33 left out of the
+pointer merge (205 mismatching cycles), the pointer inputs merged without
+their registers (10,177), scratch written at offset 2 (729), the wide
+compares taken from `access_address` (157,396) and a wrong bridged check at
+an offset wrap in the engine (119,041). Bit 0 of the frozen flags forced to
+zero needed a 2,000-frame run (76).
+
+### Tests
+
+- `tb/unit/eth/tb_tm_sys.v` decodes every access again from
+  `access_address` and checks the decode registers, and it checks that the
+  engine's `accessing` follows its state. Planted copies fail each check
+  (`test_decode_check_catches_late_compares`,
+  `test_accessing_check_catches_stray_flag`). The protocol case gained a
+  block read of count zero, without which the second copy passed.
+- `tests/rtl/test_tm_sys.py` (14 tests), `test_tm_sys_levels.py` (3),
+  `test_tm_spy.py`, `test_tm_bridge.py`, `test_interface_requests.py`,
+  `test_interface_ports.py`, `test_interface_core.py` and the lint give 45
+  passed and the 2 strict expected failures of `test_interface_core.py`.
+- The top-level cases pass in Verilator on seed 1: `spy_freeze` (432
+  events, 7 of 7 replies), `reg_access_reset` (156 events, 11 of 11
+  replies) and `smoke` (40 events, 1 reply).
+
+### Not checked
+
+- The crossing check was not run. No marked register changed, and the new
+  spy input registers are on the system clock like their sources.
+- The netlist simulation of `tm_sys` and the whole-design netlist smoke case
+  were not run on this change.
+- The whole device was placed and routed on seed 3 only, so the release
+  seeds 1, 2 and 7 have no figure for this change.
+- The lockstep harness and the SDF timing script are not part of the
+  repository or CI.

@@ -98,3 +98,86 @@ apart share an output buffer half, and the later payload overwrites the
 earlier one's track words before they are sent. On 5aad65d, before the
 pipelined slot checks, seed 3 passed and seed 1 failed on the frame before
 the 40-bit forward step in the same way.
+
+## Output buffer halves, working tree on 819b3d9
+
+A trace of the core and output path (a monitor added to a copy of the
+testbench in the build folder) shows that no seed crosses the end of the
+frame period. E goes 26, 28, 36, 76 and back to 36 on seed 1, 86 to 136 and
+back to 96 on seed 2, and 36 to 86 and back to 46 on seed 3, so the event
+number never skips in this case. The fault is the return itself. It brings
+the launch at the new E 36 core cycles after the one before, and `tm_core`
+needs 43. Seed 1, design event numbers (testbench event 5987 is 5671):
+
+```
+TRACE 2396067639 start event 5672
+TRACE 2396367639 start event 5673
+TRACE 2396425972 merge_start launch_number 5673
+TRACE 2396442639 payload first word event 5673 half 1
+TRACE 2396475972 summary write event 5671 half 1 tag 3 valid 0fff
+TRACE 2396685972 OVERWRITE frame 5671 lane 0 rank 2 address 40 holds a word of event 5673
+TRACE 2396725972 merge_start launch_number 5673
+TRACE 2396905972 capture next 5672 e_used 76 e_next 76 count 5674
+TRACE 2397042639 resolve_done merge_number 5673
+TRACE 2397175972 summary write event 5673 half 1 tag 5 valid 001f
+```
+
+The start of 5673 replaces `launch_number` before the merger start of 5672,
+so the track words of 5672 go into the half of 5673, which is that of 5671,
+while frame 5671 is being sent. The merger start of 5673 then restarts the
+resolution of 5672, so no summary of 5672 is written, and its frame goes
+out empty with the late flag. Frame 5673 is left out by the return rule.
+The unit test's forward steps across the end of the frame period failed
+for the reason the README gives, but this case never makes such a step.
+
+The halves now alternate with every merger start in `tm_core`, and
+`ob_meta_half` names the half of the event's track words. The output keeps
+each summary by the parity of its number and fetches the track words from
+the half that the summary names. That removes the overwrite of the first
+words of 5672, but not the loss of 5672 in the core. The words of the
+launch after the return still arrive 32 core cycles after the summary of
+the event two before it, ahead of its last fetch at up to 35.4.
+
+`python3 scripts/run_tb.py --case latency_step --seed N`, Verilator 5.046,
+about 220 s of run time each, the three seeds side by side:
+
+| Seed | 819b3d9 | Working tree |
+|---|---|---|
+| 1 | 47 fields in 2 events (5987 tracks overwritten, 5988 late) | 6 fields in 2 events (5987 lane 1 track 3, 5988 late flag and CRC) |
+| 2 | 76 fields in 1 event (5988 late) | 76 fields in 1 event (5988 late) |
+| 3 | 15 fields in 2 events | 2 fields in 1 event (5988 late flag and CRC) |
+
+Every frame is at E + 400 and every step carries the flag on all three
+seeds before and after. The section above gives 15 and 47 fields for seeds
+1 and 3; these runs give 47 and 15.
+
+```
+TB FAIL latency_step: 5615 events compared from 1 starts, 6 mismatched fields in 2 events, 0 latency misses, 0 missing, ...
+STEP event 5990: E return by -40 bits (lane 22 moved at event 1890), latency-step flag set
+```
+
+### Probes, not in the tree
+
+- Launch rule. With `tm_launch` sending no launch for a window whose E is
+  before that of the window before (its frame is never sent), seeds 1 and
+  3 pass. Seed 2 fails with every frame from 5990 on one tag behind (6,129
+  fields in 110 events), because the slot reader's held tag counts
+  launches and the window left out carried a lane frame. Taking the tag
+  from the lanes after a gap in the launch numbers instead still fails seed
+  2 on 5990 (94 fields, lanes dropped). No full fix was found.
+- Summary spacing monitor. `tb/top/tb_summary_spacing.v` still takes
+  `ob_meta_half` as the half of the summary. On seed 2 the halves are out of
+  step with the numbers from the first event, and its line reads
+  `5619 captures checked, minimum 425.000 ns, ... 0 of their own event`, so
+  the spacing was not measured there. With the monitor keyed by bit 0 of the
+  event number in a copy of the tree, seed 2 gives the same verdict and
+  `5620 captures checked, minimum 25.000 ns, 0 under 16.667 ns, 0 without
+  payload first, 2 with no write in their half, 5619 of their own event`.
+  Seeds 1 and 3 stay in step with the numbers and read 25.000 and 21.667 ns
+  with the monitor in the tree.
+
+### Not checked
+
+- A return by more than 40 bits, and the forward steps across the end of
+  the frame period on the top level.
+- Seed 4.
