@@ -117,6 +117,22 @@ testbench, scripts, documents and records.
 
 See the known issues below. In short: the core clock misses on every seed (103.7 to 106.8 MHz against 120) and the system clock on three of four (110.4 to 112.3 against 125), the crossing check fails on one output path bit over its schedule bound on seeds 3, 2 and 7, the latency step case fails on the frames just before a 40-bit return of E, and the built rules of the model miss five of its six merging and sort targets (four with the third attempt's rules, which are not in the RTL). Release 1.0 is not made: it waits for the timing closure.
 
+### After the release run
+
+The commits after 67c53d5 (4dca475 to the head) change the RTL from the
+setup analysis of runs AO to AR (`scripts/setup_paths.py`, every failing
+endpoint, in `runs/pnr_routing_attempts.md`): core register requests
+pipelined, finder phase windows registered, lane read words registered on
+their side, per-stack start copies, lock flag and reset copies in the clock
+sequencer, `tm_sys` read paths, the output buffer halves and `summary_ok`
+crossing, and the `DROP_COUNT` and merge-write flag fixes (known issue 10,
+now fixed in c6b98e1). Only ff76b33 was placed and routed (run AS, seed 3):
+core 107.0 MHz, system 119.2, left 96.2 (misses 100), right 107.6, RGMII
+177.5; its record, hold and crossing checks were not made. The head was
+not placed or routed, the top-level cases were not run on it (only the unit
+tests of the changed units), and no new `make release` was made, so the
+figures above stay those of 67c53d5.
+
 ## Known issues
 
 Each entry is a missed target, a failing test or check, or a part that is

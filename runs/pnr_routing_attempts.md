@@ -654,14 +654,38 @@ bound (10.04, 11.33 and 10.19 ns). Routing took 65 to 104 minutes, longer than
 runs AK and AL, with 3,400 more FFs in the region copies and five jobs on
 the machine.
 
-### Next
+### Every failing endpoint of runs AO to AR
 
-- Core: the register bridge's request capture and the finder's control
-  (runs AP to AR), and the lane buffer read data registered before the
-  slot reader's source check (run AN).
-- System clock: `clocks.ref_pll_locked` copied near its readers.
-- Crossings: the `summary_ok` capture of the output path, placed next to
-  its block RAM or given a longer schedule.
+nextpnr reports one path per clock, so a fix of that path shows the next
+one only after another run. `scripts/setup_paths.py` times every endpoint
+from the routed SDF of runs AO to AR, and on every seed its worst slack of
+each clock agrees with nextpnr's critical path within 0.001 ns. The core
+misses on 107 to 538 endpoints per seed, in a few groups:
+
+| Launch | Capture | Failing endpoints (AO, AP, AQ, AR) | Worst slack ns | Cause |
+|---|---|---|---|---|
+| `core_bridge` | `core_regs` and the table write enables | 317, 11, 504, 499 | -1.31 | request decoded and multiplexed in the cycle that it crosses from the bridge (8 LUT levels, 7.4 to 7.8 ns routing) |
+| `core.stack[N].finder.phase` | the finder's fit operands | 72, 48, 10, 10 | -1.28 | one phase window fans out to all six layers (5 levels, 8.3 ns routing) |
+| `lanes[N].buffer` | `slot_reader.lane[N].tag_source` and stack word registers | 18, 13, 16, 20 | -0.97 | block RAM output (4.1 ns) into the number compare |
+| `slot_reader.phase` | the projections' issue registers | 0, 21, 0, 8 | -0.58 | one `start` register for five stacks |
+| `core_regs.lane_enable` | `slot_reader.lane[N].tag_source` | 1, 0, 0, 0 | -0.36 | configuration read across the device |
+| `core.boundary[N].merger` | `decided` | 1, 2, 0, 1 | -0.18 | 35-bit carry chain of the pair decision |
+
+The system clock misses on 7, 24, 0 and 12 endpoints, all from the lock
+flags and the power reset into the clock sequencer. The left, right and
+RGMII clocks have 0.24 to 2.67 ns of slack. Timed at 7.6 ns instead of
+8.33, seed 1 adds the candidates into the sort (19 levels) and the sort's
+own compare as the next group, so those have about 0.1 ns of margin.
+
+### First fixes from the analysis (run AS)
+
+Run AS is `scripts/flow.py pnr --seed 3 --threads 3` on ff76b33 (register
+requests pipelined, finder windows registered, sequencer lock copies). It
+reached core 107.0 MHz (106.2 on run AO), system 119.2 (112.3), right 107.6,
+RGMII 177.5, and the left lane clock 96.2, which misses 100. Its setup,
+hold and crossing reports were not made, so the new worst paths are not
+known. The lane read registers, the start copies and the `tm_sys` changes
+came after it and are not routed.
 
 ## Fixes
 
