@@ -386,68 +386,52 @@ def test_tm_sys_verilator():
     assert passed(log, "tm_sys"), log[-3000:]
 
 
+def run_broken(name, path, edits, scenario):
+    """Run a scenario on a copy of one source file with each (old, new) edit made once."""
+    out = build_dir(f"tm_sys/broken_{name}")
+    broken = os.path.join(out, os.path.basename(path))
+    with open(os.path.join(ROOT, path)) as f:
+        text = f.read()
+    for old, new in edits:
+        assert old in text
+        text = text.replace(old, new)
+    with open(broken, "w") as f:
+        f.write(text)
+    sources = [os.path.relpath(broken, ROOT) if s.endswith(path) else s for s in SOURCES]
+    folder = SCENARIOS[scenario]().write_files()
+    return icarus(f"tm_sys/broken_{name}", sources, "tb_tm_sys", plusargs=[f"dir={folder}"], tag=scenario)
+
+
 def test_pointer_check_catches_missing_lane():
     """The spy pointer case fails on a copy of tm_sys whose pointer merge leaves out lane 33."""
-    out = build_dir("tm_sys/broken_pointer")
-    broken = os.path.join(out, "tm_sys.v")
-    with open(os.path.join(ROOT, "rtl/eth/tm_sys.v")) as f:
-        text = f.read()
-    old = "for (member = 0; member < 34; member = member + 1)"
-    assert old in text
-    with open(broken, "w") as f:
-        f.write(text.replace(old, "for (member = 0; member < 33; member = member + 1)"))
-    sources = [os.path.relpath(broken, ROOT) if s.endswith("eth/tm_sys.v") else s for s in SOURCES]
-    folder = SCENARIOS["spy_pointers"]().write_files()
-    log = icarus("tm_sys/broken_pointer", sources, "tb_tm_sys", plusargs=[f"dir={folder}"], tag="spy_pointers")
+    log = run_broken("pointer", "rtl/eth/tm_sys.v", [("for (member = 0; member < 34; member = member + 1)",
+                                                      "for (member = 0; member < 33; member = member + 1)")],
+                     "spy_pointers")
     assert "tm_sys" in log and not passed(log, "tm_sys"), log[-3000:]
 
 
 @pytest.mark.parametrize("name", ["rx_reset", "sys_reset"])
 def test_fifo_check_catches_one_sided_reset(name):
     """The FIFO reset check fails on a copy of the FIFO whose sides reset alone."""
-    out = build_dir(f"tm_sys/broken_{name}")
-    broken = os.path.join(out, "tm_rx_fifo.v")
-    with open(os.path.join(ROOT, "rtl/eth/tm_rx_fifo.v")) as f:
-        text = f.read()
-    for old, new in ((".async_reset (write_domain_reset | read_domain_reset)", ".async_reset (write_domain_reset)"),
-                     (".async_reset (read_domain_reset | write_domain_reset)", ".async_reset (read_domain_reset)")):
-        assert old in text
-        text = text.replace(old, new)
-    with open(broken, "w") as f:
-        f.write(text)
-    sources = [os.path.relpath(broken, ROOT) if s.endswith("tm_rx_fifo.v") else s for s in SOURCES]
-    folder = SCENARIOS[name]().write_files()
-    log = icarus(f"tm_sys/broken_{name}", sources, "tb_tm_sys", plusargs=[f"dir={folder}"], tag=name)
+    log = run_broken(name, "rtl/eth/tm_rx_fifo.v",
+                     [(".async_reset (write_domain_reset | read_domain_reset)", ".async_reset (write_domain_reset)"),
+                      (".async_reset (read_domain_reset | write_domain_reset)", ".async_reset (read_domain_reset)")],
+                     name)
     assert "tm_sys" in log and not passed(log, "tm_sys"), log[-3000:]
 
 
 def test_decode_check_catches_late_compares():
     """The decode check fails on a copy of tm_sys that takes its wide compares from access_address, a cycle late."""
-    out = build_dir("tm_sys/broken_decode")
-    broken = os.path.join(out, "tm_sys.v")
-    with open(os.path.join(ROOT, "rtl/eth/tm_sys.v")) as f:
-        text = f.read()
-    old = "wire [19:0] next_offset = issue_address[19:0];"
-    assert old in text
-    with open(broken, "w") as f:
-        f.write(text.replace(old, "wire [19:0] next_offset = access_address[19:0];"))
-    sources = [os.path.relpath(broken, ROOT) if s.endswith("eth/tm_sys.v") else s for s in SOURCES]
-    folder = SCENARIOS["protocol"]().write_files()
-    log = icarus("tm_sys/broken_decode", sources, "tb_tm_sys", plusargs=[f"dir={folder}"], tag="protocol")
+    log = run_broken("decode", "rtl/eth/tm_sys.v", [("wire [19:0] next_offset = issue_address[19:0];",
+                                                     "wire [19:0] next_offset = access_address[19:0];")],
+                     "protocol")
     assert "FAIL decode of address" in log and not passed(log, "tm_sys"), log[-3000:]
 
 
 def test_accessing_check_catches_stray_flag():
     """The engine flag check fails on a copy of the engine that raises accessing for an empty block read."""
-    out = build_dir("tm_sys/broken_accessing")
-    broken = os.path.join(out, "tm_sys_engine.v")
-    with open(os.path.join(ROOT, "rtl/eth/tm_sys_engine.v")) as f:
-        text = f.read()
-    old = "accessing <= operation_fits && operation_known && !operation_empty && !flush;"
-    assert old in text
-    with open(broken, "w") as f:
-        f.write(text.replace(old, "accessing <= operation_fits && operation_known && !flush;"))
-    sources = [os.path.relpath(broken, ROOT) if s.endswith("tm_sys_engine.v") else s for s in SOURCES]
-    folder = SCENARIOS["protocol"]().write_files()
-    log = icarus("tm_sys/broken_accessing", sources, "tb_tm_sys", plusargs=[f"dir={folder}"], tag="protocol")
+    log = run_broken("accessing", "rtl/eth/tm_sys_engine.v",
+                     [("accessing <= operation_fits && operation_known && !operation_empty && !flush;",
+                       "accessing <= operation_fits && operation_known && !flush;")],
+                     "protocol")
     assert "FAIL engine accessing flag" in log and not passed(log, "tm_sys"), log[-3000:]
