@@ -1150,6 +1150,11 @@ Reset of the system domain alone
 - The request engine, the transmitter, the MDIO master, the decode logic
   and the counters in the system registers restart. A frame being sent is
   cut short and the request being served gets no reply.
+- An MDIO frame is cut short as well. A PHY does not see the reset and
+  completes the cut frame from the ones of the next preamble, so a cut write
+  can put wrong data into a PHY register, and a cut read can leave the PHY
+  driving during the next preamble. The host should check the PHY registers
+  after a system reset.
 - The configuration registers ``SCRATCH``, ``MAC_HIGH``, ``MAC_LOW``,
   ``IP_ADDRESS``, ``MDIO_COMMAND`` and ``SPY_FREEZE`` keep their values.
 - The receive FIFO is cleared on both sides as described above. The frame on

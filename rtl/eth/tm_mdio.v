@@ -29,6 +29,8 @@ module tm_mdio (
 
     assign busy = active;
 
+    wire load = !active && start && (command[27:26] == 2'b01 || command[27:26] == 2'b10);
+
     always @(posedge clk) begin
         if (rst) begin
             active    <= 1'b0;
@@ -39,14 +41,9 @@ module tm_mdio (
             read_data <= 16'd0;
         end else if (!active) begin
             mdc <= 1'b0;
-            if (start && (command[27:26] == 2'b01 || command[27:26] == 2'b10)) begin
-                active    <= 1'b1;
-                divider   <= 6'd0;
-                bit_index <= 7'd0;
-                reading   <= command[27];
-                // preamble, start, operation, addresses, turnaround and data
-                frame     <= {32'hFFFFFFFF, 2'b01, command[27:16],
-                              command[27] ? 2'b11 : 2'b10, command[15:0]};
+            if (load) begin
+                active  <= 1'b1;
+                divider <= 6'd0;
             end
         end else begin
             divider <= divider + 6'd1;
@@ -55,21 +52,33 @@ module tm_mdio (
             if (divider == 6'd0) begin
                 mdc      <= 1'b0;
                 mdio_out <= frame[63];
-                mdio_oe  <= !(reading && bit_index >= 7'd46);
+                mdio_oe  <= !(reading && bit_index >= 7'd46) && !bit_index[6];
+                if (bit_index[6])
+                    active <= 1'b0;
             end
             if (divider == 6'd32) begin
                 mdc <= 1'b1;
                 if (reading && bit_index >= 7'd48)
                     read_data <= {read_data[14:0], mdio_sync};
             end
-            if (divider == 6'd63) begin
-                frame     <= {frame[62:0], 1'b1};
-                bit_index <= bit_index + 7'd1;
-                if (bit_index == 7'd63) begin
-                    active  <= 1'b0;
-                    mdio_oe <= 1'b0;
-                end
-            end
+        end
+    end
+
+    // FRAME
+    // The shift register has no reset, so that the system reset stays out of
+    // its 72 enables. Its contents matter only while active is set.
+    wire shift = active && divider == 6'd63;
+
+    always @(posedge clk) begin
+        if (load) begin
+            bit_index <= 7'd0;
+            reading   <= command[27];
+            // preamble, start, operation, addresses, turnaround and data
+            frame     <= {32'hFFFFFFFF, 2'b01, command[27:16],
+                          command[27] ? 2'b11 : 2'b10, command[15:0]};
+        end else if (shift) begin
+            frame     <= {frame[62:0], 1'b1};
+            bit_index <= bit_index + 7'd1;
         end
     end
 

@@ -116,8 +116,8 @@ def test_interface_requests(name):
 # One fault per scenario that the scenario must catch.
 BROKEN = {
     "map": ("rtl/core/tm_regs_right.v", "bus_address[5:0] <= 6'h27", "bus_address[5:0] <= 6'h28"),
-    "shared": ("rtl/eth/tm_mdio.v", "if (start && (command[27:26] == 2'b01 || command[27:26] == 2'b10))",
-               "if (start)"),
+    "shared": ("rtl/eth/tm_mdio.v", "wire load = !active && start && (command[27:26] == 2'b01 || command[27:26] == 2'b10);",
+               "wire load = !active && start;"),
 }
 
 
