@@ -1,4 +1,24 @@
-# Testbench line coverage on commits 8fecaac, 9716e2b, 1b3b210 and 67c53d5
+# Testbench line coverage on commits 8fecaac, 9716e2b, 1b3b210, 67c53d5 and 28bde2e
+
+The 23 short cases were run with coverage on 28bde2e by `make coverage
+JOBS=3`. Every case passed, and 2,840 of 3,002 RTL lines were covered
+(94.6%):
+
+```
+rtl/core/tm_merger.v                 84         99     84.8  below target
+rtl/core/tm_regs_left.v              11         14     78.6  below target
+rtl/core/tm_regs_right.v             24         38     63.2  below target
+rtl/eth/tm_mdio.v                    19         52     36.5  below target
+rtl/eth/tm_sys_engine.v             201        224     89.7  below target
+Total                              2840       3002     94.6
+
+coverage: PASS: 2840 of 3002 RTL lines covered (94.6%, target 90%)
+```
+
+The same units stay below the target as on 67c53d5. The MDIO master now
+has its own unit testbench (`tests/rtl/test_tm_mdio.py`), which the
+coverage run does not include. The run on 67c53d5 follows.
+
 
 The 23 short cases (the 21 before and `config_write` and `stale_slot`)
 were run with coverage on 67c53d5, the commit of the four-seed release

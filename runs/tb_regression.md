@@ -1,5 +1,53 @@
 # Top-level regression
 
+## 28bde2e
+
+The 23 short cases were run on 28bde2e by `make coverage JOBS=3`
+(Verilator 5.046, seed 1), and every case passed. Line coverage over them
+is 2,840 of 3,002 RTL lines (94.6%, target 90%). The MDIO change that
+follows (3a5e07b) touches only `tm_mdio` and was not run at the top level.
+
+| Case | Verdict | Events compared | Mismatched fields | Latency misses | Missing frames | Replies |
+|---|---|---|---|---|---|---|
+| `boundary_chains` | pass | 29 | 0 | 0 | 0 | 0 of 0 |
+| `config_write` | pass | 50 | 0 | 0 | 0 | 8 of 8 |
+| `dead_lane` | pass | 207 | 0 | 0 | 0 | 0 of 0 |
+| `lane_faults` | pass | 50 | 0 | 0 | 0 | 0 of 0 |
+| `late_lane` | pass | 665 | 0 | 0 | 0 | 0 of 0 |
+| `occupancy_empty` | pass | 61 | 0 | 0 | 0 | 0 of 0 |
+| `occupancy_full` | pass | 62 | 0 | 0 | 0 | 0 of 0 |
+| `reg_access_reset` | pass | 153 | 0 | 0 | 0 | 11 of 11 |
+| `relock_left` | pass | 415 | 0 | 0 | 0 | 0 of 0 |
+| `relock_right` | pass | 406 | 0 | 0 | 0 | 0 of 0 |
+| `reset_core` | pass | 568 | 0 | 0 | 0 | 10 of 10 |
+| `reset_lane_left` | pass | 572 | 0 | 0 | 0 | 9 of 9 |
+| `reset_lane_right` | pass | 405 | 0 | 0 | 0 | 10 of 10 |
+| `reset_rgmii` | pass | 567 | 0 | 0 | 0 | 1 of 1 |
+| `reset_system` | pass | 572 | 0 | 0 | 0 | 1 of 1 |
+| `rgmii_fifo_reset` | pass | 256 | 0 | 0 | 0 | 3 of 3 |
+| `slip_return` | pass | 5,095 | 0 | 0 | 0 | 0 of 0 |
+| `smoke` | pass | 41 | 0 | 0 | 0 | 1 of 1 |
+| `sort_ties` | pass | 32 | 0 | 0 | 0 | 0 of 0 |
+| `spy_freeze` | pass | 432 | 0 | 0 | 0 | 7 of 7 |
+| `stale_slot` | pass | 206 | 0 | 0 | 0 | 2 of 2 |
+| `stopped_lane` | pass | 527 | 0 | 0 | 0 | 0 of 0 |
+| `table_write` | pass | 315 | 0 | 0 | 0 | 3 of 3 |
+
+The summary spacing monitor keys summaries by event number and track words
+by half since cf47ffe. It was run once on a bad input: the smoke case with
+the summary write of `tm_core` delayed by two core cycles (`ob_meta_we`
+taken from a two-stage copy of `sort_done`, in a scratch copy of the tree).
+Every frame still matched the model, and the monitor failed the case:
+
+```
+SPACING event 167 at 194796997 ps: half 1 read 8.333 ns after its summary write
+SPACING 69 captures checked, minimum 8.333 ns, 69 under 16.667 ns, 0 without payload first, 2 with no write in their half, 69 of their own event
+TB FAIL smoke: 37 events compared from 1 starts, 0 mismatched fields in 0 events, ...
+```
+
+The full-length case, the offset cases, the seed runs and `latency_step`
+were not run on 28bde2e.
+
 ## 67c53d5
 
 The 23 short cases were run on 67c53d5, the commit of the four-seed
