@@ -786,8 +786,8 @@ multipliers (MULT18X18D).
      - maps to one DP16KD, ``runs/ooc_tm_slot_reader.md``
    * - Slot reader (``tm_slot_reader``)
      - 1
-     - 1,471
-     - 4,554
+     - 1,552
+     - 5,958
      - 0
      - 0
      - ``runs/ooc_tm_slot_reader.md``
@@ -807,11 +807,11 @@ multipliers (MULT18X18D).
      - ``runs/ooc_tm_finder.md``, 3,551 LUTs and 3,439 FFs each
    * - Boundary merger (``tm_merger``)
      - 4
-     - 5,476
-     - 3,228
+     - 5,636
+     - 3,276
      - 32
      - 32
-     - ``runs/ooc_tm_merger.md``, 1,369 LUTs and 807 FFs each
+     - ``runs/ooc_tm_merger.md``, 1,409 LUTs and 819 FFs each
    * - Duplicate resolution (``tm_resolve``)
      - 1
      - 2,611
@@ -877,17 +877,18 @@ multipliers (MULT18X18D).
      - estimate
    * - Total of the rows
      -
-     - 55,507 (66%)
-     - 56,325 (67%)
+     - 55,748 (67%)
+     - 57,777 (69%)
      - 155 (75%)
      - 132 (85%)
      -
 
-The rows add up to 55,507 logic cells. The whole design of 67c53d5, with
+The rows add up to 55,748 logic cells. The whole design of 67c53d5, with
 the pipelined slot checks, their region copies and the left grid
 alignment, packs into 59,678 logic cells (71%), 58,458 FFs (69%), 155 EBRs
-and 132 multipliers. The slot reader and core rows are those before the
-region copies, which add about 3,400 FFs. The design with one payload copy
+and 132 multipliers. The slot reader row is that of its read registers
+(9b0b44d), and the core row is the one before the region copies, which add
+about 3,400 FFs. The design with one payload copy
 in the slot reader packed into 58,868 logic cells and 52,982 FFs, against 60,404 logic cells, 55,863
 FFs and 135 multipliers at commit 9716e2b. The three extra multipliers came
 from an indexed part-select in the output path, which Yosys built as a

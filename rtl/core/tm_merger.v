@@ -318,24 +318,46 @@ module tm_merger #(
     // threshold. The bound is below 2^32, so a square of 2^32 or more only
     // marks its pair as too far, and the sums take the low 32 bits of each
     // square.
-    localparam integer W    = 35;
+    //
+    // A pair that is too far or has an invalid candidate adds 2^34 or 2^35
+    // on carry bits that are otherwise zero, which makes the sign positive.
+    // The chain output then goes straight to the decision registers with no
+    // gate behind it. The sums stay below 2^34, so 37 bits hold the sign
+    // with both terms added.
+    localparam integer W    = 37;
     localparam integer HIGH = W - 8;
 
     wire [HIGH-1:0] bound = ~{{HIGH-24{1'b0}}, threshold};
     wire [1:0]      pair_hit;
-    reg  [1:0]      too_far;
+    reg  [29:0]     pair_history [0:1];
+    reg  [5:0]      left_pick    [0:1];   // one-hot candidates of the next decision
+    reg  [5:0]      right_pick   [0:1];
+
+    // The candidates of a decision are those selected six cycles earlier.
+    always @(posedge clk) begin
+        pair_history[0] <= {pair_history[0][23:0], select_left[0], select_right[0]};
+        pair_history[1] <= {pair_history[1][23:0], select_left[1], select_right[1]};
+        left_pick[0]  <= 6'd1 << pair_history[0][29:27];
+        right_pick[0] <= 6'd1 << pair_history[0][26:24];
+        left_pick[1]  <= 6'd1 << pair_history[1][29:27];
+        right_pick[1] <= 6'd1 << pair_history[1][26:24];
+    end
 
     generate
         for (g = 0; g < 2; g = g + 1) begin : decide
             reg  [W-1:0] first_sum;
             reg  [W-1:0] second_sum;
+            reg          too_far;
 
             always @(posedge clk) begin
-                first_sum  <= {3'b000, product[36*(4*g) +: 32]} + {3'b000, product[36*(4*g+1) +: 32]};
-                second_sum <= {3'b000, product[36*(4*g+2) +: 32]} + {3'b000, product[36*(4*g+3) +: 32]};
-                too_far[g] <= |{product[36*(4*g)+32 +: 4], product[36*(4*g+1)+32 +: 4],
+                first_sum  <= {5'd0, product[36*(4*g) +: 32]} + {5'd0, product[36*(4*g+1) +: 32]};
+                second_sum <= {5'd0, product[36*(4*g+2) +: 32]} + {5'd0, product[36*(4*g+3) +: 32]};
+                too_far    <= |{product[36*(4*g)+32 +: 4], product[36*(4*g+1)+32 +: 4],
                                 product[36*(4*g+2)+32 +: 4], product[36*(4*g+3)+32 +: 4]};
             end
+
+            wire left_barred  = ~|(left_pick[g] & left_valid);
+            wire right_barred = ~|(right_pick[g] & right_valid) || too_far;
 
             wire [HIGH-1:0] first_high  = first_sum[W-1:8];
             wire [HIGH-1:0] second_high = second_sum[W-1:8];
@@ -343,7 +365,8 @@ module tm_merger #(
             wire [HIGH-2:0] carry = (first_high[HIGH-2:0] & second_high[HIGH-2:0])
                                   | (first_high[HIGH-2:0] & bound[HIGH-2:0])
                                   | (second_high[HIGH-2:0] & bound[HIGH-2:0]);
-            wire [W-1:0]    total = {sum, first_sum[7:0]} + {carry, 1'b1, second_sum[7:0]};
+            wire [W-1:0]    total = {sum, first_sum[7:0]}
+                                  + {carry[HIGH-2], left_barred, right_barred, carry[HIGH-5:0], 1'b1, second_sum[7:0]};
 
             assign pair_hit[g] = total[W-1];
         end
@@ -352,33 +375,23 @@ module tm_merger #(
     // DUPLICATE MATRIX
     // Decisions are made in consecutive cycles, so each pair shifts its
     // decision into a history, and the matrix is read from the histories in
-    // the last cycle. The candidates of a decision are those selected six
-    // cycles earlier.
+    // the last cycle.
     localparam integer DECISIONS = 18;
 
-    reg  [35:0]            pair_history [0:1];
     reg  [DECISIONS-2:0]   decided      [0:1];
     reg                    last;
-    wire [1:0]             pair_valid;
-    wire [1:0]             verdict;
     reg  [35:0]            matrix;
 
-    assign pair_valid[0] = left_valid[pair_history[0][35:33]] && right_valid[pair_history[0][32:30]];
-    assign pair_valid[1] = left_valid[pair_history[1][35:33]] && right_valid[pair_history[1][32:30]];
-    assign verdict       = pair_hit & pair_valid & ~too_far;
-
     always @(posedge clk) begin
-        pair_history[0] <= {pair_history[0][29:0], select_left[0], select_right[0]};
-        pair_history[1] <= {pair_history[1][29:0], select_left[1], select_right[1]};
-        decided[0]      <= {decided[0][DECISIONS-3:0], verdict[0]};
-        decided[1]      <= {decided[1][DECISIONS-3:0], verdict[1]};
+        decided[0] <= {decided[0][DECISIONS-3:0], pair_hit[0]};
+        decided[1] <= {decided[1][DECISIONS-3:0], pair_hit[1]};
     end
 
     always @(*) begin
         matrix = 36'd0;
         for (q = 0; q < 36; q = q + 1)
             matrix[6 * PAIR_LEFT[3*q +: 3] + PAIR_RIGHT[3*q +: 3]] =
-                q / 2 == DECISIONS - 1 ? verdict[q % 2] : decided[q % 2][DECISIONS - 2 - q / 2];
+                q / 2 == DECISIONS - 1 ? pair_hit[q % 2] : decided[q % 2][DECISIONS - 2 - q / 2];
     end
 
     always @(posedge clk) begin

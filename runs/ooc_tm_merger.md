@@ -183,3 +183,111 @@ each commit (9 tests).
   so the netlist runs do not cover the undefined value of the device. Only
   the RTL runs with inverted words do.
 - The harness is not part of the repository or CI.
+
+## Pair decision without a gate behind the chain (the change on 28bde2e)
+
+The setup analysis of runs AO to AR (`runs/pnr_routing_attempts.md`) has
+the pair decision 0.18 ns over the core period on three of four seeds, from
+the registered pair sums into `decided`. Out of context it is the merger's
+slowest path after the block RAM reads. On seed 3 of 28bde2e it runs from a
+sum register through the carry-save LUT and the 35-bit chain, then through
+the LUT that ANDs the sign with the pair's validity and too-far flag:
+
+```
+   0.395  decide[1].first_sum_TRELLIS_FF_Q_8/Q             X53/Y52/SLICEA.FF1
+   1.743  carry-save LUT                                    X53/Y45/SLICEB.K0
+   2.588  chain entry                                       X53/Y44/SLICEA.K1
+   3.964  too_far_LUT4_C_Z_CCU2C_S1$CCU2_COMB1/F            X56/Y44/SLICEB.K1
+   4.597  verdict_LUT4_Z_1/F                                X56/Y44/SLICEC.K0
+   5.101  decided[1]_TRELLIS_FF_Q_1/M                       X56/Y45/SLICEB.FF1
+```
+
+The chain itself takes 1.4 ns of the 5.1. Routing takes 3.0 ns in four
+hops, and the last two (chain to LUT, LUT to register) exist only for the
+gate. We therefore moved the gate in front of the chain:
+
+- A pair that is too far or has an invalid right candidate adds 2^34, and
+  a pair with an invalid left candidate adds 2^35, on two bits of the
+  carry operand that are zero for every pair sum. The sign of the total is
+  then positive, and the chain's sum bit goes straight into `decided` and
+  `dup`. The sums stay below 2^34, so the chain grows from 35 to 37 bits.
+- The candidates of the next decision are registered as one-hot picks from
+  the pair history, so each validity term is one AND-OR deep and enters the
+  chain near its top.
+- The valid bits and the threshold are still read in the decision cycle,
+  so `done` and `dup` should not change in any cycle, which the lockstep
+  comparison below checks.
+
+On seed 3 the decision register now sits in the chain's last slice:
+
+```
+   0.395  decide[1].first_sum_TRELLIS_FF_Q_12/Q            X70/Y52/SLICEC.FF1
+   1.702  carry-save LUT                                    X70/Y45/SLICED.K0
+   2.689  chain entry                                       X70/Y44/SLICEC.K1
+   4.009  decide[1].total_CCU2C_S1$CCU2_COMB1/F             X73/Y44/SLICEC.K1
+   4.043  decided[1]_TRELLIS_FF_Q_8/DI                      X73/Y44/SLICEC.FF1
+```
+
+A carry select was tried first: the low 17 bits on one chain and the upper
+18 bits on two chains, for a carry of 0 and 1, with a LUT choosing between
+them. The chains were shorter, but the carry-save outputs then drive two
+chains, and the added routing made the path slower. It was not kept.
+
+| RTL | Fmax seeds 1, 2, 3 (MHz) | TRELLIS_COMB | LUT4 | CCU2C | TRELLIS_FF | Into `decided` (ns) | Into `dup` (ns) |
+|---|---|---|---|---|---|---|---|
+| 28bde2e | 174.6, 178.4, 180.0 | 1,382 | 1,006 | 187 | 807 | 4.66, 4.96, 5.10 | 4.42, 4.72, 4.72 |
+| carry select, not kept (seeds 1, 2) | 181.2, 181.7 | 1,467 | 1,043 | 211 | 807 | 5.20, 4.99 | 4.80, 4.65 |
+| the change on 28bde2e | 180.0, 180.1, 180.2 | 1,409 | 1,029 | 189 | 819 | 3.86, 3.97, 4.04 | 4.42, 4.23, 4.37 |
+
+Fmax comes from the command of the result section at 160 MHz, each seed
+into its own folder, and the cell counts were equal on every seed.
+nextpnr reports one path per clock, so we ran nextpnr a second time on
+each tidied netlist with the same options and `--sdf`, and took the worst
+path into each register group from the routed SDF with the analysis of
+`scripts/setup_paths.py`. The second runs reached 175.2, 178.4 and 180.8
+MHz on 28bde2e and 180.0, 180.1 and 180.2 on the change. The path into
+`decided` is 0.80 to 1.06 ns shorter. The worst path of the change is the
+block RAM read into the pick registers on every seed:
+
+```
+Info:   clk-to-q  4.26  4.26 Source pair[1].store[0].half[1].ram.DOB7
+Info: Max frequency for clock 'clk': 180.12 MHz (PASS at 160.00 MHz)
+```
+
+### Lockstep comparison
+
+The harness of the earlier comparison is outside the repository, so we
+wrote one of the same form. It runs the RTL of 28bde2e under a renamed
+module beside the change in Verilator 5.046 and compares `done` and `dup`
+after every rising edge. The stimulus is the 2,400 vectors of
+`test_merger_verilator` and the 2,400 of `test_merger_model_vectors` as
+clean events, then random events of six kinds: clean, one field (a valid
+bit, the threshold, a weight or a parameter) changed in one cycle of four,
+a second start, a reset, threshold or weight writes in one cycle of three,
+and 40 cycles of random inputs.
+
+| Run | Random events | Cycles | Result |
+|---|---|---|---|
+| the change with the too-far flag left out of the gate | 20,000 | 792,467 | fails, 171,476 cycles differ, the first at cycle 63 |
+| the change, seeds 1, 2 and 3 | 20,000 each | 786,000 to 793,000 each | pass |
+| the change with the test vectors, seeds 21 and 22 | 200,000 each | 8.04 and 8.05 million | pass |
+| tidied netlist of the change from `test_netlist_units` against the RTL of 28bde2e, with the test vectors, seed 31 | 20,000 | 932,496 | pass |
+
+A 200,000-event run had about 185,700 completed events, 99,500 of them
+with duplicates. The netlist run used the Yosys ECP5 cell models and the
+DP16KD and MULT18X18D models of `sim/primitives`. The unit testbench
+also fails on the change with the too-far flag left out (428 and 640 errors
+in the two 2,400-vector runs) and with the left validity left out (465 and
+383). `tests/rtl/test_tm_merger.py`, `test_tm_resolve.py` and
+`test_tm_core.py` (16 tests) and the merger and resolution tests of
+`test_netlist_units.py` (4 tests) pass on the change.
+
+### Not checked
+
+- The whole device was not synthesized, placed or routed with the change,
+  so the 0.18 ns of runs AO to AR is not shown to be recovered there, and
+  `tm_core` was not run out of context.
+- The `dup` flip-flops of the last two decisions have a clock enable and a
+  reset, so they cannot share the chain's last slice. Their path is now
+  0.3 to 0.6 ns longer than the one into `decided`.
+- The harness is not part of the repository or CI.

@@ -221,3 +221,66 @@ levels per cycle would give 44 levels in the 11 cycles from `DUP_READY`,
 where the 24 steps and the survive decision need 49. A gain must come from placement, and the
 out-of-context flow has no region constraint to hold the five stacks of
 links in order.
+
+## Worst paths on 28bde2e, and per-side removal registers
+
+`tm_resolve.v` and `tm_merger_links.v` are the same at 28bde2e as at
+b3bf8a5. We ran the command of the result section at 160 MHz on seeds 1
+and 2 side by side, then nextpnr a second time on each tidied netlist with
+the same options and `--sdf`, and timed every endpoint at 6.25 ns with
+`scripts/setup_paths.py`. The second runs gave the same Fmax.
+
+| RTL | Seed | Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF | Failing endpoints, forward cycle | Failing endpoints, back cycle | Worst slack (ns) |
+|---|---|---|---|---|---|---|---|
+| 28bde2e | 1 | 152.5 | 2,902 | 1,047 | 28 | 2 | -0.309 |
+| 28bde2e | 2 | 150.4 | 2,902 | 1,047 | 49 | 0 | -0.397 |
+| per-side removal registers, not kept | 1 | 152.2 | 2,902 | 1,125 | 35 | 24 | -0.319 |
+| per-side removal registers, not kept | 2 | 148.5 | 2,902 | 1,125 | 23 | 23 | -0.482 |
+
+Every failing endpoint is a step of the iteration, five LUT levels with
+1.30 ns of logic and 5.0 to 5.4 ns of routing. Nearly all of them end on
+`remover`, in the forward cycle. Seed 2:
+
+```
+   0.395  removal register                                  X10/Y29/SLICEA.FF1
+   1.700  forward_first.candidate[19].neighbour[8].present.lut/F    X8/Y33/SLICED.K1
+   2.479  forward_one OR                                    X8/Y33/SLICED.K0
+   4.001  forward_second.candidate[15].neighbour[7].present.lut/F   X9/Y24/SLICEB.K1
+   5.247  forward_two OR                                    X12/Y23/SLICED.K0
+   6.529  forward_third.candidate[7].neighbour[9].present.lut/F     X15/Y21/SLICEB.K0
+   6.647  remover_TRELLIS_FF_Q_56/DI                        X15/Y21/SLICEB.FF0
+```
+
+A step crosses from a candidate to the links of the six candidates on
+either side, a route of 1.1 to 1.6 ns, and then to the OR of four links
+near the link, a route of 0.5 to 1.1 ns. The forward cycle starts at the
+removal registers and makes three crossings, while the back cycle starts
+at `remover` and makes two. We therefore kept two copies of the removal
+registers, each read by the links of one neighbouring stack, so that the
+placer could put each copy halfway along a crossing and move half of it
+into the back cycle. The copies cost 78 flip-flops, and the unit passed a
+lockstep comparison of the form above against 28bde2e on 3,000 random
+events. The forward and back cycles then failed by about the same amount,
+but the worst slack did not improve on either seed, so the change was
+taken back.
+
+No change was found that shortens the worst paths without changing the
+latency or the results:
+
+- The 24 steps and the survive decision need 49 LUT levels in the 10
+  cycles after the load, so a cycle must keep five levels. Four levels a
+  cycle would need 13 cycles, which makes `LAT_RESOLVE` three cycles
+  longer.
+- The routing is set by where the placer puts 30 candidates whose links
+  reach both neighbouring stacks. The per-side OR copies at b3bf8a5 were
+  slower, and the per-side removal registers here only moved delay from
+  one cycle to the other.
+
+The resolution meets 120 MHz in runs AO to AR, whose setup analysis lists
+no resolution endpoint among the failing groups of the core.
+
+### Not checked
+
+- Seed 3 was not run on 28bde2e.
+- The per-side removal registers were compared in lockstep on 3,000
+  random events only, and their netlist was not simulated.
