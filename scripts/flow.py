@@ -9,6 +9,7 @@ import re
 import shutil
 import subprocess
 import sys
+import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BUILD = os.path.join(ROOT, "build", "flow")
@@ -48,11 +49,27 @@ def digest(paths, extra):
     return h.hexdigest()[:16]
 
 
+# nextpnr's annealing placer can loop without end on some netlists and seeds,
+# so a tool that writes nothing to its log for this long is stopped and the
+# stage fails. Placement and routing print at least every few minutes.
+STALL_SECONDS = int(os.environ.get("TM_STALL_SECONDS", 30 * 60))
+
+
 def run(cmd, log, timing_fail_ok=False, env=None):
     print("flow: " + " ".join(cmd[:3]) + " ...  log " + os.path.relpath(log, ROOT), flush=True)
     with open(log, "w") as f:
-        proc = subprocess.run(cmd, cwd=ROOT, stdout=f, stderr=subprocess.STDOUT,
-                              env=dict(os.environ, **env) if env else None)
+        proc = subprocess.Popen(cmd, cwd=ROOT, stdout=f, stderr=subprocess.STDOUT,
+                                env=dict(os.environ, **env) if env else None)
+        size, quiet = -1, 0
+        while proc.poll() is None:
+            time.sleep(5)
+            grown = os.path.getsize(log)
+            quiet = 0 if grown != size else quiet + 5
+            size = grown
+            if quiet >= STALL_SECONDS:
+                proc.kill()
+                proc.wait()
+                sys.exit(f"flow: {cmd[0]} wrote nothing to {os.path.relpath(log, ROOT)} for {quiet} s and was stopped")
     if proc.returncode != 0 and timing_fail_ok and timing_only_failure(log):
         print("flow: timing constraints failed, recorded in the report")
         return
