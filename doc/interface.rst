@@ -676,7 +676,9 @@ the output path on the right lane clock and never reaches the core's
 counters. Late results are counted by ``LATE_COUNT`` (0x300027) instead.
 
 ``DROP_COUNT[n]`` counts the drop mask that the slot reader gave the
-counted event, which the core carries with the event to its summary.
+counted event, which the core carries with the event to its summary. The
+event that a return of E leaves without a launch has no summary, so its
+lane drops are not counted.
 
 A table entry has 36 bits and is written as a pair. The host first writes
 bits 35:32 to ``TABLE_HIGH`` and then writes bits 31:0 to the entry's own

@@ -1664,9 +1664,8 @@ This puts three rules on the core timeline, which issues ``launch`` and
   cycles before it.
 - Two launches are at least ``LAT_LAUNCH`` + ``LAT_PROJ`` + 2 (15) cycles
   apart, so that the rotation has read every payload word of the next slot
-  after the hold. ``tm_launch`` gives one launch a frame and takes a new E
-  half a frame away from the launch slot, so its launches are at least 27
-  cycles apart (by reasoning from its RTL, not proven).
+  after the hold. ``tm_launch`` keeps them at least 48 cycles apart (see
+  Launch).
 - The launch of event n comes no earlier than ``LAT_LANE_RX`` core cycles
   (83 ns) after the last bit of the frame that ends at E has left the pins.
 
@@ -1682,7 +1681,14 @@ expected tag follows the Event tag rule: when no tag is held, it is the tag
 of the lowest-numbered lane that is enabled, aligned and CRC good, and an
 event without such a lane has tag 0 and drops every enabled lane. The held
 tag is dropped when ``e_latch_toggle`` changes, that is when E is latched
-after a lock or by the return rule.
+after a lock or by the return rule. It is also dropped at a launch whose
+number does not follow that of the launch before (bits 3:0 are compared),
+because the window between them may have carried lane frames that no
+launch took. The latch toggle of a return does not cover this case. When E
+was late in the frame before the return (136 in the top-level latency step
+case on seed 2), the last launch at the old E comes after the toggle and
+takes it, and the launch after the return would then expect the tag of the
+event without a launch.
 
 .. list-table::
    :header-rows: 1
@@ -1806,7 +1812,8 @@ sees the toggle, which goes into the summary and ``FLAG_COUNT``. The output
 frame that carries the latency-step flag is the first one that the output
 path sends at the new E, as the Moves of E section states. After a return
 the first frame at the earlier E would cut the frame before it short, so it
-is not sent, and the frame after it carries the flag.
+is not sent and its event is not launched, and the frame after it carries
+the flag.
 
 .. list-table::
    :header-rows: 1
@@ -2361,25 +2368,47 @@ after right slot 0.
 The last bit leaves the pins 0.3 E + 0.1 core cycles after core slot 0, so
 event n is launched at cycle ``LAT_LANE_RX`` + 1 + floor(3 E(n) / 10) of
 its frame, 11 to 58. The launch window of event n runs from core slot 11
-of n to core slot 10 of n + 1, which holds exactly one launch. Two launches
-are therefore 48 cycles apart plus the change of the launch cycle, at least
-24 cycles for a move of up to 80 bits. ``event_number`` is the window's
-number up to its launch and the next number after it.
+of n to core slot 10 of n + 1, which holds at most one launch.
 
-A window whose E is more than 80 bits before that of the window before sends
-no launch. Forward steps are at most ``SKEW_WINDOW`` (79) and returns at
-most 80 bits, so this is a forward step across the end of the frame period
-(E + d >= 160). The frames of that event were launched one window earlier
-under the old numbering, and a second launch would follow 1 to 24 cycles
-later.
+A window whose E is before that of the window before sends no launch. This
+happens in two cases:
+
+- A return of E by d bits, at most 80. The launch at the new E would come
+  0.3 d cycles (rounded either way) less than a frame after the one before,
+  36 cycles at d = 40 and 24 at d = 80. The output leaves the frame of that
+  event out (Moves of E), so the launch would only cost the core.
+- A forward step across the end of the frame period (E + d >= 160). The
+  frames of that event were launched one window earlier under the old
+  numbering.
+
+The core needs its launches at least 43 cycles apart. ``tm_core`` takes the
+event number at start (``launch`` + 3) and hands it on at the merger start
+(``launch`` + 46), so a closer start replaces the number of the event
+before, and a merger start less than ``LAT_RESOLVE`` (38) cycles after the
+one before restarts the resolution of that event. With the rule above, two
+launches in neighbouring windows are 48 cycles apart plus the change of
+the launch cycle, which is never negative. Across a window without a launch
+they are 96 cycles apart less at most 47, so no two launches are less than
+48 cycles apart.
+
+``event_number`` is the window's number up to its launch and the next
+number after it. A window without a launch counts as launched from its
+first cycle, so the number of the next launch is in place at least 48
+cycles before it. Otherwise a launch early in the window after it, at an E
+below 14, would come less than four cycles after its number.
 
 ``tb_tm_launch_steps`` moves E at right slot 37 from every value by +2, +8,
-+40, +79, -2, -8, -40 and -80 bits (modulo 160) and checks the event number
-and cycle of every launch against this rule. It passed 10,111 launches with
-129 skipped windows and launches at least 24 cycles apart, also with 20 ns
-added to the route of E. With 75 ns added, so that E arrives after the take,
-it fails, and so does a spacing rule of 25 cycles. The same test fails on the launch rule before this change, which
-took E half a frame away from the launch slot.
++40, +79, -2, -8, -40 and -80 bits (modulo 160). It checks the event number
+and cycle of every launch against the rules above, that the number is held
+for four cycles before each launch, and that launches are at least 43
+cycles apart. It passes 9,601 launches with 639 windows without a launch
+and launches at least 48 cycles apart, also with 20 ns added to the route
+of E. With 75 ns added, so that E arrives after the take, it fails, and so
+does a spacing rule of 49 cycles. The rule before this one launched after
+every return and left out only the forward steps across the period end. It
+fails the spacing check with launches 24 and 36 cycles apart (steps of -80
+and -40), and on its own launches it fails the number check on the 38
+forward steps across the period end to an E of 0 to 13.
 
 Output placement
 ~~~~~~~~~~~~~~~~
@@ -2480,12 +2509,16 @@ summary write of n, and 45 after a forward step across the end of the
 frame period. The last fetch of n is at the end of group 25, at most 295 ns
 (35.4 core cycles) after that summary write, which leaves 8.6 cycles.
 
-A return of E by d bits brings the next launch 0.3 d cycles closer, 36
-cycles after the one before at d = 40. For d above about 29 bits the words
-of the two launches after the return then reach the halves of the two
-events before it ahead of their last fetch. The core also needs launches
-at least 43 cycles apart, or the event before the return loses its number
-and its resolution. Both are open.
+A return of E by d bits gives no launch for the first event at the new E,
+so the launch after the return comes about 96 - 0.3 d cycles after the
+last one at the old E, at least 72. Its words go into the half of the event
+two launches before, and begin at least 68 cycles after that event's
+summary write, which leaves 32.6 cycles after its last fetch. The launch
+after it is 48 cycles later, with the same margin in the other half. A
+launch at the new E would come about 0.3 d cycles sooner than a frame,
+and for d above about 29 bits its words and those of the next launch would
+reach the halves of the two events before the return ahead of their last
+fetch.
 
 Moves of E
 ~~~~~~~~~~
@@ -2503,7 +2536,8 @@ launched at the old E.
   of m is captured at its new group 39.
 - An earlier E would start frame m before frame m - 1 ends, so frame m is
   not sent, and the next frame is m + 1. This includes a forward step across
-  the end of the frame period, after which event m has no launch.
+  the end of the frame period. In both cases ``tm_launch`` gives event m no
+  launch, so it has no summary and no track words.
 - A move from E = 159 to 0, 1 or 2 shortens the lead by one frame. The frame
   of m + 1 then starts at the next group 0, and its summary is captured at
   this group 39.
@@ -2537,9 +2571,9 @@ that ends right slot 36.
    * - steps inside one group
      - +1 and +2 at E = 136, +1 at E = 2
    * - latency steps
-     - +2, +8 and +40 at E = 37, +40 at 110, -2, -8 and -40 at 100, -80 at
-       60, +79 at 140 and -8 at 3, each with the core's step bit on the
-       first event at the new E and on the one before
+     - +2, +8 and +40 at E = 37, +40 at 110, -2, -8, -40 and -80 at 100,
+       -80 at 60, +79 at 140 and -8 at 3, each with the core's step bit on
+       the first event at the new E and on the one before
    * - summary spacing
      - all 160 values of E, fails below 16.7 ns
    * - track word halves
@@ -2556,11 +2590,11 @@ the new E it fails six of them, among them +8 at E = 37 with a capture
 at 3. The forward steps across the end of the frame period (E = 159 by +3
 and E = 150 by +20) failed while the halves followed the event number, and
 pass with the halves chosen per launch. The return by 40 bits at E = 100
-fails on both positions of the core's step bit and is kept as an expected
-failure. Its launch at the new E comes 36 cycles after the one before, and
-the words of events 14 and 15 overwrite track words of events 12 and 13
-before their last fetch. It passed while the test wrote the track words in
-the 30 cycles just before the summary, 23 cycles later than ``tm_core``.
+failed on both positions of the core's step bit while the test launched
+the first event at the new E, 36 cycles after the one before, because the
+words of events 14 and 15 overwrote track words of events 12 and 13 before
+their last fetch. With that launch left out, as ``tm_launch`` leaves it
+out, the returns by 40 and 80 bits at E = 100 pass on both positions.
 
 The forwarded clock is a fifth ODDRX2F driven with 1, 0, 1, 0, so it rises at
 the start of every even bit, edge-aligned with the data. The I/O cell models

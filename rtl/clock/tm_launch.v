@@ -49,18 +49,19 @@ module tm_launch #(
 
     // LAUNCH WINDOWS
     // The window of event n runs from core slot 11 of n to slot 10 of n + 1,
-    // and its position counts 11 to 58, so each window has exactly one launch
-    // cycle. A window whose E is more than 80 bits before the E of the window
-    // before sends no launch. That is a forward step across the end of the
-    // frame period, where the frames of the event were already taken one
-    // window earlier, and a second launch would come one to 24 cycles later.
+    // and its position counts 11 to 58, so each window has at most one launch
+    // cycle. A window whose E is before the E of the window before sends no
+    // launch. After a return of E its launch would come up to 24 cycles less
+    // than a frame after the one before, closer than the core can take, and
+    // tm_output leaves its frame out. After a forward step across the end of
+    // the frame period the frames of the event were taken one window earlier.
     reg  [6:0] launch_cycle;
     reg        launch_enable;
     reg        launched;
 
     wire [5:0] slot_next = (slot_count == 6'd47) ? 6'd0 : slot_count + 6'd1;
     wire [6:0] position_next = (slot_next >= 6'd11) ? {1'b0, slot_next} : {1'b0, slot_next} + 7'd48;
-    wire       wrapped_forward = e_before[8] && {1'b0, e_before[7:0]} > {1'b0, e_taken[7:0]} + 9'd80;
+    wire       earlier = e_before[8] && e_taken[7:0] < e_before[7:0];
 
     always @(posedge clk)
         if (rst || !running) begin
@@ -80,15 +81,18 @@ module tm_launch #(
             tenths <= scaled[16:11];
             if (slot_count == 6'd9) begin
                 launch_cycle <= cycle_sum;
-                launch_enable <= e_taken[8] && !wrapped_forward;
+                launch_enable <= e_taken[8] && !earlier;
             end
         end
 
     // LAUNCH AND ITS EVENT NUMBER
     // The number is that of the window until its launch and the next one
-    // after it, so it holds for the whole time between two launches.
+    // after it, so it holds for the whole time between two launches. A
+    // window without a launch counts as launched from its first cycle,
+    // because the next launch can come in the first cycle of the next window
+    // and the slot reader needs the number four cycles ahead.
     wire [23:0] window_next = (slot_count <= 6'd9) ? event_count - 24'd1 : event_count;
-    wire        launched_next = slot_count != 6'd10 && (launched || launch);
+    wire        launched_next = (slot_count == 6'd10) ? !launch_enable : launched || launch;
 
     always @(posedge clk)
         if (rst || !running) begin

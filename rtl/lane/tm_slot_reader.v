@@ -91,11 +91,17 @@ module tm_slot_reader (
         rotation <= rotation + 2'd1;
     end
 
+    // A launch whose number does not follow the one before comes after a
+    // window that tm_launch left without a launch. That window may have
+    // carried lane frames, so the tag is taken anew, as after a latch of E.
     reg [23:0] launch_event;
+    reg        renumbered;
 
     always @(posedge clk)
-        if (launch)
+        if (launch) begin
             launch_event <= event_number;
+            renumbered <= event_number[3:0] != launch_event[3:0] + 4'd1;
+        end
 
     assign start = phase[LAT_LAUNCH];
     assign start_event = launch_event;
@@ -172,7 +178,7 @@ module tm_slot_reader (
         end
 
         if (phase[3]) begin
-            use_held <= tag_held && !relatch;
+            use_held <= tag_held && !relatch && !renumbered;
             step_taken <= stepped;
         end
 
@@ -318,7 +324,7 @@ module tm_slot_reader (
                 if (phase[3]) begin
                     any <= any_3[0] | any_3[1];
                     lowest <= any_3[0] ? tag_3[4:0] : tag_3[9:5];
-                    held <= tag_held && !relatch;
+                    held <= tag_held && !relatch && !renumbered;
                 end
                 if (phase[4]) begin
                     found <= side_any[0] | side_any[1];

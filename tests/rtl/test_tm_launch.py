@@ -27,6 +27,7 @@ STEP_TOP = "tb_tm_launch_steps"
 def test_launch_steps(delay_ps):
     log = icarus("tm_launch", STEP_SOURCES, STEP_TOP, params={"MOVE_DELAY_PS": delay_ps}, tag=f"steps_{delay_ps}")
     assert passed(log, "tm_launch"), log[-3000:]
+    assert "launches at least 48 core cycles apart" in log, log[-3000:]
 
 
 def test_launch_steps_move_after_the_take_fails():
@@ -37,7 +38,7 @@ def test_launch_steps_move_after_the_take_fails():
 
 
 def test_launch_spacing_check_fails():
-    # the closest launches are 24 cycles apart, so a 25-cycle rule must fail
-    log = icarus("tm_launch", STEP_SOURCES, STEP_TOP, params={"MIN_SPACING": 25}, tag="steps_spacing")
+    # the closest launches are a frame apart, so a 49-cycle rule must fail
+    log = icarus("tm_launch", STEP_SOURCES, STEP_TOP, params={"MIN_SPACING": 49}, tag="steps_spacing")
     assert not passed(log, "tm_launch"), log[-3000:]
     assert "core cycles apart" in log

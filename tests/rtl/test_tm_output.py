@@ -59,18 +59,12 @@ def test_model_one_bit_late_fails():
     assert "no frame at E + 400" in log
 
 
-# A return by 40 bits brings the launch at the new E 36 core cycles after the one before, and
-# the track words of the next two launches overwrite words of the two events before the return
-# ahead of their last fetch.
-RETURN_MISS = pytest.mark.xfail(strict=True, reason="launches 36 core cycles apart at a 40-bit return")
-
-
 # E moves at right slot 37 before STEP_EVENT, forward and back, and the first frame at the
 # new E must carry the latency-step flag while every frame stays at its own E + 400. The
 # core's own step bit is put on the first event at the new E or on the one before.
 @pytest.mark.parametrize("core_flag", [0, -1])
 @pytest.mark.parametrize("e_pos,step", [(37, 2), (37, 8), (37, 40), (110, 40), (100, -2), (100, -8),
-                                        pytest.param(100, -40, marks=RETURN_MISS), (60, -80), (140, 79)])
+                                        (100, -40), (100, -80), (60, -80), (140, 79)])
 def test_latency_step_icarus(e_pos, step, core_flag):
     log = icarus("tm_output", SOURCES, TOP,
                  params={"E_POS": e_pos, "STEP_BITS": step, "WRAP": 1, "CORE_FLAG": core_flag},

@@ -14,6 +14,9 @@ SOURCES = ["tb/unit/lane/tb_tm_slot_reader.v", "tb/unit/lane/tm_slot_reader_refe
 EVENTS = 48
 MINIMUM_SPACING = 15  # LAT_LAUNCH + LAT_PROJ + 2 core cycles between launches
 FAULTS = ["crc", "tag", "count", "sync", "level", "status", "window", "disabled", "stale"]
+# Events whose slots are written without a launch, as tm_launch leaves the window after a return
+# of E. The next launch must take the tag anew, because the held tag would be one behind.
+GAPS = (9,)
 
 
 def generate(tag, seed=5, broken=False):
@@ -26,7 +29,7 @@ def generate(tag, seed=5, broken=False):
         core_reset = n == 40
         step = n in (12, 33)
         no_source = n == 27
-        if relatch or core_reset:
+        if relatch or core_reset or n - 1 in GAPS:
             model.relatch()
         frames, lanes = [], []
         for lane in range(30):
@@ -62,6 +65,9 @@ def generate(tag, seed=5, broken=False):
             stim.append((write << 167) | (level << 166) | (window << 165) | (enabled << 164)
                         | (status << 128) | payload)
         stim.append(0)
+        if n in GAPS:
+            expect.append(1 << 38)
+            continue
         result = model.process(frames, lanes)
         drop = sum(1 << lane for lane in range(30) if result.dropped[lane])
         if broken and n == 5:
@@ -126,7 +132,7 @@ def test_matches_reference_under_random_levels(seed):
     tag = f"jitter{seed}"
     log = icarus("tm_slot_reader", SOURCES, "tb_tm_slot_reader",
                  plusargs=generate(tag) + ["jitter=1", f"seed={seed}", "spacing=16"], tag=tag)
-    assert passed(log, "tm_slot_reader") and f"compared {EVENTS} events with the reference\n" in log, log
+    assert passed(log, "tm_slot_reader") and f"compared {EVENTS - len(GAPS)} events with the reference\n" in log, log
 
 
 def test_reference_with_the_sides_swapped_fails():

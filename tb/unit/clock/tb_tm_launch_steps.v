@@ -4,7 +4,7 @@ module tb_tm_launch_steps;
 
     parameter integer CORE_OFFSET_PS = 1667;   // core slot 0 after right slot 0
     parameter integer MOVE_DELAY_PS  = 0;      // added to the route of E into the core
-    parameter integer MIN_SPACING    = 16;     // core cycles between two launches
+    parameter integer MIN_SPACING    = 43;     // core cycles between two launches
 
     reg         clk;
     reg         rst;
@@ -38,8 +38,8 @@ module tb_tm_launch_steps;
     // E moves on the right edge that starts slot 37 of event MOVE_EVENT, 370 ns
     // after right slot 0, so the events from MOVE_EVENT + 1 on use the new E.
     // Event n is launched at core cycle 48 n + the first cycle at least ten
-    // core periods after its last bit, unless its E is more than 80 bits
-    // before the E of the event before.
+    // core periods after its last bit, unless its E is before the E of the
+    // event before.
     localparam integer MOVE_EVENT = 4;
 
     integer old_e;
@@ -65,7 +65,7 @@ module tb_tm_launch_steps;
 
     function launched_event;
         input integer n;
-        launched_event = e_of(n - 1) - e_of(n) <= 80;
+        launched_event = e_of(n) >= e_of(n - 1);
     endfunction
 
     // RIGHT SIDE E
@@ -76,6 +76,16 @@ module tb_tm_launch_steps;
     always @(posedge clk)
         if (!rst && slot_count == 6'd0 && event_count == 24'd0)
             origin = $time - 8332 - CORE_OFFSET_PS;
+
+    // EVENT NUMBER AGE
+    // The slot reader needs the number of a launch from four cycles before it.
+    reg [23:0] number_before;
+    integer    number_age;
+
+    always @(posedge clk) begin
+        number_before <= event_number;
+        number_age <= (event_number != number_before) ? 0 : number_age + 1;
+    end
 
     // CHECK
     integer errors;
@@ -137,6 +147,12 @@ module tb_tm_launch_steps;
                                         $display("FAIL E %0d to %0d: launch of event %0d at core cycle %0d, expected event %0d at %0d",
                                                  old_e, new_e, event_number, cycle, expected_event,
                                                  launch_cycle_of(expected_event));
+                                    errors = errors + 1;
+                                end
+                                if (event_number != number_before || number_age < 3) begin
+                                    if (errors < 10)
+                                        $display("FAIL E %0d to %0d: number %0d not held for four cycles before its launch",
+                                                 old_e, new_e, event_number);
                                     errors = errors + 1;
                                 end
                                 if (cycle - last_cycle < MIN_SPACING) begin

@@ -26,8 +26,8 @@ module tb_tm_slot_reader;
 
     // write, aligned, in window, enabled, status word, payload words 0 to 3
     reg [167:0] stim [0:EVENTS*31-1];
-    // step of E, core reset and relatch before the event, tag, drop mask
-    reg [37:0]  wanted [0:EVENTS-1];
+    // no launch, step of E, core reset and relatch before the event, tag, drop mask
+    reg [38:0]  wanted [0:EVENTS-1];
 
     initial begin
         $readmemh(stim_file, stim);
@@ -151,6 +151,7 @@ module tb_tm_slot_reader;
     integer checked = 0;   // events started
     integer loaded = 0;    // events whose checks were loaded
     integer compared = 0;  // events compared with the reference
+    integer gaps = 0;      // events written without a launch
     integer launch_cycle = -1;
     integer core_cycles = 0;
     reg [167:0] item;
@@ -237,39 +238,53 @@ module tb_tm_slot_reader;
                 e_latch_toggle <= ~e_latch_toggle;
             if (wanted[n][37])
                 e_step_toggle <= ~e_step_toggle;
-            @(posedge core_clk);
-            if (late_number == 0)
-                event_number <= n;
 
-            // launch one spacing after the previous one
-            while (launch_cycle >= 0 && core_cycles < launch_cycle + spacing)
+            // The slots of an event that tm_launch leaves without a launch
+            // are written, the number moves on to the next event at once, as
+            // tm_launch moves it, and the launch time passes unused.
+            if (wanted[n][38]) begin
+                gaps = gaps + 1;
                 @(posedge core_clk);
-            repeat (launch_cycle < 0 ? 20 : 0) @(posedge core_clk);
+                if (late_number == 0)
+                    event_number <= n + 1;
+                while (core_cycles < launch_cycle + spacing)
+                    @(posedge core_clk);
+                launch_cycle = core_cycles;
+            end else begin
+                @(posedge core_clk);
+                if (late_number == 0)
+                    event_number <= n;
 
-            // The last rotation reads before the launch are then the only
-            // reads of the new slot, so the launch comes four cycles later.
-            if (late_number != 0) begin
-                event_number <= n;
-                repeat (4) @(posedge core_clk);
-            end
+                // launch one spacing after the previous one
+                while (launch_cycle >= 0 && core_cycles < launch_cycle + spacing)
+                    @(posedge core_clk);
+                repeat (launch_cycle < 0 ? 20 : 0) @(posedge core_clk);
 
-            // a core reset that ends in the cycle before the launch
-            if (wanted[n][36]) begin
-                rst <= 1'b1;
-                repeat (6) @(posedge core_clk);
-                rst <= 1'b0;
+                // The last rotation reads before the launch are then the only
+                // reads of the new slot, so the launch comes four cycles later.
+                if (late_number != 0) begin
+                    event_number <= n;
+                    repeat (4) @(posedge core_clk);
+                end
+
+                // a core reset that ends in the cycle before the launch
+                if (wanted[n][36]) begin
+                    rst <= 1'b1;
+                    repeat (6) @(posedge core_clk);
+                    rst <= 1'b0;
+                end
+                launch <= 1'b1;
+                launch_cycle = core_cycles;
+                @(posedge core_clk);
+                launch <= 1'b0;
             end
-            launch <= 1'b1;
-            launch_cycle = core_cycles;
-            @(posedge core_clk);
-            launch <= 1'b0;
         end
 
         repeat (60) @(posedge core_clk);
         $display("launch spacing %0d, closest %0d", spacing, closest);
         $display("compared %0d events with the reference%0s", compared,
                  spacing >= 16 ? "" : ", their words not");
-        if (checked != events || loaded != events || compared != events) begin
+        if (checked != events || loaded != events || compared != events - gaps) begin
             $display("FAIL %0d of %0d events started, %0d loaded, %0d compared", checked, events, loaded, compared);
             errors = errors + 1;
         end
@@ -283,7 +298,7 @@ module tb_tm_slot_reader;
     // CHECKS
     integer lane_index;
     integer slot;
-    reg [37:0]  want;
+    reg [38:0]  want;
     reg [35:0]  status;
     reg         valid_want;
     reg [119:0] held_valid;
@@ -323,6 +338,8 @@ module tb_tm_slot_reader;
             held_word = trk_word;
             since_start = 0;
             checked = checked + 1;
+            while (checked < events && wanted[checked][38])
+                checked = checked + 1;
         end else if (checked > 0) begin
             since_start = since_start + 1;
             if (since_start <= LAT_PROJ - 1 && trk_word !== held_word) begin
@@ -361,6 +378,8 @@ module tb_tm_slot_reader;
             end
             hold_outputs;
             loaded = loaded + 1;
+            while (loaded < events && wanted[loaded][38])
+                loaded = loaded + 1;
         end else if (loaded > 0) begin
             // start_event follows the launch and is checked at the load only
             if (trk_valid !== held_valid || tag !== held_tag || drop_mask !== held_drop

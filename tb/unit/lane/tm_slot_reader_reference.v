@@ -1,4 +1,4 @@
-// Slot reader of commit b3bf8a5, the reference for the pipelined lane checks.
+// Slot reader of commit b3bf8a5 with the tag taken anew after a gap in the launch numbers, the reference for the pipelined lane checks.
 module tm_slot_reader_reference (
     input  wire             clk,
     input  wire             rst,
@@ -84,6 +84,7 @@ module tm_slot_reader_reference (
     reg [30*36-1:0]  status_word;
     reg [120*32-1:0] payload;
     reg [23:0]       launch_event;
+    reg              renumbered;       // the launch does not follow the one before
 
     // The payload registers are the tracklet outputs. Their captures stop
     // in cycles 1 to HOLD_CYCLES after the launch, so the words hold from
@@ -135,8 +136,10 @@ module tm_slot_reader_reference (
     endgenerate
 
     always @(posedge clk)
-        if (launch)
+        if (launch) begin
             launch_event <= event_number;
+            renumbered <= event_number != launch_event + 24'd1;
+        end
 
     generate
         for (g = 0; g < 30; g = g + 1) begin : lanes
@@ -164,7 +167,7 @@ module tm_slot_reader_reference (
 
     reg        tag_held;
     reg  [4:0] tag_next;
-    wire       use_held = tag_held && !relatch;
+    wire       use_held = tag_held && !relatch && !renumbered;
 
     reg              first_found;
     (* keep *) reg [4:0] first_tag_low;

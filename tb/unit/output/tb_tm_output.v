@@ -35,11 +35,11 @@ module tb_tm_output;
         event_e = (n >= STEP_EVENT) ? E_AFTER : E_POS;
     endfunction
 
-    // tm_launch sends no launch for an event whose E is more than 80 bits
-    // before that of the event before.
+    // tm_launch sends no launch for an event whose E is before that of the
+    // event before.
     function launched;
         input integer n;
-        launched = event_e(n - 1) - event_e(n) <= 80;
+        launched = event_e(n) >= event_e(n - 1);
     endfunction
 
     // A frame placed earlier than the frame before would cut it short, so

@@ -44,3 +44,16 @@ Info: Max frequency for clock 'clk': 212.22 MHz (PASS at 160.00 MHz)
 
 The unit has 11 more flip-flops for the E of the window before, the window
 flags and the 7-bit launch cycle, and 7 fewer logic cells.
+
+## Launches skipped after a return of E
+
+A window whose E is before the E of the window before now gets no launch,
+and such a window counts as launched from its first cycle (the Launch
+section of the specification). Working tree of the change on 28bde2e, at
+160 MHz, seed 1 with the command above:
+
+| Seed | Fmax (MHz) | Logic cells | TRELLIS_FF |
+|---|---|---|---|
+| 1 | 205.2 | 237 | 85 |
+
+Seed 2 was not run.

@@ -311,3 +311,11 @@ slots and the window and alignment terms.
   cycle later, so a relock toggle in that one cycle goes to the earlier
   event. No case was checked for a toggle in that cycle.
 - The full device was not run.
+
+## Tag taken anew after a skipped launch
+
+A launch whose number does not follow the one before drops the held tag,
+so the tag is taken from the lanes as after a latch of E (one flip-flop
+and a 4-bit compare). Working tree of the change on 28bde2e, at 160 MHz,
+seed 1 with the command above: 224.8 MHz, 1,570 logic cells and 5,959 FFs,
+against 226.1 MHz, 1,546 and 5,958 before. Seeds 2 and 3 were not run.

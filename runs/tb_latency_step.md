@@ -181,3 +181,94 @@ STEP event 5990: E return by -40 bits (lane 22 moved at event 1890), latency-ste
 - A return by more than 40 bits, and the forward steps across the end of
   the frame period on the top level.
 - Seed 4.
+
+## The return fix on 28bde2e
+
+The RTL of 28bde2e is that of the working tree above, and it gives the
+same verdicts. At the return the launch of the first event at the new E
+came 36 core cycles after the last launch at the old E. Its start replaced
+`launch_number` in `tm_core` before the merger start of the event before,
+which then went out empty with the late flag (5988), and its track words
+went into the half of the event two before ahead of that event's last
+fetch (5987 on seed 1). The output never sends the frame of that event,
+because it would cut the frame before it short.
+
+We removed that launch rather than making the core take it:
+
+- `tm_launch` gives no launch for a window whose E is before the E of the
+  window before. It already did so for a forward step across the end of
+  the frame period, by a test for a difference of more than 80 bits. Every
+  two launches are now at least 48 cycles apart, and the summary write of
+  every launched event stays at `launch` + 100.
+- A window without a launch counts as launched from its first cycle, so
+  `event_number` moves on to the next event at once. Before, it changed in
+  the first cycle of the next window, which is less than four cycles before
+  that window's launch when its E is 0 to 13. The new number check of the
+  unit test found this on the forward steps across the period end.
+- `tm_slot_reader` drops the held tag at a launch whose number does not
+  follow that of the launch before (bits 3:0), in the unit flag and in the
+  copy of each side. On seed 2, E was 136 before the return, so the last
+  launch at the old E came after the latch toggle and took it, and the held
+  tag would have been one behind after the window without a launch. That is
+  the failure of the launch rule probe above. The probe that took the tag
+  from the lanes after a gap failed seed 2 with lanes dropped. It is not in
+  the tree, so its cause was not traced. This version passes seed 2.
+
+`tm_output` and `tm_core` are unchanged.
+
+`python3 scripts/run_tb.py --case NAME --seed N` (the runs of 28bde2e with
+`--rev 28bde2e`), Verilator 5.046, two runs side by side, 510 to 620 s of
+run time each for `latency_step`:
+
+| Case | Seed | 28bde2e | The return fix |
+|---|---|---|---|
+| latency_step | 1 | 6 fields in 2 events (5987 lane 1 track 3, 5988 late flag and CRC) | pass, 5,615 events |
+| latency_step | 2 | 76 fields in 1 event (5988 late) | pass, 5,617 events |
+| latency_step | 3 | 2 fields in 1 event (5988 late flag and CRC) | pass, 5,615 events |
+| smoke | 1 | not run | pass, 41 events |
+| relock_left | 1 | not run | pass, 415 events from 4 starts |
+| slip_return | 1 | not run | pass, 5,095 events |
+
+```
+STEP event 5990: E return by -40 bits (lane 22 moved at event 1890), latency-step flag set
+SPACING 5620 captures checked, minimum 25.000 ns, 0 under 16.667 ns, 0 without payload first, 2 with no write in their half, 5620 of their own event
+TB PASS latency_step: 5617 events compared from 1 starts, 0 mismatched fields in 0 events, 0 latency misses, 0 missing, ...
+```
+
+On every seed event 5989 is the frame left out and 5990 carries the flag,
+as the specification allows. The summary spacing monitor found every
+capture of its own event after the fix (5,617 of 5,618 on seed 1 before).
+
+Unit tests, `python3 -m pytest -q -n 2` on each file:
+
+| File | Result | Checks added, and what they give on 28bde2e |
+|---|---|---|
+| `tests/rtl/test_tm_launch.py` | 6 passed | launches at least 43 cycles apart: 200 pairs at 24 and 36 cycles; number held four cycles before a launch: 38 forward steps to E = 0 to 13 |
+| `tests/rtl/test_tm_slot_reader.py` | 18 passed | event 9 written without a launch: event 10 expects tag 16 instead of 17 and drops all 30 lanes |
+| `tests/rtl/test_tm_output.py` | 206 passed | the return by 40 bits at E = 100 passes and is no longer an expected failure, and a return by 80 bits at E = 100 is added |
+
+The test bench of `test_tm_output.py` launches what `tm_launch` launches,
+so its return cases now leave out the launch at the new E. The checks were
+seen to fail with the `tm_launch.v` and `tm_slot_reader.v` of 28bde2e in
+place of the new ones.
+
+Out of context, one seed each, with the commands of the unit records:
+
+| Unit | Before (seed 1) | The return fix (seed 1) |
+|---|---|---|
+| `tm_launch` at 160 MHz | 212.2 MHz, 251 logic cells, 85 FFs | 205.2 MHz, 237 logic cells, 85 FFs |
+| `tm_slot_reader` at 160 MHz | 226.1 MHz, 1,546 logic cells, 5,958 FFs | 224.8 MHz, 1,570 logic cells, 5,959 FFs |
+
+### Not checked
+
+- Seed 4, and every other top-level case.
+- A return by more than 40 bits and a forward step across the end of the
+  frame period at the top level. Both ran only in the unit tests.
+- The event without a launch has no summary, so its drops are not counted
+  in `DROP_COUNT` and a latency-step bit taken by the slot reader goes to
+  the next launch. No case checks the counters around a return.
+- The tag of the launch after a gap is taken from the lowest source lane,
+  as after a latch of E. A wrong tag on that lane then drops the other
+  lanes of that event and the held tag follows it, which no top-level case
+  tries.
+- The netlist, the full device and the coverage were not run.
