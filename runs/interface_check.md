@@ -107,7 +107,7 @@ were recomputed from the database once and are not in a test.
 
 ## Fixed after the check
 
-- Findings 1 and 2 are fixed in the RTL that follows 9b0b44d. `tm_core`
+- Findings 1 and 2 are fixed in c6b98e1. `tm_core`
   carries the slot reader's drop mask with each event through its launch,
   merge and sort copies and gives the sort copy to the counters with the
   summary, and a weight or threshold write from the merge start until the
