@@ -164,8 +164,10 @@ copy takes the new value one core cycle after the register.
 Core to output
 --------------
 
-``tm_core`` writes each event into one of two halves of the output buffer,
-selected by the event number's lowest bit.
+``tm_core`` writes the track words of each launched event into the half of
+the output buffer that the launch before did not use, and names that half
+in the summary. The output side keeps summaries by the lowest bit of the
+event number.
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +189,7 @@ selected by the event number's lowest bit.
      - write the event's summary, last, after every track word
    * - ``ob_meta_half``
      - 1
-     - half
+     - half that holds the event's track words
    * - ``ob_meta_data``
      - 128
      - ``rank_index`` in 79:0, ``rank_valid`` in 95:80, tag in 100:96,
