@@ -821,8 +821,8 @@ multipliers (MULT18X18D).
      - ``runs/ooc_tm_resolve.md``
    * - Top-16 sort (``tm_sort``)
      - 1
-     - 1,555
-     - 1,166
+     - 1,822
+     - 1,232
      - 0
      - 0
      - ``runs/ooc_tm_sort.md``
@@ -877,13 +877,13 @@ multipliers (MULT18X18D).
      - estimate
    * - Total of the rows
      -
-     - 55,748 (67%)
-     - 57,777 (69%)
+     - 56,015 (67%)
+     - 57,843 (69%)
      - 155 (75%)
      - 132 (85%)
      -
 
-The rows add up to 55,748 logic cells. The whole design of 67c53d5, with
+The rows add up to 56,015 logic cells. The whole design of 67c53d5, with
 the pipelined slot checks, their region copies and the left grid
 alignment, packs into 59,678 logic cells (71%), 58,458 FFs (69%), 155 EBRs
 and 132 multipliers. The slot reader row is that of its read registers

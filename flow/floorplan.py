@@ -37,7 +37,7 @@ def region_of(name):
     unit = re.match(r"core\.(stack|boundary)\[(\d)\]\.", name)
     if unit:
         return unit.group(1) + unit.group(2)
-    if name.startswith(("core.resolve", "core.sort", "core.candidates.")):
+    if name.startswith(("core.resolve", "core.sort", "core.candidates.", "core.magnitude")):
         return "middle"
 
     # slot reader registers where its buses change region

@@ -277,10 +277,18 @@ module tm_core (
     wire [15:0]      rank_valid;
     wire             truncated;
 
+    // A register on the keys costs no cycle, because the middle copy is
+    // loaded in cycle 42 and holds until the next event's, and the sort
+    // takes the keys in cycle 81.
     generate
         for (g = 0; g < 30; g = g + 1) begin : magnitude
             wire [11:0] c = candidates.c[12*g +: 12];
-            assign sort_key[12*g +: 12] = c[11] ? 12'd0 - c : c;
+            reg  [11:0] key;
+
+            always @(posedge clk)
+                key <= c[11] ? 12'd0 - c : c;
+
+            assign sort_key[12*g +: 12] = key;
         end
     endgenerate
 

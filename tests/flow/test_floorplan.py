@@ -41,6 +41,7 @@ def test_regions_match_instance_names():
         "core.stack[2].finder.st_row[3]_TRELLIS_FF_Q": "stack2",
         "core.boundary[3].merger.diff_LUT4_Z": "boundary3",
         "core.sort.key_TRELLIS_FF_Q": "middle",
+        "core.magnitude[7].key_TRELLIS_FF_Q": "middle",
         "output_path.frame_TRELLIS_FF_Q": "output",
         "system_unit.engine.state_TRELLIS_FF_Q": "top",
         "slot_reader.payload_TRELLIS_FF_Q": None,

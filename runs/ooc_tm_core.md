@@ -21,6 +21,75 @@ The budget gives this path 10 + 32 + 1 + 38 + 16 = 97 cycles. Until
 b3bf8a5 the mergers started in cycle 42 from the finders' own registers and
 the summary was written in cycle 96, with `start` 4 cycles after the launch.
 
+## Sort keys registered (the sort change on 28bde2e)
+
+The key magnitude is now registered in `magnitude`, from the middle copy,
+and tm_sort compares each pair a cycle ahead (`runs/ooc_tm_sort.md`). The
+middle copy is loaded in cycle 42 and the keys one cycle later, long before
+the sort takes them in cycle 81, so the schedule above does not change. In
+the start cycle the sort's ports reach registers through at most one LUT or
+one compare chain and one LUT.
+
+Seeds 1 and 2 at 160 MHz side by side, with the command of the result
+section below, on the working tree of the change:
+
+| Version | Fmax seeds 1, 2 (MHz) | TRELLIS_COMB | LUT4 | CCU2C | TRELLIS_FF | MULT18X18D | DP16KD |
+|---|---|---|---|---|---|---|---|
+| region registers (working tree on b3bf8a5) | 124.6, 120.1 | not recorded | 19,727 | 6,391 | 35,513 | 132 | 82 |
+| the sort change on 28bde2e | 124.8, 134.8 | 32,926 | 19,922 | 6,454 | 36,062 | 132 | 82 |
+
+28bde2e itself was not run out of context, and later commits also changed
+tm_core (the projections' start copies and the summary copies), so the
+first row is not a baseline for the sort alone. On both seeds the worst
+path is a merger's operand select into a multiplier, three LUT levels and
+6.4 to 7.0 ns of routing (seed 1):
+
+```
+Info:   clk-to-q  0.40  0.40 Source boundary[1].merger.select_TRELLIS_FF_Q_3.Q
+Info:    routing  2.72  3.12 Net boundary[1].merger.select[1] (71,81) -> (98,54)
+Info:    routing  3.38  7.97 Net boundary[1].merger.side[0].term[2].mult_a[1] (95,53) -> (45,34)
+Info:      setup  0.04  8.01 Source boundary[1].merger.side[0].term[2].mult.mult.A1
+Info: 0.98 ns logic, 7.04 ns routing
+ERROR: Max frequency for clock 'clk': 124.78 MHz (FAIL at 160.00 MHz)
+```
+
+On seed 2 it is the same path in the merger of boundary 0 (134.75 MHz).
+
+To see every endpoint, nextpnr ran again on the netlist of seed 2 with
+`--sdf` added (again 134.75 MHz), and `scripts/setup_paths.py` timed the
+SDF. At 6.25 ns, 1,146 endpoints fail, none of them in the sort or the key
+registers:
+
+| Launch | Capture | Failing endpoints | Worst slack ns |
+|---|---|---|---|
+| `merge_start` | `boundary[N].merger` | 354 | -1.149 |
+| `resolve` | `resolve` | 328 | -1.051 |
+| `resolve.back_first` | `resolve` | 134 | -0.718 |
+| `stack[N].projection` | `stack[N].projection` | 89 | -0.867 |
+| `stack[N].finder` | `stack[N].finder` | 49 | -0.474 |
+| `pay_select` | `ob_pay_data` | 22 | -0.766 |
+| `boundary[N].merger` | `boundary[N].merger` | 9 | -1.171 |
+| three other groups | | 15 | -0.384 |
+
+The sort paths that the region register runs showed among the worst (the
+middle copy into the sort's first compare, the insertion compare of entry
+12) are gone. The slowest paths of the sort and its inputs in this run,
+from the same SDF at shorter periods:
+
+| Path | Delay ns |
+|---|---|
+| staging registers through the OR tree into the upcoming pair (4 levels) | 5.46 |
+| resolution `done` through the reset LUT of the staging registers | 5.25 |
+| a copy of the pair order through a select and the multiplexer into `rank_valid` | 4.95 |
+| upcoming pair through an order compare | 4.92 |
+| next pair copy through a flag compare and the entry multiplexer | 4.89 |
+| `candidates.c` through the negate into `magnitude[N].key` | 4.89 |
+| `survive` through a port compare into the pair order | 4.45 |
+| `magnitude[N].key` into the sort | below 4.40 |
+
+Every sort path therefore has at least 0.79 ns of slack at 160 MHz on this
+seed.
+
 ## Region registers
 
 Every bus from the finders into the middle is now registered once more
@@ -168,6 +237,9 @@ word, so the path is one AND-OR tree of 30 terms.
 
 ## Not checked
 
+- The sort change was timed endpoint by endpoint on seed 2 only, and
+  neither seed was placed with the floorplan, which leaves the key
+  registers of `magnitude` outside every region.
 - The region registers were timed only out of context, where the core is
   placed alone and without the floorplan's regions, so these runs do not
   show the register copies in their destination regions. The full device

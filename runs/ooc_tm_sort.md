@@ -4,19 +4,190 @@ The sort keeps a 16-entry array of ranks sorted by {empty, key} and inserts
 two candidates per cycle, in index order, for 15 cycles. A new candidate
 goes before an entry only on a strictly smaller key, because every entry
 already in the array has a lower index, so the compares are 13 bits wide and
-carry no index. Each entry compares both new candidates with its own value
-and moves down by the number of them ranked before it, or takes one of them.
-Empty entries hold key 0 and index 0 under the empty flag, so an invalid
-candidate never enters and unused ranks carry index 0, as in the model.
-`done` rises 16 cycles after `start`, and the outputs are loaded from the
-array's next state on the last insertion.
+carry no index. Each entry moves down by the number of new candidates ranked
+before it, or takes one of them. Empty entries hold key 0 and index 0 under
+the empty flag, and an invalid candidate never goes before one, so unused
+ranks carry index 0, as in the model. `done` rises 16 cycles after `start`,
+and the outputs are loaded from the array's next state on the last
+insertion.
 
-The inputs are captured in the start cycle. Pair 0 goes straight into the
-pair register, and each later pair moves from its stash into its own staging
-register one cycle before its turn and is cleared after it. The pair
-register is the OR of the staging registers.
+The compares are made a cycle ahead. Each entry holds two flags that say
+whether the even and the odd candidate of the pair being inserted go before
+it. In the same cycle each entry compares its value with the next pair, and
+the results move into the flags through the same selects as the values. The
+order within the next pair and its four compares with the current pair are
+registered a cycle ahead too. Start sets every flag, which places pair 0 on
+entries 0 and 1 of the cleared array, so an invalid candidate of pair 0 is
+given key 0 and an odd one index 0.
 
-## Result
+The inputs are captured in the start cycle. Pairs 0, 1 and 2 go into the
+current, next and upcoming pair registers, pair 3 into its staging register
+and pairs 4 to 14 into stash registers, from which each moves into its own
+staging register in the cycle before it is upcoming. The upcoming register
+is loaded from the OR of the staging registers.
+
+## Compares a cycle ahead (the sort change on 28bde2e)
+
+### Cause
+
+The setup analysis of the routed runs AO to AR in
+`runs/pnr_routing_attempts.md`, timed at 7.6 ns instead of 8.33, puts two
+sort groups next after the ones already fixed: the middle copy of the
+candidates (`candidates.c` in tm_core) through the 12-bit negate of
+`magnitude` into the first pair and its order compare (19 levels), and the
+insertion compare (`entry[N].take_own`, `take_two`, `merged`). Out of
+context, 28bde2e shows both kinds:
+
+```
+Info:    routing  1.02  4.59 Net feed[0] (83,35) -> (85,37)
+Info:      logic  0.33  5.61 Source $nextpnr_CCU2C_0$CCU2_COMB0.F
+Info:      logic  0.18  6.51 Source feed_odd_first_LUT4_Z.F
+Info: 2.13 ns logic, 4.68 ns routing
+ERROR: Max frequency for clock 'clk': 146.71 MHz (FAIL at 160.00 MHz)
+```
+
+That is seed 1, from a staging register through three LUT4 of the feed into
+the pair order compare, its feed-out cell and a LUT. Seed 2 runs from an
+entry value through a compare, `take_even` and two multiplexer LUTs (6.03
+ns, 4.16 of it routing).
+
+### Fix
+
+- Each entry compares its value with the next pair and passes the results
+  through its word multiplexer as two more bits, so the flags of the next
+  cycle follow the entries. The insertion step is one select LUT and two
+  multiplexer LUTs after the flag registers, and the compare path is one
+  seven-cell chain and two multiplexer LUTs.
+- A third pair register (upcoming) takes the OR tree, and the order within
+  the next pair and its four compares with the current pair are taken from
+  the next and upcoming registers on the same seven-cell chains. They reach
+  the entries as registers, one copy per half of the array.
+- The next pair has four copies, one per group of four entries.
+- In the start cycle, pairs 0 and 1 are compared on five chains of their own
+  straight from the ports, and `start` only selects between those and the
+  pipeline compares in the LUT in front of the order registers. The ports
+  otherwise reach only registers, through at most one LUT, and `start` only
+  reaches LSR and CE inputs and LUTs in front of registers. A port compare
+  of the two pairs is ANDed with the valid flag of the candidate that goes
+  ahead, because an invalid candidate of pair 1 could otherwise go before an
+  invalid one of pair 0 on its key.
+- In tm_core the key is registered in `magnitude` (360 flip-flops). The
+  middle copy is loaded in cycle 42 and holds until the next event's, and
+  the sort takes the keys in cycle 81, so the schedule does not move.
+
+Pair 0 is inserted in the first cycle after start, as before, and `done`
+still rises 16 cycles after `start`.
+
+### Result
+
+`scripts/ooc.py` at 160 MHz, two seeds side by side and the third after,
+on an export of 28bde2e and on the working tree of the change:
+
+```
+python3 scripts/ooc.py --top tm_sort --freq 160 --seed N --out build/ooc/sort_v3/sN rtl/core/tm_sort.v
+```
+
+| Version | Fmax seeds 1, 2, 3 (MHz) | TRELLIS_COMB | LUT4 | CCU2C | TRELLIS_FF |
+|---|---|---|---|---|---|
+| 28bde2e | 146.7 (fail), 165.9, 166.7 | 1555 | 1083 | 234 | 1166 |
+| the sort change on 28bde2e | 227.9, 224.8, 238.8 | 1822 | 1226 | 297 | 1232 |
+
+The cell counts were equal on all seeds. The worst path is now the compare
+path of the flags on every seed, from a next pair copy through one chain and
+two multiplexer LUTs (seed 2):
+
+```
+Info:   clk-to-q  0.40  0.40 Source group[3].next_copy_TRELLIS_FF_Q_22.Q
+Info:    routing  1.25  1.65 Net next_pair[15] (80,59) -> (81,55)
+Info:      logic  0.29  2.58 Source entry[13].compare[1].slice[6].chain$CCU2_COMB1.F
+Info:    routing  0.94  3.52 Net next_odd_before[13] (82,55) -> (87,56)
+Info:      logic  0.18  3.70 Source entry[14].word_bit[0].lower_entry.shift_lut.F
+Info:      logic  0.18  4.33 Source entry[14].word_bit[0].lower_entry.merge_lut.F
+Info: 1.68 ns logic, 2.77 ns routing
+Info: Max frequency for clock 'clk': 224.77 MHz (PASS at 160.00 MHz)
+```
+
+Two versions between were not committed. With the order compares left to
+the adder mapping and `start` selecting their operands, seeds 1 and 2 gave
+207.9 and 212.2 MHz at 1,762 cells, with the worst path through that
+operand LUT, the adder compare and its feed-out cell. A first version that
+gave every invalid candidate key 0 at the ports gave 223.7 and 222.5 MHz
+but 2,026 cells, 264 LUT4 of them for the masks.
+
+The ports are not timed out of context, so we timed the start cycle in a
+harness outside the repository that registers `start`, `valid` and `key`
+in front of the sort: `scripts/ooc.py` on seed 1, nextpnr again on the same
+netlist and seed with `--sdf` added, and `scripts/setup_paths.py` on that
+SDF at a short period, which lists every endpoint. Each rerun gave the Fmax
+of its `scripts/ooc.py` run.
+
+| Path of the harness, seed 1 | 28bde2e | The sort change on 28bde2e |
+|---|---|---|
+| Fmax (MHz) and worst path | 166.3, insertion | 217.6, flag compare |
+| `start` into the pair order (ns) | 5.24 | 2.70 |
+| `key` into the pair order (ns) | 5.09 | 4.01 |
+| `valid` into the pair order (ns) | 4.87 | 3.56 |
+| slowest other path from `start` (ns) | 3.78 (pair register) | 3.90 (staging register reset) |
+
+Every start-cycle path is now shorter than the flag compare path (4.60 ns in
+this run).
+
+The 267 extra logic cells (17%) are 63 CCU2C for the ten order chains, which
+replace one adder compare, 84 LUT4 for the two flag bits in the multiplexer
+of every entry below entry 1, and 52 LUT4 for the start multiplexers of the
+current and next pair registers. The 66 extra flip-flops are the 32 flags
+and the pair copies, less the stash and staging registers that pairs 1 to 3
+no longer use.
+
+### Tests
+
+- `python3 -m pytest -q -n 2 tests/rtl/test_tm_sort.py tests/rtl/test_tm_core.py
+  tests/rtl/test_interface_core.py` passes (22 tests), and so does
+  `tests/rtl/test_netlist_units.py -k sort` (the sort netlist on 2,000
+  vectors and its planted carry fault) and the whole-design lint.
+- Four faults planted by hand in copies of the RTL each fail the 3,000
+  vectors of `test_sort_verilator` in the unit testbench: the port compares
+  without the valid flag, pair 0 without the key mask, the odd index bit
+  set to 1, and start clearing the flags instead of setting them (491, 721,
+  1,484 and 4,403 errors).
+- A lockstep harness outside the repository, like that of the earlier
+  runs, ran the RTL of 28bde2e under a renamed module beside the new RTL
+  in Verilator, compared every output in every cycle, and checked every
+  `done` against a plain top-16 of the inputs of the start 16 cycles
+  before. Input seeds were 11 for the shorter runs and 23 to 25 for the
+  longer ones.
+
+| Stimulus | Events | Cycles | Outputs that differ | Wrong at `done`, 28bde2e and new |
+|---|---|---|---|---|
+| starts 16 to 55 cycles apart, inputs scrambled outside the start cycle | 20,000 and 100,000 | 0.72 and 3.80 million | none | 0 and 0 |
+| the same with resets at random cycles | 20,000 and 100,000 | 0.75 and 3.73 million | none | 0 and 0 |
+| starts 1 to 30 cycles apart | 20,000 and 100,000 | 0.34 and 1.68 million | 104,556 and 521,409 cycles | 3,233 and 0, 16,128 and 0 |
+
+The last row differs on purpose. The new RTL clears every staging register
+at a start, where 28bde2e kept a loaded one and merged it into the next
+event's pairs, so a start before `done` now gives the top 16 of the new
+event. tm_core never starts the sort before it is done.
+
+### Not checked
+
+- The whole device was not placed or routed with the change, so the routed
+  figures of the two sort groups are not known. tm_core out of context is
+  in `runs/ooc_tm_core.md`.
+- The key registers of `magnitude` are not in a floorplan region, because
+  `flow/floorplan.py` places `core.sort` and `core.candidates.` in the
+  middle but not `core.magnitude`.
+- The specification's resource table still gives the sort 1,555 LUTs and
+  1,166 flip-flops.
+- The harness and the planted faults are not part of the repository or CI.
+- The start-cycle paths were timed with registers in front of the ports,
+  not from the resolution's `done` and `survive` and the key registers in
+  their places in the core.
+- The lockstep runs used the RTL branch of the compares and multiplexers.
+  The synthesis branch was checked only through the netlist test.
+
+## Insertion with the compare in the step (7e52009)
+
+### Result
 
 Commit 7e52009, `scripts/ooc.py` at 160 MHz, three seeds side by side:
 
@@ -47,7 +218,7 @@ Verilator, 400 in Icarus and 2,000 from `python3 -m model.vectors --unit
 sort`, with ties, none, 16, 17 and all 30 valid, and inputs scrambled after
 the start cycle. Its planted wrong expectation fails as it should.
 
-## Before and after
+### Before and after
 
 | Version | Commit | TRELLIS_COMB | TRELLIS_FF | Fmax, seeds 1 to 3 (MHz) |
 |---|---|---|---|---|
@@ -75,7 +246,7 @@ merges identical flip-flops even with a keep attribute. A third copy, for
 entries 11 to 15, gave 158.8, 163.1 and 162.7 MHz on seeds 1 to 3 but 1,975
 cells, because abc mapped the multiplexers differently, so it was not kept.
 
-## Not checked or not met
+### Not checked or not met
 
 - The target of about 1,500 logic cells is missed by 237 cells (16%).
 - Seed 3 misses 160 MHz by 1.7%, and seeds 1 and 2 pass by less than 0.3%.
