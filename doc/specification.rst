@@ -2381,6 +2381,10 @@ happens in two cases:
   frames of that event were launched one window earlier under the old
   numbering.
 
+A return across the start of the frame period (E from 5 to 125, say) makes
+E larger, so that window launches. The lane numbering then skips one event,
+so no frame is cut short.
+
 The core needs its launches at least 43 cycles apart. ``tm_core`` takes the
 event number at start (``launch`` + 3) and hands it on at the merger start
 (``launch`` + 46), so a closer start replaces the number of the event
@@ -2394,7 +2398,8 @@ they are 96 cycles apart less at most 47, so no two launches are less than
 ``event_number`` is the window's number up to its launch and the next
 number after it. A window without a launch counts as launched from its
 first cycle, so the number of the next launch is in place at least 48
-cycles before it. Otherwise a launch early in the window after it, at an E
+cycles before it. The window in progress at a core restart has no launch
+and counts as launched for the same reason. Otherwise a launch early in the window after it, at an E
 below 14, would come less than four cycles after its number.
 
 ``tb_tm_launch_steps`` moves E at right slot 37 from every value by +2, +8,

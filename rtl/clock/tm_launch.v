@@ -96,8 +96,9 @@ module tm_launch #(
 
     always @(posedge clk)
         if (rst || !running) begin
+            // the window in progress at a restart has no launch
             launch <= 1'b0;
-            launched <= 1'b0;
+            launched <= 1'b1;
             event_number <= 24'd0;
         end else begin
             launch <= launch_enable && position_next == launch_cycle;
