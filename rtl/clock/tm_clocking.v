@@ -402,7 +402,13 @@ module tm_clocking #(
     wire outputs_equal = (right_read == left_read);
 
     assign monitor_restart = (state == S_LOSS);
-    wire lost = ref_lost || !ref_locked_copy || !left_locked_copy;
+    // A loss is registered before it reaches the states, because the lock
+    // flags come from the PLL corner and the states are spread over the
+    // alignment logic. The sequencer reacts one system cycle later.
+    reg lost;
+
+    always @(posedge sys_clk)
+        lost <= ref_lost || !ref_pll_locked || !left_pll_locked;
 
     // The sequencer has its own copy of the power reset, which reaches every
     // one of its registers through logic.
