@@ -1322,8 +1322,8 @@ Every mark of the RTL must be located in the netlist, either as a marked net
 named after its register or as a flip-flop that Yosys named after the
 register (``<register>_TRELLIS_FF_Q``), built from the same file and driving
 a net with the same mark. nextpnr keeps one name per net, often another alias
-of the register output, so ``waiting``, ``summary_ok`` and
-``right_skip_held`` are found the second way. A mark found neither way
+of the register output, so some marks, ``right_skip_held`` among them,
+are found the second way. A mark found neither way
 fails. A mark counts as found when any one instance of its module has it.
 
 A crossing without a capture register passes only by a rule that a

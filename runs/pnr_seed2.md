@@ -1,13 +1,13 @@
 # Full place and route, seed 2
 
-Commit 67c53d5, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow/floorplan.py --placer static --seed 2 --threads 3 --no-route, placed 2 times with the multipliers and block RAMs of each later pass fixed near their logic in the pass before, then routed from the last placement with --no-pack --no-place --router router1, timing-driven, no allow-fail or allow-unconstrained option.
+Commit 28bde2e, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow/floorplan.py --placer static --seed 2 --threads 3 --no-route, placed 2 times with the multipliers and block RAMs of each later pass fixed near their logic in the pass before, then routed from the last placement with --no-pack --no-place --router router1, timing-driven, no allow-fail or allow-unconstrained option.
 
 ## Utilization
 
 | Resource | Used | Available |
 |---|---|---|
-| LUT4 and carry | 59678 | 83640 |
-| FF | 58458 | 83640 |
+| LUT4 and carry | 59607 | 83640 |
+| FF | 60361 | 83640 |
 | EBR | 155 | 208 |
 | MULT18X18D | 132 | 156 |
 | PLL | 3 | 4 |
@@ -17,12 +17,12 @@ Commit 67c53d5, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow
 
 | Clock | Achieved MHz | Target MHz | Met |
 |---|---|---|---|
-| $glbnet$left_clk | 112.6 | 100.0 | yes |
-| $glbnet$rgmii_rxc$TRELLIS_IO_IN | 175.9 | 125.0 | yes |
-| $glbnet$right_clk | 108.4 | 100.0 | yes |
-| $glbnet$sys_clk | 130.3 | 125.0 | yes |
-| clocks.core_clk_free | 221.0 | 120.0 | yes |
-| core_clk | 106.8 | 120.0 | no |
+| $glbnet$left_clk | 112.3 | 100.0 | yes |
+| $glbnet$rgmii_rxc$TRELLIS_IO_IN | 196.6 | 125.0 | yes |
+| $glbnet$right_clk | 106.0 | 100.0 | yes |
+| $glbnet$sys_clk | 118.3 | 125.0 | no |
+| clocks.core_clk_free | 369.3 | 120.0 | yes |
+| core_clk | 125.2 | 120.0 | yes |
 
 The targets are those that the routing log (nextpnr.log) states for each clock, the same as the placement's (place1.log); flow/route_clocks.py applies them to the placed netlist before routing.
 
@@ -73,144 +73,153 @@ FAIL X2/Y95/0_-1_PLLCSOUT_PLLREFCS->0_-1_CLKI_PLL: no Trellis timing class for t
 
 ```
 Critical path report for clock '$glbnet$left_clk' (posedge -> posedge):
-2.19 ns logic, 6.68 ns routing
+1.29 ns logic, 7.61 ns routing
 Critical path report for clock 'clocks.core_clk_free' (posedge -> negedge):
-0.40 ns logic, 1.87 ns routing
-Critical path report for clock 'core_clk' (posedge -> posedge):
-2.72 ns logic, 6.64 ns routing
-Critical path report for clock '$glbnet$right_clk' (posedge -> posedge):
-2.85 ns logic, 6.37 ns routing
+0.40 ns logic, 0.96 ns routing
 Critical path report for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN' (posedge -> posedge):
-2.13 ns logic, 3.55 ns routing
+2.36 ns logic, 2.73 ns routing
+Critical path report for clock 'core_clk' (posedge -> posedge):
+3.14 ns logic, 4.85 ns routing
+Critical path report for clock '$glbnet$right_clk' (posedge -> posedge):
+2.02 ns logic, 7.41 ns routing
 Critical path report for clock '$glbnet$sys_clk' (posedge -> posedge):
-1.48 ns logic, 6.20 ns routing
+1.48 ns logic, 6.98 ns routing
 Critical path report for cross-domain path '<async>' -> 'posedge $glbnet$sys_clk':
-0.00 ns logic, 2.72 ns routing
+0.00 ns logic, 5.62 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
-1.29 ns logic, 3.07 ns routing
+1.29 ns logic, 3.38 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.53 ns routing
+0.40 ns logic, 1.17 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge core_clk':
-0.40 ns logic, 2.09 ns routing
+0.40 ns logic, 1.73 ns routing
 Critical path report for cross-domain path 'negedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
-0.40 ns logic, 1.64 ns routing
+0.40 ns logic, 1.33 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN' -> 'posedge $glbnet$sys_clk':
-0.86 ns logic, 1.11 ns routing
+0.86 ns logic, 0.98 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
-2.02 ns logic, 5.70 ns routing
+2.02 ns logic, 5.06 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.25 ns routing
-Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge core_clk':
-1.56 ns logic, 3.19 ns routing
-Critical path report for cross-domain path 'negedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
-0.40 ns logic, 0.80 ns routing
-Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> '<async>':
-0.40 ns logic, 4.73 ns routing
-Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$left_clk':
-1.20 ns logic, 4.62 ns routing
-Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN':
-0.86 ns logic, 2.55 ns routing
-Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$right_clk':
-0.50 ns logic, 5.32 ns routing
-Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge clocks.core_clk_free':
 0.40 ns logic, 1.24 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge core_clk':
+1.38 ns logic, 3.36 ns routing
+Critical path report for cross-domain path 'negedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
+0.40 ns logic, 1.02 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> '<async>':
+0.40 ns logic, 5.43 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$left_clk':
+0.50 ns logic, 5.49 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN':
+0.86 ns logic, 1.43 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$right_clk':
+1.20 ns logic, 4.55 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge clocks.core_clk_free':
+0.40 ns logic, 1.14 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge core_clk':
-0.68 ns logic, 1.59 ns routing
+0.40 ns logic, 1.23 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$left_clk':
-0.40 ns logic, 1.02 ns routing
+0.40 ns logic, 1.45 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$right_clk':
-1.12 ns logic, 1.40 ns routing
+0.40 ns logic, 0.75 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.02 ns routing
+0.40 ns logic, 0.74 ns routing
 ```
 
-Worst clock against its target, core_clk:
+Worst clock against its target, $glbnet$sys_clk:
 
 ```
-clk-to-q  0.40  0.40 Source core_bridge.request_capture_TRELLIS_FF_Q_55.Q
-routing  2.25  2.65 Net core_bus_address[0] (64,20) -> (49,45)
-logic  0.35  3.00 Source core_regs.last_valid_LUT4_B_Z_LUT4_C_Z_LUT4_Z_15_D_LUT4_Z_D_LUT4_Z_2_D_LUT4_Z_1_C_LUT4_C_D_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT$CCU2_COMB1.FCO
-routing  0.00  3.00 Net core_regs.last_valid_LUT4_B_Z_LUT4_C_Z_LUT4_Z_15_D_LUT4_Z_D_LUT4_Z_2_D_LUT4_Z_1_C_LUT4_C_D_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT_CIN (49,45) -> (49,45)
-logic  0.06  3.06 Source core_regs.last_valid_LUT4_B_Z_LUT4_C_Z_LUT4_Z_15_D_LUT4_Z_D_LUT4_Z_2_D_LUT4_Z_1_C_LUT4_C_D_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT$CCU2_COMB0.FCO
-routing  0.00  3.06 Net core_regs.last_valid_LUT4_B_Z_LUT4_C_Z_LUT4_Z_15_D_LUT4_Z_D_LUT4_Z_2_D_LUT4_Z_1_C_LUT4_C_D_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT$CCU2_FCI_INT (49,45) -> (49,45)
-logic  0.06  3.12 Source core_regs.last_valid_LUT4_B_Z_LUT4_C_Z_LUT4_Z_15_D_LUT4_Z_D_LUT4_Z_2_D_LUT4_Z_1_C_LUT4_C_D_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT$CCU2_COMB1.FCO
-routing  0.00  3.12 Net core_regs.last_valid_LUT4_B_Z_LUT4_C_Z_LUT4_Z_15_D_LUT4_Z_D_LUT4_Z_2_D_LUT4_Z_1_C_LUT4_C_D_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT_CIN (49,45) -> (49,45)
-logic  0.06  3.17 Source core_regs.last_valid_LUT4_B_Z_LUT4_C_Z_LUT4_Z_15_D_LUT4_Z_D_LUT4_Z_2_D_LUT4_Z_1_C_LUT4_C_D_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT$CCU2_COMB0.FCO
-routing  0.00  3.17 Net core_regs.last_valid_LUT4_B_Z_LUT4_C_Z_LUT4_Z_15_D_LUT4_Z_D_LUT4_Z_2_D_LUT4_Z_1_C_LUT4_C_D_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT$CCU2_FCI_INT (49,45) -> (49,45)
-logic  0.06  3.23 Source core_regs.last_valid_LUT4_B_Z_LUT4_C_Z_LUT4_Z_15_D_LUT4_Z_D_LUT4_Z_2_D_LUT4_Z_1_C_LUT4_C_D_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT$CCU2_COMB1.FCO
-routing  0.00  3.23 Net core_regs.last_valid_LUT4_B_Z_LUT4_C_Z_LUT4_Z_15_D_LUT4_Z_D_LUT4_Z_2_D_LUT4_Z_1_C_LUT4_C_D_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT_CIN (49,45) -> (49,45)
-logic  0.06  3.28 Source core_regs.last_valid_LUT4_B_Z_LUT4_C_Z_LUT4_Z_15_D_LUT4_Z_D_LUT4_Z_2_D_LUT4_Z_1_C_LUT4_C_D_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT$CCU2_COMB0.FCO
-routing  0.00  3.28 Net core_regs.last_valid_LUT4_B_Z_LUT4_C_Z_LUT4_Z_15_D_LUT4_Z_D_LUT4_Z_2_D_LUT4_Z_1_C_LUT4_C_D_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT$CCU2_FCI_INT (49,45) -> (49,45)
-logic  0.06  3.34 Source core_regs.last_valid_LUT4_B_Z_LUT4_C_Z_LUT4_Z_15_D_LUT4_Z_D_LUT4_Z_2_D_LUT4_Z_1_C_LUT4_C_D_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT$CCU2_COMB1.FCO
-routing  0.00  3.34 Net core_regs.last_valid_LUT4_B_Z_LUT4_C_Z_LUT4_Z_15_D_LUT4_Z_D_LUT4_Z_2_D_LUT4_Z_1_C_LUT4_C_D_CCU2C_COUT_CIN_CCU2C_COUT_CIN (49,45) -> (50,45)
-logic  0.06  3.39 Source core_regs.last_valid_LUT4_B_Z_LUT4_C_Z_LUT4_Z_15_D_LUT4_Z_D_LUT4_Z_2_D_LUT4_Z_1_C_LUT4_C_D_CCU2C_COUT_CIN_CCU2C_COUT$CCU2_COMB0.FCO
-routing  0.00  3.39 Net core_regs.last_valid_LUT4_B_Z_LUT4_C_Z_LUT4_Z_15_D_LUT4_Z_D_LUT4_Z_2_D_LUT4_Z_1_C_LUT4_C_D_CCU2C_COUT_CIN_CCU2C_COUT$CCU2_FCI_INT (50,45) -> (50,45)
-logic  0.06  3.45 Source core_regs.last_valid_LUT4_B_Z_LUT4_C_Z_LUT4_Z_15_D_LUT4_Z_D_LUT4_Z_2_D_LUT4_Z_1_C_LUT4_C_D_CCU2C_COUT_CIN_CCU2C_COUT$CCU2_COMB1.FCO
-routing  0.00  3.45 Net core_regs.last_valid_LUT4_B_Z_LUT4_C_Z_LUT4_Z_15_D_LUT4_Z_D_LUT4_Z_2_D_LUT4_Z_1_C_LUT4_C_D_CCU2C_COUT_CIN (50,45) -> (50,45)
-logic  0.06  3.51 Source core_regs.last_valid_LUT4_B_Z_LUT4_C_Z_LUT4_Z_15_D_LUT4_Z_D_LUT4_Z_2_D_LUT4_Z_1_C_LUT4_C_D_CCU2C_COUT$CCU2_COMB0.FCO
-routing  0.00  3.51 Net core_regs.last_valid_LUT4_B_Z_LUT4_C_Z_LUT4_Z_15_D_LUT4_Z_D_LUT4_Z_2_D_LUT4_Z_1_C_LUT4_C_D_CCU2C_COUT$CCU2_FCI_INT (50,45) -> (50,45)
-logic  0.06  3.56 Source core_regs.last_valid_LUT4_B_Z_LUT4_C_Z_LUT4_Z_15_D_LUT4_Z_D_LUT4_Z_2_D_LUT4_Z_1_C_LUT4_C_D_CCU2C_COUT$CCU2_COMB1.FCO
-routing  0.00  3.56 Net $nextpnr_CCU2C_26$CIN (50,45) -> (50,45)
-logic  0.33  3.89 Source $nextpnr_CCU2C_26$CCU2_COMB0.F
-routing  0.76  4.65 Net core_regs.last_valid_LUT4_B_Z_LUT4_C_Z_LUT4_Z_15_D_LUT4_Z_D_LUT4_Z_2_D_LUT4_Z_1_C[2] (50,45) -> (53,48)
-logic  0.18  4.83 Source core_regs.last_valid_LUT4_B_Z_LUT4_C_Z_LUT4_Z_15_D_LUT4_Z_D_LUT4_Z_2_D_LUT4_Z_1_C_LUT4_C.F
-routing  0.32  5.15 Net core_regs.last_valid_LUT4_B_Z_LUT4_C_Z_LUT4_Z_15_D_LUT4_Z_D_LUT4_Z_2_D_LUT4_Z_1_C_LUT4_C_Z[3] (53,48) -> (53,48)
-logic  0.18  5.33 Source core_regs.last_valid_LUT4_B_Z_LUT4_C_Z_LUT4_Z_15_D_LUT4_Z_D_LUT4_Z_2_D_LUT4_Z_1_C_LUT4_C_Z_LUT4_D.F
-routing  0.80  6.13 Net core_regs.last_valid_LUT4_B_Z_LUT4_C_Z_LUT4_Z_15_D_LUT4_Z_D_LUT4_Z_2_D_LUT4_Z_1_C_LUT4_C_Z_LUT4_D_Z[0] (53,48) -> (53,41)
-logic  0.18  6.31 Source core_regs.bus_error_TRELLIS_FF_Q_1_DI_LUT4_Z_A_LUT4_C_D_LUT4_Z.F
-routing  0.39  6.70 Net core_regs.bus_error_TRELLIS_FF_Q_1_DI_LUT4_Z_A_LUT4_C_D[1] (53,41) -> (54,40)
-logic  0.18  6.88 Source core_regs.bus_error_TRELLIS_FF_Q_1_DI_LUT4_Z_A_LUT4_C.F
-routing  0.47  7.35 Net core_bridge.bus_valid_LUT4_D_Z_LUT4_Z_C[3] (54,40) -> (54,40)
-logic  0.18  7.53 Source core_bridge.bus_valid_LUT4_A.F
-routing  0.78  8.31 Net core_bridge.bus_valid_LUT4_A_Z[1] (54,40) -> (53,43)
-logic  0.18  8.49 Source core_regs.bus_error_TRELLIS_FF_Q_1_DI_LUT4_Z_A_LUT4_C_D_LUT4_D_Z_LUT4_C.F
-routing  0.87  9.36 Net core_regs.bus_error_TRELLIS_FF_Q_1_DI_LUT4_Z_A_LUT4_C_D_LUT4_D_Z_LUT4_C_Z (53,43) -> (53,48)
-setup  0.00  9.36 Source core_regs.config_wdata_TRELLIS_FF_Q_25.CE
-2.72 ns logic, 6.64 ns routing
+clk-to-q  0.40  0.40 Source clocks.ref_locked_copy_TRELLIS_FF_Q.Q
+routing  4.49  4.88 Net clocks.left_locked_copy_LUT4_B_Z_LUT4_Z_2_D[1] (99,13) -> (63,76)
+logic  0.18  5.06 Source clocks.left_locked_copy_LUT4_C.F
+routing  0.61  5.67 Net clocks.aligned_LUT4_A_Z_LUT4_Z_2_C[2] (63,76) -> (60,77)
+logic  0.18  5.85 Source clocks.aligned_LUT4_A_Z_LUT4_Z_1_C_LUT4_Z_B_LUT4_Z.F
+routing  0.03  5.89 Net clocks.aligned_LUT4_A_Z_LUT4_Z_1_C_LUT4_Z_B[0] (60,77) -> (60,77)
+logic  0.18  6.07 Source clocks.aligned_LUT4_A_Z_LUT4_Z_1_C_LUT4_Z_B_LUT4_C.F
+routing  0.82  6.89 Net clocks.aligned_LUT4_A_Z_LUT4_Z_1_C[3] (60,77) -> (57,76)
+logic  0.18  7.07 Source clocks.aligned_LUT4_A_Z_LUT4_Z_2_D_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_D_LUT4_Z_1_D_LUT4_Z.F
+routing  0.45  7.52 Net clocks.aligned_LUT4_A_Z_LUT4_Z_2_D_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_D_LUT4_Z_1_D[3] (57,76) -> (57,76)
+logic  0.18  7.70 Source clocks.aligned_LUT4_A_Z_LUT4_Z_2_D_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_D_LUT4_Z_1.F
+routing  0.45  8.16 Net clocks.aligned_LUT4_A_Z_LUT4_Z_2_D_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_D[2] (57,76) -> (57,76)
+logic  0.18  8.34 Source clocks.aligned_LUT4_A_Z_LUT4_Z_2_D_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z.F
+routing  0.12  8.45 Net clocks.aligned_LUT4_A_Z_LUT4_Z_2_D_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z[3] (57,76) -> (57,76)
+setup  0.00  8.45 Source clocks.align_part_TRELLIS_FF_Q_2.DI
+1.48 ns logic, 6.98 ns routing
 ```
 
 ## Final timing lines
 
 ```
-Max frequency for clock                '$glbnet$left_clk': 112.63 MHz (PASS at 100.00 MHz)
-Max frequency for clock            'clocks.core_clk_free': 221.04 MHz (PASS at 120.00 MHz)
-ERROR: Max frequency for clock                        'core_clk': 106.84 MHz (FAIL at 120.00 MHz)
-Max frequency for clock               '$glbnet$right_clk': 108.45 MHz (PASS at 100.00 MHz)
-Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 175.87 MHz (PASS at 125.00 MHz)
-Max frequency for clock                 '$glbnet$sys_clk': 130.28 MHz (PASS at 125.00 MHz)
+Max frequency for clock                '$glbnet$left_clk': 112.26 MHz (PASS at 100.00 MHz)
+Max frequency for clock            'clocks.core_clk_free': 369.28 MHz (PASS at 120.00 MHz)
+Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 196.58 MHz (PASS at 125.00 MHz)
+Max frequency for clock                        'core_clk': 125.19 MHz (PASS at 120.00 MHz)
+Max frequency for clock               '$glbnet$right_clk': 106.04 MHz (PASS at 100.00 MHz)
+ERROR: Max frequency for clock                 '$glbnet$sys_clk': 118.27 MHz (FAIL at 125.00 MHz)
+```
+
+## Setup endpoints
+
+scripts/setup_paths.py exit status 1. Its table of clock roots, the failing paths of each clock by top-level unit pair, its comparison with nextpnr and its verdict:
+
+| Clock root | Period ns | Clock nets | Endpoints timed | Failing | Worst slack ns | TNS ns |
+|---|---|---|---|---|---|---|
+| clocks.left_divider/CDIVX | 10.000 | $gbuf$left_clk/CLKO | 13106 of 13319 | 0 | 1.092 | 0.000 |
+| clocks.reference_pll/CLKOS | 8.333 | clocks.core_free/CLKO, clocks.core_gate/CLKO | 72305 of 73098 | 0 | 0.345 | 0.000 |
+| clocks.right_divider/CDIVX | 10.000 | $gbuf$right_clk/CLKO | 16000 of 16244 | 0 | 0.570 | 0.000 |
+| clocks.system_pll/CLKOP | 8.000 | $gbuf$sys_clk/CLKO | 9113 of 9620 | 3 | -0.455 | -0.507 |
+| rgmii_rxc$tr_io/O | 8.000 | $gbuf$rgmii_rxc$TRELLIS_IO_IN/CLKO | 421 of 443 | 0 | 2.913 | 0.000 |
+
+Failing paths of clocks.system_pll/CLKOP by top-level unit pair, 3 launch and capture register pairs in 1 top-level unit pairs:
+
+| Launch | Capture | Endpoints | Register pairs | Worst slack ns | Levels | Logic ns | Routing ns |
+|---|---|---|---|---|---|---|---|
+| clocks | clocks | 3 | 3 | -0.455 | 6 | 1.475 | 6.980 |
+
+```
+Worst slack of each clock net pair against the critical path that nextpnr reports for it:
+| nextpnr clock pair | nextpnr slack ns | Slack here ns | Result |
+|---|---|---|---|
+| posedge $glbnet$left_clk -> posedge $glbnet$left_clk | 1.092 | 1.092 | agrees, endpoint here lanes[0].receiver.align.timer_TRELLIS_FF_Q_8/DI, nextpnr lanes[0].receiver.align.timer_TRELLIS_FF_Q_8/DI |
+| posedge clocks.core_clk_free -> negedge clocks.core_clk_free | 2.812 | 2.813 | agrees, endpoint here clocks.core_enable_TRELLIS_FF_Q/M, nextpnr clocks.core_enable_TRELLIS_FF_Q/M |
+| posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN -> posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN | 2.913 | 2.913 | agrees, endpoint here system_unit.rx_fifo.base_LUT4_Z_1_D_CCU2C_A1_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_A0_TRELLIS_FF_Q/DI, nextpnr system_unit.rx_fifo.base_LUT4_Z_1_D_CCU2C_A1_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_A0_TRELLIS_FF_Q/DI |
+| posedge core_clk -> posedge core_clk | 0.345 | 0.345 | agrees, endpoint here core.boundary[3].merger.decided[1]_TRELLIS_FF_Q_2/M, nextpnr core.boundary[3].merger.decided[1]_TRELLIS_FF_Q_2/M |
+| posedge $glbnet$right_clk -> posedge $glbnet$right_clk | 0.570 | 0.570 | agrees, endpoint here lanes[25].receiver.align.move_left_TRELLIS_FF_Q_4/DI, nextpnr lanes[25].receiver.align.move_left_TRELLIS_FF_Q_4/DI |
+| posedge $glbnet$sys_clk -> posedge $glbnet$sys_clk | -0.455 | -0.455 | agrees, endpoint here clocks.align_part_TRELLIS_FF_Q_2/DI, nextpnr clocks.align_part_TRELLIS_FF_Q_2/DI |
+Run time 54 s.
+```
+
+```
+FAIL 3 endpoints miss setup
 ```
 
 ## Clock crossings
 
-scripts/check_crossings.py exit status 1. Its summary, its failures grouped by net with bus indices removed, and the first ten failures:
+scripts/check_crossings.py exit status 0. Its summary, its failures grouped by net with bus indices removed, and the first ten failures:
 
 ```
-check_crossings: 1015 marked crossing bits, 0 unmarked, 35 accepted by rule (gear_rst), 72 block RAMs on two clocks, 39 RTL marks located, 1 failures
-GROUP 1 output_path.capture_LUT4_Z_D_LUT4_Z_D_LUT4_D_1_Z: routed delay exceeds its schedule bound
-FAIL output_path.capture_LUT4_Z_D_LUT4_Z_D_LUT4_D_1_Z[2]: routed delay 11.33 ns exceeds its schedule bound 10.00 ns
+check_crossings: 1048 marked crossing bits, 0 unmarked, 35 accepted by rule (gear_rst), 72 block RAMs on two clocks, 41 RTL marks located, 0 failures
 ```
 
 ## Hold
 
 scripts/check_hold.py passed.
 
-check_hold: /var/cache/track-merger/rel1/build/flow/pnr-s2-4b44b48d6aac02d0/tm_top.sdf, 1929549 lines, 118589 cells, 350889 interconnect arcs, 295546 cell arcs, 110856 register endpoints
+check_hold: /var/cache/track-merger/rel2/build/flow/pnr-s2-92ff378fe9127a96/tm_top.sdf, 1957089 lines, 120417 cells, 354549 interconnect arcs, 297240 cell arcs, 112724 register endpoints
 
 | Clock | Endpoints checked | Worst hold slack ns | Violations | Without credit ns | Clock arrival ns |
 |---|---|---|---|---|---|
 | clocks.left_divider/CDIVX | 13106 of 13319 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| clocks.reference_pll/CLKOS | 70688 of 71529 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| clocks.right_divider/CDIVX | 15965 of 16175 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| clocks.system_pll/CLKOP | 8884 of 9390 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.reference_pll/CLKOS | 72305 of 73098 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.right_divider/CDIVX | 16000 of 16244 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.system_pll/CLKOP | 9113 of 9620 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
 | rgmii_rxc$tr_io/O | 421 of 443 | 0.359 | 0 | 0.359 | 0.250 to 0.250 |
 
 ```
-Cross-clock: 1088 endpoint paths come from registers of another clock. They are not checked here and are bounded by scripts/check_crossings.py.
+Cross-clock: 1121 endpoint paths come from registers of another clock. They are not checked here and are bounded by scripts/check_crossings.py.
   clocks.left_divider/CDIVX -> clocks.reference_pll/CLKOS: 15
   clocks.left_divider/CDIVX -> clocks.right_divider/CDIVX: 25
   clocks.left_divider/CDIVX -> clocks.system_pll/CLKOP: 196
   clocks.reference_pll/CLKOS -> clocks.left_divider/CDIVX: 28
-  clocks.reference_pll/CLKOS -> clocks.right_divider/CDIVX: 4
+  clocks.reference_pll/CLKOS -> clocks.right_divider/CDIVX: 37
   clocks.reference_pll/CLKOS -> clocks.system_pll/CLKOP: 40
   clocks.right_divider/CDIVX -> clocks.left_divider/CDIVX: 161
   clocks.right_divider/CDIVX -> clocks.reference_pll/CLKOS: 85
@@ -220,32 +229,32 @@ Cross-clock: 1088 endpoint paths come from registers of another clock. They are 
   clocks.system_pll/CLKOP -> clocks.right_divider/CDIVX: 103
   clocks.system_pll/CLKOP -> rgmii_rxc$tr_io/O: 17
   rgmii_rxc$tr_io/O -> clocks.system_pll/CLKOP: 17
-No launching register: 867 endpoints are reached only from ports, constants or clock and PLL outputs, or not at all.
-Distributed RAM: 204 outputs launched by their write clock 0.706 ns after it, from the Trellis database, as the SDF has no arc for them.
+No launching register: 820 endpoints are reached only from ports, constants or clock and PLL outputs, or not at all.
+Distributed RAM: 188 outputs launched by their write clock 0.706 ns after it, from the Trellis database, as the SDF has no arc for them.
 I/O registers: 190 clock-to-output arcs of the SDF cut to 0.281 ns, the smallest in the Trellis database.
 Common path credit: 0 endpoints fail without it and are checked again over every launch register, with the shared part of the two clock paths counted once. A shared SDF segment gives its whole max - min, and pips shared inside one routed clock net give the smallest spread that the Trellis database allows (with routed netlist). The other endpoints keep the figure without credit, which is a lower bound.
-Clock buffer outputs: 59188 of 59192 routed arcs have zero delay in the SDF. nextpnr gives the primary clock network no delay, so these figures hold no skew, insertion delay or credit of that network, and hold between two of its clocks is not shown here.
+Clock buffer outputs: 61075 of 61079 routed arcs have zero delay in the SDF. nextpnr gives the primary clock network no delay, so these figures hold no skew, insertion delay or credit of that network, and hold between two of its clocks is not shown here.
 Worst paths:
 1. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  left_bridge.bus_valid_TRELLIS_FF_Q/CLK
-        0.479  left_bridge.bus_valid_TRELLIS_FF_Q/Q
-        0.740  left_regs.bus_ready_TRELLIS_FF_Q/M
+        0.150  lanes[9].receiver.align.payload_TRELLIS_FF_Q_25/CLK
+        0.479  lanes[9].receiver.align.payload_TRELLIS_FF_Q_25/Q
+        0.740  lanes[9].receiver.align.payload_TRELLIS_FF_Q/M
 2. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[9].receiver.align.payload_TRELLIS_FF_Q_27/CLK
-        0.479  lanes[9].receiver.align.payload_TRELLIS_FF_Q_27/Q
-        0.740  lanes[9].receiver.align.payload_TRELLIS_FF_Q_3/M
+        0.150  lanes[8].receiver.align.payload_TRELLIS_FF_Q_14/CLK
+        0.479  lanes[8].receiver.align.payload_TRELLIS_FF_Q_14/Q
+        0.740  lanes[8].receiver.align.payload_TRELLIS_FF_Q_18/M
 3. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[9].receiver.align.payload_TRELLIS_FF_Q_16/CLK
-        0.479  lanes[9].receiver.align.payload_TRELLIS_FF_Q_16/Q
-        0.740  lanes[9].receiver.align.payload_TRELLIS_FF_Q_20/M
+        0.150  lanes[8].receiver.align.payload_TRELLIS_FF_Q_11/CLK
+        0.479  lanes[8].receiver.align.payload_TRELLIS_FF_Q_11/Q
+        0.740  lanes[8].receiver.align.payload_TRELLIS_FF_Q_15/M
 4. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[9].receiver.align.payload_TRELLIS_FF_Q_26/CLK
-        0.479  lanes[9].receiver.align.payload_TRELLIS_FF_Q_26/Q
-        0.740  lanes[9].receiver.align.payload_TRELLIS_FF_Q_2/M
+        0.150  lanes[8].receiver.align.move_trail_TRELLIS_FF_Q_1/CLK
+        0.479  lanes[8].receiver.align.move_trail_TRELLIS_FF_Q_1/Q
+        0.740  lanes[8].receiver.align.move_trail_TRELLIS_FF_Q_2/M
 5. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[9].receiver.align.payload_TRELLIS_FF_Q_6/CLK
-        0.479  lanes[9].receiver.align.payload_TRELLIS_FF_Q_6/Q
-        0.740  lanes[9].receiver.align.payload_TRELLIS_FF_Q_10/M
+        0.150  lanes[8].receiver.align.move_trail_TRELLIS_FF_Q_4/CLK
+        0.479  lanes[8].receiver.align.move_trail_TRELLIS_FF_Q_4/Q
+        0.740  lanes[8].receiver.align.move_trail_TRELLIS_FF_Q/M
 ```
 
 ## Placement

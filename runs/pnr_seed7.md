@@ -1,13 +1,13 @@
 # Full place and route, seed 7
 
-Commit 67c53d5, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow/floorplan.py --placer static --seed 7 --threads 3 --no-route, placed 2 times with the multipliers and block RAMs of each later pass fixed near their logic in the pass before, then routed from the last placement with --no-pack --no-place --router router1, timing-driven, no allow-fail or allow-unconstrained option.
+Commit 28bde2e, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow/floorplan.py --placer static --seed 7 --threads 3 --no-route, placed 2 times with the multipliers and block RAMs of each later pass fixed near their logic in the pass before, then routed from the last placement with --no-pack --no-place --router router1, timing-driven, no allow-fail or allow-unconstrained option.
 
 ## Utilization
 
 | Resource | Used | Available |
 |---|---|---|
-| LUT4 and carry | 59678 | 83640 |
-| FF | 58458 | 83640 |
+| LUT4 and carry | 59607 | 83640 |
+| FF | 60361 | 83640 |
 | EBR | 155 | 208 |
 | MULT18X18D | 132 | 156 |
 | PLL | 3 | 4 |
@@ -17,12 +17,12 @@ Commit 67c53d5, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow
 
 | Clock | Achieved MHz | Target MHz | Met |
 |---|---|---|---|
-| $glbnet$left_clk | 107.7 | 100.0 | yes |
-| $glbnet$rgmii_rxc$TRELLIS_IO_IN | 176.5 | 125.0 | yes |
-| $glbnet$right_clk | 102.5 | 100.0 | yes |
-| $glbnet$sys_clk | 110.6 | 125.0 | no |
-| clocks.core_clk_free | 418.1 | 120.0 | yes |
-| core_clk | 103.7 | 120.0 | no |
+| $glbnet$left_clk | 109.8 | 100.0 | yes |
+| $glbnet$rgmii_rxc$TRELLIS_IO_IN | 195.6 | 125.0 | yes |
+| $glbnet$right_clk | 109.4 | 100.0 | yes |
+| $glbnet$sys_clk | 116.7 | 125.0 | no |
+| clocks.core_clk_free | 209.1 | 120.0 | yes |
+| core_clk | 122.0 | 120.0 | yes |
 
 The targets are those that the routing log (nextpnr.log) states for each clock, the same as the placement's (place1.log); flow/route_clocks.py applies them to the placed netlist before routing.
 
@@ -73,124 +73,153 @@ FAIL X2/Y95/0_-1_PLLCSOUT_PLLREFCS->0_-1_CLKI_PLL: no Trellis timing class for t
 
 ```
 Critical path report for clock '$glbnet$left_clk' (posedge -> posedge):
-2.19 ns logic, 7.09 ns routing
+1.65 ns logic, 7.45 ns routing
 Critical path report for clock 'clocks.core_clk_free' (posedge -> negedge):
-0.40 ns logic, 0.80 ns routing
-Critical path report for clock 'core_clk' (posedge -> posedge):
-1.84 ns logic, 7.81 ns routing
-Critical path report for clock '$glbnet$right_clk' (posedge -> posedge):
-2.56 ns logic, 7.20 ns routing
+0.40 ns logic, 2.00 ns routing
 Critical path report for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN' (posedge -> posedge):
-2.19 ns logic, 3.48 ns routing
+2.25 ns logic, 2.87 ns routing
+Critical path report for clock 'core_clk' (posedge -> posedge):
+2.29 ns logic, 5.91 ns routing
+Critical path report for clock '$glbnet$right_clk' (posedge -> posedge):
+2.38 ns logic, 6.76 ns routing
 Critical path report for clock '$glbnet$sys_clk' (posedge -> posedge):
-1.48 ns logic, 7.57 ns routing
+1.48 ns logic, 7.10 ns routing
 Critical path report for cross-domain path '<async>' -> 'posedge $glbnet$sys_clk':
-0.00 ns logic, 4.54 ns routing
+0.00 ns logic, 5.71 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
-1.29 ns logic, 3.16 ns routing
+1.29 ns logic, 3.63 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.15 ns routing
+0.40 ns logic, 1.21 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge core_clk':
-0.40 ns logic, 1.70 ns routing
+0.40 ns logic, 1.65 ns routing
 Critical path report for cross-domain path 'negedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
-0.40 ns logic, 0.99 ns routing
+0.40 ns logic, 1.04 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN' -> 'posedge $glbnet$sys_clk':
-0.86 ns logic, 1.07 ns routing
+0.86 ns logic, 0.66 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
-1.91 ns logic, 5.55 ns routing
+2.02 ns logic, 6.21 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.36 ns routing
+0.40 ns logic, 1.54 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge core_clk':
-1.56 ns logic, 4.06 ns routing
+1.38 ns logic, 3.40 ns routing
 Critical path report for cross-domain path 'negedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
-0.40 ns logic, 1.70 ns routing
+0.40 ns logic, 1.49 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> '<async>':
-0.40 ns logic, 4.60 ns routing
+0.40 ns logic, 7.22 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$left_clk':
-1.20 ns logic, 5.19 ns routing
+0.50 ns logic, 4.84 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN':
-0.86 ns logic, 2.13 ns routing
+0.86 ns logic, 3.25 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$right_clk':
-1.20 ns logic, 4.74 ns routing
+0.50 ns logic, 6.10 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge clocks.core_clk_free':
-0.40 ns logic, 1.29 ns routing
+0.40 ns logic, 0.98 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge core_clk':
-0.68 ns logic, 0.73 ns routing
+0.68 ns logic, 1.36 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$left_clk':
-0.40 ns logic, 1.24 ns routing
+0.40 ns logic, 2.19 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$right_clk':
-1.12 ns logic, 1.29 ns routing
+0.40 ns logic, 0.93 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 0.80 ns routing
+0.40 ns logic, 0.77 ns routing
 ```
 
-Worst clock against its target, core_clk:
+Worst clock against its target, $glbnet$sys_clk:
 
 ```
-clk-to-q  0.40  0.40 Source core_bridge.request_capture_TRELLIS_FF_Q_6.Q
-routing  2.75  3.14 Net core_bus_address[11] (76,14) -> (59,47)
-logic  0.18  3.32 Source core_regs.last_valid_LUT4_B_Z_LUT4_C_Z_LUT4_Z_8_D_LUT4_Z_1_D_LUT4_Z_1_D_LUT4_Z_1_C_LUT4_Z_D_LUT4_Z.F
-routing  0.53  3.85 Net core_regs.last_valid_LUT4_B_Z_LUT4_C_Z_LUT4_Z_8_D_LUT4_Z_1_D_LUT4_Z_1_D_LUT4_Z_1_C_LUT4_C_Z_LUT4_Z_C[3] (59,47) -> (59,49)
-logic  0.18  4.03 Source core_regs.last_valid_LUT4_B_Z_LUT4_C_Z_LUT4_Z_8_D_LUT4_Z_1_D_LUT4_Z_1_D_LUT4_Z_1_C_LUT4_Z_D_LUT4_D_1.F
-routing  0.34  4.38 Net core_regs.last_valid_LUT4_B_Z_LUT4_C_Z_LUT4_Z_8_D_LUT4_Z_1_D_LUT4_Z_1_D_LUT4_Z_1_C_LUT4_Z_D_LUT4_D_1_Z[1] (59,49) -> (59,49)
-logic  0.18  4.56 Source core_regs.last_valid_LUT4_B_Z_LUT4_C_Z_LUT4_Z_8_D_LUT4_Z_1_D_LUT4_Z_1_D_LUT4_Z_1_C_LUT4_Z_D_LUT4_D_1_Z_LUT4_D.F
-routing  0.54  5.09 Net core_regs.last_valid_LUT4_B_Z_LUT4_C_Z_LUT4_Z_11_D_LUT4_Z_1_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_3_C[2] (59,49) -> (59,49)
-logic  0.18  5.27 Source core_regs.last_valid_LUT4_B_Z_LUT4_C_Z_LUT4_Z_15_D_LUT4_Z_D_LUT4_Z_2_D_LUT4_Z_1_C_LUT4_C_Z_LUT4_D_Z_LUT4_Z.F
-routing  0.73  6.00 Net core_bridge.bus_valid_LUT4_D_Z_LUT4_Z_1_D_LUT4_Z_1_D[2] (59,49) -> (61,49)
-logic  0.18  6.18 Source core_regs.bus_error_TRELLIS_FF_Q_1_DI_LUT4_Z_A_LUT4_C_D_LUT4_Z.F
-routing  0.60  6.78 Net core_regs.bus_error_TRELLIS_FF_Q_1_DI_LUT4_Z_A_LUT4_C_D[1] (61,49) -> (65,49)
-logic  0.18  6.96 Source core_regs.bus_error_TRELLIS_FF_Q_1_DI_LUT4_Z_A_LUT4_C.F
-routing  0.17  7.13 Net core_bridge.bus_valid_LUT4_D_Z_LUT4_Z_C[3] (65,49) -> (65,49)
-logic  0.18  7.31 Source core_bridge.bus_valid_LUT4_A.F
-routing  0.84  8.15 Net core_bridge.bus_valid_LUT4_A_Z[1] (65,49) -> (61,45)
-logic  0.18  8.33 Source core_bridge.bus_valid_LUT4_A_Z_LUT4_D_12.F
-routing  1.31  9.64 Net core_bridge.bus_valid_LUT4_A_Z_LUT4_D_12_Z (61,45) -> (71,49)
-setup  0.00  9.64 Source core_regs.lane_enable_TRELLIS_FF_Q_27.CE
-1.84 ns logic, 7.81 ns routing
+clk-to-q  0.40  0.40 Source clocks.ref_locked_copy_TRELLIS_FF_Q.Q
+routing  4.66  5.05 Net clocks.left_locked_copy_LUT4_B_Z_LUT4_Z_2_D[1] (87,23) -> (40,76)
+logic  0.18  5.23 Source clocks.left_locked_copy_LUT4_C.F
+routing  0.03  5.26 Net clocks.aligned_LUT4_A_Z_LUT4_Z_2_C[2] (40,76) -> (40,76)
+logic  0.18  5.44 Source clocks.aligned_LUT4_A_Z_LUT4_Z_1_C_LUT4_Z_B_LUT4_Z.F
+routing  0.84  6.28 Net clocks.aligned_LUT4_A_Z_LUT4_Z_1_C_LUT4_Z_B[0] (40,76) -> (39,80)
+logic  0.18  6.46 Source clocks.aligned_LUT4_A_Z_LUT4_Z_1_C_LUT4_Z_B_LUT4_C.F
+routing  0.35  6.81 Net clocks.aligned_LUT4_A_Z_LUT4_Z_1_C[3] (39,80) -> (40,80)
+logic  0.18  6.99 Source clocks.aligned_LUT4_C_Z_LUT4_Z_2_B_LUT4_C_Z_LUT4_D_Z_LUT4_Z_D_LUT4_Z.F
+routing  0.38  7.38 Net clocks.aligned_LUT4_C_Z_LUT4_Z_2_B_LUT4_C_Z_LUT4_D_Z_LUT4_Z_D[3] (40,80) -> (40,80)
+logic  0.18  7.56 Source clocks.aligned_LUT4_A_Z_LUT4_Z_2_D_LUT4_D_Z_LUT4_D_Z_LUT4_Z.F
+routing  0.72  8.27 Net clocks.aligned_LUT4_A_Z_LUT4_Z_2_D_LUT4_D_Z_LUT4_D_Z[0] (40,80) -> (39,81)
+logic  0.18  8.45 Source clocks.aligned_LUT4_A_Z_LUT4_Z_2_D_LUT4_D_Z_LUT4_D_Z_LUT4_D.F
+routing  0.12  8.57 Net clocks.aligned_LUT4_A_Z_LUT4_Z_2_D_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z[0] (39,81) -> (39,81)
+setup  0.00  8.57 Source clocks.align_part_TRELLIS_FF_Q_3.DI
+1.48 ns logic, 7.10 ns routing
 ```
 
 ## Final timing lines
 
 ```
-Max frequency for clock                '$glbnet$left_clk': 107.72 MHz (PASS at 100.00 MHz)
-Max frequency for clock            'clocks.core_clk_free': 418.06 MHz (PASS at 120.00 MHz)
-ERROR: Max frequency for clock                        'core_clk': 103.72 MHz (FAIL at 120.00 MHz)
-Max frequency for clock               '$glbnet$right_clk': 102.49 MHz (PASS at 100.00 MHz)
-Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 176.49 MHz (PASS at 125.00 MHz)
-ERROR: Max frequency for clock                 '$glbnet$sys_clk': 110.56 MHz (FAIL at 125.00 MHz)
+Max frequency for clock                '$glbnet$left_clk': 109.79 MHz (PASS at 100.00 MHz)
+Max frequency for clock            'clocks.core_clk_free': 209.12 MHz (PASS at 120.00 MHz)
+Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 195.58 MHz (PASS at 125.00 MHz)
+Max frequency for clock                        'core_clk': 121.97 MHz (PASS at 120.00 MHz)
+Max frequency for clock               '$glbnet$right_clk': 109.41 MHz (PASS at 100.00 MHz)
+ERROR: Max frequency for clock                 '$glbnet$sys_clk': 116.67 MHz (FAIL at 125.00 MHz)
+```
+
+## Setup endpoints
+
+scripts/setup_paths.py exit status 1. Its table of clock roots, the failing paths of each clock by top-level unit pair, its comparison with nextpnr and its verdict:
+
+| Clock root | Period ns | Clock nets | Endpoints timed | Failing | Worst slack ns | TNS ns |
+|---|---|---|---|---|---|---|
+| clocks.left_divider/CDIVX | 10.000 | $gbuf$left_clk/CLKO | 13106 of 13319 | 0 | 0.892 | 0.000 |
+| clocks.reference_pll/CLKOS | 8.333 | clocks.core_free/CLKO, clocks.core_gate/CLKO | 72305 of 73098 | 0 | 0.134 | 0.000 |
+| clocks.right_divider/CDIVX | 10.000 | $gbuf$right_clk/CLKO | 16000 of 16244 | 0 | 0.860 | 0.000 |
+| clocks.system_pll/CLKOP | 8.000 | $gbuf$sys_clk/CLKO | 9113 of 9620 | 7 | -0.571 | -1.795 |
+| rgmii_rxc$tr_io/O | 8.000 | $gbuf$rgmii_rxc$TRELLIS_IO_IN/CLKO | 421 of 443 | 0 | 2.887 | 0.000 |
+
+Failing paths of clocks.system_pll/CLKOP by top-level unit pair, 7 launch and capture register pairs in 1 top-level unit pairs:
+
+| Launch | Capture | Endpoints | Register pairs | Worst slack ns | Levels | Logic ns | Routing ns |
+|---|---|---|---|---|---|---|---|
+| clocks | clocks | 7 | 7 | -0.571 | 6 | 1.475 | 7.096 |
+
+```
+Worst slack of each clock net pair against the critical path that nextpnr reports for it:
+| nextpnr clock pair | nextpnr slack ns | Slack here ns | Result |
+|---|---|---|---|
+| posedge $glbnet$left_clk -> posedge $glbnet$left_clk | 0.892 | 0.892 | agrees, endpoint here left_regs.bus_rdata_TRELLIS_FF_Q_19/DI, nextpnr left_regs.bus_rdata_TRELLIS_FF_Q_19/DI |
+| posedge clocks.core_clk_free -> negedge clocks.core_clk_free | 1.775 | 1.776 | agrees, endpoint here clocks.core_enable_TRELLIS_FF_Q/M, nextpnr clocks.core_enable_TRELLIS_FF_Q/M |
+| posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN -> posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN | 2.887 | 2.887 | agrees, endpoint here system_unit.rx_fifo.base_LUT4_Z_5_D_TRELLIS_FF_Q/DI, nextpnr system_unit.rx_fifo.base_LUT4_Z_5_D_TRELLIS_FF_Q/DI |
+| posedge core_clk -> posedge core_clk | 0.134 | 0.134 | agrees, endpoint here core.sort.index_TRELLIS_FF_Q_2/M, nextpnr core.sort.index_TRELLIS_FF_Q_2/M |
+| posedge $glbnet$right_clk -> posedge $glbnet$right_clk | 0.860 | 0.860 | agrees, endpoint here lanes[25].receiver.align.move_left_TRELLIS_FF_Q_4/DI, nextpnr lanes[25].receiver.align.move_left_TRELLIS_FF_Q_4/DI |
+| posedge $glbnet$sys_clk -> posedge $glbnet$sys_clk | -0.571 | -0.571 | agrees, endpoint here clocks.align_part_TRELLIS_FF_Q_3/DI, nextpnr clocks.align_part_TRELLIS_FF_Q_3/DI |
+Run time 46 s.
+```
+
+```
+FAIL 7 endpoints miss setup
 ```
 
 ## Clock crossings
 
-scripts/check_crossings.py exit status 1. Its summary, its failures grouped by net with bus indices removed, and the first ten failures:
+scripts/check_crossings.py exit status 0. Its summary, its failures grouped by net with bus indices removed, and the first ten failures:
 
 ```
-check_crossings: 1015 marked crossing bits, 0 unmarked, 35 accepted by rule (gear_rst), 72 block RAMs on two clocks, 39 RTL marks located, 1 failures
-GROUP 1 output_path.capture_LUT4_Z_D_LUT4_Z_D_LUT4_D_1_Z: routed delay exceeds its schedule bound
-FAIL output_path.capture_LUT4_Z_D_LUT4_Z_D_LUT4_D_1_Z[2]: routed delay 10.19 ns exceeds its schedule bound 10.00 ns
+check_crossings: 1048 marked crossing bits, 0 unmarked, 35 accepted by rule (gear_rst), 72 block RAMs on two clocks, 41 RTL marks located, 0 failures
 ```
 
 ## Hold
 
 scripts/check_hold.py passed.
 
-check_hold: /var/cache/track-merger/rel1/build/flow/pnr-s7-a3806b6d2549e68c/tm_top.sdf, 1929549 lines, 118589 cells, 350889 interconnect arcs, 295546 cell arcs, 110856 register endpoints
+check_hold: /var/cache/track-merger/rel2/build/flow/pnr-s7-b21bf97be811555e/tm_top.sdf, 1957089 lines, 120417 cells, 354549 interconnect arcs, 297240 cell arcs, 112724 register endpoints
 
 | Clock | Endpoints checked | Worst hold slack ns | Violations | Without credit ns | Clock arrival ns |
 |---|---|---|---|---|---|
 | clocks.left_divider/CDIVX | 13106 of 13319 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| clocks.reference_pll/CLKOS | 70688 of 71529 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| clocks.right_divider/CDIVX | 15965 of 16175 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| clocks.system_pll/CLKOP | 8884 of 9390 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| rgmii_rxc$tr_io/O | 421 of 443 | 0.361 | 0 | 0.361 | 0.250 to 0.250 |
+| clocks.reference_pll/CLKOS | 72305 of 73098 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.right_divider/CDIVX | 16000 of 16244 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.system_pll/CLKOP | 9113 of 9620 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| rgmii_rxc$tr_io/O | 421 of 443 | 0.359 | 0 | 0.359 | 0.250 to 0.250 |
 
 ```
-Cross-clock: 1088 endpoint paths come from registers of another clock. They are not checked here and are bounded by scripts/check_crossings.py.
+Cross-clock: 1121 endpoint paths come from registers of another clock. They are not checked here and are bounded by scripts/check_crossings.py.
   clocks.left_divider/CDIVX -> clocks.reference_pll/CLKOS: 15
   clocks.left_divider/CDIVX -> clocks.right_divider/CDIVX: 25
   clocks.left_divider/CDIVX -> clocks.system_pll/CLKOP: 196
   clocks.reference_pll/CLKOS -> clocks.left_divider/CDIVX: 28
-  clocks.reference_pll/CLKOS -> clocks.right_divider/CDIVX: 4
+  clocks.reference_pll/CLKOS -> clocks.right_divider/CDIVX: 37
   clocks.reference_pll/CLKOS -> clocks.system_pll/CLKOP: 40
   clocks.right_divider/CDIVX -> clocks.left_divider/CDIVX: 161
   clocks.right_divider/CDIVX -> clocks.reference_pll/CLKOS: 85
@@ -200,32 +229,32 @@ Cross-clock: 1088 endpoint paths come from registers of another clock. They are 
   clocks.system_pll/CLKOP -> clocks.right_divider/CDIVX: 103
   clocks.system_pll/CLKOP -> rgmii_rxc$tr_io/O: 17
   rgmii_rxc$tr_io/O -> clocks.system_pll/CLKOP: 17
-No launching register: 867 endpoints are reached only from ports, constants or clock and PLL outputs, or not at all.
-Distributed RAM: 204 outputs launched by their write clock 0.706 ns after it, from the Trellis database, as the SDF has no arc for them.
+No launching register: 820 endpoints are reached only from ports, constants or clock and PLL outputs, or not at all.
+Distributed RAM: 188 outputs launched by their write clock 0.706 ns after it, from the Trellis database, as the SDF has no arc for them.
 I/O registers: 190 clock-to-output arcs of the SDF cut to 0.281 ns, the smallest in the Trellis database.
 Common path credit: 0 endpoints fail without it and are checked again over every launch register, with the shared part of the two clock paths counted once. A shared SDF segment gives its whole max - min, and pips shared inside one routed clock net give the smallest spread that the Trellis database allows (with routed netlist). The other endpoints keep the figure without credit, which is a lower bound.
-Clock buffer outputs: 59188 of 59192 routed arcs have zero delay in the SDF. nextpnr gives the primary clock network no delay, so these figures hold no skew, insertion delay or credit of that network, and hold between two of its clocks is not shown here.
+Clock buffer outputs: 61075 of 61079 routed arcs have zero delay in the SDF. nextpnr gives the primary clock network no delay, so these figures hold no skew, insertion delay or credit of that network, and hold between two of its clocks is not shown here.
 Worst paths:
 1. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  spy_buffers.lane[3].hold_TRELLIS_FF_Q/CLK
-        0.479  spy_buffers.lane[3].hold_TRELLIS_FF_Q/Q
-        0.740  spy_buffers.lane[3].acknowledge_TRELLIS_FF_Q/M
+        0.150  lanes[9].receiver.align.payload_TRELLIS_FF_Q_27/CLK
+        0.479  lanes[9].receiver.align.payload_TRELLIS_FF_Q_27/Q
+        0.740  lanes[9].receiver.align.payload_TRELLIS_FF_Q_3/M
 2. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[9].receiver.align.crc_TRELLIS_FF_Q_11/CLK
-        0.479  lanes[9].receiver.align.crc_TRELLIS_FF_Q_11/Q
-        0.740  lanes[9].receiver.align.crc_TRELLIS_FF_Q_6/M
+        0.150  lanes[9].receiver.align.payload_TRELLIS_FF_Q_19/CLK
+        0.479  lanes[9].receiver.align.payload_TRELLIS_FF_Q_19/Q
+        0.740  lanes[9].receiver.align.payload_TRELLIS_FF_Q_23/M
 3. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[8].receiver.align.word_group_TRELLIS_FF_Q_3/CLK
-        0.479  lanes[8].receiver.align.word_group_TRELLIS_FF_Q_3/Q
-        0.740  lanes[8].receiver.align.word_group_TRELLIS_FF_Q_4/M
+        0.150  lanes[9].receiver.align.move_trail_TRELLIS_FF_Q/CLK
+        0.479  lanes[9].receiver.align.move_trail_TRELLIS_FF_Q/Q
+        0.740  lanes[9].receiver.align.move_trail_TRELLIS_FF_Q_1/M
 4. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[8].receiver.align.payload_TRELLIS_FF_Q_22/CLK
-        0.479  lanes[8].receiver.align.payload_TRELLIS_FF_Q_22/Q
-        0.740  lanes[8].receiver.align.payload_TRELLIS_FF_Q_26/M
+        0.150  lanes[9].receiver.align.header_TRELLIS_FF_Q_6/CLK
+        0.479  lanes[9].receiver.align.header_TRELLIS_FF_Q_6/Q
+        0.740  lanes[9].receiver.align.header_TRELLIS_FF_Q_10/M
 5. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[8].receiver.align.payload_TRELLIS_FF_Q_12/CLK
-        0.479  lanes[8].receiver.align.payload_TRELLIS_FF_Q_12/Q
-        0.740  lanes[8].receiver.align.payload_TRELLIS_FF_Q_16/M
+        0.150  lanes[8].receiver.align.payload_TRELLIS_FF_Q/CLK
+        0.479  lanes[8].receiver.align.payload_TRELLIS_FF_Q/Q
+        0.740  lanes[8].receiver.align.payload_TRELLIS_FF_Q_4/M
 ```
 
 ## Placement
