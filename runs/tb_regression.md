@@ -1,5 +1,21 @@
 # Top-level regression
 
+## After 28bde2e
+
+Cases run on later commits with `python3 scripts/run_tb.py --case NAME
+--seed N` (Verilator 5.046), each on the RTL of the commit named:
+
+| Case | Seed | Commit | Verdict | Events compared |
+|---|---|---|---|---|
+| `latency_step` | 1, 2, 3 | 2dfe083 | pass | 5,615, 5,617, 5,615 |
+| `latency_step` | 4 | 2dfe083 | fail, output starts at event 511 (past the start-up limit of 500), 8 missing, 0 mismatched fields | 5,588 |
+| `latency_step` | 4 | 28bde2e | fail, the same 8 missing and 65 mismatched fields in events 5986 and 5987 | |
+| `smoke`, `relock_left`, `slip_return` | 1 | 2dfe083 | pass | |
+| `relock_right`, `late_lane`, `dead_lane`, `stale_slot`, `config_write` | 1 | 2dfe083 | pass | 406, 665, 207, 206, 50 |
+| `drift` | 1 | 2dfe083 | pass, lane 13 lost 30 frames (87 allowed), its drop count up by 71 | 27,613 |
+| `smoke`, `reset_core` | 1 | de45a48 | pass | 41, 568 |
+| `relock_left`, `reset_system` | 1 | 4c166ea (without de45a48) | pass | 415, 572 |
+
 ## 28bde2e
 
 The 23 short cases were run on 28bde2e by `make coverage JOBS=3`
