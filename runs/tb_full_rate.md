@@ -101,3 +101,13 @@ TB FAIL full_rate_half_speed: 1 breaks of the rules judged after the simulation 
 - Only seeds 1 and 2 were run, in two-state Verilator on the RTL.
 - `--events` shortens the checked events but not the run, because the
   freeze stays at event 10,050.
+
+## 4c166ea
+
+`make full-length` passes on the RTL of 4c166ea, in a clone of 7de88b9,
+beside place-and-route runs on the same machine:
+
+```
+SPYRATE 200 block reads of 364 spy addresses, 72800 words (291200 bytes) in 3996.6 us from the first send to the last reply: 18.216 reads per us (72.9 MB/s) against the stated 364 per 20 us (18.200 per us)
+TB PASS full_rate: 10017 events compared from 1 starts, 0 mismatched fields in 0 events, 0 latency misses, 0 missing, 0 decode errors, 0 unknown outputs, 207 of 207 replies with 0 errors, 1 output locks, 0 lane frames lost (verilator, seed 1, build 178 s, run 1087 s, ...)
+```
