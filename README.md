@@ -57,14 +57,17 @@ only when what it reads has changed. `build/` is never committed.
 
 ## Status
 
-The figures below name the commit or run that made them. The four-seed
-run of `make release` was made on commit 67c53d5 (runs AO to AR of
-`runs/pnr_routing_attempts.md`, records `runs/pnr_seed3.md`,
-`pnr_seed1.md`, `pnr_seed2.md` and `pnr_seed7.md`). The 23 short top-level
-cases, the coverage, the netlist smoke case, the full-length case and the
-latency step, offset and drift cases ran on the RTL of 67c53d5
-(`runs/tb_regression.md`). Commits after 67c53d5 change only the
-testbench, scripts, documents and records.
+The figures below name the commit or run that made them. The release run
+was made on commit 28bde2e: seeds 1, 2 and 7 of one `make release` (runs
+AT to AV of `runs/pnr_routing_attempts.md`, records `runs/pnr_seed1.md`,
+`pnr_seed2.md` and `pnr_seed7.md`). Seed 3 does not finish its placement
+on that netlist (known issue 30), and seed 4, started in its place from
+another clone of the same commit, had not finished routing when these
+figures were written, so only three seeds are reported. `runs/pnr_seed3.md` is
+the record of run AW on 2dfe083 (below). The 23 short top-level cases and
+the coverage ran on 28bde2e (`runs/tb_regression.md`). The commits after
+28bde2e change the RTL again and are described under "After the release
+run".
 
 ### Met
 
@@ -79,59 +82,87 @@ testbench, scripts, documents and records.
   synthesized netlists of the sort, merger, resolution, spy buffers and
   projection in CI.
 - Top-level testbench against the model at the pins, in Verilator: all 23
-  short cases pass on 67c53d5, every output word and header compared with
+  short cases pass on 28bde2e, every output word and header compared with
   the model, every frame placed at E + 400, every frame summary read at
   least two core cycles after its write, the crossing rules of
   `SIDE_OFFSET` and `gear_rst` asserted, and every relock flagged
-  (`runs/tb_regression.md`). The seven relock and reset cases pass on seeds
-  1 to 4 (`make tb-seeds`, `runs/tb_seeds.md`, on b3bf8a5). The drift case
-  passes with every lost frame on the drifting lane's drop counter
-  (`runs/tb_drift.md`). The short four-state run in Icarus shows no unknown
+  (`runs/tb_regression.md`). The summary spacing monitor was seen to fail a
+  summary written two core cycles late. The seven relock and reset cases
+  pass on seeds 1 to 4 (`make tb-seeds`, `runs/tb_seeds.md`, on b3bf8a5).
+  The drift case passes on 2dfe083 with every lost frame on the drifting
+  lane's drop counter. The short four-state run in Icarus shows no unknown
   output after reset (CI).
+- Fixed latency across moves of E: `latency_step` passes on seeds 1, 2 and
+  3 on 2dfe083, with every step flagged, every frame at E + 400 and the one
+  frame at the 40-bit return left out as the specification allows
+  (`runs/tb_latency_step.md`).
 - Full-length run: `make full-length` (case `full_rate`) passes on the RTL
-  of 67c53d5, 10,016 events at full occupancy on all 30 lanes, every frame
+  of 4c166ea, 10,017 events at full occupancy on all 30 lanes, every frame
   at E + 400 and equal to the model, with spy block reads over Ethernet at
-  18.216 reads per us against the stated 18.2, in 10 minutes
-  (`runs/tb_full_rate.md`).
+  18.216 reads per us against the stated 18.2, in 18 minutes on a loaded
+  machine (`runs/tb_full_rate.md`).
 - Fixed latency for any left-to-right offset in the phase-check window in
   simulation: the left grid alignment (design review L1 to L7) puts the
   left edge clock 5 ns behind the right at every lock, and the six offset
-  cases pass (`runs/tb_left_alignment.md`).
-- Line coverage: the 23 short cases cover 2,756 of 2,908 RTL lines (94.8%,
-  target 90%) on 67c53d5 (`runs/tb_coverage.md`).
+  cases pass on 67c53d5 (`runs/tb_left_alignment.md`).
+- Line coverage: the 23 short cases cover 2,840 of 3,002 RTL lines (94.6%,
+  target 90%) on 28bde2e (`runs/tb_coverage.md`).
 - Netlist smoke test: the smoke case passes on the synthesized netlist of
-  67c53d5 in Verilator (42 events, `runs/tb_netlist_smoke.md`).
+  the RTL of 4c166ea in Verilator (40 events, `runs/tb_netlist_smoke.md`).
 - The whole device synthesizes, packs, places and routes on the frozen pin
   list with the floorplan of `flow/floorplan.py`, with no allow-fail or
-  allow-unconstrained option, on four seeds from one `make release`:
-  59,678 logic cells (71%), 58,458 FFs (69%), 155 EBRs (74%), 132
-  multipliers (84%). The route step times every clock at its own target
-  (`flow/route_clocks.py`). The left and right lane clocks and the RGMII receive clock meet on every seed, and the system clock on seed 2 (130.3 MHz); the core reaches 103.7 to 106.8 MHz against 120 (known issue 1).
-- Hold: `scripts/check_hold.py`, with common-path credit, passes on all four seeds of 67c53d5, and no register is clocked over fabric routing (every clock of the release runs arrives on the primary network, which the SDF gives zero delay, known issue 20).
+  allow-unconstrained option: 59,607 logic cells (71%), 60,361 FFs (72%),
+  155 EBRs (74%), 132 multipliers (85%) on 28bde2e. The route step times
+  every clock at its own target (`flow/route_clocks.py`). On the release
+  run of 28bde2e the core clock meets 120 MHz on seeds 2 and 7 (125.2 and
+  122.0 MHz), the left and right lane clocks and the RGMII receive clock
+  meet on every seed, and the system clock misses on every seed (known
+  issue 1).
+- Hold: `scripts/check_hold.py`, with common-path credit, passes on every
+  seed of 28bde2e, and no register is clocked over fabric routing (every
+  clock arrives on the primary network, which the SDF gives zero delay,
+  known issue 20).
+- Crossings: `scripts/check_crossings.py` passes on seeds 2 and 7 of
+  28bde2e, with all 1,048 marked crossing bits found and no unmarked
+  crossing (seed 1, known issue 2).
 - Interface timing budgets for the LVDS inputs and outputs, RGMII, MDIO
   and the reference input are in the specification, every figure marked
   datasheet, routed, derived or assumed.
-- CI: 690 passed, 0 failed (4 known misses listed) in 289 s on a clean checkout of 10d38f8. It covers lint of all RTL, the model tests, the pin and interface checks, the unit testbenches and their netlist runs, the top-level smoke case, its loopback and four-state runs and the rule checks of the long cases, the crossing, hold, offset and I/O timing checks on their test designs, the route step's clock targets on a small design, the carry map proof, the floorplan names, the run record parsing, the planted faults and the synthesis with packing of the whole design.
+- CI: 784 passed, 0 failed (one known miss, known issue 10) in 759 s on a clean checkout of 4c166ea, beside place-and-route runs on the same machine. It covers lint of all RTL, the model tests, the pin and interface checks, the unit testbenches and their netlist runs, the top-level smoke case, its loopback and four-state runs and the rule checks of the long cases, the crossing, hold, offset and I/O timing checks on their test designs, the route step's clock targets on a small design, the flow's stall stop, the carry map proof, the floorplan names, the run record parsing, the planted faults and the synthesis with packing of the whole design.
 
 ### Open
 
-See the known issues below. In short: the core clock misses on every seed (103.7 to 106.8 MHz against 120) and the system clock on three of four (110.4 to 112.3 against 125), the crossing check fails on one output path bit over its schedule bound on seeds 3, 2 and 7, the latency step case fails on the frames just before a 40-bit return of E, and the built rules of the model miss five of its six merging and sort targets (four with the third attempt's rules, which are not in the RTL). Release 1.0 is not made: it waits for the timing closure.
+See the known issues below. In short: on the release run of 28bde2e the
+system clock misses 125 MHz on every seed (116.7 to 123.4 MHz) from one
+path inside the clocking unit, and the core clock misses on seed 1 (118.8
+MHz) on one merger path, so no two seeds have every clock met. Seed 3 of
+2dfe083, which has the merger change, meets every clock, but it is one
+seed, and the crossing check fails there and on seed 1 of 28bde2e on the
+receive FIFO's write reset. The release condition needs a `make release`
+of one commit with every clock, hold and crossing met on seed 3 and one
+other seed. The built rules of the model miss five of its six merging and
+sort targets. Release 1.0 is not made: it waits for the timing closure.
 
 ### After the release run
 
-The commits after 67c53d5 (4dca475 to the head) change the RTL from the
-setup analysis of runs AO to AR (`scripts/setup_paths.py`, every failing
-endpoint, in `runs/pnr_routing_attempts.md`): core register requests
-pipelined, finder phase windows registered, lane read words registered on
-their side, per-stack start copies, lock flag and reset copies in the clock
-sequencer, `tm_sys` read paths, the output buffer halves and `summary_ok`
-crossing, and the `DROP_COUNT` and merge-write flag fixes (known issue 10,
-now fixed in c6b98e1). Only ff76b33 was placed and routed (run AS, seed 3):
-core 107.0 MHz, system 119.2, left 96.2 (misses 100), right 107.6, RGMII
-177.5; its record, hold and crossing checks were not made. The head was
-not placed or routed, the top-level cases were not run on it (only the unit
-tests of the changed units), and no new `make release` was made, so the
-figures above stay those of 67c53d5.
+The commits after 28bde2e change the RTL as follows. Each passed the unit
+tests of the units it changes, and the top-level cases named.
+
+| Commit | Change | Checked |
+|---|---|---|
+| 3a5e07b | MDIO released on the edge that takes `mdc` low, frame register without reset | new MDIO unit testbench, `tm_sys` and interface tests |
+| 41c34c1 | merger pair decision inside the carry chain | merger 180.0 to 180.2 MHz out of context, lockstep over 8 million cycles |
+| 2dfe083 | no launch after a return of E, tag taken anew after a skipped launch | `latency_step` seeds 1 to 3, `smoke`, `relock_left`, `slip_return`, `relock_right`, `late_lane`, `dead_lane`, `stale_slot`, `config_write`, `drift` |
+| e6977f5 | sort insertion flags and registered keys | `tm_sort` 224.8 to 238.8 MHz out of context, lockstep over 8.9 million cycles |
+| de45a48 | first launch after a core restart | new launch sequence, slot reader gap, input end and output return tests, `smoke`, `reset_core` |
+| 4c166ea | registered loss condition in the clock sequencer | `tm_clocking` tests, `relock_left`, `reset_system` |
+
+Seed 3 of 2dfe083 was placed and routed on its own (run AW,
+`runs/pnr_seed3.md`). Every clock meets its target there: core 124.0 MHz,
+system 133.3, left 109.9, right 108.6, RGMII receive 174.8, and hold
+passes. The crossing check fails on the receive FIFO's write reset (8.38 ns
+against 8.00, known issue 2). It is one seed, not a release run. The
+commits after 2dfe083 were not placed or routed.
 
 ## Known issues
 
@@ -140,28 +171,28 @@ not built, with its reason.
 
 | # | Issue | Reason and state |
 |---|---|---|
-| 1 | The core clock misses 120 MHz on every seed of the release run of 67c53d5: 103.7 to 106.8 MHz (runs AO to AR: 106.2 on seed 3, 104.0 on seed 1, 106.8 on seed 2, 103.7 on seed 7). The system clock misses 125 MHz on seeds 3, 1 and 7 (112.3, 110.4 and 110.6) and meets it on seed 2 (130.3). The left lane (107.7 to 113.9), right lane (102.5 to 108.4) and RGMII receive clocks (165.3 to 187.5) meet on every seed. So no seed has every clock met, and the release condition (every clock on the committed seed and one other) is not met. | Four well-founded attempts on the core, each placed and routed: the slot reader's priority tree (ed730b0, runs AK and AL: 93.0 to 95.9 MHz), routing at the real targets (b3bf8a5, 42 instead of 88 to 126 minutes), the counter write back and the output path rewrite (run AN, 108.5 MHz on seed 3), and the pipelined slot checks with region copies (runs AO to AR). The worst core paths are now 6.6 to 8.3 ns of routing with one to three LUT levels of logic: the core register bridge's request capture and a finder's control, so what limits the core is wire across the congested middle of the device (70% of the logic cells). The system clock's worst path starts at `clocks.ref_pll_locked`, read across the device. `runs/pnr_routing_attempts.md` has every run and the next fixes. |
-| 2 | The crossing check fails on seeds 3, 2 and 7 of the release run on one bit: the output path's `summary_ok` capture is routed at 10.04, 11.33 and 10.19 ns against its 10 ns schedule bound. Seed 1 passes. Every one of the 1,015 marked crossing bits is found, with no unmarked crossing. | `scripts/check_crossings.py` on the routed netlists, with delays into logic cells taken from the SDF and every block RAM on two clocks taken as a crossing. The capture must be placed next to the frame summary's block RAM or the schedule lengthened, with the arithmetic in the specification. The gearing reset (35 bits at the I/O resets) and `SIDE_OFFSET` pass by rules that every RTL case asserts. |
+| 1 | The system clock misses 125 MHz on every seed of the release run of 28bde2e: 123.4, 118.3 and 116.7 MHz on seeds 1, 2 and 7 (runs AT to AV). The core clock meets 120 MHz on seeds 2 and 7 (125.2 and 122.0) and misses on seed 1 (118.8). The left lane (109.8 to 112.3), right lane (101.5 to 109.4) and RGMII receive clocks (194.7 to 196.6) meet on every seed. So no seed of the release run has every clock met, and the release condition (every clock on the committed seed and one other) is not met. Seed 3 of 2dfe083 (run AW, one seed, not a release run) meets every clock: core 124.0, system 133.3. | Every failing system endpoint (2, 3 and 7 per seed) is inside the clocking unit: the lock flag copy through the loss condition and six LUT levels into the sequencer's alignment part, with up to 4.7 ns of routing in one hop across the device. 4c166ea registers the loss condition; it is not routed. The core's only failing endpoint on seed 1 is a boundary merger's pair decision (0.085 ns, a 26-level path that is mostly carry chain), which 41c34c1 moves into the chain; also not routed. The core rose from 103.7 to 106.8 MHz on 67c53d5 to 118.8 to 125.2 on 28bde2e with the register request pipeline, the finder windows, the lane read registers and the start copies, each from the endpoint analysis of `scripts/setup_paths.py` (`runs/pnr_routing_attempts.md`). |
+| 2 | The crossing check fails on seed 1 of the release run of 28bde2e and on run AW (seed 3 of 2dfe083) on two bits: the receive FIFO's write reset into its RGMII-side synchronizer is routed at 8.30 and 8.38 ns against its 8.00 ns reset bound. Seeds 2 and 7 pass, and the output path's `summary_ok` capture, which failed on three seeds of 67c53d5, now passes as a plain copy. Every one of the 1,048 marked crossing bits is found, with no unmarked crossing. | `scripts/check_crossings.py` on the routed netlists, with delays into logic cells taken from the SDF and every block RAM on two clocks taken as a crossing. The reset needs its source placed next to the synchronizer or a bound from the specification's reset arithmetic; neither is done. The gearing reset (35 bits at the I/O resets) and `SIDE_OFFSET` pass by rules that every RTL case asserts. |
 | 3 | With the built rules the model reaches a merging efficiency of 96.55% (target at least 99.0%), chains of two with one survivor 95.48% (99.0%), close-pair wrong merges 1.61% (at most 1.0%), particles losing every candidate 0.73% (0.1%) and a truth sort of 97.21% (99.5%) (`runs/model_efficiency.md`). The third attempt's rules reach 98.37%, 98.36%, 0.87% (met), 0.54% and 98.52%, and with the study's combined finder 98.75%, 98.67%, 0.84%, 0.45% and 99.20% (`runs/model_merge_attempt3.md`). | Three attempts: window and weight tuning, finder member rules, and pair weights with exclusive members and a layer test. The remaining misses come from the finder filling a layer whose own tracklet is missing with a close partner's tracklet; with a finder that never mixes, the new merger meets every target. The third attempt is in the model and the specification, marked as not built, and not in the RTL: it would need 32 more EBRs, about 3,450 more logic cells, one more finder cycle and about 2,520 more wires into the middle of the device, where the core clock already misses. Exclusive members also lower the finder efficiency from 94.90% to 93.55%, and the close-pair margin is thin (0.87% and 0.93% on seeds 1 and 2). |
-| 4 | `latency_step` fails on seeds 1 to 3 on the RTL of 67c53d5: the one or two output frames just before E returns by 40 bits carry wrong track words. Every step is flagged and every frame is at E + 400. | The event number skips one at a step across the end of the frame period, and `tm_core` picks the output buffer half by event number, so two events one frame apart share a half and the later payload overwrites track words of the earlier one before they are sent. The same fault for forward steps across the period end is kept as two strict expected failures in `tests/rtl/test_tm_output.py`. The fix (half chosen by launch count, and the output taking the half whose number matches) is not built. |
+| 4 | The event that a return of E leaves without a launch has no summary, so its lane drops are not counted in `DROP_COUNT`, and a latency-step bit that the slot reader holds goes to the next launch. After a window without a launch, and after a forward step across the end of the frame period, the tag is taken anew from the lowest source lane, so a wrong tag on that lane drops the event's other lanes. | The return fix (2dfe083) gives no launch to a window whose E is before the one before, and `latency_step` now passes on seeds 1 to 3. No case reads the counters around a return. The tag rule is the same as after every latch of E; `tests/rtl/test_tm_slot_reader_gaps.py` shows the drop with a wrong tag on lane 0. |
 | 5 | The left grid alignment is exact in simulation for any left PLL input delay, and on a device only up to terms that no tool gives: the launch and duty-cycle differences of the grid detector, the lane clock against the edge clock at the IDDRX2F, and drift after lock, which nothing corrects. | Design review L6 and L7. The `PHASESEL` and `PHASEDIR` coding, the step of a VCO eighth on the falling edge of `PHASESTEP` and glitch-free stepping come from the Trellis `ecppll` template only, since no Lattice document was available. The 200 us relock time holds for the models; the device PLL lock time is not known. `align_steps`, `align_fault` and `phase_fault` are not in the register map. The netlist simulation of the detector has no launch delay, so its result there depends on the simulator's order of events. |
 | 6 | The routed left-to-right offset of the LLC PLL input is not known. `scripts/llc_offset.py` fails on every routed run. | nextpnr gives the global net no delay, and the Trellis database has no timing class for any step of it (spine, branch, PLL reference mux). With the left grid alignment the design no longer needs the figure, and `SIDE_OFFSET` stays at its build value of 2. |
 | 7 | `SIDE_OFFSET` may be written only while the left lane domain is in reset, and no register can request that reset. | The left lane receivers take it without a synchronizer (marked `static:20.0`). The rule is asserted in every RTL case and in `tb/unit/lane/tb_side_offset.v`, which fails on a write in traffic; the host must leave the register at its build value. |
 | 8 | The RGMII receive hold margin is 0.903 ns less the primary-network delay T of `rgmii_rxc` to the bank 0 input registers, which nothing bounds. RGMII pad timing assumes the PHY adds the 2 ns clock delays in both directions. | nextpnr writes zero for T and the data pins have no delay element, so the receive budget stays open until T is taken from the data sheet or measured on the board. The PHY setting is a board setting to be confirmed (specification, Interface timing budgets). |
 | 9 | The interface timing budgets rest on assumed figures: sender and cable jitter, the downstream receiver, trace skews, reference jitter, PLL jitter, the DELAYF tap (25 ps, plus or minus 20%) and the VCO range. The LVDS input margin is 0.212 ns with 25 ps taps and 0.012 ns with 30 ps taps. | No ECP5 data sheet was available, so device figures come from the High-Speed I/O Interface technical note and the Trellis cell models, and the rest are marked assumed. The forwarded output clock leaves edge-aligned, so the downstream receiver must add half a bit of delay, to be confirmed with the receiving board. |
-| 10 | `DROP_COUNT[n]` counts the drop mask present at the summary write, which belongs to the following event, and a backward move of E by 7 bit periods or more leaves one event's drops uncounted and counts another's twice. A `MERGE_WEIGHT_*` or `MERGE_THRESHOLD` write during an event's merger phase does not set that event's table-written flag. | Found by the interface check and design review T3 (`runs/interface_check.md`); two strict expected failures in `tests/rtl/test_interface_core.py`. The fixes (the mask carried with the event through the three summary stages, 90 FFs; table writes collected until the resolution is done) are not built; the second also needs the `tm_core` unit testbench's flag window changed. `FLAG_COUNT[5]` always reads zero; late results are counted by `LATE_COUNT` (0x300027). |
-| 11 | Out-of-context misses: `tm_core` 118.4 to 124.6 MHz against the 160 MHz aim, `tm_resolve` 150.4 to 156.3 against 160, and `tm_sys` placed with `tm_spy` 175.4, 163.9 and 162.6 against 166 (seeds 1 to 3). | `runs/ooc_tm_core.md`, `ooc_tm_resolve.md`, `ooc_tm_sys.md`. The core's worst paths are inside the finder and the sort. The resolution needs 49 LUT levels in 11 cycles at four a cycle, and its worst path is routing (5.1 to 5.4 ns of 6.4); per-side copies were slower and were reverted. `tm_output` (163.6 to 173.2 against 133), `tm_launch` (212.2 and 215.4 against 160), `tm_sys` alone (169.1 to 170.2 against 166), `tm_spy` (166.5 to 180.1) and the slot reader (212.1 to 237.8) meet their aims. |
+| 10 | An MDIO frame cut short by a system reset is completed by a PHY from the ones of the next preamble: a cut write can put wrong data into a PHY register, and a cut read can leave the PHY driving during the next preamble. | Found by the MDIO unit testbench with a PHY model that keeps its state (`test_mdio_reset_with_phy_state`, a strict expected failure). A system reset comes only from the loss of the system PLL's lock. The specification asks the host to check the PHY registers after a system reset; letting a frame finish through the reset is not built. |
+| 11 | Out-of-context misses: `tm_core` 124.8 and 134.8 MHz against the 160 MHz aim (seeds 1 and 2, e6977f5) and `tm_resolve` 152.5 and 150.4 against 160. | `runs/ooc_tm_core.md`, `ooc_tm_resolve.md`. No sort path is among the core's failing endpoints any more; the worst is a merger's operand select into a multiplier. The resolution needs 49 LUT levels in 11 cycles, its worst paths are routing, per-side copies were slower, and four levels a cycle would add three cycles to `LAT_RESOLVE`; in the device it meets 120 MHz on every seed. `tm_sort` (224.8 to 238.8), `tm_merger` (180.0 to 180.2), `tm_finder` (180.0, seed 1), `tm_sys` with `tm_spy` (177.7 to 180.2 against 166), `tm_output` (163.6 to 173.2 against 133), `tm_launch` (205.2, seed 1) and the slot reader (224.8, seed 1) meet their aims. |
 | 12 | Logic exceeds the requirements estimate in some units: lane receiver 491 logic cells per lane out of context (530 with the reset threshold of 9716e2b) against 220, finder 3,551 against 3,000, spy buffers 1,917 against 1,500, Ethernet and register bus 3,644 against 3,000. The whole design needs 155 EBRs against the estimate's 126, and the region copies of the slot checks add about 3,400 FFs. | The lane receiver's remaining excess is the alignment control that every lane carries; one engine per side would align several lanes at once and moves a unit boundary, so it needs a review of the plan first and is not built. |
 | 13 | The latency budget has no pad (merger and resolution 38 cycles against 34 planned). | The longest chain of duplicates needs 24 fixed-point steps. The pipelined slot checks leave two free cycles in the launch stage (`LAT_LAUNCH` can go from 3 to 1 without moving the summary write). |
-| 14 | The netlist smoke test covers only the smoke case on seed 1, in two-state Verilator, before placement and without delays, and the MULT18X18D and DP16KD models it needs are the project's own. | `make netlist-smoke` passes on the netlist of 67c53d5 (`runs/tb_netlist_smoke.md`). A netlist build takes about 10 to 19 minutes, so the whole-design netlist case is not in CI. |
+| 14 | The netlist smoke test covers only the smoke case on seed 1, in two-state Verilator, before placement and without delays, and the MULT18X18D and DP16KD models it needs are the project's own. | `make netlist-smoke` passes on the netlist of the RTL of 4c166ea (`runs/tb_netlist_smoke.md`). A netlist build takes about 10 to 19 minutes, so the whole-design netlist case is not in CI. |
 | 15 | The full-length case does not compare the streamed spy data, sends no register traffic through the bridges at rate, and reads back only input lane 22 frozen. | The buffers are not frozen while they are read (`runs/tb_full_rate.md`). `host.parse_results` reads the words past the end of a truncated reply as zeros; the new rate judge guards against it, the open-length checks (sweep, peek) do not. |
-| 16 | The short cases compare 29 to 40 fewer events per lock than before the left grid alignment (smoke 74 to 40, boundary_chains 66 to 29). Only the seven relock and reset cases ran on seeds 1 to 4, on b3bf8a5, and latency_step on seeds 1 to 3. | The alignment lengthens every lock and the cases keep their lengths; they were not lengthened. |
+| 16 | The short cases compare 29 to 40 fewer events per lock than before the left grid alignment (smoke 74 to 40, boundary_chains 66 to 29). Only the seven relock and reset cases ran on seeds 1 to 4, on b3bf8a5, and latency_step on seeds 1 to 4, on 2dfe083. | The alignment lengthens every lock and the cases keep their lengths; they were not lengthened. |
 | 17 | A backward move of E (the return rule) drops one output frame instead of sending the frame it cuts short. | The specification allows it, and the frame is flagged. |
 | 18 | The specification does not say from which event a configuration write is certain to take effect, nor whether one request that writes several registers can leave an event with a mix of old and new values. | `config_write` writes one register per request and treats every unflagged event after the flagged ones as having the new values (`runs/tb_config_write.md`). |
 | 19 | `stale_slot` holds lane 0's lane buffer write enable low by force while the lane stays aligned; no cause at the pins is known. | The slot reader drops the lane, also where the stale tag matches, on seeds 1 to 4 (`runs/tb_stale_slot.md`). |
 | 20 | The hold check does not tell clock edges apart, credits shared routes only between flip-flop clock pins, and nextpnr's SDF gives every arc of the primary clock network zero delay. The path from the negedge `core_enable` register to the core clock gate's `CE` is not checked. | The first is pessimistic by half a period between opposite edges (the `core_enable` register shows 0.033 ns). The `CE` path must settle within half a core period (4.17 ns) less the difference of the two DCCA insertion delays, which no tool gives. |
 | 21 | The reference monitor assumes a reference duty cycle of 32% to 68%, and the reference pin into its synchronizer has no clock domain in the crossing check. | The pin is sampled as data by the system clock, so no register is clocked over fabric routing; the crossing check gives top-level pins no domain. |
-| 22 | Block RAMs on two clocks have no fabric path. The crossing check confirms their write and read clocks and the schedule mark on their read data and times nothing, and the write-to-read spacing is asserted only for the frame summaries. | `tb/top/tb_summary_spacing.v` asserts at least 16.7 ns for the frame summaries; the lane buffers, spy buffers and receive FIFO rely on the rules of the specification's table of block RAM crossings. The summary spacing monitor does not fail a capture that finds another event's summary. |
+| 22 | Block RAMs on two clocks have no fabric path. The crossing check confirms their write and read clocks and the schedule mark on their read data and times nothing, and the write-to-read spacing is asserted only for the frame summaries. | `tb/top/tb_summary_spacing.v` asserts at least 16.7 ns for the frame summaries; the lane buffers, spy buffers and receive FIFO rely on the rules of the specification's table of block RAM crossings. The summary spacing monitor does not fail a capture that finds another event's summary. On `relock_right` (2dfe083) 409 of 420 captures found their own event's summary, which the monitor counts and does not fail; the other 11 were not looked into. |
 | 23 | The slot reader's read address and the summary bus to the output buffer are not registered where they change region. | Registering the read address moves the status read one cycle later, and a register on the summary bus cuts into the 2.4-cycle capture margin. |
 | 24 | The probe move timing of the lane receiver for word selections 0, 1, 6 and 7, which occur only after a wrap, has no directed test. | The unit and drift runs reach those selections only through wraps, and none was checked for them. |
 | 25 | The merger's block RAMs, the sort's compare chains and multiplexer LUTs and the projection's multipliers are instantiated under `ifdef SYNTHESIS`, and every RTL simulation runs their behavioural branch. | The instantiated branch is checked by the netlist unit tests in CI and the whole-design netlist smoke case, both two-state. |
@@ -169,3 +200,5 @@ not built, with its reason.
 | 27 | A merger start while its operand select is still on the differences (a restart at count 5 or later, or a start in the cycle of `done`) squares a difference in slot 0 instead of scaling candidate 0. | `tm_core` starts a merger once per event, at least 48 cycles apart, so the design never does it. |
 | 28 | nextpnr times a MULT18X18D with only its A input registered as if neither input were registered, and it does not time the multiplier's internal path from the pipeline register to the output register. | The projection path registers only A (`runs/ooc_tm_projection.md`). The first is pessimistic, the second is not checked. |
 | 29 | Small synchronous resets are built in LUTs, which costs 1,729 logic cells in the whole design. | nextpnr allows one LSR net per tile, and the placer's legalisation hung on the netlists before the change (`runs/pnr_routing_attempts.md`). |
+| 30 | Seed 3 does not finish its placement on the netlist of 28bde2e: the annealing refinement of the first placement stops making progress after iteration 10, twice at the same figures. | nextpnr has an open report of the same kind for its annealing placer on another device. The flow now stops a tool that writes nothing for 30 minutes (`TM_STALL_SECONDS`), so the seed fails instead of holding `make release`. Seed 4 was started in its place and had not finished routing after about four hours. Seed 3 places and routes on the netlist of 2dfe083 (run AW), so the hang depends on the netlist. |
+| 31 | `latency_step` on seed 4 fails on start-up, not at a step: the output starts at event 511, after five tries of the divider phase, past the case's start-up limit of 500, so events 500 to 507 are missing. | Run on 2dfe083 and on 28bde2e, both the same; the return itself passes on seed 4 on 2dfe083. The start-up limit of the case and the number of phase tries were not looked into. |

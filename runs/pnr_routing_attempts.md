@@ -687,6 +687,84 @@ hold and crossing reports were not made, so the new worst paths are not
 known. The lane read registers, the start copies and the `tm_sys` changes
 came after it and are not routed.
 
+### The release run of 28bde2e (runs AT to AV)
+
+Runs AT to AV are seeds 1, 2 and 7 of one `make release` from a clean
+clone of 28bde2e: the RTL of run AS plus the lane read registers, the
+per-stack start copies, the `tm_sys` read paths, the output buffer halves
+that follow the launches with the plain `summary_ok` copy, and the
+`DROP_COUNT` fix. Seed 3 of the same run stopped making progress in the
+annealing refinement of its first placement, after iteration 10 (wirelength
+822,967). A second run of seed 3 from another clone stopped at the same
+iteration with the same figures, silent for 18 minutes where an iteration
+takes about 26 seconds, and both were stopped by hand. nextpnr has an open
+report of the same kind for its annealing placer on another device
+("Hang in nextpnr-ice40 sa placer for SmolDVI design"). Seed 4 was started
+from the second clone in place of seed 3 and had not finished routing
+after about four hours, 39,354 arcs still to route, when the runs were
+ended. The flow now stops a tool that
+writes nothing for 30 minutes, so such a seed fails instead of holding the
+release run.
+
+| Run | Seed | Placed wirelength | router1 s | Core MHz (120) | Left MHz (100) | Right MHz (100) | System MHz (125) | RGMII MHz (125) | Hold | Crossing failures |
+|---|---|---|---|---|---|---|---|---|---|---|
+| AT | 1 | 775,171 and 723,893 | 6,897 | 118.8 | 110.9 | 101.5 | 123.4 | 194.7 | passes | 2 |
+| AU | 2 | 784,770 and 738,892 | 8,585 | 125.2 | 112.3 | 106.0 | 118.3 | 196.6 | passes | 0 |
+| AV | 7 | 781,876 and 726,566 | 6,835 | 122.0 | 109.8 | 109.4 | 116.7 | 195.6 | passes | 0 |
+
+The core clock meets 120 MHz on seeds 2 and 7 (slack 0.345 and 0.134 ns in
+`scripts/setup_paths.py`). On seed 1 it misses on one endpoint by
+0.085 ns, the pair decision of a boundary merger (`decided`, 26 levels of
+which most are the carry chain), which 41c34c1 takes out of the chain's
+end. The lane clocks and the RGMII receive clock meet on every seed, the left
+lane clock among them (96.2 MHz on run AS). The system clock misses on every seed on 2, 3 and 7 endpoints, all inside the
+clocking unit: from `clocks.ref_locked_copy` through the loss condition
+and six LUT levels into the alignment part of the sequencer, with 4.7 ns of
+routing in the first hop (the copy at (87,23), the alignment logic at
+(40,76) on seed 7). 4c166ea registers the loss condition before the states.
+Hold passes on every seed. The crossing check finds every mark and no
+unmarked crossing; the `summary_ok` capture, now a plain copy, passes on
+every seed. Seed 1 fails on two bits: the receive FIFO's write reset into
+its RGMII-side synchronizer is routed at 8.30 ns against its 8.00 ns reset
+bound.
+
+```
+AT  core_clk  -0.085 ns  core.boundary[0].merger.decided[0]_TRELLIS_FF_Q_16/M  (26 levels, 2.92 ns logic, 5.50 ns routing)
+AV  sys_clk   -0.571 ns  clocks.ref_locked_copy -> clocks.align_part[3]          (6 levels, 1.48 ns logic, 7.10 ns routing)
+AT  FAIL system_unit.rx_fifo.write_reset: routed delay 8.30 ns exceeds its reset bound 8.00 ns
+```
+
+Routing took 114 to 143 minutes, longer than runs AO to AR, beside five
+other jobs on the machine.
+
+### Seed 3 of 2dfe083 (run AW)
+
+Run AW is `scripts/flow.py pnr --seed 3 --threads 3` on 2dfe083, which adds
+to 28bde2e the MDIO change, the merger decision inside its carry chain and
+the return-of-E fix, without the sort and clock sequencer changes. Seed 3
+places on this netlist (wirelength 802,690 and 751,995), and routing took
+7,426 s beside four other runs. Every clock meets its target, and hold
+passes (`runs/pnr_seed3.md`):
+
+| Clock | MHz | Target | Worst slack ns (`setup_paths.py`) |
+|---|---|---|---|
+| core | 124.0 | 120 | 0.267 |
+| system | 133.3 | 125 | 0.499 |
+| left lane | 109.9 | 100 | 0.903 |
+| right lane | 108.6 | 100 | 0.788 |
+| RGMII receive | 174.8 | 125 | 2.280 |
+
+The crossing check fails on the same two bits as run AT, the receive
+FIFO's write reset into its RGMII-side synchronizer, routed at 8.38 ns
+against the 8.00 ns reset bound. The system clock meets here without the
+sequencer change of 4c166ea, so its misses on runs AT to AV depend on the
+placement of the lock flag copy. Run AW is one seed and not a release
+run.
+
+```
+FAIL system_unit.rx_fifo.write_reset_sync.reset_chain[0]: routed delay 8.38 ns exceeds its reset bound 8.00 ns
+```
+
 ## Fixes
 
 - The floorplan, now applied by the flow before placement.
