@@ -62,8 +62,8 @@ was made on commit 28bde2e: seeds 1, 2 and 7 of one `make release` (runs
 AT to AV of `runs/pnr_routing_attempts.md`, records `runs/pnr_seed1.md`,
 `pnr_seed2.md` and `pnr_seed7.md`). Seed 3 does not finish its placement
 on that netlist (known issue 30), and seed 4, started in its place from
-another clone of the same commit, had not finished routing when these
-figures were written, so only three seeds are reported. `runs/pnr_seed3.md` is
+another clone of the same commit, was stopped with its routing unfinished
+after about four hours, so only three seeds are reported. `runs/pnr_seed3.md` is
 the record of run AW on 2dfe083 (below). The 23 short top-level cases and
 the coverage ran on 28bde2e (`runs/tb_regression.md`). The commits after
 28bde2e change the RTL again and are described under "After the release
@@ -128,7 +128,7 @@ run".
 - Interface timing budgets for the LVDS inputs and outputs, RGMII, MDIO
   and the reference input are in the specification, every figure marked
   datasheet, routed, derived or assumed.
-- CI: 784 passed, 0 failed (one known miss, known issue 10) in 759 s on a clean checkout of 4c166ea, beside place-and-route runs on the same machine. It covers lint of all RTL, the model tests, the pin and interface checks, the unit testbenches and their netlist runs, the top-level smoke case, its loopback and four-state runs and the rule checks of the long cases, the crossing, hold, offset and I/O timing checks on their test designs, the route step's clock targets on a small design, the flow's stall stop, the carry map proof, the floorplan names, the run record parsing, the planted faults and the synthesis with packing of the whole design.
+- CI: 784 passed, 0 failed (one known miss, known issue 10) in 851 s on a clean checkout of 8314578, beside place-and-route runs on the same machine. It covers lint of all RTL, the model tests, the pin and interface checks, the unit testbenches and their netlist runs, the top-level smoke case, its loopback and four-state runs and the rule checks of the long cases, the crossing, hold, offset and I/O timing checks on their test designs, the route step's clock targets on a small design, the flow's stall stop, the carry map proof, the floorplan names, the run record parsing, the planted faults and the synthesis with packing of the whole design.
 
 ### Open
 

@@ -701,8 +701,8 @@ takes about 26 seconds, and both were stopped by hand. nextpnr has an open
 report of the same kind for its annealing placer on another device
 ("Hang in nextpnr-ice40 sa placer for SmolDVI design"). Seed 4 was started
 from the second clone in place of seed 3 and had not finished routing
-after about four hours, 39,354 arcs still to route, when the runs were
-ended. The flow now stops a tool that
+after about four hours, 39,354 arcs still to route, when it was
+stopped. The flow now stops a tool that
 writes nothing for 30 minutes, so such a seed fails instead of holding the
 release run.
 
