@@ -1135,6 +1135,11 @@ pointers.
   synchronizer whose asynchronous input is the OR of the two domain resets,
   so both pointers return to zero together. The pointer registers reset
   asynchronously and are cleared even when the other clock has stopped.
+  The system domain reset reaches the write side synchronizer through a
+  register of its own in the system clock, set at once by the reset and
+  released one system cycle after it. The system reset net spans the whole
+  system domain, and this register of one load keeps the crossing inside
+  its 8.0 ns reset bound.
 - After a reset the writer waits until the read side reports itself out of
   reset through a synchronizer, and then for the next frame start on the
   line. Old contents are never read again.

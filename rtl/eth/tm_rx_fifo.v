@@ -49,9 +49,26 @@ module tm_rx_fifo #(
     wire read_reset;
     /* verilator lint_on SYNCASYNCNET */
 
+    // The read domain reset is a net of the whole system domain. It enters
+    // the write side from a register of its own, which the placer puts
+    // beside the write side synchronizer, so that the crossing starts at a
+    // register of one load and stays inside its reset bound. The register
+    // is set at once by the read domain reset and is released one read
+    // clock later.
+    (* keep *) reg read_reset_copy;
+
+    initial read_reset_copy = 1'b1;
+
+    always @(posedge read_clk or posedge read_domain_reset) begin
+        if (read_domain_reset)
+            read_reset_copy <= 1'b1;
+        else
+            read_reset_copy <= 1'b0;
+    end
+
     tm_sys_reset_sync write_reset_sync (
         .clk         (write_clk),
-        .async_reset (write_domain_reset | read_domain_reset),
+        .async_reset (write_domain_reset | read_reset_copy),
         .reset       (write_reset)
     );
 

@@ -414,7 +414,7 @@ def test_pointer_check_catches_missing_lane():
 def test_fifo_check_catches_one_sided_reset(name):
     """The FIFO reset check fails on a copy of the FIFO whose sides reset alone."""
     log = run_broken(name, "rtl/eth/tm_rx_fifo.v",
-                     [(".async_reset (write_domain_reset | read_domain_reset)", ".async_reset (write_domain_reset)"),
+                     [(".async_reset (write_domain_reset | read_reset_copy)", ".async_reset (write_domain_reset)"),
                       (".async_reset (read_domain_reset | write_domain_reset)", ".async_reset (read_domain_reset)")],
                      name)
     assert "tm_sys" in log and not passed(log, "tm_sys"), log[-3000:]
