@@ -493,3 +493,28 @@ zero needed a 2,000-frame run (76).
   seeds 1, 2 and 7 have no figure for this change.
 - The lockstep harness and the SDF timing script are not part of the
   repository or CI.
+
+## Receive FIFO write reset
+
+On seed 1 of the release run of 28bde2e and on run AW the crossing check
+failed on the receive FIFO's write side reset synchronizer. Its
+asynchronous input was the OR of the RGMII receive reset and the system
+reset `rst`, and `rst` is one net of the whole system domain, so the path
+from its source register came across the device (8.30 and 8.38 ns against
+the 8.00 ns reset bound). Commit 2c73350 sets a register of one load in
+the system clock from `rst` (set at once, released one system cycle later)
+and feeds that into the OR, so that the crossing starts next to the
+synchronizer. Out of context on 2c73350, with the command of the first
+section and `--out build/ooc/tm_sys_2c73350/seedN`:
+
+| Seed | System (MHz) | RGMII receive (MHz) | TRELLIS_COMB | TRELLIS_FF | LUT4 |
+|---|---|---|---|---|---|
+| 1 | 173.3 | 195.7 | 3,593 | 3,700 | 2,679 |
+| 2 | 171.6 | 217.2 | 3,593 | 3,700 | 2,679 |
+| 3 | 174.2 | 193.2 | 3,593 | 3,700 | 2,679 |
+
+`tests/rtl/test_tm_sys.py` (14 passed) and the top-level cases
+`rgmii_fifo_reset`, `reset_system` and `reset_rgmii` (seed 1, Verilator)
+pass on this change. The one-sided reset fault of the FIFO test now plants
+the OR without the new register. The routed crossing figure is in the
+release run's records.
