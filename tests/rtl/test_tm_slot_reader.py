@@ -19,6 +19,32 @@ FAULTS = ["crc", "tag", "count", "sync", "level", "status", "window", "disabled"
 GAPS = (9,)
 
 
+def lane_frame(rng, n, fault, slots=None):
+    # slots holds the last 16 writes of the lane, which a stale fault repeats
+    enabled, level, window, write = fault != "disabled", fault != "level", fault != "window", True
+    count = rng.randrange(5)
+    words = [rng.getrandbits(32) for _ in range(count)]
+    frame_tag = (7 + n + (1 if fault == "tag" else 0)) % 32
+    header = pack_header(5 + rng.randrange(3) if fault == "count" else count, frame_tag,
+                         rng.getrandbits(2), sync=0b101100 if fault == "sync" else 0b101101)
+    frame = build_frame(header, words)
+    if fault == "crc":
+        frame ^= 1 << rng.randrange(16, 160)
+    check = parse_frame(frame)
+    aligned_bit = fault != "status"
+    status = ((n << 12) | (check.header.tag << 7) | (check.header.count << 4)
+              | ((check.crc_ok and check.sync_ok) << 3) | (aligned_bit << 2) | check.header.flags)
+    if fault == "stale":
+        write = False
+        status, frame, aligned_bit = slots[n % 16]
+        level = True
+    elif slots is not None:
+        slots[n % 16] = (status, frame, aligned_bit)
+    payload = (frame >> 16) & ((1 << 128) - 1)
+    word = (write << 167) | (level << 166) | (window << 165) | (enabled << 164) | (status << 128) | payload
+    return frame, LaneStatus(enabled, level and aligned_bit, window, (status >> 12) == n), word
+
+
 def generate(tag, seed=5, broken=False):
     rng = random.Random(seed)
     model = EventPathModel(default_tables())
@@ -40,30 +66,10 @@ def generate(tag, seed=5, broken=False):
                 fault = "level"
             if fault == "stale" and n < 17:
                 fault = None
-            enabled, level, window, write = fault != "disabled", fault != "level", fault != "window", True
-            count = rng.randrange(5)
-            words = [rng.getrandbits(32) for _ in range(count)]
-            frame_tag = (7 + n + (1 if fault == "tag" else 0)) % 32
-            header = pack_header(5 + rng.randrange(3) if fault == "count" else count, frame_tag,
-                                 rng.getrandbits(2), sync=0b101100 if fault == "sync" else 0b101101)
-            frame = build_frame(header, words)
-            if fault == "crc":
-                frame ^= 1 << rng.randrange(16, 160)
-            check = parse_frame(frame)
-            aligned_bit = fault != "status"
-            status = ((n << 12) | (check.header.tag << 7) | (check.header.count << 4)
-                      | ((check.crc_ok and check.sync_ok) << 3) | (aligned_bit << 2) | check.header.flags)
-            if fault == "stale":
-                write = False
-                status, frame, aligned_bit = slots[lane][n % 16]
-                level = True
-            else:
-                slots[lane][n % 16] = (status, frame, aligned_bit)
+            frame, lane_status, word = lane_frame(rng, n, fault, slots[lane])
             frames.append(frame)
-            lanes.append(LaneStatus(enabled, level and aligned_bit, window, (status >> 12) == n))
-            payload = (frame >> 16) & ((1 << 128) - 1)
-            stim.append((write << 167) | (level << 166) | (window << 165) | (enabled << 164)
-                        | (status << 128) | payload)
+            lanes.append(lane_status)
+            stim.append(word)
         stim.append(0)
         if n in GAPS:
             expect.append(1 << 38)

@@ -2,10 +2,10 @@ import os
 import random
 import subprocess
 
-from model.event import EventPathModel, LaneStatus
-from model.frame import build_frame, pack_header, parse_frame
+from model.event import EventPathModel
 from model.tables import default_tables
 from rtl_sim import ROOT, build_dir, icarus, passed
+from test_tm_slot_reader import lane_frame
 
 SOURCES = ["tb/unit/lane/tb_tm_slot_reader.v", "tb/unit/lane/tm_slot_reader_reference.v", "rtl/lane/tm_slot_reader.v",
            "rtl/lane/tm_lane_buffer.v"]
@@ -48,23 +48,10 @@ def generate(tag, seed=7):
             fault = rng.choice(FAULTS) if rng.random() < 0.2 else None
             if lane == 0:
                 fault = "tag" if n == WRONG_LOWEST else None
-            enabled, level, window = fault != "disabled", fault != "level", fault != "window"
-            count = rng.randrange(5)
-            words = [rng.getrandbits(32) for _ in range(count)]
-            frame_tag = (7 + n + (1 if fault == "tag" else 0)) % 32
-            header = pack_header(5 + rng.randrange(3) if fault == "count" else count, frame_tag,
-                                 rng.getrandbits(2), sync=0b101100 if fault == "sync" else 0b101101)
-            frame = build_frame(header, words)
-            if fault == "crc":
-                frame ^= 1 << rng.randrange(16, 160)
-            check = parse_frame(frame)
-            aligned_bit = fault != "status"
-            status = ((n << 12) | (check.header.tag << 7) | (check.header.count << 4)
-                      | ((check.crc_ok and check.sync_ok) << 3) | (aligned_bit << 2) | check.header.flags)
+            frame, lane_status, word = lane_frame(rng, n, fault)
             frames.append(frame)
-            lanes.append(LaneStatus(enabled, level and aligned_bit, window, True))
-            payload = (frame >> 16) & ((1 << 128) - 1)
-            stim.append((1 << 167) | (level << 166) | (window << 165) | (enabled << 164) | (status << 128) | payload)
+            lanes.append(lane_status)
+            stim.append(word)
         stim.append(0)
         relatch, step, core_reset = n in RELATCH, n in STEP, n in CORE_RESET
         if not launched:

@@ -4,63 +4,7 @@ module tb_tm_input_end_returns;
 
     parameter integer RETURN_FRAMES = 8;
 
-    reg clk = 1'b0;
-    reg rst = 1'b1;
-    always #5000 clk = ~clk;
-
-    reg [5:0] slot_count = 6'd0;
-    integer   frame = 0;
-
-    always @(posedge clk) begin
-        slot_count <= slot_count == 6'd39 ? 6'd0 : slot_count + 6'd1;
-        if (slot_count == 6'd39)
-            frame <= frame + 1;
-    end
-
-    reg  [29:0]     lane_aligned = 30'd0;
-    reg  [30*8-1:0] lane_pos = 0;
-    wire            e_valid;
-    wire [7:0]      e_pos;
-    wire            e_step;
-    wire            e_return;
-    wire            e_latch_toggle;
-    wire            e_step_toggle;
-    wire [29:0]     in_window;
-    wire [15:0]     step_count;
-    wire [15:0]     return_count;
-
-    tm_input_end #(
-        .RETURN_FRAMES(RETURN_FRAMES)
-    ) dut (
-        .clk(clk),
-        .rst(rst),
-        .slot_count(slot_count),
-        .lane_aligned(lane_aligned),
-        .lane_pos(lane_pos),
-        .end_enable(30'h3FFF_FFFF),
-        .align_timeout(16'd20),
-        .skew_window(8'd16),
-        .side_offset(8'hFB),
-        .e_valid(e_valid),
-        .e_pos(e_pos),
-        .e_step(e_step),
-        .e_return(e_return),
-        .e_latch_toggle(e_latch_toggle),
-        .e_step_toggle(e_step_toggle),
-        .in_window(in_window),
-        .step_count(step_count),
-        .return_count(return_count)
-    );
-
-    // Positions are on the right-side timeline, and lanes 0 to 14 get their own side's value.
-    task align;
-        input integer lane;
-        input integer right_pos;
-        begin
-            lane_pos[8 * lane +: 8] = lane < 15 ? (right_pos + 5) % 160 : right_pos;
-            lane_aligned[lane] = 1'b1;
-        end
-    endtask
+`include "tb/unit/lane/tb_tm_input_end_harness.vh"
 
     task align_all;
         input integer base;
@@ -71,32 +15,6 @@ module tb_tm_input_end_returns;
                 align(k, k == 12 ? latest : (base + k % 9) % 160);
         end
     endtask
-
-    task wait_frames;
-        input integer count;
-        integer target;
-        begin
-            target = frame + count;
-            while (frame < target)
-                @(posedge clk);
-        end
-    endtask
-
-    integer errors = 0;
-    integer steps = 0;
-    integer returns = 0;
-    integer toggles = 0;
-    reg     last_toggle = 1'b0;
-
-    always @(posedge clk) begin
-        if (e_step)
-            steps = steps + 1;
-        if (e_return)
-            returns = returns + 1;
-        if (e_latch_toggle != last_toggle)
-            toggles = toggles + 1;
-        last_toggle <= e_latch_toggle;
-    end
 
     task check;
         input [8*48-1:0] what;
@@ -214,11 +132,7 @@ module tb_tm_input_end_returns;
         check("window of lane 7", in_window[7], 1);
         check("returns at the end", returns, 1);
 
-        if (errors == 0)
-            $display("PASS tm_input_end");
-        else
-            $display("FAIL tm_input_end errors %0d", errors);
-        $finish;
+        report;
     end
 
 endmodule
