@@ -2247,6 +2247,18 @@ realignment (62 to 81 us in the unit tests) and the latching of E. The PLL
 lock time of the device is not known and the models lock after 100
 reference cycles, so the 200 us hold only for the models.
 
+The 190 us above leaves out repeated phase check tries. Each rejected try
+costs about 2.9 us (stop, divide, restart and a new check), and the left
+divider comes up in the accepted phase about half the time. At start-up
+the right lanes were released at 126.4 us after two tries (``reset_system``
+on 2c73350, seed 1) and at 135.2 us after five (``latency_step``, seed 4),
+and the output started 68.4 and 70.8 us after that, at 194.8 and 206.0 us.
+The cases hold the start-up to the same 500 frames, so with the models a
+start-up meets them for up to three tries and misses for four or more,
+about one start in eight. A relock is shorter (166.0 to 177.2 us in
+``relock_left`` above) and has room for about seven more tries, but the
+sequencer allows 16.
+
 Crossing marks
 ~~~~~~~~~~~~~~
 
