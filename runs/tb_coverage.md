@@ -1,4 +1,24 @@
-# Testbench line coverage on commits 8fecaac, 9716e2b, 1b3b210, 67c53d5 and 28bde2e
+# Testbench line coverage on commits 8fecaac, 9716e2b, 1b3b210, 67c53d5, 28bde2e and 2c73350
+
+The 23 short cases were run with coverage on 2c73350 by `make coverage
+JOBS=2`. Every case passed, and 2,857 of 3,007 RTL lines were covered
+(95.0%):
+
+```
+rtl/core/tm_merger.v                 88        103     85.4  below target
+rtl/core/tm_regs_left.v              11         14     78.6  below target
+rtl/core/tm_regs_right.v             24         38     63.2  below target
+rtl/eth/tm_mdio.v                    13         34     38.2  below target
+rtl/eth/tm_sys_engine.v             201        224     89.7  below target
+Total                              2857       3007     95.0
+
+coverage: PASS: 2857 of 3007 RTL lines covered (95.0%, target 90%)
+```
+
+The MDIO master has fewer counted lines than on 28bde2e (34 against 52)
+after its rewrite in 3a5e07b; its own unit testbench is not part of the
+coverage run. The run on 28bde2e follows.
+
 
 The 23 short cases were run with coverage on 28bde2e by `make coverage
 JOBS=3`. Every case passed, and 2,840 of 3,002 RTL lines were covered

@@ -1,5 +1,47 @@
 # Top-level regression
 
+## 2c73350
+
+The 23 short cases were run on 2c73350, the commit of the release run that
+follows 28bde2e, by `make coverage JOBS=2` (Verilator 5.046, seed 1), and
+every case passed. Line coverage over them is 2,857 of 3,007 RTL lines
+(95.0%, target 90%, `runs/tb_coverage.md`).
+
+| Case | Verdict | Events compared | Mismatched fields | Latency misses | Missing frames | Replies |
+|---|---|---|---|---|---|---|
+| `boundary_chains` | pass | 29 | 0 | 0 | 0 | 0 of 0 |
+| `config_write` | pass | 50 | 0 | 0 | 0 | 8 of 8 |
+| `dead_lane` | pass | 207 | 0 | 0 | 0 | 0 of 0 |
+| `lane_faults` | pass | 50 | 0 | 0 | 0 | 0 of 0 |
+| `late_lane` | pass | 665 | 0 | 0 | 0 | 0 of 0 |
+| `occupancy_empty` | pass | 61 | 0 | 0 | 0 | 0 of 0 |
+| `occupancy_full` | pass | 62 | 0 | 0 | 0 | 0 of 0 |
+| `reg_access_reset` | pass | 153 | 0 | 0 | 0 | 11 of 11 |
+| `relock_left` | pass | 415 | 0 | 0 | 0 | 0 of 0 |
+| `relock_right` | pass | 406 | 0 | 0 | 0 | 0 of 0 |
+| `reset_core` | pass | 568 | 0 | 0 | 0 | 10 of 10 |
+| `reset_lane_left` | pass | 572 | 0 | 0 | 0 | 9 of 9 |
+| `reset_lane_right` | pass | 405 | 0 | 0 | 0 | 10 of 10 |
+| `reset_rgmii` | pass | 567 | 0 | 0 | 0 | 1 of 1 |
+| `reset_system` | pass | 572 | 0 | 0 | 0 | 1 of 1 |
+| `rgmii_fifo_reset` | pass | 256 | 0 | 0 | 0 | 3 of 3 |
+| `slip_return` | pass | 5,095 | 0 | 0 | 0 | 0 of 0 |
+| `smoke` | pass | 41 | 0 | 0 | 0 | 1 of 1 |
+| `sort_ties` | pass | 32 | 0 | 0 | 0 | 0 of 0 |
+| `spy_freeze` | pass | 432 | 0 | 0 | 0 | 7 of 7 |
+| `stale_slot` | pass | 206 | 0 | 0 | 0 | 2 of 2 |
+| `stopped_lane` | pass | 527 | 0 | 0 | 0 | 0 of 0 |
+| `table_write` | pass | 315 | 0 | 0 | 0 | 3 of 3 |
+
+`latency_step` was run on seeds 1 to 4 with `python3 scripts/run_tb.py
+--case latency_step --seed N`. Seeds 1 to 3 pass (5,615, 5,617 and 5,615
+events, every step flagged). Seed 4 fails at start-up as on 2dfe083: the
+sequencer needs five phase check tries, the output starts at event 511
+(206.0 us), and events 500 to 507 are missing. Every step after that is
+flagged and no field mismatches. The seven relock and reset cases on
+seeds 1 to 4 are in `runs/tb_seeds.md`; on seed 4 all seven fail at the
+same start-up.
+
 ## After 28bde2e
 
 Cases run on later commits with `python3 scripts/run_tb.py --case NAME

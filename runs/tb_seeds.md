@@ -69,9 +69,60 @@ PHASE right lane release at 751216376 ps: divider phases right 0 left 1, 7 tries
 TB PASS relock_left: 489 events compared from 4 starts, 0 mismatched fields in 0 events, 0 latency misses, 0 missing, ...
 ```
 
+## 2c73350
+
+The same 28 runs were made on 2c73350 with `make tb-seeds TB_PARALLEL=2`,
+beside a place-and-route run. Seeds 1 to 3 pass in every case. Every case
+fails on seed 4, and always at the power-up lock. The left divider came up
+in the rejected phase four times, so the sequencer needed five phase check
+tries, the right lanes were released at about 135.2 us, and the output
+started at events 508 to 511 (about 205 us), past the cases' start-up
+limit of 500 frames (200 us). Events 500 to 507 or 508 are missing. In
+`reset_core`, `reset_lane_left` and `reset_lane_right` the first output
+frame, event 508, also drops lane 0, which had not aligned yet (9
+mismatched fields in that one event). The relocks of seed 4, with one to
+eight tries, all pass, and so does the fourth lock of seed 1 with five
+tries, because a relock takes about 20 to 30 us less than the power-up
+lock (166.0 to 177.2 us in `relock_left` against 194.8 us).
+The cost of a try and the limit it sets are derived in the specification
+("Relock time"). The draws differ from those of b3bf8a5, where seed 4 took
+one try at power-up.
+
+| Case | Seed | Verdict | Events compared | Starts | Missing | Mismatched fields | Replies | Latency offset (ps) | Smallest spacing (ns) | Accepted divider phases (right/left, tries) |
+|---|---|---|---|---|---|---|---|---|---|---|
+| `relock_left` | 1 | pass | 415 | 4 | 0 | 0 | 0 of 0 | 1147 to 1178 | 21.7 | 1/0 (2), 1/1 (1), 0/0 (1), 0/1 (5) |
+| `relock_left` | 2 | pass | 417 | 4 | 0 | 0 | 0 of 0 | 1388 to 1402 | 21.7 | 0/0 (1), 1/1 (1), 0/1 (2), 0/1 (3) |
+| `relock_left` | 3 | pass | 429 | 4 | 0 | 0 | 0 of 0 | 1044 to 1181 | 21.7 | 1/0 (2), 1/0 (2), 1/1 (1), 0/0 (1) |
+| `relock_left` | 4 | fail | 353 | 3 | 5 | 0 | 0 of 0 | 1700 to 1730 | 21.7 | 1/0 (5), 0/0 (1), 0/1 (8), 1/0 (2) |
+| `relock_right` | 1 | pass | 406 | 4 | 0 | 0 | 0 of 0 | 1400 to 1483 | 21.7 | 1/0 (2), 1/1 (1), 0/0 (1), 0/1 (5) |
+| `relock_right` | 2 | pass | 418 | 4 | 0 | 0 | 0 of 0 | 1263 to 1323 | 21.7 | 0/0 (1), 1/1 (1), 0/1 (2), 0/1 (3) |
+| `relock_right` | 3 | pass | 432 | 4 | 0 | 0 | 0 of 0 | 1572 to 1694 | 21.7 | 1/0 (2), 1/0 (2), 1/1 (1), 0/0 (1) |
+| `relock_right` | 4 | fail | 357 | 3 | 5 | 0 | 0 of 0 | 1771 to 1821 | 21.7 | 1/0 (5), 0/0 (1), 0/1 (8), 1/0 (2) |
+| `reset_core` | 1 | pass | 568 | 2 | 0 | 0 | 10 of 10 | 1422 to 1441 | 25.0 | 1/0 (2) |
+| `reset_core` | 2 | pass | 576 | 2 | 0 | 0 | 10 of 10 | 1296 to 1468 | 30.0 | 0/0 (1) |
+| `reset_core` | 3 | pass | 571 | 2 | 0 | 0 | 10 of 10 | 1686 to 1858 | 30.0 | 1/0 (2) |
+| `reset_core` | 4 | fail | 547 | 2 | 8 | 9 | 10 of 10 | 1579 to 1586 | 25.0 | 1/0 (5) |
+| `reset_lane_left` | 1 | pass | 572 | 2 | 0 | 0 | 9 of 9 | 1224 to 1274 | 25.0 | 1/0 (2) |
+| `reset_lane_left` | 2 | pass | 573 | 2 | 0 | 0 | 9 of 9 | 1639 to 1655 | 30.0 | 0/0 (1) |
+| `reset_lane_left` | 3 | pass | 572 | 2 | 0 | 0 | 9 of 9 | 1001 to 1191 | 30.0 | 1/0 (2) |
+| `reset_lane_left` | 4 | fail | 547 | 2 | 8 | 9 | 9 of 9 | 1636 to 1639 | 25.0 | 1/0 (5) |
+| `reset_lane_right` | 1 | pass | 405 | 2 | 0 | 0 | 10 of 10 | 865 to 936 | 25.0 | 1/0 (2), 1/0 (2) |
+| `reset_lane_right` | 2 | pass | 406 | 2 | 0 | 0 | 10 of 10 | 594 to 740 | 30.0 | 0/0 (1), 0/0 (1) |
+| `reset_lane_right` | 3 | pass | 404 | 2 | 0 | 0 | 10 of 10 | 1742 to 1836 | 25.0 | 1/0 (2), 1/0 (2) |
+| `reset_lane_right` | 4 | fail | 380 | 2 | 8 | 9 | 10 of 10 | 857 to 983 | 30.0 | 1/0 (5), 1/0 (5) |
+| `reset_system` | 1 | pass | 572 | 2 | 0 | 0 | 1 of 1 | 759 to 769 | 30.0 | 1/0 (2) |
+| `reset_system` | 2 | pass | 573 | 2 | 0 | 0 | 1 of 1 | 1602 to 1802 | 25.0 | 0/0 (1) |
+| `reset_system` | 3 | pass | 568 | 2 | 0 | 0 | 1 of 1 | 1135 to 1166 | 25.0 | 1/0 (2) |
+| `reset_system` | 4 | fail | 546 | 1 | 9 | 0 | 1 of 1 | 1240 to 1246 | 25.0 | 1/0 (5) |
+| `reset_rgmii` | 1 | pass | 567 | 2 | 0 | 0 | 1 of 1 | 1265 to 1360 | 30.0 | 1/0 (2) |
+| `reset_rgmii` | 2 | pass | 573 | 2 | 0 | 0 | 1 of 1 | 827 to 841 | 30.0 | 0/0 (1) |
+| `reset_rgmii` | 3 | pass | 571 | 2 | 0 | 0 | 1 of 1 | 1512 to 1581 | 30.0 | 1/0 (2) |
+| `reset_rgmii` | 4 | fail | 546 | 1 | 9 | 0 | 1 of 1 | 1525 to 1547 | 25.0 | 1/0 (5) |
+
 ## Not covered
 
-- The other 14 short cases and `drift` were not run on seeds 2 to 4.
+- The other 14 short cases and `drift` were not run on seeds 2 to 4, on
+  b3bf8a5 or on 2c73350. `latency_step` ran on seeds 1 to 4 on 2c73350.
 - The phase monitor shows the draws in use at the release, not the skip
   values that the sequencer measured, and the rejected tries are only
   counted.
