@@ -83,7 +83,8 @@ frame, event 508, also drops lane 0, which had not aligned yet (9
 mismatched fields in that one event). The relocks of seed 4, with one to
 eight tries, all pass, and so does the fourth lock of seed 1 with five
 tries, because a relock takes about 20 to 30 us less than the power-up
-lock (166.0 to 177.2 us in `relock_left` against 194.8 us).
+lock (166.0 to 177.2 us in the `relock_left` run of the specification's
+"Relock time", against 194.8 us for `reset_system` on seed 1 here).
 The cost of a try and the limit it sets are derived in the specification
 ("Relock time"). The draws differ from those of b3bf8a5, where seed 4 took
 one try at power-up.
