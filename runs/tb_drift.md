@@ -187,3 +187,11 @@ compared, 30 of at most 87 lane 13 frames lost at the pins, lane 13's
 `DROP_COUNT` up by 71 (30 losses at the pins and 41 drops of the model),
 and every other lane's counter up by exactly the model's drops (seed 1,
 1,158 s of simulation).
+
+## 2c73350
+
+The case passes on 2c73350 with the same figures as on 67c53d5: 27,613
+events compared, 30 lane 13 frames lost at the pins (87 allowed), lane
+13's `DROP_COUNT` up by 71 (30 losses and 41 drops of the model), and every
+other lane's counter up by exactly the model's drops (seed 1, 1,418 s of
+simulation beside a place-and-route run).

@@ -111,3 +111,15 @@ beside place-and-route runs on the same machine:
 SPYRATE 200 block reads of 364 spy addresses, 72800 words (291200 bytes) in 3996.6 us from the first send to the last reply: 18.216 reads per us (72.9 MB/s) against the stated 364 per 20 us (18.200 per us)
 TB PASS full_rate: 10017 events compared from 1 starts, 0 mismatched fields in 0 events, 0 latency misses, 0 missing, 0 decode errors, 0 unknown outputs, 207 of 207 replies with 0 errors, 1 output locks, 0 lane frames lost (verilator, seed 1, build 178 s, run 1087 s, ...)
 ```
+
+## 2c73350
+
+`make full-length` passes on 2c73350, beside the release run's place and
+route on the same machine, in 11 minutes of wall time:
+
+```
+START output checked from event 483 at 194841417 ps
+LATENCY offset from the expected start: 871 to 1104 ps over 10017 events
+SPYRATE 200 block reads of 364 spy addresses, 72800 words (291200 bytes) in 3996.6 us from the first send to the last reply: 18.216 reads per us (72.9 MB/s) against the stated 364 per 20 us (18.200 per us)
+TB PASS full_rate: 10017 events compared from 1 starts, 0 mismatched fields in 0 events, 0 latency misses, 0 missing, 0 decode errors, 0 unknown outputs, 207 of 207 replies with 0 errors, 1 output locks, 0 lane frames lost (verilator, seed 1, build 80 s, run 590 s, ...)
+```

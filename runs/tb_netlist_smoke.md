@@ -1,5 +1,16 @@
 # Smoke case on the synthesized netlist
 
+## 2c73350
+
+`make netlist-smoke` passes on the synthesized netlist of 2c73350 (build
+598 s):
+
+```
+START output checked from event 484 at 195244497 ps
+LATENCY offset from the expected start: 974 to 1005 ps over 40 events
+TB PASS smoke: 40 events compared from 1 starts, 0 mismatched fields in 0 events, 0 latency misses, 0 missing, 0 decode errors, 0 unknown outputs, 1 of 1 replies with 0 errors, 1 output locks, 0 lane frames lost (netlist, verilator, seed 1, build 598 s, run 40 s, ...)
+```
+
 ## 4c166ea
 
 `make netlist-smoke` passes on the synthesized netlist of the RTL of

@@ -42,6 +42,10 @@ flagged and no field mismatches. The seven relock and reset cases on
 seeds 1 to 4 are in `runs/tb_seeds.md`; on seed 4 all seven fail at the
 same start-up.
 
+`drift` (27,613 events, `runs/tb_drift.md`), `full_rate` (10,017 events,
+`runs/tb_full_rate.md`) and the netlist smoke case (`make netlist-smoke`,
+40 events, `runs/tb_netlist_smoke.md`) pass on 2c73350.
+
 ## After 28bde2e
 
 Cases run on later commits with `python3 scripts/run_tb.py --case NAME
