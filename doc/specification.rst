@@ -1942,7 +1942,8 @@ The reference pin is sampled as data by a two-flop synchronizer in the
 system domain, and its rising edges are counted over windows of 1,024 system
 cycles (8.19 us). A good window holds 320 to 336 edges, 327.7 being nominal.
 One bad window raises ``ref_lost``, and four good windows after the sequencer
-asks for a fresh count (32.8 us) raise ``ref_good``.
+asks for a fresh count (32.8 us) raise ``ref_good``. The first of them raises
+``ref_back``, which a bad window or a new request for a count clears.
 
 Each rising edge is counted once as long as both half periods of the
 reference are longer than the 8 ns system period, which holds for a duty
@@ -1956,7 +1957,8 @@ Start-up and relock sequence
 The sequencer runs in the system domain from the system PLL's lock. Its
 outputs power up in the hold state, so nothing in the reference family runs
 before then. Steps are 64 system cycles (512 ns) apart unless a condition is
-named.
+named. The stop, divide and restart steps are 16 system cycles (128 ns)
+apart, because every rejected phase check repeats them.
 
 .. list-table::
    :header-rows: 1
@@ -1967,22 +1969,22 @@ named.
    * - hold
      - both PLLs, the dividers and every reference-family domain in reset,
        edge clocks stopped, core clock gated
-     - ``ref_good``
+     - ``ref_back``
    * - reference PLL
      - release its reset
      - lock, or 16 ms, or ``ref_lost``, which go to loss
    * - left PLL
      - release its reset
-     - lock, as above
+     - lock and ``ref_good``, or as above
    * - stop
      - ECLKSYNCB ``STOP`` on both sides
-     - one step
+     - one step of 128 ns
    * - divide
      - CLKDIVF ``RST`` and ``gear_rst`` asserted, then released
-     - two steps
+     - two steps of 128 ns
    * - restart
      - ``STOP`` released, core clock gate opened
-     - one step
+     - one step of 128 ns
    * - align
      - left grid alignment (see Left-to-right offset), first pass after a
        lock only
@@ -1998,6 +2000,20 @@ named.
    * - run
      - watch the reference and both locks, serve reset requests
      - loss
+
+The reference PLL is released after one good window, and both PLLs lock
+while the monitor counts the other three, so the phase check still starts
+only after four good windows. A bad window in that time goes to loss, as in
+every other step. Hold reads ``ref_back`` and not ``ref_lost``, because a
+loss that the lock flags report first leaves ``ref_lost`` low until its
+window ends.
+
+The 128 ns steps leave each ECLKSYNCB more than 20 edge clock cycles to stop
+or start before the next step, and ``gear_rst`` changes at least 100 ns away
+from any edge clock edge (the rule below needs 10 ns). A measurement starts
+one step after the restart, which is more than the few lane cycles that
+``measure`` and the detector pipeline need. The unit testbench runs every
+step of the sequence at this spacing.
 
 On loss the core clock gate closes first. One step later every
 reference-family reset is asserted and both edge clocks stop, and one step
@@ -2141,7 +2157,7 @@ the alignment because the edge clock period is 5 ns.
    * - steps, at the limits
      - 60 (12 + 30 + 12 + 6)
    * - alignment time, at the limits
-     - 24.2 us (54 steps with reads, 6 without, start read and settle)
+     - 23.9 us (54 steps with reads, 6 without, start read and settle)
    * - resources
      - see ``runs/tb_left_alignment.md``
 
@@ -2237,27 +2253,77 @@ Relock time
 
 The output must carry correct events again within 200 us of the reference
 return. The cases check this with ``settle_frames`` at its default of 500
-frames of 400 ns. In ``relock_left`` (same run as above) the output was
-checked again 166.0, 167.3 and 177.2 us after the three returns, against
-154.4 to 162.8 us before the alignment (commit 63dd183). From the same
-start the alignment takes 12.1 us (30 steps) in the unit testbench. At its
-limits it takes 24.2 us, which would give at most about 190 us. The other parts are the reference monitor (four good
-windows, 32.8 us), the PLL locks, the phase check tries, the lane
-realignment (62 to 81 us in the unit tests) and the latching of E. The PLL
-lock time of the device is not known and the models lock after 100
-reference cycles, so the 200 us hold only for the models.
+frames of 400 ns, and they hold the start-up from power-up to the same 500
+frames (``startup_frames``). The table gives the parts in the models, in
+Verilator on top of commit 33fff96. The start-up column is ``reset_system``
+on seed 4 (five tries) and the relock column the second return of
+``relock_left`` on seed 4 with 16 tries (below).
 
-The 190 us above leaves out repeated phase check tries. Each rejected try
-costs about 2.9 us (stop, divide, restart and a new check), and the left
-divider comes up in the accepted phase about half the time. At start-up
-the right lanes were released at 126.4 us after two tries (``reset_system``
-on 2c73350, seed 1) and at 135.2 us after five (``latency_step``, seed 4),
-and the output started 68.4 and 70.8 us after that, at 194.8 and 206.0 us.
-The cases hold the start-up to the same 500 frames, so with the models a
-start-up meets them for up to three tries and misses for four or more,
-about one start in eight. A relock is shorter (166.0 to 177.2 us in
-``relock_left`` above) and has room for about seven more tries, but the
-sequencer allows 16.
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Start-up (us)
+     - Relock (us)
+   * - system PLL lock
+     - 32.7
+     - none
+   * - first good monitor window after power-up or the return
+     - 8.2
+     - 16.0 (8.2 to 16.4)
+   * - reference PLL lock
+     - 20.4
+     - 20.4
+   * - left PLL lock, ``ref_good`` rising 4.1 us into it
+     - 20.5
+     - 20.5
+   * - stop, divide and restart
+     - 0.4
+     - 0.4
+   * - left grid alignment, 30 steps (23.9 at its limits)
+     - 12.1
+     - 12.1
+   * - first phase check, one step and 16 periods
+     - 1.4
+     - 1.4
+   * - each rejected try
+     - 1.42
+     - 1.42
+   * - core, left and right releases and the start enable
+     - 2.1
+     - 2.1
+   * - lane realignment after the right release (62 to 81 in the unit tests)
+     - 61.6 to 66.0
+     - 59.7 to 69.3
+   * - latch of E after the last lane
+     - 0.9
+     - 0.8
+   * - first output frame after the latch
+     - 1.2
+     - 1.3
+
+A rejected try is four steps of 128 ns and a new measurement of about
+0.88 us. The PLL locks and the monitor's last three windows run side by
+side, so the monitor costs only its first good window.
+
+With 16 tries, the sequencer's limit, the start-up output began at 187.6 us
+(event 465) and a relock 164.9 us after the return. Both runs forced the
+divider start phases of tries 2 to 16, so that the first 15 tries were
+rejected and the last accepted, in a copy of the testbench that is not in the
+repository. Without forcing, the start-up output began at 168.8 us (two
+tries, seed 1) and 171.2 to 172.8 us (five tries, seed 4), and the relocks of
+``relock_left`` and ``relock_right`` on seeds 1 and 4 took 140.9 to 152.1 us
+(one to eight tries). Before the short steps and the early PLL release
+(commit 33fff96) a rejected try cost 2.95 us, five tries ended the start-up
+at 206.0 us, and the relocks took 166.7 to 190.5 us.
+
+The runs with 16 tries leave 14.0 us at start-up, where event 500 is due at
+201.6 us, and 35.1 us at a relock. At start-up that covers either the
+alignment at its limits (11.8 us more) or the lane realignment at the longest
+of the unit tests (13.6 us more), but not both. The PLL lock time of the
+device is not known, and each model PLL locks 20.4 us after its reset is
+released (102 output realignments of eight reference cycles), so the 200 us
+hold only for the models.
 
 Crossing marks
 ~~~~~~~~~~~~~~

@@ -2,6 +2,7 @@
 module tm_clocking #(
     parameter integer LOCK_TIMEOUT  = 2000000,   // system cycles, 16 ms
     parameter integer SETTLE        = 64,        // system cycles between steps
+    parameter integer RESTART_SETTLE = 16,       // system cycles between the steps of a divider restart
     parameter integer MEASURE_LIMIT = 8192,      // system cycles for one phase measurement
     parameter integer PHASE_TRIES   = 16,
     parameter [5:0]   LEFT_ACCEPT   = 6'b011100, // accepted (left skip - right skip) mod 6
@@ -203,6 +204,7 @@ module tm_clocking #(
     tm_reset_sync right_reset (.clk(right_clk), .async_reset(right_reset_request), .reset(right_rst));
 
     // REFERENCE MONITOR
+    wire ref_back;
     wire ref_good;
     wire monitor_restart;
 
@@ -216,6 +218,7 @@ module tm_clocking #(
         .clk      (sys_clk),
         .rst      (power_rst),
         .restart  (monitor_restart),
+        .ref_back (ref_back),
         .ref_good (ref_good),
         .ref_lost (ref_lost)
     );
@@ -224,12 +227,14 @@ module tm_clocking #(
 
     // The sequencer takes its own copies of the lock flags, because the
     // synchronizer outputs are also read by the system unit across the device.
+    // The PLLs lock while the monitor counts its last good windows, so the
+    // left copy waits for ref_good as well.
     reg ref_locked_copy;
-    reg left_locked_copy;
+    reg left_ready;
 
     always @(posedge sys_clk) begin
-        ref_locked_copy  <= ref_pll_locked;
-        left_locked_copy <= left_pll_locked;
+        ref_locked_copy <= ref_pll_locked;
+        left_ready      <= left_pll_locked && ref_good;
     end
 
     // PHASE CHECK
@@ -458,7 +463,7 @@ module tm_clocking #(
 
             case (state)
                 S_HOLD:
-                    if (ref_good && timer_done) begin
+                    if (ref_back && timer_done) begin
                         ref_pll_reset <= 1'b0;
                         timer <= LOCK_TIMEOUT[23:0];
                         state <= S_REF_LOCK;
@@ -478,15 +483,19 @@ module tm_clocking #(
                     if (ref_lost || timer_done || !ref_locked_copy) begin
                         timer <= SETTLE[23:0];
                         state <= S_LOSS;
-                    end else if (left_locked_copy) begin
+                    end else if (left_ready) begin
                         phase_tries <= 5'd0;
                         phase_fault <= 1'b0;
                         aligned <= 1'b0;
-                        timer <= SETTLE[23:0];
+                        timer <= RESTART_SETTLE[23:0];
                         state <= S_STOP;
                     end
 
                 // DIVIDER RESET WITH THE EDGE CLOCKS STOPPED
+                // Every rejected phase check runs these steps again, so they
+                // are 128 ns apart. That still gives each ECLKSYNCB many edge
+                // clock cycles to stop or start, and the detectors several
+                // lane cycles of new samples before measure reaches them.
                 S_STOP: begin
                     eclk_stop <= 1'b1;
                     measure <= 1'b0;
@@ -495,7 +504,7 @@ module tm_clocking #(
                         state <= S_LOSS;
                     end else if (timer_done) begin
                         divider_reset <= 1'b1;
-                        timer <= SETTLE[23:0];
+                        timer <= RESTART_SETTLE[23:0];
                         state <= S_DIVIDE;
                     end
                 end
@@ -503,7 +512,7 @@ module tm_clocking #(
                 S_DIVIDE:
                     if (timer_done) begin
                         divider_reset <= 1'b0;
-                        timer <= SETTLE[23:0];
+                        timer <= RESTART_SETTLE[23:0];
                         state <= S_RESTART;
                     end
 
@@ -511,7 +520,7 @@ module tm_clocking #(
                     if (timer_done) begin
                         eclk_stop <= 1'b0;
                         core_enable_request <= 1'b1;
-                        timer <= SETTLE[23:0];
+                        timer <= RESTART_SETTLE[23:0];
                         phase_direction <= 1'b0;
                         align_stage <= A_START;
                         align_part <= P_WAIT;
@@ -637,7 +646,7 @@ module tm_clocking #(
                             state <= S_CORE;
                         end else begin
                             measure <= 1'b0;
-                            timer <= SETTLE[23:0];
+                            timer <= RESTART_SETTLE[23:0];
                             state <= S_STOP;
                         end
                     end

@@ -9,6 +9,7 @@ module tm_ref_monitor #(
     input  wire clk,
     input  wire rst,
     input  wire restart,     // count GOOD_WINDOWS again from now
+    output reg  ref_back,    // a good window since the restart, and no bad one
     output reg  ref_good,
     output reg  ref_lost
 );
@@ -40,12 +41,14 @@ module tm_ref_monitor #(
             window_count <= 16'd0;
             edge_count <= 16'd0;
             good_count <= 8'd0;
+            ref_back <= 1'b0;
             ref_good <= 1'b0;
             ref_lost <= 1'b1;
         end else begin
             ref_last <= ref_sync;
             if (restart) begin
                 good_count <= 8'd0;
+                ref_back <= 1'b0;
                 ref_good <= 1'b0;
             end
             if (window_count == WINDOW_LAST[15:0]) begin
@@ -53,6 +56,8 @@ module tm_ref_monitor #(
                 edge_count <= {15'd0, ref_rise};
                 if (edge_count >= EDGES_LOW[15:0] && edge_count <= EDGES_HIGH[15:0]) begin
                     ref_lost <= 1'b0;
+                    if (!restart)
+                        ref_back <= 1'b1;
                     if (restart)
                         good_count <= 8'd0;
                     else if (good_count == GOOD_LAST[7:0])
@@ -61,6 +66,7 @@ module tm_ref_monitor #(
                         good_count <= good_count + 8'd1;
                 end else begin
                     ref_lost <= 1'b1;
+                    ref_back <= 1'b0;
                     ref_good <= 1'b0;
                     good_count <= 8'd0;
                 end

@@ -95,6 +95,12 @@ def test_unchecked_left_phase_fails():
     assert "FAIL timeline relation changed" in log
 
 
+def test_phase_check_waits_for_ref_good():
+    # eight monitor windows take longer than both PLL locks
+    log = icarus("tm_clocking", SOURCES, TOP, params={"REF_GOOD": 8}, plusargs=plusargs(3), tag="ref_good8")
+    assert passed(log, "tm_clocking"), log[-3000:]
+
+
 def test_core_reset_with_running_clock_fails():
     log = icarus("tm_clocking", SOURCES, TOP, params={"NO_GATE": 1}, plusargs=plusargs(3), tag="no_gate")
     assert not passed(log, "tm_clocking"), log[-3000:]

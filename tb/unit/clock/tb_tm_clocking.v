@@ -13,6 +13,7 @@ module tb_tm_clocking;
     parameter integer REVERSE       = 0;     // search with PHASEDIR 1, as if its coding were reversed
     parameter integer JITTER_PS     = 0;     // left PLL input wander, either way
     parameter integer GRID_LIMIT_PS = 208;   // allowed left edge error against 5 ns
+    parameter integer REF_GOOD      = 2;     // monitor windows, 2.05 us each
 
     // CLOCKS
     reg ref_clk;
@@ -54,7 +55,7 @@ module tb_tm_clocking;
         .REF_WINDOW    (256),
         .REF_LOW       (78),
         .REF_HIGH      (86),
-        .REF_GOOD      (2),
+        .REF_GOOD      (REF_GOOD),
         .ALIGN_PHASEDIR (REVERSE != 0)
     ) dut (
         .ref_clk (ref_clk), .osc_clk (osc_clk),
@@ -311,6 +312,31 @@ module tb_tm_clocking;
             rule_errors = rule_errors + 1;
         end
 
+    // REFERENCE QUALIFICATION
+    // The reference PLL may leave reset only after a good window since the
+    // monitor's restart, and the divider restart may start only with
+    // ref_good. A bad window clears both flags and raises ref_lost on the
+    // same edge, which the sequencer answers a cycle later.
+    reg     ref_pll_reset_last;
+    integer qualify_errors;
+
+    initial begin
+        ref_pll_reset_last = 1'b1;
+        qualify_errors = 0;
+    end
+
+    always @(posedge sys_clk) begin
+        if (ref_pll_reset_last && !dut.ref_pll_reset && !dut.ref_back && !dut.ref_lost) begin
+            $display("FAIL reference PLL released at %0t before a good window", $time);
+            qualify_errors = qualify_errors + 1;
+        end
+        if (state_last == 4'd2 && dut.state == 4'd3 && !dut.ref_good && !dut.ref_lost) begin
+            $display("FAIL divider restart at %0t before ref_good", $time);
+            qualify_errors = qualify_errors + 1;
+        end
+        ref_pll_reset_last <= dut.ref_pll_reset;
+    end
+
     // ALIGNMENT TIME
     // Every step takes a fixed number of reads, so no step may take longer
     // than 500 ns, jitter or not.
@@ -445,6 +471,10 @@ module tb_tm_clocking;
         end
         if (phase_fault) begin
             $display("FAIL phase fault");
+            errors = errors + 1;
+        end
+        if (qualify_errors != 0) begin
+            $display("FAIL %0d steps taken before the reference was qualified", qualify_errors);
             errors = errors + 1;
         end
         if (rule_errors != 0 || core_resets_seen < RELOCKS) begin

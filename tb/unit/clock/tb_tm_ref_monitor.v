@@ -35,6 +35,7 @@ module tb_tm_ref_monitor;
     end
 
     // DESIGN
+    wire ref_back;
     wire ref_good;
     wire ref_lost;
 
@@ -48,6 +49,7 @@ module tb_tm_ref_monitor;
         .clk      (clk),
         .rst      (rst),
         .restart  (1'b0),
+        .ref_back (ref_back),
         .ref_good (ref_good),
         .ref_lost (ref_lost)
     );
@@ -57,6 +59,16 @@ module tb_tm_ref_monitor;
 
     integer  errors;
     realtime stop_time;
+    realtime back_time;
+    realtime good_time;
+
+    // The first good window raises ref_back and the fourth ref_good.
+    initial begin
+        back_time = 0;
+        good_time = 0;
+        @(posedge ref_back) back_time = $realtime;
+        @(posedge ref_good) good_time = $realtime;
+    end
 
     initial begin
         errors = 0;
@@ -68,6 +80,10 @@ module tb_tm_ref_monitor;
         if (ref_lost || !ref_good) begin
             $display("FAIL reference at %0d ps period, %0d ps high, not good after six windows: lost %0d good %0d",
                      REF_PERIOD_PS, REF_HIGH_PS, ref_lost, ref_good);
+            errors = errors + 1;
+        end else if (!ref_back || good_time - back_time != 3 * WINDOW_PS) begin
+            $display("FAIL ref_back %0d, raised %0.0f ns before ref_good, expected three windows",
+                     ref_back, (good_time - back_time) / 1000.0);
             errors = errors + 1;
         end
         fork
@@ -96,8 +112,8 @@ module tb_tm_ref_monitor;
                 disable wait_loss;
             end
         join
-        if (ref_good) begin
-            $display("FAIL ref_good still set after the loss");
+        if (ref_good || ref_back) begin
+            $display("FAIL ref_good %0d or ref_back %0d still set after the loss", ref_good, ref_back);
             errors = errors + 1;
         end
 
