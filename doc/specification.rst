@@ -2255,7 +2255,7 @@ The output must carry correct events again within 200 us of the reference
 return. The cases check this with ``settle_frames`` at its default of 500
 frames of 400 ns, and they hold the start-up from power-up to the same 500
 frames (``startup_frames``). The table gives the parts in the models, in
-Verilator on top of commit 33fff96. The start-up column is ``reset_system``
+Verilator on commit ec5d1ac. The start-up column is ``reset_system``
 on seed 4 (five tries) and the relock column the second return of
 ``relock_left`` on seed 4 with 16 tries (below).
 
