@@ -104,7 +104,7 @@ module tm_core_regs (
     reg        access_config;      // window, weight or threshold word
     reg [5:0]  access_window;      // one-hot layer of a window word
     reg [11:0] access_merge;       // one-hot 3 * boundary + word of a merge word
-    reg [31:0] access_read_word;
+    reg [4:0]  access_status;      // one-hot offsets 0 to 4
 
     wire [11:0] access_offset = access_address[11:0];
     // COUNTERS
@@ -186,25 +186,27 @@ module tm_core_regs (
     reg [31:0] read_word;
 
     always @(*) begin
-        // constant indices only, so that no part-select becomes a shifter
-        case (offset)
-            12'h000: read_word = {2'd0, lane_enable};
-            12'h001: read_word = {28'd0, table_high};
-            12'h002: read_word = {last_valid, table_written, 10'd0, last_address};
-            12'h003: read_word = {28'd0, last_entry[35:32]};
-            12'h004: read_word = last_entry[31:0];
-            default: read_word = 32'd0;
-        endcase
+        read_word = 32'd0;
+        if (access_status[0])
+            read_word = read_word | {2'd0, lane_enable};
+        if (access_status[1])
+            read_word = read_word | {28'd0, table_high};
+        if (access_status[2])
+            read_word = read_word | {last_valid, table_written, 10'd0, last_address};
+        if (access_status[3])
+            read_word = read_word | {28'd0, last_entry[35:32]};
+        if (access_status[4])
+            read_word = read_word | last_entry[31:0];
         for (i = 0; i < 6; i = i + 1)
-            if (offset == 12'h008 + i[11:0])
-                read_word = {10'd0, win_a[6 * i +: 6], 6'd0, win_y[10 * i +: 10]};
+            if (access_window[i])
+                read_word = read_word | {10'd0, win_a[6 * i +: 6], 6'd0, win_y[10 * i +: 10]};
         for (i = 0; i < 4; i = i + 1) begin
-            if (offset == 12'h010 + {i[9:0], 2'd0})
-                read_word = {4'd0, merge_weight[48 * i + 12 +: 12], 4'd0, merge_weight[48 * i +: 12]};
-            if (offset == 12'h011 + {i[9:0], 2'd0})
-                read_word = {4'd0, merge_weight[48 * i + 36 +: 12], 4'd0, merge_weight[48 * i + 24 +: 12]};
-            if (offset == 12'h012 + {i[9:0], 2'd0})
-                read_word = {8'd0, merge_threshold[24 * i +: 24]};
+            if (access_merge[3 * i])
+                read_word = read_word | {4'd0, merge_weight[48 * i + 12 +: 12], 4'd0, merge_weight[48 * i +: 12]};
+            if (access_merge[3 * i + 1])
+                read_word = read_word | {4'd0, merge_weight[48 * i + 36 +: 12], 4'd0, merge_weight[48 * i + 24 +: 12]};
+            if (access_merge[3 * i + 2])
+                read_word = read_word | {8'd0, merge_threshold[24 * i +: 24]};
         end
     end
 
@@ -220,7 +222,8 @@ module tm_core_regs (
         access_readable  <= readable;
         access_writable  <= writable;
         access_config    <= window_word || merge_word;
-        access_read_word <= read_word;
+        for (i = 0; i < 5; i = i + 1)
+            access_status[i] <= offset == i[11:0];
         for (i = 0; i < 6; i = i + 1)
             access_window[i] <= offset == 12'h008 + i[11:0];
         for (i = 0; i < 4; i = i + 1) begin
@@ -318,7 +321,7 @@ module tm_core_regs (
                         end
                     end
                 end else begin
-                    bus_rdata <= access_read_word;
+                    bus_rdata <= read_word;
                 end
             end
         end
