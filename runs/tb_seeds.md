@@ -69,6 +69,49 @@ PHASE right lane release at 751216376 ps: divider phases right 0 left 1, 7 tries
 TB PASS relock_left: 489 events compared from 4 starts, 0 mismatched fields in 0 events, 0 latency misses, 0 missing, ...
 ```
 
+## 992f23d
+
+The same 28 runs on 992f23d, which adds the sequencer change of ec5d1ac
+(the PLLs lock during the monitor's last three windows, 128 ns restart
+steps) and the core register read change, all pass, seed 4 among them.
+Every case on seed 4 still needs five tries at power-up, and the first
+output now comes at event 424 to 428 (171.2 to 172.8 us), against 508 to
+511 on 2c73350. On seeds 1 to 3 it comes at event 411 to 418 (166.0 to
+168.8 us). The relocks of seed 4 with eight tries pass as before. The runs
+were made with `make tb-seeds TB_PARALLEL=2` in a clone of 992f23d, beside
+the release run's routing.
+
+| Case | Seed | Verdict | Events compared | Starts | Missing | Mismatched fields | Replies | Latency offset (ps) | Smallest spacing (ns) | Accepted divider phases (right/left, tries) | First output event (ps) |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| `relock_left` | 1 | pass | 680 | 4 | 0 | 0 | 0 of 0 | 1146 to 1178 | 21.7 | 1/0 (2), 1/1 (1), 0/0 (1), 0/1 (5) | 418 (168837169) |
+| `relock_left` | 2 | pass | 690 | 4 | 0 | 0 | 0 of 0 | 1388 to 1402 | 21.7 | 0/0 (1), 1/1 (1), 0/1 (2), 0/1 (3) | 418 (168831672) |
+| `relock_left` | 3 | pass | 701 | 4 | 0 | 0 | 0 of 0 | 1044 to 1186 | 21.7 | 1/0 (2), 1/0 (2), 1/1 (1), 0/0 (1) | 417 (168426988) |
+| `relock_left` | 4 | pass | 658 | 4 | 0 | 0 | 0 of 0 | 1688 to 1730 | 21.7 | 1/0 (5), 0/0 (1), 0/1 (8), 1/0 (2) | 428 (172845060) |
+| `relock_right` | 1 | pass | 682 | 4 | 0 | 0 | 0 of 0 | 1400 to 1486 | 21.7 | 1/0 (2), 1/1 (1), 0/0 (1), 0/1 (5) | 418 (168826141) |
+| `relock_right` | 2 | pass | 690 | 4 | 0 | 0 | 0 of 0 | 1263 to 1326 | 21.7 | 0/0 (1), 1/1 (1), 0/1 (2), 0/1 (3) | 418 (168832438) |
+| `relock_right` | 3 | pass | 698 | 4 | 0 | 0 | 0 of 0 | 1572 to 1699 | 21.7 | 1/0 (2), 1/0 (2), 1/1 (1), 0/0 (1) | 418 (168847177) |
+| `relock_right` | 4 | pass | 658 | 4 | 0 | 0 | 0 of 0 | 1752 to 1821 | 21.7 | 1/0 (5), 0/0 (1), 0/1 (8), 1/0 (2) | 428 (172833660) |
+| `reset_core` | 1 | pass | 637 | 2 | 0 | 0 | 10 of 10 | 1419 to 1441 | 25.0 | 1/0 (2) | 418 (168830445) |
+| `reset_core` | 2 | pass | 643 | 2 | 0 | 0 | 10 of 10 | 1296 to 1485 | 30.0 | 0/0 (1) | 411 (166041739) |
+| `reset_core` | 3 | pass | 638 | 2 | 0 | 0 | 10 of 10 | 1669 to 1858 | 25.0 | 1/0 (2) | 417 (168442601) |
+| `reset_core` | 4 | pass | 626 | 2 | 0 | 0 | 10 of 10 | 1578 to 1586 | 30.0 | 1/0 (5) | 428 (172842913) |
+| `reset_lane_left` | 1 | pass | 637 | 2 | 0 | 0 | 9 of 9 | 1219 to 1274 | 25.0 | 1/0 (2) | 418 (168837211) |
+| `reset_lane_left` | 2 | pass | 637 | 2 | 0 | 0 | 9 of 9 | 1639 to 1656 | 30.0 | 0/0 (1) | 418 (168837673) |
+| `reset_lane_left` | 3 | pass | 640 | 2 | 0 | 0 | 9 of 9 | 981 to 1191 | 30.0 | 1/0 (2) | 415 (167636981) |
+| `reset_lane_left` | 4 | pass | 628 | 2 | 0 | 0 | 9 of 9 | 1635 to 1639 | 30.0 | 1/0 (5) | 427 (172442822) |
+| `reset_lane_right` | 1 | pass | 469 | 2 | 0 | 0 | 10 of 10 | 858 to 936 | 30.0 | 1/0 (2), 1/0 (2) | 418 (168827081) |
+| `reset_lane_right` | 2 | pass | 476 | 2 | 0 | 0 | 10 of 10 | 594 to 755 | 25.0 | 0/0 (1), 0/0 (1) | 413 (166842896) |
+| `reset_lane_right` | 3 | pass | 470 | 2 | 0 | 0 | 10 of 10 | 1733 to 1836 | 30.0 | 1/0 (2), 1/0 (2) | 418 (168831822) |
+| `reset_lane_right` | 4 | pass | 463 | 2 | 0 | 0 | 10 of 10 | 857 to 999 | 25.0 | 1/0 (5), 1/0 (5) | 426 (172042489) |
+| `reset_system` | 1 | pass | 637 | 2 | 0 | 0 | 1 of 1 | 759 to 770 | 25.0 | 1/0 (2) | 418 (168828527) |
+| `reset_system` | 2 | pass | 637 | 2 | 0 | 0 | 1 of 1 | 1583 to 1802 | 25.0 | 0/0 (1) | 418 (168832531) |
+| `reset_system` | 3 | pass | 637 | 2 | 0 | 0 | 1 of 1 | 1132 to 1166 | 25.0 | 1/0 (2) | 418 (168838158) |
+| `reset_system` | 4 | pass | 631 | 2 | 0 | 0 | 1 of 1 | 1238 to 1246 | 30.0 | 1/0 (5) | 424 (171231865) |
+| `reset_rgmii` | 1 | pass | 637 | 2 | 0 | 0 | 1 of 1 | 1265 to 1370 | 30.0 | 1/0 (2) | 418 (168834541) |
+| `reset_rgmii` | 2 | pass | 642 | 2 | 0 | 0 | 1 of 1 | 827 to 843 | 30.0 | 0/0 (1) | 413 (166840760) |
+| `reset_rgmii` | 3 | pass | 637 | 2 | 0 | 0 | 1 of 1 | 1512 to 1588 | 30.0 | 1/0 (2) | 418 (168841559) |
+| `reset_rgmii` | 4 | pass | 631 | 2 | 0 | 0 | 1 of 1 | 1525 to 1555 | 25.0 | 1/0 (5) | 424 (171245820) |
+
 ## 2c73350
 
 The same 28 runs were made on 2c73350 with `make tb-seeds TB_PARALLEL=2`,
