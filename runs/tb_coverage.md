@@ -1,4 +1,8 @@
-# Testbench line coverage on commits 8fecaac, 9716e2b, 1b3b210, 67c53d5, 28bde2e and 2c73350
+# Testbench line coverage on commits 8fecaac, 9716e2b, 1b3b210, 67c53d5, 28bde2e, 2c73350 and 992f23d
+
+On 992f23d the 23 short cases pass with 2,866 of 3,017 RTL lines covered
+(95.0%, `make coverage JOBS=2` in a clone of that commit), with the same
+five files below the target as on 2c73350. The run on 2c73350 follows.
 
 The 23 short cases were run with coverage on 2c73350 by `make coverage
 JOBS=2`. Every case passed, and 2,857 of 3,007 RTL lines were covered
