@@ -5,8 +5,9 @@
 The 23 short cases were run on 992f23d, which adds the sequencer change of
 ec5d1ac and the core register read change to 2c73350, by `make coverage
 JOBS=2` in a clone of that commit (Verilator 5.046, seed 1). Every case
-passed. The output now starts about 26 us earlier after power-up, so every
-case compares 65 to 69 more events than on 2c73350. Line coverage is 2,866
+passed. The output now starts about 26 us earlier after power-up and
+after each relock, so the cases compare more events than on 2c73350
+(`smoke` 106 against 41, `relock_left` 680 against 415). Line coverage is 2,866
 of 3,017 RTL lines (95.0%).
 
 | Case | Verdict | Events compared | Mismatched fields | Latency misses | Missing frames | Replies |
