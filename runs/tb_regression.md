@@ -10,6 +10,10 @@ after each relock, so the cases compare more events than on 2c73350
 (`smoke` 106 against 41, `relock_left` 680 against 415). Line coverage is 2,866
 of 3,017 RTL lines (95.0%).
 
+`latency_step` on seed 4, which failed at start-up on 2c73350, passes on
+992f23d: the output starts at event 424 (171.2 us), 5,675 events are
+compared, and every step is flagged.
+
 | Case | Verdict | Events compared | Mismatched fields | Latency misses | Missing frames | Replies |
 |---|---|---|---|---|---|---|
 | `boundary_chains` | pass | 98 | 0 | 0 | 0 | 0 of 0 |
