@@ -57,16 +57,17 @@ only when what it reads has changed. `build/` is never committed.
 
 ## Status
 
-The figures below name the commit or run that made them. The release run
-was made on commit 28bde2e: seeds 1, 2 and 7 of one `make release` (runs
-AT to AV of `runs/pnr_routing_attempts.md`, records `runs/pnr_seed1.md`,
-`pnr_seed2.md` and `pnr_seed7.md`). Seed 3 does not finish its placement
-on that netlist (known issue 30), and seed 4, started in its place from
-another clone of the same commit, was stopped with its routing unfinished
-after about four hours, so only three seeds are reported. `runs/pnr_seed3.md` is
-the record of run AW on 2dfe083 (below). The 23 short top-level cases and
-the coverage ran on 28bde2e (`runs/tb_regression.md`). The commits after
-28bde2e change the RTL again and are described under "After the release
+The figures below name the commit or run that made them. The last release
+run was made on commit 2c73350: seeds 3, 1, 2 and 7 of one `make release`
+(runs AX to BA of `runs/pnr_routing_attempts.md`, records
+`runs/pnr_seed1.md`, `pnr_seed2.md` and `pnr_seed7.md`). Seed 3 met every
+clock in its routing log, but its routed results were removed by a second
+report step started too early, so it has no hold, crossing or record
+(known issue 30), and `runs/pnr_seed3.md` is still run AW on 2dfe083. The
+23 short top-level cases, the coverage, the seeded relock and reset cases,
+`drift`, `full_rate` and the netlist smoke case ran on 2c73350 and again on
+992f23d (`runs/tb_regression.md`, `runs/tb_seeds.md`). The commits after
+2c73350 change the RTL again and are described under "After the release
 run".
 
 ### Met
@@ -82,49 +83,53 @@ run".
   synthesized netlists of the sort, merger, resolution, spy buffers and
   projection in CI.
 - Top-level testbench against the model at the pins, in Verilator: all 23
-  short cases pass on 28bde2e, every output word and header compared with
+  short cases pass on 2c73350 and on 992f23d, every output word and header compared with
   the model, every frame placed at E + 400, every frame summary read at
   least two core cycles after its write, the crossing rules of
   `SIDE_OFFSET` and `gear_rst` asserted, and every relock flagged
   (`runs/tb_regression.md`). The summary spacing monitor was seen to fail a
   summary written two core cycles late. The seven relock and reset cases
-  pass on seeds 1 to 4 (`make tb-seeds`, `runs/tb_seeds.md`, on b3bf8a5).
-  The drift case passes on 2dfe083 with every lost frame on the drifting
+  pass on seeds 1 to 4 on 992f23d (`make tb-seeds`, `runs/tb_seeds.md`);
+  on 2c73350 they fail on seed 4 at power-up (known issue 31). The drift
+  case passes on 2c73350 and 992f23d with every lost frame on the drifting
   lane's drop counter. The short four-state run in Icarus shows no unknown
   output after reset (CI).
-- Fixed latency across moves of E: `latency_step` passes on seeds 1, 2 and
-  3 on 2dfe083, with every step flagged, every frame at E + 400 and the one
+- Fixed latency across moves of E: `latency_step` passes on seeds 1 to 3
+  on 2c73350 and on seed 4 on 992f23d, with every step flagged, every frame at E + 400 and the one
   frame at the 40-bit return left out as the specification allows
   (`runs/tb_latency_step.md`).
-- Full-length run: `make full-length` (case `full_rate`) passes on the RTL
-  of 4c166ea, 10,017 events at full occupancy on all 30 lanes, every frame
+- Full-length run: `make full-length` (case `full_rate`) passes on 2c73350
+  (10,017 events) and 992f23d (10,083 events), at full occupancy on all 30 lanes, every frame
   at E + 400 and equal to the model, with spy block reads over Ethernet at
-  18.216 reads per us against the stated 18.2, in 18 minutes on a loaded
+  18.216 reads per us against the stated 18.2, in 11 minutes on a loaded
   machine (`runs/tb_full_rate.md`).
 - Fixed latency for any left-to-right offset in the phase-check window in
   simulation: the left grid alignment (design review L1 to L7) puts the
   left edge clock 5 ns behind the right at every lock, and the six offset
   cases pass on 67c53d5 (`runs/tb_left_alignment.md`).
-- Line coverage: the 23 short cases cover 2,840 of 3,002 RTL lines (94.6%,
-  target 90%) on 28bde2e (`runs/tb_coverage.md`).
-- Netlist smoke test: the smoke case passes on the synthesized netlist of
-  the RTL of 4c166ea in Verilator (40 events, `runs/tb_netlist_smoke.md`).
+- Line coverage: the 23 short cases cover 2,866 of 3,017 RTL lines (95.0%,
+  target 90%) on 992f23d and 2,857 of 3,007 on 2c73350
+  (`runs/tb_coverage.md`).
+- Netlist smoke test: the smoke case passes on the synthesized netlists of
+  2c73350 (40 events) and 992f23d (107 events) in Verilator
+  (`runs/tb_netlist_smoke.md`).
 - The whole device synthesizes, packs, places and routes on the frozen pin
   list with the floorplan of `flow/floorplan.py`, with no allow-fail or
-  allow-unconstrained option: 59,607 logic cells (71%), 60,361 FFs (72%),
-  155 EBRs (74%), 132 multipliers (85%) on 28bde2e. The route step times
-  every clock at its own target (`flow/route_clocks.py`). On the release
-  run of 28bde2e the core clock meets 120 MHz on seeds 2 and 7 (125.2 and
-  122.0 MHz), the left and right lane clocks and the RGMII receive clock
-  meet on every seed, and the system clock misses on every seed (known
+  allow-unconstrained option. The route step times every clock at its own
+  target (`flow/route_clocks.py`). On the release run of 2c73350 the system
+  clock meets 125 MHz on every seed (130.0 to 151.9 MHz), the left lane and
+  RGMII receive clocks meet on every seed, the core clock meets on seeds 3
+  and 7 (122.5 and 125.8 MHz) and misses on seeds 1 and 2, and the right
+  lane clock misses on seed 7 (99.9 MHz). Seed 3 meets every clock (known
   issue 1).
-- Hold: `scripts/check_hold.py`, with common-path credit, passes on every
-  seed of 28bde2e, and no register is clocked over fabric routing (every
+- Hold: `scripts/check_hold.py`, with common-path credit, passes on seeds
+  1, 2 and 7 of 2c73350, and no register is clocked over fabric routing (every
   clock arrives on the primary network, which the SDF gives zero delay,
   known issue 20).
-- Crossings: `scripts/check_crossings.py` passes on seeds 2 and 7 of
-  28bde2e, with all 1,048 marked crossing bits found and no unmarked
-  crossing (seed 1, known issue 2).
+- Crossings: `scripts/check_crossings.py` passes on seeds 1 and 2 of
+  2c73350, with all 1,048 marked crossing bits found, no unmarked crossing,
+  and the receive FIFO's write reset inside its bound. Seed 7 fails on one
+  bit (known issue 2).
 - Interface timing budgets for the LVDS inputs and outputs, RGMII, MDIO
   and the reference input are in the specification, every figure marked
   datasheet, routed, derived or assumed.
@@ -132,37 +137,29 @@ run".
 
 ### Open
 
-See the known issues below. In short: on the release run of 28bde2e the
-system clock misses 125 MHz on every seed (116.7 to 123.4 MHz) from one
-path inside the clocking unit, and the core clock misses on seed 1 (118.8
-MHz) on one merger path, so no two seeds have every clock met. Seed 3 of
-2dfe083, which has the merger change, meets every clock, but it is one
-seed, and the crossing check fails there and on seed 1 of 28bde2e on the
-receive FIFO's write reset. The release condition needs a `make release`
-of one commit with every clock, hold and crossing met on seed 3 and one
-other seed. The built rules of the model miss five of its six merging and
-sort targets. Release 1.0 is not made: it waits for the timing closure.
+See the known issues below. In short: on the release run of 2c73350 seed 3
+meets every clock, but its hold and crossing checks were lost, seeds 1 and
+2 miss the core clock on one core register read path that 992f23d
+registers, and seed 7 misses the right lane clock by 0.011 ns and one
+crossing bound by 0.04 ns. So the release
+condition (every clock, hold and crossing on seed 3 and one other seed of
+one `make release`) is not met. The commits after 2c73350 are not routed.
+The built rules of the model miss five of its six merging and sort
+targets. Release 1.0 is not made: it waits for the timing closure.
 
 ### After the release run
 
-The commits after 28bde2e change the RTL as follows. Each passed the unit
-tests of the units it changes, and the top-level cases named.
+The commits after 2c73350 change the RTL as follows. Each passed the unit
+tests of the units it changes, and 992f23d passed the 23 short cases, the
+seeded cases on seeds 1 to 4, `latency_step` on seed 4, `drift`,
+`full_rate` and the netlist smoke case.
 
 | Commit | Change | Checked |
 |---|---|---|
-| 3a5e07b | MDIO released on the edge that takes `mdc` low, frame register without reset | new MDIO unit testbench, `tm_sys` and interface tests |
-| 41c34c1 | merger pair decision inside the carry chain | merger 180.0 to 180.2 MHz out of context, lockstep over 8 million cycles |
-| 2dfe083 | no launch after a return of E, tag taken anew after a skipped launch | `latency_step` seeds 1 to 3, `smoke`, `relock_left`, `slip_return`, `relock_right`, `late_lane`, `dead_lane`, `stale_slot`, `config_write`, `drift` |
-| e6977f5 | sort insertion flags and registered keys | `tm_sort` 224.8 to 238.8 MHz out of context, lockstep over 8.9 million cycles |
-| de45a48 | first launch after a core restart | new launch sequence, slot reader gap, input end and output return tests, `smoke`, `reset_core` |
-| 4c166ea | registered loss condition in the clock sequencer | `tm_clocking` tests, `relock_left`, `reset_system` |
+| ec5d1ac | the PLLs lock during the monitor's last three windows, and the stop, divide and restart steps are 128 ns apart, so start-up and relock meet 200 us for all 16 phase tries | clocking unit tests (60 passed), forced 16-try runs at 187.6 us from power-up and 164.9 us after a return, `runs/tb_seeds.md` |
+| 992f23d | core register read word selected by registered one-hot selects in the reply cycle | interface and `tm_sys` tests, the 23 short cases |
 
-Seed 3 of 2dfe083 was placed and routed on its own (run AW,
-`runs/pnr_seed3.md`). Every clock meets its target there: core 124.0 MHz,
-system 133.3, left 109.9, right 108.6, RGMII receive 174.8, and hold
-passes. The crossing check fails on the receive FIFO's write reset (8.38 ns
-against 8.00, known issue 2). It is one seed, not a release run. The
-commits after 2dfe083 were not placed or routed.
+Neither is placed or routed.
 
 ## Known issues
 
@@ -171,8 +168,8 @@ not built, with its reason.
 
 | # | Issue | Reason and state |
 |---|---|---|
-| 1 | The system clock misses 125 MHz on every seed of the release run of 28bde2e: 123.4, 118.3 and 116.7 MHz on seeds 1, 2 and 7 (runs AT to AV). The core clock meets 120 MHz on seeds 2 and 7 (125.2 and 122.0) and misses on seed 1 (118.8). The left lane (109.8 to 112.3), right lane (101.5 to 109.4) and RGMII receive clocks (194.7 to 196.6) meet on every seed. So no seed of the release run has every clock met, and the release condition (every clock on the committed seed and one other) is not met. Seed 3 of 2dfe083 (run AW, one seed, not a release run) meets every clock: core 124.0, system 133.3. | Every failing system endpoint (2, 3 and 7 per seed) is inside the clocking unit: the lock flag copy through the loss condition and six LUT levels into the sequencer's alignment part, with up to 4.7 ns of routing in one hop across the device. 4c166ea registers the loss condition; it is not routed. The core's only failing endpoint on seed 1 is a boundary merger's pair decision (0.085 ns, a 26-level path that is mostly carry chain), which 41c34c1 moves into the chain; also not routed. The core rose from 103.7 to 106.8 MHz on 67c53d5 to 118.8 to 125.2 on 28bde2e with the register request pipeline, the finder windows, the lane read registers and the start copies, each from the endpoint analysis of `scripts/setup_paths.py` (`runs/pnr_routing_attempts.md`). |
-| 2 | The crossing check fails on seed 1 of the release run of 28bde2e and on run AW (seed 3 of 2dfe083) on two bits: the receive FIFO's write reset into its RGMII-side synchronizer is routed at 8.30 and 8.38 ns against its 8.00 ns reset bound. Seeds 2 and 7 pass, and the output path's `summary_ok` capture, which failed on three seeds of 67c53d5, now passes as a plain copy. Every one of the 1,048 marked crossing bits is found, with no unmarked crossing. | `scripts/check_crossings.py` on the routed netlists, with delays into logic cells taken from the SDF and every block RAM on two clocks taken as a crossing. The reset needs its source placed next to the synchronizer or a bound from the specification's reset arithmetic; neither is done. The gearing reset (35 bits at the I/O resets) and `SIDE_OFFSET` pass by rules that every RTL case asserts. |
+| 1 | No seed of the release run of 2c73350 has every clock, hold and crossing checked and met. Seed 3 (run AX) meets every clock in its routing log: core 122.5, system 132.9, left 112.3, right 101.4 and RGMII receive 171.8 MHz, but its hold and crossing checks were lost (issue 30). The core clock misses on seeds 1 and 2 (114.3 and 116.3 MHz) and the right lane clock on seed 7 (99.9 MHz); the system clock meets on every seed (130.0 to 151.9). | Every failing core endpoint on seeds 1 and 2 is the core register read from `request_address` through the decode and read multiplexer into `access_read_word` (7 and 8 LUT levels, 6.9 ns of routing), which 992f23d takes from registered one-hot selects; not routed. The system clock misses of 28bde2e were removed by the registered loss condition of 4c166ea. The right lane miss of seed 7 is one endpoint at -0.011 ns, from the right lane reset synchronizer through six LUT levels and 8.5 ns of routing into lane 20's aligner; not fixed (`runs/pnr_seed7.md`). |
+| 2 | The crossing check passes on seeds 1 and 2 of 2c73350, the receive FIFO's write reset among them. On seed 7 it fails on one bit, the grid detector's right sample, routed at 2.54 ns against its 2.50 ns phase bound. It was not run on seed 3 of that run. Run AW (seed 3 of 2dfe083) and seed 1 of 28bde2e failed on that reset at 8.38 and 8.30 ns against its 8.00 ns bound. | 2c73350 gives the system reset a register of one load next to the synchronizer. The gearing reset (35 bits at the I/O resets) and `SIDE_OFFSET` pass by rules that every RTL case asserts. |
 | 3 | With the built rules the model reaches a merging efficiency of 96.55% (target at least 99.0%), chains of two with one survivor 95.48% (99.0%), close-pair wrong merges 1.61% (at most 1.0%), particles losing every candidate 0.73% (0.1%) and a truth sort of 97.21% (99.5%) (`runs/model_efficiency.md`). The third attempt's rules reach 98.37%, 98.36%, 0.87% (met), 0.54% and 98.52%, and with the study's combined finder 98.75%, 98.67%, 0.84%, 0.45% and 99.20% (`runs/model_merge_attempt3.md`). | Three attempts: window and weight tuning, finder member rules, and pair weights with exclusive members and a layer test. The remaining misses come from the finder filling a layer whose own tracklet is missing with a close partner's tracklet; with a finder that never mixes, the new merger meets every target. The third attempt is in the model and the specification, marked as not built, and not in the RTL: it would need 32 more EBRs, about 3,450 more logic cells, one more finder cycle and about 2,520 more wires into the middle of the device, where the core clock already misses. Exclusive members also lower the finder efficiency from 94.90% to 93.55%, and the close-pair margin is thin (0.87% and 0.93% on seeds 1 and 2). |
 | 4 | The event that a return of E leaves without a launch has no summary, so its lane drops are not counted in `DROP_COUNT`, and a latency-step bit that the slot reader holds goes to the next launch. After a window without a launch, and after a forward step across the end of the frame period, the tag is taken anew from the lowest source lane, so a wrong tag on that lane drops the event's other lanes. | The return fix (2dfe083) gives no launch to a window whose E is before the one before, and `latency_step` now passes on seeds 1 to 3. No case reads the counters around a return. The tag rule is the same as after every latch of E; `tests/rtl/test_tm_slot_reader_gaps.py` shows the drop with a wrong tag on lane 0. |
 | 5 | The left grid alignment is exact in simulation for any left PLL input delay, and on a device only up to terms that no tool gives: the launch and duty-cycle differences of the grid detector, the lane clock against the edge clock at the IDDRX2F, and drift after lock, which nothing corrects. | Design review L6 and L7. The `PHASESEL` and `PHASEDIR` coding, the step of a VCO eighth on the falling edge of `PHASESTEP` and glitch-free stepping come from the Trellis `ecppll` template only, since no Lattice document was available. The 200 us relock time holds for the models; the device PLL lock time is not known. `align_steps`, `align_fault` and `phase_fault` are not in the register map. The netlist simulation of the detector has no launch delay, so its result there depends on the simulator's order of events. |
@@ -200,5 +197,5 @@ not built, with its reason.
 | 27 | A merger start while its operand select is still on the differences (a restart at count 5 or later, or a start in the cycle of `done`) squares a difference in slot 0 instead of scaling candidate 0. | `tm_core` starts a merger once per event, at least 48 cycles apart, so the design never does it. |
 | 28 | nextpnr times a MULT18X18D with only its A input registered as if neither input were registered, and it does not time the multiplier's internal path from the pipeline register to the output register. | The projection path registers only A (`runs/ooc_tm_projection.md`). The first is pessimistic, the second is not checked. |
 | 29 | Small synchronous resets are built in LUTs, which costs 1,729 logic cells in the whole design. | nextpnr allows one LSR net per tile, and the placer's legalisation hung on the netlists before the change (`runs/pnr_routing_attempts.md`). |
-| 30 | Seed 3 does not finish its placement on the netlist of 28bde2e: the annealing refinement of the first placement stops making progress after iteration 10, twice at the same figures. | nextpnr has an open report of the same kind for its annealing placer on another device. The flow now stops a tool that writes nothing for 30 minutes (`TM_STALL_SECONDS`), so the seed fails instead of holding `make release`. Seed 4 was started in its place and had not finished routing after about four hours. Seed 3 places and routes on the netlist of 2dfe083 (run AW), so the hang depends on the netlist. |
-| 31 | `latency_step` on seed 4 fails on start-up, not at a step: the output starts at event 511, after five tries of the divider phase, past the case's start-up limit of 500, so events 500 to 507 are missing. | Run on 2dfe083 and on 28bde2e, both the same; the return itself passes on seed 4 on 2dfe083. The start-up limit of the case and the number of phase tries were not looked into. |
+| 30 | Seed 3 of the release run of 2c73350 has no record: a second report step of that seed, started by hand while its flow was still writing its outputs, found no finished run and started the seed again in the same folder, which removed the routed results. Seed 3 did not finish its placement on the netlist of 28bde2e. | The report step may only be started after the seed's flow has ended; `make release` does so. Seed 3 placed on 2dfe083 and 2c73350. The flow stops a tool that writes nothing for 30 minutes (`TM_STALL_SECONDS`). |
+| 31 | On 2c73350 every seeded case (`latency_step` and the seven relock and reset cases) fails on testbench seed 4 at power-up: the left divider comes up in the rejected phase four times, each rejected try cost 2.95 us, and the output started at about 205 us against the 200 us (500-frame) limit. | ec5d1ac locks the PLLs during the monitor's last windows and spaces the restart steps 128 ns apart, so a try costs 1.42 us and 16 tries end at 187.6 us; all cases pass on seed 4 on 992f23d. Not placed or routed. |

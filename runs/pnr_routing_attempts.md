@@ -765,6 +765,52 @@ run.
 FAIL system_unit.rx_fifo.write_reset_sync.reset_chain[0]: routed delay 8.38 ns exceeds its reset bound 8.00 ns
 ```
 
+### The release run of 2c73350 (runs AX to BA)
+
+Runs AX to BA are seeds 3, 1, 2 and 7 of one `make release` from a clean
+clone of 2c73350, which adds to run AW's RTL the sort rewrite, the
+registered loss condition of the clock sequencer, the first-launch fix and
+the receive FIFO's reset register. Every seed placed, seed 3 among them, and
+router1 took 5,240 to 14,665 s beside the testbench runs.
+
+| Run | Seed | Placed wirelength | router1 s | Core MHz (120) | Left MHz (100) | Right MHz (100) | System MHz (125) | RGMII MHz (125) | Hold | Crossing failures |
+|---|---|---|---|---|---|---|---|---|---|---|
+| AX | 3 | not kept | not kept | 122.5 | 112.3 | 101.4 | 132.9 | 171.8 | not checked | not checked |
+| AY | 1 | 817,134 and 743,714 | 11,034 | 114.3 | 107.0 | 110.6 | 151.9 | 186.6 | passes | 0 |
+| AZ | 2 | 810,232 and 726,101 | 5,240 | 116.3 | 110.7 | 116.3 | 148.8 | 192.8 | passes | 0 |
+| BA | 7 | 807,185 and 748,882 | 14,665 | 125.8 | 109.8 | 99.9 | 130.0 | 182.9 | passes | 1 |
+
+Seed 3 met every clock in its routing log (the figures above, read from
+`nextpnr.log` when routing ended). Its record was lost. A second
+`scripts/pnr_report.py --seed 3` was started by hand while the flow of that
+seed was still writing its outputs, found no finished run, started the seed
+again in the same folder and so removed the routed results, and the
+release run's own report step then started it once more. Both were
+stopped, so seed 3 has no hold or crossing check, no setup analysis and no
+record, and `runs/pnr_seed3.md` is still run AW's. The report of a seed
+must not be started before the flow of that seed has ended.
+
+The system clock now meets on every seed (130.0 to 151.9 MHz, against
+116.7 to 123.4 on 28bde2e), so the registered loss condition removed its
+only failing path. The receive FIFO's reset crossing passes on seeds 1 and
+2. The core clock misses on seeds 1 and 2 on one path only, the core
+register read from `request_address` through the decode and the read
+multiplexer into `access_read_word` (7 and 8 LUT levels, about 6.9 ns of
+routing, the first hop from the request register at (63,9) to the decode at
+(60,45)). 992f23d selects the read word from registered one-hot selects in
+the reply cycle. The right lane clock misses on seed 7 by 0.011 ns on one
+endpoint, from the right lane reset synchronizer of the clocking unit
+through six LUT levels and 8.5 ns of routing into a lane aligner's `shift`
+(lane 20). On the same seed the crossing check fails on the grid detector's
+right sample, routed at 2.54 ns against its 2.50 ns phase bound.
+
+```
+AZ  core_clk  -0.262 ns  core_regs.request_address -> core_regs.access_read_word  (7 levels, 1.66 ns logic, 6.94 ns routing)
+AY  core_clk  -0.416 ns  core_regs.request_address -> core_regs.access_read_word  (8 levels, 1.84 ns logic, 6.91 ns routing)
+BA  right_clk -0.011 ns  clocks.right_reset -> lanes[20].receiver.align.shift  (6 levels, 1.48 ns logic, 8.54 ns routing)
+BA  FAIL clocks.grid.right_sample[0]: routed delay 2.54 ns exceeds its phase bound 2.50 ns
+```
+
 ## Fixes
 
 - The floorplan, now applied by the flow before placement.

@@ -1,13 +1,13 @@
 # Full place and route, seed 1
 
-Commit 28bde2e, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow/floorplan.py --placer static --seed 1 --threads 3 --no-route, placed 2 times with the multipliers and block RAMs of each later pass fixed near their logic in the pass before, then routed from the last placement with --no-pack --no-place --router router1, timing-driven, no allow-fail or allow-unconstrained option.
+Commit 2c73350, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow/floorplan.py --placer static --seed 1 --threads 3 --no-route, placed 2 times with the multipliers and block RAMs of each later pass fixed near their logic in the pass before, then routed from the last placement with --no-pack --no-place --router router1, timing-driven, no allow-fail or allow-unconstrained option.
 
 ## Utilization
 
 | Resource | Used | Available |
 |---|---|---|
-| LUT4 and carry | 59607 | 83640 |
-| FF | 60361 | 83640 |
+| LUT4 and carry | 60118 | 83640 |
+| FF | 60838 | 83640 |
 | EBR | 155 | 208 |
 | MULT18X18D | 132 | 156 |
 | PLL | 3 | 4 |
@@ -17,12 +17,12 @@ Commit 28bde2e, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow
 
 | Clock | Achieved MHz | Target MHz | Met |
 |---|---|---|---|
-| $glbnet$left_clk | 110.9 | 100.0 | yes |
-| $glbnet$rgmii_rxc$TRELLIS_IO_IN | 194.7 | 125.0 | yes |
-| $glbnet$right_clk | 101.5 | 100.0 | yes |
-| $glbnet$sys_clk | 123.4 | 125.0 | no |
-| clocks.core_clk_free | 544.7 | 120.0 | yes |
-| core_clk | 118.8 | 120.0 | no |
+| $glbnet$left_clk | 107.0 | 100.0 | yes |
+| $glbnet$rgmii_rxc$TRELLIS_IO_IN | 186.6 | 125.0 | yes |
+| $glbnet$right_clk | 110.6 | 100.0 | yes |
+| $glbnet$sys_clk | 151.9 | 125.0 | yes |
+| clocks.core_clk_free | 263.3 | 120.0 | yes |
+| core_clk | 114.3 | 120.0 | no |
 
 The targets are those that the routing log (nextpnr.log) states for each clock, the same as the placement's (place1.log); flow/route_clocks.py applies them to the placed netlist before routing.
 
@@ -73,87 +73,91 @@ FAIL X2/Y95/0_-1_PLLCSOUT_PLLREFCS->0_-1_CLKI_PLL: no Trellis timing class for t
 
 ```
 Critical path report for clock '$glbnet$left_clk' (posedge -> posedge):
-1.48 ns logic, 7.55 ns routing
+1.76 ns logic, 7.59 ns routing
 Critical path report for clock 'clocks.core_clk_free' (posedge -> negedge):
-0.40 ns logic, 0.52 ns routing
-Critical path report for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN' (posedge -> posedge):
-2.13 ns logic, 3.00 ns routing
+0.40 ns logic, 1.50 ns routing
 Critical path report for clock 'core_clk' (posedge -> posedge):
-2.92 ns logic, 5.50 ns routing
+1.84 ns logic, 6.91 ns routing
+Critical path report for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN' (posedge -> posedge):
+2.19 ns logic, 3.17 ns routing
 Critical path report for clock '$glbnet$right_clk' (posedge -> posedge):
-1.94 ns logic, 7.91 ns routing
+1.84 ns logic, 7.20 ns routing
 Critical path report for clock '$glbnet$sys_clk' (posedge -> posedge):
-1.48 ns logic, 6.63 ns routing
+1.04 ns logic, 5.54 ns routing
 Critical path report for cross-domain path '<async>' -> 'posedge $glbnet$sys_clk':
-0.00 ns logic, 6.02 ns routing
+0.00 ns logic, 4.66 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
-1.29 ns logic, 3.08 ns routing
+1.12 ns logic, 3.12 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.01 ns routing
-Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge core_clk':
-0.40 ns logic, 2.28 ns routing
-Critical path report for cross-domain path 'negedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
-0.40 ns logic, 1.29 ns routing
-Critical path report for cross-domain path 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN' -> 'posedge $glbnet$sys_clk':
-0.86 ns logic, 0.81 ns routing
-Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
-2.02 ns logic, 5.28 ns routing
-Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 0.96 ns routing
-Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge core_clk':
-1.38 ns logic, 3.65 ns routing
-Critical path report for cross-domain path 'negedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
 0.40 ns logic, 1.27 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge core_clk':
+0.40 ns logic, 0.98 ns routing
+Critical path report for cross-domain path 'negedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
+0.40 ns logic, 1.23 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN' -> 'posedge $glbnet$sys_clk':
+0.86 ns logic, 1.28 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
+1.84 ns logic, 4.87 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$sys_clk':
+0.40 ns logic, 1.24 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge core_clk':
+1.38 ns logic, 2.95 ns routing
+Critical path report for cross-domain path 'negedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
+0.40 ns logic, 0.80 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> '<async>':
-0.40 ns logic, 5.90 ns routing
+0.40 ns logic, 6.89 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$left_clk':
-0.50 ns logic, 5.06 ns routing
+1.20 ns logic, 4.16 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN':
-0.86 ns logic, 3.87 ns routing
+0.86 ns logic, 1.42 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$right_clk':
-1.20 ns logic, 5.05 ns routing
+1.20 ns logic, 5.55 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge clocks.core_clk_free':
-0.40 ns logic, 0.58 ns routing
+0.40 ns logic, 1.06 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge core_clk':
-0.68 ns logic, 1.42 ns routing
+0.40 ns logic, 1.74 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$left_clk':
-0.40 ns logic, 1.57 ns routing
+0.40 ns logic, 2.04 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$right_clk':
-0.40 ns logic, 0.74 ns routing
+0.40 ns logic, 1.27 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 0.85 ns routing
+0.40 ns logic, 0.78 ns routing
 ```
 
-Worst clock against its target, $glbnet$sys_clk:
+Worst clock against its target, core_clk:
 
 ```
-clk-to-q  0.40  0.40 Source clocks.ref_locked_copy_TRELLIS_FF_Q.Q
-routing  4.47  4.87 Net clocks.left_locked_copy_LUT4_B_Z_LUT4_Z_2_D[1] (92,13) -> (57,74)
-logic  0.18  5.05 Source clocks.left_locked_copy_LUT4_C.F
-routing  0.03  5.08 Net clocks.aligned_LUT4_A_Z_LUT4_Z_2_C[2] (57,74) -> (57,74)
-logic  0.18  5.26 Source clocks.aligned_LUT4_A_Z_LUT4_Z_1_C_LUT4_Z_B_LUT4_Z.F
-routing  0.71  5.97 Net clocks.aligned_LUT4_A_Z_LUT4_Z_1_C_LUT4_Z_B[0] (57,74) -> (53,74)
-logic  0.18  6.15 Source clocks.aligned_LUT4_A_Z_LUT4_Z_1_C_LUT4_Z_B_LUT4_C.F
-routing  0.52  6.67 Net clocks.aligned_LUT4_A_Z_LUT4_Z_1_C[3] (53,74) -> (54,74)
-logic  0.18  6.85 Source clocks.aligned_LUT4_C_Z_LUT4_Z_2_B_LUT4_C_Z_LUT4_D.F
-routing  0.32  7.17 Net clocks.aligned_LUT4_C_Z_LUT4_Z_2_B_LUT4_C_Z_LUT4_D_Z[2] (54,74) -> (54,74)
-logic  0.18  7.35 Source clocks.aligned_LUT4_A_Z_LUT4_Z_2_D_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_1_D_LUT4_Z_1.F
-routing  0.45  7.80 Net clocks.aligned_LUT4_A_Z_LUT4_Z_2_D_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_1_D[2] (54,74) -> (54,74)
-logic  0.18  7.98 Source clocks.aligned_LUT4_A_Z_LUT4_Z_2_D_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_1.F
-routing  0.12  8.10 Net clocks.aligned_LUT4_A_Z_LUT4_Z_2_D_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z[1] (54,74) -> (54,74)
-setup  0.00  8.10 Source clocks.align_part_TRELLIS_FF_Q.DI
-1.48 ns logic, 6.63 ns routing
+clk-to-q  0.40  0.40 Source core_regs.request_address_TRELLIS_FF_Q_12.Q
+routing  0.98  1.38 Net core_regs.offset[10] (73,37) -> (61,37)
+logic  0.18  1.56 Source core_regs.geometry_LUT4_Z_C_LUT4_Z_D_LUT4_Z.F
+routing  1.33  2.89 Net core_regs.geometry_LUT4_Z_C_LUT4_Z_D[3] (61,37) -> (61,43)
+logic  0.18  3.07 Source core_regs.geometry_LUT4_Z_C_LUT4_Z_D_LUT4_D.F
+routing  0.63  3.70 Net core_regs.geometry_LUT4_Z_C_LUT4_Z_D_LUT4_D_Z[3] (61,43) -> (61,43)
+logic  0.18  3.88 Source core_regs.geometry_LUT4_Z_C_LUT4_Z_D_LUT4_D_Z_LUT4_D.F
+routing  0.99  4.87 Net core_regs.geometry_LUT4_Z_C_LUT4_Z_D_LUT4_D_Z_LUT4_D_Z[3] (61,43) -> (60,47)
+logic  0.18  5.05 Source core_regs.readable_LUT4_Z_B_LUT4_Z_C_LUT4_D_C_LUT4_B_1.F
+routing  0.70  5.75 Net core_regs.readable_LUT4_Z_B_LUT4_Z_C_LUT4_D_C_LUT4_B_1_Z[2] (60,47) -> (61,47)
+logic  0.18  5.93 Source core_regs.read_word_LUT4_Z_12_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z.F
+routing  0.55  6.48 Net core_regs.read_word_LUT4_Z_12_D_LUT4_Z_D_LUT4_Z_D[3] (61,47) -> (61,45)
+logic  0.18  6.66 Source core_regs.read_word_LUT4_Z_12_D_LUT4_Z_D_LUT4_Z.F
+routing  0.45  7.12 Net core_regs.read_word_LUT4_Z_12_D_LUT4_Z_D[2] (61,45) -> (61,45)
+logic  0.18  7.30 Source core_regs.read_word_LUT4_Z_12_D_LUT4_Z.F
+routing  1.15  8.45 Net core_regs.read_word_LUT4_Z_12_D[3] (61,45) -> (60,41)
+logic  0.18  8.63 Source core_regs.read_word_LUT4_Z_12.F
+routing  0.12  8.75 Net core_regs.read_word[9] (60,41) -> (60,41)
+setup  0.00  8.75 Source core_regs.access_read_word_TRELLIS_FF_Q_11.DI
+1.84 ns logic, 6.91 ns routing
 ```
 
 ## Final timing lines
 
 ```
-Max frequency for clock                '$glbnet$left_clk': 110.85 MHz (PASS at 100.00 MHz)
-Max frequency for clock            'clocks.core_clk_free': 544.66 MHz (PASS at 120.00 MHz)
-Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 194.74 MHz (PASS at 125.00 MHz)
-ERROR: Max frequency for clock                        'core_clk': 118.79 MHz (FAIL at 120.00 MHz)
-Max frequency for clock               '$glbnet$right_clk': 101.49 MHz (PASS at 100.00 MHz)
-ERROR: Max frequency for clock                 '$glbnet$sys_clk': 123.44 MHz (FAIL at 125.00 MHz)
+Max frequency for clock                '$glbnet$left_clk': 106.96 MHz (PASS at 100.00 MHz)
+Max frequency for clock            'clocks.core_clk_free': 263.30 MHz (PASS at 120.00 MHz)
+ERROR: Max frequency for clock                        'core_clk': 114.30 MHz (FAIL at 120.00 MHz)
+Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 186.64 MHz (PASS at 125.00 MHz)
+Max frequency for clock               '$glbnet$right_clk': 110.64 MHz (PASS at 100.00 MHz)
+Max frequency for clock                 '$glbnet$sys_clk': 151.91 MHz (PASS at 125.00 MHz)
 ```
 
 ## Setup endpoints
@@ -162,66 +166,56 @@ scripts/setup_paths.py exit status 1. Its table of clock roots, the failing path
 
 | Clock root | Period ns | Clock nets | Endpoints timed | Failing | Worst slack ns | TNS ns |
 |---|---|---|---|---|---|---|
-| clocks.left_divider/CDIVX | 10.000 | $gbuf$left_clk/CLKO | 13106 of 13319 | 0 | 0.979 | 0.000 |
-| clocks.reference_pll/CLKOS | 8.333 | clocks.core_free/CLKO, clocks.core_gate/CLKO | 72305 of 73098 | 1 | -0.085 | -0.085 |
-| clocks.right_divider/CDIVX | 10.000 | $gbuf$right_clk/CLKO | 16000 of 16244 | 0 | 0.147 | 0.000 |
-| clocks.system_pll/CLKOP | 8.000 | $gbuf$sys_clk/CLKO | 9113 of 9620 | 2 | -0.101 | -0.143 |
-| rgmii_rxc$tr_io/O | 8.000 | $gbuf$rgmii_rxc$TRELLIS_IO_IN/CLKO | 421 of 443 | 0 | 2.865 | 0.000 |
+| clocks.left_divider/CDIVX | 10.000 | $gbuf$left_clk/CLKO | 13106 of 13319 | 0 | 0.651 | 0.000 |
+| clocks.reference_pll/CLKOS | 8.333 | clocks.core_free/CLKO, clocks.core_gate/CLKO | 72630 of 73423 | 4 | -0.416 | -0.541 |
+| clocks.right_divider/CDIVX | 10.000 | $gbuf$right_clk/CLKO | 16000 of 16244 | 0 | 0.962 | 0.000 |
+| clocks.system_pll/CLKOP | 8.000 | $gbuf$sys_clk/CLKO | 9115 of 9623 | 0 | 1.417 | 0.000 |
+| rgmii_rxc$tr_io/O | 8.000 | $gbuf$rgmii_rxc$TRELLIS_IO_IN/CLKO | 421 of 443 | 0 | 2.642 | 0.000 |
 
-Failing paths of clocks.reference_pll/CLKOS by top-level unit pair, 2 launch and capture register pairs in 1 top-level unit pairs:
-
-| Launch | Capture | Endpoints | Register pairs | Worst slack ns | Levels | Logic ns | Routing ns |
-|---|---|---|---|---|---|---|---|
-| core.boundary[N] | core.boundary[N] | 1 | 2 | -0.085 | 26 | 2.918 | 5.500 |
-
-Failing paths of clocks.system_pll/CLKOP by top-level unit pair, 2 launch and capture register pairs in 1 top-level unit pairs:
+Failing paths of clocks.reference_pll/CLKOS by top-level unit pair, 5 launch and capture register pairs in 1 top-level unit pairs:
 
 | Launch | Capture | Endpoints | Register pairs | Worst slack ns | Levels | Logic ns | Routing ns |
 |---|---|---|---|---|---|---|---|
-| clocks | clocks | 2 | 2 | -0.101 | 6 | 1.475 | 6.626 |
+| core_regs | core_regs | 4 | 5 | -0.416 | 8 | 1.835 | 6.914 |
 
 ```
 Worst slack of each clock net pair against the critical path that nextpnr reports for it:
 | nextpnr clock pair | nextpnr slack ns | Slack here ns | Result |
 |---|---|---|---|
-| posedge $glbnet$left_clk -> posedge $glbnet$left_clk | 0.979 | 0.979 | agrees, endpoint here lanes[2].receiver.align.move_left_TRELLIS_FF_Q_2/DI, nextpnr lanes[2].receiver.align.move_left_TRELLIS_FF_Q_2/DI |
-| posedge clocks.core_clk_free -> negedge clocks.core_clk_free | 3.248 | 3.249 | agrees, endpoint here clocks.core_enable_TRELLIS_FF_Q/M, nextpnr clocks.core_enable_TRELLIS_FF_Q/M |
-| posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN -> posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN | 2.865 | 2.865 | agrees, endpoint here system_unit.rx_fifo.base_LUT4_Z_10_D_TRELLIS_FF_Q/DI, nextpnr system_unit.rx_fifo.base_LUT4_Z_10_D_TRELLIS_FF_Q/DI |
-| posedge core_clk -> posedge core_clk | -0.085 | -0.085 | agrees, endpoint here core.boundary[0].merger.decided[0]_TRELLIS_FF_Q_16/M, nextpnr core.boundary[0].merger.decided[0]_TRELLIS_FF_Q_16/M |
-| posedge $glbnet$right_clk -> posedge $glbnet$right_clk | 0.147 | 0.147 | agrees, endpoint here lanes[21].receiver.align.aligned_TRELLIS_FF_Q/LSR, nextpnr lanes[21].receiver.align.aligned_TRELLIS_FF_Q/LSR |
-| posedge $glbnet$sys_clk -> posedge $glbnet$sys_clk | -0.101 | -0.101 | agrees, endpoint here clocks.align_part_TRELLIS_FF_Q/DI, nextpnr clocks.align_part_TRELLIS_FF_Q/DI |
-Run time 58 s.
+| posedge $glbnet$left_clk -> posedge $glbnet$left_clk | 0.651 | 0.651 | agrees, endpoint here lanes[1].receiver.align.timer_TRELLIS_FF_Q_9/LSR, nextpnr lanes[1].receiver.align.timer_TRELLIS_FF_Q_9/LSR |
+| posedge clocks.core_clk_free -> negedge clocks.core_clk_free | 2.268 | 2.268 | agrees, endpoint here clocks.core_enable_TRELLIS_FF_Q/M, nextpnr clocks.core_enable_TRELLIS_FF_Q/M |
+| posedge core_clk -> posedge core_clk | -0.416 | -0.416 | agrees, endpoint here core_regs.access_read_word_TRELLIS_FF_Q_11/DI, nextpnr core_regs.access_read_word_TRELLIS_FF_Q_11/DI |
+| posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN -> posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN | 2.642 | 2.642 | agrees, endpoint here system_unit.rx_fifo.base_LUT4_Z_5_D_TRELLIS_FF_Q/DI, nextpnr system_unit.rx_fifo.base_LUT4_Z_5_D_TRELLIS_FF_Q/DI |
+| posedge $glbnet$right_clk -> posedge $glbnet$right_clk | 0.962 | 0.962 | agrees, endpoint here lanes[23].receiver.align.move_left_TRELLIS_FF_Q_2/DI, nextpnr lanes[23].receiver.align.move_left_TRELLIS_FF_Q_2/DI |
+| posedge $glbnet$sys_clk -> posedge $glbnet$sys_clk | 1.417 | 1.417 | agrees, endpoint here spy_buffers.partial_TRELLIS_FF_Q_26/LSR, nextpnr spy_buffers.partial_TRELLIS_FF_Q_26/LSR |
+Run time 24 s.
 ```
 
 ```
-FAIL 3 endpoints miss setup
+FAIL 4 endpoints miss setup
 ```
 
 ## Clock crossings
 
-scripts/check_crossings.py exit status 1. Its summary, its failures grouped by net with bus indices removed, and the first ten failures:
+scripts/check_crossings.py exit status 0. Its summary, its failures grouped by net with bus indices removed, and the first ten failures:
 
 ```
-check_crossings: 1048 marked crossing bits, 0 unmarked, 35 accepted by rule (gear_rst), 72 block RAMs on two clocks, 41 RTL marks located, 2 failures
-GROUP 1 system_unit.rx_fifo.write_reset_sync.reset_chain: routed delay exceeds its reset bound
-GROUP 1 system_unit.rx_fifo.write_reset: routed delay exceeds its reset bound
-FAIL system_unit.rx_fifo.write_reset_sync.reset_chain[0]: routed delay 8.30 ns exceeds its reset bound 8.00 ns
-FAIL system_unit.rx_fifo.write_reset: routed delay 8.30 ns exceeds its reset bound 8.00 ns
+check_crossings: 1048 marked crossing bits, 0 unmarked, 35 accepted by rule (gear_rst), 72 block RAMs on two clocks, 41 RTL marks located, 0 failures
 ```
 
 ## Hold
 
 scripts/check_hold.py passed.
 
-check_hold: /var/cache/track-merger/rel2/build/flow/pnr-s1-5cba89b5dee3d60a/tm_top.sdf, 1957089 lines, 120417 cells, 354549 interconnect arcs, 297240 cell arcs, 112724 register endpoints
+check_hold: /var/cache/track-merger/rel/build/flow/pnr-s1-14e7c018b31850ca/tm_top.sdf, 1971175 lines, 121405 cells, 356812 interconnect arcs, 299545 cell arcs, 113052 register endpoints
 
 | Clock | Endpoints checked | Worst hold slack ns | Violations | Without credit ns | Clock arrival ns |
 |---|---|---|---|---|---|
 | clocks.left_divider/CDIVX | 13106 of 13319 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| clocks.reference_pll/CLKOS | 72305 of 73098 | 0.258 | 0 | 0.258 | 0.150 to 0.150 |
+| clocks.reference_pll/CLKOS | 72630 of 73423 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
 | clocks.right_divider/CDIVX | 16000 of 16244 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| clocks.system_pll/CLKOP | 9113 of 9620 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| rgmii_rxc$tr_io/O | 421 of 443 | 0.359 | 0 | 0.359 | 0.250 to 0.250 |
+| clocks.system_pll/CLKOP | 9115 of 9623 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| rgmii_rxc$tr_io/O | 421 of 443 | 0.361 | 0 | 0.361 | 0.250 to 0.250 |
 
 ```
 Cross-clock: 1121 endpoint paths come from registers of another clock. They are not checked here and are bounded by scripts/check_crossings.py.
@@ -239,40 +233,32 @@ Cross-clock: 1121 endpoint paths come from registers of another clock. They are 
   clocks.system_pll/CLKOP -> clocks.right_divider/CDIVX: 103
   clocks.system_pll/CLKOP -> rgmii_rxc$tr_io/O: 17
   rgmii_rxc$tr_io/O -> clocks.system_pll/CLKOP: 17
-No launching register: 820 endpoints are reached only from ports, constants or clock and PLL outputs, or not at all.
+No launching register: 821 endpoints are reached only from ports, constants or clock and PLL outputs, or not at all.
 Distributed RAM: 188 outputs launched by their write clock 0.706 ns after it, from the Trellis database, as the SDF has no arc for them.
 I/O registers: 190 clock-to-output arcs of the SDF cut to 0.281 ns, the smallest in the Trellis database.
 Common path credit: 0 endpoints fail without it and are checked again over every launch register, with the shared part of the two clock paths counted once. A shared SDF segment gives its whole max - min, and pips shared inside one routed clock net give the smallest spread that the Trellis database allows (with routed netlist). The other endpoints keep the figure without credit, which is a lower bound.
-Clock buffer outputs: 61075 of 61079 routed arcs have zero delay in the SDF. nextpnr gives the primary clock network no delay, so these figures hold no skew, insertion delay or credit of that network, and hold between two of its clocks is not shown here.
+Clock buffer outputs: 61552 of 61556 routed arcs have zero delay in the SDF. nextpnr gives the primary clock network no delay, so these figures hold no skew, insertion delay or credit of that network, and hold between two of its clocks is not shown here.
 Worst paths:
-1. slack 0.258 ns on clocks.reference_pll/CLKOS: data 0.680 ns, capture clock 0.150 ns (min 0.150), hold 0.272 ns
-        0.150  core_regs.pending_index_TRELLIS_FF_Q/CLK
-        0.479  core_regs.pending_index_TRELLIS_FF_Q/Q
-        0.632  core_regs.counters.0.16$RAMW_SLICE/D0
-        0.632  core_regs.counters.0.16$RAMW_SLICE/WADO0
-        0.680  core_regs.counters.0.16$DPRAM_COMB3/WAD0
-2. slack 0.258 ns on clocks.reference_pll/CLKOS: data 0.680 ns, capture clock 0.150 ns (min 0.150), hold 0.272 ns
-        0.150  core_regs.pending_index_TRELLIS_FF_Q/CLK
-        0.479  core_regs.pending_index_TRELLIS_FF_Q/Q
-        0.632  core_regs.counters.0.16$RAMW_SLICE/D0
-        0.632  core_regs.counters.0.16$RAMW_SLICE/WADO0
-        0.680  core_regs.counters.0.16$DPRAM_COMB2/WAD0
-3. slack 0.258 ns on clocks.reference_pll/CLKOS: data 0.680 ns, capture clock 0.150 ns (min 0.150), hold 0.272 ns
-        0.150  core_regs.pending_index_TRELLIS_FF_Q/CLK
-        0.479  core_regs.pending_index_TRELLIS_FF_Q/Q
-        0.632  core_regs.counters.0.16$RAMW_SLICE/D0
-        0.632  core_regs.counters.0.16$RAMW_SLICE/WADO0
-        0.680  core_regs.counters.0.16$DPRAM_COMB1/WAD0
-4. slack 0.258 ns on clocks.reference_pll/CLKOS: data 0.680 ns, capture clock 0.150 ns (min 0.150), hold 0.272 ns
-        0.150  core_regs.pending_index_TRELLIS_FF_Q/CLK
-        0.479  core_regs.pending_index_TRELLIS_FF_Q/Q
-        0.632  core_regs.counters.0.16$RAMW_SLICE/D0
-        0.632  core_regs.counters.0.16$RAMW_SLICE/WADO0
-        0.680  core_regs.counters.0.16$DPRAM_COMB0/WAD0
-5. slack 0.317 ns on clocks.reference_pll/CLKOS: data 0.553 ns, capture clock 0.150 ns (min 0.150), hold 0.086 ns
-        0.150  core.boundary[2].merger.select_left[1]_TRELLIS_FF_Q_1/CLK
-        0.479  core.boundary[2].merger.select_left[1]_TRELLIS_FF_Q_1/Q
-        0.553  core.boundary[2].merger.pair[1].store[0].half[0].ram/ADB6
+1. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
+        0.150  lanes[9].receiver.align.word_group_TRELLIS_FF_Q/CLK
+        0.479  lanes[9].receiver.align.word_group_TRELLIS_FF_Q/Q
+        0.740  lanes[9].receiver.align.word_group_TRELLIS_FF_Q_1/M
+2. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
+        0.150  lanes[9].receiver.align.delay_move_TRELLIS_FF_Q/CLK
+        0.479  lanes[9].receiver.align.delay_move_TRELLIS_FF_Q/Q
+        0.740  lanes[9].receiver.align.move_trail_TRELLIS_FF_Q_2/M
+3. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
+        0.150  lanes[8].receiver.align.word_group_TRELLIS_FF_Q_2/CLK
+        0.479  lanes[8].receiver.align.word_group_TRELLIS_FF_Q_2/Q
+        0.740  lanes[8].receiver.align.word_group_TRELLIS_FF_Q_3/M
+4. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
+        0.150  lanes[8].receiver.align.delay_move_TRELLIS_FF_Q/CLK
+        0.479  lanes[8].receiver.align.delay_move_TRELLIS_FF_Q/Q
+        0.740  lanes[8].receiver.align.move_trail_TRELLIS_FF_Q_1/M
+5. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
+        0.150  lanes[7].receiver.align.payload_TRELLIS_FF_Q_22/CLK
+        0.479  lanes[7].receiver.align.payload_TRELLIS_FF_Q_22/Q
+        0.740  lanes[7].receiver.align.payload_TRELLIS_FF_Q_26/M
 ```
 
 ## Placement
@@ -286,26 +272,27 @@ Colours by top-level instance:
 - core boundary: rgb(255, 225, 25)
 - core boundary merger: rgb(0, 130, 200)
 - core candidates: rgb(245, 130, 48)
-- core resolve: rgb(145, 30, 180)
-- core sort: rgb(70, 240, 240)
-- core stack: rgb(240, 50, 230)
-- core stack finder: rgb(210, 245, 60)
-- core stack projection: rgb(250, 190, 212)
-- core_bridge: rgb(0, 128, 128)
-- core_regs: rgb(220, 190, 255)
-- core_timeline: rgb(170, 110, 40)
-- input_end: rgb(255, 250, 200)
-- launcher: rgb(128, 0, 0)
-- left lanes: rgb(170, 255, 195)
-- left_bridge: rgb(128, 128, 0)
-- left_regs: rgb(255, 215, 180)
-- left_timeline: rgb(0, 0, 128)
-- output_path: rgb(128, 128, 128)
-- right lanes: rgb(255, 255, 255)
-- right_bridge: rgb(90, 60, 200)
-- right_regs: rgb(200, 90, 60)
-- right_timeline: rgb(60, 200, 160)
-- slot_reader: rgb(160, 200, 60)
-- spy_buffers: rgb(200, 60, 160)
-- system_unit: rgb(230, 25, 75)
-- top: rgb(60, 180, 75)
+- core magnitude: rgb(145, 30, 180)
+- core resolve: rgb(70, 240, 240)
+- core sort: rgb(240, 50, 230)
+- core stack: rgb(210, 245, 60)
+- core stack finder: rgb(250, 190, 212)
+- core stack projection: rgb(0, 128, 128)
+- core_bridge: rgb(220, 190, 255)
+- core_regs: rgb(170, 110, 40)
+- core_timeline: rgb(255, 250, 200)
+- input_end: rgb(128, 0, 0)
+- launcher: rgb(170, 255, 195)
+- left lanes: rgb(128, 128, 0)
+- left_bridge: rgb(255, 215, 180)
+- left_regs: rgb(0, 0, 128)
+- left_timeline: rgb(128, 128, 128)
+- output_path: rgb(255, 255, 255)
+- right lanes: rgb(90, 60, 200)
+- right_bridge: rgb(200, 90, 60)
+- right_regs: rgb(60, 200, 160)
+- right_timeline: rgb(160, 200, 60)
+- slot_reader: rgb(200, 60, 160)
+- spy_buffers: rgb(230, 25, 75)
+- system_unit: rgb(60, 180, 75)
+- top: rgb(255, 225, 25)

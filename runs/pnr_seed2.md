@@ -1,13 +1,13 @@
 # Full place and route, seed 2
 
-Commit 28bde2e, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow/floorplan.py --placer static --seed 2 --threads 3 --no-route, placed 2 times with the multipliers and block RAMs of each later pass fixed near their logic in the pass before, then routed from the last placement with --no-pack --no-place --router router1, timing-driven, no allow-fail or allow-unconstrained option.
+Commit 2c73350, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow/floorplan.py --placer static --seed 2 --threads 3 --no-route, placed 2 times with the multipliers and block RAMs of each later pass fixed near their logic in the pass before, then routed from the last placement with --no-pack --no-place --router router1, timing-driven, no allow-fail or allow-unconstrained option.
 
 ## Utilization
 
 | Resource | Used | Available |
 |---|---|---|
-| LUT4 and carry | 59607 | 83640 |
-| FF | 60361 | 83640 |
+| LUT4 and carry | 60118 | 83640 |
+| FF | 60838 | 83640 |
 | EBR | 155 | 208 |
 | MULT18X18D | 132 | 156 |
 | PLL | 3 | 4 |
@@ -17,12 +17,12 @@ Commit 28bde2e, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow
 
 | Clock | Achieved MHz | Target MHz | Met |
 |---|---|---|---|
-| $glbnet$left_clk | 112.3 | 100.0 | yes |
-| $glbnet$rgmii_rxc$TRELLIS_IO_IN | 196.6 | 125.0 | yes |
-| $glbnet$right_clk | 106.0 | 100.0 | yes |
-| $glbnet$sys_clk | 118.3 | 125.0 | no |
-| clocks.core_clk_free | 369.3 | 120.0 | yes |
-| core_clk | 125.2 | 120.0 | yes |
+| $glbnet$left_clk | 110.7 | 100.0 | yes |
+| $glbnet$rgmii_rxc$TRELLIS_IO_IN | 192.8 | 125.0 | yes |
+| $glbnet$right_clk | 116.3 | 100.0 | yes |
+| $glbnet$sys_clk | 148.8 | 125.0 | yes |
+| clocks.core_clk_free | 364.7 | 120.0 | yes |
+| core_clk | 116.3 | 120.0 | no |
 
 The targets are those that the routing log (nextpnr.log) states for each clock, the same as the placement's (place1.log); flow/route_clocks.py applies them to the placed netlist before routing.
 
@@ -73,87 +73,89 @@ FAIL X2/Y95/0_-1_PLLCSOUT_PLLREFCS->0_-1_CLKI_PLL: no Trellis timing class for t
 
 ```
 Critical path report for clock '$glbnet$left_clk' (posedge -> posedge):
-1.29 ns logic, 7.61 ns routing
+2.19 ns logic, 6.84 ns routing
 Critical path report for clock 'clocks.core_clk_free' (posedge -> negedge):
-0.40 ns logic, 0.96 ns routing
-Critical path report for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN' (posedge -> posedge):
-2.36 ns logic, 2.73 ns routing
+0.40 ns logic, 0.98 ns routing
 Critical path report for clock 'core_clk' (posedge -> posedge):
-3.14 ns logic, 4.85 ns routing
+1.65 ns logic, 6.94 ns routing
+Critical path report for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN' (posedge -> posedge):
+1.85 ns logic, 3.33 ns routing
 Critical path report for clock '$glbnet$right_clk' (posedge -> posedge):
-2.02 ns logic, 7.41 ns routing
+1.84 ns logic, 6.77 ns routing
 Critical path report for clock '$glbnet$sys_clk' (posedge -> posedge):
-1.48 ns logic, 6.98 ns routing
+1.84 ns logic, 4.89 ns routing
 Critical path report for cross-domain path '<async>' -> 'posedge $glbnet$sys_clk':
-0.00 ns logic, 5.62 ns routing
+0.00 ns logic, 7.59 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
-1.29 ns logic, 3.38 ns routing
+1.12 ns logic, 3.31 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.17 ns routing
+0.40 ns logic, 1.01 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge core_clk':
-0.40 ns logic, 1.73 ns routing
+0.40 ns logic, 2.26 ns routing
 Critical path report for cross-domain path 'negedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
-0.40 ns logic, 1.33 ns routing
+0.40 ns logic, 0.87 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN' -> 'posedge $glbnet$sys_clk':
-0.86 ns logic, 0.98 ns routing
+0.86 ns logic, 0.99 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
-2.02 ns logic, 5.06 ns routing
+1.97 ns logic, 4.97 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.24 ns routing
+0.40 ns logic, 1.25 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge core_clk':
-1.38 ns logic, 3.36 ns routing
+1.38 ns logic, 2.83 ns routing
 Critical path report for cross-domain path 'negedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
-0.40 ns logic, 1.02 ns routing
+0.40 ns logic, 0.71 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> '<async>':
-0.40 ns logic, 5.43 ns routing
+0.40 ns logic, 6.68 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$left_clk':
-0.50 ns logic, 5.49 ns routing
+0.50 ns logic, 5.01 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN':
-0.86 ns logic, 1.43 ns routing
+0.86 ns logic, 1.18 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$right_clk':
-1.20 ns logic, 4.55 ns routing
+0.50 ns logic, 6.88 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge clocks.core_clk_free':
-0.40 ns logic, 1.14 ns routing
+0.40 ns logic, 1.53 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge core_clk':
-0.40 ns logic, 1.23 ns routing
+0.40 ns logic, 1.80 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$left_clk':
-0.40 ns logic, 1.45 ns routing
+0.40 ns logic, 1.40 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$right_clk':
-0.40 ns logic, 0.75 ns routing
+0.40 ns logic, 0.83 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 0.74 ns routing
+0.40 ns logic, 0.94 ns routing
 ```
 
-Worst clock against its target, $glbnet$sys_clk:
+Worst clock against its target, core_clk:
 
 ```
-clk-to-q  0.40  0.40 Source clocks.ref_locked_copy_TRELLIS_FF_Q.Q
-routing  4.49  4.88 Net clocks.left_locked_copy_LUT4_B_Z_LUT4_Z_2_D[1] (99,13) -> (63,76)
-logic  0.18  5.06 Source clocks.left_locked_copy_LUT4_C.F
-routing  0.61  5.67 Net clocks.aligned_LUT4_A_Z_LUT4_Z_2_C[2] (63,76) -> (60,77)
-logic  0.18  5.85 Source clocks.aligned_LUT4_A_Z_LUT4_Z_1_C_LUT4_Z_B_LUT4_Z.F
-routing  0.03  5.89 Net clocks.aligned_LUT4_A_Z_LUT4_Z_1_C_LUT4_Z_B[0] (60,77) -> (60,77)
-logic  0.18  6.07 Source clocks.aligned_LUT4_A_Z_LUT4_Z_1_C_LUT4_Z_B_LUT4_C.F
-routing  0.82  6.89 Net clocks.aligned_LUT4_A_Z_LUT4_Z_1_C[3] (60,77) -> (57,76)
-logic  0.18  7.07 Source clocks.aligned_LUT4_A_Z_LUT4_Z_2_D_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_D_LUT4_Z_1_D_LUT4_Z.F
-routing  0.45  7.52 Net clocks.aligned_LUT4_A_Z_LUT4_Z_2_D_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_D_LUT4_Z_1_D[3] (57,76) -> (57,76)
-logic  0.18  7.70 Source clocks.aligned_LUT4_A_Z_LUT4_Z_2_D_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_D_LUT4_Z_1.F
-routing  0.45  8.16 Net clocks.aligned_LUT4_A_Z_LUT4_Z_2_D_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_D[2] (57,76) -> (57,76)
-logic  0.18  8.34 Source clocks.aligned_LUT4_A_Z_LUT4_Z_2_D_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z.F
-routing  0.12  8.45 Net clocks.aligned_LUT4_A_Z_LUT4_Z_2_D_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z[3] (57,76) -> (57,76)
-setup  0.00  8.45 Source clocks.align_part_TRELLIS_FF_Q_2.DI
-1.48 ns logic, 6.98 ns routing
+clk-to-q  0.40  0.40 Source core_regs.request_address_TRELLIS_FF_Q_16.Q
+routing  2.43  2.83 Net core_regs.geometry_LUT4_Z_C_LUT4_Z_D[2] (63,9) -> (60,45)
+logic  0.18  3.01 Source core_regs.geometry_LUT4_Z_C_LUT4_Z_D_LUT4_D.F
+routing  1.13  4.14 Net core_regs.geometry_LUT4_Z_C_LUT4_Z_D_LUT4_D_Z[3] (60,45) -> (59,49)
+logic  0.18  4.32 Source core_regs.geometry_LUT4_Z_C_LUT4_Z_D_LUT4_D_Z_LUT4_D.F
+routing  0.57  4.89 Net core_regs.geometry_LUT4_Z_C_LUT4_Z_D_LUT4_D_Z_LUT4_D_Z[3] (59,49) -> (59,48)
+logic  0.18  5.07 Source core_regs.readable_LUT4_Z_B_LUT4_Z_C_LUT4_Z.F
+routing  0.55  5.63 Net core_regs.readable_LUT4_Z_B_LUT4_Z_C[1] (59,48) -> (58,49)
+logic  0.18  5.81 Source core_regs.readable_LUT4_Z_B_LUT4_Z_C_LUT4_D_1_Z_LUT4_Z.F
+routing  0.47  6.28 Net core_regs.readable_LUT4_Z_B_LUT4_Z_C_LUT4_D_1_Z[2] (58,49) -> (58,49)
+logic  0.18  6.45 Source core_regs.read_word_LUT4_Z_D_LUT4_Z_3_D_LUT4_Z_3.F
+routing  1.01  7.46 Net core_regs.read_word_LUT4_Z_D_LUT4_Z_3_D[2] (58,49) -> (57,50)
+logic  0.18  7.64 Source core_regs.read_word_LUT4_Z_D_LUT4_Z_3.F
+routing  0.66  8.30 Net core_regs.read_word_LUT4_Z_D[3] (57,50) -> (57,50)
+logic  0.18  8.48 Source core_regs.read_word_LUT4_Z.F
+routing  0.12  8.60 Net core_regs.read_word[1] (57,50) -> (57,50)
+setup  0.00  8.60 Source core_regs.access_read_word_TRELLIS_FF_Q_3.DI
+1.65 ns logic, 6.94 ns routing
 ```
 
 ## Final timing lines
 
 ```
-Max frequency for clock                '$glbnet$left_clk': 112.26 MHz (PASS at 100.00 MHz)
-Max frequency for clock            'clocks.core_clk_free': 369.28 MHz (PASS at 120.00 MHz)
-Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 196.58 MHz (PASS at 125.00 MHz)
-Max frequency for clock                        'core_clk': 125.19 MHz (PASS at 120.00 MHz)
-Max frequency for clock               '$glbnet$right_clk': 106.04 MHz (PASS at 100.00 MHz)
-ERROR: Max frequency for clock                 '$glbnet$sys_clk': 118.27 MHz (FAIL at 125.00 MHz)
+Max frequency for clock                '$glbnet$left_clk': 110.71 MHz (PASS at 100.00 MHz)
+Max frequency for clock            'clocks.core_clk_free': 364.70 MHz (PASS at 120.00 MHz)
+ERROR: Max frequency for clock                        'core_clk': 116.35 MHz (FAIL at 120.00 MHz)
+Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 192.79 MHz (PASS at 125.00 MHz)
+Max frequency for clock               '$glbnet$right_clk': 116.27 MHz (PASS at 100.00 MHz)
+Max frequency for clock                 '$glbnet$sys_clk': 148.79 MHz (PASS at 125.00 MHz)
 ```
 
 ## Setup endpoints
@@ -162,29 +164,29 @@ scripts/setup_paths.py exit status 1. Its table of clock roots, the failing path
 
 | Clock root | Period ns | Clock nets | Endpoints timed | Failing | Worst slack ns | TNS ns |
 |---|---|---|---|---|---|---|
-| clocks.left_divider/CDIVX | 10.000 | $gbuf$left_clk/CLKO | 13106 of 13319 | 0 | 1.092 | 0.000 |
-| clocks.reference_pll/CLKOS | 8.333 | clocks.core_free/CLKO, clocks.core_gate/CLKO | 72305 of 73098 | 0 | 0.345 | 0.000 |
-| clocks.right_divider/CDIVX | 10.000 | $gbuf$right_clk/CLKO | 16000 of 16244 | 0 | 0.570 | 0.000 |
-| clocks.system_pll/CLKOP | 8.000 | $gbuf$sys_clk/CLKO | 9113 of 9620 | 3 | -0.455 | -0.507 |
-| rgmii_rxc$tr_io/O | 8.000 | $gbuf$rgmii_rxc$TRELLIS_IO_IN/CLKO | 421 of 443 | 0 | 2.913 | 0.000 |
+| clocks.left_divider/CDIVX | 10.000 | $gbuf$left_clk/CLKO | 13106 of 13319 | 0 | 0.967 | 0.000 |
+| clocks.reference_pll/CLKOS | 8.333 | clocks.core_free/CLKO, clocks.core_gate/CLKO | 72630 of 73423 | 3 | -0.262 | -0.352 |
+| clocks.right_divider/CDIVX | 10.000 | $gbuf$right_clk/CLKO | 16000 of 16244 | 0 | 1.399 | 0.000 |
+| clocks.system_pll/CLKOP | 8.000 | $gbuf$sys_clk/CLKO | 9115 of 9623 | 0 | 1.279 | 0.000 |
+| rgmii_rxc$tr_io/O | 8.000 | $gbuf$rgmii_rxc$TRELLIS_IO_IN/CLKO | 421 of 443 | 0 | 2.813 | 0.000 |
 
-Failing paths of clocks.system_pll/CLKOP by top-level unit pair, 3 launch and capture register pairs in 1 top-level unit pairs:
+Failing paths of clocks.reference_pll/CLKOS by top-level unit pair, 3 launch and capture register pairs in 1 top-level unit pairs:
 
 | Launch | Capture | Endpoints | Register pairs | Worst slack ns | Levels | Logic ns | Routing ns |
 |---|---|---|---|---|---|---|---|
-| clocks | clocks | 3 | 3 | -0.455 | 6 | 1.475 | 6.980 |
+| core_regs | core_regs | 3 | 3 | -0.262 | 7 | 1.655 | 6.940 |
 
 ```
 Worst slack of each clock net pair against the critical path that nextpnr reports for it:
 | nextpnr clock pair | nextpnr slack ns | Slack here ns | Result |
 |---|---|---|---|
-| posedge $glbnet$left_clk -> posedge $glbnet$left_clk | 1.092 | 1.092 | agrees, endpoint here lanes[0].receiver.align.timer_TRELLIS_FF_Q_8/DI, nextpnr lanes[0].receiver.align.timer_TRELLIS_FF_Q_8/DI |
-| posedge clocks.core_clk_free -> negedge clocks.core_clk_free | 2.812 | 2.813 | agrees, endpoint here clocks.core_enable_TRELLIS_FF_Q/M, nextpnr clocks.core_enable_TRELLIS_FF_Q/M |
-| posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN -> posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN | 2.913 | 2.913 | agrees, endpoint here system_unit.rx_fifo.base_LUT4_Z_1_D_CCU2C_A1_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_A0_TRELLIS_FF_Q/DI, nextpnr system_unit.rx_fifo.base_LUT4_Z_1_D_CCU2C_A1_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_A0_TRELLIS_FF_Q/DI |
-| posedge core_clk -> posedge core_clk | 0.345 | 0.345 | agrees, endpoint here core.boundary[3].merger.decided[1]_TRELLIS_FF_Q_2/M, nextpnr core.boundary[3].merger.decided[1]_TRELLIS_FF_Q_2/M |
-| posedge $glbnet$right_clk -> posedge $glbnet$right_clk | 0.570 | 0.570 | agrees, endpoint here lanes[25].receiver.align.move_left_TRELLIS_FF_Q_4/DI, nextpnr lanes[25].receiver.align.move_left_TRELLIS_FF_Q_4/DI |
-| posedge $glbnet$sys_clk -> posedge $glbnet$sys_clk | -0.455 | -0.455 | agrees, endpoint here clocks.align_part_TRELLIS_FF_Q_2/DI, nextpnr clocks.align_part_TRELLIS_FF_Q_2/DI |
-Run time 54 s.
+| posedge $glbnet$left_clk -> posedge $glbnet$left_clk | 0.967 | 0.967 | agrees, endpoint here lanes[8].receiver.align.timer_TRELLIS_FF_Q/DI, nextpnr lanes[8].receiver.align.timer_TRELLIS_FF_Q/DI |
+| posedge clocks.core_clk_free -> negedge clocks.core_clk_free | 2.795 | 2.796 | agrees, endpoint here clocks.core_enable_TRELLIS_FF_Q/M, nextpnr clocks.core_enable_TRELLIS_FF_Q/M |
+| posedge core_clk -> posedge core_clk | -0.262 | -0.262 | agrees, endpoint here core_regs.access_read_word_TRELLIS_FF_Q_3/DI, nextpnr core_regs.access_read_word_TRELLIS_FF_Q_3/DI |
+| posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN -> posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN | 2.813 | 2.813 | agrees, endpoint here system_unit.rx_fifo.base_LUT4_Z_7_D_TRELLIS_FF_Q/DI, nextpnr system_unit.rx_fifo.base_LUT4_Z_7_D_TRELLIS_FF_Q/DI |
+| posedge $glbnet$right_clk -> posedge $glbnet$right_clk | 1.399 | 1.399 | agrees, endpoint here right_regs.bus_rdata_TRELLIS_FF_Q_13/DI, nextpnr right_regs.bus_rdata_TRELLIS_FF_Q_13/DI |
+| posedge $glbnet$sys_clk -> posedge $glbnet$sys_clk | 1.279 | 1.279 | agrees, endpoint here system_unit.engine.state_TRELLIS_FF_Q_2/DI, nextpnr system_unit.engine.state_TRELLIS_FF_Q_2/DI |
+Run time 28 s.
 ```
 
 ```
@@ -203,14 +205,14 @@ check_crossings: 1048 marked crossing bits, 0 unmarked, 35 accepted by rule (gea
 
 scripts/check_hold.py passed.
 
-check_hold: /var/cache/track-merger/rel2/build/flow/pnr-s2-92ff378fe9127a96/tm_top.sdf, 1957089 lines, 120417 cells, 354549 interconnect arcs, 297240 cell arcs, 112724 register endpoints
+check_hold: /var/cache/track-merger/rel/build/flow/pnr-s2-55c868d49219044a/tm_top.sdf, 1971175 lines, 121405 cells, 356812 interconnect arcs, 299545 cell arcs, 113052 register endpoints
 
 | Clock | Endpoints checked | Worst hold slack ns | Violations | Without credit ns | Clock arrival ns |
 |---|---|---|---|---|---|
 | clocks.left_divider/CDIVX | 13106 of 13319 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| clocks.reference_pll/CLKOS | 72305 of 73098 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.reference_pll/CLKOS | 72630 of 73423 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
 | clocks.right_divider/CDIVX | 16000 of 16244 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| clocks.system_pll/CLKOP | 9113 of 9620 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.system_pll/CLKOP | 9115 of 9623 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
 | rgmii_rxc$tr_io/O | 421 of 443 | 0.359 | 0 | 0.359 | 0.250 to 0.250 |
 
 ```
@@ -229,32 +231,32 @@ Cross-clock: 1121 endpoint paths come from registers of another clock. They are 
   clocks.system_pll/CLKOP -> clocks.right_divider/CDIVX: 103
   clocks.system_pll/CLKOP -> rgmii_rxc$tr_io/O: 17
   rgmii_rxc$tr_io/O -> clocks.system_pll/CLKOP: 17
-No launching register: 820 endpoints are reached only from ports, constants or clock and PLL outputs, or not at all.
+No launching register: 821 endpoints are reached only from ports, constants or clock and PLL outputs, or not at all.
 Distributed RAM: 188 outputs launched by their write clock 0.706 ns after it, from the Trellis database, as the SDF has no arc for them.
 I/O registers: 190 clock-to-output arcs of the SDF cut to 0.281 ns, the smallest in the Trellis database.
 Common path credit: 0 endpoints fail without it and are checked again over every launch register, with the shared part of the two clock paths counted once. A shared SDF segment gives its whole max - min, and pips shared inside one routed clock net give the smallest spread that the Trellis database allows (with routed netlist). The other endpoints keep the figure without credit, which is a lower bound.
-Clock buffer outputs: 61075 of 61079 routed arcs have zero delay in the SDF. nextpnr gives the primary clock network no delay, so these figures hold no skew, insertion delay or credit of that network, and hold between two of its clocks is not shown here.
+Clock buffer outputs: 61552 of 61556 routed arcs have zero delay in the SDF. nextpnr gives the primary clock network no delay, so these figures hold no skew, insertion delay or credit of that network, and hold between two of its clocks is not shown here.
 Worst paths:
 1. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[9].receiver.align.payload_TRELLIS_FF_Q_25/CLK
-        0.479  lanes[9].receiver.align.payload_TRELLIS_FF_Q_25/Q
-        0.740  lanes[9].receiver.align.payload_TRELLIS_FF_Q/M
+        0.150  lanes[9].receiver.align.crc_TRELLIS_FF_Q_10/CLK
+        0.479  lanes[9].receiver.align.crc_TRELLIS_FF_Q_10/Q
+        0.740  lanes[9].receiver.align.crc_TRELLIS_FF_Q_9/M
 2. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[8].receiver.align.payload_TRELLIS_FF_Q_14/CLK
-        0.479  lanes[8].receiver.align.payload_TRELLIS_FF_Q_14/Q
-        0.740  lanes[8].receiver.align.payload_TRELLIS_FF_Q_18/M
+        0.150  lanes[9].receiver.align.crc_TRELLIS_FF_Q_12/CLK
+        0.479  lanes[9].receiver.align.crc_TRELLIS_FF_Q_12/Q
+        0.740  lanes[9].receiver.align.crc_TRELLIS_FF_Q_7/M
 3. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[8].receiver.align.payload_TRELLIS_FF_Q_11/CLK
-        0.479  lanes[8].receiver.align.payload_TRELLIS_FF_Q_11/Q
-        0.740  lanes[8].receiver.align.payload_TRELLIS_FF_Q_15/M
+        0.150  lanes[8].receiver.align.payload_TRELLIS_FF_Q_27/CLK
+        0.479  lanes[8].receiver.align.payload_TRELLIS_FF_Q_27/Q
+        0.740  lanes[8].receiver.align.payload_TRELLIS_FF_Q_3/M
 4. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[8].receiver.align.move_trail_TRELLIS_FF_Q_1/CLK
-        0.479  lanes[8].receiver.align.move_trail_TRELLIS_FF_Q_1/Q
-        0.740  lanes[8].receiver.align.move_trail_TRELLIS_FF_Q_2/M
+        0.150  lanes[7].receiver.align.header_TRELLIS_FF_Q_9/CLK
+        0.479  lanes[7].receiver.align.header_TRELLIS_FF_Q_9/Q
+        0.740  lanes[7].receiver.align.header_TRELLIS_FF_Q_13/M
 5. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[8].receiver.align.move_trail_TRELLIS_FF_Q_4/CLK
-        0.479  lanes[8].receiver.align.move_trail_TRELLIS_FF_Q_4/Q
-        0.740  lanes[8].receiver.align.move_trail_TRELLIS_FF_Q/M
+        0.150  lanes[7].receiver.align.crc_TRELLIS_FF_Q_5/CLK
+        0.479  lanes[7].receiver.align.crc_TRELLIS_FF_Q_5/Q
+        0.740  lanes[7].receiver.align.crc_TRELLIS_FF_Q_4/M
 ```
 
 ## Placement
@@ -268,26 +270,27 @@ Colours by top-level instance:
 - core boundary: rgb(255, 225, 25)
 - core boundary merger: rgb(0, 130, 200)
 - core candidates: rgb(245, 130, 48)
-- core resolve: rgb(145, 30, 180)
-- core sort: rgb(70, 240, 240)
-- core stack: rgb(240, 50, 230)
-- core stack finder: rgb(210, 245, 60)
-- core stack projection: rgb(250, 190, 212)
-- core_bridge: rgb(0, 128, 128)
-- core_regs: rgb(220, 190, 255)
-- core_timeline: rgb(170, 110, 40)
-- input_end: rgb(255, 250, 200)
-- launcher: rgb(128, 0, 0)
-- left lanes: rgb(170, 255, 195)
-- left_bridge: rgb(128, 128, 0)
-- left_regs: rgb(255, 215, 180)
-- left_timeline: rgb(0, 0, 128)
-- output_path: rgb(128, 128, 128)
-- right lanes: rgb(255, 255, 255)
-- right_bridge: rgb(90, 60, 200)
-- right_regs: rgb(200, 90, 60)
-- right_timeline: rgb(60, 200, 160)
-- slot_reader: rgb(160, 200, 60)
-- spy_buffers: rgb(200, 60, 160)
-- system_unit: rgb(230, 25, 75)
-- top: rgb(60, 180, 75)
+- core magnitude: rgb(145, 30, 180)
+- core resolve: rgb(70, 240, 240)
+- core sort: rgb(240, 50, 230)
+- core stack: rgb(210, 245, 60)
+- core stack finder: rgb(250, 190, 212)
+- core stack projection: rgb(0, 128, 128)
+- core_bridge: rgb(220, 190, 255)
+- core_regs: rgb(170, 110, 40)
+- core_timeline: rgb(255, 250, 200)
+- input_end: rgb(128, 0, 0)
+- launcher: rgb(170, 255, 195)
+- left lanes: rgb(128, 128, 0)
+- left_bridge: rgb(255, 215, 180)
+- left_regs: rgb(0, 0, 128)
+- left_timeline: rgb(128, 128, 128)
+- output_path: rgb(255, 255, 255)
+- right lanes: rgb(90, 60, 200)
+- right_bridge: rgb(200, 90, 60)
+- right_regs: rgb(60, 200, 160)
+- right_timeline: rgb(160, 200, 60)
+- slot_reader: rgb(200, 60, 160)
+- spy_buffers: rgb(230, 25, 75)
+- system_unit: rgb(60, 180, 75)
+- top: rgb(255, 225, 25)

@@ -195,3 +195,10 @@ events compared, 30 lane 13 frames lost at the pins (87 allowed), lane
 13's `DROP_COUNT` up by 71 (30 losses and 41 drops of the model), and every
 other lane's counter up by exactly the model's drops (seed 1, 1,418 s of
 simulation beside a place-and-route run).
+
+## 992f23d
+
+The case passes on 992f23d (in a clone of that commit): 27,683 events
+compared, 30 lane 13 frames lost at the pins, lane 13's `DROP_COUNT` up by
+71 (30 losses and 41 drops of the model), and every other lane's counter
+up by exactly the model's drops.

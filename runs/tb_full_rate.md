@@ -123,3 +123,10 @@ LATENCY offset from the expected start: 871 to 1104 ps over 10017 events
 SPYRATE 200 block reads of 364 spy addresses, 72800 words (291200 bytes) in 3996.6 us from the first send to the last reply: 18.216 reads per us (72.9 MB/s) against the stated 364 per 20 us (18.200 per us)
 TB PASS full_rate: 10017 events compared from 1 starts, 0 mismatched fields in 0 events, 0 latency misses, 0 missing, 0 decode errors, 0 unknown outputs, 207 of 207 replies with 0 errors, 1 output locks, 0 lane frames lost (verilator, seed 1, build 80 s, run 590 s, ...)
 ```
+
+## 992f23d
+
+`make full-length` passes on 992f23d, in a clone of that commit: output
+from event 417 (168.4 us), 10,083 events compared, first output bit 871 to
+1,106 ps after E + 400, 207 of 207 replies, and 18.216 spy reads per us
+against the stated 18.2.

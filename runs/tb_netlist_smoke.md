@@ -1,5 +1,11 @@
 # Smoke case on the synthesized netlist
 
+## 992f23d
+
+`make netlist-smoke` passes on the synthesized netlist of 992f23d, in a
+clone of that commit (build 533 s): output from event 417, 107 events
+compared, first output bit 974 to 1,058 ps after E + 400.
+
 ## 2c73350
 
 `make netlist-smoke` passes on the synthesized netlist of 2c73350 (build
