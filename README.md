@@ -133,7 +133,7 @@ run".
 - Interface timing budgets for the LVDS inputs and outputs, RGMII, MDIO
   and the reference input are in the specification, every figure marked
   datasheet, routed, derived or assumed.
-- CI: 785 passed, 0 failed (one known miss, known issue 10) in 6 minutes 1 second on a clean checkout of 5c95e12, beside testbench runs on the same machine. It covers lint of all RTL, the model tests, the pin and interface checks, the unit testbenches and their netlist runs, the top-level smoke case, its loopback and four-state runs and the rule checks of the long cases, the crossing, hold, offset and I/O timing checks on their test designs, the route step's clock targets on a small design, the flow's stall stop, the carry map proof, the floorplan names, the run record parsing, the planted faults and the synthesis with packing of the whole design.
+- CI: 785 passed, 0 failed (one known miss, known issue 10) in 6 minutes 1 second on a clean checkout of 5c95e12, beside a run report on the same machine, and the same on 425a6e7. It covers lint of all RTL, the model tests, the pin and interface checks, the unit testbenches and their netlist runs, the top-level smoke case, its loopback and four-state runs and the rule checks of the long cases, the crossing, hold, offset and I/O timing checks on their test designs, the route step's clock targets on a small design, the flow's stall stop, the carry map proof, the floorplan names, the run record parsing, the planted faults and the synthesis with packing of the whole design.
 
 ### Open
 
