@@ -62,8 +62,8 @@ run was made on commit 2c73350: seeds 3, 1, 2 and 7 of one `make release`
 (runs AX to BA of `runs/pnr_routing_attempts.md`, records
 `runs/pnr_seed1.md`, `pnr_seed2.md` and `pnr_seed7.md`). Seed 3 met every
 clock in its routing log, but its routed results were removed by a second
-report step started too early, so it has no hold, crossing or record
-(known issue 30), and `runs/pnr_seed3.md` is still run AW on 2dfe083. The
+report step started too early, so it has no hold check, crossing check
+or record (known issue 30), and `runs/pnr_seed3.md` is still run AW on 2dfe083. The
 23 short top-level cases, the coverage, the seeded relock and reset cases,
 `drift`, `full_rate` and the netlist smoke case ran on 2c73350 and again on
 992f23d (`runs/tb_regression.md`, `runs/tb_seeds.md`). The commits after
@@ -132,7 +132,8 @@ run".
   bit (known issue 2).
 - Interface timing budgets for the LVDS inputs and outputs, RGMII, MDIO
   and the reference input are in the specification, every figure marked
-  datasheet, routed, derived or assumed.
+  datasheet, routed, derived or assumed. Their routed figures are still
+  those of run AJ (c1424b2), not of a release run.
 - CI: 785 passed, 0 failed (one known miss, known issue 10) in 6 minutes 1 second on a clean checkout of 5c95e12, beside a run report on the same machine, and the same on 425a6e7. It covers lint of all RTL, the model tests, the pin and interface checks, the unit testbenches and their netlist runs, the top-level smoke case, its loopback and four-state runs and the rule checks of the long cases, the crossing, hold, offset and I/O timing checks on their test designs, the route step's clock targets on a small design, the flow's stall stop, the carry map proof, the floorplan names, the run record parsing, the planted faults and the synthesis with packing of the whole design.
 
 ### Open
