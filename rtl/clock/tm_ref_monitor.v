@@ -56,14 +56,13 @@ module tm_ref_monitor #(
                 edge_count <= {15'd0, ref_rise};
                 if (edge_count >= EDGES_LOW[15:0] && edge_count <= EDGES_HIGH[15:0]) begin
                     ref_lost <= 1'b0;
-                    if (!restart)
+                    if (!restart) begin
                         ref_back <= 1'b1;
-                    if (restart)
-                        good_count <= 8'd0;
-                    else if (good_count == GOOD_LAST[7:0])
-                        ref_good <= 1'b1;
-                    else
-                        good_count <= good_count + 8'd1;
+                        if (good_count == GOOD_LAST[7:0])
+                            ref_good <= 1'b1;
+                        else
+                            good_count <= good_count + 8'd1;
+                    end
                 end else begin
                     ref_lost <= 1'b1;
                     ref_back <= 1'b0;
