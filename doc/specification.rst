@@ -1015,6 +1015,10 @@ included.
      - 1 to 125
      - 1 to 45
      - system unit (Ethernet, register engine)
+   * - Grid
+     - 40 to 45
+     - 80 to 85
+     - flops of the grid detector (Left-to-right offset)
 
 The launcher, the clocking and the core registers are left free. The
 windows, weights and thresholds that the finders and mergers use
@@ -1859,6 +1863,13 @@ Resets of the lane units
   takes the expected tag anew.
 - ``gear_rst`` belongs to the start-up sequence and is not touched by the
   lane reset.
+- Each receiver takes the lane domain reset through a register of its own,
+  ``lane_rst``, which the domain reset sets at once and which is released one
+  lane cycle after it. The aligner is reset from that register, so the
+  domain reset's routed net ends at one register per lane instead of at
+  every aligner register of its side. The stop of the writes in the first
+  reset cycle is unchanged, and the aligner leaves its reset one lane cycle
+  after the other lane units, long before any frame can align.
 
 Clocks and start-up
 -------------------
@@ -2106,7 +2117,11 @@ d_R and d_L are the launch delays of the right and left marker flops. The
 outputs are equal only in two bands, high around D_L = 5 ns and low around
 0 ns, each d_R + d_L wide and centred (d_R - d_L) / 2 off the grid point.
 Both outputs reach the system domain through ``tm_sync``. The flops of the
-detector must be placed together. In simulation the marker flops get a
+detector must be placed together, so the floorplan holds them in a region of
+6 by 6 tiles (Floorplan). Left free in run BA (seed 7 of 2c73350), the
+placer put both falling-edge marker flops 34 to 39 tiles from the sample
+flops, and the routed delay of the left one reached 2.54 ns against the
+2.5 ns phase bound of the crossing check. In simulation the marker flops get a
 launch delay of 600 ps (``LAUNCH_RIGHT_PS``, ``LAUNCH_LEFT_PS``), because
 with none the bands have no width. Synthesis leaves the delay out.
 

@@ -21,6 +21,7 @@ REGIONS = {
     "middle":     (25, 1, 100, 94),
     "output":     (64, 1, 125, 94),
     "top":        (1, 1, 125, 45),
+    "grid":       (40, 80, 45, 85),
 }
 
 PLACED_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
@@ -52,6 +53,9 @@ def region_of(name):
         return "output"
     if name.startswith("system_unit"):
         return "top"
+    # the grid detector's marker and sample flops, whose routed delays set its bands
+    if name.startswith("clocks.grid."):
+        return "grid"
     return None
 
 

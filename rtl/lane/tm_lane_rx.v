@@ -14,7 +14,11 @@ module tm_lane_rx #(
 ) (
     input  wire        clk,
     input  wire        eclk,
+    // The domain reset sets the lane reset copy at once; the other units of the
+    // domain take it as a synchronous reset.
+    /* verilator lint_off SYNCASYNCNET */
     input  wire        rst,
+    /* verilator lint_on SYNCASYNCNET */
     input  wire        gear_rst,        // IDDRX2F reset, released while the edge clock is stopped
     input  wire        lane_in,
 
@@ -71,6 +75,20 @@ module tm_lane_rx #(
         .Q3(q[0])
     );
 
+    // LANE RESET COPY
+    // The aligner takes the domain reset from a register of its own, set with the
+    // domain reset and released one lane cycle after it. The domain reset then
+    // ends at one register per lane instead of crossing the side to every aligner
+    // register. keep on the process puts the attribute on the flip-flop cell,
+    // which stops synthesis from merging the equal copies of the lanes into one.
+    reg lane_rst;
+
+    (* keep *) always @(posedge clk or posedge rst)
+        if (rst)
+            lane_rst <= 1'b1;
+        else
+            lane_rst <= 1'b0;
+
     tm_lane_align #(
         .IDDR_LATENCY(IDDR_LATENCY),
         .BIT_TAPS(BIT_TAPS),
@@ -85,7 +103,7 @@ module tm_lane_rx #(
         .DIR_LATER(DIR_LATER)
     ) align (
         .clk(clk),
-        .rst(rst),
+        .rst(lane_rst),
         .q(q),
         .delay_loadn(delay_loadn),
         .delay_move(delay_move),

@@ -32,6 +32,7 @@ def test_regions_match_instance_names():
     for name in ("stack", "boundary", "resolve", "sort"):
         assert name in core, name
     assert "lane" in spy
+    assert "grid" in instances("rtl/clock/tm_clocking.v")
 
     samples = {
         "lanes[3].receiver.align.tap_TRELLIS_FF_Q": "left_side",
@@ -45,6 +46,9 @@ def test_regions_match_instance_names():
         "output_path.frame_TRELLIS_FF_Q": "output",
         "system_unit.engine.state_TRELLIS_FF_Q": "top",
         "slot_reader.payload_TRELLIS_FF_Q": None,
+        "clocks.grid.right_sample_TRELLIS_FF_Q_1": "grid",
+        "clocks.grid.left_fall_TRELLIS_FF_Q": "grid",
+        "clocks.monitor.window_count_TRELLIS_FF_Q_5": None,
     }
     for name, region in samples.items():
         assert floorplan.region_of(name) == region, name
