@@ -1,4 +1,10 @@
-# Testbench line coverage on commits 8fecaac, 9716e2b, 1b3b210, 67c53d5, 28bde2e, 2c73350 and 992f23d
+# Testbench line coverage on commits 8fecaac, 9716e2b, 1b3b210, 67c53d5, 28bde2e, 2c73350, 992f23d and 7f12031
+
+On 7f12031 the 23 short cases pass with 2,870 of 3,019 RTL lines covered
+(95.1%, `make coverage JOBS=3` in a clone of that commit, beside the
+synthesis of its release run). The two new lines are the lane receiver's
+reset copy, and the five files below the target are those of 992f23d with
+the same counts. The run on 992f23d follows.
 
 On 992f23d the 23 short cases pass with 2,866 of 3,017 RTL lines covered
 (95.0%, `make coverage JOBS=2` in a clone of that commit), with the same

@@ -69,6 +69,47 @@ PHASE right lane release at 751216376 ps: divider phases right 0 left 1, 7 tries
 TB PASS relock_left: 489 events compared from 4 starts, 0 mismatched fields in 0 events, 0 latency misses, 0 missing, ...
 ```
 
+## 7f12031
+
+The same 28 runs on 7f12031, whose lane receivers take the lane domain
+reset through a register of their own, all pass. Every run compares the
+same number of events with the same latency offsets as on 992f23d, so the
+one lane cycle by which the aligners now leave their reset later shows
+nowhere at the pins. The runs were made with `make tb-seeds TB_PARALLEL=3`
+in a clone of 7f12031, beside the placement of its release run, in about
+17 minutes.
+
+| Case | Seed | Verdict | Events compared | Starts | Missing | Mismatched fields | Replies | Latency offset (ps) |
+|---|---|---|---|---|---|---|---|---|
+| `relock_left` | 1 | pass | 680 | 4 | 0 | 0 | 0 of 0 | 1146 to 1178 |
+| `relock_left` | 2 | pass | 690 | 4 | 0 | 0 | 0 of 0 | 1388 to 1402 |
+| `relock_left` | 3 | pass | 701 | 4 | 0 | 0 | 0 of 0 | 1044 to 1186 |
+| `relock_left` | 4 | pass | 658 | 4 | 0 | 0 | 0 of 0 | 1688 to 1730 |
+| `relock_right` | 1 | pass | 682 | 4 | 0 | 0 | 0 of 0 | 1400 to 1486 |
+| `relock_right` | 2 | pass | 690 | 4 | 0 | 0 | 0 of 0 | 1263 to 1326 |
+| `relock_right` | 3 | pass | 698 | 4 | 0 | 0 | 0 of 0 | 1572 to 1699 |
+| `relock_right` | 4 | pass | 658 | 4 | 0 | 0 | 0 of 0 | 1752 to 1821 |
+| `reset_core` | 1 | pass | 637 | 2 | 0 | 0 | 10 of 10 | 1419 to 1441 |
+| `reset_core` | 2 | pass | 643 | 2 | 0 | 0 | 10 of 10 | 1296 to 1485 |
+| `reset_core` | 3 | pass | 638 | 2 | 0 | 0 | 10 of 10 | 1669 to 1858 |
+| `reset_core` | 4 | pass | 626 | 2 | 0 | 0 | 10 of 10 | 1578 to 1586 |
+| `reset_lane_left` | 1 | pass | 637 | 2 | 0 | 0 | 9 of 9 | 1219 to 1274 |
+| `reset_lane_left` | 2 | pass | 637 | 2 | 0 | 0 | 9 of 9 | 1639 to 1656 |
+| `reset_lane_left` | 3 | pass | 640 | 2 | 0 | 0 | 9 of 9 | 981 to 1191 |
+| `reset_lane_left` | 4 | pass | 628 | 2 | 0 | 0 | 9 of 9 | 1635 to 1639 |
+| `reset_lane_right` | 1 | pass | 469 | 2 | 0 | 0 | 10 of 10 | 858 to 936 |
+| `reset_lane_right` | 2 | pass | 476 | 2 | 0 | 0 | 10 of 10 | 594 to 755 |
+| `reset_lane_right` | 3 | pass | 470 | 2 | 0 | 0 | 10 of 10 | 1733 to 1836 |
+| `reset_lane_right` | 4 | pass | 463 | 2 | 0 | 0 | 10 of 10 | 857 to 999 |
+| `reset_system` | 1 | pass | 637 | 2 | 0 | 0 | 1 of 1 | 759 to 770 |
+| `reset_system` | 2 | pass | 637 | 2 | 0 | 0 | 1 of 1 | 1583 to 1802 |
+| `reset_system` | 3 | pass | 637 | 2 | 0 | 0 | 1 of 1 | 1132 to 1166 |
+| `reset_system` | 4 | pass | 631 | 2 | 0 | 0 | 1 of 1 | 1238 to 1246 |
+| `reset_rgmii` | 1 | pass | 637 | 2 | 0 | 0 | 1 of 1 | 1265 to 1370 |
+| `reset_rgmii` | 2 | pass | 642 | 2 | 0 | 0 | 1 of 1 | 827 to 843 |
+| `reset_rgmii` | 3 | pass | 637 | 2 | 0 | 0 | 1 of 1 | 1512 to 1588 |
+| `reset_rgmii` | 4 | pass | 631 | 2 | 0 | 0 | 1 of 1 | 1525 to 1555 |
+
 ## 992f23d
 
 The same 28 runs on 992f23d, which adds the sequencer change of ec5d1ac
