@@ -1015,12 +1015,13 @@ included.
      - 1 to 125
      - 1 to 45
      - system unit (Ethernet, register engine)
-   * - Grid
-     - 40 to 45
-     - 80 to 85
-     - flops of the grid detector (Left-to-right offset)
 
-The launcher, the clocking and the core registers are left free. The
+The launcher, the clocking and the core registers are left free, except
+for the grid detector (Left-to-right offset), whose cells are fixed on sites
+of tiles X 44 and 45, Y 80 and 81. A region of 6 by 6 tiles for it hung the
+strict legaliser of the placer on all four seeds, because the legaliser
+searches around a cell's global position and the global placement does not
+see the regions. The
 windows, weights and thresholds that the finders and mergers use
 are copies that ``tm_core`` keeps in the block of each stack and boundary,
 so they are placed with their users. Only the 46 bits of the configuration
@@ -2117,11 +2118,11 @@ d_R and d_L are the launch delays of the right and left marker flops. The
 outputs are equal only in two bands, high around D_L = 5 ns and low around
 0 ns, each d_R + d_L wide and centred (d_R - d_L) / 2 off the grid point.
 Both outputs reach the system domain through ``tm_sync``. The flops of the
-detector must be placed together, so the floorplan holds them in a region of
-6 by 6 tiles (Floorplan). Left free in run BA (seed 7 of 2c73350), the
-placer put both falling-edge marker flops 34 to 39 tiles from the sample
-flops, and the routed delay of the left one reached 2.54 ns against the
-2.5 ns phase bound of the crossing check. In simulation the marker flops get a
+detector must be placed together, so the floorplan fixes its 14 cells in four
+adjacent tiles, one lane clock edge to a tile (Floorplan). Left free in run
+BA (seed 7 of 2c73350), the placer put both falling-edge marker flops 34 to
+39 tiles from the sample flops, and the routed delay of the left one reached
+2.54 ns against the 2.5 ns phase bound of the crossing check. In simulation the marker flops get a
 launch delay of 600 ps (``LAUNCH_RIGHT_PS``, ``LAUNCH_LEFT_PS``), because
 with none the bands have no width. Synthesis leaves the delay out.
 

@@ -21,7 +21,28 @@ REGIONS = {
     "middle":     (25, 1, 100, 94),
     "output":     (64, 1, 125, 94),
     "top":        (1, 1, 125, 45),
-    "grid":       (40, 80, 45, 85),
+}
+
+# The grid detector's flops are fixed in four tiles, one clock edge to a tile,
+# because its bands are set by the routed delays from the marker flops to the
+# other domain's samples. A region of 6 by 6 tiles hung the strict legaliser on
+# every seed, since it searches around a cell's global position, which does not
+# see the regions.
+GRID_SITES = {
+    "clocks.grid.right_first_half_TRELLIS_FF_Q_DI_LUT4_Z": "X44/Y80/SLICEA.K0",
+    "clocks.grid.right_first_half_TRELLIS_FF_Q": "X44/Y80/SLICEA.FF0",
+    "clocks.grid.right_sample_TRELLIS_FF_Q": "X44/Y80/SLICEB.FF0",
+    "clocks.grid.right_sample_TRELLIS_FF_Q_1": "X44/Y80/SLICEB.FF1",
+    "clocks.grid.right_rise_TRELLIS_FF_Q_DI_LUT4_Z": "X44/Y80/SLICEC.K0",
+    "clocks.grid.right_rise_TRELLIS_FF_Q": "X44/Y80/SLICEC.FF0",
+    "clocks.grid.right_fall_TRELLIS_FF_Q": "X45/Y80/SLICEA.FF0",
+    "clocks.grid.left_first_half_TRELLIS_FF_Q_DI_LUT4_Z": "X44/Y81/SLICEA.K0",
+    "clocks.grid.left_first_half_TRELLIS_FF_Q": "X44/Y81/SLICEA.FF0",
+    "clocks.grid.left_sample_TRELLIS_FF_Q": "X44/Y81/SLICEB.FF0",
+    "clocks.grid.left_sample_TRELLIS_FF_Q_1": "X44/Y81/SLICEB.FF1",
+    "clocks.grid.left_rise_TRELLIS_FF_Q_DI_LUT4_Z": "X44/Y81/SLICEC.K0",
+    "clocks.grid.left_rise_TRELLIS_FF_Q": "X44/Y81/SLICEC.FF0",
+    "clocks.grid.left_fall_TRELLIS_FF_Q": "X45/Y81/SLICEA.FF0",
 }
 
 PLACED_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
@@ -53,10 +74,15 @@ def region_of(name):
         return "output"
     if name.startswith("system_unit"):
         return "top"
-    # the grid detector's marker and sample flops, whose routed delays set its bands
-    if name.startswith("clocks.grid."):
-        return "grid"
     return None
+
+
+def grid_cells(names):
+    grid = {name for name in names if name.startswith("clocks.grid.")}
+    if grid != set(GRID_SITES):
+        raise RuntimeError("floorplan: grid detector cells differ from GRID_SITES: "
+                           + ", ".join(sorted(grid ^ set(GRID_SITES))))
+    return sorted(grid)
 
 
 def empty_regions(assigned):
@@ -150,6 +176,14 @@ def main(ctx):
                 cell.setAttr("BEL", chosen[name])
                 assigned.pop(name, None)
         print(f"floorplan: {len(chosen)} multipliers and block RAMs on fixed sites from {placed}")
+
+    cells = {}
+    for name, cell in ctx.cells:
+        cells[name] = cell
+    for name in grid_cells(cells):
+        cells[name].setAttr("BEL", GRID_SITES[name])
+        assigned.pop(name, None)
+    print(f"floorplan: {len(GRID_SITES)} grid detector cells on fixed sites")
 
     # A renamed instance would leave its region empty and the design unplanned
     missing = empty_regions(assigned)

@@ -46,8 +46,7 @@ def test_regions_match_instance_names():
         "output_path.frame_TRELLIS_FF_Q": "output",
         "system_unit.engine.state_TRELLIS_FF_Q": "top",
         "slot_reader.payload_TRELLIS_FF_Q": None,
-        "clocks.grid.right_sample_TRELLIS_FF_Q_1": "grid",
-        "clocks.grid.left_fall_TRELLIS_FF_Q": "grid",
+        "clocks.grid.right_sample_TRELLIS_FF_Q_1": None,
         "clocks.monitor.window_count_TRELLIS_FF_Q_5": None,
     }
     for name, region in samples.items():
@@ -67,3 +66,33 @@ def test_regions_lie_on_the_device():
     floorplan = load_floorplan()
     for region, (x0, y0, x1, y1) in floorplan.REGIONS.items():
         assert 0 <= x0 <= x1 <= 126 and 0 <= y0 <= y1 <= 95, region
+
+
+def test_grid_detector_sites():
+    floorplan = load_floorplan()
+    tiles = {}
+    for name, site in floorplan.GRID_SITES.items():
+        match = re.fullmatch(r"X(\d+)/Y(\d+)/SLICE([A-D])\.(K0|K1|FF0|FF1)", site)
+        assert match, site
+        edge = ("right" if ".right_" in name else "left", "_fall" in name)
+        tiles.setdefault(match.group(1, 2), set()).add(edge)
+    assert len(set(floorplan.GRID_SITES.values())) == len(floorplan.GRID_SITES)
+
+    # one domain and clock edge to a tile, and every tile beside the others
+    assert all(len(edges) == 1 for edges in tiles.values())
+    xs = [int(x) for x, y in tiles]
+    ys = [int(y) for x, y in tiles]
+    assert max(xs) - min(xs) + max(ys) - min(ys) <= 4
+
+
+def test_grid_detector_cells_must_match():
+    floorplan = load_floorplan()
+    names = list(floorplan.GRID_SITES) + ["clocks.monitor.window_count_TRELLIS_FF_Q"]
+    assert floorplan.grid_cells(names) == sorted(floorplan.GRID_SITES)
+    renamed = [name.replace("right_fall", "right_fall_copy") for name in names]
+    try:
+        floorplan.grid_cells(renamed)
+    except RuntimeError as error:
+        assert "right_fall" in str(error)
+    else:
+        raise AssertionError("a renamed grid detector cell was accepted")
