@@ -28,7 +28,7 @@ pnr:
 release:
 	$(PYTHON) scripts/flow.py synth
 	for seed in $(SEEDS); do $(PYTHON) scripts/flow.py pnr --seed $$seed --threads 3 & done; wait
-	status=0; for seed in $(SEEDS); do $(PYTHON) scripts/pnr_report.py --seed $$seed --threads 3 || status=1; done; exit $$status
+	status=0; for seed in $(SEEDS); do $(PYTHON) scripts/pnr_report.py --seed $$seed --threads 3 --finished || status=1; done; exit $$status
 
 efficiency:
 	$(PYTHON) -m model.run_efficiency

@@ -99,13 +99,15 @@ def synth_commands(top, out):
     return script.replace("tm_top", top).replace("@OUT@", out)
 
 
-def synth():
+def synth(start=True):
     key = digest(design_inputs() + ["flow/synth.ys", "flow/carry_map.v", "scripts/tidy_netlist.py"],
                  tool_version("yosys"))
     out, cached = stage_dir("synth", key)
     if cached:
         print(f"flow: synthesis cached in {os.path.relpath(out, ROOT)}")
         return out
+    if not start:
+        sys.exit(f"flow: no finished synthesis in {os.path.relpath(out, ROOT)}")
     shutil.rmtree(out, ignore_errors=True)
     os.makedirs(out)
     script = os.path.join(out, "run.ys")
@@ -136,8 +138,8 @@ def pack():
 
 # router2 stops at about 15,000 overused wires on every placement of this design, while router1
 # finishes in about 90 minutes on seeds 3 and 2
-def pnr(seed, router="router1", threads=1):
-    synth_out = synth()
+def pnr(seed, router="router1", threads=1, start=True):
+    synth_out = synth(start)
     place_options = ["--pre-place", FLOORPLAN, "--placer", "static", "--seed", str(seed),
                      "--threads", str(threads)]
     route_options = ["--router", router, "--threads", str(threads), "--detailed-timing-report",
@@ -159,6 +161,11 @@ def pnr(seed, router="router1", threads=1):
     if cached:
         print(f"flow: place and route cached in {os.path.relpath(out, ROOT)}")
         return out
+
+    # A report of a release must not start a seed again in the folder of a run that
+    # failed or is still writing, which would remove its results.
+    if not start:
+        sys.exit(f"flow: seed {seed} has no finished run in {os.path.relpath(out, ROOT)}")
     shutil.rmtree(out, ignore_errors=True)
     os.makedirs(out)
 

@@ -115,11 +115,13 @@ def main():
     parser.add_argument("--router", default="router1", choices=["router1", "router2"])
     parser.add_argument("--threads", type=int, default=1)
     parser.add_argument("--run", help="record this finished run folder instead of running the flow")
+    parser.add_argument("--finished", action="store_true",
+                        help="record the flow's finished run of the seed and fail if there is none")
     parser.add_argument("--commit", help="commit of the design of that run")
     parser.add_argument("--command", help="nextpnr options of that run, for the record")
     parser.add_argument("--name", help="record name in runs/, pnr_seedN by default")
     args = parser.parse_args()
-    out = args.run or flow.pnr(args.seed, args.router, args.threads)
+    out = args.run or flow.pnr(args.seed, args.router, args.threads, start=not args.finished)
     with open(os.path.join(out, "report.json")) as f:
         report = json.load(f)
     with open(os.path.join(out, "routed.json")) as f:
