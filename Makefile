@@ -4,7 +4,7 @@ SEED ?= 3
 SEEDS ?= 3 1 2 7
 THREADS ?= 4
 
-.PHONY: test lint synth pack pnr release tables efficiency coverage clean
+.PHONY: test lint synth pack pnr release handoff tables efficiency coverage clean
 
 test:
 	$(PYTHON) -m pytest -q -n $(JOBS) tests --junitxml=build/ci/junit.xml
@@ -29,6 +29,11 @@ release:
 	$(PYTHON) scripts/flow.py synth
 	for seed in $(SEEDS); do $(PYTHON) scripts/flow.py pnr --seed $$seed --threads 3 & done; wait
 	status=0; for seed in $(SEEDS); do $(PYTHON) scripts/pnr_report.py --seed $$seed --threads 3 --finished || status=1; done; exit $$status
+	$(MAKE) handoff SEED=3
+
+# The newest run folder of the seed, which the run record must match.
+handoff:
+	$(PYTHON) scripts/handoff.py --run $$(ls -td build/flow/pnr-s$(SEED)-* | head -n 1) --seed $(SEED) --out doc/handoff.rst
 
 efficiency:
 	$(PYTHON) -m model.run_efficiency
