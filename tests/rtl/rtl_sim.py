@@ -54,6 +54,17 @@ def verilator(name, sources, top, params=None, defines=None, plusargs=None, tag=
     return run.stdout + run.stderr
 
 
+def broken_copy(folder, sources, path, old, new, name=None):
+    """The sources with path replaced by a copy in folder in which old is changed to new."""
+    with open(os.path.join(ROOT, path)) as handle:
+        text = handle.read()
+    assert old in text, f"the fault no longer matches {path}"
+    broken = os.path.join(folder, name or os.path.basename(path))
+    with open(broken, "w") as handle:
+        handle.write(text.replace(old, new))
+    return [os.path.relpath(broken, ROOT) if source == path else source for source in sources]
+
+
 def passed(log, name):
     lines = log.splitlines()
     return any(line.startswith("PASS " + name) for line in lines) and not any(

@@ -3,7 +3,7 @@ import os
 
 import pytest
 
-from rtl_sim import ROOT, build_dir, icarus, passed
+from rtl_sim import ROOT, broken_copy, build_dir, icarus, passed
 
 SOURCES = (["rtl/core/tm_core_regs.v", "rtl/core/tm_core.v", "rtl/core/tm_merger.v", "rtl/core/tm_merger_links.v",
             "rtl/core/tm_resolve.v", "rtl/core/tm_sort.v", "rtl/core/tm_mult18.v"]
@@ -54,13 +54,6 @@ BROKEN = {
 @pytest.mark.parametrize("check", sorted(BROKEN))
 def test_core_interface_catches_fault(check):
     path, old, new = BROKEN[check]
-    out = build_dir(f"interface_core_broken_{check}")
-    with open(os.path.join(ROOT, path)) as f:
-        text = f.read()
-    assert old in text, f"the fault no longer matches {path}"
-    broken = os.path.join(out, os.path.basename(path))
-    with open(broken, "w") as f:
-        f.write(text.replace(old, new))
-    sources = [os.path.relpath(broken, ROOT) if s == path else s for s in SOURCES]
+    sources = broken_copy(build_dir(f"interface_core_broken_{check}"), SOURCES, path, old, new)
     log = run(check, "coef", sources, f"interface_core_broken_{check}")
     assert "tb_interface_core" in log and not passed(log, "tb_interface_core"), log[-3000:]

@@ -1,9 +1,7 @@
-import os
-
 import pytest
 
 import test_tm_sys as harness
-from rtl_sim import ROOT, build_dir, icarus, passed
+from rtl_sim import broken_copy, build_dir, icarus, passed
 
 OK, BAD_ADDRESS, ACCESS, TIMEOUT = harness.OK, harness.BAD_ADDRESS, harness.ACCESS, harness.TIMEOUT
 READ, WRITE, BLOCK = harness.READ, harness.WRITE, harness.BLOCK
@@ -124,13 +122,6 @@ BROKEN = {
 @pytest.mark.parametrize("name", sorted(BROKEN))
 def test_interface_requests_catch_fault(name):
     path, old, new = BROKEN[name]
-    out = build_dir(f"tm_sys/interface_broken_{name}")
-    with open(os.path.join(ROOT, path)) as f:
-        text = f.read()
-    assert old in text, f"the fault no longer matches {path}"
-    broken = os.path.join(out, os.path.basename(path))
-    with open(broken, "w") as f:
-        f.write(text.replace(old, new))
-    sources = [os.path.relpath(broken, ROOT) if s == path else s for s in harness.SOURCES]
+    sources = broken_copy(build_dir(f"tm_sys/interface_broken_{name}"), harness.SOURCES, path, old, new)
     log = run(name, sources, f"tm_sys/interface_broken_{name}")
     assert "tm_sys" in log and not passed(log, "tm_sys"), log[-3000:]

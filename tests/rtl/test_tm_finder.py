@@ -1,15 +1,13 @@
 import collections
 import fcntl
-import glob
-import hashlib
 import os
 import random
-import subprocess
 import sys
 
 import pytest
 
 from rtl_sim import ROOT, build_dir, icarus, passed, verilator
+from stack_vectors import StackVectors, bus, read_hex
 
 sys.path.insert(0, ROOT)
 from model.finder import coef_entry, find  # noqa: E402
@@ -29,58 +27,8 @@ OUTPUTS = {"cand_valid": 6, "cand_mask": 36, "cand_n": 18, "cand_y0": 84, "cand_
 
 # VECTORS
 
-def model_key():
-    digest = hashlib.sha256()
-    for path in sorted(glob.glob(os.path.join(ROOT, "model", "*.py"))
-                       + glob.glob(os.path.join(ROOT, "rtl", "tables", "*"))):
-        with open(path, "rb") as handle:
-            digest.update(handle.read())
-    return digest.hexdigest()[:12]
-
-
-def model_vectors():
-    # Vectors are keyed by the model and the tables, so a change to either regenerates them.
-    out = os.path.join(build_dir("tm_finder"), "vectors_" + model_key())
-    with open(out + ".lock", "w") as lock:
-        fcntl.flock(lock, fcntl.LOCK_EX)
-        if not os.path.exists(os.path.join(out, "s4", "items.hex")):
-            subprocess.run([sys.executable, "-m", "model.vectors", "--unit", "finder",
-                            "--events", str(EVENTS), "--seed", "1", "--out", out],
-                           cwd=ROOT, check=True)
-    return out
-
-
-def read_hex(directory, name):
-    with open(os.path.join(directory, f"{name}.hex")) as handle:
-        return [int(line, 16) for line in handle.read().split("\n")
-                if line and not line.startswith("//")]
-
-
-def write_hex(path, values, width):
-    digits = (width + 3) // 4
-    with open(path, "w") as handle:
-        handle.write("// tests/rtl/test_tm_finder.py\n")
-        for value in values:
-            handle.write(f"{value:0{digits}X}\n")
-
-
-def short_copy(source, name, items=50):
-    """A copy of a vector directory cut to its first items."""
-    out = os.path.join(build_dir("tm_finder"), name)
-    os.makedirs(out, exist_ok=True)
-    for file_name in os.listdir(source):
-        with open(os.path.join(source, file_name)) as src, \
-                open(os.path.join(out, file_name), "w") as dst:
-            dst.write(src.read())
-    write_hex(os.path.join(out, "items.hex"), [items], 32)
-    return out
-
-
-def bus(values, width):
-    word = 0
-    for index, value in enumerate(values):
-        word |= (int(value) & ((1 << width) - 1)) << (width * index)
-    return word
+VECTORS = StackVectors("finder", EVENTS)
+model_vectors, write_hex, short_copy = VECTORS.model_vectors, VECTORS.write_hex, VECTORS.short_copy
 
 
 def unpack_item(columns, item):
@@ -291,15 +239,8 @@ def test_wrong_expectation_fails():
 
 
 def test_unknown_overflow_after_reset_fails():
-    source = os.path.join(ROOT, "rtl", "core", "tm_finder.v")
-    broken = os.path.join(build_dir("tm_finder"), "tm_finder_x.v")
-    with open(source) as handle:
-        text = handle.read()
-    assert "overflow   <= 1'b0;" in text
-    with open(broken, "w") as handle:
-        handle.write(text.replace("overflow   <= 1'b0;", "overflow   <= 1'bx;"))
+    sources = VECTORS.broken_sources(SOURCES, "overflow   <= 1'b0;", "overflow   <= 1'bx;")
     vectors = short_copy(os.path.join(model_vectors(), "s0"), "short")
-    sources = [broken if path == "rtl/core/tm_finder.v" else path for path in SOURCES]
     log = icarus("tm_finder", sources, TOP, params={"STACK": 0},
                  plusargs=[f"vectors={vectors}"], tag="unknown_overflow")
     assert "FAIL unknown control output after reset" in log, log[-3000:]

@@ -1,67 +1,19 @@
-import fcntl
-import glob
-import hashlib
 import os
 import random
-import subprocess
 import sys
 
 import pytest
 
 from rtl_sim import ROOT, build_dir, icarus, passed, verilator
+from stack_vectors import StackVectors, bus, read_hex
 
 SOURCES = ["rtl/core/tm_mult18.v", "rtl/core/tm_projection_path.v", "rtl/core/tm_projection.v",
            "tb/unit/core/projection/tb_tm_projection.v"]
 TOP = "tb_tm_projection"
 EVENTS = 4000     # even items come from generated events, odd ones are random stimulus
 
-
-def model_key():
-    digest = hashlib.sha256()
-    for path in sorted(glob.glob(os.path.join(ROOT, "model", "*.py"))
-                       + glob.glob(os.path.join(ROOT, "rtl", "tables", "*"))):
-        with open(path, "rb") as handle:
-            digest.update(handle.read())
-    return digest.hexdigest()[:12]
-
-
-def model_vectors():
-    # Vectors are keyed by the model and the tables, so a change to either regenerates them.
-    out = os.path.join(build_dir("tm_projection"), "vectors_" + model_key())
-    with open(out + ".lock", "w") as lock:
-        fcntl.flock(lock, fcntl.LOCK_EX)
-        if not os.path.exists(os.path.join(out, "s4", "items.hex")):
-            subprocess.run([sys.executable, "-m", "model.vectors", "--unit", "projection",
-                            "--events", str(EVENTS), "--seed", "1", "--out", out],
-                           cwd=ROOT, check=True)
-    return out
-
-
-def write_hex(path, values, width):
-    digits = (width + 3) // 4
-    with open(path, "w") as handle:
-        handle.write("// tests/rtl/test_tm_projection.py\n")
-        for value in values:
-            handle.write(f"{value:0{digits}X}\n")
-
-
-def short_copy(source, name, items=50):
-    """A copy of a vector directory cut to its first items."""
-    out = os.path.join(build_dir("tm_projection"), name)
-    os.makedirs(out, exist_ok=True)
-    for file_name in os.listdir(source):
-        with open(os.path.join(source, file_name)) as src, \
-                open(os.path.join(out, file_name), "w") as dst:
-            dst.write(src.read())
-    write_hex(os.path.join(out, "items.hex"), [items], 32)
-    return out
-
-
-def bus(values, width):
-    word = 0
-    for index, value in enumerate(values):
-        word |= (value & ((1 << width) - 1)) << (width * index)
-    return word
+VECTORS = StackVectors("projection", EVENTS)
+model_vectors, write_hex, short_copy = VECTORS.model_vectors, VECTORS.write_hex, VECTORS.short_copy
 
 
 def written_table_vectors(items):
@@ -110,10 +62,7 @@ def written_table_vectors(items):
 
 def test_model_vectors_reach_empty_and_full_events():
     for stack in range(5):
-        directory = os.path.join(model_vectors(), f"s{stack}")
-        with open(os.path.join(directory, "in_valid.hex")) as handle:
-            valid = [int(line, 16) for line in handle.read().split("\n")
-                     if line and not line.startswith("//")]
+        valid = read_hex(os.path.join(model_vectors(), f"s{stack}"), "in_valid")
         assert valid.count(0) and valid.count((1 << 24) - 1), f"stack {stack}"
 
 
@@ -163,15 +112,8 @@ def test_wrong_expectation_fails():
 
 
 def test_unknown_done_after_reset_fails():
-    source = os.path.join(ROOT, "rtl", "core", "tm_projection.v")
-    broken = os.path.join(build_dir("tm_projection"), "tm_projection_x.v")
-    with open(source) as handle:
-        text = handle.read()
-    assert "done <= 1'b0;" in text
-    with open(broken, "w") as handle:
-        handle.write(text.replace("done <= 1'b0;", "done <= 1'bx;"))
+    sources = VECTORS.broken_sources(SOURCES, "done <= 1'b0;", "done <= 1'bx;")
     vectors = short_copy(os.path.join(model_vectors(), "s0"), "short")
-    sources = [broken if path == "rtl/core/tm_projection.v" else path for path in SOURCES]
     log = icarus("tm_projection", sources, TOP, params={"STACK": 0},
                  plusargs=[f"vectors={vectors}"], tag="unknown_done")
     assert "FAIL unknown control output after reset" in log, log[-3000:]

@@ -6,33 +6,7 @@ module tb_tm_launch_steps;
     parameter integer MOVE_DELAY_PS  = 0;      // added to the route of E into the core
     parameter integer MIN_SPACING    = 43;     // core cycles between two launches
 
-    reg         clk;
-    reg         rst;
-    reg  [5:0]  slot_count;
-    reg  [23:0] event_count;
-    reg  [7:0]  e_pos;
-    reg         e_valid;
-    wire        launch;
-    wire [23:0] event_number;
-
-    initial clk = 1'b0;
-    always #4166 clk = ~clk;
-
-    tm_launch #(.LANE_RX(10)) dut (
-        .clk (clk), .rst (rst), .running (1'b1), .slot_count (slot_count), .event_count (event_count),
-        .e_valid (e_valid), .e_pos (e_pos), .launch (launch), .event_number (event_number)
-    );
-
-    always @(posedge clk)
-        if (rst) begin
-            slot_count <= 6'd0;
-            event_count <= 24'd0;
-        end else if (slot_count == 6'd47) begin
-            slot_count <= 6'd0;
-            event_count <= event_count + 24'd1;
-        end else begin
-            slot_count <= slot_count + 6'd1;
-        end
+`include "tb/unit/clock/tb_tm_launch_harness.vh"
 
     // EXPECTED LAUNCHES
     // E moves on the right edge that starts slot 37 of event MOVE_EVENT, 370 ns
@@ -52,15 +26,7 @@ module tb_tm_launch_steps;
 
     function integer launch_cycle_of;
         input integer n;
-        real end_cycles;
-        integer cycle;
-        begin
-            end_cycles = ((e_of(n) + 1) * 2500.0 - CORE_OFFSET_PS) / 8333.333 + 48.0 * n;
-            cycle = end_cycles + 10.0;
-            if (cycle < end_cycles + 10.0)
-                cycle = cycle + 1;
-            launch_cycle_of = cycle;
-        end
+        launch_cycle_of = launch_cycle_for(e_of(n), n);
     endfunction
 
     function launched_event;

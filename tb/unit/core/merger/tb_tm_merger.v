@@ -3,18 +3,16 @@
 
 module tb_tm_merger;
 
-    localparam integer LATENCY = 27;
-    localparam integer WIDTH   = 600;
+    localparam UNIT                = "tm_merger";
+    localparam RESULT              = "dup";
+    localparam integer LATENCY     = 27;
+    localparam integer WIDTH       = 600;
+    localparam integer RESULT_BITS = 36;
+    localparam integer SEED        = 1;
 
-    reg clk = 1'b0;
-    reg rst = 1'b1;
-    always #3.125 clk = ~clk;
+`include "tb/unit/core/tb_packed_vector_harness.vh"
 
-    reg  [WIDTH-1:0] vectors [0:9999];
-    reg  [WIDTH-1:0] current;
-    reg              start = 1'b0;
-    wire             done;
-    wire [35:0]      dup;
+    wire [35:0] dup;
 
     // vector fields, most significant first
     wire [5:0]      left_valid  = current[599:594];
@@ -29,7 +27,6 @@ module tb_tm_merger;
     wire [6*7-1:0]  right_z     = current[149:108];
     wire [4*12-1:0] weight      = current[107:60];
     wire [23:0]     threshold   = current[59:36];
-    wire [35:0]     expected    = current[35:0];
 
     tm_merger #(.BOUNDARY(1)) dut (
         .clk         (clk),
@@ -51,70 +48,21 @@ module tb_tm_merger;
         .dup         (dup)
     );
 
-    integer events;
-    integer errors = 0;
-    integer finished = 0;
-    integer event_index;
-    integer gap;
-    integer seed = 1;
-    integer cycle = 0;
-    integer start_cycle = 0;
-    reg [35:0] last_expected = 36'd0;
-    reg [8*256-1:0] path;
+    assign result = dup;
 
-    // CHECKS
-    // Every signal is sampled at the clock edge, so done counts edges from
-    // the edge that took start.
-    always @(posedge clk) begin
-        cycle <= cycle + 1;
-        if (start) begin
-            start_cycle <= cycle;
-            if (finished > 0 && dup !== last_expected) begin
-                $display("FAIL event %0d: dup changed to %h before the next done", finished - 1, dup);
-                errors = errors + 1;
-            end
+    // EVENT HOOKS
+    task apply_inputs;
+        begin
         end
-        if (done) begin
-            if (cycle - start_cycle != LATENCY) begin
-                $display("FAIL event %0d: done after %0d cycles", finished, cycle - start_cycle);
-                errors = errors + 1;
-            end else if (dup !== expected) begin
-                $display("FAIL event %0d: dup %h expected %h", finished, dup, expected);
-                errors = errors + 1;
-            end
-            last_expected <= expected;
-            finished = finished + 1;
-        end
-    end
+    endtask
 
-    // STIMULUS
-    initial begin
-        if (!$value$plusargs("vectors=%s", path) || !$value$plusargs("events=%d", events)) begin
-            $display("FAIL tm_merger needs +vectors and +events");
-            $finish;
-        end
-        $readmemh(path, vectors, 0, events - 1);
-        current = {WIDTH{1'b0}};
-        repeat (4) @(posedge clk);
-        rst <= 1'b0;
-        repeat (3) @(posedge clk);
+    task after_start;
+        output integer cycles;
+        cycles = 0;
+    endtask
 
-        for (event_index = 0; event_index < events; event_index = event_index + 1) begin
-            current <= vectors[event_index];
-            start   <= 1'b1;
-            @(posedge clk);
-            start <= 1'b0;
-            gap = 48 + ($random(seed) & 7);
-            repeat (gap - 1) @(posedge clk);
-        end
-
-        if (finished != events)
-            $display("FAIL tm_merger %0d starts, %0d done", events, finished);
-        else if (errors == 0)
-            $display("PASS tm_merger %0d events", events);
-        else
-            $display("FAIL tm_merger %0d errors in %0d events", errors, events);
-        $finish;
-    end
+    task report_mismatch;
+        $display("FAIL event %0d: dup %h expected %h", finished, dup, expected);
+    endtask
 
 endmodule

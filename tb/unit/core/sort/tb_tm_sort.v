@@ -3,17 +3,15 @@
 
 module tb_tm_sort;
 
-    localparam integer LATENCY = 16;
-    localparam integer WIDTH   = 488;
+    localparam UNIT                = "tm_sort";
+    localparam RESULT              = "outputs";
+    localparam integer LATENCY     = 16;
+    localparam integer WIDTH       = 488;
+    localparam integer RESULT_BITS = 97;
+    localparam integer SEED        = 9;
 
-    reg clk = 1'b0;
-    reg rst = 1'b1;
-    always #3.125 clk = ~clk;
+`include "tb/unit/core/tb_packed_vector_harness.vh"
 
-    reg  [WIDTH-1:0] vectors [0:9999];
-    reg  [WIDTH-1:0] current;
-    reg              start = 1'b0;
-    wire             done;
     wire [16*5-1:0]  rank_index;
     wire [15:0]      rank_valid;
     wire             truncated;
@@ -24,7 +22,6 @@ module tb_tm_sort;
     wire [16*5-1:0]  expected_index = current[96:17];
     wire [15:0]      expected_valid = current[16:1];
     wire             expected_trunc = current[0];
-    wire [96:0]      expected       = current[96:0];
 
     tm_sort dut (
         .clk        (clk),
@@ -38,75 +35,29 @@ module tb_tm_sort;
         .truncated  (truncated)
     );
 
-    integer events;
-    integer errors = 0;
-    integer finished = 0;
-    integer event_index;
-    integer gap;
-    integer seed = 9;
-    integer cycle = 0;
-    integer start_cycle = 0;
-    reg [96:0] last_expected = 97'd0;
-    reg [8*256-1:0] path;
+    assign result = {rank_index, rank_valid, truncated};
 
-    // CHECKS
-    always @(posedge clk) begin
-        cycle <= cycle + 1;
-        if (start) begin
-            start_cycle <= cycle;
-            if (finished > 0 && {rank_index, rank_valid, truncated} !== last_expected) begin
-                $display("FAIL event %0d: outputs changed before the next done", finished - 1);
-                errors = errors + 1;
-            end
+    // EVENT HOOKS
+    task apply_inputs;
+        begin
+            valid <= vectors[event_index][486:457];
+            key   <= vectors[event_index][456:97];
         end
-        if (done) begin
-            if (cycle - start_cycle != LATENCY) begin
-                $display("FAIL event %0d: done after %0d cycles", finished, cycle - start_cycle);
-                errors = errors + 1;
-            end else if ({rank_index, rank_valid, truncated} !== expected) begin
-                $display("FAIL event %0d: index %h valid %h truncated %b, expected %h %h %b", finished,
-                         rank_index, rank_valid, truncated, expected_index, expected_valid, expected_trunc);
-                errors = errors + 1;
-            end
-            last_expected <= expected;
-            finished = finished + 1;
-        end
-    end
+    endtask
 
-    // STIMULUS
-    initial begin
-        if (!$value$plusargs("vectors=%s", path) || !$value$plusargs("events=%d", events)) begin
-            $display("FAIL tm_sort needs +vectors and +events");
-            $finish;
-        end
-        $readmemh(path, vectors, 0, events - 1);
-        current = {WIDTH{1'b0}};
-        repeat (4) @(posedge clk);
-        rst <= 1'b0;
-        repeat (3) @(posedge clk);
-
-        for (event_index = 0; event_index < events; event_index = event_index + 1) begin
-            current <= vectors[event_index];
-            valid   <= vectors[event_index][486:457];
-            key     <= vectors[event_index][456:97];
-            start   <= 1'b1;
-            @(posedge clk);
-            start <= 1'b0;
-
-            // inputs are only promised for the start cycle
+    // inputs are only promised for the start cycle
+    task after_start;
+        output integer cycles;
+        begin
             valid <= {$random(seed)} % (1 << 30);
             key   <= {12{$random(seed)}};
-            gap = 48 + ($random(seed) & 7);
-            repeat (gap - 1) @(posedge clk);
+            cycles = 0;
         end
+    endtask
 
-        if (finished != events)
-            $display("FAIL tm_sort %0d starts, %0d done", events, finished);
-        else if (errors == 0)
-            $display("PASS tm_sort %0d events", events);
-        else
-            $display("FAIL tm_sort %0d errors in %0d events", errors, events);
-        $finish;
-    end
+    task report_mismatch;
+        $display("FAIL event %0d: index %h valid %h truncated %b, expected %h %h %b", finished,
+                 rank_index, rank_valid, truncated, expected_index, expected_valid, expected_trunc);
+    endtask
 
 endmodule
