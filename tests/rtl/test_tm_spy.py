@@ -1,7 +1,5 @@
 import os
 
-import pytest
-
 from rtl_sim import ROOT, build_dir, icarus, passed, verilator
 
 SOURCES = ["rtl/eth/tm_sys_sync.v", "rtl/spy/tm_spy.v", "tb/unit/spy/tb_tm_spy.v"]
