@@ -202,3 +202,9 @@ The case passes on 992f23d (in a clone of that commit): 27,683 events
 compared, 30 lane 13 frames lost at the pins, lane 13's `DROP_COUNT` up by
 71 (30 losses and 41 drops of the model), and every other lane's counter
 up by exactly the model's drops.
+
+## 7f12031
+
+The case passes on 7f12031 (in a clone of that commit, beside
+place-and-route runs): 27,683 events compared and 30 lane 13 frames lost at the
+pins, as on 992f23d.

@@ -130,3 +130,10 @@ TB PASS full_rate: 10017 events compared from 1 starts, 0 mismatched fields in 0
 from event 417 (168.4 us), 10,083 events compared, first output bit 871 to
 1,106 ps after E + 400, 207 of 207 replies, and 18.216 spy reads per us
 against the stated 18.2.
+
+## 7f12031
+
+`make full-length` passes on 7f12031, in a clone of that commit beside the
+release run's placement: 10,083 events compared, 207 of 207 replies, spy
+block reads at 18.216 per us against the stated 18.200, and 584 s of run
+after an 81 s build.

@@ -1,5 +1,11 @@
 # Smoke case on the synthesized netlist
 
+## 7f12031
+
+`make netlist-smoke` passes on the synthesized netlist of 7f12031, in a
+clone of that commit: output from event 417, 107 events compared, first
+output bit 974 to 1,058 ps after E + 400, as on 992f23d.
+
 ## 992f23d
 
 `make netlist-smoke` passes on the synthesized netlist of 992f23d, in a

@@ -1,5 +1,40 @@
 # Top-level regression
 
+## 7f12031
+
+The 23 short cases were run on 7f12031, whose lane receivers take the lane
+domain reset through a register of their own, by `make coverage JOBS=3` in
+a clone of that commit (Verilator 5.046, seed 1). Every case passed, and
+every case compared the same number of events as on 992f23d. Line coverage
+is 2,870 of 3,019 RTL lines (95.1%). `latency_step` passes on seed 4 (5,675
+events compared, every step flagged).
+
+| Case | Verdict | Events compared | Mismatched fields | Latency misses | Missing frames | Replies |
+|---|---|---|---|---|---|---|
+| `boundary_chains` | pass | 98 | 0 | 0 | 0 | 0 of 0 |
+| `config_write` | pass | 116 | 0 | 0 | 0 | 8 of 8 |
+| `dead_lane` | pass | 276 | 0 | 0 | 0 | 0 of 0 |
+| `lane_faults` | pass | 115 | 0 | 0 | 0 | 0 of 0 |
+| `late_lane` | pass | 734 | 0 | 0 | 0 | 0 of 0 |
+| `occupancy_empty` | pass | 130 | 0 | 0 | 0 | 0 of 0 |
+| `occupancy_full` | pass | 130 | 0 | 0 | 0 | 0 of 0 |
+| `reg_access_reset` | pass | 286 | 0 | 0 | 0 | 11 of 11 |
+| `relock_left` | pass | 680 | 0 | 0 | 0 | 0 of 0 |
+| `relock_right` | pass | 682 | 0 | 0 | 0 | 0 of 0 |
+| `reset_core` | pass | 637 | 0 | 0 | 0 | 10 of 10 |
+| `reset_lane_left` | pass | 637 | 0 | 0 | 0 | 9 of 9 |
+| `reset_lane_right` | pass | 469 | 0 | 0 | 0 | 10 of 10 |
+| `reset_rgmii` | pass | 637 | 0 | 0 | 0 | 1 of 1 |
+| `reset_system` | pass | 637 | 0 | 0 | 0 | 1 of 1 |
+| `rgmii_fifo_reset` | pass | 323 | 0 | 0 | 0 | 3 of 3 |
+| `slip_return` | pass | 5161 | 0 | 0 | 0 | 0 of 0 |
+| `smoke` | pass | 106 | 0 | 0 | 0 | 1 of 1 |
+| `sort_ties` | pass | 98 | 0 | 0 | 0 | 0 of 0 |
+| `spy_freeze` | pass | 502 | 0 | 0 | 0 | 7 of 7 |
+| `stale_slot` | pass | 272 | 0 | 0 | 0 | 2 of 2 |
+| `stopped_lane` | pass | 592 | 0 | 0 | 0 | 0 of 0 |
+| `table_write` | pass | 382 | 0 | 0 | 0 | 3 of 3 |
+
 ## 992f23d
 
 The 23 short cases were run on 992f23d, which adds the sequencer change of
