@@ -811,6 +811,35 @@ BA  right_clk -0.011 ns  clocks.right_reset -> lanes[20].receiver.align.shift  (
 BA  FAIL clocks.grid.right_sample[0]: routed delay 2.54 ns exceeds its phase bound 2.50 ns
 ```
 
+### The stopped release run of 7f12031 (runs BB to BE) and three placement trials (runs BF to BH)
+
+7f12031 adds to 2c73350 the sequencer change of ec5d1ac, the core register
+read of 992f23d, a lane reset copy in each lane receiver and a floorplan
+region of 6 by 6 tiles (X 40 to 45, Y 80 to 85) for the 14 cells of the grid
+detector. Synthesis kept the 30 reset copies apart (69 loads each). All four
+seeds of its `make release` stopped at the first placement's strict
+legalisation, which wrote nothing for 1,800 s after
+`Info: Strict legalising 79437 cells...`, so the flow's stall stop ended
+them. The release target's report step then started seed 3 again in the
+same folder, and it stopped at the same line. Nothing was routed.
+
+Three placements of seed 3 on the same netlist, each from its own clone
+and stopped after the first legalisation, found the cause:
+
+| Run | Grid detector | Strict legalisation of the first placement |
+|---|---|---|
+| BF | free | ends in about one minute |
+| BG | region of 12 by 12 tiles (X 34 to 45, Y 74 to 85) | ends in about one minute |
+| BH | 14 cells on fixed sites in tiles (44,80), (45,80), (44,81) and (45,81) | ends in about one minute |
+
+The strict legaliser searches for a free site around a cell's global
+position, and the global placement does not see the regions, so a region
+as small as 6 by 6 tiles, far from where the global placement put the
+detector, is probably never reached. The source of the legaliser was not
+read. 6b1aed5 fixes the detector's cells on sites,
+one lane clock edge to a tile, and c3deea5 stops the release report from
+starting a seed again.
+
 ## Fixes
 
 - The floorplan, now applied by the flow before placement.
