@@ -410,3 +410,8 @@ def test_target_that_contradicts_the_specification_fails(tmp_path):
     run, record, lpf = small_run(tmp_path, routing="core_clk': 131.00 MHz (PASS at 125.00 MHz)")
     fails_without_writing(tmp_path, "core_clk: target 125 MHz in the flow's log, 120 MHz from the specification",
                           "--run", run, "--lpf", lpf, "--record", record)
+
+
+def test_committed_document_matches_the_pin_list():
+    code, output = run_script("--check")
+    assert code == 0, output
