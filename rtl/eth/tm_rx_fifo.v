@@ -54,12 +54,14 @@ module tm_rx_fifo #(
     // beside the write side synchronizer, so that the crossing starts at a
     // register of one load and stays inside its reset bound. The register
     // is set at once by the read domain reset and is released one read
-    // clock later.
+    // clock later. keep on the process holds it apart from the system unit's
+    // own reset copy, which has the same inputs, and keep on the register
+    // holds its name for the crossing check.
     (* keep *) reg read_reset_copy;
 
     initial read_reset_copy = 1'b1;
 
-    always @(posedge read_clk or posedge read_domain_reset) begin
+    (* keep *) always @(posedge read_clk or posedge read_domain_reset) begin
         if (read_domain_reset)
             read_reset_copy <= 1'b1;
         else

@@ -51,6 +51,21 @@ module tm_sys #(
     input  wire [35:0]   spy_read_data
 );
 
+    // UNIT RESET COPY
+    // The unit takes the system domain reset from a register of its own, set
+    // with it and released one system cycle later. The reset routed from the
+    // clocking unit then ends at one register, which the floorplan keeps with
+    // the unit. The receive FIFO keeps its own copy beside its synchronizer.
+    (* keep *) reg unit_rst;
+
+    initial unit_rst = 1'b1;
+
+    (* keep *) always @(posedge clk or posedge rst)
+        if (rst)
+            unit_rst <= 1'b1;
+        else
+            unit_rst <= 1'b0;
+
     localparam [2:0] OK          = 3'd0;
     localparam [2:0] BAD_ADDRESS = 3'd1;
     localparam [2:0] ACCESS      = 3'd2;
@@ -181,7 +196,7 @@ module tm_sys #(
         rx_beat_last  <= rx_beat_sync;
         stored_last   <= stored_sync;
         dropped_last  <= dropped_sync;
-        if (rst) begin
+        if (unit_rst) begin
             rx_quiet          <= 7'd64;
             relock_count      <= 32'd0;
             rx_frame_count    <= 32'd0;
@@ -243,7 +258,7 @@ module tm_sys #(
 
     tm_sys_engine #(.PORT(PORT)) engine (
         .clk                (clk),
-        .rst                (rst),
+        .rst                (unit_rst),
         .flush              (flush),
         .head_valid         (head_valid),
         .head_last          (head_last),
@@ -275,7 +290,7 @@ module tm_sys #(
 
     tm_mac_tx mac_tx (
         .clk             (clk),
-        .rst             (rst),
+        .rst             (unit_rst),
         .start           (tx_start),
         .arp             (tx_arp),
         .local_mac       (local_mac),
@@ -299,7 +314,7 @@ module tm_sys #(
 
     tm_mdio mdio (
         .clk       (clk),
-        .rst       (rst),
+        .rst       (unit_rst),
         .start     (mdio_start),
         .command   (mdio_command),
         .busy      (mdio_busy),
@@ -362,8 +377,8 @@ module tm_sys #(
     wire [5:0]  write_target = write_low & {{5{system_row}}, spy_row};
 
     always @(posedge clk) begin
-        request_valid <= access_start && !rst;
-        write_select  <= write_target & {6{access_start && access_write && !rst}};
+        request_valid <= access_start && !unit_rst;
+        write_select  <= write_target & {6{access_start && access_write && !unit_rst}};
         if (access_start) begin
             request_write    <= access_write;
             request_offset   <= offset;
@@ -392,7 +407,7 @@ module tm_sys #(
     // core
     tm_bridge_src #(.TIMEOUT(BRIDGE_TIMEOUT)) core_bridge (
         .clk         (clk),
-        .rst         (rst),
+        .rst         (unit_rst),
         .start       (bridge_start[0]),
         .write       (request_write),
         .address     (request_offset),
@@ -412,7 +427,7 @@ module tm_sys #(
     // left lanes
     tm_bridge_src #(.TIMEOUT(BRIDGE_TIMEOUT)) left_bridge (
         .clk         (clk),
-        .rst         (rst),
+        .rst         (unit_rst),
         .start       (bridge_start[1]),
         .write       (request_write),
         .address     (request_offset),
@@ -432,7 +447,7 @@ module tm_sys #(
     // right lanes and output
     tm_bridge_src #(.TIMEOUT(BRIDGE_TIMEOUT)) right_bridge (
         .clk         (clk),
-        .rst         (rst),
+        .rst         (unit_rst),
         .start       (bridge_start[2]),
         .write       (request_write),
         .address     (request_offset),
@@ -561,7 +576,7 @@ module tm_sys #(
                                stage_word[31:0], local_word};
 
         // configuration writes
-        if (!rst) begin
+        if (!unit_rst) begin
             if (write_select[0])
                 spy_freeze <= request_wdata[0];
             if (write_select[1])
@@ -578,7 +593,7 @@ module tm_sys #(
             end
         end
 
-        if (rst) begin
+        if (unit_rst) begin
             bridge_busy <= 1'b0;
             stage_valid <= 5'd0;
         end else begin

@@ -518,3 +518,29 @@ section and `--out build/ooc/tm_sys_2c73350/seedN`:
 pass on this change. The one-sided reset fault of the FIFO test now plants
 the OR without the new register. The routed crossing figure is in the
 release run's records.
+
+## System unit reset copy
+
+On seed 3 of the release run of c3deea5 (run BI) the system clock missed
+by 0.075 ns on seven endpoints, from the system domain reset register of
+the clocking unit at (3,59), through the engine's transmit start into the
+reset of `mac_tx.frame_end` at (63,16), with 5.19 ns on the first net
+alone. The unit now takes that reset from a register of its own, set with
+the domain reset and released one system cycle later, which the floorplan
+keeps with the unit in the top region. Synthesis merged the receive FIFO's
+reset copy into the new register, because both have the same inputs, so
+that copy now has keep on its process as well. Out of context, with the
+command of the first section and `--out build/ooc/tm_sys_unitrst2/seedN`:
+
+| Seed | System (MHz) | RGMII receive (MHz) | TRELLIS_COMB | TRELLIS_FF | LUT4 |
+|---|---|---|---|---|---|
+| 1 | 172.8 | 203.8 | 3,591 | 3,701 | 2,677 |
+| 2 | 173.3 | 200.1 | 3,591 | 3,701 | 2,677 |
+| 3 | 180.3 | 202.6 | 3,591 | 3,701 | 2,677 |
+
+Without the keep on the FIFO's copy the unit had 3,700 flip-flops, one
+fewer. `tests/rtl/test_tm_sys.py` passes, and so do the top-level cases
+`reset_system`, `reg_access_reset`, `rgmii_fifo_reset`, `reset_rgmii`,
+`smoke`, `spy_freeze`, `config_write` and `table_write` (seed 1, Verilator),
+each with the same events compared as before. The change is not placed or
+routed in the whole device.
