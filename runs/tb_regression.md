@@ -1,5 +1,12 @@
 # Top-level regression
 
+## a63678a
+
+The 23 short cases pass on a63678a, which gives the system unit its own
+reset copy, by `make coverage JOBS=4` in a clone of that commit (Verilator
+5.046, seed 1). Every case compares the same number of events as on
+7f12031, and line coverage is 2,875 of 3,024 RTL lines (95.1%).
+
 ## 7f12031
 
 The 23 short cases were run on 7f12031, whose lane receivers take the lane

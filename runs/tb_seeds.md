@@ -69,6 +69,14 @@ PHASE right lane release at 751216376 ps: divider phases right 0 left 1, 7 tries
 TB PASS relock_left: 489 events compared from 4 starts, 0 mismatched fields in 0 events, 0 latency misses, 0 missing, ...
 ```
 
+## a63678a
+
+`reset_system` and `reset_rgmii`, the cases that reset the system domain,
+pass on seeds 2, 3 and 4 on a63678a (`make tb-seeds SEED_CASES="reset_system
+reset_rgmii" TB_SEEDS="2 3 4"` in a clone of that commit), with the events
+of 7f12031 (637, 637 and 631, and 642, 637 and 631). Seed 1 ran in the
+short cases. The other five cases were not run on a63678a.
+
 ## 7f12031
 
 The same 28 runs on 7f12031, whose lane receivers take the lane domain
