@@ -1,13 +1,13 @@
 # Full place and route, seed 1
 
-Commit 2c73350, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow/floorplan.py --placer static --seed 1 --threads 3 --no-route, placed 2 times with the multipliers and block RAMs of each later pass fixed near their logic in the pass before, then routed from the last placement with --no-pack --no-place --router router1, timing-driven, no allow-fail or allow-unconstrained option.
+Commit c3deea5, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow/floorplan.py --placer static --seed 1 --threads 3 --no-route, placed 2 times with the multipliers and block RAMs of each later pass fixed near their logic in the pass before, then routed from the last placement with --no-pack --no-place --router router1, timing-driven, no allow-fail or allow-unconstrained option.
 
 ## Utilization
 
 | Resource | Used | Available |
 |---|---|---|
-| LUT4 and carry | 60118 | 83640 |
-| FF | 60838 | 83640 |
+| LUT4 and carry | 60051 | 83640 |
+| FF | 60842 | 83640 |
 | EBR | 155 | 208 |
 | MULT18X18D | 132 | 156 |
 | PLL | 3 | 4 |
@@ -17,12 +17,12 @@ Commit 2c73350, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow
 
 | Clock | Achieved MHz | Target MHz | Met |
 |---|---|---|---|
-| $glbnet$left_clk | 107.0 | 100.0 | yes |
-| $glbnet$rgmii_rxc$TRELLIS_IO_IN | 186.6 | 125.0 | yes |
-| $glbnet$right_clk | 110.6 | 100.0 | yes |
-| $glbnet$sys_clk | 151.9 | 125.0 | yes |
-| clocks.core_clk_free | 263.3 | 120.0 | yes |
-| core_clk | 114.3 | 120.0 | no |
+| $glbnet$left_clk | 107.3 | 100.0 | yes |
+| $glbnet$rgmii_rxc$TRELLIS_IO_IN | 161.7 | 125.0 | yes |
+| $glbnet$right_clk | 101.8 | 100.0 | yes |
+| $glbnet$sys_clk | 135.1 | 125.0 | yes |
+| clocks.core_clk_free | 405.5 | 120.0 | yes |
+| core_clk | 116.4 | 120.0 | no |
 
 The targets are those that the routing log (nextpnr.log) states for each clock, the same as the placement's (place1.log); flow/route_clocks.py applies them to the placed netlist before routing.
 
@@ -73,91 +73,85 @@ FAIL X2/Y95/0_-1_PLLCSOUT_PLLREFCS->0_-1_CLKI_PLL: no Trellis timing class for t
 
 ```
 Critical path report for clock '$glbnet$left_clk' (posedge -> posedge):
-1.76 ns logic, 7.59 ns routing
+2.02 ns logic, 7.31 ns routing
 Critical path report for clock 'clocks.core_clk_free' (posedge -> negedge):
-0.40 ns logic, 1.50 ns routing
-Critical path report for clock 'core_clk' (posedge -> posedge):
-1.84 ns logic, 6.91 ns routing
+0.40 ns logic, 0.84 ns routing
 Critical path report for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN' (posedge -> posedge):
-2.19 ns logic, 3.17 ns routing
+2.19 ns logic, 3.99 ns routing
+Critical path report for clock 'core_clk' (posedge -> posedge):
+1.29 ns logic, 7.30 ns routing
 Critical path report for clock '$glbnet$right_clk' (posedge -> posedge):
-1.84 ns logic, 7.20 ns routing
+1.65 ns logic, 8.17 ns routing
 Critical path report for clock '$glbnet$sys_clk' (posedge -> posedge):
-1.04 ns logic, 5.54 ns routing
+1.65 ns logic, 5.74 ns routing
 Critical path report for cross-domain path '<async>' -> 'posedge $glbnet$sys_clk':
-0.00 ns logic, 4.66 ns routing
+0.00 ns logic, 7.50 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
-1.12 ns logic, 3.12 ns routing
+1.12 ns logic, 3.51 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.27 ns routing
+0.40 ns logic, 1.01 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge core_clk':
-0.40 ns logic, 0.98 ns routing
+0.40 ns logic, 2.18 ns routing
 Critical path report for cross-domain path 'negedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
-0.40 ns logic, 1.23 ns routing
+0.40 ns logic, 0.57 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN' -> 'posedge $glbnet$sys_clk':
-0.86 ns logic, 1.28 ns routing
+0.86 ns logic, 1.14 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
-1.84 ns logic, 4.87 ns routing
+1.95 ns logic, 5.11 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.24 ns routing
+0.40 ns logic, 1.21 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge core_clk':
-1.38 ns logic, 2.95 ns routing
+1.38 ns logic, 3.24 ns routing
 Critical path report for cross-domain path 'negedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
-0.40 ns logic, 0.80 ns routing
+0.40 ns logic, 0.56 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> '<async>':
-0.40 ns logic, 6.89 ns routing
+0.40 ns logic, 5.97 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$left_clk':
-1.20 ns logic, 4.16 ns routing
+1.20 ns logic, 4.14 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN':
-0.86 ns logic, 1.42 ns routing
+0.86 ns logic, 2.51 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$right_clk':
-1.20 ns logic, 5.55 ns routing
+0.50 ns logic, 5.90 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge clocks.core_clk_free':
-0.40 ns logic, 1.06 ns routing
+0.40 ns logic, 1.23 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge core_clk':
-0.40 ns logic, 1.74 ns routing
+0.40 ns logic, 1.93 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$left_clk':
-0.40 ns logic, 2.04 ns routing
+0.40 ns logic, 1.42 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$right_clk':
-0.40 ns logic, 1.27 ns routing
+0.40 ns logic, 1.53 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 0.78 ns routing
+0.40 ns logic, 1.78 ns routing
 ```
 
 Worst clock against its target, core_clk:
 
 ```
-clk-to-q  0.40  0.40 Source core_regs.request_address_TRELLIS_FF_Q_12.Q
-routing  0.98  1.38 Net core_regs.offset[10] (73,37) -> (61,37)
-logic  0.18  1.56 Source core_regs.geometry_LUT4_Z_C_LUT4_Z_D_LUT4_Z.F
-routing  1.33  2.89 Net core_regs.geometry_LUT4_Z_C_LUT4_Z_D[3] (61,37) -> (61,43)
-logic  0.18  3.07 Source core_regs.geometry_LUT4_Z_C_LUT4_Z_D_LUT4_D.F
-routing  0.63  3.70 Net core_regs.geometry_LUT4_Z_C_LUT4_Z_D_LUT4_D_Z[3] (61,43) -> (61,43)
-logic  0.18  3.88 Source core_regs.geometry_LUT4_Z_C_LUT4_Z_D_LUT4_D_Z_LUT4_D.F
-routing  0.99  4.87 Net core_regs.geometry_LUT4_Z_C_LUT4_Z_D_LUT4_D_Z_LUT4_D_Z[3] (61,43) -> (60,47)
-logic  0.18  5.05 Source core_regs.readable_LUT4_Z_B_LUT4_Z_C_LUT4_D_C_LUT4_B_1.F
-routing  0.70  5.75 Net core_regs.readable_LUT4_Z_B_LUT4_Z_C_LUT4_D_C_LUT4_B_1_Z[2] (60,47) -> (61,47)
-logic  0.18  5.93 Source core_regs.read_word_LUT4_Z_12_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z.F
-routing  0.55  6.48 Net core_regs.read_word_LUT4_Z_12_D_LUT4_Z_D_LUT4_Z_D[3] (61,47) -> (61,45)
-logic  0.18  6.66 Source core_regs.read_word_LUT4_Z_12_D_LUT4_Z_D_LUT4_Z.F
-routing  0.45  7.12 Net core_regs.read_word_LUT4_Z_12_D_LUT4_Z_D[2] (61,45) -> (61,45)
-logic  0.18  7.30 Source core_regs.read_word_LUT4_Z_12_D_LUT4_Z.F
-routing  1.15  8.45 Net core_regs.read_word_LUT4_Z_12_D[3] (61,45) -> (60,41)
-logic  0.18  8.63 Source core_regs.read_word_LUT4_Z_12.F
-routing  0.12  8.75 Net core_regs.read_word[9] (60,41) -> (60,41)
-setup  0.00  8.75 Source core_regs.access_read_word_TRELLIS_FF_Q_11.DI
-1.84 ns logic, 6.91 ns routing
+clk-to-q  0.40  0.40 Source slot_reader.side[1].number_TRELLIS_FF_Q_15.Q
+routing  4.62  5.02 Net slot_reader.side_number[35] (73,47) -> (99,27)
+logic  0.18  5.20 Source slot_reader.lane[28].aligned_LUT4_C_Z_LUT4_D_Z_LUT4_Z_2_D_LUT4_Z_D_LUT4_Z.F
+routing  0.45  5.65 Net slot_reader.lane[28].aligned_LUT4_C_Z_LUT4_D_Z_LUT4_Z_2_D_LUT4_Z_D[3] (99,27) -> (99,27)
+logic  0.18  5.83 Source slot_reader.lane[28].aligned_LUT4_C_Z_LUT4_D_Z_LUT4_Z_2_D_LUT4_Z.F
+routing  0.64  6.47 Net slot_reader.lane[28].aligned_LUT4_C_Z_LUT4_D_Z_LUT4_Z_2_D[3] (99,27) -> (98,27)
+logic  0.18  6.65 Source slot_reader.lane[28].aligned_LUT4_C_Z_LUT4_D_Z_LUT4_Z_2.F
+routing  0.45  7.11 Net slot_reader.lane[28].aligned_LUT4_C_Z_LUT4_D_Z[2] (98,27) -> (98,27)
+logic  0.18  7.29 Source slot_reader.lane[28].aligned_LUT4_C_Z_LUT4_D_Z_LUT4_D.F
+routing  1.01  8.30 Net slot_reader.lane[28].aligned_LUT4_C_Z_LUT4_D_Z_LUT4_D_Z[3] (98,27) -> (97,28)
+logic  0.18  8.48 Source slot_reader.lane[28].tag_source_TRELLIS_FF_Q_DI_LUT4_Z.F
+routing  0.12  8.59 Net slot_reader.lane[28].tag_source_TRELLIS_FF_Q_DI (97,28) -> (97,28)
+setup  0.00  8.59 Source slot_reader.lane[28].tag_source_TRELLIS_FF_Q.DI
+1.29 ns logic, 7.30 ns routing
 ```
 
 ## Final timing lines
 
 ```
-Max frequency for clock                '$glbnet$left_clk': 106.96 MHz (PASS at 100.00 MHz)
-Max frequency for clock            'clocks.core_clk_free': 263.30 MHz (PASS at 120.00 MHz)
-ERROR: Max frequency for clock                        'core_clk': 114.30 MHz (FAIL at 120.00 MHz)
-Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 186.64 MHz (PASS at 125.00 MHz)
-Max frequency for clock               '$glbnet$right_clk': 110.64 MHz (PASS at 100.00 MHz)
-Max frequency for clock                 '$glbnet$sys_clk': 151.91 MHz (PASS at 125.00 MHz)
+Max frequency for clock                '$glbnet$left_clk': 107.27 MHz (PASS at 100.00 MHz)
+Max frequency for clock            'clocks.core_clk_free': 405.51 MHz (PASS at 120.00 MHz)
+Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 161.73 MHz (PASS at 125.00 MHz)
+ERROR: Max frequency for clock                        'core_clk': 116.36 MHz (FAIL at 120.00 MHz)
+Max frequency for clock               '$glbnet$right_clk': 101.81 MHz (PASS at 100.00 MHz)
+Max frequency for clock                 '$glbnet$sys_clk': 135.14 MHz (PASS at 125.00 MHz)
 ```
 
 ## Setup endpoints
@@ -166,33 +160,34 @@ scripts/setup_paths.py exit status 1. Its table of clock roots, the failing path
 
 | Clock root | Period ns | Clock nets | Endpoints timed | Failing | Worst slack ns | TNS ns |
 |---|---|---|---|---|---|---|
-| clocks.left_divider/CDIVX | 10.000 | $gbuf$left_clk/CLKO | 13106 of 13319 | 0 | 0.651 | 0.000 |
-| clocks.reference_pll/CLKOS | 8.333 | clocks.core_free/CLKO, clocks.core_gate/CLKO | 72630 of 73423 | 4 | -0.416 | -0.541 |
-| clocks.right_divider/CDIVX | 10.000 | $gbuf$right_clk/CLKO | 16000 of 16244 | 0 | 0.962 | 0.000 |
-| clocks.system_pll/CLKOP | 8.000 | $gbuf$sys_clk/CLKO | 9115 of 9623 | 0 | 1.417 | 0.000 |
-| rgmii_rxc$tr_io/O | 8.000 | $gbuf$rgmii_rxc$TRELLIS_IO_IN/CLKO | 421 of 443 | 0 | 2.642 | 0.000 |
+| clocks.left_divider/CDIVX | 10.000 | $gbuf$left_clk/CLKO | 13121 of 13349 | 0 | 0.678 | 0.000 |
+| clocks.reference_pll/CLKOS | 8.333 | clocks.core_free/CLKO, clocks.core_gate/CLKO | 72603 of 73396 | 2 | -0.261 | -0.346 |
+| clocks.right_divider/CDIVX | 10.000 | $gbuf$right_clk/CLKO | 16015 of 16274 | 0 | 0.178 | 0.000 |
+| clocks.system_pll/CLKOP | 8.000 | $gbuf$sys_clk/CLKO | 9117 of 9625 | 0 | 0.600 | 0.000 |
+| rgmii_rxc$tr_io/O | 8.000 | $gbuf$rgmii_rxc$TRELLIS_IO_IN/CLKO | 421 of 443 | 0 | 1.817 | 0.000 |
 
-Failing paths of clocks.reference_pll/CLKOS by top-level unit pair, 5 launch and capture register pairs in 1 top-level unit pairs:
+Failing paths of clocks.reference_pll/CLKOS by top-level unit pair, 2 launch and capture register pairs in 2 top-level unit pairs:
 
 | Launch | Capture | Endpoints | Register pairs | Worst slack ns | Levels | Logic ns | Routing ns |
 |---|---|---|---|---|---|---|---|
-| core_regs | core_regs | 4 | 5 | -0.416 | 8 | 1.835 | 6.914 |
+| slot_reader.side[N] | slot_reader.lane[N] | 1 | 1 | -0.261 | 5 | 1.295 | 7.299 |
+| clocks.core_reset | core.stack[N] | 1 | 1 | -0.085 | 4 | 1.115 | 7.303 |
 
 ```
 Worst slack of each clock net pair against the critical path that nextpnr reports for it:
 | nextpnr clock pair | nextpnr slack ns | Slack here ns | Result |
 |---|---|---|---|
-| posedge $glbnet$left_clk -> posedge $glbnet$left_clk | 0.651 | 0.651 | agrees, endpoint here lanes[1].receiver.align.timer_TRELLIS_FF_Q_9/LSR, nextpnr lanes[1].receiver.align.timer_TRELLIS_FF_Q_9/LSR |
-| posedge clocks.core_clk_free -> negedge clocks.core_clk_free | 2.268 | 2.268 | agrees, endpoint here clocks.core_enable_TRELLIS_FF_Q/M, nextpnr clocks.core_enable_TRELLIS_FF_Q/M |
-| posedge core_clk -> posedge core_clk | -0.416 | -0.416 | agrees, endpoint here core_regs.access_read_word_TRELLIS_FF_Q_11/DI, nextpnr core_regs.access_read_word_TRELLIS_FF_Q_11/DI |
-| posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN -> posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN | 2.642 | 2.642 | agrees, endpoint here system_unit.rx_fifo.base_LUT4_Z_5_D_TRELLIS_FF_Q/DI, nextpnr system_unit.rx_fifo.base_LUT4_Z_5_D_TRELLIS_FF_Q/DI |
-| posedge $glbnet$right_clk -> posedge $glbnet$right_clk | 0.962 | 0.962 | agrees, endpoint here lanes[23].receiver.align.move_left_TRELLIS_FF_Q_2/DI, nextpnr lanes[23].receiver.align.move_left_TRELLIS_FF_Q_2/DI |
-| posedge $glbnet$sys_clk -> posedge $glbnet$sys_clk | 1.417 | 1.417 | agrees, endpoint here spy_buffers.partial_TRELLIS_FF_Q_26/LSR, nextpnr spy_buffers.partial_TRELLIS_FF_Q_26/LSR |
-Run time 24 s.
+| posedge $glbnet$left_clk -> posedge $glbnet$left_clk | 0.678 | 0.678 | agrees, endpoint here lanes[6].receiver.align.timer_TRELLIS_FF_Q_6/DI, nextpnr lanes[6].receiver.align.timer_TRELLIS_FF_Q_6/DI |
+| posedge clocks.core_clk_free -> negedge clocks.core_clk_free | 2.933 | 2.934 | agrees, endpoint here clocks.core_enable_TRELLIS_FF_Q/M, nextpnr clocks.core_enable_TRELLIS_FF_Q/M |
+| posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN -> posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN | 1.817 | 1.817 | agrees, endpoint here system_unit.rx_fifo.base_LUT4_Z_4_D_CCU2C_A1_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_A0_TRELLIS_FF_Q/DI, nextpnr system_unit.rx_fifo.base_LUT4_Z_4_D_CCU2C_A1_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_A0_TRELLIS_FF_Q/DI |
+| posedge core_clk -> posedge core_clk | -0.261 | -0.261 | agrees, endpoint here slot_reader.lane[28].tag_source_TRELLIS_FF_Q/DI, nextpnr slot_reader.lane[28].tag_source_TRELLIS_FF_Q/DI |
+| posedge $glbnet$right_clk -> posedge $glbnet$right_clk | 0.178 | 0.178 | agrees, endpoint here lanes[22].receiver.align.move_left_TRELLIS_FF_Q/DI, nextpnr lanes[22].receiver.align.move_left_TRELLIS_FF_Q/DI |
+| posedge $glbnet$sys_clk -> posedge $glbnet$sys_clk | 0.600 | 0.600 | agrees, endpoint here system_unit.engine.state_TRELLIS_FF_Q_3/DI, nextpnr system_unit.engine.state_TRELLIS_FF_Q_3/DI |
+Run time 26 s.
 ```
 
 ```
-FAIL 4 endpoints miss setup
+FAIL 2 endpoints miss setup
 ```
 
 ## Clock crossings
@@ -207,15 +202,15 @@ check_crossings: 1048 marked crossing bits, 0 unmarked, 35 accepted by rule (gea
 
 scripts/check_hold.py passed.
 
-check_hold: /var/cache/track-merger/rel/build/flow/pnr-s1-14e7c018b31850ca/tm_top.sdf, 1971175 lines, 121405 cells, 356812 interconnect arcs, 299545 cell arcs, 113052 register endpoints
+check_hold: /var/cache/track-merger/rel/build/flow/pnr-s1-8b91a9f9c233ef97/tm_top.sdf, 1970258 lines, 121342 cells, 356587 interconnect arcs, 299271 cell arcs, 113087 register endpoints
 
 | Clock | Endpoints checked | Worst hold slack ns | Violations | Without credit ns | Clock arrival ns |
 |---|---|---|---|---|---|
-| clocks.left_divider/CDIVX | 13106 of 13319 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| clocks.reference_pll/CLKOS | 72630 of 73423 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| clocks.right_divider/CDIVX | 16000 of 16244 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| clocks.system_pll/CLKOP | 9115 of 9623 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| rgmii_rxc$tr_io/O | 421 of 443 | 0.361 | 0 | 0.361 | 0.250 to 0.250 |
+| clocks.left_divider/CDIVX | 13121 of 13349 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.reference_pll/CLKOS | 72603 of 73396 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.right_divider/CDIVX | 16015 of 16274 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.system_pll/CLKOP | 9117 of 9625 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| rgmii_rxc$tr_io/O | 421 of 443 | 0.359 | 0 | 0.359 | 0.250 to 0.250 |
 
 ```
 Cross-clock: 1121 endpoint paths come from registers of another clock. They are not checked here and are bounded by scripts/check_crossings.py.
@@ -233,32 +228,32 @@ Cross-clock: 1121 endpoint paths come from registers of another clock. They are 
   clocks.system_pll/CLKOP -> clocks.right_divider/CDIVX: 103
   clocks.system_pll/CLKOP -> rgmii_rxc$tr_io/O: 17
   rgmii_rxc$tr_io/O -> clocks.system_pll/CLKOP: 17
-No launching register: 821 endpoints are reached only from ports, constants or clock and PLL outputs, or not at all.
+No launching register: 851 endpoints are reached only from ports, constants or clock and PLL outputs, or not at all.
 Distributed RAM: 188 outputs launched by their write clock 0.706 ns after it, from the Trellis database, as the SDF has no arc for them.
 I/O registers: 190 clock-to-output arcs of the SDF cut to 0.281 ns, the smallest in the Trellis database.
 Common path credit: 0 endpoints fail without it and are checked again over every launch register, with the shared part of the two clock paths counted once. A shared SDF segment gives its whole max - min, and pips shared inside one routed clock net give the smallest spread that the Trellis database allows (with routed netlist). The other endpoints keep the figure without credit, which is a lower bound.
-Clock buffer outputs: 61552 of 61556 routed arcs have zero delay in the SDF. nextpnr gives the primary clock network no delay, so these figures hold no skew, insertion delay or credit of that network, and hold between two of its clocks is not shown here.
+Clock buffer outputs: 61556 of 61560 routed arcs have zero delay in the SDF. nextpnr gives the primary clock network no delay, so these figures hold no skew, insertion delay or credit of that network, and hold between two of its clocks is not shown here.
 Worst paths:
 1. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[9].receiver.align.word_group_TRELLIS_FF_Q/CLK
-        0.479  lanes[9].receiver.align.word_group_TRELLIS_FF_Q/Q
-        0.740  lanes[9].receiver.align.word_group_TRELLIS_FF_Q_1/M
+        0.150  left_bridge.captured_TRELLIS_FF_Q/CLK
+        0.479  left_bridge.captured_TRELLIS_FF_Q/Q
+        0.740  left_bridge.bus_valid_TRELLIS_FF_Q/M
 2. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[9].receiver.align.delay_move_TRELLIS_FF_Q/CLK
-        0.479  lanes[9].receiver.align.delay_move_TRELLIS_FF_Q/Q
-        0.740  lanes[9].receiver.align.move_trail_TRELLIS_FF_Q_2/M
+        0.150  lanes[9].receiver.align.move_trail_TRELLIS_FF_Q_3/CLK
+        0.479  lanes[9].receiver.align.move_trail_TRELLIS_FF_Q_3/Q
+        0.740  lanes[9].receiver.align.move_trail_TRELLIS_FF_Q_4/M
 3. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[8].receiver.align.word_group_TRELLIS_FF_Q_2/CLK
-        0.479  lanes[8].receiver.align.word_group_TRELLIS_FF_Q_2/Q
-        0.740  lanes[8].receiver.align.word_group_TRELLIS_FF_Q_3/M
+        0.150  lanes[9].receiver.align.tap_TRELLIS_FF_Q/CLK
+        0.479  lanes[9].receiver.align.tap_TRELLIS_FF_Q/Q
+        0.740  lanes[9].receiver.align.last_good_TRELLIS_FF_Q_6/M
 4. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[8].receiver.align.delay_move_TRELLIS_FF_Q/CLK
-        0.479  lanes[8].receiver.align.delay_move_TRELLIS_FF_Q/Q
-        0.740  lanes[8].receiver.align.move_trail_TRELLIS_FF_Q_1/M
+        0.150  lanes[9].receiver.align.header_TRELLIS_FF_Q_10/CLK
+        0.479  lanes[9].receiver.align.header_TRELLIS_FF_Q_10/Q
+        0.740  lanes[9].receiver.align.header_TRELLIS_FF_Q_14/M
 5. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[7].receiver.align.payload_TRELLIS_FF_Q_22/CLK
-        0.479  lanes[7].receiver.align.payload_TRELLIS_FF_Q_22/Q
-        0.740  lanes[7].receiver.align.payload_TRELLIS_FF_Q_26/M
+        0.150  lanes[8].receiver.align.payload_TRELLIS_FF_Q_8/CLK
+        0.479  lanes[8].receiver.align.payload_TRELLIS_FF_Q_8/Q
+        0.740  lanes[8].receiver.align.payload_TRELLIS_FF_Q_12/M
 ```
 
 ## Placement

@@ -1,13 +1,13 @@
 # Full place and route, seed 2
 
-Commit 2c73350, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow/floorplan.py --placer static --seed 2 --threads 3 --no-route, placed 2 times with the multipliers and block RAMs of each later pass fixed near their logic in the pass before, then routed from the last placement with --no-pack --no-place --router router1, timing-driven, no allow-fail or allow-unconstrained option.
+Commit c3deea5, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow/floorplan.py --placer static --seed 2 --threads 3 --no-route, placed 2 times with the multipliers and block RAMs of each later pass fixed near their logic in the pass before, then routed from the last placement with --no-pack --no-place --router router1, timing-driven, no allow-fail or allow-unconstrained option.
 
 ## Utilization
 
 | Resource | Used | Available |
 |---|---|---|
-| LUT4 and carry | 60118 | 83640 |
-| FF | 60838 | 83640 |
+| LUT4 and carry | 60051 | 83640 |
+| FF | 60842 | 83640 |
 | EBR | 155 | 208 |
 | MULT18X18D | 132 | 156 |
 | PLL | 3 | 4 |
@@ -17,12 +17,12 @@ Commit 2c73350, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow
 
 | Clock | Achieved MHz | Target MHz | Met |
 |---|---|---|---|
-| $glbnet$left_clk | 110.7 | 100.0 | yes |
-| $glbnet$rgmii_rxc$TRELLIS_IO_IN | 192.8 | 125.0 | yes |
-| $glbnet$right_clk | 116.3 | 100.0 | yes |
-| $glbnet$sys_clk | 148.8 | 125.0 | yes |
-| clocks.core_clk_free | 364.7 | 120.0 | yes |
-| core_clk | 116.3 | 120.0 | no |
+| $glbnet$left_clk | 115.6 | 100.0 | yes |
+| $glbnet$rgmii_rxc$TRELLIS_IO_IN | 161.3 | 125.0 | yes |
+| $glbnet$right_clk | 113.6 | 100.0 | yes |
+| $glbnet$sys_clk | 145.2 | 125.0 | yes |
+| clocks.core_clk_free | 206.8 | 120.0 | yes |
+| core_clk | 119.0 | 120.0 | no |
 
 The targets are those that the routing log (nextpnr.log) states for each clock, the same as the placement's (place1.log); flow/route_clocks.py applies them to the placed netlist before routing.
 
@@ -73,89 +73,83 @@ FAIL X2/Y95/0_-1_PLLCSOUT_PLLREFCS->0_-1_CLKI_PLL: no Trellis timing class for t
 
 ```
 Critical path report for clock '$glbnet$left_clk' (posedge -> posedge):
-2.19 ns logic, 6.84 ns routing
+1.84 ns logic, 6.81 ns routing
 Critical path report for clock 'clocks.core_clk_free' (posedge -> negedge):
-0.40 ns logic, 0.98 ns routing
-Critical path report for clock 'core_clk' (posedge -> posedge):
-1.65 ns logic, 6.94 ns routing
+0.40 ns logic, 2.02 ns routing
 Critical path report for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN' (posedge -> posedge):
-1.85 ns logic, 3.33 ns routing
+2.19 ns logic, 4.01 ns routing
+Critical path report for clock 'core_clk' (posedge -> posedge):
+1.12 ns logic, 7.29 ns routing
 Critical path report for clock '$glbnet$right_clk' (posedge -> posedge):
-1.84 ns logic, 6.77 ns routing
+1.84 ns logic, 6.97 ns routing
 Critical path report for clock '$glbnet$sys_clk' (posedge -> posedge):
-1.84 ns logic, 4.89 ns routing
+1.65 ns logic, 5.23 ns routing
 Critical path report for cross-domain path '<async>' -> 'posedge $glbnet$sys_clk':
-0.00 ns logic, 7.59 ns routing
+0.00 ns logic, 7.26 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
-1.12 ns logic, 3.31 ns routing
+1.12 ns logic, 3.07 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.01 ns routing
+0.40 ns logic, 1.04 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge core_clk':
-0.40 ns logic, 2.26 ns routing
+0.40 ns logic, 2.00 ns routing
 Critical path report for cross-domain path 'negedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
-0.40 ns logic, 0.87 ns routing
+0.40 ns logic, 0.57 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN' -> 'posedge $glbnet$sys_clk':
-0.86 ns logic, 0.99 ns routing
+0.86 ns logic, 3.47 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
-1.97 ns logic, 4.97 ns routing
+2.02 ns logic, 5.95 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.25 ns routing
+0.40 ns logic, 1.24 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge core_clk':
-1.38 ns logic, 2.83 ns routing
+1.38 ns logic, 3.29 ns routing
 Critical path report for cross-domain path 'negedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
-0.40 ns logic, 0.71 ns routing
+0.40 ns logic, 0.56 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> '<async>':
-0.40 ns logic, 6.68 ns routing
+0.40 ns logic, 5.95 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$left_clk':
-0.50 ns logic, 5.01 ns routing
+1.20 ns logic, 4.74 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN':
-0.86 ns logic, 1.18 ns routing
+0.86 ns logic, 3.33 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$right_clk':
-0.50 ns logic, 6.88 ns routing
+0.50 ns logic, 6.14 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge clocks.core_clk_free':
-0.40 ns logic, 1.53 ns routing
+0.40 ns logic, 1.49 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge core_clk':
-0.40 ns logic, 1.80 ns routing
+0.68 ns logic, 1.46 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$left_clk':
-0.40 ns logic, 1.40 ns routing
+0.40 ns logic, 1.73 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$right_clk':
-0.40 ns logic, 0.83 ns routing
+0.40 ns logic, 0.98 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 0.94 ns routing
+0.40 ns logic, 0.78 ns routing
 ```
 
 Worst clock against its target, core_clk:
 
 ```
-clk-to-q  0.40  0.40 Source core_regs.request_address_TRELLIS_FF_Q_16.Q
-routing  2.43  2.83 Net core_regs.geometry_LUT4_Z_C_LUT4_Z_D[2] (63,9) -> (60,45)
-logic  0.18  3.01 Source core_regs.geometry_LUT4_Z_C_LUT4_Z_D_LUT4_D.F
-routing  1.13  4.14 Net core_regs.geometry_LUT4_Z_C_LUT4_Z_D_LUT4_D_Z[3] (60,45) -> (59,49)
-logic  0.18  4.32 Source core_regs.geometry_LUT4_Z_C_LUT4_Z_D_LUT4_D_Z_LUT4_D.F
-routing  0.57  4.89 Net core_regs.geometry_LUT4_Z_C_LUT4_Z_D_LUT4_D_Z_LUT4_D_Z[3] (59,49) -> (59,48)
-logic  0.18  5.07 Source core_regs.readable_LUT4_Z_B_LUT4_Z_C_LUT4_Z.F
-routing  0.55  5.63 Net core_regs.readable_LUT4_Z_B_LUT4_Z_C[1] (59,48) -> (58,49)
-logic  0.18  5.81 Source core_regs.readable_LUT4_Z_B_LUT4_Z_C_LUT4_D_1_Z_LUT4_Z.F
-routing  0.47  6.28 Net core_regs.readable_LUT4_Z_B_LUT4_Z_C_LUT4_D_1_Z[2] (58,49) -> (58,49)
-logic  0.18  6.45 Source core_regs.read_word_LUT4_Z_D_LUT4_Z_3_D_LUT4_Z_3.F
-routing  1.01  7.46 Net core_regs.read_word_LUT4_Z_D_LUT4_Z_3_D[2] (58,49) -> (57,50)
-logic  0.18  7.64 Source core_regs.read_word_LUT4_Z_D_LUT4_Z_3.F
-routing  0.66  8.30 Net core_regs.read_word_LUT4_Z_D[3] (57,50) -> (57,50)
-logic  0.18  8.48 Source core_regs.read_word_LUT4_Z.F
-routing  0.12  8.60 Net core_regs.read_word[1] (57,50) -> (57,50)
-setup  0.00  8.60 Source core_regs.access_read_word_TRELLIS_FF_Q_3.DI
-1.65 ns logic, 6.94 ns routing
+clk-to-q  0.40  0.40 Source clocks.core_reset.reset_TRELLIS_FF_Q.Q
+routing  3.32  3.71 Net core_rst (36,93) -> (49,41)
+logic  0.18  3.89 Source core_regs.access_valid_LUT4_D.F
+routing  0.43  4.32 Net core_regs.access_momentum_LUT4_C_Z[2] (49,41) -> (49,41)
+logic  0.18  4.50 Source core_regs.access_writable_LUT4_C_Z_LUT4_Z.F
+routing  1.32  5.82 Net core_regs.access_writable_LUT4_C_Z[3] (49,41) -> (34,36)
+logic  0.18  6.00 Source core_regs.access_writable_LUT4_C_Z_LUT4_D.F
+routing  2.11  8.11 Net core_regs.access_writable_LUT4_C_Z_LUT4_D_Z[3] (34,36) -> (76,36)
+logic  0.18  8.29 Source core.stack[4].projection.tbl_we_TRELLIS_FF_Q_DI_LUT4_Z.F
+routing  0.12  8.40 Net core.stack[4].projection.tbl_we_TRELLIS_FF_Q_DI (76,36) -> (76,36)
+setup  0.00  8.40 Source core.stack[4].projection.tbl_we_TRELLIS_FF_Q.DI
+1.12 ns logic, 7.29 ns routing
 ```
 
 ## Final timing lines
 
 ```
-Max frequency for clock                '$glbnet$left_clk': 110.71 MHz (PASS at 100.00 MHz)
-Max frequency for clock            'clocks.core_clk_free': 364.70 MHz (PASS at 120.00 MHz)
-ERROR: Max frequency for clock                        'core_clk': 116.35 MHz (FAIL at 120.00 MHz)
-Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 192.79 MHz (PASS at 125.00 MHz)
-Max frequency for clock               '$glbnet$right_clk': 116.27 MHz (PASS at 100.00 MHz)
-Max frequency for clock                 '$glbnet$sys_clk': 148.79 MHz (PASS at 125.00 MHz)
+Max frequency for clock                '$glbnet$left_clk': 115.63 MHz (PASS at 100.00 MHz)
+Max frequency for clock            'clocks.core_clk_free': 206.78 MHz (PASS at 120.00 MHz)
+Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 161.32 MHz (PASS at 125.00 MHz)
+ERROR: Max frequency for clock                        'core_clk': 118.99 MHz (FAIL at 120.00 MHz)
+Max frequency for clock               '$glbnet$right_clk': 113.56 MHz (PASS at 100.00 MHz)
+Max frequency for clock                 '$glbnet$sys_clk': 145.24 MHz (PASS at 125.00 MHz)
 ```
 
 ## Setup endpoints
@@ -164,33 +158,34 @@ scripts/setup_paths.py exit status 1. Its table of clock roots, the failing path
 
 | Clock root | Period ns | Clock nets | Endpoints timed | Failing | Worst slack ns | TNS ns |
 |---|---|---|---|---|---|---|
-| clocks.left_divider/CDIVX | 10.000 | $gbuf$left_clk/CLKO | 13106 of 13319 | 0 | 0.967 | 0.000 |
-| clocks.reference_pll/CLKOS | 8.333 | clocks.core_free/CLKO, clocks.core_gate/CLKO | 72630 of 73423 | 3 | -0.262 | -0.352 |
-| clocks.right_divider/CDIVX | 10.000 | $gbuf$right_clk/CLKO | 16000 of 16244 | 0 | 1.399 | 0.000 |
-| clocks.system_pll/CLKOP | 8.000 | $gbuf$sys_clk/CLKO | 9115 of 9623 | 0 | 1.279 | 0.000 |
-| rgmii_rxc$tr_io/O | 8.000 | $gbuf$rgmii_rxc$TRELLIS_IO_IN/CLKO | 421 of 443 | 0 | 2.813 | 0.000 |
+| clocks.left_divider/CDIVX | 10.000 | $gbuf$left_clk/CLKO | 13121 of 13349 | 0 | 1.352 | 0.000 |
+| clocks.reference_pll/CLKOS | 8.333 | clocks.core_free/CLKO, clocks.core_gate/CLKO | 72603 of 73396 | 2 | -0.071 | -0.080 |
+| clocks.right_divider/CDIVX | 10.000 | $gbuf$right_clk/CLKO | 16015 of 16274 | 0 | 1.194 | 0.000 |
+| clocks.system_pll/CLKOP | 8.000 | $gbuf$sys_clk/CLKO | 9117 of 9625 | 0 | 1.115 | 0.000 |
+| rgmii_rxc$tr_io/O | 8.000 | $gbuf$rgmii_rxc$TRELLIS_IO_IN/CLKO | 421 of 443 | 0 | 1.801 | 0.000 |
 
-Failing paths of clocks.reference_pll/CLKOS by top-level unit pair, 3 launch and capture register pairs in 1 top-level unit pairs:
+Failing paths of clocks.reference_pll/CLKOS by top-level unit pair, 2 launch and capture register pairs in 2 top-level unit pairs:
 
 | Launch | Capture | Endpoints | Register pairs | Worst slack ns | Levels | Logic ns | Routing ns |
 |---|---|---|---|---|---|---|---|
-| core_regs | core_regs | 3 | 3 | -0.262 | 7 | 1.655 | 6.940 |
+| clocks.core_reset | core.stack[N] | 1 | 1 | -0.071 | 4 | 1.115 | 7.289 |
+| clocks.core_reset | core_regs | 1 | 1 | -0.009 | 5 | 1.295 | 7.047 |
 
 ```
 Worst slack of each clock net pair against the critical path that nextpnr reports for it:
 | nextpnr clock pair | nextpnr slack ns | Slack here ns | Result |
 |---|---|---|---|
-| posedge $glbnet$left_clk -> posedge $glbnet$left_clk | 0.967 | 0.967 | agrees, endpoint here lanes[8].receiver.align.timer_TRELLIS_FF_Q/DI, nextpnr lanes[8].receiver.align.timer_TRELLIS_FF_Q/DI |
-| posedge clocks.core_clk_free -> negedge clocks.core_clk_free | 2.795 | 2.796 | agrees, endpoint here clocks.core_enable_TRELLIS_FF_Q/M, nextpnr clocks.core_enable_TRELLIS_FF_Q/M |
-| posedge core_clk -> posedge core_clk | -0.262 | -0.262 | agrees, endpoint here core_regs.access_read_word_TRELLIS_FF_Q_3/DI, nextpnr core_regs.access_read_word_TRELLIS_FF_Q_3/DI |
-| posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN -> posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN | 2.813 | 2.813 | agrees, endpoint here system_unit.rx_fifo.base_LUT4_Z_7_D_TRELLIS_FF_Q/DI, nextpnr system_unit.rx_fifo.base_LUT4_Z_7_D_TRELLIS_FF_Q/DI |
-| posedge $glbnet$right_clk -> posedge $glbnet$right_clk | 1.399 | 1.399 | agrees, endpoint here right_regs.bus_rdata_TRELLIS_FF_Q_13/DI, nextpnr right_regs.bus_rdata_TRELLIS_FF_Q_13/DI |
-| posedge $glbnet$sys_clk -> posedge $glbnet$sys_clk | 1.279 | 1.279 | agrees, endpoint here system_unit.engine.state_TRELLIS_FF_Q_2/DI, nextpnr system_unit.engine.state_TRELLIS_FF_Q_2/DI |
-Run time 28 s.
+| posedge $glbnet$left_clk -> posedge $glbnet$left_clk | 1.352 | 1.352 | agrees, endpoint here lanes[9].receiver.align.hunting_TRELLIS_FF_Q/DI, nextpnr lanes[9].receiver.align.hunting_TRELLIS_FF_Q/DI |
+| posedge clocks.core_clk_free -> negedge clocks.core_clk_free | 1.748 | 1.749 | agrees, endpoint here clocks.core_enable_TRELLIS_FF_Q/M, nextpnr clocks.core_enable_TRELLIS_FF_Q/M |
+| posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN -> posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN | 1.801 | 1.801 | agrees, endpoint here system_unit.rx_fifo.base_LUT4_Z_3_D_TRELLIS_FF_Q/DI, nextpnr system_unit.rx_fifo.base_LUT4_Z_3_D_TRELLIS_FF_Q/DI |
+| posedge core_clk -> posedge core_clk | -0.071 | -0.071 | agrees, endpoint here core.stack[4].projection.tbl_we_TRELLIS_FF_Q/DI, nextpnr core.stack[4].projection.tbl_we_TRELLIS_FF_Q/DI |
+| posedge $glbnet$right_clk -> posedge $glbnet$right_clk | 1.194 | 1.194 | agrees, endpoint here right_regs.bus_rdata_TRELLIS_FF_Q_11/DI, nextpnr right_regs.bus_rdata_TRELLIS_FF_Q_11/DI |
+| posedge $glbnet$sys_clk -> posedge $glbnet$sys_clk | 1.115 | 1.115 | agrees, endpoint here clocks.state_TRELLIS_FF_Q_10/DI, nextpnr clocks.state_TRELLIS_FF_Q_10/DI |
+Run time 26 s.
 ```
 
 ```
-FAIL 3 endpoints miss setup
+FAIL 2 endpoints miss setup
 ```
 
 ## Clock crossings
@@ -205,15 +200,15 @@ check_crossings: 1048 marked crossing bits, 0 unmarked, 35 accepted by rule (gea
 
 scripts/check_hold.py passed.
 
-check_hold: /var/cache/track-merger/rel/build/flow/pnr-s2-55c868d49219044a/tm_top.sdf, 1971175 lines, 121405 cells, 356812 interconnect arcs, 299545 cell arcs, 113052 register endpoints
+check_hold: /var/cache/track-merger/rel/build/flow/pnr-s2-322ace8d1c67b449/tm_top.sdf, 1970258 lines, 121342 cells, 356587 interconnect arcs, 299271 cell arcs, 113087 register endpoints
 
 | Clock | Endpoints checked | Worst hold slack ns | Violations | Without credit ns | Clock arrival ns |
 |---|---|---|---|---|---|
-| clocks.left_divider/CDIVX | 13106 of 13319 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| clocks.reference_pll/CLKOS | 72630 of 73423 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| clocks.right_divider/CDIVX | 16000 of 16244 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| clocks.system_pll/CLKOP | 9115 of 9623 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| rgmii_rxc$tr_io/O | 421 of 443 | 0.359 | 0 | 0.359 | 0.250 to 0.250 |
+| clocks.left_divider/CDIVX | 13121 of 13349 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.reference_pll/CLKOS | 72603 of 73396 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.right_divider/CDIVX | 16015 of 16274 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.system_pll/CLKOP | 9117 of 9625 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| rgmii_rxc$tr_io/O | 421 of 443 | 0.361 | 0 | 0.361 | 0.250 to 0.250 |
 
 ```
 Cross-clock: 1121 endpoint paths come from registers of another clock. They are not checked here and are bounded by scripts/check_crossings.py.
@@ -231,32 +226,32 @@ Cross-clock: 1121 endpoint paths come from registers of another clock. They are 
   clocks.system_pll/CLKOP -> clocks.right_divider/CDIVX: 103
   clocks.system_pll/CLKOP -> rgmii_rxc$tr_io/O: 17
   rgmii_rxc$tr_io/O -> clocks.system_pll/CLKOP: 17
-No launching register: 821 endpoints are reached only from ports, constants or clock and PLL outputs, or not at all.
+No launching register: 851 endpoints are reached only from ports, constants or clock and PLL outputs, or not at all.
 Distributed RAM: 188 outputs launched by their write clock 0.706 ns after it, from the Trellis database, as the SDF has no arc for them.
 I/O registers: 190 clock-to-output arcs of the SDF cut to 0.281 ns, the smallest in the Trellis database.
 Common path credit: 0 endpoints fail without it and are checked again over every launch register, with the shared part of the two clock paths counted once. A shared SDF segment gives its whole max - min, and pips shared inside one routed clock net give the smallest spread that the Trellis database allows (with routed netlist). The other endpoints keep the figure without credit, which is a lower bound.
-Clock buffer outputs: 61552 of 61556 routed arcs have zero delay in the SDF. nextpnr gives the primary clock network no delay, so these figures hold no skew, insertion delay or credit of that network, and hold between two of its clocks is not shown here.
+Clock buffer outputs: 61556 of 61560 routed arcs have zero delay in the SDF. nextpnr gives the primary clock network no delay, so these figures hold no skew, insertion delay or credit of that network, and hold between two of its clocks is not shown here.
 Worst paths:
 1. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[9].receiver.align.crc_TRELLIS_FF_Q_10/CLK
-        0.479  lanes[9].receiver.align.crc_TRELLIS_FF_Q_10/Q
-        0.740  lanes[9].receiver.align.crc_TRELLIS_FF_Q_9/M
+        0.150  left_bridge.request_capture_TRELLIS_FF_Q_1/CLK
+        0.479  left_bridge.request_capture_TRELLIS_FF_Q_1/Q
+        0.740  left_bridge.ack_bus_TRELLIS_FF_Q/M
 2. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[9].receiver.align.crc_TRELLIS_FF_Q_12/CLK
-        0.479  lanes[9].receiver.align.crc_TRELLIS_FF_Q_12/Q
-        0.740  lanes[9].receiver.align.crc_TRELLIS_FF_Q_7/M
+        0.150  lanes[9].receiver.align.word_group_TRELLIS_FF_Q_2/CLK
+        0.479  lanes[9].receiver.align.word_group_TRELLIS_FF_Q_2/Q
+        0.740  lanes[9].receiver.align.word_group_TRELLIS_FF_Q_3/M
 3. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[8].receiver.align.payload_TRELLIS_FF_Q_27/CLK
-        0.479  lanes[8].receiver.align.payload_TRELLIS_FF_Q_27/Q
-        0.740  lanes[8].receiver.align.payload_TRELLIS_FF_Q_3/M
+        0.150  lanes[9].receiver.align.move_trail_TRELLIS_FF_Q_2/CLK
+        0.479  lanes[9].receiver.align.move_trail_TRELLIS_FF_Q_2/Q
+        0.740  lanes[9].receiver.align.move_trail_TRELLIS_FF_Q_3/M
 4. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[7].receiver.align.header_TRELLIS_FF_Q_9/CLK
-        0.479  lanes[7].receiver.align.header_TRELLIS_FF_Q_9/Q
-        0.740  lanes[7].receiver.align.header_TRELLIS_FF_Q_13/M
+        0.150  lanes[9].receiver.align.header_TRELLIS_FF_Q_13/CLK
+        0.479  lanes[9].receiver.align.header_TRELLIS_FF_Q_13/Q
+        0.740  lanes[9].receiver.align.header_TRELLIS_FF_Q/M
 5. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[7].receiver.align.crc_TRELLIS_FF_Q_5/CLK
-        0.479  lanes[7].receiver.align.crc_TRELLIS_FF_Q_5/Q
-        0.740  lanes[7].receiver.align.crc_TRELLIS_FF_Q_4/M
+        0.150  lanes[8].receiver.align.payload_TRELLIS_FF_Q/CLK
+        0.479  lanes[8].receiver.align.payload_TRELLIS_FF_Q/Q
+        0.740  lanes[8].receiver.align.payload_TRELLIS_FF_Q_4/M
 ```
 
 ## Placement

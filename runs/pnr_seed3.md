@@ -178,7 +178,7 @@ Worst slack of each clock net pair against the critical path that nextpnr report
 | posedge core_clk -> posedge core_clk | 0.346 | 0.346 | agrees, endpoint here core.stack[4].finder.fit_offset_TRELLIS_FF_Q_14/DI, nextpnr core.stack[4].finder.fit_offset_TRELLIS_FF_Q_14/DI |
 | posedge $glbnet$right_clk -> posedge $glbnet$right_clk | 1.050 | 1.050 | agrees, endpoint here lanes[21].receiver.align.shift_TRELLIS_FF_Q_1/DI, nextpnr lanes[21].receiver.align.shift_TRELLIS_FF_Q_1/DI |
 | posedge $glbnet$sys_clk -> posedge $glbnet$sys_clk | -0.075 | -0.075 | agrees, endpoint here system_unit.mac_tx.frame_end_TRELLIS_FF_Q_7/LSR, nextpnr system_unit.mac_tx.frame_end_TRELLIS_FF_Q_7/LSR |
-Run time 30 s.
+Run time 31 s.
 ```
 
 ```
