@@ -43,7 +43,8 @@ Verilator, Icarus Verilog and Python 3 with NumPy and pytest.
 | `make test` | the test command: lint, model tests, pin check, unit testbenches, the top-level smoke case, the crossing check on its test designs, the planted faults, and synthesis with packing of the whole design |
 | `make pnr SEED=3` | synthesis, placement and routing of the whole device on one seed (router1 at the clock targets, about one and a half hours), the bitstream, and a run record in `runs/` |
 | `python3 scripts/congestion.py --prefix DIR/heat_ --placed DIR/placed1.json` | overuse summary of a run routed with `scripts/flow.py pnr --router router2` |
-| `make release` | synthesis and seeds 3, 1, 2 and 7 side by side, each with its run record (clocks, hold, crossings, LLC PLL input, placement picture) |
+| `make release` | synthesis and seeds 3, 1, 2 and 7 side by side, each with its run record (clocks, hold, crossings, LLC PLL input, placement picture), then `doc/handoff.rst` from seed 3 |
+| `make handoff SEED=3` | the hand-off document from the newest run of the seed |
 | `make tables` | regenerates `rtl/tables/` from the model |
 | `make efficiency` | the model's merging and sort figures over 100,000 generated events |
 | `make coverage` | line coverage of the RTL over the 23 short top-level cases, against the 90% target |
@@ -59,17 +60,15 @@ only when what it reads has changed. `build/` is never committed.
 ## Status
 
 The figures below name the commit or run that made them. The last release
-run was made on commit 2c73350: seeds 3, 1, 2 and 7 of one `make release`
-(runs AX to BA of `runs/pnr_routing_attempts.md`, records
-`runs/pnr_seed1.md`, `pnr_seed2.md` and `pnr_seed7.md`). Seed 3 met every
-clock in its routing log, but its routed results were removed by a second
-report step started too early, so it has no hold check, crossing check
-or record (known issue 30), and `runs/pnr_seed3.md` is still run AW on 2dfe083. The
-23 short top-level cases, the coverage, the seeded relock and reset cases,
-`drift`, `full_rate` and the netlist smoke case ran on 2c73350 and again on
-992f23d (`runs/tb_regression.md`, `runs/tb_seeds.md`). The commits after
-2c73350 change the RTL again and are described under "After the release
-run".
+run was made on commit c3deea5: seeds 3, 1, 2 and 7 of one `make release`
+(runs BI to BL of `runs/pnr_routing_attempts.md`, records
+`runs/pnr_seed3.md`, `pnr_seed1.md` and `pnr_seed2.md`). Seed 7 did not
+finish its placement (known issue 30), and `runs/pnr_seed7.md` is still run
+BA of 2c73350. The RTL of c3deea5 is that of 7f12031, on which the 23 short
+top-level cases, the coverage, the seeded relock and reset cases, `drift`,
+`full_rate` and the netlist smoke case ran (`runs/tb_regression.md`,
+`runs/tb_seeds.md`). The commits after c3deea5 that change the RTL are
+listed under "After the release run".
 
 ### Met
 
@@ -84,14 +83,14 @@ run".
   synthesized netlists of the sort, merger, resolution, spy buffers and
   projection in CI.
 - Top-level testbench against the model at the pins, in Verilator: all 23
-  short cases pass on 2c73350 and on 992f23d, every output word and header compared with
+  short cases pass on 7f12031, a63678a and 992f23d, every output word and header compared with
   the model, every frame placed at E + 400, every frame summary read at
   least two core cycles after its write, the crossing rules of
   `SIDE_OFFSET` and `gear_rst` asserted, and every relock flagged
   (`runs/tb_regression.md`). The summary spacing monitor was seen to fail a
   summary written two core cycles late. The seven relock and reset cases
-  pass on seeds 1 to 4 on 992f23d (`make tb-seeds`, `runs/tb_seeds.md`);
-  on 2c73350 they fail on seed 4 at power-up (known issue 31). The drift
+  pass on seeds 1 to 4 on 992f23d and 7f12031 (`make tb-seeds`,
+  `runs/tb_seeds.md`). The drift
   case passes on 2c73350 and 992f23d with every lost frame on the drifting
   lane's drop counter. The short four-state run in Icarus shows no unknown
   output after reset (CI).
@@ -100,7 +99,7 @@ run".
   frame at the 40-bit return left out as the specification allows
   (`runs/tb_latency_step.md`).
 - Full-length run: `make full-length` (case `full_rate`) passes on 2c73350
-  (10,017 events) and 992f23d (10,083 events), at full occupancy on all 30 lanes, every frame
+  (10,017 events), 992f23d and 7f12031 (10,083 events), at full occupancy on all 30 lanes, every frame
   at E + 400 and equal to the model, with spy block reads over Ethernet at
   18.216 reads per us against the stated 18.2, in 11 minutes on a loaded
   machine (`runs/tb_full_rate.md`).
@@ -109,59 +108,53 @@ run".
   left edge clock 5 ns behind the right at every lock, and the six offset
   cases pass on 67c53d5 (`runs/tb_left_alignment.md`).
 - Line coverage: the 23 short cases cover 2,866 of 3,017 RTL lines (95.0%,
-  target 90%) on 992f23d and 2,857 of 3,007 on 2c73350
+  target 90%) on 992f23d, 2,870 of 3,019 (95.1%) on 7f12031 and 2,875 of 3,024 on a63678a
   (`runs/tb_coverage.md`).
 - Netlist smoke test: the smoke case passes on the synthesized netlists of
-  2c73350 (40 events) and 992f23d (107 events) in Verilator
+  2c73350 (40 events), 992f23d and 7f12031 (107 events) in Verilator
   (`runs/tb_netlist_smoke.md`).
 - The whole device synthesizes, packs, places and routes on the frozen pin
   list with the floorplan of `flow/floorplan.py`, with no allow-fail or
   allow-unconstrained option. The route step times every clock at its own
-  target (`flow/route_clocks.py`). On the release run of 2c73350 the system
-  clock meets 125 MHz on every seed (130.0 to 151.9 MHz), the left lane and
-  RGMII receive clocks meet on every seed, the core clock meets on seeds 3
-  and 7 (122.5 and 125.8 MHz) and misses on seeds 1 and 2, and the right
-  lane clock misses on seed 7 (99.9 MHz). Seed 3 meets every clock (known
+  target (`flow/route_clocks.py`). On the release run of c3deea5 the left
+  and right lane clocks and the RGMII receive clock meet on seeds 3, 1 and
+  2, the core clock meets on seed 3 (125.2 MHz) and the system clock on
+  seeds 1 and 2 (135.1 and 145.2 MHz). No seed meets every clock (known
   issue 1).
 - Hold: `scripts/check_hold.py`, with common-path credit, passes on seeds
-  1, 2 and 7 of 2c73350, and no register is clocked over fabric routing (every
-  clock arrives on the primary network, which the SDF gives zero delay,
-  known issue 20).
-- Crossings: `scripts/check_crossings.py` passes on seeds 1 and 2 of
-  2c73350, with all 1,048 marked crossing bits found, no unmarked crossing,
-  and the receive FIFO's write reset inside its bound. Seed 7 fails on one
-  bit (known issue 2).
+  3, 1 and 2 of c3deea5, and no register is clocked over fabric routing
+  (every clock arrives on the primary network, which the SDF gives zero
+  delay, known issue 20).
+- Crossings: `scripts/check_crossings.py` passes on seeds 3, 1 and 2 of
+  c3deea5, with all 1,048 marked crossing bits found, no unmarked crossing,
+  the receive FIFO's write reset and the grid detector inside their bounds.
 - Interface timing budgets for the LVDS inputs and outputs, RGMII, MDIO
   and the reference input are in the specification, every figure marked
-  datasheet, routed, derived or assumed. Their routed figures are still
-  those of run AJ (c1424b2), not of a release run.
-- CI: 785 passed, 0 failed (one known miss, known issue 10) in 6 minutes 1 second on a clean checkout of 5c95e12, beside a run report on the same machine, and the same on 425a6e7. It covers lint of all RTL, the model tests, the pin and interface checks, the unit testbenches and their netlist runs, the top-level smoke case, its loopback and four-state runs and the rule checks of the long cases, the crossing, hold, offset and I/O timing checks on their test designs, the route step's clock targets on a small design, the flow's stall stop, the carry map proof, the floorplan names, the run record parsing, the planted faults and the synthesis with packing of the whole design.
+  datasheet, routed, derived or assumed, the routed ones from run BI (seed
+  3 of c3deea5).
+- Hand-off: `doc/handoff.rst`, generated by `scripts/handoff.py` from run
+  BI, gives the pin and bank plan, the clock and reset plan and the
+  floorplan; CI checks its pin section against the pin list.
+- CI: 812 passed, 0 failed (one known miss, known issue 10) in 468 s on a clean checkout of 3c22b6c. It covers lint of all RTL, the model tests, the pin and interface checks, the hand-off pin section, the unit testbenches and their netlist runs, the top-level smoke case, its loopback and four-state runs and the rule checks of the long cases, the crossing, hold, offset and I/O timing checks on their test designs, the route step's clock targets on a small design, the flow's stall stop and finished-run check, the carry map proof, the floorplan names and fixed sites, the run record parsing, the planted faults and the synthesis with packing of the whole design, with its reset copies kept apart.
 
 ### Open
 
-See the known issues below. In short: on the release run of 2c73350 seed 3
-meets every clock, but its hold and crossing checks were lost, seeds 1 and
-2 miss the core clock on one core register read path that 992f23d
-registers, and seed 7 misses the right lane clock by 0.011 ns and one
-crossing bound by 0.04 ns. So the release
-condition (every clock, hold and crossing on seed 3 and one other seed of
-one `make release`) is not met. The commits after 2c73350 are not routed.
-The built rules of the model miss five of its six merging and sort
-targets. Release 1.0 is not made: it waits for the timing closure.
+See the known issues below. In short: on the release run of c3deea5 seed 3
+meets every clock, hold and crossing except the system clock, which misses
+by 0.075 ns on one reset path that a63678a gives a register of its own.
+Seeds 1 and 2 miss the core clock (116.4 and 119.0 MHz), and seed 7 did not
+place. So the release condition (every clock, hold and crossing on seed 3
+and one other seed of one `make release`) is not met. The built rules of
+the model miss five of its six merging and sort targets. Release 1.0 is not
+made: it waits for the timing closure.
 
 ### After the release run
 
-The commits after 2c73350 change the RTL as follows. Each passed the unit
-tests of the units it changes, and 992f23d passed the 23 short cases, the
-seeded cases on seeds 1 to 4, `latency_step` on seed 4, `drift`,
-`full_rate` and the netlist smoke case.
-
 | Commit | Change | Checked |
 |---|---|---|
-| ec5d1ac | the PLLs lock during the monitor's last three windows, and the stop, divide and restart steps are 128 ns apart, so start-up and relock meet 200 us for all 16 phase tries | clocking unit tests (60 passed), forced 16-try runs at 187.6 us from power-up and 164.9 us after a return, `runs/tb_seeds.md` |
-| 992f23d | core register read word selected by registered one-hot selects in the reply cycle | interface and `tm_sys` tests, the 23 short cases |
+| a63678a | the system unit takes the system domain reset from a register of its own, and the receive FIFO keeps its own copy | `tm_sys` tests, out of context 172.8 to 180.3 MHz (`runs/ooc_tm_sys.md`), the 23 short cases (coverage 95.1%), `reset_system` and `reset_rgmii` on seeds 2 to 4, the synthesis test |
 
-Neither is placed or routed.
+It is not placed or routed.
 
 ## Known issues
 
@@ -170,8 +163,8 @@ not built, with its reason.
 
 | # | Issue | Reason and state |
 |---|---|---|
-| 1 | No seed of the release run of 2c73350 has every clock, hold and crossing checked and met. Seed 3 (run AX) meets every clock in its routing log: core 122.5, system 132.9, left 112.3, right 101.4 and RGMII receive 171.8 MHz, but its hold and crossing checks were lost (issue 30). The core clock misses on seeds 1 and 2 (114.3 and 116.3 MHz) and the right lane clock on seed 7 (99.9 MHz); the system clock meets on every seed (130.0 to 151.9). | Every failing core endpoint on seeds 1 and 2 is the core register read from `request_address` through the decode and read multiplexer into `access_read_word` (7 and 8 LUT levels, 6.9 ns of routing), which 992f23d takes from registered one-hot selects; not routed. The system clock misses of 28bde2e were removed by the registered loss condition of 4c166ea. The right lane miss of seed 7 is one endpoint at -0.011 ns, from the right lane reset synchronizer through six LUT levels and 8.5 ns of routing into lane 20's aligner; not fixed (`runs/pnr_seed7.md`). |
-| 2 | The crossing check passes on seeds 1 and 2 of 2c73350, the receive FIFO's write reset among them. On seed 7 it fails on one bit, the grid detector's right sample, routed at 2.54 ns against its 2.50 ns phase bound. It was not run on seed 3 of that run. Run AW (seed 3 of 2dfe083) and seed 1 of 28bde2e failed on that reset at 8.38 and 8.30 ns against its 8.00 ns bound. | 2c73350 gives the system reset a register of one load next to the synchronizer. The gearing reset (35 bits at the I/O resets) and `SIDE_OFFSET` pass by rules that every RTL case asserts. |
+| 1 | No seed of the release run of c3deea5 meets every clock. Seed 3 (run BI) meets the core (125.2 MHz), left (106.7), right (111.7) and RGMII receive (200.6) clocks, hold and every crossing, and misses the system clock (123.8 MHz). Seeds 1 and 2 miss the core clock (116.4 and 119.0 MHz) and meet the others. | The system miss is seven endpoints at -0.075 ns, the system reset register of the clocking unit at (3,59) routed 5.19 ns into the transmit MAC; a63678a gives the unit its own reset copy, not routed. Seed 2's core miss (-0.071 ns) is the core reset routed from the clocking unit through the core registers into stack 4's table write; a reset copy for the core registers broke the planted fault anchors of `test_interface_core.py` and was left out. Seed 1's (-0.261 ns) is the slot reader from a side's event number to a lane register, 7.3 ns of routing (`runs/pnr_seed1.md`). |
+| 2 | The grid detector's phase bound holds on the routed seeds only because its 14 cells sit on fixed sites. | A 6 by 6 tile region hung the placer's strict legalisation on every seed of 7f12031, and without a constraint seed 7 of 2c73350 routed 2.54 ns against the 2.50 ns bound (`runs/pnr_routing_attempts.md`). |
 | 3 | With the built rules the model reaches a merging efficiency of 96.55% (target at least 99.0%), chains of two with one survivor 95.48% (99.0%), close-pair wrong merges 1.61% (at most 1.0%), particles losing every candidate 0.73% (0.1%) and a truth sort of 97.21% (99.5%) (`runs/model_efficiency.md`). The third attempt's rules reach 98.37%, 98.36%, 0.87% (met), 0.54% and 98.52%, and with the study's combined finder 98.75%, 98.67%, 0.84%, 0.45% and 99.20% (`runs/model_merge_attempt3.md`). | Three attempts: window and weight tuning, finder member rules, and pair weights with exclusive members and a layer test. The remaining misses come from the finder filling a layer whose own tracklet is missing with a close partner's tracklet; with a finder that never mixes, the new merger meets every target. The third attempt is in the model and the specification, marked as not built, and not in the RTL: it would need 32 more EBRs, about 3,450 more logic cells, one more finder cycle and about 2,520 more wires into the middle of the device, where the core clock already misses. Exclusive members also lower the finder efficiency from 94.90% to 93.55%, and the close-pair margin is thin (0.87% and 0.93% on seeds 1 and 2). |
 | 4 | The event that a return of E leaves without a launch has no summary, so its lane drops are not counted in `DROP_COUNT`, and a latency-step bit that the slot reader holds goes to the next launch. After a window without a launch, and after a forward step across the end of the frame period, the tag is taken anew from the lowest source lane, so a wrong tag on that lane drops the event's other lanes. | The return fix (2dfe083) gives no launch to a window whose E is before the one before, and `latency_step` now passes on seeds 1 to 3. No case reads the counters around a return. The tag rule is the same as after every latch of E; `tests/rtl/test_tm_slot_reader_gaps.py` shows the drop with a wrong tag on lane 0. |
 | 5 | The left grid alignment is exact in simulation for any left PLL input delay, and on a device only up to terms that no tool gives: the launch and duty-cycle differences of the grid detector, the lane clock against the edge clock at the IDDRX2F, and drift after lock, which nothing corrects. | Design review L6 and L7. The `PHASESEL` and `PHASEDIR` coding, the step of a VCO eighth on the falling edge of `PHASESTEP` and glitch-free stepping come from the Trellis `ecppll` template only, since no Lattice document was available. The 200 us relock time holds for the models; the device PLL lock time is not known. `align_steps`, `align_fault` and `phase_fault` are not in the register map. The netlist simulation of the detector has no launch delay, so its result there depends on the simulator's order of events. |
@@ -199,5 +192,4 @@ not built, with its reason.
 | 27 | A merger start while its operand select is still on the differences (a restart at count 5 or later, or a start in the cycle of `done`) squares a difference in slot 0 instead of scaling candidate 0. | `tm_core` starts a merger once per event, at least 48 cycles apart, so the design never does it. |
 | 28 | nextpnr times a MULT18X18D with only its A input registered as if neither input were registered, and it does not time the multiplier's internal path from the pipeline register to the output register. | The projection path registers only A (`runs/ooc_tm_projection.md`). The first is pessimistic, the second is not checked. |
 | 29 | Small synchronous resets are built in LUTs, which costs 1,729 logic cells in the whole design. | nextpnr allows one LSR net per tile, and the placer's legalisation hung on the netlists before the change (`runs/pnr_routing_attempts.md`). |
-| 30 | Seed 3 of the release run of 2c73350 has no record: a second report step of that seed, started by hand while its flow was still writing its outputs, found no finished run and started the seed again in the same folder, which removed the routed results. Seed 3 did not finish its placement on the netlist of 28bde2e. | The report step may only be started after the seed's flow has ended; `make release` does so. Seed 3 placed on 2dfe083 and 2c73350. The flow stops a tool that writes nothing for 30 minutes (`TM_STALL_SECONDS`). |
-| 31 | On 2c73350 every seeded case (`latency_step` and the seven relock and reset cases) fails on testbench seed 4 at power-up: the left divider comes up in the rejected phase four times, each rejected try cost 2.95 us, and the output started at about 205 us against the 200 us (500-frame) limit. | ec5d1ac locks the PLLs during the monitor's last windows and spaces the restart steps 128 ns apart, so a try costs 1.42 us and 16 tries end at 187.6 us; all cases pass on seed 4 on 992f23d. Not placed or routed. |
+| 30 | Seed 7 of the release run of c3deea5 has no record: its first placement stopped in the simulated annealing refinement after iteration 10, twice, with the same costs. `runs/pnr_seed7.md` is still run BA of 2c73350. | A trial of the same seed without the grid detector's fixed sites passed that iteration, so the fixed sites are the likely trigger; not confirmed, and no other seed was tried in its place. |

@@ -840,6 +840,39 @@ read. 6b1aed5 fixes the detector's cells on sites,
 one lane clock edge to a tile, and c3deea5 stops the release report from
 starting a seed again.
 
+### The release run of c3deea5 (runs BI to BL)
+
+Runs BI to BL are seeds 3, 1, 2 and 7 of one `make release` from a clean
+clone of c3deea5 (the RTL of 7f12031, the grid detector on fixed sites).
+Seeds 3, 1 and 2 placed and routed. Seed 7 stopped in the simulated
+annealing refinement of its first placement (no output after iteration 10
+for 1,800 s), and a second run of the same seed in its own clone stopped at
+the same iteration with the same costs. Without the grid detector's fixed
+sites the same seed passed that iteration (a trial stopped at iteration 30),
+so the fixed sites are the likely trigger; not confirmed.
+
+| Run | Seed | Placed wirelength | router1 s | Core MHz (120) | Left MHz (100) | Right MHz (100) | System MHz (125) | RGMII MHz (125) | Hold | Crossing failures |
+|---|---|---|---|---|---|---|---|---|---|---|
+| BI | 3 | 840,532 and 749,409 | 4,920 | 125.2 | 106.7 | 111.7 | 123.8 | 200.6 | passes | 0 |
+| BJ | 1 | 819,682 and 753,973 | 10,568 | 116.4 | 107.3 | 101.8 | 135.1 | 161.7 | passes | 0 |
+| BK | 2 | 822,205 and 761,479 | 10,202 | 119.0 | 115.6 | 113.6 | 145.2 | 161.3 | passes | 0 |
+| BL | 7 | placement stopped | | | | | | | | |
+
+Hold and the crossing check pass on all three routed seeds, the grid
+detector among them. The lane reset copies removed the right lane miss.
+Each remaining miss is a domain reset routed from the clocking unit's
+synchronizer across the device, or a slot reader path:
+
+```
+BI  sys_clk   -0.075 ns  clocks.monitor.rst (3,59) -> system_unit.mac_tx.frame_end LSR (63,16)  (3 levels, 6.85 ns routing)
+BK  core_clk  -0.071 ns  clocks.core_reset -> core.stack[4].projection.tbl_we  (4 levels, 7.29 ns routing)
+BJ  core_clk  -0.261 ns  slot_reader.side[N] -> slot_reader.lane[N]  (5 levels, 7.30 ns routing)
+```
+
+a63678a gives the system unit its own reset copy (not routed). A copy for
+the core registers was tried and left out, because it broke the planted
+fault anchors of the core interface test.
+
 ## Fixes
 
 - The floorplan, now applied by the flow before placement.
