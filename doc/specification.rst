@@ -2779,8 +2779,7 @@ last row. Each figure is marked with its source:
   speed grade 8, named by cell and mode.
 - routed: a figure of the routed device, from ``scripts/io_timing.py`` on the
   SDF of run BI (seed 3 of the release run of c3deea5, ``runs/pnr_seed3.md``),
-  with the other routed seeds of that run beside it in
-  ``runs/io_timing_seed3.md``.
+  recorded in ``runs/io_timing_seed3.md``.
 - derived: arithmetic on the rows above, shown in the row.
 - assumed: read nowhere and not measured. Every assumed figure must be
   replaced by a data sheet figure or a board measurement before release.

@@ -1,4 +1,61 @@
-# Routed I/O figures of runs AJ, AF and AH
+# Routed I/O figures of runs BI, AJ, AF and AH
+
+## Run BI
+
+The interface timing budgets take their routed figures from run BI, seed 3
+of the release run of c3deea5 (`runs/pnr_seed3.md`). The script ended with
+exit status 0. Seeds 1 and 2 of that run (runs BJ and BK) were not read.
+
+```
+python3 scripts/io_timing.py build/flow/pnr-s3-b7c9a4738372bd93/tm_top.sdf
+io_timing: /var/cache/track-merger/rel/build/flow/pnr-s3-b7c9a4738372bd93/tm_top.sdf, 51 ports, 824 arcs at the ports
+
+| Interface | Arc | Count | Min ns | Max ns | Port of max | Note |
+|---|---|---|---|---|---|---|
+| LVDS inputs, left | delay control | 45 | 0.533 | 4.988 | lane_in[13] |  |
+| LVDS inputs, left | edge clock | 15 | 0.000 | 0.000 | lane_in[0] | zero in the SDF, not timed |
+| LVDS inputs, left | input delay to register | 15 | 0.100 | 0.100 | lane_in[0] | same figure on every arc |
+| LVDS inputs, left | input register to fabric | 225 | 0.483 | 4.526 | lane_in[13] |  |
+| LVDS inputs, left | pad buffer to register | 15 | 0.050 | 0.050 | lane_in[0] | same figure on every arc |
+| LVDS inputs, left | register clock | 15 | 0.000 | 0.000 | lane_in[0] | zero in the SDF, not timed |
+| LVDS inputs, left | register reset | 15 | 3.030 | 5.264 | lane_in[0] |  |
+| LVDS inputs, left | tied input | 15 | 5.249 | 10.224 | lane_in[12] |  |
+| LVDS inputs, right | delay control | 45 | 0.356 | 3.169 | lane_in[16] |  |
+| LVDS inputs, right | edge clock | 15 | 0.000 | 0.000 | lane_in[15] | zero in the SDF, not timed |
+| LVDS inputs, right | input delay to register | 15 | 0.100 | 0.100 | lane_in[15] | same figure on every arc |
+| LVDS inputs, right | input register to fabric | 225 | 0.513 | 3.469 | lane_in[28] |  |
+| LVDS inputs, right | pad buffer to register | 15 | 0.050 | 0.050 | lane_in[15] | same figure on every arc |
+| LVDS inputs, right | register clock | 15 | 0.000 | 0.000 | lane_in[15] | zero in the SDF, not timed |
+| LVDS inputs, right | register reset | 15 | 3.263 | 5.369 | lane_in[15] |  |
+| LVDS inputs, right | tied input | 15 | 1.123 | 3.335 | lane_in[27] |  |
+| LVDS outputs | edge clock | 5 | 0.000 | 0.000 | out_clk | zero in the SDF, not timed |
+| LVDS outputs | fabric to output register | 16 | 1.358 | 2.743 | out_data[0] |  |
+| LVDS outputs | register clock | 5 | 0.000 | 0.000 | out_clk | zero in the SDF, not timed |
+| LVDS outputs | register reset | 5 | 3.718 | 4.799 | out_clk |  |
+| LVDS outputs | register to pad buffer | 5 | 0.100 | 0.100 | out_clk | same figure on every arc |
+| LVDS outputs | tied input | 4 | 1.681 | 2.613 | out_clk |  |
+| RGMII receive | input register to fabric | 11 | 0.565 | 1.171 | rgmii_rx_ctl |  |
+| RGMII receive | pad buffer to register | 5 | 0.050 | 0.050 | rgmii_rx_ctl | same figure on every arc |
+| RGMII receive | pad to clock buffer | 1 | 0.250 | 0.250 | rgmii_rxc |  |
+| RGMII receive | register clock | 5 | 0.000 | 0.000 | rgmii_rx_ctl | zero in the SDF, not timed |
+| RGMII receive | tied input | 5 | 4.193 | 5.527 | rgmii_rxd[2] |  |
+| RGMII transmit | fabric to output register | 10 | 0.856 | 1.979 | rgmii_txd[3] |  |
+| RGMII transmit | register clock | 6 | 0.000 | 0.000 | rgmii_tx_ctl | zero in the SDF, not timed |
+| RGMII transmit | register to pad buffer | 6 | 0.100 | 0.100 | rgmii_tx_ctl | same figure on every arc |
+| RGMII transmit | tied input | 8 | 2.307 | 3.432 | rgmii_txc |  |
+| MDIO | fabric to pad | 2 | 0.599 | 0.788 | mdio |  |
+| MDIO | fabric to pad enable | 1 | 0.427 | 0.550 | mdio |  |
+| MDIO | pad to fabric | 1 | 0.786 | 0.907 | mdio |  |
+| Reference | pad to PLL | 1 | 0.250 | 0.250 | ref_clk |  |
+| Reference | pad to fabric | 1 | 4.205 | 4.777 | ref_clk |  |
+| Oscillator | pad to PLL | 1 | 0.250 | 0.250 | osc_clk |  |
+```
+
+The MDIO figures per pin, from the same arcs: `mdc` fabric to pad 0.599 to
+0.763 ns, `mdio` fabric to pad 0.623 to 0.788 ns, pad enable 0.427 to 0.550
+ns, pad to fabric 0.786 to 0.907 ns.
+
+## Runs AJ, AF and AH
 
 We ran `scripts/io_timing.py` on the SDF of the three routed full-device runs, to take the routed terms of the interface timing budgets in the specification. All three runs place and route the design RTL of c1424b2 (`runs/pnr_seed3.md`, `runs/pnr_seed2.md`, `runs/pnr_seed7.md`). The script was run from the working tree in which it was added, and each call ended with exit status 0.
 
