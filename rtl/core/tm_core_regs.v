@@ -97,7 +97,6 @@ module tm_core_regs (
     reg [31:0] access_wdata;
     reg        access_geometry;
     reg        access_momentum;
-    reg [2:0]  access_stack;
     reg        access_counter;     // counter read
     reg        access_readable;
     reg        access_writable;
@@ -105,6 +104,8 @@ module tm_core_regs (
     reg [5:0]  access_window;      // one-hot layer of a window word
     reg [11:0] access_merge;       // one-hot 3 * boundary + word of a merge word
     reg [4:0]  access_status;      // one-hot offsets 0 to 4
+    reg [4:0]  access_geom_write;  // one-hot stack of a geometry table write
+    reg [4:0]  access_coef_write;  // one-hot stack of a momentum table write
 
     wire [11:0] access_offset = access_address[11:0];
     // COUNTERS
@@ -217,11 +218,14 @@ module tm_core_regs (
         access_wdata     <= request_wdata;
         access_geometry  <= geometry;
         access_momentum  <= momentum;
-        access_stack     <= geometry ? request_address[9:7] : request_address[11:9];
         access_counter   <= control && !request_write && (offset == 12'h020 || flag_word || drop_word);
         access_readable  <= readable;
         access_writable  <= writable;
         access_config    <= window_word || merge_word;
+        for (i = 0; i < 5; i = i + 1) begin
+            access_geom_write[i] <= geometry && request_write && request_address[9:7] == i[2:0];
+            access_coef_write[i] <= momentum && request_write && request_address[11:9] == i[2:0];
+        end
         for (i = 0; i < 5; i = i + 1)
             access_status[i] <= offset == i[11:0];
         for (i = 0; i < 6; i = i + 1)
@@ -235,10 +239,26 @@ module tm_core_regs (
 
     reg counter_read;
 
+    // The table write ports run to the stacks, so they are one LUT level
+    // after the access registers, outside the decode below: a table write is
+    // a write to the geometry or momentum region, never a counter read. The
+    // address and data are loaded for every write to the region, and the
+    // tables take them only with the enable.
+    always @(posedge clk) begin
+        geom_we <= access_valid && !rst ? access_geom_write : 5'd0;
+        coef_we <= access_valid && !rst ? access_coef_write : 5'd0;
+        if (|access_geom_write) begin
+            geom_addr  <= access_address[6:0];
+            geom_wdata <= {table_high, access_wdata};
+        end
+        if (|access_coef_write) begin
+            coef_addr  <= access_address[8:0];
+            coef_wdata <= {table_high, access_wdata};
+        end
+    end
+
     always @(posedge clk) begin
         bus_ready <= 1'b0;
-        geom_we   <= 5'd0;
-        coef_we   <= 5'd0;
         window_we <= 6'd0;
         merge_we  <= 12'd0;
 
@@ -270,15 +290,6 @@ module tm_core_regs (
                         bus_error <= ACCESS;
                     end else begin
                         // the write to the entry address commits the whole entry
-                        if (access_geometry) begin
-                            geom_we[access_stack] <= 1'b1;
-                            geom_addr             <= access_address[6:0];
-                            geom_wdata            <= {table_high, access_wdata};
-                        end else begin
-                            coef_we[access_stack] <= 1'b1;
-                            coef_addr             <= access_address[8:0];
-                            coef_wdata            <= {table_high, access_wdata};
-                        end
                         last_valid   <= 1'b1;
                         last_address <= access_address;
                         last_entry   <= {table_high, access_wdata};

@@ -217,6 +217,7 @@ module tm_slot_reader (
             /* verilator lint_on UNUSEDSIGNAL */
             (* keep *) reg        enable_copy;
             (* keep *) reg        strobe;
+            (* keep *) reg [19:0] number;      // the side's number, a cycle late
             reg                   aligned;     // aligned_sync, a cycle late
             reg                   in_window;   // window_sync, a cycle late
             reg [4:0] tag_word;
@@ -239,17 +240,20 @@ module tm_slot_reader (
                 aligned <= aligned_sync[g];
                 in_window <= window_sync[g];
                 strobe <= !rst && phase[1];
+                number <= side_number[20 * SIDE +: 20];
             end
 
             // A slot left from an earlier event must not give the expected
             // tag, so the event number is checked before the tag is taken.
             // Bits 3:0 of the number are the slot address and always match.
+            // The side loads its number at the launch, and the lane's copy
+            // takes it in cycle 1 and holds it from cycle 2, the strobe's.
             always @(posedge clk)
                 if (strobe) begin
                     tag_word <= word[11:7];
                     count <= word[6:4];
                     tag_source <= enable_copy && aligned && word[2] && word[3]
-                                  && word[16 +: 20] == side_number[20 * SIDE +: 20];
+                                  && word[16 +: 20] == number;
                 end
 
             always @(posedge clk) begin
