@@ -45,7 +45,15 @@ GRID_SITES = {
     "clocks.grid.left_fall_TRELLIS_FF_Q": "X45/Y81/SLICEA.FF0",
 }
 
-PLACED_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
+# Block RAMs and multipliers are in no region. The annealing refinement of
+# nextpnr 0.11 looks for a new site of a cell in a window around its place,
+# clamped into the cell's region, and draws again until a site of the cell's
+# type inside the region turns up, with the window down to one tile each way.
+# Block RAM and multiplier sites lie in a few rows, so one left outside its
+# region by the legaliser could find no site in the window, and the draw
+# would not end. The first placement leaves them free, and the second fixes
+# them on sites near their logic.
+PLACED_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
 
 def region_of(name):

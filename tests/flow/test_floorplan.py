@@ -96,3 +96,12 @@ def test_grid_detector_cells_must_match():
         assert "right_fall" in str(error)
     else:
         raise AssertionError("a renamed grid detector cell was accepted")
+
+
+def test_hard_cells_are_in_no_region():
+    # Sparse sites in a region can leave the annealing refinement drawing
+    # sites without end (flow/floorplan.py), so the regions hold logic only.
+    floorplan = load_floorplan()
+    import hard_sites
+    assert not set(floorplan.PLACED_TYPES) & set(hard_sites.HARD_TYPES)
+    assert {"TRELLIS_COMB", "TRELLIS_FF"} <= set(floorplan.PLACED_TYPES)
