@@ -1,4 +1,25 @@
-# Testbench line coverage on commits 8fecaac, 9716e2b, 1b3b210, 67c53d5, 28bde2e, 2c73350, 992f23d and 7f12031
+# Testbench line coverage on commits 8fecaac, 9716e2b, 1b3b210, 67c53d5, 28bde2e, 2c73350, 992f23d, 7f12031 and 085c3ac
+
+On 085c3ac (the RTL of the release run of 1308332) the 23 short cases pass
+with 2,879 of 3,026 RTL lines covered (95.1%, `TB_JOBS=4 make coverage
+JOBS=6`, beside the first placements of that release run). The core
+registers (152 of 163 lines) and the slot reader (108 of 108) carry the
+changes of 085c3ac, and the five files below the target are those of
+992f23d with the same counts:
+
+```
+rtl/core/tm_merger.v                 88        103     85.4  below target
+rtl/core/tm_regs_left.v              11         14     78.6  below target
+rtl/core/tm_regs_right.v             24         38     63.2  below target
+rtl/eth/tm_mdio.v                    13         34     38.2  below target
+rtl/eth/tm_sys_engine.v             201        224     89.7  below target
+Total                              2879       3026     95.1
+
+coverage: PASS: 2879 of 3026 RTL lines covered (95.1%, target 90%)
+```
+
+The run on 7f12031 follows.
+
 
 On 7f12031 the 23 short cases pass with 2,870 of 3,019 RTL lines covered
 (95.1%, `make coverage JOBS=3` in a clone of that commit, beside the

@@ -1,5 +1,15 @@
 # Top-level regression
 
+## 085c3ac
+
+The 23 short cases pass on 085c3ac, whose core registers drive the table
+write enables from one-hot access registers and whose slot reader lanes
+check the event number against copies of their own, by `TB_JOBS=4 make
+coverage JOBS=6` (Verilator 5.046, seed 1). Every case compares the same
+number of events as on 7f12031, and line coverage is 2,879 of 3,026 RTL
+lines (95.1%). 1308332, the commit of the release run, changes only the
+floorplan.
+
 ## a63678a
 
 The 23 short cases pass on a63678a, which gives the system unit its own

@@ -69,6 +69,15 @@ PHASE right lane release at 751216376 ps: divider phases right 0 left 1, 7 tries
 TB PASS relock_left: 489 events compared from 4 starts, 0 mismatched fields in 0 events, 0 latency misses, 0 missing, ...
 ```
 
+## 085c3ac
+
+The 28 runs on 085c3ac, the RTL of the release run of 1308332, all pass
+(`make tb-seeds TB_PARALLEL=5`, beside that run's placements, in about 20
+minutes). Every run compares the same number of events with the same
+latency offsets as on 7f12031 in the table below. 085c3ac drives the core
+table write enables from one-hot access registers and gives each slot
+reader lane its own copy of the event number.
+
 ## a63678a
 
 `reset_system` and `reset_rgmii`, the cases that reset the system domain,
