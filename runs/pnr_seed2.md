@@ -1,13 +1,13 @@
 # Full place and route, seed 2
 
-Commit c3deea5, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow/floorplan.py --placer static --seed 2 --threads 3 --no-route, placed 2 times with the multipliers and block RAMs of each later pass fixed near their logic in the pass before, then routed from the last placement with --no-pack --no-place --router router1, timing-driven, no allow-fail or allow-unconstrained option.
+Commit 1308332, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow/floorplan.py --placer static --seed 2 --threads 3 --no-route, placed 2 times with the multipliers and block RAMs of each later pass fixed near their logic in the pass before, then routed from the last placement with --no-pack --no-place --router router1, timing-driven, no allow-fail or allow-unconstrained option.
 
 ## Utilization
 
 | Resource | Used | Available |
 |---|---|---|
-| LUT4 and carry | 60051 | 83640 |
-| FF | 60842 | 83640 |
+| LUT4 and carry | 60025 | 83640 |
+| FF | 61450 | 83640 |
 | EBR | 155 | 208 |
 | MULT18X18D | 132 | 156 |
 | PLL | 3 | 4 |
@@ -17,12 +17,12 @@ Commit c3deea5, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow
 
 | Clock | Achieved MHz | Target MHz | Met |
 |---|---|---|---|
-| $glbnet$left_clk | 115.6 | 100.0 | yes |
-| $glbnet$rgmii_rxc$TRELLIS_IO_IN | 161.3 | 125.0 | yes |
-| $glbnet$right_clk | 113.6 | 100.0 | yes |
-| $glbnet$sys_clk | 145.2 | 125.0 | yes |
-| clocks.core_clk_free | 206.8 | 120.0 | yes |
-| core_clk | 119.0 | 120.0 | no |
+| $glbnet$left_clk | 108.4 | 100.0 | yes |
+| $glbnet$rgmii_rxc$TRELLIS_IO_IN | 174.9 | 125.0 | yes |
+| $glbnet$right_clk | 106.7 | 100.0 | yes |
+| $glbnet$sys_clk | 146.1 | 125.0 | yes |
+| clocks.core_clk_free | 406.8 | 120.0 | yes |
+| core_clk | 124.1 | 120.0 | yes |
 
 The targets are those that the routing log (nextpnr.log) states for each clock, the same as the placement's (place1.log); flow/route_clocks.py applies them to the placed netlist before routing.
 
@@ -73,119 +73,103 @@ FAIL X2/Y95/0_-1_PLLCSOUT_PLLREFCS->0_-1_CLKI_PLL: no Trellis timing class for t
 
 ```
 Critical path report for clock '$glbnet$left_clk' (posedge -> posedge):
-1.84 ns logic, 6.81 ns routing
+2.38 ns logic, 6.85 ns routing
 Critical path report for clock 'clocks.core_clk_free' (posedge -> negedge):
-0.40 ns logic, 2.02 ns routing
-Critical path report for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN' (posedge -> posedge):
-2.19 ns logic, 4.01 ns routing
-Critical path report for clock 'core_clk' (posedge -> posedge):
-1.12 ns logic, 7.29 ns routing
+0.40 ns logic, 0.83 ns routing
 Critical path report for clock '$glbnet$right_clk' (posedge -> posedge):
-1.84 ns logic, 6.97 ns routing
+1.84 ns logic, 7.54 ns routing
+Critical path report for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN' (posedge -> posedge):
+2.13 ns logic, 3.58 ns routing
+Critical path report for clock 'core_clk' (posedge -> posedge):
+4.26 ns logic, 3.79 ns routing
 Critical path report for clock '$glbnet$sys_clk' (posedge -> posedge):
-1.65 ns logic, 5.23 ns routing
+1.84 ns logic, 5.01 ns routing
 Critical path report for cross-domain path '<async>' -> 'posedge $glbnet$sys_clk':
-0.00 ns logic, 7.26 ns routing
+0.00 ns logic, 7.04 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
-1.12 ns logic, 3.07 ns routing
+1.12 ns logic, 3.25 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.04 ns routing
+0.40 ns logic, 1.22 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge core_clk':
-0.40 ns logic, 2.00 ns routing
+0.40 ns logic, 1.77 ns routing
 Critical path report for cross-domain path 'negedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
 0.40 ns logic, 0.57 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN' -> 'posedge $glbnet$sys_clk':
-0.86 ns logic, 3.47 ns routing
+0.86 ns logic, 2.31 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
-2.02 ns logic, 5.95 ns routing
+2.02 ns logic, 6.16 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.24 ns routing
+0.40 ns logic, 1.01 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge core_clk':
-1.38 ns logic, 3.29 ns routing
+1.38 ns logic, 2.56 ns routing
 Critical path report for cross-domain path 'negedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
 0.40 ns logic, 0.56 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> '<async>':
-0.40 ns logic, 5.95 ns routing
+0.40 ns logic, 7.37 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$left_clk':
-1.20 ns logic, 4.74 ns routing
+1.20 ns logic, 4.17 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN':
-0.86 ns logic, 3.33 ns routing
+0.68 ns logic, 4.51 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$right_clk':
-0.50 ns logic, 6.14 ns routing
+0.50 ns logic, 5.84 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge clocks.core_clk_free':
-0.40 ns logic, 1.49 ns routing
+0.40 ns logic, 1.77 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge core_clk':
-0.68 ns logic, 1.46 ns routing
+0.68 ns logic, 1.50 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$left_clk':
-0.40 ns logic, 1.73 ns routing
+0.40 ns logic, 1.96 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$right_clk':
-0.40 ns logic, 0.98 ns routing
+0.40 ns logic, 1.29 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 0.78 ns routing
+0.40 ns logic, 1.53 ns routing
 ```
 
 Worst clock against its target, core_clk:
 
 ```
-clk-to-q  0.40  0.40 Source clocks.core_reset.reset_TRELLIS_FF_Q.Q
-routing  3.32  3.71 Net core_rst (36,93) -> (49,41)
-logic  0.18  3.89 Source core_regs.access_valid_LUT4_D.F
-routing  0.43  4.32 Net core_regs.access_momentum_LUT4_C_Z[2] (49,41) -> (49,41)
-logic  0.18  4.50 Source core_regs.access_writable_LUT4_C_Z_LUT4_Z.F
-routing  1.32  5.82 Net core_regs.access_writable_LUT4_C_Z[3] (49,41) -> (34,36)
-logic  0.18  6.00 Source core_regs.access_writable_LUT4_C_Z_LUT4_D.F
-routing  2.11  8.11 Net core_regs.access_writable_LUT4_C_Z_LUT4_D_Z[3] (34,36) -> (76,36)
-logic  0.18  8.29 Source core.stack[4].projection.tbl_we_TRELLIS_FF_Q_DI_LUT4_Z.F
-routing  0.12  8.40 Net core.stack[4].projection.tbl_we_TRELLIS_FF_Q_DI (76,36) -> (76,36)
-setup  0.00  8.40 Source core.stack[4].projection.tbl_we_TRELLIS_FF_Q.DI
-1.12 ns logic, 7.29 ns routing
+clk-to-q  4.26  4.26 Source core.stack[3].projection.g_path[0].unit.geometry.0.0.DOB17
+routing  3.79  8.06 Net core.stack[3].projection.g_path[0].unit.entry[35] (73,82) -> (73,15)
+setup  0.00  8.06 Source core.stack[3].projection.g_path[0].unit.entry_hold_TRELLIS_FF_Q_12.M
+4.26 ns logic, 3.79 ns routing
 ```
 
 ## Final timing lines
 
 ```
-Max frequency for clock                '$glbnet$left_clk': 115.63 MHz (PASS at 100.00 MHz)
-Max frequency for clock            'clocks.core_clk_free': 206.78 MHz (PASS at 120.00 MHz)
-Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 161.32 MHz (PASS at 125.00 MHz)
-ERROR: Max frequency for clock                        'core_clk': 118.99 MHz (FAIL at 120.00 MHz)
-Max frequency for clock               '$glbnet$right_clk': 113.56 MHz (PASS at 100.00 MHz)
-Max frequency for clock                 '$glbnet$sys_clk': 145.24 MHz (PASS at 125.00 MHz)
+Max frequency for clock                '$glbnet$left_clk': 108.38 MHz (PASS at 100.00 MHz)
+Max frequency for clock            'clocks.core_clk_free': 406.83 MHz (PASS at 120.00 MHz)
+Max frequency for clock               '$glbnet$right_clk': 106.66 MHz (PASS at 100.00 MHz)
+Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 174.92 MHz (PASS at 125.00 MHz)
+Max frequency for clock                        'core_clk': 124.12 MHz (PASS at 120.00 MHz)
+Max frequency for clock                 '$glbnet$sys_clk': 146.11 MHz (PASS at 125.00 MHz)
 ```
 
 ## Setup endpoints
 
-scripts/setup_paths.py exit status 1. Its table of clock roots, the failing paths of each clock by top-level unit pair, its comparison with nextpnr and its verdict:
+scripts/setup_paths.py passed. Its table of clock roots, the failing paths of each clock by top-level unit pair, its comparison with nextpnr and its verdict:
 
 | Clock root | Period ns | Clock nets | Endpoints timed | Failing | Worst slack ns | TNS ns |
 |---|---|---|---|---|---|---|
-| clocks.left_divider/CDIVX | 10.000 | $gbuf$left_clk/CLKO | 13121 of 13349 | 0 | 1.352 | 0.000 |
-| clocks.reference_pll/CLKOS | 8.333 | clocks.core_free/CLKO, clocks.core_gate/CLKO | 72603 of 73396 | 2 | -0.071 | -0.080 |
-| clocks.right_divider/CDIVX | 10.000 | $gbuf$right_clk/CLKO | 16015 of 16274 | 0 | 1.194 | 0.000 |
-| clocks.system_pll/CLKOP | 8.000 | $gbuf$sys_clk/CLKO | 9117 of 9625 | 0 | 1.115 | 0.000 |
-| rgmii_rxc$tr_io/O | 8.000 | $gbuf$rgmii_rxc$TRELLIS_IO_IN/CLKO | 421 of 443 | 0 | 1.801 | 0.000 |
-
-Failing paths of clocks.reference_pll/CLKOS by top-level unit pair, 2 launch and capture register pairs in 2 top-level unit pairs:
-
-| Launch | Capture | Endpoints | Register pairs | Worst slack ns | Levels | Logic ns | Routing ns |
-|---|---|---|---|---|---|---|---|
-| clocks.core_reset | core.stack[N] | 1 | 1 | -0.071 | 4 | 1.115 | 7.289 |
-| clocks.core_reset | core_regs | 1 | 1 | -0.009 | 5 | 1.295 | 7.047 |
+| clocks.left_divider/CDIVX | 10.000 | $gbuf$left_clk/CLKO | 13121 of 13349 | 0 | 0.773 | 0.000 |
+| clocks.reference_pll/CLKOS | 8.333 | clocks.core_free/CLKO, clocks.core_gate/CLKO | 73220 of 74013 | 0 | 0.276 | 0.000 |
+| clocks.right_divider/CDIVX | 10.000 | $gbuf$right_clk/CLKO | 16015 of 16274 | 0 | 0.624 | 0.000 |
+| clocks.system_pll/CLKOP | 8.000 | $gbuf$sys_clk/CLKO | 9118 of 9627 | 0 | 1.156 | 0.000 |
+| rgmii_rxc$tr_io/O | 8.000 | $gbuf$rgmii_rxc$TRELLIS_IO_IN/CLKO | 421 of 443 | 0 | 2.283 | 0.000 |
 
 ```
 Worst slack of each clock net pair against the critical path that nextpnr reports for it:
 | nextpnr clock pair | nextpnr slack ns | Slack here ns | Result |
 |---|---|---|---|
-| posedge $glbnet$left_clk -> posedge $glbnet$left_clk | 1.352 | 1.352 | agrees, endpoint here lanes[9].receiver.align.hunting_TRELLIS_FF_Q/DI, nextpnr lanes[9].receiver.align.hunting_TRELLIS_FF_Q/DI |
-| posedge clocks.core_clk_free -> negedge clocks.core_clk_free | 1.748 | 1.749 | agrees, endpoint here clocks.core_enable_TRELLIS_FF_Q/M, nextpnr clocks.core_enable_TRELLIS_FF_Q/M |
-| posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN -> posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN | 1.801 | 1.801 | agrees, endpoint here system_unit.rx_fifo.base_LUT4_Z_3_D_TRELLIS_FF_Q/DI, nextpnr system_unit.rx_fifo.base_LUT4_Z_3_D_TRELLIS_FF_Q/DI |
-| posedge core_clk -> posedge core_clk | -0.071 | -0.071 | agrees, endpoint here core.stack[4].projection.tbl_we_TRELLIS_FF_Q/DI, nextpnr core.stack[4].projection.tbl_we_TRELLIS_FF_Q/DI |
-| posedge $glbnet$right_clk -> posedge $glbnet$right_clk | 1.194 | 1.194 | agrees, endpoint here right_regs.bus_rdata_TRELLIS_FF_Q_11/DI, nextpnr right_regs.bus_rdata_TRELLIS_FF_Q_11/DI |
-| posedge $glbnet$sys_clk -> posedge $glbnet$sys_clk | 1.115 | 1.115 | agrees, endpoint here clocks.state_TRELLIS_FF_Q_10/DI, nextpnr clocks.state_TRELLIS_FF_Q_10/DI |
-Run time 26 s.
+| posedge $glbnet$left_clk -> posedge $glbnet$left_clk | 0.773 | 0.773 | agrees, endpoint here lanes[12].receiver.align.move_left_TRELLIS_FF_Q_5/DI, nextpnr lanes[12].receiver.align.move_left_TRELLIS_FF_Q_5/DI |
+| posedge clocks.core_clk_free -> negedge clocks.core_clk_free | 2.937 | 2.938 | agrees, endpoint here clocks.core_enable_TRELLIS_FF_Q/M, nextpnr clocks.core_enable_TRELLIS_FF_Q/M |
+| posedge $glbnet$right_clk -> posedge $glbnet$right_clk | 0.624 | 0.624 | agrees, endpoint here right_regs.bus_rdata_TRELLIS_FF_Q_17/DI, nextpnr right_regs.bus_rdata_TRELLIS_FF_Q_17/DI |
+| posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN -> posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN | 2.283 | 2.283 | agrees, endpoint here system_unit.rx_fifo.base_LUT4_Z_6_D_TRELLIS_FF_Q/DI, nextpnr system_unit.rx_fifo.base_LUT4_Z_6_D_TRELLIS_FF_Q/DI |
+| posedge core_clk -> posedge core_clk | 0.276 | 0.276 | agrees, endpoint here core.stack[3].projection.g_path[0].unit.entry_hold_TRELLIS_FF_Q_12/M, nextpnr core.stack[3].projection.g_path[0].unit.entry_hold_TRELLIS_FF_Q_12/M |
+| posedge $glbnet$sys_clk -> posedge $glbnet$sys_clk | 1.156 | 1.156 | agrees, endpoint here clocks.align_stage_TRELLIS_FF_Q_1/DI, nextpnr clocks.align_stage_TRELLIS_FF_Q_1/DI |
+Run time 25 s.
 ```
 
 ```
-FAIL 2 endpoints miss setup
 ```
 
 ## Clock crossings
@@ -200,15 +184,15 @@ check_crossings: 1048 marked crossing bits, 0 unmarked, 35 accepted by rule (gea
 
 scripts/check_hold.py passed.
 
-check_hold: /var/cache/track-merger/rel/build/flow/pnr-s2-322ace8d1c67b449/tm_top.sdf, 1970258 lines, 121342 cells, 356587 interconnect arcs, 299271 cell arcs, 113087 register endpoints
+check_hold: /var/cache/track-merger/rel/build/flow/pnr-s2-b54db158bc5b0572/tm_top.sdf, 1979309 lines, 121924 cells, 357865 interconnect arcs, 299926 cell arcs, 113706 register endpoints
 
 | Clock | Endpoints checked | Worst hold slack ns | Violations | Without credit ns | Clock arrival ns |
 |---|---|---|---|---|---|
 | clocks.left_divider/CDIVX | 13121 of 13349 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| clocks.reference_pll/CLKOS | 72603 of 73396 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.reference_pll/CLKOS | 73220 of 74013 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
 | clocks.right_divider/CDIVX | 16015 of 16274 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| clocks.system_pll/CLKOP | 9117 of 9625 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| rgmii_rxc$tr_io/O | 421 of 443 | 0.361 | 0 | 0.361 | 0.250 to 0.250 |
+| clocks.system_pll/CLKOP | 9118 of 9627 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| rgmii_rxc$tr_io/O | 421 of 443 | 0.359 | 0 | 0.359 | 0.250 to 0.250 |
 
 ```
 Cross-clock: 1121 endpoint paths come from registers of another clock. They are not checked here and are bounded by scripts/check_crossings.py.
@@ -226,32 +210,32 @@ Cross-clock: 1121 endpoint paths come from registers of another clock. They are 
   clocks.system_pll/CLKOP -> clocks.right_divider/CDIVX: 103
   clocks.system_pll/CLKOP -> rgmii_rxc$tr_io/O: 17
   rgmii_rxc$tr_io/O -> clocks.system_pll/CLKOP: 17
-No launching register: 851 endpoints are reached only from ports, constants or clock and PLL outputs, or not at all.
+No launching register: 852 endpoints are reached only from ports, constants or clock and PLL outputs, or not at all.
 Distributed RAM: 188 outputs launched by their write clock 0.706 ns after it, from the Trellis database, as the SDF has no arc for them.
 I/O registers: 190 clock-to-output arcs of the SDF cut to 0.281 ns, the smallest in the Trellis database.
 Common path credit: 0 endpoints fail without it and are checked again over every launch register, with the shared part of the two clock paths counted once. A shared SDF segment gives its whole max - min, and pips shared inside one routed clock net give the smallest spread that the Trellis database allows (with routed netlist). The other endpoints keep the figure without credit, which is a lower bound.
-Clock buffer outputs: 61556 of 61560 routed arcs have zero delay in the SDF. nextpnr gives the primary clock network no delay, so these figures hold no skew, insertion delay or credit of that network, and hold between two of its clocks is not shown here.
+Clock buffer outputs: 62164 of 62168 routed arcs have zero delay in the SDF. nextpnr gives the primary clock network no delay, so these figures hold no skew, insertion delay or credit of that network, and hold between two of its clocks is not shown here.
 Worst paths:
 1. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  left_bridge.request_capture_TRELLIS_FF_Q_1/CLK
-        0.479  left_bridge.request_capture_TRELLIS_FF_Q_1/Q
-        0.740  left_bridge.ack_bus_TRELLIS_FF_Q/M
+        0.150  left_bridge.request_capture_TRELLIS_FF_Q/CLK
+        0.479  left_bridge.request_capture_TRELLIS_FF_Q/Q
+        0.740  left_bridge.ack_bus_TRELLIS_FF_Q_37/M
 2. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[9].receiver.align.word_group_TRELLIS_FF_Q_2/CLK
-        0.479  lanes[9].receiver.align.word_group_TRELLIS_FF_Q_2/Q
-        0.740  lanes[9].receiver.align.word_group_TRELLIS_FF_Q_3/M
+        0.150  lanes[9].receiver.align.word_group_TRELLIS_FF_Q_3/CLK
+        0.479  lanes[9].receiver.align.word_group_TRELLIS_FF_Q_3/Q
+        0.740  lanes[9].receiver.align.word_group_TRELLIS_FF_Q_4/M
 3. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[9].receiver.align.move_trail_TRELLIS_FF_Q_2/CLK
-        0.479  lanes[9].receiver.align.move_trail_TRELLIS_FF_Q_2/Q
-        0.740  lanes[9].receiver.align.move_trail_TRELLIS_FF_Q_3/M
+        0.150  lanes[9].receiver.align.word_group_TRELLIS_FF_Q_4/CLK
+        0.479  lanes[9].receiver.align.word_group_TRELLIS_FF_Q_4/Q
+        0.740  lanes[9].receiver.align.word_group_TRELLIS_FF_Q/M
 4. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[9].receiver.align.header_TRELLIS_FF_Q_13/CLK
-        0.479  lanes[9].receiver.align.header_TRELLIS_FF_Q_13/Q
-        0.740  lanes[9].receiver.align.header_TRELLIS_FF_Q/M
+        0.150  lanes[9].receiver.align.payload_TRELLIS_FF_Q_5/CLK
+        0.479  lanes[9].receiver.align.payload_TRELLIS_FF_Q_5/Q
+        0.740  lanes[9].receiver.align.payload_TRELLIS_FF_Q_9/M
 5. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[8].receiver.align.payload_TRELLIS_FF_Q/CLK
-        0.479  lanes[8].receiver.align.payload_TRELLIS_FF_Q/Q
-        0.740  lanes[8].receiver.align.payload_TRELLIS_FF_Q_4/M
+        0.150  lanes[9].receiver.align.header_TRELLIS_FF_Q_15/CLK
+        0.479  lanes[9].receiver.align.header_TRELLIS_FF_Q_15/Q
+        0.740  lanes[9].receiver.align.header_TRELLIS_FF_Q_3/M
 ```
 
 ## Placement

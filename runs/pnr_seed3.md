@@ -1,13 +1,13 @@
 # Full place and route, seed 3
 
-Commit c3deea5, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow/floorplan.py --placer static --seed 3 --threads 3 --no-route, placed 2 times with the multipliers and block RAMs of each later pass fixed near their logic in the pass before, then routed from the last placement with --no-pack --no-place --router router1, timing-driven, no allow-fail or allow-unconstrained option.
+Commit 1308332, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow/floorplan.py --placer static --seed 3 --threads 3 --no-route, placed 2 times with the multipliers and block RAMs of each later pass fixed near their logic in the pass before, then routed from the last placement with --no-pack --no-place --router router1, timing-driven, no allow-fail or allow-unconstrained option.
 
 ## Utilization
 
 | Resource | Used | Available |
 |---|---|---|
-| LUT4 and carry | 60051 | 83640 |
-| FF | 60842 | 83640 |
+| LUT4 and carry | 60025 | 83640 |
+| FF | 61450 | 83640 |
 | EBR | 155 | 208 |
 | MULT18X18D | 132 | 156 |
 | PLL | 3 | 4 |
@@ -17,12 +17,12 @@ Commit c3deea5, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow
 
 | Clock | Achieved MHz | Target MHz | Met |
 |---|---|---|---|
-| $glbnet$left_clk | 106.7 | 100.0 | yes |
-| $glbnet$rgmii_rxc$TRELLIS_IO_IN | 200.6 | 125.0 | yes |
-| $glbnet$right_clk | 111.7 | 100.0 | yes |
-| $glbnet$sys_clk | 123.8 | 125.0 | no |
-| clocks.core_clk_free | 210.5 | 120.0 | yes |
-| core_clk | 125.2 | 120.0 | yes |
+| $glbnet$left_clk | 109.0 | 100.0 | yes |
+| $glbnet$rgmii_rxc$TRELLIS_IO_IN | 174.1 | 125.0 | yes |
+| $glbnet$right_clk | 97.2 | 100.0 | no |
+| $glbnet$sys_clk | 142.6 | 125.0 | yes |
+| clocks.core_clk_free | 278.4 | 120.0 | yes |
+| core_clk | 118.6 | 120.0 | no |
 
 The targets are those that the routing log (nextpnr.log) states for each clock, the same as the placement's (place1.log); flow/route_clocks.py applies them to the placed netlist before routing.
 
@@ -73,81 +73,89 @@ FAIL X2/Y95/0_-1_PLLCSOUT_PLLREFCS->0_-1_CLKI_PLL: no Trellis timing class for t
 
 ```
 Critical path report for clock '$glbnet$left_clk' (posedge -> posedge):
-1.04 ns logic, 8.33 ns routing
+2.02 ns logic, 7.16 ns routing
 Critical path report for clock 'clocks.core_clk_free' (posedge -> negedge):
-0.40 ns logic, 1.98 ns routing
-Critical path report for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN' (posedge -> posedge):
-1.91 ns logic, 3.08 ns routing
-Critical path report for clock 'core_clk' (posedge -> posedge):
-2.65 ns logic, 5.34 ns routing
+0.40 ns logic, 1.40 ns routing
 Critical path report for clock '$glbnet$right_clk' (posedge -> posedge):
-1.84 ns logic, 7.11 ns routing
+1.65 ns logic, 8.63 ns routing
+Critical path report for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN' (posedge -> posedge):
+2.30 ns logic, 3.44 ns routing
+Critical path report for clock 'core_clk' (posedge -> posedge):
+1.30 ns logic, 7.14 ns routing
 Critical path report for clock '$glbnet$sys_clk' (posedge -> posedge):
-1.22 ns logic, 6.85 ns routing
+1.72 ns logic, 5.29 ns routing
 Critical path report for cross-domain path '<async>' -> 'posedge $glbnet$sys_clk':
-0.00 ns logic, 4.78 ns routing
+0.00 ns logic, 6.40 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
-1.12 ns logic, 3.21 ns routing
+1.12 ns logic, 3.25 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.00 ns routing
+0.40 ns logic, 1.23 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge core_clk':
-0.40 ns logic, 1.96 ns routing
+0.40 ns logic, 2.77 ns routing
 Critical path report for cross-domain path 'negedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
-0.40 ns logic, 0.72 ns routing
+0.40 ns logic, 0.57 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN' -> 'posedge $glbnet$sys_clk':
-0.86 ns logic, 1.04 ns routing
+0.86 ns logic, 1.30 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
-1.91 ns logic, 5.10 ns routing
+2.01 ns logic, 5.06 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.09 ns routing
+0.40 ns logic, 1.25 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge core_clk':
-1.38 ns logic, 2.69 ns routing
+1.38 ns logic, 2.60 ns routing
 Critical path report for cross-domain path 'negedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
 0.40 ns logic, 0.56 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> '<async>':
-0.40 ns logic, 5.13 ns routing
+0.40 ns logic, 6.32 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$left_clk':
-0.50 ns logic, 5.26 ns routing
+1.20 ns logic, 3.76 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN':
-0.68 ns logic, 3.38 ns routing
+0.86 ns logic, 2.30 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$right_clk':
-1.20 ns logic, 4.67 ns routing
+0.50 ns logic, 6.27 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge clocks.core_clk_free':
-0.40 ns logic, 1.55 ns routing
+0.40 ns logic, 0.58 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge core_clk':
-0.40 ns logic, 2.16 ns routing
+0.40 ns logic, 1.99 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$left_clk':
-0.40 ns logic, 2.18 ns routing
+0.40 ns logic, 1.49 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$right_clk':
-0.40 ns logic, 0.79 ns routing
+0.40 ns logic, 1.01 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.18 ns routing
+0.40 ns logic, 2.21 ns routing
 ```
 
-Worst clock against its target, $glbnet$sys_clk:
+Worst clock against its target, $glbnet$right_clk:
 
 ```
-clk-to-q  0.40  0.40 Source clocks.monitor.rst_TRELLIS_FF_Q.Q
-routing  5.19  5.59 Net rgmii_rst (3,59) -> (61,7)
-logic  0.18  5.77 Source system_unit.engine.tx_start_LUT4_A_1_C_LUT4_D_1.F
-routing  0.35  6.12 Net system_unit.engine.tx_start_LUT4_A_1_C_LUT4_D_1_Z[1] (61,7) -> (61,7)
-logic  0.18  6.30 Source system_unit.engine.tx_start_LUT4_A_1_C_LUT4_D_1_Z_LUT4_D.F
-routing  0.88  7.18 Net system_unit.engine.tx_start_LUT4_A_1_C_LUT4_D_1_Z_LUT4_D_Z[2] (61,7) -> (62,16)
-logic  0.18  7.36 Source system_unit.mac_tx.frame_end_TRELLIS_FF_Q_LSR_LUT4_Z.F
-routing  0.43  7.79 Net system_unit.mac_tx.frame_end_TRELLIS_FF_Q_LSR (62,16) -> (63,16)
-setup  0.29  8.07 Source system_unit.mac_tx.frame_end_TRELLIS_FF_Q_7.LSR
-1.22 ns logic, 6.85 ns routing
+clk-to-q  0.40  0.40 Source right_bridge.request_capture_TRELLIS_FF_Q_40.Q
+routing  0.98  1.38 Net right_bus_address[8] (84,14) -> (73,14)
+logic  0.18  1.56 Source lanes[29].receiver.align.aligned_LUT4_C_D_LUT4_D_Z_LUT4_Z_D_LUT4_Z_D_LUT4_Z.F
+routing  1.26  2.82 Net lanes[29].receiver.align.aligned_LUT4_C_D_LUT4_D_Z_LUT4_Z_D_LUT4_Z_D[2] (73,14) -> (64,7)
+logic  0.18  3.00 Source lanes[29].receiver.align.aligned_LUT4_C_D_LUT4_D_Z_LUT4_Z_D_LUT4_Z.F
+routing  0.32  3.32 Net lanes[29].receiver.align.aligned_LUT4_C_D_LUT4_D_Z_LUT4_Z_D[2] (64,7) -> (64,7)
+logic  0.18  3.50 Source lanes[29].receiver.align.aligned_LUT4_C_D_LUT4_D_Z_LUT4_Z.F
+routing  2.01  5.51 Net lanes[29].receiver.align.aligned_LUT4_C_D_LUT4_D_Z[2] (64,7) -> (79,25)
+logic  0.18  5.69 Source lanes[29].receiver.align.aligned_LUT4_C_D_LUT4_D_Z_LUT4_D_Z_LUT4_Z.F
+routing  0.86  6.55 Net right_bridge.bus_write_LUT4_A_D[2] (79,25) -> (79,15)
+logic  0.18  6.73 Source right_regs.bus_error_TRELLIS_FF_Q_DI_LUT4_Z.F
+routing  1.76  8.48 Net right_regs.bus_error_TRELLIS_FF_Q_DI[1] (79,15) -> (98,25)
+logic  0.18  8.66 Source right_regs.bus_error_TRELLIS_FF_Q_DI_LUT4_D.F
+routing  1.32  9.98 Net right_bridge.bus_write_LUT4_A_Z_LUT4_D_Z_LUT4_Z_10_D[0] (98,25) -> (76,24)
+logic  0.18  10.16 Source right_bridge.bus_write_LUT4_A_Z_LUT4_D_Z_LUT4_Z_19.F
+routing  0.12  10.28 Net right_bridge.bus_write_LUT4_A_Z_LUT4_D_Z[28] (76,24) -> (76,24)
+setup  0.00  10.28 Source right_regs.bus_rdata_TRELLIS_FF_Q_28.DI
+1.65 ns logic, 8.63 ns routing
 ```
 
 ## Final timing lines
 
 ```
-Max frequency for clock                '$glbnet$left_clk': 106.67 MHz (PASS at 100.00 MHz)
-Max frequency for clock            'clocks.core_clk_free': 210.53 MHz (PASS at 120.00 MHz)
-Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 200.60 MHz (PASS at 125.00 MHz)
-Max frequency for clock                        'core_clk': 125.20 MHz (PASS at 120.00 MHz)
-Max frequency for clock               '$glbnet$right_clk': 111.73 MHz (PASS at 100.00 MHz)
-ERROR: Max frequency for clock                 '$glbnet$sys_clk': 123.84 MHz (FAIL at 125.00 MHz)
+Max frequency for clock                '$glbnet$left_clk': 108.99 MHz (PASS at 100.00 MHz)
+Max frequency for clock            'clocks.core_clk_free': 278.40 MHz (PASS at 120.00 MHz)
+ERROR: Max frequency for clock               '$glbnet$right_clk': 97.25 MHz (FAIL at 100.00 MHz)
+Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 174.13 MHz (PASS at 125.00 MHz)
+ERROR: Max frequency for clock                        'core_clk': 118.57 MHz (FAIL at 120.00 MHz)
+Max frequency for clock                 '$glbnet$sys_clk': 142.63 MHz (PASS at 125.00 MHz)
 ```
 
 ## Setup endpoints
@@ -156,33 +164,39 @@ scripts/setup_paths.py exit status 1. Its table of clock roots, the failing path
 
 | Clock root | Period ns | Clock nets | Endpoints timed | Failing | Worst slack ns | TNS ns |
 |---|---|---|---|---|---|---|
-| clocks.left_divider/CDIVX | 10.000 | $gbuf$left_clk/CLKO | 13121 of 13349 | 0 | 0.625 | 0.000 |
-| clocks.reference_pll/CLKOS | 8.333 | clocks.core_free/CLKO, clocks.core_gate/CLKO | 72603 of 73396 | 0 | 0.346 | 0.000 |
-| clocks.right_divider/CDIVX | 10.000 | $gbuf$right_clk/CLKO | 16015 of 16274 | 0 | 1.050 | 0.000 |
-| clocks.system_pll/CLKOP | 8.000 | $gbuf$sys_clk/CLKO | 9117 of 9625 | 7 | -0.075 | -0.425 |
-| rgmii_rxc$tr_io/O | 8.000 | $gbuf$rgmii_rxc$TRELLIS_IO_IN/CLKO | 421 of 443 | 0 | 3.015 | 0.000 |
+| clocks.left_divider/CDIVX | 10.000 | $gbuf$left_clk/CLKO | 13121 of 13349 | 0 | 0.825 | 0.000 |
+| clocks.reference_pll/CLKOS | 8.333 | clocks.core_free/CLKO, clocks.core_gate/CLKO | 73220 of 74013 | 1 | -0.101 | -0.101 |
+| clocks.right_divider/CDIVX | 10.000 | $gbuf$right_clk/CLKO | 16015 of 16274 | 8 | -0.283 | -1.596 |
+| clocks.system_pll/CLKOP | 8.000 | $gbuf$sys_clk/CLKO | 9118 of 9627 | 0 | 0.989 | 0.000 |
+| rgmii_rxc$tr_io/O | 8.000 | $gbuf$rgmii_rxc$TRELLIS_IO_IN/CLKO | 421 of 443 | 0 | 2.257 | 0.000 |
 
-Failing paths of clocks.system_pll/CLKOP by top-level unit pair, 7 launch and capture register pairs in 1 top-level unit pairs:
+Failing paths of clocks.reference_pll/CLKOS by top-level unit pair, 1 launch and capture register pairs in 1 top-level unit pairs:
 
 | Launch | Capture | Endpoints | Register pairs | Worst slack ns | Levels | Logic ns | Routing ns |
 |---|---|---|---|---|---|---|---|
-| clocks.monitor | system_unit.mac_tx | 7 | 7 | -0.075 | 3 | 0.935 | 6.853 |
+| core.stack[N] | core.stack[N] | 1 | 1 | -0.101 | 4 | 1.298 | 7.136 |
+
+Failing paths of clocks.right_divider/CDIVX by top-level unit pair, 8 launch and capture register pairs in 1 top-level unit pairs:
+
+| Launch | Capture | Endpoints | Register pairs | Worst slack ns | Levels | Logic ns | Routing ns |
+|---|---|---|---|---|---|---|---|
+| right_bridge | right_regs | 8 | 8 | -0.283 | 7 | 1.655 | 8.628 |
 
 ```
 Worst slack of each clock net pair against the critical path that nextpnr reports for it:
 | nextpnr clock pair | nextpnr slack ns | Slack here ns | Result |
 |---|---|---|---|
-| posedge $glbnet$left_clk -> posedge $glbnet$left_clk | 0.625 | 0.625 | agrees, endpoint here lanes[3].receiver.align.word_group_TRELLIS_FF_Q/LSR, nextpnr lanes[3].receiver.align.word_group_TRELLIS_FF_Q/LSR |
-| posedge clocks.core_clk_free -> negedge clocks.core_clk_free | 1.791 | 1.792 | agrees, endpoint here clocks.core_enable_TRELLIS_FF_Q/M, nextpnr clocks.core_enable_TRELLIS_FF_Q/M |
-| posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN -> posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN | 3.015 | 3.015 | agrees, endpoint here system_unit.rx_fifo.base_LUT4_Z_9_D_TRELLIS_FF_Q/DI, nextpnr system_unit.rx_fifo.base_LUT4_Z_9_D_TRELLIS_FF_Q/DI |
-| posedge core_clk -> posedge core_clk | 0.346 | 0.346 | agrees, endpoint here core.stack[4].finder.fit_offset_TRELLIS_FF_Q_14/DI, nextpnr core.stack[4].finder.fit_offset_TRELLIS_FF_Q_14/DI |
-| posedge $glbnet$right_clk -> posedge $glbnet$right_clk | 1.050 | 1.050 | agrees, endpoint here lanes[21].receiver.align.shift_TRELLIS_FF_Q_1/DI, nextpnr lanes[21].receiver.align.shift_TRELLIS_FF_Q_1/DI |
-| posedge $glbnet$sys_clk -> posedge $glbnet$sys_clk | -0.075 | -0.075 | agrees, endpoint here system_unit.mac_tx.frame_end_TRELLIS_FF_Q_7/LSR, nextpnr system_unit.mac_tx.frame_end_TRELLIS_FF_Q_7/LSR |
-Run time 31 s.
+| posedge $glbnet$left_clk -> posedge $glbnet$left_clk | 0.825 | 0.825 | agrees, endpoint here lanes[4].receiver.align.timer_TRELLIS_FF_Q_3/DI, nextpnr lanes[4].receiver.align.timer_TRELLIS_FF_Q_3/DI |
+| posedge clocks.core_clk_free -> negedge clocks.core_clk_free | 2.370 | 2.371 | agrees, endpoint here clocks.core_enable_TRELLIS_FF_Q/M, nextpnr clocks.core_enable_TRELLIS_FF_Q/M |
+| posedge $glbnet$right_clk -> posedge $glbnet$right_clk | -0.283 | -0.283 | agrees, endpoint here right_regs.bus_rdata_TRELLIS_FF_Q_28/DI, nextpnr right_regs.bus_rdata_TRELLIS_FF_Q_28/DI |
+| posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN -> posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN | 2.257 | 2.257 | agrees, endpoint here system_unit.rx_fifo.base_LUT4_Z_6_D_TRELLIS_FF_Q/DI, nextpnr system_unit.rx_fifo.base_LUT4_Z_6_D_TRELLIS_FF_Q/DI |
+| posedge core_clk -> posedge core_clk | -0.101 | -0.101 | agrees, endpoint here core.stack[1].finder.chi_large_1_TRELLIS_FF_Q/DI, nextpnr core.stack[1].finder.chi_large_1_TRELLIS_FF_Q/DI |
+| posedge $glbnet$sys_clk -> posedge $glbnet$sys_clk | 0.989 | 0.989 | agrees, endpoint here system_unit.mdio.frame_TRELLIS_FF_Q_26/CE, nextpnr system_unit.mdio.frame_TRELLIS_FF_Q_26/CE |
+Run time 23 s.
 ```
 
 ```
-FAIL 7 endpoints miss setup
+FAIL 9 endpoints miss setup
 ```
 
 ## Clock crossings
@@ -197,14 +211,14 @@ check_crossings: 1048 marked crossing bits, 0 unmarked, 35 accepted by rule (gea
 
 scripts/check_hold.py passed.
 
-check_hold: /var/cache/track-merger/rel/build/flow/pnr-s3-b7c9a4738372bd93/tm_top.sdf, 1970258 lines, 121342 cells, 356587 interconnect arcs, 299271 cell arcs, 113087 register endpoints
+check_hold: /var/cache/track-merger/rel/build/flow/pnr-s3-a5ad3e391a6bccbd/tm_top.sdf, 1979309 lines, 121924 cells, 357865 interconnect arcs, 299926 cell arcs, 113706 register endpoints
 
 | Clock | Endpoints checked | Worst hold slack ns | Violations | Without credit ns | Clock arrival ns |
 |---|---|---|---|---|---|
 | clocks.left_divider/CDIVX | 13121 of 13349 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| clocks.reference_pll/CLKOS | 72603 of 73396 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.reference_pll/CLKOS | 73220 of 74013 | 0.358 | 0 | 0.358 | 0.150 to 0.150 |
 | clocks.right_divider/CDIVX | 16015 of 16274 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| clocks.system_pll/CLKOP | 9117 of 9625 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.system_pll/CLKOP | 9118 of 9627 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
 | rgmii_rxc$tr_io/O | 421 of 443 | 0.359 | 0 | 0.359 | 0.250 to 0.250 |
 
 ```
@@ -223,32 +237,40 @@ Cross-clock: 1121 endpoint paths come from registers of another clock. They are 
   clocks.system_pll/CLKOP -> clocks.right_divider/CDIVX: 103
   clocks.system_pll/CLKOP -> rgmii_rxc$tr_io/O: 17
   rgmii_rxc$tr_io/O -> clocks.system_pll/CLKOP: 17
-No launching register: 851 endpoints are reached only from ports, constants or clock and PLL outputs, or not at all.
+No launching register: 852 endpoints are reached only from ports, constants or clock and PLL outputs, or not at all.
 Distributed RAM: 188 outputs launched by their write clock 0.706 ns after it, from the Trellis database, as the SDF has no arc for them.
 I/O registers: 190 clock-to-output arcs of the SDF cut to 0.281 ns, the smallest in the Trellis database.
 Common path credit: 0 endpoints fail without it and are checked again over every launch register, with the shared part of the two clock paths counted once. A shared SDF segment gives its whole max - min, and pips shared inside one routed clock net give the smallest spread that the Trellis database allows (with routed netlist). The other endpoints keep the figure without credit, which is a lower bound.
-Clock buffer outputs: 61556 of 61560 routed arcs have zero delay in the SDF. nextpnr gives the primary clock network no delay, so these figures hold no skew, insertion delay or credit of that network, and hold between two of its clocks is not shown here.
+Clock buffer outputs: 62164 of 62168 routed arcs have zero delay in the SDF. nextpnr gives the primary clock network no delay, so these figures hold no skew, insertion delay or credit of that network, and hold between two of its clocks is not shown here.
 Worst paths:
-1. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
+1. slack 0.358 ns on clocks.reference_pll/CLKOS: data 0.780 ns, capture clock 0.150 ns (min 0.150), hold 0.272 ns
+        0.150  core_regs.pending_index_TRELLIS_FF_Q/CLK
+        0.479  core_regs.pending_index_TRELLIS_FF_Q/Q
+        0.732  core_regs.counters.0.22$RAMW_SLICE/D0
+        0.732  core_regs.counters.0.22$RAMW_SLICE/WADO0
+        0.780  core_regs.counters.0.22$DPRAM_COMB3/WAD0
+2. slack 0.358 ns on clocks.reference_pll/CLKOS: data 0.780 ns, capture clock 0.150 ns (min 0.150), hold 0.272 ns
+        0.150  core_regs.pending_index_TRELLIS_FF_Q/CLK
+        0.479  core_regs.pending_index_TRELLIS_FF_Q/Q
+        0.732  core_regs.counters.0.22$RAMW_SLICE/D0
+        0.732  core_regs.counters.0.22$RAMW_SLICE/WADO0
+        0.780  core_regs.counters.0.22$DPRAM_COMB2/WAD0
+3. slack 0.358 ns on clocks.reference_pll/CLKOS: data 0.780 ns, capture clock 0.150 ns (min 0.150), hold 0.272 ns
+        0.150  core_regs.pending_index_TRELLIS_FF_Q/CLK
+        0.479  core_regs.pending_index_TRELLIS_FF_Q/Q
+        0.732  core_regs.counters.0.22$RAMW_SLICE/D0
+        0.732  core_regs.counters.0.22$RAMW_SLICE/WADO0
+        0.780  core_regs.counters.0.22$DPRAM_COMB1/WAD0
+4. slack 0.358 ns on clocks.reference_pll/CLKOS: data 0.780 ns, capture clock 0.150 ns (min 0.150), hold 0.272 ns
+        0.150  core_regs.pending_index_TRELLIS_FF_Q/CLK
+        0.479  core_regs.pending_index_TRELLIS_FF_Q/Q
+        0.732  core_regs.counters.0.22$RAMW_SLICE/D0
+        0.732  core_regs.counters.0.22$RAMW_SLICE/WADO0
+        0.780  core_regs.counters.0.22$DPRAM_COMB0/WAD0
+5. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
         0.150  left_bridge.request_capture_TRELLIS_FF_Q_54/CLK
         0.479  left_bridge.request_capture_TRELLIS_FF_Q_54/Q
-        0.740  left_bridge.ack_bus_TRELLIS_FF_Q_36/M
-2. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[9].receiver.align.word_group_TRELLIS_FF_Q_4/CLK
-        0.479  lanes[9].receiver.align.word_group_TRELLIS_FF_Q_4/Q
-        0.740  lanes[9].receiver.align.word_group_TRELLIS_FF_Q_1/M
-3. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[9].receiver.align.payload_TRELLIS_FF_Q_7/CLK
-        0.479  lanes[9].receiver.align.payload_TRELLIS_FF_Q_7/Q
-        0.740  lanes[9].receiver.align.payload_TRELLIS_FF_Q_11/M
-4. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[9].receiver.align.crc_TRELLIS_FF_Q_5/CLK
-        0.479  lanes[9].receiver.align.crc_TRELLIS_FF_Q_5/Q
-        0.740  lanes[9].receiver.align.crc_TRELLIS_FF_Q_4/M
-5. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[8].receiver.align.payload_TRELLIS_FF_Q_14/CLK
-        0.479  lanes[8].receiver.align.payload_TRELLIS_FF_Q_14/Q
-        0.740  lanes[8].receiver.align.payload_TRELLIS_FF_Q_18/M
+        0.740  left_bridge.ack_bus_TRELLIS_FF_Q_35/M
 ```
 
 ## Placement

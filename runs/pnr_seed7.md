@@ -1,13 +1,13 @@
 # Full place and route, seed 7
 
-Commit 2c73350, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow/floorplan.py --placer static --seed 7 --threads 3 --no-route, placed 2 times with the multipliers and block RAMs of each later pass fixed near their logic in the pass before, then routed from the last placement with --no-pack --no-place --router router1, timing-driven, no allow-fail or allow-unconstrained option.
+Commit 1308332, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow/floorplan.py --placer static --seed 7 --threads 3 --no-route, placed 2 times with the multipliers and block RAMs of each later pass fixed near their logic in the pass before, then routed from the last placement with --no-pack --no-place --router router1, timing-driven, no allow-fail or allow-unconstrained option.
 
 ## Utilization
 
 | Resource | Used | Available |
 |---|---|---|
-| LUT4 and carry | 60118 | 83640 |
-| FF | 60838 | 83640 |
+| LUT4 and carry | 60025 | 83640 |
+| FF | 61450 | 83640 |
 | EBR | 155 | 208 |
 | MULT18X18D | 132 | 156 |
 | PLL | 3 | 4 |
@@ -17,12 +17,12 @@ Commit 2c73350, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow
 
 | Clock | Achieved MHz | Target MHz | Met |
 |---|---|---|---|
-| $glbnet$left_clk | 109.8 | 100.0 | yes |
-| $glbnet$rgmii_rxc$TRELLIS_IO_IN | 182.9 | 125.0 | yes |
-| $glbnet$right_clk | 99.9 | 100.0 | no |
-| $glbnet$sys_clk | 130.0 | 125.0 | yes |
-| clocks.core_clk_free | 221.2 | 120.0 | yes |
-| core_clk | 125.8 | 120.0 | yes |
+| $glbnet$left_clk | 111.6 | 100.0 | yes |
+| $glbnet$rgmii_rxc$TRELLIS_IO_IN | 176.8 | 125.0 | yes |
+| $glbnet$right_clk | 104.5 | 100.0 | yes |
+| $glbnet$sys_clk | 137.6 | 125.0 | yes |
+| clocks.core_clk_free | 323.6 | 120.0 | yes |
+| core_clk | 125.5 | 120.0 | yes |
 
 The targets are those that the routing log (nextpnr.log) states for each clock, the same as the placement's (place1.log); flow/route_clocks.py applies them to the placed netlist before routing.
 
@@ -73,147 +73,140 @@ FAIL X2/Y95/0_-1_PLLCSOUT_PLLREFCS->0_-1_CLKI_PLL: no Trellis timing class for t
 
 ```
 Critical path report for clock '$glbnet$left_clk' (posedge -> posedge):
-1.29 ns logic, 7.81 ns routing
+2.38 ns logic, 6.58 ns routing
 Critical path report for clock 'clocks.core_clk_free' (posedge -> negedge):
-0.40 ns logic, 1.87 ns routing
-Critical path report for clock 'core_clk' (posedge -> posedge):
-1.84 ns logic, 6.11 ns routing
-Critical path report for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN' (posedge -> posedge):
-2.25 ns logic, 3.22 ns routing
+0.40 ns logic, 1.15 ns routing
 Critical path report for clock '$glbnet$right_clk' (posedge -> posedge):
-1.48 ns logic, 8.54 ns routing
+1.65 ns logic, 7.92 ns routing
+Critical path report for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN' (posedge -> posedge):
+2.30 ns logic, 3.35 ns routing
+Critical path report for clock 'core_clk' (posedge -> posedge):
+1.40 ns logic, 6.57 ns routing
 Critical path report for clock '$glbnet$sys_clk' (posedge -> posedge):
-0.86 ns logic, 6.83 ns routing
+1.84 ns logic, 5.43 ns routing
 Critical path report for cross-domain path '<async>' -> 'posedge $glbnet$sys_clk':
-0.00 ns logic, 5.95 ns routing
+0.00 ns logic, 4.22 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
-1.29 ns logic, 3.62 ns routing
+1.29 ns logic, 3.46 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.48 ns routing
+0.40 ns logic, 1.01 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge core_clk':
-0.40 ns logic, 1.27 ns routing
+0.40 ns logic, 1.45 ns routing
 Critical path report for cross-domain path 'negedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
-0.40 ns logic, 2.14 ns routing
+0.40 ns logic, 0.57 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN' -> 'posedge $glbnet$sys_clk':
-0.86 ns logic, 3.17 ns routing
+0.86 ns logic, 0.77 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
-2.08 ns logic, 6.34 ns routing
+2.02 ns logic, 5.34 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.71 ns routing
+0.40 ns logic, 1.16 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge core_clk':
-1.38 ns logic, 3.14 ns routing
+1.38 ns logic, 3.38 ns routing
 Critical path report for cross-domain path 'negedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
-0.40 ns logic, 1.85 ns routing
+0.40 ns logic, 0.71 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> '<async>':
-0.40 ns logic, 6.56 ns routing
+0.40 ns logic, 6.15 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$left_clk':
-1.20 ns logic, 5.34 ns routing
+1.38 ns logic, 4.16 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN':
-0.86 ns logic, 0.61 ns routing
+0.68 ns logic, 1.76 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$right_clk':
-0.50 ns logic, 6.86 ns routing
+0.50 ns logic, 5.70 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge clocks.core_clk_free':
-0.40 ns logic, 2.00 ns routing
+0.40 ns logic, 0.54 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge core_clk':
-0.68 ns logic, 2.14 ns routing
+0.40 ns logic, 2.17 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$left_clk':
-0.40 ns logic, 2.62 ns routing
+0.40 ns logic, 1.53 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$right_clk':
-0.40 ns logic, 1.19 ns routing
+0.40 ns logic, 1.15 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.06 ns routing
+0.40 ns logic, 1.32 ns routing
 ```
 
 Worst clock against its target, $glbnet$right_clk:
 
 ```
-clk-to-q  0.40  0.40 Source clocks.right_reset.reset_TRELLIS_FF_Q.Q
-routing  6.12  6.51 Net right_rst (62,80) -> (120,3)
-logic  0.18  6.70 Source lanes[20].receiver.align.tracking_LUT4_Z_D_LUT4_D.F
-routing  0.03  6.73 Net lanes[20].receiver.align.tracking_LUT4_Z_D_LUT4_D_Z[1] (120,3) -> (120,3)
-logic  0.18  6.91 Source lanes[20].receiver.align.clear_LUT4_Z_C_LUT4_Z_D_LUT4_Z.F
-routing  0.31  7.22 Net lanes[20].receiver.align.clear_LUT4_Z_C_LUT4_Z_D[3] (120,3) -> (120,3)
-logic  0.18  7.40 Source lanes[20].receiver.align.clear_LUT4_Z_C_LUT4_Z.F
-routing  0.53  7.94 Net lanes[20].receiver.align.clear_LUT4_Z_C[0] (120,3) -> (119,3)
-logic  0.18  8.12 Source lanes[20].receiver.align.clear_LUT4_Z.F
-routing  0.68  8.79 Net lanes[20].receiver.align.clear (119,3) -> (119,4)
-logic  0.18  8.97 Source lanes[20].receiver.align.shift_TRELLIS_FF_Q_2_DI_LUT4_Z_D_LUT4_Z.F
-routing  0.74  9.71 Net lanes[20].receiver.align.hunting_TRELLIS_FF_Q_DI_LUT4_Z_C[1] (119,4) -> (119,7)
-logic  0.18  9.89 Source lanes[20].receiver.align.shift_TRELLIS_FF_Q_DI_LUT4_Z.F
-routing  0.12  10.01 Net lanes[20].receiver.align.shift_TRELLIS_FF_Q_DI (119,7) -> (119,7)
-setup  0.00  10.01 Source lanes[20].receiver.align.shift_TRELLIS_FF_Q.DI
-1.48 ns logic, 8.54 ns routing
+clk-to-q  0.40  0.40 Source right_bridge.request_capture_TRELLIS_FF_Q_41.Q
+routing  1.19  1.59 Net right_bus_address[9] (83,7) -> (72,8)
+logic  0.18  1.77 Source lanes[29].receiver.align.aligned_LUT4_C_D_LUT4_D_Z_LUT4_Z_D_LUT4_Z_D_LUT4_Z.F
+routing  0.45  2.22 Net lanes[29].receiver.align.aligned_LUT4_C_D_LUT4_D_Z_LUT4_Z_D_LUT4_Z_D[2] (72,8) -> (72,8)
+logic  0.18  2.40 Source lanes[29].receiver.align.aligned_LUT4_C_D_LUT4_D_Z_LUT4_Z_D_LUT4_Z.F
+routing  0.83  3.24 Net lanes[29].receiver.align.aligned_LUT4_C_D_LUT4_D_Z_LUT4_Z_D[2] (72,8) -> (74,12)
+logic  0.18  3.42 Source lanes[29].receiver.align.aligned_LUT4_C_D_LUT4_D_Z_LUT4_Z.F
+routing  1.48  4.90 Net lanes[29].receiver.align.aligned_LUT4_C_D_LUT4_D_Z[2] (74,12) -> (93,17)
+logic  0.18  5.08 Source lanes[29].receiver.align.aligned_LUT4_C_D_LUT4_D_Z_LUT4_D_Z_LUT4_Z.F
+routing  0.82  5.90 Net right_bridge.bus_write_LUT4_A_D[2] (93,17) -> (83,17)
+logic  0.18  6.08 Source right_regs.bus_error_TRELLIS_FF_Q_DI_LUT4_Z.F
+routing  1.53  7.61 Net right_regs.bus_error_TRELLIS_FF_Q_DI[1] (83,17) -> (100,21)
+logic  0.18  7.79 Source right_regs.bus_error_TRELLIS_FF_Q_DI_LUT4_D.F
+routing  1.48  9.27 Net right_bridge.bus_write_LUT4_A_Z_LUT4_D_Z_LUT4_Z_10_D[0] (100,21) -> (83,17)
+logic  0.18  9.45 Source right_bridge.bus_write_LUT4_A_Z_LUT4_D_Z_LUT4_Z_18.F
+routing  0.12  9.57 Net right_bridge.bus_write_LUT4_A_Z_LUT4_D_Z[27] (83,17) -> (83,17)
+setup  0.00  9.57 Source right_regs.bus_rdata_TRELLIS_FF_Q_27.DI
+1.65 ns logic, 7.92 ns routing
 ```
 
 ## Final timing lines
 
 ```
-Max frequency for clock                '$glbnet$left_clk': 109.81 MHz (PASS at 100.00 MHz)
-Max frequency for clock            'clocks.core_clk_free': 221.24 MHz (PASS at 120.00 MHz)
-Max frequency for clock                        'core_clk': 125.80 MHz (PASS at 120.00 MHz)
-Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 182.88 MHz (PASS at 125.00 MHz)
-ERROR: Max frequency for clock               '$glbnet$right_clk': 99.89 MHz (FAIL at 100.00 MHz)
-Max frequency for clock                 '$glbnet$sys_clk': 129.97 MHz (PASS at 125.00 MHz)
+Max frequency for clock                '$glbnet$left_clk': 111.63 MHz (PASS at 100.00 MHz)
+Max frequency for clock            'clocks.core_clk_free': 323.62 MHz (PASS at 120.00 MHz)
+Max frequency for clock               '$glbnet$right_clk': 104.46 MHz (PASS at 100.00 MHz)
+Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 176.83 MHz (PASS at 125.00 MHz)
+Max frequency for clock                        'core_clk': 125.49 MHz (PASS at 120.00 MHz)
+Max frequency for clock                 '$glbnet$sys_clk': 137.55 MHz (PASS at 125.00 MHz)
 ```
 
 ## Setup endpoints
 
-scripts/setup_paths.py exit status 1. Its table of clock roots, the failing paths of each clock by top-level unit pair, its comparison with nextpnr and its verdict:
+scripts/setup_paths.py passed. Its table of clock roots, the failing paths of each clock by top-level unit pair, its comparison with nextpnr and its verdict:
 
 | Clock root | Period ns | Clock nets | Endpoints timed | Failing | Worst slack ns | TNS ns |
 |---|---|---|---|---|---|---|
-| clocks.left_divider/CDIVX | 10.000 | $gbuf$left_clk/CLKO | 13106 of 13319 | 0 | 0.893 | 0.000 |
-| clocks.reference_pll/CLKOS | 8.333 | clocks.core_free/CLKO, clocks.core_gate/CLKO | 72630 of 73423 | 0 | 0.384 | 0.000 |
-| clocks.right_divider/CDIVX | 10.000 | $gbuf$right_clk/CLKO | 16000 of 16244 | 1 | -0.011 | -0.011 |
-| clocks.system_pll/CLKOP | 8.000 | $gbuf$sys_clk/CLKO | 9115 of 9623 | 0 | 0.306 | 0.000 |
-| rgmii_rxc$tr_io/O | 8.000 | $gbuf$rgmii_rxc$TRELLIS_IO_IN/CLKO | 421 of 443 | 0 | 2.532 | 0.000 |
-
-Failing paths of clocks.right_divider/CDIVX by top-level unit pair, 1 launch and capture register pairs in 1 top-level unit pairs:
-
-| Launch | Capture | Endpoints | Register pairs | Worst slack ns | Levels | Logic ns | Routing ns |
-|---|---|---|---|---|---|---|---|
-| clocks.right_reset | lanes[N].receiver | 1 | 1 | -0.011 | 6 | 1.475 | 8.536 |
+| clocks.left_divider/CDIVX | 10.000 | $gbuf$left_clk/CLKO | 13121 of 13349 | 0 | 1.042 | 0.000 |
+| clocks.reference_pll/CLKOS | 8.333 | clocks.core_free/CLKO, clocks.core_gate/CLKO | 73220 of 74013 | 0 | 0.364 | 0.000 |
+| clocks.right_divider/CDIVX | 10.000 | $gbuf$right_clk/CLKO | 16015 of 16274 | 0 | 0.427 | 0.000 |
+| clocks.system_pll/CLKOP | 8.000 | $gbuf$sys_clk/CLKO | 9118 of 9627 | 0 | 0.730 | 0.000 |
+| rgmii_rxc$tr_io/O | 8.000 | $gbuf$rgmii_rxc$TRELLIS_IO_IN/CLKO | 421 of 443 | 0 | 2.345 | 0.000 |
 
 ```
 Worst slack of each clock net pair against the critical path that nextpnr reports for it:
 | nextpnr clock pair | nextpnr slack ns | Slack here ns | Result |
 |---|---|---|---|
-| posedge $glbnet$left_clk -> posedge $glbnet$left_clk | 0.893 | 0.893 | agrees, endpoint here lanes[5].receiver.align.hunting_TRELLIS_FF_Q/DI, nextpnr lanes[5].receiver.align.hunting_TRELLIS_FF_Q/DI |
-| posedge clocks.core_clk_free -> negedge clocks.core_clk_free | 1.906 | 1.907 | agrees, endpoint here clocks.core_enable_TRELLIS_FF_Q/M, nextpnr clocks.core_enable_TRELLIS_FF_Q/M |
-| posedge core_clk -> posedge core_clk | 0.384 | 0.384 | agrees, endpoint here core_regs.access_read_word_TRELLIS_FF_Q_18/DI, nextpnr core_regs.access_read_word_TRELLIS_FF_Q_18/DI |
-| posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN -> posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN | 2.532 | 2.532 | agrees, endpoint here system_unit.rx_fifo.base_LUT4_Z_3_D_CCU2C_A1_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_A0_TRELLIS_FF_Q/DI, nextpnr system_unit.rx_fifo.base_LUT4_Z_3_D_CCU2C_A1_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_A0_TRELLIS_FF_Q/DI |
-| posedge $glbnet$right_clk -> posedge $glbnet$right_clk | -0.011 | -0.011 | agrees, endpoint here lanes[20].receiver.align.shift_TRELLIS_FF_Q/DI, nextpnr lanes[20].receiver.align.shift_TRELLIS_FF_Q/DI |
-| posedge $glbnet$sys_clk -> posedge $glbnet$sys_clk | 0.306 | 0.306 | agrees, endpoint here clocks.monitor.window_count_TRELLIS_FF_Q_5/LSR, nextpnr clocks.monitor.window_count_TRELLIS_FF_Q_5/LSR |
+| posedge $glbnet$left_clk -> posedge $glbnet$left_clk | 1.042 | 1.042 | agrees, endpoint here lanes[9].receiver.align.timer_TRELLIS_FF_Q_8/DI, nextpnr lanes[9].receiver.align.timer_TRELLIS_FF_Q_8/DI |
+| posedge clocks.core_clk_free -> negedge clocks.core_clk_free | 2.622 | 2.622 | agrees, endpoint here clocks.core_enable_TRELLIS_FF_Q/M, nextpnr clocks.core_enable_TRELLIS_FF_Q/M |
+| posedge $glbnet$right_clk -> posedge $glbnet$right_clk | 0.427 | 0.427 | agrees, endpoint here right_regs.bus_rdata_TRELLIS_FF_Q_27/DI, nextpnr right_regs.bus_rdata_TRELLIS_FF_Q_27/DI |
+| posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN -> posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN | 2.345 | 2.345 | agrees, endpoint here system_unit.rx_fifo.base_LUT4_Z_6_D_TRELLIS_FF_Q/DI, nextpnr system_unit.rx_fifo.base_LUT4_Z_6_D_TRELLIS_FF_Q/DI |
+| posedge core_clk -> posedge core_clk | 0.364 | 0.364 | agrees, endpoint here core.boundary[3].merger.diff_TRELLIS_FF_Q_64/LSR, nextpnr core.boundary[3].merger.diff_TRELLIS_FF_Q_64/LSR |
+| posedge $glbnet$sys_clk -> posedge $glbnet$sys_clk | 0.730 | 0.730 | agrees, endpoint here clocks.timer_TRELLIS_FF_Q_14/DI, nextpnr clocks.timer_TRELLIS_FF_Q_14/DI |
 Run time 24 s.
 ```
 
 ```
-FAIL 1 endpoints miss setup
 ```
 
 ## Clock crossings
 
-scripts/check_crossings.py exit status 1. Its summary, its failures grouped by net with bus indices removed, and the first ten failures:
+scripts/check_crossings.py exit status 0. Its summary, its failures grouped by net with bus indices removed, and the first ten failures:
 
 ```
-check_crossings: 1048 marked crossing bits, 0 unmarked, 35 accepted by rule (gear_rst), 72 block RAMs on two clocks, 41 RTL marks located, 1 failures
-GROUP 1 clocks.grid.right_sample: routed delay exceeds its phase bound
-FAIL clocks.grid.right_sample[0]: routed delay 2.54 ns exceeds its phase bound 2.50 ns
+check_crossings: 1048 marked crossing bits, 0 unmarked, 35 accepted by rule (gear_rst), 72 block RAMs on two clocks, 41 RTL marks located, 0 failures
 ```
 
 ## Hold
 
 scripts/check_hold.py passed.
 
-check_hold: /var/cache/track-merger/rel/build/flow/pnr-s7-50f47c5eb444c20b/tm_top.sdf, 1971175 lines, 121405 cells, 356812 interconnect arcs, 299545 cell arcs, 113052 register endpoints
+check_hold: /var/cache/track-merger/rel/build/flow/pnr-s7-c607f0df9d3ebac1/tm_top.sdf, 1979309 lines, 121924 cells, 357865 interconnect arcs, 299926 cell arcs, 113706 register endpoints
 
 | Clock | Endpoints checked | Worst hold slack ns | Violations | Without credit ns | Clock arrival ns |
 |---|---|---|---|---|---|
-| clocks.left_divider/CDIVX | 13106 of 13319 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| clocks.reference_pll/CLKOS | 72630 of 73423 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| clocks.right_divider/CDIVX | 16000 of 16244 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| clocks.system_pll/CLKOP | 9115 of 9623 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| rgmii_rxc$tr_io/O | 421 of 443 | 0.359 | 0 | 0.359 | 0.250 to 0.250 |
+| clocks.left_divider/CDIVX | 13121 of 13349 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.reference_pll/CLKOS | 73220 of 74013 | 0.263 | 0 | 0.263 | 0.150 to 0.150 |
+| clocks.right_divider/CDIVX | 16015 of 16274 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.system_pll/CLKOP | 9118 of 9627 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| rgmii_rxc$tr_io/O | 421 of 443 | 0.361 | 0 | 0.361 | 0.250 to 0.250 |
 
 ```
 Cross-clock: 1121 endpoint paths come from registers of another clock. They are not checked here and are bounded by scripts/check_crossings.py.
@@ -231,32 +224,42 @@ Cross-clock: 1121 endpoint paths come from registers of another clock. They are 
   clocks.system_pll/CLKOP -> clocks.right_divider/CDIVX: 103
   clocks.system_pll/CLKOP -> rgmii_rxc$tr_io/O: 17
   rgmii_rxc$tr_io/O -> clocks.system_pll/CLKOP: 17
-No launching register: 821 endpoints are reached only from ports, constants or clock and PLL outputs, or not at all.
+No launching register: 852 endpoints are reached only from ports, constants or clock and PLL outputs, or not at all.
 Distributed RAM: 188 outputs launched by their write clock 0.706 ns after it, from the Trellis database, as the SDF has no arc for them.
 I/O registers: 190 clock-to-output arcs of the SDF cut to 0.281 ns, the smallest in the Trellis database.
 Common path credit: 0 endpoints fail without it and are checked again over every launch register, with the shared part of the two clock paths counted once. A shared SDF segment gives its whole max - min, and pips shared inside one routed clock net give the smallest spread that the Trellis database allows (with routed netlist). The other endpoints keep the figure without credit, which is a lower bound.
-Clock buffer outputs: 61552 of 61556 routed arcs have zero delay in the SDF. nextpnr gives the primary clock network no delay, so these figures hold no skew, insertion delay or credit of that network, and hold between two of its clocks is not shown here.
+Clock buffer outputs: 62164 of 62168 routed arcs have zero delay in the SDF. nextpnr gives the primary clock network no delay, so these figures hold no skew, insertion delay or credit of that network, and hold between two of its clocks is not shown here.
 Worst paths:
-1. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  left_bridge.request_capture_TRELLIS_FF_Q_55/CLK
-        0.479  left_bridge.request_capture_TRELLIS_FF_Q_55/Q
-        0.740  left_bridge.ack_bus_TRELLIS_FF_Q_37/M
-2. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[9].receiver.align.crc_TRELLIS_FF_Q_12/CLK
-        0.479  lanes[9].receiver.align.crc_TRELLIS_FF_Q_12/Q
-        0.740  lanes[9].receiver.align.crc_TRELLIS_FF_Q_7/M
-3. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[8].receiver.align.word_group_TRELLIS_FF_Q/CLK
-        0.479  lanes[8].receiver.align.word_group_TRELLIS_FF_Q/Q
-        0.740  lanes[8].receiver.align.word_group_TRELLIS_FF_Q_4/M
-4. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[8].receiver.align.word_group_TRELLIS_FF_Q_2/CLK
-        0.479  lanes[8].receiver.align.word_group_TRELLIS_FF_Q_2/Q
-        0.740  lanes[8].receiver.align.word_group_TRELLIS_FF_Q_3/M
-5. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[8].receiver.align.payload_TRELLIS_FF_Q_21/CLK
-        0.479  lanes[8].receiver.align.payload_TRELLIS_FF_Q_21/Q
-        0.740  lanes[8].receiver.align.payload_TRELLIS_FF_Q_25/M
+1. slack 0.263 ns on clocks.reference_pll/CLKOS: data 0.680 ns, capture clock 0.150 ns (min 0.150), hold 0.267 ns
+        0.150  core_regs.pending_index_TRELLIS_FF_Q_5/CLK
+        0.479  core_regs.pending_index_TRELLIS_FF_Q_5/Q
+        0.632  core_regs.counters.0.21$RAMW_SLICE/C0
+        0.632  core_regs.counters.0.21$RAMW_SLICE/WADO2
+        0.680  core_regs.counters.0.21$DPRAM_COMB3/WAD2
+2. slack 0.263 ns on clocks.reference_pll/CLKOS: data 0.680 ns, capture clock 0.150 ns (min 0.150), hold 0.267 ns
+        0.150  core_regs.pending_index_TRELLIS_FF_Q_5/CLK
+        0.479  core_regs.pending_index_TRELLIS_FF_Q_5/Q
+        0.632  core_regs.counters.0.21$RAMW_SLICE/C0
+        0.632  core_regs.counters.0.21$RAMW_SLICE/WADO2
+        0.680  core_regs.counters.0.21$DPRAM_COMB2/WAD2
+3. slack 0.263 ns on clocks.reference_pll/CLKOS: data 0.680 ns, capture clock 0.150 ns (min 0.150), hold 0.267 ns
+        0.150  core_regs.pending_index_TRELLIS_FF_Q_5/CLK
+        0.479  core_regs.pending_index_TRELLIS_FF_Q_5/Q
+        0.632  core_regs.counters.0.21$RAMW_SLICE/C0
+        0.632  core_regs.counters.0.21$RAMW_SLICE/WADO2
+        0.680  core_regs.counters.0.21$DPRAM_COMB1/WAD2
+4. slack 0.263 ns on clocks.reference_pll/CLKOS: data 0.680 ns, capture clock 0.150 ns (min 0.150), hold 0.267 ns
+        0.150  core_regs.pending_index_TRELLIS_FF_Q_5/CLK
+        0.479  core_regs.pending_index_TRELLIS_FF_Q_5/Q
+        0.632  core_regs.counters.0.21$RAMW_SLICE/C0
+        0.632  core_regs.counters.0.21$RAMW_SLICE/WADO2
+        0.680  core_regs.counters.0.21$DPRAM_COMB0/WAD2
+5. slack 0.263 ns on clocks.reference_pll/CLKOS: data 0.680 ns, capture clock 0.150 ns (min 0.150), hold 0.267 ns
+        0.150  core.stack[4].finder.s5_number_TRELLIS_FF_Q_2/CLK
+        0.479  core.stack[4].finder.s5_number_TRELLIS_FF_Q_2/Q
+        0.632  core.stack[4].finder.st_member.0.2$RAMW_SLICE/C0
+        0.632  core.stack[4].finder.st_member.0.2$RAMW_SLICE/WADO2
+        0.680  core.stack[4].finder.st_member.0.2$DPRAM_COMB3/WAD2
 ```
 
 ## Placement
