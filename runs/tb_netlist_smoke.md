@@ -1,5 +1,12 @@
 # Smoke case on the synthesized netlist
 
+## 085c3ac
+
+`make netlist-smoke` passes on the synthesized netlist of 085c3ac, the RTL
+of the release run of 1308332 (build 586 s, run 40 s): output from event
+417, 107 events compared, first output bit 974 to 1,058 ps after E + 400,
+as on 7f12031.
+
 ## 7f12031
 
 `make netlist-smoke` passes on the synthesized netlist of 7f12031, in a
