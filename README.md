@@ -60,15 +60,14 @@ only when what it reads has changed. `build/` is never committed.
 ## Status
 
 The figures below name the commit or run that made them. The last release
-run was made on commit c3deea5: seeds 3, 1, 2 and 7 of one `make release`
-(runs BI to BL of `runs/pnr_routing_attempts.md`, records
-`runs/pnr_seed3.md`, `pnr_seed1.md` and `pnr_seed2.md`). Seed 7 did not
-finish its placement (known issue 30), and `runs/pnr_seed7.md` is still run
-BA of 2c73350. The RTL of c3deea5 is that of 7f12031, on which the 23 short
-top-level cases, the coverage, the seeded relock and reset cases, `drift`,
-`full_rate` and the netlist smoke case ran (`runs/tb_regression.md`,
-`runs/tb_seeds.md`). The commits after c3deea5 that change the RTL are
-listed under "After the release run".
+run was made on commit 1308332: seeds 3, 1, 2 and 7 of one `make release`
+(runs BM to BP of `runs/pnr_routing_attempts.md`, records
+`runs/pnr_seed3.md`, `pnr_seed1.md`, `pnr_seed2.md` and `pnr_seed7.md`).
+The RTL of 1308332 is that of 085c3ac, on which the 23 short top-level
+cases, the coverage, the seeded relock and reset cases, `drift` and the
+netlist smoke case ran (`runs/tb_regression.md`, `runs/tb_seeds.md`).
+`full_rate` and `latency_step` last ran on 7f12031. No commit after
+1308332 changes the RTL or the flow.
 
 ### Met
 
@@ -83,16 +82,16 @@ listed under "After the release run".
   synthesized netlists of the sort, merger, resolution, spy buffers and
   projection in CI.
 - Top-level testbench against the model at the pins, in Verilator: all 23
-  short cases pass on 7f12031, a63678a and 992f23d, every output word and header compared with
+  short cases pass on 085c3ac, a63678a, 7f12031 and 992f23d, every output word and header compared with
   the model, every frame placed at E + 400, every frame summary read at
   least two core cycles after its write, the crossing rules of
   `SIDE_OFFSET` and `gear_rst` asserted, and every relock flagged
   (`runs/tb_regression.md`). The summary spacing monitor was seen to fail a
   summary written two core cycles late. The seven relock and reset cases
-  pass on seeds 1 to 4 on 992f23d and 7f12031 (`make tb-seeds`,
+  pass on seeds 1 to 4 on 992f23d, 7f12031 and 085c3ac (`make tb-seeds`,
   `runs/tb_seeds.md`). The drift
-  case passes on 2c73350 and 992f23d with every lost frame on the drifting
-  lane's drop counter. The short four-state run in Icarus shows no unknown
+  case passes on 2c73350, 992f23d, 7f12031 and 085c3ac with every lost frame
+  on the drifting lane's drop counter (`runs/tb_drift.md`). The short four-state run in Icarus shows no unknown
   output after reset (CI).
 - Fixed latency across moves of E: `latency_step` passes on seeds 1 to 3
   on 2c73350 and on seed 4 on 992f23d, with every step flagged, every frame at E + 400 and the one
@@ -108,53 +107,46 @@ listed under "After the release run".
   left edge clock 5 ns behind the right at every lock, and the six offset
   cases pass on 67c53d5 (`runs/tb_left_alignment.md`).
 - Line coverage: the 23 short cases cover 2,866 of 3,017 RTL lines (95.0%,
-  target 90%) on 992f23d, 2,870 of 3,019 (95.1%) on 7f12031 and 2,875 of 3,024 on a63678a
-  (`runs/tb_coverage.md`).
+  target 90%) on 992f23d, 2,870 of 3,019 (95.1%) on 7f12031, 2,875 of 3,024 on a63678a and 2,879 of 3,026 (95.1%)
+  on 085c3ac (`runs/tb_coverage.md`).
 - Netlist smoke test: the smoke case passes on the synthesized netlists of
-  2c73350 (40 events), 992f23d and 7f12031 (107 events) in Verilator
+  2c73350 (40 events), 992f23d, 7f12031 and 085c3ac (107 events) in Verilator
   (`runs/tb_netlist_smoke.md`).
 - The whole device synthesizes, packs, places and routes on the frozen pin
   list with the floorplan of `flow/floorplan.py`, with no allow-fail or
   allow-unconstrained option. The route step times every clock at its own
-  target (`flow/route_clocks.py`). On the release run of c3deea5 the left
-  and right lane clocks and the RGMII receive clock meet on seeds 3, 1 and
-  2, the core clock meets on seed 3 (125.2 MHz) and the system clock on
-  seeds 1 and 2 (135.1 and 145.2 MHz). No seed meets every clock (known
-  issue 1).
-- Hold: `scripts/check_hold.py`, with common-path credit, passes on seeds
-  3, 1 and 2 of c3deea5, and no register is clocked over fabric routing
+  target (`flow/route_clocks.py`). On the release run of 1308332 seeds 1,
+  2 and 7 meet every clock: core 127.5, 124.1 and 125.5 MHz (target 120),
+  left lane 106.7, 108.4 and 111.6 (100), right lane 105.4, 106.7 and 104.5
+  (100), system 138.9, 146.1 and 137.6 (125), RGMII receive 185.4, 174.9
+  and 176.8 (125). Seed 3, the committed seed, meets the left, system and
+  RGMII clocks and misses the core and right lane clocks (known issue 1).
+- Hold: `scripts/check_hold.py`, with common-path credit, passes on all
+  four seeds of 1308332, and no register is clocked over fabric routing
   (every clock arrives on the primary network, which the SDF gives zero
   delay, known issue 20).
-- Crossings: `scripts/check_crossings.py` passes on seeds 3, 1 and 2 of
-  c3deea5, with all 1,048 marked crossing bits found, no unmarked crossing,
+- Crossings: `scripts/check_crossings.py` passes on all four seeds of
+  1308332, with all 1,048 marked crossing bits found, no unmarked crossing,
   the receive FIFO's write reset and the grid detector inside their bounds.
 - Interface timing budgets for the LVDS inputs and outputs, RGMII, MDIO
   and the reference input are in the specification, every figure marked
   datasheet, routed, derived or assumed, the routed ones from run BI (seed
-  3 of c3deea5).
+  3 of c3deea5). They were not taken again from the release run of 1308332.
 - Hand-off: `doc/handoff.rst`, generated by `scripts/handoff.py` from run
-  BI, gives the pin and bank plan, the clock and reset plan and the
+  BM (seed 3 of 1308332), gives the pin and bank plan, the clock and reset plan and the
   floorplan; CI checks its pin section against the pin list.
-- CI: 814 passed, 0 failed (one known miss, known issue 10) in 338 s on a clean checkout of e55e9f3. It covers lint of all RTL, the model tests, the pin and interface checks, the hand-off pin section, the unit testbenches and their netlist runs, the top-level smoke case, its loopback and four-state runs and the rule checks of the long cases, the crossing, hold, offset and I/O timing checks on their test designs, the route step's clock targets on a small design, the flow's stall stop and finished-run check, the carry map proof, the floorplan names and fixed sites, the run record parsing, the planted faults and the synthesis with packing of the whole design, with its reset copies kept apart.
+- CI: 815 passed, 0 failed (one known miss, known issue 10) in 376 s on a clean checkout of 6a69d4d. It covers lint of all RTL, the model tests, the pin and interface checks, the hand-off pin section, the unit testbenches and their netlist runs, the top-level smoke case, its loopback and four-state runs and the rule checks of the long cases, the crossing, hold, offset and I/O timing checks on their test designs, the route step's clock targets on a small design, the flow's stall stop and finished-run check, the carry map proof, the floorplan names, fixed sites and region types, the run record parsing, the planted faults and the synthesis with packing of the whole design, with its reset copies kept apart.
 
 ### Open
 
-See the known issues below. In short: on the release run of c3deea5 seed 3
-meets every clock, hold and crossing except the system clock, which misses
-by 0.075 ns on one reset path that a63678a gives a register of its own.
-Seeds 1 and 2 miss the core clock (116.4 and 119.0 MHz), and seed 7 did not
-place. So the release condition (every clock, hold and crossing on seed 3
-and one other seed of one `make release`) is not met. The built rules of
-the model miss five of its six merging and sort targets. Release 1.0 is not
-made: it waits for the timing closure.
-
-### After the release run
-
-| Commit | Change | Checked |
-|---|---|---|
-| a63678a | the system unit takes the system domain reset from a register of its own, and the receive FIFO keeps its own copy | `tm_sys` tests, out of context 172.8 to 180.3 MHz (`runs/ooc_tm_sys.md`), the 23 short cases (coverage 95.1%), `reset_system` and `reset_rgmii` on seeds 2 to 4, the synthesis test |
-
-It is not placed or routed.
+See the known issues below. In short: on the release run of 1308332 seeds
+1, 2 and 7 meet every clock, hold and crossing, and seed 3, the committed
+seed, misses the core clock by 0.101 ns (118.6 MHz) and the right lane
+clock by 0.283 ns (97.2 MHz). The release condition asks for every clock,
+hold and crossing on the committed seed and one other seed of one `make
+release`, so it is not met. The built rules of the model miss five of its
+six merging and sort targets. Release 1.0 is not made: it waits for the
+timing closure.
 
 ## Known issues
 
@@ -163,7 +155,7 @@ not built, with its reason.
 
 | # | Issue | Reason and state |
 |---|---|---|
-| 1 | No seed of the release run of c3deea5 meets every clock. Seed 3 (run BI) meets the core (125.2 MHz), left (106.7), right (111.7) and RGMII receive (200.6) clocks, hold and every crossing, and misses the system clock (123.8 MHz). Seeds 1 and 2 miss the core clock (116.4 and 119.0 MHz) and meet the others. | The system miss is seven endpoints at -0.075 ns, the system reset register of the clocking unit at (3,59) routed 5.19 ns into the transmit MAC; a63678a gives the unit its own reset copy, not routed. Seed 2's core miss (-0.071 ns) is the core reset routed from the clocking unit through the core registers into stack 4's table write; a reset copy for the core registers broke the planted fault anchors of `test_interface_core.py` and was left out. Seed 1's (-0.261 ns) is the slot reader from a side's event number to a lane register, 7.3 ns of routing (`runs/pnr_seed1.md`). |
+| 1 | The committed seed 3 of the release run of 1308332 (run BM) misses the core clock (118.6 MHz, -0.101 ns) and the right lane clock (97.2 MHz, -0.283 ns); it meets the left (109.0), system (142.6) and RGMII receive (174.1) clocks, hold and every crossing. Seeds 1, 2 and 7 meet every clock. | The core miss is one path in stack 1's finder, from the residual square multiplier to `chi_large`, with two LUTs of the compare placed at (11,56) and (30,39), far from the multiplier at (49,34) (7.14 ns of routing). The right miss is eight endpoints from the right bridge's request register into `right_regs.bus_error`, seven LUT levels whose decode synthesis shares with lane 29's aligner (8.63 ns of routing). Neither was read further. The misses of the release run of c3deea5 (system reset, core reset into the table write, slot reader side number) are gone on every seed (`runs/pnr_routing_attempts.md`). |
 | 2 | The grid detector's phase bound holds on the routed seeds only because its 14 cells sit on fixed sites. | A 6 by 6 tile region hung the placer's strict legalisation on every seed of 7f12031, and without a constraint seed 7 of 2c73350 routed 2.54 ns against the 2.50 ns bound (`runs/pnr_routing_attempts.md`). |
 | 3 | With the built rules the model reaches a merging efficiency of 96.55% (target at least 99.0%), chains of two with one survivor 95.48% (99.0%), close-pair wrong merges 1.61% (at most 1.0%), particles losing every candidate 0.73% (0.1%) and a truth sort of 97.21% (99.5%) (`runs/model_efficiency.md`). The third attempt's rules reach 98.37%, 98.36%, 0.87% (met), 0.54% and 98.52%, and with the study's combined finder 98.75%, 98.67%, 0.84%, 0.45% and 99.20% (`runs/model_merge_attempt3.md`). | Three attempts: window and weight tuning, finder member rules, and pair weights with exclusive members and a layer test. The remaining misses come from the finder filling a layer whose own tracklet is missing with a close partner's tracklet; with a finder that never mixes, the new merger meets every target. The third attempt is in the model and the specification, marked as not built, and not in the RTL: it would need 32 more EBRs, about 3,450 more logic cells, one more finder cycle and about 2,520 more wires into the middle of the device, where the core clock already misses. Exclusive members also lower the finder efficiency from 94.90% to 93.55%, and the close-pair margin is thin (0.87% and 0.93% on seeds 1 and 2). |
 | 4 | The event that a return of E leaves without a launch has no summary, so its lane drops are not counted in `DROP_COUNT`, and a latency-step bit that the slot reader holds goes to the next launch. After a window without a launch, and after a forward step across the end of the frame period, the tag is taken anew from the lowest source lane, so a wrong tag on that lane drops the event's other lanes. | The return fix (2dfe083) gives no launch to a window whose E is before the one before, and `latency_step` now passes on seeds 1 to 3. No case reads the counters around a return. The tag rule is the same as after every latch of E; `tests/rtl/test_tm_slot_reader_gaps.py` shows the drop with a wrong tag on lane 0. |
@@ -173,7 +165,7 @@ not built, with its reason.
 | 8 | The RGMII receive hold margin is 0.903 ns less the primary-network delay T of `rgmii_rxc` to the bank 0 input registers, which nothing bounds. RGMII pad timing assumes the PHY adds the 2 ns clock delays in both directions. | nextpnr writes zero for T and the data pins have no delay element, so the receive budget stays open until T is taken from the data sheet or measured on the board. The PHY setting is a board setting to be confirmed (specification, Interface timing budgets). |
 | 9 | The interface timing budgets rest on assumed figures: sender and cable jitter, the downstream receiver, trace skews, reference jitter, PLL jitter, the DELAYF tap (25 ps, plus or minus 20%) and the VCO range. The LVDS input margin is 0.212 ns with 25 ps taps and 0.012 ns with 30 ps taps. | No ECP5 data sheet was available, so device figures come from the High-Speed I/O Interface technical note and the Trellis cell models, and the rest are marked assumed. The forwarded output clock leaves edge-aligned, so the downstream receiver must add half a bit of delay, to be confirmed with the receiving board. |
 | 10 | An MDIO frame cut short by a system reset is completed by a PHY from the ones of the next preamble: a cut write can put wrong data into a PHY register, and a cut read can leave the PHY driving during the next preamble. | Found by the MDIO unit testbench with a PHY model that keeps its state (`test_mdio_reset_with_phy_state`, a strict expected failure). A system reset comes only from the loss of the system PLL's lock. The specification asks the host to check the PHY registers after a system reset; letting a frame finish through the reset is not built. |
-| 11 | Out-of-context misses: `tm_core` 124.8 and 134.8 MHz against the 160 MHz aim (seeds 1 and 2, e6977f5) and `tm_resolve` 152.5 and 150.4 against 160. | `runs/ooc_tm_core.md`, `ooc_tm_resolve.md`. No sort path is among the core's failing endpoints any more; the worst is a merger's operand select into a multiplier. The resolution needs 49 LUT levels in 11 cycles, its worst paths are routing, per-side copies were slower, and four levels a cycle would add three cycles to `LAT_RESOLVE`; in the device it meets 120 MHz on every seed. `tm_sort` (224.8 to 238.8), `tm_merger` (180.0 to 180.2), `tm_finder` (180.0, seed 1), `tm_sys` with `tm_spy` (177.7 to 180.2 against 166), `tm_output` (163.6 to 173.2 against 133), `tm_launch` (205.2, seed 1) and the slot reader (224.8, seed 1) meet their aims. |
+| 11 | Out-of-context misses: `tm_core` 124.8 and 134.8 MHz against the 160 MHz aim (seeds 1 and 2, e6977f5) and `tm_resolve` 152.5 and 150.4 against 160. | `runs/ooc_tm_core.md`, `ooc_tm_resolve.md`. No sort path is among the core's failing endpoints any more; the worst is a merger's operand select into a multiplier. The resolution needs 49 LUT levels in 11 cycles, its worst paths are routing, per-side copies were slower, and four levels a cycle would add three cycles to `LAT_RESOLVE`; in the device it meets 120 MHz on every seed. `tm_sort` (224.8 to 238.8), `tm_merger` (180.0 to 180.2), `tm_finder` (180.0, seed 1), `tm_sys` with `tm_spy` (177.7 to 180.2 against 166), `tm_output` (163.6 to 173.2 against 133), `tm_launch` (205.2, seed 1) and the slot reader (224.8, seed 1) meet their aims. The slot reader's lane number copies and the core register change of 085c3ac were not timed out of context; they were timed only in the release run of 1308332. |
 | 12 | Logic exceeds the requirements estimate in some units: lane receiver 491 logic cells per lane out of context (530 with the reset threshold of 9716e2b) against 220, finder 3,551 against 3,000, spy buffers 1,917 against 1,500, Ethernet and register bus 3,644 against 3,000. The whole design needs 155 EBRs against the estimate's 126, and the region copies of the slot checks add about 3,400 FFs. | The lane receiver's remaining excess is the alignment control that every lane carries; one engine per side would align several lanes at once and moves a unit boundary, so it needs a review of the plan first and is not built. |
 | 13 | The latency budget has no pad (merger and resolution 38 cycles against 34 planned). | The longest chain of duplicates needs 24 fixed-point steps. The pipelined slot checks leave two free cycles in the launch stage (`LAT_LAUNCH` can go from 3 to 1 without moving the summary write). |
 | 14 | The netlist smoke test covers only the smoke case on seed 1, in two-state Verilator, before placement and without delays, and the MULT18X18D and DP16KD models it needs are the project's own. | `make netlist-smoke` passes on the netlists of 2c73350 and 992f23d (`runs/tb_netlist_smoke.md`). A netlist build takes about 10 to 19 minutes, so the whole-design netlist case is not in CI. |
@@ -192,4 +184,4 @@ not built, with its reason.
 | 27 | A merger start while its operand select is still on the differences (a restart at count 5 or later, or a start in the cycle of `done`) squares a difference in slot 0 instead of scaling candidate 0. | `tm_core` starts a merger once per event, at least 48 cycles apart, so the design never does it. |
 | 28 | nextpnr times a MULT18X18D with only its A input registered as if neither input were registered, and it does not time the multiplier's internal path from the pipeline register to the output register. | The projection path registers only A (`runs/ooc_tm_projection.md`). The first is pessimistic, the second is not checked. |
 | 29 | Small synchronous resets are built in LUTs, which costs 1,729 logic cells in the whole design. | nextpnr allows one LSR net per tile, and the placer's legalisation hung on the netlists before the change (`runs/pnr_routing_attempts.md`). |
-| 30 | Seed 7 of the release run of c3deea5 has no record: its first placement stopped in the simulated annealing refinement after iteration 10, twice, with the same costs. `runs/pnr_seed7.md` is still run BA of 2c73350. | A trial of the same seed without the grid detector's fixed sites passed that iteration, so the fixed sites are the likely trigger; not confirmed, and no other seed was tried in its place. |
+| 30 | The annealing refinement of nextpnr can draw sites without end for a cell left outside a region that has few sites of its type. Seed 7 of c3deea5 (run BL) stopped there, twice, with the grid detector on fixed sites. | Found by reading the nextpnr source; 1308332 leaves the block RAMs and multipliers in no region, and seed 7 then placed and routed (run BP). That this was the cause of run BL's stop was not confirmed, since no stack trace of the stopped run was taken. |

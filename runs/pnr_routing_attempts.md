@@ -873,6 +873,43 @@ a63678a gives the system unit its own reset copy (not routed). A copy for
 the core registers was tried and left out, because it broke the planted
 fault anchors of the core interface test.
 
+### The release run of 1308332 (runs BM to BP)
+
+1308332 adds to c3deea5 the system unit's reset copy of a63678a, the core
+register change of 085c3ac (the stacks' table write enables one LUT level
+after one-hot access registers, with no decode after the core reset), a
+copy of the event number in each slot reader lane (085c3ac), and a
+floorplan that leaves the block RAMs and multipliers in no region
+(1308332). The last follows a reading of the annealing refinement in the
+nextpnr source: a new site is drawn in a window around the cell's place,
+clamped into its region, until one of the cell's type inside the region
+turns up, so a block RAM or multiplier left outside its region could draw
+without end. That this is what stopped seed 7 of run BL was not confirmed;
+no stack trace of the stopped run was taken.
+
+Runs BM to BP are seeds 3, 1, 2 and 7 of one `make release` from a clean
+clone of 1308332, with the synthesis folder of the same content copied in.
+All four seeds placed and routed. Seed 7 passed the refinement (its first
+placement reached iteration 15 within 11 minutes).
+
+| Run | Seed | router1 s | Core MHz (120) | Left MHz (100) | Right MHz (100) | System MHz (125) | RGMII MHz (125) | Hold | Crossing failures |
+|---|---|---|---|---|---|---|---|---|---|
+| BM | 3 | 6,412 | 118.6 | 109.0 | 97.2 | 142.6 | 174.1 | passes | 0 |
+| BN | 1 | 6,248 | 127.5 | 106.7 | 105.4 | 138.9 | 185.4 | passes | 0 |
+| BO | 2 | 8,526 | 124.1 | 108.4 | 106.7 | 146.1 | 174.9 | passes | 0 |
+| BP | 7 | 5,328 | 125.5 | 111.6 | 104.5 | 137.6 | 176.8 | passes | 0 |
+
+Seeds 1, 2 and 7 meet every clock, hold and every crossing. Seed 3, the
+committed seed, misses two clocks:
+
+```
+BM  core_clk   -0.101 ns  core.stack[1].finder.g_lane[0].square.mult (49,34) -> chi_large  (4 levels, 1.30 ns logic, 7.14 ns routing; two LUTs of the compare placed at (11,56) and (30,39))
+BM  right_clk  -0.283 ns  right_bridge.request_capture -> right_regs.bus_error  (8 endpoints, 7 levels, 1.66 ns logic, 8.63 ns routing; the register decode shares LUTs with lane 29's aligner)
+```
+
+The system miss of run BI and the core misses of runs BJ and BK are gone
+on every seed. Neither of seed 3's misses was read further.
+
 ## Fixes
 
 - The floorplan, now applied by the flow before placement.
