@@ -168,7 +168,7 @@ not built, with its reason.
 | 11 | Out-of-context misses: `tm_core` 124.8 and 134.8 MHz against the 160 MHz aim (seeds 1 and 2, e6977f5) and `tm_resolve` 152.5 and 150.4 against 160. | `runs/ooc_tm_core.md`, `ooc_tm_resolve.md`. No sort path is among the core's failing endpoints any more; the worst is a merger's operand select into a multiplier. The resolution needs 49 LUT levels in 11 cycles, its worst paths are routing, per-side copies were slower, and four levels a cycle would add three cycles to `LAT_RESOLVE`; in the device it meets 120 MHz on every seed. `tm_sort` (224.8 to 238.8), `tm_merger` (180.0 to 180.2), `tm_finder` (180.0, seed 1), `tm_sys` with `tm_spy` (177.7 to 180.2 against 166), `tm_output` (163.6 to 173.2 against 133), `tm_launch` (205.2, seed 1) and the slot reader (224.8, seed 1) meet their aims. The slot reader's lane number copies and the core register change of 085c3ac were not timed out of context; they were timed only in the release run of 1308332. |
 | 12 | Logic exceeds the requirements estimate in some units: lane receiver 491 logic cells per lane out of context (530 with the reset threshold of 9716e2b) against 220, finder 3,551 against 3,000, spy buffers 1,917 against 1,500, Ethernet and register bus 3,644 against 3,000. The whole design needs 155 EBRs against the estimate's 126, and the region copies of the slot checks add about 3,400 FFs. | The lane receiver's remaining excess is the alignment control that every lane carries; one engine per side would align several lanes at once and moves a unit boundary, so it needs a review of the plan first and is not built. |
 | 13 | The latency budget has no pad (merger and resolution 38 cycles against 34 planned). | The longest chain of duplicates needs 24 fixed-point steps. The pipelined slot checks leave two free cycles in the launch stage (`LAT_LAUNCH` can go from 3 to 1 without moving the summary write). |
-| 14 | The netlist smoke test covers only the smoke case on seed 1, in two-state Verilator, before placement and without delays, and the MULT18X18D and DP16KD models it needs are the project's own. | `make netlist-smoke` passes on the netlists of 2c73350 and 992f23d (`runs/tb_netlist_smoke.md`). A netlist build takes about 10 to 19 minutes, so the whole-design netlist case is not in CI. |
+| 14 | The netlist smoke test covers only the smoke case on seed 1, in two-state Verilator, before placement and without delays, and the MULT18X18D and DP16KD models it needs are the project's own. | `make netlist-smoke` passes on the netlists of 2c73350, 992f23d, 7f12031 and 085c3ac (`runs/tb_netlist_smoke.md`). A netlist build takes about 10 to 19 minutes, so the whole-design netlist case is not in CI. |
 | 15 | The full-length case does not compare the streamed spy data, sends no register traffic through the bridges at rate, and reads back only input lane 22 frozen. | The buffers are not frozen while they are read (`runs/tb_full_rate.md`). `host.parse_results` reads the words past the end of a truncated reply as zeros; the new rate judge guards against it, the open-length checks (sweep, peek) do not. |
 | 16 | Only the seven relock and reset cases and `latency_step` ran on testbench seeds 1 to 4 (on 2c73350 and 992f23d); the other 16 cases ran on seed 1 only. | The seeded runs take about 25 minutes beside other work; the short cases draw their lane phases from seed 1 alone. Since ec5d1ac the output starts about 26 us earlier, so the cases compare more events per lock than on 2c73350 (smoke 106 against 41). |
 | 17 | A backward move of E (the return rule) drops one output frame instead of sending the frame it cuts short. | The specification allows it, and the frame is flagged. |
