@@ -72,7 +72,7 @@ TB PASS relock_left: 489 events compared from 4 starts, 0 mismatched fields in 0
 ## 085c3ac
 
 The 28 runs on 085c3ac, the RTL of the release run of 1308332, all pass
-(`make tb-seeds TB_PARALLEL=5`, beside that run's placements, in about 20
+(`make tb-seeds TB_PARALLEL=5`, beside that run's placements, in under 17
 minutes). Every run compares the same number of events with the same
 latency offsets as on 7f12031 in the table below. 085c3ac drives the core
 table write enables from one-hot access registers and gives each slot
