@@ -472,9 +472,15 @@ module tm_finder #(
     wire [17:0] chi_term_3 = residual_square[36*3 +: 18];
     wire [17:0] chi_term_4 = residual_square[36*4 +: 18];
     wire [17:0] chi_term_5 = residual_square[36*5 +: 18];
-    wire        chi_large  = |residual_square[36*0 + 18 +: 11] | |residual_square[36*1 + 18 +: 11] |
-                             |residual_square[36*2 + 18 +: 11] | |residual_square[36*3 + 18 +: 11] |
-                             |residual_square[36*4 + 18 +: 11] | |residual_square[36*5 + 18 +: 11];
+
+    // The large flag of each square is registered beside its multiplier and
+    // the six flags are joined one cycle later, in step with the adder tree.
+    reg  [5:0]  square_large;
+    integer     large_index;
+
+    always @(posedge clk)
+        for (large_index = 0; large_index < 6; large_index = large_index + 1)
+            square_large[large_index] <= |residual_square[36*large_index + 18 +: 11];
 
     reg [18:0] chi_01;
     reg [18:0] chi_23;
@@ -484,7 +490,6 @@ module tm_finder #(
     /* verilator lint_off UNUSEDSIGNAL */
     reg [20:0] chi_total;           // bits 5:0 fall away in the shift
     /* verilator lint_on UNUSEDSIGNAL */
-    reg        chi_large_1;
     reg        chi_large_2;
     reg        chi_large_3;
 
@@ -492,10 +497,9 @@ module tm_finder #(
         chi_01      <= {1'b0, chi_term_0} + {1'b0, chi_term_1};
         chi_23      <= {1'b0, chi_term_2} + {1'b0, chi_term_3};
         chi_45      <= {1'b0, chi_term_4} + {1'b0, chi_term_5};
-        chi_large_1 <= chi_large;
         chi_quad    <= {1'b0, chi_01} + {1'b0, chi_23};
         chi_45_hold <= chi_45;
-        chi_large_2 <= chi_large_1;
+        chi_large_2 <= |square_large;
         chi_total   <= {1'b0, chi_quad} + {2'b00, chi_45_hold};
         chi_large_3 <= chi_large_2;
     end

@@ -44,13 +44,35 @@ module tm_regs_right #(
     wire       status_word = upper_zero && !bus_address[5] && bus_address[4:0] < 5'd30;
     wire       end_word    = upper_zero && bus_address[5:0] >= 6'h20 && bus_address[5:0] <= 6'h27;
     wire       writable    = end_word && bus_address[2:0] >= 3'd3 && bus_address[2:0] != 3'd7;
-    wire [3:0] lane = bus_address[4:1];
+
+    // A request is decoded as it arrives and answered one cycle later, from
+    // registers, so that neither the bridge's capture register nor the lane
+    // status select has the whole decode in one cycle.
+    reg        request_valid;
+    reg        request_write;
+    reg        request_status;
+    reg        request_end;
+    reg        request_writable;
+    reg [4:0]  request_word;
+    reg [29:0] request_wdata;
+
+    always @(posedge clk) begin
+        request_valid    <= bus_valid && !rst;
+        request_write    <= bus_write;
+        request_status   <= status_word;
+        request_end      <= end_word;
+        request_writable <= writable;
+        request_word     <= bus_address[4:0];
+        request_wdata    <= bus_wdata[29:0];
+    end
+
+    wire [3:0] lane = request_word[4:1];
 
     reg [31:0] end_read;
     wire       unused_bits = &{1'b0, bus_wdata[31:30]};
 
     always @(*) begin
-        case (bus_address[2:0])
+        case (request_word[2:0])
             3'd0:    end_read = {e_valid, 23'd0, e_pos};
             3'd1:    end_read = {16'd0, step_count};
             3'd2:    end_read = {16'd0, return_count};
@@ -67,25 +89,25 @@ module tm_regs_right #(
         if (rst) begin
             bus_error <= OK;
             bus_rdata <= 32'd0;
-        end else if (bus_valid) begin
+        end else if (request_valid) begin
             bus_ready <= 1'b1;
             bus_rdata <= 32'd0;
             bus_error <= OK;
-            if (!status_word && !end_word) begin
+            if (!request_status && !request_end) begin
                 bus_error <= BAD_ADDRESS;
-            end else if (bus_write && !writable) begin
+            end else if (request_write && !request_writable) begin
                 bus_error <= ACCESS;
-            end else if (bus_write) begin
-                case (bus_address[2:0])
-                    3'd3:    align_timeout <= bus_wdata[15:0];
-                    3'd4:    skew_window   <= bus_wdata[7:0];
+            end else if (request_write) begin
+                case (request_word[2:0])
+                    3'd3:    align_timeout <= request_wdata[15:0];
+                    3'd4:    skew_window   <= request_wdata[7:0];
                     // The left lane receivers take this quasi-static, so it must
                     // be written only while the left lane domain is in reset.
-                    3'd5:    side_offset   <= bus_wdata[7:0];
-                    default: end_enable    <= bus_wdata[29:0];
+                    3'd5:    side_offset   <= request_wdata[7:0];
+                    default: end_enable    <= request_wdata[29:0];
                 endcase
-            end else if (status_word) begin
-                bus_rdata <= lane_status[64 * lane + 32 * bus_address[0] +: 32];
+            end else if (request_status) begin
+                bus_rdata <= lane_status[64 * lane + 32 * request_word[0] +: 32];
             end else begin
                 bus_rdata <= end_read;
             end
