@@ -309,3 +309,28 @@ and the whole design.
 - The slot tests now take 22 CCU2C and about 17 LUT4 per slot, 1,458 of
   the 3,531 LUT4-equivalents (a CCU2C counted as two). We found no smaller
   form that keeps one seed per cycle.
+
+## Large flag registered beside the multiplier (a9d8532)
+
+Seed 3 of the release run of 1308332 (run BM) missed the core clock on the
+path from a residual square multiplier into `chi_large_1`, the OR of the 66
+high product bits of all six squares in one cycle, with LUTs of that OR
+placed far from the multiplier. Each layer now registers the OR of its own
+11 high bits, and the six flags are joined in the next cycle, where
+`chi_large_1` was only a delay. The chi-square latency is unchanged.
+
+`scripts/ooc.py` at 160 MHz on `rtl/core/tm_mult18.v`,
+`rtl/core/tm_finder_match.v` and `rtl/core/tm_finder.v` of a9d8532, seeds 1,
+2 and 3 run side by side beside the placement of the release run:
+
+| Seed | Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF | LUT4 | CCU2C | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|---|
+| 1 | 177.7 | 3671 | 3446 | 1791 | 930 | 6 | 12 |
+| 2 | 178.1 | 3671 | 3446 | 1791 | 930 | 6 | 12 |
+| 3 | 174.8 | 3671 | 3446 | 1791 | 930 | 6 | 12 |
+
+The worst path on seed 3 is the table read into the coefficient select
+(4.28 ns logic, 1.44 ns routing, `g_lane[1].coef` DOA16 into
+`g_lane[1].coefficient`), no longer a chi-square path. All 11 tests of
+`tests/rtl/test_tm_finder.py` pass on a9d8532. With the joined flag tied to
+zero in a working copy, 8 of the 11 fail.
