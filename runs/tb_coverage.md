@@ -1,4 +1,25 @@
-# Testbench line coverage on commits 8fecaac, 9716e2b, 1b3b210, 67c53d5, 28bde2e, 2c73350, 992f23d, 7f12031 and 085c3ac
+# Testbench line coverage on commits 8fecaac, 9716e2b, 1b3b210, 67c53d5, 28bde2e, 2c73350, 992f23d, 7f12031, 085c3ac and a9d8532
+
+On a9d8532, the commit of its release run, the 23 short cases pass
+with 2,889 of 3,036 RTL lines covered (95.2%, `TB_JOBS=4 make coverage
+JOBS=5`, beside the synthesis and first placements of that release run).
+The finder (183 of 184 lines) and the right lane registers (32 of 46)
+carry the changes of a9d8532. The five files below the target are those
+of 085c3ac, the right lane registers with eight more lines, all covered:
+
+```
+rtl/core/tm_merger.v                 88        103     85.4  below target
+rtl/core/tm_regs_left.v              11         14     78.6  below target
+rtl/core/tm_regs_right.v             32         46     69.6  below target
+rtl/eth/tm_mdio.v                    13         34     38.2  below target
+rtl/eth/tm_sys_engine.v             201        224     89.7  below target
+Total                              2889       3036     95.2
+
+coverage: PASS: 2889 of 3036 RTL lines covered (95.2%, target 90%)
+```
+
+The run on 085c3ac follows.
+
 
 On 085c3ac (the RTL of the release run of 1308332) the 23 short cases pass
 with 2,879 of 3,026 RTL lines covered (95.1%, `TB_JOBS=4 make coverage

@@ -1,5 +1,15 @@
 # Top-level regression
 
+## a9d8532
+
+The 23 short cases pass on a9d8532, whose finder registers each residual
+square's large flag beside its multiplier and whose right lane registers
+answer a request one cycle later from a registered decode, by `TB_JOBS=4
+make coverage JOBS=5` (Verilator 5.046, seed 1). Every case compares the
+same number of events, with the same reply counts, as on 7f12031, with no
+mismatched field, latency miss, missing frame, decode error or unknown
+output. Line coverage is 2,889 of 3,036 RTL lines (95.2%).
+
 ## 085c3ac
 
 The 23 short cases pass on 085c3ac, whose core registers drive the table
