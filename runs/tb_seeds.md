@@ -69,6 +69,15 @@ PHASE right lane release at 751216376 ps: divider phases right 0 left 1, 7 tries
 TB PASS relock_left: 489 events compared from 4 starts, 0 mismatched fields in 0 events, 0 latency misses, 0 missing, ...
 ```
 
+## a9d8532
+
+The 28 runs on a9d8532, the commit of its release run, all pass (`make
+tb-seeds TB_PARALLEL=5`, beside that run's placements, 15:27 to 15:45
+UTC). Every run compares the same number of events with the same latency
+offsets as on 7f12031 in the table below, so neither the finder's large
+flag register nor the right lane registers' extra answer cycle shows at
+the pins.
+
 ## 085c3ac
 
 The 28 runs on 085c3ac, the RTL of the release run of 1308332, all pass
