@@ -216,3 +216,11 @@ The case passes on 085c3ac, the RTL of the release run of 1308332
 400 s, run 1,225 s, beside that run's placements and the start of its routing): 27,683 events compared, 0
 mismatched, 30 lane 13 frames lost at the pins, and lane 13's `DROP_COUNT`
 rose by 71 against 41 drops of the model, as on 992f23d.
+
+## a9d8532
+
+The case passes on a9d8532, the commit of its release run
+(`python3 scripts/run_tb.py --case drift`, Verilator 5.046, seed 1, build
+388 s, run 1,307 s, beside that run's placements and routing): 27,683
+events compared, 0 mismatched, 30 lane 13 frames lost at the pins, and lane
+13's `DROP_COUNT` rose by 71 against 41 drops of the model, as on 992f23d.

@@ -137,3 +137,10 @@ against the stated 18.2.
 release run's placement: 10,083 events compared, 207 of 207 replies, spy
 block reads at 18.216 per us against the stated 18.200, and 584 s of run
 after an 81 s build.
+
+## a9d8532
+
+`make full-length` passes on a9d8532, the commit of its release run,
+beside that run's routing: 10,083 events compared, first output bit 871 to
+1,106 ps after E + 400, 207 of 207 replies, spy block reads at 18.216 per
+us against the stated 18.200, and 563 s of run after an 80 s build.

@@ -272,3 +272,18 @@ Out of context, one seed each, with the commands of the unit records:
   lanes of that event and the held tag follows it, which no top-level case
   tries.
 - The netlist, the full device and the coverage were not run.
+
+## a9d8532
+
+`python3 scripts/run_tb.py --case latency_step --seed N` passes on seeds 1
+to 4 on a9d8532, the commit of its release run (Verilator 5.046, four runs
+side by side beside that run's routing, 259 to 270 s of run each). Every
+step is flagged on the first frame at the new E, and the summary spacing
+monitor finds every capture of its own event:
+
+| Seed | Events compared | Forward 2 | Forward 8 | Forward 40 | Return 40 | Smallest spacing (ns) |
+|---|---|---|---|---|---|---|
+| 1 | 5,682 | flag at 679 | flag at 1138 | flag at 1602 | flag at 5990 | 25.0 |
+| 2 | 5,686 | flag at 677 | flag at 1129 | flag at 1602 | flag at 5989 | 25.0 |
+| 3 | 5,681 | flag at 668 | flag at 1135 | flag at 1597 | flag at 5990 | 25.0 |
+| 4 | 5,675 | flag at 678 | flag at 1138 | flag at 1592 | flag at 5990 | 21.7 |
