@@ -1,5 +1,12 @@
 # Smoke case on the synthesized netlist
 
+## a9d8532
+
+`make netlist-smoke` passes on the synthesized netlist of a9d8532, the
+commit of its release run (Verilator 5.046, seed 1, build 624 s, run 39 s,
+beside that run's routing): 107 events compared, 0 mismatched, 1 of 1
+replies.
+
 ## 085c3ac
 
 `make netlist-smoke` passes on the synthesized netlist of 085c3ac, the RTL
