@@ -1730,9 +1730,13 @@ least one frame before they are used. Their capture registers are marked
 
 ``SIDE_OFFSET`` is a register of the right lane domain (``tm_regs_right``)
 that every left lane receiver adds to its frame-end position without a
-synchronizer. Its capture registers, ``right_pos`` and ``period_carry`` of
-``tm_lane_align``, are marked ``static:20.0``. The register must be written
-only while the left lane domain is in reset. A write while the left lanes
+synchronizer. One left lane register of the top level,
+``side_offset_left``, takes it and is marked ``static:20.0``, so the
+crossing is a single route and the adders in the lanes are timed on the
+left lane clock. When the lanes took the offset straight into their adders,
+that crossing reached 20.58 ns on seed 3 of a9d8532 against its bound of
+20.0 ns. The register must be written only while the left lane domain is in
+reset. A write while the left lanes
 run can give one frame a wrong event number, which the slot reader then
 drops (found by reasoning, not simulated). ``tb/unit/lane/tb_side_offset.v``
 asserts the rule and fails when the register is written with the left lane

@@ -228,8 +228,8 @@ module tm_lane_align #(
     reg  [5:0]  slot_first;
     reg  [23:0] event_first;
     reg  [7:0]  pos_side;
-    (* tm_cdc = "static:20.0", keep *) reg [7:0] right_pos;          // SIDE_OFFSET enters here
-    (* tm_cdc = "static:20.0", keep *) reg signed [1:0] period_carry;
+    reg  [7:0]  right_pos;
+    reg  signed [1:0] period_carry;
     reg  [2:0]  event_step;
     reg         end_wraps;
     reg  [23:0] event_number;

@@ -193,6 +193,14 @@ module tm_top (
         .return_count   (return_count)
     );
 
+    // SIDE OFFSET INTO THE LEFT LANES
+    // One left lane register takes the quasi-static offset, so the crossing is a
+    // single route and the adders of the lanes are timed on the left lane clock.
+    (* tm_cdc = "static:20.0" *) reg [7:0] side_offset_left;
+
+    always @(posedge left_clk)
+        side_offset_left <= side_offset;
+
     // LANE RECEIVERS AND LANE BUFFERS
     wire [29:0]       lane_frame_end;
     wire [29:0]       buf_we;
@@ -219,7 +227,7 @@ module tm_top (
                 .event_count (left_side ? left_count : right_count),
                 .e_valid     (e_valid),
                 .e_pos       (e_pos),
-                .side_offset (left_side ? side_offset : 8'd0),
+                .side_offset (left_side ? side_offset_left : 8'd0),
                 .aligned     (lane_aligned[lane]),
                 .frame_end   (lane_frame_end[lane]),
                 .frame_pos   (lane_pos[8 * lane +: 8]),
