@@ -1,9 +1,68 @@
-# Routed I/O figures of runs BI, AJ, AF and AH
+# Routed I/O figures of runs BQ, BI, AJ, AF and AH
+
+## Run BQ
+
+The interface timing budgets take their routed figures from run BQ, seed 3
+of the release run of a9d8532 (`runs/pnr_seed3.md`). The script ended with
+exit status 0. The other seeds of that run were not read.
+
+```
+python3 scripts/io_timing.py build/flow/pnr-s3-09314fd86a3b2165/tm_top.sdf
+io_timing: /var/cache/track-merger/rel2/build/flow/pnr-s3-09314fd86a3b2165/tm_top.sdf, 51 ports, 824 arcs at the ports
+
+| Interface | Arc | Count | Min ns | Max ns | Port of max | Note |
+|---|---|---|---|---|---|---|
+| LVDS inputs, left | delay control | 45 | 0.571 | 3.053 | lane_in[14] |  |
+| LVDS inputs, left | edge clock | 15 | 0.000 | 0.000 | lane_in[0] | zero in the SDF, not timed |
+| LVDS inputs, left | input delay to register | 15 | 0.100 | 0.100 | lane_in[0] | same figure on every arc |
+| LVDS inputs, left | input register to fabric | 225 | 0.512 | 3.411 | lane_in[14] |  |
+| LVDS inputs, left | pad buffer to register | 15 | 0.050 | 0.050 | lane_in[0] | same figure on every arc |
+| LVDS inputs, left | register clock | 15 | 0.000 | 0.000 | lane_in[0] | zero in the SDF, not timed |
+| LVDS inputs, left | register reset | 15 | 3.166 | 5.275 | lane_in[0] |  |
+| LVDS inputs, left | tied input | 15 | 4.849 | 9.562 | lane_in[13] |  |
+| LVDS inputs, right | delay control | 45 | 0.488 | 2.971 | lane_in[22] |  |
+| LVDS inputs, right | edge clock | 15 | 0.000 | 0.000 | lane_in[15] | zero in the SDF, not timed |
+| LVDS inputs, right | input delay to register | 15 | 0.100 | 0.100 | lane_in[15] | same figure on every arc |
+| LVDS inputs, right | input register to fabric | 225 | 0.471 | 2.943 | lane_in[19] |  |
+| LVDS inputs, right | pad buffer to register | 15 | 0.050 | 0.050 | lane_in[15] | same figure on every arc |
+| LVDS inputs, right | register clock | 15 | 0.000 | 0.000 | lane_in[15] | zero in the SDF, not timed |
+| LVDS inputs, right | register reset | 15 | 3.296 | 5.644 | lane_in[15] |  |
+| LVDS inputs, right | tied input | 15 | 1.408 | 3.432 | lane_in[29] |  |
+| LVDS outputs | edge clock | 5 | 0.000 | 0.000 | out_clk | zero in the SDF, not timed |
+| LVDS outputs | fabric to output register | 16 | 1.629 | 2.867 | out_data[0] |  |
+| LVDS outputs | register clock | 5 | 0.000 | 0.000 | out_clk | zero in the SDF, not timed |
+| LVDS outputs | register reset | 5 | 3.717 | 4.722 | out_clk |  |
+| LVDS outputs | register to pad buffer | 5 | 0.100 | 0.100 | out_clk | same figure on every arc |
+| LVDS outputs | tied input | 4 | 1.934 | 5.709 | out_clk |  |
+| RGMII receive | input register to fabric | 11 | 0.517 | 1.349 | rgmii_rx_ctl |  |
+| RGMII receive | pad buffer to register | 5 | 0.050 | 0.050 | rgmii_rx_ctl | same figure on every arc |
+| RGMII receive | pad to clock buffer | 1 | 0.250 | 0.250 | rgmii_rxc |  |
+| RGMII receive | register clock | 5 | 0.000 | 0.000 | rgmii_rx_ctl | zero in the SDF, not timed |
+| RGMII receive | tied input | 5 | 3.669 | 4.306 | rgmii_rx_ctl |  |
+| RGMII transmit | fabric to output register | 10 | 0.558 | 2.505 | rgmii_txd[3] |  |
+| RGMII transmit | register clock | 6 | 0.000 | 0.000 | rgmii_tx_ctl | zero in the SDF, not timed |
+| RGMII transmit | register to pad buffer | 6 | 0.100 | 0.100 | rgmii_tx_ctl | same figure on every arc |
+| RGMII transmit | tied input | 8 | 1.263 | 2.194 | rgmii_txc |  |
+| MDIO | fabric to pad | 2 | 0.599 | 0.788 | mdio |  |
+| MDIO | fabric to pad enable | 1 | 0.610 | 0.778 | mdio |  |
+| MDIO | pad to fabric | 1 | 0.891 | 1.027 | mdio |  |
+| Reference | pad to PLL | 1 | 0.250 | 0.250 | ref_clk |  |
+| Reference | pad to fabric | 1 | 5.338 | 6.056 | ref_clk |  |
+| Oscillator | pad to PLL | 1 | 0.250 | 0.250 | osc_clk |  |
+```
+
+The MDIO figures per pin, from the same arcs: `mdc` fabric to pad 0.599 to
+0.762 ns, `mdio` fabric to pad 0.623 to 0.788 ns, pad enable 0.610 to 0.778
+ns, pad to fabric 0.891 to 1.027 ns.
+
+Against run BI the largest transfers moved by 0.124 ns (LVDS outputs),
+0.178 ns (RGMII receive) and 0.526 ns (RGMII transmit), and the reference
+pad to its monitor by 1.279 ns. Every budget keeps a positive margin.
 
 ## Run BI
 
-The interface timing budgets take their routed figures from run BI, seed 3
-of the release run of c3deea5 (`runs/pnr_seed3.md`). The script ended with
+Until run BQ the interface timing budgets took their routed figures from
+run BI, seed 3 of the release run of c3deea5 (`runs/pnr_seed3.md`). The script ended with
 exit status 0. Seeds 1 and 2 of that run (runs BJ and BK) were not read.
 
 ```
