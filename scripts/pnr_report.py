@@ -238,6 +238,7 @@ def main():
               *crossing_lines[:1], *groups, *failures[:10], "```", ""]
 
     lines += ["## Hold", ""]
+    hold_status = None
     if not os.path.exists(sdf):
         lines += [f"Hold was not checked: the run left no SDF ({os.path.relpath(sdf, flow.ROOT)}).", ""]
     else:
@@ -246,6 +247,7 @@ def main():
                                    "--routed", os.path.join(out, "routed.json")],
                                   capture_output=True, text=True, timeout=3600)
             output = hold.stdout.strip().splitlines()
+            hold_status = hold.returncode
             verdict = "passed" if hold.returncode == 0 else f"FAILED with exit status {hold.returncode}"
             table = [l for l in output if l.startswith("|")]
             rest = [l for l in output[1:] if l and not l.startswith("|")] + hold.stderr.strip().splitlines()[-20:]
@@ -265,6 +267,21 @@ def main():
     with open(os.path.join(runs, name + ".md"), "w") as f:
         f.write("\n".join(lines) + "\n")
     print(f"pnr_report: runs/{name}.md, every clock met: {worst_met}")
+    misses = closure_misses(worst_met, crossing.returncode, hold_status)
+    if misses:
+        sys.exit(f"pnr_report: seed {args.seed} does not close: {', '.join(misses)}")
+
+
+def closure_misses(clocks_met, crossing_status, hold_status):
+    """What keeps a routed run from closing: a missed clock, a failed or absent crossing or hold check"""
+    misses = []
+    if not clocks_met:
+        misses.append("a clock misses its target")
+    if crossing_status != 0:
+        misses.append(f"check_crossings.py exit status {crossing_status}")
+    if hold_status != 0:
+        misses.append("check_hold.py did not run" if hold_status is None else f"check_hold.py exit status {hold_status}")
+    return misses
 
 
 if __name__ == "__main__":

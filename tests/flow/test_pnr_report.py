@@ -121,3 +121,11 @@ def test_placement_targets_for_the_route_step():
         flow.placement_clock_targets("Info: Program finished normally.")
     with pytest.raises(SystemExit):
         flow.placement_clock_targets(PLACE_LOG.replace("125.00 MHz)", "12.00 MHz)"))
+
+
+def test_closure_needs_clocks_crossings_and_hold():
+    assert pnr_report.closure_misses(True, 0, 0) == []
+    assert pnr_report.closure_misses(True, 1, 0) == ["check_crossings.py exit status 1"]
+    assert pnr_report.closure_misses(False, 0, 0) == ["a clock misses its target"]
+    assert pnr_report.closure_misses(True, 0, None) == ["check_hold.py did not run"]
+    assert pnr_report.closure_misses(True, 0, 2) == ["check_hold.py exit status 2"]
