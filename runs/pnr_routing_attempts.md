@@ -910,6 +910,61 @@ BM  right_clk  -0.283 ns  right_bridge.request_capture -> right_regs.bus_error  
 The system miss of run BI and the core misses of runs BJ and BK are gone
 on every seed. Neither of seed 3's misses was read further.
 
+### The release run of a9d8532 (runs BQ to BT)
+
+a9d8532 fixes seed 3's two misses of run BM. The finder registers the
+large flag of each residual square beside its multiplier and joins the six
+flags a cycle later, in place of the delay register `chi_large_1`. The
+right lane registers decode a request into registers and answer it one
+cycle later, so neither the bridge's capture register nor the lane status
+select carries the whole decode in one cycle. Out of context the finder
+reaches 174.8 to 178.1 MHz at 160 (`runs/ooc_tm_finder.md`).
+
+Runs BQ to BT are seeds 3, 1, 2 and 7 of one `make release` from a clean
+clone of a9d8532, started at 15:06 UTC. Synthesis took 6 minutes and the
+two placement passes 29 to 31 minutes.
+
+| Run | Seed | router1 s | Core MHz (120) | Left MHz (100) | Right MHz (100) | System MHz (125) | RGMII MHz (125) | Hold | Crossing failures |
+|---|---|---|---|---|---|---|---|---|---|
+| BQ | 3 | 7,545 | 130.8 | 108.9 | 114.0 | 136.4 | 173.2 | passes | 2 |
+| BR | 1 | 4,834 | 131.3 | 113.5 | 103.0 | 131.4 | 165.1 | passes | 0 |
+| BS | 2 | not finished | | | | | | | |
+| BT | 7 | not finished | | | | | | | |
+
+Seeds 2 and 7 were still in router1 at 18:55 UTC, after 11,600 s, with
+16,023 and 22,905 arcs left to route.
+
+Seed 3 meets every clock for the first time, with the finder's large flag
+and the right register decode gone from the worst paths. Its worst core
+path is now a finder's member RAM address into the Yl operand select (0.690
+ns of slack, 6.53 ns of routing). Seed 1 meets every clock, hold and every
+crossing.
+
+Seed 3 fails the crossing check on two of the 1,048 marked bits. Both are
+`SIDE_OFFSET`, which the left lanes took straight from the right lane
+registers into their frame-end adders, with the capture registers
+`right_pos` and `period_carry` marked `static:20.0`:
+
+```
+FAIL lanes[12].receiver.align.aligned_frame_LUT4_C_Z_LUT4_D_Z_LUT4_Z_5_D[0]: routed delay 20.03 ns exceeds its static bound 20.00 ns
+FAIL lanes[10].receiver.align.aligned_frame_LUT4_C_Z_LUT4_D_Z_LUT4_Z_1_D[0]: routed delay 20.58 ns exceeds its static bound 20.00 ns
+| clocks.right_divider.CDIVX | clocks.left_divider.CDIVX | side_offset[0] | static:20.0 | 11.04 | 20.58 |
+```
+
+That crossing had reached 17.41 to 19.16 ns on the four seeds of 1308332
+and 18.09 ns on seed 1 here, so it was close on every run. The path crosses
+the device from the right lane registers and passes the adder and the carry
+logic of each left lane before its capture register. 53d4411 takes the
+offset into one left lane register of the top level, `side_offset_left`,
+marked `static:20.0`, so that the crossing is a single route per bit and the
+adders are timed on the left lane clock. It is synthesized (the eight
+marked flip-flops are in the netlist), but not placed or routed.
+
+The release run also showed that `scripts/pnr_report.py` ended with exit
+status 0 whatever the run gave, so `make release` did not fail on seed 3.
+It now fails a seed that misses a clock, fails the crossing check or has no
+passing hold check.
+
 ## Fixes
 
 - The floorplan, now applied by the flow before placement.

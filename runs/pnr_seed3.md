@@ -1,13 +1,13 @@
 # Full place and route, seed 3
 
-Commit 1308332, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow/floorplan.py --placer static --seed 3 --threads 3 --no-route, placed 2 times with the multipliers and block RAMs of each later pass fixed near their logic in the pass before, then routed from the last placement with --no-pack --no-place --router router1, timing-driven, no allow-fail or allow-unconstrained option.
+Commit a9d8532, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow/floorplan.py --placer static --seed 3 --threads 3 --no-route, placed 2 times with the multipliers and block RAMs of each later pass fixed near their logic in the pass before, then routed from the last placement with --no-pack --no-place --router router1, timing-driven, no allow-fail or allow-unconstrained option.
 
 ## Utilization
 
 | Resource | Used | Available |
 |---|---|---|
-| LUT4 and carry | 60025 | 83640 |
-| FF | 61450 | 83640 |
+| LUT4 and carry | 60048 | 83640 |
+| FF | 61515 | 83640 |
 | EBR | 155 | 208 |
 | MULT18X18D | 132 | 156 |
 | PLL | 3 | 4 |
@@ -17,12 +17,12 @@ Commit 1308332, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow
 
 | Clock | Achieved MHz | Target MHz | Met |
 |---|---|---|---|
-| $glbnet$left_clk | 109.0 | 100.0 | yes |
-| $glbnet$rgmii_rxc$TRELLIS_IO_IN | 174.1 | 125.0 | yes |
-| $glbnet$right_clk | 97.2 | 100.0 | no |
-| $glbnet$sys_clk | 142.6 | 125.0 | yes |
-| clocks.core_clk_free | 278.4 | 120.0 | yes |
-| core_clk | 118.6 | 120.0 | no |
+| $glbnet$left_clk | 108.9 | 100.0 | yes |
+| $glbnet$rgmii_rxc$TRELLIS_IO_IN | 173.2 | 125.0 | yes |
+| $glbnet$right_clk | 114.0 | 100.0 | yes |
+| $glbnet$sys_clk | 136.4 | 125.0 | yes |
+| clocks.core_clk_free | 237.5 | 120.0 | yes |
+| core_clk | 130.8 | 120.0 | yes |
 
 The targets are those that the routing log (nextpnr.log) states for each clock, the same as the placement's (place1.log); flow/route_clocks.py applies them to the placed netlist before routing.
 
@@ -73,153 +73,150 @@ FAIL X2/Y95/0_-1_PLLCSOUT_PLLREFCS->0_-1_CLKI_PLL: no Trellis timing class for t
 
 ```
 Critical path report for clock '$glbnet$left_clk' (posedge -> posedge):
-2.02 ns logic, 7.16 ns routing
+2.19 ns logic, 6.99 ns routing
 Critical path report for clock 'clocks.core_clk_free' (posedge -> negedge):
-0.40 ns logic, 1.40 ns routing
+0.40 ns logic, 1.71 ns routing
 Critical path report for clock '$glbnet$right_clk' (posedge -> posedge):
-1.65 ns logic, 8.63 ns routing
+2.19 ns logic, 6.58 ns routing
 Critical path report for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN' (posedge -> posedge):
-2.30 ns logic, 3.44 ns routing
+2.30 ns logic, 3.47 ns routing
 Critical path report for clock 'core_clk' (posedge -> posedge):
-1.30 ns logic, 7.14 ns routing
+1.12 ns logic, 6.53 ns routing
 Critical path report for clock '$glbnet$sys_clk' (posedge -> posedge):
-1.72 ns logic, 5.29 ns routing
+1.84 ns logic, 5.49 ns routing
 Critical path report for cross-domain path '<async>' -> 'posedge $glbnet$sys_clk':
-0.00 ns logic, 6.40 ns routing
+0.00 ns logic, 6.06 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
-1.12 ns logic, 3.25 ns routing
+1.29 ns logic, 3.74 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.23 ns routing
+0.40 ns logic, 1.54 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge core_clk':
-0.40 ns logic, 2.77 ns routing
+0.40 ns logic, 1.31 ns routing
 Critical path report for cross-domain path 'negedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
 0.40 ns logic, 0.57 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN' -> 'posedge $glbnet$sys_clk':
-0.86 ns logic, 1.30 ns routing
+0.86 ns logic, 1.09 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
-2.01 ns logic, 5.06 ns routing
+1.97 ns logic, 6.93 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.25 ns routing
+0.40 ns logic, 1.29 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge core_clk':
-1.38 ns logic, 2.60 ns routing
+1.38 ns logic, 2.47 ns routing
 Critical path report for cross-domain path 'negedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
-0.40 ns logic, 0.56 ns routing
+0.40 ns logic, 0.71 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> '<async>':
-0.40 ns logic, 6.32 ns routing
+0.40 ns logic, 4.64 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$left_clk':
-1.20 ns logic, 3.76 ns routing
+1.20 ns logic, 4.94 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN':
-0.86 ns logic, 2.30 ns routing
+0.86 ns logic, 1.72 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$right_clk':
-0.50 ns logic, 6.27 ns routing
+1.20 ns logic, 6.11 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge clocks.core_clk_free':
-0.40 ns logic, 0.58 ns routing
+0.40 ns logic, 1.73 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge core_clk':
-0.40 ns logic, 1.99 ns routing
+0.40 ns logic, 1.71 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$left_clk':
-0.40 ns logic, 1.49 ns routing
+0.40 ns logic, 1.63 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$right_clk':
-0.40 ns logic, 1.01 ns routing
+0.40 ns logic, 0.93 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 2.21 ns routing
+0.40 ns logic, 1.17 ns routing
 ```
 
-Worst clock against its target, $glbnet$right_clk:
+Worst clock against its target, $glbnet$left_clk:
 
 ```
-clk-to-q  0.40  0.40 Source right_bridge.request_capture_TRELLIS_FF_Q_40.Q
-routing  0.98  1.38 Net right_bus_address[8] (84,14) -> (73,14)
-logic  0.18  1.56 Source lanes[29].receiver.align.aligned_LUT4_C_D_LUT4_D_Z_LUT4_Z_D_LUT4_Z_D_LUT4_Z.F
-routing  1.26  2.82 Net lanes[29].receiver.align.aligned_LUT4_C_D_LUT4_D_Z_LUT4_Z_D_LUT4_Z_D[2] (73,14) -> (64,7)
-logic  0.18  3.00 Source lanes[29].receiver.align.aligned_LUT4_C_D_LUT4_D_Z_LUT4_Z_D_LUT4_Z.F
-routing  0.32  3.32 Net lanes[29].receiver.align.aligned_LUT4_C_D_LUT4_D_Z_LUT4_Z_D[2] (64,7) -> (64,7)
-logic  0.18  3.50 Source lanes[29].receiver.align.aligned_LUT4_C_D_LUT4_D_Z_LUT4_Z.F
-routing  2.01  5.51 Net lanes[29].receiver.align.aligned_LUT4_C_D_LUT4_D_Z[2] (64,7) -> (79,25)
-logic  0.18  5.69 Source lanes[29].receiver.align.aligned_LUT4_C_D_LUT4_D_Z_LUT4_D_Z_LUT4_Z.F
-routing  0.86  6.55 Net right_bridge.bus_write_LUT4_A_D[2] (79,25) -> (79,15)
-logic  0.18  6.73 Source right_regs.bus_error_TRELLIS_FF_Q_DI_LUT4_Z.F
-routing  1.76  8.48 Net right_regs.bus_error_TRELLIS_FF_Q_DI[1] (79,15) -> (98,25)
-logic  0.18  8.66 Source right_regs.bus_error_TRELLIS_FF_Q_DI_LUT4_D.F
-routing  1.32  9.98 Net right_bridge.bus_write_LUT4_A_Z_LUT4_D_Z_LUT4_Z_10_D[0] (98,25) -> (76,24)
-logic  0.18  10.16 Source right_bridge.bus_write_LUT4_A_Z_LUT4_D_Z_LUT4_Z_19.F
-routing  0.12  10.28 Net right_bridge.bus_write_LUT4_A_Z_LUT4_D_Z[28] (76,24) -> (76,24)
-setup  0.00  10.28 Source right_regs.bus_rdata_TRELLIS_FF_Q_28.DI
-1.65 ns logic, 8.63 ns routing
+clk-to-q  0.40  0.40 Source lanes[13].receiver.align.data_TRELLIS_FF_Q_1.Q
+routing  1.06  1.46 Net lanes[13].receiver.align.data[2] (35,73) -> (39,72)
+logic  0.18  1.64 Source lanes[13].receiver.align.crc_match_LUT4_D_Z_LUT4_D_Z_LUT4_Z_D_LUT4_Z_1.F
+routing  0.46  2.10 Net lanes[13].receiver.align.crc_match_LUT4_D_Z_LUT4_D_Z_LUT4_Z_D[1] (39,72) -> (39,72)
+logic  0.18  2.28 Source lanes[13].receiver.align.crc_match_LUT4_D_Z_LUT4_D_Z_LUT4_Z.F
+routing  0.82  3.10 Net lanes[13].receiver.align.crc_match_LUT4_D_Z_LUT4_D_Z[1] (39,72) -> (36,68)
+logic  0.18  3.28 Source lanes[13].receiver.align.crc_match_LUT4_D_Z_LUT4_D_Z_LUT4_D.F
+routing  0.69  3.97 Net lanes[13].receiver.align.crc_match_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z[2] (36,68) -> (37,69)
+logic  0.18  4.16 Source lanes[13].receiver.align.disturbed_LUT4_B_D_LUT4_Z_1.F
+routing  0.45  4.61 Net lanes[13].receiver.align.disturbed_LUT4_B_D[2] (37,69) -> (37,69)
+logic  0.18  4.79 Source lanes[13].receiver.align.disturbed_LUT4_B.F
+routing  0.71  5.50 Net lanes[13].receiver.align.disturbed_LUT4_B_Z[2] (37,69) -> (33,69)
+logic  0.18  5.68 Source lanes[13].receiver.align.lose_LUT4_Z.F
+routing  0.92  6.60 Net lanes[13].receiver.align.framing_LUT4_A_Z[3] (33,69) -> (36,72)
+logic  0.18  6.78 Source lanes[13].receiver.align.framing_LUT4_A_Z_LUT4_C.F
+routing  0.33  7.11 Net lanes[13].receiver.align.centre_phase_TRELLIS_FF_Q_DI_LUT4_Z_D[1] (36,72) -> (36,72)
+logic  0.18  7.29 Source lanes[13].receiver.align.clear_LUT4_Z.F
+routing  0.53  7.82 Net lanes[13].receiver.align.centre_phase_TRELLIS_FF_Q_1_DI_LUT4_Z_C[3] (36,72) -> (37,75)
+logic  0.18  7.99 Source lanes[13].receiver.align.timer_TRELLIS_FF_Q_9_DI_LUT4_Z_B_CCU2C_S1_S0_LUT4_Z.F
+routing  0.89  8.88 Net lanes[13].receiver.align.timer_TRELLIS_FF_Q_1_DI_LUT4_Z_C[2] (37,75) -> (36,76)
+logic  0.18  9.06 Source lanes[13].receiver.align.timer_TRELLIS_FF_Q_4_DI_LUT4_Z.F
+routing  0.12  9.18 Net lanes[13].receiver.align.timer_TRELLIS_FF_Q_4_DI (36,76) -> (36,76)
+setup  0.00  9.18 Source lanes[13].receiver.align.timer_TRELLIS_FF_Q_4.DI
+2.19 ns logic, 6.99 ns routing
 ```
 
 ## Final timing lines
 
 ```
-Max frequency for clock                '$glbnet$left_clk': 108.99 MHz (PASS at 100.00 MHz)
-Max frequency for clock            'clocks.core_clk_free': 278.40 MHz (PASS at 120.00 MHz)
-ERROR: Max frequency for clock               '$glbnet$right_clk': 97.25 MHz (FAIL at 100.00 MHz)
-Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 174.13 MHz (PASS at 125.00 MHz)
-ERROR: Max frequency for clock                        'core_clk': 118.57 MHz (FAIL at 120.00 MHz)
-Max frequency for clock                 '$glbnet$sys_clk': 142.63 MHz (PASS at 125.00 MHz)
+Max frequency for clock                '$glbnet$left_clk': 108.93 MHz (PASS at 100.00 MHz)
+Max frequency for clock            'clocks.core_clk_free': 237.53 MHz (PASS at 120.00 MHz)
+Max frequency for clock               '$glbnet$right_clk': 113.99 MHz (PASS at 100.00 MHz)
+Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 173.22 MHz (PASS at 125.00 MHz)
+Max frequency for clock                        'core_clk': 130.84 MHz (PASS at 120.00 MHz)
+Max frequency for clock                 '$glbnet$sys_clk': 136.43 MHz (PASS at 125.00 MHz)
 ```
 
 ## Setup endpoints
 
-scripts/setup_paths.py exit status 1. Its table of clock roots, the failing paths of each clock by top-level unit pair, its comparison with nextpnr and its verdict:
+scripts/setup_paths.py passed. Its table of clock roots, the failing paths of each clock by top-level unit pair, its comparison with nextpnr and its verdict:
 
 | Clock root | Period ns | Clock nets | Endpoints timed | Failing | Worst slack ns | TNS ns |
 |---|---|---|---|---|---|---|
-| clocks.left_divider/CDIVX | 10.000 | $gbuf$left_clk/CLKO | 13121 of 13349 | 0 | 0.825 | 0.000 |
-| clocks.reference_pll/CLKOS | 8.333 | clocks.core_free/CLKO, clocks.core_gate/CLKO | 73220 of 74013 | 1 | -0.101 | -0.101 |
-| clocks.right_divider/CDIVX | 10.000 | $gbuf$right_clk/CLKO | 16015 of 16274 | 8 | -0.283 | -1.596 |
-| clocks.system_pll/CLKOP | 8.000 | $gbuf$sys_clk/CLKO | 9118 of 9627 | 0 | 0.989 | 0.000 |
-| rgmii_rxc$tr_io/O | 8.000 | $gbuf$rgmii_rxc$TRELLIS_IO_IN/CLKO | 421 of 443 | 0 | 2.257 | 0.000 |
-
-Failing paths of clocks.reference_pll/CLKOS by top-level unit pair, 1 launch and capture register pairs in 1 top-level unit pairs:
-
-| Launch | Capture | Endpoints | Register pairs | Worst slack ns | Levels | Logic ns | Routing ns |
-|---|---|---|---|---|---|---|---|
-| core.stack[N] | core.stack[N] | 1 | 1 | -0.101 | 4 | 1.298 | 7.136 |
-
-Failing paths of clocks.right_divider/CDIVX by top-level unit pair, 8 launch and capture register pairs in 1 top-level unit pairs:
-
-| Launch | Capture | Endpoints | Register pairs | Worst slack ns | Levels | Logic ns | Routing ns |
-|---|---|---|---|---|---|---|---|
-| right_bridge | right_regs | 8 | 8 | -0.283 | 7 | 1.655 | 8.628 |
+| clocks.left_divider/CDIVX | 10.000 | $gbuf$left_clk/CLKO | 13121 of 13349 | 0 | 0.820 | 0.000 |
+| clocks.reference_pll/CLKOS | 8.333 | clocks.core_free/CLKO, clocks.core_gate/CLKO | 73245 of 74038 | 0 | 0.690 | 0.000 |
+| clocks.right_divider/CDIVX | 10.000 | $gbuf$right_clk/CLKO | 16055 of 16314 | 0 | 1.227 | 0.000 |
+| clocks.system_pll/CLKOP | 8.000 | $gbuf$sys_clk/CLKO | 9118 of 9627 | 0 | 0.670 | 0.000 |
+| rgmii_rxc$tr_io/O | 8.000 | $gbuf$rgmii_rxc$TRELLIS_IO_IN/CLKO | 421 of 443 | 0 | 2.227 | 0.000 |
 
 ```
 Worst slack of each clock net pair against the critical path that nextpnr reports for it:
 | nextpnr clock pair | nextpnr slack ns | Slack here ns | Result |
 |---|---|---|---|
-| posedge $glbnet$left_clk -> posedge $glbnet$left_clk | 0.825 | 0.825 | agrees, endpoint here lanes[4].receiver.align.timer_TRELLIS_FF_Q_3/DI, nextpnr lanes[4].receiver.align.timer_TRELLIS_FF_Q_3/DI |
-| posedge clocks.core_clk_free -> negedge clocks.core_clk_free | 2.370 | 2.371 | agrees, endpoint here clocks.core_enable_TRELLIS_FF_Q/M, nextpnr clocks.core_enable_TRELLIS_FF_Q/M |
-| posedge $glbnet$right_clk -> posedge $glbnet$right_clk | -0.283 | -0.283 | agrees, endpoint here right_regs.bus_rdata_TRELLIS_FF_Q_28/DI, nextpnr right_regs.bus_rdata_TRELLIS_FF_Q_28/DI |
-| posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN -> posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN | 2.257 | 2.257 | agrees, endpoint here system_unit.rx_fifo.base_LUT4_Z_6_D_TRELLIS_FF_Q/DI, nextpnr system_unit.rx_fifo.base_LUT4_Z_6_D_TRELLIS_FF_Q/DI |
-| posedge core_clk -> posedge core_clk | -0.101 | -0.101 | agrees, endpoint here core.stack[1].finder.chi_large_1_TRELLIS_FF_Q/DI, nextpnr core.stack[1].finder.chi_large_1_TRELLIS_FF_Q/DI |
-| posedge $glbnet$sys_clk -> posedge $glbnet$sys_clk | 0.989 | 0.989 | agrees, endpoint here system_unit.mdio.frame_TRELLIS_FF_Q_26/CE, nextpnr system_unit.mdio.frame_TRELLIS_FF_Q_26/CE |
-Run time 23 s.
+| posedge $glbnet$left_clk -> posedge $glbnet$left_clk | 0.820 | 0.820 | agrees, endpoint here lanes[13].receiver.align.timer_TRELLIS_FF_Q_4/DI, nextpnr lanes[13].receiver.align.timer_TRELLIS_FF_Q_4/DI |
+| posedge clocks.core_clk_free -> negedge clocks.core_clk_free | 2.061 | 2.062 | agrees, endpoint here clocks.core_enable_TRELLIS_FF_Q/M, nextpnr clocks.core_enable_TRELLIS_FF_Q/M |
+| posedge $glbnet$right_clk -> posedge $glbnet$right_clk | 1.227 | 1.227 | agrees, endpoint here lanes[24].receiver.align.move_left_TRELLIS_FF_Q_6/DI, nextpnr lanes[24].receiver.align.move_left_TRELLIS_FF_Q_6/DI |
+| posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN -> posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN | 2.227 | 2.227 | agrees, endpoint here system_unit.rx_fifo.base_LUT4_Z_5_D_TRELLIS_FF_Q/DI, nextpnr system_unit.rx_fifo.base_LUT4_Z_5_D_TRELLIS_FF_Q/DI |
+| posedge core_clk -> posedge core_clk | 0.690 | 0.690 | agrees, endpoint here core.stack[4].finder.g_lane[2].yl_op_TRELLIS_FF_Q_3/DI, nextpnr core.stack[4].finder.g_lane[2].yl_op_TRELLIS_FF_Q_3/DI |
+| posedge $glbnet$sys_clk -> posedge $glbnet$sys_clk | 0.670 | 0.670 | agrees, endpoint here clocks.align_stage_TRELLIS_FF_Q_2/DI, nextpnr clocks.align_stage_TRELLIS_FF_Q_2/DI |
+Run time 29 s.
 ```
 
 ```
-FAIL 9 endpoints miss setup
 ```
 
 ## Clock crossings
 
-scripts/check_crossings.py exit status 0. Its summary, its failures grouped by net with bus indices removed, and the first ten failures:
+scripts/check_crossings.py exit status 1. Its summary, its failures grouped by net with bus indices removed, and the first ten failures:
 
 ```
-check_crossings: 1048 marked crossing bits, 0 unmarked, 35 accepted by rule (gear_rst), 72 block RAMs on two clocks, 41 RTL marks located, 0 failures
+check_crossings: 1048 marked crossing bits, 0 unmarked, 35 accepted by rule (gear_rst), 72 block RAMs on two clocks, 41 RTL marks located, 2 failures
+GROUP 1 lanes.receiver.align.aligned_frame_LUT4_C_Z_LUT4_D_Z_LUT4_Z_5_D: routed delay exceeds its static bound
+GROUP 1 lanes.receiver.align.aligned_frame_LUT4_C_Z_LUT4_D_Z_LUT4_Z_1_D: routed delay exceeds its static bound
+FAIL lanes[12].receiver.align.aligned_frame_LUT4_C_Z_LUT4_D_Z_LUT4_Z_5_D[0]: routed delay 20.03 ns exceeds its static bound 20.00 ns
+FAIL lanes[10].receiver.align.aligned_frame_LUT4_C_Z_LUT4_D_Z_LUT4_Z_1_D[0]: routed delay 20.58 ns exceeds its static bound 20.00 ns
 ```
 
 ## Hold
 
 scripts/check_hold.py passed.
 
-check_hold: /var/cache/track-merger/rel/build/flow/pnr-s3-a5ad3e391a6bccbd/tm_top.sdf, 1979309 lines, 121924 cells, 357865 interconnect arcs, 299926 cell arcs, 113706 register endpoints
+check_hold: /var/cache/track-merger/rel2/build/flow/pnr-s3-09314fd86a3b2165/tm_top.sdf, 1980336 lines, 122012 cells, 357929 interconnect arcs, 299933 cell arcs, 113771 register endpoints
 
 | Clock | Endpoints checked | Worst hold slack ns | Violations | Without credit ns | Clock arrival ns |
 |---|---|---|---|---|---|
 | clocks.left_divider/CDIVX | 13121 of 13349 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| clocks.reference_pll/CLKOS | 73220 of 74013 | 0.358 | 0 | 0.358 | 0.150 to 0.150 |
-| clocks.right_divider/CDIVX | 16015 of 16274 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.reference_pll/CLKOS | 73245 of 74038 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.right_divider/CDIVX | 16055 of 16314 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
 | clocks.system_pll/CLKOP | 9118 of 9627 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| rgmii_rxc$tr_io/O | 421 of 443 | 0.359 | 0 | 0.359 | 0.250 to 0.250 |
+| rgmii_rxc$tr_io/O | 421 of 443 | 0.361 | 0 | 0.361 | 0.250 to 0.250 |
 
 ```
 Cross-clock: 1121 endpoint paths come from registers of another clock. They are not checked here and are bounded by scripts/check_crossings.py.
@@ -241,36 +238,28 @@ No launching register: 852 endpoints are reached only from ports, constants or c
 Distributed RAM: 188 outputs launched by their write clock 0.706 ns after it, from the Trellis database, as the SDF has no arc for them.
 I/O registers: 190 clock-to-output arcs of the SDF cut to 0.281 ns, the smallest in the Trellis database.
 Common path credit: 0 endpoints fail without it and are checked again over every launch register, with the shared part of the two clock paths counted once. A shared SDF segment gives its whole max - min, and pips shared inside one routed clock net give the smallest spread that the Trellis database allows (with routed netlist). The other endpoints keep the figure without credit, which is a lower bound.
-Clock buffer outputs: 62164 of 62168 routed arcs have zero delay in the SDF. nextpnr gives the primary clock network no delay, so these figures hold no skew, insertion delay or credit of that network, and hold between two of its clocks is not shown here.
+Clock buffer outputs: 62229 of 62233 routed arcs have zero delay in the SDF. nextpnr gives the primary clock network no delay, so these figures hold no skew, insertion delay or credit of that network, and hold between two of its clocks is not shown here.
 Worst paths:
-1. slack 0.358 ns on clocks.reference_pll/CLKOS: data 0.780 ns, capture clock 0.150 ns (min 0.150), hold 0.272 ns
-        0.150  core_regs.pending_index_TRELLIS_FF_Q/CLK
-        0.479  core_regs.pending_index_TRELLIS_FF_Q/Q
-        0.732  core_regs.counters.0.22$RAMW_SLICE/D0
-        0.732  core_regs.counters.0.22$RAMW_SLICE/WADO0
-        0.780  core_regs.counters.0.22$DPRAM_COMB3/WAD0
-2. slack 0.358 ns on clocks.reference_pll/CLKOS: data 0.780 ns, capture clock 0.150 ns (min 0.150), hold 0.272 ns
-        0.150  core_regs.pending_index_TRELLIS_FF_Q/CLK
-        0.479  core_regs.pending_index_TRELLIS_FF_Q/Q
-        0.732  core_regs.counters.0.22$RAMW_SLICE/D0
-        0.732  core_regs.counters.0.22$RAMW_SLICE/WADO0
-        0.780  core_regs.counters.0.22$DPRAM_COMB2/WAD0
-3. slack 0.358 ns on clocks.reference_pll/CLKOS: data 0.780 ns, capture clock 0.150 ns (min 0.150), hold 0.272 ns
-        0.150  core_regs.pending_index_TRELLIS_FF_Q/CLK
-        0.479  core_regs.pending_index_TRELLIS_FF_Q/Q
-        0.732  core_regs.counters.0.22$RAMW_SLICE/D0
-        0.732  core_regs.counters.0.22$RAMW_SLICE/WADO0
-        0.780  core_regs.counters.0.22$DPRAM_COMB1/WAD0
-4. slack 0.358 ns on clocks.reference_pll/CLKOS: data 0.780 ns, capture clock 0.150 ns (min 0.150), hold 0.272 ns
-        0.150  core_regs.pending_index_TRELLIS_FF_Q/CLK
-        0.479  core_regs.pending_index_TRELLIS_FF_Q/Q
-        0.732  core_regs.counters.0.22$RAMW_SLICE/D0
-        0.732  core_regs.counters.0.22$RAMW_SLICE/WADO0
-        0.780  core_regs.counters.0.22$DPRAM_COMB0/WAD0
+1. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
+        0.150  spy_buffers.lane[3].hold_TRELLIS_FF_Q/CLK
+        0.479  spy_buffers.lane[3].hold_TRELLIS_FF_Q/Q
+        0.740  spy_buffers.lane[3].acknowledge_TRELLIS_FF_Q/M
+2. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
+        0.150  left_bridge.captured_TRELLIS_FF_Q/CLK
+        0.479  left_bridge.captured_TRELLIS_FF_Q/Q
+        0.740  left_bridge.bus_valid_TRELLIS_FF_Q/M
+3. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
+        0.150  lanes[9].receiver.align.word_group_TRELLIS_FF_Q_2/CLK
+        0.479  lanes[9].receiver.align.word_group_TRELLIS_FF_Q_2/Q
+        0.740  lanes[9].receiver.align.word_group_TRELLIS_FF_Q_3/M
+4. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
+        0.150  lanes[9].receiver.align.crc_TRELLIS_FF_Q_10/CLK
+        0.479  lanes[9].receiver.align.crc_TRELLIS_FF_Q_10/Q
+        0.740  lanes[9].receiver.align.crc_TRELLIS_FF_Q_9/M
 5. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  left_bridge.request_capture_TRELLIS_FF_Q_54/CLK
-        0.479  left_bridge.request_capture_TRELLIS_FF_Q_54/Q
-        0.740  left_bridge.ack_bus_TRELLIS_FF_Q_35/M
+        0.150  lanes[8].receiver.align.payload_TRELLIS_FF_Q_12/CLK
+        0.479  lanes[8].receiver.align.payload_TRELLIS_FF_Q_12/Q
+        0.740  lanes[8].receiver.align.payload_TRELLIS_FF_Q_16/M
 ```
 
 ## Placement
