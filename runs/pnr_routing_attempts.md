@@ -963,7 +963,9 @@ marked flip-flops are in the netlist), but not placed or routed.
 The release run also showed that `scripts/pnr_report.py` ended with exit
 status 0 whatever the run gave, so `make release` did not fail on seed 3.
 It now fails a seed that misses a clock, fails the crossing check or has no
-passing hold check.
+passing hold check. Run on run BQ's folder, it wrote the same record and
+ended with exit status 1 and "pnr_report: seed 3 does not close:
+check_crossings.py exit status 1".
 
 ## Fixes
 
