@@ -1,13 +1,13 @@
 # Full place and route, seed 2
 
-Commit 1308332, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow/floorplan.py --placer static --seed 2 --threads 3 --no-route, placed 2 times with the multipliers and block RAMs of each later pass fixed near their logic in the pass before, then routed from the last placement with --no-pack --no-place --router router1, timing-driven, no allow-fail or allow-unconstrained option.
+Commit a9d8532, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow/floorplan.py --placer static --seed 2 --threads 3 --no-route, placed 2 times with the multipliers and block RAMs of each later pass fixed near their logic in the pass before, then routed from the last placement with --no-pack --no-place --router router1, timing-driven, no allow-fail or allow-unconstrained option.
 
 ## Utilization
 
 | Resource | Used | Available |
 |---|---|---|
-| LUT4 and carry | 60025 | 83640 |
-| FF | 61450 | 83640 |
+| LUT4 and carry | 60048 | 83640 |
+| FF | 61515 | 83640 |
 | EBR | 155 | 208 |
 | MULT18X18D | 132 | 156 |
 | PLL | 3 | 4 |
@@ -17,12 +17,12 @@ Commit 1308332, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow
 
 | Clock | Achieved MHz | Target MHz | Met |
 |---|---|---|---|
-| $glbnet$left_clk | 108.4 | 100.0 | yes |
-| $glbnet$rgmii_rxc$TRELLIS_IO_IN | 174.9 | 125.0 | yes |
-| $glbnet$right_clk | 106.7 | 100.0 | yes |
-| $glbnet$sys_clk | 146.1 | 125.0 | yes |
-| clocks.core_clk_free | 406.8 | 120.0 | yes |
-| core_clk | 124.1 | 120.0 | yes |
+| $glbnet$left_clk | 106.6 | 100.0 | yes |
+| $glbnet$rgmii_rxc$TRELLIS_IO_IN | 181.9 | 125.0 | yes |
+| $glbnet$right_clk | 109.3 | 100.0 | yes |
+| $glbnet$sys_clk | 135.9 | 125.0 | yes |
+| clocks.core_clk_free | 234.0 | 120.0 | yes |
+| core_clk | 122.9 | 120.0 | yes |
 
 The targets are those that the routing log (nextpnr.log) states for each clock, the same as the placement's (place1.log); flow/route_clocks.py applies them to the placed netlist before routing.
 
@@ -73,75 +73,111 @@ FAIL X2/Y95/0_-1_PLLCSOUT_PLLREFCS->0_-1_CLKI_PLL: no Trellis timing class for t
 
 ```
 Critical path report for clock '$glbnet$left_clk' (posedge -> posedge):
-2.38 ns logic, 6.85 ns routing
+1.94 ns logic, 7.44 ns routing
 Critical path report for clock 'clocks.core_clk_free' (posedge -> negedge):
-0.40 ns logic, 0.83 ns routing
+0.40 ns logic, 1.74 ns routing
 Critical path report for clock '$glbnet$right_clk' (posedge -> posedge):
-1.84 ns logic, 7.54 ns routing
+2.19 ns logic, 6.95 ns routing
 Critical path report for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN' (posedge -> posedge):
-2.13 ns logic, 3.58 ns routing
+2.08 ns logic, 3.42 ns routing
 Critical path report for clock 'core_clk' (posedge -> posedge):
-4.26 ns logic, 3.79 ns routing
+2.53 ns logic, 5.61 ns routing
 Critical path report for clock '$glbnet$sys_clk' (posedge -> posedge):
-1.84 ns logic, 5.01 ns routing
+1.84 ns logic, 5.53 ns routing
 Critical path report for cross-domain path '<async>' -> 'posedge $glbnet$sys_clk':
-0.00 ns logic, 7.04 ns routing
+0.00 ns logic, 6.51 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
 1.12 ns logic, 3.25 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.22 ns routing
+0.40 ns logic, 1.06 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge core_clk':
-0.40 ns logic, 1.77 ns routing
+0.40 ns logic, 2.62 ns routing
 Critical path report for cross-domain path 'negedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
-0.40 ns logic, 0.57 ns routing
+0.40 ns logic, 0.72 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN' -> 'posedge $glbnet$sys_clk':
-0.86 ns logic, 2.31 ns routing
+0.86 ns logic, 1.07 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
-2.02 ns logic, 6.16 ns routing
+1.91 ns logic, 6.37 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.01 ns routing
+0.40 ns logic, 1.59 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge core_clk':
-1.38 ns logic, 2.56 ns routing
+1.38 ns logic, 3.01 ns routing
 Critical path report for cross-domain path 'negedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
-0.40 ns logic, 0.56 ns routing
+0.40 ns logic, 0.71 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> '<async>':
-0.40 ns logic, 7.37 ns routing
+0.40 ns logic, 5.95 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$left_clk':
-1.20 ns logic, 4.17 ns routing
+1.20 ns logic, 3.75 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN':
-0.68 ns logic, 4.51 ns routing
+0.68 ns logic, 2.21 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$right_clk':
-0.50 ns logic, 5.84 ns routing
+0.50 ns logic, 5.71 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge clocks.core_clk_free':
-0.40 ns logic, 1.77 ns routing
+0.40 ns logic, 1.20 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge core_clk':
-0.68 ns logic, 1.50 ns routing
+0.68 ns logic, 1.46 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$left_clk':
-0.40 ns logic, 1.96 ns routing
-Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$right_clk':
-0.40 ns logic, 1.29 ns routing
-Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$sys_clk':
 0.40 ns logic, 1.53 ns routing
+Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$right_clk':
+0.40 ns logic, 1.45 ns routing
+Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$sys_clk':
+0.40 ns logic, 1.23 ns routing
 ```
 
 Worst clock against its target, core_clk:
 
 ```
-clk-to-q  4.26  4.26 Source core.stack[3].projection.g_path[0].unit.geometry.0.0.DOB17
-routing  3.79  8.06 Net core.stack[3].projection.g_path[0].unit.entry[35] (73,82) -> (73,15)
-setup  0.00  8.06 Source core.stack[3].projection.g_path[0].unit.entry_hold_TRELLIS_FF_Q_12.M
-4.26 ns logic, 3.79 ns routing
+clk-to-q  0.40  0.40 Source core.stack[0].finder.total_TRELLIS_FF_Q_18.Q
+routing  0.87  1.27 Net core.stack[0].finder.fit_sum[18] (22,12) -> (22,11)
+logic  0.18  1.45 Source core.stack[0].finder.y0_next_LUT4_Z_D_LUT4_Z_D_LUT4_Z_2_D_LUT4_Z.F
+routing  0.45  1.90 Net core.stack[0].finder.y0_next_LUT4_Z_D_LUT4_Z_D_LUT4_Z_2_D[2] (22,11) -> (22,11)
+logic  0.18  2.08 Source core.stack[0].finder.y0_next_LUT4_Z_D_LUT4_Z_D_LUT4_Z_2.F
+routing  2.89  4.97 Net core.stack[0].finder.y0_next_LUT4_Z_D_LUT4_Z_D[1] (22,11) -> (29,52)
+logic  0.18  5.15 Source core.stack[0].finder.y0_next_LUT4_Z_D_LUT4_Z.F
+routing  0.72  5.87 Net core.stack[0].finder.y0_next_LUT4_Z_D[3] (29,52) -> (29,50)
+logic  0.18  6.05 Source core.stack[0].finder.y0_next_LUT4_Z_9.F
+routing  0.56  6.61 Net core.stack[0].finder.y0_next[0] (29,50) -> (28,51)
+logic  0.35  6.97 Source core.stack[0].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1$CCU2_COMB1.FCO
+routing  0.00  6.97 Net core.stack[0].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_COUT (28,51) -> (28,51)
+logic  0.06  7.02 Source core.stack[0].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_1$CCU2_COMB0.FCO
+routing  0.00  7.02 Net core.stack[0].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_1$CCU2_FCI_INT (28,51) -> (28,51)
+logic  0.06  7.08 Source core.stack[0].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_1$CCU2_COMB1.FCO
+routing  0.00  7.08 Net core.stack[0].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_1_COUT (28,51) -> (28,51)
+logic  0.06  7.13 Source core.stack[0].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_2$CCU2_COMB0.FCO
+routing  0.00  7.13 Net core.stack[0].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_2$CCU2_FCI_INT (28,51) -> (28,51)
+logic  0.06  7.19 Source core.stack[0].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_2$CCU2_COMB1.FCO
+routing  0.00  7.19 Net core.stack[0].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_2_COUT (28,51) -> (28,51)
+logic  0.06  7.25 Source core.stack[0].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_3$CCU2_COMB0.FCO
+routing  0.00  7.25 Net core.stack[0].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_3$CCU2_FCI_INT (28,51) -> (28,51)
+logic  0.06  7.30 Source core.stack[0].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_3$CCU2_COMB1.FCO
+routing  0.00  7.30 Net core.stack[0].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_3_COUT (28,51) -> (29,51)
+logic  0.06  7.36 Source core.stack[0].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_4$CCU2_COMB0.FCO
+routing  0.00  7.36 Net core.stack[0].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_4$CCU2_FCI_INT (29,51) -> (29,51)
+logic  0.06  7.41 Source core.stack[0].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_4$CCU2_COMB1.FCO
+routing  0.00  7.41 Net core.stack[0].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_4_COUT (29,51) -> (29,51)
+logic  0.06  7.47 Source core.stack[0].finder.late_yr[6]_CCU2C_A1$CCU2_COMB0.FCO
+routing  0.00  7.47 Net core.stack[0].finder.late_yr[6]_CCU2C_A1$CCU2_FCI_INT (29,51) -> (29,51)
+logic  0.06  7.53 Source core.stack[0].finder.late_yr[6]_CCU2C_A1$CCU2_COMB1.FCO
+routing  0.00  7.53 Net core.stack[0].finder.late_yr[6]_CCU2C_A1_COUT (29,51) -> (29,51)
+logic  0.06  7.58 Source core.stack[0].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_5$CCU2_COMB0.FCO
+routing  0.00  7.58 Net core.stack[0].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_5$CCU2_FCI_INT (29,51) -> (29,51)
+logic  0.06  7.64 Source core.stack[0].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_5$CCU2_COMB1.FCO
+routing  0.00  7.64 Net core.stack[0].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_5_COUT (29,51) -> (29,51)
+logic  0.06  7.69 Source core.stack[0].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_6$CCU2_COMB0.FCO
+routing  0.00  7.69 Net core.stack[0].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_6$CCU2_FCI_INT (29,51) -> (29,51)
+logic  0.33  8.02 Source core.stack[0].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_6$CCU2_COMB1.F
+routing  0.12  8.14 Net core.stack[0].finder.late_yr[6]_CCU2C_A1_S1[14] (29,51) -> (29,51)
 ```
 
 ## Final timing lines
 
 ```
-Max frequency for clock                '$glbnet$left_clk': 108.38 MHz (PASS at 100.00 MHz)
-Max frequency for clock            'clocks.core_clk_free': 406.83 MHz (PASS at 120.00 MHz)
-Max frequency for clock               '$glbnet$right_clk': 106.66 MHz (PASS at 100.00 MHz)
-Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 174.92 MHz (PASS at 125.00 MHz)
-Max frequency for clock                        'core_clk': 124.12 MHz (PASS at 120.00 MHz)
-Max frequency for clock                 '$glbnet$sys_clk': 146.11 MHz (PASS at 125.00 MHz)
+Max frequency for clock                '$glbnet$left_clk': 106.61 MHz (PASS at 100.00 MHz)
+Max frequency for clock            'clocks.core_clk_free': 233.97 MHz (PASS at 120.00 MHz)
+Max frequency for clock               '$glbnet$right_clk': 109.30 MHz (PASS at 100.00 MHz)
+Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 181.85 MHz (PASS at 125.00 MHz)
+Max frequency for clock                        'core_clk': 122.85 MHz (PASS at 120.00 MHz)
+Max frequency for clock                 '$glbnet$sys_clk': 135.87 MHz (PASS at 125.00 MHz)
 ```
 
 ## Setup endpoints
@@ -150,23 +186,23 @@ scripts/setup_paths.py passed. Its table of clock roots, the failing paths of ea
 
 | Clock root | Period ns | Clock nets | Endpoints timed | Failing | Worst slack ns | TNS ns |
 |---|---|---|---|---|---|---|
-| clocks.left_divider/CDIVX | 10.000 | $gbuf$left_clk/CLKO | 13121 of 13349 | 0 | 0.773 | 0.000 |
-| clocks.reference_pll/CLKOS | 8.333 | clocks.core_free/CLKO, clocks.core_gate/CLKO | 73220 of 74013 | 0 | 0.276 | 0.000 |
-| clocks.right_divider/CDIVX | 10.000 | $gbuf$right_clk/CLKO | 16015 of 16274 | 0 | 0.624 | 0.000 |
-| clocks.system_pll/CLKOP | 8.000 | $gbuf$sys_clk/CLKO | 9118 of 9627 | 0 | 1.156 | 0.000 |
-| rgmii_rxc$tr_io/O | 8.000 | $gbuf$rgmii_rxc$TRELLIS_IO_IN/CLKO | 421 of 443 | 0 | 2.283 | 0.000 |
+| clocks.left_divider/CDIVX | 10.000 | $gbuf$left_clk/CLKO | 13121 of 13349 | 0 | 0.620 | 0.000 |
+| clocks.reference_pll/CLKOS | 8.333 | clocks.core_free/CLKO, clocks.core_gate/CLKO | 73245 of 74038 | 0 | 0.193 | 0.000 |
+| clocks.right_divider/CDIVX | 10.000 | $gbuf$right_clk/CLKO | 16055 of 16314 | 0 | 0.851 | 0.000 |
+| clocks.system_pll/CLKOP | 8.000 | $gbuf$sys_clk/CLKO | 9118 of 9627 | 0 | 0.640 | 0.000 |
+| rgmii_rxc$tr_io/O | 8.000 | $gbuf$rgmii_rxc$TRELLIS_IO_IN/CLKO | 421 of 443 | 0 | 2.501 | 0.000 |
 
 ```
 Worst slack of each clock net pair against the critical path that nextpnr reports for it:
 | nextpnr clock pair | nextpnr slack ns | Slack here ns | Result |
 |---|---|---|---|
-| posedge $glbnet$left_clk -> posedge $glbnet$left_clk | 0.773 | 0.773 | agrees, endpoint here lanes[12].receiver.align.move_left_TRELLIS_FF_Q_5/DI, nextpnr lanes[12].receiver.align.move_left_TRELLIS_FF_Q_5/DI |
-| posedge clocks.core_clk_free -> negedge clocks.core_clk_free | 2.937 | 2.938 | agrees, endpoint here clocks.core_enable_TRELLIS_FF_Q/M, nextpnr clocks.core_enable_TRELLIS_FF_Q/M |
-| posedge $glbnet$right_clk -> posedge $glbnet$right_clk | 0.624 | 0.624 | agrees, endpoint here right_regs.bus_rdata_TRELLIS_FF_Q_17/DI, nextpnr right_regs.bus_rdata_TRELLIS_FF_Q_17/DI |
-| posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN -> posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN | 2.283 | 2.283 | agrees, endpoint here system_unit.rx_fifo.base_LUT4_Z_6_D_TRELLIS_FF_Q/DI, nextpnr system_unit.rx_fifo.base_LUT4_Z_6_D_TRELLIS_FF_Q/DI |
-| posedge core_clk -> posedge core_clk | 0.276 | 0.276 | agrees, endpoint here core.stack[3].projection.g_path[0].unit.entry_hold_TRELLIS_FF_Q_12/M, nextpnr core.stack[3].projection.g_path[0].unit.entry_hold_TRELLIS_FF_Q_12/M |
-| posedge $glbnet$sys_clk -> posedge $glbnet$sys_clk | 1.156 | 1.156 | agrees, endpoint here clocks.align_stage_TRELLIS_FF_Q_1/DI, nextpnr clocks.align_stage_TRELLIS_FF_Q_1/DI |
-Run time 25 s.
+| posedge $glbnet$left_clk -> posedge $glbnet$left_clk | 0.620 | 0.620 | agrees, endpoint here lanes[0].receiver.align.aligned_TRELLIS_FF_Q/LSR, nextpnr lanes[0].receiver.align.aligned_TRELLIS_FF_Q/LSR |
+| posedge clocks.core_clk_free -> negedge clocks.core_clk_free | 2.030 | 2.030 | agrees, endpoint here clocks.core_enable_TRELLIS_FF_Q/M, nextpnr clocks.core_enable_TRELLIS_FF_Q/M |
+| posedge $glbnet$right_clk -> posedge $glbnet$right_clk | 0.851 | 0.851 | agrees, endpoint here lanes[19].receiver.align.move_left_TRELLIS_FF_Q_6/DI, nextpnr lanes[19].receiver.align.move_left_TRELLIS_FF_Q_6/DI |
+| posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN -> posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN | 2.501 | 2.501 | agrees, endpoint here system_unit.rx_fifo.base_LUT4_Z_9_D_TRELLIS_FF_Q/DI, nextpnr system_unit.rx_fifo.base_LUT4_Z_9_D_TRELLIS_FF_Q/DI |
+| posedge core_clk -> posedge core_clk | 0.193 | 0.193 | agrees, endpoint here core.stack[0].finder.fit_offset_TRELLIS_FF_Q_2/DI, nextpnr core.stack[0].finder.fit_offset_TRELLIS_FF_Q_2/DI |
+| posedge $glbnet$sys_clk -> posedge $glbnet$sys_clk | 0.640 | 0.640 | agrees, endpoint here clocks.timer_TRELLIS_FF_Q_20/DI, nextpnr clocks.timer_TRELLIS_FF_Q_20/DI |
+Run time 28 s.
 ```
 
 ```
@@ -184,13 +220,13 @@ check_crossings: 1048 marked crossing bits, 0 unmarked, 35 accepted by rule (gea
 
 scripts/check_hold.py passed.
 
-check_hold: /var/cache/track-merger/rel/build/flow/pnr-s2-b54db158bc5b0572/tm_top.sdf, 1979309 lines, 121924 cells, 357865 interconnect arcs, 299926 cell arcs, 113706 register endpoints
+check_hold: /var/cache/track-merger/rel2/build/flow/pnr-s2-e051437b91f29561/tm_top.sdf, 1980336 lines, 122012 cells, 357929 interconnect arcs, 299933 cell arcs, 113771 register endpoints
 
 | Clock | Endpoints checked | Worst hold slack ns | Violations | Without credit ns | Clock arrival ns |
 |---|---|---|---|---|---|
 | clocks.left_divider/CDIVX | 13121 of 13349 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| clocks.reference_pll/CLKOS | 73220 of 74013 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| clocks.right_divider/CDIVX | 16015 of 16274 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.reference_pll/CLKOS | 73245 of 74038 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.right_divider/CDIVX | 16055 of 16314 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
 | clocks.system_pll/CLKOP | 9118 of 9627 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
 | rgmii_rxc$tr_io/O | 421 of 443 | 0.359 | 0 | 0.359 | 0.250 to 0.250 |
 
@@ -214,28 +250,28 @@ No launching register: 852 endpoints are reached only from ports, constants or c
 Distributed RAM: 188 outputs launched by their write clock 0.706 ns after it, from the Trellis database, as the SDF has no arc for them.
 I/O registers: 190 clock-to-output arcs of the SDF cut to 0.281 ns, the smallest in the Trellis database.
 Common path credit: 0 endpoints fail without it and are checked again over every launch register, with the shared part of the two clock paths counted once. A shared SDF segment gives its whole max - min, and pips shared inside one routed clock net give the smallest spread that the Trellis database allows (with routed netlist). The other endpoints keep the figure without credit, which is a lower bound.
-Clock buffer outputs: 62164 of 62168 routed arcs have zero delay in the SDF. nextpnr gives the primary clock network no delay, so these figures hold no skew, insertion delay or credit of that network, and hold between two of its clocks is not shown here.
+Clock buffer outputs: 62229 of 62233 routed arcs have zero delay in the SDF. nextpnr gives the primary clock network no delay, so these figures hold no skew, insertion delay or credit of that network, and hold between two of its clocks is not shown here.
 Worst paths:
 1. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  left_bridge.request_capture_TRELLIS_FF_Q/CLK
-        0.479  left_bridge.request_capture_TRELLIS_FF_Q/Q
-        0.740  left_bridge.ack_bus_TRELLIS_FF_Q_37/M
+        0.150  lanes[9].receiver.align.move_trail_TRELLIS_FF_Q_1/CLK
+        0.479  lanes[9].receiver.align.move_trail_TRELLIS_FF_Q_1/Q
+        0.740  lanes[9].receiver.align.move_trail_TRELLIS_FF_Q/M
 2. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[9].receiver.align.word_group_TRELLIS_FF_Q_3/CLK
-        0.479  lanes[9].receiver.align.word_group_TRELLIS_FF_Q_3/Q
-        0.740  lanes[9].receiver.align.word_group_TRELLIS_FF_Q_4/M
+        0.150  lanes[9].receiver.align.header_TRELLIS_FF_Q_6/CLK
+        0.479  lanes[9].receiver.align.header_TRELLIS_FF_Q_6/Q
+        0.740  lanes[9].receiver.align.header_TRELLIS_FF_Q_11/M
 3. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[9].receiver.align.word_group_TRELLIS_FF_Q_4/CLK
-        0.479  lanes[9].receiver.align.word_group_TRELLIS_FF_Q_4/Q
-        0.740  lanes[9].receiver.align.word_group_TRELLIS_FF_Q/M
+        0.150  lanes[9].receiver.align.crc_TRELLIS_FF_Q_10/CLK
+        0.479  lanes[9].receiver.align.crc_TRELLIS_FF_Q_10/Q
+        0.740  lanes[9].receiver.align.crc_TRELLIS_FF_Q_9/M
 4. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[9].receiver.align.payload_TRELLIS_FF_Q_5/CLK
-        0.479  lanes[9].receiver.align.payload_TRELLIS_FF_Q_5/Q
-        0.740  lanes[9].receiver.align.payload_TRELLIS_FF_Q_9/M
+        0.150  lanes[7].receiver.align.word_group_TRELLIS_FF_Q_3/CLK
+        0.479  lanes[7].receiver.align.word_group_TRELLIS_FF_Q_3/Q
+        0.740  lanes[7].receiver.align.word_group_TRELLIS_FF_Q_4/M
 5. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[9].receiver.align.header_TRELLIS_FF_Q_15/CLK
-        0.479  lanes[9].receiver.align.header_TRELLIS_FF_Q_15/Q
-        0.740  lanes[9].receiver.align.header_TRELLIS_FF_Q_3/M
+        0.150  lanes[7].receiver.align.payload_TRELLIS_FF_Q_10/CLK
+        0.479  lanes[7].receiver.align.payload_TRELLIS_FF_Q_10/Q
+        0.740  lanes[7].receiver.align.payload_TRELLIS_FF_Q_14/M
 ```
 
 ## Placement
