@@ -63,8 +63,8 @@ The figures below name the commit or run that made them. The last release
 run was made on commit a9d8532: seeds 3, 1, 2 and 7 of one `make release`
 (runs BQ to BT of `runs/pnr_routing_attempts.md`, records
 `runs/pnr_seed3.md`, `pnr_seed1.md` and `pnr_seed2.md`). Seed 7 (run BT)
-was still in router1 after 3.8 hours and has no record yet. On a9d8532 the 23 short top-level
-cases, the coverage, the seeded relock and reset cases, `drift`,
+was still in router1 after 3.8 hours and has no record yet. On a9d8532 the
+23 short top-level cases, the coverage, the seeded relock and reset cases, `drift`,
 `full_rate`, `latency_step` on seeds 1 to 4 and the netlist smoke case
 passed (`runs/tb_regression.md`, `runs/tb_seeds.md`).
 
@@ -127,8 +127,8 @@ and the run report script.
   1 and 2 meet every clock: core 130.8, 131.3 and 122.9 MHz (target 120),
   left lane 108.9, 113.5 and 106.6 (100), right lane 114.0, 103.0 and 109.3
   (100), system 136.4, 131.4 and 135.9 (125), RGMII receive 173.2, 165.1
-  and 181.9 (125). It is the first release
-  run in which the committed seed 3 meets every clock.
+  and 181.9 (125). It is the first release run in which the committed seed
+  3 meets every clock.
 - Hold: `scripts/check_hold.py`, with common-path credit, passes on seeds 3,
   1 and 2 of a9d8532, and no register is clocked over fabric routing (every
   clock arrives on the primary network, which the SDF gives zero delay,
@@ -150,15 +150,14 @@ and the run report script.
 
 See the known issues below. In short: on the release run of a9d8532 seeds
 3, 1 and 2 meet every clock and hold, and seeds 1 and 2 pass the crossing
-check.
-Seed 3, the committed seed, fails the crossing check on two bits of
-`SIDE_OFFSET` (20.58 ns against the static bound of 20.0 ns).
-Seed 7 has not finished routing.
-The release condition asks for every clock, hold and crossing on the
-committed seed and one other seed of one `make release`, so it is not met.
-53d4411 changes the `SIDE_OFFSET` crossing and waits for its release run.
-The built rules of the model miss five of its six merging and sort
-targets. Release 1.0 is not made: it waits for the timing closure.
+check. Seed 3, the committed seed, fails the crossing check on two bits of
+`SIDE_OFFSET` (20.58 ns against the static bound of 20.0 ns). Seed 7 has
+not finished routing. The release condition asks for every clock, hold and
+crossing on the committed seed and one other seed of one `make release`,
+so it is not met. 53d4411 changes the `SIDE_OFFSET` crossing and waits for
+its release run. The built rules of the model miss five of its six merging
+and sort targets. Release 1.0 is not made: it waits for the timing
+closure.
 
 ## Known issues
 
