@@ -62,9 +62,8 @@ only when what it reads has changed. `build/` is never committed.
 The figures below name the commit or run that made them. The last release
 run was made on commit a9d8532: seeds 3, 1, 2 and 7 of one `make release`
 (runs BQ to BT of `runs/pnr_routing_attempts.md`, records
-`runs/pnr_seed3.md`, `pnr_seed1.md` and `pnr_seed2.md`). Seed 7 (run BT)
-was still in router1 after 3.8 hours and has no record yet. On a9d8532 the
-23 short top-level cases, the coverage, the seeded relock and reset cases, `drift`,
+`runs/pnr_seed3.md`, `pnr_seed1.md`, `pnr_seed2.md` and `pnr_seed7.md`).
+On a9d8532 the 23 short top-level cases, the coverage, the seeded relock and reset cases, `drift`,
 `full_rate`, `latency_step` on seeds 1 to 4 and the netlist smoke case
 passed (`runs/tb_regression.md`, `runs/tb_seeds.md`).
 
@@ -123,17 +122,18 @@ and the run report script.
 - The whole device synthesizes, packs, places and routes on the frozen pin
   list with the floorplan of `flow/floorplan.py`, with no allow-fail or
   allow-unconstrained option. The route step times every clock at its own
-  target (`flow/route_clocks.py`). On the release run of a9d8532 seeds 3,
-  1 and 2 meet every clock: core 130.8, 131.3 and 122.9 MHz (target 120),
-  left lane 108.9, 113.5 and 106.6 (100), right lane 114.0, 103.0 and 109.3
-  (100), system 136.4, 131.4 and 135.9 (125), RGMII receive 173.2, 165.1
-  and 181.9 (125). It is the first release run in which the committed seed
+  target (`flow/route_clocks.py`). On the release run of a9d8532 all four
+  seeds (3, 1, 2 and 7) meet every clock: core 130.8, 131.3, 122.9 and
+  124.5 MHz (target 120), left lane 108.9, 113.5, 106.6 and 105.2 (100),
+  right lane 114.0, 103.0, 109.3 and 114.7 (100), system 136.4, 131.4,
+  135.9 and 144.5 (125), RGMII receive 173.2, 165.1, 181.9 and 171.7
+  (125). It is the first release run in which the committed seed
   3 meets every clock.
-- Hold: `scripts/check_hold.py`, with common-path credit, passes on seeds 3,
-  1 and 2 of a9d8532, and no register is clocked over fabric routing (every
+- Hold: `scripts/check_hold.py`, with common-path credit, passes on all four
+  seeds of a9d8532, and no register is clocked over fabric routing (every
   clock arrives on the primary network, which the SDF gives zero delay,
   known issue 20).
-- Crossings: `scripts/check_crossings.py` passes on seeds 1 and 2 of a9d8532, with
+- Crossings: `scripts/check_crossings.py` passes on seeds 1, 2 and 7 of a9d8532, with
   all 1,048 marked crossing bits found, no unmarked crossing, the receive
   FIFO's write reset and the grid detector inside their bounds. Seed 3 fails
   it on two bits of `SIDE_OFFSET` (known issue 1).
@@ -148,11 +148,11 @@ and the run report script.
 
 ### Open
 
-See the known issues below. In short: on the release run of a9d8532 seeds
-3, 1 and 2 meet every clock and hold, and seeds 1 and 2 pass the crossing
-check. Seed 3, the committed seed, fails the crossing check on two bits of
-`SIDE_OFFSET` (20.58 ns against the static bound of 20.0 ns). Seed 7 has
-not finished routing. The release condition asks for every clock, hold and
+See the known issues below. In short: on the release run of a9d8532 all
+four seeds meet every clock and hold, and seeds 1, 2 and 7 pass the
+crossing check. Seed 3, the committed seed, fails the crossing check on
+two bits of `SIDE_OFFSET` (20.58 ns against the static bound of 20.0 ns).
+The release condition asks for every clock, hold and
 crossing on the committed seed and one other seed of one `make release`,
 so it is not met. 53d4411 changes the `SIDE_OFFSET` crossing and waits for
 its release run. The built rules of the model miss five of its six merging
@@ -166,7 +166,7 @@ not built, with its reason.
 
 | # | Issue | Reason and state |
 |---|---|---|
-| 1 | The committed seed 3 of the release run of a9d8532 (run BQ) fails the crossing check on two bits of `SIDE_OFFSET`, 20.58 and 20.03 ns against the static bound of 20.0 ns. It meets every clock (core 130.8 MHz, left 108.9, right 114.0, system 136.4, RGMII receive 173.2) and hold. Seeds 1 and 2 (runs BR and BS) meet every clock, hold and crossing. Seed 7 (run BT) had not finished routing when this was written. | The left lanes took `SIDE_OFFSET` from the right lane registers straight into their frame-end adders, so the crossing carried the route across the device and the adder logic (17.41 to 19.16 ns on the four seeds of 1308332, 18.09 and 18.99 ns on seeds 1 and 2 here). 53d4411 takes it into one left lane register, `side_offset_left`, so the crossing is one route per bit; it is synthesized, not placed or routed. The misses of run BM (the finder's large flag, the right register decode) are gone on seeds 3, 1 and 2 (`runs/pnr_routing_attempts.md`). |
+| 1 | The committed seed 3 of the release run of a9d8532 (run BQ) fails the crossing check on two bits of `SIDE_OFFSET`, 20.58 and 20.03 ns against the static bound of 20.0 ns. It meets every clock (core 130.8 MHz, left 108.9, right 114.0, system 136.4, RGMII receive 173.2) and hold. Seeds 1, 2 and 7 (runs BR to BT) meet every clock, hold and crossing. | The left lanes took `SIDE_OFFSET` from the right lane registers straight into their frame-end adders, so the crossing carried the route across the device and the adder logic (17.41 to 19.16 ns on the four seeds of 1308332, 18.09 to 19.78 ns on seeds 1, 2 and 7 here). 53d4411 takes it into one left lane register, `side_offset_left`, so the crossing is one route per bit; it is synthesized, not placed or routed. The misses of run BM (the finder's large flag, the right register decode) are gone on every seed (`runs/pnr_routing_attempts.md`). |
 | 2 | The grid detector's phase bound holds on the routed seeds only because its 14 cells sit on fixed sites. | A 6 by 6 tile region hung the placer's strict legalisation on every seed of 7f12031, and without a constraint seed 7 of 2c73350 routed 2.54 ns against the 2.50 ns bound (`runs/pnr_routing_attempts.md`). |
 | 3 | With the built rules the model reaches a merging efficiency of 96.55% (target at least 99.0%), chains of two with one survivor 95.48% (99.0%), close-pair wrong merges 1.61% (at most 1.0%), particles losing every candidate 0.73% (0.1%) and a truth sort of 97.21% (99.5%) (`runs/model_efficiency.md`). The third attempt's rules reach 98.37%, 98.36%, 0.87% (met), 0.54% and 98.52%, and with the study's combined finder 98.75%, 98.67%, 0.84%, 0.45% and 99.20% (`runs/model_merge_attempt3.md`). | Three attempts: window and weight tuning, finder member rules, and pair weights with exclusive members and a layer test. The remaining misses come from the finder filling a layer whose own tracklet is missing with a close partner's tracklet; with a finder that never mixes, the new merger meets every target. The third attempt is in the model and the specification, marked as not built, and not in the RTL: it would need 32 more EBRs, about 3,450 more logic cells, one more finder cycle and about 2,520 more wires into the middle of the device, where the core clock already misses. Exclusive members also lower the finder efficiency from 94.90% to 93.55%, and the close-pair margin is thin (0.87% and 0.93% on seeds 1 and 2). |
 | 4 | The event that a return of E leaves without a launch has no summary, so its lane drops are not counted in `DROP_COUNT`, and a latency-step bit that the slot reader holds goes to the next launch. After a window without a launch, and after a forward step across the end of the frame period, the tag is taken anew from the lowest source lane, so a wrong tag on that lane drops the event's other lanes. | The return fix (2dfe083) gives no launch to a window whose E is before the one before, and `latency_step` now passes on seeds 1 to 3. No case reads the counters around a return. The tag rule is the same as after every latch of E; `tests/rtl/test_tm_slot_reader_gaps.py` shows the drop with a wrong tag on lane 0. |

@@ -929,17 +929,17 @@ two placement passes 29 to 31 minutes.
 | BQ | 3 | 7,545 | 130.8 | 108.9 | 114.0 | 136.4 | 173.2 | passes | 2 |
 | BR | 1 | 4,834 | 131.3 | 113.5 | 103.0 | 131.4 | 165.1 | passes | 0 |
 | BS | 2 | 13,406 | 122.9 | 106.6 | 109.3 | 135.9 | 181.9 | passes | 0 |
-| BT | 7 | not finished | | | | | | | |
+| BT | 7 | 15,145 | 124.5 | 105.2 | 114.7 | 144.5 | 171.7 | passes | 0 |
 
-router1 took far longer than on 1308332 (4,834 to 13,406 s against 5,328
-to 8,526 s). Seed 7 was still in router1 at 19:31 UTC, after 13,700 s,
-with 12,562 arcs left to route.
+router1 took far longer than on 1308332 (4,834 to 15,145 s against 5,328
+to 8,526 s), and the whole run about five hours. The cause was not looked
+into.
 
 Seed 3 meets every clock for the first time, with the finder's large flag
 and the right register decode gone from the worst paths. Its worst core
 path is now a finder's member RAM address into the Yl operand select (0.690
-ns of slack, 6.53 ns of routing). Seeds 1 and 2 meet every clock, hold and
-every crossing.
+ns of slack, 6.53 ns of routing). Seeds 1, 2 and 7 meet every clock, hold
+and every crossing.
 
 Seed 3 fails the crossing check on two of the 1,048 marked bits. Both are
 `SIDE_OFFSET`, which the left lanes took straight from the right lane
@@ -953,7 +953,7 @@ FAIL lanes[10].receiver.align.aligned_frame_LUT4_C_Z_LUT4_D_Z_LUT4_Z_1_D[0]: rou
 ```
 
 That crossing had reached 17.41 to 19.16 ns on the four seeds of 1308332
-and 18.09 and 18.99 ns on seeds 1 and 2 here, so it was close on every run. The path crosses
+and 18.09 to 19.78 ns on seeds 1, 2 and 7 here, so it was close on every run. The path crosses
 the device from the right lane registers and passes the adder and the carry
 logic of each left lane before its capture register. 53d4411 takes the
 offset into one left lane register of the top level, `side_offset_left`,

@@ -1,13 +1,13 @@
 # Full place and route, seed 7
 
-Commit 1308332, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow/floorplan.py --placer static --seed 7 --threads 3 --no-route, placed 2 times with the multipliers and block RAMs of each later pass fixed near their logic in the pass before, then routed from the last placement with --no-pack --no-place --router router1, timing-driven, no allow-fail or allow-unconstrained option.
+Commit a9d8532, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow/floorplan.py --placer static --seed 7 --threads 3 --no-route, placed 2 times with the multipliers and block RAMs of each later pass fixed near their logic in the pass before, then routed from the last placement with --no-pack --no-place --router router1, timing-driven, no allow-fail or allow-unconstrained option.
 
 ## Utilization
 
 | Resource | Used | Available |
 |---|---|---|
-| LUT4 and carry | 60025 | 83640 |
-| FF | 61450 | 83640 |
+| LUT4 and carry | 60048 | 83640 |
+| FF | 61515 | 83640 |
 | EBR | 155 | 208 |
 | MULT18X18D | 132 | 156 |
 | PLL | 3 | 4 |
@@ -17,12 +17,12 @@ Commit 1308332, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow
 
 | Clock | Achieved MHz | Target MHz | Met |
 |---|---|---|---|
-| $glbnet$left_clk | 111.6 | 100.0 | yes |
-| $glbnet$rgmii_rxc$TRELLIS_IO_IN | 176.8 | 125.0 | yes |
-| $glbnet$right_clk | 104.5 | 100.0 | yes |
-| $glbnet$sys_clk | 137.6 | 125.0 | yes |
-| clocks.core_clk_free | 323.6 | 120.0 | yes |
-| core_clk | 125.5 | 120.0 | yes |
+| $glbnet$left_clk | 105.2 | 100.0 | yes |
+| $glbnet$rgmii_rxc$TRELLIS_IO_IN | 171.7 | 125.0 | yes |
+| $glbnet$right_clk | 114.7 | 100.0 | yes |
+| $glbnet$sys_clk | 144.4 | 125.0 | yes |
+| clocks.core_clk_free | 311.7 | 120.0 | yes |
+| core_clk | 124.5 | 120.0 | yes |
 
 The targets are those that the routing log (nextpnr.log) states for each clock, the same as the placement's (place1.log); flow/route_clocks.py applies them to the placed netlist before routing.
 
@@ -73,89 +73,81 @@ FAIL X2/Y95/0_-1_PLLCSOUT_PLLREFCS->0_-1_CLKI_PLL: no Trellis timing class for t
 
 ```
 Critical path report for clock '$glbnet$left_clk' (posedge -> posedge):
-2.38 ns logic, 6.58 ns routing
+1.65 ns logic, 7.85 ns routing
 Critical path report for clock 'clocks.core_clk_free' (posedge -> negedge):
-0.40 ns logic, 1.15 ns routing
+0.40 ns logic, 1.21 ns routing
 Critical path report for clock '$glbnet$right_clk' (posedge -> posedge):
-1.65 ns logic, 7.92 ns routing
+1.84 ns logic, 6.88 ns routing
 Critical path report for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN' (posedge -> posedge):
-2.30 ns logic, 3.35 ns routing
+2.08 ns logic, 3.75 ns routing
 Critical path report for clock 'core_clk' (posedge -> posedge):
-1.40 ns logic, 6.57 ns routing
+0.98 ns logic, 7.05 ns routing
 Critical path report for clock '$glbnet$sys_clk' (posedge -> posedge):
-1.84 ns logic, 5.43 ns routing
+1.84 ns logic, 5.09 ns routing
 Critical path report for cross-domain path '<async>' -> 'posedge $glbnet$sys_clk':
-0.00 ns logic, 4.22 ns routing
+0.00 ns logic, 7.91 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
-1.29 ns logic, 3.46 ns routing
+1.29 ns logic, 3.16 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.01 ns routing
+0.40 ns logic, 1.18 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge core_clk':
-0.40 ns logic, 1.45 ns routing
+0.40 ns logic, 1.81 ns routing
 Critical path report for cross-domain path 'negedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
 0.40 ns logic, 0.57 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN' -> 'posedge $glbnet$sys_clk':
-0.86 ns logic, 0.77 ns routing
+0.86 ns logic, 1.24 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
-2.02 ns logic, 5.34 ns routing
+2.08 ns logic, 6.20 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.16 ns routing
+0.40 ns logic, 1.04 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge core_clk':
-1.38 ns logic, 3.38 ns routing
+1.38 ns logic, 3.29 ns routing
 Critical path report for cross-domain path 'negedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
 0.40 ns logic, 0.71 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> '<async>':
-0.40 ns logic, 6.15 ns routing
+0.40 ns logic, 6.38 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$left_clk':
-1.38 ns logic, 4.16 ns routing
+0.50 ns logic, 5.35 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN':
-0.68 ns logic, 1.76 ns routing
+0.86 ns logic, 1.56 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$right_clk':
-0.50 ns logic, 5.70 ns routing
+0.50 ns logic, 6.34 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge clocks.core_clk_free':
-0.40 ns logic, 0.54 ns routing
+0.40 ns logic, 1.29 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge core_clk':
-0.40 ns logic, 2.17 ns routing
+0.40 ns logic, 2.44 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$left_clk':
-0.40 ns logic, 1.53 ns routing
+0.40 ns logic, 2.33 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$right_clk':
-0.40 ns logic, 1.15 ns routing
+0.40 ns logic, 0.83 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.32 ns routing
+0.40 ns logic, 1.48 ns routing
 ```
 
-Worst clock against its target, $glbnet$right_clk:
+Worst clock against its target, core_clk:
 
 ```
-clk-to-q  0.40  0.40 Source right_bridge.request_capture_TRELLIS_FF_Q_41.Q
-routing  1.19  1.59 Net right_bus_address[9] (83,7) -> (72,8)
-logic  0.18  1.77 Source lanes[29].receiver.align.aligned_LUT4_C_D_LUT4_D_Z_LUT4_Z_D_LUT4_Z_D_LUT4_Z.F
-routing  0.45  2.22 Net lanes[29].receiver.align.aligned_LUT4_C_D_LUT4_D_Z_LUT4_Z_D_LUT4_Z_D[2] (72,8) -> (72,8)
-logic  0.18  2.40 Source lanes[29].receiver.align.aligned_LUT4_C_D_LUT4_D_Z_LUT4_Z_D_LUT4_Z.F
-routing  0.83  3.24 Net lanes[29].receiver.align.aligned_LUT4_C_D_LUT4_D_Z_LUT4_Z_D[2] (72,8) -> (74,12)
-logic  0.18  3.42 Source lanes[29].receiver.align.aligned_LUT4_C_D_LUT4_D_Z_LUT4_Z.F
-routing  1.48  4.90 Net lanes[29].receiver.align.aligned_LUT4_C_D_LUT4_D_Z[2] (74,12) -> (93,17)
-logic  0.18  5.08 Source lanes[29].receiver.align.aligned_LUT4_C_D_LUT4_D_Z_LUT4_D_Z_LUT4_Z.F
-routing  0.82  5.90 Net right_bridge.bus_write_LUT4_A_D[2] (93,17) -> (83,17)
-logic  0.18  6.08 Source right_regs.bus_error_TRELLIS_FF_Q_DI_LUT4_Z.F
-routing  1.53  7.61 Net right_regs.bus_error_TRELLIS_FF_Q_DI[1] (83,17) -> (100,21)
-logic  0.18  7.79 Source right_regs.bus_error_TRELLIS_FF_Q_DI_LUT4_D.F
-routing  1.48  9.27 Net right_bridge.bus_write_LUT4_A_Z_LUT4_D_Z_LUT4_Z_10_D[0] (100,21) -> (83,17)
-logic  0.18  9.45 Source right_bridge.bus_write_LUT4_A_Z_LUT4_D_Z_LUT4_Z_18.F
-routing  0.12  9.57 Net right_bridge.bus_write_LUT4_A_Z_LUT4_D_Z[27] (83,17) -> (83,17)
-setup  0.00  9.57 Source right_regs.bus_rdata_TRELLIS_FF_Q_27.DI
-1.65 ns logic, 7.92 ns routing
+clk-to-q  0.40  0.40 Source core.boundary[3].merger.select_TRELLIS_FF_Q_1.Q
+routing  2.23  2.63 Net core.boundary[3].merger.select[2] (89,74) -> (83,56)
+logic  0.18  2.81 Source core.boundary[3].merger.side[1].term[1].mult.a_LUT4_Z_11_D_LUT4_Z_D_LUT4_Z_1.F
+routing  0.47  3.28 Net core.boundary[3].merger.side[1].term[1].mult.a_LUT4_Z_11_D_LUT4_Z_D[1] (83,56) -> (83,56)
+logic  0.18  3.46 Source core.boundary[3].merger.side[1].term[1].mult.a_LUT4_Z_11_D_LUT4_Z.F
+routing  3.16  6.62 Net core.boundary[3].merger.side[1].term[1].mult.a_LUT4_Z_11_D[1] (83,56) -> (83,9)
+logic  0.18  6.80 Source core.boundary[3].merger.side[1].term[1].mult.a_LUT4_Z_16.F
+routing  1.19  7.99 Net core.boundary[3].merger.side[1].term[1].mult_a[17] (83,9) -> (83,10)
+setup  0.04  8.03 Source core.boundary[3].merger.side[1].term[1].mult.mult.A17
+0.98 ns logic, 7.05 ns routing
 ```
 
 ## Final timing lines
 
 ```
-Max frequency for clock                '$glbnet$left_clk': 111.63 MHz (PASS at 100.00 MHz)
-Max frequency for clock            'clocks.core_clk_free': 323.62 MHz (PASS at 120.00 MHz)
-Max frequency for clock               '$glbnet$right_clk': 104.46 MHz (PASS at 100.00 MHz)
-Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 176.83 MHz (PASS at 125.00 MHz)
-Max frequency for clock                        'core_clk': 125.49 MHz (PASS at 120.00 MHz)
-Max frequency for clock                 '$glbnet$sys_clk': 137.55 MHz (PASS at 125.00 MHz)
+Max frequency for clock                '$glbnet$left_clk': 105.22 MHz (PASS at 100.00 MHz)
+Max frequency for clock            'clocks.core_clk_free': 311.72 MHz (PASS at 120.00 MHz)
+Max frequency for clock               '$glbnet$right_clk': 114.69 MHz (PASS at 100.00 MHz)
+Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 171.67 MHz (PASS at 125.00 MHz)
+Max frequency for clock                        'core_clk': 124.50 MHz (PASS at 120.00 MHz)
+Max frequency for clock                 '$glbnet$sys_clk': 144.45 MHz (PASS at 125.00 MHz)
 ```
 
 ## Setup endpoints
@@ -164,23 +156,23 @@ scripts/setup_paths.py passed. Its table of clock roots, the failing paths of ea
 
 | Clock root | Period ns | Clock nets | Endpoints timed | Failing | Worst slack ns | TNS ns |
 |---|---|---|---|---|---|---|
-| clocks.left_divider/CDIVX | 10.000 | $gbuf$left_clk/CLKO | 13121 of 13349 | 0 | 1.042 | 0.000 |
-| clocks.reference_pll/CLKOS | 8.333 | clocks.core_free/CLKO, clocks.core_gate/CLKO | 73220 of 74013 | 0 | 0.364 | 0.000 |
-| clocks.right_divider/CDIVX | 10.000 | $gbuf$right_clk/CLKO | 16015 of 16274 | 0 | 0.427 | 0.000 |
-| clocks.system_pll/CLKOP | 8.000 | $gbuf$sys_clk/CLKO | 9118 of 9627 | 0 | 0.730 | 0.000 |
-| rgmii_rxc$tr_io/O | 8.000 | $gbuf$rgmii_rxc$TRELLIS_IO_IN/CLKO | 421 of 443 | 0 | 2.345 | 0.000 |
+| clocks.left_divider/CDIVX | 10.000 | $gbuf$left_clk/CLKO | 13121 of 13349 | 0 | 0.496 | 0.000 |
+| clocks.reference_pll/CLKOS | 8.333 | clocks.core_free/CLKO, clocks.core_gate/CLKO | 73245 of 74038 | 0 | 0.301 | 0.000 |
+| clocks.right_divider/CDIVX | 10.000 | $gbuf$right_clk/CLKO | 16055 of 16314 | 0 | 1.281 | 0.000 |
+| clocks.system_pll/CLKOP | 8.000 | $gbuf$sys_clk/CLKO | 9118 of 9627 | 0 | 1.077 | 0.000 |
+| rgmii_rxc$tr_io/O | 8.000 | $gbuf$rgmii_rxc$TRELLIS_IO_IN/CLKO | 421 of 443 | 0 | 2.175 | 0.000 |
 
 ```
 Worst slack of each clock net pair against the critical path that nextpnr reports for it:
 | nextpnr clock pair | nextpnr slack ns | Slack here ns | Result |
 |---|---|---|---|
-| posedge $glbnet$left_clk -> posedge $glbnet$left_clk | 1.042 | 1.042 | agrees, endpoint here lanes[9].receiver.align.timer_TRELLIS_FF_Q_8/DI, nextpnr lanes[9].receiver.align.timer_TRELLIS_FF_Q_8/DI |
-| posedge clocks.core_clk_free -> negedge clocks.core_clk_free | 2.622 | 2.622 | agrees, endpoint here clocks.core_enable_TRELLIS_FF_Q/M, nextpnr clocks.core_enable_TRELLIS_FF_Q/M |
-| posedge $glbnet$right_clk -> posedge $glbnet$right_clk | 0.427 | 0.427 | agrees, endpoint here right_regs.bus_rdata_TRELLIS_FF_Q_27/DI, nextpnr right_regs.bus_rdata_TRELLIS_FF_Q_27/DI |
-| posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN -> posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN | 2.345 | 2.345 | agrees, endpoint here system_unit.rx_fifo.base_LUT4_Z_6_D_TRELLIS_FF_Q/DI, nextpnr system_unit.rx_fifo.base_LUT4_Z_6_D_TRELLIS_FF_Q/DI |
-| posedge core_clk -> posedge core_clk | 0.364 | 0.364 | agrees, endpoint here core.boundary[3].merger.diff_TRELLIS_FF_Q_64/LSR, nextpnr core.boundary[3].merger.diff_TRELLIS_FF_Q_64/LSR |
-| posedge $glbnet$sys_clk -> posedge $glbnet$sys_clk | 0.730 | 0.730 | agrees, endpoint here clocks.timer_TRELLIS_FF_Q_14/DI, nextpnr clocks.timer_TRELLIS_FF_Q_14/DI |
-Run time 24 s.
+| posedge $glbnet$left_clk -> posedge $glbnet$left_clk | 0.496 | 0.496 | agrees, endpoint here lanes[11].receiver.align.move_later_TRELLIS_FF_Q/CE, nextpnr lanes[11].receiver.align.move_later_TRELLIS_FF_Q/CE |
+| posedge clocks.core_clk_free -> negedge clocks.core_clk_free | 2.562 | 2.563 | agrees, endpoint here clocks.core_enable_TRELLIS_FF_Q/M, nextpnr clocks.core_enable_TRELLIS_FF_Q/M |
+| posedge $glbnet$right_clk -> posedge $glbnet$right_clk | 1.281 | 1.281 | agrees, endpoint here output_path.frame_tag_TRELLIS_FF_Q_3/CE, nextpnr output_path.frame_tag_TRELLIS_FF_Q_3/CE |
+| posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN -> posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN | 2.175 | 2.175 | agrees, endpoint here system_unit.rx_fifo.base_LUT4_Z_8_D_TRELLIS_FF_Q/DI, nextpnr system_unit.rx_fifo.base_LUT4_Z_8_D_TRELLIS_FF_Q/DI |
+| posedge core_clk -> posedge core_clk | 0.301 | 0.301 | agrees, endpoint here core.boundary[3].merger.side[1].term[1].mult.mult/A17, nextpnr core.boundary[3].merger.side[1].term[1].mult.mult/A17 |
+| posedge $glbnet$sys_clk -> posedge $glbnet$sys_clk | 1.077 | 1.077 | agrees, endpoint here clocks.phase_tries_TRELLIS_FF_Q_1/CE, nextpnr clocks.phase_tries_TRELLIS_FF_Q_1/CE |
+Run time 26 s.
 ```
 
 ```
@@ -198,15 +190,15 @@ check_crossings: 1048 marked crossing bits, 0 unmarked, 35 accepted by rule (gea
 
 scripts/check_hold.py passed.
 
-check_hold: /var/cache/track-merger/rel/build/flow/pnr-s7-c607f0df9d3ebac1/tm_top.sdf, 1979309 lines, 121924 cells, 357865 interconnect arcs, 299926 cell arcs, 113706 register endpoints
+check_hold: /var/cache/track-merger/rel2/build/flow/pnr-s7-00d25d315110bd7c/tm_top.sdf, 1980336 lines, 122012 cells, 357929 interconnect arcs, 299933 cell arcs, 113771 register endpoints
 
 | Clock | Endpoints checked | Worst hold slack ns | Violations | Without credit ns | Clock arrival ns |
 |---|---|---|---|---|---|
 | clocks.left_divider/CDIVX | 13121 of 13349 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| clocks.reference_pll/CLKOS | 73220 of 74013 | 0.263 | 0 | 0.263 | 0.150 to 0.150 |
-| clocks.right_divider/CDIVX | 16015 of 16274 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.reference_pll/CLKOS | 73245 of 74038 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.right_divider/CDIVX | 16055 of 16314 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
 | clocks.system_pll/CLKOP | 9118 of 9627 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| rgmii_rxc$tr_io/O | 421 of 443 | 0.361 | 0 | 0.361 | 0.250 to 0.250 |
+| rgmii_rxc$tr_io/O | 421 of 443 | 0.359 | 0 | 0.359 | 0.250 to 0.250 |
 
 ```
 Cross-clock: 1121 endpoint paths come from registers of another clock. They are not checked here and are bounded by scripts/check_crossings.py.
@@ -228,38 +220,28 @@ No launching register: 852 endpoints are reached only from ports, constants or c
 Distributed RAM: 188 outputs launched by their write clock 0.706 ns after it, from the Trellis database, as the SDF has no arc for them.
 I/O registers: 190 clock-to-output arcs of the SDF cut to 0.281 ns, the smallest in the Trellis database.
 Common path credit: 0 endpoints fail without it and are checked again over every launch register, with the shared part of the two clock paths counted once. A shared SDF segment gives its whole max - min, and pips shared inside one routed clock net give the smallest spread that the Trellis database allows (with routed netlist). The other endpoints keep the figure without credit, which is a lower bound.
-Clock buffer outputs: 62164 of 62168 routed arcs have zero delay in the SDF. nextpnr gives the primary clock network no delay, so these figures hold no skew, insertion delay or credit of that network, and hold between two of its clocks is not shown here.
+Clock buffer outputs: 62229 of 62233 routed arcs have zero delay in the SDF. nextpnr gives the primary clock network no delay, so these figures hold no skew, insertion delay or credit of that network, and hold between two of its clocks is not shown here.
 Worst paths:
-1. slack 0.263 ns on clocks.reference_pll/CLKOS: data 0.680 ns, capture clock 0.150 ns (min 0.150), hold 0.267 ns
-        0.150  core_regs.pending_index_TRELLIS_FF_Q_5/CLK
-        0.479  core_regs.pending_index_TRELLIS_FF_Q_5/Q
-        0.632  core_regs.counters.0.21$RAMW_SLICE/C0
-        0.632  core_regs.counters.0.21$RAMW_SLICE/WADO2
-        0.680  core_regs.counters.0.21$DPRAM_COMB3/WAD2
-2. slack 0.263 ns on clocks.reference_pll/CLKOS: data 0.680 ns, capture clock 0.150 ns (min 0.150), hold 0.267 ns
-        0.150  core_regs.pending_index_TRELLIS_FF_Q_5/CLK
-        0.479  core_regs.pending_index_TRELLIS_FF_Q_5/Q
-        0.632  core_regs.counters.0.21$RAMW_SLICE/C0
-        0.632  core_regs.counters.0.21$RAMW_SLICE/WADO2
-        0.680  core_regs.counters.0.21$DPRAM_COMB2/WAD2
-3. slack 0.263 ns on clocks.reference_pll/CLKOS: data 0.680 ns, capture clock 0.150 ns (min 0.150), hold 0.267 ns
-        0.150  core_regs.pending_index_TRELLIS_FF_Q_5/CLK
-        0.479  core_regs.pending_index_TRELLIS_FF_Q_5/Q
-        0.632  core_regs.counters.0.21$RAMW_SLICE/C0
-        0.632  core_regs.counters.0.21$RAMW_SLICE/WADO2
-        0.680  core_regs.counters.0.21$DPRAM_COMB1/WAD2
-4. slack 0.263 ns on clocks.reference_pll/CLKOS: data 0.680 ns, capture clock 0.150 ns (min 0.150), hold 0.267 ns
-        0.150  core_regs.pending_index_TRELLIS_FF_Q_5/CLK
-        0.479  core_regs.pending_index_TRELLIS_FF_Q_5/Q
-        0.632  core_regs.counters.0.21$RAMW_SLICE/C0
-        0.632  core_regs.counters.0.21$RAMW_SLICE/WADO2
-        0.680  core_regs.counters.0.21$DPRAM_COMB0/WAD2
-5. slack 0.263 ns on clocks.reference_pll/CLKOS: data 0.680 ns, capture clock 0.150 ns (min 0.150), hold 0.267 ns
-        0.150  core.stack[4].finder.s5_number_TRELLIS_FF_Q_2/CLK
-        0.479  core.stack[4].finder.s5_number_TRELLIS_FF_Q_2/Q
-        0.632  core.stack[4].finder.st_member.0.2$RAMW_SLICE/C0
-        0.632  core.stack[4].finder.st_member.0.2$RAMW_SLICE/WADO2
-        0.680  core.stack[4].finder.st_member.0.2$DPRAM_COMB3/WAD2
+1. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
+        0.150  lanes[9].receiver.align.header_TRELLIS_FF_Q_4/CLK
+        0.479  lanes[9].receiver.align.header_TRELLIS_FF_Q_4/Q
+        0.740  lanes[9].receiver.align.header_TRELLIS_FF_Q_9/M
+2. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
+        0.150  lanes[9].receiver.align.crc_TRELLIS_FF_Q_12/CLK
+        0.479  lanes[9].receiver.align.crc_TRELLIS_FF_Q_12/Q
+        0.740  lanes[9].receiver.align.crc_TRELLIS_FF_Q_7/M
+3. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
+        0.150  lanes[9].receiver.align.crc_TRELLIS_FF_Q_5/CLK
+        0.479  lanes[9].receiver.align.crc_TRELLIS_FF_Q_5/Q
+        0.740  lanes[9].receiver.align.crc_TRELLIS_FF_Q_4/M
+4. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
+        0.150  lanes[8].receiver.align.payload_TRELLIS_FF_Q_5/CLK
+        0.479  lanes[8].receiver.align.payload_TRELLIS_FF_Q_5/Q
+        0.740  lanes[8].receiver.align.payload_TRELLIS_FF_Q_9/M
+5. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
+        0.150  lanes[8].receiver.align.payload_TRELLIS_FF_Q_27/CLK
+        0.479  lanes[8].receiver.align.payload_TRELLIS_FF_Q_27/Q
+        0.740  lanes[8].receiver.align.payload_TRELLIS_FF_Q_3/M
 ```
 
 ## Placement
