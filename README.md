@@ -195,4 +195,4 @@ not built, with its reason.
 | 27 | A merger start while its operand select is still on the differences (a restart at count 5 or later, or a start in the cycle of `done`) squares a difference in slot 0 instead of scaling candidate 0. | `tm_core` starts a merger once per event, at least 48 cycles apart, so the design never does it. |
 | 28 | nextpnr times a MULT18X18D with only its A input registered as if neither input were registered, and it does not time the multiplier's internal path from the pipeline register to the output register. | The projection path registers only A (`runs/ooc_tm_projection.md`). The first is pessimistic, the second is not checked. |
 | 29 | Small synchronous resets are built in LUTs, which costs 1,729 logic cells in the whole design. | nextpnr allows one LSR net per tile, and the placer's legalisation hung on the netlists before the change (`runs/pnr_routing_attempts.md`). |
-| 30 | The annealing refinement of nextpnr can draw sites without end for a cell left outside a region that has few sites of its type. Seed 7 of c3deea5 (run BL) stopped there, twice, with the grid detector on fixed sites. | Found by reading the nextpnr source; 1308332 leaves the block RAMs and multipliers in no region, and seed 7 then placed and routed (run BP). That this was the cause of run BL's stop was not confirmed, since no stack trace of the stopped run was taken. |
+| 30 | The annealing refinement of nextpnr can draw sites without end for a cell left outside a region that has few sites of its type. Seed 7 of c3deea5 (run BL) stopped there, twice, with the grid detector on fixed sites. | Found by reading the nextpnr source; 1308332 leaves the block RAMs and multipliers in no region, and seed 7 then placed and routed (runs BP and BT). That this was the cause of run BL's stop was not confirmed, since no stack trace of the stopped run was taken. |
