@@ -1,4 +1,13 @@
-# Testbench line coverage on commits 8fecaac, 9716e2b, 1b3b210, 67c53d5, 28bde2e, 2c73350, 992f23d, 7f12031, 085c3ac and a9d8532
+# Testbench line coverage on commits 8fecaac, 9716e2b, 1b3b210, 67c53d5, 28bde2e, 2c73350, 992f23d, 7f12031, 085c3ac, a9d8532 and e2d2d17
+
+On e2d2d17, the commit of its release run, whose RTL is that of 53d4411
+(`SIDE_OFFSET` taken into one left lane register before the lane adders),
+the 23 short cases pass with 2,891 of 3,038 RTL lines covered (95.2%,
+`TB_JOBS=4 make coverage JOBS=5`, beside that run's placements), two
+lines more than on a9d8532, both covered. The top level, which holds the
+new register, has 15 of 15 lines covered and the lane aligner 293 of 302.
+The five files below the target and their figures are those of a9d8532
+below.
 
 On a9d8532, the commit of its release run, the 23 short cases pass
 with 2,889 of 3,036 RTL lines covered (95.2%, `TB_JOBS=4 make coverage

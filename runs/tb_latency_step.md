@@ -273,6 +273,15 @@ Out of context, one seed each, with the commands of the unit records:
   tries.
 - The netlist, the full device and the coverage were not run.
 
+## e2d2d17
+
+`python3 scripts/run_tb.py --case latency_step --seed N` passes on seeds 1
+to 4 on e2d2d17, the commit of its release run, whose RTL is that of 53d4411 (`SIDE_OFFSET` taken into one left lane register before the lane adders) (Verilator 5.046, one after another beside that run's routing,
+268 to 280 s of run each). Every run compares the same events, flags every
+step at the same event and has the same smallest spacing as on a9d8532 in
+the table below (5,682, 5,686, 5,681 and 5,675 events; 25.0, 25.0, 25.0
+and 21.7 ns).
+
 ## a9d8532
 
 `python3 scripts/run_tb.py --case latency_step --seed N` passes on seeds 1

@@ -1,5 +1,12 @@
 # Smoke case on the synthesized netlist
 
+## e2d2d17
+
+`make netlist-smoke` passes on the synthesized netlist of e2d2d17, the commit of its release run, whose RTL is that of 53d4411 (`SIDE_OFFSET` taken into one left lane register before the lane adders) (Verilator
+5.046, seed 1, build 522 s, run 35 s, beside that run's routing): output
+from event 417, 107 events compared, 0 mismatched, 1 of 1 replies, first
+output bit 974 to 1,058 ps after E + 400, as on 085c3ac.
+
 ## a9d8532
 
 `make netlist-smoke` passes on the synthesized netlist of a9d8532, the

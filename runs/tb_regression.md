@@ -1,5 +1,14 @@
 # Top-level regression
 
+## e2d2d17
+
+The 23 short cases pass on e2d2d17, the commit of its release run, whose RTL is that of 53d4411 (`SIDE_OFFSET` taken into one left lane register before the lane adders), by `TB_JOBS=4 make coverage JOBS=5`
+(Verilator 5.046, seed 1, beside that run's placements). Every case
+compares the same number of events, with the same reply counts, as on
+7f12031 in the table below, with no mismatched field, latency miss, missing
+frame, decode error or unknown output. Line coverage is 2,891 of 3,038 RTL
+lines (95.2%).
+
 ## a9d8532
 
 The 23 short cases pass on a9d8532, whose finder registers each residual

@@ -69,6 +69,13 @@ PHASE right lane release at 751216376 ps: divider phases right 0 left 1, 7 tries
 TB PASS relock_left: 489 events compared from 4 starts, 0 mismatched fields in 0 events, 0 latency misses, 0 missing, ...
 ```
 
+## e2d2d17
+
+The 28 runs on e2d2d17, the commit of its release run, whose RTL is that of 53d4411 (`SIDE_OFFSET` taken into one left lane register before the lane adders), all pass (`make tb-seeds TB_PARALLEL=5`, beside that
+run's placements). Every run compares the same number of events with the
+same latency offsets as on 7f12031 in the table below, so the extra left
+lane register of `SIDE_OFFSET` shows nowhere at the pins.
+
 ## a9d8532
 
 The 28 runs on a9d8532, the commit of its release run, all pass (`make
