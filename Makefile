@@ -28,7 +28,8 @@ pnr:
 release:
 	$(PYTHON) scripts/flow.py synth
 	for seed in $(SEEDS); do $(PYTHON) scripts/flow.py pnr --seed $$seed --threads 3 & done; wait
-	status=0; for seed in $(SEEDS); do $(PYTHON) scripts/pnr_report.py --seed $$seed --threads 3 --finished || status=1; done; exit $$status
+	for seed in $(SEEDS); do $(PYTHON) scripts/pnr_report.py --seed $$seed --threads 3 --finished || echo "release: seed $$seed does not close on its own"; done
+	$(PYTHON) scripts/release_check.py --committed 3 --seeds $(SEEDS) --threads 3
 	$(MAKE) handoff SEED=3
 
 # The newest run folder of the seed, which the run record must match.

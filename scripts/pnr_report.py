@@ -122,6 +122,9 @@ def main():
     parser.add_argument("--name", help="record name in runs/, pnr_seedN by default")
     args = parser.parse_args()
     out = args.run or flow.pnr(args.seed, args.router, args.threads, start=not args.finished)
+    status_file = os.path.join(out, CLOSURE_FILE)
+    if os.path.exists(status_file):
+        os.remove(status_file)
     with open(os.path.join(out, "report.json")) as f:
         report = json.load(f)
     with open(os.path.join(out, "routed.json")) as f:
@@ -268,8 +271,15 @@ def main():
         f.write("\n".join(lines) + "\n")
     print(f"pnr_report: runs/{name}.md, every clock met: {worst_met}")
     misses = closure_misses(worst_met, crossing.returncode, hold_status)
+    with open(status_file, "w") as f:
+        json.dump({"seed": args.seed, "clocks_met": bool(worst_met), "crossing_status": crossing.returncode,
+                   "hold_status": hold_status, "misses": misses}, f, indent=1)
     if misses:
         sys.exit(f"pnr_report: seed {args.seed} does not close: {', '.join(misses)}")
+
+
+# Written into the run folder after the record, read by scripts/release_check.py
+CLOSURE_FILE = "closure.json"
 
 
 def closure_misses(clocks_met, crossing_status, hold_status):

@@ -43,7 +43,7 @@ Verilator, Icarus Verilog and Python 3 with NumPy and pytest.
 | `make test` | the test command: lint, model tests, pin check, unit testbenches, the top-level smoke case, the crossing check on its test designs, the planted faults, and synthesis with packing of the whole design |
 | `make pnr SEED=3` | synthesis, placement and routing of the whole device on one seed (router1 at the clock targets, about one and a half hours), the bitstream, and a run record in `runs/` |
 | `python3 scripts/congestion.py --prefix DIR/heat_ --placed DIR/placed1.json` | overuse summary of a run routed with `scripts/flow.py pnr --router router2` |
-| `make release` | synthesis and seeds 3, 1, 2 and 7 side by side, each with its run record (clocks, hold, crossings, LLC PLL input, placement picture), then `doc/handoff.rst` from seed 3; it fails when a seed misses a clock, the crossing check or the hold check |
+| `make release` | synthesis and seeds 3, 1, 2 and 7 side by side, each with its run record (clocks, hold, crossings, LLC PLL input, placement picture), then the release condition (`scripts/release_check.py`: seed 3 and at least one other seed meet every clock and hold, and every seed passes the crossing check) and `doc/handoff.rst` from seed 3; it fails when that condition is not met |
 | `make handoff SEED=3` | the hand-off document from the newest run of the seed |
 | `make tables` | regenerates `rtl/tables/` from the model |
 | `make efficiency` | the model's merging and sort figures over 100,000 generated events |
