@@ -968,6 +968,60 @@ passing hold check. Run on run BQ's folder, it wrote the same record and
 ended with exit status 1 and "pnr_report: seed 3 does not close:
 check_crossings.py exit status 1".
 
+### The release run of e2d2d17 (runs BU to BX)
+
+e2d2d17 carries the RTL of 53d4411, which takes `SIDE_OFFSET` into one left
+lane register of the top level, `side_offset_left`, marked `static:20.0`,
+before the left lanes' frame-end adders. The crossing is then one route per
+bit, and the adders are timed on the left lane clock.
+
+Runs BU to BX are seeds 3, 1, 2 and 7 of one `make release` from a clean
+clone of e2d2d17, started at 20:34 UTC with the synthesis of 53d4411 taken
+from the cache (the same content key). The two placement passes took 27 to
+30 minutes, and the last seed finished routing at 00:24 UTC.
+
+| Run | Seed | router1 s | Core MHz (120) | Left MHz (100) | Right MHz (100) | System MHz (125) | RGMII MHz (125) | Worst hold slack ns | Crossing failures |
+|---|---|---|---|---|---|---|---|---|---|
+| BU | 3 | 11,409 | 126.2 | 121.5 | 102.1 | 132.4 | 201.9 | 0.359 | 0 |
+| BV | 1 | 6,198 | **119.0** | 112.8 | 102.6 | 140.2 | 196.1 | 0.359 | 0 |
+| BW | 2 | 7,837 | 127.2 | 111.1 | 113.7 | 136.2 | 175.3 | 0.359 | 0 |
+| BX | 7 | 5,088 | 126.3 | 116.0 | 105.8 | 133.9 | 192.3 | 0.317 | 0 |
+
+Seeds 3, 2 and 7 meet every clock, hold and crossing. Seed 1 meets hold
+and every crossing and misses the core clock by 0.07 ns (8.41 ns against
+8.33 ns): a finder's member RAM output (`st_member`) through four LUTs into
+the Yl operand select of lane 3 of stack 4, 1.12 ns of logic and 7.29 ns of
+routing, one route alone 4.5 ns. It is the path that was seed 3's worst in
+run BQ (0.690 ns of slack there). The release condition, the committed seed
+and at least one other meeting every clock and hold with every seed passing
+the crossing check, is met.
+
+The crossing check finds 906 marked bits on every seed, against 1,048
+before: `SIDE_OFFSET` is now 8 bits into one register, where the lanes'
+adders made their own destinations before. Its slowest bit takes 1.19 to
+1.72 ns on the four seeds, against 18.09 to 20.58 ns on a9d8532. The worst static crossing is now the left lanes' `lane_pos` into
+the right lane clock (8 bits, 9.72 to 11.23 ns on the four seeds, bound
+20.0 ns); every other static crossing stays under 3 ns. The left lane clock
+gained from the change (121.5 MHz on seed 3 against 108.9 in run BQ).
+
+Seed 3's worst core path is the resolution's `remover` into `removal`
+(0.408 ns of slack, 6.63 ns of routing), and its worst right lane path is
+lane 29's aligner tap into its span register (0.209 ns of slack, 7.78 ns of
+routing). router1 took 5,088 to 11,409 s, against 4,834 to 15,145 s on
+a9d8532; the cause of the spread was not looked into.
+
+`make release` ended with exit status 1 on this run because seed 1 missed
+a clock, and so made no hand-off, although the release condition holds. The
+release target now runs `scripts/release_check.py`, which reads the closure
+status that `scripts/pnr_report.py` writes into each run folder and applies
+the release condition. Run again on the finished folders of runs BU to BX
+(the tree of e2d2d17 with the new `Makefile`, `scripts/pnr_report.py` and
+`scripts/release_check.py`), `make release` found every stage cached, wrote
+the same four records but for the run time that `scripts/setup_paths.py`
+states, passed the release check (seed 1: "a clock misses its target";
+seeds 3, 2 and 7 close) with exit status 0, and wrote `doc/handoff.rst`
+from run BU.
+
 ## Fixes
 
 - The floorplan, now applied by the flow before placement.

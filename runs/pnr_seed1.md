@@ -1,13 +1,13 @@
 # Full place and route, seed 1
 
-Commit a9d8532, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow/floorplan.py --placer static --seed 1 --threads 3 --no-route, placed 2 times with the multipliers and block RAMs of each later pass fixed near their logic in the pass before, then routed from the last placement with --no-pack --no-place --router router1, timing-driven, no allow-fail or allow-unconstrained option.
+Commit e2d2d17, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow/floorplan.py --placer static --seed 1 --threads 3 --no-route, placed 2 times with the multipliers and block RAMs of each later pass fixed near their logic in the pass before, then routed from the last placement with --no-pack --no-place --router router1, timing-driven, no allow-fail or allow-unconstrained option.
 
 ## Utilization
 
 | Resource | Used | Available |
 |---|---|---|
 | LUT4 and carry | 60048 | 83640 |
-| FF | 61515 | 83640 |
+| FF | 61523 | 83640 |
 | EBR | 155 | 208 |
 | MULT18X18D | 132 | 156 |
 | PLL | 3 | 4 |
@@ -17,12 +17,12 @@ Commit a9d8532, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow
 
 | Clock | Achieved MHz | Target MHz | Met |
 |---|---|---|---|
-| $glbnet$left_clk | 113.5 | 100.0 | yes |
-| $glbnet$rgmii_rxc$TRELLIS_IO_IN | 165.1 | 125.0 | yes |
-| $glbnet$right_clk | 103.0 | 100.0 | yes |
-| $glbnet$sys_clk | 131.4 | 125.0 | yes |
-| clocks.core_clk_free | 517.1 | 120.0 | yes |
-| core_clk | 131.3 | 120.0 | yes |
+| $glbnet$left_clk | 112.8 | 100.0 | yes |
+| $glbnet$rgmii_rxc$TRELLIS_IO_IN | 196.1 | 125.0 | yes |
+| $glbnet$right_clk | 102.6 | 100.0 | yes |
+| $glbnet$sys_clk | 140.2 | 125.0 | yes |
+| clocks.core_clk_free | 349.4 | 120.0 | yes |
+| core_clk | 119.0 | 120.0 | no |
 
 The targets are those that the routing log (nextpnr.log) states for each clock, the same as the placement's (place1.log); flow/route_clocks.py applies them to the placed netlist before routing.
 
@@ -73,121 +73,118 @@ FAIL X2/Y95/0_-1_PLLCSOUT_PLLREFCS->0_-1_CLKI_PLL: no Trellis timing class for t
 
 ```
 Critical path report for clock '$glbnet$left_clk' (posedge -> posedge):
-2.19 ns logic, 6.61 ns routing
+2.12 ns logic, 6.74 ns routing
 Critical path report for clock 'clocks.core_clk_free' (posedge -> negedge):
-0.40 ns logic, 0.57 ns routing
-Critical path report for clock '$glbnet$right_clk' (posedge -> posedge):
-2.02 ns logic, 7.69 ns routing
-Critical path report for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN' (posedge -> posedge):
-2.30 ns logic, 3.75 ns routing
-Critical path report for clock 'core_clk' (posedge -> posedge):
-2.47 ns logic, 5.15 ns routing
-Critical path report for clock '$glbnet$sys_clk' (posedge -> posedge):
-1.84 ns logic, 5.77 ns routing
-Critical path report for cross-domain path '<async>' -> 'posedge $glbnet$sys_clk':
-0.00 ns logic, 6.69 ns routing
-Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
-1.29 ns logic, 3.65 ns routing
-Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$sys_clk':
 0.40 ns logic, 1.04 ns routing
+Critical path report for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN' (posedge -> posedge):
+1.85 ns logic, 3.24 ns routing
+Critical path report for clock 'core_clk' (posedge -> posedge):
+1.12 ns logic, 7.29 ns routing
+Critical path report for clock '$glbnet$right_clk' (posedge -> posedge):
+1.04 ns logic, 8.70 ns routing
+Critical path report for clock '$glbnet$sys_clk' (posedge -> posedge):
+1.65 ns logic, 5.48 ns routing
+Critical path report for cross-domain path '<async>' -> 'posedge $glbnet$sys_clk':
+0.00 ns logic, 7.25 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
+1.12 ns logic, 3.79 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$sys_clk':
+0.40 ns logic, 1.50 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge core_clk':
-0.40 ns logic, 2.20 ns routing
+0.40 ns logic, 1.33 ns routing
 Critical path report for cross-domain path 'negedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
 0.40 ns logic, 0.57 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN' -> 'posedge $glbnet$sys_clk':
-0.86 ns logic, 2.64 ns routing
+0.86 ns logic, 1.02 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
-2.02 ns logic, 5.73 ns routing
+0.40 ns logic, 1.49 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.08 ns routing
+0.40 ns logic, 1.46 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge core_clk':
-1.38 ns logic, 3.32 ns routing
+1.56 ns logic, 2.89 ns routing
 Critical path report for cross-domain path 'negedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
 0.40 ns logic, 0.56 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> '<async>':
-0.40 ns logic, 6.04 ns routing
+0.40 ns logic, 7.22 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$left_clk':
-0.50 ns logic, 4.61 ns routing
+1.20 ns logic, 4.49 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN':
-0.86 ns logic, 1.50 ns routing
+0.86 ns logic, 1.42 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$right_clk':
-0.50 ns logic, 6.00 ns routing
+0.50 ns logic, 6.63 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge clocks.core_clk_free':
-0.40 ns logic, 1.26 ns routing
+0.40 ns logic, 0.87 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge core_clk':
-0.40 ns logic, 2.29 ns routing
+0.40 ns logic, 1.75 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$left_clk':
-0.40 ns logic, 1.28 ns routing
+0.40 ns logic, 2.29 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$right_clk':
-0.40 ns logic, 0.92 ns routing
+0.40 ns logic, 1.37 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.52 ns routing
+0.40 ns logic, 0.92 ns routing
 ```
 
-Worst clock against its target, $glbnet$right_clk:
+Worst clock against its target, core_clk:
 
 ```
-clk-to-q  0.40  0.40 Source lanes[18].receiver.align.data_TRELLIS_FF_Q_1.Q
-routing  1.07  1.47 Net lanes[18].receiver.align.crc_match_TRELLIS_FF_Q_DI_LUT4_Z_B[1] (114,15) -> (114,12)
-logic  0.18  1.65 Source lanes[18].receiver.align.crc_match_LUT4_D_Z_LUT4_D_Z_LUT4_Z_D_LUT4_Z.F
-routing  0.45  2.10 Net lanes[18].receiver.align.crc_match_LUT4_D_Z_LUT4_D_Z_LUT4_Z_D[1] (114,12) -> (114,12)
-logic  0.18  2.28 Source lanes[18].receiver.align.crc_match_LUT4_D_Z_LUT4_D_Z_LUT4_Z.F
-routing  0.85  3.13 Net lanes[18].receiver.align.crc_match_LUT4_D_Z_LUT4_D_Z[1] (114,12) -> (111,12)
-logic  0.18  3.31 Source lanes[18].receiver.align.frame_good_LUT4_Z.F
-routing  0.99  4.30 Net lanes[18].receiver.align.frame_good (111,12) -> (110,15)
-logic  0.18  4.48 Source lanes[18].receiver.align.disturbed_LUT4_C_Z_LUT4_Z_1.F
-routing  0.88  5.36 Net lanes[18].receiver.align.disturbed_LUT4_C_Z[1] (110,15) -> (110,18)
-logic  0.18  5.54 Source lanes[18].receiver.align.lose_LUT4_Z.F
-routing  0.62  6.16 Net lanes[18].receiver.align.framing_LUT4_B_Z[3] (110,18) -> (110,18)
-logic  0.18  6.34 Source lanes[18].receiver.align.centre_phase_TRELLIS_FF_Q_1_DI_LUT4_Z_C_LUT4_D_Z_LUT4_Z.F
-routing  0.50  6.85 Net lanes[18].receiver.align.centre_phase_TRELLIS_FF_Q_1_DI_LUT4_Z_C_LUT4_D_Z[3] (110,18) -> (112,18)
-logic  0.18  7.03 Source lanes[18].receiver.align.clear_LUT4_Z.F
-routing  1.08  8.11 Net lanes[18].receiver.align.clear (112,18) -> (111,20)
-logic  0.18  8.29 Source lanes[18].receiver.align.move_left_TRELLIS_FF_Q_4_DI_LUT4_Z_C_LUT4_Z_D_LUT4_Z_C_CCU2C_S1_CIN_CCU2C_COUT_S0_LUT4_C_Z_LUT4_D_Z_LUT4_Z.F
-routing  1.12  9.41 Net lanes[18].receiver.align.move_left_TRELLIS_FF_Q_1_DI_LUT4_Z_C[3] (111,20) -> (111,23)
-logic  0.18  9.59 Source lanes[18].receiver.align.move_left_TRELLIS_FF_Q_1_DI_LUT4_Z.F
-routing  0.12  9.70 Net lanes[18].receiver.align.move_left_TRELLIS_FF_Q_1_DI (111,23) -> (111,23)
-setup  0.00  9.70 Source lanes[18].receiver.align.move_left_TRELLIS_FF_Q_1.DI
-2.02 ns logic, 7.69 ns routing
+clk-to-q  0.40  0.40 Source core.stack[4].finder.st_member.0.0_RAD_TRELLIS_FF_Q.Q
+routing  1.26  1.65 Net core.stack[4].finder.st_member.0.0_RAD[1] (121,87) -> (121,78)
+logic  0.18  1.83 Source core.stack[4].finder.st_member.0.1$DPRAM_COMB3.F
+routing  4.36  6.19 Net core.stack[4].finder.st_member.0.1_DO_3[0] (121,78) -> (117,8)
+logic  0.18  6.37 Source core.stack[4].finder.st_member.0.1_DO_3_LUT4_B.F
+routing  1.10  7.47 Net core.stack[4].finder.st_member.0.1_DO_3_LUT4_B_Z[2] (117,8) -> (116,4)
+logic  0.18  7.65 Source core.stack[4].finder.st_member.0.1_DO_2_LUT4_B_Z_LUT4_D_Z_LUT4_Z_11_D_LUT4_Z.F
+routing  0.45  8.11 Net core.stack[4].finder.st_member.0.1_DO_2_LUT4_B_Z_LUT4_D_Z_LUT4_Z_11_D[2] (116,4) -> (116,4)
+logic  0.18  8.29 Source core.stack[4].finder.st_member.0.1_DO_2_LUT4_B_Z_LUT4_D_Z_LUT4_Z_11.F
+routing  0.12  8.41 Net core.stack[4].finder.st_member.0.1_DO_2_LUT4_B_Z_LUT4_D_Z[4] (116,4) -> (116,4)
+setup  0.00  8.41 Source core.stack[4].finder.g_lane[3].yl_op_TRELLIS_FF_Q_10.DI
+1.12 ns logic, 7.29 ns routing
 ```
 
 ## Final timing lines
 
 ```
-Max frequency for clock                '$glbnet$left_clk': 113.55 MHz (PASS at 100.00 MHz)
-Max frequency for clock            'clocks.core_clk_free': 517.06 MHz (PASS at 120.00 MHz)
-Max frequency for clock               '$glbnet$right_clk': 103.04 MHz (PASS at 100.00 MHz)
-Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 165.13 MHz (PASS at 125.00 MHz)
-Max frequency for clock                        'core_clk': 131.27 MHz (PASS at 120.00 MHz)
-Max frequency for clock                 '$glbnet$sys_clk': 131.44 MHz (PASS at 125.00 MHz)
+Max frequency for clock                '$glbnet$left_clk': 112.78 MHz (PASS at 100.00 MHz)
+Max frequency for clock            'clocks.core_clk_free': 349.41 MHz (PASS at 120.00 MHz)
+Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 196.12 MHz (PASS at 125.00 MHz)
+ERROR: Max frequency for clock                        'core_clk': 118.96 MHz (FAIL at 120.00 MHz)
+Max frequency for clock               '$glbnet$right_clk': 102.63 MHz (PASS at 100.00 MHz)
+Max frequency for clock                 '$glbnet$sys_clk': 140.15 MHz (PASS at 125.00 MHz)
 ```
 
 ## Setup endpoints
 
-scripts/setup_paths.py passed. Its table of clock roots, the failing paths of each clock by top-level unit pair, its comparison with nextpnr and its verdict:
+scripts/setup_paths.py exit status 1. Its table of clock roots, the failing paths of each clock by top-level unit pair, its comparison with nextpnr and its verdict:
 
 | Clock root | Period ns | Clock nets | Endpoints timed | Failing | Worst slack ns | TNS ns |
 |---|---|---|---|---|---|---|
-| clocks.left_divider/CDIVX | 10.000 | $gbuf$left_clk/CLKO | 13121 of 13349 | 0 | 1.193 | 0.000 |
-| clocks.reference_pll/CLKOS | 8.333 | clocks.core_free/CLKO, clocks.core_gate/CLKO | 73245 of 74038 | 0 | 0.715 | 0.000 |
-| clocks.right_divider/CDIVX | 10.000 | $gbuf$right_clk/CLKO | 16055 of 16314 | 0 | 0.295 | 0.000 |
-| clocks.system_pll/CLKOP | 8.000 | $gbuf$sys_clk/CLKO | 9118 of 9627 | 0 | 0.392 | 0.000 |
-| rgmii_rxc$tr_io/O | 8.000 | $gbuf$rgmii_rxc$TRELLIS_IO_IN/CLKO | 421 of 443 | 0 | 1.944 | 0.000 |
+| clocks.left_divider/CDIVX | 10.000 | $gbuf$left_clk/CLKO | 13121 of 13357 | 0 | 1.133 | 0.000 |
+| clocks.reference_pll/CLKOS | 8.333 | clocks.core_free/CLKO, clocks.core_gate/CLKO | 73245 of 74038 | 1 | -0.073 | -0.073 |
+| clocks.right_divider/CDIVX | 10.000 | $gbuf$right_clk/CLKO | 16055 of 16314 | 0 | 0.256 | 0.000 |
+| clocks.system_pll/CLKOP | 8.000 | $gbuf$sys_clk/CLKO | 9118 of 9627 | 0 | 0.865 | 0.000 |
+| rgmii_rxc$tr_io/O | 8.000 | $gbuf$rgmii_rxc$TRELLIS_IO_IN/CLKO | 421 of 443 | 0 | 2.901 | 0.000 |
+
+Failing paths of clocks.reference_pll/CLKOS by top-level unit pair, 1 launch and capture register pairs in 1 top-level unit pairs:
+
+| Launch | Capture | Endpoints | Register pairs | Worst slack ns | Levels | Logic ns | Routing ns |
+|---|---|---|---|---|---|---|---|
+| core.stack[N] | core.stack[N] | 1 | 1 | -0.073 | 4 | 1.115 | 7.291 |
 
 ```
 Worst slack of each clock net pair against the critical path that nextpnr reports for it:
 | nextpnr clock pair | nextpnr slack ns | Slack here ns | Result |
 |---|---|---|---|
-| posedge $glbnet$left_clk -> posedge $glbnet$left_clk | 1.193 | 1.193 | agrees, endpoint here lanes[2].receiver.align.move_left_TRELLIS_FF_Q_4/DI, nextpnr lanes[2].receiver.align.move_left_TRELLIS_FF_Q_4/DI |
-| posedge clocks.core_clk_free -> negedge clocks.core_clk_free | 3.199 | 3.200 | agrees, endpoint here clocks.core_enable_TRELLIS_FF_Q/M, nextpnr clocks.core_enable_TRELLIS_FF_Q/M |
-| posedge $glbnet$right_clk -> posedge $glbnet$right_clk | 0.295 | 0.295 | agrees, endpoint here lanes[18].receiver.align.move_left_TRELLIS_FF_Q_1/DI, nextpnr lanes[18].receiver.align.move_left_TRELLIS_FF_Q_1/DI |
-| posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN -> posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN | 1.944 | 1.944 | agrees, endpoint here system_unit.rx_fifo.base_LUT4_Z_5_D_TRELLIS_FF_Q/DI, nextpnr system_unit.rx_fifo.base_LUT4_Z_5_D_TRELLIS_FF_Q/DI |
-| posedge core_clk -> posedge core_clk | 0.715 | 0.715 | agrees, endpoint here core.stack[4].finder.fit_offset_TRELLIS_FF_Q_14/DI, nextpnr core.stack[4].finder.fit_offset_TRELLIS_FF_Q_14/DI |
-| posedge $glbnet$sys_clk -> posedge $glbnet$sys_clk | 0.392 | 0.392 | agrees, endpoint here clocks.timer_TRELLIS_FF_Q_10/DI, nextpnr clocks.timer_TRELLIS_FF_Q_10/DI |
+| posedge $glbnet$left_clk -> posedge $glbnet$left_clk | 1.133 | 1.133 | agrees, endpoint here lanes[10].receiver.align.aligned_TRELLIS_FF_Q/LSR, nextpnr lanes[10].receiver.align.aligned_TRELLIS_FF_Q/LSR |
+| posedge clocks.core_clk_free -> negedge clocks.core_clk_free | 2.735 | 2.736 | agrees, endpoint here clocks.core_enable_TRELLIS_FF_Q/M, nextpnr clocks.core_enable_TRELLIS_FF_Q/M |
+| posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN -> posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN | 2.901 | 2.901 | agrees, endpoint here system_unit.rx_fifo.base_LUT4_Z_8_D_TRELLIS_FF_Q/DI, nextpnr system_unit.rx_fifo.base_LUT4_Z_8_D_TRELLIS_FF_Q/DI |
+| posedge core_clk -> posedge core_clk | -0.073 | -0.073 | agrees, endpoint here core.stack[4].finder.g_lane[3].yl_op_TRELLIS_FF_Q_10/DI, nextpnr core.stack[4].finder.g_lane[3].yl_op_TRELLIS_FF_Q_10/DI |
+| posedge $glbnet$right_clk -> posedge $glbnet$right_clk | 0.256 | 0.256 | agrees, endpoint here lanes[17].receiver.align.word_group_TRELLIS_FF_Q/LSR, nextpnr lanes[17].receiver.align.word_group_TRELLIS_FF_Q/LSR |
+| posedge $glbnet$sys_clk -> posedge $glbnet$sys_clk | 0.865 | 0.865 | agrees, endpoint here clocks.timer_TRELLIS_FF_Q_4/DI, nextpnr clocks.timer_TRELLIS_FF_Q_4/DI |
 Run time 29 s.
 ```
 
 ```
+FAIL 1 endpoints miss setup
 ```
 
 ## Clock crossings
@@ -195,32 +192,32 @@ Run time 29 s.
 scripts/check_crossings.py exit status 0. Its summary, its failures grouped by net with bus indices removed, and the first ten failures:
 
 ```
-check_crossings: 1048 marked crossing bits, 0 unmarked, 35 accepted by rule (gear_rst), 72 block RAMs on two clocks, 41 RTL marks located, 0 failures
+check_crossings: 906 marked crossing bits, 0 unmarked, 35 accepted by rule (gear_rst), 72 block RAMs on two clocks, 40 RTL marks located, 0 failures
 ```
 
 ## Hold
 
 scripts/check_hold.py passed.
 
-check_hold: /var/cache/track-merger/rel2/build/flow/pnr-s1-6820f35afedaa2ac/tm_top.sdf, 1980336 lines, 122012 cells, 357929 interconnect arcs, 299933 cell arcs, 113771 register endpoints
+check_hold: /var/cache/track-merger/rel3/build/flow/pnr-s1-bc4b1d601cf73f06/tm_top.sdf, 1980642 lines, 122020 cells, 358032 interconnect arcs, 300056 cell arcs, 113779 register endpoints
 
 | Clock | Endpoints checked | Worst hold slack ns | Violations | Without credit ns | Clock arrival ns |
 |---|---|---|---|---|---|
-| clocks.left_divider/CDIVX | 13121 of 13349 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.left_divider/CDIVX | 13121 of 13357 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
 | clocks.reference_pll/CLKOS | 73245 of 74038 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
 | clocks.right_divider/CDIVX | 16055 of 16314 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| clocks.system_pll/CLKOP | 9118 of 9627 | 0.317 | 0 | 0.317 | 0.150 to 0.150 |
-| rgmii_rxc$tr_io/O | 421 of 443 | 0.361 | 0 | 0.361 | 0.250 to 0.250 |
+| clocks.system_pll/CLKOP | 9118 of 9627 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| rgmii_rxc$tr_io/O | 421 of 443 | 0.359 | 0 | 0.359 | 0.250 to 0.250 |
 
 ```
-Cross-clock: 1121 endpoint paths come from registers of another clock. They are not checked here and are bounded by scripts/check_crossings.py.
+Cross-clock: 979 endpoint paths come from registers of another clock. They are not checked here and are bounded by scripts/check_crossings.py.
   clocks.left_divider/CDIVX -> clocks.reference_pll/CLKOS: 15
   clocks.left_divider/CDIVX -> clocks.right_divider/CDIVX: 25
   clocks.left_divider/CDIVX -> clocks.system_pll/CLKOP: 196
   clocks.reference_pll/CLKOS -> clocks.left_divider/CDIVX: 28
   clocks.reference_pll/CLKOS -> clocks.right_divider/CDIVX: 37
   clocks.reference_pll/CLKOS -> clocks.system_pll/CLKOP: 40
-  clocks.right_divider/CDIVX -> clocks.left_divider/CDIVX: 161
+  clocks.right_divider/CDIVX -> clocks.left_divider/CDIVX: 19
   clocks.right_divider/CDIVX -> clocks.reference_pll/CLKOS: 85
   clocks.right_divider/CDIVX -> clocks.system_pll/CLKOP: 236
   clocks.system_pll/CLKOP -> clocks.left_divider/CDIVX: 95
@@ -232,28 +229,28 @@ No launching register: 852 endpoints are reached only from ports, constants or c
 Distributed RAM: 188 outputs launched by their write clock 0.706 ns after it, from the Trellis database, as the SDF has no arc for them.
 I/O registers: 190 clock-to-output arcs of the SDF cut to 0.281 ns, the smallest in the Trellis database.
 Common path credit: 0 endpoints fail without it and are checked again over every launch register, with the shared part of the two clock paths counted once. A shared SDF segment gives its whole max - min, and pips shared inside one routed clock net give the smallest spread that the Trellis database allows (with routed netlist). The other endpoints keep the figure without credit, which is a lower bound.
-Clock buffer outputs: 62229 of 62233 routed arcs have zero delay in the SDF. nextpnr gives the primary clock network no delay, so these figures hold no skew, insertion delay or credit of that network, and hold between two of its clocks is not shown here.
+Clock buffer outputs: 62237 of 62241 routed arcs have zero delay in the SDF. nextpnr gives the primary clock network no delay, so these figures hold no skew, insertion delay or credit of that network, and hold between two of its clocks is not shown here.
 Worst paths:
-1. slack 0.317 ns on clocks.system_pll/CLKOP: data 0.553 ns, capture clock 0.150 ns (min 0.150), hold 0.086 ns
-        0.150  system_unit.spy_read_word_TRELLIS_FF_Q_4/CLK
-        0.479  system_unit.spy_read_word_TRELLIS_FF_Q_4/Q
-        0.553  spy_buffers.lane[3].memory.0.0/ADB9
-2. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
+1. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
         0.150  left_bridge.captured_TRELLIS_FF_Q/CLK
         0.479  left_bridge.captured_TRELLIS_FF_Q/Q
         0.740  left_bridge.bus_valid_TRELLIS_FF_Q/M
+2. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
+        0.150  left_bridge.request_capture_TRELLIS_FF_Q/CLK
+        0.479  left_bridge.request_capture_TRELLIS_FF_Q/Q
+        0.740  left_bridge.ack_bus_TRELLIS_FF_Q_37/M
 3. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[9].receiver.align.tap_TRELLIS_FF_Q/CLK
-        0.479  lanes[9].receiver.align.tap_TRELLIS_FF_Q/Q
-        0.740  lanes[9].receiver.align.last_good_TRELLIS_FF_Q_6/M
+        0.150  lanes[9].receiver.align.payload_TRELLIS_FF_Q_13/CLK
+        0.479  lanes[9].receiver.align.payload_TRELLIS_FF_Q_13/Q
+        0.740  lanes[9].receiver.align.payload_TRELLIS_FF_Q_17/M
 4. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[9].receiver.align.crc_TRELLIS_FF_Q_10/CLK
-        0.479  lanes[9].receiver.align.crc_TRELLIS_FF_Q_10/Q
-        0.740  lanes[9].receiver.align.crc_TRELLIS_FF_Q_9/M
+        0.150  lanes[9].receiver.align.payload_TRELLIS_FF_Q_11/CLK
+        0.479  lanes[9].receiver.align.payload_TRELLIS_FF_Q_11/Q
+        0.740  lanes[9].receiver.align.payload_TRELLIS_FF_Q_15/M
 5. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[8].receiver.align.payload_TRELLIS_FF_Q_19/CLK
-        0.479  lanes[8].receiver.align.payload_TRELLIS_FF_Q_19/Q
-        0.740  lanes[8].receiver.align.payload_TRELLIS_FF_Q_23/M
+        0.150  lanes[9].receiver.align.move_trail_TRELLIS_FF_Q_3/CLK
+        0.479  lanes[9].receiver.align.move_trail_TRELLIS_FF_Q_3/Q
+        0.740  lanes[9].receiver.align.move_trail_TRELLIS_FF_Q_4/M
 ```
 
 ## Placement

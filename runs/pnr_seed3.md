@@ -1,13 +1,13 @@
 # Full place and route, seed 3
 
-Commit a9d8532, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow/floorplan.py --placer static --seed 3 --threads 3 --no-route, placed 2 times with the multipliers and block RAMs of each later pass fixed near their logic in the pass before, then routed from the last placement with --no-pack --no-place --router router1, timing-driven, no allow-fail or allow-unconstrained option.
+Commit e2d2d17, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow/floorplan.py --placer static --seed 3 --threads 3 --no-route, placed 2 times with the multipliers and block RAMs of each later pass fixed near their logic in the pass before, then routed from the last placement with --no-pack --no-place --router router1, timing-driven, no allow-fail or allow-unconstrained option.
 
 ## Utilization
 
 | Resource | Used | Available |
 |---|---|---|
 | LUT4 and carry | 60048 | 83640 |
-| FF | 61515 | 83640 |
+| FF | 61523 | 83640 |
 | EBR | 155 | 208 |
 | MULT18X18D | 132 | 156 |
 | PLL | 3 | 4 |
@@ -17,12 +17,12 @@ Commit a9d8532, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow
 
 | Clock | Achieved MHz | Target MHz | Met |
 |---|---|---|---|
-| $glbnet$left_clk | 108.9 | 100.0 | yes |
-| $glbnet$rgmii_rxc$TRELLIS_IO_IN | 173.2 | 125.0 | yes |
-| $glbnet$right_clk | 114.0 | 100.0 | yes |
-| $glbnet$sys_clk | 136.4 | 125.0 | yes |
-| clocks.core_clk_free | 237.5 | 120.0 | yes |
-| core_clk | 130.8 | 120.0 | yes |
+| $glbnet$left_clk | 121.5 | 100.0 | yes |
+| $glbnet$rgmii_rxc$TRELLIS_IO_IN | 201.9 | 125.0 | yes |
+| $glbnet$right_clk | 102.1 | 100.0 | yes |
+| $glbnet$sys_clk | 132.4 | 125.0 | yes |
+| clocks.core_clk_free | 210.0 | 120.0 | yes |
+| core_clk | 126.2 | 120.0 | yes |
 
 The targets are those that the routing log (nextpnr.log) states for each clock, the same as the placement's (place1.log); flow/route_clocks.py applies them to the placed netlist before routing.
 
@@ -73,95 +73,93 @@ FAIL X2/Y95/0_-1_PLLCSOUT_PLLREFCS->0_-1_CLKI_PLL: no Trellis timing class for t
 
 ```
 Critical path report for clock '$glbnet$left_clk' (posedge -> posedge):
-2.19 ns logic, 6.99 ns routing
+1.84 ns logic, 6.40 ns routing
 Critical path report for clock 'clocks.core_clk_free' (posedge -> negedge):
-0.40 ns logic, 1.71 ns routing
-Critical path report for clock '$glbnet$right_clk' (posedge -> posedge):
-2.19 ns logic, 6.58 ns routing
+0.40 ns logic, 1.99 ns routing
 Critical path report for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN' (posedge -> posedge):
-2.30 ns logic, 3.47 ns routing
+2.19 ns logic, 2.76 ns routing
 Critical path report for clock 'core_clk' (posedge -> posedge):
-1.12 ns logic, 6.53 ns routing
+1.29 ns logic, 6.63 ns routing
+Critical path report for clock '$glbnet$right_clk' (posedge -> posedge):
+2.02 ns logic, 7.78 ns routing
 Critical path report for clock '$glbnet$sys_clk' (posedge -> posedge):
-1.84 ns logic, 5.49 ns routing
+1.84 ns logic, 5.72 ns routing
 Critical path report for cross-domain path '<async>' -> 'posedge $glbnet$sys_clk':
-0.00 ns logic, 6.06 ns routing
+0.00 ns logic, 7.51 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
-1.29 ns logic, 3.74 ns routing
+1.12 ns logic, 3.72 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.54 ns routing
+0.40 ns logic, 0.97 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge core_clk':
-0.40 ns logic, 1.31 ns routing
+0.40 ns logic, 2.16 ns routing
 Critical path report for cross-domain path 'negedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
 0.40 ns logic, 0.57 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN' -> 'posedge $glbnet$sys_clk':
-0.86 ns logic, 1.09 ns routing
+0.86 ns logic, 0.80 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
-1.97 ns logic, 6.93 ns routing
+0.40 ns logic, 1.63 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.29 ns routing
+0.40 ns logic, 1.17 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge core_clk':
-1.38 ns logic, 2.47 ns routing
+1.56 ns logic, 3.88 ns routing
 Critical path report for cross-domain path 'negedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
 0.40 ns logic, 0.71 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> '<async>':
-0.40 ns logic, 4.64 ns routing
+0.40 ns logic, 6.31 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$left_clk':
-1.20 ns logic, 4.94 ns routing
+1.20 ns logic, 3.90 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN':
-0.86 ns logic, 1.72 ns routing
+0.68 ns logic, 4.82 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$right_clk':
-1.20 ns logic, 6.11 ns routing
+0.50 ns logic, 5.74 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge clocks.core_clk_free':
-0.40 ns logic, 1.73 ns routing
+0.40 ns logic, 1.29 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge core_clk':
-0.40 ns logic, 1.71 ns routing
+0.40 ns logic, 1.74 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$left_clk':
-0.40 ns logic, 1.63 ns routing
+0.40 ns logic, 1.50 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$right_clk':
-0.40 ns logic, 0.93 ns routing
+0.40 ns logic, 0.77 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$sys_clk':
 0.40 ns logic, 1.17 ns routing
 ```
 
-Worst clock against its target, $glbnet$left_clk:
+Worst clock against its target, $glbnet$right_clk:
 
 ```
-clk-to-q  0.40  0.40 Source lanes[13].receiver.align.data_TRELLIS_FF_Q_1.Q
-routing  1.06  1.46 Net lanes[13].receiver.align.data[2] (35,73) -> (39,72)
-logic  0.18  1.64 Source lanes[13].receiver.align.crc_match_LUT4_D_Z_LUT4_D_Z_LUT4_Z_D_LUT4_Z_1.F
-routing  0.46  2.10 Net lanes[13].receiver.align.crc_match_LUT4_D_Z_LUT4_D_Z_LUT4_Z_D[1] (39,72) -> (39,72)
-logic  0.18  2.28 Source lanes[13].receiver.align.crc_match_LUT4_D_Z_LUT4_D_Z_LUT4_Z.F
-routing  0.82  3.10 Net lanes[13].receiver.align.crc_match_LUT4_D_Z_LUT4_D_Z[1] (39,72) -> (36,68)
-logic  0.18  3.28 Source lanes[13].receiver.align.crc_match_LUT4_D_Z_LUT4_D_Z_LUT4_D.F
-routing  0.69  3.97 Net lanes[13].receiver.align.crc_match_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z[2] (36,68) -> (37,69)
-logic  0.18  4.16 Source lanes[13].receiver.align.disturbed_LUT4_B_D_LUT4_Z_1.F
-routing  0.45  4.61 Net lanes[13].receiver.align.disturbed_LUT4_B_D[2] (37,69) -> (37,69)
-logic  0.18  4.79 Source lanes[13].receiver.align.disturbed_LUT4_B.F
-routing  0.71  5.50 Net lanes[13].receiver.align.disturbed_LUT4_B_Z[2] (37,69) -> (33,69)
-logic  0.18  5.68 Source lanes[13].receiver.align.lose_LUT4_Z.F
-routing  0.92  6.60 Net lanes[13].receiver.align.framing_LUT4_A_Z[3] (33,69) -> (36,72)
-logic  0.18  6.78 Source lanes[13].receiver.align.framing_LUT4_A_Z_LUT4_C.F
-routing  0.33  7.11 Net lanes[13].receiver.align.centre_phase_TRELLIS_FF_Q_DI_LUT4_Z_D[1] (36,72) -> (36,72)
-logic  0.18  7.29 Source lanes[13].receiver.align.clear_LUT4_Z.F
-routing  0.53  7.82 Net lanes[13].receiver.align.centre_phase_TRELLIS_FF_Q_1_DI_LUT4_Z_C[3] (36,72) -> (37,75)
-logic  0.18  7.99 Source lanes[13].receiver.align.timer_TRELLIS_FF_Q_9_DI_LUT4_Z_B_CCU2C_S1_S0_LUT4_Z.F
-routing  0.89  8.88 Net lanes[13].receiver.align.timer_TRELLIS_FF_Q_1_DI_LUT4_Z_C[2] (37,75) -> (36,76)
-logic  0.18  9.06 Source lanes[13].receiver.align.timer_TRELLIS_FF_Q_4_DI_LUT4_Z.F
-routing  0.12  9.18 Net lanes[13].receiver.align.timer_TRELLIS_FF_Q_4_DI (36,76) -> (36,76)
-setup  0.00  9.18 Source lanes[13].receiver.align.timer_TRELLIS_FF_Q_4.DI
-2.19 ns logic, 6.99 ns routing
+clk-to-q  0.40  0.40 Source lanes[29].receiver.align.tap_TRELLIS_FF_Q_2.Q
+routing  1.44  1.83 Net lane_status[1868] (92,48) -> (92,45)
+logic  0.18  2.01 Source lanes[29].receiver.align.hunting_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_D_Z_LUT4_Z_1_D_LUT4_D_Z_LUT4_Z_1_D_LUT4_C_Z_LUT4_D_B_LUT4_Z.F
+routing  0.47  2.48 Net lanes[29].receiver.align.hunting_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_D_Z_LUT4_Z_1_D_LUT4_D_Z_LUT4_Z_1_D_LUT4_C_Z[0] (92,45) -> (92,45)
+logic  0.18  2.66 Source lanes[29].receiver.align.hunting_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_D_Z_LUT4_Z_1_D_LUT4_D_Z_LUT4_Z_1_D_LUT4_C_Z_LUT4_D_B_LUT4_D.F
+routing  0.46  3.12 Net lanes[29].receiver.align.hunting_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_D_Z_LUT4_Z_1_D_LUT4_D_Z_LUT4_Z_1_D_LUT4_C_Z_LUT4_D_B_LUT4_D_Z[2] (92,45) -> (92,45)
+logic  0.18  3.30 Source lanes[29].receiver.align.hunting_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_D_Z_LUT4_Z_1_D_LUT4_D_Z_LUT4_Z_1_D_LUT4_C_Z_LUT4_D_B_LUT4_D_Z_LUT4_D.F
+routing  1.49  4.79 Net lanes[29].receiver.align.hunting_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_D_Z_LUT4_Z_1_D_LUT4_D_Z_LUT4_Z_1_D_LUT4_C_Z_LUT4_D_B_LUT4_D_Z_LUT4_D_Z[3] (92,45) -> (84,44)
+logic  0.18  4.97 Source lanes[29].receiver.align.hunting_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_D_Z_LUT4_Z_1_D_LUT4_D_Z_LUT4_Z_1_D_LUT4_C_Z_LUT4_D_B_LUT4_D_Z_LUT4_D_Z_LUT4_Z_C_LUT4_D_1_Z_LUT4_Z.F
+routing  0.60  5.57 Net lanes[29].receiver.align.hunting_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_D_Z_LUT4_Z_1_D_LUT4_D_Z_LUT4_Z_1_D_LUT4_C_Z_LUT4_D_B_LUT4_D_Z_LUT4_D_Z_LUT4_Z_C_LUT4_D_1_Z[3] (84,44) -> (84,44)
+logic  0.18  5.76 Source lanes[29].receiver.align.hunting_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_D_Z_LUT4_Z_1_D_LUT4_D_Z_LUT4_Z_1_D_LUT4_C_Z_LUT4_D_B_LUT4_D_Z_LUT4_D_Z_LUT4_Z_C_LUT4_D_1_Z_LUT4_D.F
+routing  1.53  7.28 Net lanes[29].receiver.align.hunting_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_D_Z_LUT4_Z_1_D_LUT4_D_Z_LUT4_Z_1_D_LUT4_C_Z_LUT4_D_B_LUT4_D_Z_LUT4_D_Z_LUT4_Z_C_LUT4_D_1_Z_LUT4_D_Z[3] (84,44) -> (89,48)
+logic  0.18  7.47 Source lanes[29].receiver.align.move_left_TRELLIS_FF_Q_1_DI_LUT4_Z_D_LUT4_Z_B_CCU2C_S0_S1_LUT4_C_Z_LUT4_Z.F
+routing  0.70  8.17 Net lanes[29].receiver.align.move_left_TRELLIS_FF_Q_1_DI_LUT4_Z_D_LUT4_Z_B_CCU2C_S0_CIN_CCU2C_COUT_S1_LUT4_C_Z[2] (89,48) -> (89,48)
+logic  0.18  8.35 Source lanes[29].receiver.align.move_left_TRELLIS_FF_Q_1_DI_LUT4_Z_D_LUT4_Z_B_CCU2C_S0_CIN_CCU2C_COUT_CIN_CCU2C_COUT_S0_LUT4_Z_D_LUT4_Z.F
+routing  0.33  8.68 Net lanes[29].receiver.align.move_left_TRELLIS_FF_Q_1_DI_LUT4_Z_D_LUT4_Z_B_CCU2C_S0_CIN_CCU2C_COUT_CIN_CCU2C_COUT_S0_LUT4_Z_D[2] (89,48) -> (89,48)
+logic  0.18  8.86 Source lanes[29].receiver.align.span_TRELLIS_FF_Q_1_DI_LUT4_Z_D_LUT4_Z_B_CCU2C_S1_A1_CCU2C_S1_CIN_CCU2C_COUT_CIN_CCU2C_COUT_S1_LUT4_Z.F
+routing  0.63  9.49 Net lanes[29].receiver.align.span_TRELLIS_FF_Q_1_DI_LUT4_Z_D_LUT4_Z_B_CCU2C_S1_A1_CCU2C_S1_CIN_CCU2C_COUT_CIN_CCU2C_COUT_S1[3] (89,48) -> (91,48)
+logic  0.18  9.67 Source lanes[29].receiver.align.span_TRELLIS_FF_Q_5_DI_LUT4_Z.F
+routing  0.12  9.79 Net lanes[29].receiver.align.span_TRELLIS_FF_Q_5_DI (91,48) -> (91,48)
+setup  0.00  9.79 Source lanes[29].receiver.align.span_TRELLIS_FF_Q_5.DI
+2.02 ns logic, 7.78 ns routing
 ```
 
 ## Final timing lines
 
 ```
-Max frequency for clock                '$glbnet$left_clk': 108.93 MHz (PASS at 100.00 MHz)
-Max frequency for clock            'clocks.core_clk_free': 237.53 MHz (PASS at 120.00 MHz)
-Max frequency for clock               '$glbnet$right_clk': 113.99 MHz (PASS at 100.00 MHz)
-Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 173.22 MHz (PASS at 125.00 MHz)
-Max frequency for clock                        'core_clk': 130.84 MHz (PASS at 120.00 MHz)
-Max frequency for clock                 '$glbnet$sys_clk': 136.43 MHz (PASS at 125.00 MHz)
+Max frequency for clock                '$glbnet$left_clk': 121.49 MHz (PASS at 100.00 MHz)
+Max frequency for clock            'clocks.core_clk_free': 210.00 MHz (PASS at 120.00 MHz)
+Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 201.86 MHz (PASS at 125.00 MHz)
+Max frequency for clock                        'core_clk': 126.18 MHz (PASS at 120.00 MHz)
+Max frequency for clock               '$glbnet$right_clk': 102.13 MHz (PASS at 100.00 MHz)
+Max frequency for clock                 '$glbnet$sys_clk': 132.36 MHz (PASS at 125.00 MHz)
 ```
 
 ## Setup endpoints
@@ -170,22 +168,22 @@ scripts/setup_paths.py passed. Its table of clock roots, the failing paths of ea
 
 | Clock root | Period ns | Clock nets | Endpoints timed | Failing | Worst slack ns | TNS ns |
 |---|---|---|---|---|---|---|
-| clocks.left_divider/CDIVX | 10.000 | $gbuf$left_clk/CLKO | 13121 of 13349 | 0 | 0.820 | 0.000 |
-| clocks.reference_pll/CLKOS | 8.333 | clocks.core_free/CLKO, clocks.core_gate/CLKO | 73245 of 74038 | 0 | 0.690 | 0.000 |
-| clocks.right_divider/CDIVX | 10.000 | $gbuf$right_clk/CLKO | 16055 of 16314 | 0 | 1.227 | 0.000 |
-| clocks.system_pll/CLKOP | 8.000 | $gbuf$sys_clk/CLKO | 9118 of 9627 | 0 | 0.670 | 0.000 |
-| rgmii_rxc$tr_io/O | 8.000 | $gbuf$rgmii_rxc$TRELLIS_IO_IN/CLKO | 421 of 443 | 0 | 2.227 | 0.000 |
+| clocks.left_divider/CDIVX | 10.000 | $gbuf$left_clk/CLKO | 13121 of 13357 | 0 | 1.769 | 0.000 |
+| clocks.reference_pll/CLKOS | 8.333 | clocks.core_free/CLKO, clocks.core_gate/CLKO | 73245 of 74038 | 0 | 0.408 | 0.000 |
+| clocks.right_divider/CDIVX | 10.000 | $gbuf$right_clk/CLKO | 16055 of 16314 | 0 | 0.209 | 0.000 |
+| clocks.system_pll/CLKOP | 8.000 | $gbuf$sys_clk/CLKO | 9118 of 9627 | 0 | 0.445 | 0.000 |
+| rgmii_rxc$tr_io/O | 8.000 | $gbuf$rgmii_rxc$TRELLIS_IO_IN/CLKO | 421 of 443 | 0 | 3.046 | 0.000 |
 
 ```
 Worst slack of each clock net pair against the critical path that nextpnr reports for it:
 | nextpnr clock pair | nextpnr slack ns | Slack here ns | Result |
 |---|---|---|---|
-| posedge $glbnet$left_clk -> posedge $glbnet$left_clk | 0.820 | 0.820 | agrees, endpoint here lanes[13].receiver.align.timer_TRELLIS_FF_Q_4/DI, nextpnr lanes[13].receiver.align.timer_TRELLIS_FF_Q_4/DI |
-| posedge clocks.core_clk_free -> negedge clocks.core_clk_free | 2.061 | 2.062 | agrees, endpoint here clocks.core_enable_TRELLIS_FF_Q/M, nextpnr clocks.core_enable_TRELLIS_FF_Q/M |
-| posedge $glbnet$right_clk -> posedge $glbnet$right_clk | 1.227 | 1.227 | agrees, endpoint here lanes[24].receiver.align.move_left_TRELLIS_FF_Q_6/DI, nextpnr lanes[24].receiver.align.move_left_TRELLIS_FF_Q_6/DI |
-| posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN -> posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN | 2.227 | 2.227 | agrees, endpoint here system_unit.rx_fifo.base_LUT4_Z_5_D_TRELLIS_FF_Q/DI, nextpnr system_unit.rx_fifo.base_LUT4_Z_5_D_TRELLIS_FF_Q/DI |
-| posedge core_clk -> posedge core_clk | 0.690 | 0.690 | agrees, endpoint here core.stack[4].finder.g_lane[2].yl_op_TRELLIS_FF_Q_3/DI, nextpnr core.stack[4].finder.g_lane[2].yl_op_TRELLIS_FF_Q_3/DI |
-| posedge $glbnet$sys_clk -> posedge $glbnet$sys_clk | 0.670 | 0.670 | agrees, endpoint here clocks.align_stage_TRELLIS_FF_Q_2/DI, nextpnr clocks.align_stage_TRELLIS_FF_Q_2/DI |
+| posedge $glbnet$left_clk -> posedge $glbnet$left_clk | 1.769 | 1.769 | agrees, endpoint here lanes[12].receiver.align.move_left_TRELLIS_FF_Q/DI, nextpnr lanes[12].receiver.align.move_left_TRELLIS_FF_Q/DI |
+| posedge clocks.core_clk_free -> negedge clocks.core_clk_free | 1.786 | 1.786 | agrees, endpoint here clocks.core_enable_TRELLIS_FF_Q/M, nextpnr clocks.core_enable_TRELLIS_FF_Q/M |
+| posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN -> posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN | 3.046 | 3.046 | agrees, endpoint here system_unit.rx_fifo.base_LUT4_Z_5_D_TRELLIS_FF_Q/DI, nextpnr system_unit.rx_fifo.base_LUT4_Z_5_D_TRELLIS_FF_Q/DI |
+| posedge core_clk -> posedge core_clk | 0.408 | 0.408 | agrees, endpoint here core.resolve.removal_TRELLIS_FF_Q_31/DI, nextpnr core.resolve.removal_TRELLIS_FF_Q_31/DI |
+| posedge $glbnet$right_clk -> posedge $glbnet$right_clk | 0.209 | 0.209 | agrees, endpoint here lanes[29].receiver.align.span_TRELLIS_FF_Q_5/DI, nextpnr lanes[29].receiver.align.span_TRELLIS_FF_Q_5/DI |
+| posedge $glbnet$sys_clk -> posedge $glbnet$sys_clk | 0.445 | 0.445 | agrees, endpoint here system_unit.engine.state_TRELLIS_FF_Q_2/DI, nextpnr system_unit.engine.state_TRELLIS_FF_Q_2/DI |
 Run time 29 s.
 ```
 
@@ -194,39 +192,35 @@ Run time 29 s.
 
 ## Clock crossings
 
-scripts/check_crossings.py exit status 1. Its summary, its failures grouped by net with bus indices removed, and the first ten failures:
+scripts/check_crossings.py exit status 0. Its summary, its failures grouped by net with bus indices removed, and the first ten failures:
 
 ```
-check_crossings: 1048 marked crossing bits, 0 unmarked, 35 accepted by rule (gear_rst), 72 block RAMs on two clocks, 41 RTL marks located, 2 failures
-GROUP 1 lanes.receiver.align.aligned_frame_LUT4_C_Z_LUT4_D_Z_LUT4_Z_5_D: routed delay exceeds its static bound
-GROUP 1 lanes.receiver.align.aligned_frame_LUT4_C_Z_LUT4_D_Z_LUT4_Z_1_D: routed delay exceeds its static bound
-FAIL lanes[12].receiver.align.aligned_frame_LUT4_C_Z_LUT4_D_Z_LUT4_Z_5_D[0]: routed delay 20.03 ns exceeds its static bound 20.00 ns
-FAIL lanes[10].receiver.align.aligned_frame_LUT4_C_Z_LUT4_D_Z_LUT4_Z_1_D[0]: routed delay 20.58 ns exceeds its static bound 20.00 ns
+check_crossings: 906 marked crossing bits, 0 unmarked, 35 accepted by rule (gear_rst), 72 block RAMs on two clocks, 40 RTL marks located, 0 failures
 ```
 
 ## Hold
 
 scripts/check_hold.py passed.
 
-check_hold: /var/cache/track-merger/rel2/build/flow/pnr-s3-09314fd86a3b2165/tm_top.sdf, 1980336 lines, 122012 cells, 357929 interconnect arcs, 299933 cell arcs, 113771 register endpoints
+check_hold: /var/cache/track-merger/rel3/build/flow/pnr-s3-4992c1f15b3cd036/tm_top.sdf, 1980642 lines, 122020 cells, 358032 interconnect arcs, 300056 cell arcs, 113779 register endpoints
 
 | Clock | Endpoints checked | Worst hold slack ns | Violations | Without credit ns | Clock arrival ns |
 |---|---|---|---|---|---|
-| clocks.left_divider/CDIVX | 13121 of 13349 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.left_divider/CDIVX | 13121 of 13357 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
 | clocks.reference_pll/CLKOS | 73245 of 74038 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
 | clocks.right_divider/CDIVX | 16055 of 16314 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
 | clocks.system_pll/CLKOP | 9118 of 9627 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
 | rgmii_rxc$tr_io/O | 421 of 443 | 0.361 | 0 | 0.361 | 0.250 to 0.250 |
 
 ```
-Cross-clock: 1121 endpoint paths come from registers of another clock. They are not checked here and are bounded by scripts/check_crossings.py.
+Cross-clock: 979 endpoint paths come from registers of another clock. They are not checked here and are bounded by scripts/check_crossings.py.
   clocks.left_divider/CDIVX -> clocks.reference_pll/CLKOS: 15
   clocks.left_divider/CDIVX -> clocks.right_divider/CDIVX: 25
   clocks.left_divider/CDIVX -> clocks.system_pll/CLKOP: 196
   clocks.reference_pll/CLKOS -> clocks.left_divider/CDIVX: 28
   clocks.reference_pll/CLKOS -> clocks.right_divider/CDIVX: 37
   clocks.reference_pll/CLKOS -> clocks.system_pll/CLKOP: 40
-  clocks.right_divider/CDIVX -> clocks.left_divider/CDIVX: 161
+  clocks.right_divider/CDIVX -> clocks.left_divider/CDIVX: 19
   clocks.right_divider/CDIVX -> clocks.reference_pll/CLKOS: 85
   clocks.right_divider/CDIVX -> clocks.system_pll/CLKOP: 236
   clocks.system_pll/CLKOP -> clocks.left_divider/CDIVX: 95
@@ -238,28 +232,28 @@ No launching register: 852 endpoints are reached only from ports, constants or c
 Distributed RAM: 188 outputs launched by their write clock 0.706 ns after it, from the Trellis database, as the SDF has no arc for them.
 I/O registers: 190 clock-to-output arcs of the SDF cut to 0.281 ns, the smallest in the Trellis database.
 Common path credit: 0 endpoints fail without it and are checked again over every launch register, with the shared part of the two clock paths counted once. A shared SDF segment gives its whole max - min, and pips shared inside one routed clock net give the smallest spread that the Trellis database allows (with routed netlist). The other endpoints keep the figure without credit, which is a lower bound.
-Clock buffer outputs: 62229 of 62233 routed arcs have zero delay in the SDF. nextpnr gives the primary clock network no delay, so these figures hold no skew, insertion delay or credit of that network, and hold between two of its clocks is not shown here.
+Clock buffer outputs: 62237 of 62241 routed arcs have zero delay in the SDF. nextpnr gives the primary clock network no delay, so these figures hold no skew, insertion delay or credit of that network, and hold between two of its clocks is not shown here.
 Worst paths:
 1. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  spy_buffers.lane[3].hold_TRELLIS_FF_Q/CLK
-        0.479  spy_buffers.lane[3].hold_TRELLIS_FF_Q/Q
-        0.740  spy_buffers.lane[3].acknowledge_TRELLIS_FF_Q/M
+        0.150  lanes[9].receiver.align.payload_TRELLIS_FF_Q/CLK
+        0.479  lanes[9].receiver.align.payload_TRELLIS_FF_Q/Q
+        0.740  lanes[9].receiver.align.payload_TRELLIS_FF_Q_4/M
 2. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  left_bridge.captured_TRELLIS_FF_Q/CLK
-        0.479  left_bridge.captured_TRELLIS_FF_Q/Q
-        0.740  left_bridge.bus_valid_TRELLIS_FF_Q/M
+        0.150  lanes[9].receiver.align.delay_move_TRELLIS_FF_Q/CLK
+        0.479  lanes[9].receiver.align.delay_move_TRELLIS_FF_Q/Q
+        0.740  lanes[9].receiver.align.move_trail_TRELLIS_FF_Q_1/M
 3. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[9].receiver.align.word_group_TRELLIS_FF_Q_2/CLK
-        0.479  lanes[9].receiver.align.word_group_TRELLIS_FF_Q_2/Q
-        0.740  lanes[9].receiver.align.word_group_TRELLIS_FF_Q_3/M
+        0.150  lanes[9].receiver.align.crc_TRELLIS_FF_Q_5/CLK
+        0.479  lanes[9].receiver.align.crc_TRELLIS_FF_Q_5/Q
+        0.740  lanes[9].receiver.align.crc_TRELLIS_FF_Q_4/M
 4. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[9].receiver.align.crc_TRELLIS_FF_Q_10/CLK
-        0.479  lanes[9].receiver.align.crc_TRELLIS_FF_Q_10/Q
-        0.740  lanes[9].receiver.align.crc_TRELLIS_FF_Q_9/M
+        0.150  lanes[8].receiver.align.move_trail_TRELLIS_FF_Q_1/CLK
+        0.479  lanes[8].receiver.align.move_trail_TRELLIS_FF_Q_1/Q
+        0.740  lanes[8].receiver.align.move_trail_TRELLIS_FF_Q_2/M
 5. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[8].receiver.align.payload_TRELLIS_FF_Q_12/CLK
-        0.479  lanes[8].receiver.align.payload_TRELLIS_FF_Q_12/Q
-        0.740  lanes[8].receiver.align.payload_TRELLIS_FF_Q_16/M
+        0.150  lanes[8].receiver.align.crc_TRELLIS_FF_Q_10/CLK
+        0.479  lanes[8].receiver.align.crc_TRELLIS_FF_Q_10/Q
+        0.740  lanes[8].receiver.align.crc_TRELLIS_FF_Q_9/M
 ```
 
 ## Placement
