@@ -1,8 +1,71 @@
-# Routed I/O figures of runs BQ, BI, AJ, AF and AH
+# Routed I/O figures of runs BU, BQ, BI, AJ, AF and AH
+
+## Run BU
+
+The interface timing budgets take their routed figures from run BU, seed 3
+of the release run of e2d2d17 (`runs/pnr_seed3.md`). The script ended with
+exit status 0. The other seeds of that run were not read.
+
+```
+python3 scripts/io_timing.py build/flow/pnr-s3-4992c1f15b3cd036/tm_top.sdf
+io_timing: /var/cache/track-merger/rel3/build/flow/pnr-s3-4992c1f15b3cd036/tm_top.sdf, 51 ports, 824 arcs at the ports
+
+| Interface | Arc | Count | Min ns | Max ns | Port of max | Note |
+|---|---|---|---|---|---|---|
+| LVDS inputs, left | delay control | 45 | 0.368 | 3.660 | lane_in[14] |  |
+| LVDS inputs, left | edge clock | 15 | 0.000 | 0.000 | lane_in[0] | zero in the SDF, not timed |
+| LVDS inputs, left | input delay to register | 15 | 0.100 | 0.100 | lane_in[0] | same figure on every arc |
+| LVDS inputs, left | input register to fabric | 225 | 0.324 | 3.442 | lane_in[7] |  |
+| LVDS inputs, left | pad buffer to register | 15 | 0.050 | 0.050 | lane_in[0] | same figure on every arc |
+| LVDS inputs, left | register clock | 15 | 0.000 | 0.000 | lane_in[0] | zero in the SDF, not timed |
+| LVDS inputs, left | register reset | 15 | 2.241 | 4.300 | lane_in[2] |  |
+| LVDS inputs, left | tied input | 15 | 5.974 | 10.603 | lane_in[14] |  |
+| LVDS inputs, right | delay control | 45 | 0.488 | 3.435 | lane_in[28] |  |
+| LVDS inputs, right | edge clock | 15 | 0.000 | 0.000 | lane_in[15] | zero in the SDF, not timed |
+| LVDS inputs, right | input delay to register | 15 | 0.100 | 0.100 | lane_in[15] | same figure on every arc |
+| LVDS inputs, right | input register to fabric | 225 | 0.307 | 3.289 | lane_in[27] |  |
+| LVDS inputs, right | pad buffer to register | 15 | 0.050 | 0.050 | lane_in[15] | same figure on every arc |
+| LVDS inputs, right | register clock | 15 | 0.000 | 0.000 | lane_in[15] | zero in the SDF, not timed |
+| LVDS inputs, right | register reset | 15 | 3.610 | 5.743 | lane_in[16] |  |
+| LVDS inputs, right | tied input | 15 | 0.791 | 3.163 | lane_in[28] |  |
+| LVDS outputs | edge clock | 5 | 0.000 | 0.000 | out_clk | zero in the SDF, not timed |
+| LVDS outputs | fabric to output register | 16 | 1.630 | 2.857 | out_data[3] |  |
+| LVDS outputs | register clock | 5 | 0.000 | 0.000 | out_clk | zero in the SDF, not timed |
+| LVDS outputs | register reset | 5 | 4.032 | 5.194 | out_clk |  |
+| LVDS outputs | register to pad buffer | 5 | 0.100 | 0.100 | out_clk | same figure on every arc |
+| LVDS outputs | tied input | 4 | 1.568 | 2.258 | out_clk |  |
+| RGMII receive | input register to fabric | 11 | 0.517 | 1.166 | rgmii_rxd[2] |  |
+| RGMII receive | pad buffer to register | 5 | 0.050 | 0.050 | rgmii_rx_ctl | same figure on every arc |
+| RGMII receive | pad to clock buffer | 1 | 0.250 | 0.250 | rgmii_rxc |  |
+| RGMII receive | register clock | 5 | 0.000 | 0.000 | rgmii_rx_ctl | zero in the SDF, not timed |
+| RGMII receive | tied input | 5 | 4.365 | 5.205 | rgmii_rxd[0] |  |
+| RGMII transmit | fabric to output register | 10 | 0.575 | 1.454 | rgmii_txd[2] |  |
+| RGMII transmit | register clock | 6 | 0.000 | 0.000 | rgmii_tx_ctl | zero in the SDF, not timed |
+| RGMII transmit | register to pad buffer | 6 | 0.100 | 0.100 | rgmii_tx_ctl | same figure on every arc |
+| RGMII transmit | tied input | 8 | 2.360 | 3.152 | rgmii_txc |  |
+| MDIO | fabric to pad | 2 | 0.603 | 0.929 | mdio |  |
+| MDIO | fabric to pad enable | 1 | 0.427 | 0.550 | mdio |  |
+| MDIO | pad to fabric | 1 | 0.675 | 0.778 | mdio |  |
+| Reference | pad to PLL | 1 | 0.250 | 0.250 | ref_clk |  |
+| Reference | pad to fabric | 1 | 6.655 | 7.509 | ref_clk |  |
+| Oscillator | pad to PLL | 1 | 0.250 | 0.250 | osc_clk |  |
+```
+
+The MDIO figures per pin, from the same arcs (`io_timing.collect`): `mdc`
+fabric to pad 0.603 to 0.801 ns, `mdio` fabric to pad 0.755 to 0.929 ns,
+pad enable 0.427 to 0.550 ns, pad to fabric 0.675 to 0.778 ns.
+
+Against run BQ the largest transfers moved by -0.010 ns (LVDS outputs,
+2.857 ns), -0.183 ns (RGMII receive, 1.166 ns) and -1.051 ns (RGMII
+transmit, 1.454 ns), the left lanes' IDDRX2F outputs by 0.031 ns (3.442 ns)
+and the reference pad to its monitor by 1.453 ns (7.509 ns, still under one
+8 ns system cycle). The MDIO write margins are 245.574 and 245.854 ns and
+the read margins 191.579 and 19.640 ns. Every budget keeps a positive
+margin.
 
 ## Run BQ
 
-The interface timing budgets take their routed figures from run BQ, seed 3
+Until run BU the interface timing budgets took their routed figures from run BQ, seed 3
 of the release run of a9d8532 (`runs/pnr_seed3.md`). The script ended with
 exit status 0. The other seeds of that run were not read.
 
