@@ -59,21 +59,20 @@ only when what it reads has changed. `build/` is never committed.
 
 ## Status
 
-The figures below name the commit or run that made them. The last release
-run was made on commit a9d8532: seeds 3, 1, 2 and 7 of one `make release`
-(runs BQ to BT of `runs/pnr_routing_attempts.md`, records
-`runs/pnr_seed3.md`, `pnr_seed1.md`, `pnr_seed2.md` and `pnr_seed7.md`).
-On a9d8532 the 23 short top-level cases, the coverage, the seeded relock and reset cases, `drift`,
-`full_rate`, `latency_step` on seeds 1 to 4 and the netlist smoke case
-passed (`runs/tb_regression.md`, `runs/tb_seeds.md`).
-
-HEAD differs from a9d8532 in its RTL by 53d4411, which takes `SIDE_OFFSET`
-into one left lane register before the lane adders (known issue 1). That
-change passed lint, the unit tests of the lanes and crossing rules, and
-the cases `smoke`, `relock_left`, `reset_lane_left` and `config_write`. It
-is synthesized but not placed or routed, and the other cases were not run
-on it. The other commits after a9d8532 change records, documents, tests
-and the run report script.
+Release 1.0 is the design of commit e2d2d17 (RTL of 53d4411). Its
+release run is one `make release` from a clean clone of e2d2d17: seeds 3,
+1, 2 and 7, runs BU to BX of `runs/pnr_routing_attempts.md`, records
+`runs/pnr_seed3.md`, `pnr_seed1.md`, `pnr_seed2.md` and `pnr_seed7.md`.
+The committed seed 3 and seeds 2 and 7 meet every clock, hold and crossing;
+seed 1 misses the core clock by 0.07 ns (known issue 1). The hand-off
+document and the interface timing budgets take their routed figures from
+run BU (seed 3). On e2d2d17 the 23 short top-level cases, the coverage,
+the seeded relock and reset cases, `drift`, `full_rate`, `latency_step`
+on seeds 1 to 4 and the netlist smoke case passed (`runs/tb_regression.md`,
+`runs/tb_seeds.md`). The commits after e2d2d17 change records, documents,
+tests and the release scripts (`scripts/pnr_report.py`,
+`scripts/release_check.py`, the `release` target), not the RTL or the flow
+inputs.
 
 ### Met
 
@@ -88,23 +87,23 @@ and the run report script.
   synthesized netlists of the sort, merger, resolution, spy buffers and
   projection in CI.
 - Top-level testbench against the model at the pins, in Verilator: all 23
-  short cases pass on a9d8532, 085c3ac, a63678a, 7f12031 and 992f23d, every output word and header compared with
+  short cases pass on e2d2d17, a9d8532, 085c3ac, a63678a, 7f12031 and 992f23d, every output word and header compared with
   the model, every frame placed at E + 400, every frame summary read at
   least two core cycles after its write, the crossing rules of
   `SIDE_OFFSET` and `gear_rst` asserted, and every relock flagged
   (`runs/tb_regression.md`). The summary spacing monitor was seen to fail a
   summary written two core cycles late. The seven relock and reset cases
-  pass on seeds 1 to 4 on 992f23d, 7f12031, 085c3ac and a9d8532 (`make tb-seeds`,
+  pass on seeds 1 to 4 on 992f23d, 7f12031, 085c3ac, a9d8532 and e2d2d17 (`make tb-seeds`,
   `runs/tb_seeds.md`). The drift
-  case passes on 2c73350, 992f23d, 7f12031, 085c3ac and a9d8532 with every lost frame
+  case passes on 2c73350, 992f23d, 7f12031, 085c3ac, a9d8532 and e2d2d17 with every lost frame
   on the drifting lane's drop counter (`runs/tb_drift.md`). The short four-state run in Icarus shows no unknown
   output after reset (CI).
 - Fixed latency across moves of E: `latency_step` passes on seeds 1 to 4
-  on a9d8532, on seeds 1 to 3 on 2c73350 and on seed 4 on 992f23d, with every step flagged, every frame at E + 400 and the one
+  on a9d8532 and e2d2d17, on seeds 1 to 3 on 2c73350 and on seed 4 on 992f23d, with every step flagged, every frame at E + 400 and the one
   frame at the 40-bit return left out as the specification allows
   (`runs/tb_latency_step.md`).
 - Full-length run: `make full-length` (case `full_rate`) passes on 2c73350
-  (10,017 events), 992f23d, 7f12031 and a9d8532 (10,083 events), at full occupancy on all 30 lanes, every frame
+  (10,017 events), 992f23d, 7f12031, a9d8532 and e2d2d17 (10,083 events), at full occupancy on all 30 lanes, every frame
   at E + 400 and equal to the model, with spy block reads over Ethernet at
   18.216 reads per us against the stated 18.2, in 11 minutes on a loaded
   machine (`runs/tb_full_rate.md`). The lane register slaves have a unit
@@ -115,49 +114,49 @@ and the run report script.
   cases pass on 67c53d5 (`runs/tb_left_alignment.md`).
 - Line coverage: the 23 short cases cover 2,866 of 3,017 RTL lines (95.0%,
   target 90%) on 992f23d, 2,870 of 3,019 (95.1%) on 7f12031, 2,875 of 3,024 on a63678a, 2,879 of 3,026 (95.1%)
-  on 085c3ac and 2,889 of 3,036 (95.2%) on a9d8532 (`runs/tb_coverage.md`).
+  on 085c3ac, 2,889 of 3,036 (95.2%) on a9d8532 and 2,891 of 3,038 (95.2%) on e2d2d17 (`runs/tb_coverage.md`).
 - Netlist smoke test: the smoke case passes on the synthesized netlists of
-  2c73350 (40 events), 992f23d, 7f12031, 085c3ac and a9d8532 (107 events) in Verilator
+  2c73350 (40 events), 992f23d, 7f12031, 085c3ac, a9d8532 and e2d2d17 (107 events) in Verilator
   (`runs/tb_netlist_smoke.md`).
-- The whole device synthesizes, packs, places and routes on the frozen pin
-  list with the floorplan of `flow/floorplan.py`, with no allow-fail or
-  allow-unconstrained option. The route step times every clock at its own
-  target (`flow/route_clocks.py`). On the release run of a9d8532 all four
-  seeds (3, 1, 2 and 7) meet every clock: core 130.8, 131.3, 122.9 and
-  124.5 MHz (target 120), left lane 108.9, 113.5, 106.6 and 105.2 (100),
-  right lane 114.0, 103.0, 109.3 and 114.7 (100), system 136.4, 131.4,
-  135.9 and 144.5 (125), RGMII receive 173.2, 165.1, 181.9 and 171.7
-  (125). It is the first release run in which the committed seed
-  3 meets every clock.
+- Timing closure: the whole device synthesizes, packs, places and routes
+  on the frozen pin list with the floorplan of `flow/floorplan.py`, with no
+  allow-fail or allow-unconstrained option, and the route step times every
+  clock at its own target (`flow/route_clocks.py`). On the release run of
+  e2d2d17 the committed seed 3 (run BU) meets every clock: core 126.2 MHz
+  (target 120), left lane 121.5 (100), right lane 102.1 (100), system
+  132.4 (125), RGMII receive 201.9 (125). Seeds 2 and 7 (runs BW and BX)
+  meet every clock too: core 127.2 and 126.3, left 111.1 and 116.0, right
+  113.7 and 105.8, system 136.2 and 133.9, RGMII receive 175.3 and 192.3.
+  The release condition (`scripts/release_check.py`: the committed seed and
+  at least one other meet every clock and hold, and every seed passes the
+  crossing check) is met.
 - Hold: `scripts/check_hold.py`, with common-path credit, passes on all four
-  seeds of a9d8532, and no register is clocked over fabric routing (every
-  clock arrives on the primary network, which the SDF gives zero delay,
-  known issue 20).
-- Crossings: `scripts/check_crossings.py` passes on seeds 1, 2 and 7 of a9d8532, with
-  all 1,048 marked crossing bits found, no unmarked crossing, the receive
-  FIFO's write reset and the grid detector inside their bounds. Seed 3 fails
-  it on two bits of `SIDE_OFFSET` (known issue 1).
+  seeds of e2d2d17 (worst slack 0.317 to 0.359 ns), and no register is
+  clocked over fabric routing (every clock arrives on the primary network,
+  which the SDF gives zero delay, known issue 20).
+- Crossings: `scripts/check_crossings.py` passes on all four seeds of
+  e2d2d17, with all 906 marked crossing bits found, no unmarked crossing,
+  the receive FIFO's write reset and the grid detector inside their bounds.
+  `SIDE_OFFSET` now crosses in 1.19 to 1.72 ns against its static bound of
+  20.0 ns, and the slowest static crossing is `lane_pos` at 9.72 to 11.23
+  ns.
 - Interface timing budgets for the LVDS inputs and outputs, RGMII, MDIO
   and the reference input are in the specification, every figure marked
-  datasheet, routed, derived or assumed, the routed ones from run BQ (seed
-  3 of a9d8532), and every margin is positive.
+  datasheet, routed, derived or assumed, the routed ones from run BU (seed
+  3 of e2d2d17), and every margin is positive (`runs/io_timing_seed3.md`).
 - Hand-off: `doc/handoff.rst`, generated by `scripts/handoff.py` from run
-  BQ (seed 3 of a9d8532), gives the pin and bank plan, the clock and reset plan and the
+  BU (seed 3 of e2d2d17), gives the pin and bank plan, the clock and reset plan and the
   floorplan; CI checks its pin section against the pin list.
 - CI: 835 passed, 0 failed (one known miss, known issue 10) in 449 s on a clean checkout of 3c90645, and in 433 s on 04413e1. It covers lint of all RTL, the model tests, the pin and interface checks, the hand-off pin section, the unit testbenches and their netlist runs, the lane register map, the top-level smoke case, its loopback and four-state runs and the rule checks of the long cases, the crossing, hold, offset and I/O timing checks on their test designs, the route step's clock targets on a small design, the flow's stall stop and finished-run check, the carry map proof, the floorplan names, fixed sites and region types, the run record parsing, the planted faults and the synthesis with packing of the whole design, with its reset copies kept apart.
 
 ### Open
 
-See the known issues below. In short: on the release run of a9d8532 all
-four seeds meet every clock and hold, and seeds 1, 2 and 7 pass the
-crossing check. Seed 3, the committed seed, fails the crossing check on
-two bits of `SIDE_OFFSET` (20.58 ns against the static bound of 20.0 ns).
-The release condition asks for every clock, hold and
-crossing on the committed seed and one other seed of one `make release`,
-so it is not met. 53d4411 changes the `SIDE_OFFSET` crossing and waits for
-its release run. The built rules of the model miss five of its six merging
-and sort targets. Release 1.0 is not made: it waits for the timing
-closure.
+See the known issues below. In short: seed 1 of the release run misses
+the core clock by 0.07 ns, which the release condition allows; the built
+rules of the model miss five of their six merging and sort targets; the
+core and resolution units miss their out-of-context aims although they meet
+120 MHz in the device; and the interface budgets rest on assumed figures
+that a data sheet or the board must replace.
 
 ## Known issues
 
@@ -166,17 +165,17 @@ not built, with its reason.
 
 | # | Issue | Reason and state |
 |---|---|---|
-| 1 | The committed seed 3 of the release run of a9d8532 (run BQ) fails the crossing check on two bits of `SIDE_OFFSET`, 20.58 and 20.03 ns against the static bound of 20.0 ns. It meets every clock (core 130.8 MHz, left 108.9, right 114.0, system 136.4, RGMII receive 173.2) and hold. Seeds 1, 2 and 7 (runs BR to BT) meet every clock, hold and crossing. | The left lanes took `SIDE_OFFSET` from the right lane registers straight into their frame-end adders, so the crossing carried the route across the device and the adder logic (17.41 to 19.16 ns on the four seeds of 1308332, 18.09 to 19.78 ns on seeds 1, 2 and 7 here). 53d4411 takes it into one left lane register, `side_offset_left`, so the crossing is one route per bit; it is synthesized, not placed or routed. The misses of run BM (the finder's large flag, the right register decode) are gone on every seed (`runs/pnr_routing_attempts.md`). |
+| 1 | Seed 1 of the release run of e2d2d17 (run BV) misses the core clock: 118.96 MHz against 120 (8.41 ns against 8.33 ns). It meets every other clock, hold and every crossing. The committed seed 3 and seeds 2 and 7 meet every clock. | The path is a finder's member RAM output (`st_member`) through four LUTs into the Yl operand select of lane 3 of stack 4, 1.12 ns of logic and 7.29 ns of routing, one route alone 4.5 ns; it was seed 3's worst path in run BQ of a9d8532 too (0.690 ns of slack). The release condition allows one seed other than the committed one to miss. No change was made for it, and whether the member RAM output can be registered inside the finder's cycle budget was not examined. The earlier `SIDE_OFFSET` crossing miss of seed 3 on a9d8532 (20.58 ns against 20.0) is gone since 53d4411 (`runs/pnr_routing_attempts.md`). |
 | 2 | The grid detector's phase bound holds on the routed seeds only because its 14 cells sit on fixed sites. | A 6 by 6 tile region hung the placer's strict legalisation on every seed of 7f12031, and without a constraint seed 7 of 2c73350 routed 2.54 ns against the 2.50 ns bound (`runs/pnr_routing_attempts.md`). |
 | 3 | With the built rules the model reaches a merging efficiency of 96.55% (target at least 99.0%), chains of two with one survivor 95.48% (99.0%), close-pair wrong merges 1.61% (at most 1.0%), particles losing every candidate 0.73% (0.1%) and a truth sort of 97.21% (99.5%) (`runs/model_efficiency.md`). The third attempt's rules reach 98.37%, 98.36%, 0.87% (met), 0.54% and 98.52%, and with the study's combined finder 98.75%, 98.67%, 0.84%, 0.45% and 99.20% (`runs/model_merge_attempt3.md`). | Three attempts: window and weight tuning, finder member rules, and pair weights with exclusive members and a layer test. The remaining misses come from the finder filling a layer whose own tracklet is missing with a close partner's tracklet; with a finder that never mixes, the new merger meets every target. The third attempt is in the model and the specification, marked as not built, and not in the RTL: it would need 32 more EBRs, about 3,450 more logic cells, one more finder cycle and about 2,520 more wires into the middle of the device, where the core clock already misses. Exclusive members also lower the finder efficiency from 94.90% to 93.55%, and the close-pair margin is thin (0.87% and 0.93% on seeds 1 and 2). |
 | 4 | The event that a return of E leaves without a launch has no summary, so its lane drops are not counted in `DROP_COUNT`, and a latency-step bit that the slot reader holds goes to the next launch. After a window without a launch, and after a forward step across the end of the frame period, the tag is taken anew from the lowest source lane, so a wrong tag on that lane drops the event's other lanes. | The return fix (2dfe083) gives no launch to a window whose E is before the one before, and `latency_step` now passes on seeds 1 to 3. No case reads the counters around a return. The tag rule is the same as after every latch of E; `tests/rtl/test_tm_slot_reader_gaps.py` shows the drop with a wrong tag on lane 0. |
 | 5 | The left grid alignment is exact in simulation for any left PLL input delay, and on a device only up to terms that no tool gives: the launch and duty-cycle differences of the grid detector, the lane clock against the edge clock at the IDDRX2F, and drift after lock, which nothing corrects. | Design review L6 and L7. The `PHASESEL` and `PHASEDIR` coding, the step of a VCO eighth on the falling edge of `PHASESTEP` and glitch-free stepping come from the Trellis `ecppll` template only, since no Lattice document was available. The 200 us relock time holds for the models; the device PLL lock time is not known. `align_steps`, `align_fault` and `phase_fault` are not in the register map. The netlist simulation of the detector has no launch delay, so its result there depends on the simulator's order of events. |
 | 6 | The routed left-to-right offset of the LLC PLL input is not known. `scripts/llc_offset.py` fails on every routed run. | nextpnr gives the global net no delay, and the Trellis database has no timing class for any step of it (spine, branch, PLL reference mux). With the left grid alignment the design no longer needs the figure, and `SIDE_OFFSET` stays at its build value of 2. |
-| 7 | `SIDE_OFFSET` may be written only while the left lane domain is in reset, and no register can request that reset. | The left lanes take it without a synchronizer, through `side_offset_left` (marked `static:20.0`) since 53d4411. The rule is asserted in every RTL case and in `tb/unit/lane/tb_side_offset.v`, which fails on a write in traffic; the host must leave the register at its build value. |
+| 7 | `SIDE_OFFSET` may be written only while the left lane domain is in reset, and no register can request that reset. | The left lanes take it without a synchronizer, through `side_offset_left` (marked `static:20.0`, routed in 1.19 to 1.72 ns on the four seeds of e2d2d17) since 53d4411. The rule is asserted in every RTL case and in `tb/unit/lane/tb_side_offset.v`, which fails on a write in traffic; the host must leave the register at its build value. |
 | 8 | The RGMII receive hold margin is 0.903 ns less the primary-network delay T of `rgmii_rxc` to the bank 0 input registers, which nothing bounds. RGMII pad timing assumes the PHY adds the 2 ns clock delays in both directions. | nextpnr writes zero for T and the data pins have no delay element, so the receive budget stays open until T is taken from the data sheet or measured on the board. The PHY setting is a board setting to be confirmed (specification, Interface timing budgets). |
 | 9 | The interface timing budgets rest on assumed figures: sender and cable jitter, the downstream receiver, trace skews, reference jitter, PLL jitter, the DELAYF tap (25 ps, plus or minus 20%) and the VCO range. The LVDS input margin is 0.212 ns with 25 ps taps and 0.012 ns with 30 ps taps. | No ECP5 data sheet was available, so device figures come from the High-Speed I/O Interface technical note and the Trellis cell models, and the rest are marked assumed. The forwarded output clock leaves edge-aligned, so the downstream receiver must add half a bit of delay, to be confirmed with the receiving board. |
 | 10 | An MDIO frame cut short by a system reset is completed by a PHY from the ones of the next preamble: a cut write can put wrong data into a PHY register, and a cut read can leave the PHY driving during the next preamble. | Found by the MDIO unit testbench with a PHY model that keeps its state (`test_mdio_reset_with_phy_state`, a strict expected failure). A system reset comes only from the loss of the system PLL's lock. The specification asks the host to check the PHY registers after a system reset; letting a frame finish through the reset is not built. |
-| 11 | Out-of-context misses: `tm_core` 124.8 and 134.8 MHz against the 160 MHz aim (seeds 1 and 2, e6977f5) and `tm_resolve` 152.5 and 150.4 against 160. | `runs/ooc_tm_core.md`, `ooc_tm_resolve.md`. No sort path is among the core's failing endpoints any more; the worst is a merger's operand select into a multiplier. The resolution needs 49 LUT levels in 11 cycles, its worst paths are routing, per-side copies were slower, and four levels a cycle would add three cycles to `LAT_RESOLVE`; in the device it meets 120 MHz on every seed. `tm_sort` (224.8 to 238.8), `tm_merger` (180.0 to 180.2), `tm_finder` (174.8 to 178.1 on a9d8532), `tm_sys` with `tm_spy` (177.7 to 180.2 against 166), `tm_output` (163.6 to 173.2 against 133), `tm_launch` (205.2, seed 1) and the slot reader (224.8, seed 1) meet their aims. The slot reader's lane number copies and the core register change of 085c3ac were not timed out of context; they were timed only in the release runs of 1308332 and a9d8532. |
+| 11 | Out-of-context misses: `tm_core` 124.8 and 134.8 MHz against the 160 MHz aim (seeds 1 and 2, e6977f5) and `tm_resolve` 152.5 and 150.4 against 160. | `runs/ooc_tm_core.md`, `ooc_tm_resolve.md`. No sort path is among the core's failing endpoints any more; the worst is a merger's operand select into a multiplier. The resolution needs 49 LUT levels in 11 cycles, its worst paths are routing, per-side copies were slower, and four levels a cycle would add three cycles to `LAT_RESOLVE`; in the device it meets 120 MHz on every seed. `tm_sort` (224.8 to 238.8), `tm_merger` (180.0 to 180.2), `tm_finder` (174.8 to 178.1 on a9d8532), `tm_sys` with `tm_spy` (177.7 to 180.2 against 166), `tm_output` (163.6 to 173.2 against 133), `tm_launch` (205.2, seed 1) and the slot reader (224.8, seed 1) meet their aims. The slot reader's lane number copies and the core register change of 085c3ac were not timed out of context; they were timed only in the release runs of 1308332, a9d8532 and e2d2d17. |
 | 12 | Logic exceeds the requirements estimate in some units: lane receiver 491 logic cells per lane out of context (530 with the reset threshold of 9716e2b) against 220, finder 3,551 against 3,000, spy buffers 1,917 against 1,500, Ethernet and register bus 3,644 against 3,000. The whole design needs 155 EBRs against the estimate's 126, and the region copies of the slot checks add about 3,400 FFs. | The lane receiver's remaining excess is the alignment control that every lane carries; one engine per side would align several lanes at once and moves a unit boundary, so it needs a review of the plan first and is not built. |
 | 13 | The latency budget has no pad (merger and resolution 38 cycles against 34 planned). | The longest chain of duplicates needs 24 fixed-point steps. The pipelined slot checks leave two free cycles in the launch stage (`LAT_LAUNCH` can go from 3 to 1 without moving the summary write). |
 | 14 | The netlist smoke test covers only the smoke case on seed 1, in two-state Verilator, before placement and without delays, and the MULT18X18D and DP16KD models it needs are the project's own. | `make netlist-smoke` passes on the netlists of 2c73350, 992f23d, 7f12031 and 085c3ac (`runs/tb_netlist_smoke.md`). A netlist build takes about 10 to 19 minutes, so the whole-design netlist case is not in CI. |
@@ -195,4 +194,4 @@ not built, with its reason.
 | 27 | A merger start while its operand select is still on the differences (a restart at count 5 or later, or a start in the cycle of `done`) squares a difference in slot 0 instead of scaling candidate 0. | `tm_core` starts a merger once per event, at least 48 cycles apart, so the design never does it. |
 | 28 | nextpnr times a MULT18X18D with only its A input registered as if neither input were registered, and it does not time the multiplier's internal path from the pipeline register to the output register. | The projection path registers only A (`runs/ooc_tm_projection.md`). The first is pessimistic, the second is not checked. |
 | 29 | Small synchronous resets are built in LUTs, which costs 1,729 logic cells in the whole design. | nextpnr allows one LSR net per tile, and the placer's legalisation hung on the netlists before the change (`runs/pnr_routing_attempts.md`). |
-| 30 | The annealing refinement of nextpnr can draw sites without end for a cell left outside a region that has few sites of its type. Seed 7 of c3deea5 (run BL) stopped there, twice, with the grid detector on fixed sites. | Found by reading the nextpnr source; 1308332 leaves the block RAMs and multipliers in no region, and seed 7 then placed and routed (runs BP and BT). That this was the cause of run BL's stop was not confirmed, since no stack trace of the stopped run was taken. |
+| 30 | The annealing refinement of nextpnr can draw sites without end for a cell left outside a region that has few sites of its type. Seed 7 of c3deea5 (run BL) stopped there, twice, with the grid detector on fixed sites. | Found by reading the nextpnr source; 1308332 leaves the block RAMs and multipliers in no region, and seed 7 then placed and routed (runs BP, BT and BX). That this was the cause of run BL's stop was not confirmed, since no stack trace of the stopped run was taken. |
