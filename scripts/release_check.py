@@ -32,8 +32,9 @@ def read_status(path):
 
 
 def closes(status):
-    return (status["clocks_met"] is True and status["crossing_status"] == 0 and status["hold_status"] == 0
-            and status["misses"] == [])
+    """The run's own rule (pnr_report.closure_misses) on the stored fields, and no stored miss"""
+    return (status["misses"] == [] and
+            not pnr_report.closure_misses(status["clocks_met"] is True, status["crossing_status"], status["hold_status"]))
 
 
 def release_failures(committed, statuses):

@@ -6,18 +6,14 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
 
+import pnr_report  # noqa: E402
 import release_check  # noqa: E402
 
 
 def status(seed, clocks=True, crossing=0, hold=0):
-    misses = []
-    if not clocks:
-        misses.append("a clock misses its target")
-    if crossing != 0:
-        misses.append(f"check_crossings.py exit status {crossing}")
-    if hold != 0:
-        misses.append("check_hold.py did not run" if hold is None else f"check_hold.py exit status {hold}")
-    return {"seed": seed, "clocks_met": clocks, "crossing_status": crossing, "hold_status": hold, "misses": misses}
+    """A closure status as scripts/pnr_report.py writes it"""
+    return {"seed": seed, "clocks_met": clocks, "crossing_status": crossing, "hold_status": hold,
+            "misses": pnr_report.closure_misses(clocks, crossing, hold)}
 
 
 def test_committed_and_one_other_close():
