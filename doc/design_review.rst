@@ -184,9 +184,9 @@ Findings
        while locked, so every later output frame leaves 403 bit periods
        after its last input frame instead of 400.
      - high
-     - When the latest end has stayed before E for 4,096 frames, E is
-       latched again at that end (Specification, Input end and skew
-       window).
+     - E is latched again at the latest end once every ``END_ENABLE``
+       lane is aligned there, and after 4,096 frames while one is not
+       (Specification, Return rule).
      - ``tests/rtl/test_tm_input_end.py``, ``slip_return``
    * - P3
      - An asynchronous core reset during a reference loss can violate the

@@ -366,10 +366,12 @@ lane 3 flag is set.
 Event tag
 ~~~~~~~~~
 
-The core keeps an expected tag T. At the first event after E is latched, T
-is taken from the lowest-numbered enabled lane that is aligned and has a good
-CRC. It then increments by one per event. A lane whose tag differs from T is
-dropped for that event.
+Every event has an expected tag T. The source lanes of an event are the
+enabled lanes that are aligned, have a good CRC and carry the event's
+number. When more than half of them carry one tag, that tag is T.
+Otherwise T is the held tag, which is the T of the event before plus one.
+An event with neither has tag 0. A lane whose tag differs from T is dropped
+for that event, so a single faulty lane never sets the tag of the others.
 
 Latency budget
 --------------
@@ -1386,13 +1388,18 @@ these steps:
    edge between them, and the edge tap e is their midpoint.
 4. The centre is e + 50 when e is below 64, and e - 50 otherwise, which is
    half of the 100 taps of a bit period on the side with more room. Without
-   an edge the centre is tap 64, and without any good tap the scan repeats.
+   any good tap the scan repeats. A scan with good taps and a failed tap
+   but no edge may have begun before the lane's data, so it is repeated
+   once, and the repeat is allowed again only after the next lock. Without
+   an edge after that the centre is tap 64.
 5. DELAYF is loaded again and moved up to the centre. Three good frames in a
    row there make the lane aligned.
 
 The unit tests align a lane 154 to 202 frames after reset (62 to 81 us).
 Because 128 taps span more than one bit period, the scan always meets at
-least one bit edge when the tap is near its nominal 25 ps.
+least one bit edge when the tap is near its nominal 25 ps. With taps under
+about 20.2 ps a lane can be centred at tap 64 after the repeated scan,
+which takes about 200 frames more.
 
 The delay is moved by one MOVE pulse every two lane cycles, with DIRECTION
 set a cycle earlier. DIRECTION low adds delay, as in the simulation model.
@@ -1634,7 +1641,7 @@ fabric on its own side, and the checks and the payload captures take that
 register, one cycle after the EBR. ``start`` follows exactly
 ``LAT_LAUNCH`` (3) cycles after ``launch``, and each stack's projection
 takes its own registered copy of it (``stack_start``). The lane checks
-run in cycles 2 to 6 after the launch, and ``checked`` is high in cycle 7,
+run in cycles 2 to 11 after the launch, and ``checked`` is high in cycle 12,
 when ``trk_valid``, ``tag``, ``drop_mask``, ``lane_dropped`` and
 ``latency_step`` of the event are loaded. They hold until the next
 ``checked``. A payload word read in cycle t reaches ``trk_word`` in cycle
@@ -1646,13 +1653,41 @@ launch. A hold of 9 cycles would be enough. It is 10, so that the launch
 spacing rule below stays at 15 cycles. Only the projections
 read ``trk_word``, and ``tm_core`` takes the tag and flags at ``checked``.
 
-The checks are pipelined by side. Each lane registers its tag, count and
-source bit from its read register in cycle 2. In cycle 3 each side picks
-the tag of its lowest source lane. In cycle 4 each side takes the choice
-of both sides into its own register, the left side first. In cycle 5
-every lane compares, and in cycle 6 the valid bits are loaded in the
-registers of the stack and the drop mask and tag in those of the lane and
-the unit.
+The checks are pipelined by side, and every path that crosses the device
+runs between two registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 2
+     - each lane registers its tag, count, enable and source bit from its
+       read register
+   * - 3
+     - each side counts its source lanes, and for each tag bit the source
+       lanes with that bit set
+   * - 4
+     - each side copies the other side's counts
+   * - 5
+     - the candidate tag takes each bit that more than half of the source
+       lanes carry
+   * - 6
+     - every lane compares its tag with the candidate
+   * - 7, 8
+     - each side counts its lanes with the candidate, then copies the other
+       side's count
+   * - 9
+     - the candidate is T when more than half of the source lanes carry it,
+       otherwise the held tag is
+   * - 10
+     - every lane is judged
+   * - 11
+     - the valid bits are loaded in the registers of the stack, and the
+       drop mask and tag in those of the lane and the unit
+
+A tag carried by more than half of the source lanes wins every bit vote,
+so the bitwise candidate equals it whenever a majority exists.
 
 The levels and toggles are sampled in the same cycles after the launch as
 before the read register was added, so that a level or toggle that changes
@@ -1661,11 +1696,12 @@ near a launch falls on the same event:
 - ``LANE_ENABLE`` and the synchronized ``aligned`` level of the source bit
   are sampled in cycle 1, because each lane delays its own copy of them by
   one cycle.
-- The synchronized in-window level is sampled in cycle 2, and the enable
-  bit of the drop mask in cycle 3, for the same reason.
+- The synchronized in-window level is sampled in cycle 2, for the same
+  reason. The drop mask takes the enable of cycle 1 too, so a
+  ``LANE_ENABLE`` write never counts a lane that was not taken.
 - The expected tag state (held tag, relatch, step) is sampled in cycle 3,
-  although the comparison that uses it runs in cycle 5, so a latch or step
-  toggle seen in cycle 3 or 4 still goes to the next event.
+  although the decision that uses it comes in cycle 9, so a latch or step
+  toggle seen from cycle 3 on goes to the next event.
 
 This puts three rules on the core timeline, which issues ``launch`` and
 ``event_number``:
@@ -1687,9 +1723,10 @@ A lane is taken for event n when it is enabled in ``LANE_ENABLE``, its
 synchronized ``aligned`` level is set, and its status word shows aligned,
 CRC good, a count of at most four, event number n and the expected tag,
 and its synchronized in-window level from ``tm_input_end`` is set. The
-expected tag follows the Event tag rule: when no tag is held, it is the tag
-of the lowest-numbered lane that is enabled, aligned and CRC good, and an
-event without such a lane has tag 0 and drops every enabled lane. The held
+expected tag follows the Event tag rule, in which the source lanes are
+those with every check above except the count, the in-window level and the
+tag. An event without a majority tag and without a held tag has tag 0 and
+drops every enabled lane. The held
 tag is dropped when ``e_latch_toggle`` changes, that is when E is latched
 after a lock or by the return rule. It is also dropped at a launch whose
 number does not follow that of the launch before (bits 3:0 are compared),
@@ -1697,8 +1734,8 @@ because the window between them may have carried lane frames that no
 launch took. The latch toggle of a return does not cover this case. When E
 was late in the frame before the return (136 in the top-level latency step
 case on seed 2), the last launch at the old E comes after the toggle and
-takes it, and the launch after the return would then expect the tag of the
-event without a launch.
+takes it, and the launch after the return would then hold the tag of the
+event without a launch. A core reset also drops the held tag.
 
 .. list-table::
    :header-rows: 1
@@ -1803,19 +1840,22 @@ Return rule
 ~~~~~~~~~~~
 
 E never moves back while the reference stays locked, except by this rule.
-When the latest end of the ``END_ENABLE`` lanes with d <= W has stayed
-before E at every scan for ``RETURN_FRAMES`` frames (4,096, 1.64 ms), E is
-latched again at that end. ``e_step`` and ``e_return`` are pulsed,
-``e_latch_toggle`` toggles, and ``STEP_COUNT`` is cleared. The wait is
-longer than the default timeout and than a lane's realignment (about 200
-frames), so a lane that drops out for a while and comes back where it was
-does not move E at all.
+When a scan finds the latest end of the ``END_ENABLE`` lanes with d <= W
+before E, and every ``END_ENABLE`` lane was aligned at this scan and the
+one before, E is latched again at that end at the end of the scan. While
+an ``END_ENABLE`` lane is not aligned its end is not known, and E is held
+until the latest end has stayed before E at every scan for
+``RETURN_FRAMES`` frames (4,096, 1.64 ms). That wait is longer than the
+default timeout and than a lane's realignment (about 200 frames), so a
+lane that drops out for a while and comes back where it was does not move
+E at all. At a return ``e_step`` and ``e_return`` are pulsed,
+``e_latch_toggle`` toggles, and ``STEP_COUNT`` is cleared.
 
 Example: every lane is aligned and E = 100. Lane 7 slips and realigns
-ending at 103, so E moves to 103. Lane 7 later realigns at its first
-position, and the latest end is 100 again. After 4,096 frames E returns
-to 100, and later outputs again start 400 bit periods after the last input
-frame instead of 403.
+ending at 103, so E moves to 103. Lane 7 later slips back, fails a few
+frames and realigns at its first position. At the second scan that finds
+it aligned the latest end is 100, E returns to 100, and later outputs
+again start 400 bit periods after the last input frame instead of 403.
 
 Steps and output flags
 ~~~~~~~~~~~~~~~~~~~~~~

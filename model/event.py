@@ -18,8 +18,8 @@ API
     table_written=False, late=False) -> EventResult`` takes the 30 received
     frames of one event (160-bit ints, lane ``6*stack + layer``) and their
     LaneStatus list, and returns every intermediate result.
-    ``relatch()`` is called when E is latched again; the next event then
-    takes a new expected tag. ``expected_tag`` is None until a tag is taken.
+    ``relatch()`` is called when E is latched again; it drops the held tag.
+    ``expected_tag`` is the held tag, None when no tag is held.
 ``EventResult``
     dataclass: ``tag``, ``accepted[30]``, ``dropped[30]``, ``words[30]``
     (payload words of accepted lanes), ``slots[5][24]`` (Projected or None),
@@ -34,15 +34,17 @@ aligned, outside the skew window, carries a stale event number, fails its
 CRC or sync, has a count above four, or carries a tag other than the
 expected tag. The lane-dropped flag is set when any enabled lane is dropped.
 
-Expected tag. When no tag is held, the tag of the lowest-numbered lane that
-is enabled, aligned and has a good CRC and sync is taken; when there is no
-such lane, the event has no tag, every enabled lane is dropped and the
-output frames carry tag 0. A held tag increments by one per event.
+Expected tag. The source lanes are those that are enabled, aligned, carry
+the event's number and have a good CRC and sync. A tag carried by more than
+half of them is the event's tag. Without such a majority the held tag is
+used, and with no held tag the event has no tag, every enabled lane is
+dropped and the output frames carry tag 0. The tag of an event plus one is
+held for the next.
 
 Late result. With ``late`` set the four frames are empty and carry the
 event's tag with only the late flag.
 """
-from collections import namedtuple
+from collections import Counter, namedtuple
 from dataclasses import dataclass
 
 from .finder import find
@@ -150,12 +152,14 @@ class EventPathModel:
         checks = [parse_frame(frame) for frame in frames]
 
         # expected tag
-        if self.expected_tag is None:
-            for lane in range(LANES):
-                if lanes[lane].enabled and lanes[lane].aligned and _frame_good(checks[lane]):
-                    self.expected_tag = checks[lane].header.tag
-                    break
+        votes = Counter(checks[lane].header.tag for lane in range(LANES)
+                        if lanes[lane].enabled and lanes[lane].aligned and lanes[lane].event_match
+                        and _frame_good(checks[lane]))
         tag = self.expected_tag
+        if votes:
+            leader, count = votes.most_common(1)[0]
+            if 2 * count > sum(votes.values()):
+                tag = leader
 
         # lane acceptance
         accepted = []

@@ -295,8 +295,10 @@ module tm_input_end #(
                 step_count <= step_count + 16'd1;
                 below <= {RETURN_BITS{1'b0}};
             end else if (counted && latest < 0) begin
-                // the latest frame has ended before E for RETURN_FRAMES frames, so E is latched again
-                if (below == RETURN_LAST) begin
+                // With every END_ENABLE lane's end known, E follows the latest end at once.
+                // While one is missing, E is held for RETURN_FRAMES frames, so that a
+                // lane realigning at the old end does not move E back and forth.
+                if (all_ready || below == RETURN_LAST) begin
                     e_pos <= e_next;
                     e_step <= 1'b1;
                     e_step_toggle <= ~e_step_toggle;

@@ -368,6 +368,8 @@ module tm_lane_align #(
     reg         lose_pending;
     reg         edge_found;
     reg         have_good;
+    reg         tap_failed;      // a scanned tap gave no good frames
+    reg         rescanned;       // the scan was repeated since the last lock
     reg  [6:0]  last_good;
     reg  [1:0]  last_pos;        // a bit edge moves the position by one
     reg  [15:0] bad_frames;
@@ -438,7 +440,13 @@ module tm_lane_align #(
     wire scan_next   = (hunt_over || scan_good) && mode == M_SCAN && !scan_done;
     wire load_done   = mode == M_LOAD && timer_zero;
     wire centre_step = mode == M_CENTRE && settled;
-    wire centre_load = centre_step && centre_phase == 2'd0 && have_good;
+    // A scan with a failed tap but no edge may have started before the data,
+    // so it is repeated once. A device whose taps span barely one bit period
+    // can miss the edge of a lane that was there throughout, so the repeat is
+    // not made again before the next lock.
+    wire rescan      = centre_step && centre_phase == 2'd0 && have_good && !edge_found && tap_failed
+                       && !rescanned;
+    wire centre_load = centre_step && centre_phase == 2'd0 && have_good && !rescan;
     wire centre_tap0 = centre_step && centre_phase == 2'd1;
     wire centre_move = centre_step && centre_phase[1];
     wire probe_up    = tracking && probe == P_IDLE && move_first && timer_zero && !moving;
@@ -454,7 +462,7 @@ module tm_lane_align #(
     wire shaken      = disturbed || moved;
     wire lose        = tracking && last_word && (lose_pending || (!frame_good && !shaken && bad_run == LOSS_LAST));
     assign restart   = (hunt_over && mode == M_ACQUIRE) || (centre_step && centre_phase == 2'd0 && !have_good)
-                       || lose || mode > M_TRACK;
+                       || rescan || lose || mode > M_TRACK;
 
     wire move_start  = scan_next || centre_move || probe_up || probe_home || probe_low || step_down
                        || step_up || wrap;
@@ -625,6 +633,16 @@ module tm_lane_align #(
             sel <= sel + {{2{~shift_up}}, 1'b1};
 
         // scan record
+        if (rst || load_done)
+            tap_failed <= 1'b0;
+        else if (hunt_over && mode == M_SCAN)
+            tap_failed <= 1'b1;
+
+        if (rst || lock)
+            rescanned <= 1'b0;
+        else if (rescan)
+            rescanned <= 1'b1;
+
         if (rst || load_done) begin
             have_good <= 1'b0;
             edge_found <= 1'b0;

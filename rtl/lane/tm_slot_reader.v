@@ -32,7 +32,7 @@ module tm_slot_reader (
 
     // The lane checks run in cycles 2 to CHECK_CYCLES - 1 after the launch, beside the
     // projections, which take trk_valid only in their load cycle.
-    localparam integer CHECK_CYCLES = 7;
+    localparam integer CHECK_CYCLES = 12;
     localparam integer LOAD_AFTER_LAUNCH = LAT_LAUNCH + LAT_PROJ - 1;
 
     generate
@@ -76,8 +76,8 @@ module tm_slot_reader (
     // The rotation also runs in reset, so a launch in the first cycle after a core reset
     // finds every payload word read.
     reg  [1:0] rotation;
-    reg  [7:1] phase;   // one-hot, cycles 1 to 7 after the launch
-    wire [7:0] steps = {phase, launch};  // launch in bit 0
+    reg  [12:1] phase;   // one-hot, cycles 1 to 12 after the launch
+    wire [12:0] steps = {phase, launch};  // launch in bit 0
 
     initial rotation = 2'd0;
 
@@ -85,15 +85,15 @@ module tm_slot_reader (
 
     always @(posedge clk) begin
         if (rst)
-            phase <= 7'd0;
+            phase <= 12'd0;
         else
-            phase <= {phase[6:1], launch};
+            phase <= {phase[11:1], launch};
         rotation <= rotation + 2'd1;
     end
 
     // A launch whose number does not follow the one before comes after a
     // window that tm_launch left without a launch. That window may have
-    // carried lane frames, so the tag is taken anew, as after a latch of E.
+    // carried lane frames, so the held tag is dropped, as after a latch of E.
     reg [23:0] launch_event;
     reg        renumbered;
 
@@ -136,22 +136,17 @@ module tm_slot_reader (
             hold_count <= hold_count - 4'd1;
 
     // EXPECTED TAG STATE
-    // use_held and stepped are sampled in cycle 3 after the launch, where
-    // the checks were loaded before they were pipelined, although the
-    // checks that use them now run a cycle later. A toggle arriving near a
-    // launch then falls on the same event as before.
+    // The held tag and the step flag are sampled in cycle 3 after the launch,
+    // which fixes the event that a latch or step toggle near a launch falls
+    // on. Both sides decide the tag alike, and side 0's decision drives the
+    // outputs.
     reg        tag_held;
-    reg  [4:0] tag_next;
-    reg        use_held;
     reg        step_taken;
 
-    wire [1:0]     side_found;   // a source lane on the side, or on the left side
-    wire [2*5-1:0] side_first;   // its tag as each side sees it
-    wire [1:0]     side_held;    // use_held and tag_next as each side sees them
-    wire [2*5-1:0] side_next;
-
-    wire       have_tag = use_held || side_found[0];
-    wire [4:0] event_tag = use_held ? tag_next : side_first[4:0];
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [1:0]     side_have;    // the event has an expected tag, side 1's is not read
+    wire [2*5-1:0] side_tag;     // that tag as each side decides it
+    /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clk) begin
         if (rst) begin
@@ -173,20 +168,16 @@ module tm_slot_reader (
             end else if (phase[3]) begin
                 relatch <= 1'b0;
             end
-            if (phase[6] && have_tag)
+            if (phase[11] && side_have[0])
                 tag_held <= 1'b1;
         end
 
-        if (phase[3]) begin
-            use_held <= tag_held && !relatch && !renumbered;
+        if (phase[3])
             step_taken <= stepped;
-        end
 
-        if (phase[6]) begin
-            tag <= have_tag ? event_tag : 5'd0;
+        if (phase[11]) begin
+            tag <= side_have[0] ? side_tag[4:0] : 5'd0;
             latency_step <= step_taken;
-            if (have_tag)
-                tag_next <= event_tag + 5'd1;
         end
     end
 
@@ -196,7 +187,12 @@ module tm_slot_reader (
     // merging the equal copies into one.
     wire [29:0]     source;
     wire [30*5-1:0] lane_tag;
+    wire [29:0]     lane_vote;
     wire [2*20-1:0] side_number;  // bits 23:4 of the launched event's number
+    wire [2*5-1:0]  side_candidate;
+    wire [1:0]      side_major;
+    wire [1:0]      side_held;
+    wire [2*5-1:0]  side_next;
     wire [29:0]     lane_match;
     wire [30*4-1:0] lane_filled;
     wire [30*32-1:0] lane_payload;
@@ -223,14 +219,13 @@ module tm_slot_reader (
             reg [4:0] tag_word;
             reg [2:0] count;
             reg       tag_source;
+            reg       enabled;     // the one enable sample of the event
             reg       good;        // every check but the tag
             reg       held_match;  // tag equals the held expected tag
-            reg       enable;
+            reg       vote;        // source lane with the side's candidate tag
             reg       match;
             reg       drop;
             reg [3:0] filled;      // slots below the count
-
-            wire taken = good && (side_held[SIDE] ? held_match : side_found[SIDE] && tag_word == side_first[5 * SIDE +: 5]);
 
             // The levels are delayed with the read data, so they are
             // sampled in the same cycles after the launch as before.
@@ -243,15 +238,18 @@ module tm_slot_reader (
                 number <= side_number[20 * SIDE +: 20];
             end
 
-            // A slot left from an earlier event must not give the expected
-            // tag, so the event number is checked before the tag is taken.
+            // A slot left from an earlier event must not vote for the expected
+            // tag, so the event number is checked before the tag counts.
             // Bits 3:0 of the number are the slot address and always match.
             // The side loads its number at the launch, and the lane's copy
             // takes it in cycle 1 and holds it from cycle 2, the strobe's.
+            // The enable is sampled here only, so that a LANE_ENABLE write
+            // between the checks cannot count a lane that was not taken.
             always @(posedge clk)
                 if (strobe) begin
                     tag_word <= word[11:7];
                     count <= word[6:4];
+                    enabled <= enable_copy;
                     tag_source <= enable_copy && aligned && word[2] && word[3]
                                   && word[16 +: 20] == number;
                 end
@@ -262,16 +260,17 @@ module tm_slot_reader (
                     held_match <= tag_word == side_next[5 * SIDE +: 5];
                     filled <= {count > 3'd3, count > 3'd2, count > 3'd1, count > 3'd0};
                 end
-                if (phase[4])
-                    enable <= enable_copy;
-                if (phase[5])
-                    match <= taken;
                 if (phase[6])
-                    drop <= enable && !match;
+                    vote <= tag_source && tag_word == side_candidate[5 * SIDE +: 5];
+                if (phase[10])
+                    match <= good && (side_major[SIDE] ? vote : side_held[SIDE] && held_match);
+                if (phase[11])
+                    drop <= enabled && !match;
             end
 
             assign source[g] = tag_source;
             assign lane_tag[5 * g +: 5] = tag_word;
+            assign lane_vote[g] = vote;
             assign lane_match[g] = match;
             assign lane_filled[4 * g +: 4] = filled;
             assign lane_payload[32 * g +: 32] = word[31:0];
@@ -279,74 +278,115 @@ module tm_slot_reader (
         end
     endgenerate
 
-    // LOWEST SOURCE LANE
-    // Each side picks its lowest source lane by a tree of priority pairs in
-    // cycle 3 after the launch. In cycle 4 each side takes the other side's
-    // choice into a register of its own, the left side first, so the only
-    // path that crosses the device is one LUT level between two registers.
-    wire [1:0]     side_any;
-    wire [2*5-1:0] side_tag;
+    // MAJORITY TAG
+    // A tag carried by more than half of the source lanes wins every bit
+    // vote, so the candidate is built bit by bit and then confirmed by a
+    // count of the lanes that carry it. Without a majority the held tag is
+    // used. Each side counts its own lanes and takes the other side's counts
+    // into registers of its own in cycles 4 and 8, so the only paths that
+    // cross the device run between two registers.
+    wire [2*20-1:0] side_ones;
+    wire [2*4-1:0]  side_sources;
+    wire [2*4-1:0]  side_votes;
 
-    genvar c, node;
+    genvar c, b;
     generate
         for (c = 0; c < 2; c = c + 1) begin : side
-            wire [15:0]     any_0 = {1'b0, source[15 * c +: 15]};
-            wire [16*5-1:0] tag_0 = {5'd0, lane_tag[75 * c +: 75]};
-            wire [7:0]      any_1;
-            wire [8*5-1:0]  tag_1;
-            wire [3:0]      any_2;
-            wire [4*5-1:0]  tag_2;
-            wire [1:0]      any_3;
-            wire [2*5-1:0]  tag_3;
+            wire [14:0] side_source = source[15 * c +: 15];
+            wire [14:0] side_vote   = lane_vote[15 * c +: 15];
+            wire [5*4-1:0] ones_now;
 
-            for (node = 0; node < 8; node = node + 1) begin : level_1
-                assign any_1[node]         = any_0[2 * node] | any_0[2 * node + 1];
-                assign tag_1[5 * node +: 5] = any_0[2 * node] ? tag_0[10 * node +: 5] : tag_0[10 * node + 5 +: 5];
-            end
+            for (b = 0; b < 5; b = b + 1) begin : tag_bit
+                wire [14:0] bit_set;
 
-            for (node = 0; node < 4; node = node + 1) begin : level_2
-                assign any_2[node]         = any_1[2 * node] | any_1[2 * node + 1];
-                assign tag_2[5 * node +: 5] = any_1[2 * node] ? tag_1[10 * node +: 5] : tag_1[10 * node + 5 +: 5];
-            end
+                for (k = 0; k < 15; k = k + 1) begin : lane_bit
+                    assign bit_set[k] = side_source[k] && lane_tag[5 * (15 * c + k) + b];
+                end
 
-            for (node = 0; node < 2; node = node + 1) begin : level_3
-                assign any_3[node]         = any_2[2 * node] | any_2[2 * node + 1];
-                assign tag_3[5 * node +: 5] = any_2[2 * node] ? tag_2[10 * node +: 5] : tag_2[10 * node + 5 +: 5];
+                assign ones_now[4 * b +: 4] = ones_of(bit_set);
             end
 
             (* keep *) reg [19:0] number;
-            (* keep *) reg        found;
-            (* keep *) reg [4:0]  first;
-            (* keep *) reg        held;    // use_held for the side's lanes
-            (* keep *) reg [4:0]  next;    // tag_next for the side's lanes
-            reg                   any;
-            reg [4:0]             lowest;
+            (* keep *) reg        held;        // the held tag applies to this event
+            (* keep *) reg [4:0]  next;        // the held tag for the next event
+            (* keep *) reg [19:0] ones;        // source lanes with each tag bit set
+            (* keep *) reg [3:0]  sources;
+            (* keep *) reg [19:0] far_ones;    // the other side's counts
+            (* keep *) reg [3:0]  far_sources;
+            (* keep *) reg [4:0]  candidate;
+            (* keep *) reg [4:0]  total;       // source lanes of both sides
+            (* keep *) reg [3:0]  votes;
+            (* keep *) reg [3:0]  far_votes;
+            (* keep *) reg        major;
+            (* keep *) reg        have;
+            (* keep *) reg [4:0]  event_tag;
+
+            wire [4:0] all_votes = {1'b0, votes} + {1'b0, far_votes};
+
+            integer t;
 
             always @(posedge clk) begin
                 if (launch)
                     number <= event_number[23:4];
                 if (phase[3]) begin
-                    any <= any_3[0] | any_3[1];
-                    lowest <= any_3[0] ? tag_3[4:0] : tag_3[9:5];
+                    ones <= ones_now;
+                    sources <= ones_of(side_source);
                     held <= tag_held && !relatch && !renumbered;
                 end
                 if (phase[4]) begin
-                    found <= side_any[0] | side_any[1];
-                    first <= side_any[0] ? side_tag[4:0] : side_tag[9:5] & {5{side_any[1]}};
+                    far_ones <= side_ones[20 * (1 - c) +: 20];
+                    far_sources <= side_sources[4 * (1 - c) +: 4];
                 end
-                if (phase[6] && have_tag)
+                if (phase[5]) begin
+                    total <= {1'b0, sources} + {1'b0, far_sources};
+                    for (t = 0; t < 5; t = t + 1)
+                        candidate[t] <= {{1'b0, ones[4 * t +: 4]} + {1'b0, far_ones[4 * t +: 4]}, 1'b0}
+                                        > {1'b0, {1'b0, sources} + {1'b0, far_sources}};
+                end
+                if (phase[7])
+                    votes <= ones_of(side_vote);
+                if (phase[8])
+                    far_votes <= side_votes[4 * (1 - c) +: 4];
+                if (phase[9]) begin
+                    major <= {all_votes, 1'b0} > {1'b0, total};
+                    have <= {all_votes, 1'b0} > {1'b0, total} || held;
+                    event_tag <= {all_votes, 1'b0} > {1'b0, total} ? candidate : next;
+                end
+                if (phase[11] && have)
                     next <= event_tag + 5'd1;
             end
 
             assign side_number[20 * c +: 20] = number;
-            assign side_any[c]               = any;
-            assign side_tag[5 * c +: 5]      = lowest;
-            assign side_found[c]             = found;
-            assign side_first[5 * c +: 5]    = first;
-            assign side_held[c]              = held;
-            assign side_next[5 * c +: 5]     = next;
+            assign side_ones[20 * c +: 20]    = ones;
+            assign side_sources[4 * c +: 4]   = sources;
+            assign side_votes[4 * c +: 4]     = votes;
+            assign side_candidate[5 * c +: 5] = candidate;
+            assign side_major[c]              = major;
+            assign side_held[c]               = held;
+            assign side_next[5 * c +: 5]      = next;
+            assign side_have[c]               = have;
+            assign side_tag[5 * c +: 5]       = event_tag;
         end
     endgenerate
+
+    // Balanced sum, so each level is one short carry chain.
+    function [3:0] ones_of;
+        input [14:0] bits;
+        reg   [1:0]  pairs [0:7];
+        reg   [2:0]  quads [0:3];
+        reg   [3:0]  halves [0:1];
+        integer i;
+        begin
+            for (i = 0; i < 7; i = i + 1)
+                pairs[i] = {1'b0, bits[2 * i]} + {1'b0, bits[2 * i + 1]};
+            pairs[7] = {1'b0, bits[14]};
+            for (i = 0; i < 4; i = i + 1)
+                quads[i] = {1'b0, pairs[2 * i]} + {1'b0, pairs[2 * i + 1]};
+            for (i = 0; i < 2; i = i + 1)
+                halves[i] = {1'b0, quads[2 * i]} + {1'b0, quads[2 * i + 1]};
+            ones_of = halves[0] + halves[1];
+        end
+    endfunction
 
     // TRACKLET REGISTERS
     // The payload words and valid bits of a stack's six lanes sit with the
@@ -377,7 +417,7 @@ module tm_slot_reader (
                     always @(posedge clk) begin
                         if (capture[k])
                             words[32 * (4 * g + k) +: 32] <= lane_payload[32 * (6 * s + g) +: 32];
-                        if (phase[6])
+                        if (phase[11])
                             valid[4 * g + k] <= lane_match[6 * s + g] && lane_filled[4 * (6 * s + g) + k];
                     end
                 end

@@ -172,7 +172,7 @@ not built, with its reason.
 | 1 | Seed 1 of the release run of e2d2d17 (run BV) misses the core clock: 118.96 MHz against 120 (8.41 ns against 8.33 ns). It meets every other clock, hold and every crossing. The committed seed 3 and seeds 2 and 7 meet every clock. | The path is a finder's member RAM output (`st_member`) through four LUTs into the Yl operand select of lane 3 of stack 4, 1.12 ns of logic and 7.29 ns of routing, one route alone 4.5 ns; it was seed 3's worst path in run BQ of a9d8532 too (0.690 ns of slack). The release condition allows one seed other than the committed one to miss. No change was made for it, and whether the member RAM output can be registered inside the finder's cycle budget was not examined. The earlier `SIDE_OFFSET` crossing miss of seed 3 on a9d8532 (20.58 ns against 20.0) is gone since 53d4411 (`runs/pnr_routing_attempts.md`). |
 | 2 | The grid detector's phase bound holds on the routed seeds only because its 14 cells sit on fixed sites. | A 6 by 6 tile region hung the placer's strict legalisation on every seed of 7f12031, and without a constraint seed 7 of 2c73350 routed 2.54 ns against the 2.50 ns bound (`runs/pnr_routing_attempts.md`). |
 | 3 | With the built rules the model reaches a merging efficiency of 96.55% (target at least 99.0%), chains of two with one survivor 95.48% (99.0%), close-pair wrong merges 1.61% (at most 1.0%), particles losing every candidate 0.73% (0.1%) and a truth sort of 97.21% (99.5%) (`runs/model_efficiency.md`). The third attempt's rules reach 98.37%, 98.36%, 0.87% (met), 0.54% and 98.52%, and with the study's combined finder 98.75%, 98.67%, 0.84%, 0.45% and 99.20% (`runs/model_merge_attempt3.md`). | Three attempts: window and weight tuning, finder member rules, and pair weights with exclusive members and a layer test. The remaining misses come from the finder filling a layer whose own tracklet is missing with a close partner's tracklet; with a finder that never mixes, the new merger meets every target. The third attempt is in the model and the specification, marked as not built, and not in the RTL: it would need 32 more EBRs, about 3,450 more logic cells, one more finder cycle and about 2,520 more wires into the middle of the device, where the core clock already misses. Exclusive members also lower the finder efficiency from 94.90% to 93.55%, and the close-pair margin is thin (0.87% and 0.93% on seeds 1 and 2). |
-| 4 | The event that a return of E leaves without a launch has no summary, so its lane drops are not counted in `DROP_COUNT`, and a latency-step bit that the slot reader holds goes to the next launch. After a window without a launch, and after a forward step across the end of the frame period, the tag is taken anew from the lowest source lane, so a wrong tag on that lane drops the event's other lanes. | The return fix (2dfe083) gives no launch to a window whose E is before the one before, and `latency_step` now passes on seeds 1 to 3. No case reads the counters around a return. The tag rule is the same as after every latch of E; `tests/rtl/test_tm_slot_reader_gaps.py` shows the drop with a wrong tag on lane 0. |
+| 4 | The event that a return of E leaves without a launch has no summary, so its lane drops are not counted in `DROP_COUNT`, and a latency-step bit that the slot reader holds goes to the next launch. | The return fix (2dfe083) gives no launch to a window whose E is before the one before, and `latency_step` now passes on seeds 1 to 3. No case reads the counters around a return. |
 | 5 | The left grid alignment is exact in simulation for any left PLL input delay, and on a device only up to terms that no tool gives: the launch and duty-cycle differences of the grid detector, the lane clock against the edge clock at the IDDRX2F, and drift after lock, which nothing corrects. | Design review L6 and L7. The `PHASESEL` and `PHASEDIR` coding, the step of a VCO eighth on the falling edge of `PHASESTEP` and glitch-free stepping come from the Trellis `ecppll` template only, since no Lattice document was available. The 200 us relock time holds for the models; the device PLL lock time is not known. `align_steps`, `align_fault` and `phase_fault` are not in the register map. The netlist simulation of the detector has no launch delay, so its result there depends on the simulator's order of events. |
 | 6 | The routed left-to-right offset of the LLC PLL input is not known. `scripts/llc_offset.py` fails on every routed run. | nextpnr gives the global net no delay, and the Trellis database has no timing class for any step of it (spine, branch, PLL reference mux). With the left grid alignment the design no longer needs the figure, and `SIDE_OFFSET` stays at its build value of 2. |
 | 7 | `SIDE_OFFSET` may be written only while the left lane domain is in reset, and no register can request that reset. | The left lanes take it without a synchronizer, through `side_offset_left` (marked `static:20.0`, routed in 1.19 to 1.72 ns on the four seeds of e2d2d17) since 53d4411. The rule is asserted in every RTL case and in `tb/unit/lane/tb_side_offset.v`, which fails on a write in traffic; the host must leave the register at its build value. |
