@@ -521,7 +521,9 @@ System registers
      - ``RELOCK_COUNT``
      - R
      - 0
-     - 31:0 reference losses that have ended since the system reset
+     - 31:0 reference losses that have ended since the system reset. The
+       monitor starts with the reference lost, so the count reads 1 once the
+       reference has been found after a system reset.
    * - 0x000004
      - ``RX_FRAME_COUNT``
      - R
@@ -864,7 +866,9 @@ The board answers ARP and register requests on its RGMII port at 1 Gb/s. A
 request is one UDP datagram to port 50000 of the board's IPv4 address, and
 every accepted request gets exactly one reply. The reply goes to the MAC
 address, IPv4 address and UDP port that the request came from, so the board
-keeps no ARP cache and no state between requests. All fields are big-endian.
+keeps no ARP cache and no state between requests. A reply carries the
+board's MAC and IPv4 addresses as they stand when it is sent, so a request
+that changes them is answered from the new ones. All fields are big-endian.
 
 Receive checks
 ~~~~~~~~~~~~~~
@@ -1035,11 +1039,20 @@ transmitter has sent the last byte of the reply before it, so a reply is
 never overwritten while it is sent.
 
 Reads of system and spy registers, the spy data words included, are issued
-one per system cycle and return in order, so the reply to a block read of n
-such addresses starts about n + 110 system cycles after the request frame
-has arrived. An access through a bridge is issued alone, once every earlier
-access of the operation has returned. A reply of w words is 4w + 54 bytes
-on the line with its preamble, sent at one byte per system cycle.
+one per system cycle and return in order. Every operation also costs about
+25 system cycles of its own, so a single read of such a register takes 26
+system cycles, a write 30 and a block read of n such addresses n + 25. The
+reply to one block read in a minimum-size frame starts about n + 110 system
+cycles after the frame has arrived. An access through a bridge is issued
+alone, once every earlier access of the operation has returned. A reply of
+w words is 4w + 54 bytes on the line with its preamble, sent at one byte per
+system cycle.
+
+The engine reads a request frame at most one byte per system cycle, and no
+faster than the receive FIFO publishes it, which is one byte per receive
+cycle from the end of the frame (see the specification, Receive FIFO). The
+reply is sent only after the last byte of the frame has been read, so every
+byte after the datagram delays it by about one system cycle.
 
 .. list-table::
    :header-rows: 1
@@ -1056,9 +1069,11 @@ on the line with its preamble, sent at one byte per system cycle.
 
 The times count from the end of the first request frame. They come from an
 Icarus run of the ``tm_sys`` unit harness with the two requests sent back to
-back (``runs/tb_spy_freeze.md``). A host that sends a request of at most 364 system or
-spy reads every 20 us is therefore answered before its next request arrives.
-An access to a domain in reset adds 8.19 us for the first TIMEOUT.
+back (``runs/tb_spy_freeze.md``). A host that sends one block read of at most
+364 system or spy addresses every 20 us, in a frame whose only bytes after
+the datagram are the padding to the minimum frame size, is therefore answered
+before its next request arrives. An access to a domain in reset adds 8.19 us
+for the first TIMEOUT.
 
 Spy buffers
 -----------
@@ -1069,8 +1084,12 @@ output lanes 0 to 3. Each buffer is one EBR of 512 words of 36 bits. An event
 is five words, written by the lane's own clock in the order the lane sends
 them, and event slot s holds words 5s to 5s + 4. For an input lane these are
 payload words 0 to 3 and the status word of the frame, as the lane receiver
-defines them. The system clock reads the buffers through the ``SPY_DATA``
-window, two addresses per word.
+defines them. For an output lane they are payload words 0 to 3 as sent, in
+bits 31:0, and a frame record with the layout of the input status word: the
+frame number in 35:12, equal to the event number of the input records of the
+same event, the tag sent in 11:7, the count in 6:4, a one in bit 3, the late
+flag in bit 2 and the lane's two header flags in 1:0. The system clock reads
+the buffers through the ``SPY_DATA`` window, two addresses per word.
 
 Reading a buffer
 ~~~~~~~~~~~~~~~~
@@ -1140,9 +1159,9 @@ Cases on one register or resource
        are in the pipeline
      - Every event that can have read the entry or register during or after
        the write carries the table-written flag (see "Core registers" for
-       the cycles and the open case of the mergers). Those events can have
-       used the old value, the new value or, for a table entry read in the
-       same cycle, undefined data.
+       the cycles and the open case of the mergers). Such an event can have
+       used the old or the new value read by read and field by field, or,
+       for a table entry read in the same cycle, undefined data.
    * - ``LANE_ENABLE``, ``END_ENABLE``, ``ALIGN_TIMEOUT`` or ``SKEW_WINDOW``
        is written while events run
      - The order is free. The value takes effect in its own domain in the

@@ -1177,6 +1177,9 @@ Reset of the system domain alone
   destination cannot match the next request. The other domains, the spy
   buffers and the tables are not affected.
 
+A loss of the system PLL's lock also resets the sequencer and so every
+reference-family domain (see Start-up and relock sequence).
+
 Reset of the RGMII receive domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1737,6 +1740,10 @@ case on seed 2), the last launch at the old E comes after the toggle and
 takes it, and the launch after the return would then hold the tag of the
 event without a launch. A core reset also drops the held tag.
 
+The first event launched after E is latched following a right lane reset
+can drop enabled lanes that the scan has not yet put in the window. It
+carries the lane-dropped flag, and its drops count in ``DROP_COUNT``.
+
 .. list-table::
    :header-rows: 1
 
@@ -1828,7 +1835,9 @@ bit periods, and W is ``SKEW_WINDOW`` (at most 79).
      - an ``END_ENABLE`` lane moves E forward to its own end
    * - d > W
      - the lane is outside, its in-window level is clear, and it is dropped
-       for every event until it realigns inside
+       for every event until a scan finds it inside the window, after it
+       realigns or, for an ``END_ENABLE`` lane, after ``SKEW_WINDOW`` is
+       raised over it
 
 A forward step is taken once, at the end of the scan that found the late
 lane, and goes to the latest such end. The lane is inside the window from
@@ -2076,7 +2085,12 @@ On loss the core clock gate closes first. One step later every
 reference-family reset is asserted and both edge clocks stop, and one step
 after that both PLLs and the dividers are reset. The sequencer then returns
 to hold. The first event after the core reset is released following a loss
-carries the reference relock flag.
+carries the reference relock flag. The first event after power-up carries
+it only when the start-up sequence has gone to loss.
+
+A loss of the system PLL's lock also resets the sequencer, which restarts
+every reference-family domain from hold as after a reference loss. The
+first event after it can carry the relock flag or not.
 
 Divider phase check
 ~~~~~~~~~~~~~~~~~~~
@@ -2611,9 +2625,11 @@ flip-flops.
 
 The block RAM outputs (``frame_fields`` and ``track_word``) are read only
 into fabric registers, because their clock-to-output time is 4.26 ns
-without the output register. The frame record on the spy port holds the
-frame number, the tag sent, the count, a one, the late flag and the lane's
-two header flags.
+without the output register. The frame record on the spy port has the
+layout of the input status word: the frame number in 35:12, equal to the
+event number of the input records of the same event, the tag sent in 11:7,
+the count in 6:4, a one in bit 3, the late flag in bit 2 and the lane's two
+header flags in 1:0.
 
 Summary schedule
 ~~~~~~~~~~~~~~~~

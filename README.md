@@ -186,7 +186,7 @@ not built, with its reason.
 | 15 | The full-length case does not compare the streamed spy data, sends no register traffic through the bridges at rate, and reads back only input lane 22 frozen. | The buffers are not frozen while they are read (`runs/tb_full_rate.md`). `host.parse_results` reads the words past the end of a truncated reply as zeros; the new rate judge guards against it, the open-length checks (sweep, peek) do not. |
 | 16 | Only the seven relock and reset cases and `latency_step` ran on testbench seeds 1 to 4 (on 2c73350 and 992f23d); the other 16 cases ran on seed 1 only. | The seeded runs take about 25 minutes beside other work; the short cases draw their lane phases from seed 1 alone. Since ec5d1ac the output starts about 26 us earlier, so the cases compare more events per lock than on 2c73350 (smoke 106 against 41). |
 | 17 | A backward move of E (the return rule) drops one output frame instead of sending the frame it cuts short. | The specification allows it, and the frame is flagged. |
-| 18 | The specification does not say from which event a configuration write is certain to take effect, nor whether one request that writes several registers can leave an event with a mix of old and new values. | `config_write` writes one register per request and treats every unflagged event after the flagged ones as having the new values (`runs/tb_config_write.md`). |
+| 18 | The specification does not say from which event a configuration write is certain to take effect. | `config_write` writes one register per request and treats every unflagged event after the flagged ones as having the new values (`runs/tb_config_write.md`). |
 | 19 | `stale_slot` holds lane 0's lane buffer write enable low by force while the lane stays aligned; no cause at the pins is known. | The slot reader drops the lane, also where the stale tag matches, on seeds 1 to 4 (`runs/tb_stale_slot.md`). |
 | 20 | The hold check does not tell clock edges apart, credits shared routes only between flip-flop clock pins, and nextpnr's SDF gives every arc of the primary clock network zero delay. The path from the negedge `core_enable` register to the core clock gate's `CE` is not checked. | The first is pessimistic by half a period between opposite edges (the `core_enable` register shows 0.033 ns). The `CE` path must settle within half a core period (4.17 ns) less the difference of the two DCCA insertion delays, which no tool gives. |
 | 21 | The reference monitor assumes a reference duty cycle of 32% to 68%, and the reference pin into its synchronizer has no clock domain in the crossing check. | The pin is sampled as data by the system clock, so no register is clocked over fabric routing; the crossing check gives top-level pins no domain. |
