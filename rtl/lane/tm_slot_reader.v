@@ -168,8 +168,8 @@ module tm_slot_reader (
             end else if (phase[3]) begin
                 relatch <= 1'b0;
             end
-            if (phase[11] && side_have[0])
-                tag_held <= 1'b1;
+            if (phase[11])
+                tag_held <= side_have[0];
         end
 
         if (phase[3])

@@ -8,7 +8,7 @@ SOURCES = ["tb/unit/lane/tb_tm_input_end_returns.v", "rtl/lane/tm_input_end.v"]
 TOP = "tb_tm_input_end_returns"
 
 
-def test_returns_resets_and_slot_zero():
+def test_returns_holds_resets_and_slot_zero():
     log = icarus("tm_input_end_returns", SOURCES, TOP)
     assert passed(log, "tm_input_end"), log
 
@@ -24,7 +24,13 @@ FAULTS = {
     # the wait goes on while the latest end is back at E
     "wait_not_cleared": ("            end else begin\n                below <= {RETURN_BITS{1'b0}};\n            end\n",
                          "            end\n",
-                         "FAIL E before the first return"),
+                         "FAIL E while lane 8 is down"),
+    # E held for RETURN_FRAMES although every lane is aligned
+    "return_always_held": ("if (all_ready || below == RETURN_LAST) begin\n", "if (below == RETURN_LAST) begin\n",
+                           "FAIL E after lane 20 moved back"),
+    # E returns at once although an END_ENABLE lane is down
+    "return_never_held": ("if (all_ready || below == RETURN_LAST) begin\n", "if (1'b1) begin\n",
+                          "FAIL E held for lane 4"),
     # the latch toggle kept through a reset
     "toggle_kept_in_reset": ("            e_latch_toggle <= 1'b0;\n            e_step_toggle <= 1'b0;\n",
                              "            e_step_toggle <= 1'b0;\n",

@@ -1,10 +1,11 @@
 import os
 import random
+import re
 
 import pytest
 
 from model.frame import build_frame, pack_header
-from rtl_sim import ROOT, build_dir, icarus, passed, verilator
+from rtl_sim import ROOT, broken_copy, build_dir, icarus, passed, verilator
 
 SOURCES = ["tb/unit/lane/tb_tm_lane_rx.v", "sim/primitives/DELAYF.v", "sim/primitives/IDDRX2F.v",
            "rtl/lane/tm_lane_rx.v", "rtl/lane/tm_lane_align.v", "rtl/common/tm_crc16.v"]
@@ -24,9 +25,16 @@ def frame_file(tag, frames=1200, seed=1):
     return os.path.relpath(path, ROOT)
 
 
-def run(tag, **settings):
-    args = [f"frames_file={frame_file(tag)}"] + [f"{key}={value}" for key, value in settings.items()]
-    return icarus("tm_lane_rx", SOURCES, "tb_tm_lane_rx", plusargs=args, tag=tag)
+def run(tag, sources=SOURCES, folder=None, **settings):
+    frames = max(1200, settings.get("frames", 0))
+    args = [f"frames_file={frame_file(tag, frames)}"] + [f"{key}={value}" for key, value in settings.items()]
+    return icarus("tm_lane_rx", sources, "tb_tm_lane_rx", plusargs=args, tag=tag, folder=folder)
+
+
+def alignment(log):
+    found = re.search(r"^aligned at frame (\d+), tap (\d+), edge (\d+), scans (\d+), frame_pos (\d+)$", log, re.M)
+    assert found, log[-3000:]
+    return dict(zip(("frame", "tap", "edge", "scans", "frame_pos"), map(int, found.groups())))
 
 
 CASES = {
@@ -75,3 +83,31 @@ def test_early_probe_move_is_reported():
 def test_missing_wrap_is_reported():
     log = run("no_wrap", phase_ps=1700, frames=400, want_wrap=1)
     assert "FAIL no delay wrap" in log and not passed(log, "tm_lane_rx"), log
+
+
+# LATE SENDER
+# A sender that starts while the receiver scans shows good taps only past
+# its bit edge, and the scan sees no edge. The lane must scan again and
+# align at the frame_pos of a lane of the same phase that was there from
+# power-up. At phase 500 the lone scan would centre at tap 64 one bit early.
+@pytest.mark.parametrize("phase, start", [(500, 300), (500, 350), (1700, 150)])
+def test_late_sender_aligns_at_a_bit_edge(phase, start):
+    first = run(f"from_start_{phase}_{start}", phase_ps=phase, frames=500)
+    assert passed(first, "tm_lane_rx"), first[-3000:]
+    log = run(f"late_{phase}_{start}", phase_ps=phase, frames=start + 900, start_frame=start, align_limit=start + 600,
+              want_edge=1, want_pos=alignment(first)["frame_pos"])
+    assert passed(log, "tm_lane_rx"), log[-3000:]
+
+
+# SMALL TAPS
+# With 20 ps taps the 124 scanned taps span just under one bit period. At
+# phase 0 the bit edge lies at tap 2 and 127, so the taps next to it fail
+# under jitter and every good tap shows the same position. The scan is
+# repeated once and the lane then centres at tap 64.
+def test_small_taps_without_an_edge_align_after_one_repeat():
+    folder = build_dir("tm_lane_rx_small_taps")
+    sources = broken_copy(folder, SOURCES, "sim/primitives/DELAYF.v", "localparam integer TAP_PS = 25;",
+                          "localparam integer TAP_PS = 20;")
+    log = run("small_taps", sources=sources, folder=folder, phase_ps=0, jitter_ps=150, frames=900, align_limit=600,
+              want_edge=0, want_tap=64, want_scans=2)
+    assert passed(log, "tm_lane_rx"), log[-3000:]

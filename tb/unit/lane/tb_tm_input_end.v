@@ -69,7 +69,7 @@ module tb_tm_input_end;
         check("window of lane 20 back", in_window[20], 1);
         check("returns inside", return_count, 1);
 
-        // lane 7 returns to 100, so the latest end stays before E from the drop on and E is latched again
+        // lane 7 returns to 100 while lane 29 is still dead, so E is held for RETURN_FRAMES before it returns
         lane_aligned[7] = 1'b0;
         wait_frames(3);
         align(7, 100);

@@ -17,6 +17,7 @@
     // DUT
     reg  [29:0]     lane_aligned = 30'd0;
     reg  [30*8-1:0] lane_pos = 0;
+    reg  [29:0]     end_enable = 30'h3FFF_FFFF;
     wire            e_valid;
     wire [7:0]      e_pos;
     wire            e_step;
@@ -35,7 +36,7 @@
         .slot_count(slot_count),
         .lane_aligned(lane_aligned),
         .lane_pos(lane_pos),
-        .end_enable(30'h3FFF_FFFF),
+        .end_enable(end_enable),
         .align_timeout(16'd20),
         .skew_window(8'd16),
         .side_offset(8'hFB),

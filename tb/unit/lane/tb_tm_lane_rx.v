@@ -24,6 +24,12 @@ module tb_tm_lane_rx;
     integer want_wrap;
     integer use_e;
     integer reset_frame;
+    integer start_frame;
+    integer align_limit;
+    integer want_edge;
+    integer want_tap;
+    integer want_scans;
+    integer want_pos;
 
     initial begin
         if (!$value$plusargs("frames_file=%s", frame_file)) frame_file = "frames.mem";
@@ -37,6 +43,12 @@ module tb_tm_lane_rx;
         if (!$value$plusargs("want_wrap=%d", want_wrap)) want_wrap = 0;
         if (!$value$plusargs("use_e=%d", use_e)) use_e = 0;
         if (!$value$plusargs("reset_frame=%d", reset_frame)) reset_frame = -1;
+        if (!$value$plusargs("start_frame=%d", start_frame)) start_frame = 0;
+        if (!$value$plusargs("align_limit=%d", align_limit)) align_limit = 400;
+        if (!$value$plusargs("want_edge=%d", want_edge)) want_edge = 1;
+        if (!$value$plusargs("want_tap=%d", want_tap)) want_tap = -1;
+        if (!$value$plusargs("want_scans=%d", want_scans)) want_scans = -1;
+        if (!$value$plusargs("want_pos=%d", want_pos)) want_pos = -1;
     end
 
     reg [159:0] frame_mem [0:MAX_FRAMES-1];
@@ -142,7 +154,8 @@ module tb_tm_lane_rx;
                 end
                 if (when > $time)
                     #(when - $time);
-                lane = bits[159 - k];
+                // a sender that starts late keeps the timing of the frames it did not send
+                lane = n >= start_frame && bits[159 - k];
                 if (k == 0)
                     frame_lost[n] = 1'b0;
                 if (k == 0 || dut.delay.tap < tap_low[n])
@@ -239,11 +252,29 @@ module tb_tm_lane_rx;
         end
     end
 
+    // SCANS BEFORE THE FIRST ALIGNMENT
+    // Every scan ends at tap 124, and the centring never goes past 113.
+    integer scans = 0;
+    integer scan_tap = 0;
+    integer scans_at_align = -1;
+    integer edge_at_align = -1;
+    integer tap_at_align = -1;
+
+    always @(posedge clk) begin
+        if (align_frame < 0 && dut.delay.tap >= 124 && scan_tap < 124)
+            scans = scans + 1;
+        scan_tap = dut.delay.tap;
+    end
+
     always @(posedge clk) begin
         if (aligned && align_frame < 0) begin
             align_frame = ($time - T0) / FRAME_PS;
             pos_at_align = frame_pos;
-            $display("aligned at frame %0d, tap %0d", align_frame, status[14:8]);
+            scans_at_align = scans;
+            edge_at_align = status[4];
+            tap_at_align = status[14:8];
+            $display("aligned at frame %0d, tap %0d, edge %0d, scans %0d, frame_pos %0d", align_frame,
+                     status[14:8], status[4], scans, frame_pos);
             drift_sign = status[14:8] < 64 ? 1 : -1;
             drift_start_ps = $time + 20 * FRAME_PS;
             if (use_e) begin
@@ -480,8 +511,24 @@ module tb_tm_lane_rx;
             $display("FAIL no probe checked");
             errors = errors + 1;
         end
-        if (align_frame < 0 || align_frame > 400) begin
-            $display("FAIL no alignment within 400 frames");
+        if (align_frame < 0 || align_frame > align_limit) begin
+            $display("FAIL no alignment within %0d frames", align_limit);
+            errors = errors + 1;
+        end
+        if (align_frame >= 0 && want_edge >= 0 && edge_at_align != want_edge) begin
+            $display("FAIL aligned with edge found %0d, expected %0d", edge_at_align, want_edge);
+            errors = errors + 1;
+        end
+        if (align_frame >= 0 && want_tap >= 0 && tap_at_align != want_tap) begin
+            $display("FAIL aligned at tap %0d, expected %0d", tap_at_align, want_tap);
+            errors = errors + 1;
+        end
+        if (align_frame >= 0 && want_scans >= 0 && scans_at_align != want_scans) begin
+            $display("FAIL aligned after %0d scans, expected %0d", scans_at_align, want_scans);
+            errors = errors + 1;
+        end
+        if (align_frame >= 0 && want_pos >= 0 && pos_at_align != want_pos) begin
+            $display("FAIL aligned with frame_pos %0d, expected %0d", pos_at_align, want_pos);
             errors = errors + 1;
         end
         if (checked < frames - align_frame - 40 - 220 * resets) begin

@@ -3,6 +3,7 @@
 module tb_tm_slot_reader;
 
     parameter integer EVENTS = 48;
+    parameter integer CHECK_CYCLES = 12;  // launch to checked
 
 `include "tm_budget.vh"
 
@@ -13,6 +14,7 @@ module tb_tm_slot_reader;
     integer jitter;   // random level and toggle changes, checked against the reference only
     integer seed;
     integer late_number;  // event number changed exactly four cycles before each launch
+    integer toggle_lane;  // lane whose enable is written once per launch period, -1 for none
 
     initial begin
         if (!$value$plusargs("stim=%s", stim_file)) stim_file = "stim.mem";
@@ -22,6 +24,7 @@ module tb_tm_slot_reader;
         if (!$value$plusargs("jitter=%d", jitter)) jitter = 0;
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         if (!$value$plusargs("late_number=%d", late_number)) late_number = 0;
+        if (!$value$plusargs("toggle_lane=%d", toggle_lane)) toggle_lane = -1;
     end
 
     // write, aligned, in window, enabled, status word, payload words 0 to 3
@@ -152,6 +155,7 @@ module tb_tm_slot_reader;
     integer loaded = 0;    // events whose checks were loaded
     integer compared = 0;  // events compared with the reference
     integer gaps = 0;      // events written without a launch
+    integer toggled_taken = 0;  // events that took the written lane
     integer launch_cycle = -1;
     integer core_cycles = 0;
     reg [167:0] item;
@@ -205,6 +209,18 @@ module tb_tm_slot_reader;
         if (jitter != 0 && ($random(seed) & 3) == 0)
             lane_enable[$unsigned($random(seed)) % 30] <= $random(seed);
 
+    // ENABLE WRITES AGAINST THE LAUNCH
+    // The write of each period comes one cycle later every second event, so
+    // that every offset from the launch meets a write in both directions.
+    integer periods = 0;
+
+    always @(posedge core_clk) begin
+        if (launch)
+            periods <= periods + 1;
+        if (toggle_lane >= 0 && periods > 0 && since_launch == 1 + ((periods - 1) / 2) % spacing)
+            lane_enable[toggle_lane] <= ~lane_enable[toggle_lane];
+    end
+
     initial begin
         repeat (10) @(posedge core_clk);
         rst <= 1'b0;
@@ -232,7 +248,8 @@ module tb_tm_slot_reader;
                 item = stim[31 * n + k];
                 lane_aligned[k] <= item[166];
                 lane_in_window[k] <= item[165];
-                lane_enable[k] <= item[164];
+                if (k != toggle_lane)
+                    lane_enable[k] <= item[164];
             end
             if (wanted[n][35])
                 e_latch_toggle <= ~e_latch_toggle;
@@ -284,6 +301,8 @@ module tb_tm_slot_reader;
         $display("launch spacing %0d, closest %0d", spacing, closest);
         $display("compared %0d events with the reference%0s", compared,
                  spacing >= 16 ? "" : ", their words not");
+        if (toggle_lane >= 0)
+            $display("lane %0d taken in %0d of %0d events", toggle_lane, toggled_taken, loaded);
         if (checked != events || loaded != events || compared != events - gaps) begin
             $display("FAIL %0d of %0d events started, %0d loaded, %0d compared", checked, events, loaded, compared);
             errors = errors + 1;
@@ -353,7 +372,7 @@ module tb_tm_slot_reader;
     // lane checks against the model, held until the next load
     always @(posedge core_clk) begin
         if (checks_loaded) begin
-            if (since_launch != 7) begin
+            if (since_launch != CHECK_CYCLES) begin
                 $display("FAIL event %0d checks loaded %0d cycles after the launch", loaded, since_launch);
                 errors = errors + 1;
             end
@@ -367,8 +386,10 @@ module tb_tm_slot_reader;
             for (lane_index = 0; lane_index < 30 && jitter == 0; lane_index = lane_index + 1) begin
                 item = stim[31 * loaded + lane_index];
                 status = item[163:128];
+                // The written lane may be taken or not, but with all of its slots or none.
                 for (slot = 0; slot < 4; slot = slot + 1) begin
-                    valid_want = !want[lane_index] && item[164] && slot < status[6:4];
+                    valid_want = !want[lane_index] && slot < status[6:4]
+                                 && (lane_index == toggle_lane ? |trk_valid[4 * lane_index +: 4] : item[164]);
                     if (trk_valid[4 * lane_index + slot] !== valid_want) begin
                         $display("FAIL event %0d lane %0d slot %0d valid %b", loaded, lane_index, slot,
                                  trk_valid[4 * lane_index + slot]);
@@ -376,6 +397,8 @@ module tb_tm_slot_reader;
                     end
                 end
             end
+            if (toggle_lane >= 0 && |trk_valid[4 * toggle_lane +: 4])
+                toggled_taken = toggled_taken + 1;
             hold_outputs;
             loaded = loaded + 1;
             while (loaded < events && wanted[loaded][38])

@@ -1,4 +1,4 @@
-// Slot reader of commit b3bf8a5 with the tag taken anew after a gap in the launch numbers, the reference for the pipelined lane checks.
+// Slot reader of commit b3bf8a5 with the majority tag and one enable sample per event, the reference for the pipelined lane checks.
 module tm_slot_reader_reference (
     input  wire             clk,
     input  wire             rst,
@@ -156,11 +156,11 @@ module tm_slot_reader_reference (
     endgenerate
 
     // LANE CHECKS
-    // The tag of the lowest source lane is registered in the first check cycle and compared
-    // with every lane's tag in the second, from two copies of the register to halve the fanout.
+    // The tag carried by more than half of the source lanes is registered in the first check
+    // cycle and compared with every lane's tag in the second.
     reg  [29:0] lane_good;       // every check but the tag
-    reg  [29:0] held_match;      // tag equals the held expected tag
     reg  [29:0] tag_source;      // may give the expected tag, taken with the status word
+    reg  [29:0] enable_sample;   // LANE_ENABLE at the status strobe, for taking and the drop mask
     wire [29:0] lane_match;
     wire [30*5-1:0] lane_tag;
     wire [30*3-1:0] lane_count;
@@ -169,91 +169,69 @@ module tm_slot_reader_reference (
     reg  [4:0] tag_next;
     wire       use_held = tag_held && !relatch && !renumbered;
 
-    reg              first_found;
-    (* keep *) reg [4:0] first_tag_low;
-    (* keep *) reg [4:0] first_tag_high;
+    reg        major_found;
+    reg  [4:0] major_tag;
 
-    // LOWEST SOURCE LANE
-    // Each side picks its lowest source lane by a tree of priority pairs and
-    // the left side goes first, so that no select chain crosses the device.
-    wire [1:0]     side_any;
-    wire [2*5-1:0] side_tag;
+    // MAJORITY TAG
+    integer votes;
+    integer sources;
+    integer value;
+    integer voter;
+    reg     found_now;
+    reg [4:0] major_now;
 
-    genvar c, node;
-    generate
-        for (c = 0; c < 2; c = c + 1) begin : side
-            wire [15:0]     any_0 = {1'b0, tag_source[15 * c +: 15]};
-            wire [16*5-1:0] tag_0 = {5'd0, lane_tag[75 * c +: 75]};
-            wire [7:0]      any_1;
-            wire [8*5-1:0]  tag_1;
-            wire [3:0]      any_2;
-            wire [4*5-1:0]  tag_2;
-            wire [1:0]      any_3;
-            wire [2*5-1:0]  tag_3;
-
-            for (node = 0; node < 8; node = node + 1) begin : level_1
-                assign any_1[node]         = any_0[2 * node] | any_0[2 * node + 1];
-                assign tag_1[5 * node +: 5] = any_0[2 * node] ? tag_0[10 * node +: 5] : tag_0[10 * node + 5 +: 5];
+    always @(*) begin
+        sources = 0;
+        for (voter = 0; voter < 30; voter = voter + 1)
+            sources = sources + tag_source[voter];
+        found_now = 1'b0;
+        major_now = 5'd0;
+        for (value = 0; value < 32; value = value + 1) begin
+            votes = 0;
+            for (voter = 0; voter < 30; voter = voter + 1)
+                if (tag_source[voter] && lane_tag[5 * voter +: 5] == value)
+                    votes = votes + 1;
+            if (2 * votes > sources) begin
+                found_now = 1'b1;
+                major_now = value[4:0];
             end
-
-            for (node = 0; node < 4; node = node + 1) begin : level_2
-                assign any_2[node]         = any_1[2 * node] | any_1[2 * node + 1];
-                assign tag_2[5 * node +: 5] = any_1[2 * node] ? tag_1[10 * node +: 5] : tag_1[10 * node + 5 +: 5];
-            end
-
-            for (node = 0; node < 2; node = node + 1) begin : level_3
-                assign any_3[node]         = any_2[2 * node] | any_2[2 * node + 1];
-                assign tag_3[5 * node +: 5] = any_2[2 * node] ? tag_2[10 * node +: 5] : tag_2[10 * node + 5 +: 5];
-            end
-
-            assign side_any[c]         = any_3[0] | any_3[1];
-            assign side_tag[5 * c +: 5] = any_3[0] ? tag_3[4:0] : tag_3[9:5];
         end
-    endgenerate
-
-`ifdef TM_REFERENCE_RIGHT_FIRST
-    // wrong priority, for the test that shows the comparison fails
-    wire [4:0] lowest_tag = side_any[1] ? side_tag[9:5] : side_tag[4:0] & {5{side_any[0]}};
-`else
-    wire [4:0] lowest_tag = side_any[0] ? side_tag[4:0] : side_tag[9:5] & {5{side_any[1]}};
-`endif
+    end
 
     always @(posedge clk)
         if (phase[1]) begin
-            first_found <= |tag_source;
-            first_tag_low <= lowest_tag;
-            first_tag_high <= lowest_tag;
+            major_found <= found_now;
+            major_tag <= major_now;
         end
+
+    wire       have_tag = major_found || use_held;
+    wire [4:0] event_tag = major_found ? major_tag : tag_next;
 
     generate
         for (g = 0; g < 30; g = g + 1) begin : check
             /* verilator lint_off UNUSEDSIGNAL */
             wire [35:0] word = status_word[36 * g +: 36];  // sender flags and slot bits are not checked
             /* verilator lint_on UNUSEDSIGNAL */
-            wire [4:0] first_tag_near = g < 15 ? first_tag_low : first_tag_high;
 
             assign lane_tag[5 * g +: 5] = word[11:7];
             assign lane_count[3 * g +: 3] = word[6:4];
-            assign lane_match[g] = lane_good[g] && (use_held ? held_match[g] : first_found && word[11:7] == first_tag_near);
+            assign lane_match[g] = lane_good[g] && have_tag && word[11:7] == event_tag;
 
             // A slot left from an earlier event must not give the expected
             // tag, so the event number is checked before the tag is taken.
             // Bits 3:0 of the number are the slot address and always match.
             always @(posedge clk)
-                if (status_strobe[g / 6])
+                if (status_strobe[g / 6]) begin
+                    enable_sample[g] <= lane_enable[g];
                     tag_source[g] <= lane_enable[g] && aligned_sync[g] && rdata[36 * g + 2] && rdata[36 * g + 3]
                                      && rdata[36 * g + 16 +: 20] == launch_event[23:4];
+                end
 
             always @(posedge clk)
-                if (phase[1]) begin
+                if (phase[1])
                     lane_good[g] <= tag_source[g] && window_sync[g] && word[6:4] <= 3'd4;
-                    held_match[g] <= word[11:7] == tag_next;
-                end
         end
     endgenerate
-
-    wire       have_tag = use_held || first_found;
-    wire [4:0] event_tag = use_held ? tag_next : first_tag_low;
 
     // EXPECTED TAG AND OUTPUTS
     always @(posedge clk) begin
@@ -282,14 +260,18 @@ module tm_slot_reader_reference (
                 start_event <= launch_event;
                 latency_step <= stepped;
                 tag <= have_tag ? event_tag : 5'd0;
-                if (have_tag) begin
-                    tag_held <= 1'b1;
-                    tag_next <= event_tag + 5'd1;
-                end
+                // an event without a tag leaves none held
+                tag_held <= have_tag;
+                tag_next <= event_tag + 5'd1;
                 for (lane = 0; lane < 30; lane = lane + 1) begin
                     for (slot = 0; slot < 4; slot = slot + 1)
                         trk_valid[4 * lane + slot] <= lane_match[lane] && slot < lane_count[3 * lane +: 3];
+                    // the enable of cycle 3, for the test that shows the comparison fails
+`ifdef TM_REFERENCE_LATE_ENABLE
                     drop_mask[lane] <= lane_enable[lane] && !lane_match[lane];
+`else
+                    drop_mask[lane] <= enable_sample[lane] && !lane_match[lane];
+`endif
                 end
             end
         end
