@@ -39,7 +39,7 @@ handoff:
 efficiency:
 	$(PYTHON) -m model.run_efficiency
 
-COVERAGE_CASES ?= slip_return relock_left relock_right smoke occupancy_empty occupancy_full boundary_chains sort_ties \
+COVERAGE_CASES ?= tag_after_latch lane_enable_writes late_sender return_realigned slip_return relock_left relock_right smoke occupancy_empty occupancy_full boundary_chains sort_ties \
 	lane_faults dead_lane late_lane stopped_lane reset_core reset_lane_left reset_lane_right \
 	reset_system reset_rgmii rgmii_fifo_reset reg_access_reset spy_freeze table_write config_write stale_slot
 

@@ -3,6 +3,7 @@
 import argparse
 import copy
 import hashlib
+import math
 import os
 import random
 import re
@@ -48,10 +49,14 @@ CHECK_CONTENT, CHECK_LATENCY, STEP_ALLOWED, OPTIONAL, UNDEFINED, MAY_BE_LOST, WA
 # latency steps of a shift case and the events around a configuration write.
 WATCH_LINE = re.compile(r"WATCH event (\d+) start (\d+) valid ([0-9a-fA-F]+) frames ([0-9a-fA-F]+)$")
 
-# E returns after this many frames with every lane before it (tm_input_end),
-# and the slot writes of a lane with stale slots stop this long after its
-# frame end: after the status and frame-end words, before the next payload word.
+# While an END_ENABLE lane is not aligned, E returns only after this many
+# frames with the latest end before it (tm_input_end). A lane that lost its
+# alignment scans 32 taps of at least three frames each, so E cannot follow
+# it back sooner than REALIGN_MIN_FRAMES. The slot writes of a lane with
+# stale slots stop this long after its frame end: after the status and
+# frame-end words, before the next payload word.
 RETURN_FRAMES = 4096
+REALIGN_MIN_FRAMES = 96
 STALE_AFTER_END_NS = 120
 
 # Core registers read by the drop count check, and the events around a read
@@ -61,6 +66,15 @@ STALE_AFTER_END_NS = 120
 DROP_COUNT = 0x100040
 DROP_MARGIN_BEFORE = 6
 DROP_MARGIN_AFTER = 48
+
+# LANE_ENABLE writes that toggle one lane go out this many events apart by
+# default. Events up to ENABLE_BEFORE before the one in which a write is
+# sent were launched before it and keep the old value, and events from
+# ENABLE_AFTER after it must have the new one, which leaves the time a
+# request takes to reach the core.
+ENABLE_SPACING = 13
+ENABLE_BEFORE = 3
+ENABLE_AFTER = 8
 
 # Core register base of the configuration writes, and the events from three
 # before a write that are judged apart.
@@ -121,6 +135,11 @@ def load_case(name):
     case.setdefault("left_input_delay_ps", 0)
     case.setdefault("fault", [])
     case["name"] = name
+
+    # A sender that starts at a time from power-up begins with the frame of that time.
+    for fault in case["fault"]:
+        if fault["type"] == "late" and "start_us" in fault:
+            fault["at"] = round(fault["start_us"] * 1000000) // FRAME_PS - case["startup_frames"]
     return case
 
 
@@ -161,6 +180,13 @@ def lane_timing(case, rng, frames, first_check):
                 row[F_START] = at
                 row[F_SKEW] = u32(rows[latest][F_SKEW] + fault["after_latest_bits"] * BIT_PS
                                   if "after_latest_bits" in fault else row[F_SKEW])
+                if "like" in fault:
+                    # The phase and drift of another lane, at the lane's own whole-bit skew.
+                    if "after_latest_bits" in fault:
+                        raise CaseError(f"late lane {lane} has both like and after_latest_bits")
+                    like = rows[fault["like"]]
+                    row[F_SKEW] = u32(signed32(like[F_SKEW]) + (wholes[lane] - wholes[fault["like"]]) * BIT_PS)
+                    row[F_DRIFT_PS] = like[F_DRIFT_PS]
             elif kind == "stop":
                 row[F_STOP_FIRST] = at
                 row[F_STOP_LAST] = at + fault["frames"]
@@ -299,8 +325,8 @@ def event_frames(case, seed, n):
 def build_frames(case, seed, total, first_check, quiet, emptied):
     """Input frames per event and lane, with the case's content faults applied.
 
-    Start-up frames and frames around a relock are empty and fault-free, so
-    the design takes its expected tag from a good lane. A lane that realigns
+    Start-up frames and frames around a relock are empty and fault-free,
+    apart from a tag fault from power-up. A lane that realigns
     at a time only the design knows, or reads a table entry while it is
     rewritten, sends empty frames meanwhile, so the tracks do not depend on
     when the design takes it again or which entry it met.
@@ -315,7 +341,10 @@ def build_frames(case, seed, total, first_check, quiet, emptied):
 
     for fault in case["fault"]:
         for lane in fault_lanes(fault):
-            for n in [first_check + at for at in fault.get("events", []) if first_check + at < total]:
+            # A tag fault with "until" covers every frame from power-up, so the
+            # first event after E is latched, which only the design knows, has it.
+            events = range(-first_check, fault["until"]) if "until" in fault else fault.get("events", [])
+            for n in [first_check + at for at in events if first_check + at < total]:
                 if fault["type"] == "tag":
                     check = parse_frame(frames[n][lane])
                     header = check.header
@@ -379,23 +408,50 @@ def lane_windows(case, first_check, frames):
                     blind.update(range(edge - 1, edge + realign))
                 steps.append(range(at, at + realign))
                 flag_free.update(range(back - 1, back + realign))
-                # E moves back the return time after the lane realigns, which
-                # is known only to a realignment window.
-                returned = back + fault["return_frames"]
-                for n in range(back + realign, returned - 2):
-                    hold[n] = LATENCY_BITS + fault.get("bits", 1)
-                blind.update(range(returned - 2, returned + realign + 2))
-                flag_free.update(range(returned - 2, returned + realign + 2))
-                # The output stays idle for the rest of the frame when E moves back.
-                lost.update(range(returned - 2, returned + realign + 2))
             elif kind == "shift":
                 edges = [at] + ([first_check + fault["until"]] if "until" in fault else [])
                 for edge in edges:
                     for n in range(edge - 1, min(edge + realign, frames)):
                         unsure[n].add(lane)
+
+    # E moves back once the slipped lane is aligned again, which is known
+    # only to a realignment window. While another lane is not aligned it
+    # waits RETURN_FRAMES more, counted from the lane's move.
+    for fault in case["fault"]:
+        if fault["type"] != "slip":
+            continue
+        back = first_check + fault.get("at", 0) + fault["frames"]
+        if return_held(fault["lane"], back, silent, unsure, never, realign):
+            returned = back + RETURN_FRAMES
+            for n in range(back + realign, returned - 2):
+                hold[n] = LATENCY_BITS + fault.get("bits", 1)
+            window = range(returned - 2, returned + realign + 2)
+        else:
+            window = range(back + REALIGN_MIN_FRAMES - 2, back + realign + 8)
+        blind.update(window)
+        flag_free.update(window)
+        # The output stays idle for the rest of the frame when E moves back.
+        lost.update(window)
     for window in steps:
         flag_free.update(window)
     return silent, unsure, never, step_lanes, hold, blind, steps, flag_free, lost
+
+
+def return_held(lane, back, silent, unsure, never, realign):
+    """True when E must wait RETURN_FRAMES before it follows a lane moved back at event back.
+
+    The wait applies while another lane is not aligned. A case in which
+    another lane realigns during the return has no defined return time.
+    """
+    frames = len(silent)
+    others = [other for other in range(LANES) if other != lane]
+    wait = range(max(0, back - 1), min(back + RETURN_FRAMES + realign + 8, frames))
+    if any(other in never or wait and all(other in silent[n] for n in wait) for other in others):
+        return True
+    near = range(max(0, back - 1), min(back + realign + 8, frames))
+    if any(other in silent[n] or other in unsure[n] for n in near for other in others):
+        raise CaseError(f"another lane is silent or realigning when lane {lane} moves back at event {back}")
+    return False
 
 
 def loss_lanes(case, first_check, last_check):
@@ -508,6 +564,17 @@ def stale_slots(case, first_check):
     return stale
 
 
+def enable_toggles(case, first_check):
+    """Lane and watched events of every run of LANE_ENABLE writes that toggle one lane."""
+    toggles = []
+    for fault in case["fault"]:
+        if fault["type"] == "enable_toggle":
+            at = first_check + fault["at"]
+            span = fault.get("writes", 100) * fault.get("spacing", ENABLE_SPACING)
+            toggles.append((fault["lane"], range(at - ENABLE_BEFORE, at + span + ENABLE_AFTER)))
+    return toggles
+
+
 def shift_watch(case, first_check, last_check):
     """Events whose latency and latency-step flag are judged by the step rule, or an empty range."""
     starts = [first_check + fault["at"] for fault in case["fault"] if fault["type"] == "shift"]
@@ -557,7 +624,8 @@ def expected_events(case, frames, first_check, last_check):
     configs = config_writes(case, first_check)
     stale = stale_slots(case, first_check)
     watch = shift_watch(case, first_check, last_check)
-    extras = {"drops": {}, "config": [], "changed": [0] * len(configs)}
+    toggles = enable_toggles(case, first_check)
+    extras = {"drops": {}, "config": [], "changed": [0] * len(configs), "enable": {}}
     for _at, address, value, window, _apply in configs:
         extras["config"].append({"address": address, "value": value, "events": list(window), "frames": {}})
 
@@ -571,9 +639,9 @@ def expected_events(case, frames, first_check, last_check):
         if n in skip:
             meta[n][0] = UNDEFINED
             continue
-        # Frames around a start are fault-free, so the design's expected tag is the event's own.
+        # E is latched somewhere in a start, which drops the held tag.
         if n in optional:
-            model.expected_tag = n % 32
+            model.relatch()
             since_start = 0
         else:
             since_start += 1
@@ -617,6 +685,19 @@ def expected_events(case, frames, first_check, last_check):
         result = model.process(frames[n], statuses)
         extras["drops"][n] = sum(1 << lane for lane in range(LANES) if result.dropped[lane])
 
+        # While LANE_ENABLE is toggled the event may have either value, so
+        # the output with the lane left out is kept for the judge as well.
+        toggled = [lane for lane, window in toggles if n in window]
+        for lane in toggled:
+            if result.dropped[lane]:
+                raise CaseError(f"lane {lane} is dropped in event {n - first_check}, while its enable is toggled")
+            tag_after = model.expected_tag
+            model.expected_tag = tag_before
+            off = list(statuses)
+            off[lane] = off[lane]._replace(enabled=False)
+            extras["enable"][n] = (tuple(result.frames), tuple(model.process(frames[n], off).frames))
+            model.expected_tag = tag_after
+
         unknown_flags = []
         if unsure[n]:
             unknown_flags.append(FLAG_BITS["lane_dropped"])
@@ -654,7 +735,7 @@ def expected_events(case, frames, first_check, last_check):
         if n in watch:
             # The step rule judges the latency, the flag and a missing frame.
             flags = (flags & ~CHECK_LATENCY) | WATCH | MAY_BE_LOST
-        if judged is not None:
+        if judged is not None or toggled:
             flags = (flags & ~CHECK_CONTENT) | WATCH
         meta[n] = [flags, counted, after_step, hold.get(n, LATENCY_BITS)]
         expect[n] = result.frames + frame_mask(unknown_flags)
@@ -784,6 +865,12 @@ def generate(case, out, seed, loopback):
     for fault in spy_faults:
         fault["offset_ns"] = rng.randint(0, FRAME_PS // 1000 - 1)
         fault["events"] = {}
+    # Each LANE_ENABLE write goes out at a random time of its event period.
+    for fault in case["fault"]:
+        if fault["type"] == "enable_toggle":
+            spacing = fault.get("spacing", ENABLE_SPACING)
+            fault["offsets_ns"] = [(k * spacing * FRAME_PS + rng.randint(0, FRAME_PS - 1)) // 1000
+                                   for k in range(fault.get("writes", 100))]
     requests, replies = host_traffic(case, frame0, first_check)
     if loopback:
         # The loopback echoes each request, with its clock centred on the data
@@ -881,8 +968,11 @@ def generate(case, out, seed, loopback):
         words_out[W_FORCE_TABLE + 2 * index + 1] = end - begin
     write_words(os.path.join(out, "case.mem"), words_out, 8, CASE_WORDS)
 
-    case["_judge"] = {"steps": event_tags(step_plan(case, config, frame0, first_check, last_check), expect),
-                      "config": extras["config"], "drops": drop_plan(case, extras["drops"], first_check)}
+    case["_judge"] = {"steps": event_tags(step_plan(case, config, frame0, first_check, last_check, frames_total),
+                                          expect),
+                      "config": extras["config"], "drops": drop_plan(case, extras["drops"], first_check),
+                      "enable": None if loopback else enable_plan(case, extras["enable"], first_check),
+                      "status": None if loopback else status_plan(case, config)}
     write_words(os.path.join(out, "lane_config.mem"), [v for row in config for v in row], 8, LANES * 16)
     write_words(os.path.join(out, "lanes.mem"), [f for row in frames for f in row], 40, LANES * MAX_FRAMES)
     write_words(os.path.join(out, "expect.mem"), [f for row in expect for f in row], 40, 8 * MAX_FRAMES)
@@ -963,12 +1053,14 @@ def write_host(out, requests, replies, max_frames=MAX_HOST_FRAMES, max_bytes=MAX
 
 # EVENTS JUDGED APART
 
-def step_plan(case, config, frame0, first_check, last_check):
+def step_plan(case, config, frame0, first_check, last_check, frames):
     """The input end E of every state the shift faults can put the design in, per watched event.
 
     State 0 has no shift applied, and each change of a shifted lane, in
     event order, gives the next state. A forward change must reach the
-    output within a realignment, and a return within RETURN_FRAMES more.
+    output within a realignment. A return must come after the lane is
+    aligned again and within a realignment, or when another lane is not
+    aligned, after RETURN_FRAMES and within a realignment more.
     """
     shifts = [fault for fault in case["fault"] if fault["type"] == "shift"]
     if not shifts:
@@ -1001,13 +1093,20 @@ def step_plan(case, config, frame0, first_check, last_check):
         plain = [lane_end_ps(base[lane], n, frame0) for lane in range(LANES)]
         ends[n] = [max(plain[lane] + state[lane] * BIT_PS for lane in range(LANES) if lane not in dead)
                    for state in states]
+    silent, unsure, never = lane_windows(case, first_check, frames)[:3]
     transitions = []
     for index, (event, lane, _bits, kind) in enumerate(changes):
         moved = (ends[watch.start][index + 1] - ends[watch.start][index]) / BIT_PS
         if kind == "forward" and moved <= 0 or kind == "return" and moved >= 0:
             raise CaseError(f"the {kind} shift of lane {lane} at event {event - first_check} does not move E")
-        last = event + realign + 4 if kind == "forward" else event + RETURN_FRAMES + realign + 8
-        transitions.append({"first": event, "last": last, "kind": kind, "lane": lane, "bits": round(moved)})
+        if kind == "forward":
+            first, last = event, event + realign + 4
+        elif return_held(lane, event, silent, unsure, never, realign):
+            first, last = event + RETURN_FRAMES, event + RETURN_FRAMES + realign + 8
+        else:
+            first, last = event + REALIGN_MIN_FRAMES, event + realign + 8
+        transitions.append({"first": first, "last": last, "kind": kind, "lane": lane, "bits": round(moved),
+                            "moved": event})
     return {"events": list(watch), "ends": ends, "transitions": transitions}
 
 
@@ -1048,6 +1147,7 @@ def judge_steps(plan, watched):
     state = 0
     missing = []
     allowed = set()
+    overdue = False
     transitions = plan["transitions"]
     for n in plan["events"]:
         if n not in watched:
@@ -1072,7 +1172,7 @@ def judge_steps(plan, watched):
         if found == state + 1:
             step = transitions[state]
             notes.append(f"event {n}: E {step['kind']} by {step['bits']} bits (lane {step['lane']} moved at "
-                         f"event {step['first']}), latency-step flag {'set' if flag else 'clear'}")
+                         f"event {step.get('moved', step['first'])}), latency-step flag {'set' if flag else 'clear'}")
             if not step["first"] <= n <= step["last"]:
                 messages.append(f"event {n}: the {step['kind']} step comes outside events {step['first']} "
                                 f"to {step['last']}")
@@ -1086,6 +1186,11 @@ def judge_steps(plan, watched):
             messages.append(f"event {n}: output at the E of state {found} after state {state}")
         elif flag:
             messages.append(f"event {n}: latency-step flag set on a frame without a step")
+        if found == state < len(transitions) and n > transitions[state]["last"] and not overdue:
+            step = transitions[state]
+            overdue = True
+            messages.append(f"event {n}: output still at the E of state {state}, after event {step['last']}, "
+                            f"the last for the {step['kind']} of lane {step['lane']}")
     for n in missing:
         if n not in allowed:
             messages.append(f"event {n}: no output frame")
@@ -1233,6 +1338,151 @@ def drop_counters(replies_path, replies):
     return counters
 
 
+def enable_plan(case, variants, first_check):
+    """Send times in events and new values of the LANE_ENABLE writes, and both outputs of every watched event."""
+    writes = []
+    for fault in case["fault"]:
+        if fault["type"] != "enable_toggle":
+            continue
+        # Even writes clear the lane's bit and odd ones set it again.
+        for k, offset_ns in enumerate(fault["offsets_ns"]):
+            writes.append((fault["lane"], first_check + fault["at"] + offset_ns * 1000 / FRAME_PS, k % 2 == 1))
+    if not writes:
+        return None
+    if len({lane for lane, _sent, _value in writes}) != 1:
+        raise CaseError("enable_toggle faults of more than one lane")
+    writes.sort()
+    for (_lane, sent, _value), (_other, following, _next) in zip(writes, writes[1:]):
+        if math.floor(following) - ENABLE_BEFORE < math.ceil(sent) + ENABLE_AFTER - 1:
+            raise CaseError(f"LANE_ENABLE writes at events {sent:.2f} and {following:.2f} closer than their judged windows")
+    return {"lane": writes[0][0], "writes": writes, "events": variants}
+
+
+def judge_enable(plan, watched):
+    """Messages for every break of the LANE_ENABLE rule, and a line on when the writes took effect.
+
+    Every watched event equals the model's output with the lane taken or
+    with it left out, so it never carries the lane-dropped flag. Events up
+    to ENABLE_BEFORE before the one in which a write is sent have the old
+    value, events from ENABLE_AFTER after it the new one, and in between
+    the value changes once and never goes back.
+    """
+    messages, notes = [], []
+    lane = plan["lane"]
+    seen = {}
+    for n, (taken, left_out) in sorted(plan["events"].items()):
+        if n not in watched:
+            messages.append(f"event {n}: no output frame while LANE_ENABLE bit {lane} is toggled")
+            continue
+        frames = watched[n][2]
+        if header_flag(frames, "lane_dropped"):
+            messages.append(f"event {n}: lane-dropped flag set with every lane good")
+        seen[n] = {value for value, expected in ((True, taken), (False, left_out)) if expected == frames}
+        if not seen[n]:
+            messages.append(f"event {n}: the output equals neither the event with lane {lane} taken nor "
+                            f"with it left out")
+
+    # Each write leaves the events from ENABLE_BEFORE before its send to
+    # ENABLE_AFTER after it free to change once.
+    bounds = [(math.floor(sent) - ENABLE_BEFORE, math.ceil(sent) + ENABLE_AFTER, sent, new)
+              for _lane, sent, new in plan["writes"]]
+    changes = {index: [] for index in range(len(bounds))}
+    for n, values in sorted(seen.items()):
+        if len(values) != 1:
+            continue
+        taken = next(iter(values))
+        free = [index for index, (before, after, _sent, _new) in enumerate(bounds) if before < n < after]
+        if free:
+            changes[free[0]].append((n, taken))
+            continue
+        settled = [(sent, new) for before, after, sent, new in bounds if n >= after]
+        sent, value = settled[-1] if settled else (None, True)
+        if taken != value:
+            since = f"since the write sent at event {sent:.2f}" if sent is not None else "from reset"
+            messages.append(f"event {n}: lane {lane} {'taken' if taken else 'left out'} while LANE_ENABLE "
+                            f"bit {lane} is {int(value)} {since}")
+    delays = []
+    for index, seen_values in changes.items():
+        _before, _after, sent, new = bounds[index]
+        first = next((n for n, taken in seen_values if taken == new), None)
+        if first is not None:
+            delays.append(first - sent)
+            back = [n for n, taken in seen_values if n > first and taken != new]
+            if back:
+                messages.append(f"event {back[0]}: LANE_ENABLE bit {lane} back to its old value after the write "
+                                f"sent at event {sent:.2f} took effect at event {first}")
+    if delays:
+        notes.append(f"{len(bounds)} writes of LANE_ENABLE bit {lane}: {len(delays)} told apart in the output, "
+                     f"each first seen {min(delays):.2f} to {max(delays):.2f} events after its send")
+    else:
+        notes.append(f"{len(bounds)} writes of LANE_ENABLE bit {lane}: none told apart in the output")
+    return messages, notes
+
+
+def status_plan(case, config):
+    """Lane pairs whose status words are read, with the frame_pos difference their skews give."""
+    if "lane_status" not in case:
+        return None
+    pairs = []
+    for lane, like in case["lane_status"]["pairs"]:
+        if (lane < 15) != (like < 15):
+            raise CaseError(f"lanes {lane} and {like} are on different sides, so their frame_pos differ by SIDE_OFFSET")
+        skew = signed32(config[lane][F_SKEW]) - signed32(config[like][F_SKEW])
+        if skew % BIT_PS:
+            raise CaseError(f"lanes {lane} and {like} differ in phase by {skew % BIT_PS} ps")
+        pairs.append((lane, like, skew // BIT_PS))
+    return {"pairs": pairs}
+
+
+def status_reads(replies_path, replies):
+    """(status, address, word) of every read of the lane status check, or None."""
+    import host
+
+    numbers = [number for number, reply in enumerate(replies)
+               if any(check["kind"] == "status" for check in reply["checks"])]
+    if len(numbers) != 1 or not os.path.isfile(replies_path):
+        return None
+    with open(replies_path) as handle:
+        frames = [bytes.fromhex(line.strip()) for line in handle if line.strip()]
+    if numbers[0] >= len(frames):
+        return None
+    return [(status, address, words[0] if words else None)
+            for _opcode, status, address, words in host.parse_results(frames[numbers[0]])]
+
+
+def judge_status(plan, reads):
+    """Messages where a lane's status word disagrees with that of its matching lane.
+
+    Both lanes must be aligned with a bit edge found (LANE_STATUS bit 4),
+    and their frame_pos must differ by exactly the whole bits between their
+    skews, because they share one phase.
+    """
+    import host
+
+    words = {}
+    for status, address, word in reads or []:
+        if status == 0 and word is not None:
+            words[address] = word
+    messages, notes = [], []
+    for lane, like, bits in plan["pairs"]:
+        got = [words.get(host.lane_status(number)) for number in (lane, like)]
+        if None in got:
+            messages.append(f"lanes {lane} and {like}: a LANE_STATUS read failed")
+            continue
+        for number, word in zip((lane, like), got):
+            if word & 0xF != 0xC:
+                messages.append(f"lane {number}: LANE_STATUS {word:#010x} is not aligned (state {word & 7})")
+            if not word >> 4 & 1:
+                messages.append(f"lane {number}: aligned at tap {word >> 8 & 0x7F} without a bit edge")
+        positions = [word >> 24 & 0xFF for word in got]
+        if (positions[0] - positions[1]) % FRAME_BITS != bits % FRAME_BITS:
+            messages.append(f"lane {lane}: frame_pos {positions[0]}, expected {(positions[1] + bits) % FRAME_BITS} "
+                            f"from lane {like} at frame_pos {positions[1]} and {bits} bits less skew")
+        notes.append(f"lane {lane} tap {got[0] >> 8 & 0x7F} frame_pos {positions[0]} edge {got[0] >> 4 & 1}, "
+                     f"lane {like} tap {got[1] >> 8 & 0x7F} frame_pos {positions[1]} edge {got[1] >> 4 & 1}")
+    return messages, notes
+
+
 def judge_spy_stream(stream, replies_path, times_path):
     """The spy read stream's rate against the interface's figure, from the reply dump and the host times."""
     import host
@@ -1259,7 +1509,10 @@ def judge_apart(case, output, replies_path, replies, times_path=None):
                             ("DROPS", judge_drops(plans["drops"], output, drop_counters(replies_path, replies))
                              if plans.get("drops") else None),
                             ("SPYRATE", judge_spy_stream(stream, replies_path, times_path)
-                             if stream is not None else None)):
+                             if stream is not None else None),
+                            ("ENABLE", judge_enable(plans["enable"], watched) if plans.get("enable") else None),
+                            ("STATUS", judge_status(plans["status"], status_reads(replies_path, replies))
+                             if plans.get("status") else None)):
         if outcome:
             messages += [f"{prefix} {message}" for message in outcome[0]]
             notes += [f"{prefix} {note}" for note in outcome[1]]
@@ -1614,7 +1867,7 @@ def main():
     for line in output.splitlines():
         if line.startswith(("MISMATCH", "LATENCY", "MISSING", "DECODE", "UNKNOWN", "RGMII", "STEP", "DUPLICATE",
                             "REPLY", "START", "PEEK", "LOST", "SPACING", "PHASE",
-                            "CONFIG", "DROPS", "SPYRATE")):
+                            "CONFIG", "DROPS", "SPYRATE", "ENABLE", "STATUS")):
             print(line)
     print(f"{summary} ({args.sim}, seed {args.seed}, {timing}, log {os.path.relpath(log_path, ROOT)})")
     return 0 if ok else 1

@@ -21,6 +21,7 @@ OK, BAD_ADDRESS, ACCESS, TIMEOUT, DOWN = 0, 1, 2, 3, 4
 ID = 0x000000
 SCRATCH = 0x000001
 LANE_ENABLE = 0x100000
+LANES_ALL = 0x3FFFFFFF
 TABLE_HIGH = 0x100001
 TABLE_LAST_ADDRESS = 0x100002
 TABLE_LAST_HIGH = 0x100003
@@ -29,6 +30,7 @@ WINDOW_0 = 0x100008
 DROP_COUNT = 0x100040
 GEOM = 0x110000
 LANE_STATUS_LEFT = 0x200000
+LANE_STATUS_RIGHT = 0x300000
 ALIGN_TIMEOUT = 0x300023
 SPY_FREEZE = 0x400000
 SPY_ACK_INPUT = 0x400001
@@ -239,7 +241,7 @@ def check_reply(frame, check):
         if status not in (OK, TIMEOUT, DOWN):
             return f"result {check['index']} has status {status}"
         return None
-    if kind in ("peek", "drops"):
+    if kind in ("peek", "drops", "status"):
         # Register values for the log, or for run_tb.py to judge.
         return None
     return f"unknown check {kind}"
@@ -412,6 +414,11 @@ def check_replies(path, replies):
 
 # CASES
 
+def lane_status(lane):
+    """Address of LANE_STATUS[lane] in its own side's lane registers."""
+    return LANE_STATUS_LEFT + 2 * lane if lane < 15 else LANE_STATUS_RIGHT + 2 * (lane - 15)
+
+
 # A register of each bridged domain: address, and whether it can be written.
 # Neither writable register changes the event path: TABLE_HIGH only matters
 # to a later table write, and ALIGN_TIMEOUT only while E waits for a lane.
@@ -506,6 +513,10 @@ def traffic(case, first_ns, frame_ns, defaults):
     for peek in case.get("peek", []):
         host.registers(first_ns + peek["at"] * frame_ns, [open_read(address) for address in peek["addresses"]],
                        status=None, open_length=True, checks=[{"kind": "peek"}])
+    if "lane_status" in case:
+        lanes = [lane for pair in case["lane_status"]["pairs"] for lane in pair]
+        host.registers(first_ns + case["lane_status"]["at"] * frame_ns, [open_read(lane_status(lane)) for lane in lanes],
+                       status=None, open_length=True, checks=[{"kind": "status"}])
 
     for fault in case["fault"]:
         at_ns = first_ns + fault.get("at", 0) * frame_ns
@@ -517,6 +528,11 @@ def traffic(case, first_ns, frame_ns, defaults):
             host.registers(at_ns + TURNAROUND_NS,
                            [read(TABLE_LAST_ADDRESS, 0x80000000 | (address & 0xFFFFF), mask=0xBFFFFFFF),
                             read(TABLE_LAST_HIGH, entry >> 32), read(TABLE_LAST_LOW, entry & 0xFFFFFFFF)])
+        elif kind == "enable_toggle":
+            # One write per request, clearing the lane's bit and setting it again in turn.
+            for k, offset_ns in enumerate(fault["offsets_ns"]):
+                value = LANES_ALL & ~(1 << fault["lane"]) if k % 2 == 0 else LANES_ALL
+                host.registers(at_ns + offset_ns, [write(LANE_ENABLE, value)])
         elif kind in ("config", "register"):
             host.registers(at_ns, [write(fault["address"], fault["value"])])
             host.registers(at_ns + TURNAROUND_NS, [read(fault["address"], fault["value"])])

@@ -341,16 +341,46 @@ module tb_top #(
 
     // UNKNOWN OUTPUTS
     integer unknown_outputs;
+    reg     xcheck_started;
     initial unknown_outputs = 0;
 
-    always @(out_data or out_clk or rgmii_txc or rgmii_tx_ctl or rgmii_txd or mdc)
+    // The outputs are also sampled once when the check starts, because an
+    // output that is already unknown then and never changes gives no event.
+    initial begin
+        xcheck_started = 1'b0;
+        wait (ready);
+        #(case_words[W_XCHECK_NS] * 64'd1000 - $time);
+        xcheck_started = 1'b1;
+    end
+
+    always @(out_data or out_clk or rgmii_txc or rgmii_tx_ctl or rgmii_txd or mdc or mdio or xcheck_started)
         if (ready && $time >= case_words[W_XCHECK_NS] * 64'd1000
-                && ^{out_data, out_clk, rgmii_txc, rgmii_tx_ctl, rgmii_txd, mdc} === 1'bx) begin
+                && ^{out_data, out_clk, rgmii_txc, rgmii_tx_ctl, rgmii_txd, mdc, mdio} === 1'bx) begin
             if (unknown_outputs < REPORT_LIMIT)
-                $display("UNKNOWN output at %0t ps: out_data %b out_clk %b txc %b tx_ctl %b txd %b mdc %b",
-                         $time, out_data, out_clk, rgmii_txc, rgmii_tx_ctl, rgmii_txd, mdc);
+                $display("UNKNOWN output at %0t ps: out_data %b out_clk %b txc %b tx_ctl %b txd %b mdc %b mdio %b",
+                         $time, out_data, out_clk, rgmii_txc, rgmii_tx_ctl, rgmii_txd, mdc, mdio);
             unknown_outputs = unknown_outputs + 1;
         end
+
+    // PLANTED UNKNOWN
+    // +x_stream_ns=T forces lane 0's output stream nibble to 4'b000x for 1 us
+    // from T ns, ahead of the gearbox shift and the ODDRX2F, so a four-state
+    // run can show that its check fails on an unknown of the design. Only
+    // Icarus builds get it, because Verilator has no unknown to force.
+`ifdef TB_RTL_HIERARCHY
+`ifdef __ICARUS__
+    integer x_stream_ns;
+
+    initial
+        if ($value$plusargs("x_stream_ns=%d", x_stream_ns)) begin
+            wait (ready);
+            #(x_stream_ns * 64'd1000 - $time);
+            force dut.output_path.lane[0].group_bits = 4'b000x;
+            #(64'd1000000);
+            release dut.output_path.lane[0].group_bits;
+        end
+`endif
+`endif
 
     // EVENT CHECK
     // Meta words per event: flags (bit 0 content, bit 1 latency, bit 2 step

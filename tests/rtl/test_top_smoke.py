@@ -1,4 +1,5 @@
 import os
+import re
 import subprocess
 import sys
 
@@ -17,6 +18,36 @@ def test_smoke():
     status, output = run_tb("--case", "smoke")
     assert status == 0 and "TB PASS smoke:" in output, output
 
+
+# Lane faults of the event path at the pins, one to two and a half minutes each.
+@pytest.mark.parametrize("case", ["tag_after_latch", "lane_enable_writes", "late_sender", "return_realigned"])
+def test_event_path_case(case):
+    status, output = run_tb("--case", case)
+    assert status == 0 and f"TB PASS {case}:" in output, output
+
+
+# The four-state runs take seeds 2 and 3, so their case files never share
+# build/tb/smoke/seed1 with test_smoke when both run at once.
+def test_four_state_on_design():
+    status, output = run_tb("--case", "smoke", "--sim", "icarus", "--seed", "2", "--four-state", "250", "100",
+                            "--timeout", "900", timeout=1000)
+    verdicts = [line for line in output.splitlines() if line.startswith("TB ")]
+    assert status == 0 and len(verdicts) == 1, output
+    assert re.match(r"TB PASS smoke: .*, 0 unknown outputs, ", verdicts[0]), output
+    assert "UNKNOWN output" not in output, output
+
+    # Only a build of tm_top prints the release of its right lane domain.
+    assert "PHASE right lane release" in output, output
+
+
+def test_four_state_fails_on_unknown_output():
+    # Lane 0's output stream nibble is forced to 000x from 110 to 111 us.
+    status, output = run_tb("--case", "smoke", "--sim", "icarus", "--seed", "3", "--four-state", "115", "100",
+                            "--plusarg", "x_stream_ns=110000", "--timeout", "900", timeout=1000)
+    assert status != 0 and re.search(r"^TB FAIL smoke: .*, [1-9]\d* unknown outputs, ", output, re.M), output
+    times = [int(ps) for ps in re.findall(r"^UNKNOWN output at (\d+) ps: out_data 000x ", output, re.M)]
+    assert times and len(times) == output.count("UNKNOWN output"), output
+    assert all(110000000 <= ps < 111100000 for ps in times), output
 
 
 def test_harness_on_loopback():
@@ -201,6 +232,52 @@ def test_drop_rule():
     moved[13], moved[5] = 1004, 1005
     assert run_tb.judge_drops(plan, output, [before, moved])[0]
     assert run_tb.judge_drops(plan, output, None)[0]
+
+
+def test_enable_rule():
+    run_tb = runner()
+    # Lane 8 cleared by a write sent in event 100 and set again in event 113.
+    # Events up to 97 must take it, 109 to 110 leave it out and 122 on take it.
+    events = range(95, 126)
+    variants = {n: ((1, n, 0, 0), (2, n, 0, 0)) for n in events}
+    plan = {"lane": 8, "writes": [(8, 100.3, False), (8, 113.7, True)], "events": variants}
+
+    def watched(taken=lambda n: n < 102 or n >= 116, missing=(), dropped=()):
+        seen = {}
+        for n in events:
+            if n in missing:
+                continue
+            frames = variants[n][0 if taken(n) else 1]
+            seen[n] = (0, 0xF, flagged(run_tb, "lane_dropped", frames=frames) if n in dropped else frames)
+        return seen
+
+    messages, notes = run_tb.judge_enable(plan, watched())
+    assert messages == [] and "2 told apart" in notes[0], (messages, notes)
+    # The flag on an event left out, a write that takes effect before it is
+    # sent or too late, a value that goes back, and a missing frame.
+    for bad in (watched(dropped=(104,)), watched(taken=lambda n: n < 97 or n >= 116),
+                watched(taken=lambda n: n < 110 or n >= 116), watched(taken=lambda n: n < 102 or n in (104,) or n >= 116),
+                watched(taken=lambda n: n < 102 or n >= 123), watched(missing=(120,))):
+        assert run_tb.judge_enable(plan, bad)[0], bad
+
+
+def test_lane_status_rule():
+    run_tb = runner()
+    sys.path.insert(0, os.path.join(ROOT, "tb", "top"))
+    import host
+
+    # Lane 27 takes the phase of lane 17 and ends 7 bits later.
+    plan = {"pairs": [(27, 17, 7)]}
+
+    def reads(position=37, edge=1, status=0):
+        late = position << 24 | 0x40 << 8 | edge << 4 | 0xC
+        return [(status, host.lane_status(27), late if status == 0 else None),
+                (0, host.lane_status(17), 30 << 24 | 0x12 << 8 | 0x1C)]
+
+    assert run_tb.judge_status(plan, reads())[0] == []
+    # One bit early, no bit edge, a failed read and no reads at all.
+    for bad in (reads(position=36), reads(edge=0), reads(status=3), None):
+        assert run_tb.judge_status(plan, bad)[0], bad
 
 
 def test_config_write_that_changes_nothing(tmp_path):

@@ -5,7 +5,7 @@ payload words it reads in rotation before a launch, and reads the status
 words at the launch. Every lane registers its read data once before any
 check or capture. `start` rises `LAT_LAUNCH` cycles after `launch`, and
 the lane checks are loaded beside the projections, with `checked` high in
-cycle 7 after the launch (cycle 6 up to 4dca475). Before the pipelined
+cycle 12 after the launch since ad367d0 (cycle 7 before, cycle 6 up to 4dca475). Before the pipelined
 checks (up to b3bf8a5), `start` came 4 cycles after the launch with the
 checks already loaded. The lane buffers are not part of this run, so
 `rdata` comes from ports, except in the run with the buffers below.
@@ -151,8 +151,8 @@ compares `start` (one cycle earlier), every output at `checked`, and the
 words in every cycle up to the projections' load. With random changes of
 the aligned, in-window and enable levels and of both toggles, also in the
 cycles around a launch, 48 events agree on each of seeds 1 to 3. The same
-comparison fails when the reference picks the right side first
-(`TM_REFERENCE_RIGHT_FIRST`).
+comparison failed when the reference picked the right side first
+(`TM_REFERENCE_RIGHT_FIRST`, a define of the reference before ad367d0).
 
 The top-level cases `smoke`, `occupancy_full` and `late_lane` pass on the
 change (working tree on b3bf8a5, Verilator, seed 1) with the figures of the
@@ -319,3 +319,26 @@ so the tag is taken from the lanes as after a latch of E (one flip-flop
 and a 4-bit compare). Working tree of the change on 28bde2e, at 160 MHz,
 seed 1 with the command above: 224.8 MHz, 1,570 logic cells and 5,959 FFs,
 against 226.1 MHz, 1,546 and 5,958 before. Seeds 2 and 3 were not run.
+
+## Majority tag
+
+Since ad367d0 the expected tag is the tag that more than half of the
+source lanes carry, found by a count per tag bit and confirmed by a count
+of the lanes that carry the candidate, with the held tag used only
+without a majority. The enable is sampled once, at the strobe. The checks
+take cycles 2 to 11, and `checked` is high in cycle 12, the projections'
+load cycle. Every path that crosses the device runs between two
+registers, in cycles 4 and 8. Commit 50eee8f, the command above, three
+seeds side by side at 160 MHz:
+
+| Seed | Fmax (MHz) | TRELLIS_COMB | LUT4 | CCU2C | TRELLIS_FF |
+|---|---|---|---|---|---|
+| 1 | 172.8 | 2101 | 1907 | 84 | 6716 |
+| 2 | 170.9 | 2101 | 1907 | 84 | 6716 |
+| 3 | 164.4 | 2101 | 1907 | 84 | 6716 |
+
+The lowest-lane choice of b0aa7dd, seed 1 with the same command, took
+1,594 logic cells and 6,559 FFs at 238.2 MHz, so the majority adds 507
+logic cells and 157 FFs and costs about 65 MHz out of context. The worst
+paths now sit in the per-side counts, not in a crossing.
+The full device of 50eee8f is in `runs/pnr_routing_attempts.md`.

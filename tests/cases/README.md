@@ -20,8 +20,9 @@ Verilator build is cached under `build/tb/verilator/` by a hash of every
 source it reads.
 
 A case only says what differs from normal traffic. Event numbers in a fault
-(`at`, `events`) count from the case's start-up limit, so `at = 0` is the
-first event that must appear at the output.
+(`at`, `events`, `until`) count from the case's start-up limit, so `at = 0` is the
+first event that must appear at the output. A late sender's `start_us`
+counts from power-up.
 
 ## Case keys
 
@@ -46,6 +47,7 @@ first event that must appear at the output.
 | `read_id` | | events at which the host reads `ID` and `SCRATCH` |
 | `peek` | | tables of `at` and `addresses`, registers read and printed in the log, not judged |
 | `drop_counts` | | two events at which the host reads `DROP_COUNT` of all 30 lanes, judged as below |
+| `lane_status` | | table of `at` and `pairs` of lanes `[lane, like]`: `LANE_STATUS` of both lanes of every pair read at event `at` in one request, judged as below |
 | `spy_stream` | | table of `from`, `until` (the last checked event), `period_ns` (20000) and `block` (364): block reads of `SPY_DATA` sent every `period_ns` from event `from` to `until`, judged as below |
 
 Every lane's frame, drift included, ends between 0.15 and 0.85 bit after a
@@ -62,11 +64,11 @@ Each `[[fault]]` table has a `type` and the keys below.
 | Type | Keys | Effect |
 |---|---|---|
 | `crc` | `lane` or `lanes`, `events` | one payload bit flipped after the CRC |
-| `tag` | `lane` or `lanes`, `events`, `tag_offset` | wrong event tag with a good CRC |
+| `tag` | `lane` or `lanes`, `events` or `until`, `tag_offset` | wrong event tag with a good CRC, in the listed events or in every frame from power-up to the one before event `until` |
 | `dead` | `lane` | lane silent from power-up |
-| `late` | `lane`, `at`, `after_latest_bits` | lane silent until `at`, then ending this many bits after the latest lane |
+| `late` | `lane`, `at` or `start_us`, `after_latest_bits` or `like` | lane silent until `at`, or until its frame that starts at `start_us`, then ending this many bits after the latest lane, or with the phase and drift of lane `like` at its own whole-bit skew |
 | `stop` | `lane`, `at`, `frames` | lane silent for `frames` frames |
-| `slip` | `lane`, `at`, `frames`, `bits`, `return_frames` | lane phase moved by `bits` for `frames` frames, and E expected back after `return_frames` |
+| `slip` | `lane`, `at`, `frames`, `bits` | lane phase moved by `bits` for `frames` frames, with E expected back as the return rule below says |
 | `drift` | `lane`, `at`, `frames`, `ps` | linear drift of `ps` over `frames` frames |
 | `relock` | `at`, `frames`, `access` | reference held low for `frames` frames, released at a random time, with register accesses to every bridged domain while it is lost when `access` is set |
 | `reset` | `domain`, `at`, `hold_ns`, `up_ns`, `path` | the net `path` of the design forced to 1 for `hold_ns`, with register accesses during the reset, across its end and `up_ns` after it |
@@ -77,6 +79,7 @@ Each `[[fault]]` table has a `type` and the keys below.
 | `register` | `at`, `address`, `value` | a register written, then read back |
 | `config` | `at` and one of `window = [layer, wy, wa]`, `weight_yc = [boundary, y0, c]`, `weight_az = [boundary, a, z]`, `threshold = [boundary, value]` | one finder or merger register written in mid-traffic, then read back |
 | `stale` | `lane`, `at`, `frames` | slot writes of the lane stopped for `frames` events while it stays aligned |
+| `enable_toggle` | `lane`, `at`, `writes` (100), `spacing` (13) | the lane's `LANE_ENABLE` bit cleared and set again in turn, one write per request, `spacing` events apart from event `at`, each at a random time of its event period |
 
 A reset with `access = false` makes no register accesses. The register accesses of a reset follow the interface document. The first
 access to a bridged domain in reset must time out and the next must be
@@ -87,8 +90,11 @@ value a timed-out write may have left is read back, and a new value is
 written and read.
 
 Frames before the start-up limit and around a relock or reset are empty and
-fault-free, so the design takes its expected tag from a good lane. The
-generator adds its own CRC and tag faults to the other events.
+fault-free, apart from a `tag` fault with `until`, which starts at power-up
+so that the first event after E is latched carries it. The generator adds
+its own CRC and tag faults to the other events. The model gives every
+event the tag that more than half of its source lanes carry (specification,
+Event tag), so one wrong lane never sets it.
 
 A `stale` fault forces the lane receiver's `buf_we` low from 120 ns after
 the lane's frame end before event `at` to 120 ns after its frame end of
@@ -109,8 +115,15 @@ under it. From two events before the first shift to the last checked event
 every output frame must carry its own event's tag and start within one
 bit period after E + 400 of the current or the next state. The first frame of each new state must carry
 the latency-step flag and no other frame may. A forward step must come
-within `realign_frames` + 4 events of its shift, and a return within
-4,096 + `realign_frames` + 8 events. No frame may be missing except the one
+within `realign_frames` + 4 events of its shift. A return must come after
+the lane is aligned again, at least 96 events after its shift, since a
+realignment scans 32 taps of at least three frames each, and within
+`realign_frames` + 8 events. While another lane is dead or silent, E waits
+4,096 frames (`RETURN_FRAMES`) instead, and the return must come 4,096 to
+4,096 + `realign_frames` + 8 events after the shift. A slip fault returns
+by the same rule, and the events around its return have no latency check.
+A lane that realigns during a return leaves its time undefined, and the
+runner stops such a case. No frame may be missing except the one
 just before the first frame of a return, which the specification lets the
 output leave out.
 
@@ -142,6 +155,23 @@ rate of the interface's UDP timing section, 364 reads every 20 us (18.2
 reads per us). The PHY model writes the send and reply times to
 `host_times_SIM.txt`, and a missing time or an unparsed line fails the
 case.
+
+Lane enable writes. Every event from three before the first
+`enable_toggle` write to eight after the last must equal the model's output
+with the lane taken or with it left out, so it never carries the
+lane-dropped flag. With `drop_counts` read before and after the writes,
+the drop counter rule keeps the lane's counter still as well. Events
+up to three before the one in which a write is sent must have the old
+value, events from eight after it the new value, and between them the
+value may change once and never go back. The runner stops a case whose
+writes are closer than these windows, or whose lane would be dropped while
+it is enabled.
+
+Lane status. Both lanes of every `lane_status` pair must be aligned with a
+bit edge found (`LANE_STATUS` bits 3 and 4), and their `frame_pos` must
+differ by exactly the whole bits between their skews. A late lane that
+takes its phase from lane `like` is paired with it, so the check shows
+whether the lane aligned in the middle of the same eye.
 
 `tests/rtl/test_top_smoke.py` feeds each of these rules a good input and
 bad ones that must fail. For the spy read rate it also runs
