@@ -1,4 +1,26 @@
-# Testbench line coverage on commits 8fecaac, 9716e2b, 1b3b210, 67c53d5, 28bde2e, 2c73350, 992f23d, 7f12031, 085c3ac, a9d8532 and e2d2d17
+# Testbench line coverage on commits 8fecaac, 9716e2b, 1b3b210, 67c53d5, 28bde2e, 2c73350, 992f23d, 7f12031, 085c3ac, a9d8532, e2d2d17 and 20f22f7
+
+On 20f22f7, whose RTL is that of 50eee8f (majority expected tag, one
+enable sample per event, the repeated scan without an edge and the prompt
+return of E), the 27 short cases pass with 2,925 of 3,067 RTL lines
+covered (95.4%, `make coverage JOBS=6`, beside that RTL's placements). The
+four new cases are `tag_after_latch`, `lane_enable_writes`, `late_sender`
+and `return_realigned`. The slot reader has 129 of 129 lines covered, the
+lane aligner 301 of 310 and the input end 170 of 174. The right lane
+registers rose from 32 to 36 of 46 lines. `late_sender` reads
+`LANE_STATUS` of right lanes, but which case covers the four new lines was
+not looked up. The files below the target:
+
+```
+rtl/core/tm_merger.v                 88        103     85.4  below target
+rtl/core/tm_regs_left.v              11         14     78.6  below target
+rtl/core/tm_regs_right.v             36         46     78.3  below target
+rtl/eth/tm_mdio.v                    13         34     38.2  below target
+rtl/eth/tm_sys_engine.v             201        224     89.7  below target
+Total                              2925       3067     95.4
+
+coverage: PASS: 2925 of 3067 RTL lines covered (95.4%, target 90%)
+```
 
 On e2d2d17, the commit of its release run, whose RTL is that of 53d4411
 (`SIDE_OFFSET` taken into one left lane register before the lane adders),

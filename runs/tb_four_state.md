@@ -2,8 +2,8 @@
 
 The short four-state run simulates `tm_top` in Icarus Verilog 13.0 with the
 input lanes and reference of the smoke case, to 250 us, and fails on any unknown
-value of `out_data`, `out_clk`, `rgmii_txc`, `rgmii_tx_ctl`, `rgmii_txd` or
-`mdc` from 100 us on. The outputs are sampled at every change and once at
+value of `out_data`, `out_clk`, `rgmii_txc`, `rgmii_tx_ctl`, `rgmii_txd`,
+`mdc` or `mdio` from 100 us on (`mdio` since 20f22f7). The outputs are sampled at every change and once at
 100 us, so an output that is already unknown then and never moves is caught
 too. No event is compared, but the runner still requires the summary
 spacing and relock flag lines that every build of `tm_top` prints.
@@ -78,13 +78,21 @@ The start-of-check sample was seen on the loopback: with `mdc` unknown from
 10 us (`--loopback --seed 4 --four-state 30 20 --plusarg loop_x_ns=10000`)
 the first unknown is reported at exactly 20000000 ps.
 
+## Release RTL
+
+On the RTL of 50eee8f, with the testbench of 20f22f7, which adds `mdio` to
+the checked outputs, both CI tests passed: `python3 -m pytest -q -n 2
+tests/rtl/test_top_smoke.py -k four_state` gave 2 passed in 342 s (seed 2
+on `tm_top` with 0 unknown outputs, and the planted unknown failing as it
+must), and they passed again in the whole suite (`pytest -n 10 tests`,
+862 passed, beside four place-and-route runs).
+
 ## Not checked
 
-- `mdio` is not in the checked set, so an unknown output enable or data bit
-  of the MDIO master would pass.
 - Only seeds 1 to 3 were run, and the netlist has no four-state run.
-- ad367d0 is not a release, so the run on the next release commit is still
-  to be made.
-- Two earlier runs of seed 1, on e2d2d17 and on an uncommitted tree, used
-  the testbench before the start-of-check sample was added. Both passed
-  with the figures above.
+- The planted unknown is on the stream nibble. A header flag or CRC
+  register is sent only from about 182 us, so a planted unknown there would
+  make the negative run as long as the full one.
+- The runs before 20f22f7 did not check `mdio`. Two earlier runs of seed 1,
+  on e2d2d17 and on an uncommitted tree, used the testbench before the
+  start-of-check sample was added. Both passed with the figures above.

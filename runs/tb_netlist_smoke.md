@@ -1,5 +1,13 @@
 # Smoke case on the synthesized netlist
 
+## 20f22f7
+
+`make netlist-smoke` passes on the synthesized netlist of 20f22f7, whose
+RTL is that of 50eee8f (majority expected tag and the other event path
+fixes) (Verilator 5.046, seed 1, build 800 s, run 69 s, beside that RTL's
+routing): output from event 417, 107 events compared, 0 mismatched, 1 of 1
+replies, first output bit 974 to 1,058 ps after E + 400, as on e2d2d17.
+
 ## e2d2d17
 
 `make netlist-smoke` passes on the synthesized netlist of e2d2d17, the commit of its release run, whose RTL is that of 53d4411 (`SIDE_OFFSET` taken into one left lane register before the lane adders) (Verilator

@@ -1,5 +1,33 @@
 # Top-level regression
 
+## 20f22f7
+
+The 27 short cases pass on 20f22f7, whose RTL is that of 50eee8f (majority
+expected tag, one enable sample per event, a repeated scan without a bit
+edge, and E following the latest end once every `END_ENABLE` lane is
+aligned), by `make coverage JOBS=6` (Verilator 5.046, seed 1, beside the
+placements of that RTL's release run). The 23 cases that ran before compare
+the same number of events, with the same reply counts, as on e2d2d17, with
+no mismatched field, latency miss, missing frame, decode error or unknown
+output. `slip_return` now keeps lane 5 silent, so its return still waits
+`RETURN_FRAMES`, and it compares 5,161 events as before. Line coverage is
+2,925 of 3,067 RTL lines (95.4%).
+
+| New case | Verdict | Events compared | Replies |
+|---|---|---|---|
+| `tag_after_latch` | pass | 213 | 2 of 2 |
+| `lane_enable_writes` | pass | 192 | 102 of 102 |
+| `late_sender` | pass | 413 | 1 of 1 |
+| `return_realigned` | pass | 1,184 | 0 of 0 |
+
+On the RTL of b0aa7dd (`--rev b0aa7dd`, the testbench of this commit) all
+four fail: the expected tag followed lane 0 and every other lane's
+`DROP_COUNT` rose by 130 (`tag_after_latch`), two events carried the
+lane-dropped flag with lane 8's `DROP_COUNT` up by 2 (`lane_enable_writes`),
+lanes 27 and 21 aligned at tap 64 without an edge with `frame_pos` one low
+and every output 767 ps early (`late_sender`), and E stayed 14 bits late to
+the end of the run (`return_realigned`).
+
 ## e2d2d17
 
 The 23 short cases pass on e2d2d17, the commit of its release run, whose RTL is that of 53d4411 (`SIDE_OFFSET` taken into one left lane register before the lane adders), by `TB_JOBS=4 make coverage JOBS=5`

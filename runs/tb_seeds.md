@@ -69,6 +69,26 @@ PHASE right lane release at 751216376 ps: divider phases right 0 left 1, 7 tries
 TB PASS relock_left: 489 events compared from 4 starts, 0 mismatched fields in 0 events, 0 latency misses, 0 missing, ...
 ```
 
+## 20f22f7
+
+The 28 runs on 20f22f7, whose RTL is that of 50eee8f (majority expected
+tag, one enable sample per event, the repeated scan without an edge and
+the prompt return of E), all pass (`make tb-seeds TB_PARALLEL=3`, beside
+that RTL's routing). Every run compares the same number of events with the
+same latency offsets as on 7f12031 in the table below.
+
+The four new event path cases also pass on seeds 1 to 4 (`make -j 3` of
+their `tb-seed-CASE@SEED` targets, 16 runs):
+
+- `tag_after_latch`: lane 0 is counted 60 times on every seed, and the
+  other lanes only for the generator's own faults (at most 2 each).
+- `lane_enable_writes`: all 100 writes are told apart in the output, each
+  first seen 2.12 to 6.07 events after its send over the four seeds.
+- `late_sender`: every late lane aligned with the edge bit set, and every
+  pair's `frame_pos` differs by the whole-bit skew between them.
+- `return_realigned`: E returned 160 to 168 events after lane 20 moved
+  back, with the latency-step flag.
+
 ## e2d2d17
 
 The 28 runs on e2d2d17, the commit of its release run, whose RTL is that of 53d4411 (`SIDE_OFFSET` taken into one left lane register before the lane adders), all pass (`make tb-seeds TB_PARALLEL=5`, beside that
