@@ -138,6 +138,15 @@ release run's placement: 10,083 events compared, 207 of 207 replies, spy
 block reads at 18.216 per us against the stated 18.200, and 584 s of run
 after an 81 s build.
 
+## 20f22f7
+
+`make full-length` passes on 20f22f7, whose RTL is that of 50eee8f
+(majority expected tag and the other event path fixes), beside that RTL's
+routing: 10,083 events compared, first output bit 871 to 1,106 ps after
+E + 400, 207 of 207 replies, spy block reads at 18.216 per us against the
+stated 18.200, and 853 s of run after a 120 s build, with the same figures
+as on e2d2d17.
+
 ## e2d2d17
 
 `make full-length` passes on e2d2d17, the commit of its release run, whose RTL is that of 53d4411 (`SIDE_OFFSET` taken into one left lane register before the lane adders), beside that run's routing: 10,083 events

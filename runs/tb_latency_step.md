@@ -10,7 +10,7 @@ whole number of bits after the latest lane's first end.
 | 10 | 20 (the latest) | 2 bits | forward 2 bits |
 | 470 | 9 (left side) | 10 bits | forward 8 bits |
 | 930 | 22 | 50 bits | forward 40 bits |
-| 1390 | 22 back | its own place | back 40 bits, by the return rule after 4,096 frames |
+| 1390 | 22 back | its own place | back 40 bits, by the return rule once lane 22 is aligned again |
 
 ## Rule
 
@@ -272,6 +272,28 @@ Out of context, one seed each, with the commands of the unit records:
   lanes of that event and the held tag follows it, which no top-level case
   tries.
 - The netlist, the full device and the coverage were not run.
+
+## 20f22f7
+
+`python3 scripts/run_tb.py --case latency_step --seed N` passes on seeds 1
+to 4 on 20f22f7, whose RTL is that of 50eee8f, where E returns as soon as
+every `END_ENABLE` lane is aligned (`make -j 4` of the `tb-seed` targets,
+Verilator 5.046, beside that RTL's routing, 162 to 168 s of run each). The
+case now ends at event 2150, since the return comes about 160 events after
+lane 22 moves back instead of 4,096 frames later. Every step is flagged on
+the first frame at the new E, and the summary spacing monitor finds every
+capture of its own event:
+
+| Seed | Events compared | Forward 2 | Forward 8 | Forward 40 | Return 40 | Smallest spacing (ns) |
+|---|---|---|---|---|---|---|
+| 1 | 2,232 | flag at 679 | flag at 1138 | flag at 1592 | flag at 2052 | 25.0 |
+| 2 | 2,236 | flag at 677 | flag at 1138 | flag at 1602 | flag at 2061 | 25.0 |
+| 3 | 2,231 | flag at 676 | flag at 1133 | flag at 1604 | flag at 2057 | 25.0 |
+| 4 | 2,225 | flag at 678 | flag at 1143 | flag at 1592 | flag at 2062 | 21.7 |
+
+The forward steps come up to 10 events away from those on a9d8532. The
+case's input changed with it (fewer events, and the runner's new return
+judge), and the cause of each difference was not looked into.
 
 ## e2d2d17
 

@@ -3,8 +3,17 @@
 Lane 20, the latest lane, moves one bit later at event 8 (508 in the run)
 for 500 frames and then returns. E steps forward once with the latency-step
 flag, and the return rule brings it back after `RETURN_FRAMES` (4,096
-frames). Every run below is `python3 scripts/run_tb.py --case slip_return`
+frames), because lane 5 is kept silent from the first checked event (since
+20f22f7). With every lane aligned E returns within a realignment, which
+`return_realigned` checks. Every run below is `python3 scripts/run_tb.py --case slip_return`
 with the `--rev` given, in Verilator 5.046, seed 1.
+
+## On 20f22f7
+
+With the RTL of 50eee8f, E returns at once when every `END_ENABLE` lane is
+aligned, so the case now keeps lane 5 silent and still waits
+`RETURN_FRAMES`. It passes in the coverage run of 20f22f7 (`make coverage`,
+seed 1): 5,161 events compared, 0 mismatched fields, 0 latency misses.
 
 ## On 63dd183
 
