@@ -47,7 +47,7 @@ Verilator, Icarus Verilog and Python 3 with NumPy and pytest.
 | `make handoff SEED=3` | the hand-off document from the newest run of the seed |
 | `make tables` | regenerates `rtl/tables/` from the model |
 | `make efficiency` | the model's merging and sort figures over 100,000 generated events |
-| `make coverage` | line coverage of the RTL over the 23 short top-level cases, against the 90% target |
+| `make coverage` | line coverage of the RTL over the 27 short top-level cases, against the 90% target |
 | `make tb-seeds` | the seven relock and reset cases on testbench seeds 1 to 4 |
 | `make full-length` | 10,000 events at full occupancy with spy reads over Ethernet at the stated rate (about 10 minutes) |
 | `make netlist-smoke` | the smoke case on the synthesized netlist, in Verilator |
@@ -59,24 +59,26 @@ only when what it reads has changed. `build/` is never committed.
 
 ## Status
 
+The RTL of 50eee8f changes the event path after release 1.0: the expected
+tag is the tag of a majority of the source lanes, `LANE_ENABLE` is sampled
+once per event, a tap scan without a bit edge is repeated once, and E
+returns to the latest end as soon as every `END_ENABLE` lane is aligned
+(specification, Event tag, Alignment and Return rule). On 20f22f7, which
+carries that RTL, the 27 short top-level cases (four of them new), the
+coverage, the seeded relock and reset cases, the four new cases on seeds 1
+to 4, `drift`, `full_rate`, `latency_step` on seeds 1 to 4, the four-state
+run and the netlist smoke case pass (`runs/tb_regression.md`,
+`runs/tb_seeds.md`). Its release run (`make release` from a clean clone of
+50eee8f, seeds 3, 1, 2 and 7) has not finished, so that RTL is not yet
+signed off, and the timing, hold, crossing, interface budget and hand-off
+figures below are still those of release 1.0.
+
 Release 1.0 is the design of commit e2d2d17 (RTL of 53d4411). Its
 release run is one `make release` from a clean clone of e2d2d17: seeds 3,
-1, 2 and 7, runs BU to BX of `runs/pnr_routing_attempts.md`, records
-`runs/pnr_seed3.md`, `pnr_seed1.md`, `pnr_seed2.md` and `pnr_seed7.md`.
-The committed seed 3 and seeds 2 and 7 meet every clock, hold and crossing;
-seed 1 misses the core clock by 0.07 ns (known issue 1). That `make
-release` ended with exit status 1, because its target then failed on any
-seed's miss; the target now applies the release condition
-(`scripts/release_check.py`), and run again on the finished runs it passed
-and wrote the hand-off. The hand-off
-document and the interface timing budgets take their routed figures from
-run BU (seed 3). On e2d2d17 the 23 short top-level cases, the coverage,
-the seeded relock and reset cases, `drift`, `full_rate`, `latency_step`
-on seeds 1 to 4 and the netlist smoke case passed (`runs/tb_regression.md`,
-`runs/tb_seeds.md`). The commits after e2d2d17 change records, documents,
-tests and the release scripts (`scripts/pnr_report.py`,
-`scripts/release_check.py`, the `release` target), not the RTL or the flow
-inputs.
+1, 2 and 7, runs BU to BX of `runs/pnr_routing_attempts.md`. The committed
+seed 3 and seeds 2 and 7 meet every clock, hold and crossing; seed 1 misses
+the core clock by 0.07 ns (known issue 1). The hand-off document and the
+interface timing budgets take their routed figures from run BU (seed 3).
 
 ### Met
 
@@ -90,26 +92,26 @@ inputs.
   path, 2,000 to 4,000 model items each, `tests/rtl/`), also on the
   synthesized netlists of the sort, merger, resolution, spy buffers and
   projection in CI.
-- Top-level testbench against the model at the pins, in Verilator: all 23
-  short cases pass on e2d2d17, a9d8532, 085c3ac, a63678a, 7f12031 and 992f23d, every output word and header compared with
+- Top-level testbench against the model at the pins, in Verilator: all 27
+  short cases pass on 20f22f7 (RTL of 50eee8f), and the 23 older ones on e2d2d17, a9d8532, 085c3ac, a63678a, 7f12031 and 992f23d, every output word and header compared with
   the model, every frame placed at E + 400, every frame summary read at
   least two core cycles after its write, the crossing rules of
   `SIDE_OFFSET` and `gear_rst` asserted, and every relock flagged
   (`runs/tb_regression.md`). The summary spacing monitor was seen to fail a
   summary written two core cycles late. The seven relock and reset cases
-  pass on seeds 1 to 4 on 992f23d, 7f12031, 085c3ac, a9d8532 and e2d2d17 (`make tb-seeds`,
-  `runs/tb_seeds.md`). The drift
-  case passes on 2c73350, 992f23d, 7f12031, 085c3ac, a9d8532 and e2d2d17 with every lost frame
+  pass on seeds 1 to 4 on 992f23d, 7f12031, 085c3ac, a9d8532, e2d2d17 and 20f22f7 (`make tb-seeds`,
+  `runs/tb_seeds.md`), and the four event path cases on seeds 1 to 4 on 20f22f7. The drift
+  case passes on 2c73350, 992f23d, 7f12031, 085c3ac, a9d8532, e2d2d17 and 20f22f7 with every lost frame
   on the drifting lane's drop counter (`runs/tb_drift.md`). The short four-state run simulates `tm_top` in Icarus
   to 250 us and fails on any unknown value of the data, clock, RGMII, MDC
   or MDIO outputs from 100 us on. It runs in CI on seed 2, beside a planted
   unknown on output lane 0 that must fail it (`runs/tb_four_state.md`).
 - Fixed latency across moves of E: `latency_step` passes on seeds 1 to 4
-  on a9d8532 and e2d2d17, on seeds 1 to 3 on 2c73350 and on seed 4 on 992f23d, with every step flagged, every frame at E + 400 and the one
+  on a9d8532, e2d2d17 and 20f22f7 (where E returns about 160 events after the lane moves back), on seeds 1 to 3 on 2c73350 and on seed 4 on 992f23d, with every step flagged, every frame at E + 400 and the one
   frame at the 40-bit return left out as the specification allows
   (`runs/tb_latency_step.md`).
 - Full-length run: `make full-length` (case `full_rate`) passes on 2c73350
-  (10,017 events), 992f23d, 7f12031, a9d8532 and e2d2d17 (10,083 events), at full occupancy on all 30 lanes, every frame
+  (10,017 events), 992f23d, 7f12031, a9d8532, e2d2d17 and 20f22f7 (10,083 events), at full occupancy on all 30 lanes, every frame
   at E + 400 and equal to the model, with spy block reads over Ethernet at
   18.216 reads per us against the stated 18.2, in 11 minutes on a loaded
   machine (`runs/tb_full_rate.md`). The lane register slaves have a unit
@@ -120,9 +122,9 @@ inputs.
   cases pass on 67c53d5 (`runs/tb_left_alignment.md`).
 - Line coverage: the 23 short cases cover 2,866 of 3,017 RTL lines (95.0%,
   target 90%) on 992f23d, 2,870 of 3,019 (95.1%) on 7f12031, 2,875 of 3,024 on a63678a, 2,879 of 3,026 (95.1%)
-  on 085c3ac, 2,889 of 3,036 (95.2%) on a9d8532 and 2,891 of 3,038 (95.2%) on e2d2d17 (`runs/tb_coverage.md`).
+  on 085c3ac, 2,889 of 3,036 (95.2%) on a9d8532 and 2,891 of 3,038 (95.2%) on e2d2d17, and the 27 short cases 2,925 of 3,067 (95.4%) on 20f22f7 (`runs/tb_coverage.md`).
 - Netlist smoke test: the smoke case passes on the synthesized netlists of
-  2c73350 (40 events), 992f23d, 7f12031, 085c3ac, a9d8532 and e2d2d17 (107 events) in Verilator
+  2c73350 (40 events), 992f23d, 7f12031, 085c3ac, a9d8532, e2d2d17 and 20f22f7 (107 events) in Verilator
   (`runs/tb_netlist_smoke.md`).
 - Timing closure: the whole device synthesizes, packs, places and routes
   on the frozen pin list with the floorplan of `flow/floorplan.py`, with no
@@ -153,12 +155,14 @@ inputs.
 - Hand-off: `doc/handoff.rst`, generated by `scripts/handoff.py` from run
   BU (seed 3 of e2d2d17), gives the pin and bank plan, the clock and reset plan and the
   floorplan; CI checks its pin section against the pin list.
-- CI: 842 passed, 0 failed (one known miss, known issue 10) in 388 s on a clean checkout of fb2f541, and 835 passed in 449 s on 3c90645. It covers lint of all RTL, the model tests, the pin and interface checks, the hand-off pin section, the unit testbenches and their netlist runs, the lane register map, the top-level smoke case, its four-state run on `tm_top` and the planted unknown that must fail it, its loopback runs, the four event path cases (`tag_after_latch`, `lane_enable_writes`, `late_sender`, `return_realigned`) and the rule checks of the long cases, the crossing, hold, offset and I/O timing checks on their test designs, the route step's clock targets on a small design, the flow's stall stop and finished-run check, the carry map proof, the floorplan names, fixed sites and region types, the run record parsing, the planted faults and the synthesis with packing of the whole design, with its reset copies kept apart.
+- CI: 862 passed, 0 failed (one known miss, known issue 10) in 1,009 s on a clean checkout of 5754263, beside four place-and-route runs, and 842 passed in 388 s on fb2f541 on an idle machine. It covers lint of all RTL, the model tests, the pin and interface checks, the hand-off pin section, the unit testbenches and their netlist runs, the lane register map, the top-level smoke case, its four-state run on `tm_top` and the planted unknown that must fail it, its loopback runs, the four event path cases (`tag_after_latch`, `lane_enable_writes`, `late_sender`, `return_realigned`) and the rule checks of the long cases, the crossing, hold, offset and I/O timing checks on their test designs, the route step's clock targets on a small design, the flow's stall stop and finished-run check, the carry map proof, the floorplan names, fixed sites and region types, the run record parsing, the planted faults and the synthesis with packing of the whole design, with its reset copies kept apart.
 
 ### Open
 
-See the known issues below. In short: seed 1 of the release run misses
-the core clock by 0.07 ns, which the release condition allows; the built
+See the known issues below. In short: the release run of the RTL of
+50eee8f has not finished, so its timing is not signed off; seed 1 of the
+release run of e2d2d17 misses the core clock by 0.07 ns, which the release
+condition allows; the built
 rules of the model miss five of their six merging and sort targets; the
 core and resolution units miss their out-of-context aims although they meet
 120 MHz in the device; and the interface budgets rest on assumed figures
