@@ -209,3 +209,4 @@ not built, with its reason.
 | 32 | On a device whose delay taps are under about 20.2 ps, a lane that was there throughout its scan can still be centred at tap 64 with no bit edge seen, after one repeated scan, and its sample then lies anywhere in the eye. The renewal of the repeat at a lock has no test. | The repeat of a scan without an edge is allowed once per lock, so that such a device does not scan for ever. The lane receiver unit test with 20 ps taps centres at tap 64 after two scans; no bench loses and regains alignment between two scans without an edge. |
 | 33 | The four-state run plants its unknown on output lane 0's stream nibble, not on a header flag or CRC register, and runs on seeds 1 to 3 only, on the RTL and not on a netlist. | A header flag or CRC is sent only from about 182 us, which would make the planted run as long as the full one (`runs/tb_four_state.md`). |
 | 34 | `lane_enable_writes` allows the old enable value up to 3 events before a write is sent and requires the new one from 8 events after; the change was seen 2.12 to 6.07 events after the send on seeds 1 to 4 of 20f22f7, about 2 events inside the bound. `tag_after_latch` sends the wrong tag on lane 0 from power-up to checked event 9, not for exactly ten events from the latch, because only the design knows which event follows the latch. | The bounds cover the request's path to the core in these runs (`runs/tb_seeds.md`); a slower host path would need a wider bound. |
+| 35 | The RTL of 50eee8f has no finished release run, so its clocks, hold, crossings, interface budgets and hand-off are not signed off; the figures in Met are those of e2d2d17. | Its `make release` (seeds 3, 1, 2 and 7 from a clean clone) was still routing when these figures were written; router1 had routed all but 36,000 to 71,000 arcs of each seed after 6,600 to 7,000 s. |
