@@ -1022,6 +1022,52 @@ states, passed the release check (seed 1: "a clock misses its target";
 seeds 3, 2 and 7 close) with exit status 0, and wrote `doc/handoff.rst`
 from run BU.
 
+### The release run of 50eee8f (runs BY to CB), not finished
+
+Runs BY to CB are seeds 3, 1, 2 and 7 of one `make release` from a clean
+clone of 50eee8f (majority expected tag, one `LANE_ENABLE` sample per
+event, the repeated scan without a bit edge and the prompt return of E),
+started at 19:48 UTC. Synthesis took about 6 minutes, and the two placement
+passes ended at about 20:25. Seed 3 finished routing at 23:57 and seed 7 at
+00:05. Seeds 1 and 2 were still routing when the session ended (seed 2 with
+41,877 of 283,017 arcs left after 12,598 s of router1), so the release
+check did not run.
+
+| Run | Seed | router1 s | Core MHz (120) | Left MHz (100) | Right MHz (100) | System MHz (125) | RGMII MHz (125) | Worst hold slack ns | Crossing failures |
+|---|---|---|---|---|---|---|---|---|---|
+| BY | 3 | 11,852 | **119.8** | **97.2** | **98.5** | 141.3 | 178.1 | 0.258 | 0 |
+| CB | 7 | 12,340 | **110.3** | **99.9** | 110.8 | 147.6 | 174.2 | 0.317 | 0 |
+
+The committed seed misses three clocks, so this RTL does not meet the
+release condition whatever seeds 1 and 2 give. Records
+`runs/pnr_50eee8f_seed3.md` and `runs/pnr_50eee8f_seed7.md`.
+
+- Core clock. On both seeds the worst path is the slot reader's count of
+  source lanes per tag bit in cycle 3 after the launch: a lane's
+  `tag_source` register, a route across the side (2.56 ns on seed 3 from
+  lane 16, 3.19 ns on seed 7 from lane 0) and the four adder levels of the
+  count into `side[c].ones` (8.35 ns on seed 3, 9.07 ns on seed 7). Out of
+  context the same step met 160 MHz, where the lanes are not spread over
+  the device. The count has to start from registers next to it, which takes
+  one more check cycle than the 12 that the projection load allows, or a
+  count and compare merged into one cycle at the side.
+- Left lane clock on seed 3. Lane 4's `rescan` term (the repeated scan)
+  joins `restart`, and `clear` then reaches the `aligned` register's LSR
+  over a 4.39 ns route, 10.29 ns in all. Registering the rescan request
+  before `restart` takes it out of that cone. On seed 7 the worst left path
+  is the left bridge's request capture into the register read data
+  (10.01 ns, 8.18 ns of routing), logic that this RTL did not change.
+- Right lane clock on seed 3. Lane 16's `word_group` register was placed
+  about 60 tiles from the rest of its aligner, and its frame loss path into
+  the `losses` counter took 10.15 ns (7.84 ns of routing). That logic did
+  not change either.
+- Hold passes on seeds 3 and 7 (worst 0.258 and 0.317 ns), and the
+  crossing check finds all 906 marked bits with no failure on both. The interface figures of seed 3 from
+  `scripts/io_timing.py` keep every budget positive (LVDS output transfer
+  3.092 ns, RGMII receive 1.313 ns and transmit 1.516 ns, MDIO read margins
+  190.556 and 20.570 ns), but they are not taken into the specification,
+  because the run does not close.
+
 ## Fixes
 
 - The floorplan, now applied by the flow before placement.
