@@ -72,9 +72,9 @@ run and the netlist smoke case pass (`runs/tb_regression.md`,
 (`make release` from a clean clone of 50eee8f, runs BY to CB of
 `runs/pnr_routing_attempts.md`) the committed seed 3 misses the core clock
 (119.8 MHz), the left lane clock (97.2) and the right lane clock (98.5), and
-seed 7 the core (110.3) and left lane (99.9) clocks, with hold and every
-crossing met on both (known issue 35). Seeds 1 and 2 had not finished
-routing. It is therefore not a release, and the timing, hold, crossing,
+seed 1 the core clock (118.1) and seed 7 the core (110.3) and left lane
+(99.9) clocks, with hold and every crossing met on all three (known issue
+35). Seed 2 had not finished routing. It is therefore not a release, and the timing, hold, crossing,
 interface budget and hand-off figures below are those of release 1.0.
 
 Release 1.0 is the design of commit e2d2d17 (RTL of 53d4411). Its
@@ -214,4 +214,4 @@ not built, with its reason.
 | 32 | On a device whose delay taps are under about 20.2 ps, a lane that was there throughout its scan can still be centred at tap 64 with no bit edge seen, after one repeated scan, and its sample then lies anywhere in the eye. The renewal of the repeat at a lock has no test. | The repeat of a scan without an edge is allowed once per lock, so that such a device does not scan for ever. The lane receiver unit test with 20 ps taps centres at tap 64 after two scans; no bench loses and regains alignment between two scans without an edge. |
 | 33 | The four-state run plants its unknown on output lane 0's stream nibble, not on a header flag or CRC register, and runs on seeds 1 to 3 only, on the RTL and not on a netlist. | A header flag or CRC is sent only from about 182 us, which would make the planted run as long as the full one (`runs/tb_four_state.md`). |
 | 34 | `lane_enable_writes` allows the old enable value up to 3 events before a write is sent and requires the new one from 8 events after; the change was seen 2.12 to 6.07 events after the send on seeds 1 to 4 of 20f22f7, about 2 events inside the bound. `tag_after_latch` sends the wrong tag on lane 0 from power-up to checked event 9, not for exactly ten events from the latch, because only the design knows which event follows the latch. | The bounds cover the request's path to the core in these runs (`runs/tb_seeds.md`); a slower host path would need a wider bound. |
-| 35 | The RTL of 50eee8f misses timing in its release run: seed 3 (run BY) core 119.8 MHz against 120, left lane 97.2 and right lane 98.5 against 100; seed 7 (run CB) core 110.3 and left lane 99.9. Seeds 1 and 2 did not finish routing (router1 still running after 12,600 s). Its clocks, interface budgets and hand-off are therefore not signed off, and the figures in Met are those of e2d2d17. | The core misses on both seeds come from the majority count in cycle 3 of the slot reader: a lane's source register, a route across the side (2.56 to 3.19 ns) and four adder levels. The count must start from registers beside it, which needs one more check cycle than the projection load allows or a count and compare merged at the side. Seed 3's left miss runs through the repeated-scan term of `restart` (to be registered); its right miss and seed 7's left miss are in unchanged logic (a lane's loss counter with one register placed 60 tiles away, and the left bridge's read data). Hold and crossings pass on seeds 3 and 7 (`runs/pnr_routing_attempts.md`, `runs/pnr_50eee8f_seed3.md`, `runs/pnr_50eee8f_seed7.md`). |
+| 35 | The RTL of 50eee8f misses timing in its release run: seed 3 (run BY) core 119.8 MHz against 120, left lane 97.2 and right lane 98.5 against 100; seed 1 (run BZ) core 118.1; seed 7 (run CB) core 110.3 and left lane 99.9. Seed 2 did not finish routing (router1 still running after 12,600 s). Its clocks, interface budgets and hand-off are therefore not signed off, and the figures in Met are those of e2d2d17. | The core misses on all three seeds come from the majority count in cycle 3 of the slot reader: a lane's source register, a route across the side (2.56 to 3.19 ns) and four adder levels. The count must start from registers beside it, which needs one more check cycle than the projection load allows or a count and compare merged at the side. Seed 3's left miss runs through the repeated-scan term of `restart` (to be registered); its right miss and seed 7's left miss are in unchanged logic (a lane's loss counter with one register placed 60 tiles away, and the left bridge's read data). Hold and crossings pass on seeds 3, 1 and 7 (`runs/pnr_routing_attempts.md`, `runs/pnr_50eee8f_seed3.md`, `pnr_50eee8f_seed1.md`, `pnr_50eee8f_seed7.md`). |

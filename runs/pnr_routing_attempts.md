@@ -1028,25 +1028,28 @@ Runs BY to CB are seeds 3, 1, 2 and 7 of one `make release` from a clean
 clone of 50eee8f (majority expected tag, one `LANE_ENABLE` sample per
 event, the repeated scan without a bit edge and the prompt return of E),
 started at 19:48 UTC. Synthesis took about 6 minutes, and the two placement
-passes ended at about 20:25. Seed 3 finished routing at 23:57 and seed 7 at
-00:05. Seeds 1 and 2 were still routing when the session ended (seed 2 with
-41,877 of 283,017 arcs left after 12,598 s of router1), so the release
+passes ended at about 20:25. Seed 3 finished routing at 23:57, seed 7 at
+00:05 and seed 1 at 00:18. Seed 2 was still routing when the session ended
+(41,877 of 283,017 arcs left after 12,598 s of router1), so the release
 check did not run.
 
 | Run | Seed | router1 s | Core MHz (120) | Left MHz (100) | Right MHz (100) | System MHz (125) | RGMII MHz (125) | Worst hold slack ns | Crossing failures |
 |---|---|---|---|---|---|---|---|---|---|
 | BY | 3 | 11,852 | **119.8** | **97.2** | **98.5** | 141.3 | 178.1 | 0.258 | 0 |
+| BZ | 1 | 12,729 | **118.1** | 113.3 | 106.8 | 136.9 | 187.7 | 0.359 | 0 |
 | CB | 7 | 12,340 | **110.3** | **99.9** | 110.8 | 147.6 | 174.2 | 0.317 | 0 |
 
 The committed seed misses three clocks, so this RTL does not meet the
-release condition whatever seeds 1 and 2 give. Records
-`runs/pnr_50eee8f_seed3.md` and `runs/pnr_50eee8f_seed7.md`.
+release condition whatever seed 2 gives. Records
+`runs/pnr_50eee8f_seed3.md`, `pnr_50eee8f_seed1.md` and
+`pnr_50eee8f_seed7.md`.
 
-- Core clock. On both seeds the worst path is the slot reader's count of
-  source lanes per tag bit in cycle 3 after the launch: a lane's
+- Core clock. On all three seeds the worst path is the slot reader's count
+  of source lanes per tag bit in cycle 3 after the launch: a lane's
   `tag_source` register, a route across the side (2.56 ns on seed 3 from
-  lane 16, 3.19 ns on seed 7 from lane 0) and the four adder levels of the
-  count into `side[c].ones` (8.35 ns on seed 3, 9.07 ns on seed 7). Out of
+  lane 16, 3.03 ns on seed 1 from lane 1, 3.19 ns on seed 7 from lane 0)
+  and the four adder levels of the count into `side[c].ones` (8.35, 8.47
+  and 9.07 ns). Out of
   context the same step met 160 MHz, where the lanes are not spread over
   the device. The count has to start from registers next to it, which takes
   one more check cycle than the 12 that the projection load allows, or a
@@ -1061,8 +1064,8 @@ release condition whatever seeds 1 and 2 give. Records
   about 60 tiles from the rest of its aligner, and its frame loss path into
   the `losses` counter took 10.15 ns (7.84 ns of routing). That logic did
   not change either.
-- Hold passes on seeds 3 and 7 (worst 0.258 and 0.317 ns), and the
-  crossing check finds all 906 marked bits with no failure on both. The interface figures of seed 3 from
+- Hold passes on seeds 3, 1 and 7 (worst 0.258, 0.359 and 0.317 ns), and
+  the crossing check finds all 906 marked bits with no failure on each. The interface figures of seed 3 from
   `scripts/io_timing.py` keep every budget positive (LVDS output transfer
   3.092 ns, RGMII receive 1.313 ns and transmit 1.516 ns, MDIO read margins
   190.556 and 20.570 ns), but they are not taken into the specification,
