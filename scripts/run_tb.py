@@ -1317,21 +1317,30 @@ def judge_drops(plan, output, counters):
     return messages, notes
 
 
-def drop_counters(replies_path, replies):
-    """The words of the replies that read DROP_COUNT for the drop check, in order, or None."""
+def checked_results(replies_path, replies, kind):
+    """Parsed results of every reply whose request carries a check of this kind, in order, or None."""
     import host
 
     numbers = [number for number, reply in enumerate(replies)
-               if any(check["kind"] == "drops" for check in reply["checks"])]
+               if any(check["kind"] == kind for check in reply["checks"])]
     if not os.path.isfile(replies_path):
         return None
     with open(replies_path) as handle:
         frames = [bytes.fromhex(line.strip()) for line in handle if line.strip()]
+    if any(number >= len(frames) for number in numbers):
+        return None
+    return [host.parse_results(frames[number]) for number in numbers]
+
+
+def drop_counters(replies_path, replies):
+    """The words of the replies that read DROP_COUNT for the drop check, in order, or None."""
+    import host
+
+    found = checked_results(replies_path, replies, "drops")
+    if found is None:
+        return None
     counters = []
-    for number in numbers:
-        if number >= len(frames):
-            return None
-        results = host.parse_results(frames[number])
+    for results in found:
         if not results or results[0][1] != host.OK:
             return None
         counters.append(results[0][3])
@@ -1436,18 +1445,10 @@ def status_plan(case, config):
 
 def status_reads(replies_path, replies):
     """(status, address, word) of every read of the lane status check, or None."""
-    import host
-
-    numbers = [number for number, reply in enumerate(replies)
-               if any(check["kind"] == "status" for check in reply["checks"])]
-    if len(numbers) != 1 or not os.path.isfile(replies_path):
+    found = checked_results(replies_path, replies, "status")
+    if found is None or len(found) != 1:
         return None
-    with open(replies_path) as handle:
-        frames = [bytes.fromhex(line.strip()) for line in handle if line.strip()]
-    if numbers[0] >= len(frames):
-        return None
-    return [(status, address, words[0] if words else None)
-            for _opcode, status, address, words in host.parse_results(frames[numbers[0]])]
+    return [(status, address, words[0] if words else None) for _opcode, status, address, words in found[0]]
 
 
 def judge_status(plan, reads):
