@@ -1656,8 +1656,10 @@ launch. A hold of 9 cycles would be enough. It is 10, so that the launch
 spacing rule below stays at 15 cycles. Only the projections
 read ``trk_word``, and ``tm_core`` takes the tag and flags at ``checked``.
 
-The checks are pipelined by side, and every path that crosses the device
-runs between two registers.
+The checks are pipelined by side. Each side keeps its own copy of every
+lane's source bit, tag bits and vote and counts from those copies, so every
+path from a lane to a side, across the side or across the device, runs
+between two registers, and every count starts from registers beside it.
 
 .. list-table::
    :header-rows: 1
@@ -1668,18 +1670,19 @@ runs between two registers.
      - each lane registers its tag, count, enable and source bit from its
        read register
    * - 3
-     - each side counts its source lanes, and for each tag bit the source
-       lanes with that bit set
+     - each side copies the source bit and the tag bits of source lanes of
+       all 30 lanes
    * - 4
-     - each side copies the other side's counts
+     - each side counts, for its own lanes and for the other side's, the
+       source lanes, and for each tag bit the source lanes with that bit set
    * - 5
      - the candidate tag takes each bit that more than half of the source
        lanes carry
    * - 6
      - every lane compares its tag with the candidate
    * - 7, 8
-     - each side counts its lanes with the candidate, then copies the other
-       side's count
+     - each side copies every lane's vote, then counts the votes of its own
+       lanes and of the other side's
    * - 9
      - the candidate is T when more than half of the source lanes carry it,
        otherwise the held tag is

@@ -370,6 +370,7 @@ module tm_lane_align #(
     reg         have_good;
     reg         tap_failed;      // a scanned tap gave no good frames
     reg         rescanned;       // the scan was repeated since the last lock
+    reg         rescan_req;      // restart for the repeat, a cycle after the decision
     reg  [6:0]  last_good;
     reg  [1:0]  last_pos;        // a bit edge moves the position by one
     reg  [15:0] bad_frames;
@@ -443,10 +444,13 @@ module tm_lane_align #(
     // A scan with a failed tap but no edge may have started before the data,
     // so it is repeated once. A device whose taps span barely one bit period
     // can miss the edge of a lane that was there throughout, so the repeat is
-    // not made again before the next lock.
+    // not made again before the next lock. The decision is registered, and
+    // rescan_req restarts the lane in the next cycle, which keeps the
+    // decision's terms out of the reset path. The centre step holds in both
+    // cycles.
     wire rescan      = centre_step && centre_phase == 2'd0 && have_good && !edge_found && tap_failed
                        && !rescanned;
-    wire centre_load = centre_step && centre_phase == 2'd0 && have_good && !rescan;
+    wire centre_load = centre_step && centre_phase == 2'd0 && have_good && !rescan && !rescan_req;
     wire centre_tap0 = centre_step && centre_phase == 2'd1;
     wire centre_move = centre_step && centre_phase[1];
     wire probe_up    = tracking && probe == P_IDLE && move_first && timer_zero && !moving;
@@ -462,7 +466,7 @@ module tm_lane_align #(
     wire shaken      = disturbed || moved;
     wire lose        = tracking && last_word && (lose_pending || (!frame_good && !shaken && bad_run == LOSS_LAST));
     assign restart   = (hunt_over && mode == M_ACQUIRE) || (centre_step && centre_phase == 2'd0 && !have_good)
-                       || rescan || lose || mode > M_TRACK;
+                       || rescan_req || lose || mode > M_TRACK;
 
     wire move_start  = scan_next || centre_move || probe_up || probe_home || probe_low || step_down
                        || step_up || wrap;
@@ -638,9 +642,14 @@ module tm_lane_align #(
         else if (hunt_over && mode == M_SCAN)
             tap_failed <= 1'b1;
 
+        if (rst || restart)
+            rescan_req <= 1'b0;
+        else
+            rescan_req <= rescan;
+
         if (rst || lock)
             rescanned <= 1'b0;
-        else if (rescan)
+        else if (rescan_req)
             rescanned <= 1'b1;
 
         if (rst || load_done) begin

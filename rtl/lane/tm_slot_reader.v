@@ -282,44 +282,59 @@ module tm_slot_reader (
     // A tag carried by more than half of the source lanes wins every bit
     // vote, so the candidate is built bit by bit and then confirmed by a
     // count of the lanes that carry it. Without a majority the held tag is
-    // used. Each side counts its own lanes and takes the other side's counts
-    // into registers of its own in cycles 4 and 8, so the only paths that
-    // cross the device run between two registers.
-    wire [2*20-1:0] side_ones;
-    wire [2*4-1:0]  side_sources;
-    wire [2*4-1:0]  side_votes;
+    // used. Each side copies the source bits, tag bits and votes of all 30
+    // lanes into registers of its own in cycles 3 and 7, and counts its own
+    // lanes and the other side's from those copies in cycles 4 and 8. Every
+    // path from a lane to a side, across the side or across the device, thus
+    // runs between two registers, and every count starts from registers
+    // placed beside it.
+    wire [30*5-1:0] lane_bit_set;
+
+    generate
+        for (g = 0; g < 30; g = g + 1) begin : lane_bits
+            assign lane_bit_set[5 * g +: 5] = {5{source[g]}} & lane_tag[5 * g +: 5];
+        end
+    endgenerate
 
     genvar c, b;
     generate
         for (c = 0; c < 2; c = c + 1) begin : side
-            wire [14:0] side_source = source[15 * c +: 15];
-            wire [14:0] side_vote   = lane_vote[15 * c +: 15];
+            localparam integer NEAR = 15 * c;
+            localparam integer FAR  = 15 * (1 - c);
+
+            (* keep *) reg [19:0]     number;
+            (* keep *) reg            held;        // the held tag applies to this event
+            (* keep *) reg [4:0]      next;        // the held tag for the next event
+            (* keep *) reg [29:0]     source_copy; // cycle 3 copies of every lane
+            (* keep *) reg [30*5-1:0] bit_copy;
+            (* keep *) reg [29:0]     vote_copy;   // cycle 7 copy of every lane's vote
+            (* keep *) reg [19:0]     ones;        // this side's source lanes with each tag bit set
+            (* keep *) reg [3:0]      sources;
+            (* keep *) reg [19:0]     far_ones;    // the other side's counts
+            (* keep *) reg [3:0]      far_sources;
+            (* keep *) reg [4:0]      candidate;
+            (* keep *) reg [4:0]      total;       // source lanes of both sides
+            (* keep *) reg [3:0]      votes;
+            (* keep *) reg [3:0]      far_votes;
+            (* keep *) reg            major;
+            (* keep *) reg            have;
+            (* keep *) reg [4:0]      event_tag;
+
             wire [5*4-1:0] ones_now;
+            wire [5*4-1:0] far_ones_now;
 
             for (b = 0; b < 5; b = b + 1) begin : tag_bit
-                wire [14:0] bit_set;
+                wire [14:0] near_set;
+                wire [14:0] far_set;
 
                 for (k = 0; k < 15; k = k + 1) begin : lane_bit
-                    assign bit_set[k] = side_source[k] && lane_tag[5 * (15 * c + k) + b];
+                    assign near_set[k] = bit_copy[5 * (NEAR + k) + b];
+                    assign far_set[k]  = bit_copy[5 * (FAR + k) + b];
                 end
 
-                assign ones_now[4 * b +: 4] = ones_of(bit_set);
+                assign ones_now[4 * b +: 4]     = ones_of(near_set);
+                assign far_ones_now[4 * b +: 4] = ones_of(far_set);
             end
-
-            (* keep *) reg [19:0] number;
-            (* keep *) reg        held;        // the held tag applies to this event
-            (* keep *) reg [4:0]  next;        // the held tag for the next event
-            (* keep *) reg [19:0] ones;        // source lanes with each tag bit set
-            (* keep *) reg [3:0]  sources;
-            (* keep *) reg [19:0] far_ones;    // the other side's counts
-            (* keep *) reg [3:0]  far_sources;
-            (* keep *) reg [4:0]  candidate;
-            (* keep *) reg [4:0]  total;       // source lanes of both sides
-            (* keep *) reg [3:0]  votes;
-            (* keep *) reg [3:0]  far_votes;
-            (* keep *) reg        major;
-            (* keep *) reg        have;
-            (* keep *) reg [4:0]  event_tag;
 
             wire [4:0] all_votes = {1'b0, votes} + {1'b0, far_votes};
 
@@ -329,13 +344,15 @@ module tm_slot_reader (
                 if (launch)
                     number <= event_number[23:4];
                 if (phase[3]) begin
-                    ones <= ones_now;
-                    sources <= ones_of(side_source);
+                    source_copy <= source;
+                    bit_copy <= lane_bit_set;
                     held <= tag_held && !relatch && !renumbered;
                 end
                 if (phase[4]) begin
-                    far_ones <= side_ones[20 * (1 - c) +: 20];
-                    far_sources <= side_sources[4 * (1 - c) +: 4];
+                    ones <= ones_now;
+                    sources <= ones_of(source_copy[NEAR +: 15]);
+                    far_ones <= far_ones_now;
+                    far_sources <= ones_of(source_copy[FAR +: 15]);
                 end
                 if (phase[5]) begin
                     total <= {1'b0, sources} + {1'b0, far_sources};
@@ -344,9 +361,11 @@ module tm_slot_reader (
                                         > {1'b0, {1'b0, sources} + {1'b0, far_sources}};
                 end
                 if (phase[7])
-                    votes <= ones_of(side_vote);
-                if (phase[8])
-                    far_votes <= side_votes[4 * (1 - c) +: 4];
+                    vote_copy <= lane_vote;
+                if (phase[8]) begin
+                    votes <= ones_of(vote_copy[NEAR +: 15]);
+                    far_votes <= ones_of(vote_copy[FAR +: 15]);
+                end
                 if (phase[9]) begin
                     major <= {all_votes, 1'b0} > {1'b0, total};
                     have <= {all_votes, 1'b0} > {1'b0, total} || held;
@@ -357,9 +376,6 @@ module tm_slot_reader (
             end
 
             assign side_number[20 * c +: 20] = number;
-            assign side_ones[20 * c +: 20]    = ones;
-            assign side_sources[4 * c +: 4]   = sources;
-            assign side_votes[4 * c +: 4]     = votes;
             assign side_candidate[5 * c +: 5] = candidate;
             assign side_major[c]              = major;
             assign side_held[c]               = held;

@@ -223,6 +223,7 @@ def test_floorplan_places_the_check_registers():
         "slot_reader.stack[1].start_copy_TRELLIS_FF_Q": "stack1",
         "slot_reader.side[0].candidate_TRELLIS_FF_Q_2": "left_side",
         "slot_reader.side[1].far_votes_TRELLIS_FF_Q": "right_side",
+        "slot_reader.side[0].bit_copy_TRELLIS_FF_Q_100": "left_side",
         "slot_reader.stack[2].words_TRELLIS_FF_Q_40": "stack2",
         "slot_reader.stack[4].valid_TRELLIS_FF_Q": "stack4",
         "slot_reader.hold_count_TRELLIS_FF_Q": None,
