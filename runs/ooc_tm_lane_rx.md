@@ -568,3 +568,26 @@ resets.
   derived for any 8-bit position but simulated only with the counts of a
   real timeline.
 - The whole device was not packed, placed or routed with this aligner.
+
+## Registered repeat of the scan
+
+In the release run of 50eee8f, seed 3's worst left lane path ran through
+the repeated-scan term of `restart`, then `clear`, then a 4.39 ns route to
+the LSR of `aligned`. Since dbd6016 the decision sets `rescan_req`, which
+restarts the lane one cycle later, and `rescanned` is set from
+`rescan_req`. The centre step makes no other move in those two cycles.
+`tm_lane_align` alone, commit dbd6016, three seeds side by side at 133 MHz:
+
+```
+python3 scripts/ooc.py --top tm_lane_align --freq 133 --seed N --out build/ooc2/la_sN \
+    --include rtl/core rtl/lane/tm_lane_align.v rtl/common/tm_crc16.v
+```
+
+| Seed | Fmax (MHz) | TRELLIS_COMB | LUT4 | CCU2C | TRELLIS_FF |
+|---|---|---|---|---|---|
+| 1 | 153.2 | 530 | 400 | 64 | 365 |
+| 2 | 144.3 | 530 | 400 | 64 | 365 |
+| 3 | 152.9 | 530 | 400 | 64 | 365 |
+
+Against 133.1 to 145.3 MHz on 50eee8f. The worst path of seed 2 runs from
+the CRC register to `span` (2.02 ns logic, 4.91 ns routing).

@@ -342,3 +342,46 @@ The lowest-lane choice of b0aa7dd, seed 1 with the same command, took
 logic cells and 157 FFs and costs about 65 MHz out of context. The worst
 paths now sit in the per-side counts, not in a crossing.
 The full device of 50eee8f is in `runs/pnr_routing_attempts.md`.
+
+### Counts from side copies
+
+In the release run of 50eee8f every seed's worst core path was the cycle-3
+majority count: a lane's `tag_source` register, a route across the side
+(2.56 to 3.19 ns) and four adder levels into `side[c].ones`. Out of
+context the lanes are not spread, so this run met 160 MHz there (164.4 to
+172.8 MHz, 2,101 logic cells).
+
+Since dbd6016 each side copies the source bit and the five tag bits of all
+30 lanes in cycle 3 (`side[c].source_copy`, `side[c].bit_copy`) and every
+lane's vote in cycle 7 (`side[c].vote_copy`), all with keep, and counts its
+own lanes and the other side's from those copies in cycles 4 and 8. The
+copy of the other side's counts in cycles 4 and 8 is gone, so the candidate
+(cycle 5), the lane votes (6), the decision (9) and `checked` (12) keep
+their cycles. Each side now counts both sides, which is where the added
+logic cells go.
+
+Commit dbd6016, three seeds side by side at 160 MHz:
+
+```
+python3 scripts/ooc.py --top tm_slot_reader --freq 160 --seed N --out build/ooc2/sr_sN \
+    --include rtl/core rtl/lane/tm_slot_reader.v
+```
+
+| Seed | Fmax (MHz) | TRELLIS_COMB | LUT4 | CCU2C | TRELLIS_FF |
+|---|---|---|---|---|---|
+| 1 | 189.4 | 2,426 | 2,232 | 84 | 7,136 |
+| 2 | 192.0 | 2,426 | 2,232 | 84 | 7,136 |
+| 3 | 187.2 | 2,426 | 2,232 | 84 | 7,136 |
+
+The worst path of seed 3 runs from a side's count to its candidate:
+
+```
+Info:   clk-to-q  0.40  0.40 Source side[0].ones_TRELLIS_FF_Q_4.Q
+Info:      setup  0.00  5.34 Source side[0].candidate_TRELLIS_FF_Q_1.DI
+Info: 1.85 ns logic, 3.49 ns routing
+Info: Max frequency for clock 'clk': 187.23 MHz (PASS at 160.00 MHz)
+```
+
+These runs do not spread the lanes over the sides as the floorplan does,
+so they do not show the route from a lane to its side's copy. That route
+now has no logic after it but the copy register's input.
