@@ -1,4 +1,13 @@
-# Testbench line coverage on commits 8fecaac, 9716e2b, 1b3b210, 67c53d5, 28bde2e, 2c73350, 992f23d, 7f12031, 085c3ac, a9d8532, e2d2d17 and 20f22f7
+# Testbench line coverage on commits 8fecaac, 9716e2b, 1b3b210, 67c53d5, 28bde2e, 2c73350, 992f23d, 7f12031, 085c3ac, a9d8532, e2d2d17, 20f22f7 and dbd6016
+
+On dbd6016 (the slot reader's counts from side copies, the registered scan
+repeat and left register reads answered a cycle later from registers) the
+27 short cases pass with 2,936 of 3,078 RTL lines covered (95.4%, `make
+coverage JOBS=4`, beside the placements of that commit's release run). The
+slot reader has 132 of 132 lines covered, the lane aligner 304 of 313, the
+input end 170 of 174 and the left lane registers 16 of 19 (11 of 14
+before). The other files below the target have the figures of 20f22f7
+below.
 
 On 20f22f7, whose RTL is that of 50eee8f (majority expected tag, one
 enable sample per event, the repeated scan without an edge and the prompt

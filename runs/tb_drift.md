@@ -217,6 +217,17 @@ The case passes on 085c3ac, the RTL of the release run of 1308332
 mismatched, 30 lane 13 frames lost at the pins, and lane 13's `DROP_COUNT`
 rose by 71 against 41 drops of the model, as on 992f23d.
 
+## dbd6016
+
+The case passes on dbd6016 (the slot reader's counts from side copies, the
+registered scan repeat and left register reads answered a cycle later from
+registers) (`python3 scripts/run_tb.py --case drift`, Verilator 5.046,
+seed 1, build 130 s, run 1,948 s, beside that commit's release run and
+other simulations): 27,683 events compared, 0 mismatched, first output bit
+1,042 to 1,130 ps after E + 400, and 30 lane 13 frames lost at the pins,
+with lane 13's `DROP_COUNT` up by 71 (41 drops of the model and the 30
+losses), as on 20f22f7.
+
 ## 20f22f7
 
 The case passes on 20f22f7, whose RTL is that of 50eee8f (majority

@@ -138,6 +138,16 @@ release run's placement: 10,083 events compared, 207 of 207 replies, spy
 block reads at 18.216 per us against the stated 18.200, and 584 s of run
 after an 81 s build.
 
+## dbd6016
+
+`make full-length` passes on dbd6016 (the slot reader's counts from side
+copies, the registered scan repeat and left register reads answered a
+cycle later from registers), beside that commit's release run: 10,083
+events compared, first output bit 871 to 1,106 ps after E + 400, 207 of
+207 replies, spy block reads at 18.216 per us against the stated 18.200,
+and 880 s of run after a 129 s build, with the figures of 20f22f7.
+
+
 ## 20f22f7
 
 `make full-length` passes on 20f22f7, whose RTL is that of 50eee8f

@@ -273,6 +273,16 @@ Out of context, one seed each, with the commands of the unit records:
   tries.
 - The netlist, the full device and the coverage were not run.
 
+## dbd6016
+
+`python3 scripts/run_tb.py --case latency_step --seed N` passes on seeds 1
+to 4 on dbd6016 (the slot reader's counts from side copies, the registered
+scan repeat and left register reads answered a cycle later from
+registers), four side by side beside that commit's release run. The events
+compared (2,232, 2,236, 2,231 and 2,225), the events of every flagged step
+and the smallest summary spacing are those of 20f22f7 in the table below.
+
+
 ## 20f22f7
 
 `python3 scripts/run_tb.py --case latency_step --seed N` passes on seeds 1

@@ -1,5 +1,15 @@
 # Smoke case on the synthesized netlist
 
+## dbd6016
+
+`make netlist-smoke` passes on the synthesized netlist of dbd6016 (the slot
+reader's counts from side copies, the registered scan repeat and left
+register reads answered a cycle later from registers) (Verilator 5.046,
+seed 1, build 737 s, run 47 s, beside that commit's release run): output
+from event 417, 107 events compared, 0 mismatched, 1 of 1 replies, first
+output bit 974 to 1,058 ps after E + 400, as on 20f22f7.
+
+
 ## 20f22f7
 
 `make netlist-smoke` passes on the synthesized netlist of 20f22f7, whose

@@ -1,5 +1,19 @@
 # Top-level regression
 
+## dbd6016
+
+The 27 short cases pass on dbd6016 (the slot reader's counts from side
+copies, the registered scan repeat and left register reads answered a
+cycle later from registers) by `make coverage JOBS=4` (Verilator 5.046,
+seed 1, beside the placements of that commit's release run). Every case
+compares the same number of events with the same reply counts as on
+20f22f7, with no mismatched field, latency miss, missing frame, decode
+error or unknown output: among them `tag_after_latch` 213 events,
+`lane_enable_writes` 192 with 102 of 102 replies, `late_sender` 413,
+`return_realigned` 1,184, `slip_return` 5,161 and `smoke` 106. Line
+coverage is 2,936 of 3,078 RTL lines (95.4%).
+
+
 ## 20f22f7
 
 The 27 short cases pass on 20f22f7, whose RTL is that of 50eee8f (majority

@@ -69,6 +69,24 @@ PHASE right lane release at 751216376 ps: divider phases right 0 left 1, 7 tries
 TB PASS relock_left: 489 events compared from 4 starts, 0 mismatched fields in 0 events, 0 latency misses, 0 missing, ...
 ```
 
+## dbd6016
+
+The 28 runs on dbd6016 (the slot reader's counts from side copies, the
+registered scan repeat and left register reads answered a cycle later from
+registers) all pass (`make tb-seeds TB_PARALLEL=4`, beside that commit's
+release run). A script compared every run's event count and latency
+offsets with the table of 7f12031 below, and all 28 are equal.
+
+The four event path cases pass on seeds 1 to 4 too (seed 1 in `make
+coverage`, seeds 2 to 4 by their `tb-seed-CASE@SEED` targets, four side by
+side), with the judges' figures of 20f22f7: `tag_after_latch` counts lane
+0 60 times on every seed and the other lanes at most twice;
+`lane_enable_writes` tells all 100 writes apart, each first seen 2.12 to
+6.07 events after its send; every `late_sender` lane aligned with the edge
+bit set; and `return_realigned` returned E 160 to 168 events after lane 20
+moved back, with the latency-step flag.
+
+
 ## 20f22f7
 
 The 28 runs on 20f22f7, whose RTL is that of 50eee8f (majority expected
