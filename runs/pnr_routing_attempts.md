@@ -1071,6 +1071,38 @@ release condition whatever seed 2 gives. Records
   190.556 and 20.570 ns), but they are not taken into the specification,
   because the run does not close.
 
+### The release run of dbd6016 (runs CC to CF), not finished
+
+Runs CC, CD and CE are seeds 3, 1 and 7 of one `make release SEEDS="3 1 7"`
+from a clean clone of dbd6016 (the slot reader's counts from side copies,
+the registered scan repeat and left register reads answered a cycle later
+from registers), started at 00:58 UTC. Seed 2 (run CF) was started by hand
+at 02:17, after seed 3 had stopped, with `scripts/flow.py pnr --seed 2
+--threads 3` in the same clone. Seed 2 was left out of the first command
+because it had not finished routing in the run before. Synthesis took
+about 9 minutes.
+
+- Run CC, seed 3: the first placement pass stopped. nextpnr printed
+  `Strict legalising 81411 cells...` at 01:13 and then nothing for 1,800 s,
+  and the flow stopped it (`wrote nothing ... for 1800 s and was stopped`).
+  A second run of the same pass with `--debug-placer`, outside the flow,
+  reached the same state with the same wirelength (hpwl 837,481.875 at
+  iteration 499) and printed nothing in its strict legalisation for 8
+  minutes before it was stopped. The nextpnr binary has no symbols, so a
+  stack trace does not name the cell that the legaliser is placing, and the
+  cause was not found. Seeds 1, 7 and 2 passed the same step, and seed 3
+  placed every netlist before this one.
+- Runs CD (seed 1) and CE (seed 7): the two placement passes took 48 and
+  45 minutes, and router1 started at about 01:56 and 01:53. Both were still routing
+  at 04:56 (27,499 and 24,361 of 283,018 arcs left after 10,833 s and
+  11,028 s), about 20% slower than the seeds of 50eee8f at the same count.
+- Run CF, seed 2: the two placement passes took 37 minutes, router1
+  started at about 02:55, and 46,447 arcs were left
+  after 7,261 s at 04:56.
+
+The committed seed has no placement, so this run cannot meet the release
+condition whatever the other seeds give.
+
 ## Fixes
 
 - The floorplan, now applied by the flow before placement.
