@@ -1090,8 +1090,21 @@ about 9 minutes.
   iteration 499) and printed nothing in its strict legalisation for 8
   minutes before it was stopped. The nextpnr binary has no symbols, so a
   stack trace does not name the cell that the legaliser is placing, and the
-  cause was not found. Seeds 1, 7 and 2 passed the same step, and seed 3
-  placed every netlist before this one.
+  cause was not found. Seeds 1, 7 and 2 passed the same step, and on the
+  netlists of the earlier release runs strict legalisation ended in about
+  a minute.
+- A third run of the same pass, outside the flow, took a copy of
+  `flow/floorplan.py` that leaves the side copies of the lane bits
+  (`slot_reader.side[c].bit_copy`, `source_copy` and `vote_copy`, new in
+  dbd6016) in no region. It printed `Strict legalising 81411 cells...` at
+  05:04 and its annealing refinement was running by 05:10. Half of each
+  side's copies hold the other side's lanes, whose registers sit in the
+  other region, so the global placement, which does not see the regions,
+  can put such a copy far from its own side. A copy left far outside its
+  region is the kind of cell that made the legaliser write nothing in runs
+  BB to BE. That one run supports this cause but does not prove it: the
+  global placement also changed (hpwl 829,811 against 837,481 at iteration
+  499).
 - Runs CD (seed 1) and CE (seed 7): the two placement passes took 48 and
   45 minutes, and router1 started at about 01:56 and 01:53. Both were still routing
   at 04:56 (27,499 and 24,361 of 283,018 arcs left after 10,833 s and
