@@ -1041,7 +1041,11 @@ columns to the middle are registered where they change region, in a
 register that the floorplan places in the destination. The slot reader's registers sit in generate
 blocks by lane (``slot_reader.lane[n]``), side (``slot_reader.side[c]``)
 and stack (``slot_reader.stack[s]``), and the finders' outputs are copied
-in ``core.boundary[b]`` and ``core.candidates`` (middle).
+in ``core.boundary[b]`` and ``core.candidates`` (middle). Each side's
+copies of the 30 lanes' source, tag and vote bits (Lane buffer and slot read) are left in
+no region, because half of them are loaded from the other side's lanes and
+the global placement can put such a copy far outside its side, which
+stopped the strict legaliser on seed 3 in the release run of dbd6016.
 
 .. list-table::
    :header-rows: 1
