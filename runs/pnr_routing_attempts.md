@@ -1097,7 +1097,8 @@ about 9 minutes.
   `flow/floorplan.py` that leaves the side copies of the lane bits
   (`slot_reader.side[c].bit_copy`, `source_copy` and `vote_copy`, new in
   dbd6016) in no region. It printed `Strict legalising 81411 cells...` at
-  05:04 and its annealing refinement was running by 05:10. Half of each
+  05:04, its annealing refinement was running by 05:10, and the pass
+  ended normally. Half of each
   side's copies hold the other side's lanes, whose registers sit in the
   other region, so the global placement, which does not see the regions,
   can put such a copy far from its own side. A copy left far outside its
@@ -1106,12 +1107,30 @@ about 9 minutes.
   global placement also changed (hpwl 829,811 against 837,481 at iteration
   499).
 - Runs CD (seed 1) and CE (seed 7): the two placement passes took 48 and
-  45 minutes, and router1 started at about 01:56 and 01:53. Both were still routing
-  at 04:56 (27,499 and 24,361 of 283,018 arcs left after 10,833 s and
-  11,028 s), about 20% slower than the seeds of 50eee8f at the same count.
+  45 minutes, and router1 started at about 01:56 and 01:53. At 04:56
+  27,499 and 24,361 of 283,018 arcs were left after 10,833 s and 11,028 s,
+  about 20% slower than the seeds of 50eee8f at the same count. Seed 7
+  finished routing after 13,534 s of router1, and its record was written
+  at 05:42 (`runs/pnr_dbd6016_seed7.md`).
 - Run CF, seed 2: the two placement passes took 37 minutes, router1
   started at about 02:55, and 46,447 arcs were left
   after 7,261 s at 04:56.
+
+| Run | Seed | router1 s | Core MHz (120) | Left MHz (100) | Right MHz (100) | System MHz (125) | RGMII MHz (125) | Worst hold slack ns | Crossing failures |
+|---|---|---|---|---|---|---|---|---|---|
+| CE | 7 | 13,534 | **115.8** | 101.8 | 104.0 | 137.1 | 174.7 | 0.359 | 0 |
+
+- Seed 7 misses only the core clock, at one endpoint (4 register pairs,
+  worst slack -0.302 ns): boundary 3's merger operand select into its
+  multiplier's A16 input, 0.98 ns of logic and 7.66 ns of routing, one
+  route of 4.80 ns from tile (81,76) to (97,11). The second placement pass
+  fixed that multiplier 65 rows from the select logic. The slot reader has
+  no failing path, and both lane clocks, which 50eee8f missed on seeds 3
+  and 7, now pass on seed 7. A merger's operand select into a multiplier
+  is also the worst path of `tm_core` out of context (README known issue
+  11).
+- Hold passes (worst 0.359 ns) and the crossing check finds all 906 marked
+  bits with no failure.
 
 The committed seed has no placement, so this run cannot meet the release
 condition whatever the other seeds give.
