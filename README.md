@@ -67,11 +67,11 @@ returns to the latest end as soon as every `END_ENABLE` lane is aligned
 missed the core and lane clocks (known issue 35), so dbd6016 counts the
 majority from copies of the lane bits placed at each side, registers the
 scan repeat request and answers left lane register reads from registers.
-On dbd6016 and 213015e the 27 short top-level cases (four of them for the
+On dbd6016 the 27 short top-level cases (four of them for the
 event path), the coverage, the seeded relock and reset cases, the four
 event path cases on seeds 1 to 4, `drift`, `full_rate`, `latency_step` on
 seeds 1 to 4, the four-state run and the netlist smoke case pass with the
-figures of 50eee8f (`runs/tb_regression.md`, `runs/tb_seeds.md`), and out
+figures of 20f22f7, which carries the RTL of 50eee8f (`runs/tb_regression.md`, `runs/tb_seeds.md`), and out
 of context the slot reader reaches 187.2 to 192.0 MHz at its 160 MHz aim
 (`runs/ooc_tm_slot_reader.md`). Its release run (runs CC to CF of
 `runs/pnr_routing_attempts.md`) is not finished: the placement of the
