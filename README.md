@@ -79,7 +79,7 @@ committed seed 3 did not finish (known issue 36). Seed 7 (run CE) meets
 both lane clocks, the system and RGMII clocks, hold and every crossing, and
 misses the core clock at 115.8 MHz on one merger multiplier input whose
 multiplier was placed 65 rows from its select logic; the slot reader has no
-failing path. Seeds 1 and 2 had not finished routing at 05:50 UTC. It is therefore not a release,
+failing path. Seeds 1 and 2 had not finished routing at 06:28 UTC (seed 1 with 638 arcs left after 16,299 s of router1). It is therefore not a release,
 and the timing, hold, crossing, interface budget and hand-off figures below
 are those of release 1.0. Since 953b003 the floorplan leaves the slot
 reader's side copies in no region, which let one placement of seed 3 pass
@@ -223,5 +223,5 @@ not built, with its reason.
 | 32 | On a device whose delay taps are under about 20.2 ps, a lane that was there throughout its scan can still be centred at tap 64 with no bit edge seen, after one repeated scan, and its sample then lies anywhere in the eye. The renewal of the repeat at a lock has no test. | The repeat of a scan without an edge is allowed once per lock, so that such a device does not scan for ever. The lane receiver unit test with 20 ps taps centres at tap 64 after two scans; no bench loses and regains alignment between two scans without an edge. |
 | 33 | The four-state run plants its unknown on output lane 0's stream nibble, not on a header flag or CRC register, and runs on seeds 1 to 3 only, on the RTL and not on a netlist. | A header flag or CRC is sent only from about 182 us, which would make the planted run as long as the full one (`runs/tb_four_state.md`). |
 | 34 | `lane_enable_writes` allows the old enable value up to 3 events before a write is sent and requires the new one from 8 events after; the change was seen 2.12 to 6.07 events after the send on seeds 1 to 4 of 20f22f7, about 2 events inside the bound. `tag_after_latch` sends the wrong tag on lane 0 from power-up to checked event 9, not for exactly ten events from the latch, because only the design knows which event follows the latch. | The bounds cover the request's path to the core in these runs (`runs/tb_seeds.md`); a slower host path would need a wider bound. |
-| 35 | The RTL of dbd6016 is not signed off: its release run is not finished (runs CC to CF), so its interface budgets and hand-off have no figures, and the figures in Met are those of e2d2d17. Seed 3 did not place (known issue 36); seed 7 (run CE) misses the core clock at 115.8 MHz (one endpoint, -0.302 ns) and meets every other clock, hold and crossing; seeds 1 and 2 had not finished routing at 05:50 UTC. | The RTL of 50eee8f missed the core clock on seeds 3, 1 and 7 (119.8, 118.1 and 110.3 MHz) through the slot reader's majority count, which ran from a lane register across the side into four adder levels; dbd6016 counts from copies of the lane bits registered at each side (187.2 to 192.0 MHz out of context at 160). The left lane misses of 50eee8f (seed 3 through the scan repeat term of `restart`, seed 7 through the left register read decode) are removed from those paths by registers. The right lane miss of seed 3 came from one `word_group` register placed about 60 tiles from the rest of its aligner, which no RTL change addresses. On seed 7 of dbd6016 the slot reader has no failing path; the core miss is boundary 3's operand select into its multiplier, which the second placement pass fixed 65 rows from the select logic (4.80 ns route), and which RTL change or placement rule would remove it was not examined. Router1 takes about 4 hours per seed on this netlist. Records: `runs/pnr_dbd6016_seed7.md`, `runs/pnr_routing_attempts.md`, `runs/pnr_50eee8f_seed3.md`, `pnr_50eee8f_seed1.md`, `pnr_50eee8f_seed7.md`. |
+| 35 | The RTL of dbd6016 is not signed off: its release run is not finished (runs CC to CF), so its interface budgets and hand-off have no figures, and the figures in Met are those of e2d2d17. Seed 3 did not place (known issue 36); seed 7 (run CE) misses the core clock at 115.8 MHz (one endpoint, -0.302 ns) and meets every other clock, hold and crossing; seeds 1 and 2 had not finished routing at 06:28 UTC. | The RTL of 50eee8f missed the core clock on seeds 3, 1 and 7 (119.8, 118.1 and 110.3 MHz) through the slot reader's majority count, which ran from a lane register across the side into four adder levels; dbd6016 counts from copies of the lane bits registered at each side (187.2 to 192.0 MHz out of context at 160). The left lane misses of 50eee8f (seed 3 through the scan repeat term of `restart`, seed 7 through the left register read decode) are removed from those paths by registers. The right lane miss of seed 3 came from one `word_group` register placed about 60 tiles from the rest of its aligner, which no RTL change addresses. On seed 7 of dbd6016 the slot reader has no failing path; the core miss is boundary 3's operand select into its multiplier, which the second placement pass fixed 65 rows from the select logic (4.80 ns route), and which RTL change or placement rule would remove it was not examined. Router1 takes about 4 hours per seed on this netlist. Records: `runs/pnr_dbd6016_seed7.md`, `runs/pnr_routing_attempts.md`, `runs/pnr_50eee8f_seed3.md`, `pnr_50eee8f_seed1.md`, `pnr_50eee8f_seed7.md`. |
 | 36 | nextpnr's static placer did not finish the first placement pass of seed 3 on the netlist of dbd6016: strict legalisation of 81,411 cells printed nothing for 30 minutes, and the flow stopped it (run CC). The committed seed therefore has no layout of this RTL. | A second run of the pass reached the same state with the same wirelength and was stopped after 8 silent minutes, so the stop is reproducible; seeds 1, 2 and 7 passed the same step. The nextpnr binary has no symbols, so the cell that the legaliser could not place was not found. A third run with the new side copies of the lane bits left in no region passed strict legalisation within 6 minutes (`runs/pnr_routing_attempts.md`): half of those copies hold the other side's lanes and can be put far outside their region by the global placement; a region far from its cells' global position also stopped the legaliser in runs BB to BE. That one run supports this cause without proving it. The floorplan now leaves the copies in no region (`flow/floorplan.py`); no release run has placed that floorplan yet, and every seed has to be placed and routed again. |

@@ -1111,10 +1111,12 @@ about 9 minutes.
   27,499 and 24,361 of 283,018 arcs were left after 10,833 s and 11,028 s,
   about 20% slower than the seeds of 50eee8f at the same count. Seed 7
   finished routing after 13,534 s of router1, and its record was written
-  at 05:42 (`runs/pnr_dbd6016_seed7.md`).
+  at 05:42 (`runs/pnr_dbd6016_seed7.md`). Seed 1 still had 638 arcs left
+  after 16,299 s at 06:28, having gone between 629 and 638 for the last
+  300 s, and it was not recorded.
 - Run CF, seed 2: the two placement passes took 37 minutes, router1
-  started at about 02:55, and 46,447 arcs were left
-  after 7,261 s at 04:56.
+  started at about 02:55, and 46,447 arcs were left after 7,261 s at
+  04:56. It was not recorded.
 
 | Run | Seed | router1 s | Core MHz (120) | Left MHz (100) | Right MHz (100) | System MHz (125) | RGMII MHz (125) | Worst hold slack ns | Crossing failures |
 |---|---|---|---|---|---|---|---|---|---|
