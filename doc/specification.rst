@@ -1044,8 +1044,8 @@ and stack (``slot_reader.stack[s]``), and the finders' outputs are copied
 in ``core.boundary[b]`` and ``core.candidates`` (middle). Each side's
 copies of the 30 lanes' source, tag and vote bits (Lane buffer and slot read) are left in
 no region, because half of them are loaded from the other side's lanes and
-the global placement can put such a copy far outside its side, which
-stopped the strict legaliser on seed 3 in the release run of dbd6016.
+the global placement, which does not see the regions, can put such a
+copy far outside its side, where the strict legaliser may not reach it.
 
 .. list-table::
    :header-rows: 1

@@ -70,10 +70,10 @@ def region_of(name):
     if name.startswith(("core.resolve", "core.sort", "core.candidates.", "core.magnitude")):
         return "middle"
 
-    # Each side's copies of all 30 lanes' bits are left free: half of them are
-    # loaded from the other side's lanes, and the global placement, which does
-    # not see the regions, can put such a copy far outside its side. On seed 3
-    # of dbd6016 the strict legaliser then wrote nothing for 30 minutes.
+    # Each side's copies of all 30 lanes' bits are left free (specification,
+    # Floorplan): half of them are loaded from the other side's lanes, and the
+    # global placement, which does not see the regions, can put such a copy
+    # far outside its side, where the strict legaliser may not reach it.
     if re.match(r"slot_reader\.side\[\d\]\.(bit_copy|source_copy|vote_copy)", name):
         return None
 

@@ -172,9 +172,10 @@ interface timing budgets take their routed figures from run BU (seed 3).
 ### Open
 
 See the known issues below. In short: the RTL of dbd6016, which mends
-four faults of the event path and the timing misses of 50eee8f, has no
-finished release run, since its committed seed did not place and the
-other seeds had not finished routing, so release 1.0 (e2d2d17) stays the signed-off design; seed 1 of the
+four faults of the event path and reworks the paths that missed timing on
+50eee8f, has no finished release run, since its committed seed did not
+place, seed 7 misses the core clock and seeds 1 and 2 had not finished
+routing, so release 1.0 (e2d2d17) stays the signed-off design; seed 1 of the
 release run of e2d2d17 misses the core clock by 0.07 ns, which the release
 condition allows; the built
 rules of the model miss five of their six merging and sort targets; the
