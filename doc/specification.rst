@@ -1108,6 +1108,14 @@ sites are matched to the targets for the least total distance
 (``flow/hard_sites.py``). The logic then gathers around the fixed blocks,
 and the regions above still apply to it.
 
+The 32 merger multipliers take their sites before the others. Their
+operands pass through the operand select LUTs on the way to the input
+registers, so a long route adds to logic delay in the same cycle, while
+the other 100 multipliers are loaded straight from registers. The two
+middle rows hold 104 sites, so the 28 multipliers in the row at Y 10 are
+then always loaded from registers. Matched for the least total distance
+alone, a merger multiplier can be sent to that row to shorten the others.
+
 The second placement is routed by router1 with timing weights. router2
 stops at about 15,000 overused wires on every placement of this design,
 while router1 finishes in about 90 minutes (``runs/pnr_routing_attempts.md``).

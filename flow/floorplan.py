@@ -157,7 +157,9 @@ def hard_sites(ctx, placed):
     """Fixed sites for the multipliers and block RAMs, near their logic in an earlier placement."""
     import hard_sites as hard
 
-    targets = hard.centroids(placed)
+    placed_cells = hard.read_cells(placed)
+    targets = hard.centroids_of(placed_cells)
+    first = hard.logic_operands(placed_cells)
     by_type = {}
     for name, cell in ctx.cells:
         if cell.type in hard.HARD_TYPES:
@@ -171,7 +173,8 @@ def hard_sites(ctx, placed):
             sites.setdefault(kind, {})[str(bel)] = hard.tile_of(str(bel))
     chosen = {}
     for kind, cells in by_type.items():
-        chosen.update(hard.assign(cells, sites[kind]))
+        chosen.update(hard.assign(cells, sites[kind], first))
+    print(f"floorplan: {len(first)} multipliers with LUTs on an operand take their sites first")
     return chosen
 
 

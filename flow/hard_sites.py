@@ -4,6 +4,7 @@ import re
 
 HARD_TYPES = ("MULT18X18D", "DP16KD")
 FANOUT_LIMIT = 64
+OPERAND = re.compile(r"^[AB]\d+$")
 
 
 def tile_of(bel_name):
@@ -11,14 +12,21 @@ def tile_of(bel_name):
     return (int(match.group(1)), int(match.group(2))) if match else None
 
 
-def centroids(placed_path):
-    """Mean position of the logic on each net of every hard cell, averaged over its nets."""
+def read_cells(placed_path):
     with open(placed_path) as f:
         design = json.load(f)
     top = [m for m in design["modules"].values() if m.get("attributes", {}).get("top")]
     if len(top) != 1:
         raise ValueError(f"{placed_path}: {len(top)} top modules")
-    cells = top[0]["cells"]
+    return top[0]["cells"]
+
+
+def centroids(placed_path):
+    """Mean position of the logic on each net of every hard cell, averaged over its nets."""
+    return centroids_of(read_cells(placed_path))
+
+
+def centroids_of(cells):
     where = {}
     for name, cell in cells.items():
         tile = tile_of(cell.get("attributes", {}).get("NEXTPNR_BEL", ""))
@@ -48,6 +56,29 @@ def centroids(placed_path):
             result[name] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
         elif name in where:
             result[name] = where[name]
+    return result
+
+
+def logic_operands(cells):
+    """Multipliers with an A or B operand bit driven by a LUT, not straight from a register."""
+    drivers = {}
+    for name, cell in cells.items():
+        for port, bits in cell["connections"].items():
+            if cell.get("port_directions", {}).get(port) == "output":
+                for bit in bits:
+                    drivers[bit] = name
+    result = set()
+    for name, cell in cells.items():
+        if cell["type"] != "MULT18X18D":
+            continue
+        for port, bits in cell["connections"].items():
+            if not OPERAND.match(port):
+                continue
+            sources = [drivers.get(bit) for bit in bits if isinstance(bit, int)]
+            if any(source and not source.startswith("$PACKER_") and cells[source]["type"] == "TRELLIS_COMB"
+                   for source in sources):
+                result.add(name)
+                break
     return result
 
 
@@ -103,11 +134,26 @@ def min_cost_assignment(cost):
     return result
 
 
-def assign(targets, sites):
-    """Site name for every cell of targets (name to (x, y)), from sites (site name to (x, y))."""
+def nearest(targets, sites):
     names = sorted(targets)
     site_names = sorted(sites)
     cost = [[abs(targets[name][0] - sites[site][0]) + abs(targets[name][1] - sites[site][1]) for site in site_names]
             for name in names]
     columns = min_cost_assignment(cost)
     return {name: site_names[column] for name, column in zip(names, columns)}
+
+
+def assign(targets, sites, first=()):
+    """Site name for every cell of targets (name to (x, y)), from sites (site name to (x, y)).
+
+    The cells named in first take their sites before the others, so that a
+    multiplier whose operand comes through LUTs is not sent to a far row to
+    shorten the total: its route adds to the LUT delay in the same cycle.
+    """
+    leading = {name: targets[name] for name in targets if name in first}
+    chosen = nearest(leading, sites) if leading else {}
+    taken = set(chosen.values())
+    rest = {name: target for name, target in targets.items() if name not in leading}
+    if rest:
+        chosen.update(nearest(rest, {site: tile for site, tile in sites.items() if site not in taken}))
+    return chosen

@@ -123,6 +123,58 @@ def test_assign_matches_brute_force():
         assert sum(distance(targets[name], sites[site]) for name, site in result.items()) == best
 
 
+def test_assign_first_keeps_its_near_site():
+    # For the least total distance lead would go to the far site and follow keep the near one
+    targets = {"lead": (0, 0), "follow": (0, 1)}
+    sites = {"near": (0, 1), "far": (0, -10)}
+    assert hard_sites.assign(targets, sites) == {"lead": "far", "follow": "near"}
+    assert hard_sites.assign(targets, sites, first={"lead"}) == {"lead": "near", "follow": "far"}
+    assert hard_sites.assign(targets, sites, first={"lead", "follow"}) == {"lead": "far", "follow": "near"}
+    assert hard_sites.assign({"lead": (0, 0)}, sites, first={"lead", "absent"}) == {"lead": "near"}
+
+
+def test_assign_first_matches_brute_force():
+    generator = random.Random(47)
+    for _ in range(100):
+        targets = {f"cell{i}": (generator.randint(0, 20), generator.randint(0, 20))
+                   for i in range(generator.randint(1, 4))}
+        sites = {f"site{i}": (generator.randint(0, 20), generator.randint(0, 20))
+                 for i in range(generator.randint(len(targets), 6))}
+        first = {name for name in targets if generator.random() < 0.5}
+        result = hard_sites.assign(targets, sites, first)
+        assert sorted(result) == sorted(targets)
+        assert len(set(result.values())) == len(targets)
+        leading = sorted(first)
+        best = min(sum(distance(targets[name], sites[site]) for name, site in zip(leading, order))
+                   for order in itertools.permutations(sorted(sites), len(leading)))
+        assert sum(distance(targets[name], sites[result[name]]) for name in leading) == best
+
+
+# OPERANDS
+
+def netlist_cell(kind, inputs, outputs):
+    directions = {port: "input" for port in inputs}
+    directions.update({port: "output" for port in outputs})
+    return {"type": kind, "attributes": {}, "parameters": {}, "port_directions": directions,
+            "connections": {**inputs, **outputs}}
+
+
+def test_logic_operands():
+    cells = {
+        "$PACKER_GND": netlist_cell("TRELLIS_COMB", {}, {"F": [1]}),
+        "lut": netlist_cell("TRELLIS_COMB", {"A": [2]}, {"F": [3]}),
+        "ff": netlist_cell("TRELLIS_FF", {"DI": [3]}, {"Q": [4]}),
+        "ff_other": netlist_cell("TRELLIS_FF", {"DI": [4]}, {"Q": [5]}),
+        "from_lut": netlist_cell("MULT18X18D", {"A0": [4], "B17": [3], "CE0": ["1"]}, {"P0": [6]}),
+        "from_registers": netlist_cell("MULT18X18D", {"A0": [4], "B0": [5], "A1": ["0"]}, {"P0": [7]}),
+        "from_constant": netlist_cell("MULT18X18D", {"A0": [1], "B0": [5]}, {"P0": [8]}),
+        "lut_on_enable": netlist_cell("MULT18X18D", {"A0": [4], "CE0": [3], "SIGNEDA": [3]}, {"P0": [9]}),
+        "from_multiplier": netlist_cell("MULT18X18D", {"A0": [6]}, {"P0": [10]}),
+        "ram_from_lut": netlist_cell("DP16KD", {"DIA0": [3], "ADA0": [3]}, {"DOA0": [11]}),
+    }
+    assert hard_sites.logic_operands(cells) == {"from_lut"}
+
+
 # CENTROIDS
 
 def cell(kind, bel, connections):
