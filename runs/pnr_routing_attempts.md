@@ -1137,6 +1137,64 @@ about 9 minutes.
 The committed seed has no placement, so this run cannot meet the release
 condition whatever the other seeds give.
 
+### The release runs of e2bb78d (runs CG to CJ) and 400c2bf (runs CK to CN), not finished
+
+Runs CG to CJ are seeds 3, 1, 2 and 7 of `make release` from a clean clone
+of e2bb78d (the RTL of dbd6016, with the slot reader's side copies in no
+region), started at 07:27 UTC. Runs CK to CN are seeds 3, 1, 2 and 7 of
+`make release` from a clean clone of 400c2bf, started at 07:31 beside the
+first. 400c2bf differs from e2bb78d only in the hard sites of the second
+placement: the 32 merger multipliers, whose operands pass through LUTs,
+take their sites before the 100 that are loaded from registers. Both runs
+reused the synthesis of dbd6016 (`synth-07942154cec66edd`, same key). The
+make processes were stopped once the eight place-and-route runs had
+started, and each seed was recorded with `scripts/pnr_report.py --seed N
+--threads 3 --finished` as soon as its run folder was finished.
+
+- Placement: both passes ended on every seed, seed 3 included, in 39 to 50
+  minutes. The first pass of seed 3 passed strict legalisation in both
+  runs, with the side copies in no region (README known issue 36).
+- The merger multipliers in the row at Y 10 after the second pass: 0, 0,
+  4 and 2 on seeds 1, 2, 3 and 7 of e2bb78d, none on any seed of 400c2bf.
+- Seed 3 did not finish routing in either run. At about 11:57 router1 had
+  22,605 arcs left after 13,722 s (run CG) and 19,105 after 13,428 s (run
+  CK), and had removed only about 1,000 to 1,400 in the last 1,700 s. The
+  other seeds had fewer than 20,000 arcs left after 7,300 s. Where seed 3's
+  congestion lies was not examined. The runs were ended with the session,
+  so seed 3 has no routed result on this RTL.
+- Seed 7 of 400c2bf (run CN) had 3,945 arcs left after 13,481 s and was
+  ended with the session too.
+
+| Run | Commit | Seed | router1 s | Core MHz (120) | Left MHz (100) | Right MHz (100) | System MHz (125) | RGMII MHz (125) | Worst hold slack ns | Crossing failures |
+|---|---|---|---|---|---|---|---|---|---|---|
+| CH | e2bb78d | 1 | 9,420 | 126.6 | 105.5 | 109.9 | 134.6 | 165.4 | 0.359 | 0 |
+| CI | e2bb78d | 2 | 12,008 | 128.1 | 107.3 | 121.1 | 129.4 | 173.4 | 0.359 | 0 |
+| CJ | e2bb78d | 7 | 13,549 | 120.3 | **98.8** | 101.5 | 138.9 | 191.3 | 0.263 | 0 |
+| CL | 400c2bf | 1 | 9,083 | 128.0 | 106.1 | 111.0 | 136.7 | 169.2 | 0.359 | 0 |
+| CM | 400c2bf | 2 | 11,950 | 130.2 | 114.1 | 110.5 | 134.9 | 182.6 | 0.359 | 0 |
+
+- Seed 7 of e2bb78d misses the left lane clock (10.13 ns against 10.00):
+  lane 3's `word_group` register was placed at tile (57,54) and the rest
+  of the path, seven LUTs and a carry into `span`, at (18,2) to (23,9),
+  with one route of 3.92 ns. The right lane miss of seed 3 of 50eee8f was
+  the same kind, a `word_group` register about 60 tiles from its aligner.
+  Why the placer moves that register so far was not examined. Its core
+  clock passes at 120.3 MHz.
+- Seeds 1 and 2 of both commits meet every clock, hold and every crossing.
+  With the merger multipliers placed first, seeds 1 and 2 reach 128.0 and
+  130.2 MHz on the core clock against 126.6 and 128.1. Two seeds do not
+  show whether that gain is general.
+- `SIDE_OFFSET` crosses in at most 1.62 to 2.79 ns against its static bound
+  of 20.0 ns, and the slowest static crossing is `lane_pos` at 10.50 to
+  11.34 ns.
+
+Records: `runs/pnr_e2bb78d_seed1.md`, `pnr_e2bb78d_seed2.md`,
+`pnr_e2bb78d_seed7.md`, `pnr_400c2bf_seed1.md` and `pnr_400c2bf_seed2.md`,
+each with its placement picture. Neither commit has a committed seed with
+a routed result, so neither meets the release condition, and
+`scripts/release_check.py`, the interface budgets and the hand-off were not
+run on them.
+
 ## Fixes
 
 - The floorplan, now applied by the flow before placement.

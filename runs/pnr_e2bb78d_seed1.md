@@ -1,0 +1,297 @@
+# Full place and route, seed 1
+
+Commit e2bb78d, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow/floorplan.py --placer static --seed 1 --threads 3 --no-route, placed 2 times with the multipliers and block RAMs of each later pass fixed near their logic in the pass before, then routed from the last placement with --no-pack --no-place --router router1, timing-driven, no allow-fail or allow-unconstrained option.
+
+## Utilization
+
+| Resource | Used | Available |
+|---|---|---|
+| LUT4 and carry | 61276 | 83640 |
+| FF | 62198 | 83640 |
+| EBR | 155 | 208 |
+| MULT18X18D | 132 | 156 |
+| PLL | 3 | 4 |
+| I/O | 51 | 365 |
+
+## Clocks
+
+| Clock | Achieved MHz | Target MHz | Met |
+|---|---|---|---|
+| $glbnet$left_clk | 105.5 | 100.0 | yes |
+| $glbnet$rgmii_rxc$TRELLIS_IO_IN | 165.4 | 125.0 | yes |
+| $glbnet$right_clk | 109.9 | 100.0 | yes |
+| $glbnet$sys_clk | 134.6 | 125.0 | yes |
+| clocks.core_clk_free | 234.7 | 120.0 | yes |
+| core_clk | 126.6 | 120.0 | yes |
+
+The targets are those that the routing log (nextpnr.log) states for each clock, the same as the placement's (place1.log); flow/route_clocks.py applies them to the placed netlist before routing.
+
+nextpnr does not time paths between clocks and gives no hold analysis for ECP5. Paths between clocks are bounded by scripts/check_crossings.py and hold is checked by scripts/check_hold.py, in the sections below.
+
+## LLC PLL input
+
+PLL clocks.left_pll at X2/Y94/EHXPLL_LL, input net clocks.ref_copy. The detailed timing report gives no delay for it, as for every net on the global network.
+
+Routed wires of the net, each with the pip that drives it:
+
+```
+X12/Y70/G_VPTX0000  X12/Y70/0_0_G_HPRX0000->0_0_G_VPTX0000
+X13/Y94/L_HPBX0000  X13/Y94/0_0_G_VPTX0000->0_0_L_HPBX0000
+X2/Y94/G_HPBX0000  (source)
+X2/Y94/CLKI_PLL  X2/Y95/0_-1_PLLCSOUT_PLLREFCS->0_-1_CLKI_PLL
+X2/Y94/PLLCSOUT_PLLREFCS  X2/Y94/0_0_CLK0_PLLREFCS->0_0_PLLCSOUT_PLLREFCS
+X2/Y94/CLK0_PLLREFCS  X2/Y95/0_-1_REFCLK0->0_-1_CLK0_PLLREFCS
+X2/Y94/REFCLK0  X2/Y95/0_-1_JREFCLK0_0->0_-1_REFCLK0
+X2/Y94/JREFCLK0_0  X2/Y95/0_-1_JCLK0->0_-1_JREFCLK0_0
+X2/Y94/JCLK0  X2/Y94/0_0_G_HPBX0000->0_0_JCLK0
+X0/Y0/G_LRPCLK0  X68/Y70/-68_-70_G_VPFS0300->-68_-70_G_LRPCLK0
+X0/Y0/G_LLPCLK0  X67/Y70/-67_-70_G_VPFS0300->-67_-70_G_LLPCLK0
+X0/Y0/G_URPCLK0  X68/Y22/-68_-22_G_VPFS0300->-68_-22_G_URPCLK0
+X0/Y0/G_CLKO_TDCC3  (source)
+X0/Y0/G_VPFS0300  X67/Y0/-67_0_G_CLKO_TDCC3->-67_0_G_VPFS0300
+X0/Y0/G_ULPCLK0  X67/Y22/-67_-22_G_VPFS0300->-67_-22_G_ULPCLK0
+```
+
+scripts/llc_offset.py FAILED with exit status 1:
+
+```
+No bound: 11 of 11 steps cannot be bounded from the Trellis database. The others add 0.000 to 0.000 ns.
+FAIL X12/Y70/G_HPRX0000: the route is not followed further towards its source, because no routed wire of the net carries this global name
+FAIL X12/Y70/0_0_G_HPRX0000->0_0_G_VPTX0000: no Trellis timing class for these wires
+FAIL X12/Y70/G_VPTX0000=>X13/Y94/G_VPTX0000: a primary clock wire has no delay in the database
+FAIL X13/Y94/0_0_G_VPTX0000->0_0_L_HPBX0000: no Trellis timing class for these wires
+FAIL X13/Y94/L_HPBX0000=>X2/Y94/G_HPBX0000: a primary clock wire has no delay in the database
+FAIL X2/Y94/0_0_G_HPBX0000->0_0_JCLK0: no Trellis timing class for these wires
+FAIL X2/Y95/0_-1_JCLK0->0_-1_JREFCLK0_0: no Trellis timing class for these wires
+FAIL X2/Y95/0_-1_JREFCLK0_0->0_-1_REFCLK0: no Trellis timing class for these wires
+FAIL X2/Y95/0_-1_REFCLK0->0_-1_CLK0_PLLREFCS: no Trellis timing class for these wires
+FAIL X2/Y94/0_0_CLK0_PLLREFCS->0_0_PLLCSOUT_PLLREFCS: no Trellis timing class for these wires
+FAIL X2/Y95/0_-1_PLLCSOUT_PLLREFCS->0_-1_CLKI_PLL: no Trellis timing class for these wires
+```
+
+## Critical paths (report excerpt)
+
+```
+Critical path report for clock '$glbnet$left_clk' (posedge -> posedge):
+2.38 ns logic, 7.11 ns routing
+Critical path report for clock 'clocks.core_clk_free' (posedge -> negedge):
+0.40 ns logic, 1.74 ns routing
+Critical path report for clock '$glbnet$right_clk' (posedge -> posedge):
+2.38 ns logic, 6.72 ns routing
+Critical path report for clock 'core_clk' (posedge -> posedge):
+1.12 ns logic, 6.78 ns routing
+Critical path report for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN' (posedge -> posedge):
+2.19 ns logic, 3.86 ns routing
+Critical path report for clock '$glbnet$sys_clk' (posedge -> posedge):
+1.84 ns logic, 5.60 ns routing
+Critical path report for cross-domain path '<async>' -> 'posedge $glbnet$sys_clk':
+0.00 ns logic, 6.68 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
+1.29 ns logic, 3.24 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$sys_clk':
+0.40 ns logic, 1.25 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge core_clk':
+0.40 ns logic, 1.82 ns routing
+Critical path report for cross-domain path 'negedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
+0.40 ns logic, 0.57 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN' -> 'posedge $glbnet$sys_clk':
+0.86 ns logic, 1.17 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
+0.40 ns logic, 1.62 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$sys_clk':
+0.40 ns logic, 1.14 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge core_clk':
+1.38 ns logic, 3.20 ns routing
+Critical path report for cross-domain path 'negedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
+0.40 ns logic, 0.71 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> '<async>':
+0.40 ns logic, 6.97 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$left_clk':
+0.50 ns logic, 5.28 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN':
+0.68 ns logic, 4.44 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$right_clk':
+0.50 ns logic, 5.56 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge clocks.core_clk_free':
+0.40 ns logic, 0.82 ns routing
+Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge core_clk':
+0.68 ns logic, 1.44 ns routing
+Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$left_clk':
+0.40 ns logic, 2.62 ns routing
+Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$right_clk':
+0.40 ns logic, 0.93 ns routing
+Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$sys_clk':
+0.40 ns logic, 1.02 ns routing
+```
+
+Worst clock against its target, $glbnet$left_clk:
+
+```
+clk-to-q  0.40  0.40 Source lanes[9].receiver.align.move_left_TRELLIS_FF_Q.Q
+routing  0.86  1.25 Net lanes[9].receiver.align.move_left[0] (39,43) -> (38,42)
+logic  0.18  1.43 Source lanes[9].receiver.align.rescan_LUT4_Z_C_LUT4_Z_D_LUT4_D_Z_LUT4_Z_D_LUT4_D_Z_LUT4_Z_D_LUT4_Z.F
+routing  0.45  1.89 Net lanes[9].receiver.align.rescan_LUT4_Z_C_LUT4_Z_D_LUT4_D_Z_LUT4_Z_D_LUT4_D_Z_LUT4_Z_D[3] (38,42) -> (38,42)
+logic  0.18  2.07 Source lanes[9].receiver.align.rescan_LUT4_Z_C_LUT4_Z_D_LUT4_D_Z_LUT4_Z_D_LUT4_D_Z_LUT4_Z.F
+routing  1.20  3.26 Net lanes[9].receiver.align.probe_fail_down_LUT4_A_Z_LUT4_Z_1_D_LUT4_Z_D_LUT4_D_A[2] (38,42) -> (32,39)
+logic  0.18  3.44 Source lanes[9].receiver.align.rescan_LUT4_Z_C_LUT4_Z_D_LUT4_Z_D_LUT4_Z.F
+routing  0.17  3.61 Net lanes[9].receiver.align.probe_fail_down_LUT4_A_Z_LUT4_Z_1_D_LUT4_Z_D_LUT4_D_Z[1] (32,39) -> (32,39)
+logic  0.18  3.79 Source lanes[9].receiver.align.rescan_LUT4_Z_C_LUT4_Z_D_LUT4_Z.F
+routing  0.69  4.48 Net lanes[9].receiver.align.rescan_LUT4_Z_C_LUT4_Z_D[2] (32,39) -> (32,40)
+logic  0.18  4.66 Source lanes[9].receiver.align.rescan_LUT4_Z_C_LUT4_Z.F
+routing  0.48  5.13 Net lanes[9].receiver.align.rescan_LUT4_Z_C[2] (32,40) -> (32,40)
+logic  0.18  5.31 Source lanes[9].receiver.align.clear_LUT4_Z_C_LUT4_Z_C_LUT4_Z_D_LUT4_Z.F
+routing  0.03  5.35 Net lanes[9].receiver.align.clear_LUT4_Z_C_LUT4_Z_C_LUT4_Z_D[3] (32,40) -> (32,40)
+logic  0.18  5.53 Source lanes[9].receiver.align.clear_LUT4_Z_C_LUT4_Z_C_LUT4_Z.F
+routing  0.32  5.85 Net lanes[9].receiver.align.clear_LUT4_Z_C_LUT4_Z_C[1] (32,40) -> (32,40)
+logic  0.18  6.03 Source lanes[9].receiver.align.clear_LUT4_Z_C_LUT4_Z.F
+routing  0.56  6.59 Net lanes[9].receiver.align.clear_LUT4_Z_C[0] (32,40) -> (34,39)
+logic  0.18  6.77 Source lanes[9].receiver.align.clear_LUT4_Z.F
+routing  1.51  8.28 Net lanes[9].receiver.align.centre_phase_TRELLIS_FF_Q_1_DI_LUT4_Z_D[1] (34,39) -> (39,43)
+logic  0.18  8.46 Source lanes[9].receiver.align.move_left_TRELLIS_FF_Q_3_DI_LUT4_Z_C_LUT4_Z_B_CCU2C_S0_CIN_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT_S1_LUT4_B_Z_LUT4_Z_1.F
+routing  0.73  9.19 Net lanes[9].receiver.align.move_left_TRELLIS_FF_Q_2_DI_LUT4_Z_C[3] (39,43) -> (38,42)
+logic  0.18  9.36 Source lanes[9].receiver.align.move_left_TRELLIS_FF_Q_6_DI_LUT4_Z.F
+routing  0.12  9.48 Net lanes[9].receiver.align.move_left_TRELLIS_FF_Q_6_DI (38,42) -> (38,42)
+setup  0.00  9.48 Source lanes[9].receiver.align.move_left_TRELLIS_FF_Q_6.DI
+2.38 ns logic, 7.11 ns routing
+```
+
+## Final timing lines
+
+```
+Max frequency for clock                '$glbnet$left_clk': 105.45 MHz (PASS at 100.00 MHz)
+Max frequency for clock            'clocks.core_clk_free': 234.74 MHz (PASS at 120.00 MHz)
+Max frequency for clock               '$glbnet$right_clk': 109.91 MHz (PASS at 100.00 MHz)
+Max frequency for clock                        'core_clk': 126.60 MHz (PASS at 120.00 MHz)
+Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 165.37 MHz (PASS at 125.00 MHz)
+Max frequency for clock                 '$glbnet$sys_clk': 134.57 MHz (PASS at 125.00 MHz)
+```
+
+## Setup endpoints
+
+scripts/setup_paths.py passed. Its table of clock roots, the failing paths of each clock by top-level unit pair, its comparison with nextpnr and its verdict:
+
+| Clock root | Period ns | Clock nets | Endpoints timed | Failing | Worst slack ns | TNS ns |
+|---|---|---|---|---|---|---|
+| clocks.left_divider/CDIVX | 10.000 | $gbuf$left_clk/CLKO | 13189 of 13425 | 0 | 0.517 | 0.000 |
+| clocks.reference_pll/CLKOS | 8.333 | clocks.core_free/CLKO, clocks.core_gate/CLKO | 74400 of 75192 | 0 | 0.434 | 0.000 |
+| clocks.right_divider/CDIVX | 10.000 | $gbuf$right_clk/CLKO | 16115 of 16374 | 0 | 0.902 | 0.000 |
+| clocks.system_pll/CLKOP | 8.000 | $gbuf$sys_clk/CLKO | 9118 of 9627 | 0 | 0.569 | 0.000 |
+| rgmii_rxc$tr_io/O | 8.000 | $gbuf$rgmii_rxc$TRELLIS_IO_IN/CLKO | 421 of 443 | 0 | 1.953 | 0.000 |
+
+```
+Worst slack of each clock net pair against the critical path that nextpnr reports for it:
+| nextpnr clock pair | nextpnr slack ns | Slack here ns | Result |
+|---|---|---|---|
+| posedge $glbnet$left_clk -> posedge $glbnet$left_clk | 0.517 | 0.517 | agrees, endpoint here lanes[9].receiver.align.move_left_TRELLIS_FF_Q_6/DI, nextpnr lanes[9].receiver.align.move_left_TRELLIS_FF_Q_6/DI |
+| posedge clocks.core_clk_free -> negedge clocks.core_clk_free | 2.036 | 2.037 | agrees, endpoint here clocks.core_enable_TRELLIS_FF_Q/M, nextpnr clocks.core_enable_TRELLIS_FF_Q/M |
+| posedge $glbnet$right_clk -> posedge $glbnet$right_clk | 0.902 | 0.902 | agrees, endpoint here lanes[15].receiver.align.timer_TRELLIS_FF_Q_6/DI, nextpnr lanes[15].receiver.align.timer_TRELLIS_FF_Q_6/DI |
+| posedge core_clk -> posedge core_clk | 0.434 | 0.434 | agrees, endpoint here core.stack[0].finder.g_lane[4].yl_op_TRELLIS_FF_Q_13/DI, nextpnr core.stack[0].finder.g_lane[4].yl_op_TRELLIS_FF_Q_13/DI |
+| posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN -> posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN | 1.953 | 1.953 | agrees, endpoint here system_unit.rx_fifo.base_LUT4_Z_5_D_TRELLIS_FF_Q/DI, nextpnr system_unit.rx_fifo.base_LUT4_Z_5_D_TRELLIS_FF_Q/DI |
+| posedge $glbnet$sys_clk -> posedge $glbnet$sys_clk | 0.569 | 0.569 | agrees, endpoint here clocks.timer_TRELLIS_FF_Q_23/DI, nextpnr clocks.timer_TRELLIS_FF_Q_23/DI |
+Run time 38 s.
+```
+
+```
+```
+
+## Clock crossings
+
+scripts/check_crossings.py exit status 0. Its summary, its failures grouped by net with bus indices removed, and the first ten failures:
+
+```
+check_crossings: 906 marked crossing bits, 0 unmarked, 35 accepted by rule (gear_rst), 72 block RAMs on two clocks, 40 RTL marks located, 0 failures
+```
+
+## Hold
+
+scripts/check_hold.py passed.
+
+check_hold: /var/cache/track-merger/rel7/build/flow/pnr-s1-74317a955ee7eb5b/tm_top.sdf, 2008412 lines, 123923 cells, 362901 interconnect arcs, 303959 cell arcs, 115061 register endpoints
+
+| Clock | Endpoints checked | Worst hold slack ns | Violations | Without credit ns | Clock arrival ns |
+|---|---|---|---|---|---|
+| clocks.left_divider/CDIVX | 13189 of 13425 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.reference_pll/CLKOS | 74400 of 75192 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.right_divider/CDIVX | 16115 of 16374 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.system_pll/CLKOP | 9118 of 9627 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| rgmii_rxc$tr_io/O | 421 of 443 | 0.359 | 0 | 0.359 | 0.250 to 0.250 |
+
+```
+Cross-clock: 979 endpoint paths come from registers of another clock. They are not checked here and are bounded by scripts/check_crossings.py.
+  clocks.left_divider/CDIVX -> clocks.reference_pll/CLKOS: 15
+  clocks.left_divider/CDIVX -> clocks.right_divider/CDIVX: 25
+  clocks.left_divider/CDIVX -> clocks.system_pll/CLKOP: 196
+  clocks.reference_pll/CLKOS -> clocks.left_divider/CDIVX: 28
+  clocks.reference_pll/CLKOS -> clocks.right_divider/CDIVX: 37
+  clocks.reference_pll/CLKOS -> clocks.system_pll/CLKOP: 40
+  clocks.right_divider/CDIVX -> clocks.left_divider/CDIVX: 19
+  clocks.right_divider/CDIVX -> clocks.reference_pll/CLKOS: 85
+  clocks.right_divider/CDIVX -> clocks.system_pll/CLKOP: 236
+  clocks.system_pll/CLKOP -> clocks.left_divider/CDIVX: 95
+  clocks.system_pll/CLKOP -> clocks.reference_pll/CLKOS: 66
+  clocks.system_pll/CLKOP -> clocks.right_divider/CDIVX: 103
+  clocks.system_pll/CLKOP -> rgmii_rxc$tr_io/O: 17
+  rgmii_rxc$tr_io/O -> clocks.system_pll/CLKOP: 17
+No launching register: 851 endpoints are reached only from ports, constants or clock and PLL outputs, or not at all.
+Distributed RAM: 188 outputs launched by their write clock 0.706 ns after it, from the Trellis database, as the SDF has no arc for them.
+I/O registers: 190 clock-to-output arcs of the SDF cut to 0.281 ns, the smallest in the Trellis database.
+Common path credit: 0 endpoints fail without it and are checked again over every launch register, with the shared part of the two clock paths counted once. A shared SDF segment gives its whole max - min, and pips shared inside one routed clock net give the smallest spread that the Trellis database allows (with routed netlist). The other endpoints keep the figure without credit, which is a lower bound.
+Clock buffer outputs: 62912 of 62916 routed arcs have zero delay in the SDF. nextpnr gives the primary clock network no delay, so these figures hold no skew, insertion delay or credit of that network, and hold between two of its clocks is not shown here.
+Worst paths:
+1. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
+        0.150  left_bridge.captured_TRELLIS_FF_Q/CLK
+        0.479  left_bridge.captured_TRELLIS_FF_Q/Q
+        0.740  left_bridge.bus_valid_TRELLIS_FF_Q/M
+2. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
+        0.150  lanes[9].receiver.align.payload_TRELLIS_FF_Q_26/CLK
+        0.479  lanes[9].receiver.align.payload_TRELLIS_FF_Q_26/Q
+        0.740  lanes[9].receiver.align.payload_TRELLIS_FF_Q_2/M
+3. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
+        0.150  lanes[9].receiver.align.header_TRELLIS_FF_Q_8/CLK
+        0.479  lanes[9].receiver.align.header_TRELLIS_FF_Q_8/Q
+        0.740  lanes[9].receiver.align.header_TRELLIS_FF_Q_12/M
+4. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
+        0.150  lanes[9].receiver.align.crc_TRELLIS_FF_Q_12/CLK
+        0.479  lanes[9].receiver.align.crc_TRELLIS_FF_Q_12/Q
+        0.740  lanes[9].receiver.align.crc_TRELLIS_FF_Q_7/M
+5. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
+        0.150  lanes[8].receiver.align.payload_TRELLIS_FF_Q_5/CLK
+        0.479  lanes[8].receiver.align.payload_TRELLIS_FF_Q_5/Q
+        0.740  lanes[8].receiver.align.payload_TRELLIS_FF_Q_9/M
+```
+
+## Placement
+
+![placement](pnr_e2bb78d_seed1.png)
+
+Colours by top-level instance:
+
+- clocks: rgb(230, 25, 75)
+- core: rgb(60, 180, 75)
+- core boundary: rgb(255, 225, 25)
+- core boundary merger: rgb(0, 130, 200)
+- core candidates: rgb(245, 130, 48)
+- core magnitude: rgb(145, 30, 180)
+- core resolve: rgb(70, 240, 240)
+- core sort: rgb(240, 50, 230)
+- core stack: rgb(210, 245, 60)
+- core stack finder: rgb(250, 190, 212)
+- core stack projection: rgb(0, 128, 128)
+- core_bridge: rgb(220, 190, 255)
+- core_regs: rgb(170, 110, 40)
+- core_timeline: rgb(255, 250, 200)
+- input_end: rgb(128, 0, 0)
+- launcher: rgb(170, 255, 195)
+- left lanes: rgb(128, 128, 0)
+- left_bridge: rgb(255, 215, 180)
+- left_regs: rgb(0, 0, 128)
+- left_timeline: rgb(128, 128, 128)
+- output_path: rgb(255, 255, 255)
+- right lanes: rgb(90, 60, 200)
+- right_bridge: rgb(200, 90, 60)
+- right_regs: rgb(60, 200, 160)
+- right_timeline: rgb(160, 200, 60)
+- slot_reader: rgb(200, 60, 160)
+- spy_buffers: rgb(230, 25, 75)
+- system_unit: rgb(60, 180, 75)
+- top: rgb(255, 225, 25)
