@@ -228,5 +228,5 @@ not built, with its reason.
 | 32 | On a device whose delay taps are under about 20.2 ps, a lane that was there throughout its scan can still be centred at tap 64 with no bit edge seen, after one repeated scan, and its sample then lies anywhere in the eye. The renewal of the repeat at a lock has no test. | The repeat of a scan without an edge is allowed once per lock, so that such a device does not scan for ever. The lane receiver unit test with 20 ps taps centres at tap 64 after two scans; no bench loses and regains alignment between two scans without an edge. |
 | 33 | The four-state run plants its unknown on output lane 0's stream nibble, not on a header flag or CRC register, and runs on seeds 1 to 3 only, on the RTL and not on a netlist. | A header flag or CRC is sent only from about 182 us, which would make the planted run as long as the full one (`runs/tb_four_state.md`). |
 | 34 | `lane_enable_writes` allows the old enable value up to 3 events before a write is sent and requires the new one from 8 events after; the change was seen 2.12 to 6.07 events after the send on seeds 1 to 4 of 20f22f7, about 2 events inside the bound. `tag_after_latch` sends the wrong tag on lane 0 from power-up to checked event 9, not for exactly ten events from the latch, because only the design knows which event follows the latch. | The bounds cover the request's path to the core in these runs (`runs/tb_seeds.md`); a slower host path would need a wider bound. |
-| 35 | The RTL of dbd6016 is not signed off: no release run of it has a routed committed seed, so its interface budgets and hand-off have no figures, and the figures in Met are those of e2d2d17. In the release runs of e2bb78d and 400c2bf (runs CG to CN) seeds 1 and 2 meet every clock, hold and crossing, seed 7 of e2bb78d misses the left lane clock at 98.8 MHz, and seeds 3 of both and seed 7 of 400c2bf had not finished routing when the runs were ended. | The RTL of 50eee8f missed the core clock on seeds 3, 1 and 7 (119.8, 118.1 and 110.3 MHz) through the slot reader's majority count; dbd6016 counts from copies of the lane bits registered at each side, and no seed of it has failed on the slot reader since. Seed 7 of dbd6016 (run CE) missed the core clock at 115.8 MHz on boundary 3's operand select into a multiplier that the least-total-distance match of hard sites had put in the row at Y 10; since 400c2bf the 32 merger multipliers, whose operands pass through LUTs, take their sites first, and none of them was in that row on any seed of 400c2bf. The left lane miss of seed 7 of e2bb78d (lane 3's `word_group` register placed at tile (57,54), 3.92 ns from the rest of its path) is the kind of the right lane miss of seed 3 of 50eee8f, and its cause was not examined. Router1 takes 2.5 to 3.8 hours on the seeds that finished. Records: `runs/pnr_routing_attempts.md`, `runs/pnr_e2bb78d_seed1.md`, `pnr_e2bb78d_seed2.md`, `pnr_e2bb78d_seed7.md`, `pnr_400c2bf_seed1.md`, `pnr_400c2bf_seed2.md`, `pnr_dbd6016_seed7.md`, `pnr_50eee8f_seed3.md`, `pnr_50eee8f_seed1.md`, `pnr_50eee8f_seed7.md`. |
+| 35 | The RTL of dbd6016 is not signed off: no release run of it has a routed committed seed, so its interface budgets and hand-off have no figures, and the figures in Met are those of e2d2d17. In the release runs of e2bb78d and 400c2bf (runs CG to CN) seeds 1 and 2 meet every clock, hold and crossing, seed 7 of e2bb78d misses the left lane clock at 98.8 MHz, and seeds 3 of both and seed 7 of 400c2bf had not finished routing when the runs were ended. | The RTL of 50eee8f missed the core clock on seeds 3, 1 and 7 (119.8, 118.1 and 110.3 MHz) through the slot reader's majority count; dbd6016 counts from copies of the lane bits registered at each side, and no seed of it has failed on the slot reader since. Seed 7 of dbd6016 (run CE) missed the core clock at 115.8 MHz on boundary 3's operand select into a multiplier that the least-total-distance match of hard sites had put in the row at Y 10; since 400c2bf the 32 merger multipliers, whose operands pass through LUTs, take their sites first, and none of them was in that row on any seed of 400c2bf. The left lane miss of seed 7 of e2bb78d (one of lane 3's `word_group` registers placed at tile (57,54), although every net of it ends within tiles (20,5) to (28,14), 3.92 ns from the rest of its path) is the kind of the right lane miss of seed 3 of 50eee8f; why the legaliser moved it was not found. Router1 takes 2.5 to 3.8 hours on the seeds that finished. Records: `runs/pnr_routing_attempts.md`, `runs/pnr_e2bb78d_seed1.md`, `pnr_e2bb78d_seed2.md`, `pnr_e2bb78d_seed7.md`, `pnr_400c2bf_seed1.md`, `pnr_400c2bf_seed2.md`, `pnr_dbd6016_seed7.md`, `pnr_50eee8f_seed3.md`, `pnr_50eee8f_seed1.md`, `pnr_50eee8f_seed7.md`. |
 | 36 | Seed 3, the committed seed, has not finished routing on the netlist of dbd6016. With the floorplan of e2bb78d and 400c2bf router1 still had 22,605 and 19,105 arcs left after about 13,700 s and was removing under 1,500 in 1,700 s, where the other seeds had finished in 9,083 to 13,549 s. Before e2bb78d its first placement pass did not finish at all (run CC), strict legalisation of 81,411 cells printing nothing for 30 minutes. | The placement stop was reproducible on the old floorplan and did not occur on any of the three placements of seed 3 that left the slot reader's side copies in no region, which supports that cause without proving it. Where seed 3's routing congestion lies was not examined, since router1 does not report it during the run. |

@@ -1178,8 +1178,12 @@ started, and each seed was recorded with `scripts/pnr_report.py --seed N
   of the path, seven LUTs and a carry into `span`, at (18,2) to (23,9),
   with one route of 3.92 ns. The right lane miss of seed 3 of 50eee8f was
   the same kind, a `word_group` register about 60 tiles from its aligner.
-  Why the placer moves that register so far was not examined. Its core
-  clock passes at 120.3 MHz.
+  In the second placement every net of that register (its data input,
+  output, clock enable and reset) ends within tiles (20,5) to (28,14). The
+  other four `word_group` registers and the three `word_low` registers,
+  which share its reset net, fill slices A to D of tile (22,8) with one
+  more register. Why the legaliser put the fifth `word_group` register 81
+  tiles away was not found. The core clock passes at 120.3 MHz.
 - Seeds 1 and 2 of both commits meet every clock, hold and every crossing.
   With the merger multipliers placed first, seeds 1 and 2 reach 128.0 and
   130.2 MHz on the core clock against 126.6 and 128.1. Two seeds do not
