@@ -1796,8 +1796,8 @@ synchronizer. One left lane register of the top level,
 crossing is a single route and the adders in the lanes are timed on the
 left lane clock. When the lanes took the offset straight into their adders,
 that crossing reached 20.58 ns on seed 3 of a9d8532 against its bound of
-20.0 ns; through ``side_offset_left`` it takes 1.19 to 1.72 ns on the four
-seeds of the release run of e2d2d17. The register must be written only while the left lane domain is in
+20.0 ns; through ``side_offset_left`` it takes at most 1.44 to 2.79 ns on
+seeds 3, 1 and 2 of the release run of 400c2bf. The register must be written only while the left lane domain is in
 reset. A write while the left lanes
 run can give one frame a wrong event number, which the slot reader then
 drops (found by reasoning, not simulated). ``tb/unit/lane/tb_side_offset.v``
@@ -2856,7 +2856,7 @@ last row. Each figure is marked with its source:
   interfaces), or from the cell models of the Trellis timing database for
   speed grade 8, named by cell and mode.
 - routed: a figure of the routed device, from ``scripts/io_timing.py`` on the
-  SDF of run BU (seed 3 of the release run of e2d2d17, ``runs/pnr_seed3.md``),
+  SDF of run CK (seed 3 of the release run of 400c2bf, ``runs/pnr_seed3.md``),
   recorded in ``runs/io_timing_seed3.md``.
 - derived: arithmetic on the rows above, shown in the row.
 - assumed: read nowhere and not measured. Every assumed figure must be
@@ -2971,10 +2971,10 @@ window of 40.0 ns, a margin of 37.5 ns. A sender that restarts its frames at
 another place is outside this budget, and the rules of Input end and skew
 window apply to it.
 
-The routed figures of the lanes are lane clock paths. In run BU the IDDRX2F
-outputs reach the fabric within 3.442 ns on the left (``lane_in[7]``) and
-3.289 ns on the right (``lane_in[27]``), and the delay controls (``MOVE``,
-``LOADN``, ``DIRECTION``) within 3.660 and 3.435 ns, all well inside the
+The routed figures of the lanes are lane clock paths. In run CK the IDDRX2F
+outputs reach the fabric within 3.761 ns on the left (``lane_in[14]``) and
+2.866 ns on the right (``lane_in[25]``), and the delay controls (``MOVE``,
+``LOADN``, ``DIRECTION``) within 3.614 and 3.437 ns, all well inside the
 10 ns lane period. They do not enter the eye budget, and neither does the
 edge clock skew between lanes, because every lane is aligned on its own.
 
@@ -3017,8 +3017,8 @@ it cancels for a receiver that samples with the forwarded clock.
      - derived
 
 The routed figure is the transfer from the fabric into the ODDRX2F data
-inputs, at most 2.857 ns in run BU (``out_data[3]``). Against the lane
-period it leaves 10.000 - 0.395 - 2.857 - 0.092 = 6.656 ns, with the flop
+inputs, at most 3.811 ns in run CK (``out_data[3]``). Against the lane
+period it leaves 10.000 - 0.395 - 3.811 - 0.092 = 5.702 ns, with the flop
 clock-to-output of the SDF and the ODDRX2F setup of the Trellis model. The
 pins change 0.975 + 0.958 = 1.933 ns after the edge clock reaches the I/O
 cell (Trellis, typical ODDRX2F and LVDS output buffer). That delay and the
@@ -3082,10 +3082,10 @@ sheet's setup and hold of a GDDRX1 centered receive interface with a PCLK
 clock input, or from a board test that steps the PHY's receive clock delay
 and counts frames with a bad FCS.
 
-The routed figure is the transfer out of the IDDRX1F cells, at most 1.166 ns
-in run BU (``rgmii_rxd[2]``), which leaves 8.000 - 0.281 - 1.166 = 6.553 ns
+The routed figure is the transfer out of the IDDRX1F cells, at most 1.309 ns
+in run CK (``rgmii_rxd[3]``), which leaves 8.000 - 0.281 - 1.309 = 6.410 ns
 of the receive period less the capture flop's setup, with the Trellis clock
-to output of IDDRX1F. The receive clock meets 125 MHz in that run (201.9 MHz).
+to output of IDDRX1F. The receive clock meets 125 MHz in that run (179.8 MHz).
 
 RGMII transmit
 ~~~~~~~~~~~~~~
@@ -3125,10 +3125,10 @@ standard.
      - derived
 
 The routed figure is the transfer from the fabric into the ODDRX1F data
-inputs, at most 1.454 ns in run BU (``rgmii_txd[2]``). It leaves
-8.000 - 0.395 - 1.454 - 0.100 = 6.051 ns of the system period, with the
+inputs, at most 1.146 ns in run CK (``rgmii_txd[3]``). It leaves
+8.000 - 0.395 - 1.146 - 0.100 = 6.359 ns of the system period, with the
 setup that the SDF gives the I/O cell. The system clock meets 125 MHz in
-that run (132.4 MHz).
+that run (134.5 MHz).
 
 MDIO
 ~~~~
@@ -3153,9 +3153,9 @@ clause 22, management interface timing).
      - 256.000
      - derived, 32 x 8
    * - route of ``mdio`` later than ``mdc``, or ``mdc`` later than ``mdio``
-     - -0.326
-     - -0.046
-     - routed, run BU, 0.929 - 0.603 and 0.801 - 0.755
+     - -0.007
+     - -0.343
+     - routed, run CK, 0.796 - 0.789 and 0.964 - 0.621
    * - trace skew
      - -0.100
      - -0.100
@@ -3165,18 +3165,18 @@ clause 22, management interface timing).
      - -10.000
      - datasheet, IEEE 802.3 clause 22
    * - margin
-     - 245.574
-     - 245.854
+     - 245.893
+     - 245.557
      - derived
 
 The synchronizer's first flop samples 16 ns before the internal edge that
-raises ``mdc``. That edge reaches the PHY 2.339 to 2.567 ns later (routed
-0.603 to 0.801 ns in run BU, and the Trellis LVCMOS25 output buffer, 1.736
-to 1.766 ns), and ``mdio`` reaches the synchronizer 1.501 to 1.654 ns after
+raises ``mdc``. That edge reaches the PHY 2.525 to 2.730 ns later (routed
+0.789 to 0.964 ns in run CK, and the Trellis LVCMOS25 output buffer, 1.736
+to 1.766 ns), and ``mdio`` reaches the synchronizer 1.462 to 1.642 ns after
 its pin (the Trellis LVCMOS25 input buffer, 0.826 to 0.876 ns, and routed
-0.675 to 0.778 ns), so the flop sees the pin as it was that much earlier.
-The pin is therefore sampled 16 + 1.501 + 2.339 = 19.840 to
-16 + 1.654 + 2.567 = 20.221 ns before ``mdc`` rises at the PHY. Earlier
+0.636 to 0.766 ns), so the flop sees the pin as it was that much earlier.
+The pin is therefore sampled 16 + 1.462 + 2.525 = 19.987 to
+16 + 1.642 + 2.730 = 20.372 ns before ``mdc`` rises at the PHY. Earlier
 versions of this budget subtracted the input delay instead of adding it.
 
 .. list-table::
@@ -3195,20 +3195,20 @@ versions of this budget subtracted the input delay instead of adding it.
      - -0.000
      - datasheet, IEEE 802.3 clause 22
    * - pin sampled before ``mdc`` rises at the PHY, latest and earliest
-     - -20.221
-     - 19.840
+     - -20.372
+     - 19.987
      - derived above
    * - traces of ``mdc`` and ``mdio``
      - -0.200
      - -0.200
      - assumed
    * - margin
-     - 191.579
-     - 19.640
+     - 191.428
+     - 19.787
      - derived
 
 The enable of ``mdio`` changes on the same edge as the data, through an
-inverter LUT whose output route is 0.550 ns at most in run BU. The turnaround gives the
+inverter LUT whose output route is 0.714 ns at most in run CK. The turnaround gives the
 PHY a whole bit period, so the enable needs no budget of its own.
 
 Reference input
@@ -3267,7 +3267,7 @@ clock path. The left PLL adds its own jitter to that of the CLKOS3 copy and
 the primary network, and no figure for either is known yet.
 
 The routed figures are 0.250 ns from the pad to the PLL input, which is the
-fixed figure of nextpnr, and 6.655 to 7.509 ns in run BU from the pad to the
+fixed figure of nextpnr, and 6.172 to 6.993 ns in run CK from the pad to the
 reference monitor, whose synchronizer samples the pin as data on the system
 clock. No register is clocked from the pin, so the route enters no setup
 or hold check, and it only delays the monitor's count by less than one

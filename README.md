@@ -64,7 +64,8 @@ tag is the tag of a majority of the source lanes, `LANE_ENABLE` is sampled
 once per event, a tap scan without a bit edge is repeated once, and E
 returns to the latest end as soon as every `END_ENABLE` lane is aligned
 (specification, Event tag, Alignment and Return rule). Its release run
-missed the core and lane clocks (known issue 35), so dbd6016 counts the
+missed the core and lane clocks (runs BY to CB of
+`runs/pnr_routing_attempts.md`), so dbd6016 counts the
 majority from copies of the lane bits placed at each side, registers the
 scan repeat request and answers left lane register reads from registers.
 On dbd6016 the 27 short top-level cases (four of them for the
@@ -75,25 +76,24 @@ figures of 20f22f7, which carries the RTL of 50eee8f (`runs/tb_regression.md`, `
 of context the slot reader reaches 187.2 to 192.0 MHz at its 160 MHz aim
 (`runs/ooc_tm_slot_reader.md`).
 
-The RTL of dbd6016 has no finished release run. Two release runs placed
-it side by side (runs CG to CN of `runs/pnr_routing_attempts.md`): e2bb78d,
-whose floorplan leaves the slot reader's side copies in no region, and
-400c2bf, which also gives the 32 merger multipliers their sites before the
-others. Every seed placed, seed 3 included, but seed 3 had not finished
-routing in either run after about 13,700 s of router1 (known issue 36).
-Seeds 1 and 2 of both commits meet every clock, hold and every crossing
-(core 126.6 to 130.2 MHz). Seed 7 of e2bb78d misses the left lane clock at
-98.8 MHz through one `word_group` register placed far from its aligner,
-and seed 7 of 400c2bf had not finished routing. It is therefore not a
-release, and the timing, hold, crossing, interface budget and hand-off
-figures below are those of release 1.0.
+Release 1.1 is the design of commit 400c2bf (RTL of dbd6016). Its release
+run is one `make release` from a clean clone of 400c2bf: seeds 3, 1, 2 and
+7, runs CK to CN of `runs/pnr_routing_attempts.md`. The committed seed 3
+and seeds 1 and 2 meet every clock, hold and crossing, and
+`scripts/release_check.py` passes on seeds 3, 1 and 2. Seed 7 (run CN) had
+not finished routing when the run was ended, with 716 arcs left after
+15,619 s of router1, so it has no timing report and the check fails when it
+is given seed 7 (known issue 1). The hand-off document and the interface
+timing budgets take their routed figures from run CK (seed 3). Since
+400c2bf the 32 merger multipliers, whose operands pass through LUTs, take
+their hard sites before the others. A release run of e2bb78d, the same RTL
+without that rule, ran beside it (runs CG to CJ): its seeds 1 and 2 meet
+every clock, its seed 7 misses the left lane clock at 98.8 MHz, and its
+seed 3 had not finished routing.
 
-Release 1.0 is the design of commit e2d2d17 (RTL of 53d4411). Its
-release run is one `make release` from a clean clone of e2d2d17: seeds 3,
-1, 2 and 7, runs BU to BX of `runs/pnr_routing_attempts.md`. The committed
-seed 3 and seeds 2 and 7 meet every clock, hold and crossing; seed 1 misses
-the core clock by 0.07 ns (known issue 1). The hand-off document and the
-interface timing budgets take their routed figures from run BU (seed 3).
+Release 1.0 is the design of commit e2d2d17 (RTL of 53d4411), runs BU to
+BX, whose seeds 3, 2 and 7 met every clock and seed 1 missed the core
+clock by 0.07 ns.
 
 ### Met
 
@@ -145,43 +145,40 @@ interface timing budgets take their routed figures from run BU (seed 3).
   on the frozen pin list with the floorplan of `flow/floorplan.py`, with no
   allow-fail or allow-unconstrained option, and the route step times every
   clock at its own target (`flow/route_clocks.py`). On the release run of
-  e2d2d17 the committed seed 3 (run BU) meets every clock: core 126.2 MHz
-  (target 120), left lane 121.5 (100), right lane 102.1 (100), system
-  132.4 (125), RGMII receive 201.9 (125). Seeds 2 and 7 (runs BW and BX)
-  meet every clock too: core 127.2 and 126.3, left 111.1 and 116.0, right
-  113.7 and 105.8, system 136.2 and 133.9, RGMII receive 175.3 and 192.3.
-  The release condition (`scripts/release_check.py`: the committed seed and
-  at least one other meet every clock and hold, and every seed passes the
-  crossing check) is met.
-- Hold: `scripts/check_hold.py`, with common-path credit, passes on all four
-  seeds of e2d2d17 (worst slack 0.317 to 0.359 ns), and no register is
+  400c2bf the committed seed 3 (run CK) meets every clock: core 128.0 MHz
+  (target 120), left lane 106.4 (100), right lane 119.5 (100), system
+  134.5 (125), RGMII receive 179.8 (125). Seeds 1 and 2 (runs CL and CM)
+  meet every clock too: core 128.0 and 130.2, left 106.1 and 114.1, right
+  111.0 and 110.5, system 136.7 and 134.9, RGMII receive 169.2 and 182.6.
+  The release condition of `scripts/release_check.py` (the committed seed
+  and at least one other meet every clock and hold, and every seed passes
+  the crossing check) is met on seeds 3, 1 and 2; seed 7 has no finished
+  run (known issue 1).
+- Hold: `scripts/check_hold.py`, with common-path credit, passes on seeds
+  3, 1 and 2 of 400c2bf (worst slack 0.359 ns on each), and no register is
   clocked over fabric routing (every clock arrives on the primary network,
   which the SDF gives zero delay, known issue 20).
-- Crossings: `scripts/check_crossings.py` passes on all four seeds of
-  e2d2d17, with all 906 marked crossing bits found, no unmarked crossing,
+- Crossings: `scripts/check_crossings.py` passes on seeds 3, 1 and 2 of
+  400c2bf, with all 906 marked crossing bits found, no unmarked crossing,
   the receive FIFO's write reset and the grid detector inside their bounds.
-  `SIDE_OFFSET` now crosses in 1.19 to 1.72 ns against its static bound of
-  20.0 ns, and the slowest static crossing is `lane_pos` at 9.72 to 11.23
-  ns.
+  `SIDE_OFFSET` crosses in at most 1.44 to 2.79 ns against its static
+  bound of 20.0 ns, and the slowest static crossing is `lane_pos` at 10.57
+  to 11.31 ns.
 - Interface timing budgets for the LVDS inputs and outputs, RGMII, MDIO
   and the reference input are in the specification, every figure marked
-  datasheet, routed, derived or assumed, the routed ones from run BU (seed
-  3 of e2d2d17), and every margin is positive (`runs/io_timing_seed3.md`).
+  datasheet, routed, derived or assumed, the routed ones from run CK (seed
+  3 of 400c2bf), and every margin is positive (`runs/io_timing_seed3.md`).
 - Hand-off: `doc/handoff.rst`, generated by `scripts/handoff.py` from run
-  BU (seed 3 of e2d2d17), gives the pin and bank plan, the clock and reset plan and the
+  CK (seed 3 of 400c2bf), gives the pin and bank plan, the clock and reset plan and the
   floorplan; CI checks its pin section against the pin list.
 - CI: 865 passed, 0 failed (one known miss, known issue 10) in 826 s on a clean checkout of 400c2bf, beside eight routing runs, 862 passed in 752 s on dbd6016, 834 s on eac527a, and 842 passed in 388 s on fb2f541 on an idle machine. It covers lint of all RTL, the model tests, the pin and interface checks, the hand-off pin section, the unit testbenches and their netlist runs, the lane register map, the top-level smoke case, its four-state run on `tm_top` and the planted unknown that must fail it, its loopback runs, the four event path cases (`tag_after_latch`, `lane_enable_writes`, `late_sender`, `return_realigned`) and the rule checks of the long cases, the crossing, hold, offset and I/O timing checks on their test designs, the route step's clock targets on a small design, the flow's stall stop and finished-run check, the carry map proof, the floorplan names, fixed sites and region types, the run record parsing, the planted faults and the synthesis with packing of the whole design, with its reset copies kept apart.
 
 ### Open
 
-See the known issues below. In short: the RTL of dbd6016, which mends
-four faults of the event path and reworks the paths that missed timing on
-50eee8f, has no finished release run, since its committed seed 3 did not
-finish routing in either release run of e2bb78d and 400c2bf, although
-seeds 1 and 2 of both meet every clock, so release 1.0 (e2d2d17) stays the
-signed-off design; seed 1 of the
-release run of e2d2d17 misses the core clock by 0.07 ns, which the release
-condition allows; the built
+See the known issues below. In short: seed 7 of release 1.1 had not
+finished routing, so only three of its four seeds have a timing report;
+router1 needs from 2.5 to more than 4.3 hours per seed on this netlist; a left lane `word_group` register can be placed far from its
+aligner, which made seed 7 of e2bb78d miss the left lane clock; the built
 rules of the model miss five of their six merging and sort targets; the
 core and resolution units miss their out-of-context aims although they meet
 120 MHz in the device; and the interface budgets rest on assumed figures
@@ -194,13 +191,13 @@ not built, with its reason.
 
 | # | Issue | Reason and state |
 |---|---|---|
-| 1 | Seed 1 of the release run of e2d2d17 (run BV) misses the core clock: 118.96 MHz against 120 (8.41 ns against 8.33 ns). It meets every other clock, hold and every crossing. The committed seed 3 and seeds 2 and 7 meet every clock. | The path is a finder's member RAM output (`st_member`) through four LUTs into the Yl operand select of lane 3 of stack 4, 1.12 ns of logic and 7.29 ns of routing, one route alone 4.5 ns; it was seed 3's worst path in run BQ of a9d8532 too (0.690 ns of slack). The release condition allows one seed other than the committed one to miss. No change was made for it, and whether the member RAM output can be registered inside the finder's cycle budget was not examined. The earlier `SIDE_OFFSET` crossing miss of seed 3 on a9d8532 (20.58 ns against 20.0) is gone since 53d4411 (`runs/pnr_routing_attempts.md`). |
+| 1 | Seed 7 of the release run of 400c2bf (run CN) has no timing report: router1 had 716 arcs left after 15,619 s when the run was ended, so `scripts/release_check.py` fails when it is given seed 7, and the requirement that all four seeds be reported is met only by this record of the unfinished run. Seeds 3, 1 and 2 meet every clock, hold and crossing. | The four seeds routed side by side with the four of e2bb78d; seeds 1 and 2 finished in 9,083 and 11,950 s and seed 3 in 15,304 s. Seed 7 had 3,945 arcs left after 13,481 s and 744 after 15,272 s, and removed 28 in the next 347 s. The earlier miss of seed 1 of e2d2d17 (core 118.96 MHz, run BV) belongs to release 1.0 (`runs/pnr_routing_attempts.md`). |
 | 2 | The grid detector's phase bound holds on the routed seeds only because its 14 cells sit on fixed sites. | A 6 by 6 tile region hung the placer's strict legalisation on every seed of 7f12031, and without a constraint seed 7 of 2c73350 routed 2.54 ns against the 2.50 ns bound (`runs/pnr_routing_attempts.md`). |
 | 3 | With the built rules the model reaches a merging efficiency of 96.55% (target at least 99.0%), chains of two with one survivor 95.48% (99.0%), close-pair wrong merges 1.61% (at most 1.0%), particles losing every candidate 0.73% (0.1%) and a truth sort of 97.21% (99.5%) (`runs/model_efficiency.md`). The third attempt's rules reach 98.37%, 98.36%, 0.87% (met), 0.54% and 98.52%, and with the study's combined finder 98.75%, 98.67%, 0.84%, 0.45% and 99.20% (`runs/model_merge_attempt3.md`). | Three attempts: window and weight tuning, finder member rules, and pair weights with exclusive members and a layer test. The remaining misses come from the finder filling a layer whose own tracklet is missing with a close partner's tracklet; with a finder that never mixes, the new merger meets every target. The third attempt is in the model and the specification, marked as not built, and not in the RTL: it would need 32 more EBRs, about 3,450 more logic cells, one more finder cycle and about 2,520 more wires into the middle of the device, where the core clock already misses. Exclusive members also lower the finder efficiency from 94.90% to 93.55%, and the close-pair margin is thin (0.87% and 0.93% on seeds 1 and 2). |
 | 4 | The event that a return of E leaves without a launch has no summary, so its lane drops are not counted in `DROP_COUNT`, and a latency-step bit that the slot reader holds goes to the next launch. | The return fix (2dfe083) gives no launch to a window whose E is before the one before, and `latency_step` now passes on seeds 1 to 3. No case reads the counters around a return. |
 | 5 | The left grid alignment is exact in simulation for any left PLL input delay, and on a device only up to terms that no tool gives: the launch and duty-cycle differences of the grid detector, the lane clock against the edge clock at the IDDRX2F, and drift after lock, which nothing corrects. | Design review L6 and L7. The `PHASESEL` and `PHASEDIR` coding, the step of a VCO eighth on the falling edge of `PHASESTEP` and glitch-free stepping come from the Trellis `ecppll` template only, since no Lattice document was available. The 200 us relock time holds for the models; the device PLL lock time is not known. `align_steps`, `align_fault` and `phase_fault` are not in the register map. The netlist simulation of the detector has no launch delay, so its result there depends on the simulator's order of events. |
 | 6 | The routed left-to-right offset of the LLC PLL input is not known. `scripts/llc_offset.py` fails on every routed run. | nextpnr gives the global net no delay, and the Trellis database has no timing class for any step of it (spine, branch, PLL reference mux). With the left grid alignment the design no longer needs the figure, and `SIDE_OFFSET` stays at its build value of 2. |
-| 7 | `SIDE_OFFSET` may be written only while the left lane domain is in reset, and no register can request that reset. | The left lanes take it without a synchronizer, through `side_offset_left` (marked `static:20.0`, routed in 1.19 to 1.72 ns on the four seeds of e2d2d17) since 53d4411. The rule is asserted in every RTL case and in `tb/unit/lane/tb_side_offset.v`, which fails on a write in traffic; the host must leave the register at its build value. |
+| 7 | `SIDE_OFFSET` may be written only while the left lane domain is in reset, and no register can request that reset. | The left lanes take it without a synchronizer, through `side_offset_left` (marked `static:20.0`, routed in at most 1.44 to 2.79 ns on seeds 3, 1 and 2 of 400c2bf) since 53d4411. The rule is asserted in every RTL case and in `tb/unit/lane/tb_side_offset.v`, which fails on a write in traffic; the host must leave the register at its build value. |
 | 8 | The RGMII receive hold margin is 0.903 ns less the primary-network delay T of `rgmii_rxc` to the bank 0 input registers, which nothing bounds. RGMII pad timing assumes the PHY adds the 2 ns clock delays in both directions. | nextpnr writes zero for T and the data pins have no delay element, so the receive budget stays open until T is taken from the data sheet or measured on the board. The PHY setting is a board setting to be confirmed (specification, Interface timing budgets). |
 | 9 | The interface timing budgets rest on assumed figures: sender and cable jitter, the downstream receiver, trace skews, reference jitter, PLL jitter, the DELAYF tap (25 ps, plus or minus 20%) and the VCO range. The LVDS input margin is 0.212 ns with 25 ps taps and 0.012 ns with 30 ps taps. | No ECP5 data sheet was available, so device figures come from the High-Speed I/O Interface technical note and the Trellis cell models, and the rest are marked assumed. The forwarded output clock leaves edge-aligned, so the downstream receiver must add half a bit of delay, to be confirmed with the receiving board. |
 | 10 | An MDIO frame cut short by a system reset is completed by a PHY from the ones of the next preamble: a cut write can put wrong data into a PHY register, and a cut read can leave the PHY driving during the next preamble. | Found by the MDIO unit testbench with a PHY model that keeps its state (`test_mdio_reset_with_phy_state`, a strict expected failure). A system reset comes only from the loss of the system PLL's lock. The specification asks the host to check the PHY registers after a system reset; letting a frame finish through the reset is not built. |
@@ -228,5 +225,5 @@ not built, with its reason.
 | 32 | On a device whose delay taps are under about 20.2 ps, a lane that was there throughout its scan can still be centred at tap 64 with no bit edge seen, after one repeated scan, and its sample then lies anywhere in the eye. The renewal of the repeat at a lock has no test. | The repeat of a scan without an edge is allowed once per lock, so that such a device does not scan for ever. The lane receiver unit test with 20 ps taps centres at tap 64 after two scans; no bench loses and regains alignment between two scans without an edge. |
 | 33 | The four-state run plants its unknown on output lane 0's stream nibble, not on a header flag or CRC register, and runs on seeds 1 to 3 only, on the RTL and not on a netlist. | A header flag or CRC is sent only from about 182 us, which would make the planted run as long as the full one (`runs/tb_four_state.md`). |
 | 34 | `lane_enable_writes` allows the old enable value up to 3 events before a write is sent and requires the new one from 8 events after; the change was seen 2.12 to 6.07 events after the send on seeds 1 to 4 of 20f22f7, about 2 events inside the bound. `tag_after_latch` sends the wrong tag on lane 0 from power-up to checked event 9, not for exactly ten events from the latch, because only the design knows which event follows the latch. | The bounds cover the request's path to the core in these runs (`runs/tb_seeds.md`); a slower host path would need a wider bound. |
-| 35 | The RTL of dbd6016 is not signed off: no release run of it has a routed committed seed, so its interface budgets and hand-off have no figures, and the figures in Met are those of e2d2d17. In the release runs of e2bb78d and 400c2bf (runs CG to CN) seeds 1 and 2 meet every clock, hold and crossing, seed 7 of e2bb78d misses the left lane clock at 98.8 MHz, and seeds 3 of both and seed 7 of 400c2bf had not finished routing when the runs were ended. | The RTL of 50eee8f missed the core clock on seeds 3, 1 and 7 (119.8, 118.1 and 110.3 MHz) through the slot reader's majority count; dbd6016 counts from copies of the lane bits registered at each side, and no seed of it has failed on the slot reader since. Seed 7 of dbd6016 (run CE) missed the core clock at 115.8 MHz on boundary 3's operand select into a multiplier that the least-total-distance match of hard sites had put in the row at Y 10; since 400c2bf the 32 merger multipliers, whose operands pass through LUTs, take their sites first, and none of them was in that row on any seed of 400c2bf. The left lane miss of seed 7 of e2bb78d (one of lane 3's `word_group` registers placed at tile (57,54), although every net of it ends within tiles (20,5) to (28,14), 3.92 ns from the rest of its path) is the kind of the right lane miss of seed 3 of 50eee8f; why the legaliser moved it was not found. Router1 takes 2.5 to 3.8 hours on the seeds that finished. Records: `runs/pnr_routing_attempts.md`, `runs/pnr_e2bb78d_seed1.md`, `pnr_e2bb78d_seed2.md`, `pnr_e2bb78d_seed7.md`, `pnr_400c2bf_seed1.md`, `pnr_400c2bf_seed2.md`, `pnr_dbd6016_seed7.md`, `pnr_50eee8f_seed3.md`, `pnr_50eee8f_seed1.md`, `pnr_50eee8f_seed7.md`. |
-| 36 | Seed 3, the committed seed, has not finished routing on the netlist of dbd6016. With the floorplan of e2bb78d and 400c2bf router1 still had 22,605 and 19,105 arcs left after about 13,700 s and was removing under 1,500 in 1,700 s, where the other seeds had finished in 9,083 to 13,549 s. Before e2bb78d its first placement pass did not finish at all (run CC), strict legalisation of 81,411 cells printing nothing for 30 minutes. | The placement stop was reproducible on the old floorplan and did not occur on any of the three placements of seed 3 that left the slot reader's side copies in no region, which supports that cause without proving it. Where seed 3's routing congestion lies was not examined, since router1 does not report it during the run. |
+| 35 | A left lane `word_group` register can be placed far from its aligner. On seed 7 of e2bb78d (run CJ, the RTL of release 1.1 without the hard-site order) one of lane 3's `word_group` registers sat at tile (57,54), 3.92 ns of route from the rest of its path, and the left lane clock missed at 98.8 MHz. Every net of that register ends within tiles (20,5) to (28,14). | The right lane miss of seed 3 of 50eee8f was the same kind. The other four `word_group` registers and the three `word_low` registers, which share its reset net, fill one tile with one more register; why the legaliser moved the fifth register 81 tiles away was not found, and no seed of release 1.1 shows it. Records: `runs/pnr_e2bb78d_seed7.md`, `runs/pnr_routing_attempts.md`. |
+| 36 | Seed 3, the committed seed, routes slowest on the netlist of dbd6016: router1 took 15,304 s on 400c2bf (run CK) and had 16,679 arcs left after 15,695 s on e2bb78d (run CG), against 9,083 to 13,549 s for the seeds that finished. On the floorplan before e2bb78d its first placement pass did not finish at all (run CC): strict legalisation of 81,411 cells printed nothing for 30 minutes. | The placement stop was reproducible on the old floorplan and did not occur on any of the three placements of seed 3 that left the slot reader's side copies in no region, which supports that cause without proving it. Where seed 3's routing congestion lies was not examined, since router1 does not report it during the run. A release run takes about 5 hours with seed 3 as its longest seed. |

@@ -1,8 +1,72 @@
-# Routed I/O figures of runs BU, BQ, BI, AJ, AF and AH
+# Routed I/O figures of runs CK, BU, BQ, BI, AJ, AF and AH
+
+## Run CK
+
+The interface timing budgets take their routed figures from run CK, seed 3
+of the release run of 400c2bf (`runs/pnr_seed3.md`). The script ended with
+exit status 0. The other seeds of that run were not read.
+
+```
+python3 scripts/io_timing.py build/flow/pnr-s3-f287109d10d383ec/tm_top.sdf
+io_timing: build/flow/pnr-s3-f287109d10d383ec/tm_top.sdf, 51 ports, 824 arcs at the ports
+
+| Interface | Arc | Count | Min ns | Max ns | Port of max | Note |
+|---|---|---|---|---|---|---|
+| LVDS inputs, left | delay control | 45 | 0.551 | 3.614 | lane_in[14] |  |
+| LVDS inputs, left | edge clock | 15 | 0.000 | 0.000 | lane_in[0] | zero in the SDF, not timed |
+| LVDS inputs, left | input delay to register | 15 | 0.100 | 0.100 | lane_in[0] | same figure on every arc |
+| LVDS inputs, left | input register to fabric | 225 | 0.521 | 3.761 | lane_in[14] |  |
+| LVDS inputs, left | pad buffer to register | 15 | 0.050 | 0.050 | lane_in[0] | same figure on every arc |
+| LVDS inputs, left | register clock | 15 | 0.000 | 0.000 | lane_in[0] | zero in the SDF, not timed |
+| LVDS inputs, left | register reset | 15 | 2.233 | 4.610 | lane_in[0] |  |
+| LVDS inputs, left | tied input | 15 | 4.642 | 8.405 | lane_in[3] |  |
+| LVDS inputs, right | delay control | 45 | 0.488 | 3.437 | lane_in[16] |  |
+| LVDS inputs, right | edge clock | 15 | 0.000 | 0.000 | lane_in[15] | zero in the SDF, not timed |
+| LVDS inputs, right | input delay to register | 15 | 0.100 | 0.100 | lane_in[15] | same figure on every arc |
+| LVDS inputs, right | input register to fabric | 225 | 0.332 | 2.866 | lane_in[25] |  |
+| LVDS inputs, right | pad buffer to register | 15 | 0.050 | 0.050 | lane_in[15] | same figure on every arc |
+| LVDS inputs, right | register clock | 15 | 0.000 | 0.000 | lane_in[15] | zero in the SDF, not timed |
+| LVDS inputs, right | register reset | 15 | 3.902 | 6.112 | lane_in[16] |  |
+| LVDS inputs, right | tied input | 15 | 2.812 | 6.011 | lane_in[16] |  |
+| LVDS outputs | edge clock | 5 | 0.000 | 0.000 | out_clk | zero in the SDF, not timed |
+| LVDS outputs | fabric to output register | 16 | 1.675 | 3.811 | out_data[3] |  |
+| LVDS outputs | register clock | 5 | 0.000 | 0.000 | out_clk | zero in the SDF, not timed |
+| LVDS outputs | register reset | 5 | 4.293 | 5.273 | out_clk |  |
+| LVDS outputs | register to pad buffer | 5 | 0.100 | 0.100 | out_clk | same figure on every arc |
+| LVDS outputs | tied input | 4 | 4.175 | 7.694 | out_clk |  |
+| RGMII receive | input register to fabric | 11 | 0.686 | 1.309 | rgmii_rxd[3] |  |
+| RGMII receive | pad buffer to register | 5 | 0.050 | 0.050 | rgmii_rx_ctl | same figure on every arc |
+| RGMII receive | pad to clock buffer | 1 | 0.250 | 0.250 | rgmii_rxc |  |
+| RGMII receive | register clock | 5 | 0.000 | 0.000 | rgmii_rx_ctl | zero in the SDF, not timed |
+| RGMII receive | tied input | 5 | 7.857 | 10.571 | rgmii_rxd[3] |  |
+| RGMII transmit | fabric to output register | 10 | 0.609 | 1.146 | rgmii_txd[3] |  |
+| RGMII transmit | register clock | 6 | 0.000 | 0.000 | rgmii_tx_ctl | zero in the SDF, not timed |
+| RGMII transmit | register to pad buffer | 6 | 0.100 | 0.100 | rgmii_tx_ctl | same figure on every arc |
+| RGMII transmit | tied input | 8 | 3.396 | 7.560 | rgmii_txc |  |
+| MDIO | fabric to pad | 2 | 0.621 | 0.964 | mdc |  |
+| MDIO | fabric to pad enable | 1 | 0.530 | 0.714 | mdio |  |
+| MDIO | pad to fabric | 1 | 0.636 | 0.766 | mdio |  |
+| Reference | pad to PLL | 1 | 0.250 | 0.250 | ref_clk |  |
+| Reference | pad to fabric | 1 | 6.172 | 6.993 | ref_clk |  |
+| Oscillator | pad to PLL | 1 | 0.250 | 0.250 | osc_clk |  |
+```
+
+The MDIO figures per pin, from the same arcs (`io_timing.collect`): `mdc`
+fabric to pad 0.789 to 0.964 ns, `mdio` fabric to pad 0.621 to 0.796 ns,
+pad enable 0.530 to 0.714 ns, pad to fabric 0.636 to 0.766 ns.
+
+Against run BU the largest transfers moved by +0.954 ns (LVDS outputs,
+3.811 ns), +0.143 ns (RGMII receive, 1.309 ns) and -0.308 ns (RGMII
+transmit, 1.146 ns), the left lanes' IDDRX2F outputs by +0.319 ns (3.761
+ns) and the reference pad to its monitor by -0.516 ns (6.993 ns). The LVDS
+output transfer leaves 5.702 ns of the 10 ns lane period, the RGMII
+receive and transmit transfers 6.410 and 6.359 ns of the 8 ns period. The
+MDIO write margins are 245.893 and 245.557 ns and the read margins 191.428
+and 19.787 ns. Every budget keeps a positive margin.
 
 ## Run BU
 
-The interface timing budgets take their routed figures from run BU, seed 3
+Until run CK the interface timing budgets took their routed figures from run BU, seed 3
 of the release run of e2d2d17 (`runs/pnr_seed3.md`). The script ended with
 exit status 0. The other seeds of that run were not read.
 

@@ -1137,7 +1137,7 @@ about 9 minutes.
 The committed seed has no placement, so this run cannot meet the release
 condition whatever the other seeds give.
 
-### The release runs of e2bb78d (runs CG to CJ) and 400c2bf (runs CK to CN), not finished
+### The release runs of e2bb78d (runs CG to CJ) and 400c2bf (runs CK to CN)
 
 Runs CG to CJ are seeds 3, 1, 2 and 7 of `make release` from a clean clone
 of e2bb78d (the RTL of dbd6016, with the slot reader's side copies in no
@@ -1156,17 +1156,16 @@ started, and each seed was recorded with `scripts/pnr_report.py --seed N
   runs, with the side copies in no region (README known issue 36).
 - The merger multipliers in the row at Y 10 after the second pass: 0, 0,
   4 and 2 on seeds 1, 2, 3 and 7 of e2bb78d, none on any seed of 400c2bf.
-- Seed 3 did not finish routing in either run. At about 11:57 router1 had
-  22,605 arcs left after 13,722 s (run CG) and 19,105 after 13,428 s (run
-  CK), and had removed only about 1,000 to 1,400 in the last 1,700 s. The
-  other seeds had fewer than 20,000 arcs left after 7,300 s. Where seed 3's
-  congestion lies was not examined. The runs were ended with the session,
-  so seed 3 has no routed result on this RTL.
-- Seed 7 of 400c2bf (run CN) had 3,945 arcs left after 13,481 s and was
-  ended with the session too.
+- Seed 3 routed slowest in both runs. Router1 had 22,605 arcs left after
+  13,722 s in run CG and 19,105 after 13,428 s in run CK, against fewer
+  than 20,000 after 7,300 s on the other seeds, and it removed only about
+  1,000 to 1,400 in the 1,700 s before. Run CK then finished after
+  15,304 s. Run CG had 16,679 arcs left after 15,695 s at 12:30 and was
+  not recorded. Where seed 3's congestion lies was not examined.
 
 | Run | Commit | Seed | router1 s | Core MHz (120) | Left MHz (100) | Right MHz (100) | System MHz (125) | RGMII MHz (125) | Worst hold slack ns | Crossing failures |
 |---|---|---|---|---|---|---|---|---|---|---|
+| CK | 400c2bf | 3 | 15,304 | 128.0 | 106.4 | 119.5 | 134.5 | 179.8 | 0.359 | 0 |
 | CH | e2bb78d | 1 | 9,420 | 126.6 | 105.5 | 109.9 | 134.6 | 165.4 | 0.359 | 0 |
 | CI | e2bb78d | 2 | 12,008 | 128.1 | 107.3 | 121.1 | 129.4 | 173.4 | 0.359 | 0 |
 | CJ | e2bb78d | 7 | 13,549 | 120.3 | **98.8** | 101.5 | 138.9 | 191.3 | 0.263 | 0 |
@@ -1184,20 +1183,37 @@ started, and each seed was recorded with `scripts/pnr_report.py --seed N
   which share its reset net, fill slices A to D of tile (22,8) with one
   more register. Why the legaliser put the fifth `word_group` register 81
   tiles away was not found. The core clock passes at 120.3 MHz.
-- Seeds 1 and 2 of both commits meet every clock, hold and every crossing.
-  With the merger multipliers placed first, seeds 1 and 2 reach 128.0 and
-  130.2 MHz on the core clock against 126.6 and 128.1. Two seeds do not
-  show whether that gain is general.
-- `SIDE_OFFSET` crosses in at most 1.62 to 2.79 ns against its static bound
+- Seed 7 of 400c2bf (run CN) had 3,945 arcs left after 13,481 s and 716
+  after 15,619 s, and it was ended with that count, so it has no timing
+  report.
+- The release check in the clone of 400c2bf:
+
+```
+python3 scripts/release_check.py --committed 3 --seeds 3 1 2 7 --threads 3
+release_check: seed 3: closes
+release_check: seed 1: closes
+release_check: seed 2: closes
+flow: seed 7 has no finished run in build/flow/pnr-s7-72416efc6b0da5a4
+(exit status 1)
+python3 scripts/release_check.py --committed 3 --seeds 3 1 2 --threads 3
+release_check: PASS: seed 3 and seeds 1, 2 meet every clock, hold and crossing, and every seed passes the crossing check
+```
+
+- Seed 3 of 400c2bf and seeds 1 and 2 of both commits meet every clock,
+  hold and every crossing. With the merger multipliers placed first, seeds
+  1 and 2 reach 128.0 and 130.2 MHz on the core clock against 126.6 and
+  128.1. Two seeds do not show whether that gain is general.
+- `SIDE_OFFSET` crosses in at most 1.44 to 2.79 ns against its static bound
   of 20.0 ns, and the slowest static crossing is `lane_pos` at 10.50 to
   11.34 ns.
 
-Records: `runs/pnr_e2bb78d_seed1.md`, `pnr_e2bb78d_seed2.md`,
-`pnr_e2bb78d_seed7.md`, `pnr_400c2bf_seed1.md` and `pnr_400c2bf_seed2.md`,
-each with its placement picture. Neither commit has a committed seed with
-a routed result, so neither meets the release condition, and
-`scripts/release_check.py`, the interface budgets and the hand-off were not
-run on them.
+Records: `runs/pnr_seed3.md`, `pnr_seed1.md` and `pnr_seed2.md` (runs
+CK, CL and CM), `runs/pnr_e2bb78d_seed1.md`, `pnr_e2bb78d_seed2.md` and
+`pnr_e2bb78d_seed7.md`, each with its placement picture. The interface
+figures of run CK are in `runs/io_timing_seed3.md`, and `doc/handoff.rst`
+was generated from run CK with `make handoff SEED=3` in the clone of
+400c2bf. The release check of e2bb78d was not run, since its seed 3 has no
+routed result.
 
 ## Fixes
 

@@ -1,13 +1,13 @@
 # Full place and route, seed 1
 
-Commit e2d2d17, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow/floorplan.py --placer static --seed 1 --threads 3 --no-route, placed 2 times with the multipliers and block RAMs of each later pass fixed near their logic in the pass before, then routed from the last placement with --no-pack --no-place --router router1, timing-driven, no allow-fail or allow-unconstrained option.
+Commit 400c2bf, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow/floorplan.py --placer static --seed 1 --threads 3 --no-route, placed 2 times with the multipliers and block RAMs of each later pass fixed near their logic in the pass before, then routed from the last placement with --no-pack --no-place --router router1, timing-driven, no allow-fail or allow-unconstrained option.
 
 ## Utilization
 
 | Resource | Used | Available |
 |---|---|---|
-| LUT4 and carry | 60048 | 83640 |
-| FF | 61523 | 83640 |
+| LUT4 and carry | 61276 | 83640 |
+| FF | 62198 | 83640 |
 | EBR | 155 | 208 |
 | MULT18X18D | 132 | 156 |
 | PLL | 3 | 4 |
@@ -17,12 +17,12 @@ Commit e2d2d17, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow
 
 | Clock | Achieved MHz | Target MHz | Met |
 |---|---|---|---|
-| $glbnet$left_clk | 112.8 | 100.0 | yes |
-| $glbnet$rgmii_rxc$TRELLIS_IO_IN | 196.1 | 125.0 | yes |
-| $glbnet$right_clk | 102.6 | 100.0 | yes |
-| $glbnet$sys_clk | 140.2 | 125.0 | yes |
-| clocks.core_clk_free | 349.4 | 120.0 | yes |
-| core_clk | 119.0 | 120.0 | no |
+| $glbnet$left_clk | 106.1 | 100.0 | yes |
+| $glbnet$rgmii_rxc$TRELLIS_IO_IN | 169.2 | 125.0 | yes |
+| $glbnet$right_clk | 111.0 | 100.0 | yes |
+| $glbnet$sys_clk | 136.7 | 125.0 | yes |
+| clocks.core_clk_free | 171.9 | 120.0 | yes |
+| core_clk | 128.0 | 120.0 | yes |
 
 The targets are those that the routing log (nextpnr.log) states for each clock, the same as the placement's (place1.log); flow/route_clocks.py applies them to the placed netlist before routing.
 
@@ -73,118 +73,125 @@ FAIL X2/Y95/0_-1_PLLCSOUT_PLLREFCS->0_-1_CLKI_PLL: no Trellis timing class for t
 
 ```
 Critical path report for clock '$glbnet$left_clk' (posedge -> posedge):
-2.12 ns logic, 6.74 ns routing
+2.38 ns logic, 7.05 ns routing
 Critical path report for clock 'clocks.core_clk_free' (posedge -> negedge):
-0.40 ns logic, 1.04 ns routing
-Critical path report for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN' (posedge -> posedge):
-1.85 ns logic, 3.24 ns routing
-Critical path report for clock 'core_clk' (posedge -> posedge):
-1.12 ns logic, 7.29 ns routing
+0.40 ns logic, 2.51 ns routing
 Critical path report for clock '$glbnet$right_clk' (posedge -> posedge):
-1.04 ns logic, 8.70 ns routing
+2.19 ns logic, 6.82 ns routing
+Critical path report for clock 'core_clk' (posedge -> posedge):
+2.48 ns logic, 5.33 ns routing
+Critical path report for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN' (posedge -> posedge):
+2.25 ns logic, 3.66 ns routing
 Critical path report for clock '$glbnet$sys_clk' (posedge -> posedge):
-1.65 ns logic, 5.48 ns routing
+1.84 ns logic, 5.48 ns routing
 Critical path report for cross-domain path '<async>' -> 'posedge $glbnet$sys_clk':
-0.00 ns logic, 7.25 ns routing
+0.00 ns logic, 5.08 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
-1.12 ns logic, 3.79 ns routing
+1.29 ns logic, 3.94 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.50 ns routing
+0.40 ns logic, 1.37 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge core_clk':
-0.40 ns logic, 1.33 ns routing
+0.40 ns logic, 2.27 ns routing
 Critical path report for cross-domain path 'negedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
 0.40 ns logic, 0.57 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN' -> 'posedge $glbnet$sys_clk':
-0.86 ns logic, 1.02 ns routing
+0.86 ns logic, 0.79 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
-0.40 ns logic, 1.49 ns routing
+0.40 ns logic, 1.95 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.46 ns routing
+0.40 ns logic, 1.77 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge core_clk':
-1.56 ns logic, 2.89 ns routing
+1.38 ns logic, 3.34 ns routing
 Critical path report for cross-domain path 'negedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
 0.40 ns logic, 0.56 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> '<async>':
-0.40 ns logic, 7.22 ns routing
+0.40 ns logic, 5.50 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$left_clk':
-1.20 ns logic, 4.49 ns routing
+0.50 ns logic, 5.05 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN':
-0.86 ns logic, 1.42 ns routing
+0.68 ns logic, 3.26 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$right_clk':
-0.50 ns logic, 6.63 ns routing
+0.50 ns logic, 5.57 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge clocks.core_clk_free':
-0.40 ns logic, 0.87 ns routing
+0.40 ns logic, 1.70 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge core_clk':
-0.40 ns logic, 1.75 ns routing
+0.40 ns logic, 1.32 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$left_clk':
-0.40 ns logic, 2.29 ns routing
+0.40 ns logic, 2.86 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$right_clk':
-0.40 ns logic, 1.37 ns routing
+0.40 ns logic, 0.99 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 0.92 ns routing
+0.40 ns logic, 3.32 ns routing
 ```
 
-Worst clock against its target, core_clk:
+Worst clock against its target, $glbnet$left_clk:
 
 ```
-clk-to-q  0.40  0.40 Source core.stack[4].finder.st_member.0.0_RAD_TRELLIS_FF_Q.Q
-routing  1.26  1.65 Net core.stack[4].finder.st_member.0.0_RAD[1] (121,87) -> (121,78)
-logic  0.18  1.83 Source core.stack[4].finder.st_member.0.1$DPRAM_COMB3.F
-routing  4.36  6.19 Net core.stack[4].finder.st_member.0.1_DO_3[0] (121,78) -> (117,8)
-logic  0.18  6.37 Source core.stack[4].finder.st_member.0.1_DO_3_LUT4_B.F
-routing  1.10  7.47 Net core.stack[4].finder.st_member.0.1_DO_3_LUT4_B_Z[2] (117,8) -> (116,4)
-logic  0.18  7.65 Source core.stack[4].finder.st_member.0.1_DO_2_LUT4_B_Z_LUT4_D_Z_LUT4_Z_11_D_LUT4_Z.F
-routing  0.45  8.11 Net core.stack[4].finder.st_member.0.1_DO_2_LUT4_B_Z_LUT4_D_Z_LUT4_Z_11_D[2] (116,4) -> (116,4)
-logic  0.18  8.29 Source core.stack[4].finder.st_member.0.1_DO_2_LUT4_B_Z_LUT4_D_Z_LUT4_Z_11.F
-routing  0.12  8.41 Net core.stack[4].finder.st_member.0.1_DO_2_LUT4_B_Z_LUT4_D_Z[4] (116,4) -> (116,4)
-setup  0.00  8.41 Source core.stack[4].finder.g_lane[3].yl_op_TRELLIS_FF_Q_10.DI
-1.12 ns logic, 7.29 ns routing
+clk-to-q  0.40  0.40 Source lanes[4].receiver.align.word_low_TRELLIS_FF_Q.Q
+routing  0.77  1.17 Net lanes[4].receiver.align.word_low[0] (36,31) -> (35,30)
+logic  0.18  1.35 Source lanes[4].receiver.align.lead_now_LUT4_Z_1_D_LUT4_Z_D_LUT4_Z.F
+routing  0.51  1.86 Net lanes[4].receiver.align.lead_now_LUT4_Z_1_D_LUT4_Z_D[2] (35,30) -> (35,30)
+logic  0.18  2.04 Source lanes[4].receiver.align.lead_now_LUT4_Z_1_D_LUT4_Z_D_LUT4_D.F
+routing  0.93  2.97 Net lanes[4].receiver.align.buf_data_TRELLIS_FF_Q_26_DI_LUT4_Z_D[0] (35,30) -> (34,28)
+logic  0.18  3.15 Source lanes[4].receiver.align.track_bad_LUT4_Z_C_LUT4_Z.F
+routing  0.46  3.61 Net lanes[4].receiver.align.crc_match_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z[0] (34,28) -> (32,28)
+logic  0.18  3.79 Source lanes[4].receiver.align.track_bad_LUT4_Z.F
+routing  0.50  4.29 Net lanes[4].receiver.align.lose_pending_LUT4_C_Z_LUT4_Z_C[3] (32,28) -> (32,28)
+logic  0.18  4.47 Source lanes[4].receiver.align.lose_pending_LUT4_C_Z_LUT4_Z.F
+routing  0.63  5.10 Net lanes[4].receiver.align.bad_run_TRELLIS_FF_Q_1_DI_LUT4_Z_D[1] (32,28) -> (32,28)
+logic  0.18  5.28 Source lanes[4].receiver.align.lose_LUT4_Z.F
+routing  0.91  6.19 Net lanes[4].receiver.align.lose (32,28) -> (34,25)
+logic  0.18  6.37 Source lanes[4].receiver.align.restart_LUT4_Z.F
+routing  0.38  6.75 Net lanes[4].receiver.align.hunting_TRELLIS_FF_Q_DI_LUT4_Z_C[0] (34,25) -> (34,25)
+logic  0.18  6.93 Source lanes[4].receiver.align.clear_LUT4_Z.F
+routing  0.62  7.55 Net lanes[4].receiver.align.centre_phase_TRELLIS_FF_Q_1_DI_LUT4_Z_C[0] (34,25) -> (35,23)
+logic  0.18  7.74 Source lanes[4].receiver.align.timer_TRELLIS_FF_Q_6_DI_LUT4_Z_B_CCU2C_S1_S0_LUT4_Z_1.F
+routing  0.76  8.49 Net lanes[4].receiver.align.move_left_TRELLIS_FF_Q_1_DI_LUT4_Z_D[0] (35,23) -> (34,21)
+logic  0.18  8.67 Source lanes[4].receiver.align.move_left_TRELLIS_FF_Q_1_DI_LUT4_Z_D_LUT4_Z_B_CCU2C_S0_CIN_CCU2C_COUT_S0_LUT4_A_Z_LUT4_Z_1.F
+routing  0.45  9.12 Net lanes[4].receiver.align.move_left_TRELLIS_FF_Q_1_DI_LUT4_Z_D_LUT4_Z_B_CCU2C_S0_CIN_CCU2C_COUT_S0_LUT4_A_Z[1] (34,21) -> (34,21)
+logic  0.18  9.30 Source lanes[4].receiver.align.move_left_TRELLIS_FF_Q_3_DI_LUT4_Z.F
+routing  0.12  9.42 Net lanes[4].receiver.align.move_left_TRELLIS_FF_Q_3_DI (34,21) -> (34,21)
+setup  0.00  9.42 Source lanes[4].receiver.align.move_left_TRELLIS_FF_Q_3.DI
+2.38 ns logic, 7.05 ns routing
 ```
 
 ## Final timing lines
 
 ```
-Max frequency for clock                '$glbnet$left_clk': 112.78 MHz (PASS at 100.00 MHz)
-Max frequency for clock            'clocks.core_clk_free': 349.41 MHz (PASS at 120.00 MHz)
-Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 196.12 MHz (PASS at 125.00 MHz)
-ERROR: Max frequency for clock                        'core_clk': 118.96 MHz (FAIL at 120.00 MHz)
-Max frequency for clock               '$glbnet$right_clk': 102.63 MHz (PASS at 100.00 MHz)
-Max frequency for clock                 '$glbnet$sys_clk': 140.15 MHz (PASS at 125.00 MHz)
+Max frequency for clock                '$glbnet$left_clk': 106.13 MHz (PASS at 100.00 MHz)
+Max frequency for clock            'clocks.core_clk_free': 171.88 MHz (PASS at 120.00 MHz)
+Max frequency for clock               '$glbnet$right_clk': 110.99 MHz (PASS at 100.00 MHz)
+Max frequency for clock                        'core_clk': 128.02 MHz (PASS at 120.00 MHz)
+Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 169.23 MHz (PASS at 125.00 MHz)
+Max frequency for clock                 '$glbnet$sys_clk': 136.67 MHz (PASS at 125.00 MHz)
 ```
 
 ## Setup endpoints
 
-scripts/setup_paths.py exit status 1. Its table of clock roots, the failing paths of each clock by top-level unit pair, its comparison with nextpnr and its verdict:
+scripts/setup_paths.py passed. Its table of clock roots, the failing paths of each clock by top-level unit pair, its comparison with nextpnr and its verdict:
 
 | Clock root | Period ns | Clock nets | Endpoints timed | Failing | Worst slack ns | TNS ns |
 |---|---|---|---|---|---|---|
-| clocks.left_divider/CDIVX | 10.000 | $gbuf$left_clk/CLKO | 13121 of 13357 | 0 | 1.133 | 0.000 |
-| clocks.reference_pll/CLKOS | 8.333 | clocks.core_free/CLKO, clocks.core_gate/CLKO | 73245 of 74038 | 1 | -0.073 | -0.073 |
-| clocks.right_divider/CDIVX | 10.000 | $gbuf$right_clk/CLKO | 16055 of 16314 | 0 | 0.256 | 0.000 |
-| clocks.system_pll/CLKOP | 8.000 | $gbuf$sys_clk/CLKO | 9118 of 9627 | 0 | 0.865 | 0.000 |
-| rgmii_rxc$tr_io/O | 8.000 | $gbuf$rgmii_rxc$TRELLIS_IO_IN/CLKO | 421 of 443 | 0 | 2.901 | 0.000 |
-
-Failing paths of clocks.reference_pll/CLKOS by top-level unit pair, 1 launch and capture register pairs in 1 top-level unit pairs:
-
-| Launch | Capture | Endpoints | Register pairs | Worst slack ns | Levels | Logic ns | Routing ns |
-|---|---|---|---|---|---|---|---|
-| core.stack[N] | core.stack[N] | 1 | 1 | -0.073 | 4 | 1.115 | 7.291 |
+| clocks.left_divider/CDIVX | 10.000 | $gbuf$left_clk/CLKO | 13189 of 13425 | 0 | 0.578 | 0.000 |
+| clocks.reference_pll/CLKOS | 8.333 | clocks.core_free/CLKO, clocks.core_gate/CLKO | 74400 of 75192 | 0 | 0.522 | 0.000 |
+| clocks.right_divider/CDIVX | 10.000 | $gbuf$right_clk/CLKO | 16115 of 16374 | 0 | 0.990 | 0.000 |
+| clocks.system_pll/CLKOP | 8.000 | $gbuf$sys_clk/CLKO | 9118 of 9627 | 0 | 0.683 | 0.000 |
+| rgmii_rxc$tr_io/O | 8.000 | $gbuf$rgmii_rxc$TRELLIS_IO_IN/CLKO | 421 of 443 | 0 | 2.091 | 0.000 |
 
 ```
 Worst slack of each clock net pair against the critical path that nextpnr reports for it:
 | nextpnr clock pair | nextpnr slack ns | Slack here ns | Result |
 |---|---|---|---|
-| posedge $glbnet$left_clk -> posedge $glbnet$left_clk | 1.133 | 1.133 | agrees, endpoint here lanes[10].receiver.align.aligned_TRELLIS_FF_Q/LSR, nextpnr lanes[10].receiver.align.aligned_TRELLIS_FF_Q/LSR |
-| posedge clocks.core_clk_free -> negedge clocks.core_clk_free | 2.735 | 2.736 | agrees, endpoint here clocks.core_enable_TRELLIS_FF_Q/M, nextpnr clocks.core_enable_TRELLIS_FF_Q/M |
-| posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN -> posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN | 2.901 | 2.901 | agrees, endpoint here system_unit.rx_fifo.base_LUT4_Z_8_D_TRELLIS_FF_Q/DI, nextpnr system_unit.rx_fifo.base_LUT4_Z_8_D_TRELLIS_FF_Q/DI |
-| posedge core_clk -> posedge core_clk | -0.073 | -0.073 | agrees, endpoint here core.stack[4].finder.g_lane[3].yl_op_TRELLIS_FF_Q_10/DI, nextpnr core.stack[4].finder.g_lane[3].yl_op_TRELLIS_FF_Q_10/DI |
-| posedge $glbnet$right_clk -> posedge $glbnet$right_clk | 0.256 | 0.256 | agrees, endpoint here lanes[17].receiver.align.word_group_TRELLIS_FF_Q/LSR, nextpnr lanes[17].receiver.align.word_group_TRELLIS_FF_Q/LSR |
-| posedge $glbnet$sys_clk -> posedge $glbnet$sys_clk | 0.865 | 0.865 | agrees, endpoint here clocks.timer_TRELLIS_FF_Q_4/DI, nextpnr clocks.timer_TRELLIS_FF_Q_4/DI |
-Run time 29 s.
+| posedge $glbnet$left_clk -> posedge $glbnet$left_clk | 0.578 | 0.578 | agrees, endpoint here lanes[4].receiver.align.move_left_TRELLIS_FF_Q_3/DI, nextpnr lanes[4].receiver.align.move_left_TRELLIS_FF_Q_3/DI |
+| posedge clocks.core_clk_free -> negedge clocks.core_clk_free | 1.258 | 1.258 | agrees, endpoint here clocks.core_enable_TRELLIS_FF_Q/M, nextpnr clocks.core_enable_TRELLIS_FF_Q/M |
+| posedge $glbnet$right_clk -> posedge $glbnet$right_clk | 0.990 | 0.990 | agrees, endpoint here lanes[15].receiver.align.timer_TRELLIS_FF_Q_1/DI, nextpnr lanes[15].receiver.align.timer_TRELLIS_FF_Q_1/DI |
+| posedge core_clk -> posedge core_clk | 0.522 | 0.522 | agrees, endpoint here core.stack[2].finder.fit_offset_TRELLIS_FF_Q_5/DI, nextpnr core.stack[2].finder.fit_offset_TRELLIS_FF_Q_5/DI |
+| posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN -> posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN | 2.091 | 2.091 | agrees, endpoint here system_unit.rx_fifo.base_LUT4_Z_5_D_TRELLIS_FF_Q/DI, nextpnr system_unit.rx_fifo.base_LUT4_Z_5_D_TRELLIS_FF_Q/DI |
+| posedge $glbnet$sys_clk -> posedge $glbnet$sys_clk | 0.683 | 0.683 | agrees, endpoint here clocks.align_part_TRELLIS_FF_Q_2/DI, nextpnr clocks.align_part_TRELLIS_FF_Q_2/DI |
+Run time 41 s.
 ```
 
 ```
-FAIL 1 endpoints miss setup
 ```
 
 ## Clock crossings
@@ -199,13 +206,13 @@ check_crossings: 906 marked crossing bits, 0 unmarked, 35 accepted by rule (gear
 
 scripts/check_hold.py passed.
 
-check_hold: /var/cache/track-merger/rel3/build/flow/pnr-s1-bc4b1d601cf73f06/tm_top.sdf, 1980642 lines, 122020 cells, 358032 interconnect arcs, 300056 cell arcs, 113779 register endpoints
+check_hold: /var/cache/track-merger/rel8/build/flow/pnr-s1-0cc332c0df96c92f/tm_top.sdf, 2008412 lines, 123923 cells, 362901 interconnect arcs, 303959 cell arcs, 115061 register endpoints
 
 | Clock | Endpoints checked | Worst hold slack ns | Violations | Without credit ns | Clock arrival ns |
 |---|---|---|---|---|---|
-| clocks.left_divider/CDIVX | 13121 of 13357 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| clocks.reference_pll/CLKOS | 73245 of 74038 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| clocks.right_divider/CDIVX | 16055 of 16314 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.left_divider/CDIVX | 13189 of 13425 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.reference_pll/CLKOS | 74400 of 75192 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.right_divider/CDIVX | 16115 of 16374 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
 | clocks.system_pll/CLKOP | 9118 of 9627 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
 | rgmii_rxc$tr_io/O | 421 of 443 | 0.359 | 0 | 0.359 | 0.250 to 0.250 |
 
@@ -225,32 +232,32 @@ Cross-clock: 979 endpoint paths come from registers of another clock. They are n
   clocks.system_pll/CLKOP -> clocks.right_divider/CDIVX: 103
   clocks.system_pll/CLKOP -> rgmii_rxc$tr_io/O: 17
   rgmii_rxc$tr_io/O -> clocks.system_pll/CLKOP: 17
-No launching register: 852 endpoints are reached only from ports, constants or clock and PLL outputs, or not at all.
+No launching register: 851 endpoints are reached only from ports, constants or clock and PLL outputs, or not at all.
 Distributed RAM: 188 outputs launched by their write clock 0.706 ns after it, from the Trellis database, as the SDF has no arc for them.
 I/O registers: 190 clock-to-output arcs of the SDF cut to 0.281 ns, the smallest in the Trellis database.
 Common path credit: 0 endpoints fail without it and are checked again over every launch register, with the shared part of the two clock paths counted once. A shared SDF segment gives its whole max - min, and pips shared inside one routed clock net give the smallest spread that the Trellis database allows (with routed netlist). The other endpoints keep the figure without credit, which is a lower bound.
-Clock buffer outputs: 62237 of 62241 routed arcs have zero delay in the SDF. nextpnr gives the primary clock network no delay, so these figures hold no skew, insertion delay or credit of that network, and hold between two of its clocks is not shown here.
+Clock buffer outputs: 62912 of 62916 routed arcs have zero delay in the SDF. nextpnr gives the primary clock network no delay, so these figures hold no skew, insertion delay or credit of that network, and hold between two of its clocks is not shown here.
 Worst paths:
 1. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
         0.150  left_bridge.captured_TRELLIS_FF_Q/CLK
         0.479  left_bridge.captured_TRELLIS_FF_Q/Q
         0.740  left_bridge.bus_valid_TRELLIS_FF_Q/M
 2. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  left_bridge.request_capture_TRELLIS_FF_Q/CLK
-        0.479  left_bridge.request_capture_TRELLIS_FF_Q/Q
-        0.740  left_bridge.ack_bus_TRELLIS_FF_Q_37/M
+        0.150  lanes[9].receiver.align.word_group_TRELLIS_FF_Q/CLK
+        0.479  lanes[9].receiver.align.word_group_TRELLIS_FF_Q/Q
+        0.740  lanes[9].receiver.align.word_group_TRELLIS_FF_Q_1/M
 3. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[9].receiver.align.payload_TRELLIS_FF_Q_13/CLK
-        0.479  lanes[9].receiver.align.payload_TRELLIS_FF_Q_13/Q
-        0.740  lanes[9].receiver.align.payload_TRELLIS_FF_Q_17/M
+        0.150  lanes[9].receiver.align.payload_TRELLIS_FF_Q/CLK
+        0.479  lanes[9].receiver.align.payload_TRELLIS_FF_Q/Q
+        0.740  lanes[9].receiver.align.payload_TRELLIS_FF_Q_4/M
 4. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[9].receiver.align.payload_TRELLIS_FF_Q_11/CLK
-        0.479  lanes[9].receiver.align.payload_TRELLIS_FF_Q_11/Q
-        0.740  lanes[9].receiver.align.payload_TRELLIS_FF_Q_15/M
+        0.150  lanes[9].receiver.align.crc_TRELLIS_FF_Q_10/CLK
+        0.479  lanes[9].receiver.align.crc_TRELLIS_FF_Q_10/Q
+        0.740  lanes[9].receiver.align.crc_TRELLIS_FF_Q_9/M
 5. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[9].receiver.align.move_trail_TRELLIS_FF_Q_3/CLK
-        0.479  lanes[9].receiver.align.move_trail_TRELLIS_FF_Q_3/Q
-        0.740  lanes[9].receiver.align.move_trail_TRELLIS_FF_Q_4/M
+        0.150  lanes[9].receiver.align.crc_TRELLIS_FF_Q_5/CLK
+        0.479  lanes[9].receiver.align.crc_TRELLIS_FF_Q_5/Q
+        0.740  lanes[9].receiver.align.crc_TRELLIS_FF_Q_4/M
 ```
 
 ## Placement

@@ -1,13 +1,13 @@
 # Full place and route, seed 3
 
-Commit e2d2d17, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow/floorplan.py --placer static --seed 3 --threads 3 --no-route, placed 2 times with the multipliers and block RAMs of each later pass fixed near their logic in the pass before, then routed from the last placement with --no-pack --no-place --router router1, timing-driven, no allow-fail or allow-unconstrained option.
+Commit 400c2bf, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow/floorplan.py --placer static --seed 3 --threads 3 --no-route, placed 2 times with the multipliers and block RAMs of each later pass fixed near their logic in the pass before, then routed from the last placement with --no-pack --no-place --router router1, timing-driven, no allow-fail or allow-unconstrained option.
 
 ## Utilization
 
 | Resource | Used | Available |
 |---|---|---|
-| LUT4 and carry | 60048 | 83640 |
-| FF | 61523 | 83640 |
+| LUT4 and carry | 61276 | 83640 |
+| FF | 62198 | 83640 |
 | EBR | 155 | 208 |
 | MULT18X18D | 132 | 156 |
 | PLL | 3 | 4 |
@@ -17,12 +17,12 @@ Commit e2d2d17, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow
 
 | Clock | Achieved MHz | Target MHz | Met |
 |---|---|---|---|
-| $glbnet$left_clk | 121.5 | 100.0 | yes |
-| $glbnet$rgmii_rxc$TRELLIS_IO_IN | 201.9 | 125.0 | yes |
-| $glbnet$right_clk | 102.1 | 100.0 | yes |
-| $glbnet$sys_clk | 132.4 | 125.0 | yes |
-| clocks.core_clk_free | 210.0 | 120.0 | yes |
-| core_clk | 126.2 | 120.0 | yes |
+| $glbnet$left_clk | 106.4 | 100.0 | yes |
+| $glbnet$rgmii_rxc$TRELLIS_IO_IN | 179.8 | 125.0 | yes |
+| $glbnet$right_clk | 119.5 | 100.0 | yes |
+| $glbnet$sys_clk | 134.5 | 125.0 | yes |
+| clocks.core_clk_free | 194.2 | 120.0 | yes |
+| core_clk | 128.0 | 120.0 | yes |
 
 The targets are those that the routing log (nextpnr.log) states for each clock, the same as the placement's (place1.log); flow/route_clocks.py applies them to the placed netlist before routing.
 
@@ -73,93 +73,99 @@ FAIL X2/Y95/0_-1_PLLCSOUT_PLLREFCS->0_-1_CLKI_PLL: no Trellis timing class for t
 
 ```
 Critical path report for clock '$glbnet$left_clk' (posedge -> posedge):
-1.84 ns logic, 6.40 ns routing
+2.56 ns logic, 6.85 ns routing
 Critical path report for clock 'clocks.core_clk_free' (posedge -> negedge):
-0.40 ns logic, 1.99 ns routing
-Critical path report for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN' (posedge -> posedge):
-2.19 ns logic, 2.76 ns routing
-Critical path report for clock 'core_clk' (posedge -> posedge):
-1.29 ns logic, 6.63 ns routing
+0.40 ns logic, 2.18 ns routing
 Critical path report for clock '$glbnet$right_clk' (posedge -> posedge):
-2.02 ns logic, 7.78 ns routing
+2.02 ns logic, 6.36 ns routing
+Critical path report for clock 'core_clk' (posedge -> posedge):
+3.46 ns logic, 4.35 ns routing
+Critical path report for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN' (posedge -> posedge):
+2.30 ns logic, 3.26 ns routing
 Critical path report for clock '$glbnet$sys_clk' (posedge -> posedge):
-1.84 ns logic, 5.72 ns routing
+1.65 ns logic, 5.78 ns routing
 Critical path report for cross-domain path '<async>' -> 'posedge $glbnet$sys_clk':
-0.00 ns logic, 7.51 ns routing
+0.00 ns logic, 6.99 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
-1.12 ns logic, 3.72 ns routing
+1.12 ns logic, 3.32 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 0.97 ns routing
+0.40 ns logic, 1.21 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge core_clk':
-0.40 ns logic, 2.16 ns routing
+0.40 ns logic, 2.20 ns routing
 Critical path report for cross-domain path 'negedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
 0.40 ns logic, 0.57 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN' -> 'posedge $glbnet$sys_clk':
-0.86 ns logic, 0.80 ns routing
+0.86 ns logic, 1.04 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
-0.40 ns logic, 1.63 ns routing
+0.40 ns logic, 1.18 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.17 ns routing
+0.40 ns logic, 1.21 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge core_clk':
-1.56 ns logic, 3.88 ns routing
+1.38 ns logic, 3.01 ns routing
 Critical path report for cross-domain path 'negedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
-0.40 ns logic, 0.71 ns routing
+0.40 ns logic, 0.56 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> '<async>':
-0.40 ns logic, 6.31 ns routing
+0.40 ns logic, 6.18 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$left_clk':
-1.20 ns logic, 3.90 ns routing
+1.20 ns logic, 3.95 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN':
-0.68 ns logic, 4.82 ns routing
+0.68 ns logic, 2.78 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$right_clk':
-0.50 ns logic, 5.74 ns routing
+0.50 ns logic, 6.11 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge clocks.core_clk_free':
-0.40 ns logic, 1.29 ns routing
+0.40 ns logic, 1.09 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge core_clk':
-0.40 ns logic, 1.74 ns routing
+0.40 ns logic, 1.52 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$left_clk':
-0.40 ns logic, 1.50 ns routing
+0.40 ns logic, 2.31 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$right_clk':
-0.40 ns logic, 0.77 ns routing
+0.40 ns logic, 1.27 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.17 ns routing
+0.40 ns logic, 0.94 ns routing
 ```
 
-Worst clock against its target, $glbnet$right_clk:
+Worst clock against its target, $glbnet$left_clk:
 
 ```
-clk-to-q  0.40  0.40 Source lanes[29].receiver.align.tap_TRELLIS_FF_Q_2.Q
-routing  1.44  1.83 Net lane_status[1868] (92,48) -> (92,45)
-logic  0.18  2.01 Source lanes[29].receiver.align.hunting_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_D_Z_LUT4_Z_1_D_LUT4_D_Z_LUT4_Z_1_D_LUT4_C_Z_LUT4_D_B_LUT4_Z.F
-routing  0.47  2.48 Net lanes[29].receiver.align.hunting_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_D_Z_LUT4_Z_1_D_LUT4_D_Z_LUT4_Z_1_D_LUT4_C_Z[0] (92,45) -> (92,45)
-logic  0.18  2.66 Source lanes[29].receiver.align.hunting_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_D_Z_LUT4_Z_1_D_LUT4_D_Z_LUT4_Z_1_D_LUT4_C_Z_LUT4_D_B_LUT4_D.F
-routing  0.46  3.12 Net lanes[29].receiver.align.hunting_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_D_Z_LUT4_Z_1_D_LUT4_D_Z_LUT4_Z_1_D_LUT4_C_Z_LUT4_D_B_LUT4_D_Z[2] (92,45) -> (92,45)
-logic  0.18  3.30 Source lanes[29].receiver.align.hunting_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_D_Z_LUT4_Z_1_D_LUT4_D_Z_LUT4_Z_1_D_LUT4_C_Z_LUT4_D_B_LUT4_D_Z_LUT4_D.F
-routing  1.49  4.79 Net lanes[29].receiver.align.hunting_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_D_Z_LUT4_Z_1_D_LUT4_D_Z_LUT4_Z_1_D_LUT4_C_Z_LUT4_D_B_LUT4_D_Z_LUT4_D_Z[3] (92,45) -> (84,44)
-logic  0.18  4.97 Source lanes[29].receiver.align.hunting_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_D_Z_LUT4_Z_1_D_LUT4_D_Z_LUT4_Z_1_D_LUT4_C_Z_LUT4_D_B_LUT4_D_Z_LUT4_D_Z_LUT4_Z_C_LUT4_D_1_Z_LUT4_Z.F
-routing  0.60  5.57 Net lanes[29].receiver.align.hunting_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_D_Z_LUT4_Z_1_D_LUT4_D_Z_LUT4_Z_1_D_LUT4_C_Z_LUT4_D_B_LUT4_D_Z_LUT4_D_Z_LUT4_Z_C_LUT4_D_1_Z[3] (84,44) -> (84,44)
-logic  0.18  5.76 Source lanes[29].receiver.align.hunting_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_D_Z_LUT4_Z_1_D_LUT4_D_Z_LUT4_Z_1_D_LUT4_C_Z_LUT4_D_B_LUT4_D_Z_LUT4_D_Z_LUT4_Z_C_LUT4_D_1_Z_LUT4_D.F
-routing  1.53  7.28 Net lanes[29].receiver.align.hunting_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_D_Z_LUT4_Z_1_D_LUT4_D_Z_LUT4_Z_1_D_LUT4_C_Z_LUT4_D_B_LUT4_D_Z_LUT4_D_Z_LUT4_Z_C_LUT4_D_1_Z_LUT4_D_Z[3] (84,44) -> (89,48)
-logic  0.18  7.47 Source lanes[29].receiver.align.move_left_TRELLIS_FF_Q_1_DI_LUT4_Z_D_LUT4_Z_B_CCU2C_S0_S1_LUT4_C_Z_LUT4_Z.F
-routing  0.70  8.17 Net lanes[29].receiver.align.move_left_TRELLIS_FF_Q_1_DI_LUT4_Z_D_LUT4_Z_B_CCU2C_S0_CIN_CCU2C_COUT_S1_LUT4_C_Z[2] (89,48) -> (89,48)
-logic  0.18  8.35 Source lanes[29].receiver.align.move_left_TRELLIS_FF_Q_1_DI_LUT4_Z_D_LUT4_Z_B_CCU2C_S0_CIN_CCU2C_COUT_CIN_CCU2C_COUT_S0_LUT4_Z_D_LUT4_Z.F
-routing  0.33  8.68 Net lanes[29].receiver.align.move_left_TRELLIS_FF_Q_1_DI_LUT4_Z_D_LUT4_Z_B_CCU2C_S0_CIN_CCU2C_COUT_CIN_CCU2C_COUT_S0_LUT4_Z_D[2] (89,48) -> (89,48)
-logic  0.18  8.86 Source lanes[29].receiver.align.span_TRELLIS_FF_Q_1_DI_LUT4_Z_D_LUT4_Z_B_CCU2C_S1_A1_CCU2C_S1_CIN_CCU2C_COUT_CIN_CCU2C_COUT_S1_LUT4_Z.F
-routing  0.63  9.49 Net lanes[29].receiver.align.span_TRELLIS_FF_Q_1_DI_LUT4_Z_D_LUT4_Z_B_CCU2C_S1_A1_CCU2C_S1_CIN_CCU2C_COUT_CIN_CCU2C_COUT_S1[3] (89,48) -> (91,48)
-logic  0.18  9.67 Source lanes[29].receiver.align.span_TRELLIS_FF_Q_5_DI_LUT4_Z.F
-routing  0.12  9.79 Net lanes[29].receiver.align.span_TRELLIS_FF_Q_5_DI (91,48) -> (91,48)
-setup  0.00  9.79 Source lanes[29].receiver.align.span_TRELLIS_FF_Q_5.DI
-2.02 ns logic, 7.78 ns routing
+clk-to-q  0.40  0.40 Source lanes[9].receiver.align.timer_TRELLIS_FF_Q_8.Q
+routing  0.69  1.09 Net lanes[9].receiver.align.timer[1] (2,33) -> (2,35)
+logic  0.18  1.27 Source lanes[9].receiver.align.rescan_LUT4_Z_C_LUT4_Z_D_LUT4_D_Z_LUT4_Z_D_LUT4_Z_1_D_LUT4_Z.F
+routing  0.45  1.72 Net lanes[9].receiver.align.rescan_LUT4_Z_C_LUT4_Z_D_LUT4_D_Z_LUT4_Z_D_LUT4_Z_1_D[3] (2,35) -> (2,35)
+logic  0.18  1.90 Source lanes[9].receiver.align.rescan_LUT4_Z_C_LUT4_Z_D_LUT4_D_Z_LUT4_Z_D_LUT4_Z_1.F
+routing  0.33  2.23 Net lanes[9].receiver.align.rescan_LUT4_Z_C_LUT4_Z_D_LUT4_D_Z_LUT4_Z_D[2] (2,35) -> (2,35)
+logic  0.18  2.41 Source lanes[9].receiver.align.rescan_LUT4_Z_C_LUT4_Z_D_LUT4_D_Z_LUT4_Z_D_LUT4_D.F
+routing  0.72  3.13 Net lanes[9].receiver.align.rescan_LUT4_Z_C_LUT4_Z_D_LUT4_D_Z_LUT4_Z_B[1] (2,35) -> (3,32)
+logic  0.18  3.31 Source lanes[9].receiver.align.rescan_LUT4_Z_C_LUT4_Z_D_LUT4_Z_D_LUT4_Z.F
+routing  0.17  3.48 Net lanes[9].receiver.align.probe_fail_down_LUT4_A_Z_LUT4_Z_1_D_LUT4_Z_D_LUT4_D_Z[1] (3,32) -> (3,32)
+logic  0.18  3.66 Source lanes[9].receiver.align.rescan_LUT4_Z_C_LUT4_Z_D_LUT4_Z.F
+routing  0.54  4.19 Net lanes[9].receiver.align.rescan_LUT4_Z_C_LUT4_Z_D[2] (3,32) -> (6,35)
+logic  0.18  4.37 Source lanes[9].receiver.align.rescan_LUT4_Z_C_LUT4_Z.F
+routing  0.47  4.84 Net lanes[9].receiver.align.rescan_LUT4_Z_C[2] (6,35) -> (6,35)
+logic  0.18  5.02 Source lanes[9].receiver.align.clear_LUT4_Z_C_LUT4_Z_C_LUT4_Z_D_LUT4_Z.F
+routing  0.84  5.86 Net lanes[9].receiver.align.clear_LUT4_Z_C_LUT4_Z_C_LUT4_Z_D[3] (6,35) -> (5,39)
+logic  0.18  6.04 Source lanes[9].receiver.align.clear_LUT4_Z_C_LUT4_Z_C_LUT4_Z.F
+routing  0.16  6.19 Net lanes[9].receiver.align.clear_LUT4_Z_C_LUT4_Z_C[1] (5,39) -> (5,39)
+logic  0.18  6.37 Source lanes[9].receiver.align.clear_LUT4_Z_C_LUT4_Z.F
+routing  1.01  7.38 Net lanes[9].receiver.align.clear_LUT4_Z_C[0] (5,39) -> (3,32)
+logic  0.18  7.56 Source lanes[9].receiver.align.clear_LUT4_Z.F
+routing  0.81  8.37 Net lanes[9].receiver.align.centre_phase_TRELLIS_FF_Q_1_DI_LUT4_Z_D[1] (3,32) -> (4,39)
+logic  0.18  8.55 Source lanes[9].receiver.align.move_left_TRELLIS_FF_Q_3_DI_LUT4_Z_C_LUT4_Z_B_CCU2C_S0_CIN_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT_S1_LUT4_B_Z_LUT4_Z_1.F
+routing  0.55  9.10 Net lanes[9].receiver.align.move_left_TRELLIS_FF_Q_2_DI_LUT4_Z_C[3] (4,39) -> (4,38)
+logic  0.18  9.28 Source lanes[9].receiver.align.move_left_TRELLIS_FF_Q_2_DI_LUT4_Z.F
+routing  0.12  9.40 Net lanes[9].receiver.align.move_left_TRELLIS_FF_Q_2_DI (4,38) -> (4,38)
+setup  0.00  9.40 Source lanes[9].receiver.align.move_left_TRELLIS_FF_Q_2.DI
+2.56 ns logic, 6.85 ns routing
 ```
 
 ## Final timing lines
 
 ```
-Max frequency for clock                '$glbnet$left_clk': 121.49 MHz (PASS at 100.00 MHz)
-Max frequency for clock            'clocks.core_clk_free': 210.00 MHz (PASS at 120.00 MHz)
-Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 201.86 MHz (PASS at 125.00 MHz)
-Max frequency for clock                        'core_clk': 126.18 MHz (PASS at 120.00 MHz)
-Max frequency for clock               '$glbnet$right_clk': 102.13 MHz (PASS at 100.00 MHz)
-Max frequency for clock                 '$glbnet$sys_clk': 132.36 MHz (PASS at 125.00 MHz)
+Max frequency for clock                '$glbnet$left_clk': 106.37 MHz (PASS at 100.00 MHz)
+Max frequency for clock            'clocks.core_clk_free': 194.17 MHz (PASS at 120.00 MHz)
+Max frequency for clock               '$glbnet$right_clk': 119.46 MHz (PASS at 100.00 MHz)
+Max frequency for clock                        'core_clk': 128.02 MHz (PASS at 120.00 MHz)
+Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 179.76 MHz (PASS at 125.00 MHz)
+Max frequency for clock                 '$glbnet$sys_clk': 134.52 MHz (PASS at 125.00 MHz)
 ```
 
 ## Setup endpoints
@@ -168,23 +174,23 @@ scripts/setup_paths.py passed. Its table of clock roots, the failing paths of ea
 
 | Clock root | Period ns | Clock nets | Endpoints timed | Failing | Worst slack ns | TNS ns |
 |---|---|---|---|---|---|---|
-| clocks.left_divider/CDIVX | 10.000 | $gbuf$left_clk/CLKO | 13121 of 13357 | 0 | 1.769 | 0.000 |
-| clocks.reference_pll/CLKOS | 8.333 | clocks.core_free/CLKO, clocks.core_gate/CLKO | 73245 of 74038 | 0 | 0.408 | 0.000 |
-| clocks.right_divider/CDIVX | 10.000 | $gbuf$right_clk/CLKO | 16055 of 16314 | 0 | 0.209 | 0.000 |
-| clocks.system_pll/CLKOP | 8.000 | $gbuf$sys_clk/CLKO | 9118 of 9627 | 0 | 0.445 | 0.000 |
-| rgmii_rxc$tr_io/O | 8.000 | $gbuf$rgmii_rxc$TRELLIS_IO_IN/CLKO | 421 of 443 | 0 | 3.046 | 0.000 |
+| clocks.left_divider/CDIVX | 10.000 | $gbuf$left_clk/CLKO | 13189 of 13425 | 0 | 0.599 | 0.000 |
+| clocks.reference_pll/CLKOS | 8.333 | clocks.core_free/CLKO, clocks.core_gate/CLKO | 74400 of 75192 | 0 | 0.522 | 0.000 |
+| clocks.right_divider/CDIVX | 10.000 | $gbuf$right_clk/CLKO | 16115 of 16374 | 0 | 1.629 | 0.000 |
+| clocks.system_pll/CLKOP | 8.000 | $gbuf$sys_clk/CLKO | 9118 of 9627 | 0 | 0.566 | 0.000 |
+| rgmii_rxc$tr_io/O | 8.000 | $gbuf$rgmii_rxc$TRELLIS_IO_IN/CLKO | 421 of 443 | 0 | 2.437 | 0.000 |
 
 ```
 Worst slack of each clock net pair against the critical path that nextpnr reports for it:
 | nextpnr clock pair | nextpnr slack ns | Slack here ns | Result |
 |---|---|---|---|
-| posedge $glbnet$left_clk -> posedge $glbnet$left_clk | 1.769 | 1.769 | agrees, endpoint here lanes[12].receiver.align.move_left_TRELLIS_FF_Q/DI, nextpnr lanes[12].receiver.align.move_left_TRELLIS_FF_Q/DI |
-| posedge clocks.core_clk_free -> negedge clocks.core_clk_free | 1.786 | 1.786 | agrees, endpoint here clocks.core_enable_TRELLIS_FF_Q/M, nextpnr clocks.core_enable_TRELLIS_FF_Q/M |
-| posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN -> posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN | 3.046 | 3.046 | agrees, endpoint here system_unit.rx_fifo.base_LUT4_Z_5_D_TRELLIS_FF_Q/DI, nextpnr system_unit.rx_fifo.base_LUT4_Z_5_D_TRELLIS_FF_Q/DI |
-| posedge core_clk -> posedge core_clk | 0.408 | 0.408 | agrees, endpoint here core.resolve.removal_TRELLIS_FF_Q_31/DI, nextpnr core.resolve.removal_TRELLIS_FF_Q_31/DI |
-| posedge $glbnet$right_clk -> posedge $glbnet$right_clk | 0.209 | 0.209 | agrees, endpoint here lanes[29].receiver.align.span_TRELLIS_FF_Q_5/DI, nextpnr lanes[29].receiver.align.span_TRELLIS_FF_Q_5/DI |
-| posedge $glbnet$sys_clk -> posedge $glbnet$sys_clk | 0.445 | 0.445 | agrees, endpoint here system_unit.engine.state_TRELLIS_FF_Q_2/DI, nextpnr system_unit.engine.state_TRELLIS_FF_Q_2/DI |
-Run time 29 s.
+| posedge $glbnet$left_clk -> posedge $glbnet$left_clk | 0.599 | 0.599 | agrees, endpoint here lanes[9].receiver.align.move_left_TRELLIS_FF_Q_2/DI, nextpnr lanes[9].receiver.align.move_left_TRELLIS_FF_Q_2/DI |
+| posedge clocks.core_clk_free -> negedge clocks.core_clk_free | 1.591 | 1.592 | agrees, endpoint here clocks.core_enable_TRELLIS_FF_Q/M, nextpnr clocks.core_enable_TRELLIS_FF_Q/M |
+| posedge $glbnet$right_clk -> posedge $glbnet$right_clk | 1.629 | 1.629 | agrees, endpoint here lanes[15].receiver.align.move_left_TRELLIS_FF_Q_3/DI, nextpnr lanes[15].receiver.align.move_left_TRELLIS_FF_Q_3/DI |
+| posedge core_clk -> posedge core_clk | 0.522 | 0.522 | agrees, endpoint here launcher.event_number_TRELLIS_FF_Q/DI, nextpnr launcher.event_number_TRELLIS_FF_Q/DI |
+| posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN -> posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN | 2.437 | 2.437 | agrees, endpoint here system_unit.rx_fifo.base_LUT4_Z_5_D_TRELLIS_FF_Q/DI, nextpnr system_unit.rx_fifo.base_LUT4_Z_5_D_TRELLIS_FF_Q/DI |
+| posedge $glbnet$sys_clk -> posedge $glbnet$sys_clk | 0.566 | 0.566 | agrees, endpoint here clocks.timer_TRELLIS_FF_Q_6/DI, nextpnr clocks.timer_TRELLIS_FF_Q_6/DI |
+Run time 37 s.
 ```
 
 ```
@@ -202,13 +208,13 @@ check_crossings: 906 marked crossing bits, 0 unmarked, 35 accepted by rule (gear
 
 scripts/check_hold.py passed.
 
-check_hold: /var/cache/track-merger/rel3/build/flow/pnr-s3-4992c1f15b3cd036/tm_top.sdf, 1980642 lines, 122020 cells, 358032 interconnect arcs, 300056 cell arcs, 113779 register endpoints
+check_hold: /var/cache/track-merger/rel8/build/flow/pnr-s3-f287109d10d383ec/tm_top.sdf, 2008412 lines, 123923 cells, 362901 interconnect arcs, 303959 cell arcs, 115061 register endpoints
 
 | Clock | Endpoints checked | Worst hold slack ns | Violations | Without credit ns | Clock arrival ns |
 |---|---|---|---|---|---|
-| clocks.left_divider/CDIVX | 13121 of 13357 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| clocks.reference_pll/CLKOS | 73245 of 74038 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| clocks.right_divider/CDIVX | 16055 of 16314 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.left_divider/CDIVX | 13189 of 13425 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.reference_pll/CLKOS | 74400 of 75192 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.right_divider/CDIVX | 16115 of 16374 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
 | clocks.system_pll/CLKOP | 9118 of 9627 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
 | rgmii_rxc$tr_io/O | 421 of 443 | 0.361 | 0 | 0.361 | 0.250 to 0.250 |
 
@@ -228,32 +234,32 @@ Cross-clock: 979 endpoint paths come from registers of another clock. They are n
   clocks.system_pll/CLKOP -> clocks.right_divider/CDIVX: 103
   clocks.system_pll/CLKOP -> rgmii_rxc$tr_io/O: 17
   rgmii_rxc$tr_io/O -> clocks.system_pll/CLKOP: 17
-No launching register: 852 endpoints are reached only from ports, constants or clock and PLL outputs, or not at all.
+No launching register: 851 endpoints are reached only from ports, constants or clock and PLL outputs, or not at all.
 Distributed RAM: 188 outputs launched by their write clock 0.706 ns after it, from the Trellis database, as the SDF has no arc for them.
 I/O registers: 190 clock-to-output arcs of the SDF cut to 0.281 ns, the smallest in the Trellis database.
 Common path credit: 0 endpoints fail without it and are checked again over every launch register, with the shared part of the two clock paths counted once. A shared SDF segment gives its whole max - min, and pips shared inside one routed clock net give the smallest spread that the Trellis database allows (with routed netlist). The other endpoints keep the figure without credit, which is a lower bound.
-Clock buffer outputs: 62237 of 62241 routed arcs have zero delay in the SDF. nextpnr gives the primary clock network no delay, so these figures hold no skew, insertion delay or credit of that network, and hold between two of its clocks is not shown here.
+Clock buffer outputs: 62912 of 62916 routed arcs have zero delay in the SDF. nextpnr gives the primary clock network no delay, so these figures hold no skew, insertion delay or credit of that network, and hold between two of its clocks is not shown here.
 Worst paths:
 1. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[9].receiver.align.payload_TRELLIS_FF_Q/CLK
-        0.479  lanes[9].receiver.align.payload_TRELLIS_FF_Q/Q
-        0.740  lanes[9].receiver.align.payload_TRELLIS_FF_Q_4/M
+        0.150  left_bridge.request_sync_stage.sync_stable_TRELLIS_FF_Q/CLK
+        0.479  left_bridge.request_sync_stage.sync_stable_TRELLIS_FF_Q/Q
+        0.740  left_bridge.request_seen_TRELLIS_FF_Q/M
 2. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[9].receiver.align.delay_move_TRELLIS_FF_Q/CLK
-        0.479  lanes[9].receiver.align.delay_move_TRELLIS_FF_Q/Q
-        0.740  lanes[9].receiver.align.move_trail_TRELLIS_FF_Q_1/M
+        0.150  left_bridge.request_capture_TRELLIS_FF_Q_53/CLK
+        0.479  left_bridge.request_capture_TRELLIS_FF_Q_53/Q
+        0.740  left_bridge.ack_bus_TRELLIS_FF_Q_35/M
 3. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[9].receiver.align.crc_TRELLIS_FF_Q_5/CLK
-        0.479  lanes[9].receiver.align.crc_TRELLIS_FF_Q_5/Q
-        0.740  lanes[9].receiver.align.crc_TRELLIS_FF_Q_4/M
+        0.150  lanes[9].receiver.align.payload_TRELLIS_FF_Q_20/CLK
+        0.479  lanes[9].receiver.align.payload_TRELLIS_FF_Q_20/Q
+        0.740  lanes[9].receiver.align.payload_TRELLIS_FF_Q_24/M
 4. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[8].receiver.align.move_trail_TRELLIS_FF_Q_1/CLK
-        0.479  lanes[8].receiver.align.move_trail_TRELLIS_FF_Q_1/Q
-        0.740  lanes[8].receiver.align.move_trail_TRELLIS_FF_Q_2/M
+        0.150  lanes[9].receiver.align.crc_TRELLIS_FF_Q_12/CLK
+        0.479  lanes[9].receiver.align.crc_TRELLIS_FF_Q_12/Q
+        0.740  lanes[9].receiver.align.crc_TRELLIS_FF_Q_7/M
 5. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[8].receiver.align.crc_TRELLIS_FF_Q_10/CLK
-        0.479  lanes[8].receiver.align.crc_TRELLIS_FF_Q_10/Q
-        0.740  lanes[8].receiver.align.crc_TRELLIS_FF_Q_9/M
+        0.150  lanes[8].receiver.align.payload_TRELLIS_FF_Q_24/CLK
+        0.479  lanes[8].receiver.align.payload_TRELLIS_FF_Q_24/Q
+        0.740  lanes[8].receiver.align.payload_TRELLIS_FF_Q/M
 ```
 
 ## Placement
