@@ -1796,8 +1796,8 @@ synchronizer. One left lane register of the top level,
 crossing is a single route and the adders in the lanes are timed on the
 left lane clock. When the lanes took the offset straight into their adders,
 that crossing reached 20.58 ns on seed 3 of a9d8532 against its bound of
-20.0 ns; through ``side_offset_left`` it takes at most 1.44 to 2.79 ns on
-seeds 3, 1 and 2 of the release run of 400c2bf. The register must be written only while the left lane domain is in
+20.0 ns; through ``side_offset_left`` it takes at most 1.36 to 2.79 ns on
+the four seeds of the release run of 400c2bf. The register must be written only while the left lane domain is in
 reset. A write while the left lanes
 run can give one frame a wrong event number, which the slot reader then
 drops (found by reasoning, not simulated). ``tb/unit/lane/tb_side_offset.v``

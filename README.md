@@ -79,11 +79,8 @@ of context the slot reader reaches 187.2 to 192.0 MHz at its 160 MHz aim
 Release 1.1 is the design of commit 400c2bf (RTL of dbd6016). Its release
 run is one `make release` from a clean clone of 400c2bf: seeds 3, 1, 2 and
 7, runs CK to CN of `runs/pnr_routing_attempts.md`. The committed seed 3
-and seeds 1 and 2 meet every clock, hold and crossing, and
-`scripts/release_check.py` passes on seeds 3, 1 and 2. Seed 7 (run CN) had
-not finished routing when the run was ended, with 716 arcs left after
-15,619 s of router1, so it has no timing report and the check fails when it
-is given seed 7 (known issue 1). The hand-off document and the interface
+and seeds 1, 2 and 7 meet every clock, hold and crossing, and
+`scripts/release_check.py` passes on all four. The hand-off document and the interface
 timing budgets take their routed figures from run CK (seed 3). Since
 400c2bf the 32 merger multipliers, whose operands pass through LUTs, take
 their hard sites before the others. A release run of e2bb78d, the same RTL
@@ -147,22 +144,22 @@ clock by 0.07 ns.
   clock at its own target (`flow/route_clocks.py`). On the release run of
   400c2bf the committed seed 3 (run CK) meets every clock: core 128.0 MHz
   (target 120), left lane 106.4 (100), right lane 119.5 (100), system
-  134.5 (125), RGMII receive 179.8 (125). Seeds 1 and 2 (runs CL and CM)
-  meet every clock too: core 128.0 and 130.2, left 106.1 and 114.1, right
-  111.0 and 110.5, system 136.7 and 134.9, RGMII receive 169.2 and 182.6.
-  The release condition of `scripts/release_check.py` (the committed seed
-  and at least one other meet every clock and hold, and every seed passes
-  the crossing check) is met on seeds 3, 1 and 2; seed 7 has no finished
-  run (known issue 1).
-- Hold: `scripts/check_hold.py`, with common-path credit, passes on seeds
-  3, 1 and 2 of 400c2bf (worst slack 0.359 ns on each), and no register is
+  134.5 (125), RGMII receive 179.8 (125). Seeds 1, 2 and 7 (runs CL to CN)
+  meet every clock too: core 128.0, 130.2 and 126.2, left 106.1, 114.1 and
+  114.3, right 111.0, 110.5 and 111.4, system 136.7, 134.9 and 134.3, RGMII
+  receive 169.2, 182.6 and 191.6. The release condition
+  (`scripts/release_check.py`: the committed seed and at least one other
+  meet every clock and hold, and every seed passes the crossing check) is
+  met.
+- Hold: `scripts/check_hold.py`, with common-path credit, passes on all four
+  seeds of 400c2bf (worst slack 0.359 ns on each), and no register is
   clocked over fabric routing (every clock arrives on the primary network,
   which the SDF gives zero delay, known issue 20).
-- Crossings: `scripts/check_crossings.py` passes on seeds 3, 1 and 2 of
+- Crossings: `scripts/check_crossings.py` passes on all four seeds of
   400c2bf, with all 906 marked crossing bits found, no unmarked crossing,
   the receive FIFO's write reset and the grid detector inside their bounds.
-  `SIDE_OFFSET` crosses in at most 1.44 to 2.79 ns against its static
-  bound of 20.0 ns, and the slowest static crossing is `lane_pos` at 10.57
+  `SIDE_OFFSET` crosses in at most 1.36 to 2.79 ns against its static
+  bound of 20.0 ns, and the slowest static crossing is `lane_pos` at 10.06
   to 11.31 ns.
 - Interface timing budgets for the LVDS inputs and outputs, RGMII, MDIO
   and the reference input are in the specification, every figure marked
@@ -175,9 +172,8 @@ clock by 0.07 ns.
 
 ### Open
 
-See the known issues below. In short: seed 7 of release 1.1 had not
-finished routing, so only three of its four seeds have a timing report;
-router1 needs from 2.5 to more than 4.3 hours per seed on this netlist; a left lane `word_group` register can be placed far from its
+See the known issues below. In short: router1 needs 2.5 to 4.5 hours per
+seed on this netlist; a left lane `word_group` register can be placed far from its
 aligner, which made seed 7 of e2bb78d miss the left lane clock; the built
 rules of the model miss five of their six merging and sort targets; the
 core and resolution units miss their out-of-context aims although they meet
@@ -191,13 +187,13 @@ not built, with its reason.
 
 | # | Issue | Reason and state |
 |---|---|---|
-| 1 | Seed 7 of the release run of 400c2bf (run CN) has no timing report: router1 had 716 arcs left after 15,619 s when the run was ended, so `scripts/release_check.py` fails when it is given seed 7, and the requirement that all four seeds be reported is met only by this record of the unfinished run. Seeds 3, 1 and 2 meet every clock, hold and crossing. | The four seeds routed side by side with the four of e2bb78d; seeds 1 and 2 finished in 9,083 and 11,950 s and seed 3 in 15,304 s. Seed 7 had 3,945 arcs left after 13,481 s and 744 after 15,272 s, and removed 28 in the next 347 s. The earlier miss of seed 1 of e2d2d17 (core 118.96 MHz, run BV) belongs to release 1.0 (`runs/pnr_routing_attempts.md`). |
+| 1 | A finder's member RAM output (`st_member`) reaches the Yl operand select of lane 3 of stack 4 through four LUTs in one core cycle. On seed 1 of release 1.0 (run BV) it missed the core clock by 0.07 ns (118.96 MHz), with 7.29 ns of routing. | All four seeds of release 1.1 meet the core clock (126.2 to 130.2 MHz). Whether the member RAM output can be registered inside the finder's cycle budget was not examined (`runs/pnr_routing_attempts.md`). |
 | 2 | The grid detector's phase bound holds on the routed seeds only because its 14 cells sit on fixed sites. | A 6 by 6 tile region hung the placer's strict legalisation on every seed of 7f12031, and without a constraint seed 7 of 2c73350 routed 2.54 ns against the 2.50 ns bound (`runs/pnr_routing_attempts.md`). |
 | 3 | With the built rules the model reaches a merging efficiency of 96.55% (target at least 99.0%), chains of two with one survivor 95.48% (99.0%), close-pair wrong merges 1.61% (at most 1.0%), particles losing every candidate 0.73% (0.1%) and a truth sort of 97.21% (99.5%) (`runs/model_efficiency.md`). The third attempt's rules reach 98.37%, 98.36%, 0.87% (met), 0.54% and 98.52%, and with the study's combined finder 98.75%, 98.67%, 0.84%, 0.45% and 99.20% (`runs/model_merge_attempt3.md`). | Three attempts: window and weight tuning, finder member rules, and pair weights with exclusive members and a layer test. The remaining misses come from the finder filling a layer whose own tracklet is missing with a close partner's tracklet; with a finder that never mixes, the new merger meets every target. The third attempt is in the model and the specification, marked as not built, and not in the RTL: it would need 32 more EBRs, about 3,450 more logic cells, one more finder cycle and about 2,520 more wires into the middle of the device, where the core clock already misses. Exclusive members also lower the finder efficiency from 94.90% to 93.55%, and the close-pair margin is thin (0.87% and 0.93% on seeds 1 and 2). |
 | 4 | The event that a return of E leaves without a launch has no summary, so its lane drops are not counted in `DROP_COUNT`, and a latency-step bit that the slot reader holds goes to the next launch. | The return fix (2dfe083) gives no launch to a window whose E is before the one before, and `latency_step` now passes on seeds 1 to 3. No case reads the counters around a return. |
 | 5 | The left grid alignment is exact in simulation for any left PLL input delay, and on a device only up to terms that no tool gives: the launch and duty-cycle differences of the grid detector, the lane clock against the edge clock at the IDDRX2F, and drift after lock, which nothing corrects. | Design review L6 and L7. The `PHASESEL` and `PHASEDIR` coding, the step of a VCO eighth on the falling edge of `PHASESTEP` and glitch-free stepping come from the Trellis `ecppll` template only, since no Lattice document was available. The 200 us relock time holds for the models; the device PLL lock time is not known. `align_steps`, `align_fault` and `phase_fault` are not in the register map. The netlist simulation of the detector has no launch delay, so its result there depends on the simulator's order of events. |
 | 6 | The routed left-to-right offset of the LLC PLL input is not known. `scripts/llc_offset.py` fails on every routed run. | nextpnr gives the global net no delay, and the Trellis database has no timing class for any step of it (spine, branch, PLL reference mux). With the left grid alignment the design no longer needs the figure, and `SIDE_OFFSET` stays at its build value of 2. |
-| 7 | `SIDE_OFFSET` may be written only while the left lane domain is in reset, and no register can request that reset. | The left lanes take it without a synchronizer, through `side_offset_left` (marked `static:20.0`, routed in at most 1.44 to 2.79 ns on seeds 3, 1 and 2 of 400c2bf) since 53d4411. The rule is asserted in every RTL case and in `tb/unit/lane/tb_side_offset.v`, which fails on a write in traffic; the host must leave the register at its build value. |
+| 7 | `SIDE_OFFSET` may be written only while the left lane domain is in reset, and no register can request that reset. | The left lanes take it without a synchronizer, through `side_offset_left` (marked `static:20.0`, routed in at most 1.36 to 2.79 ns on the four seeds of 400c2bf) since 53d4411. The rule is asserted in every RTL case and in `tb/unit/lane/tb_side_offset.v`, which fails on a write in traffic; the host must leave the register at its build value. |
 | 8 | The RGMII receive hold margin is 0.903 ns less the primary-network delay T of `rgmii_rxc` to the bank 0 input registers, which nothing bounds. RGMII pad timing assumes the PHY adds the 2 ns clock delays in both directions. | nextpnr writes zero for T and the data pins have no delay element, so the receive budget stays open until T is taken from the data sheet or measured on the board. The PHY setting is a board setting to be confirmed (specification, Interface timing budgets). |
 | 9 | The interface timing budgets rest on assumed figures: sender and cable jitter, the downstream receiver, trace skews, reference jitter, PLL jitter, the DELAYF tap (25 ps, plus or minus 20%) and the VCO range. The LVDS input margin is 0.212 ns with 25 ps taps and 0.012 ns with 30 ps taps. | No ECP5 data sheet was available, so device figures come from the High-Speed I/O Interface technical note and the Trellis cell models, and the rest are marked assumed. The forwarded output clock leaves edge-aligned, so the downstream receiver must add half a bit of delay, to be confirmed with the receiving board. |
 | 10 | An MDIO frame cut short by a system reset is completed by a PHY from the ones of the next preamble: a cut write can put wrong data into a PHY register, and a cut read can leave the PHY driving during the next preamble. | Found by the MDIO unit testbench with a PHY model that keeps its state (`test_mdio_reset_with_phy_state`, a strict expected failure). A system reset comes only from the loss of the system PLL's lock. The specification asks the host to check the PHY registers after a system reset; letting a frame finish through the reset is not built. |
@@ -226,4 +222,4 @@ not built, with its reason.
 | 33 | The four-state run plants its unknown on output lane 0's stream nibble, not on a header flag or CRC register, and runs on seeds 1 to 3 only, on the RTL and not on a netlist. | A header flag or CRC is sent only from about 182 us, which would make the planted run as long as the full one (`runs/tb_four_state.md`). |
 | 34 | `lane_enable_writes` allows the old enable value up to 3 events before a write is sent and requires the new one from 8 events after; the change was seen 2.12 to 6.07 events after the send on seeds 1 to 4 of 20f22f7, about 2 events inside the bound. `tag_after_latch` sends the wrong tag on lane 0 from power-up to checked event 9, not for exactly ten events from the latch, because only the design knows which event follows the latch. | The bounds cover the request's path to the core in these runs (`runs/tb_seeds.md`); a slower host path would need a wider bound. |
 | 35 | A left lane `word_group` register can be placed far from its aligner. On seed 7 of e2bb78d (run CJ, the RTL of release 1.1 without the hard-site order) one of lane 3's `word_group` registers sat at tile (57,54), 3.92 ns of route from the rest of its path, and the left lane clock missed at 98.8 MHz. Every net of that register ends within tiles (20,5) to (28,14). | The right lane miss of seed 3 of 50eee8f was the same kind. The other four `word_group` registers and the three `word_low` registers, which share its reset net, fill one tile with one more register; why the legaliser moved the fifth register 81 tiles away was not found, and no seed of release 1.1 shows it. Records: `runs/pnr_e2bb78d_seed7.md`, `runs/pnr_routing_attempts.md`. |
-| 36 | Seed 3, the committed seed, routes slowest on the netlist of dbd6016: router1 took 15,304 s on 400c2bf (run CK) and had 16,679 arcs left after 15,695 s on e2bb78d (run CG), against 9,083 to 13,549 s for the seeds that finished. On the floorplan before e2bb78d its first placement pass did not finish at all (run CC): strict legalisation of 81,411 cells printed nothing for 30 minutes. | The placement stop was reproducible on the old floorplan and did not occur on any of the three placements of seed 3 that left the slot reader's side copies in no region, which supports that cause without proving it. Where seed 3's routing congestion lies was not examined, since router1 does not report it during the run. A release run takes about 5 hours with seed 3 as its longest seed. |
+| 36 | Router1 is slow on the netlist of dbd6016: 9,083 to 16,255 s per seed on release 1.1 (seed 3 15,304 s, seed 7 16,255 s), so a release run takes about 5.3 hours, and seed 3 of e2bb78d (run CG) still had 16,679 arcs left after 15,695 s. On the floorplan before e2bb78d the first placement pass of seed 3 did not finish at all (run CC): strict legalisation of 81,411 cells printed nothing for 30 minutes. | The placement stop was reproducible on the old floorplan and did not occur on any of the three placements of seed 3 that left the slot reader's side copies in no region, which supports that cause without proving it. Where the routing congestion of the slow seeds lies was not examined, since router1 does not report it during the run. |

@@ -1156,7 +1156,7 @@ started, and each seed was recorded with `scripts/pnr_report.py --seed N
   runs, with the side copies in no region (README known issue 36).
 - The merger multipliers in the row at Y 10 after the second pass: 0, 0,
   4 and 2 on seeds 1, 2, 3 and 7 of e2bb78d, none on any seed of 400c2bf.
-- Seed 3 routed slowest in both runs. Router1 had 22,605 arcs left after
+- Seed 3 was the slowest seed of e2bb78d. Router1 had 22,605 arcs left after
   13,722 s in run CG and 19,105 after 13,428 s in run CK, against fewer
   than 20,000 after 7,300 s on the other seeds, and it removed only about
   1,000 to 1,400 in the 1,700 s before. Run CK then finished after
@@ -1166,11 +1166,12 @@ started, and each seed was recorded with `scripts/pnr_report.py --seed N
 | Run | Commit | Seed | router1 s | Core MHz (120) | Left MHz (100) | Right MHz (100) | System MHz (125) | RGMII MHz (125) | Worst hold slack ns | Crossing failures |
 |---|---|---|---|---|---|---|---|---|---|---|
 | CK | 400c2bf | 3 | 15,304 | 128.0 | 106.4 | 119.5 | 134.5 | 179.8 | 0.359 | 0 |
+| CL | 400c2bf | 1 | 9,083 | 128.0 | 106.1 | 111.0 | 136.7 | 169.2 | 0.359 | 0 |
+| CM | 400c2bf | 2 | 11,950 | 130.2 | 114.1 | 110.5 | 134.9 | 182.6 | 0.359 | 0 |
+| CN | 400c2bf | 7 | 16,255 | 126.2 | 114.3 | 111.4 | 134.3 | 191.6 | 0.359 | 0 |
 | CH | e2bb78d | 1 | 9,420 | 126.6 | 105.5 | 109.9 | 134.6 | 165.4 | 0.359 | 0 |
 | CI | e2bb78d | 2 | 12,008 | 128.1 | 107.3 | 121.1 | 129.4 | 173.4 | 0.359 | 0 |
 | CJ | e2bb78d | 7 | 13,549 | 120.3 | **98.8** | 101.5 | 138.9 | 191.3 | 0.263 | 0 |
-| CL | 400c2bf | 1 | 9,083 | 128.0 | 106.1 | 111.0 | 136.7 | 169.2 | 0.359 | 0 |
-| CM | 400c2bf | 2 | 11,950 | 130.2 | 114.1 | 110.5 | 134.9 | 182.6 | 0.359 | 0 |
 
 - Seed 7 of e2bb78d misses the left lane clock (10.13 ns against 10.00):
   lane 3's `word_group` register was placed at tile (57,54) and the rest
@@ -1183,32 +1184,30 @@ started, and each seed was recorded with `scripts/pnr_report.py --seed N
   which share its reset net, fill slices A to D of tile (22,8) with one
   more register. Why the legaliser put the fifth `word_group` register 81
   tiles away was not found. The core clock passes at 120.3 MHz.
-- Seed 7 of 400c2bf (run CN) had 3,945 arcs left after 13,481 s and 716
-  after 15,619 s, and it was ended with that count, so it has no timing
-  report.
-- The release check in the clone of 400c2bf:
+- Seed 7 of 400c2bf (run CN) had 716 arcs left after 15,619 s and
+  finished after 16,255 s, at 12:44. Run at 12:37, before it finished, the
+  release check failed on it (`flow: seed 7 has no finished run`). After
+  its record was written, the release check in the clone of 400c2bf:
 
 ```
 python3 scripts/release_check.py --committed 3 --seeds 3 1 2 7 --threads 3
 release_check: seed 3: closes
 release_check: seed 1: closes
 release_check: seed 2: closes
-flow: seed 7 has no finished run in build/flow/pnr-s7-72416efc6b0da5a4
-(exit status 1)
-python3 scripts/release_check.py --committed 3 --seeds 3 1 2 --threads 3
-release_check: PASS: seed 3 and seeds 1, 2 meet every clock, hold and crossing, and every seed passes the crossing check
+release_check: seed 7: closes
+release_check: PASS: seed 3 and seeds 1, 2, 7 meet every clock, hold and crossing, and every seed passes the crossing check
 ```
 
-- Seed 3 of 400c2bf and seeds 1 and 2 of both commits meet every clock,
-  hold and every crossing. With the merger multipliers placed first, seeds
+- All four seeds of 400c2bf and seeds 1 and 2 of e2bb78d meet every
+  clock, hold and every crossing. With the merger multipliers placed first, seeds
   1 and 2 reach 128.0 and 130.2 MHz on the core clock against 126.6 and
   128.1. Two seeds do not show whether that gain is general.
-- `SIDE_OFFSET` crosses in at most 1.44 to 2.79 ns against its static bound
-  of 20.0 ns, and the slowest static crossing is `lane_pos` at 10.50 to
+- `SIDE_OFFSET` crosses in at most 1.36 to 2.79 ns against its static bound
+  of 20.0 ns, and the slowest static crossing is `lane_pos` at 10.06 to
   11.34 ns.
 
-Records: `runs/pnr_seed3.md`, `pnr_seed1.md` and `pnr_seed2.md` (runs
-CK, CL and CM), `runs/pnr_e2bb78d_seed1.md`, `pnr_e2bb78d_seed2.md` and
+Records: `runs/pnr_seed3.md`, `pnr_seed1.md`, `pnr_seed2.md` and
+`pnr_seed7.md` (runs CK to CN), `runs/pnr_e2bb78d_seed1.md`, `pnr_e2bb78d_seed2.md` and
 `pnr_e2bb78d_seed7.md`, each with its placement picture. The interface
 figures of run CK are in `runs/io_timing_seed3.md`, and `doc/handoff.rst`
 was generated from run CK with `make handoff SEED=3` in the clone of

@@ -1,13 +1,13 @@
 # Full place and route, seed 7
 
-Commit e2d2d17, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow/floorplan.py --placer static --seed 7 --threads 3 --no-route, placed 2 times with the multipliers and block RAMs of each later pass fixed near their logic in the pass before, then routed from the last placement with --no-pack --no-place --router router1, timing-driven, no allow-fail or allow-unconstrained option.
+Commit 400c2bf, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow/floorplan.py --placer static --seed 7 --threads 3 --no-route, placed 2 times with the multipliers and block RAMs of each later pass fixed near their logic in the pass before, then routed from the last placement with --no-pack --no-place --router router1, timing-driven, no allow-fail or allow-unconstrained option.
 
 ## Utilization
 
 | Resource | Used | Available |
 |---|---|---|
-| LUT4 and carry | 60048 | 83640 |
-| FF | 61523 | 83640 |
+| LUT4 and carry | 61276 | 83640 |
+| FF | 62198 | 83640 |
 | EBR | 155 | 208 |
 | MULT18X18D | 132 | 156 |
 | PLL | 3 | 4 |
@@ -17,12 +17,12 @@ Commit e2d2d17, nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pre-place flow
 
 | Clock | Achieved MHz | Target MHz | Met |
 |---|---|---|---|
-| $glbnet$left_clk | 116.0 | 100.0 | yes |
-| $glbnet$rgmii_rxc$TRELLIS_IO_IN | 192.3 | 125.0 | yes |
-| $glbnet$right_clk | 105.8 | 100.0 | yes |
-| $glbnet$sys_clk | 133.9 | 125.0 | yes |
-| clocks.core_clk_free | 410.8 | 120.0 | yes |
-| core_clk | 126.3 | 120.0 | yes |
+| $glbnet$left_clk | 114.3 | 100.0 | yes |
+| $glbnet$rgmii_rxc$TRELLIS_IO_IN | 191.6 | 125.0 | yes |
+| $glbnet$right_clk | 111.4 | 100.0 | yes |
+| $glbnet$sys_clk | 134.3 | 125.0 | yes |
+| clocks.core_clk_free | 548.8 | 120.0 | yes |
+| core_clk | 126.2 | 120.0 | yes |
 
 The targets are those that the routing log (nextpnr.log) states for each clock, the same as the placement's (place1.log); flow/route_clocks.py applies them to the placed netlist before routing.
 
@@ -73,91 +73,111 @@ FAIL X2/Y95/0_-1_PLLCSOUT_PLLREFCS->0_-1_CLKI_PLL: no Trellis timing class for t
 
 ```
 Critical path report for clock '$glbnet$left_clk' (posedge -> posedge):
-1.84 ns logic, 6.79 ns routing
+1.76 ns logic, 6.99 ns routing
 Critical path report for clock 'clocks.core_clk_free' (posedge -> negedge):
-0.40 ns logic, 0.82 ns routing
-Critical path report for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN' (posedge -> posedge):
-1.91 ns logic, 3.29 ns routing
-Critical path report for clock 'core_clk' (posedge -> posedge):
-1.84 ns logic, 6.09 ns routing
+0.40 ns logic, 0.52 ns routing
 Critical path report for clock '$glbnet$right_clk' (posedge -> posedge):
-2.67 ns logic, 6.77 ns routing
+2.38 ns logic, 6.61 ns routing
+Critical path report for clock 'core_clk' (posedge -> posedge):
+2.53 ns logic, 5.40 ns routing
+Critical path report for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN' (posedge -> posedge):
+1.80 ns logic, 3.42 ns routing
 Critical path report for clock '$glbnet$sys_clk' (posedge -> posedge):
-1.84 ns logic, 5.63 ns routing
+1.84 ns logic, 5.61 ns routing
 Critical path report for cross-domain path '<async>' -> 'posedge $glbnet$sys_clk':
-0.00 ns logic, 6.14 ns routing
+0.00 ns logic, 7.22 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
-1.12 ns logic, 3.07 ns routing
+1.29 ns logic, 3.30 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.24 ns routing
+0.40 ns logic, 1.29 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$left_clk' -> 'posedge core_clk':
-0.40 ns logic, 1.55 ns routing
+0.40 ns logic, 2.03 ns routing
 Critical path report for cross-domain path 'negedge $glbnet$left_clk' -> 'posedge $glbnet$right_clk':
-0.40 ns logic, 0.72 ns routing
+0.40 ns logic, 0.57 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN' -> 'posedge $glbnet$sys_clk':
-0.86 ns logic, 1.03 ns routing
+0.86 ns logic, 1.12 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
-0.40 ns logic, 1.33 ns routing
+0.40 ns logic, 1.42 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.03 ns routing
+0.40 ns logic, 1.14 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$right_clk' -> 'posedge core_clk':
-1.56 ns logic, 3.17 ns routing
+1.38 ns logic, 3.48 ns routing
 Critical path report for cross-domain path 'negedge $glbnet$right_clk' -> 'posedge $glbnet$left_clk':
 0.40 ns logic, 0.56 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> '<async>':
-0.40 ns logic, 6.26 ns routing
+0.40 ns logic, 5.63 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$left_clk':
-0.50 ns logic, 4.77 ns routing
+0.50 ns logic, 5.27 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN':
-0.68 ns logic, 3.14 ns routing
+0.68 ns logic, 1.59 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge $glbnet$right_clk':
-0.50 ns logic, 5.94 ns routing
+0.50 ns logic, 5.41 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge clocks.core_clk_free':
-0.40 ns logic, 0.86 ns routing
+0.40 ns logic, 0.58 ns routing
 Critical path report for cross-domain path 'posedge $glbnet$sys_clk' -> 'posedge core_clk':
-0.40 ns logic, 2.97 ns routing
+0.40 ns logic, 1.30 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$left_clk':
-0.40 ns logic, 2.12 ns routing
+0.40 ns logic, 1.77 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$right_clk':
-0.40 ns logic, 0.77 ns routing
+0.40 ns logic, 0.79 ns routing
 Critical path report for cross-domain path 'posedge core_clk' -> 'posedge $glbnet$sys_clk':
-0.40 ns logic, 1.32 ns routing
+0.40 ns logic, 1.00 ns routing
 ```
 
 Worst clock against its target, core_clk:
 
 ```
-clk-to-q  0.40  0.40 Source core_regs.access_window_TRELLIS_FF_Q_2.Q
-routing  1.68  2.08 Net core_regs.access_window[4] (39,29) -> (35,31)
-logic  0.18  2.26 Source core.launch_table_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_26_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z.F
-routing  0.63  2.89 Net core.launch_table_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_26_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D[3] (35,31) -> (36,31)
-logic  0.18  3.07 Source core.launch_table_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_26_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z.F
-routing  0.45  3.53 Net core.launch_table_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_26_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D[3] (36,31) -> (36,31)
-logic  0.18  3.70 Source core.launch_table_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_26_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z.F
-routing  1.13  4.84 Net core.launch_table_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_26_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D[3] (36,31) -> (37,35)
-logic  0.18  5.02 Source core.launch_table_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_26_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z.F
-routing  0.16  5.17 Net core.launch_table_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_26_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D[3] (37,35) -> (37,35)
-logic  0.18  5.35 Source core.launch_table_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_26_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z.F
-routing  1.11  6.47 Net core.launch_table_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_26_D_LUT4_Z_D_LUT4_Z_D[2] (37,35) -> (45,37)
-logic  0.18  6.65 Source core.launch_table_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_26_D_LUT4_Z_D_LUT4_Z.F
-routing  0.47  7.12 Net core.launch_table_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_26_D_LUT4_Z_D[2] (45,37) -> (45,37)
-logic  0.18  7.30 Source core.launch_table_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_26_D_LUT4_Z.F
-routing  0.32  7.62 Net core.launch_table_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_26_D[2] (45,37) -> (45,37)
-logic  0.18  7.80 Source core.launch_table_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_26.F
-routing  0.12  7.92 Net core.launch_table_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z[2] (45,37) -> (45,37)
-setup  0.00  7.92 Source core_regs.bus_rdata_TRELLIS_FF_Q_30.DI
-1.84 ns logic, 6.09 ns routing
+clk-to-q  0.40  0.40 Source core.stack[4].finder.total_TRELLIS_FF_Q_22.Q
+routing  0.87  1.26 Net core.stack[4].finder.fit_sum[22] (106,38) -> (106,39)
+logic  0.18  1.45 Source core.stack[4].finder.y0_next_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z.F
+routing  0.45  1.90 Net core.stack[4].finder.y0_next_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D[1] (106,39) -> (106,39)
+logic  0.18  2.08 Source core.stack[4].finder.y0_next_LUT4_Z_D_LUT4_Z_D_LUT4_Z.F
+routing  0.60  2.68 Net core.stack[4].finder.y0_next_LUT4_Z_D_LUT4_Z_D[3] (106,39) -> (106,39)
+logic  0.18  2.86 Source core.stack[4].finder.y0_next_LUT4_Z_D_LUT4_Z.F
+routing  2.53  5.39 Net core.stack[4].finder.y0_next_LUT4_Z_D[2] (106,39) -> (105,67)
+logic  0.18  5.57 Source core.stack[4].finder.y0_next_LUT4_Z_6.F
+routing  0.83  6.40 Net core.stack[4].finder.y0_next[0] (105,67) -> (108,67)
+logic  0.35  6.75 Source core.stack[4].finder.late_yr[6]_CCU2C_A1$CCU2_COMB1.FCO
+routing  0.00  6.75 Net core.stack[4].finder.late_yr[6]_CCU2C_A1_COUT (108,67) -> (108,67)
+logic  0.06  6.81 Source core.stack[4].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1$CCU2_COMB0.FCO
+routing  0.00  6.81 Net core.stack[4].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1$CCU2_FCI_INT (108,67) -> (108,67)
+logic  0.06  6.86 Source core.stack[4].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1$CCU2_COMB1.FCO
+routing  0.00  6.86 Net core.stack[4].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_COUT (108,67) -> (108,67)
+logic  0.06  6.92 Source core.stack[4].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_1$CCU2_COMB0.FCO
+routing  0.00  6.92 Net core.stack[4].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_1$CCU2_FCI_INT (108,67) -> (108,67)
+logic  0.06  6.98 Source core.stack[4].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_1$CCU2_COMB1.FCO
+routing  0.00  6.98 Net core.stack[4].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_1_COUT (108,67) -> (108,67)
+logic  0.06  7.03 Source core.stack[4].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_2$CCU2_COMB0.FCO
+routing  0.00  7.03 Net core.stack[4].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_2$CCU2_FCI_INT (108,67) -> (108,67)
+logic  0.06  7.09 Source core.stack[4].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_2$CCU2_COMB1.FCO
+routing  0.00  7.09 Net core.stack[4].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_2_COUT (108,67) -> (109,67)
+logic  0.06  7.14 Source core.stack[4].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_3$CCU2_COMB0.FCO
+routing  0.00  7.14 Net core.stack[4].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_3$CCU2_FCI_INT (109,67) -> (109,67)
+logic  0.06  7.20 Source core.stack[4].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_3$CCU2_COMB1.FCO
+routing  0.00  7.20 Net core.stack[4].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_3_COUT (109,67) -> (109,67)
+logic  0.06  7.26 Source core.stack[4].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_4$CCU2_COMB0.FCO
+routing  0.00  7.26 Net core.stack[4].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_4$CCU2_FCI_INT (109,67) -> (109,67)
+logic  0.06  7.31 Source core.stack[4].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_4$CCU2_COMB1.FCO
+routing  0.00  7.31 Net core.stack[4].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_4_COUT (109,67) -> (109,67)
+logic  0.06  7.37 Source core.stack[4].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_5$CCU2_COMB0.FCO
+routing  0.00  7.37 Net core.stack[4].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_5$CCU2_FCI_INT (109,67) -> (109,67)
+logic  0.06  7.42 Source core.stack[4].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_5$CCU2_COMB1.FCO
+routing  0.00  7.42 Net core.stack[4].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_5_COUT (109,67) -> (109,67)
+logic  0.06  7.48 Source core.stack[4].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_6$CCU2_COMB0.FCO
+routing  0.00  7.48 Net core.stack[4].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_6$CCU2_FCI_INT (109,67) -> (109,67)
+logic  0.33  7.81 Source core.stack[4].finder.late_yr[6]_CCU2C_A1_S1_CCU2C_S1_6$CCU2_COMB1.F
+routing  0.12  7.93 Net core.stack[4].finder.late_yr[6]_CCU2C_A1_S1[14] (109,67) -> (109,67)
 ```
 
 ## Final timing lines
 
 ```
-Max frequency for clock                '$glbnet$left_clk': 116.00 MHz (PASS at 100.00 MHz)
-Max frequency for clock            'clocks.core_clk_free': 410.85 MHz (PASS at 120.00 MHz)
-Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 192.27 MHz (PASS at 125.00 MHz)
-Max frequency for clock                        'core_clk': 126.26 MHz (PASS at 120.00 MHz)
-Max frequency for clock               '$glbnet$right_clk': 105.84 MHz (PASS at 100.00 MHz)
-Max frequency for clock                 '$glbnet$sys_clk': 133.94 MHz (PASS at 125.00 MHz)
+Max frequency for clock                '$glbnet$left_clk': 114.30 MHz (PASS at 100.00 MHz)
+Max frequency for clock            'clocks.core_clk_free': 548.85 MHz (PASS at 120.00 MHz)
+Max frequency for clock               '$glbnet$right_clk': 111.36 MHz (PASS at 100.00 MHz)
+Max frequency for clock                        'core_clk': 126.17 MHz (PASS at 120.00 MHz)
+Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 191.64 MHz (PASS at 125.00 MHz)
+Max frequency for clock                 '$glbnet$sys_clk': 134.28 MHz (PASS at 125.00 MHz)
 ```
 
 ## Setup endpoints
@@ -166,23 +186,23 @@ scripts/setup_paths.py passed. Its table of clock roots, the failing paths of ea
 
 | Clock root | Period ns | Clock nets | Endpoints timed | Failing | Worst slack ns | TNS ns |
 |---|---|---|---|---|---|---|
-| clocks.left_divider/CDIVX | 10.000 | $gbuf$left_clk/CLKO | 13121 of 13357 | 0 | 1.379 | 0.000 |
-| clocks.reference_pll/CLKOS | 8.333 | clocks.core_free/CLKO, clocks.core_gate/CLKO | 73245 of 74038 | 0 | 0.413 | 0.000 |
-| clocks.right_divider/CDIVX | 10.000 | $gbuf$right_clk/CLKO | 16055 of 16314 | 0 | 0.552 | 0.000 |
-| clocks.system_pll/CLKOP | 8.000 | $gbuf$sys_clk/CLKO | 9118 of 9627 | 0 | 0.534 | 0.000 |
-| rgmii_rxc$tr_io/O | 8.000 | $gbuf$rgmii_rxc$TRELLIS_IO_IN/CLKO | 421 of 443 | 0 | 2.799 | 0.000 |
+| clocks.left_divider/CDIVX | 10.000 | $gbuf$left_clk/CLKO | 13189 of 13425 | 0 | 1.251 | 0.000 |
+| clocks.reference_pll/CLKOS | 8.333 | clocks.core_free/CLKO, clocks.core_gate/CLKO | 74400 of 75192 | 0 | 0.407 | 0.000 |
+| clocks.right_divider/CDIVX | 10.000 | $gbuf$right_clk/CLKO | 16115 of 16374 | 0 | 1.020 | 0.000 |
+| clocks.system_pll/CLKOP | 8.000 | $gbuf$sys_clk/CLKO | 9118 of 9627 | 0 | 0.553 | 0.000 |
+| rgmii_rxc$tr_io/O | 8.000 | $gbuf$rgmii_rxc$TRELLIS_IO_IN/CLKO | 421 of 443 | 0 | 2.782 | 0.000 |
 
 ```
 Worst slack of each clock net pair against the critical path that nextpnr reports for it:
 | nextpnr clock pair | nextpnr slack ns | Slack here ns | Result |
 |---|---|---|---|
-| posedge $glbnet$left_clk -> posedge $glbnet$left_clk | 1.379 | 1.379 | agrees, endpoint here lanes[11].receiver.align.move_left_TRELLIS_FF_Q_6/DI, nextpnr lanes[11].receiver.align.move_left_TRELLIS_FF_Q_6/DI |
-| posedge clocks.core_clk_free -> negedge clocks.core_clk_free | 2.949 | 2.950 | agrees, endpoint here clocks.core_enable_TRELLIS_FF_Q/M, nextpnr clocks.core_enable_TRELLIS_FF_Q/M |
-| posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN -> posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN | 2.799 | 2.799 | agrees, endpoint here system_unit.rx_fifo.base_LUT4_Z_1_D_TRELLIS_FF_Q/DI, nextpnr system_unit.rx_fifo.base_LUT4_Z_1_D_TRELLIS_FF_Q/DI |
-| posedge core_clk -> posedge core_clk | 0.413 | 0.413 | agrees, endpoint here core_regs.bus_rdata_TRELLIS_FF_Q_30/DI, nextpnr core_regs.bus_rdata_TRELLIS_FF_Q_30/DI |
-| posedge $glbnet$right_clk -> posedge $glbnet$right_clk | 0.552 | 0.552 | agrees, endpoint here lanes[29].receiver.align.losses_TRELLIS_FF_Q_7/DI, nextpnr lanes[29].receiver.align.losses_TRELLIS_FF_Q_7/DI |
-| posedge $glbnet$sys_clk -> posedge $glbnet$sys_clk | 0.534 | 0.534 | agrees, endpoint here clocks.timer_TRELLIS_FF_Q_13/DI, nextpnr clocks.timer_TRELLIS_FF_Q_13/DI |
-Run time 30 s.
+| posedge $glbnet$left_clk -> posedge $glbnet$left_clk | 1.251 | 1.251 | agrees, endpoint here lanes[2].receiver.align.aligned_TRELLIS_FF_Q/LSR, nextpnr lanes[2].receiver.align.aligned_TRELLIS_FF_Q/LSR |
+| posedge clocks.core_clk_free -> negedge clocks.core_clk_free | 3.256 | 3.256 | agrees, endpoint here clocks.core_enable_TRELLIS_FF_Q/M, nextpnr clocks.core_enable_TRELLIS_FF_Q/M |
+| posedge $glbnet$right_clk -> posedge $glbnet$right_clk | 1.020 | 1.020 | agrees, endpoint here lanes[15].receiver.align.timer_TRELLIS_FF_Q_1/DI, nextpnr lanes[15].receiver.align.timer_TRELLIS_FF_Q_1/DI |
+| posedge core_clk -> posedge core_clk | 0.407 | 0.407 | agrees, endpoint here core.stack[4].finder.fit_offset_TRELLIS_FF_Q/DI, nextpnr core.stack[4].finder.fit_offset_TRELLIS_FF_Q/DI |
+| posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN -> posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN | 2.782 | 2.782 | agrees, endpoint here system_unit.rx_fifo.base_LUT4_Z_4_D_TRELLIS_FF_Q/DI, nextpnr system_unit.rx_fifo.base_LUT4_Z_4_D_TRELLIS_FF_Q/DI |
+| posedge $glbnet$sys_clk -> posedge $glbnet$sys_clk | 0.553 | 0.553 | agrees, endpoint here clocks.state_TRELLIS_FF_Q_5/DI, nextpnr clocks.state_TRELLIS_FF_Q_5/DI |
+Run time 39 s.
 ```
 
 ```
@@ -200,14 +220,14 @@ check_crossings: 906 marked crossing bits, 0 unmarked, 35 accepted by rule (gear
 
 scripts/check_hold.py passed.
 
-check_hold: /var/cache/track-merger/rel3/build/flow/pnr-s7-e9f7aad146d19e63/tm_top.sdf, 1980642 lines, 122020 cells, 358032 interconnect arcs, 300056 cell arcs, 113779 register endpoints
+check_hold: /var/cache/track-merger/rel8/build/flow/pnr-s7-72416efc6b0da5a4/tm_top.sdf, 2008412 lines, 123923 cells, 362901 interconnect arcs, 303959 cell arcs, 115061 register endpoints
 
 | Clock | Endpoints checked | Worst hold slack ns | Violations | Without credit ns | Clock arrival ns |
 |---|---|---|---|---|---|
-| clocks.left_divider/CDIVX | 13121 of 13357 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| clocks.reference_pll/CLKOS | 73245 of 74038 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| clocks.right_divider/CDIVX | 16055 of 16314 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
-| clocks.system_pll/CLKOP | 9118 of 9627 | 0.317 | 0 | 0.317 | 0.150 to 0.150 |
+| clocks.left_divider/CDIVX | 13189 of 13425 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.reference_pll/CLKOS | 74400 of 75192 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.right_divider/CDIVX | 16115 of 16374 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
+| clocks.system_pll/CLKOP | 9118 of 9627 | 0.359 | 0 | 0.359 | 0.150 to 0.150 |
 | rgmii_rxc$tr_io/O | 421 of 443 | 0.359 | 0 | 0.359 | 0.250 to 0.250 |
 
 ```
@@ -226,32 +246,32 @@ Cross-clock: 979 endpoint paths come from registers of another clock. They are n
   clocks.system_pll/CLKOP -> clocks.right_divider/CDIVX: 103
   clocks.system_pll/CLKOP -> rgmii_rxc$tr_io/O: 17
   rgmii_rxc$tr_io/O -> clocks.system_pll/CLKOP: 17
-No launching register: 852 endpoints are reached only from ports, constants or clock and PLL outputs, or not at all.
+No launching register: 851 endpoints are reached only from ports, constants or clock and PLL outputs, or not at all.
 Distributed RAM: 188 outputs launched by their write clock 0.706 ns after it, from the Trellis database, as the SDF has no arc for them.
 I/O registers: 190 clock-to-output arcs of the SDF cut to 0.281 ns, the smallest in the Trellis database.
 Common path credit: 0 endpoints fail without it and are checked again over every launch register, with the shared part of the two clock paths counted once. A shared SDF segment gives its whole max - min, and pips shared inside one routed clock net give the smallest spread that the Trellis database allows (with routed netlist). The other endpoints keep the figure without credit, which is a lower bound.
-Clock buffer outputs: 62237 of 62241 routed arcs have zero delay in the SDF. nextpnr gives the primary clock network no delay, so these figures hold no skew, insertion delay or credit of that network, and hold between two of its clocks is not shown here.
+Clock buffer outputs: 62912 of 62916 routed arcs have zero delay in the SDF. nextpnr gives the primary clock network no delay, so these figures hold no skew, insertion delay or credit of that network, and hold between two of its clocks is not shown here.
 Worst paths:
-1. slack 0.317 ns on clocks.system_pll/CLKOP: data 0.553 ns, capture clock 0.150 ns (min 0.150), hold 0.086 ns
-        0.150  system_unit.spy_read_word_TRELLIS_FF_Q_6/CLK
-        0.479  system_unit.spy_read_word_TRELLIS_FF_Q_6/Q
-        0.553  spy_buffers.lane[8].memory.0.0/ADB11
+1. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
+        0.150  lanes[9].receiver.align.payload_TRELLIS_FF_Q_14/CLK
+        0.479  lanes[9].receiver.align.payload_TRELLIS_FF_Q_14/Q
+        0.740  lanes[9].receiver.align.payload_TRELLIS_FF_Q_18/M
 2. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  left_bridge.request_sync_stage.sync_meta_TRELLIS_FF_Q/CLK
-        0.479  left_bridge.request_sync_stage.sync_meta_TRELLIS_FF_Q/Q
-        0.740  left_bridge.request_sync_stage.sync_stable_TRELLIS_FF_Q/M
+        0.150  lanes[9].receiver.align.crc_TRELLIS_FF_Q_12/CLK
+        0.479  lanes[9].receiver.align.crc_TRELLIS_FF_Q_12/Q
+        0.740  lanes[9].receiver.align.crc_TRELLIS_FF_Q_7/M
 3. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  left_bridge.captured_TRELLIS_FF_Q/CLK
-        0.479  left_bridge.captured_TRELLIS_FF_Q/Q
-        0.740  left_bridge.bus_valid_TRELLIS_FF_Q/M
+        0.150  lanes[8].receiver.align.payload_TRELLIS_FF_Q_26/CLK
+        0.479  lanes[8].receiver.align.payload_TRELLIS_FF_Q_26/Q
+        0.740  lanes[8].receiver.align.payload_TRELLIS_FF_Q_2/M
 4. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[9].receiver.align.word_group_TRELLIS_FF_Q_4/CLK
-        0.479  lanes[9].receiver.align.word_group_TRELLIS_FF_Q_4/Q
-        0.740  lanes[9].receiver.align.word_group_TRELLIS_FF_Q/M
+        0.150  lanes[8].receiver.align.payload_TRELLIS_FF_Q_8/CLK
+        0.479  lanes[8].receiver.align.payload_TRELLIS_FF_Q_8/Q
+        0.740  lanes[8].receiver.align.payload_TRELLIS_FF_Q_12/M
 5. slack 0.359 ns on clocks.left_divider/CDIVX: data 0.740 ns, capture clock 0.150 ns (min 0.150), hold 0.231 ns
-        0.150  lanes[9].receiver.align.payload_TRELLIS_FF_Q_11/CLK
-        0.479  lanes[9].receiver.align.payload_TRELLIS_FF_Q_11/Q
-        0.740  lanes[9].receiver.align.payload_TRELLIS_FF_Q_15/M
+        0.150  lanes[8].receiver.align.header_TRELLIS_FF_Q_8/CLK
+        0.479  lanes[8].receiver.align.header_TRELLIS_FF_Q_8/Q
+        0.740  lanes[8].receiver.align.header_TRELLIS_FF_Q_12/M
 ```
 
 ## Placement
