@@ -1118,9 +1118,8 @@ alone, a merger multiplier can be sent to that row to shorten the others.
 
 The second placement is routed by router1 with timing weights. router2
 stops at about 15,000 overused wires on every placement of this design,
-while router1 finished seeds 1, 2 and 7 of the RTL of dbd6016 in 2.5 to
-3.8 hours and had not finished seed 3 after 3.8 hours
-(``runs/pnr_routing_attempts.md``, runs CG to CM).
+while router1 finishes, in 2.5 to 4.5 hours per seed on the RTL of
+dbd6016 (``runs/pnr_routing_attempts.md``, runs CK to CN).
 
 System and RGMII domains
 ------------------------
