@@ -41,7 +41,7 @@ Verilator, Icarus Verilog and Python 3 with NumPy and pytest.
 | Command | What it does |
 |---|---|
 | `make test` | the test command: lint, model tests, pin check, unit testbenches, the top-level smoke case, the crossing check on its test designs, the planted faults, and synthesis with packing of the whole design |
-| `make pnr SEED=3` | synthesis, placement and routing of the whole device on one seed (router1 at the clock targets, about one and a half hours), the bitstream, and a run record in `runs/` |
+| `make pnr SEED=3` | synthesis, placement and routing of the whole device on one seed (router1 at the clock targets, 2.5 to 4.5 hours on this netlist), the bitstream, and a run record in `runs/` |
 | `python3 scripts/congestion.py --prefix DIR/heat_ --placed DIR/placed1.json` | overuse summary of a run routed with `scripts/flow.py pnr --router router2` |
 | `make release` | synthesis and seeds 3, 1, 2 and 7 side by side, each with its run record (clocks, hold, crossings, LLC PLL input, placement picture), then the release condition (`scripts/release_check.py`: seed 3 and at least one other seed meet every clock and hold, and every seed passes the crossing check) and `doc/handoff.rst` from seed 3; it fails when that condition is not met |
 | `make handoff SEED=3` | the hand-off document from the newest run of the seed |
@@ -77,8 +77,13 @@ of context the slot reader reaches 187.2 to 192.0 MHz at its 160 MHz aim
 (`runs/ooc_tm_slot_reader.md`).
 
 Release 1.1 is the design of commit 400c2bf (RTL of dbd6016). Its release
-run is one `make release` from a clean clone of 400c2bf: seeds 3, 1, 2 and
-7, runs CK to CN of `runs/pnr_routing_attempts.md`. The committed seed 3
+run was started as `make release` in a clean clone of 400c2bf, with the
+synthesis of the same RTL taken from the flow cache by its key; the make
+was stopped once the place-and-route runs had started, and the seed
+records (`scripts/pnr_report.py --finished`), the release check
+(`scripts/release_check.py`) and the hand-off (`make handoff SEED=3`) were
+then run with the target's own commands. Its seeds 3, 1, 2 and 7 are runs
+CK to CN of `runs/pnr_routing_attempts.md`. The committed seed 3
 and seeds 1, 2 and 7 meet every clock, hold and crossing, and
 `scripts/release_check.py` passes on all four. The hand-off document and the interface
 timing budgets take their routed figures from run CK (seed 3). Since

@@ -1202,9 +1202,12 @@ release_check: PASS: seed 3 and seeds 1, 2, 7 meet every clock, hold and crossin
   clock, hold and every crossing. With the merger multipliers placed first, seeds
   1 and 2 reach 128.0 and 130.2 MHz on the core clock against 126.6 and
   128.1. Two seeds do not show whether that gain is general.
-- `SIDE_OFFSET` crosses in at most 1.36 to 2.79 ns against its static bound
-  of 20.0 ns, and the slowest static crossing is `lane_pos` at 10.06 to
-  11.34 ns.
+- On the four seeds of 400c2bf, `SIDE_OFFSET` crosses in at most 1.36 to
+  2.79 ns against its static bound of 20.0 ns, and the slowest static
+  crossing is `lane_pos` at 10.06 to 11.31 ns (the largest `Max ns` of a
+  static crossing in each seed's `crossings.md`: 11.31, 10.66, 10.57 and
+  10.06 ns on seeds 1, 2, 3 and 7). On seeds 1, 2 and 7 of e2bb78d the
+  slowest is `lane_pos` at 10.50 to 11.34 ns.
 
 Records: `runs/pnr_seed3.md`, `pnr_seed1.md`, `pnr_seed2.md` and
 `pnr_seed7.md` (runs CK to CN), `runs/pnr_e2bb78d_seed1.md`, `pnr_e2bb78d_seed2.md` and
