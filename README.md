@@ -84,8 +84,8 @@ records (`scripts/pnr_report.py --finished`), the release check
 (`scripts/release_check.py`) and the hand-off (`make handoff SEED=3`) were
 then run with the target's own commands. Its seeds 3, 1, 2 and 7 are runs
 CK to CN of `runs/pnr_routing_attempts.md`. The committed seed 3
-and seeds 1, 2 and 7 meet every clock, hold and crossing, and
-`scripts/release_check.py` passes on all four. The hand-off document and the interface
+and seeds 1, 2 and 7 meet every clock, hold and crossing, and the release
+check passes on all four. The hand-off document and the interface
 timing budgets take their routed figures from run CK (seed 3). Since
 400c2bf the 32 merger multipliers, whose operands pass through LUTs, take
 their hard sites before the others. A release run of e2bb78d, the same RTL

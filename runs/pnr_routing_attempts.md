@@ -1205,8 +1205,9 @@ release_check: PASS: seed 3 and seeds 1, 2, 7 meet every clock, hold and crossin
 - On the four seeds of 400c2bf, `SIDE_OFFSET` crosses in at most 1.36 to
   2.79 ns against its static bound of 20.0 ns, and the slowest static
   crossing is `lane_pos` at 10.06 to 11.31 ns (the largest `Max ns` of a
-  static crossing in each seed's `crossings.md`: 11.31, 10.66, 10.57 and
-  10.06 ns on seeds 1, 2, 3 and 7). On seeds 1, 2 and 7 of e2bb78d the
+  static crossing in the `crossings.md` that `scripts/check_crossings.py`
+  wrote into each seed's run folder, which is not committed: 11.31, 10.66,
+  10.57 and 10.06 ns on seeds 1, 2, 3 and 7). On seeds 1, 2 and 7 of e2bb78d the
   slowest is `lane_pos` at 10.50 to 11.34 ns.
 
 Records: `runs/pnr_seed3.md`, `pnr_seed1.md`, `pnr_seed2.md` and
