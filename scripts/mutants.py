@@ -56,6 +56,13 @@ def op_invert(line):
     return None
 
 
+def op_negate(line):
+    match = re.match(r"^(\s*(?:else\s+)?if\s*)\((.+)\)(\s*(?:begin)?\s*(?://.*)?)$", line)
+    if match:
+        return f"{match.group(1)}(!({match.group(2)})){match.group(3)}"
+    return None
+
+
 def op_lpf_site(line):
     match = re.match(r'^(LOCATE COMP "[^"]+" SITE ")([A-Z]+)(\d+)(";.*)$', line)
     if match:
@@ -68,7 +75,7 @@ def op_lpf_drop(line):
 
 
 OPERATORS = {"compare": op_compare, "constant": op_constant, "logic": op_logic, "invert": op_invert,
-             "lpf_site": op_lpf_site, "lpf_drop": op_lpf_drop}
+             "negate": op_negate, "lpf_site": op_lpf_site, "lpf_drop": op_lpf_drop}
 
 
 def read_table():
@@ -112,6 +119,24 @@ def draw(args):
         sys.exit(f"mutants: only {added} of {args.count} faults could be drawn")
     write_table(rows)
     print(f"mutants: {added} rows added to {os.path.relpath(TABLE, ROOT)}")
+
+
+def add(args):
+    """Append the fault of one operator on one named line."""
+    rows = read_table()
+    with open(os.path.join(ROOT, args.file)) as f:
+        lines = f.read().splitlines()
+    if lines.count(args.anchor) != 1:
+        sys.exit(f"mutants: the line is found {lines.count(args.anchor)} times in {args.file}, not once")
+    if any((r["file"], r["anchor"]) == (args.file, args.anchor) for r in rows):
+        sys.exit(f"mutants: the table already has a fault on that line of {args.file}")
+    mutated = OPERATORS[args.operator](args.anchor)
+    if mutated is None or mutated == args.anchor:
+        sys.exit(f"mutants: {args.operator} does not change the line")
+    rows.append({"id": f"M{len(rows) + 1:03d}", "file": args.file, "anchor": args.anchor, "operator": args.operator,
+                 "mutated": mutated, "check": args.check, "equivalent": ""})
+    write_table(rows)
+    print(f"mutants: {rows[-1]['id']} added to {os.path.relpath(TABLE, ROOT)}")
 
 
 def write_table(rows):
@@ -198,6 +223,11 @@ def main():
     d.add_argument("--check", required=True)
     d.add_argument("--operators", nargs="+", choices=sorted(OPERATORS), required=True)
     d.add_argument("files", nargs="+")
+    a = sub.add_parser("add", help="plant the fault of one operator on one named line")
+    a.add_argument("--file", required=True)
+    a.add_argument("--anchor", required=True, help="the whole line, indentation included")
+    a.add_argument("--operator", choices=sorted(OPERATORS), required=True)
+    a.add_argument("--check", required=True)
     e = sub.add_parser("equivalent", help="record why a surviving fault cannot change any output")
     e.add_argument("id")
     e.add_argument("reason")
@@ -207,6 +237,8 @@ def main():
     args = parser.parse_args()
     if args.command == "draw":
         draw(args)
+    elif args.command == "add":
+        add(args)
     elif args.command == "equivalent":
         mark_equivalent(args)
     else:

@@ -858,6 +858,7 @@ def generate(case, out, seed, loopback):
     if loopback:
         # The loopback echoes requests, so it has no counters to read.
         case.pop("drop_counts", None)
+        case.pop("lane_counters", None)
     if case.get("drop_counts") and case["drop_counts"][1] > case["events"] - DROP_MARGIN_AFTER:
         # A run shortened with --events reads the counters the margin before its end.
         case["drop_counts"] = [case["drop_counts"][0], case["events"] - DROP_MARGIN_AFTER]
@@ -972,7 +973,8 @@ def generate(case, out, seed, loopback):
                                           expect),
                       "config": extras["config"], "drops": drop_plan(case, extras["drops"], first_check),
                       "enable": None if loopback else enable_plan(case, extras["enable"], first_check),
-                      "status": None if loopback else status_plan(case, config)}
+                      "status": None if loopback else status_plan(case, config),
+                      "counters": counters_plan(case, first_check)}
     write_words(os.path.join(out, "lane_config.mem"), [v for row in config for v in row], 8, LANES * 16)
     write_words(os.path.join(out, "lanes.mem"), [f for row in frames for f in row], 40, LANES * MAX_FRAMES)
     write_words(os.path.join(out, "expect.mem"), [f for row in expect for f in row], 40, 8 * MAX_FRAMES)
@@ -1484,6 +1486,66 @@ def judge_status(plan, reads):
     return messages, notes
 
 
+def counters_plan(case, first_check):
+    """Event of every read of LANE_COUNTERS and the losses of alignment each lane must have counted by then.
+
+    A lane that the case does not name must count none.
+    """
+    plan = []
+    for counters in case.get("lane_counters", []):
+        # The reply must come back before the run ends.
+        if not 0 <= counters["at"] <= case["events"] - DROP_MARGIN_AFTER:
+            raise CaseError(f"the LANE_COUNTERS read at event {counters['at']} is not inside the run "
+                            f"of {case['events']} events less {DROP_MARGIN_AFTER}")
+        losses = [0] * LANES
+        for lane, count in counters.get("losses", {}).items():
+            if not 0 <= int(lane) < LANES or not 0 <= count < 256:
+                raise CaseError(f"losses {count} of lane {lane} at event {counters['at']} cannot be counted")
+            losses[int(lane)] = count
+        plan.append((first_check + counters["at"], losses))
+    return plan or None
+
+
+def counter_reads(replies_path, replies):
+    """LANE_COUNTERS of lanes 0 to 29 from every read of the counter check, in order, or None.
+
+    A read whose block reads failed or came back short is None in the list.
+    """
+    import host
+
+    found = checked_results(replies_path, replies, "counters")
+    if found is None:
+        return None
+    reads = []
+    for results in found:
+        if len(results) != 2 or any(status != host.OK or len(words) != 30 for _opcode, status, _address, words in results):
+            reads.append(None)
+            continue
+        # Lane n's LANE_COUNTERS is word 2n + 1 of the two blocks, left side first.
+        words = results[0][3] + results[1][3]
+        reads.append([words[2 * lane + 1] for lane in range(LANES)])
+    return reads
+
+
+def judge_counters(plan, reads):
+    """Messages where a lane's count of losses of alignment (LANE_COUNTERS bits 23:16) is not the case's."""
+    if reads is None or len(reads) != len(plan):
+        return [f"{0 if reads is None else len(reads)} replies to the LANE_COUNTERS reads, expected {len(plan)}"], []
+    messages, notes = [], []
+    for (event, losses), words in zip(plan, reads):
+        if words is None:
+            messages.append(f"event {event}: a block read of LANE_STATUS and LANE_COUNTERS failed or came back short")
+            continue
+        got = [word >> 16 & 0xFF for word in words]
+        for lane in range(LANES):
+            if got[lane] != losses[lane]:
+                messages.append(f"event {event}: lane {lane} counts {got[lane]} losses of alignment, "
+                                f"expected {losses[lane]}")
+        counted = ", ".join(f"lane {lane} {count}" for lane, count in enumerate(got) if count)
+        notes.append(f"event {event}: losses of alignment {counted or 'none'}")
+    return messages, notes
+
+
 def judge_spy_stream(stream, replies_path, times_path):
     """The spy read stream's rate against the interface's figure, from the reply dump and the host times."""
     import host
@@ -1513,7 +1575,9 @@ def judge_apart(case, output, replies_path, replies, times_path=None):
                              if stream is not None else None),
                             ("ENABLE", judge_enable(plans["enable"], watched) if plans.get("enable") else None),
                             ("STATUS", judge_status(plans["status"], status_reads(replies_path, replies))
-                             if plans.get("status") else None)):
+                             if plans.get("status") else None),
+                            ("COUNTERS", judge_counters(plans["counters"], counter_reads(replies_path, replies))
+                             if plans.get("counters") else None)):
         if outcome:
             messages += [f"{prefix} {message}" for message in outcome[0]]
             notes += [f"{prefix} {note}" for note in outcome[1]]
@@ -1868,7 +1932,7 @@ def main():
     for line in output.splitlines():
         if line.startswith(("MISMATCH", "LATENCY", "MISSING", "DECODE", "UNKNOWN", "RGMII", "STEP", "DUPLICATE",
                             "REPLY", "START", "PEEK", "LOST", "SPACING", "PHASE",
-                            "CONFIG", "DROPS", "SPYRATE", "ENABLE", "STATUS")):
+                            "CONFIG", "DROPS", "SPYRATE", "ENABLE", "STATUS", "COUNTERS")):
             print(line)
     print(f"{summary} ({args.sim}, seed {args.seed}, {timing}, log {os.path.relpath(log_path, ROOT)})")
     return 0 if ok else 1

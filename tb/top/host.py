@@ -241,7 +241,7 @@ def check_reply(frame, check):
         if status not in (OK, TIMEOUT, DOWN):
             return f"result {check['index']} has status {status}"
         return None
-    if kind in ("peek", "drops", "status"):
+    if kind in ("peek", "drops", "status", "counters"):
         # Register values for the log, or for run_tb.py to judge.
         return None
     return f"unknown check {kind}"
@@ -508,6 +508,12 @@ def traffic(case, first_ns, frame_ns, defaults):
         host.registers(first_ns + at * frame_ns,
                        [(operation(BLOCK, DROP_COUNT, count=30), result(BLOCK, DROP_COUNT, OK, [0] * 30, [0] * 30))],
                        checks=[{"kind": "drops"}])
+    for counters in case.get("lane_counters", []):
+        # LANE_STATUS and LANE_COUNTERS of the 15 lanes of each side, in one block read per side.
+        host.registers(first_ns + counters["at"] * frame_ns,
+                       [(operation(BLOCK, base, count=30), result(BLOCK, base, OK, [0] * 30, [0] * 30))
+                        for base in (LANE_STATUS_LEFT, LANE_STATUS_RIGHT)],
+                       checks=[{"kind": "counters"}])
     if "spy_stream" in case:
         spy_stream(host, case["spy_stream"], first_ns, frame_ns, case["events"])
     for peek in case.get("peek", []):

@@ -348,3 +348,46 @@ def test_spy_rate_below_the_interface():
     with open(os.path.join(ROOT, "build", "tb", "full_rate_half_speed", "seed1", "verilator.log")) as handle:
         log = handle.read()
     assert "TB PASS full_rate_half_speed:" in log and "0 mismatched fields in 0 events" in log, log[-2000:]
+
+
+def test_counter_rule(tmp_path):
+    run_tb = runner()
+    sys.path.insert(0, os.path.join(ROOT, "tb", "top"))
+    import host
+
+    case = {"events": 1100, "lane_counters": [{"at": 400, "losses": {"20": 1}}, {"at": 1040, "losses": {"20": 2}}]}
+    plan = run_tb.counters_plan(case, 500)
+    assert [event for event, _losses in plan] == [900, 1540]
+
+    # Lane n's LANE_COUNTERS reads losses n + offset, its LANE_STATUS an aligned state with those bits clear.
+    def reply(offset=0, right_status=host.OK, right_words=30):
+        results = []
+        for base, first, status, count in ((host.LANE_STATUS_LEFT, 0, host.OK, 30),
+                                           (host.LANE_STATUS_RIGHT, 15, right_status, right_words)):
+            words = [word for lane in range(first, first + 15)
+                     for word in (0xC, 0xA5 << 24 | (lane + offset) << 16 | 0x1234)][:count]
+            results.append(host.result(host.BLOCK, base, status, words))
+        return host.register_exchange(1, [], results)[1]
+
+    def reads(*frames):
+        path = tmp_path / "replies.hex"
+        path.write_text("".join(frame.hex() + "\n" for frame in frames))
+        replies = [{"checks": [{"kind": "counters"}]} for _frame in frames]
+        return run_tb.counter_reads(str(path), replies)
+
+    assert reads(reply()) == [[0xA5 << 24 | lane << 16 | 0x1234 for lane in range(30)]]
+    assert reads(reply(right_status=host.TIMEOUT, right_words=0)) == [None]
+    assert reads(reply(right_words=29)) == [None]
+
+    def counted(*losses):
+        return [[lane_losses.get(lane, 0) << 16 for lane in range(30)] for lane_losses in losses]
+
+    assert run_tb.judge_counters(plan, counted({20: 1}, {20: 2}))[0] == []
+    # No loss counted (the count held while lose is high), one loss too many,
+    # a loss on another lane, a failed read and a missing reply.
+    for bad in (counted({}, {}), counted({20: 1}, {20: 3}), counted({20: 1}, {20: 2, 19: 1}),
+                [None] + counted({20: 2}), counted({20: 1}), None):
+        assert run_tb.judge_counters(plan, bad)[0], bad
+    # A read whose reply cannot arrive before the run ends.
+    with pytest.raises(run_tb.CaseError):
+        run_tb.counters_plan({"events": 1100, "lane_counters": [{"at": 1080}]}, 500)

@@ -48,6 +48,7 @@ counts from power-up.
 | `peek` | | tables of `at` and `addresses`, registers read and printed in the log, not judged |
 | `drop_counts` | | two events at which the host reads `DROP_COUNT` of all 30 lanes, judged as below |
 | `lane_status` | | table of `at` and `pairs` of lanes `[lane, like]`: `LANE_STATUS` of both lanes of every pair read at event `at` in one request, judged as below |
+| `lane_counters` | | tables of `at` and `losses` (lane number to count, 0 for a lane not named): `LANE_STATUS` and `LANE_COUNTERS` of all 30 lanes read at event `at` in one request of two block reads, judged as below |
 | `spy_stream` | | table of `from`, `until` (the last checked event), `period_ns` (20000) and `block` (364): block reads of `SPY_DATA` sent every `period_ns` from event `from` to `until`, judged as below |
 
 Every lane's frame, drift included, ends between 0.15 and 0.85 bit after a
@@ -172,6 +173,13 @@ bit edge found (`LANE_STATUS` bits 3 and 4), and their `frame_pos` must
 differ by exactly the whole bits between their skews. A late lane that
 takes its phase from lane `like` is paired with it, so the check shows
 whether the lane aligned in the middle of the same eye.
+
+Lane counters. At every `lane_counters` read, each lane's count of losses
+of alignment (`LANE_COUNTERS` bits 23:16) must equal the count that the case
+gives it, counted from the lane reset, and a lane that the case does not
+name must have none. Both block reads must return 30 words with status OK.
+The runner stops a case whose read is later than 48 events before its last
+checked event, because its reply could not arrive in the run.
 
 `tests/rtl/test_top_smoke.py` feeds each of these rules a good input and
 bad ones that must fail. For the spy read rate it also runs
