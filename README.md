@@ -230,3 +230,4 @@ not built, with its reason.
 | 34 | `lane_enable_writes` allows the old enable value up to 3 events before a write is sent and requires the new one from 8 events after; the change was seen 2.12 to 6.07 events after the send on seeds 1 to 4 of 20f22f7, about 2 events inside the bound. `tag_after_latch` sends the wrong tag on lane 0 from power-up to checked event 9, not for exactly ten events from the latch, because only the design knows which event follows the latch. | The bounds cover the request's path to the core in these runs (`runs/tb_seeds.md`); a slower host path would need a wider bound. |
 | 35 | A left lane `word_group` register can be placed far from its aligner. On seed 7 of e2bb78d (run CJ, the RTL of release 1.1 without the hard-site order) one of lane 3's `word_group` registers sat at tile (57,54), 3.92 ns of route from the rest of its path, and the left lane clock missed at 98.8 MHz. Every net of that register ends within tiles (20,5) to (28,14). | The right lane miss of seed 3 of 50eee8f was the same kind. The other four `word_group` registers and the three `word_low` registers, which share its reset net, fill one tile with one more register; why the legaliser moved the fifth register 81 tiles away was not found, and no seed of release 1.1 shows it. Records: `runs/pnr_e2bb78d_seed7.md`, `runs/pnr_routing_attempts.md`. |
 | 36 | Router1 is slow on the netlist of dbd6016: 9,083 to 16,255 s per seed on release 1.1 (seed 3 15,304 s, seed 7 16,255 s), so a release run takes about 5.3 hours, and seed 3 of e2bb78d (run CG) still had 16,679 arcs left after 15,695 s. On the floorplan before e2bb78d the first placement pass of seed 3 did not finish at all (run CC): strict legalisation of 81,411 cells printed nothing for 30 minutes. | The placement stop was reproducible on the old floorplan and did not occur on any of the three placements of seed 3 that left the slot reader's side copies in no region, which supports that cause without proving it. Where the routing congestion of the slow seeds lies was not examined, since router1 does not report it during the run. |
+| 37 | No test judges the count of failed aligned frames in `LANE_COUNTERS` bits 15:0: the lane unit testbench prints it, and `return_realigned` reads the word but judges only the loss count (bits 23:16). By reading the tests (no fault was planted), a fault that kept that count still or miscounted it would pass CI. | The frames that fail while a lane moves or realigns are not predicted by the case runner, so a bad-frame figure to judge against has not been derived. |
