@@ -359,13 +359,13 @@ def test_counter_rule(tmp_path):
     plan = run_tb.counters_plan(case, 500)
     assert [event for event, _losses in plan] == [900, 1540]
 
-    # Lane n's LANE_COUNTERS reads losses n + offset, its LANE_STATUS an aligned state with those bits clear.
-    def reply(offset=0, right_status=host.OK, right_words=30):
+    # Lane n's LANE_STATUS reads the aligned state and its LANE_COUNTERS n losses.
+    def reply(right_status=host.OK, right_words=30):
         results = []
         for base, first, status, count in ((host.LANE_STATUS_LEFT, 0, host.OK, 30),
                                            (host.LANE_STATUS_RIGHT, 15, right_status, right_words)):
             words = [word for lane in range(first, first + 15)
-                     for word in (0xC, 0xA5 << 24 | (lane + offset) << 16 | 0x1234)][:count]
+                     for word in (0xC, 0xA5 << 24 | lane << 16 | 0x1234)][:count]
             results.append(host.result(host.BLOCK, base, status, words))
         return host.register_exchange(1, [], results)[1]
 
@@ -383,8 +383,8 @@ def test_counter_rule(tmp_path):
         return [[lane_losses.get(lane, 0) << 16 for lane in range(30)] for lane_losses in losses]
 
     assert run_tb.judge_counters(plan, counted({20: 1}, {20: 2}))[0] == []
-    # No loss counted (the count held while lose is high), one loss too many,
-    # a loss on another lane, a failed read and a missing reply.
+    # No loss counted, one loss too many, a loss on another lane, a failed
+    # read, a missing reply and no replies at all.
     for bad in (counted({}, {}), counted({20: 1}, {20: 3}), counted({20: 1}, {20: 2, 19: 1}),
                 [None] + counted({20: 2}), counted({20: 1}), None):
         assert run_tb.judge_counters(plan, bad)[0], bad
