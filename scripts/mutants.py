@@ -88,6 +88,11 @@ def read_table():
     return rows
 
 
+def append_row(rows, path, anchor, operator, mutated, check):
+    rows.append({"id": f"M{len(rows) + 1:03d}", "file": path, "anchor": anchor, "operator": operator,
+                 "mutated": mutated, "check": check, "equivalent": ""})
+
+
 def draw(args):
     rows = read_table()
     rng = random.Random(args.seed)
@@ -111,8 +116,7 @@ def draw(args):
             break
         if (path, line) in used:
             continue
-        rows.append({"id": f"M{len(rows) + 1:03d}", "file": path, "anchor": line, "operator": name,
-                     "mutated": mutated, "check": args.check, "equivalent": ""})
+        append_row(rows, path, line, name, mutated, args.check)
         used.add((path, line))
         added += 1
     if added < args.count:
@@ -133,8 +137,7 @@ def add(args):
     mutated = OPERATORS[args.operator](args.anchor)
     if mutated is None or mutated == args.anchor:
         sys.exit(f"mutants: {args.operator} does not change the line")
-    rows.append({"id": f"M{len(rows) + 1:03d}", "file": args.file, "anchor": args.anchor, "operator": args.operator,
-                 "mutated": mutated, "check": args.check, "equivalent": ""})
+    append_row(rows, args.file, args.anchor, args.operator, mutated, args.check)
     write_table(rows)
     print(f"mutants: {rows[-1]['id']} added to {os.path.relpath(TABLE, ROOT)}")
 
